@@ -379,16 +379,23 @@ for lanes 4 to 11, and in cycle j of a slot it takes its j-th microphone. The
 ring of that microphone reads x[a] in cycle j − 1 and x[a + 1] in cycle j, so
 each ring port is busy two cycles of six. Twelve partial beams are summed by
 a pipelined adder tree. One snapshot of the full grid is 9,600 slots, or
-57,600 cycles (460.8 µs) against 614.4 µs between snapshots.
+57,600 cycles (460.8 µs) of issue against 614.4 µs between snapshots. A slot
+reaches its accumulator 39 cycles after its last issue cycle, so the last
+write of a full-grid snapshot falls in cycle 57,639 counted from its first
+issue cycle.
 
 5.7 Map buffers and drain
 -------------------------
 
 The accumulators are double-buffered. When the last slot of a map is written
 the buffers swap, and the finished buffer is drained to the map FIFO as one
-map record while the next map accumulates. The drain offers one word every
-five clk_bf cycles, so a full record of 9,616 words takes at least 48,080
-cycles (0.38 ms).
+map record while the next map accumulates. The drain offers the 16 header
+words one per clk_bf cycle and the map words one every five cycles. The
+first two map words are fetched while the header is offered and follow it
+on consecutive cycles, so a full record of 9,616 words takes at least
+16 + 2 + 5 · 9,598 = 48,008 cycles (0.38 ms) from its first word to its last.
+The drain feeds the map FIFO through a two-word buffer and stops offering
+while both words are held.
 A map that is invalid or was abandoned is not drained and increments the
 dropped-map counter. A map that must start while no buffer is free, because
 the map FIFO has been stalled for a whole map period, is dropped the same
@@ -731,17 +738,22 @@ channel-taps/s, 65.5% of the 12 lanes' peak of 1.5 G taps/s.
 ---------------
 
 A snapshot reaches 130 samples (n_s − 128 to n_s + 1). It starts no later
-than W = n_s + 64 and takes at most 7.5 baseband periods, so the writer has
-reached at most sample n_s + 72 when it ends. Sample n_s − 128 is overwritten
-by sample n_s + 128, which leaves 56 samples (3.4 ms) of margin in the 256
-samples of a ring.
+than W = n_s + 64 and writes its last slot within 7.51 baseband periods
+(Section 5.6), so the writer has reached at most sample n_s + 72 when it
+ends. Sample n_s − 128 is overwritten by sample n_s + 128, which leaves 56
+samples (3.4 ms) of margin in the 256 samples of a ring.
 
 12.4 Map buffers
 ----------------
 
 One accumulator set is 4,800 × 2 × 36 bits = 345,600 bits. Each band takes 10
 EBR of 512 × 36, so a set is 20 EBR and the double buffer 40. The drain moves
-16 + 9,600 words of 32 bits per map, 38.5 kB or 0.96 MB/s.
+16 + 9,600 words of 32 bits per map, 38.5 kB or 0.96 MB/s. At its fastest
+(Section 5.7) a drain takes 1% of the 40 ms map period, so a buffer is free
+again long before the map after next needs it unless the map FIFO is held
+off for most of a period. The map FIFO holds 512 words, and a full FIFO holds
+back the drain, so the header words that arrive on consecutive cycles cannot
+overflow it.
 
 12.5 SDRAM traffic
 ------------------

@@ -20,8 +20,8 @@ UNITS = {
     "capture_source": {"clocks": {"clk_fe": 66.7}},
     "lane":           {"clocks": {"clk": 166.7, "clk_fe": 66.7}},
     "beamformer":     {"clocks": {"clk_bf": 166.7, "clk_fe": 66.7},
-                       "pnr": ["--placer", "static", "--router", "router2"],
-                       "pre_place": "flow/floorplan_bf.py"},
+                       "pnr": ["--placer", "static", "--router", "router2", "--tmg-ripup"],
+                       "pre_place": "flow/floorplan_bf.py", "seed": 2, "timeout": 1800},
     "front_end":      {"clocks": {"clk_fe": 66.7},
                        "pnr": ["--placer", "static", "--router", "router2"]},
     "async_fifo":     {"clocks": {"wr_clk": 133.3, "rd_clk": 133.3}},
@@ -46,6 +46,7 @@ def sources():
 
 def run_unit(build, top, unit, seed):
     clocks = unit["clocks"]
+    seed = unit.get("seed", 1) if seed is None else seed
     folder = build / top
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / f"{top}.json"
@@ -68,7 +69,12 @@ def run_unit(build, top, unit, seed):
     command += unit.get("pnr", [])
     command += ["--report", str(report), "-l", str(folder / "nextpnr.log"), "-q"]
     report.unlink(missing_ok=True)
-    subprocess.run(command, capture_output=True, text=True)
+    # The timing-driven ripup of router2 keeps iterating while any path
+    # fails, so a unit that sets a time limit is stopped there.
+    try:
+        subprocess.run(command, capture_output=True, text=True, timeout=unit.get("timeout"))
+    except subprocess.TimeoutExpired:
+        return top, None, f"place and route stopped after {unit['timeout']} s, see {folder / 'nextpnr.log'}"
     # A missed clock makes nextpnr exit non-zero after writing its report
     if not report.exists():
         return top, None, f"place and route failed, see {folder / 'nextpnr.log'}"
@@ -80,7 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/ooc")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=None, help="seed for every unit, else each unit's own")
     parser.add_argument("units", nargs="*")
     args = parser.parse_args()
 

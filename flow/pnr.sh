@@ -21,9 +21,12 @@ mkdir -p "$out"
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
+# PNR_OPTIONS adds nextpnr options to a run
+read -r -a extra_options <<< "${PNR_OPTIONS-}"
+
 ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --lpf "$lpf" --json "$netlist" \
-  --placer static --router router2 --seed "$seed" "${place_options[@]}" \
+  --placer static --router router2 --tmg-ripup --seed "$seed" "${place_options[@]}" "${extra_options[@]}" \
   --post-route flow/post_route.py \
   --textcfg "$out/acam_top.config" \
   --report "$out/report.json" \

@@ -92,7 +92,10 @@ module beamformer
   logic       pending;
   logic       desc_take;
   logic [1:0] drop_step;
+  logic       open_step;
+  logic       drain_step;
   logic [2:0] maps_open;
+  logic [2:0] open_next;
   logic [2:0] open_before;
   logic       rst_bf_before;
   logic       drain_done;
@@ -104,7 +107,11 @@ module beamformer
   assign reset_drop      = rst_bf && pending && imaging_enable;
 
   // Maps open when the beamformer reset arrives are counted from the value
-  // sampled on the cycle before it.
+  // sampled on the cycle before it. maps_open follows the registered open,
+  // drop and drain steps, so it lags the true count by one cycle and
+  // open_next is the true count.
+  assign open_next = maps_open + 3'(open_step) - 3'(drop_step) - 3'(drain_step);
+
   always_ff @(posedge clk_bf or posedge rst_count) begin
     if (rst_count) begin
       ack_toggle     <= 1'b0;
@@ -115,7 +122,7 @@ module beamformer
       saturations    <= '0;
     end else begin
       rst_bf_before <= rst_bf;
-      open_before   <= maps_open;
+      open_before   <= open_next;
 
       if (rst_bf) begin
         if (pending)
@@ -173,6 +180,8 @@ module beamformer
 
   logic [2:0]      issue_phase;
   logic [6:0]      issue_col;
+  logic            issue_col_end;
+  logic            issue_row_end;
   logic [6:0]      last_col;
   logic [5:0]      last_row;
   logic [6:0]      last_snapshot;
@@ -225,8 +234,7 @@ module beamformer
 
   assign setup_go   = setup_state == SETUP_IDLE && pending && !fe_reset && !next_valid
                       && (map_state == MAP_IDLE || map_state == MAP_WAIT) && !snapshot_go;
-  assign issue_last = issue_phase == 3'd5 && issue_band
-                      && issue_col == last_col && issue_row == last_row;
+  assign issue_last = issue_phase == 3'd5 && issue_band && issue_col_end && issue_row_end;
 
   always_ff @(posedge clk_bf or posedge rst_bf) begin
     if (rst_bf) begin
@@ -246,10 +254,14 @@ module beamformer
       settle_count   <= '0;
       issue_phase    <= '0;
       issue_col      <= '0;
+      issue_col_end  <= 1'b0;
       issue_row      <= '0;
+      issue_row_end  <= 1'b0;
       issue_band     <= 1'b0;
       inflight       <= '0;
       maps_open      <= '0;
+      open_step      <= 1'b0;
+      drain_step     <= 1'b0;
       desc_take      <= 1'b0;
       drop_step      <= '0;
       context_load   <= 1'b0;
@@ -351,27 +363,34 @@ module beamformer
             end
             map_late     <= map_late || late;
             context_load <= 1'b1;
-            issue_phase  <= '0;
-            issue_col    <= '0;
-            issue_row    <= '0;
-            issue_band   <= 1'b0;
+            issue_phase   <= '0;
+            issue_col     <= '0;
+            issue_col_end <= last_col == '0;
+            issue_row     <= '0;
+            issue_row_end <= last_row == '0;
+            issue_band    <= 1'b0;
             map_state    <= MAP_ISSUE;
           end
         end
 
         MAP_ISSUE: begin
           issue_phase <= issue_phase == 3'd5 ? 3'd0 : issue_phase + 3'd1;
+          // The end flags are registered with the counts they describe
           if (issue_phase == 3'd5) begin
-            if (issue_col == last_col) begin
-              issue_col <= '0;
-              if (issue_row == last_row) begin
-                issue_row  <= '0;
-                issue_band <= 1'b1;
+            if (issue_col_end) begin
+              issue_col     <= '0;
+              issue_col_end <= last_col == '0;
+              if (issue_row_end) begin
+                issue_row     <= '0;
+                issue_row_end <= last_row == '0;
+                issue_band    <= 1'b1;
               end else begin
-                issue_row <= issue_row + 6'd1;
+                issue_row     <= issue_row + 6'd1;
+                issue_row_end <= issue_row + 6'd1 == last_row;
               end
             end else begin
-              issue_col <= issue_col + 7'd1;
+              issue_col     <= issue_col + 7'd1;
+              issue_col_end <= issue_col + 7'd1 == last_col;
             end
           end
           if (issue_last)
@@ -424,8 +443,10 @@ module beamformer
           next_valid  <= 1'b0;
         end
 
-        drop_step <= dropped_now;
-        maps_open <= maps_open + 3'(opened_now) - 3'(dropped_now) - 3'(drain_done);
+        drop_step  <= dropped_now;
+        open_step  <= opened_now;
+        drain_step <= drain_done;
+        maps_open  <= open_next;
       end
 
       inflight <= inflight + 6'(map_state == MAP_ISSUE && issue_phase == 3'd0) - 6'(slot_written);

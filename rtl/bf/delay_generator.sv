@@ -65,8 +65,8 @@ module delay_generator #(
   logic signed [17:0] hold_gy;
   logic [2:0]         setup_slot;
   logic [3:0]         setup_step;     // one-hot issue step
-  logic [3:0]         step_delay [1:4];
-  logic [2:0]         slot_delay [1:4];
+  logic [3:0]         step_delay [1:5];
+  logic [2:0]         slot_delay [1:5];
   logic               setup_active;
   logic signed [17:0] setup_a;
   logic signed [17:0] setup_b;
@@ -88,12 +88,13 @@ module delay_generator #(
 
   // gy arrives one cycle after gx, and the next pair of this lane comes 24
   // cycles later, so four steps per pair never overlap. A step issued
-  // from setup_step[k] finds its product after step_delay[4][k].
+  // from setup_step[k] finds its product at step_delay[4][k] and its scaled
+  // product register at step_delay[5][k].
   always_ff @(posedge clk) begin
     setup_step    <= {setup_step[2:0], geo_valid && geo_is_y && geo_lane == 4'(LANE)};
     step_delay[1] <= setup_step;
     slot_delay[1] <= setup_slot;
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 5; k++) begin
       step_delay[k] <= step_delay[k-1];
       slot_delay[k] <= slot_delay[k-1];
     end
@@ -261,19 +262,25 @@ module delay_generator #(
   // Setup results
   // ==========================================================================
 
+  // The scaled product is registered before the sums, and the fixed part
+  // of the start delay is formed ahead.
   logic signed [29:0] product_scaled;
-
-  assign product_scaled = 30'(product >>> 6);
+  logic signed [35:0] start_base;
 
   always_ff @(posedge clk) begin
-    if (step_delay[4][0])
-      column_step[{setup_bank, slot_delay[4]}] <= product_scaled;
-    if (step_delay[4][1])
-      row_step[{setup_bank, slot_delay[4]}] <= product_scaled;
-    if (step_delay[4][2])
-      start_sum <= {5'd0, delay_base, 24'd0} + PAIR_OFFSET + 36'(product_scaled);
-    if (step_delay[4][3])
-      start_delay[{setup_bank, slot_delay[4]}] <= start_sum + 36'(product_scaled);
+    product_scaled <= 30'(product >>> 6);
+    start_base     <= {5'd0, delay_base, 24'd0} + PAIR_OFFSET;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_delay[5][0])
+      column_step[{setup_bank, slot_delay[5]}] <= product_scaled;
+    if (step_delay[5][1])
+      row_step[{setup_bank, slot_delay[5]}] <= product_scaled;
+    if (step_delay[5][2])
+      start_sum <= start_base + 36'(product_scaled);
+    if (step_delay[5][3])
+      start_delay[{setup_bank, slot_delay[5]}] <= start_sum + 36'(product_scaled);
   end
 
   // ==========================================================================

@@ -11,13 +11,20 @@ module ebr_512x36 (
   input  logic        rd_clk,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
+  input  logic        rd_clear,
   output logic [35:0] rd_data
 );
 
   // Yosys maps inferred memories without the output register, so the
   // DP16KD is placed here in its 36-bit pseudo-dual-port mode with that
   // register on. A read address gives its word two rd_clk cycles later,
-  // and the word is held while rd_en is low.
+  // and the word is held while rd_en is low. rd_clear clears the output
+  // register at the next edge. It must be low at the two edges after a read
+  // address, because whether it also clears the read latch is not relied
+  // upon.
+  //
+  // nextpnr times RSTB against CLKA in this mode, so rd_clear may only be
+  // driven when both clocks are the same net.
   //
   // REGMODE_A is set as well because nextpnr looks up the clock-to-output
   // time of DOA[17:0] under it, although both halves leave through the
@@ -53,7 +60,7 @@ module ebr_512x36 (
     .DIB16(wr_data[34]), .DIB17(wr_data[35]),
 
     // read port
-    .CLKB (rd_clk), .CEB (rd_en), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0),
+    .CLKB (rd_clk), .CEB (rd_en), .WEB (1'b0), .OCEB (1'b1), .RSTB (rd_clear),
     .CSB0 (1'b0),   .CSB1 (1'b0), .CSB2 (1'b0),
     .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0), .ADB4 (1'b0),
     .ADB5 (rd_addr[0]), .ADB6 (rd_addr[1]), .ADB7 (rd_addr[2]), .ADB8 (rd_addr[3]), .ADB9 (rd_addr[4]),

@@ -221,14 +221,15 @@ module lane #(
       localparam int UNIT = MIC / 16;
 
       ebr_512x36 ring (
-        .wr_clk  (clk_fe),
-        .wr_en   (bus_valid[UNIT] && bus_mic[UNIT] == 6'(MIC)),
-        .wr_addr (bus_addr[UNIT]),
-        .wr_data (bus_data[UNIT]),
-        .rd_clk  (clk),
-        .rd_en   (read_enable[j]),
-        .rd_addr (read_addr[j]),
-        .rd_data (ring_data[j])
+        .wr_clk   (clk_fe),
+        .wr_en    (bus_valid[UNIT] && bus_mic[UNIT] == 6'(MIC)),
+        .wr_addr  (bus_addr[UNIT]),
+        .wr_data  (bus_data[UNIT]),
+        .rd_clk   (clk),
+        .rd_en    (read_enable[j]),
+        .rd_addr  (read_addr[j]),
+        .rd_clear (1'b0),
+        .rd_data  (ring_data[j])
       );
     end else begin : g_absent
       assign ring_data[j] = '0;
@@ -360,19 +361,24 @@ module lane #(
   // Partial beam
   // ==========================================================================
 
+  // The rounding stage zeroes an absent microphone and marks the first of
+  // each slot, so the accumulator sees one select and one adder.
   logic signed [17:0] rotated_i, rotated_q;
+  logic               acc_restart;
   logic signed [20:0] acc_i, acc_q;
   logic signed [20:0] acc_next_i, acc_next_q;
   logic               present;
 
+  assign present = stage_valid[LAST-1] && int'(stage_phase[LAST-1]) < MICS;
+
   always_ff @(posedge clk) begin
-    rotated_i <= 18'((sum_i + 36'sd65536) >>> 17);
-    rotated_q <= 18'((sum_q + 36'sd65536) >>> 17);
+    rotated_i   <= present ? 18'((sum_i + 36'sd65536) >>> 17) : 18'sd0;
+    rotated_q   <= present ? 18'((sum_q + 36'sd65536) >>> 17) : 18'sd0;
+    acc_restart <= stage_phase[LAST-1] == 3'd0;
   end
 
-  assign present    = stage_valid[LAST] && int'(stage_phase[LAST]) < MICS;
-  assign acc_next_i = (stage_phase[LAST] == 3'd0 ? 21'sd0 : acc_i) + (present ? 21'(rotated_i) : 21'sd0);
-  assign acc_next_q = (stage_phase[LAST] == 3'd0 ? 21'sd0 : acc_q) + (present ? 21'(rotated_q) : 21'sd0);
+  assign acc_next_i = (acc_restart ? 21'sd0 : acc_i) + 21'(rotated_i);
+  assign acc_next_q = (acc_restart ? 21'sd0 : acc_q) + 21'(rotated_q);
 
   always_ff @(posedge clk) begin
     acc_i     <= acc_next_i;

@@ -13,24 +13,24 @@ module map_bank (
 );
 
   // Ten 512-word EBRs with their output registers on. The read request is
-  // registered here, beside the EBRs, and the ten outputs are merged by
-  // AND-OR under a one-hot select registered beside them and copied per
-  // 9-bit group, so no select net fans out across the whole bank. A request
-  // gives its word four cycles later, and the last word read is held until
-  // the next read.
+  // registered here, beside the EBRs, and every EBR but the one last read
+  // holds its output register cleared, so the bank word is the OR of the
+  // ten outputs and no select net reaches the data bits. The EBR select is
+  // decoded from the request in the cycle before the EBR latches the read,
+  // so the clear is low at both edges that follow the read address. A
+  // request gives its word four cycles later, and the last word read is
+  // held until the next read.
   localparam int EBRS   = 10;
-  localparam int GROUPS = 4;
   localparam int HALVES = 2;
 
-  logic [35:0]                 ebr_data [EBRS];
-  logic                        read_enable;
-  logic [12:0]                 read_addr;
-  logic [EBRS-1:0]             write_hit;
-  logic [HALVES-1:0][8:0]      write_addr;
-  logic [HALVES-1:0][35:0]     write_data;
-  logic [EBRS-1:0]             select_hit;
-  logic [EBRS*GROUPS-1:0]      select_out;
-  logic [35:0]                 merged;
+  logic [35:0]             ebr_data [EBRS];
+  logic                    read_enable;
+  logic [8:0]              read_addr;
+  logic [EBRS-1:0]         read_select;
+  logic [EBRS-1:0]         write_hit;
+  logic [HALVES-1:0][8:0]  write_addr;
+  logic [HALVES-1:0][35:0] write_data;
+  logic [35:0]             merged;
 
   // Request and write registers, kept so that Yosys does not merge the four
   // banks' copies into one register driving all forty EBRs. Each half of
@@ -38,7 +38,10 @@ module map_bank (
   (* keep *)
   always_ff @(posedge clk) begin
     read_enable <= rd_en;
-    read_addr   <= rd_addr;
+    read_addr   <= rd_addr[8:0];
+    if (rd_en)
+      for (int e = 0; e < EBRS; e++)
+        read_select[e] <= rd_addr[12:9] == 4'(e);
     for (int e = 0; e < EBRS; e++)
       write_hit[e] <= wr_en && wr_addr[12:9] == 4'(e);
     for (int h = 0; h < HALVES; h++) begin
@@ -49,32 +52,22 @@ module map_bank (
 
   for (genvar e = 0; e < EBRS; e++) begin : g_ebr
     ebr_512x36 words (
-      .wr_clk  (clk),
-      .wr_en   (write_hit[e]),
-      .wr_addr (write_addr[e / (EBRS / HALVES)]),
-      .wr_data (write_data[e / (EBRS / HALVES)]),
-      .rd_clk  (clk),
-      .rd_en   (read_enable && read_addr[12:9] == 4'(e)),
-      .rd_addr (read_addr[8:0]),
-      .rd_data (ebr_data[e])
+      .wr_clk   (clk),
+      .wr_en    (write_hit[e]),
+      .wr_addr  (write_addr[e / (EBRS / HALVES)]),
+      .wr_data  (write_data[e / (EBRS / HALVES)]),
+      .rd_clk   (clk),
+      .rd_en    (read_enable && read_select[e]),
+      .rd_addr  (read_addr),
+      .rd_clear (!read_select[e]),
+      .rd_data  (ebr_data[e])
     );
   end
-
-  always_ff @(posedge clk)
-    if (read_enable)
-      for (int e = 0; e < EBRS; e++)
-        select_hit[e] <= read_addr[12:9] == 4'(e);
-
-  (* keep *)
-  always_ff @(posedge clk)
-    for (int g = 0; g < GROUPS; g++)
-      select_out[EBRS*g +: EBRS] <= select_hit;
 
   always_comb begin
     merged = '0;
     for (int e = 0; e < EBRS; e++)
-      for (int b = 0; b < 36; b++)
-        merged[b] = merged[b] | (ebr_data[e][b] & select_out[EBRS * (b / 9) + e]);
+      merged = merged | ebr_data[e];
   end
 
   always_ff @(posedge clk)

@@ -63,26 +63,31 @@ module map_store
   logic            drain_buffer;
   logic            drain_finish;
 
-  always_comb
-    for (int b = 0; b < 2; b++)
-      buffer_free[b] = buffer_state[b] == BUFFER_FREE;
-
+  // buffer_free is registered with the states, equal to a FREE state, so
+  // that the schedule starts from a register.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buffer_state[0] <= BUFFER_FREE;
       buffer_state[1] <= BUFFER_FREE;
+      buffer_free     <= 2'b11;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (claim && claim_buffer == 1'(b))
+        if (claim && claim_buffer == 1'(b)) begin
           buffer_state[b] <= BUFFER_ACCUMULATE;
-        else if (close && close_buffer == 1'(b) && close_valid)
+          buffer_free[b]  <= 1'b0;
+        end else if (close && close_buffer == 1'(b) && close_valid) begin
           buffer_state[b] <= BUFFER_FULL;
-        else if (close && close_buffer == 1'(b))
+          buffer_free[b]  <= 1'b0;
+        end else if (close && close_buffer == 1'(b)) begin
           buffer_state[b] <= BUFFER_FREE;
-        else if (drain_start && drain_pick == 1'(b))
+          buffer_free[b]  <= 1'b1;
+        end else if (drain_start && drain_pick == 1'(b)) begin
           buffer_state[b] <= BUFFER_DRAIN;
-        else if (drain_finish && drain_buffer == 1'(b))
+          buffer_free[b]  <= 1'b0;
+        end else if (drain_finish && drain_buffer == 1'(b)) begin
           buffer_state[b] <= BUFFER_FREE;
+          buffer_free[b]  <= 1'b1;
+        end
       end
     end
   end
@@ -308,13 +313,14 @@ module map_store
   // Drain
   // ==========================================================================
 
-  // The header of the drained buffer is copied in the cycle after the drain
-  // starts, and each header word is registered a word ahead. Pixels are
-  // fetched one ahead of the word on offer: a fetched word reaches
-  // drain_word five cycles later and is rounded into pixel_word as soon as
-  // that is free, and the next fetch leaves at the same time. Words are
-  // offered one every five cycles, and no path runs from the banks to the
-  // output in one cycle.
+  // The header words of the drained buffer are formed in the cycle after
+  // the drain starts into a queue that shifts one word per word taken.
+  // Pixels are fetched one ahead of the word on offer: a fetched word
+  // reaches drain_word five cycles later and is rounded into pixel_word as
+  // soon as that is free, and the next fetch leaves at the same time. Header
+  // words are offered one per cycle and map words one every five cycles, and
+  // no path runs from the banks or the descriptor copies to the output in
+  // one cycle.
   typedef enum logic [2:0] {
     DRAIN_IDLE,
     DRAIN_COPY,
@@ -325,6 +331,8 @@ module map_store
 
   drain_state_t    drain_state;
   logic [3:0]      header_word;
+  logic [31:0]     header_queue [16];
+  logic [31:0]     header_words [16];
   logic [6:0]      drain_col;
   logic [5:0]      drain_row;
   logic            fetch_last;
@@ -340,76 +348,90 @@ module map_store
   logic            move;
   logic            emit_header;
   logic            emit_pixel;
+  logic            emit;
+  logic            emit_ready;
+  logic [33:0]     emit_word;
   logic            out_valid;
   logic [33:0]     out_data;
-  logic            out_free;
-  logic [31:0]     header_value;
-  logic [31:0]     header_next;
+  logic            spare_valid;
+  logic [33:0]     spare_data;
+  logic [35:0]     drain_next;
   logic [35:0]     drain_word;
   logic [32:0]     pixel_rounded;
-  /* verilator lint_off UNUSEDSIGNAL */
-  map_descriptor_t source;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]     source_sats;
   logic [6:0]      last_col;
   logic [5:0]      last_row;
+  logic [3:0]      copy_take;
+  logic [3:0]      drain_select;
+  logic [15:0]     drain_hot;
+  // history_ok of the drained copy is not part of the record
+  /* verilator lint_off UNUSEDSIGNAL */
+  map_descriptor_t drained;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]     drained_sats;
   imaging_config_t set;
 
-  // A full buffer's header and saturation count no longer change. They are
-  // copied under registered strobes in four copies.
-  logic [3:0]      copy_take;
-  map_descriptor_t drained;
-
+  // Copies of the drained buffer number, and a one-hot select of the bank
+  // of the pixel in flight, one per 9-bit group, keep the wide selects off
+  // drain_buffer. A full buffer's header and saturation count no longer
+  // change, so they are taken under registered strobes.
   (* keep *)
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     copy_take <= {4{drain_start}};
+    if (drain_state == DRAIN_IDLE && drain_start)
+      drain_select <= {4{drain_pick}};
+    for (int g = 0; g < 4; g++)
+      drain_hot[4*g +: 4] <= 4'd1 << {drain_select[g], pending_band};
+  end
 
-  assign drained = header[drain_buffer];
+  always_comb
+    for (int i = 0; i < $bits(map_descriptor_t); i++)
+      drained[i] = drain_select[i % 4] ? header[1][i] : header[0][i];
+
+  assign drained_sats = drain_select[1] ? header_sats[1] : header_sats[0];
+  assign set          = drained.settings;
+
+  always_comb begin
+    header_words[0]  = 32'h4D415030;
+    header_words[1]  = drained.map_number;
+    header_words[2]  = drained.start_index;
+    header_words[3]  = {4'd0, set.power_shift, 1'b0, set.snapshots, 2'd0, set.rows, 1'b0, set.cols};
+    header_words[4]  = 32'(set.band0_freq);
+    header_words[5]  = 32'(set.band1_freq);
+    header_words[6]  = 32'(set.u0);
+    header_words[7]  = 32'(set.du);
+    header_words[8]  = 32'(set.v0);
+    header_words[9]  = 32'(set.dv);
+    header_words[10] = {16'd0, set.spacing, 1'b0, set.delay_base};
+    header_words[11] = 32'(set.period);
+    header_words[12] = drained_sats;
+    header_words[13] = 32'(set.power_shift) + 32'd4;
+    header_words[14] = '0;
+    header_words[15] = '0;
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < $bits(map_descriptor_t); i++)
-      if (copy_take[i % 4])
-        source[i] <= drained[i];
-    if (copy_take[1])
-      source_sats <= header_sats[drain_buffer];
-    if (copy_take[2]) begin
-      last_col <= drained.settings.cols - 7'd1;
-      last_row <= drained.settings.rows - 6'd1;
+    for (int k = 0; k < 16; k++) begin
+      if (copy_take[k % 4])
+        header_queue[k] <= header_words[k];
+      else if (emit_header)
+        header_queue[k] <= k < 15 ? header_queue[(k + 1) % 16] : '0;
+    end
+    if (copy_take[0]) begin
+      last_col <= set.cols - 7'd1;
+      last_row <= set.rows - 6'd1;
     end
   end
 
-  assign set = source.settings;
-
-  // Header word after the one on offer, registered ahead of its turn
+  // Bank word of the pixel in flight, then its rounded map word
   always_comb begin
-    case (header_word + 4'd1)
-      4'd0:    header_value = 32'h4D415030;
-      4'd1:    header_value = source.map_number;
-      4'd2:    header_value = source.start_index;
-      4'd3:    header_value = {4'd0, set.power_shift, 1'b0, set.snapshots, 2'd0, set.rows, 1'b0, set.cols};
-      4'd4:    header_value = 32'(set.band0_freq);
-      4'd5:    header_value = 32'(set.band1_freq);
-      4'd6:    header_value = 32'(set.u0);
-      4'd7:    header_value = 32'(set.du);
-      4'd8:    header_value = 32'(set.v0);
-      4'd9:    header_value = 32'(set.dv);
-      4'd10:   header_value = {16'd0, set.spacing, 1'b0, set.delay_base};
-      4'd11:   header_value = 32'(set.period);
-      4'd12:   header_value = source_sats;
-      4'd13:   header_value = 32'(set.power_shift) + 32'd4;
-      default: header_value = '0;
-    endcase
+    drain_next = '0;
+    for (int k = 0; k < 4; k++)
+      for (int b = 0; b < 36; b++)
+        drain_next[b] = drain_next[b] | (bank_rd_data[k / 2][k % 2][b] & drain_hot[4 * (b / 9) + k]);
   end
 
   always_ff @(posedge clk)
-    if (drain_state == DRAIN_COPY)
-      header_next <= 32'h4D415030;
-    else if (emit_header)
-      header_next <= header_value;
-
-  // Bank word of the pixel in flight, then its rounded map word
-  always_ff @(posedge clk)
-    drain_word <= bank_rd_data[drain_buffer][pending_band];
+    drain_word <= drain_next;
 
   assign pixel_rounded = 33'(({1'b0, drain_word} + 37'd8) >> 4);
 
@@ -417,8 +439,9 @@ module map_store
     if (move)
       pixel_word <= pixel_rounded[32] ? 32'hFFFFFFFF : pixel_rounded[31:0];
 
-  // Handshake and fetch
-  assign out_free       = !out_valid || map_fifo_ready;
+  // The map FIFO is fed through a two-word buffer, so the drain sees only
+  // its registered spare flag and never the FIFO's ready.
+  assign emit_ready     = !spare_valid;
   assign map_fifo_write = out_valid && map_fifo_ready;
   assign map_fifo_data  = out_data;
 
@@ -431,10 +454,13 @@ module map_store
   // drain_band, drain_addr, drain_col and drain_row point at the next pixel
   // to fetch.
   assign drain_pick   = buffer_state[0] != BUFFER_FULL;
-  assign drain_finish = drain_state == DRAIN_FINISH && (!out_valid || map_fifo_write);
+  assign drain_finish = drain_state == DRAIN_FINISH && !out_valid && !spare_valid;
   assign arrived      = pending && arrive_count == 3'd0;
-  assign emit_header  = drain_state == DRAIN_HEADER && out_free;
-  assign emit_pixel   = drain_state == DRAIN_PIXELS && pixel_full && out_free;
+  assign emit_header  = drain_state == DRAIN_HEADER && emit_ready;
+  assign emit_pixel   = drain_state == DRAIN_PIXELS && pixel_full && emit_ready;
+  assign emit         = emit_header || emit_pixel;
+  assign emit_word    = drain_state == DRAIN_HEADER ? {1'b0, header_word == 4'd0, header_queue[0]}
+                                                    : {pixel_last, 1'b0, pixel_word};
   assign move         = arrived && (!pixel_full || emit_pixel);
   assign drain_fetch  = (drain_state == DRAIN_HEADER || drain_state == DRAIN_PIXELS) && !fetch_done
                         && (!pending || move);
@@ -447,6 +473,8 @@ module map_store
       drain_done   <= 1'b0;
       out_valid    <= 1'b0;
       out_data     <= '0;
+      spare_valid  <= 1'b0;
+      spare_data   <= '0;
       header_word  <= '0;
       drain_band   <= 1'b0;
       drain_col    <= '0;
@@ -461,8 +489,24 @@ module map_store
       pixel_last   <= 1'b0;
     end else begin
       drain_done <= drain_finish;
-      if (map_fifo_write)
+
+      // Output buffer
+      if (spare_valid) begin
+        if (map_fifo_write) begin
+          out_data    <= spare_data;
+          spare_valid <= 1'b0;
+        end
+      end else if (emit) begin
+        if (!out_valid || map_fifo_write) begin
+          out_valid <= 1'b1;
+          out_data  <= emit_word;
+        end else begin
+          spare_valid <= 1'b1;
+          spare_data  <= emit_word;
+        end
+      end else if (map_fifo_write) begin
         out_valid <= 1'b0;
+      end
 
       // Fetch and step to the next pixel
       if (arrive_count != 3'd0)
@@ -516,8 +560,6 @@ module map_store
 
         DRAIN_HEADER: begin
           if (emit_header) begin
-            out_valid   <= 1'b1;
-            out_data    <= {1'b0, header_word == 4'd0, header_next};
             header_word <= header_word + 4'd1;
             if (header_word == 4'd15)
               drain_state <= DRAIN_PIXELS;
@@ -525,12 +567,8 @@ module map_store
         end
 
         DRAIN_PIXELS: begin
-          if (emit_pixel) begin
-            out_valid <= 1'b1;
-            out_data  <= {pixel_last, 1'b0, pixel_word};
-            if (pixel_last)
-              drain_state <= DRAIN_FINISH;
-          end
+          if (emit_pixel && pixel_last)
+            drain_state <= DRAIN_FINISH;
         end
 
         DRAIN_FINISH: begin

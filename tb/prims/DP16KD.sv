@@ -344,9 +344,13 @@ module DP16KD #(
             output_b = '0;
         end
 
+        // RSTB clears the output register at the edge and takes priority over
+        // OCEB. The model leaves the read latch alone under RSTB; the design
+        // holds RSTB low at both edges after a read address, so it does not
+        // depend on that choice.
         always @(posedge CLKB) begin
-            if (RSTB !== 1'b0 || select_b !== 3'b000)
-                $error("DP16KD %m: port B reset or chip select not modelled");
+            if (select_b !== 3'b000)
+                $error("DP16KD %m: port B chip select not modelled");
             if (WEB)
                 $error("DP16KD %m: write through port B not modelled");
             if (CEB) begin
@@ -355,7 +359,9 @@ module DP16KD #(
                 else
                     latch_b <= {18'd0, words[address_b[13:4]]};
             end
-            if (OCEB)
+            if (RSTB)
+                output_b <= '0;
+            else if (OCEB)
                 output_b <= latch_b;
         end
 

@@ -13,6 +13,13 @@ static placer and router2, the beamformer with flow/floorplan_bf.py; the
 other units use the default placer and router. summary.txt beside this
 record holds the tool figures.
 
+flow/ooc.py now runs the whole beamformer on a seed of its own (seed 2)
+with the timing-driven ripup of router2 (`--tmg-ripup`), and stops its
+place and route after 1,800 s. The figures of this record were taken
+before that change, on seed 1 without the ripup and with the earlier
+flow/floorplan_bf.py, and the beamformer has not been run out of context
+with the new settings.
+
 ## Results
 
 Every unit meets its out-of-context target except the whole beamformer,
