@@ -54,12 +54,10 @@ Build outputs go to build/, which may be a link to a cache folder.
 
 ## Status
 
-The image is not released: every clock meets on the committed seed 3 and on
-seed 1, but hold is not shown against the assumed device clock skew. The figures
-below come from the commit named in each row; the records under runs/ give
-the commands and report lines. The RTL of commit 24f13e4 is unchanged by
-the later commits; its routed figures are taken with the floorplan of
-commit 5fb2490.
+The image is not released: every clock meets on all four seeds of commit
+f4e3a97, but hold is not shown against the assumed device clock skew. The
+figures below come from the commit named in each row; the records under
+runs/ give the commands and report lines.
 
 | Item                                      | State     | Figure                                                                                                         | Commit  |
 |-------------------------------------------|-----------|----------------------------------------------------------------------------------------------------------------|---------|
@@ -78,44 +76,37 @@ commit 5fb2490.
 | Units out of context, a third above clock | partly    | every unit but the whole beamformer (138.9 of 166.7 MHz)                                                       | 24f13e4 |
 | SDRAM read capture budget                 | met       | holds for a read return of 1.61 to 7.13 ns against 2.43 to 5.05 ns assumed; sweep passes inside, fails outside | ba5a839 |
 | SPI MISO margin at 5 MHz                  | met       | 74.5 ns with assumed pad figures                                                                               | ba5a839 |
-| Routed Gray-pointer skew bounds           | met       | worst 2.64 ns against 8.0 ns, seed 3                                                                           | 5fb2490 |
-| clk_fe 50 MHz, whole device               | met       | 75.07 MHz seed 3; 71.25, 63.41, 73.22 on seeds 1, 2, 4                                                         | 5fb2490 |
-| clk_bf 125 MHz, whole device              | met       | 129.74 MHz seed 3, 125.11 seed 1; 120.99 and 110.95 missed on seeds 2, 4                                       | 5fb2490 |
-| clk_mem 100 MHz, whole device             | met       | 123.89 MHz seed 3; 125.87, 119.45, 118.82 on seeds 1, 2, 4                                                     | 5fb2490 |
-| clk_host 62.5 MHz, whole device           | met       | 135.74 MHz seed 3; 126.29 or more on seeds 1, 2, 4                                                             | 5fb2490 |
-| Hold, assumed 0.42 ns device skew         | missed    | worst -0.104 ns on seed 3, every seed fails                                                                    | 5fb2490 |
+| Routed Gray-pointer skew bounds           | met       | worst 1.57 ns against 8.0 ns over seeds 1 to 4                                                                 | f4e3a97 |
+| clk_fe 50 MHz, whole device               | met       | 72.57 MHz seed 3; 76.74, 74.11, 61.79 on seeds 1, 2, 4                                                         | f4e3a97 |
+| clk_bf 125 MHz, whole device              | met       | 135.37 MHz seed 3; 131.06, 132.19, 125.20 on seeds 1, 2, 4                                                     | f4e3a97 |
+| clk_mem 100 MHz, whole device             | met       | 119.43 MHz seed 3; 124.36, 130.17, 127.02 on seeds 1, 2, 4                                                     | f4e3a97 |
+| clk_host 62.5 MHz, whole device           | met       | 137.19 MHz seed 3; 132.80 or more on seeds 1, 2, 4                                                             | f4e3a97 |
+| Hold, assumed 0.42 ns device skew         | missed    | worst -0.158 ns on seed 3, every seed fails                                                                    | f4e3a97 |
 | Multi-boot flash layout                   | met       | routed seed 3 image as primary and golden, decoded                                                             | 5fb2490 |
 | Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
 
-Resources after routing on seed 3 (runs/pnr-seeds-24f13e4): 42,220 LUT4,
-37,220 FF, 131 EBR and 98 MULT18X18D of 83,640, 83,640, 208 and 156.
+Resources after routing on seed 3 (runs/pnr-seeds-f4e3a97): 41,487 LUT4,
+37,694 FF, 131 EBR and 98 MULT18X18D of 83,640, 83,640, 208 and 156.
 
 ## Known issues
 
-1. clk_bf meets 125 MHz on the committed seed 3 (129.74 MHz) and on seed 1
-   (125.11 MHz) but misses on seeds 2 and 4 (120.99 and 110.95 MHz), with
-   5.1% and 0.1% of margin on the passing seeds. The attempts were the
-   multipliers' own input, pipeline and output registers and the EBR output
-   registers (flip-flops from 46,661 to 37,340), a floorplan that keeps each
-   lane between its DSP and EBR rows (the design did not route without it),
-   retiming of the beamformer's map admission and drain decisions, and the
-   capture FIFO in the memory region. The remaining paths are
-   routing-bound beamformer control (7.3 to 7.5 ns of routing): the map
-   admission count and the map store drain, whose logic is not confined and
-   spreads between the lane tiers, the map FIFO and the bottom EBR row. A
-   later revision of that logic routed 112 to 117 MHz with the earlier
-   floorplan and was not taken. The whole beamformer alone routes at
-   138.9 MHz out of context against 166.7 MHz, limited by a map bank read
-   address with 6.44 ns of routing.
-2. clk_fe has the least margin on seed 2 (63.41 MHz against 50 MHz); every
+1. clk_bf meets 125 MHz on every seed of commit f4e3a97 but keeps only
+   0.2% of margin on seed 4 (125.20 MHz), where a ring block RAM output of
+   lane 10 crosses 5.93 ns of routing into the lane logic. The committed
+   seed 3 keeps 8.3% (135.37 MHz). The whole beamformer alone routed at
+   138.9 MHz out of context against 166.7 MHz on the netlist of commit
+   24f13e4, limited by a map bank read address with 6.44 ns of routing, and
+   the current revision has not yet been recorded out of context.
+2. clk_fe has the least margin on seed 4 (61.79 MHz against 50 MHz); every
    seed meets it.
 3. Hold is checked on the routed design by scripts/check_hold.py with an
    assumed 0.42 ns primary clock skew added to every path, because
    nextpnr-ecp5 gives global clock nets zero delay and its database carries
-   the same 50 ps placeholder on every global pip. On seed 3, 4,280
-   register inputs miss, 3,889 of them in the same tile as their launching
-   register: direct flip-flop connections cover 0.357 ns of skew and miss
-   by 0.063 ns, and EBR address inputs miss by 0.104 ns. nextpnr's own hold
+   the same 50 ps placeholder on every global pip. On seed 3 of commit
+   f4e3a97, 4,252 register inputs miss, 3,813 of them in the same tile as
+   their launching register: direct flip-flop connections cover 0.357 ns
+   of skew and miss by 0.063 ns, EBR address inputs miss by 0.104 ns and a
+   distributed RAM write address by 0.158 ns. nextpnr's own hold
    analysis, which cannot flag a violation on this design, reports none.
    The skew figure is not confirmed against a data sheet on this machine.
 4. The field upgrade (focusing at a host-set distance and per-microphone
