@@ -16,13 +16,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc acceptance full mutants clean
+.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults mutants hold-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults mutants hold-cases io-cases
 
 # ============================================================================
 # Static checks
@@ -104,6 +104,15 @@ ooc:
 # Hold check against small routed cases with known verdicts
 hold-cases:
 	tests/cases/hold/run_cases.sh $(BUILD)/hold $(PYTHON)
+
+# I/O check against trimmed routed run folders with known verdicts
+io-cases:
+	tests/cases/io/run_cases.sh $(BUILD)/io $(PYTHON)
+
+# Port registers and pad delays of the routed seed
+io-check:
+	$(PYTHON) scripts/check_io.py $(BUILD)/pnr/seed$(SEED) > $(BUILD)/pnr/seed$(SEED)/io.txt; \
+	  status=$$?; cat $(BUILD)/pnr/seed$(SEED)/io.txt; exit $$status
 
 # ============================================================================
 # Full-size runs outside CI

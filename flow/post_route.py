@@ -25,6 +25,46 @@ with open(os.path.join(report_dir, "placement.csv"), "w") as handle:
         handle.write(f"{name},{cell.type},{location.x},{location.y}\n")
 
 # ============================================================================
+# Bels
+# ============================================================================
+
+# Every placed cell and its bel, from which a later run can keep this
+# placement (flow/hold_eco.py)
+with open(os.path.join(report_dir, "bels.csv.part"), "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["cell", "type", "bel"])
+    for name, cell in ctx.cells:
+        if cell.bel is not None:
+            writer.writerow([name, cell.type, cell.bel])
+os.replace(os.path.join(report_dir, "bels.csv.part"), os.path.join(report_dir, "bels.csv"))
+
+# ============================================================================
+# I/O and PLL sites
+# ============================================================================
+
+# Bel names, so scripts/check_io.py can match each I/O cell to the letter
+# of its pad's ball and not only to the tile. A fault here is written to
+# io_sites_error.txt, which the check reports, and the later dumps still run.
+SITE_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA")
+sites_path = os.path.join(report_dir, "io_sites.csv")
+sites_error = os.path.join(report_dir, "io_sites_error.txt")
+try:
+    for stale in (sites_path, sites_path + ".part", sites_error):
+        if os.path.exists(stale):
+            os.remove(stale)
+    with open(sites_path + ".part", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["cell", "type", "bel"])
+        for name, cell in ctx.cells:
+            if cell.type in SITE_TYPES and cell.bel is not None:
+                writer.writerow([name, cell.type, cell.bel])
+    os.replace(sites_path + ".part", sites_path)
+except Exception as error:
+    with open(sites_error, "w") as handle:
+        handle.write(f"{type(error).__name__}: {error}\n")
+    print(f"post_route: I/O sites not written: {error}")
+
+# ============================================================================
 # Synchroniser inputs
 # ============================================================================
 
