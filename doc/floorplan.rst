@@ -113,7 +113,15 @@ The reasons for each region are these.
 
 With this floorplan (commit 5fb2490), seeds 3 and 1 of the netlist of
 commit 24f13e4 meet every clock, and seeds 2 and 4 miss clk_bf at 120.99
-and 110.95 MHz (runs/pnr-seeds-24f13e4). The beamformer control and adder
-tree are not confined. Their paths between the map store and the control
-logic are the remaining clk_bf limit, and a control region in the band
-between the lane tiers is the next step.
+and 110.95 MHz (runs/pnr-seeds-24f13e4). On the netlist of commit f4e3a97,
+whose map store no longer forms a bank address or a FIFO write from the
+drain state in the cycle it is used, all four seeds meet every clock, with
+clk_bf at 131.06, 132.19, 135.37 and 125.20 MHz on seeds 1 to 4
+(runs/pnr-seeds-f4e3a97). The beamformer control and adder tree are still
+not confined; seed 4 keeps 0.2% of clk_bf margin on a ring block RAM output
+that crosses 5.93 ns of routing into its lane.
+
+The hold engineering change passes (Design Specification, Section 15.5)
+keep every cell of the first pass at its bel, so they keep this floorplan,
+and move only the spare LUTs that they make into hold buffers, each to the
+free LUT site nearest its load. The spares carry no region.

@@ -1006,7 +1006,9 @@ therefore not taken as evidence, and only ``scripts/check_hold.py`` decides.
 ------------------
 
 ``tests/cases/hold/run_cases.sh`` places and routes the cases below and
-fails unless nextpnr and the check give the listed verdicts.
+fails unless nextpnr and the check give the listed verdicts. The eco cases
+run one engineering change pass (Section 15.5) after the first run, with
+every link within 0.3 ns of a miss.
 
 ============  ========================================  ========  =====
 Case          Fault                                     nextpnr   Check
@@ -1014,14 +1016,60 @@ Case          Fault                                     nextpnr   Check
 xor_global    none, a LUT between registers             silent    pass
 xor_fabric    clock left on fabric routing              flagged   fail
 shift_global  none, direct register connections         silent    fail
+shift_eco     none, shift_global after a change pass    silent    pass
 late_capture  capture clock delayed by five LUTs        silent    fail
 late_launch   none, launch clock delayed by five LUTs   flagged   pass
+fanout_eco    none, LUTs feeding three registers each,  silent    pass
+              after a change pass
+eco_bad_link  a change link to a cell that the          stops     error
+              netlist does not have
 ============  ========================================  ========  =====
 
 The check misses xor_fabric by 1.27 ns and late_capture by 2.78 ns, and
-nextpnr flags late_launch with a clock-to-clock delay of −0.90 ns.
+nextpnr flags late_launch with a clock-to-clock delay of −0.90 ns. After
+one change pass the shift chain meets the check with 0.087 ns to spare, and
+``scripts/check_buffers.py`` passes on its configuration and fails on a copy
+with one buffer's INIT word changed.
 
-15.5 Results
+15.5 Hold Fix
+-------------
+
+``flow/pnr.sh`` closes hold by engineering change passes after the first
+place and route, with spare LUTs, as follows.
+
+1. ``flow/spares.py`` adds 6,000 spare LUT4 cells (INIT 0xAAAA, Z = A,
+   input and output open) to the synthesized netlist, and every pass packs
+   that same netlist, so the packer makes the same cells with the same
+   names in each pass. Adding buffers to the netlist instead changes which
+   register the packer pairs with each LUT, and which names it gives the
+   carry chain cells that it makes, so a placement cannot be carried over
+   cell by cell.
+2. The first pass places and routes with the floorplan, and the check
+   lists the first link of every minimum path whose slack is below 0.1 ns
+   (``check_hold.py --eco``): the launching register and output, and the
+   cell and input that it reaches. The margin covers the changes that the
+   next route makes to connections it does not need to change.
+3. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
+   previous pass before placement, then makes one spare into a buffer for
+   each link listed so far: the spare's input takes the driver's net and
+   its output every input of the listed cell on that net. Inputs that a
+   slice shares between its registers or its RAM (clock enable, set/reset,
+   write enable) take one buffer for every such input on the net, so cells
+   that shared a control net still share one. Each spare in use moves to
+   the free LUT site nearest the cell that it feeds. Nothing is left to the
+   placer, and the router routes the whole design again.
+4. The check runs again; up to two change passes run while inputs miss,
+   each adding the links of the pass before. The last pass gives the
+   bitstream and every figure. ``scripts/check_buffers.py`` confirms in the
+   routed configuration that every spare in use is a LUT whose INIT is the
+   identity of one input, with that input routed.
+
+A LUT adds at least 0.153 ns at the fast corner and its routing, more than
+the 0.063 ns by which a direct connection in one tile misses. The buffers
+change no logic; they are LUTs of the identity function on paths between
+registers of one clock.
+
+15.6 Results
 ------------
 
 Every unit placed and routed out of context misses the check by 0.061 to
@@ -1058,7 +1106,7 @@ static placer and router2. map_scheduler has no register-to-register path
 on clk_bf. The whole device has not been routed with the dump, so its
 figures are not given.
 
-15.6 Not Covered
+15.7 Not Covered
 ----------------
 
 I/O registers are left out and are covered by the interface budgets (ACAM

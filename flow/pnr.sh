@@ -1,8 +1,20 @@
 #!/usr/bin/env bash
 # ============================================================================
-# pnr.sh   Place, route and pack the whole image on one seed
+# pnr.sh   Place, route, fix hold and pack the whole image on one seed
 # ============================================================================
 # Usage: flow/pnr.sh <netlist json> <lpf> <seed> <out folder> <python> [floorplan]
+#
+# Pass 1 places and routes the synthesized netlist with the floorplan. Where
+# the hold check (scripts/check_hold.py) finds inputs that miss hold plus
+# the assumed clock skew, an engineering change pass follows, up to
+# ECO_PASSES of them: nextpnr packs the same netlist again, keeps every cell
+# at its bel of the previous pass, makes one of the ECO_SPARES spare LUTs
+# (flow/spares.py, added to the netlist before the first pass) into a buffer
+# on the first link of each path within ECO_MARGIN ns of a miss in any
+# earlier pass, puts it on the free LUT site nearest its load
+# (flow/hold_eco.py) and routes. The folder of each pass is kept; the last
+# pass is copied to the out folder, which the figures read. A pass whose
+# inputs are unchanged is not run again.
 set -uo pipefail
 
 netlist=$1
@@ -11,27 +23,104 @@ seed=$3
 out=$4
 python=$5
 floorplan=${6-flow/floorplan.py}
+eco_passes=${ECO_PASSES-2}
+eco_margin=${ECO_MARGIN-0.1}
+spare_count=${ECO_SPARES-6000}
 mkdir -p "$out"
 
+# PNR_OPTIONS adds nextpnr options to a run
+read -r -a extra_options <<< "${PNR_OPTIONS-}"
+
+# Content of everything a pass reads, so a pass whose inputs are unchanged
+# is kept from an earlier run (file dates are not used)
+stamp_of() {
+  {
+    nextpnr-ecp5 --version 2>&1
+    echo "seed $seed options ${PNR_OPTIONS-} args $*"
+    sha256sum "$lpf" flow/post_route.py "$@" 2>/dev/null | cut -d' ' -f1
+  }
+}
+
+# One nextpnr run: netlist, folder, then its own options; the files that the
+# options read are passed in STAMP_FILES
+place_and_route() {
+  local json=$1 folder=$2
+  shift 2
+  local stamp
+  stamp=$({ stamp_of "$json" ${STAMP_FILES-}; echo "options $*"; } | sha256sum | cut -d' ' -f1)
+  if [ -f "$folder/stamp" ] && [ "$(cat "$folder/stamp")" = "$stamp" ] && \
+     grep -q "Program finished normally" "$folder/nextpnr.log" 2>/dev/null; then
+    echo "$(basename "$folder"): inputs unchanged, earlier run kept"
+    return 0
+  fi
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  ACAM_REPORT_DIR=$folder nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --lpf "$lpf" --json "$json" \
+    --placer static --router router2 --tmg-ripup --seed "$seed" "$@" "${extra_options[@]}" \
+    --post-route flow/post_route.py \
+    --textcfg "$folder/acam_top.config" \
+    --report "$folder/report.json" \
+    -l "$folder/nextpnr.log"
+  local status=$?
+  [ "$status" -eq 0 ] && echo "$stamp" > "$folder/stamp"
+  return $status
+}
+
 # ============================================================================
-# Place and route
+# Pass 1
 # ============================================================================
 
 # An empty sixth argument places without the floorplan
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
-# PNR_OPTIONS adds nextpnr options to a run
-read -r -a extra_options <<< "${PNR_OPTIONS-}"
+# Spare LUTs for the change passes, in every pass from the first
+spared=$out/acam_top.spares.json
+"$python" flow/spares.py --count "$spare_count" "$netlist" "$spared.part" > "$out/spares.txt" && \
+  mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
 
-ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --lpf "$lpf" --json "$netlist" \
-  --placer static --router router2 --tmg-ripup --seed "$seed" "${place_options[@]}" "${extra_options[@]}" \
-  --post-route flow/post_route.py \
-  --textcfg "$out/acam_top.config" \
-  --report "$out/report.json" \
-  -l "$out/nextpnr.log"
+STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass1" "${place_options[@]}"
 route_status=$?
+"$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" \
+  > "$out/pass1/hold.txt"
+hold_status=$?
+last=$out/pass1
+echo "pass 1: route $route_status, hold $hold_status"
+
+# ============================================================================
+# Hold engineering change passes
+# ============================================================================
+
+# Each pass packs the same netlist, keeps the previous pass's placement and
+# makes spares into buffers on every link listed so far (flow/hold_eco.py)
+pass=1
+: > "$out/eco_links.txt"
+while [ "$route_status" -eq 0 ] && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" ]; do
+  pass=$((pass + 1))
+  folder=$out/pass$pass
+  mkdir -p "$out/links"
+  cat "$last/eco_links.txt" >> "$out/eco_links.txt"
+  cp "$out/eco_links.txt" "$out/links/pass$pass.txt"
+  ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt \
+    STAMP_FILES="flow/hold_eco.py $last/bels.csv $out/links/pass$pass.txt" \
+    place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
+  route_status=$?
+  "$python" scripts/check_hold.py "$folder" --eco "$folder/eco_links.txt" --eco-margin "$eco_margin" \
+    > "$folder/hold.txt"
+  hold_status=$?
+  last=$folder
+  echo "pass $pass: route $route_status, hold $hold_status"
+done
+
+# The last pass is the result
+for file in acam_top.config report.json nextpnr.log hold.txt; do
+  if [ -f "$last/$file" ]; then cp "$last/$file" "$out/$file"; else rm -f "$out/$file"; fi
+done
+for file in "$last"/*.csv "$last"/*.txt; do
+  [ -f "$file" ] && cp "$file" "$out/"
+done
+echo "$last" > "$out/final_pass.txt"
 
 # ============================================================================
 # Pack
@@ -50,9 +139,7 @@ fi
 "$python" scripts/placement_png.py "$out/placement.csv" "$out/placement.png"
 "$python" scripts/timing_summary.py "$out"
 summary_status=$?
-"$python" scripts/check_hold.py "$out" > "$out/hold.txt"
-hold_status=$?
 cat "$out/hold.txt"
 
-echo "route $route_status, pack $pack_status, timing and crossings $summary_status, hold $hold_status"
+echo "route $route_status, pack $pack_status, timing and crossings $summary_status, hold $hold_status ($(basename "$last"))"
 [ "$route_status" -eq 0 ] && [ "$pack_status" -eq 0 ] && [ "$summary_status" -eq 0 ] && [ "$hold_status" -eq 0 ]

@@ -28,7 +28,7 @@ with open(os.path.join(report_dir, "placement.csv"), "w") as handle:
 # Bels
 # ============================================================================
 
-# Every placed cell and its bel, from which a later run can keep this
+# Every placed cell and its bel, from which a later pass keeps this
 # placement (flow/hold_eco.py)
 with open(os.path.join(report_dir, "bels.csv.part"), "w", newline="") as handle:
     writer = csv.writer(handle)

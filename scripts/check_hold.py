@@ -456,6 +456,7 @@ def check(design, args):
     print(f"{'domain':36s} {'launch':>7s} {'capture':>7s} {'arrival':>8s} {'required':>8s} {'slack':>7s} "
           f"{'nextpnr':>7s} {'covers':>7s}  verdict   worst endpoint")
     failures = []
+    eco_launches = set()
     unreached = 0
     failing_domains = 0
     for (root, edge), members in sorted(domains.items()):
@@ -472,6 +473,9 @@ def check(design, args):
                 worst = (slack, node, required)
             if slack < 0:
                 failures.append((slack, label, node, required, previous, arrival))
+            if args.eco and slack < args.eco_margin:
+                path = trace(previous, node)
+                eco_launches.add((path[0][0], path[0][1], path[1][0], path[1][1]))
         if worst is None:
             print(f"{label:36s} {len(members['launches']):7d} {len(members['captures']):7d}  "
                   f"no register-to-register path")
@@ -504,6 +508,12 @@ def check(design, args):
         for cell, port in path:
             print(f"      {cell}.{port}  ({design.cells[cell][0]})")
 
+    # First link of every minimum path below the margin (launching register
+    # and output, the cell and input that it reaches), for flow/hold_buffers.py
+    if args.eco:
+        pathlib.Path(args.eco).write_text("".join("\t".join(link) + "\n" for link in sorted(eco_launches)))
+        print(f"\n{len(eco_launches)} first links of paths within {args.eco_margin:.3f} ns written to {args.eco}")
+
     # Notes
     print(f"\nregister inputs with no launch in their own domain: {unreached}")
     print(f"I/O registers not checked here (interface budgets): {design.io_registers}")
@@ -517,6 +527,8 @@ def main():
     parser.add_argument("--skew", type=float, default=ASSUMED_SKEW_NS, help="assumed clock skew, ns")
     parser.add_argument("--timing-db", default=DEFAULT_TIMING_DB)
     parser.add_argument("--paths", type=int, default=10, help="failing paths to list")
+    parser.add_argument("--eco", help="file for the first links of minimum paths below the margin")
+    parser.add_argument("--eco-margin", type=float, default=0.1, help="slack margin for --eco, ns")
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
 

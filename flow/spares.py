@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spares.py   Spare LUTs for the hold engineering change passes
+# ============================================================================
+# Usage: spares.py --count N [--top MODULE] <netlist in> <netlist out>
+#
+# Adds N unconnected LUT4 cells, "hold_spare$<n>", each with INIT 0xAAAA
+# (Z = A), to the synthesized netlist. Every pass of flow/pnr.sh packs this
+# same netlist, so the packer makes the same cells with the same names in
+# each pass, and an engineering change pass (flow/hold_eco.py) turns spares
+# into hold buffers by connecting them, without packing anything anew. The
+# spares change no logic: until a pass connects one, its input and output
+# are open.
+
+import argparse
+import json
+import sys
+
+SPARE_INIT = "1010101010101010"    # Z = A
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist_in")
+    parser.add_argument("netlist_out")
+    parser.add_argument("--top", default="acam_top")
+    parser.add_argument("--count", type=int, required=True)
+    args = parser.parse_args()
+    with open(args.netlist_in) as handle:
+        netlist = json.load(handle)
+    module = netlist.get("modules", {}).get(args.top)
+    if module is None:
+        print(f"spares: {args.netlist_in} has no module {args.top}", file=sys.stderr)
+        return 1
+    cells = module["cells"]
+    if any(name.startswith("hold_spare$") for name in cells):
+        print(f"spares: {args.netlist_in} has spares already", file=sys.stderr)
+        return 1
+    next_bit = 1 + max(bit for cell in cells.values() for bits in cell["connections"].values()
+                       for bit in bits if isinstance(bit, int))
+    for index in range(args.count):
+        name = f"hold_spare${index}"
+        cells[name] = {
+            "hide_name": 0,
+            "type": "LUT4",
+            "parameters": {"INIT": SPARE_INIT},
+            "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": ["x"], "B": ["x"], "C": ["x"], "D": ["x"], "Z": [next_bit]},
+        }
+        module["netnames"][f"{name}$Z"] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
+        next_bit += 1
+    with open(args.netlist_out, "w") as handle:
+        json.dump(netlist, handle)
+    print(f"spares: {args.count} spare LUTs added")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
