@@ -141,5 +141,14 @@ fi
 summary_status=$?
 cat "$out/hold.txt"
 
-echo "route $route_status, pack $pack_status, timing and crossings $summary_status, hold $hold_status ($(basename "$last"))"
-[ "$route_status" -eq 0 ] && [ "$pack_status" -eq 0 ] && [ "$summary_status" -eq 0 ] && [ "$hold_status" -eq 0 ]
+# Port registers and pad delays, and the spares made buffers
+"$python" scripts/check_io.py "$out" > "$out/io.txt"
+io_status=$?
+tail -n 3 "$out/io.txt"
+"$python" scripts/check_buffers.py "$out" > "$out/buffers.txt"
+buffers_status=$?
+cat "$out/buffers.txt"
+
+echo "route $route_status, pack $pack_status, timing and crossings $summary_status, hold $hold_status ($(basename "$last")), io $io_status, buffers $buffers_status"
+[ "$route_status" -eq 0 ] && [ "$pack_status" -eq 0 ] && [ "$summary_status" -eq 0 ] && [ "$hold_status" -eq 0 ] && \
+  [ "$io_status" -eq 0 ] && [ "$buffers_status" -eq 0 ]
