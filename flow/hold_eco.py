@@ -102,6 +102,7 @@ spares.sort(key=lambda name: int(name.split("$")[1]))
 done = set()
 moved = set()
 used = []
+changed_nets = set()
 for driver, driver_port, sink, sink_port in links:
     net = port_net(ctx.cells[driver], driver_port)
     if net is None:
@@ -138,6 +139,7 @@ for driver, driver_port, sink, sink_port in links:
         if output is None or port_net(ctx.cells[spare], "A") is not None:
             raise RuntimeError(f"hold_eco: spare {spare} is not open")
         ctx.connectPort(net.name, spare, "A")
+        changed_nets.update((net.name, output.name))
         for cell_name, port in inputs:
             ctx.disconnectPort(cell_name, port)
             ctx.connectPort(output.name, cell_name, port)
@@ -177,6 +179,11 @@ for spare, load in used:
         ctx.unbindBel(bel)
     else:
         raise RuntimeError(f"hold_eco: no free LUT site within {REACH} tiles of {load} for {spare}")
+
+# The nets this pass changed, which flow/hold_route.py leaves to the router
+with open(os.path.join(os.environ["ACAM_REPORT_DIR"], "eco_nets.txt"), "w") as handle:
+    for net_name in sorted(changed_nets):
+        handle.write(f"{net_name}\n")
 
 print(f"hold_eco: {kept} cells kept at their earlier bels; {len(used)} of {len(spares)} spare LUTs "
       f"made hold buffers on {len(links)} listed links and moved beside their loads")
