@@ -1058,12 +1058,13 @@ place and route, with spare LUTs, as follows.
    that shared a control net still share one. Each spare in use moves to
    the free LUT site nearest the cell that it feeds. Nothing is left to the
    placer. Before routing, ``flow/hold_route.py`` gives every net that the
-   pass did not change its route of the previous pass, fixed, or free to be
-   ripped up where it runs through a tile in which a changed net starts or
-   ends, so the router routes the changed nets and the clocks and the
-   minimum delays of the other connections stay as the check measured them.
-   Routed again from scratch, those connections take other routes, and in a
-   shift chain of 1,024 registers 39 inputs outside the margin then miss.
+   pass did not change its route of the previous pass, at a strength that
+   the router may still rip up where a changed net needs the wires, so the
+   router routes the changed nets and the clocks, and the minimum delays of
+   the other connections mostly stay as the check measured them. Routed
+   again from scratch, those connections take other routes, and in a shift
+   chain of 1,024 registers 39 inputs outside the margin then miss. Fixed
+   routes left arcs of changed nets unroutable on the whole device.
 4. The check runs again; up to two change passes run while inputs miss,
    each adding the links of the pass before. The last pass gives the
    bitstream and every figure. ``scripts/check_buffers.py`` confirms in the

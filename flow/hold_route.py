@@ -7,26 +7,14 @@
 # previous pass, read from ACAM_ECO_ROUTES (the routes.csv that
 # flow/post_route.py writes), so the router routes only the changed nets and
 # the clocks, and the minimum delays of the other connections stay as the
-# check measured them. Such a route is fixed, except where it runs through a
-# tile where a changed net starts or ends, where a buffer may need the local
-# wires: there the router may rip it up. A net whose earlier wires are no
-# longer free is left to the router. The changed nets are those that
-# hold_eco.py lists in eco_nets.txt in the pass folder (ACAM_REPORT_DIR).
+# check measured them. The routes are bound at a strength that the router
+# may still rip up where a changed net needs their wires; fixed, they left
+# arcs of changed nets unroutable. A net whose earlier wires are no longer
+# free is left to the router. The changed nets are those that hold_eco.py
+# lists in eco_nets.txt in the pass folder (ACAM_REPORT_DIR).
 
 import csv
 import os
-
-
-def loads_of(net):
-    """Loads of a net; the store that holds them keeps empty slots of removed loads."""
-    users = net.users
-    loads = []
-    for index in range(len(users)):
-        try:
-            loads.append(users[index])
-        except RuntimeError:
-            continue
-    return loads
 
 
 routes = {}
@@ -46,29 +34,12 @@ if not complete:
 with open(os.path.join(os.environ["ACAM_REPORT_DIR"], "eco_nets.txt")) as handle:
     changed = {line.strip() for line in handle if line.strip()}
 
-# The tiles where the changed nets start and end: a net of the previous
-# pass that runs through one of them may hold the local wires a buffer
-# needs there, so it is left to the router as well.
-def tile_of(name):
-    return "/".join(name.split("/")[:2]) + "/"
-
-
-eco_tiles = set()
-for name, net in ctx.nets:
-    if name not in changed:
-        continue
-    cells = [net.driver.cell] + [load.cell for load in loads_of(net)]
-    eco_tiles.update(tile_of(cell.bel) for cell in cells if cell is not None and cell.bel is not None)
-
-kept = refused = local = 0
+kept = refused = 0
 for name, net in ctx.nets:
     if name.startswith("$glbnet$") or name in changed or name not in routes:
         continue
     entries = routes[name]
-    strength = STRENGTH_USER
-    if any(tile_of(wire) in eco_tiles for wire, _ in entries):
-        strength = STRENGTH_STRONG
-        local += 1
+    strength = STRENGTH_STRONG
     sources = [wire for wire, pip in entries if pip == ""]
     pips = [pip for _, pip in entries if pip != ""]
     if len(sources) != 1 or not ctx.checkWireAvail(sources[0]) or \
@@ -90,6 +61,5 @@ for name, net in ctx.nets:
     ctx.unbindWire(sources[0])
     refused += 1
 
-print(f"hold_route: {kept} nets keep their earlier routes, {local} of them through a tile of a changed "
-      f"net and free to be ripped up; {len(changed)} changed and {refused} whose wires are taken are "
-      f"left to the router")
+print(f"hold_route: {kept} nets keep their earlier routes; {len(changed)} changed and {refused} whose "
+      f"wires are taken are left to the router")
