@@ -1008,7 +1008,11 @@ therefore not taken as evidence, and only ``scripts/check_hold.py`` decides.
 ``tests/cases/hold/run_cases.sh`` places and routes the cases below and
 fails unless nextpnr and the check give the listed verdicts. The eco cases
 run one engineering change pass (Section 15.5) after the first run, with
-every link within 0.3 ns of a miss.
+every link within 0.3 ns of a miss and every link at risk of a shorter
+route. The margin is wider than the flow's, because the cases run one pass
+where the flow runs up to three: with no margin, one pass on the shift
+chain leaves three inputs missing by up to 0.020 ns, whose routes became
+shorter than any of their kind in the first run.
 
 ============  ========================================  ========  =====
 Case          Fault                                     nextpnr   Check
@@ -1044,11 +1048,20 @@ place and route, with spare LUTs, as follows.
    register the packer pairs with each LUT, and which names it gives the
    carry chain cells that it makes, so a placement cannot be carried over
    cell by cell.
-2. The first pass places and routes with the floorplan, and the check
-   lists the first link of every minimum path whose slack is below 0.1 ns
-   (``check_hold.py --eco``): the launching register and output, and the
-   cell and input that it reaches. The margin covers the changes that the
-   next route makes to connections it does not need to change.
+2. The first pass places and routes with the floorplan. The check then
+   lists (``check_hold.py --eco --eco-bound``) the first link of every
+   minimum path that misses, the launching register and output and the
+   cell and input that it reaches, and after them the first link of every
+   path that would miss if each of its connections took the shortest route
+   that any connection of the same kind has in that run. Two connections
+   are of one kind when their drivers sit at the same site of their tiles
+   (slice, and register or LUT) and drive from the same output, their loads
+   likewise, and the load's tile lies at the same offset from the driver's.
+   A change pass routes the whole design again, and a connection may then
+   take a shorter route than it had; the shortest route of its kind in the
+   same design is the evidence of what it may take. The links at risk are
+   listed by their slack at those routes, so that a pass that runs out of
+   spares has buffered the links that miss now and those at most risk.
 3. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
    previous pass before placement, then makes one spare into a buffer for
    each link listed so far: the spare's input takes the driver's net and
@@ -1057,16 +1070,15 @@ place and route, with spare LUTs, as follows.
    write enable) take one buffer for every such input on the net, so cells
    that shared a control net still share one. Each spare in use moves to
    the free LUT site nearest the cell that it feeds. Nothing is left to the
-   placer. Before routing, ``flow/hold_route.py`` gives every net that the
-   pass did not change its route of the previous pass, at a strength that
-   the router may still rip up where a changed net needs the wires, so the
-   router routes the changed nets and the clocks, and the minimum delays of
-   the other connections mostly stay as the check measured them. Routed
-   again from scratch, those connections take other routes, and in a shift
-   chain of 1,024 registers 39 inputs outside the margin then miss. Fixed
-   routes left arcs of changed nets unroutable on the whole device.
-4. The check runs again; up to two change passes run while inputs miss,
-   each adding the links of the pass before. The last pass gives the
+   placer, and the router routes the whole design again. Keeping the
+   earlier routes of the nets that a pass leaves alone was tried and
+   dropped: with those routes fixed an arc of a changed net had no path
+   left, and with them free to be ripped up router2's overuse grew from one
+   iteration to the next.
+4. The check runs again; up to three change passes run while inputs miss.
+   The list of each pass is the list of the pass before with the new links
+   after it, so every spare keeps the link it had and a link that names a
+   buffer of an earlier pass still finds it. The last pass gives the
    bitstream and every figure. ``scripts/check_buffers.py`` confirms in the
    routed configuration that every spare in use is a LUT whose INIT is the
    identity of one input, with that input routed.
@@ -1125,5 +1137,5 @@ the design has none. A clock made in logic with two or more live inputs
 becomes a domain of its own, and the design has none. Each LUT is taken at
 its fastest input, and the carry chain at the faster of its even and odd
 halves. The 0.42 ns primary clock skew is an assumed figure and is the only
-source of every failure in Section 15.5, and no data-sheet figure for the
+source of every failure in Section 15.6, and no data-sheet figure for the
 skew within a quadrant, a row or a tile is used.

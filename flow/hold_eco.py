@@ -102,7 +102,7 @@ spares.sort(key=lambda name: int(name.split("$")[1]))
 done = set()
 moved = set()
 used = []
-changed_nets = set()
+short = 0
 for driver, driver_port, sink, sink_port in links:
     net = port_net(ctx.cells[driver], driver_port)
     if net is None:
@@ -133,13 +133,13 @@ for driver, driver_port, sink, sink_port in links:
             continue
         done.add(key)
         if len(used) == len(spares):
-            raise RuntimeError(f"hold_eco: all {len(spares)} spare LUTs are in use")
+            short += 1
+            continue
         spare = spares[len(used)]
         output = port_net(ctx.cells[spare], "F")
         if output is None or port_net(ctx.cells[spare], "A") is not None:
             raise RuntimeError(f"hold_eco: spare {spare} is not open")
         ctx.connectPort(net.name, spare, "A")
-        changed_nets.update((net.name, output.name))
         for cell_name, port in inputs:
             ctx.disconnectPort(cell_name, port)
             ctx.connectPort(output.name, cell_name, port)
@@ -180,10 +180,7 @@ for spare, load in used:
     else:
         raise RuntimeError(f"hold_eco: no free LUT site within {REACH} tiles of {load} for {spare}")
 
-# The nets this pass changed, which flow/hold_route.py leaves to the router
-with open(os.path.join(os.environ["ACAM_REPORT_DIR"], "eco_nets.txt"), "w") as handle:
-    for net_name in sorted(changed_nets):
-        handle.write(f"{net_name}\n")
-
 print(f"hold_eco: {kept} cells kept at their earlier bels; {len(used)} of {len(spares)} spare LUTs "
       f"made hold buffers on {len(links)} listed links and moved beside their loads")
+if short:
+    print(f"hold_eco: WARNING: {short} buffers listed beyond the last spare were not made")

@@ -12,10 +12,9 @@
 # (flow/spares.py, added to the netlist before the first pass) into a buffer
 # on the first link of each path within ECO_MARGIN ns of a miss in any
 # earlier pass, puts it on the free LUT site nearest its load
-# (flow/hold_eco.py), gives every net it did not change its earlier route
-# (flow/hold_route.py) and routes the rest. The folder of each pass is kept; the last
-# pass is copied to the out folder, which the figures read. A pass whose
-# inputs are unchanged is not run again.
+# (flow/hold_eco.py) and routes the whole design again. The folder of each
+# pass is kept; the last pass is copied to the out folder, which the figures
+# read. A pass whose inputs are unchanged is not run again.
 set -uo pipefail
 
 netlist=$1
@@ -24,8 +23,8 @@ seed=$3
 out=$4
 python=$5
 floorplan=${6-flow/floorplan.py}
-eco_passes=${ECO_PASSES-2}
-eco_margin=${ECO_MARGIN-0.1}
+eco_passes=${ECO_PASSES-3}
+eco_margin=${ECO_MARGIN-0.0}
 spare_count=${ECO_SPARES-6000}
 mkdir -p "$out"
 
@@ -83,7 +82,7 @@ spared=$out/acam_top.spares.json
 
 STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass1" "${place_options[@]}"
 route_status=$?
-"$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" \
+"$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
   > "$out/pass1/hold.txt"
 hold_status=$?
 last=$out/pass1
@@ -103,11 +102,11 @@ while [ "$route_status" -eq 0 ] && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$e
   mkdir -p "$out/links"
   cat "$last/eco_links.txt" >> "$out/eco_links.txt"
   cp "$out/eco_links.txt" "$out/links/pass$pass.txt"
-  ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt ACAM_ECO_ROUTES=$last/routes.csv \
-    STAMP_FILES="flow/hold_eco.py flow/hold_route.py $last/bels.csv $last/routes.csv $out/links/pass$pass.txt" \
-    place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py --pre-route flow/hold_route.py
+  ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt \
+    STAMP_FILES="flow/hold_eco.py $last/bels.csv $out/links/pass$pass.txt" \
+    place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
   route_status=$?
-  "$python" scripts/check_hold.py "$folder" --eco "$folder/eco_links.txt" --eco-margin "$eco_margin" \
+  "$python" scripts/check_hold.py "$folder" --eco "$folder/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
     > "$folder/hold.txt"
   hold_status=$?
   last=$folder

@@ -38,18 +38,6 @@ with open(os.path.join(report_dir, "bels.csv.part"), "w", newline="") as handle:
             writer.writerow([name, cell.type, cell.bel])
 os.replace(os.path.join(report_dir, "bels.csv.part"), os.path.join(report_dir, "bels.csv"))
 
-# The routing of every net, wire by wire with the pip that drives it (empty
-# for the source wire), from which a later pass keeps the routes of the
-# nets that it does not change (flow/hold_route.py)
-with open(os.path.join(report_dir, "routes.csv.part"), "w", newline="") as handle:
-    writer = csv.writer(handle)
-    writer.writerow(["net", "wire", "pip"])
-    for name, net in ctx.nets:
-        for wire, pip_map in net.wires:
-            writer.writerow([name, wire, pip_map.pip if pip_map.pip is not None else ""])
-    writer.writerow(["", "end", ""])
-os.replace(os.path.join(report_dir, "routes.csv.part"), os.path.join(report_dir, "routes.csv"))
-
 # ============================================================================
 # I/O and PLL sites
 # ============================================================================

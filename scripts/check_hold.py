@@ -176,6 +176,25 @@ def read_cells(path):
     return cells
 
 
+def read_sites(path):
+    """Site of each cell within its tile, the bel name without the tile."""
+    sites = {}
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.reader(handle)
+            if next(reader, None) != ["cell", "type", "bel"]:
+                raise CheckError(f"{path}: unexpected header")
+            for row in reader:
+                if len(row) != 3 or row[2].count("/") != 2:
+                    raise CheckError(f"{path}: unparsed row {row}")
+                sites[row[0]] = row[2].split("/")[2]
+    except OSError as error:
+        raise CheckError(f"{path}: {error}")
+    if not sites:
+        raise CheckError(f"{path}: no cells")
+    return sites
+
+
 def read_arcs(path):
     arcs = []
     trailer = None
@@ -228,6 +247,7 @@ class Design:
             if driver:
                 self.fanout[(driver, driver_port)].append((sink, sink_port, fast, route))
                 self.connected[driver].add(driver_port)
+        self.sites = {}
         self.launches = []
         self.captures = []
         self.combinational = collections.defaultdict(list)
@@ -418,6 +438,45 @@ def path_delay(design, path, start):
     return fast, slow
 
 
+def route_bounds(design):
+    """Shortest fast route delay in the design for each kind of link.
+
+    A link's kind is the site of its driver within its tile (the slice and
+    register or LUT, from bels.csv) and its output, the same for its load,
+    and the columns and rows from the driver's tile to the load's. A change pass routes the
+    whole design again, and a link may then take a route as short as the
+    shortest one of its kind anywhere in this run."""
+    bounds = {}
+    for (driver, driver_port), loads in design.fanout.items():
+        for sink, sink_port, fast, _ in loads:
+            kind = link_kind(design, driver, driver_port, sink, sink_port)
+            if kind is not None:
+                bounds[kind] = min(fast, bounds.get(kind, math.inf))
+    return bounds
+
+
+def link_kind(design, driver, driver_port, sink, sink_port):
+    here, there = design.cells[driver][2], design.cells[sink][2]
+    if here is None or there is None:
+        return None
+    sites = design.sites
+    return (sites.get(driver), driver_port, sites.get(sink), sink_port,
+            there[0] - here[0], there[1] - here[1])
+
+
+def bounded(design, bounds):
+    """The design with every route at the shortest of its kind."""
+    fanout = collections.defaultdict(list)
+    for (driver, driver_port), loads in design.fanout.items():
+        for sink, sink_port, fast, route in loads:
+            kind = link_kind(design, driver, driver_port, sink, sink_port)
+            fanout[(driver, driver_port)].append((sink, sink_port, bounds.get(kind, fast), route))
+    copy = object.__new__(Design)
+    copy.__dict__.update(design.__dict__)
+    copy.fanout = fanout
+    return copy
+
+
 def tiles_apart(design, first, last):
     here, there = design.cells[first][2], design.cells[last][2]
     if here is None or there is None:
@@ -457,12 +516,23 @@ def check(design, args):
           f"{'nextpnr':>7s} {'covers':>7s}  verdict   worst endpoint")
     failures = []
     eco_launches = set()
+    eco_bound_launches = {}
     unreached = 0
     failing_domains = 0
+    shortest = bounded(design, route_bounds(design)) if args.eco and args.eco_bound else None
     for (root, edge), members in sorted(domains.items()):
         label = f"{edge}edge {root}"
         sources = [(node, time, "launch") for node, time in members["launches"]]
         arrival, previous = minimum_arrival(design, sources)
+        # Links that miss once every route is as short as the shortest of its kind
+        if shortest is not None:
+            short_arrival, short_previous = minimum_arrival(shortest, sources)
+            for node, required in members["captures"]:
+                if node in short_arrival and short_arrival[node] < required:
+                    path = trace(short_previous, node)
+                    link = (path[0][0], path[0][1], path[1][0], path[1][1])
+                    eco_bound_launches[link] = min(short_arrival[node] - required,
+                                                   eco_bound_launches.get(link, math.inf))
         worst = None
         for node, required in members["captures"]:
             if node not in arrival:
@@ -510,9 +580,17 @@ def check(design, args):
 
     # First link of every minimum path below the margin (launching register
     # and output, the cell and input that it reaches), for flow/hold_buffers.py
+    # Links below the margin come first and then the others by their slack
+    # at the shortest routes, so a change pass that runs out of spares has
+    # buffered those that matter most
     if args.eco:
-        pathlib.Path(args.eco).write_text("".join("\t".join(link) + "\n" for link in sorted(eco_launches)))
+        extra = sorted((link for link in eco_bound_launches if link not in eco_launches),
+                       key=lambda link: (eco_bound_launches[link], link))
+        pathlib.Path(args.eco).write_text("".join("\t".join(link) + "\n" for link in sorted(eco_launches) + extra))
         print(f"\n{len(eco_launches)} first links of paths within {args.eco_margin:.3f} ns written to {args.eco}")
+        if args.eco_bound:
+            print(f"{len(extra)} more first links of paths that miss with every route at the shortest of "
+                  f"its kind ({len(eco_bound_launches)} such paths' links in all)")
 
     # Notes
     print(f"\nregister inputs with no launch in their own domain: {unreached}")
@@ -529,6 +607,9 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="failing paths to list")
     parser.add_argument("--eco", help="file for the first links of minimum paths below the margin")
     parser.add_argument("--eco-margin", type=float, default=0.1, help="slack margin for --eco, ns")
+    parser.add_argument("--eco-bound", action="store_true",
+                        help="with --eco, also list the links of paths that miss with every route as short "
+                             "as the shortest route of its kind in the design")
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
 
@@ -545,6 +626,8 @@ def main():
         cells = read_cells(folder / "hold_cells.csv")
         arcs, dump_seconds = read_arcs(folder / "hold_arcs.csv")
         design = Design(cells, arcs, timing)
+        if args.eco_bound:
+            design.sites = read_sites(folder / "bels.csv")
         if design.unmodelled:
             listed = ", ".join(f"{name} ({count})" for name, count in sorted(design.unmodelled.items()))
             raise CheckError(f"no hold model for cell types {listed}")

@@ -40,17 +40,17 @@ while IFS=$'\t' read -r name top mode options eco expect_tool expect_check _; do
     rm -rf "$first"
     mkdir -p "$first"
     mv "$out"/*.csv "$out/nextpnr.log" "$first/"
-    "$python" "$root/scripts/check_hold.py" "$first" --eco "$first/eco_links.txt" --eco-margin 0.3 > "$first/hold.txt"
+    "$python" "$root/scripts/check_hold.py" "$first" --eco "$first/eco_links.txt" --eco-margin 0.3 --eco-bound > "$first/hold.txt"
     # eco-bad names a sink cell that the netlist does not have
     if [ "$eco" = eco-bad ]; then
       awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { $3 = "no_such_cell" } { print }' "$first/eco_links.txt" \
         > "$first/eco_links.bad" && mv "$first/eco_links.bad" "$first/eco_links.txt"
     fi
-    ACAM_ECO_BELS=$first/bels.csv ACAM_ECO_LINKS=$first/eco_links.txt ACAM_ECO_ROUTES=$first/routes.csv \
+    ACAM_ECO_BELS=$first/bels.csv ACAM_ECO_LINKS=$first/eco_links.txt \
       ACAM_REPORT_DIR=$out \
       nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
       --json "$out/$top.json" --placer static --router router2 --seed 1 \
-      --pre-place "$root/flow/hold_eco.py" --pre-route "$root/flow/hold_route.py" \
+      --pre-place "$root/flow/hold_eco.py" \
       --post-route "$root/flow/post_route.py" \
       --textcfg "$out/$top.config" -l "$out/nextpnr.log" -q > /dev/null 2>&1
   fi
