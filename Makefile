@@ -5,7 +5,7 @@
 BUILD      ?= build
 PYTHON     ?= /usr/bin/python3
 JOBS       ?= 8
-SEED       ?= 1
+SEED       ?= 4
 TOP        := acam_top
 
 DEVICE     := --85k --package CABGA381 --speed 8

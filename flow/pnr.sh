@@ -12,9 +12,14 @@
 # (flow/spares.py, added to the netlist before the first pass) into a buffer
 # on the first link of each path within ECO_MARGIN ns of a miss in any
 # earlier pass, puts it on the free LUT site nearest its load
-# (flow/hold_eco.py) and routes the whole design again. The folder of each
-# pass is kept; the last pass is copied to the out folder, which the figures
-# read. A pass whose inputs are unchanged is not run again.
+# (flow/hold_eco.py) and routes the whole design again. Passes go on while
+# hold fails and the previous pass was routed, whether or not it met its
+# clocks, and stop at the first pass that meets hold: that pass is the
+# result, and its clocks are not routed again. A change pass whose router
+# has not finished in ECO_TIMEOUT seconds is stopped and counts as
+# unrouted. The folder of each pass is kept; the last pass is copied to the
+# out folder, which the figures read. A pass whose inputs are unchanged is
+# not run again.
 set -uo pipefail
 
 netlist=$1
@@ -23,7 +28,8 @@ seed=$3
 out=$4
 python=$5
 floorplan=${6-flow/floorplan.py}
-eco_passes=${ECO_PASSES-3}
+eco_passes=${ECO_PASSES-6}
+eco_timeout=${ECO_TIMEOUT-3600}
 eco_margin=${ECO_MARGIN-0.0}
 spare_count=${ECO_SPARES-6000}
 mkdir -p "$out"
@@ -48,14 +54,16 @@ place_and_route() {
   shift 2
   local stamp
   stamp=$({ stamp_of "$json" ${STAMP_FILES-}; echo "options $*"; } | sha256sum | cut -d' ' -f1)
-  if [ -f "$folder/stamp" ] && [ "$(cat "$folder/stamp")" = "$stamp" ] && \
+  if [ -f "$folder/stamp" ] && [ "$(head -n 1 "$folder/stamp")" = "$stamp" ] && \
      grep -q "Program finished normally" "$folder/nextpnr.log" 2>/dev/null; then
     echo "$(basename "$folder"): inputs unchanged, earlier run kept"
-    return 0
+    local kept_status
+    kept_status=$(sed -n 2p "$folder/stamp")
+    return "${kept_status:-0}"
   fi
   rm -rf "$folder"
   mkdir -p "$folder"
-  ACAM_REPORT_DIR=$folder nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  ACAM_REPORT_DIR=$folder ${LIMIT-} nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --lpf "$lpf" --json "$json" \
     --placer static --router router2 --tmg-ripup --seed "$seed" "$@" "${extra_options[@]}" \
     --post-route flow/post_route.py \
@@ -63,8 +71,16 @@ place_and_route() {
     --report "$folder/report.json" \
     -l "$folder/nextpnr.log"
   local status=$?
-  [ "$status" -eq 0 ] && echo "$stamp" > "$folder/stamp"
+  # A run that finished is kept with its exit status, a missed clock included
+  grep -q "Program finished normally" "$folder/nextpnr.log" 2>/dev/null && \
+    printf '%s\n%s\n' "$stamp" "$status" > "$folder/stamp"
   return $status
+}
+
+# A pass is routed when nextpnr finished and wrote the configuration; a
+# missed clock is its only error then
+routed() {
+  grep -q "Program finished normally" "$1/nextpnr.log" 2>/dev/null && [ -f "$1/acam_top.config" ]
 }
 
 # ============================================================================
@@ -96,7 +112,7 @@ echo "pass 1: route $route_status, hold $hold_status"
 # makes spares into buffers on every link listed so far (flow/hold_eco.py)
 pass=1
 : > "$out/eco_links.txt"
-while [ "$route_status" -eq 0 ] && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" ]; do
+while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" ]; do
   pass=$((pass + 1))
   folder=$out/pass$pass
   mkdir -p "$out/links"
@@ -104,8 +120,9 @@ while [ "$route_status" -eq 0 ] && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$e
   cp "$out/eco_links.txt" "$out/links/pass$pass.txt"
   ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt \
     STAMP_FILES="flow/hold_eco.py $last/bels.csv $out/links/pass$pass.txt" \
-    place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
+    LIMIT="timeout $eco_timeout" place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
   route_status=$?
+  [ "$route_status" -eq 124 ] && echo "pass $pass: router stopped after $eco_timeout s"
   "$python" scripts/check_hold.py "$folder" --eco "$folder/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
     > "$folder/hold.txt"
   hold_status=$?
