@@ -227,8 +227,8 @@ only where its named test or run was made in full and passed.
      - covered
    * - S1
      - routed check of every Gray pointer and the written count on the
-       whole device (commit 24f13e4, seed 3): worst 1.65 ns against
-       8.0 ns; the check
+       whole device (commit a71e957, seeds 4, 2 and 3): worst 1.20 ns
+       against bounds of 8.0 and 10.0 ns; the check
        fails on a copy with one bit at 9.5 ns
      - covered
    * - S2

@@ -122,7 +122,7 @@ compressed or not. Without them, two stand-in designs on the image's CLK25
 and IRQ pins are built with yosys, nextpnr-ecp5 and ecppack (the shipping
 stand-in is a counter, the upgrade stand-in adds one initialised EBR).
 ``make flash-release`` builds the same images from the routed shipping
-bitstream of the committed seed (``build/pnr/seed3/acam_top.bit``) into
+bitstream of the committed seed (``build/pnr/seed4/acam_top.bit``) into
 ``build/flash/release``, with the stand-in upgrade, because the field
 upgrade is not built. ``make flash-faults`` runs the decoder on faulty
 images. The outputs are
@@ -219,9 +219,18 @@ upgraded.bin, 8 bytes at 0x100000 set to      primary-incomplete              1
 0xA5
 ============================================  ==============================  ======
 
+``make flash-release`` on the routed image of commit a71e957, seed 4
+(runs/pnr-seeds-a71e957), gives a factory flash whose primary image ends
+at 0x220D53 and whose golden copy runs from 0x300000 to 0x520D53, both
+13,294 frames with 131 EBR and matching the routed bitstream, and the
+check passes. The decoded boot gives the primary image on the factory
+flash, the golden image when the primary region is erased, and the golden
+image after a corrupted or interrupted install (CRC error after frame
+7229). The upgraded flash still carries the one-EBR stand-in as its
+primary image, because the field upgrade is not built.
+
 The decoder parser was checked against ecppack output. It reads plain and
 compressed bitstreams with every CRC matching, decodes a BOOTADDR set by
 ``ecppack --bootaddr``, and finds the same configuration in the compressed
-and uncompressed forms of one design. The routed shipping and upgrade
-images have not been through the flow, and no flash has been programmed or
-booted.
+and uncompressed forms of one design. The upgrade image has not been
+built, and no flash has been programmed or booted.

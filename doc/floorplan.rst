@@ -124,4 +124,11 @@ that crosses 5.93 ns of routing into its lane.
 The hold engineering change passes (Design Specification, Section 15.5)
 keep every cell of the first pass at its bel, so they keep this floorplan,
 and move only the spare LUTs that they make into hold buffers, each to the
-free LUT site nearest its load. The spares carry no region.
+free LUT site nearest its load. The spares carry no region. With these
+passes, seeds 4, 2 and 3 of commit a71e957 meet every clock and hold
+(runs/pnr-seeds-a71e957); seed 4 is the shipping image, with clk_bf at
+129.25 MHz limited by 6.98 ns of routing from the map store's copy
+register to its drain start. On seed 1 the first change pass did not
+route: the overuse stayed where lane 11, the register file and the map
+scheduler meet, near (100 to 105, 57 to 60), where 78% of the LUT sites
+hold logic and 70 buffers were added beside their loads.

@@ -47,6 +47,28 @@ VID_LV        A15   1     out     8 mA, fast, no pull          line valid, high
 SPI_MISO is driven only while CS_N is low and is high impedance otherwise,
 so the host must provide a pull resistor if it needs a defined idle level.
 
+The routed run of commit a71e957, seed 4 (runs/pnr-seeds-a71e957) places
+the registers of the host pins as listed below. ``make io-check`` takes the
+figures from the run with ``scripts/check_io.py``, and Sections 3.3 and 5.1
+use them. The routed delay is the net between the pad buffer and the
+register, or the I/O-cell wiring for a register in the I/O cell. Every
+fabric register of the table is clocked by clk_fe.
+
+=====================  ===========================  ============  ============
+Signal                 Register                     Placed in     Routed
+=====================  ===========================  ============  ============
+SPI_SCLK, SPI_CS_N,    first synchronizer flop      fabric        2.32 to
+SPI_MOSI                                                          5.28 ns
+TRIGGER                first synchronizer flop      fabric        5.72 ns
+SPI_MISO data          output flop                  fabric        6.73 ns
+SPI_MISO enable        enable flop and one LUT      fabric        3.46 ns
+IRQ                    output flop                  fabric        7.03 ns
+RESET_N                none, reset synchronizers    fabric        6.23 to
+                                                                  6.39 ns
+VID_D, VID_FV, VID_LV  output register, clk_host    own SIOLOGIC  0.100 ns
+VID_PCLK               ODDRX1F, clk_host            own SIOLOGIC  0.100 ns
+=====================  ===========================  ============  ============
+
 3. SPI Register Port
 ====================
 
@@ -116,37 +138,43 @@ t_LAG       last SCLK fall to CS_N rise                       20 ns   —
 t_CSH       CS_N high between frames                          40 ns   —
 t_SU        MOSI setup to SCLK rise                           5 ns    —
 t_HD        MOSI hold after SCLK rise                         30 ns   —
-t_V         MISO valid after SCLK rise, bits 30 to 0          —       76 ns
-t_VW        MISO valid after the SCLK rise that ends the      —       116 ns
+t_V         MISO valid after SCLK rise, bits 30 to 0          —       87 ns
+t_VW        MISO valid after the SCLK rise that ends the      —       127 ns
             address or the previous word, bit 31
 t_HO        MISO held after SCLK rise                         39 ns   —
-t_EN        MISO driven after CS_N fall                       —       76 ns
-t_DIS       MISO released after CS_N rise                     —       76 ns
+t_EN        MISO driven after CS_N fall                       —       87 ns
+t_DIS       MISO released after CS_N rise                     —       87 ns
 ==========  ================================================  ======  ======
 
-The limits are derived from the figures below. The pad figures, their skew
-and the host setup time are assumed, not measured.
+The limits are derived from the figures below. The routed figures are the
+worst of Section 2 with the input buffer (0.97 ns) and the flop clock to
+output (0.40 ns) of the timing model added. The MISO buffer into its load,
+the input skew and the host setup time are assumed, not measured. Of the
+assumed skew, 2.96 ns is the spread of the routed input paths.
 
 ===============================================================  =========
 Term                                                             Value
 ===============================================================  =========
-Input pad and routing to the first synchronizer flop (assumed)   2.5 ns
+Input buffer and routing to the first synchronizer (routed)      6.25 ns
 Skew between the SCLK, CS_N and MOSI input paths (assumed)       up to 9 ns
 Flop setup and hold window with clock jitter (assumed)           1.0 ns
 Synchronizer sampling uncertainty                                T = 20 ns
 Two synchronizer stages and the acting register                  2T = 40 ns
 Register file read and load of the word                          2T = 40 ns
-Flop to MISO pin, LVCMOS33 8 mA slow slew, 15 pF (assumed)       12 ns
+MISO flop clock to output and routing to the buffer (routed)     7.13 ns
+MISO buffer, LVCMOS33 8 mA slow slew, 15 pF (assumed)            12 ns
 Host MISO setup before SCLK rise (assumed)                       10 ns
 ===============================================================  =========
 
-t_V is at most 2.5 + 1.0 + 20 + 40 + 12 = 75.5 ns, and t_EN and t_DIS
-follow the same path from CS_N. t_VW adds the register file, 115.5 ns. The
-host takes MISO on the next rising edge, so a read needs an SCLK period of
-at least 115.5 + 10 = 125.5 ns, whatever the duty cycle. The worst case at
-5 MHz is the first bit of a word, with 200 − 125.5 = 74.5 ns of margin. The
-pad, board and host figures of that path add up to 24.5 ns, and they would
-have to grow to four times that before the margin is used up. MISO changes
+t_V is at most 6.25 + 1.0 + 20 + 40 + 7.13 + 12 = 86.38 ns, and t_EN and
+t_DIS follow the same path from CS_N, whose enable flop reaches the buffer
+sooner than the data flop. t_VW adds the register file, 126.38 ns. The host
+takes MISO on the next rising edge, so a read needs an SCLK period of at
+least 126.38 + 10 = 136.38 ns, whatever the duty cycle. The worst case at
+5 MHz is the first bit of a word, with 200 − 136.38 = 63.62 ns of margin.
+The routed, pad, board and host figures of that path add up to 35.38 ns,
+and they would have to grow to 2.8 times that before the margin is used
+up. MISO changes
 no sooner than the two synchronizer stages less the flop window after the
 rising edge, 39 ns, which covers the hold time of any host.
 
@@ -185,7 +213,9 @@ short CS_N high        t_CSH 15                                     fails
 
 The short period fails on bit 31 of the read words, as t_VW predicts. The
 top-level testbench takes MISO as it stood 22 ns before each rising edge,
-the assumed pad and board delay plus the host setup. TB_SPI_MISO_DELAY_NS
+the assumed pad and board delay plus the host setup. It leaves out the
+routed 7.13 ns of Section 2, which the skewed unit runs cover with a MISO
+pad of 36 ns. TB_SPI_MISO_DELAY_NS
 in the environment sets that delay and TB_SPI_HIGH_NS the SCLK high time.
 
 3.4 Reset and first access
@@ -393,7 +423,11 @@ VID_FV and VID_LV leave I/O-cell registers on the rising edge of clk_host,
 which is the falling edge of VID_PCLK, and are sampled by the host on the
 rising edge of VID_PCLK. With the 0.5 ns clock-to-out and trace mismatch
 assumed in the ACAM Pins, Clocks and Resets document, the data are valid
-7.5 ns before and 7.5 ns after every rising PCLK edge at the receiver. One
+7.5 ns before and 7.5 ns after every rising PCLK edge at the receiver. The
+routed design gives every one of these cells 0.100 ns of wiring to its
+buffer (Section 2), so 0.28 ns of the 0.5 ns is the difference between the
+clock-to-output delays of an output register and an ODDRX1F in the timing
+model, and 0.22 ns is left for the traces. One
 byte is sent per PCLK cycle. Each 16-bit word is sent low byte first, and
 VID_D is 0 whenever VID_LV is low.
 

@@ -239,9 +239,14 @@ VID_PCLK    62.5 MHz   clk_host,      8.0 ns        7.5 ns      7.5 ns
                        inverted
 ==========  =========  =============  ============  ==========  ==========
 
-The SDRAM interface budget replaces the 0.5 ns with the full spread of each
-path and leaves 2.36 ns of setup and 0.98 ns of hold at the device after tIS
-and tIH (ACAM Image: SDRAM Interface and Traffic Budget, Section 2.2). Read
+In the routed design both cells drive their buffers through 0.100 ns of
+I/O-cell wiring (Section 4), so the mismatch inside the device is the
+0.28 ns between the clock-to-output delays of an ODDRX1F (0.74 ns) and an
+output register (1.02 ns) in the timing model, and 0.22 ns of the 0.5 ns is
+left for the traces. The SDRAM interface budget replaces the 0.5 ns with
+the full spread of each path and leaves 2.36 ns of setup and 0.98 ns of
+hold at the device after tIS and tIH (ACAM Image: SDRAM Interface and
+Traffic Budget, Section 2.2). Read
 data reach the FPGA 6.25 ns plus the read return of pads and traces plus the
 SDRAM access time after a clk_mem edge. They are captured by the DQ input
 registers on clk_mem, so no clock crossing follows the capture. The read
@@ -272,10 +277,38 @@ VID_PCLK                           ODDRX1F         clk_host    running
 
 Every output reaches its pin one cycle after it is presented to the
 wrapper, and every input is available one cycle after the edge that samples
-the pin. A packing run of the four wrappers with Yosys and nextpnr-ecp5
-placed all 90 registers and DDR cells in I/O logic (79 IOLOGIC and 11
-SIOLOGIC sites), with the DQ output, output-enable and input registers of
-each bit sharing one I/O cell.
+the pin.
+
+The routed run of commit a71e957, seed 4 (runs/pnr-seeds-a71e957) places
+all 90 registers and DDR cells in the I/O cell of their own pad (79 IOLOGIC
+and 11 SIOLOGIC sites), with the DQ output, output-enable and input
+registers of each bit sharing one I/O cell. ``make io-check`` lists every
+port of the image with ``scripts/check_io.py`` and fails if a register of
+the table above is anywhere else. The routed figures are given below, with
+the wiring inside the I/O cell between register and buffer and the range
+of the fabric nets that feed the output registers or leave the input
+registers.
+
+================================  ===========  =========  ========  ============
+Pins                              Cells        Clock      Wiring    Fabric nets
+================================  ===========  =========  ========  ============
+PDM_DATA                          32 IOLOGIC   clk_fe     0.050     0.87 to 2.60
+PDM_CLK                           8 IOLOGIC    clk_fe     0.100     1.70 to 3.44
+SDRAM command, address, DQM       22 IOLOGIC   clk_mem    0.100     0.68 to 2.45
+SDRAM_DQ output                   16 IOLOGIC   clk_mem    0.100     1.12 to 2.57
+SDRAM_DQ output enable            same cells   clk_mem    0.050     0.81 to 2.68
+SDRAM_DQ input                    same cells   clk_mem    0.050     0.73 to 2.21
+SDRAM_CLK                         1 IOLOGIC    clk_sdram  0.100     —
+VID_D, VID_FV, VID_LV             10 SIOLOGIC  clk_host   0.100     1.80 to 4.23
+VID_PCLK                          1 SIOLOGIC   clk_host   0.100     —
+================================  ===========  =========  ========  ============
+
+All figures are in ns. The fabric nets run between registers of one clock
+and are part of the routed timing of that clock. The same run places the
+system PLL at EHXPLL_UL, with CLK25 reaching CLKI in 0.250 ns through the
+dedicated input, and the host PLL at EHXPLL_LL, reached in 5.603 ns
+through general routing. The packed design carries CLKOS2_CPHASE 5 and
+CLKOS2_FPHASE 1 against CLKOS_CPHASE 2, the 25-step lag of Section 3.1.
 
 5. Reset Plan
 =============
@@ -362,6 +395,9 @@ LSB of the beamformer. For two microphones 50 mm apart (assumed) it tilts
 the beam by 343 m/s × 2.3 ns / 50 mm = 1.6 × 10⁻⁵ in direction cosine,
 which is 0.13% of the default pixel step of 0.0125. The skew therefore
 causes no visible steering error, and the flex needs no length matching.
+In the routed design the eight output registers sit in the I/O cells of
+their own pads with the same 0.100 ns of wiring to the buffer (Section 4),
+so the routing adds nothing to the second term.
 
 7. PDM Data Capture Budget
 ==========================
@@ -371,7 +407,11 @@ edge and the falling-edge microphone after the falling edge. The I/O
 register samples the line on every clk_fe edge. The sample of phase p is
 the one taken on the clk_fe edge at which the phase counter becomes p, that
 is 20 ns × p after the edge that launches the rising PDM edge. The figures
-of the round trip are listed below, all assumed.
+of the round trip are listed below. All are assumed except the input
+register setup, which is the sum of the LVCMOS18 input buffer (1.24 ns) and
+the register setup (0.32 ns) of the timing model and the routed wiring
+between them (0.050 ns, Section 4). It leaves out the clock insertion delay
+of the input register, which nextpnr does not give.
 
 ==================================================  =====  =====
 Term                                                Min    Max
@@ -380,7 +420,7 @@ Output register to pin, LVCMOS18, loaded flex       2.5    7.0
 Flex, one way, 0 to 150 mm                          0.0    1.0
 Microphone data valid after its clock edge          18     80
 Microphone high impedance after the next edge       3      16
-Input register setup at the pin                     1.0    —
+Input register setup at the pin                     1.61   —
 Input register hold at the pin                      3.0    —
 clk_fe jitter                                       0.2    —
 ==================================================  =====  =====
@@ -389,17 +429,17 @@ All figures are in ns. For the rising-edge microphone, the data are valid
 at the pin from 7.0 + 1.0 + 80 + 1.0 = 89.0 ns at the latest. They stay
 valid until the microphone releases the line after the falling edge, at
 160 + 2.5 + 0 + 3 + 0 = 165.5 ns at the earliest. A sample at 20 ns × p
-needs the data stable from 1.2 ns before to 3.2 ns after it, so the phases
+needs the data stable from 1.81 ns before to 3.2 ns after it, so the phases
 5 to 8 capture correctly. Phase 6, at 120 ns, leaves the largest worst-case
-margin, 29.8 ns of setup and 42.3 ns of hold. The falling-edge microphone's window
+margin, 29.2 ns of setup and 42.3 ns of hold. The falling-edge microphone's window
 lies 160 ns later, from 249.0 ns to 325.5 ns, so phases 13 to 15 capture
 correctly and phase 14 has the same margins. The defaults are given below.
 
 ===========  =======  ============  ============  ============
 Microphone   Default  Valid phases  Setup margin  Hold margin
 ===========  =======  ============  ============  ============
-rising edge  6        5 to 8        29.8 ns       42.3 ns
-falling      14       13 to 15      29.8 ns       42.3 ns
+rising edge  6        5 to 8        29.2 ns       42.3 ns
+falling      14       13 to 15      29.2 ns       42.3 ns
 ===========  =======  ============  ============  ============
 
 The PDM_PHASE register therefore resets to 0x00000E06 (rise phase 6 in bits

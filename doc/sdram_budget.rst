@@ -66,7 +66,7 @@ timing model that nextpnr-ecp5 uses. Neither that model nor the family data
 sheet gives a fast-corner delay, so every minimum is assumed at half of its
 maximum. The skew between the two clock nets is assumed, because nextpnr
 models the global clock network as ideal. The I/O-cell wiring is taken from
-a routed run. The traces are taken as at most 75 mm long.
+the routed design (Section 2.6). The traces are taken as at most 75 mm long.
 
 =======================================  ======  ======  ====================
 Figure                                   Min     Max     Source
@@ -74,11 +74,14 @@ Figure                                   Min     Max     Source
 ODDRX1F clock to output                  0.37    0.74    timing model
 Output register clock to output          0.51    1.02    timing model
 Tristate register clock to output        0.38    0.76    timing model
-I/O-cell wiring, register to buffer      0.05    0.10    routed run
+I/O-cell wiring, output register to      0.05    0.10    routed design
+buffer
+I/O-cell wiring, tristate register to    0.02    0.05    routed design
+buffer
 Output buffer, pad driven                1.10    2.19    timing model
 Output buffer, pad enabled or released   1.27    2.54    timing model
 Input buffer                             0.49    0.97    timing model
-I/O-cell wiring, buffer to register      0.02    0.05    routed run
+I/O-cell wiring, buffer to register      0.02    0.05    routed design
 Input register setup                     —       0.32    timing model
 Input register hold                      —       0.26    timing model
 clk_sdram against clk_mem at the cells   −0.30   +0.30   assumed
@@ -105,7 +108,7 @@ Path                                                 Min    Max
 ===================================================  =====  =====
 Clock out, clk_sdram to SDRAM_CLK pad                1.52   3.03
 Command out, clk_mem to pad (address, DQM, DQ)       1.66   3.31
-Enable out, clk_mem to DQ pad driven or released     1.70   3.40
+Enable out, clk_mem to DQ pad driven or released     1.67   3.35
 DQ in, pad to input register                         0.51   1.02
 Read return, clock out and DQ in with both traces    2.43   5.05
 ===================================================  =====  =====
@@ -127,7 +130,7 @@ Check                   Arithmetic                             Margin
 ======================  =====================================  =========
 Setup at the device     7.67 − 3.81 − tIS 1.5                  2.36 ns
 Hold at the device      11.86 − 10.08 − tIH 0.8                0.98 ns
-First write word        7.67 − (3.40 + 0.50) − tIS 1.5         2.27 ns
+First write word        7.67 − (3.35 + 0.50) − tIS 1.5         2.32 ns
 ======================  =====================================  =========
 
 The first word of a write burst leaves with its output enable, whose path
@@ -206,46 +209,55 @@ The device releases DQ tHZ after the clock edge of the last word of a read
 burst. With the clock path at its slowest, that is 9.78 + 90 + 5.4 =
 105.18 ns after the READ leaves its output register at CL = 2, or 105.68 ns
 at the FPGA pad. A WRITE chosen 11 clocks after the READ leaves at 110 ns and
-drives the pad from 111.70 ns at the earliest. The controller therefore
+drives the pad from 111.67 ns at the earliest. The controller therefore
 keeps READ to WRITE at BL + CL + 1 = 11 clocks. WRITE to READ needs only
 the burst length. A READ 8 clocks after the WRITE leaves at 80 ns, when the
-DQ output enable also drops, so the FPGA releases the pad by 83.40 ns. The
+DQ output enable also drops, so the FPGA releases the pad by 83.35 ns. The
 device samples that READ at 87.97 ns at the earliest and drives DQ no
 sooner than tLZ after the following edge, at 98.97 ns.
 
 2.6 Figures from the routed design
 ----------------------------------
 
-The margins above rest on cell delays of the timing model and on I/O-cell
-wiring from a routed run of the SDRAM I/O alone. For sign-off they are
-replaced by the routed figures of the closing run, as listed in the next
-table. Every other figure stays a data sheet or board figure.
+The routed figures of the interface come from the routed run of commit
+a71e957, seed 4 (runs/pnr-seeds-a71e957). ``make io-check`` lists them with
+``scripts/check_io.py``, which fails if any register of Section 1 is not in
+the I/O cell of its own pad or if the PLL placement or phase differs. They
+are given in the next table beside the figure that the budget uses.
 
-=====================================  ====================================
-Routed figure                          Where it enters
-=====================================  ====================================
-Register of every SDRAM pin placed in  Clock out, command out, enable out
-its I/O cell (IOLOGIC), for the        and DQ in of Section 2.1. A
-ODDRX1F, the 22 command, address, CKE  register placed in the fabric adds
-and DQM registers and the output,      its routed net to the pad and must
-enable and input register of each DQ   be budgeted with that net instead
-bit                                    of the I/O-cell wiring.
-I/O-cell wiring, register to buffer    Clock out, command out, enable out
-and buffer to register                 and DQ in
-Placement of the system PLL at         clk_sdram and clk_mem from one PLL
-EHXPLL_UL with CLKOS2_CPHASE 5 and     with the lag of Section 1
-CLKOS2_FPHASE 1 in the packed design
-=====================================  ====================================
+==========================================  ====================  ============
+Routed figure                               Routed run            Budget
+==========================================  ====================  ============
+Registers in the I/O cell of their own pad  39 of 39 IOLOGIC      all 39
+Wiring, output register or ODDRX1F to       0.100 ns              0.10 ns
+buffer
+Wiring, tristate register to buffer         0.050 ns              0.05 ns
+Wiring, buffer to input register            0.050 ns              0.05 ns
+Fabric nets into the output and tristate    0.681 to 2.684 ns     clk_mem
+registers                                                         paths
+Fabric nets from the input registers        0.732 to 2.210 ns     clk_mem
+                                                                  paths
+Clock of the ODDRX1F                        clk_sdram, CLKOS2     clk_sdram
+Clock of the other 38 I/O cells             clk_mem, CLKOS        clk_mem
+System PLL site                             EHXPLL_UL             EHXPLL_UL
+CLK25 to CLKI of the system PLL             0.250 ns              dedicated
+                                                                  input
+clk_sdram lag behind clk_mem                25 steps, 6.25 ns     25 steps
+==========================================  ====================  ============
 
-The routed run of the SDRAM I/O alone (nextpnr-ecp5, seed 1) placed all of
-these registers in 39 I/O cells, with 0.10 ns from the output
-registers and the ODDRX1F to their buffers and 0.05 ns from each DQ buffer
-to its input register. It placed the system PLL at EHXPLL_UL with CLK25
-reaching CLKI in 0.25 ns through the dedicated input, and the host PLL at
-EHXPLL_LL through general routing. The clock skew cannot be taken from the
-routed design, because nextpnr gives the global clock nets no delay, so it
-stays assumed. If the routed or data sheet figures move the read hold and
-the command hold apart, SDRAM_CLOCK_STEPS is set again with the table of
+The 39 cells are the ODDRX1F, the 22 command, address, CKE and DQM
+registers and the 16 DQ cells, each holding the output, enable and input
+register of its bit. The tristate wiring is 0.05 ns shorter than the 0.10 ns
+taken from the earlier routed run of the SDRAM I/O alone, so the enable path
+of Section 2.1 is 3.35 ns and not 3.40 ns. The first write word gains
+0.05 ns of setup (Section 2.2) and the FPGA releases DQ 0.05 ns sooner
+(Section 2.5). Every other path of Section 2.1 is unchanged, so the read
+window, the command margins and the phase choice of Section 2.4 stand. The
+fabric nets run between registers of clk_mem and are part of the clk_mem
+timing of the routed run. The clock skew cannot be taken from the routed
+design, because nextpnr gives the global clock nets no delay, so it stays
+assumed. If the routed or data sheet figures move the read hold and the
+command hold apart, SDRAM_CLOCK_STEPS is set again with the table of
 Section 2.4.
 
 2.7 Simulation

@@ -1075,11 +1075,16 @@ place and route, with spare LUTs, as follows.
    dropped: with those routes fixed an arc of a changed net had no path
    left, and with them free to be ripped up router2's overuse grew from one
    iteration to the next.
-4. The check runs again; up to three change passes run while inputs miss.
-   The list of each pass is the list of the pass before with the new links
-   after it, so every spare keeps the link it had and a link that names a
-   buffer of an earlier pass still finds it. The last pass gives the
-   bitstream and every figure. ``scripts/check_buffers.py`` confirms in the
+4. The check runs again, and change passes go on while inputs miss and the
+   pass before was routed, up to six of them. A clock that a pass misses
+   does not stop the passes, because the next pass routes the whole design
+   again. They stop at the first pass that meets hold, whose clocks are
+   then the result whether or not they meet; no pass is run to route the
+   clocks again. A change pass whose router has not finished within an
+   hour counts as unrouted and stops the passes. The list of each pass is
+   the list of the pass before with the new links after it, so every spare
+   keeps the link it had and a link that names a buffer of an earlier pass
+   still finds it. The last pass gives the bitstream and every figure. ``scripts/check_buffers.py`` confirms in the
    routed configuration that every spare in use is a LUT whose INIT is the
    identity of one input, with that input routed.
 
@@ -1122,8 +1127,26 @@ front_end       clk_fe            −0.063 ns    0.357 ns       375     309     
 The units were run on seed 1 with the commands of ``flow/ooc.py`` and the
 hold dump, and front_end, which ``flow/ooc.py`` does not list, with the
 static placer and router2. map_scheduler has no register-to-register path
-on clk_bf. The whole device has not been routed with the dump, so its
-figures are not given.
+on clk_bf.
+
+On the whole device (commit a71e957), the first pass misses on 4,024 to
+4,807 inputs per seed, most of them in one tile with the register that
+launches them. With the change passes of Section 15.5, seed 4 meets the
+check after three change passes, seed 2 after four and seed 3 after five,
+in every domain, and each meets every clock in the same pass:
+
+======  ======  ========  ========  ========  ========  =======
+Seed    Passes  clk_fe    clk_bf    clk_mem   clk_host  Buffers
+======  ======  ========  ========  ========  ========  =======
+4       4       0.005 ns  0.001 ns  0.048 ns  0.048 ns  4,598
+2       5       0.010 ns  0.004 ns  0.034 ns  0.048 ns  5,153
+3       6       0.005 ns  0.004 ns  0.048 ns  0.048 ns  5,304
+======  ======  ========  ========  ========  ========  =======
+
+The figures are the worst slack of each domain after the assumed skew, so
+the worst path of each domain covers at least 0.421 ns of skew. Seed 3
+meets the check after five change passes (worst slack 0.004 ns). On seed 1
+the first change pass did not route within the hour allowed.
 
 15.7 Not Covered
 ----------------

@@ -20,6 +20,7 @@ attempts below led, in order, to the change passes of flow/pnr.sh.
 | D | 6,000 spare LUTs in the netlist from the first pass; a spare made a buffer on each listed link after packing, at the free LUT site nearest its load | every cell bound to its bel; nothing left to the placer | seed 4: every clock met in the change pass (clk_fe 69.88, clk_bf 126.55, clk_mem 118.18, clk_host 131.58 MHz) and misses fell from 4,024 to 282, 222 of them in one tile; seed 3 missed clk_bf at 124.36 MHz already in the first pass with the spares |
 | E | as D | as D, and every net the pass did not change keeps its first-pass route, bound so that the router may not rip it up | seed 4 stopped: an arc of a changed net (a lane's first-word register into a LUT input in the same tile) had no route left |
 | E2 | as D | as E, with the kept routes bound at a strength that the router may rip up | seeds 1, 2 and 4 stopped while their overuse grew: 13,956 overused wires after 102 router2 iterations on seed 1, 14,224 after 121 on seed 2 and 13,499 after 343 on seed 4, of about 1.03 million wires in use |
+| F | as D, listing with no margin the links that miss and those that would miss if each connection took the shortest route of its kind in the same run | as D, the whole design routed again in each pass, passes going on through a missed clock until hold is met | seeds 4, 2 and 3 meet every clock and hold after 3, 4 and 5 change passes; seed 1's first change pass did not route (runs/pnr-seeds-a71e957) |
 
 ## Causes and fixes
 
