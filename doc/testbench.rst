@@ -447,9 +447,11 @@ delay of the SPI master.
 7. Verification Status
 ======================
 
-The short cases, tb_full and the coverage run below were taken on commit
-24f13e4, and tb_capture_full on commit 274f983, whose RTL differs only in
-the beamformer. The case results are listed below.
+The RTL and the model are the same from commit f4e3a97 to a71e957. The
+short cases were run by CI on commit f31d97c, the coverage run on commit
+080daa8, and tb_full, tb_capture_full and the gate-level test by ``make
+full`` on a clean checkout of commit a71e957. The case results are listed
+below.
 
 ===============  ======  =====================================================
 Case             Result  Note
@@ -471,7 +473,7 @@ tb_map_period    pass
 tb_capture       pass
 tb_full          pass    map period 39.9974 ms at the video port
 tb_capture_full  pass    258,048 records, every rate within 1% of the budget
-                         (runs/tb-capture-full), 2.65 s simulated in 48 min
+                         (runs/full-a71e957), 2.65 s simulated in 98 min
 ===============  ======  =====================================================
 
 The new checks were each seen to fail on a bad input. With chip select
@@ -486,7 +488,7 @@ make in ``tb_map_period``. ``tb_reset_mem`` with the rate checks switched on
 fails them, because its capture stops for the reset, and ``tb-short`` fails
 when no drift seed is listed.
 
-The short cases reach 95.5% of the RTL lines (2,215 of 2,319) against the
+The short cases reach 95.3% of the RTL lines (2,240 of 2,351) against the
 90% required. The files below 90% are listed below with what would reach
 their missed lines.
 
@@ -528,8 +530,11 @@ written from the block descriptions, and the I/O flip-flop and pad models
 with the Yosys ones. It fails on wrong copies of the models (a multiplier
 that ignores SIGNEDA or skips its pipeline register, a read-before-write RAM
 that returns the new word, a RAM that ignores its read reset). The gate
-build and run take about 35 minutes, so ``gate`` and ``gate-fault`` run in
-``make full`` and ``prims-check`` runs in CI.
+build and run take about 20 minutes (in the ``make full`` run of commit
+a71e957, 8 minutes to build and 11.5 to simulate 12.88 ms), so ``gate`` and
+``gate-fault`` run in ``make full`` and ``prims-check`` runs in CI. There
+the netlist passed with no failure, and the planted fault gave two map
+mismatches.
 
 The smoke test has these limits. The project models are the same reading of
 the primitives that the RTL simulation uses, so a misreading shared by both

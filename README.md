@@ -14,7 +14,7 @@ Test command: `make -j4 ci JOBS=4`
 
 | Document              | Content                                                                |
 |-----------------------|------------------------------------------------------------------------|
-| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold check |
+| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold       |
 | doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering              |
 | doc/design_review.rst | review findings R1 to R9 and S1 to S6 with their tests                 |
 | doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget               |
@@ -38,7 +38,8 @@ Test command: `make -j4 ci JOBS=4`
 | make synth, pack         | synth_ecp5 of the whole image, nextpnr packing                                            | yes   |
 | make flash, flash-faults | factory and upgraded flash with ecpmulti, decoded, faulty images                          | yes   |
 | make mutants             | planted faults from tests/cases/mutants.tsv                                               | yes   |
-| make hold-cases          | hold check against five small routed cases                                                | yes   |
+| make hold-cases          | hold check and hold change pass on eight small routed cases                               | yes   |
+| make io-cases            | I/O placement check on trimmed routed runs with known verdicts                            | yes   |
 | make tb-sdram-sweep      | read return swept across the SDRAM budget                                                 | no    |
 | make tb-drift-fresh      | drift case on new seeds, each printed                                                     | no    |
 | make acceptance          | 200 source positions through the model                                                    | no    |
@@ -46,7 +47,8 @@ Test command: `make -j4 ci JOBS=4`
 | make tb-capture-full     | the whole 1.98 s capture window with imaging running                                      | no    |
 | make gate, gate-fault    | synthesized netlist through a short case, and with a planted fault                        | no    |
 | make ooc                 | every unit alone out of context                                                           | no    |
-| make pnr, seeds          | whole-device place and route, one seed or four                                            | no    |
+| make pnr, seeds          | whole-device place and route with hold change passes, one seed (4) or four                | no    |
+| make io-check            | port registers and routed pad delays of the committed seed                                | no    |
 | make flash-release       | factory flash from the routed image of the committed seed                                 | no    |
 | make full                | acceptance, tb-full, tb-capture-full, gate, pnr and flash-release                         | no    |
 
@@ -54,88 +56,103 @@ Build outputs go to build/, which may be a link to a cache folder.
 
 ## Status
 
-The image is not released: every clock meets on all four seeds of commit
-f4e3a97, but hold is not shown against the assumed device clock skew. The
-figures below come from the commit named in each row; the records under
-runs/ give the commands and report lines.
+Release 1.0 of the shipping image. The image routed on the committed
+seed 4 of commit a71e957 meets every clock, hold against the assumed
+device clock skew and the I/O placement check, and seeds 2 and 3 do the
+same; its factory flash is built from that image. The field upgrade is not
+part of this release and is not built. The figures below come from the
+commit named in each row; the records under runs/ give the commands and
+report lines. The RTL and the model are those of commit f4e3a97; the later
+commits change the flow, the checks and the documents.
 
 | Item                                      | State     | Figure                                                                                                         | Commit  |
 |-------------------------------------------|-----------|----------------------------------------------------------------------------------------------------------------|---------|
-| Model tests incl. R2, R7, R9, S3, S4      | met       | 59 of 59 pass                                                                                                  | 93af82c |
-| Acceptance, peak within one pixel         | met       | 200 of 200 positions, 95% needed (model unchanged since)                                                       | d5e7203 |
-| Top-level short cases against the model   | met       | 14 of 14 and 4 drift seeds pass                                                                                | 93af82c |
-| Unit testbenches                          | met       | host, front end, memory, beamformer pass                                                                       | 93af82c |
-| CI from a clean checkout, empty HOME      | met       | passes in 26 min 0 s on a loaded machine (13 min 51 s at 2c18fab)                                              | 93af82c |
-| Full-size map in simulation               | met       | equal to the model, period 39.9974 ms                                                                          | 24f13e4 |
-| Whole capture window in simulation        | met       | 258,048 records, every rate within 1% of budget                                                                | 274f983 |
-| RTL line coverage of the short cases      | met       | 95.5% (2,215 of 2,319 lines), 90% needed                                                                       | 24f13e4 |
-| Gate-level smoke test on the netlist      | met       | tb_gate equal to the model; a planted LUT fault gives 2 map mismatches                                         | 24f13e4 |
-| Control outputs known after reset         | met       | tb_fourstate, 850 samples                                                                                      | 24f13e4 |
-| Planted faults caught                     | met       | 3 of 3                                                                                                         | 93af82c |
+| Model tests incl. R2, R7, R9, S3, S4      | met       | 59 of 59 pass                                                                                                  | f31d97c |
+| Acceptance, peak within one pixel         | met       | 200 of 200 positions, 95% needed                                                                               | a71e957 |
+| Top-level short cases against the model   | met       | 14 of 14 and 4 drift seeds pass                                                                                | f31d97c |
+| Unit testbenches                          | met       | host, front end, memory, beamformer pass                                                                       | f31d97c |
+| CI from a clean checkout, empty HOME      | met       | passes in 14 min 0 s                                                                                           | f31d97c |
+| Full-size map in simulation               | met       | equal to the model, period 39.9974 ms                                                                          | a71e957 |
+| Whole capture window in simulation        | met       | 258,048 records, every rate within 1% of budget                                                                | a71e957 |
+| RTL line coverage of the short cases      | met       | 95.3% (2,240 of 2,351 lines), 90% needed                                                                       | 080daa8 |
+| Gate-level smoke test on the netlist      | met       | tb_gate equal to the model; a planted LUT fault gives 2 map mismatches                                         | a71e957 |
+| Control outputs known after reset         | met       | tb_fourstate, 850 samples                                                                                      | f31d97c |
+| Planted faults caught                     | met       | 3 of 3                                                                                                         | f31d97c |
 | I/O count                                 | met       | 98 of 205                                                                                                      | f94d03e |
-| Units out of context, a third above clock | partly    | every unit but the whole beamformer (138.9 of 166.7 MHz)                                                       | 24f13e4 |
+| Units out of context, a third above clock | met       | every unit; whole beamformer 167.6 MHz on seed 2 (169.2 on seed 3, 154.2 missed on seed 1)                     | f4e3a97 |
 | SDRAM read capture budget                 | met       | holds for a read return of 1.61 to 7.13 ns against 2.43 to 5.05 ns assumed; sweep passes inside, fails outside | ba5a839 |
-| SPI MISO margin at 5 MHz                  | met       | 74.5 ns with assumed pad figures                                                                               | ba5a839 |
-| Routed Gray-pointer skew bounds           | met       | worst 1.57 ns against 8.0 ns over seeds 1 to 4                                                                 | f4e3a97 |
-| clk_fe 50 MHz, whole device               | met       | 72.57 MHz seed 3; 76.74, 74.11, 61.79 on seeds 1, 2, 4                                                         | f4e3a97 |
-| clk_bf 125 MHz, whole device              | met       | 135.37 MHz seed 3; 131.06, 132.19, 125.20 on seeds 1, 2, 4                                                     | f4e3a97 |
-| clk_mem 100 MHz, whole device             | met       | 119.43 MHz seed 3; 124.36, 130.17, 127.02 on seeds 1, 2, 4                                                     | f4e3a97 |
-| clk_host 62.5 MHz, whole device           | met       | 137.19 MHz seed 3; 132.80 or more on seeds 1, 2, 4                                                             | f4e3a97 |
-| Hold, assumed 0.42 ns device skew         | missed    | worst -0.158 ns on seed 3, every seed fails                                                                    | f4e3a97 |
-| Multi-boot flash layout                   | met       | routed seed 3 image as primary and golden, decoded                                                             | 5fb2490 |
+| SPI MISO margin at 5 MHz                  | met       | 63.62 ns with the routed figures of seed 4 and assumed pad figures                                             | a71e957 |
+| Port registers in their I/O cells         | met       | 90 of 90 on seeds 4, 2 and 3, routed figures of seed 4 in the interface budgets                                | a71e957 |
+| Routed Gray-pointer skew bounds           | met       | worst 1.20 ns against 8.0 and 10.0 ns on seeds 4, 2 and 3                                                      | a71e957 |
+| clk_fe 50 MHz, whole device               | met       | 62.46 MHz seed 4; 60.44 on seed 2, 69.89 on seed 3                                                             | a71e957 |
+| clk_bf 125 MHz, whole device              | met       | 129.25 MHz seed 4; 135.70 on seed 2, 125.55 on seed 3                                                          | a71e957 |
+| clk_mem 100 MHz, whole device             | met       | 123.53 MHz seed 4; 129.85 on seed 2, 117.98 on seed 3                                                          | a71e957 |
+| clk_host 62.5 MHz, whole device           | met       | 131.54 MHz seed 4; 133.12 on seed 2, 138.95 on seed 3                                                          | a71e957 |
+| Hold, assumed 0.42 ns device skew         | met       | worst slack 0.001 ns on seed 4, 0.004 ns on seeds 2 and 3, after 3, 4 and 5 hold change passes                 | a71e957 |
+| Whole device on seed 1                    | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
+| Multi-boot flash layout                   | met       | routed seed 4 image as primary and golden, decoded                                                             | a71e957 |
+| make full from a clean checkout           | met       | every part passes in 99 min 15 s; seed 4 bitstream equal to the recorded one                                   | a71e957 |
 | Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
 
-Resources after routing on seed 3 (runs/pnr-seeds-f4e3a97): 41,487 LUT4,
-37,694 FF, 131 EBR and 98 MULT18X18D of 83,640, 83,640, 208 and 156.
+Resources after routing on seed 4 (runs/pnr-seeds-a71e957): 41,487 LUT4
+sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
+(4,598 of them hold buffers), 37,694 FF, 131 EBR and 98 MULT18X18D of
+83,640, 83,640, 208 and 156.
 
 ## Known issues
 
-1. clk_bf meets 125 MHz on every seed of commit f4e3a97 but keeps only
-   0.2% of margin on seed 4 (125.20 MHz), where a ring block RAM output of
-   lane 10 crosses 5.93 ns of routing into the lane logic. The committed
-   seed 3 keeps 8.3% (135.37 MHz). The whole beamformer alone routed at
-   138.9 MHz out of context against 166.7 MHz on the netlist of commit
-   24f13e4, limited by a map bank read address with 6.44 ns of routing, and
-   the current revision has not yet been recorded out of context.
-2. clk_fe has the least margin on seed 4 (61.79 MHz against 50 MHz); every
-   seed meets it.
-3. Hold is checked on the routed design by scripts/check_hold.py with an
-   assumed 0.42 ns primary clock skew added to every path, because
-   nextpnr-ecp5 gives global clock nets zero delay and its database carries
-   the same 50 ps placeholder on every global pip. On seed 3 of commit
-   f4e3a97, 4,252 register inputs miss, 3,813 of them in the same tile as
-   their launching register: direct flip-flop connections cover 0.357 ns
-   of skew and miss by 0.063 ns, EBR address inputs miss by 0.104 ns and a
-   distributed RAM write address by 0.158 ns. nextpnr's own hold
-   analysis, which cannot flag a violation on this design, reports none.
-   The skew figure is not confirmed against a data sheet on this machine.
+1. Hold is met only through engineering change passes that turn spare
+   LUTs into buffers (Design Specification, Section 15.5). Without them
+   every seed misses on 4,024 to 4,807 inputs, most of them direct
+   flip-flop connections in one tile, which cover 0.357 ns of the
+   assumed 0.42 ns skew. The 6,000 spares take 7% of the LUT sites
+   whether used or not, and seed 2 needed 5,153 of them. The skew figure
+   is assumed for the speed grade and not confirmed against a data sheet
+   on this machine, and it is applied in full to registers of one tile.
+2. On seed 1 the first change pass did not route: overuse stayed where
+   lane 11, the register file and the map scheduler meet (78% of the LUT
+   sites there hold logic, and 70 buffers were added), and router2 was
+   stopped after an hour. Spreading the buffers of a crowded area was not
+   tried. Seeds 4, 2 and 3 route.
+3. clk_bf keeps 3.4% of margin on seed 4 (129.25 MHz), on a path with
+   6.98 ns of routing from the map store's copy register to its drain
+   start, and 0.4% on seed 3 (125.55 MHz), on a lane's step phase into its
+   delay generator with 7.21 ns of routing. The clocks move by several percent from one change pass to the
+   next, because each pass routes the whole design again (seed 2: clk_bf
+   126.76 to 135.70 MHz over its five passes, 123.53 in pass 4), so the
+   margin is within the router's spread from pass to pass.
 4. The field upgrade (focusing at a host-set distance and per-microphone
    gain and phase calibration) is not built, so its image, its per-unit
    growth against the 10% limit (R8) and its flash install are not shown.
    The upgraded flash image carries a stand-in.
-5. The gate-level smoke test uses the project's own models of DP16KD,
-   MULT18X18D and ODDRX1F, because the installed Yosys has none, so a
-   misreading shared by a model and the RTL is not caught; prims-check is a
-   second reading of the same block descriptions. The gate case is two maps
-   on an 8 × 6 grid with no capture frame, reset or drift, and takes about
-   35 minutes, so it runs in make full and not in CI. The planted-fault run
-   (gate-fault) fails as it must on the netlist of commit 24f13e4.
-6. All SDRAM, pad, board and PLL phase figures of the interface budgets are
-   assumed, and the budgets do not yet use the routed I/O register
-   placements and delays of the closing run. clk_host now comes from a
-   second EHXPLLL whose reference reaches it through general routing, which
-   changes the architecture's one-PLL clock plan (review finding S5).
+5. The gate-level smoke test simulates the netlist that `make synth`
+   writes, without the spares and the hold buffers of the routed image;
+   the buffers are checked in the routed configuration only, as identity
+   LUTs with their input routed. It uses the project's own models of
+   DP16KD, MULT18X18D and ODDRX1F, because the installed Yosys has none, so
+   a misreading shared by a model and the RTL is not caught; prims-check is
+   a second reading of the same block descriptions. The gate case is two
+   maps on an 8 × 6 grid with no capture frame, reset or drift, so it runs
+   in make full and not in CI.
+6. All SDRAM, pad, board and PLL phase figures of the interface budgets
+   are assumed; the routed figures come from seed 4. clk_host comes from a
+   second EHXPLLL whose reference reaches it through 5.6 ns of general
+   routing, which changes the architecture's one-PLL clock plan (review
+   finding S5). The top-level testbench samples MISO without the routed
+   7.13 ns of the MISO flop and its routing, which the skewed unit runs
+   cover with a 36 ns pad.
 7. The 1.8 V PDM clock outputs keep the device default drive strength,
    because the flow ignores DRIVE on 1.8 V pins.
 8. The acceptance array has identical microphones: no gain or phase
    mismatch, clock skew, near field or reflections, so 200 of 200 overstates
    the real margin. Only the first valid map of each position is judged.
 9. The model decides a late snapshot from an estimate of the beamformer's
-   schedule, so a case within a few cycles of the late limit is not
-   bit-exact.
+   schedule (a fixed 48-cycle pipeline allowance), so a case within a few
+   cycles of the late limit is not bit-exact.
 10. ecpmulti gives the primary image the golden image as its refresh
     address, so a REFRESH from a running primary loads the golden image.
 11. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
     allowance, so only tb_reset_pin covers a short memory reset in CI.
-12. make full has not been run from a clean checkout as one command. Its
-    parts were run separately on the commits named in the status table.
+12. nextpnr-ecp5's own hold analysis cannot flag a violation on this
+    design (Design Specification, Section 15.3), so only
+    scripts/check_hold.py decides hold.
