@@ -156,3 +156,12 @@ sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
 12. nextpnr-ecp5's own hold analysis cannot flag a violation on this
     design (Design Specification, Section 15.3), so only
     scripts/check_hold.py decides hold.
+13. scripts/check_hold.py finds 2,185 register inputs on seed 4 with no
+    launch in their own clock domain (fed from another clock, a port or a
+    constant). They are left to the crossing check and the interface
+    budgets and were not examined one by one.
+14. The hold change passes list the links at risk of a shorter route by
+    the shortest route of the same kind in the same run, an estimate: on
+    the small shift-chain case one pass left three inputs whose new routes
+    were shorter than any of their kind, and on the whole device every
+    seed needed more than one change pass.
