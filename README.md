@@ -71,7 +71,7 @@ commits change the flow, the checks and the documents.
 | Acceptance, peak within one pixel         | met       | 200 of 200 positions, 95% needed                                                                               | a71e957 |
 | Top-level short cases against the model   | met       | 14 of 14 and 4 drift seeds pass                                                                                | f31d97c |
 | Unit testbenches                          | met       | host, front end, memory, beamformer pass                                                                       | f31d97c |
-| CI from a clean checkout, empty HOME      | met       | passes in 14 min 0 s                                                                                           | f31d97c |
+| CI from a clean checkout, empty HOME      | met       | passes in 14 min 34 s (14 min 0 s at f31d97c)                                                                  | db67dc1 |
 | Full-size map in simulation               | met       | equal to the model, period 39.9974 ms                                                                          | a71e957 |
 | Whole capture window in simulation        | met       | 258,048 records, every rate within 1% of budget                                                                | a71e957 |
 | RTL line coverage of the short cases      | met       | 95.3% (2,240 of 2,351 lines), 90% needed                                                                       | 080daa8 |
@@ -112,8 +112,10 @@ sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
 2. On seed 1 the first change pass did not route: overuse stayed where
    lane 11, the register file and the map scheduler meet (78% of the LUT
    sites there hold logic, and 70 buffers were added), and router2 was
-   stopped after an hour. Spreading the buffers of a crowded area was not
-   tried. Seeds 4, 2 and 3 route.
+   stopped after an hour. The same pass routes without the timing-driven
+   ripup but then misses clk_bf at 114.22 MHz; spreading its buffers over
+   more tiles did not route either (runs/pnr-seeds-a71e957). Seeds 4, 2
+   and 3 route.
 3. clk_bf keeps 3.4% of margin on seed 4 (129.25 MHz), on a path with
    6.98 ns of routing from the map store's copy register to its drain
    start, and 0.4% on seed 3 (125.55 MHz), on a lane's step phase into its
