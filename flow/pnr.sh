@@ -10,8 +10,10 @@
 # ECO_PASSES of them: nextpnr packs the same netlist again, keeps every cell
 # at its bel of the previous pass, makes one of the ECO_SPARES spare LUTs
 # (flow/spares.py, added to the netlist before the first pass) into a buffer
-# on the first link of each path within ECO_MARGIN ns of a miss in any
-# earlier pass, puts it on the free LUT site nearest its load
+# on the first link of each path within ECO_MARGIN ns of a miss, or that
+# would miss with every route as short as the shortest of its kind
+# (check_hold.py --eco-bound), in any earlier pass, puts it on the free
+# LUT site nearest its load
 # (flow/hold_eco.py) and routes the whole design again. Passes go on while
 # hold fails and the previous pass was routed, whether or not it met its
 # clocks, and stop at the first pass that meets hold: that pass is the
