@@ -182,6 +182,15 @@ StimulusSettings load_stimulus(const std::string& path)
             settings.u = parse_number(key, value);
         } else if (key == "stim_v") {
             settings.v = parse_number(key, value);
+        } else if (key == "stim_range") {
+            settings.range = parse_number(key, value);
+        } else if (key == "stim_mismatch") {
+            const uint64_t flag = parse_count(key, value);
+            if (flag > 1)
+                throw std::runtime_error(path + ": stim_mismatch must be 0 or 1");
+            settings.mismatch = flag == 1;
+        } else if (key == "stim_mismatch_seed") {
+            settings.mismatch_seed = parse_count(key, value);
         } else if (key == "stim_level") {
             settings.level = parse_number(key, value);
         } else if (key == "stim_mic_noise") {
@@ -233,6 +242,37 @@ void check_stimulus(const StimulusSettings& settings)
         fail("noise band out of range");
     if (settings.components < 1 || settings.components > 4096)
         fail("stim_components must be 1 to 4096");
+    if (!(settings.range >= 0.0) || std::isinf(settings.range))
+        fail("stim_range must be 0 (far field) or a distance in metres");
+}
+
+// ============================================================================
+// Microphone mismatch
+// ============================================================================
+
+double MicrophoneMismatch::gain_at(double frequency) const
+{
+    const double decibels = gain_db + slope_db * (frequency - kMismatchCentre) / kMismatchSlopeSpan;
+    return std::pow(10.0, decibels / 20.0);
+}
+
+double MicrophoneMismatch::phase_at(double frequency) const
+{
+    return phase + 360.0 * frequency * delay;
+}
+
+std::array<MicrophoneMismatch, kMics> draw_mismatch(uint64_t seed)
+{
+    std::array<MicrophoneMismatch, kMics> table;
+    for (int mic = 0; mic < kMics; ++mic) {
+        uint64_t state = stream_seed(seed, 3000 + mic);
+        auto spread = [&](double limit) { return limit * (2.0 * uniform(state) - 1.0); };
+        table[mic].gain_db = spread(kMismatchGainDb);
+        table[mic].slope_db = spread(kMismatchSlopeDb);
+        table[mic].phase = spread(kMismatchPhaseDeg);
+        table[mic].delay = spread(kMismatchDelay);
+    }
+    return table;
 }
 
 // ============================================================================
@@ -277,9 +317,30 @@ Stimulus::Stimulus(const StimulusSettings& settings, const Geometry& geometry)
 {
     check_stimulus(settings_);
 
-    for (int mic = 0; mic < kMics; ++mic)
-        advance_[mic] = (geometry.x[mic] * settings_.u + geometry.y[mic] * settings_.v) /
-                        kSoundSpeed;
+    // Path difference to the origin. A source at finite range takes the
+    // exact spherical path, written as (R^2 - r^2) / (R + r) to avoid the
+    // cancellation of R - r at long range.
+    const double range = settings_.range;
+    const double depth = std::sqrt(std::max(0.0, 1.0 - settings_.u * settings_.u - settings_.v * settings_.v));
+    for (int mic = 0; mic < kMics; ++mic) {
+        const double x = geometry.x[mic];
+        const double y = geometry.y[mic];
+        const double projection = x * settings_.u + y * settings_.v;
+        range_gain_[mic] = 1.0;
+        if (range == 0.0) {
+            advance_[mic] = projection / kSoundSpeed;
+            continue;
+        }
+        if (range <= std::hypot(x, y))
+            throw std::runtime_error("stimulus: stim_range inside the array aperture");
+        const double distance = std::sqrt((range * settings_.u - x) * (range * settings_.u - x) +
+                                          (range * settings_.v - y) * (range * settings_.v - y) +
+                                          (range * depth) * (range * depth));
+        advance_[mic] = (2.0 * range * projection - (x * x + y * y)) / (range + distance) / kSoundSpeed;
+        range_gain_[mic] = range / distance;
+    }
+    if (settings_.mismatch)
+        mismatch_ = draw_mismatch(settings_.mismatch_seed);
 
     // Source components
     uint64_t source_state = stream_seed(settings_.seed, 1000);
@@ -300,15 +361,28 @@ Stimulus::Stimulus(const StimulusSettings& settings, const Geometry& geometry)
     const size_t count = component_frequency_.size();
     component_cos_.resize(count * kMics);
     component_sin_.resize(count * kMics);
+    // Mismatch enters each component at its own frequency, as a delay and a
+    // fixed phase, so tones and band noise see the same response.
+    double peak_gain = 0.0;
     for (size_t index = 0; index < count; ++index) {
         const double phase = uniform(source_state);
+        const double frequency = component_frequency_[index];
         for (int mic = 0; mic < kMics; ++mic) {
-            const double offset = sample_time(mic, 0) + advance_[mic];
-            const double cycles = cycle_fraction(component_frequency_[index] * offset + phase);
-            component_cos_[index * kMics + mic] = std::cos(kTwoPi * cycles);
-            component_sin_[index * kMics + mic] = std::sin(kTwoPi * cycles);
+            double offset = sample_time(mic, 0) + advance_[mic];
+            double gain = range_gain_[mic];
+            double turn = phase;
+            if (settings_.mismatch) {
+                offset += mismatch_[mic].delay;
+                turn += mismatch_[mic].phase / 360.0;
+                gain *= mismatch_[mic].gain_at(frequency);
+            }
+            const double cycles = cycle_fraction(frequency * offset + turn);
+            component_cos_[index * kMics + mic] = gain * std::cos(kTwoPi * cycles);
+            component_sin_[index * kMics + mic] = gain * std::sin(kTwoPi * cycles);
+            peak_gain = std::max(peak_gain, gain);
         }
     }
+    peak_gain_db_ = 20.0 * std::log10(peak_gain);
 
     // Microphone noise
     noise_sigma_ = std::pow(10.0, settings_.mic_noise / 20.0) / std::sqrt(2.0) *

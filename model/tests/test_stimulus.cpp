@@ -270,6 +270,271 @@ std::string check_spectrum(const acam::Geometry& geometry, double frequency)
 }
 
 // ============================================================================
+// Source at finite range
+// ============================================================================
+
+long double exact_advance(const acam::Geometry& geometry, int mic, double u, double v, double range)
+{
+    const long double x = geometry.x[mic], y = geometry.y[mic];
+    const long double depth = std::sqrt(1.0L - (long double)u * u - (long double)v * v);
+    const long double px = range * (long double)u, py = range * (long double)v, pz = range * depth;
+    const long double distance = std::sqrt((px - x) * (px - x) + (py - y) * (py - y) + pz * pz);
+    return ((long double)range - distance) / 343.0L;
+}
+
+// Spherical delay and 1/r amplitude against long double geometry, measured
+// on a 2 kHz tone, and the difference from the Fresnel form reported.
+std::string check_range(const acam::Geometry& geometry)
+{
+    const double directions[][2] = {{0.0, 0.0}, {0.4942, 0.3691}, {-0.31, 0.22}};
+    const double frequency = 2000.0;
+    const uint64_t periods = 50000;
+    double worst_formula = 0.0, worst_measured = 0.0, worst_gain = 0.0, worst_fresnel = 0.0;
+
+    for (double range : {0.3, 1.0, 4.0})
+        for (const auto& direction : directions) {
+            auto settings = quiet_tone(frequency, direction[0], direction[1]);
+            settings.range = range;
+            acam::Stimulus stimulus(settings, geometry);
+
+            std::vector<std::complex<double>> phasor(acam::kMics);
+            for (int mic = 0; mic < acam::kMics; ++mic) {
+                std::complex<double> sum = 0.0;
+                for (uint64_t period = 0; period < periods; ++period) {
+                    const double angle = 2.0 * kPi * frequency * double(period) / acam::kPdmRate;
+                    sum += stimulus.source_sample(mic, period) * std::polar(1.0, -angle);
+                }
+                phasor[mic] = sum;
+            }
+
+            for (int mic = 0; mic < acam::kMics; ++mic) {
+                const long double exact = exact_advance(geometry, mic, direction[0], direction[1], range);
+                worst_formula = std::max(worst_formula, std::fabs(double(exact - stimulus.advance(mic))));
+
+                const double x = geometry.x[mic], y = geometry.y[mic];
+                const double projection = x * direction[0] + y * direction[1];
+                const double fresnel =
+                    (projection - (x * x + y * y - projection * projection) / (2.0 * range)) / 343.0;
+                worst_fresnel = std::max(worst_fresnel, std::fabs(double(exact) - fresnel));
+
+                const long double expected = exact - exact_advance(geometry, 0, direction[0], direction[1], range) +
+                                             ((mic & 1) ? 0.5L / 3.125e6L : 0.0L);
+                const double measured = std::arg(phasor[mic] / phasor[0]) / (2.0 * kPi * frequency);
+                worst_measured = std::max(worst_measured, std::fabs(measured - double(expected)));
+
+                const double ratio = std::abs(phasor[mic]) / std::abs(phasor[0]);
+                const double gain = stimulus.range_gain(mic) / stimulus.range_gain(0);
+                worst_gain = std::max(worst_gain, std::fabs(ratio / gain - 1.0));
+                const double distance = std::hypot(range * direction[0] - x, range * direction[1] - y,
+                                                   range * std::sqrt(1.0 - direction[0] * direction[0] -
+                                                                     direction[1] * direction[1]));
+                worst_gain = std::max(worst_gain, std::fabs(stimulus.range_gain(mic) * distance / range - 1.0));
+            }
+        }
+
+    if (worst_formula > 1e-15)
+        return format("advance differs from the spherical path by %.3g s", worst_formula);
+    if (worst_measured > 1e-12)
+        return format("measured delay differs by %.3g s", worst_measured);
+    if (worst_gain > 1e-9)
+        return format("amplitude differs from 1/r by %.3g", worst_gain);
+    if (worst_fresnel < 1e-7)
+        return format("stimulus follows the Fresnel form (largest difference %.3g s)", worst_fresnel);
+    std::printf("      largest spherical minus Fresnel path at 0.3 to 4 m: %.3f us (%.1f deg at 50 kHz)\n",
+                1e6 * worst_fresnel, 360.0 * 50e3 * worst_fresnel);
+    return "";
+}
+
+std::string check_range_limits(const acam::Geometry& geometry)
+{
+    auto settings = quiet_tone(25000.0, 0.2, 0.1);
+    settings.range = 0.05;
+    try {
+        acam::Stimulus stimulus(settings, geometry);
+        return "a range inside the aperture was accepted";
+    } catch (const std::runtime_error&) {
+    }
+
+    // A distant source tends to the far-field advance
+    settings.range = 1e6;
+    acam::Stimulus distant(settings, geometry);
+    settings.range = 0.0;
+    acam::Stimulus far(settings, geometry);
+    double worst = 0.0;
+    for (int mic = 0; mic < acam::kMics; ++mic)
+        worst = std::max(worst, std::fabs(distant.advance(mic) - far.advance(mic)));
+    if (worst > 1e-11)
+        return format("source at 1000 km differs from far field by %.3g s", worst);
+    return "";
+}
+
+// ============================================================================
+// Default stimulus unchanged
+// ============================================================================
+
+// FNV-1a of the first 30,000 PDM words of a tone and of band noise, as the
+// generator gave them before range and mismatch were added.
+std::string check_default_unchanged(const acam::Geometry& geometry)
+{
+    const uint64_t expected[2] = {0xc2d646e11d27447full, 0x3a3427433f6f736bull};
+    for (int kind = 0; kind < 2; ++kind) {
+        acam::StimulusSettings settings;
+        if (kind) {
+            settings.source = acam::SourceType::noise;
+            settings.u = -0.31;
+            settings.v = 0.22;
+        } else {
+            settings.u = 0.1;
+            settings.v = 0.05;
+            settings.level = -4.0;
+        }
+        acam::Stimulus stimulus(settings, geometry);
+        uint64_t hash = 1469598103934665603ull;
+        for (int period = 0; period < 30000; ++period) {
+            const uint64_t word = stimulus.next();
+            for (int byte = 0; byte < 8; ++byte) {
+                hash ^= (word >> (8 * byte)) & 0xFF;
+                hash *= 1099511628211ull;
+            }
+        }
+        if (hash != expected[kind])
+            return kind ? "band noise stream changed" : "tone stream changed";
+    }
+    return "";
+}
+
+// ============================================================================
+// Microphone mismatch
+// ============================================================================
+
+std::complex<double> tone_phasor(const acam::Stimulus& stimulus, int mic, double frequency, uint64_t periods)
+{
+    std::complex<double> sum = 0.0;
+    for (uint64_t period = 0; period < periods; ++period) {
+        const double angle = 2.0 * kPi * frequency * double(period) / acam::kPdmRate;
+        sum += stimulus.source_sample(mic, period) * std::polar(1.0, -angle);
+    }
+    return sum;
+}
+
+// Realised spread of the committed draw at every band centre
+std::string check_mismatch_spread()
+{
+    const auto table = acam::draw_mismatch(acam::kMismatchSeed);
+    for (double frequency = 20000.0; frequency <= 50000.0; frequency += 500.0) {
+        double gain_low = 1e9, gain_high = -1e9, phase_low = 1e9, phase_high = -1e9;
+        for (const auto& mic : table) {
+            const double gain = 20.0 * std::log10(mic.gain_at(frequency));
+            gain_low = std::min(gain_low, gain);
+            gain_high = std::max(gain_high, gain);
+            phase_low = std::min(phase_low, mic.phase_at(frequency));
+            phase_high = std::max(phase_high, mic.phase_at(frequency));
+        }
+        if (gain_low > -1.0 || gain_high < 1.0)
+            return format("gain spread %.2f to %.2f dB at %.0f Hz", gain_low, gain_high, frequency);
+        if (phase_low > -15.0 || phase_high < 15.0)
+            return format("phase spread %.1f to %.1f deg at %.0f Hz", phase_low, phase_high, frequency);
+        if (frequency == 25000.0 || frequency == 40000.0)
+            std::printf("      seed %llu at %.0f Hz: gain %+.2f to %+.2f dB, phase %+.1f to %+.1f deg\n",
+                        static_cast<unsigned long long>(acam::kMismatchSeed), frequency, gain_low, gain_high,
+                        phase_low, phase_high);
+    }
+    return "";
+}
+
+// Tone response of every microphone against the table, at three band centres
+std::string check_mismatch_tone(const acam::Geometry& geometry)
+{
+    const double frequencies[] = {25000.0, 40000.0, 48500.0};
+    const uint64_t periods[] = {32000, 10000, 12500};    // whole cycles
+    double worst_gain = 0.0, worst_phase = 0.0;
+    for (int index = 0; index < 3; ++index) {
+        auto settings = quiet_tone(frequencies[index], 0.2, -0.1);
+        settings.range = 0.6;
+        acam::Stimulus plain(settings, geometry);
+        settings.mismatch = true;
+        acam::Stimulus mismatched(settings, geometry);
+        for (int mic = 0; mic < acam::kMics; ++mic) {
+            const auto ratio = tone_phasor(mismatched, mic, frequencies[index], periods[index]) /
+                               tone_phasor(plain, mic, frequencies[index], periods[index]);
+            const auto& expected = mismatched.mismatch(mic);
+            worst_gain = std::max(worst_gain, std::fabs(std::abs(ratio) / expected.gain_at(frequencies[index]) - 1.0));
+            const double phase = std::arg(ratio) * 180.0 / kPi;
+            worst_phase = std::max(worst_phase,
+                                   std::fabs(std::remainder(phase - expected.phase_at(frequencies[index]), 360.0)));
+        }
+    }
+    if (worst_gain > 1e-9 || worst_phase > 1e-7)
+        return format("tone response off the table by %.3g in gain, %.3g deg", worst_gain, worst_phase);
+    return "";
+}
+
+// Band noise sees the response of the table at each of its components, so a
+// narrow band measured at its centre shows the response there.
+std::string check_mismatch_noise(const acam::Geometry& geometry)
+{
+    acam::StimulusSettings settings;
+    settings.source = acam::SourceType::noise;
+    settings.band_low = 39900.0;
+    settings.band_high = 40100.0;
+    settings.components = 16;
+    settings.u = -0.1;
+    settings.v = 0.3;
+    settings.mic_noise = -300.0;
+    acam::Stimulus plain(settings, geometry);
+    settings.mismatch = true;
+    acam::Stimulus mismatched(settings, geometry);
+
+    double worst_gain = 0.0, worst_phase = 0.0;
+    for (int mic = 0; mic < acam::kMics; mic += 3) {
+        const auto ratio = tone_phasor(mismatched, mic, 40000.0, 62500) / tone_phasor(plain, mic, 40000.0, 62500);
+        const auto& expected = mismatched.mismatch(mic);
+        worst_gain = std::max(worst_gain, std::fabs(20.0 * std::log10(std::abs(ratio) / expected.gain_at(40000.0))));
+        worst_phase = std::max(worst_phase,
+                               std::fabs(std::remainder(std::arg(ratio) * 180.0 / kPi - expected.phase_at(40000.0),
+                                                        360.0)));
+    }
+    if (worst_gain > 0.05 || worst_phase > 0.5)
+        return format("noise response off the table by %.3f dB, %.3f deg", worst_gain, worst_phase);
+    return "";
+}
+
+std::string check_mismatch_switch(const acam::Geometry& geometry)
+{
+    acam::StimulusSettings settings;
+    settings.u = 0.1;
+    acam::Stimulus plain(settings, geometry);
+    settings.mismatch = true;
+    acam::Stimulus first(settings, geometry), second(settings, geometry);
+    settings.mismatch_seed = 2;
+    acam::Stimulus other(settings, geometry);
+    bool changed = false, seed_matters = false;
+    for (int period = 0; period < 20000; ++period) {
+        const uint64_t word = first.next();
+        if (word != second.next())
+            return "same mismatch seed gave different words";
+        changed |= word != plain.next();
+        seed_matters |= word != other.next();
+    }
+    if (!changed)
+        return "mismatch left the stream unchanged";
+    if (!seed_matters)
+        return "mismatch seed has no effect";
+
+    double peak = 0.0;
+    settings.range = 0.3;
+    settings.mismatch_seed = acam::kMismatchSeed;
+    acam::Stimulus near(settings, geometry);
+    for (int mic = 0; mic < acam::kMics; ++mic)
+        peak = std::max(peak, 20.0 * std::log10(near.range_gain(mic) * near.mismatch(mic).gain_at(25000.0)));
+    if (std::fabs(peak - near.peak_gain_db()) > 1e-12)
+        return format("peak gain %.4f dB, expected %.4f dB", near.peak_gain_db(), peak);
+    if (plain.peak_gain_db() != 0.0)
+        return "far-field identical array has a gain other than 0 dB";
+    return "";
+}
+
+// ============================================================================
 // Settings and determinism
 // ============================================================================
 
@@ -315,9 +580,17 @@ std::string check_case_settings()
         return "settings not read back";
     if (settings.periods != uint64_t(192) * (144 + 651 + 630 + 2 + 16))
         return "run length for two maps wrong";
+    if (settings.range != 0.0 || settings.mismatch || settings.mismatch_seed != acam::kMismatchSeed)
+        return "range or mismatch not at their defaults";
+
+    const std::string upgrade = write_temporary("stim_range = 0.75\nstim_mismatch = 1\nstim_mismatch_seed = 7\n");
+    const auto near = acam::load_stimulus(upgrade);
+    std::remove(upgrade.c_str());
+    if (near.range != 0.75 || !near.mismatch || near.mismatch_seed != 7)
+        return "range or mismatch not read back";
 
     for (const char* bad : {"stim_level = -3\n", "stim_source = noise\nstim_level = -10\n", "stim_colour = red\n", "stim_u = 0.5x\n",
-                            "stim_source = chirp\n"}) {
+                            "stim_source = chirp\n", "stim_range = -1\n", "stim_mismatch = 2\n"}) {
         const std::string path = write_temporary(bad);
         bool thrown = false;
         try {
@@ -352,6 +625,13 @@ int main()
     for (double frequency : {20500.0, 40300.0, 49500.0})
         run("stimulus_tone_after_cic_fir_" + std::to_string(int(frequency)),
             [&] { return check_spectrum(geometry, frequency); });
+    run("stimulus_range_spherical", [&] { return check_range(geometry); });
+    run("stimulus_range_limits", [&] { return check_range_limits(geometry); });
+    run("stimulus_default_unchanged", [&] { return check_default_unchanged(geometry); });
+    run("stimulus_mismatch_spread", check_mismatch_spread);
+    run("stimulus_mismatch_tone", [&] { return check_mismatch_tone(geometry); });
+    run("stimulus_mismatch_noise", [&] { return check_mismatch_noise(geometry); });
+    run("stimulus_mismatch_switch", [&] { return check_mismatch_switch(geometry); });
     run("stimulus_deterministic", [&] { return check_determinism(geometry); });
     run("stimulus_case_settings", check_case_settings);
     return failures == 0 ? 0 : 1;

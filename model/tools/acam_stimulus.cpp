@@ -47,6 +47,10 @@ int main(int argc, char** argv)
         const auto settings = acam::load_stimulus(case_dir + "/case.cfg");
         const auto geometry = acam::load_geometry(geometry_path);
         acam::Stimulus stimulus(settings, geometry);
+        if (settings.level + stimulus.peak_gain_db() > acam::top_level(settings.source) + 1e-9)
+            throw std::runtime_error("level plus the largest microphone gain (" +
+                                     std::to_string(stimulus.peak_gain_db()) +
+                                     " dB) above the top level of the modulator");
 
         std::ofstream output(output_path, std::ios::binary);
         if (!output)

@@ -29,6 +29,17 @@ constexpr double kNoiseTopLevel = -14.0;
 constexpr double kNoiseBandLow  = 20e3;
 constexpr double kNoiseBandHigh = 50e3;
 
+// Assumed microphone mismatch, drawn uniformly per microphone. The gain in
+// dB is an offset plus a slope about kMismatchCentre. The phase is a fixed
+// phase plus a delay, so it grows with frequency.
+constexpr double kMismatchGainDb     = 1.5;
+constexpr double kMismatchSlopeDb    = 0.5;
+constexpr double kMismatchCentre     = 35e3;
+constexpr double kMismatchSlopeSpan  = 15e3;
+constexpr double kMismatchPhaseDeg   = 10.0;
+constexpr double kMismatchDelay      = 2e-6;
+constexpr uint64_t kMismatchSeed     = 1;
+
 // ----------------------------------------------------------------------------
 // Array geometry
 // ----------------------------------------------------------------------------
@@ -58,16 +69,35 @@ struct StimulusSettings {
     double     band_high  = 26500.0;
     double     u          = 0.0;
     double     v          = 0.0;
+    double     range      = 0.0;    // metres from the array origin, 0 for far field
     double     level      = kNoiseTopLevel;
     double     mic_noise  = -60.0;
     uint64_t   seed       = 1;
     uint64_t   periods    = 152064;
     int        components = 64;
+    bool       mismatch   = false;
+    uint64_t   mismatch_seed = kMismatchSeed;
 };
 
 // Reads the stim_* keys of a case.cfg and ignores every other key
 StimulusSettings load_stimulus(const std::string& path);
 void             check_stimulus(const StimulusSettings& settings);
+
+// ----------------------------------------------------------------------------
+// Microphone mismatch
+// ----------------------------------------------------------------------------
+
+struct MicrophoneMismatch {
+    double gain_db  = 0.0;    // at kMismatchCentre
+    double slope_db = 0.0;    // gain change over kMismatchSlopeSpan
+    double phase    = 0.0;    // degrees
+    double delay    = 0.0;    // seconds
+
+    double gain_at(double frequency) const;
+    double phase_at(double frequency) const;    // degrees
+};
+
+std::array<MicrophoneMismatch, kMics> draw_mismatch(uint64_t seed);
 
 // ----------------------------------------------------------------------------
 // Fourth-order sigma-delta modulator
@@ -103,6 +133,14 @@ public:
     // Time by which microphone m hears the wavefront before the origin
     double advance(int mic) const { return advance_[mic]; }
 
+    // Source amplitude at microphone m over that at the origin (1/r)
+    double range_gain(int mic) const { return range_gain_[mic]; }
+
+    const MicrophoneMismatch& mismatch(int mic) const { return mismatch_[mic]; }
+
+    // Largest gain of any microphone over any source component, in dB
+    double peak_gain_db() const { return peak_gain_db_; }
+
     // Sampling instant of channel m in PDM period k
     static double sample_time(int mic, uint64_t period);
 
@@ -119,6 +157,9 @@ private:
 
     StimulusSettings              settings_;
     std::array<double, kMics>     advance_{};
+    std::array<double, kMics>     range_gain_{};
+    std::array<MicrophoneMismatch, kMics> mismatch_{};
+    double                        peak_gain_db_ = 0.0;
     std::array<SigmaDelta, kMics> modulators_{};
     std::array<uint64_t, kMics>   noise_state_{};
     std::array<double, kMics>     noise_spare_{};
