@@ -280,7 +280,7 @@ SH    shadowed imaging register, copied into the active set by the apply
 Registers holding a whole number keep all 32 bits written and read them back
 unchanged. Registers made of bit fields keep only their fields and read the
 other bits as 0. Signed 18-bit registers (GRID_U0, GRID_DU, GRID_V0,
-GRID_DV, GEOMETRY) keep bits 17:0 and read back sign-extended. Reads of
+GRID_DV, GEOMETRY, CAL_WEIGHT) keep bits 17:0 and read back sign-extended. Reads of
 unmapped addresses return 0 and writes to them are ignored. No read has a
 side effect.
 
@@ -295,7 +295,8 @@ register unchanged.
 Addr    Name                 Type  Reset       Content
 ======  ===================  ====  ==========  ================================
 0x0000  ID                   RO    0x4143414D  "ACAM"
-0x0001  VERSION              RO    0x00010000
+0x0001  VERSION              RO    0x00020000  upgrade image (the shipping
+                                               image reads 0x00010000)
 0x0002  STATUS               RO    —           bit 0 PLLs locked, 1 front end
                                                ready, 2 beamformer ready, 3
                                                memory ready, 4 host ready, 5
@@ -329,6 +330,8 @@ Addr    Name                 Type  Reset       Content
 0x0019  SNAPSHOT_SPACING     SH    10          S
 0x001A  MAP_PERIOD           SH    651         P
 0x001B  POWER_SHIFT          SH    6           s
+0x001C  FOCUS_CURVATURE      SH    0           bits 17:0 focus curvature h
+0x001D  CALIBRATION          SH    0           bit 0 calibration enable
 0x0020  CAPTURE_POST         RW    65104       post-trigger records (0.5 s)
 0x0021  CAPTURE_FRAME_START  RW    0           window offset in records
 0x0022  CAPTURE_FRAME_LINES  RW    1           lines of five records
@@ -346,7 +349,17 @@ Addr    Name                 Type  Reset       Content
 0x0049  ACTIVE_MAP           RO    0           number of the map in progress
 0x0100  GEOMETRY             SH    0           gx_m at 0x0100 + 2m, gy_m at
                                                0x0101 + 2m, m = 0 to 63
+0x0200  CAL_WEIGHT           SH    unity       wr of microphone m, band b at
+                                               0x0200 + 4m + 2b, wi at
+                                               0x0201 + 4m + 2b, reset 32768
+                                               and 0
 ======  ===================  ====  ==========  ================================
+
+VERSION tells the upgrade image from the shipping image, which the device
+runs as its golden fallback after a failed install. The shipping image has
+no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it reads them as
+0 and ignores writes to them. Their arithmetic and apply rules are given in
+the ACAM Design Specification, Sections 16.1 to 16.3.
 
 The RO counters and STATUS reflect their sources in other clock domains
 through the crossings of the top level, a few cycles late. Counters wrap at
@@ -617,6 +630,11 @@ apply at a map start                  three clk_fe cycles before the copy.
 Geometry write during the copy at a   Each word is taken whole, old or new.
 map start                             The same rule as for shadow registers
                                       applies.
+CAL_WEIGHT or CALIBRATION write       Each word is taken whole, old or new.
+during the table copy at a map start  A write that changes a stored value
+                                      marks the calibration, so the next
+                                      apply is a history break and takes
+                                      the word if this copy missed it.
 Second apply before the first has     The applies merge. The set copied is
 taken effect                          the shadow set at the copy.
 Trigger against re-arm                Arm is applied first. A trigger after
@@ -656,3 +674,82 @@ each reset ends                       clk_fe edge one period before the end
                                       accessible, and a command is taken
                                       once STATUS shows the domain ready.
 ====================================  ========================================
+
+
+9. Calibration Procedure
+========================
+
+The host calibrates the array from a capture of a reference source. It
+computes one complex weight per microphone and band from the captured
+channels, loads the 256 CAL_WEIGHT words, sets CALIBRATION bit 0 and
+applies. The capture word is not calibrated (ACAM Design Specification,
+Section 16.3), so the capture shows the raw channels whether calibration
+is on or off, and a unit can be calibrated again at any time.
+
+9.1 Reference capture
+---------------------
+
+The steps below give the reference capture.
+
+1. Read VERSION and go on only if it reads 0x00020000.
+2. Place a source at a known position s from the array origin, for example
+   on the array axis (u = v = 0). It may be near the array, because the
+   ideal response below uses its exact distance. The source sends a steady tone at the
+   centre f_b = F_b · 130,208.33 / 2^18 Hz of each band that is to be
+   calibrated, both tones at once or one band at a time.
+3. Set the level so that the capture words of every channel stay below
+   8,192 in magnitude (−12 dBFS) and at least 40 dB above the noise.
+4. Arm the capture, trigger it and offload at least N = 65,536 consecutive
+   records (0.503 s) as capture frames. Word 7 of each frame header gives
+   the input sample index of the frame's first record, which places every
+   record of the offload on one time axis.
+
+9.2 Weights
+-----------
+
+For microphone m at position p_m and band b, the host forms the complex
+response of the capture at the band centre with a Hann window h over the
+N records d_m[0] to d_m[N − 1]:
+
+``Z_m,b = Σ_{k=0}^{N−1} h[k] · d_m[k] · e^{−j2π f_b k / 130,208.33}``
+
+The ideal array hears the source ``Δ_m = (|s| − |s − p_m|) / c`` earlier
+at microphone m than at the origin, which is (x_m · u + y_m · v) / c for a
+far-field source in direction (u, v), with c the speed of sound. An odd
+microphone is sampled 160 ns after its partner (ACAM Design Specification,
+Section 3.1), and the beamformer removes that offset itself, so it is part
+of the ideal response:
+
+``A_m,b = e^{j2π f_b (Δ_m + δ_m)}``,  with δ_m = 160 ns for odd m and 0 for
+even m.
+
+The response relative to the ideal array is R_m,b = Z_m,b / A_m,b, and the
+array mean is R̄_b, the mean of R_m,b over the microphones in use. The
+weight that brings microphone m to the array mean is
+
+``w_m,b = R̄_b / R_m,b``,
+
+so a perfect array gets unity weights and a calibrated array responds to
+the reference source with R̄_b at every microphone. A microphone whose
+magnitude ``|R_m,b|`` is below a quarter of ``|R̄_b|`` would need a gain
+above 4,
+which the format cannot hold. It is reported as faulty, left out of the
+mean and given the weight 0, and the mean and the other weights are then
+formed again without it. The parts are rounded to the register format with
+ties away from zero and limited to the 18-bit range:
+
+| ``wr = max(−131,072, min(131,071, round(32,768 · Re w_m,b)))``
+| ``wi = max(−131,072, min(131,071, round(32,768 · Im w_m,b)))``
+
+A weight above unity lowers the input level at which its channel
+saturates by its gain. Saturations are counted in FE_SATURATION.
+
+9.3 Loading
+-----------
+
+The host writes wr of microphone m and band b to 0x0200 + 4m + 2b and wi to
+0x0201 + 4m + 2b, for example as one burst of 256 words from 0x0200, then
+writes 1 to CALIBRATION and issues an apply. The apply is a history break,
+so the first map after it is dropped, and the calibration is in effect once
+ACTIVE_MAP has advanced twice after the apply command. Writing 0 to
+CALIBRATION and applying turns calibration off and keeps the tables.

@@ -550,14 +550,16 @@ before it raises LV.
 ============
 
 The registers are 32 bits wide at 16-bit word addresses and live in clk_fe.
-The imaging registers and the geometry are shadowed (Section 4.4), and a read
-returns the shadow value. The register map is given below.
+The imaging registers, the geometry and the calibration tables are shadowed
+(Sections 4.4 and 16.1), and a read returns the shadow value. The register
+map is given below.
 
 ======  =====================  ====  ==========  =============================
 Addr    Name                   Type  Reset       Content
 ======  =====================  ====  ==========  =============================
 0x0000  ID                     RO    0x4143414D  "ACAM"
-0x0001  VERSION                RO    0x00010000
+0x0001  VERSION                RO    0x00020000  upgrade image (the shipping
+                                                 image reads 0x00010000)
 0x0002  STATUS                 RO    —           bit 0 PLLs locked, 1 front
                                                  end ready, 2 beamformer
                                                  ready, 3 memory ready, 4
@@ -594,6 +596,9 @@ Addr    Name                   Type  Reset       Content
 0x0019  SNAPSHOT_SPACING       SH    10          S (1–255)
 0x001A  MAP_PERIOD             SH    651         P (16–4095)
 0x001B  POWER_SHIFT            SH    6           s (0–15)
+0x001C  FOCUS_CURVATURE        SH    0           bits 17:0 h (Section 16.2)
+0x001D  CALIBRATION            SH    0           bit 0 calibration enable
+                                                 (Section 16.3)
 0x0020  CAPTURE_POST           RW    65104       post-trigger records
                                                  (1–258047, 0.5 s)
 0x0021  CAPTURE_FRAME_START    RW    0           window offset in records
@@ -614,6 +619,11 @@ Addr    Name                   Type  Reset       Content
 0x0049  ACTIVE_MAP             RO    0           number of the map in progress
 0x0100  GEOMETRY               SH    0           gx_m at 0x0100 + 2m, gy_m at
                                                  0x0101 + 2m, 18 bits signed
+0x0200  CAL_WEIGHT             SH    unity       wr of microphone m, band b at
+                                                 0x0200 + 4m + 2b, wi at
+                                                 0x0201 + 4m + 2b, 18 bits
+                                                 signed, unit 2^−15, reset
+                                                 32768 and 0 (Section 16.1)
 ======  =====================  ====  ==========  =============================
 
 A value outside the stated range is limited to it when applied. Counters wrap
@@ -1162,3 +1172,129 @@ its fastest input, and the carry chain at the faster of its even and odd
 halves. The 0.42 ns primary clock skew is an assumed figure and is the only
 source of every failure in Section 15.6, and no data-sheet figure for the
 skew within a quadrant, a row or a tile is used.
+
+16. Field Upgrade
+=================
+
+The upgrade image adds focusing at a host-set distance and one complex
+calibration weight per microphone and band to the shipping image, on the
+same pins and clocks. With FOCUS_CURVATURE and CALIBRATION at their reset
+value of 0 it makes maps and captures bit-equal to those of the shipping
+image on the same stimulus. The shipping image stays in the flash as the
+golden fallback (ACAM Configuration Flash), so a unit whose install failed
+runs the shipping image, and the host tells the two apart by VERSION.
+
+16.1 Registers, versions and apply
+----------------------------------
+
+The upgrade adds the registers below to the map of Section 9. All are
+shadowed, and a read returns the shadow value.
+
+======  ===============  ====  ======  ======================================
+Addr    Name             Type  Reset   Content
+======  ===============  ====  ======  ======================================
+0x001C  FOCUS_CURVATURE  SH    0       bits 17:0 h, unsigned, unit 2^−20 per
+                                       baseband sample (Section 16.2)
+0x001D  CALIBRATION      SH    0       bit 0 calibration enable
+0x0200  CAL_WEIGHT       SH    unity   weight of microphone m and band b,
+                                       real part at 0x0200 + 4m + 2b,
+                                       imaginary part at 0x0201 + 4m + 2b,
+                                       18 bits signed, unit 2^−15
+======  ===============  ====  ======  ======================================
+
+A CAL_WEIGHT word resets to 32768 for a real part and to 0 for an imaginary
+part, so every weight is unity after RESET_N. A CAL_WEIGHT word keeps bits
+17:0 and reads back sign-extended, like GEOMETRY. FOCUS_CURVATURE and
+CALIBRATION keep only their fields.
+
+VERSION reads 0x00020000 in the upgrade image and 0x00010000 in the
+shipping image. The shipping image has none of the registers above, so it
+reads them as 0 and ignores writes to them, and a host that only knows the
+shipping registers gets the shipping function from either image.
+
+FOCUS_CURVATURE and CALIBRATION belong to the imaging set, and the 256
+CAL_WEIGHT words are carried with it like the geometry. An apply takes the
+whole set at the next map start m_k by the rule of Section 4.4. The
+beamformer uses the new FOCUS_CURVATURE from map k on. The front end uses
+the new CALIBRATION and weights from baseband sample m_k on, in both bands
+of every channel. Baseband sample m_k − 1, whose band output is formed
+before the map start, is the last one written with the old set. After a
+front-end reset the shadow set, tables included, is active for map 0
+without an apply.
+
+A write that changes the stored value of CALIBRATION or of a CAL_WEIGHT word
+marks the calibration as changed. The set taken by the next apply carries
+the mark and clears it, and when the mark was set the map start m_k at
+which that set takes effect is a history break exactly like a band change:
+B becomes m_k, and maps whose ring or filter history straddles m_k are
+invalid. With P = 651 the first map after the apply is therefore dropped
+and the next one is valid. A write of the value already stored does not
+mark, but a write that changes a word and a later write that restores it
+both mark, so such a pair still breaks the history once. A front-end reset
+clears the mark with the set that it takes. A change of FOCUS_CURVATURE is
+like a change of grid and breaks no history. The active weights change only
+at a history break, so no valid map is ever made from samples of two
+calibration sets.
+
+A write to any of these registers that lands between an apply command and
+its map start may or may not join that apply, as for the other shadow
+registers (ACAM Interface Specification, Section 8).
+
+16.3 Calibration
+----------------
+
+Each band output sample x = (xI, xQ) of microphone m and band b, formed by
+the band filter (Section 3.5), is multiplied by the active weight
+w = (wr, wi) of that microphone and band before it is written to the ring
+(Section 4.1):
+
+| ``yI = sat( rnd( xI · wr − xQ · wi, 15 ), 65535 )``
+| ``yQ = sat( rnd( xI · wi + xQ · wr, 15 ), 65535 )``
+
+and y is written in place of x. The weight format is given below.
+
+==============================  ============================================
+Property                        Value
+==============================  ============================================
+Parts                           wr and wi, 18 bits signed, unit 2^−15
+Unity                           wr = 32768, wi = 0
+Range of a part                 −131,072 to 131,071 (−4 to 4 − 2^−15)
+Gain at every phase             0 to 4 (up to +12.04 dB)
+Largest gain                    5.657 at odd multiples of 45°
+Gain step at unity              2^−15 (0.00027 dB)
+Phase step at unity             2^−15 rad (0.0017°)
+Phase step at gain 0.25         2^−13 rad (0.0070°)
+==============================  ============================================
+
+Each product is below 2^33 in magnitude and their sum below 2^34, so the
+sum is exact in 35 bits and nothing wraps before the rounding. Each
+saturated component increments the front-end saturation counter
+(FE_SATURATION) and raises the saturation event, like the saturations of
+the droop FIR and the band filter.
+
+With CALIBRATION bit 0 at 0 every weight acts as unity. Because
+rnd(x · 2^15, 15) = x and each part of x lies within ±65,535, y then
+equals x exactly and never saturates, so the ring holds the band output unchanged and the maps equal
+those of the shipping image. The same holds for unity weights with
+calibration on. The capture word d_j is never calibrated, so captures are
+identical with calibration on and off.
+
+A weight above unity lowers the level at which its channel saturates by
+its gain. A full-scale band output x = (65,535, 0) with w = (131,071, 0)
+gives rnd(65,535 · 131,071, 15) = 262,139 and is written as yI = 65,535
+with one saturation counted. The largest sum of the format comes from
+x = (−65,535, 65,535) and w = (−131,072, −131,072): xI · wr − xQ · wi =
+17,179,607,040 = 2^34 − 2^18, rounded 524,280, written as yI = 65,535 and
+counted, while yQ = 0.
+
+The products run on the mixer multiplier of each front-end unit, which the
+mixers use 4 cycles in 16 (Section 3.6). A unit forms 8 products per
+channel in the input sample that completes a baseband sample, one per
+channel and input sample on average, so the unit's three multipliers carry
+36 of the 72 products per channel and input sample. The active weights of
+the 16 microphones of a unit are held in one EBR of that unit, and the
+shadow tables in one EBR of the register file, which adds 5 EBR to the plan
+of Section 12.8. The tables are copied from the shadow to the units after
+every front-end reset and at every map start that is a history break
+because of the calibration mark. The copy of the 256 words ends more than
+2,000 clk_fe cycles before the front end forms baseband sample m_k.
