@@ -137,7 +137,6 @@ void Beamformer::begin_map(const MapStart& start)
     start_         = start;
     in_progress_   = true;
     next_snapshot_ = 0;
-    late_          = false;
     saturations_   = 0;
 
     const ImagingSet& set = start.set;
@@ -193,12 +192,6 @@ bool Beamformer::service(int64_t written, const HistoryRing* rings)
         int64_t index = start_.start + int64_t(set.spacing) * next_snapshot_;
         if (!MapScheduler::released(index, written)) return false;
 
-        // Lateness from an estimate of the beamformer's own schedule
-        int64_t now = written * kBfCyclesPerSample;
-        int64_t begin = std::max(now, free_at_);
-        if (MapScheduler::late(index, begin / kBfCyclesPerSample)) late_ = true;
-        free_at_ = begin + int64_t(kBands) * pixels * kSlotCycles + kSnapshotOverhead;
-
         for (int b = 0; b < kBands; ++b)
             snapshot(taps_[b].data(), pixels, rings, b, index, set.power_shift, next_snapshot_ == 0,
                      acc_[b].data(), saturations_);
@@ -213,7 +206,7 @@ MapRecord Beamformer::finish()
     int pixels = set.rows * set.cols;
     MapRecord record;
     record.number      = start_.number;
-    record.valid       = start_.history_ok && !late_;
+    record.valid       = start_.history_ok;
     record.saturations = saturations_;
     record.start       = start_.start;
 

@@ -217,10 +217,7 @@ void Image::soft_reset(uint32_t value)
     if (falling & 1) front_end_reset_release();
 
     if (rising & 2) beamformer_reset_assert();
-    if (falling & 2) {
-        bf_reset_ = false;
-        beamformer_->reset_timing(written_ * kBfCyclesPerSample);
-    }
+    if (falling & 2) bf_reset_ = false;
 
     if (rising & 4) {
         mem_reset_ = true;
@@ -254,7 +251,6 @@ void Image::front_end_reset_release()
 {
     fe_reset_ = false;
     scheduler_.reset(shadow_);
-    beamformer_->reset_timing(0);
 }
 
 void Image::beamformer_reset_assert()

@@ -5,6 +5,7 @@
 #include "acam/registers.h"
 
 #include "acam/arith.h"
+#include "acam/schedule.h"
 
 #include <cctype>
 #include <cmath>
@@ -234,9 +235,8 @@ ImagingSet limit_imaging(const Registers& registers)
         set.gy[m] = limit_signed18(registers.gy[m]);
     }
 
-    // Legal set needs S (N - 1) + 2 <= P, so the count gives way
-    int reachable = (set.period - 2) / set.spacing + 1;
-    if (set.snapshots > reachable) set.snapshots = reachable;
+    // The count gives way to the period and the beamformer schedule
+    set.snapshots = fitting_snapshots(set);
     return set;
 }
 

@@ -6,6 +6,7 @@
 #include "acam/image.h"
 #include "acam/testing.h"
 
+#include <algorithm>
 #include <vector>
 
 using namespace acam;
@@ -268,14 +269,81 @@ void test_imaging_disable()
     CHECK(image.maps()[0].valid);
 }
 
-void test_late_snapshots()
+// Start of snapshot s in the worst-case schedule, in closed form
+int64_t worst_start(const ImagingSet& set, int s)
 {
-    // 40 x 40 pixels take 2.5 samples of beamformer time per snapshot
-    for (int spacing : {1, 3}) {
-        Image image(small_grid(40, 40, 64, spacing, 200));
-        run_until(image, uint64_t(map_start_period(144 + 200)));
+    int64_t cost = snapshot_cycles(set);
+    int64_t spacing = int64_t(set.spacing) * kBfCyclesPerSample;
+    int64_t start = kCarryAllowance + s * cost;
+    for (int i = 1; i <= s; ++i) start = std::max(start, i * spacing + (s - i) * cost);
+    return start;
+}
+
+bool schedule_fits(const ImagingSet& set, int count)
+{
+    int64_t spacing = int64_t(set.spacing) * kBfCyclesPerSample;
+    if (set.spacing * (count - 1) + 2 > set.period) return false;
+    for (int s = 0; s < count; ++s)
+        if (worst_start(set, s) - s * spacing > kLagLimit) return false;
+    int64_t finish = worst_start(set, count - 1) + snapshot_cycles(set);
+    return finish <= int64_t(set.period) * kBfCyclesPerSample + kCarryAllowance;
+}
+
+void test_schedule_bound()
+{
+    // Full grid at S = 1: snapshot 8 starts 464,896 cycles after its
+    // release and snapshot 9 would start 515,328 cycles after, beyond 62 T
+    Registers registers = small_grid(60, 80, 9, 1, 100);
+    CHECK_EQ(limit_imaging(registers).snapshots, 9);
+    registers.snapshots = 10;
+    CHECK_EQ(limit_imaging(registers).snapshots, 9);
+    ImagingSet set = limit_imaging(registers);
+    set.snapshots = 9;
+    CHECK_EQ(worst_start(set, 8) - 8 * kBfCyclesPerSample, 464896);
+    CHECK_EQ(worst_start(set, 9) - 9 * kBfCyclesPerSample, 515328);
+
+    // 40 x 20 pixels at S = 1 and P = 40: 30 snapshots end by 40 T + 8 T
+    registers = small_grid(40, 20, 30, 1, 40);
+    CHECK_EQ(limit_imaging(registers).snapshots, 30);
+    registers.snapshots = 31;
+    CHECK_EQ(limit_imaging(registers).snapshots, 30);
+
+    // The default set and the shortest period that holds it
+    CHECK_EQ(limit_imaging(Registers()).snapshots, 64);
+    registers = Registers();
+    registers.map_period = 632;
+    CHECK_EQ(limit_imaging(registers).snapshots, 64);
+    registers.map_period = 631;
+    CHECK_EQ(limit_imaging(registers).snapshots, 63);
+
+    // Iterative bound against the closed form
+    uint64_t state = 12345;
+    auto next = [&](int range) {
+        state = state * 6364136223846793005ull + 1442695040888963407ull;
+        return int((state >> 33) % uint64_t(range));
+    };
+    for (int trial = 0; trial < 2000; ++trial) {
+        registers = small_grid(1 + next(60), 1 + next(80), 1 + next(64),
+                               trial % 3 ? 1 + next(10) : 1 + next(255),
+                               trial % 2 ? 16 + next(300) : 16 + next(4080));
+        set = limit_imaging(registers);
+        CHECK(schedule_fits(set, set.snapshots));
+        if (set.snapshots < int(registers.snapshots)) CHECK(!schedule_fits(set, set.snapshots + 1));
+    }
+}
+
+void test_schedule_bound_maps()
+{
+    // Largest set at the bound and the first one beyond it, which is cut
+    // to the same count when applied
+    for (int snapshots : {9, 10}) {
+        Image image(small_grid(60, 80, snapshots, 1, 100));
+        run_until(image, uint64_t(map_start_period(144 + 100)));
         CHECK_EQ(image.maps().size(), size_t(1));
-        CHECK_EQ(image.maps()[0].valid, spacing == 3);
+        const MapRecord& record = image.maps()[0];
+        CHECK(record.valid);
+        CHECK_EQ((record.words[3] >> 16) & 0x7F, 9u);
+        CHECK_EQ(record.words.size(), size_t(kHeaderWords + 2 * 4800));
     }
 }
 
@@ -294,6 +362,7 @@ int main()
         {"test_beamformer_reset",                  test_beamformer_reset},
         {"test_apply_pending_at_front_end_reset",  test_apply_pending_at_front_end_reset},
         {"test_imaging_disable",                   test_imaging_disable},
-        {"test_late_snapshots",                    test_late_snapshots},
+        {"test_schedule_bound",                    test_schedule_bound},
+        {"test_schedule_bound_maps",               test_schedule_bound_maps},
     });
 }

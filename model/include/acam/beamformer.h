@@ -7,6 +7,7 @@
 #include "acam/arith.h"
 #include "acam/front_end.h"
 #include "acam/registers.h"
+#include "acam/schedule.h"
 #include "acam/tables.h"
 
 #include <array>
@@ -23,9 +24,6 @@ constexpr int     kPdmPerBaseband   = 192;
 constexpr int     kApplyPointPeriods = 11;    // 256 clk_fe cycles before sample 8 m is mixed
 constexpr int     kReleaseMargin    = 2;
 constexpr int     kLateMargin       = 64;
-constexpr int64_t kBfCyclesPerSample = 7680;
-constexpr int     kSlotCycles       = 6;
-constexpr int     kSnapshotOverhead = 48;     // estimated pipeline fill
 
 constexpr uint32_t kMapMagic     = 0x4D415030;
 constexpr int      kHeaderWords  = 16;
@@ -216,8 +214,6 @@ public:
 
     Beamformer();
 
-    void reset_timing(int64_t now_cycles) { free_at_ = now_cycles; }
-
     void begin_map(const MapStart& start);
     bool in_progress() const { return in_progress_; }
     const MapStart& current() const { return start_; }
@@ -238,10 +234,8 @@ private:
     MapStart              start_;
     bool                  in_progress_       = false;
     int                   next_snapshot_     = 0;
-    bool                  late_              = false;
     uint32_t              saturations_       = 0;
     uint64_t              total_saturations_ = 0;
-    int64_t               free_at_           = 0;
     std::vector<Tap>      taps_[kBands];
     std::vector<uint64_t> acc_[kBands];
 };
