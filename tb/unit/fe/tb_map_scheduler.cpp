@@ -3,6 +3,7 @@
 // ============================================================================
 
 #include <cstdint>
+#include <algorithm>
 #include <cstdio>
 #include <map>
 #include <string>
@@ -25,23 +26,62 @@ struct Settings {
   int band0, band1, cols, rows, u0, delay_base, snapshots, spacing, period, shift;
 };
 
-// shadow values as written, and the active values after the limits
-const Settings kShadow[] = {
+// shadow values as written, and the active values after the limits; sets 6
+// to 9 sit at the bound of the beamformer schedule and random sets follow
+std::vector<Settings> kShadow = {
   {50332,  80531, 80,  60, 100, 8,   3, 10, 40, 6},
   {50332,  80531,  0,  63, 200, 8, 100,  0, 20, 6},
   {60000,  80531, 40,  30, 300, 8,   3, 10, 40, 6},
   {60000, 100663, 80,  60, 400, 8,   3, 10, 40, 6},
   {40265,  49152, 10,  10, 500, 8,   2, 10, 30, 6},
   {45000,  49152, 10,  10, 600, 8,   2, 10, 9999, 6},
+  {50332,  80531, 80,  60, 700, 8,   9,  1, 100, 6},
+  {50332,  80531, 80,  60, 800, 8,  10,  1, 100, 6},
+  {50332,  80531, 20,  40, 900, 8,  30,  1, 40, 6},
+  {50332,  80531, 20,  40, 1000, 8, 31,  1, 40, 6},
+  {50332,  80531, 80,  60, 1100, 8, 64, 10, 632, 6},
+  {50332,  80531, 80,  60, 1200, 8, 64, 10, 631, 6},
 };
-const Settings kActive[] = {
+std::vector<Settings> kActive = {
   {50332,  80531, 80,  60, 100, 8,   3, 10, 40, 6},
   {50332,  80531,  1,  60, 200, 8,  19,  1, 20, 6},
   {60000,  80531, 40,  30, 300, 8,   3, 10, 40, 6},
   {60000, 100663, 80,  60, 400, 8,   3, 10, 40, 6},
   {40265,  49152, 10,  10, 500, 8,   2, 10, 30, 6},
   {45000,  49152, 10,  10, 600, 8,   2, 10, 4095, 6},
+  {50332,  80531, 80,  60, 700, 8,   9,  1, 100, 6},
+  {50332,  80531, 80,  60, 800, 8,   9,  1, 100, 6},
+  {50332,  80531, 20,  40, 900, 8,  30,  1, 40, 6},
+  {50332,  80531, 20,  40, 1000, 8, 30,  1, 40, 6},
+  {50332,  80531, 80,  60, 1100, 8, 64, 10, 632, 6},
+  {50332,  80531, 80,  60, 1200, 8, 63, 10, 631, 6},
 };
+
+// Snapshot count bound in closed form: snapshot s of the worst-case
+// schedule starts at the latest of 8 T + s D and i S T + (s - i) D
+constexpr int64_t kSampleCycles = 7680;
+
+int64_t worst_start(const Settings& s, int64_t cost, int index) {
+  int64_t start = 8 * kSampleCycles + index * cost;
+  for (int i = 1; i <= index; ++i)
+    start = std::max(start, i * s.spacing * kSampleCycles + (index - i) * cost);
+  return start;
+}
+
+int bound_snapshots(const Settings& s) {
+  const int64_t cost = 12 * int64_t(s.rows) * s.cols + 512;
+  int count = 1;
+  for (int n = 2; n <= s.snapshots; ++n) {
+    if (s.spacing * (n - 1) + 2 > s.period)
+      break;
+    if (worst_start(s, cost, n - 1) - (n - 1) * s.spacing * kSampleCycles > 62 * kSampleCycles)
+      break;
+    if (worst_start(s, cost, n - 1) + cost > (s.period + 8) * kSampleCycles)
+      break;
+    count = n;
+  }
+  return count;
+}
 
 // expected content of every map of one reset stretch
 struct MapPlan {
@@ -400,6 +440,55 @@ int main(int argc, char** argv) {
   bench.ack_release.clear();
   bench.reset(4, 4, 5);
   bench.run("stretch 2", plan2, applies2, map_cycle(204) + 5000, 4);
+
+  // Sets at the bound of the beamformer schedule, each applied for the next map
+  for (size_t i = 6; i < kShadow.size(); ++i)
+    if (bound_snapshots(kShadow[i]) != kActive[i].snapshots)
+      fail("reference bound of set " + std::to_string(i) + " is " +
+           std::to_string(bound_snapshots(kShadow[i])));
+  std::vector<MapPlan> plan3 = {{6, true}, {7, true}, {8, true}, {9, true}, {10, true}, {11, true}};
+  std::vector<Bench::Apply> applies3;
+  int64_t start3 = kHistory;
+  for (size_t k = 1; k < plan3.size(); ++k) {
+    start3 += kActive[plan3[k - 1].settings].period;
+    applies3.push_back({map_cycle(start3) - 300, plan3[k].settings, plan3[k].settings, int(k)});
+  }
+  bench.ack_release.clear();
+  bench.reset(6, 6, 5);
+  bench.run("bound", plan3, applies3, map_cycle(start3) + 5000, 6);
+
+  // Random legal sets against the closed form
+  uint64_t state = 2024;
+  auto next = [&](int range) {
+    state = state * 6364136223846793005ull + 1442695040888963407ull;
+    return int((state >> 33) % uint64_t(range));
+  };
+  std::vector<MapPlan> plan4;
+  std::vector<Bench::Apply> applies4;
+  int64_t start4 = kHistory;
+  for (int k = 0; k < 40; ++k) {
+    Settings set = {50332, 80531, 1 + next(80), 1 + next(60), 2000 + k, 8, 1 + next(64),
+                    k % 4 ? 1 + next(8) : 1 + next(255), 16 + next(k % 2 ? 60 : 240), 6};
+    Settings active = set;
+    active.snapshots = bound_snapshots(set);
+    kShadow.push_back(set);
+    kActive.push_back(active);
+    const int index = int(kShadow.size()) - 1;
+    plan4.push_back({index, true});
+    if (k > 0) {
+      start4 += kActive[index - 1].period;
+      applies4.push_back({map_cycle(start4) - 300, index, 6 + k % 6, k});
+    }
+  }
+  int cut_by_schedule = 0;
+  for (const MapPlan& map : plan4) {
+    const Settings& set = kShadow[map.settings];
+    const int reach = std::min(set.snapshots, (set.period - 2) / set.spacing + 1);
+    cut_by_schedule += kActive[map.settings].snapshots < reach;
+  }
+  std::printf("random bound: %d of %zu sets cut by the schedule\n", cut_by_schedule, plan4.size());
+  bench.reset(plan4.front().settings, 6, 5);
+  bench.run("random bound", plan4, applies4, map_cycle(start4) + 5000, 6);
 
   if (failures) {
     std::printf("tb_map_scheduler: %d failures\n", failures);
