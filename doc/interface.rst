@@ -720,8 +720,10 @@ microphone is sampled 160 ns after its partner (ACAM Design Specification,
 Section 3.1), and the beamformer removes that offset itself, so it is part
 of the ideal response:
 
-``A_m,b = e^{j2π f_b (Δ_m + δ_m)}``,  with δ_m = 160 ns for odd m and 0 for
-even m.
+``A_m,b = g_m · e^{j2π f_b (Δ_m + δ_m)}``,  with δ_m = 160 ns for odd m and
+0 for even m. The gain g_m is 1 for a far-field source and
+``|s| / |s − p_m|`` for a source at a finite distance, whose level falls as
+the inverse of the distance.
 
 The response relative to the ideal array is R_m,b = Z_m,b / A_m,b, and the
 array mean is R̄_b, the mean of R_m,b over the microphones in use. The

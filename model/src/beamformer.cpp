@@ -42,7 +42,7 @@ bool MapScheduler::begin_period(int64_t period, const Registers& shadow, MapStar
     if (period != apply_period) return false;
 
     if (staged_valid_) {
-        if (staged_.freq[0] != active_.freq[0] || staged_.freq[1] != active_.freq[1])
+        if (breaks_history(active_, staged_))
             history_break_ = next_start_;
         active_       = staged_;
         staged_valid_ = false;

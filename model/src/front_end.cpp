@@ -126,4 +126,12 @@ bool BandFilter::push(Complex18 mixed)
     return true;
 }
 
+void BandFilter::calibrate(bool enable, int32_t wr, int32_t wi)
+{
+    if (!enable) return;
+    int saturated = 0;
+    output_ = weigh(output_, wr, wi, &saturated);
+    saturations_ += uint64_t(saturated);
+}
+
 }  // namespace acam

@@ -48,10 +48,13 @@ void Image::input_sample(uint32_t index)
     // Mixers, band filters and ring writes
     bool formed = false;
     int64_t sample = index / kBandDecimation;
+    const ImagingSet& set = scheduler_.active();
     for (int b = 0; b < kBands; ++b) {
         int carrier = oscillator_[b].index();
         for (int m = 0; m < kMics; ++m)
             if (band_filter_[b][m].push(mix(d[m], carrier))) {
+                band_filter_[b][m].calibrate(set.calibration, set.weight[weight_index(m, b, 0)],
+                                             set.weight[weight_index(m, b, 1)]);
                 rings_[m].write(b, sample, band_filter_[b][m].output());
                 formed = true;
             }

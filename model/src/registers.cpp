@@ -49,6 +49,8 @@ const NamedRegister kRegisterNames[] = {
     {"SNAPSHOT_SPACING",    reg::SNAPSHOT_SPACING},
     {"MAP_PERIOD",          reg::MAP_PERIOD},
     {"POWER_SHIFT",         reg::POWER_SHIFT},
+    {"FOCUS_CURVATURE",     reg::FOCUS_CURVATURE},
+    {"CALIBRATION",         reg::CALIBRATION},
     {"CAPTURE_POST",        reg::CAPTURE_POST},
     {"CAPTURE_FRAME_START", reg::CAPTURE_FRAME_START},
     {"CAPTURE_FRAME_LINES", reg::CAPTURE_FRAME_LINES},
@@ -65,6 +67,19 @@ const NamedRegister kRegisterNames[] = {
     {"SAMPLE_COUNT",        reg::SAMPLE_COUNT},
     {"ACTIVE_MAP",          reg::ACTIVE_MAP},
     {"GEOMETRY",            reg::GEOMETRY},
+    {"CAL_WEIGHT",          reg::CAL_WEIGHT},
+};
+
+// Tables that a case may set word by word as NAME[index]
+struct NamedTable {
+    const char* name;
+    uint16_t    address;
+    int         words;
+};
+
+const NamedTable kTableNames[] = {
+    {"GEOMETRY",   reg::GEOMETRY,   reg::GEOMETRY_END - reg::GEOMETRY},
+    {"CAL_WEIGHT", reg::CAL_WEIGHT, reg::CAL_WEIGHT_END - reg::CAL_WEIGHT},
 };
 
 std::string upper(std::string text)
@@ -88,6 +103,17 @@ int register_address(const std::string& name)
     std::string key = upper(trim(name));
     for (const NamedRegister& entry : kRegisterNames)
         if (key == entry.name) return entry.address;
+
+    size_t open = key.find('[');
+    if (open == std::string::npos || key.back() != ']') return -1;
+    std::string table = trim(key.substr(0, open));
+    std::string index_text = trim(key.substr(open + 1, key.size() - open - 2));
+    if (index_text.empty() || index_text.find_first_not_of("0123456789") != std::string::npos ||
+        index_text.size() > 4)
+        return -1;
+    int index = std::stoi(index_text);
+    for (const NamedTable& entry : kTableNames)
+        if (table == entry.name && index < entry.words) return entry.address + index;
     return -1;
 }
 
@@ -125,8 +151,39 @@ int64_t parse_integer(const std::string& text)
 // Register access
 // ============================================================================
 
+Registers::Registers()
+{
+    for (int index = 0; index < kWeightWords; ++index)
+        cal_weight[index] = index % kWeightParts == 0 ? kUnityWeight : 0;
+}
+
+namespace {
+
+bool upgrade_register(uint16_t address)
+{
+    return address == reg::FOCUS_CURVATURE || address == reg::CALIBRATION ||
+           (address >= reg::CAL_WEIGHT && address < reg::CAL_WEIGHT_END);
+}
+
+}  // namespace
+
 bool Registers::write(uint16_t address, uint32_t value)
 {
+    if (upgrade_register(address)) {
+        if (variant == Variant::shipping) return true;
+        if (address == reg::FOCUS_CURVATURE) {
+            focus_curvature = value & 0x3FFFF;
+        } else if (address == reg::CALIBRATION) {
+            if ((value & 1) != calibration) ++calibration_mark;
+            calibration = value & 1;
+        } else {
+            int32_t& word = cal_weight[address - reg::CAL_WEIGHT];
+            int32_t stored = int32_t(sign_extend(value, 18));
+            if (stored != word) ++calibration_mark;
+            word = stored;
+        }
+        return true;
+    }
     if (address >= reg::GEOMETRY && address < reg::GEOMETRY_END) {
         int index = address - reg::GEOMETRY;
         (index & 1 ? gy : gx)[index >> 1] = int32_t(value);
@@ -160,6 +217,13 @@ bool Registers::write(uint16_t address, uint32_t value)
 
 bool Registers::read(uint16_t address, uint32_t& value) const
 {
+    if (upgrade_register(address)) {
+        if (variant == Variant::shipping)               value = 0;
+        else if (address == reg::FOCUS_CURVATURE)      value = focus_curvature;
+        else if (address == reg::CALIBRATION)          value = calibration;
+        else                                           value = uint32_t(cal_weight[address - reg::CAL_WEIGHT]);
+        return true;
+    }
     if (address >= reg::GEOMETRY && address < reg::GEOMETRY_END) {
         int index = address - reg::GEOMETRY;
         value = uint32_t((index & 1 ? gy : gx)[index >> 1]);
@@ -167,7 +231,9 @@ bool Registers::read(uint16_t address, uint32_t& value) const
     }
     switch (address) {
     case reg::ID:                  value = 0x4143414D;               return true;
-    case reg::VERSION:             value = 0x00010000;               return true;
+    case reg::VERSION:
+        value = variant == Variant::shipping ? kShippingVersion : kUpgradeVersion;
+        return true;
     case reg::SOFT_RESET:          value = soft_reset;               return true;
     case reg::IRQ_ENABLE:          value = irq_enable;               return true;
     case reg::CONTROL:             value = control;                  return true;
@@ -234,6 +300,10 @@ ImagingSet limit_imaging(const Registers& registers)
         set.gx[m] = limit_signed18(registers.gx[m]);
         set.gy[m] = limit_signed18(registers.gy[m]);
     }
+    set.focus_curvature  = registers.focus_curvature;
+    set.calibration      = registers.calibration != 0;
+    set.calibration_mark = registers.calibration_mark;
+    for (int index = 0; index < kWeightWords; ++index) set.weight[index] = registers.cal_weight[index];
 
     // The count gives way to the period and the beamformer schedule
     set.snapshots = fitting_snapshots(set);
@@ -259,7 +329,18 @@ bool ImagingSet::operator==(const ImagingSet& other) const
         return false;
     for (int m = 0; m < kMics; ++m)
         if (gx[m] != other.gx[m] || gy[m] != other.gy[m]) return false;
+    if (focus_curvature != other.focus_curvature || calibration != other.calibration ||
+        calibration_mark != other.calibration_mark)
+        return false;
+    for (int index = 0; index < kWeightWords; ++index)
+        if (weight[index] != other.weight[index]) return false;
     return true;
+}
+
+bool breaks_history(const ImagingSet& active, const ImagingSet& next)
+{
+    return next.freq[0] != active.freq[0] || next.freq[1] != active.freq[1] ||
+           next.calibration_mark != active.calibration_mark;
 }
 
 // ============================================================================
@@ -311,9 +392,18 @@ Registers load_case(const std::string& case_dir, const std::string& geometry_pat
 {
     Registers registers;
 
-    // Register settings
+    // Image variant, ahead of the writes that depend on it
     std::string config_path = case_dir + "/case.cfg";
-    for (const auto& [name, value] : read_config(config_path)) {
+    auto settings = read_config(config_path);
+    if (settings.count("IMAGE")) {
+        std::string image = upper(settings["IMAGE"]);
+        if (image == "SHIPPING") registers.variant = Variant::shipping;
+        else if (image == "UPGRADE") registers.variant = Variant::upgrade;
+        else throw std::runtime_error(config_path + ": image must be shipping or upgrade");
+    }
+
+    // Register settings
+    for (const auto& [name, value] : settings) {
         int address = register_address(name);
         if (address < 0) continue;
         int64_t number = parse_integer(value);

@@ -127,6 +127,9 @@ public:
     Complex18 output() const       { return output_; }
     uint64_t  saturations() const  { return saturations_; }
 
+    // Weight of the active set on the output just formed; off leaves it as is
+    void calibrate(bool enable, int32_t wr, int32_t wi);
+
 private:
     int32_t   history_i_[kBandTaps] = {};
     int32_t   history_q_[kBandTaps] = {};
@@ -135,6 +138,22 @@ private:
     Complex18 output_               = {0, 0};
     uint64_t  saturations_          = 0;
 };
+
+// ============================================================================
+// Calibration weight
+// ============================================================================
+
+// y = sat(rnd(x w, 15), 65535) per part; the sum is exact in 35 bits
+inline Complex18 weigh(Complex18 x, int32_t wr, int32_t wi, int* saturations = nullptr)
+{
+    bool saturated_i = false;
+    bool saturated_q = false;
+    Complex18 y;
+    y.i = int32_t(sat(rnd(int64_t(x.i) * wr - int64_t(x.q) * wi, 15), kBasebandLimit, &saturated_i));
+    y.q = int32_t(sat(rnd(int64_t(x.i) * wi + int64_t(x.q) * wr, 15), kBasebandLimit, &saturated_q));
+    if (saturations) *saturations += int(saturated_i) + int(saturated_q);
+    return y;
+}
 
 // ============================================================================
 // History ring, one EBR of 512 x 36 per microphone

@@ -52,6 +52,8 @@ constexpr uint16_t SNAPSHOTS           = 0x0018;
 constexpr uint16_t SNAPSHOT_SPACING    = 0x0019;
 constexpr uint16_t MAP_PERIOD          = 0x001A;
 constexpr uint16_t POWER_SHIFT         = 0x001B;
+constexpr uint16_t FOCUS_CURVATURE     = 0x001C;
+constexpr uint16_t CALIBRATION         = 0x001D;
 constexpr uint16_t CAPTURE_POST        = 0x0020;
 constexpr uint16_t CAPTURE_FRAME_START = 0x0021;
 constexpr uint16_t CAPTURE_FRAME_LINES = 0x0022;
@@ -69,6 +71,8 @@ constexpr uint16_t SAMPLE_COUNT        = 0x0048;
 constexpr uint16_t ACTIVE_MAP          = 0x0049;
 constexpr uint16_t GEOMETRY            = 0x0100;
 constexpr uint16_t GEOMETRY_END        = 0x0180;
+constexpr uint16_t CAL_WEIGHT          = 0x0200;
+constexpr uint16_t CAL_WEIGHT_END      = 0x0300;
 }  // namespace reg
 
 namespace command_bit {
@@ -94,11 +98,34 @@ constexpr uint32_t SATURATION      = 1u << 5;
 }  // namespace irq_bit
 
 // ============================================================================
+// Image variants
+// ============================================================================
+
+// The shipping image is the golden fallback and has no focus or calibration
+// registers; the upgrade image adds them.
+enum class Variant { shipping, upgrade };
+
+constexpr uint32_t kShippingVersion = 0x00010000;
+constexpr uint32_t kUpgradeVersion  = 0x00020000;
+
+// ============================================================================
+// Calibration weights
+// ============================================================================
+
+constexpr int     kWeightParts   = 2;          // real, imaginary
+constexpr int32_t kUnityWeight   = 32768;      // 2^15
+constexpr int     kWeightWords   = kMics * kBands * kWeightParts;
+
+// Word index of a weight part, address CAL_WEIGHT + index
+inline int weight_index(int mic, int band, int part) { return 4 * mic + 2 * band + part; }
+
+// ============================================================================
 // Host-writable registers
 // ============================================================================
 
 // Values are held as written, and limited to their ranges only when used.
 struct Registers {
+    Variant  variant             = Variant::shipping;
     uint32_t soft_reset          = 0;
     uint32_t irq_enable          = 0;
     uint32_t control             = 0x3;
@@ -122,6 +149,15 @@ struct Registers {
     uint32_t video_frame_blank   = 256;
     int32_t  gx[kMics]           = {};
     int32_t  gy[kMics]           = {};
+    uint32_t focus_curvature     = 0;
+    uint32_t calibration         = 0;
+    int32_t  cal_weight[kWeightWords];
+
+    // Writes that changed a stored calibration value, carried by the set
+    // taken at an apply; a change breaks the history at that set's map start.
+    uint32_t calibration_mark    = 0;
+
+    Registers();
 
     // Store a host write; false for an address that is not writable
     bool write(uint16_t address, uint32_t value);
@@ -144,11 +180,18 @@ struct ImagingSet {
     int      period;
     int      power_shift;
     int32_t  gx[kMics], gy[kMics];
+    uint32_t focus_curvature;
+    bool     calibration;
+    int32_t  weight[kWeightWords];
+    uint32_t calibration_mark;
 
     bool operator==(const ImagingSet& other) const;
 };
 
 ImagingSet limit_imaging(const Registers& registers);
+
+// True when taking next in place of active breaks the ring and filter history
+bool breaks_history(const ImagingSet& active, const ImagingSet& next);
 uint32_t   limit_capture_post(uint32_t value);
 uint32_t   limit_frame_lines(uint32_t value);
 
