@@ -63,7 +63,9 @@ module async_fifo #(
     logic     rd_ack_sync1,     rd_ack_sync2;
 
     pointer_t wr_bin,           wr_gray;
+    pointer_t wr_bin_next,      wr_gray_next;
     pointer_t rd_bin,           rd_gray;
+    pointer_t rd_bin_next,      rd_gray_next;
     pointer_t wr_gray_sync1,    wr_gray_sync2;
     pointer_t rd_gray_sync1,    rd_gray_sync2;
     pointer_t wr_bin_synced,    rd_bin_synced;
@@ -112,8 +114,9 @@ module async_fifo #(
     end
 
     // Free count and full flag are registered, with both outcomes of a
-    // write formed ahead of the write enable. They see the read pointer one
-    // cycle after its conversion, which only delays freed room.
+    // write formed ahead of the write enable from the pointer and its
+    // registered successor. They see the read pointer one cycle after its
+    // conversion, which only delays freed room.
     logic     wr_write;
     logic     wr_full;
     pointer_t wr_room;
@@ -128,22 +131,26 @@ module async_fifo #(
     // Adding DEPTH to a pointer flips its top bit
     assign rd_bin_seen  = rd_bin_synced;
     assign wr_room_stay = (rd_bin_seen ^ pointer_t'(DEPTH)) - wr_bin;
-    assign wr_room_step = (rd_bin_seen ^ pointer_t'(DEPTH)) - (wr_bin + 1'b1);
+    assign wr_room_step = (rd_bin_seen ^ pointer_t'(DEPTH)) - wr_bin_next;
 
     always_ff @(posedge wr_clk) begin
         if (wr_clearing && rd_ack_sync2) begin
-            wr_bin  <= '0;
-            wr_gray <= '0;
-            wr_room <= rd_bin_seen ^ pointer_t'(DEPTH);
-            wr_full <= rd_bin_seen == pointer_t'(DEPTH);
+            wr_bin       <= '0;
+            wr_gray      <= '0;
+            wr_bin_next  <= pointer_t'(1);
+            wr_gray_next <= pointer_t'(1);
+            wr_room      <= rd_bin_seen ^ pointer_t'(DEPTH);
+            wr_full      <= rd_bin_seen == pointer_t'(DEPTH);
         end else if (wr_write) begin
-            wr_bin  <= wr_bin + 1'b1;
-            wr_gray <= to_gray(wr_bin + 1'b1);
-            wr_room <= wr_room_step;
-            wr_full <= wr_room_step == '0;
+            wr_bin       <= wr_bin_next;
+            wr_gray      <= wr_gray_next;
+            wr_bin_next  <= wr_bin_next + 1'b1;
+            wr_gray_next <= to_gray(wr_bin_next + 1'b1);
+            wr_room      <= wr_room_step;
+            wr_full      <= (rd_bin_seen ^ pointer_t'(DEPTH)) == wr_bin_next;
         end else begin
-            wr_room <= wr_room_stay;
-            wr_full <= wr_room_stay == '0;
+            wr_room      <= wr_room_stay;
+            wr_full      <= (rd_bin_seen ^ pointer_t'(DEPTH)) == wr_bin;
         end
     end
 
@@ -215,22 +222,26 @@ module async_fifo #(
 
     assign wr_bin_seen    = wr_bin_synced;
     assign rd_stored_stay = wr_bin_seen - rd_bin;
-    assign rd_stored_step = wr_bin_seen - (rd_bin + 1'b1);
+    assign rd_stored_step = wr_bin_seen - rd_bin_next;
 
     always_ff @(posedge rd_clk) begin
         if (rd_acknowledging) begin
-            rd_bin    <= '0;
-            rd_gray   <= '0;
-            rd_stored <= '0;
-            rd_empty  <= 1'b1;
+            rd_bin       <= '0;
+            rd_gray      <= '0;
+            rd_bin_next  <= pointer_t'(1);
+            rd_gray_next <= pointer_t'(1);
+            rd_stored    <= '0;
+            rd_empty     <= 1'b1;
         end else if (fetch) begin
-            rd_bin    <= rd_bin + 1'b1;
-            rd_gray   <= to_gray(rd_bin + 1'b1);
-            rd_stored <= rd_stored_step;
-            rd_empty  <= rd_stored_step == '0;
+            rd_bin       <= rd_bin_next;
+            rd_gray      <= rd_gray_next;
+            rd_bin_next  <= rd_bin_next + 1'b1;
+            rd_gray_next <= to_gray(rd_bin_next + 1'b1);
+            rd_stored    <= rd_stored_step;
+            rd_empty     <= wr_bin_seen == rd_bin_next;
         end else begin
-            rd_stored <= rd_stored_stay;
-            rd_empty  <= rd_stored_stay == '0;
+            rd_stored    <= rd_stored_stay;
+            rd_empty     <= wr_bin_seen == rd_bin;
         end
     end
 
