@@ -324,6 +324,7 @@ module map_store
   typedef enum logic [2:0] {
     DRAIN_IDLE,
     DRAIN_COPY,
+    DRAIN_LOAD,
     DRAIN_HEADER,
     DRAIN_PIXELS,
     DRAIN_FINISH
@@ -360,7 +361,8 @@ module map_store
   logic [32:0]     pixel_rounded;
   logic [6:0]      last_col;
   logic [5:0]      last_row;
-  logic [3:0]      copy_take;
+  logic            copy_request;
+  logic [15:0]     copy_take;
   logic [3:0]      drain_select;
   logic [15:0]     drain_hot;
   // history_ok of the drained copy is not part of the record
@@ -373,10 +375,14 @@ module map_store
   // Copies of the drained buffer number, and a one-hot select of the bank
   // of the pixel in flight, one per 9-bit group, keep the wide selects off
   // drain_buffer. A full buffer's header and saturation count no longer
-  // change, so they are taken under registered strobes.
+  // change, so they are taken under registered strobes. The start is
+  // registered once before it is copied, one copy per header word, so no
+  // route from the start decode reaches the queue, at the cost of one
+  // cycle in DRAIN_LOAD.
   (* keep *)
   always_ff @(posedge clk) begin
-    copy_take <= {4{drain_start}};
+    copy_request <= drain_start;
+    copy_take    <= {16{copy_request}};
     if (drain_state == DRAIN_IDLE && drain_start)
       drain_select <= {4{drain_pick}};
     for (int g = 0; g < 4; g++)
@@ -411,7 +417,7 @@ module map_store
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      if (copy_take[k % 4])
+      if (copy_take[k])
         header_queue[k] <= header_words[k];
       else if (emit_header)
         header_queue[k] <= k < 15 ? header_queue[(k + 1) % 16] : '0;
@@ -556,7 +562,9 @@ module map_store
           end
         end
 
-        DRAIN_COPY: drain_state <= DRAIN_HEADER;
+        DRAIN_COPY: drain_state <= DRAIN_LOAD;
+
+        DRAIN_LOAD: drain_state <= DRAIN_HEADER;
 
         DRAIN_HEADER: begin
           if (emit_header) begin
