@@ -16,7 +16,7 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc acceptance full mutants clean
+.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
@@ -100,6 +100,10 @@ seeds: $(BUILD)/synth/$(TOP).json
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(JOBS)
+
+# Generator and front-end unit growth over the shipping image
+growth:
+	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth
 
 # Hold check against small routed cases with known verdicts
 hold-cases:

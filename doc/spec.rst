@@ -1240,6 +1240,122 @@ A write to any of these registers that lands between an apply command and
 its map start may or may not join that apply, as for the other shadow
 registers (ACAM Interface Specification, Section 8).
 
+16.2 Focusing
+-------------
+
+A source at distance R from the array origin in direction (u, v) reaches
+microphone m earlier than the origin by (R − d_m)/c, where
+d_m = √(R² − 2R(x_m·u + y_m·v) + ρ_m²) and ρ_m is the distance of the
+microphone from the origin. To second order in 1/R, the delay of Section 5.1
+gains the Fresnel term
+
+``φ_m = h · (G_m² − ρ_m²)``,   with   ``h = c / (2 · R · f_bb)``,
+
+where ``G_m = (x_m·u + y_m·v) · f_bb / c`` is the far-field term and G_m,
+ρ_m and φ_m are in baseband samples. FOCUS_CURVATURE holds h in units of
+2^−20 per sample, so a focus distance of R metres takes the value
+11,048.8 / R, rounded, and 0 focuses at infinity.
+
+The term is formed for every pixel and microphone from the exactly stepped
+delay of Section 5.1 by two products, and the constant h·ρ_m² is folded
+into the start delay when the map is set up. No quantity that carries the
+term is stepped, so no error accumulates along a row or over the map, and
+each pixel carries only the rounding of its own products.
+
+With h the applied FOCUS_CURVATURE, the start delay and the delivered delay
+of Section 5.1 are replaced by the following, and A_m, B_m and E_m are
+unchanged:
+
+| ``rq_m = (gx_m² >>> 20) + (gy_m² >>> 20)``
+| ``K_m  = (h · rq_m) >>> 17``
+| ``C_m  = D · 2^24 + ((gx_m · u0) >>> 6) + ((gy_m · v0) >>> 6) + E_m − 2^13 · K_m``
+| ``Q_m  = frac_12( (D · 2^24 + E_m − 2^13 · K_m + 2^16) >>> 17 )``
+| ``τ_m  = C_m + r · B_m + c · A_m``, 36 bits signed
+| ``g    = frac_18( (τ_m >>> 11) − 2^6 · Q_m )``, read as 18 bits signed
+| ``s    = (g · g) >>> 18``
+| ``Φ    = (h · s) >>> 17``
+| ``t_m  = usat( ((τ_m >>> 13) + Φ + 1) >>> 1, 131071 )``
+
+The formats are listed below. Every product fits one MULT18X18D.
+
+========  ======  ===============  ===========================================
+Quantity  Width   Unit             Meaning
+========  ======  ===============  ===========================================
+h         15 u    2^−20 / sample   FOCUS_CURVATURE after the limit, at most
+                                   31,567
+rq_m      16 u    2^−8 sample²     ρ_m²
+K_m       13 u    2^−11 sample     h · ρ_m², at most 7,891
+Q_m       12 u    2^−7 sample      D + E_m − h · ρ_m² modulo 32 samples,
+                                   rounded to nearest
+g         18 s    2^−13 sample     G_m within 2^−8 + 2^−13 samples, modulo 32
+                                   samples
+s         17 u    2^−8 sample²     G_m²
+Φ         14 u    2^−11 sample     h · G_m², at most 15,783
+sum       24 s    2^−11 sample     (τ_m >>> 13) + Φ + 1, never wraps
+========  ======  ===============  ===========================================
+
+With h = 0, K_m and Φ are 0, so C_m and t_m are those of Section 5.1 bit for
+bit. The sum is formed in 24 bits, so t_m saturates at 0 and 131,071 exactly
+as Section 5.1 states, also where τ_m lies within 2^13 of its largest value.
+For a physical direction G_m² ≤ ρ_m², so φ_m is never positive and focusing
+lowers a delay by at most h · ρ_m², which is 0.24 samples for the reference
+array at the nearest focus and leaves the default delay base D = 8 ample
+room. g wraps only where the magnitude of G_m reaches 16 samples. With
+u² + v² ≤ 1 that magnitude is at most ρ_m, and ρ_m stays below 11.4 samples for any geometry the
+registers can hold, so g never wraps on a physical pixel.
+
+Only truncations and the rounding of Q_m enter the products. Q_m and the
+shift of τ_m place g within 2^−8 + 2^−13 samples of G_m, which moves φ_m by
+at most 2h times that times the magnitude of G_m. The truncations of rq_m, s, K_m and Φ lose at
+most 2h·2^−8, h·2^−8, 2^−11 and 2^−11 samples. At the nearest focus over the
+default grid and the reference array the products therefore add at most
+1.8·10^−3 samples to the rounding of t_m, which is itself at most 2^−11
+samples, and the delivered delay lies within 2.3·10^−3 samples
+(0.007 of a 50 kHz period) of the second-order delay.
+
+The nearest focus distance is set by the error of the second-order delay
+against the exact spherical delay. Over the default grid (Section 9) and the
+reference array (ACAM Acceptance, Section 2), the delivered t_m must stay
+within 1/16 of the period at 50 kHz, which is 1.25 µs or 0.0203 baseband
+samples, of the exact delay of a source at distance R in the direction of
+the pixel. That holds down to 0.350 m, so FOCUS_CURVATURE is limited to
+31,567 when applied, like the other registers of Section 9, and a read
+still returns the value written. The errors are listed below in periods
+of 50 kHz, largest over all pixels and microphones, as computed by
+``scripts/focus_figures.py``.
+
+=========  ===============  ====================  =====================
+Distance   FOCUS_CURVATURE  Second-order delay    Delivered delay t_m
+=========  ===============  ====================  =====================
+0.350 m    31,567           0.052                 0.054
+0.500 m    22,098           0.025                 0.028
+1.000 m    11,049           0.006                 0.009
+2.000 m    5,524            0.002                 0.004
+=========  ===============  ====================  =====================
+
+For comparison, far-field delays (FOCUS_CURVATURE 0) err by up to 0.75
+periods for a source at 0.350 m and by 0.26 periods at 1 m.
+
+The two products lengthen the generator by six cycles. The read position
+leaves the generator eleven cycles after the slot input instead of five,
+and the phasor follows three cycles later as before. A slot therefore
+reaches its accumulator 45 cycles after its last issue cycle instead of 39,
+so the last write of a full-grid snapshot falls in cycle 57,645 counted from
+its first issue cycle (Section 16.4). The slot order, the six-cycle slot and
+the issue rate of Section 5.6 are unchanged, and the latency is the same
+with focusing on or off.
+
+The start delays of a map are formed while its geometry is read
+(Section 5.1). The focus setup unit of the beamformer computes K_m, the
+upper 23 bits of D · 2^24 + E_m − 2^13 · K_m and Q_m for each microphone
+as its gx_m and gy_m pass, on two multipliers of its own, and hands them to
+the generator of the microphone together with gy_m. The geometry therefore
+reaches the lanes eight cycles later than in the shipping image, and the
+last start delay is still written within the 32 settling cycles that follow
+the geometry read. The setup of a map uses the FOCUS_CURVATURE of that map,
+and so do its slots, so a change takes effect for whole maps at the map
+start of Section 4.4, like a change of grid.
+
 16.3 Calibration
 ----------------
 
@@ -1298,3 +1414,70 @@ of Section 12.8. The tables are copied from the shadow to the units after
 every front-end reset and at every map start that is a history break
 because of the calibration mark. The copy of the 256 words ends more than
 2,000 clk_fe cycles before the front end forms baseband sample m_k.
+
+16.5 Resources and growth
+-------------------------
+
+The delay and phasor generators and the heterodyne units may each grow by
+at most a tenth in LUTs over the shipping image. Growth is counted by
+``flow/unit_counts.py`` (``make growth``). It synthesizes the shipping image
+from its release commit 4afe9ff and the upgrade from the working tree with
+the same flow (``synth_ecp5 -nowidelut``), keeping the hierarchy of the
+counted units and flattening the rest, and it fails when a unit grows by
+more than 10%. Resources are counted per instance of a unit, with its
+submodules, in LUT sites: one per LUT4, two per CCU2C and six per
+TRELLIS_DPR16X4, which packs into two slices of RAM and the slice that
+writes them and is counted by nextpnr as six TRELLIS_COMB. The shipping
+image has no separate heterodyne module, so the front-end unit (fe_unit) is
+counted whole. A shipping generator takes 662 LUT sites on an even lane and
+689 on an odd one, so a tenth is about 66 sites.
+
+Two structures for the focus term were synthesized as single generators
+(``synth_ecp5 -nowidelut``, LANE 0) against the shipping generator, as
+listed below. The second-difference structure is the one that the
+architecture planned for the upgrade (ACAM Design Review, R8): per
+microphone a first difference of τ is stepped along the row by a constant
+second difference, and a sequencer outside the generators supplies the
+delay and the first difference at the start of every row. Its trial
+generator holds only the first-difference state, the second-difference
+table and their adder, and takes neither the sequencer nor the setup of
+the differences into account. The product structure is that of
+Section 16.2.
+
+=============================  =====  =====  =======  =====  ======  ====
+Generator                      LUT4   CCU2C  DPR16X4  Sites  Growth  MULT
+=============================  =====  =====  =======  =====  ======  ====
+Shipping                       274    65     43       662    —       1
+Second difference, trial       308    81     49       764    +15.4%  1
+Products, trial                273    76     45       695    +5.0%   3
+=============================  =====  =====  =======  =====  ======  ====
+
+The second-difference generator is over the limit before its row starts
+are paid for, because the first difference per microphone needs a state
+table of its own (eight DPR16X4) beside a second-difference table and a
+32-bit adder. The products are therefore used, which is a change from the
+architecture's structure. They move the arithmetic into multipliers, which
+are outside the growth limit: Q_m needs one 12-bit table and one 12-bit
+subtraction, and the rounding adder of Section 5.1 takes Φ in place of its
+constant. On an odd lane the start base now arrives whole from the focus
+setup, so the adder that added E_m to D · 2^24 is gone. The six cycles of
+products add a delay line of the upper 23 bits of τ_m and of the slot tags
+(about 280 flip-flops per generator). Short grids need no pacing, because
+nothing is stepped per row that the shipping generator does not step.
+
+The upgrade adds two MULT18X18D to every generator and two in the focus
+setup unit, 26 in all, for 124 of the 156 in the device (79%) against 98
+in the shipping image and the 110 of the requirements' estimate. EBR use
+is unchanged by focusing. The focus setup unit sits outside the generators
+and is reported under its own name (focus_setup), with no limit, because
+the shipping image has no counterpart.
+
+The whole-image counts of the shipping build at commit 4afe9ff are given
+below, per instance. The upgrade build is counted when its RTL is in place.
+
+===============  =========  =====  ======  =====  =====  ======  ===  ====
+Unit             Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT
+===============  =========  =====  ======  =====  =====  ======  ===  ====
+delay_generator  shipping   12     274.5   71.5   43     675.5   1    1
+fe_unit          shipping   4      1131.2  952.0  20     3155.2  2    3
+===============  =========  =====  ======  =====  =====  ======  ===  ====
