@@ -15,24 +15,23 @@ int64_t snapshot_cycles(const ImagingSet& set)
 
 int fitting_snapshots(const ImagingSet& set)
 {
-    int64_t cost      = snapshot_cycles(set);
-    int64_t spacing   = int64_t(set.spacing) * kBfCyclesPerSample;
-    int64_t end_limit = int64_t(set.period) * kBfCyclesPerSample + kCarryAllowance;
+    int64_t cost    = snapshot_cycles(set);
+    int64_t spacing = int64_t(set.spacing) * kBfCyclesPerSample;
 
-    // Snapshot 0 starts a whole carry allowance after its release
-    int     count   = 1;
-    int     reach   = 2;
-    int64_t release = spacing;
-    int64_t finish  = kCarryAllowance + cost;
+    // Lag of each snapshot's start behind its release, from a whole carry
+    // allowance at snapshot 0
+    int     count = 1;
+    int     reach = 2;
+    int64_t lag   = kCarryAllowance;
 
     while (count < set.snapshots) {
-        int64_t start = std::max(release, finish);
+        int64_t next = std::max<int64_t>(0, lag + cost - spacing);
+        int64_t gap  = set.period - reach - set.spacing + 2;
         if (reach + set.spacing > set.period) break;
-        if (start - release > kLagLimit) break;
-        if (start + cost > end_limit) break;
-        reach  += set.spacing;
-        finish  = start + cost;
-        release += spacing;
+        if (next > kLagLimit) break;
+        if (next + cost > gap * kBfCyclesPerSample + kCarryAllowance) break;
+        reach += set.spacing;
+        lag    = next;
         ++count;
     }
     return count;

@@ -291,16 +291,16 @@ bool schedule_fits(const ImagingSet& set, int count)
 
 void test_schedule_bound()
 {
-    // Full grid at S = 1: snapshot 8 starts 464,896 cycles after its
-    // release and snapshot 9 would start 515,328 cycles after, beyond 62 T
+    // Full grid at S = 1: snapshot 8 starts 465,408 cycles after its
+    // release and snapshot 9 would start 515,904 cycles after, beyond 62 T
     Registers registers = small_grid(60, 80, 9, 1, 100);
     CHECK_EQ(limit_imaging(registers).snapshots, 9);
     registers.snapshots = 10;
     CHECK_EQ(limit_imaging(registers).snapshots, 9);
     ImagingSet set = limit_imaging(registers);
     set.snapshots = 9;
-    CHECK_EQ(worst_start(set, 8) - 8 * kBfCyclesPerSample, 464896);
-    CHECK_EQ(worst_start(set, 9) - 9 * kBfCyclesPerSample, 515328);
+    CHECK_EQ(worst_start(set, 8) - 8 * kBfCyclesPerSample, 465408);
+    CHECK_EQ(worst_start(set, 9) - 9 * kBfCyclesPerSample, 515904);
 
     // 40 x 20 pixels at S = 1 and P = 40: 30 snapshots end by 40 T + 8 T
     registers = small_grid(40, 20, 30, 1, 40);

@@ -111,66 +111,69 @@ module map_scheduler
       bounded.period = 16'd4095;
   end
 
-  // An illegal set keeps its period and loses snapshots. The snapshot cost
-  // 12 R C + 512 is summed one row per cycle and the worst-case schedule is
-  // then stepped one snapshot per cycle, at most 124 of the 255 cycles
-  // between commit and map start. Times are in clk_bf cycles from the
-  // release of snapshot 0.
-  localparam logic [25:0] SNAPSHOT_ALLOWANCE = 26'd512;
-  localparam logic [25:0] CARRY_ALLOWANCE    = 26'd61440;
-  localparam logic [25:0] LAG_LIMIT          = 26'd476160;
+  // An illegal set keeps its period and loses snapshots. Times are counted
+  // in pixel times of 12 clk_bf cycles, 640 to a baseband sample. The
+  // snapshot cost R C + 48 is summed one row per cycle, then the lag of the
+  // worst-case schedule is stepped one snapshot per cycle, at most 124 of
+  // the 255 cycles between commit and map start.
+  localparam logic [18:0] COST_ALLOWANCE = 19'd48;
+  localparam logic [18:0] CARRY_LAG      = 19'd5120;
+  localparam logic [18:0] LAG_LIMIT      = 19'd39680;
 
   logic        fit_restart;
   logic        cost_busy;
   logic [5:0]  cost_rows;
-  logic [25:0] cost;
-  logic [25:0] row_cycles;
-  logic [25:0] spacing_cycles;
-  logic [25:0] period_cycles;
+  logic [18:0] cost;
+  logic [18:0] cost_next;
+  logic [18:0] spacing_time;
 
   logic        fit_busy;
   logic [6:0]  fit_count;
   logic [15:0] fit_reach;
   logic [15:0] fit_next;
-  logic [25:0] fit_release;
-  logic [25:0] fit_late;
-  logic [25:0] fit_limit;
-  logic [25:0] fit_finish;
-  logic [25:0] fit_start;
-  logic [25:0] fit_end;
+  logic [18:0] fit_step;
+  logic [18:0] fit_lag;
+  logic [18:0] lag_raw;
+  logic [18:0] lag_next;
+  logic [15:0] gap;
+  logic [7:0]  gap_clamped;
+  logic [18:0] end_room;
+  logic        fits;
 
-  assign row_cycles     = 26'({bounded.cols, 3'd0}) + 26'({bounded.cols, 2'd0});
-  assign spacing_cycles = 26'({bounded.spacing, 13'd0}) - 26'({bounded.spacing, 9'd0});
-  assign period_cycles  = 26'({bounded.period[11:0], 13'd0}) - 26'({bounded.period[11:0], 9'd0});
+  assign cost_next    = cost + 19'(bounded.cols);
+  assign spacing_time = 19'({bounded.spacing, 9'd0}) + 19'({bounded.spacing, 7'd0});
 
-  assign fit_next  = fit_reach + {8'd0, bounded.spacing};
-  assign fit_start = fit_finish > fit_release ? fit_finish : fit_release;
-  assign fit_end   = fit_start + cost;
+  // Lag of the next snapshot, and the room from the end of its slots to
+  // the next map's release plus the carried lag, clamped where no lag can
+  // reach it
+  assign fit_next    = fit_reach + {8'd0, bounded.spacing};
+  assign lag_raw     = fit_lag + fit_step;
+  assign lag_next    = lag_raw[18] ? '0 : lag_raw;
+  assign gap         = bounded.period + 16'd10 - fit_next;
+  assign gap_clamped = gap > 16'd135 ? 8'd135 : gap[7:0];
+  assign end_room    = 19'({gap_clamped, 9'd0}) + 19'({gap_clamped, 7'd0});
+  assign fits        = fit_count < bounded.snapshots && fit_next <= bounded.period
+                       && (lag_raw[18] || lag_raw <= LAG_LIMIT) && lag_next + cost <= end_room;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe || fit_restart) begin
       cost_busy <= 1'b1;
       cost_rows <= '0;
-      cost      <= SNAPSHOT_ALLOWANCE;
+      cost      <= COST_ALLOWANCE;
       fit_busy  <= 1'b1;
       fit_count <= 7'd1;
       fit_reach <= 16'd2;
+      fit_lag   <= CARRY_LAG;
     end else if (cost_busy) begin
-      cost        <= cost + row_cycles;
-      cost_rows   <= cost_rows + 6'd1;
-      cost_busy   <= cost_rows + 6'd1 != bounded.rows;
-      fit_release <= spacing_cycles;
-      fit_late    <= spacing_cycles + LAG_LIMIT;
-      fit_limit   <= period_cycles + CARRY_ALLOWANCE;
-      fit_finish  <= CARRY_ALLOWANCE + cost + row_cycles;
+      cost      <= cost_next;
+      cost_rows <= cost_rows + 6'd1;
+      cost_busy <= cost_rows + 6'd1 != bounded.rows;
+      fit_step  <= cost_next - spacing_time;
     end else if (fit_busy) begin
-      if (fit_count < bounded.snapshots && fit_next <= bounded.period
-          && fit_finish <= fit_late && fit_end <= fit_limit) begin
-        fit_count   <= fit_count + 7'd1;
-        fit_reach   <= fit_next;
-        fit_finish  <= fit_end;
-        fit_release <= fit_release + spacing_cycles;
-        fit_late    <= fit_late + spacing_cycles;
+      if (fits) begin
+        fit_count <= fit_count + 7'd1;
+        fit_reach <= fit_next;
+        fit_lag   <= lag_next;
       end else begin
         fit_busy <= 1'b0;
       end

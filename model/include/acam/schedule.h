@@ -21,11 +21,11 @@ constexpr int     kSlotCycles        = 6;
 // Bound applied with the set
 // ============================================================================
 
-constexpr int64_t kSnapshotAllowance = 512;
+constexpr int64_t kSnapshotAllowance = 576;
 constexpr int64_t kCarryAllowance    = 8 * kBfCyclesPerSample;
 constexpr int64_t kLagLimit          = 62 * kBfCyclesPerSample;
 
-// Cycles charged to one snapshot, 12 R C + 512
+// Cycles charged to one snapshot, 12 (R C + 48)
 int64_t snapshot_cycles(const ImagingSet& set);
 
 // Largest snapshot count, up to the set's own, that fits the period and

@@ -69,7 +69,7 @@ int64_t worst_start(const Settings& s, int64_t cost, int index) {
 }
 
 int bound_snapshots(const Settings& s) {
-  const int64_t cost = 12 * int64_t(s.rows) * s.cols + 512;
+  const int64_t cost = 12 * (int64_t(s.rows) * s.cols + 48);
   int count = 1;
   for (int n = 2; n <= s.snapshots; ++n) {
     if (s.spacing * (n - 1) + 2 > s.period)
