@@ -10,9 +10,11 @@ TB_GEOMETRY    := tests/cases/geometry.csv
 TB_JOBS        ?= 4
 TB_SEED        ?=
 
+TB_IMAGE       ?= upgrade
+TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_full_scale tb_unity
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
-                  tb_capture
+                  tb_capture $(TB_UPGRADE_CASES)
 TB_FULL_CASES  ?= tb_full
 TB_REPLAY      ?= tb_basic tb_stall tb_capture
 
@@ -34,7 +36,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -87,29 +89,48 @@ tb-model:
 $(TB_BUILD)/%/staged: tb-model FORCE
 	rm -rf $(TB_BUILD)/$* && mkdir -p $(TB_BUILD)/$*/clean/case
 	cp tests/cases/$*/case.cfg $(TB_BUILD)/$*/
+	grep -qiE '^[[:space:]]*image[[:space:]]*=' $(TB_BUILD)/$*/case.cfg || echo "image = $(TB_IMAGE)" >> $(TB_BUILD)/$*/case.cfg
 	touch $(TB_BUILD)/$*/model_events.txt
 	if [ -f tests/cases/$*/events.txt ]; then \
 	  cp tests/cases/$*/events.txt $(TB_BUILD)/$*/; \
 	  sed -E 's/^([[:space:]]*[0-9]+)[[:space:]]+R[[:space:]].*/\1 W 0x0003 15/' tests/cases/$*/events.txt \
-	    > $(TB_BUILD)/$*/model_events.txt; fi
+	    > $(TB_BUILD)/$*/model_events.txt; \
+	  $(PYTHON) tb/top/expand_events.py $(TB_BUILD)/$*/model_events.txt $(TB_BUILD)/$*/model_events.txt; fi
 	grep -v '^#' $(or $(wildcard tests/cases/$*/geometry.csv),$(TB_GEOMETRY)) > $(TB_BUILD)/$*/geometry.csv
+	weights=$$(sed -n -E 's/^[[:space:]]*tb_weights[[:space:]]*=[[:space:]]*([a-z]+).*/\1/Ip' $(TB_BUILD)/$*/case.cfg); \
+	$(TB_MODEL_BUILD)/acam_stimulus $(TB_BUILD)/$* $${weights:+--weights $$weights $(TB_BUILD)/$*/weights.cfg} \
+	  > $(TB_BUILD)/$*/stimulus.log 2>&1 || { cat $(TB_BUILD)/$*/stimulus.log; exit 1; }; \
+	if [ -n "$$weights" ]; then cat $(TB_BUILD)/$*/weights.cfg >> $(TB_BUILD)/$*/case.cfg; fi
 	cp $(TB_BUILD)/$*/case.cfg $(TB_BUILD)/$*/geometry.csv $(TB_BUILD)/$*/clean/case/
 	if [ -f tests/cases/$*/events.txt ]; then \
 	  grep -v -E '^[[:space:]]*[0-9]+[[:space:]]+(W[[:space:]]+(0x0*3|3)|R)[[:space:]]' tests/cases/$*/events.txt \
-	    > $(TB_BUILD)/$*/clean/case/events.txt; fi
-	$(TB_MODEL_BUILD)/acam_stimulus $(TB_BUILD)/$* > $(TB_BUILD)/$*/stimulus.log 2>&1 || \
-	  { cat $(TB_BUILD)/$*/stimulus.log; exit 1; }
+	    > $(TB_BUILD)/$*/clean/case/events.txt; \
+	  $(PYTHON) tb/top/expand_events.py $(TB_BUILD)/$*/clean/case/events.txt $(TB_BUILD)/$*/clean/case/events.txt; fi
 	$(TB_MODEL_BUILD)/acam_model $(TB_BUILD)/$* --events $(TB_BUILD)/$*/model_events.txt --out $(TB_BUILD)/$* \
 	  > $(TB_BUILD)/$*/model.log 2>&1 || { cat $(TB_BUILD)/$*/model.log; exit 1; }
 	$(TB_MODEL_BUILD)/acam_model $(TB_BUILD)/$*/clean/case --pdm $(TB_BUILD)/$*/pdm.bin \
 	  --out $(TB_BUILD)/$*/clean > $(TB_BUILD)/$*/clean/model.log 2>&1 || \
 	  { cat $(TB_BUILD)/$*/clean/model.log; exit 1; }
+	if grep -qiE '^[[:space:]]*tb_compare_image[[:space:]]*=[[:space:]]*shipping' $(TB_BUILD)/$*/case.cfg; then \
+	  mkdir -p $(TB_BUILD)/$*/shipping/case; \
+	  grep -viE '^[[:space:]]*image[[:space:]]*=' $(TB_BUILD)/$*/case.cfg > $(TB_BUILD)/$*/shipping/case/case.cfg; \
+	  echo "image = shipping" >> $(TB_BUILD)/$*/shipping/case/case.cfg; \
+	  cp $(TB_BUILD)/$*/geometry.csv $(TB_BUILD)/$*/shipping/case/; \
+	  $(TB_MODEL_BUILD)/acam_model $(TB_BUILD)/$*/shipping/case --pdm $(TB_BUILD)/$*/pdm.bin \
+	    --events $(TB_BUILD)/$*/model_events.txt --out $(TB_BUILD)/$*/shipping > $(TB_BUILD)/$*/shipping/model.log 2>&1 || \
+	    { cat $(TB_BUILD)/$*/shipping/model.log; exit 1; }; \
+	  if cmp -s $(TB_BUILD)/$*/maps.hex $(TB_BUILD)/$*/shipping/maps.hex; then \
+	    echo "equal, $$(grep -c '^# map' $(TB_BUILD)/$*/maps.hex) map records" > $(TB_BUILD)/$*/shipping/compare.txt; \
+	  else echo "differ" > $(TB_BUILD)/$*/shipping/compare.txt; fi; \
+	  echo "  upgrade and shipping model maps: $$(cat $(TB_BUILD)/$*/shipping/compare.txt)"; fi
 	touch $@
 
 $(TB_BUILD)/%/result: $(TB_BUILD)/%/staged $(TB_BUILD)/obj/Vacam_top
 	{ $(TB_BUILD)/obj/Vacam_top --case $(TB_BUILD)/$* --work $(TB_BUILD)/$* \
 	    $(if $(TB_SEED),--seed $(TB_SEED)) > $(TB_BUILD)/$*/tb.log 2>&1 && \
 	  echo "PASS $*" > $@; } || echo "FAIL $* (see $(TB_BUILD)/$*/tb.log)" > $@
+	if grep -qx differ $(TB_BUILD)/$*/shipping/compare.txt 2>/dev/null; then \
+	  echo "FAIL $* (upgrade model maps differ from the shipping model maps)" > $@; fi
 	grep -h -E "seed|^RESULT" $(TB_BUILD)/$*/tb.log | sed 's/^/  /'
 	cat $@
 
@@ -125,6 +146,12 @@ tb-short: $(TB_SHORT_RESULTS)
 	@{ cat $^ /dev/null; $(if $(TB_SEED_MISSING),echo "$(TB_SEED_MISSING)";) } > $(TB_BUILD)/short.summary
 	@cat $(TB_BUILD)/short.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/short.summary
+
+# The upgrade cases alone, which the planted faults of the upgrade logic use
+tb-upgrade: $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)
+	@cat $^ > $(TB_BUILD)/upgrade.summary
+	@cat $(TB_BUILD)/upgrade.summary
+	@! grep -qv '^PASS' $(TB_BUILD)/upgrade.summary
 
 # Fresh drift seeds outside CI. A seed that fails goes into seeds.txt.
 tb-drift-fresh: $(TB_BUILD)/tb_drift/staged $(TB_BUILD)/obj/Vacam_top

@@ -52,7 +52,8 @@ const std::vector<RegisterInfo>& register_map()
         {"GRID_V0",             0x0015, true},  {"GRID_DV",             0x0016, true},
         {"DELAY_BASE",          0x0017, true},  {"SNAPSHOTS",           0x0018, true},
         {"SNAPSHOT_SPACING",    0x0019, true},  {"MAP_PERIOD",          0x001A, true},
-        {"POWER_SHIFT",         0x001B, true},  {"CAPTURE_POST",        0x0020, true},
+        {"POWER_SHIFT",         0x001B, true},  {"FOCUS_CURVATURE",     0x001C, true},
+        {"CALIBRATION",         0x001D, true},  {"CAPTURE_POST",        0x0020, true},
         {"CAPTURE_FRAME_START", 0x0021, true},  {"CAPTURE_FRAME_LINES", 0x0022, true},
         {"VIDEO_LINE_BLANK",    0x0023, true},  {"VIDEO_FRAME_BLANK",   0x0024, true},
         {"MAP_COUNT",           0x0040, false}, {"MAP_DROPPED",         0x0041, false},
@@ -64,10 +65,22 @@ const std::vector<RegisterInfo>& register_map()
     return map;
 }
 
+// Plain names, and the tables word by word as NAME[index]
 int register_address(const std::string& name)
 {
     for (const RegisterInfo& info : register_map())
         if (upper(name) == info.name) return info.address;
+
+    const struct { const char* name; uint16_t address; int words; } tables[] = {
+        {"GEOMETRY", 0x0100, 128}, {"CAL_WEIGHT", 0x0200, 256}};
+    std::string key = upper(trim(name));
+    size_t open = key.find('[');
+    if (open == std::string::npos || key.back() != ']') return -1;
+    std::string index = trim(key.substr(open + 1, key.size() - open - 2));
+    if (index.empty() || index.size() > 4 || index.find_first_not_of("0123456789") != std::string::npos) return -1;
+    for (const auto& table : tables)
+        if (trim(key.substr(0, open)) == table.name && std::stoi(index) < table.words)
+            return table.address + std::stoi(index);
     return -1;
 }
 
@@ -135,11 +148,13 @@ CaseConfig load_case(const std::string& case_dir, const std::string& geometry_pa
         std::string value = trim(line.substr(equals + 1));
         config.settings[name] = value;
         int address = register_address(name);
+        if (address >= 0x0100 && address < 0x0180)
+            throw std::runtime_error(config_path + ": " + name + " comes from the geometry file");
         if (address >= 0) {
             const RegisterInfo* info = nullptr;
             for (const RegisterInfo& entry : register_map())
                 if (entry.address == address) info = &entry;
-            if (!info->writable || address == 0x0003 || address == 0x0007)
+            if ((info && !info->writable) || address == 0x0003 || address == 0x0007)
                 throw std::runtime_error(config_path + ": " + name + " cannot be set by a case");
             config.writes.push_back({static_cast<uint16_t>(address),
                                      static_cast<uint32_t>(parse_integer(value))});
@@ -178,10 +193,13 @@ CaseConfig load_case(const std::string& case_dir, const std::string& geometry_pa
         std::string field;
         while (stream >> field) fields.push_back(field);
         if (fields.empty()) continue;
-        CaseEvent event{static_cast<uint64_t>(parse_integer(fields[0])), fields[1][0], 0, 0};
-        if (fields.size() == 4 && fields[1] == "W") {
+        if (fields.size() < 3) throw std::runtime_error("events.txt:" + std::to_string(number) + ": malformed event");
+        CaseEvent event{static_cast<uint64_t>(parse_integer(fields[0])), fields[1][0], 0, 0, {}};
+        if (fields.size() >= 4 && fields[1] == "W") {
             event.address = static_cast<uint16_t>(parse_integer(fields[2]));
-            event.value   = static_cast<uint32_t>(parse_integer(fields[3]));
+            for (size_t index = 3; index < fields.size(); ++index)
+                event.words.push_back(static_cast<uint32_t>(parse_integer(fields[index])));
+            event.value = event.words[0];
         } else if (fields.size() == 3 && (fields[1] == "C" || fields[1] == "T" || fields[1] == "R")) {
             event.value = static_cast<uint32_t>(parse_integer(fields[2]));
         } else {

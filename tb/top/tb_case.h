@@ -31,6 +31,7 @@ struct CaseEvent {
     char     kind;
     uint16_t address;
     uint32_t value;
+    std::vector<uint32_t> words;    // every word of a W event, one frame
 };
 
 struct CaseConfig {

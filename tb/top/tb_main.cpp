@@ -264,6 +264,7 @@ private:
     void start_device();
     void setup_case();
     void load_case_registers();
+    void check_weight_table(const std::vector<uint32_t>& table, const char* what);
     void setup_standin();
     void on_restart(Time now);
     void schedule_next_event();
@@ -285,6 +286,7 @@ private:
     void check_rates();
     int  check_standin();
     bool near_reset(uint64_t period, uint64_t window) const;
+    void check_peak(const VideoFrame& frame);
     bool near_reset_time(Time when) const;
 
     Options    options_;
@@ -321,6 +323,8 @@ private:
     uint32_t   soft_reset_sent_ = 0;
     bool       pin_restart_expected_ = false;
     Time       lead_           = fs_from_ns(300);
+    uint32_t   version_        = 0x00020000;
+    bool       upgrade_        = true;
     int        reads_checked_  = 0;
     std::vector<uint64_t> reset_periods_;
     std::vector<Time>     reset_times_;
@@ -330,6 +334,8 @@ private:
 Harness::Harness(const Options& options) : options_(options)
 {
     config_ = load_case(options.case_dir, options.geometry);
+    upgrade_ = config_.get("IMAGE", "upgrade") != "shipping";
+    version_ = upgrade_ ? 0x00020000 : 0x00010000;
     stream_ = load_stream(options.work_dir + "/pdm.bin");
     if (!options.standin) expected_ = load_expectations(options.work_dir);
 
@@ -492,7 +498,7 @@ void Harness::setup_case()
 {
     timeline_.at(fs_from_us(4), [this](Time) {
         expect_read(0x0000, 0x4143414D, "ID after power-up");
-        expect_read(0x0001, 0x00010000, "VERSION");
+        expect_read(0x0001, version_, "VERSION");
         load_case_registers();
 
         // Release starts PDM period 0 of the model. The restart can come
@@ -515,7 +521,18 @@ void Harness::setup_case()
 void Harness::load_case_registers()
 {
     spi_->write(0x0003, {1});
-    for (const auto& [address, value] : config_.writes) spi_->write(address, {value});
+
+    // Consecutive table words go in one auto-increment frame
+    const auto& writes = config_.writes;
+    for (size_t index = 0; index < writes.size();) {
+        std::vector<uint32_t> words = {writes[index].second};
+        size_t next = index + 1;
+        while (writes[index].first >= 0x0200 && next < writes.size() &&
+               writes[next].first == writes[index].first + (next - index))
+            words.push_back(writes[next++].second);
+        spi_->write(writes[index].first, words);
+        index = next;
+    }
 
     std::vector<uint32_t> geometry;
     for (int m = 0; m < 64; ++m) {
@@ -537,7 +554,34 @@ void Harness::load_case_registers()
         }
     });
     for (const auto& [address, value] : config_.writes)
-        if (address >= 0x0010 && address <= 0x001B) expect_read(address, value, "shadow read-back");
+        if (address >= 0x0010 && address <= (upgrade_ ? 0x001D : 0x001B))
+            expect_read(address, value, "shadow read-back");
+
+    // Weight tables from unity, read back sign-extended from 18 bits
+    if (upgrade_) {
+        std::vector<uint32_t> table(256);
+        for (int index = 0; index < 256; ++index) table[index] = index % 2 ? 0 : 32768;
+        for (const auto& [address, value] : config_.writes)
+            if (address >= 0x0200 && address < 0x0300)
+                table[address - 0x0200] = static_cast<uint32_t>(static_cast<int32_t>(value << 14) >> 14);
+        check_weight_table(table, "weight table read-back");
+    }
+}
+
+void Harness::check_weight_table(const std::vector<uint32_t>& table, const char* what)
+{
+    std::string label = what;
+    spi_->read(0x0200, 256, [this, table, label](Time at, const std::vector<uint32_t>& words) {
+        ++reads_checked_;
+        for (int index = 0; index < 256; ++index)
+            if (words[index] != table[index]) {
+                char text[160];
+                std::snprintf(text, sizeof text, "%s: CAL_WEIGHT word %d read 0x%08x, expected 0x%08x",
+                              label.c_str(), index, words[index], table[index]);
+                spi_check_.fail("register read", at, text);
+                break;
+            }
+    });
 }
 
 void Harness::on_restart(Time at)
@@ -599,7 +643,8 @@ void Harness::schedule_next_event()
     if (next_event_ >= config_.events.size() || release_pending_) return;
     const CaseEvent& event = config_.events[next_event_];
     Time deadline = period_time(event.period) - lead_;
-    Time start    = deadline - frame_time(56);
+    int  words    = event.kind == 'W' ? static_cast<int>(event.words.size()) : 1;
+    Time start    = deadline - frame_time(24 + 32 * words);
     if (event.kind == 'T') start = deadline;
     if (event.kind == 'R') start = deadline - frame_time(40);
     timeline_.at(std::max(start, now()), [this, deadline](Time at) {
@@ -624,6 +669,7 @@ void Harness::perform_event(const CaseEvent& event, Time deadline)
 
     uint16_t address = event.kind == 'C' ? 0x0007 : event.address;
     uint32_t value   = event.value;
+    std::vector<uint32_t> words = event.kind == 'W' ? event.words : std::vector<uint32_t>{value};
 
     if (address == 0x0003) {
         reset_periods_.push_back(event.period);
@@ -635,7 +681,7 @@ void Harness::perform_event(const CaseEvent& event, Time deadline)
         soft_reset_sent_ = value;
     }
 
-    spi_->write(address, {value}, [this, address, value, deadline, event](Time at) {
+    spi_->write(address, words, [this, address, value, deadline, event](Time at) {
         // Two PDM periods of slack, well inside the spacing rules of the cases
         if (at > deadline + 2 * 16 * pll.period(CLOCK_FE))
             check_.fail("event late", at, "period " + std::to_string(event.period) + " written late");
@@ -655,7 +701,7 @@ namespace {
 // Register values after RESET_N from ID to VIDEO_FRAME_BLANK. Unmapped
 // addresses read 0, and STATUS follows the domains.
 const std::map<uint16_t, uint32_t> PIN_RESET_VALUES = {
-    {0x0000, 0x4143414D}, {0x0001, 0x00010000}, {0x0003, 0},          {0x0004, 0},
+    {0x0000, 0x4143414D}, {0x0001, 0x00020000}, {0x0003, 0},          {0x0004, 0},
     {0x0005, 0},          {0x0006, 0x3},        {0x0007, 0},          {0x0008, 0x0E06},
     {0x0010, 50332},      {0x0011, 80531},      {0x0012, 0x3C50},     {0x0013, 0xFFFF817A},
     {0x0014, 820},        {0x0015, 24190},      {0x0016, 0xFFFFFCCC}, {0x0017, 8},
@@ -731,6 +777,7 @@ void Harness::setup_after_pin_reset(Time start)
         for (uint16_t address = 0; address < 0x25; ++address) {
             auto     found = PIN_RESET_VALUES.find(address);
             uint32_t value = found == PIN_RESET_VALUES.end() ? 0 : found->second;
+            if (address == 0x0001) value = version_;
             if (address == 0x0002 || words[address] == value) continue;
             char text[120];
             std::snprintf(text, sizeof text, "address 0x%04x read 0x%08x after RESET_N, reset value 0x%08x",
@@ -755,6 +802,11 @@ void Harness::setup_after_pin_reset(Time start)
                 break;
             }
     });
+    if (upgrade_) {
+        std::vector<uint32_t> unity(256);
+        for (int index = 0; index < 256; ++index) unity[index] = index % 2 ? 0 : 32768;
+        check_weight_table(unity, "weights after RESET_N");
+    }
 
     // The case is loaded again with the front end held once the other
     // domains are ready, and a later event of the case releases it.
@@ -972,6 +1024,31 @@ void Harness::check_rates()
 // Checks
 // ============================================================================
 
+// Peak of one band of a map within one pixel of the expected pixel, given as
+// tb_expect_peak = band row col
+void Harness::check_peak(const VideoFrame& frame)
+{
+    std::string expected = config_.get("TB_EXPECT_PEAK", "");
+    if (expected.empty()) return;
+    int band = 0, row = 0, col = 0;
+    if (std::sscanf(expected.c_str(), "%d %d %d", &band, &row, &col) != 3 || band < 0 || band > 1)
+        throw std::runtime_error("tb_expect_peak must be band row col");
+    int    cols   = frame.header[3] & 0x7F;
+    int    rows   = (frame.header[3] >> 8) & 0x3F;
+    size_t first  = static_cast<size_t>(band) * cols * rows;
+    size_t best   = first;
+    for (size_t index = first; index < first + static_cast<size_t>(cols * rows); ++index)
+        if (frame.words.at(index) > frame.words[best]) best = index;
+    int peak_row = static_cast<int>(best - first) / cols;
+    int peak_col = static_cast<int>(best - first) % cols;
+    std::printf("NOTE   tb     map %u band %d peak at row %d col %d, word 0x%08x\n", frame.header[1], band, peak_row,
+                peak_col, frame.words[best]);
+    if (std::abs(peak_row - row) > 1 || std::abs(peak_col - col) > 1)
+        check_.fail("map peak", frame.end,
+                    "map " + std::to_string(frame.header[1]) + " peak at row " + std::to_string(peak_row) + " col " +
+                        std::to_string(peak_col));
+}
+
 bool Harness::near_reset(uint64_t period, uint64_t window) const
 {
     for (uint64_t reset : reset_periods_)
@@ -1077,6 +1154,7 @@ int Harness::check_case()
         }
         ++maps_checked;
         next = found + 1;
+        check_peak(frame);
     }
     for (size_t left = next; left < expected_.maps.size(); ++left)
         if (expected_.maps[left].valid && !optional(expected_.maps[left]))
@@ -1159,6 +1237,9 @@ int Harness::check_case()
     }
     if (config_.reg("TB_EXPECT_REFUSED", 0) && !(irq_status & (1u << 4)))
         check_.fail("request not refused", now(), "IRQ_STATUS bit 4 clear");
+    for (const auto& [address, value] : final_reads_)
+        if (address == 0x0042 && config_.reg("TB_EXPECT_FE_SATURATION", 0) && value == 0)
+            check_.fail("no saturation", now(), "FE_SATURATION is 0 on a case that must saturate");
     if (final_reads_.size() < 10) check_.fail("final reads", now(), "register reads did not complete");
 
     // Summary
