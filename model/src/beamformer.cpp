@@ -103,6 +103,7 @@ std::array<uint32_t, kHeaderWords> map_header(const MapStart& start, uint32_t sa
     header[11] = uint32_t(set.period);
     header[12] = saturations;
     header[13] = uint32_t(set.power_shift + 4);
+    header[14] = std::min(set.focus_curvature, uint32_t(31567)) | uint32_t(set.calibration) << 16;
     return header;
 }
 

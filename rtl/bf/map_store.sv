@@ -411,7 +411,7 @@ module map_store
     header_words[11] = 32'(set.period);
     header_words[12] = drained_sats;
     header_words[13] = 32'(set.power_shift) + 32'd4;
-    header_words[14] = '0;
+    header_words[14] = {15'd0, set.calibration, 1'b0, set.focus_curvature};
     header_words[15] = '0;
   end
 

@@ -71,6 +71,8 @@ package acam_pkg;
     logic [7:0]                   spacing;
     logic [15:0]                  period;
     logic [3:0]                   power_shift;
+    logic [14:0]                  focus_curvature;
+    logic                         calibration;
   } imaging_config_t;
 
   // Map descriptor handed from the scheduler to the beamformer

@@ -313,7 +313,9 @@ module reg_file
         7'(RESET_SNAPSHOTS),
         8'(RESET_SPACING),
         16'(RESET_PERIOD),
-        4'(RESET_POWER_SHIFT)
+        4'(RESET_POWER_SHIFT),
+        15'd0,
+        1'b0
     };
 
     imaging_config_t limited_config;
@@ -338,6 +340,8 @@ module reg_file
             limited_config.spacing     <= 8'(limit(spacing_reg, 32'd1, 32'd255));
             limited_config.period      <= 16'(limit(period_reg, 32'd16, 32'd4095));
             limited_config.power_shift <= 4'(limit(power_shift_reg, 32'd0, 32'd15));
+            limited_config.focus_curvature <= '0;
+            limited_config.calibration     <= 1'b0;
 
             staged_config <= limited_config;
             shadow_config <= staged_config;
