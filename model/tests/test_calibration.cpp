@@ -228,7 +228,11 @@ void test_unity_matches_shipping()
         CHECK_EQ(image->maps().size(), reference.maps().size());
         for (size_t k = 0; k < reference.maps().size(); ++k) {
             CHECK_EQ(image->maps()[k].valid, reference.maps()[k].valid);
-            CHECK(image->maps()[k].words == reference.maps()[k].words);
+            // Header word 14 reports calibration on, every other word is equal
+            auto words = image->maps()[k].words;
+            CHECK_EQ(words.at(14), image == &calibrated ? 1u << 16 : 0u);
+            words.at(14) = reference.maps()[k].words.at(14);
+            CHECK(words == reference.maps()[k].words);
         }
         for (int m = 0; m < kMics; ++m)
             for (int address = 0; address < 512; ++address)
