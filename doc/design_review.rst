@@ -10,7 +10,10 @@ alone, by working concrete cases through its rates, buffer depths, clock
 crossings, resources and pins. Each finding below comes with its failing
 case. A second reading of the plan added cases S1 to S4. S5 and S6 came from
 the interface budget and the reset tests after design work had begun, and S5
-changes the architecture's clock plan. The table gives the case, its
+changes the architecture's clock plan. R10 to R14 came from a reading of
+the field upgrade plan (Design Specification, Section 16, and the parts of
+the model that already carry it) before its RTL was written. The table
+gives the case, its
 severity, the fix and the test or run that covers it. A test named here is
 in the repository, and its state in the latest run is given in Section 2.
 
@@ -175,6 +178,95 @@ in the repository, and its state in the latest run is given in Section 2.
      - tb_reset_pin (20 µs RESET_N pulse in mid-traffic) and tb_reset_mem
        (154 µs memory reset while capture records are written), with no
        SDRAM model violation.
+   * - R10
+     - make growth counts the whole front-end unit as the heterodyne unit,
+       but the architecture plans PDM capture and CIC as a unit of their
+       own. Synthesized alone (synth_ecp5 -nowidelut), the shipping fe_unit
+       takes 1,134 LUT4, 952 CCU2C and 20 DPR16X4 (3,158 sites), and its
+       capture and CIC part alone 670 LUT4, 852 CCU2C and 20 DPR16X4 (2,494
+       sites). The FIR, mixers and band filters are therefore 664 sites, so
+       a tenth is 66 sites, not the 315 that the check allows. A bare
+       calibration datapath (operand selects on the mixer multiplier, the
+       pair accumulator with its rounding offset, the limit to ±65,535)
+       synthesizes to 132 LUT4 and 46 CCU2C, 224 sites without its control.
+       That is +34% of the heterodyne part, which make growth passes as
+       +7.1%. The accumulator and the two selects alone take 72 sites.
+     - High
+     - Count the heterodyne part against its own shipping figure, cutting
+       both builds at the CIC output (cic_rounded), and keep the limit.
+       The calibration datapath must then be planned again to fit 66
+       sites, or moved out of the heterodyne unit into a unit of its own
+       on the ring write path with its own multiplier per front-end unit
+       (128 of 156 MULT18X18D), reported like focus_setup.
+     - make growth with the cut, shown to fail on the planned datapath
+       before the fix; upgrade build with per-unit utilisation.
+   * - R11
+     - The focus setup hands the generator only the upper 23 bits of
+       D · 2^24 + E_m − 2^13 · K_m, and the E_m adder of the odd lanes is
+       removed, so bits 12:0 of E_m = 43,691 (2,731 · 2^−24 samples) are
+       lost on every odd microphone. With FOCUS_CURVATURE 0, the default
+       grid and the reference array, microphone 5 at pixel (0, 0) gets
+       t_m = 7,915 against 7,916 in the shipping image, and 25,581 of the
+       153,600 odd-microphone delays of a map move by one LSB. Maps are
+       then not bit-equal to the shipping image (Section 16).
+     - Medium
+     - Hand over the start base whole (bits 35:0), or keep the odd-lane
+       constant 2,731 in bits 12:0, which 2^13 · K_m never reaches, and
+       state it in Section 16.2.
+     - tb_unity and tb_focus against the model; generator unit test at
+       h = 0 comparing t_m of all 64 microphones over the default grid
+       with the shipping generator.
+   * - R12
+     - Section 16.2 cites a Section 16.4 for the snapshot schedule that the
+       specification does not contain. Sections 4.3 and 4.4 and the
+       register limits of the Interface Specification still reduce the
+       count to ⌊(P − 2)/S⌋ + 1 and make a late snapshot invalidate its
+       map, while the model and map_scheduler apply the worst-case bound
+       (12 · (R · C + 48) cycles a snapshot, 8 samples of carry, 62 samples
+       of lag). For an 80 × 60 grid with S = 1, N = 10 and P = 100 the
+       specification gives 10 snapshots in header word 3 and the model
+       and RTL give 9. The 48-pixel allowance is derived nowhere against
+       the 45-cycle accumulator latency of the upgrade.
+     - Medium
+     - Write Section 16.4 with the bound, its constants and their
+       derivation (45 cycles to the accumulator and about 4 of state
+       changes use about 50 of the 576 cycles of a snapshot, and the
+       160-cycle geometry setup about 210 in the snapshot that meets it),
+       and correct Sections 4.3 and 4.4, the Interface Specification and
+       the known-issues list.
+     - test_schedule_bound; tb_map_scheduler; a top-level case at the
+       bound (80 × 60, S = 1, N = 10, P = 100) with header word 3 checked;
+       full-size upgrade run in which no snapshot is late.
+   * - R13
+     - The weights belong to a band index, not to the frequency at which
+       they were measured, and a band change keeps them with calibration
+       on and no mark. With the model's assumed mismatch (delay within
+       ±2 µs, gain slope within ±0.5 dB per 15 kHz), weights taken at
+       25 kHz (F_0 = 50,332) and kept after F_0 moves to 80,531 (40 kHz)
+       leave each microphone up to 10.8° and 0.5 dB from the array mean,
+       against steps of 0.0017° and 0.00027 dB when measured at 40 kHz.
+       Nothing in the maps or registers shows it.
+     - Medium
+     - The calibration procedure states that weights hold only for the F_b
+       at which they were measured, and that a band change with
+       calibration on carries the new weights in the same apply.
+     - Model test: weights from a 25 kHz reference applied after a move to
+       40 kHz against weights measured at 40 kHz, with the residual
+       phases listed.
+   * - R14
+     - Section 5.7 gives header word 14 as 0, but the model writes the
+       applied FOCUS_CURVATURE (at most 31,567) in bits 14:0 and the
+       calibration enable in bit 16. An RTL made to the Design Specification therefore
+       fails tb_unity (unity weights with calibration on give 0x00010000
+       in the model), and Section 16.3, which says those maps equal the
+       shipping maps, is contradicted. Section 12.8 still gives 138 EBR
+       and 98 MULT18X18D against 143 and 124 in Section 16.
+     - Medium
+     - State the word 14 layout in Section 5.7, say in Section 16.3 that
+       unity weights with calibration on differ from the shipping maps in
+       that word only, and update the totals of Section 12.8.
+     - tb_unity, tb_focus and tb_calibration against the model with
+       header word 14 compared.
 
 2. Coverage State
 =================
@@ -254,6 +346,22 @@ only where its named test or run was made in full and passed.
        47 PDM periods (15 µs) after the set; before the fix both the 20 µs
        pulse and the 15 µs memory reset failed
      - covered
+   * - R10
+     - make growth with the CIC cut; upgrade build
+     - open
+   * - R11
+     - tb_unity, tb_focus; generator unit test at h = 0
+     - open
+   * - R12
+     - Section 16.4; top-level case at the bound; full-size upgrade run
+     - open
+   * - R13
+     - model test of weights kept across a band change
+     - open
+   * - R14
+     - header word 14 in the specification and the model; tb_unity
+     - open
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R8 waits for the upgrade build.
+built. R8 waits for the upgrade build. R10 to R14 stay open until their
+fixes land in the plan and the model.
