@@ -241,11 +241,12 @@ in the repository, and its state in the latest run is given in Section 2.
      - The weights belong to a band index, not to the frequency at which
        they were measured, and a band change keeps them with calibration
        on and no mark. With the model's assumed mismatch (delay within
-       ±2 µs, gain slope within ±0.5 dB per 15 kHz), weights taken at
-       25 kHz (F_0 = 50,332) and kept after F_0 moves to 80,531 (40 kHz)
-       leave each microphone up to 10.8° and 0.5 dB from the array mean,
-       against steps of 0.0017° and 0.00027 dB when measured at 40 kHz.
-       Nothing in the maps or registers shows it.
+       ±2 µs, gain slope within ±0.5 dB per 15 kHz, draw of seed 1),
+       weights taken at 25 kHz (F_0 = 50,332) and kept after F_0 moves to
+       80,531 (40 kHz) leave the worst microphone 12.6° and 0.71 dB from
+       the array mean (39.9° without calibration), against steps of
+       0.0017° and 0.00027 dB when measured at 40 kHz. Nothing in the maps
+       or registers shows it.
      - Medium
      - The calibration procedure states that weights hold only for the F_b
        at which they were measured, and that a band change with
@@ -254,19 +255,23 @@ in the repository, and its state in the latest run is given in Section 2.
        40 kHz against weights measured at 40 kHz, with the residual
        phases listed.
    * - R14
-     - Section 5.7 gives header word 14 as 0, but the model writes the
-       applied FOCUS_CURVATURE (at most 31,567) in bits 14:0 and the
-       calibration enable in bit 16. An RTL made to the Design Specification therefore
-       fails tb_unity (unity weights with calibration on give 0x00010000
-       in the model), and Section 16.3, which says those maps equal the
-       shipping maps, is contradicted. Section 12.8 still gives 138 EBR
-       and 98 MULT18X18D against 143 and 124 in Section 16.
-     - Medium
-     - State the word 14 layout in Section 5.7, say in Section 16.3 that
-       unity weights with calibration on differ from the shipping maps in
-       that word only, and update the totals of Section 12.8.
-     - tb_unity, tb_focus and tb_calibration against the model with
-       header word 14 compared.
+     - The model takes the shadow set at a front-end reset only when an
+       apply is pending, while Sections 4.4 and 16.1 and map_scheduler
+       (active set loaded from the shadow throughout rst_fe) take it at
+       every reset, tables included, and clear the calibration mark. A host
+       that loads its registers during a front-end reset, as the Interface
+       Specification, Section 6 describes, and writes GRID_SIZE 0x0608,
+       CALIBRATION 1 and CAL_WEIGHT[0] 16,384 before clearing SOFT_RESET
+       bit 0 gets maps of 80 × 60 pixels with calibration off from the
+       model and of 8 × 6 pixels with calibration on by the specification.
+       The model also keeps the old mark, so its next apply breaks the
+       history and drops a map that the specification makes valid.
+     - High
+     - MapScheduler::reset takes the limited shadow set, weights and mark
+       included, at every front-end reset, as the specification states.
+     - Model test that loads grid, CALIBRATION and weights during a
+       front-end reset and checks map 0 and the next apply; tb_reset_fe
+       with the same writes against the model.
 
 2. Coverage State
 =================
@@ -359,7 +364,8 @@ only where its named test or run was made in full and passed.
      - model test of weights kept across a band change
      - open
    * - R14
-     - header word 14 in the specification and the model; tb_unity
+     - model test of registers loaded during a front-end reset;
+       tb_reset_fe with those writes
      - open
 
 R6 is partly covered because the images are stand-ins until the upgrade is
