@@ -219,9 +219,8 @@ in the repository, and its state in the latest run is given in Section 2.
    * - R12
      - Section 16.2 cites a Section 16.4 for the snapshot schedule that the
        specification does not contain. Sections 4.3 and 4.4 and the
-       register limits of the Interface Specification still reduce the
-       count to ⌊(P − 2)/S⌋ + 1 and make a late snapshot invalidate its
-       map, while the model and map_scheduler apply the worst-case bound
+       Interface Specification, Section 4.3 still reduce the count to
+       ⌊(P − 2)/S⌋ + 1 and make a late snapshot invalidate its map, while the model and map_scheduler apply the worst-case bound
        (12 · (R · C + 48) cycles a snapshot, 8 samples of carry, 62 samples
        of lag). For an 80 × 60 grid with S = 1, N = 10 and P = 100 the
        specification gives 10 snapshots in header word 3 and the model
