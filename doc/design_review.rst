@@ -13,9 +13,9 @@ the interface budget and the reset tests after design work had begun, and S5
 changes the architecture's clock plan. R10 to R14 came from a reading of
 the field upgrade plan (Design Specification, Section 16, and the parts of
 the model that already carry it) before its RTL was written. The table
-gives the case, its
-severity, the fix and the test or run that covers it. A test named here is
-in the repository, and its state in the latest run is given in Section 2.
+gives the case, its severity, the fix and the test or run that covers it.
+A test named here is in the repository or is still to be written, and its
+state in the latest run is given in Section 2.
 
 .. list-table::
    :header-rows: 1
