@@ -16,13 +16,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth acceptance full mutants clean
+.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults mutants hold-cases io-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults mutants hold-cases io-cases growth-cases
 
 # ============================================================================
 # Static checks
@@ -101,9 +101,13 @@ seeds: $(BUILD)/synth/$(TOP).json
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(JOBS)
 
-# Generator and front-end unit growth over the shipping image
+# Generator and heterodyne unit growth over the shipping image
 growth:
-	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth
+	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth $(if $(UPGRADE),--upgrade $(UPGRADE))
+
+# Growth check against planted front-end units with known verdicts
+growth-cases:
+	tests/cases/growth/run_cases.sh $(BUILD)/growth-cases $(PYTHON)
 
 # Hold check against small routed cases with known verdicts
 hold-cases:
