@@ -1427,10 +1427,50 @@ counted units and flattening the rest, and it fails when a unit grows by
 more than 10%. Resources are counted per instance of a unit, with its
 submodules, in LUT sites: one per LUT4, two per CCU2C and six per
 TRELLIS_DPR16X4, which packs into two slices of RAM and the slice that
-writes them and is counted by nextpnr as six TRELLIS_COMB. The shipping
-image has no separate heterodyne module, so the front-end unit (fe_unit) is
-counted whole. A shipping generator takes 662 LUT sites on an even lane and
-689 on an odd one, so a tenth is about 66 sites.
+writes them and is counted by nextpnr as six TRELLIS_COMB. Generators are
+counted as two groups, even and odd lanes, and a group grows by the LUT
+sites of its largest upgrade instance over the mean of its shipping
+instances. The heterodyne units and both generator groups are held to the
+limit. PDM capture and CIC, the whole front-end unit and the focus setup
+unit are reported without one.
+
+The shipping image has no separate heterodyne module and its RTL is
+frozen, so every front-end unit (fe_unit) is cut at its CIC output in both
+builds. The wire cic_rounded is kept through synthesis, and every cell in
+its transitive fan-in within the unit, through flip-flops and memories, is
+counted as PDM capture and CIC. The other cells of the unit form the
+heterodyne unit, which is the requirements' group of droop FIR, heterodyne
+and band decimation and holds the calibration products of Section 16.3. A
+cell that feeds both parts lies in the fan-in and is counted with the CIC.
+The cut asks nothing of the upgrade RTL except that fe_unit keeps the wire
+cic_rounded. The count fails when the wire is missing or when the two parts
+do not add up to the whole unit as yosys counts it. Counted by ``make
+growth`` at commit 0b71294, a shipping heterodyne unit takes 638.8 LUT
+sites and its capture and CIC 2,516, so a tenth of the heterodyne unit is
+about 64 sites. A shipping generator takes 662 LUT sites on an even lane
+and 689 on an odd one, so a tenth is about 66 sites.
+
+Note that the mapping of a unit moves by a few LUT sites when unrelated
+logic of the same module changes. In the planted cases below the
+heterodyne unit lost 15 sites (2.3%) to a change inside the CIC alone, so
+a result within about 3% of the limit is not settled by one run.
+``make growth-cases`` counts fe_unit as the top in the shipping tree
+against copies with one planted change each, and it fails unless every
+verdict is the expected one. Its results at commit 0b71294 are listed
+below.
+
+============  ===========================================  =====  ======  =======
+Case          Change                                       Sites  Growth  Verdict
+============  ===========================================  =====  ======  =======
+unchanged     none                                         645    +0.0%   pass
+band_path     two 36-bit adders after the band filter      734    +13.8%  fail
+cic_path      two 40-bit adders ahead of cic_rounded       630    −2.3%   pass
+cut_renamed   cic_rounded renamed                          —      —       error
+============  ===========================================  =====  ======  =======
+
+The sites are those of the heterodyne unit. In the cic_path case the
+capture and CIC part grows by 114 sites, none of which reach the
+heterodyne unit.
 
 Two structures for the focus term were synthesized as single generators
 (``synth_ecp5 -nowidelut``, LANE 0) against the shipping generator, as
