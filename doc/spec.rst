@@ -1450,10 +1450,11 @@ sites and its capture and CIC 2,516, so a tenth of the heterodyne unit is
 about 64 sites. A shipping generator takes 662 LUT sites on an even lane
 and 689 on an odd one, so a tenth is about 66 sites.
 
-Note that the mapping of a unit moves by a few LUT sites when unrelated
-logic of the same module changes. In the planted cases below the
-heterodyne unit lost 15 sites (2.3%) to a change inside the CIC alone, so
-a result within about 3% of the limit is not settled by one run.
+Note that the mapping of a unit moves by a few LUT sites when other logic
+of the design changes. In the planted cases below the heterodyne unit lost
+15 sites (2.3%) to a change inside the CIC alone, and an upgrade tree
+whose fe_unit equals the shipping one counted it up to 2.7% larger, so a
+result within about 3% of the limit is not settled by one run.
 ``make growth-cases`` counts fe_unit as the top in the shipping tree
 against copies with one planted change each, and it fails unless every
 verdict is the expected one. Its results at commit 0b71294 are listed
