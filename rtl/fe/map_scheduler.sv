@@ -113,8 +113,9 @@ module map_scheduler
 
   // An illegal set keeps its period and loses snapshots. Times are counted
   // in pixel times of 12 clk_bf cycles, 640 to a baseband sample. The
-  // snapshot cost R C + 48 is summed one row per cycle, then the lag of the
-  // worst-case schedule is stepped one snapshot per cycle, at most 124 of
+  // snapshot cost R C + 48 is summed one row per cycle and the step terms
+  // are formed in two more cycles. The lag of the worst-case schedule is
+  // then stepped one snapshot per cycle, so the bound takes at most 126 of
   // the 255 cycles between commit and map start.
   localparam logic [18:0] COST_ALLOWANCE = 19'd48;
   localparam logic [18:0] CARRY_LAG      = 19'd5120;
@@ -122,42 +123,37 @@ module map_scheduler
 
   logic        fit_restart;
   logic        cost_busy;
+  logic [1:0]  prepare;
   logic [5:0]  cost_rows;
   logic [18:0] cost;
-  logic [18:0] cost_next;
   logic [18:0] spacing_time;
+  logic [12:0] end_gap;
 
   logic        fit_busy;
   logic [6:0]  fit_count;
   logic [15:0] fit_reach;
   logic [15:0] fit_next;
   logic [18:0] fit_step;
+  logic [18:0] fit_lag_bound;
+  logic [21:0] fit_room;
   logic [18:0] fit_lag;
   logic [18:0] lag_raw;
   logic [18:0] lag_next;
-  logic [15:0] gap;
-  logic [7:0]  gap_clamped;
-  logic [18:0] end_room;
   logic        fits;
 
-  assign cost_next    = cost + 19'(bounded.cols);
-  assign spacing_time = 19'({bounded.spacing, 9'd0}) + 19'({bounded.spacing, 7'd0});
-
-  // Lag of the next snapshot, and the room from the end of its slots to
-  // the next map's release plus the carried lag, clamped where no lag can
-  // reach it
-  assign fit_next    = fit_reach + {8'd0, bounded.spacing};
-  assign lag_raw     = fit_lag + fit_step;
-  assign lag_next    = lag_raw[18] ? '0 : lag_raw;
-  assign gap         = bounded.period + 16'd10 - fit_next;
-  assign gap_clamped = gap > 16'd135 ? 8'd135 : gap[7:0];
-  assign end_room    = 19'({gap_clamped, 9'd0}) + 19'({gap_clamped, 7'd0});
-  assign fits        = fit_count < bounded.snapshots && fit_next <= bounded.period
-                       && (lag_raw[18] || lag_raw <= LAG_LIMIT) && lag_next + cost <= end_room;
+  // Snapshot n + 1 fits when S n + 2 <= P, its lag stays within the limit
+  // and its slots end within the room to the next map's release plus the
+  // carried lag. fit_room holds that room less the cost for the candidate.
+  assign fit_next = fit_reach + {8'd0, bounded.spacing};
+  assign lag_raw  = fit_lag + fit_step;
+  assign lag_next = lag_raw[18] ? '0 : lag_raw;
+  assign fits     = fit_count < bounded.snapshots && fit_next <= bounded.period
+                    && fit_lag <= fit_lag_bound && 22'(lag_next) <= fit_room;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe || fit_restart) begin
       cost_busy <= 1'b1;
+      prepare   <= 2'd0;
       cost_rows <= '0;
       cost      <= COST_ALLOWANCE;
       fit_busy  <= 1'b1;
@@ -165,15 +161,25 @@ module map_scheduler
       fit_reach <= 16'd2;
       fit_lag   <= CARRY_LAG;
     end else if (cost_busy) begin
-      cost      <= cost_next;
-      cost_rows <= cost_rows + 6'd1;
-      cost_busy <= cost_rows + 6'd1 != bounded.rows;
-      fit_step  <= cost_next - spacing_time;
+      cost         <= cost + 19'(bounded.cols);
+      cost_rows    <= cost_rows + 6'd1;
+      cost_busy    <= cost_rows + 6'd1 != bounded.rows;
+      prepare      <= cost_rows + 6'd1 == bounded.rows ? 2'd1 : 2'd0;
+      spacing_time <= 19'({bounded.spacing, 9'd0}) + 19'({bounded.spacing, 7'd0});
+      end_gap      <= bounded.period[12:0] + 13'd8 - 13'(bounded.spacing);
+    end else if (prepare == 2'd1) begin
+      prepare  <= 2'd2;
+      fit_step <= cost - spacing_time;
+      fit_room <= 22'({end_gap, 9'd0}) + 22'({end_gap, 7'd0}) - 22'(cost);
+    end else if (prepare == 2'd2) begin
+      prepare       <= 2'd3;
+      fit_lag_bound <= LAG_LIMIT - fit_step;
     end else if (fit_busy) begin
       if (fits) begin
         fit_count <= fit_count + 7'd1;
         fit_reach <= fit_next;
         fit_lag   <= lag_next;
+        fit_room  <= fit_room - 22'(spacing_time);
       end else begin
         fit_busy <= 1'b0;
       end
