@@ -21,6 +21,9 @@ module map_scheduler
   input  logic              apply,
   output logic [6:0]        shadow_geo_addr,
   input  logic [17:0]       shadow_geo_data,
+  input  logic              calibration_mark,
+  output logic              calibration_take,
+  output logic              calibration_load,
 
   // front end
   output logic [1:0][16:0]  band_freq,
@@ -207,12 +210,15 @@ module map_scheduler
   logic [31:0] offer_map;
   logic [31:0] offer_start;
   logic offer_history;
+  logic staged_mark;
+  logic history_cut;
 
   assign commit       = commit_point && pending && channel_idle && !copy_busy;
   assign fit_restart  = commit;
   assign bands_change = staged.band0_freq != active.band0_freq
                      || staged.band1_freq != active.band1_freq;
   assign history_ok   = history_settled || next_start - history_break >= 32'(HISTORY);
+  assign history_cut  = committed && (bands_change || staged_mark);
 
   // After a reset the shadow set is taken at once, so the oscillators start
   // on the register values, and the rest of it and the geometry follow at
@@ -262,19 +268,19 @@ module map_scheduler
           active    <= limited;
           committed <= 1'b0;
           reset_set <= 1'b0;
-          if (bands_change) begin
-            history_break   <= next_start;
-            history_settled <= 1'b0;
-          end
         end
-        if (!(committed && bands_change) && history_ok)
+        if (history_cut) begin
+          history_break   <= next_start;
+          history_settled <= 1'b0;
+        end else if (history_ok) begin
           history_settled <= 1'b1;
+        end
 
         if (channel_idle) begin
           offer_map       <= next_map;
           offer_start     <= next_start;
-          offer_history   <= !(committed && bands_change) && history_ok;
-          desc_req_toggle        <= ~desc_req_toggle;
+          offer_history   <= !history_cut && history_ok;
+          desc_req_toggle <= ~desc_req_toggle;
         end else begin
           map_skipped <= 1'b1;
         end
@@ -283,6 +289,45 @@ module map_scheduler
         next_map   <= next_map + 32'd1;
         next_start <= next_start + 32'(committed ? limited.period : active.period);
       end
+    end
+  end
+
+  // ==========================================================================
+  // Calibration take and load
+  // ==========================================================================
+
+  // The mark is sampled in the take cycle, where the register file clears
+  // it. The reset set carries no mark, because the reset is a break anyway.
+  // The tables are loaded 320 cycles after a reset, which leaves the
+  // register file time to reset its own tables and ends the copy before any
+  // SPI write frame can follow the release.
+  localparam logic [8:0] RESET_LOAD_CYCLE = 9'd320;
+
+  logic       reset_take;
+  logic       apply_take;
+  logic [8:0] reset_wait;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      reset_take       <= 1'b1;
+      apply_take       <= 1'b0;
+      reset_wait       <= '0;
+      staged_mark      <= 1'b0;
+      calibration_take <= 1'b0;
+      calibration_load <= 1'b0;
+    end else begin
+      reset_take       <= 1'b0;
+      apply_take       <= commit;
+      calibration_take <= reset_take || commit;
+
+      if (apply_take)
+        staged_mark <= calibration_mark;
+
+      if (reset_wait != RESET_LOAD_CYCLE)
+        reset_wait <= reset_wait + 9'd1;
+
+      calibration_load <= reset_wait == RESET_LOAD_CYCLE - 9'd1
+                          || (map_start && committed && staged_mark);
     end
   end
 

@@ -21,13 +21,16 @@ namespace {
 constexpr int64_t kFirstWindow    = 433;    // cycle of input sample 0
 constexpr int64_t kBasebandCycles = 3072;
 constexpr int64_t kHistory        = 144;
+constexpr int64_t kCommitLead     = 255;    // commit cycle before the map start
+constexpr int64_t kResetLoad      = 320;    // table load after the reset release
 
 struct Settings {
   int band0, band1, cols, rows, u0, delay_base, snapshots, spacing, period, shift;
 };
 
 // shadow values as written, and the active values after the limits; sets 6
-// to 9 sit at the bound of the beamformer schedule and random sets follow
+// to 11 sit at the bound of the beamformer schedule, 12 and 13 differ only in
+// the grid, and random sets follow
 std::vector<Settings> kShadow = {
   {50332,  80531, 80,  60, 100, 8,   3, 10, 40, 6},
   {50332,  80531,  0,  63, 200, 8, 100,  0, 20, 6},
@@ -41,6 +44,8 @@ std::vector<Settings> kShadow = {
   {50332,  80531, 20,  40, 1000, 8, 31,  1, 40, 6},
   {50332,  80531, 80,  60, 1100, 8, 64, 10, 632, 6},
   {50332,  80531, 80,  60, 1200, 8, 64, 10, 631, 6},
+  {50332,  80531, 10,  10, 1300, 8,  2, 10, 100, 6},
+  {50332,  80531, 10,  10, 1400, 8,  2, 10, 100, 6},
 };
 std::vector<Settings> kActive = {
   {50332,  80531, 80,  60, 100, 8,   3, 10, 40, 6},
@@ -55,6 +60,8 @@ std::vector<Settings> kActive = {
   {50332,  80531, 20,  40, 1000, 8, 30,  1, 40, 6},
   {50332,  80531, 80,  60, 1100, 8, 64, 10, 632, 6},
   {50332,  80531, 80,  60, 1200, 8, 63, 10, 631, 6},
+  {50332,  80531, 10,  10, 1300, 8,  2, 10, 100, 6},
+  {50332,  80531, 10,  10, 1400, 8,  2, 10, 100, 6},
 };
 
 // Snapshot count bound in closed form: snapshot s of the worst-case
@@ -250,8 +257,16 @@ struct Bench {
     int effective_map;
   };
 
+  // Marking writes of the register file, by cycle, and the mark it holds
+  // when the run starts
+  struct Marks {
+    bool initial = false;
+    std::vector<int64_t> writes;
+  };
+
   void run(const std::string& name, const std::vector<MapPlan>& plan,
-           std::vector<Apply> applies, int64_t stop_cycle, int initial_geometry) {
+           std::vector<Apply> applies, int64_t stop_cycle, int initial_geometry,
+           const Marks& marks = {false, {}}) {
     // expected map starts from the plan
     std::vector<int64_t> start_index, start_cycle;
     std::vector<int> geometry_of;
@@ -276,6 +291,16 @@ struct Bench {
     received_desc.clear();
     std::vector<int64_t> toggles;
 
+    // Calibration pulses: a take after the reset and at every commit, a
+    // load after the reset and at the start of every map whose set carried
+    // the mark
+    bool mark = marks.initial;
+    std::vector<int64_t> takes, loads;
+    std::vector<int64_t> want_takes = {1}, want_loads = {kResetLoad};
+    for (const Apply& a : applies)
+      if (start_cycle[a.effective_map] - kCommitLead + 1 < stop_cycle)
+        want_takes.push_back(start_cycle[a.effective_map] - kCommitLead + 1);
+
     for (; cycle < stop_cycle; ++cycle) {
       // host side inputs for this cycle: the shadow geometry of an apply is
       // written in the 130 cycles before it
@@ -293,7 +318,22 @@ struct Bench {
         dut.apply = 1;
         ++next_apply;
       }
+      dut.calibration_mark = mark;
       dut.eval();
+
+      // the register file clears the mark at a take unless a marking write
+      // lands in the same cycle
+      const bool marking = std::find(marks.writes.begin(), marks.writes.end(), cycle) != marks.writes.end();
+      if (dut.calibration_take) {
+        takes.push_back(cycle);
+        if (mark)
+          for (size_t k = 0; k < plan.size(); ++k)
+            if (start_cycle[k] - kCommitLead + 1 == cycle && start_cycle[k] + 1 < stop_cycle)
+              want_loads.push_back(start_cycle[k] + 1);
+      }
+      if (dut.calibration_load)
+        loads.push_back(cycle);
+      mark = marking || (mark && !dut.calibration_take);
 
       // band frequencies in force
       int expect_settings = plan.front().settings;
@@ -398,8 +438,21 @@ struct Bench {
              std::to_string(toggle) + " expected " + std::to_string(start_cycle[k] + 1));
       ++received_index;
     }
-    std::printf("%s: %zu descriptors received, %lld written events\n", name.c_str(),
-                received_desc.size(), (long long)written_expected);
+    auto cycles_text = [](const std::vector<int64_t>& list) {
+      std::string text;
+      for (size_t i = 0; i < list.size() && i < 8; ++i)
+        text += " " + std::to_string(list[i]);
+      return list.size() > 8 ? text + " ..." : text;
+    };
+    std::sort(want_loads.begin(), want_loads.end());
+    if (takes != want_takes)
+      fail(name + ": calibration_take at" + cycles_text(takes) + ", expected at" + cycles_text(want_takes));
+    if (loads != want_loads)
+      fail(name + ": calibration_load at" + cycles_text(loads) + ", expected at" + cycles_text(want_loads));
+
+    std::printf("%s: %zu descriptors received, %lld written events, %zu takes, %zu loads\n",
+                name.c_str(), received_desc.size(), (long long)written_expected, takes.size(),
+                loads.size());
   }
 };
 
@@ -456,6 +509,25 @@ int main(int argc, char** argv) {
   bench.ack_release.clear();
   bench.reset(6, 6, 5);
   bench.run("bound", plan3, applies3, map_cycle(start3) + 5000, 6);
+
+  // Calibration mark: cleared by the reset take, carried by the applies to
+  // maps 2, 5 and 7 and each a break there, missed by the apply to map 4
+  // whose marking write lands in its own take cycle. The write for map 2
+  // lands in its commit cycle, a cycle before the take.
+  std::vector<MapPlan> plan5 = {
+      {12, true},  {13, true},  {12, false}, {12, false}, {13, true},
+      {12, false}, {12, false}, {13, false}, {13, false}, {13, true}};
+  std::vector<Bench::Apply> applies5;
+  Bench::Marks marks5;
+  marks5.initial = true;
+  for (int k : {1, 2, 4, 5, 7})
+    applies5.push_back({map_cycle(kHistory + 100 * k) - 300, plan5[k].settings, plan5[k].settings, k});
+  marks5.writes = {map_cycle(kHistory + 200) - kCommitLead,
+                   map_cycle(kHistory + 400) - kCommitLead + 1,
+                   map_cycle(kHistory + 500) - kCommitLead + 1};
+  bench.ack_release.clear();
+  bench.reset(12, 12, 5);
+  bench.run("calibration", plan5, applies5, map_cycle(kHistory + 900) + 5000, 12, marks5);
 
   // Random legal sets against the closed form
   uint64_t state = 2024;

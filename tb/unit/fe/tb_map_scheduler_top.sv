@@ -21,6 +21,7 @@ module tb_map_scheduler_top
   input  logic [15:0] shadow_period,
   input  logic [3:0]  shadow_power_shift,
   input  logic        apply,
+  input  logic        calibration_mark,
 
   input  logic        geo_write,
   input  logic [6:0]  geo_write_addr,
@@ -57,7 +58,9 @@ module tb_map_scheduler_top
   output logic [31:0] active_map,
   output logic [31:0] history_break,
   output logic        apply_pending,
-  output logic        map_skipped
+  output logic        map_skipped,
+  output logic        calibration_take,
+  output logic        calibration_load
 );
 
   logic [3:0]      phase;
@@ -123,6 +126,9 @@ module tb_map_scheduler_top
     .apply           (apply),
     .shadow_geo_addr (shadow_geo_addr),
     .shadow_geo_data (shadow_geo_data),
+    .calibration_mark (calibration_mark),
+    .calibration_take (calibration_take),
+    .calibration_load (calibration_load),
     .band_freq       (band_freq),
     .descriptor      (descriptor),
     .desc_req_toggle (desc_req_toggle),
