@@ -347,6 +347,34 @@ void test_schedule_bound_maps()
     }
 }
 
+void test_schedule_end_bound_maps()
+{
+    // Full grid at S = 1 and P = 61 is held by the end of the map: eight
+    // snapshots end within the carry allowance of the next release, a ninth
+    // is cut, and one period less keeps seven
+    Registers registers = small_grid(60, 80, 8, 1, 61);
+    CHECK_EQ(limit_imaging(registers).snapshots, 8);
+    registers.snapshots = 9;
+    CHECK_EQ(limit_imaging(registers).snapshots, 8);
+    ImagingSet set = limit_imaging(registers);
+    CHECK(schedule_fits(set, 8));
+    CHECK(!schedule_fits(set, 9));
+    registers.map_period = 60;
+    CHECK_EQ(limit_imaging(registers).snapshots, 7);
+
+    // Back-to-back maps at the bound are all valid with the count kept
+    for (int snapshots : {8, 9}) {
+        Image image(small_grid(60, 80, snapshots, 1, 61));
+        run_until(image, uint64_t(map_start_period(144 + 2 * 61)));
+        CHECK_EQ(image.maps().size(), size_t(2));
+        for (const MapRecord& record : image.maps()) {
+            CHECK(record.valid);
+            CHECK_EQ((record.words[3] >> 16) & 0x7F, 8u);
+        }
+        CHECK_EQ(image.maps()[1].start, int64_t(144 + 61));
+    }
+}
+
 }  // namespace
 
 int main()
@@ -364,5 +392,6 @@ int main()
         {"test_imaging_disable",                   test_imaging_disable},
         {"test_schedule_bound",                    test_schedule_bound},
         {"test_schedule_bound_maps",               test_schedule_bound_maps},
+        {"test_schedule_end_bound_maps",           test_schedule_end_bound_maps},
     });
 }
