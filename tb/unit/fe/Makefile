@@ -13,15 +13,25 @@ FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
              tb_map_scheduler_top.sv
 
-.PHONY: all front_end map_scheduler clean
+BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
+            $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
+            $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv $(RTL)/bf/beamformer.sv \
+            $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
-all: front_end map_scheduler
+.PHONY: all front_end map_scheduler map_scheduler_beamformer clean
+
+all: front_end map_scheduler map_scheduler_beamformer
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
 
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
 	$<
+
+map_scheduler_beamformer: $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_beamformer
+	$< > $(BUILD)/map_scheduler_beamformer.log 2>&1; grep -E "ERROR|PASS|FAIL|snapshots|turnaround" $(BUILD)/map_scheduler_beamformer.log
+	grep -q "^PASS" $(BUILD)/map_scheduler_beamformer.log && ! grep -q "ERROR" $(BUILD)/map_scheduler_beamformer.log
 
 $(BUILD)/front_end/Vfront_end: $(FE_RTL) tb_front_end.cpp $(ROOT)/model/generated/acam_tables.h
 	mkdir -p $(BUILD)/front_end
@@ -32,6 +42,12 @@ $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 	mkdir -p $(BUILD)/map_scheduler
 	verilator $(VFLAGS) --Mdir $(BUILD)/map_scheduler --top-module tb_map_scheduler_top \
 	  -CFLAGS "$(CFLAGS)" $(SCHED_RTL) $(abspath tb_map_scheduler.cpp)
+
+$(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_beamformer: $(BFTB_RTL)
+	mkdir -p $(BUILD)/map_scheduler_beamformer
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH -I$(RTL)/generated \
+	  --Mdir $(BUILD)/map_scheduler_beamformer --top-module tb_map_scheduler_beamformer $(BFTB_RTL) \
+	  > $(BUILD)/map_scheduler_beamformer.build.log 2>&1 || { tail -20 $(BUILD)/map_scheduler_beamformer.build.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
