@@ -396,6 +396,8 @@ three clk_fe cycles after the write, with all its fields from one cycle.
 When the snapshots of an applied set do not fit its period
 (S·(N − 1) + 2 > P), the scheduler reduces the snapshot count to
 ⌊(P − 2)/S⌋ + 1, and word 3 of every map header reports the count used.
+The upgrade image also limits the count by the worst-case beamformer
+schedule (ACAM Design Specification, Section 16.4), so no snapshot is late.
 CAPTURE_FRAME_START has no limit here. A request outside the window is
 refused when the frame would start.
 
@@ -630,11 +632,22 @@ apply at a map start                  three clk_fe cycles before the copy.
 Geometry write during the copy at a   Each word is taken whole, old or new.
 map start                             The same rule as for shadow registers
                                       applies.
-CAL_WEIGHT or CALIBRATION write       Each word is taken whole, old or new.
-during the table copy at a map start  A write that changes a stored value
-                                      marks the calibration, so the next
-                                      apply is a history break and takes
-                                      the word if this copy missed it.
+CAL_WEIGHT or CALIBRATION write       CALIBRATION is taken with the set,
+against an apply                      and the weight tables are copied up
+                                      to 130 clk_fe cycles after the map
+                                      start (ACAM Design Specification,
+                                      Section 16.4). The host writes neither
+                                      between an apply command and the end
+                                      of that copy. The rule for shadow
+                                      registers above meets this, because
+                                      an SPI write frame lands at least
+                                      11.2 µs after the read that shows the
+                                      second advance of ACTIVE_MAP. A write
+                                      that breaks the rule is taken whole,
+                                      old or new, by the set and by the
+                                      copy separately, and it marks the
+                                      calibration, so the next apply is a
+                                      history break that takes it.
 Second apply before the first has     The applies merge. The set copied is
 taken effect                          the shadow set at the copy.
 Trigger against re-arm                Arm is applied first. A trigger after

@@ -264,8 +264,9 @@ m_(k+1) = m_k + P, with P taken from the set active for map k.
 
 When a set is applied whose snapshots do not fit its period
 (S · (N − 1) + 2 > P), the snapshot count is reduced to ⌊(P − 2)/S⌋ + 1 and
-the map header shows the reduced count. After a front-end reset the shadow
-set is active for map 0 without an apply.
+the map header shows the reduced count. The upgrade image also limits the
+count by the worst-case beamformer schedule (Section 16.4). After a
+front-end reset the shadow set is active for map 0 without an apply.
 
 The map scheduler keeps the index B of the last history break. B is 0 after
 the front-end reset and becomes m_k when an apply at m_k changes F_0 or F_1.
@@ -1414,6 +1415,129 @@ of Section 12.8. The tables are copied from the shadow to the units after
 every front-end reset and at every map start that is a history break
 because of the calibration mark. The copy of the 256 words ends more than
 2,000 clk_fe cycles before the front end forms baseband sample m_k.
+
+16.4 Schedule and latency
+-------------------------
+
+The slot order and issue rate of the beamformer are those of Section 5.6.
+Only the generator latency changes: a slot reaches its accumulator 45
+cycles after its last issue cycle, six more than in the shipping image
+(Section 16.2). A snapshot issues for 12 R C cycles, and the next snapshot
+issues once the last slot of the previous one has been written.
+
+The upgrade image decides lateness at the apply. Instead of estimating the
+beamformer's progress, the map scheduler limits the snapshot count of an
+applied set so that its worst-case schedule starts every snapshot in time,
+and the model applies the same limit. A set that is applied in range is
+therefore never late, in the model or in the RTL, and the map header
+(word 3) reports the count that was kept. The worst-case schedule is
+counted in pixel times of 12 clk_bf cycles, 640 to a baseband sample. It
+charges every snapshot the cost c = R C + 48 and lets snapshot 0 start the
+carry allowance A = 5,120 (eight samples) after its release. The start of
+snapshot s then lags its release by
+
+| ``L_0 = A``
+| ``L_s = max(0, L_(s−1) + c − 640 · S)``
+
+and snapshot s is kept when, together with every snapshot before it,
+
+| ``S · s + 2 ≤ P``
+| ``L_s ≤ 39,680``
+| ``L_s + c ≤ 640 · (P + 8 − S · s)``
+
+The count kept is the largest N' ≤ N for which snapshots 1 to N' − 1 are
+kept, and it is at least 1. The second condition holds the start of every
+snapshot within 62 samples of its release at W = n_s + 2, so W ≤ n_s + 64
+when it starts and no snapshot is late (Section 4.3). The third holds the
+last write of the map within eight samples of the next map's release, which
+is the carry that the next map was allowed for its snapshot 0. The first
+is the period rule of Section 4.4.
+
+The allowance of 48 pixel times (576 cycles) covers what the beamformer
+adds to the issue time of a snapshot. Its terms are listed below, measured
+by ``tb_map_scheduler_beamformer`` on the shipping beamformer and with the
+six cycles of Section 16.2 added for the upgrade. A map setup is charged to
+every snapshot, although it holds only one snapshot of a map.
+
+==================================================  ========  =======
+Term (clk_bf cycles)                                Shipping  Upgrade
+==================================================  ========  =======
+Last issue to last accumulator write                39        45
+Flush to the next issue                             3         3
+Map setup (geometry read and settling)              161       161
+Written count from its write to the beamformer      3         3
+Total                                               206       212
+Allowance                                           576       576
+==================================================  ========  =======
+
+The limit and its three cases are shown by the sets below. Each was also
+applied with one snapshot more, which is cut to the same count, and run
+through the scheduler and the beamformer RTL (``tb_map_scheduler_beamformer``)
+and the model (``test_schedule``). No snapshot was late and no map was
+dropped. The worst start measured is W = n_s + 54.
+
+=========================  ======  ====  ======================
+Set                        P       Kept  Limited by
+=========================  ======  ====  ======================
+80 × 60, S = 1             100     9     start lag (L_s)
+80 × 60, S = 1             61      8     end of the map
+20 × 40, S = 1             40      30    end of the map
+80 × 60, S = 10            632     64    none
+80 × 60, S = 10            631     63    period
+=========================  ======  ====  ======================
+
+The map scheduler sums c one row per cycle, forms the step and room terms
+in two more cycles and then steps L_s one snapshot per cycle, so the count
+is known at most 126 of the 255 cycles after the set is taken and before the
+map start.
+
+Cycles of the front-end timing are counted as cycle c of the input sample
+window j, the clk_fe cycle in which sample j is started plus c. Map k
+starts in cycle 0 of window 8 m_k. The apply is decided in cycle 129 of
+window 8 m_k − 1, where the set is taken, 255 cycles before the map start.
+Baseband sample n is formed, weighted and written to the rings in window
+8 n + 7, so the tables of map k can be loaded after the last write of
+sample m_k − 1, in cycle 311 of window 8 m_k − 1, and must be in place by
+window 8 m_k + 7. The first window after the front-end reset starts in
+cycle 433 after the release, counting the first cycle out of reset as
+cycle 0. The map scheduler gives the register file the pulses below, each
+one cycle long.
+
+================  ======================================  =====================
+Pulse             Cycle                                   Purpose
+================  ======================================  =====================
+calibration_take  cycle 1 after the front-end reset       clear the mark with
+                                                          the set of the reset
+calibration_take  cycle 130 of window 8 m_k − 1, one      sample and clear the
+                  cycle after the apply is decided        mark with the set
+                                                          taken
+calibration_load  cycle 320 after the front-end reset     load the tables of
+                                                          the reset's set
+calibration_load  cycle 1 of window 8 m_k, after the map  load the tables of a
+                  start of a set that carried the mark    set that carried the
+                                                          mark
+================  ======================================  =====================
+
+The scheduler samples calibration_mark in the cycle of calibration_take. A
+marking write in that cycle is not carried by the set and leaves the mark
+set for the next apply. A copy of the 128 weights, one per cycle from the cycle
+after the load, ends in cycle 129 of window 8 m_k for map k, 2,559 cycles
+before window 8 m_k + 7 starts. After a reset it ends in cycle 448, 2,673
+cycles before window 7 starts at cycle 3,121, and before cycle 560, the
+earliest at which an SPI write frame can follow the release of RESET_N or
+of SOFT_RESET bit 0.
+The 320 cycles before the load leave the register file time to return its
+own tables to unity after RESET_N.
+
+A set that carried the mark makes its map start m_k a history break like a
+band change, so B becomes m_k (Section 4.4). The set taken at a front-end
+reset carries no mark, because the reset sets B to 0 in any case. A set
+taken without the mark loads no tables, and the front end keeps the weights
+it has, which are those of the active set because every change of a weight
+marks. The tables are copied from the shadow tables at the load and not at
+the take, so a write to CALIBRATION or CAL_WEIGHT between an apply command
+and the end of its copy is excluded by a host rule (ACAM Interface
+Specification, Section 8).
 
 16.5 Resources and growth
 -------------------------
