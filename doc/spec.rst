@@ -771,20 +771,57 @@ overflow it.
 
 The traffic with every stream at once is given below. The capture offload is
 limited by the video port, whose data rate is 62.5 MB/s × 640 / 672 =
-59.5 MB/s with the default line blanking.
+59.5 MB/s with the default line blanking. Map frames and capture frames
+share the port, so the two reads together never exceed that rate, and the
+total counts it once.
+
+A map is not written at its average rate. The drain offers a map word every
+five clk_bf cycles (Section 5.7), 100 MB/s, and the map writer collects four
+words and writes them as one burst of eight before it takes the next four.
+Alone on the bus it writes one burst every 19.2 clk_mem cycles, 83.4 MB/s,
+so a full record of 2,404 bursts takes 0.46 ms of every map period and the
+map FIFO holds back the drain for the rest. The map write peak is therefore
+83.4 MB/s, and the average 0.96 MB/s.
 
 =====================  =========  ==========
 Stream                 Average    Peak
 =====================  =========  ==========
 Capture write          16.67      16.67 MB/s
 Capture offload read   16.67      59.5 MB/s
-Map write              0.96       0.96 MB/s
+Map write              0.96       83.4 MB/s
 Map read               0.96       59.5 MB/s
-Total                  35.3       78.1 MB/s
+Total                  35.3       159.6 MB/s
 =====================  =========  ==========
 
-The peak is 56% of the 140 MB/s that the SDRAM gives at 70% efficiency.
-Refresh takes 8,192 auto-refresh commands in 64 ms, at most 1% of the bus.
+The average is 25% of the 140 MB/s that the SDRAM gives at 70% efficiency,
+but the peak is 114% of it and 80% of the 200 MB/s bus. The peak lasts
+only while a map is written, and the map FIFO can hold back the drain, so
+the budget holds if the map write gives way and the two streams that
+cannot wait keep their rates. The capture writer is served first. The
+frame reader must be served ahead of the map writer, because the 1,024-word
+host FIFO covers only 34 µs of video.
+
+The memory-domain traffic test was run with every record drained at the
+peak rate (one word every five clk_bf cycles, a record every 4.92 ms) under
+a 400-line capture frame, with the capture re-armed under the frame so that
+it writes at full rate. The results are given below for the arbitration of
+the shipping image, which serves the map writer ahead of the frame reader,
+and with the two exchanged.
+
+=====================================  ===================  ===================
+Figure                                 Map writer first     Frame reader first
+=====================================  ===================  ===================
+Video port waits inside a frame        707 clk_host cycles  0
+Map write of a record, alone           83.4 MB/s            83.4 MB/s
+Map write of a record under a frame    63.3 MB/s            63.4 MB/s
+Efficiency with work outstanding       70.0%                70.6%
+Capture records dropped                0                    0
+=====================================  ===================  ===================
+
+With the shipping arbitration the budget does not hold at the map write
+peak: a capture offload that meets the drain of a full-size map while the
+capture is armed stalls the video port. Refresh takes 8,192 auto-refresh
+commands in 64 ms, at most 1% of the bus.
 
 12.6 Video port
 ---------------
