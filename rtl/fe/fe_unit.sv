@@ -26,6 +26,13 @@ module fe_unit #(
   input  logic [1:0][17:0]  carrier_cos,
   input  logic [1:0][17:0]  carrier_sin,
 
+  // calibration weights from the register file
+  input  logic              cal_write,
+  input  logic [5:0]        cal_mic,
+  input  logic              cal_band,
+  input  logic [17:0]       cal_real,
+  input  logic [17:0]       cal_imag,
+
   // capture words
   output logic              capture_valid,
   output logic [3:0]        capture_channel,
@@ -53,7 +60,7 @@ module fe_unit #(
   // enough that the previous stage has delivered the channel's operands.
   // The starts also fix the output cycles, which the capture source and the
   // written count rely on: capture word c leaves in cycle 43 + 16c and the
-  // ring writes fall in cycles 69 to 311 of the sample.
+  // ring writes fall in cycles 85 to 327 of the sample.
   localparam logic [8:0] FIR_START  = 9'd23;
   localparam logic [8:0] MIX_START  = FIR_START + 9'd20;
   localparam logic [8:0] BAND_START = MIX_START + 9'd8;
@@ -278,6 +285,67 @@ module fe_unit #(
   end
 
   // ==========================================================================
+  // Calibration weights
+  // ==========================================================================
+
+  // One word per microphone and band, wr in bits 35:18 and wi in 17:0. The
+  // copy from the register file falls between the baseband samples, so a
+  // word is never written while a product reads it.
+  logic        weight_write;
+  logic [4:0]  weight_write_addr;
+  logic [35:0] weight_write_data;
+  logic [4:0]  weight_read_addr;
+  logic [35:0] weight_read_data;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe)
+      weight_write <= 1'b0;
+    else
+      weight_write <= cal_write && cal_mic[5:4] == UNIT;
+    weight_write_addr <= {cal_mic[3:0], cal_band};
+    weight_write_data <= {cal_real, cal_imag};
+  end
+
+  (* ram_style = "block" *)
+  logic [35:0] weights [32];
+
+  always_ff @(posedge clk_fe) begin
+    if (weight_write)
+      weights[weight_write_addr] <= weight_write_data;
+    weight_read_data <= weights[weight_read_addr];
+  end
+
+  // ==========================================================================
+  // Calibration schedule
+  // ==========================================================================
+
+  // The band outputs xI0, xQ0, xI1 and xQ1 of channel c leave the filter in
+  // cycles 67 + 16c to 70 + 16c and run down a delay line. The products are
+  // taken from two taps of it on cycles the mixers leave free: tap 2 gives
+  // x_I wr and -x_Q wi, tap 12 gives x_I wi and x_Q wr, so each pair of
+  // products forms one part of y on consecutive cycles.
+  localparam int TAPS = 12;
+
+  logic signed [17:0]    band_limited;
+  logic [TAPS-1:0]       line_valid;
+  logic [TAPS-1:0][1:0]  line_stream;
+  logic [TAPS-1:0][3:0]  line_channel;
+  logic [TAPS-1:0][17:0] line_x;
+
+  logic                  early;
+  logic                  late;
+  logic                  cal_issue;
+  logic                  cal_part;
+
+  assign early     = line_valid[1];
+  assign late      = line_valid[TAPS-1];
+  assign cal_issue = early || late;
+  assign cal_part  = late ? !line_stream[TAPS-1][0] : line_stream[1][0];
+
+  assign weight_read_addr = line_valid[TAPS-2] ? {line_channel[TAPS-2], line_stream[TAPS-2][1]}
+                                               : {line_channel[0], line_stream[0][1]};
+
+  // ==========================================================================
   // Mixers
   // ==========================================================================
 
@@ -287,9 +355,12 @@ module fe_unit #(
   logic               mix_p1_valid, mix_p2_valid, mix_p3_valid;
   logic [1:0]         mix_p1_term, mix_p2_term, mix_p3_term;
   logic signed [17:0] mix_d;
+  logic signed [17:0] mix_source;
+  logic               mix_negate;
   logic signed [17:0] mix_a;
   logic signed [17:0] mix_b;
   logic signed [35:0] mix_product;
+  logic signed [35:0] mix_rounded;
   logic [3:0][17:0]   mixed;
 
   assign mix_offset = 4'(sample_cycle - MIX_START);
@@ -298,11 +369,20 @@ module fe_unit #(
                       && mix_offset[3:2] == 2'd0;
 
   // Terms are d cos0, -d sin0, d cos1 and -d sin1 in that order. Negating d
-  // is safe because d is limited to +-32767.
-  assign mix_d = $signed({{2{capture_data[15]}}, capture_data});
-  assign mix_a = mix_term[0] ? -mix_d : mix_d;
-  assign mix_b = mix_term[0] ? $signed(carrier_sin[mix_term[1]])
-                             : $signed(carrier_cos[mix_term[1]]);
+  // or x is safe because d is limited to +-32767 and x to +-65535.
+  assign mix_d      = $signed({{2{capture_data[15]}}, capture_data});
+  assign mix_source = late ? $signed(line_x[TAPS-1]) : early ? $signed(line_x[1]) : mix_d;
+  assign mix_negate = cal_issue ? early && line_stream[1][0] : mix_term[0];
+  assign mix_a      = mix_negate ? -mix_source : mix_source;
+
+  always_comb begin
+    if (cal_issue)
+      mix_b = cal_part ? $signed(weight_read_data[17:0]) : $signed(weight_read_data[35:18]);
+    else if (mix_term[0])
+      mix_b = $signed(carrier_sin[mix_term[1]]);
+    else
+      mix_b = $signed(carrier_cos[mix_term[1]]);
+  end
 
   dsp_multiplier mix_multiplier (
     .clk     (clk_fe),
@@ -310,6 +390,8 @@ module fe_unit #(
     .b       (mix_b),
     .product (mix_product)
   );
+
+  assign mix_rounded = mix_product + 36'sd16384;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
@@ -327,7 +409,7 @@ module fe_unit #(
     mix_p3_term <= mix_p2_term;
 
     if (mix_p3_valid)
-      mixed[mix_p3_term] <= 18'((mix_product + 36'sd16384) >>> 15);
+      mixed[mix_p3_term] <= 18'(mix_rounded >>> 15);
   end
 
   // ==========================================================================
@@ -427,9 +509,7 @@ module fe_unit #(
 
   // x = sat(rnd(sum, 17), 65535)
   logic signed [19:0] band_rounded;
-  logic signed [17:0] band_limited;
   logic               band_over;
-  logic [17:0]        held_xi;
   logic               band_saturated;
 
   assign band_rounded = 20'(band_sum >>> 17);
@@ -440,24 +520,96 @@ module fe_unit #(
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      ring_valid     <= 1'b0;
-      ring_last      <= 1'b0;
+      line_valid     <= '0;
       band_saturated <= 1'b0;
     end else begin
-      ring_valid     <= band_p4_valid && band_p4_final && band_p4_addr[2];
-      ring_last      <= band_p4_valid && band_p4_final && band_p4_addr[7:2] == 6'h3f;
+      line_valid     <= {line_valid[TAPS-2:0], band_p4_valid && band_p4_final};
       band_saturated <= band_p4_valid && band_p4_final && band_over;
     end
-    if (band_p4_valid && band_p4_final) begin
-      if (!band_p4_addr[2]) begin
-        held_xi <= band_limited;
-      end else begin
-        ring_mic   <= {UNIT, band_p4_addr[7:4]};
-        ring_band  <= band_p4_addr[3];
-        ring_index <= baseband_index;
-        ring_xi    <= held_xi;
-        ring_xq    <= band_limited;
-      end
+    line_x       <= {line_x[TAPS-2:0], band_limited};
+    line_stream  <= {line_stream[TAPS-2:0], band_p4_addr[3:2]};
+    line_channel <= {line_channel[TAPS-2:0], band_p4_addr[7:4]};
+  end
+
+  // ==========================================================================
+  // Calibration products
+  // ==========================================================================
+
+  // The first product of a pair is kept with the rounding constant added,
+  // and the second completes the exact sum.
+  logic               cal_p1_valid, cal_p2_valid, cal_p3_valid;
+  logic [2:0]         cal_p1_tag, cal_p2_tag, cal_p3_tag;
+  logic [3:0]         cal_p1_channel, cal_p2_channel, cal_p3_channel;
+  logic signed [35:0] cal_partial;
+  logic signed [35:0] cal_sum;
+  logic               cal_sum_valid;
+  logic               cal_sum_quadrature;
+  logic               cal_sum_band;
+  logic [3:0]         cal_sum_channel;
+
+  // tag: late pass (quadrature part), band, second product of the pair
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      cal_p1_valid  <= 1'b0;
+      cal_p2_valid  <= 1'b0;
+      cal_p3_valid  <= 1'b0;
+      cal_sum_valid <= 1'b0;
+    end else begin
+      cal_p1_valid  <= cal_issue;
+      cal_p2_valid  <= cal_p1_valid;
+      cal_p3_valid  <= cal_p2_valid;
+      cal_sum_valid <= cal_p3_valid && cal_p3_tag[0];
+    end
+
+    cal_p1_tag     <= late ? {1'b1, line_stream[TAPS-1]} : {1'b0, line_stream[1]};
+    cal_p1_channel <= late ? line_channel[TAPS-1] : line_channel[1];
+    cal_p2_tag     <= cal_p1_tag;
+    cal_p2_channel <= cal_p1_channel;
+    cal_p3_tag     <= cal_p2_tag;
+    cal_p3_channel <= cal_p2_channel;
+
+    if (cal_p3_valid && !cal_p3_tag[0])
+      cal_partial <= mix_rounded;
+    if (cal_p3_valid && cal_p3_tag[0]) begin
+      cal_sum            <= cal_partial + mix_product;
+      cal_sum_quadrature <= cal_p3_tag[2];
+      cal_sum_band       <= cal_p3_tag[1];
+      cal_sum_channel    <= cal_p3_channel;
+    end
+  end
+
+  // y = sat(rnd(sum, 15), 65535); the in-phase part waits ten cycles for its
+  // quadrature partner
+  localparam int HOLD = 10;
+
+  logic signed [19:0]    cal_rounded;
+  logic                  cal_over;
+  logic signed [17:0]    cal_limited;
+  logic [HOLD-1:0][17:0] held_yi;
+  logic                  cal_saturated;
+
+  assign cal_rounded = 20'(cal_sum >>> 15);
+  assign cal_over    = cal_rounded > 20'sd65535 || cal_rounded < -20'sd65535;
+  assign cal_limited = (cal_rounded >  20'sd65535) ?  18'sd65535 :
+                       (cal_rounded < -20'sd65535) ? -18'sd65535 : cal_rounded[17:0];
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      ring_valid    <= 1'b0;
+      ring_last     <= 1'b0;
+      cal_saturated <= 1'b0;
+    end else begin
+      ring_valid    <= cal_sum_valid && cal_sum_quadrature;
+      ring_last     <= cal_sum_valid && cal_sum_quadrature && cal_sum_band && cal_sum_channel == 4'd15;
+      cal_saturated <= cal_sum_valid && cal_over;
+    end
+    held_yi <= {held_yi[HOLD-2:0], cal_limited};
+    if (cal_sum_valid && cal_sum_quadrature) begin
+      ring_mic   <= {UNIT, cal_sum_channel};
+      ring_band  <= cal_sum_band;
+      ring_index <= baseband_index;
+      ring_xi    <= held_yi[HOLD-1];
+      ring_xq    <= cal_limited;
     end
   end
 
@@ -465,6 +617,6 @@ module fe_unit #(
   // Saturation count
   // ==========================================================================
 
-  assign saturation_count = {1'b0, fir_saturated} + {1'b0, band_saturated};
+  assign saturation_count = {1'b0, fir_saturated} + {1'b0, band_saturated} + {1'b0, cal_saturated};
 
 endmodule

@@ -15,6 +15,13 @@ module front_end (
   // band frequencies from the map scheduler
   input  logic [1:0][16:0]  band_freq,
 
+  // calibration weights from the register file
+  input  logic              cal_write,
+  input  logic [5:0]        cal_mic,
+  input  logic              cal_band,
+  input  logic [17:0]       cal_real,
+  input  logic [17:0]       cal_imag,
+
   // ring writes, one bus per unit
   output logic [3:0]        ring_valid,
   output logic [3:0][5:0]   ring_mic,
@@ -119,6 +126,11 @@ module front_end (
       .history_count    (unit_history_count),
       .carrier_cos      (carrier_cos),
       .carrier_sin      (carrier_sin),
+      .cal_write        (cal_write),
+      .cal_mic          (cal_mic),
+      .cal_band         (cal_band),
+      .cal_real         (cal_real),
+      .cal_imag         (cal_imag),
       .capture_valid    (capture_valid[unit]),
       .capture_channel  (capture_channel[unit]),
       .capture_data     (capture_data[unit]),

@@ -32,8 +32,10 @@ constexpr double kPdmRate   = 3.125e6;
 // Output cycles within the input sample, which the capture source and the
 // written count depend on
 constexpr int kCaptureCycle = 43;                  // channel c in 43 + 16c
-constexpr int kRingCycle    = 69;                  // channel c, band b in 69 + 16c + 2b
-constexpr int kWrittenCycle = 311;
+constexpr int kRingCycle    = 85;                  // channel c, band b in 85 + 16c + 2b
+constexpr int kWrittenCycle = 327;
+constexpr int kWeights      = kMics * 2;            // mic * 2 + band
+constexpr int kUnity        = 32768;
 
 int64_t floor_shift(int64_t value, int shift) {
   return value >= 0 ? value >> shift : -((-value + (int64_t(1) << shift) - 1) >> shift);
@@ -64,7 +66,17 @@ void fail(const std::string& text) {
 // Stimulus
 // ============================================================================
 
-// One run from a front-end reset: PDM bits, capture phases and band plan
+using Weights = std::array<std::array<int32_t, 2>, kWeights>;   // {wr, wi}
+
+Weights unity_weights() {
+  Weights w;
+  for (auto& weight : w)
+    weight = {kUnity, 0};
+  return w;
+}
+
+// One run from a front-end reset: PDM bits, capture phases, band plan and
+// weight tables, the first copied right after the reset
 struct Run {
   std::string name;
   int rise = 1;
@@ -72,8 +84,11 @@ struct Run {
   int samples = 0;                                 // input samples to check
   std::vector<uint64_t> bits;                      // bit m of word k
   std::vector<std::pair<int64_t, std::array<int, 2>>> bands;  // from sample, F
+  std::vector<std::pair<int64_t, Weights>> tables{{0, unity_weights()}};  // from baseband n
   bool need_saturation = true;
+  bool need_cal_saturation = false;
   bool need_ties = false;
+  bool need_cal_ties = false;
 };
 
 // Second-order sigma-delta of a two-tone signal, with full-scale segments
@@ -131,9 +146,12 @@ Run make_run(const std::string& name, int rise, int fall, int samples, uint32_t 
 struct Reference {
   std::vector<std::array<int32_t, kMics>> d;                 // per input sample
   std::vector<std::array<std::array<int32_t, 2>, kMics * 2>> x;  // per baseband, [mic*2+band]{I,Q}
+  std::vector<std::array<std::array<int32_t, 2>, kMics * 2>> y;  // x weighted, as written
   int64_t fir_saturations = 0;
   int64_t band_saturations = 0;
-  int64_t cic_ties = 0, fir_ties = 0, mixer_ties = 0, band_ties = 0;
+  int64_t cal_saturations = 0;
+  int64_t cic_ties = 0, fir_ties = 0, mixer_ties = 0, band_ties = 0, cal_ties = 0;
+  int64_t largest_sum = 0;
 };
 
 Reference reference(const Run& run) {
@@ -211,6 +229,26 @@ Reference reference(const Run& run) {
       }
     }
   }
+
+  // y = sat(rnd(x w, 15), 65535) with the table active for sample n
+  ref.y.resize(basebands);
+  for (int n = 0; n < basebands; ++n) {
+    const Weights* table = &run.tables.front().second;
+    for (const auto& change : run.tables)
+      if (n >= change.first)
+        table = &change.second;
+    for (int key = 0; key < kWeights; ++key) {
+      const int64_t xi = ref.x[n][key][0];
+      const int64_t xq = ref.x[n][key][1];
+      const int64_t wr = (*table)[key][0];
+      const int64_t wi = (*table)[key][1];
+      const int64_t sum_i = xi * wr - xq * wi;
+      const int64_t sum_q = xi * wi + xq * wr;
+      ref.largest_sum = std::max<int64_t>(ref.largest_sum, std::max<int64_t>(std::llabs(sum_i), std::llabs(sum_q)));
+      ref.y[n][key][0] = int32_t(sat(rnd(sum_i, 15, &ref.cal_ties), 65535, &ref.cal_saturations));
+      ref.y[n][key][1] = int32_t(sat(rnd(sum_q, 15, &ref.cal_ties), 65535, &ref.cal_saturations));
+    }
+  }
   return ref;
 }
 
@@ -274,6 +312,7 @@ struct Bench {
 
   void reset(int cycles) {
     dut.rst_fe = 1;
+    dut.cal_write = 0;
     for (int i = 0; i < cycles; ++i) {
       dut.pdm_data_q = noise();
       dut.eval();
@@ -303,6 +342,14 @@ struct Bench {
     const int64_t basebands_wanted = stimulus.samples / 8;
     int64_t finish = -1;
     int64_t cycle = 0;
+
+    // Weight copy: the first table from the first cycle after the reset,
+    // later ones from cycle 0 of input sample 8n, clear of the products
+    // of samples n - 1 and n
+    const Weights* copy_table = &stimulus.tables.front().second;
+    int copy_word = 0;
+    int64_t copies = 0;
+
     for (; cycle < stop_cycle && (finish < 0 || cycle < finish); ++cycle) {
       const int64_t period = cycle / kPeriodCycles;
       const int phase = int(cycle % kPeriodCycles);
@@ -325,6 +372,30 @@ struct Bench {
         }
       }
       dut.band_freq = uint64_t(freq[0]) | (uint64_t(freq[1]) << 17);
+
+      if (dut.sample_start) {
+        for (const auto& change : stimulus.tables) {
+          if (change.first != 0 && 8 * change.first == int64_t(dut.sample_index)) {
+            copy_table = &change.second;
+            copy_word = 0;
+          }
+        }
+      }
+      if (copy_table) {
+        dut.cal_write = 1;
+        dut.cal_mic   = copy_word >> 1;
+        dut.cal_band  = copy_word & 1;
+        dut.cal_real  = uint32_t((*copy_table)[copy_word][0]) & 0x3ffff;
+        dut.cal_imag  = uint32_t((*copy_table)[copy_word][1]) & 0x3ffff;
+        if (++copy_word == kWeights) {
+          copy_table = nullptr;
+          ++copies;
+        }
+      } else {
+        dut.cal_write = 0;
+        dut.cal_real  = noise() & 0x3ffff;
+        dut.cal_imag  = noise() & 0x3ffff;
+      }
       dut.eval();
 
       if (bool(dut.pdm_clk_level) != (((phase + 1) & 15) < 8))
@@ -350,9 +421,9 @@ struct Bench {
         if (index != (n & 255))
           fail("ring index " + std::to_string(index) + " in baseband period of sample " + std::to_string(n));
         ++ring_seen[n * 128 + mic * 2 + band];
-        const auto& expect = ref.x[n][mic * 2 + band];
+        const auto& expect = ref.y[n][mic * 2 + band];
         if (xi != expect[0] || xq != expect[1]) {
-          fail(stimulus.name + ": x mic " + std::to_string(mic) + " band " + std::to_string(band) +
+          fail(stimulus.name + ": y mic " + std::to_string(mic) + " band " + std::to_string(band) +
                " n " + std::to_string(n) + " got " + std::to_string(xi) + "," + std::to_string(xq) +
                " want " + std::to_string(expect[0]) + "," + std::to_string(expect[1]));
         }
@@ -409,7 +480,7 @@ struct Bench {
         if (capture_seen[j * kMics + mic] != 1)
           fail("capture count for j " + std::to_string(j) + " mic " + std::to_string(mic));
 
-    const int64_t expected = ref.fir_saturations + ref.band_saturations;
+    const int64_t expected = ref.fir_saturations + ref.band_saturations + ref.cal_saturations;
     int peak_x = 0, peak_d = 0;
     for (const auto& sample : ref.x)
       for (const auto& pair : sample)
@@ -417,17 +488,25 @@ struct Bench {
     for (const auto& sample : ref.d)
       for (int value : sample)
         peak_d = std::max(peak_d, std::abs(value));
-    std::printf("%s: peak |d| %d, peak |x| %d, FIR saturations %lld, band saturations %lld\n",
-                stimulus.name.c_str(), peak_d, peak_x, (long long)ref.fir_saturations,
-                (long long)ref.band_saturations);
-    std::printf("%s: rounding ties, CIC %lld, FIR %lld, mixer %lld, band %lld\n",
+    std::printf("%s: peak |d| %d, peak |x| %d, largest |x w| %lld, saturations FIR %lld, band %lld, "
+                "calibration %lld\n",
+                stimulus.name.c_str(), peak_d, peak_x, (long long)ref.largest_sum,
+                (long long)ref.fir_saturations, (long long)ref.band_saturations,
+                (long long)ref.cal_saturations);
+    std::printf("%s: rounding ties, CIC %lld, FIR %lld, mixer %lld, band %lld, calibration %lld\n",
                 stimulus.name.c_str(), (long long)ref.cic_ties, (long long)ref.fir_ties,
-                (long long)ref.mixer_ties, (long long)ref.band_ties);
+                (long long)ref.mixer_ties, (long long)ref.band_ties, (long long)ref.cal_ties);
     std::printf("%s: %lld ring writes, %lld capture words, %lld baseband samples, %lld band changes, "
-                "saturations %lld (reference %lld)\n",
+                "%lld weight copies, saturations %lld (reference %lld)\n",
                 stimulus.name.c_str(), (long long)ring_checked, (long long)capture_checked,
-                (long long)basebands, (long long)band_changes, (long long)saturations,
-                (long long)expected);
+                (long long)basebands, (long long)band_changes, (long long)copies,
+                (long long)saturations, (long long)expected);
+    if (copies != int64_t(stimulus.tables.size()))
+      fail(stimulus.name + ": weight copies " + std::to_string(copies));
+    if (stimulus.need_cal_saturation && ref.cal_saturations == 0)
+      fail(stimulus.name + ": weights never saturate");
+    if (stimulus.need_cal_ties && ref.cal_ties == 0)
+      fail(stimulus.name + ": stimulus has no rounding tie at shift 15");
     if (saturations != expected)
       fail(stimulus.name + ": saturation count differs");
     if (stimulus.need_saturation && expected == 0)
@@ -446,30 +525,94 @@ struct Bench {
   }
 };
 
+// ============================================================================
+// Weight tables
+// ============================================================================
+
+int32_t clamp18(double value) {
+  const double rounded = value >= 0 ? std::floor(value + 0.5) : -std::floor(-value + 0.5);
+  return int32_t(std::max(-131072.0, std::min(131071.0, rounded)));
+}
+
+// Corner weights of the format, given to the first microphones of every unit
+const std::array<std::array<int32_t, 2>, 10> kCorners = {{
+  {131071, 0}, {-131072, -131072}, {-131072, 131071}, {0, -131072}, {131071, 131071},
+  {1, 0}, {0, 0}, {-32768, 0}, {0, 32768}, {-131072, 0}}};
+
+// A gain of 0.25 to 3.9 at any phase per microphone and band
+Weights general_weights(uint32_t seed) {
+  std::mt19937 rng(seed);
+  std::uniform_real_distribution<double> uniform(0.0, 1.0);
+  Weights w;
+  for (int key = 0; key < kWeights; ++key) {
+    const double gain = 0.25 + 3.65 * uniform(rng);
+    const double phase = 6.283185307179586 * uniform(rng);
+    w[key] = {clamp18(32768.0 * gain * std::cos(phase)), clamp18(32768.0 * gain * std::sin(phase))};
+  }
+  for (int unit = 0; unit < 4; ++unit)
+    for (size_t corner = 0; corner < kCorners.size(); ++corner)
+      w[(16 * unit + int(corner)) * 2 + ((unit + int(corner)) & 1)] = kCorners[corner];
+  return w;
+}
+
+// Parts at multiples of 2^14, so that rnd(x w, 15) meets a tie for odd x
+Weights tie_weights() {
+  const std::array<std::array<int32_t, 2>, 6> parts = {{
+    {16384, 0}, {0, 16384}, {16384, -16384}, {-16384, 16384}, {49152, 16384}, {-16384, -49152}}};
+  Weights w;
+  for (int key = 0; key < kWeights; ++key)
+    w[key] = parts[key % parts.size()];
+  return w;
+}
+
+// The largest gain on band 0 and the corners of the format on band 1
+Weights largest_weights() {
+  Weights w;
+  for (int mic = 0; mic < kMics; ++mic) {
+    w[mic * 2] = {131071, 0};
+    w[mic * 2 + 1] = kCorners[mic % kCorners.size()];
+  }
+  return w;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench bench;
 
-  // Run A: default edge phases, band change at sample 8 * 40
+  // Run A: default edge phases, band change at sample 8 * 40, unity weights
   const Run first = make_run("run A", 1, 15, 130 * 8, 11,
                              {{0, {49152, 80531}}, {8 * 40, {60000, 100663}}, {8 * 80, {40265, 49152}}});
   bench.reset(20);
   bench.run(first, int64_t(first.samples) * kSampleCycles + 5000);
   bench.continue_for(1000);
 
-  // Run B: reset in mid-traffic, other phases, stale RAM contents from run A
-  const Run second = make_run("run B", 8, 9, 104 * 8, 23,
-                              {{0, {49152, 50332}}, {8 * 56, {80531, 49152}}});
+  // Run B: reset in mid-traffic, other phases, stale RAM contents from run A,
+  // a general weight per microphone and band, new tables from sample 60
+  Run second = make_run("run B", 8, 9, 104 * 8, 23,
+                        {{0, {49152, 50332}}, {8 * 56, {80531, 49152}}});
+  second.tables = {{0, general_weights(5)}, {60, general_weights(6)}};
   bench.reset(37);
   bench.run(second, int64_t(second.samples) * kSampleCycles + 5000);
   bench.continue_for(3000);
 
-  // Run C: white PDM with exact rounding ties in the FIR and band filters
-  const Run third = make_tie_run("run C", 256 * 8, 101);
+  // Run C: white PDM with exact rounding ties in the FIR and band filters,
+  // and weights that make ties at shift 15
+  Run third = make_tie_run("run C", 256 * 8, 101);
+  third.tables = {{0, tie_weights()}};
+  third.need_cal_ties = true;
   bench.reset(3);
   bench.run(third, int64_t(third.samples) * kSampleCycles + 5000);
+  bench.continue_for(500);
+
+  // Run D: full-scale band 0 output at the largest gain, corner weights on
+  // band 1, then unity again from sample 100
+  Run fourth = make_run("run D", 3, 11, 120 * 8, 41, {{0, {49152, 80531}}});
+  fourth.tables = {{0, largest_weights()}, {100, unity_weights()}};
+  fourth.need_cal_saturation = true;
+  bench.reset(5);
+  bench.run(fourth, int64_t(fourth.samples) * kSampleCycles + 5000);
 
   if (failures) {
     std::printf("tb_front_end: %d failures\n", failures);
