@@ -1,5 +1,5 @@
 // ============================================================================
-// reg_file.sv   Host register map and shadow geometry
+// reg_file.sv   Host register map, shadow geometry and weights
 // ============================================================================
 
 module reg_file
@@ -17,6 +17,15 @@ module reg_file
     output imaging_config_t  shadow_config,
     input  logic [6:0]       shadow_geo_addr,
     output logic [17:0]      shadow_geo_data,
+
+    output logic             calibration_mark,
+    input  logic             calibration_take,
+    input  logic             calibration_load,
+    output logic             cal_write,
+    output logic [5:0]       cal_mic,
+    output logic             cal_band,
+    output logic [17:0]      cal_real,
+    output logic [17:0]      cal_imag,
 
     input  logic             trigger_pin,
     output logic             apply_pulse,
@@ -76,6 +85,8 @@ module reg_file
     localparam logic [15:0] ADDR_SNAPSHOT_SPACING    = 16'h0019;
     localparam logic [15:0] ADDR_MAP_PERIOD          = 16'h001A;
     localparam logic [15:0] ADDR_POWER_SHIFT         = 16'h001B;
+    localparam logic [15:0] ADDR_FOCUS_CURVATURE     = 16'h001C;
+    localparam logic [15:0] ADDR_CALIBRATION         = 16'h001D;
     localparam logic [15:0] ADDR_CAPTURE_POST        = 16'h0020;
     localparam logic [15:0] ADDR_CAPTURE_FRAME_START = 16'h0021;
     localparam logic [15:0] ADDR_CAPTURE_FRAME_LINES = 16'h0022;
@@ -93,7 +104,7 @@ module reg_file
     localparam logic [15:0] ADDR_ACTIVE_MAP          = 16'h0049;
 
     localparam logic [31:0] ID_VALUE                 = 32'h4143414D;
-    localparam logic [31:0] VERSION_VALUE            = 32'h00010000;
+    localparam logic [31:0] VERSION_VALUE            = 32'h00020000;
 
     // ========================================================================
     // Reset values and limits
@@ -128,6 +139,9 @@ module reg_file
     localparam logic [31:0] FRAME_LINES_MAX    = 32'd3400;
     localparam logic [31:0] LINE_BLANK_MAX     = 32'd64;
     localparam logic [31:0] FRAME_BLANK_MAX    = 32'd4095;
+    localparam logic [31:0] CURVATURE_MAX      = 32'd31567;
+
+    localparam logic [35:0] UNITY_WEIGHT       = {18'd32768, 18'd0};
 
     function automatic logic [31:0] limit(input logic [31:0] value,
                                           input logic [31:0] low,
@@ -145,8 +159,12 @@ module reg_file
     // ========================================================================
 
     logic write_geometry;
+    logic weight_access;
+    logic write_weight;
 
     assign write_geometry = bus_write && (bus_address[15:7] == 9'b0000_0001_0);
+    assign weight_access  = (bus_write || bus_read) && (bus_address[15:8] == 8'h02);
+    assign write_weight   = bus_write && (bus_address[15:8] == 8'h02);
 
     // ========================================================================
     // Stored registers
@@ -171,6 +189,8 @@ module reg_file
     logic [31:0] spacing_reg;
     logic [31:0] period_reg;
     logic [31:0] power_shift_reg;
+    logic [17:0] curvature_reg;
+    logic        calibration_reg;
     logic [31:0] capture_post_reg;
     logic [31:0] frame_start_reg;
     logic [31:0] frame_lines_reg;
@@ -202,6 +222,8 @@ module reg_file
             spacing_reg      <= RESET_SPACING;
             period_reg       <= RESET_PERIOD;
             power_shift_reg  <= RESET_POWER_SHIFT;
+            curvature_reg    <= '0;
+            calibration_reg  <= 1'b0;
             capture_post_reg <= RESET_CAPTURE_POST;
             frame_start_reg  <= '0;
             frame_lines_reg  <= RESET_FRAME_LINES;
@@ -235,6 +257,8 @@ module reg_file
                     ADDR_SNAPSHOT_SPACING:    spacing_reg      <= bus_write_data;
                     ADDR_MAP_PERIOD:          period_reg       <= bus_write_data;
                     ADDR_POWER_SHIFT:         power_shift_reg  <= bus_write_data;
+                    ADDR_FOCUS_CURVATURE:     curvature_reg    <= bus_write_data[17:0];
+                    ADDR_CALIBRATION:         calibration_reg  <= bus_write_data[0];
                     ADDR_CAPTURE_POST:        capture_post_reg <= bus_write_data;
                     ADDR_CAPTURE_FRAME_START: frame_start_reg  <= bus_write_data;
                     ADDR_CAPTURE_FRAME_LINES: frame_lines_reg  <= bus_write_data;
@@ -340,8 +364,8 @@ module reg_file
             limited_config.spacing     <= 8'(limit(spacing_reg, 32'd1, 32'd255));
             limited_config.period      <= 16'(limit(period_reg, 32'd16, 32'd4095));
             limited_config.power_shift <= 4'(limit(power_shift_reg, 32'd0, 32'd15));
-            limited_config.focus_curvature <= '0;
-            limited_config.calibration     <= 1'b0;
+            limited_config.focus_curvature <= 15'(limit({14'b0, curvature_reg}, 32'd0, CURVATURE_MAX));
+            limited_config.calibration     <= calibration_reg;
 
             staged_config <= limited_config;
             shadow_config <= staged_config;
@@ -430,12 +454,144 @@ module reg_file
     assign shadow_geo_data = bypass ? bypass_data : scheduler_read_data;
 
     // ========================================================================
+    // Shadow weights
+    // ========================================================================
+
+    // Word i holds wr in bits 35:18 and wi in bits 17:0 of weight i = 2m + b.
+    // The clear of the geometry also writes unity into every word, and until
+    // it ends every read of the table returns unity, so the table reads as
+    // reset from the first cycle after rst_reg.
+    logic        weight_pending;
+    logic [7:0]  pending_address;
+    logic [17:0] pending_data;
+    logic        weight_write_high;
+    logic        weight_write_low;
+    logic [6:0]  weight_write_index;
+    logic [35:0] weight_write_data;
+    logic [6:0]  weight_read_index;
+    logic [35:0] weight_ram_data;
+    logic        weight_read_unity;
+    logic [35:0] weight_word;
+    logic [17:0] stored_part;
+
+    logic        copy_active;
+    logic        copy_issue;
+    logic [6:0]  copy_index;
+
+    // A host write is held one cycle while its old value is read for the
+    // mark. The copy gives way to every host access and to the held write,
+    // so the two ports never meet on one word.
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            weight_pending <= 1'b0;
+        end else begin
+            weight_pending <= write_weight;
+        end
+    end
+
+    always_ff @(posedge clk_fe) begin
+        pending_address <= bus_address[7:0];
+        pending_data    <= bus_write_data[17:0];
+    end
+
+    assign weight_write_high  = clear_active || (weight_pending && !pending_address[0]);
+    assign weight_write_low   = clear_active || (weight_pending && pending_address[0]);
+    assign weight_write_index = clear_active ? clear_index : pending_address[7:1];
+    assign weight_write_data  = clear_active ? UNITY_WEIGHT : {pending_data, pending_data};
+
+    assign copy_issue        = copy_active && !weight_access && !weight_pending;
+    assign weight_read_index = weight_access ? bus_address[7:1] : copy_index;
+
+    (* ram_style = "block", no_rw_check *)
+    logic [35:0] weight_ram [128];
+
+    always_ff @(posedge clk_fe) begin
+        if (weight_write_high) begin
+            weight_ram[weight_write_index][35:18] <= weight_write_data[35:18];
+        end
+        if (weight_write_low) begin
+            weight_ram[weight_write_index][17:0] <= weight_write_data[17:0];
+        end
+        weight_ram_data <= weight_ram[weight_read_index];
+    end
+
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            weight_read_unity <= 1'b1;
+        end else begin
+            weight_read_unity <= clear_active;
+        end
+    end
+
+    assign weight_word = weight_read_unity ? UNITY_WEIGHT : weight_ram_data;
+    assign stored_part = pending_address[0] ? weight_word[17:0] : weight_word[35:18];
+
+    // ========================================================================
+    // Calibration mark
+    // ========================================================================
+
+    logic mark_write;
+
+    assign mark_write = (weight_pending && stored_part != pending_data)
+                     || (bus_write && bus_address == ADDR_CALIBRATION && bus_write_data[0] != calibration_reg);
+
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            calibration_mark <= 1'b0;
+        end else begin
+            calibration_mark <= mark_write || (calibration_mark && !calibration_take);
+        end
+    end
+
+    // ========================================================================
+    // Weight copy
+    // ========================================================================
+
+    // A load restarts the copy from weight 0. With the calibration off at
+    // the load every weight goes out as unity, so the units always multiply.
+    logic       copy_enable;
+    logic       copy_valid;
+    logic [6:0] copy_read_index;
+
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            copy_active <= 1'b0;
+            copy_index  <= '0;
+            copy_enable <= 1'b0;
+            copy_valid  <= 1'b0;
+            cal_write   <= 1'b0;
+        end else begin
+            if (calibration_load) begin
+                copy_active <= 1'b1;
+                copy_index  <= '0;
+                copy_enable <= calibration_reg;
+            end else if (copy_issue) begin
+                copy_index  <= copy_index + 7'd1;
+                copy_active <= copy_index != 7'd127;
+            end
+            copy_valid <= copy_issue && !calibration_load;
+            cal_write  <= copy_valid;
+        end
+    end
+
+    always_ff @(posedge clk_fe) begin
+        copy_read_index <= copy_index;
+        cal_mic         <= copy_read_index[6:1];
+        cal_band        <= copy_read_index[0];
+        cal_real        <= copy_enable ? weight_word[35:18] : UNITY_WEIGHT[35:18];
+        cal_imag        <= copy_enable ? weight_word[17:0]  : UNITY_WEIGHT[17:0];
+    end
+
+    // ========================================================================
     // Read
     // ========================================================================
 
     logic [31:0] read_value;
     logic [31:0] read_register;
     logic        read_geometry;
+    logic        read_weight;
+    logic        read_imaginary;
+    logic [17:0] weight_part;
 
     always_comb begin
         case (bus_address)
@@ -459,6 +615,8 @@ module reg_file
             ADDR_SNAPSHOT_SPACING:    read_value = spacing_reg;
             ADDR_MAP_PERIOD:          read_value = period_reg;
             ADDR_POWER_SHIFT:         read_value = power_shift_reg;
+            ADDR_FOCUS_CURVATURE:     read_value = {14'b0, curvature_reg};
+            ADDR_CALIBRATION:         read_value = {31'b0, calibration_reg};
             ADDR_CAPTURE_POST:        read_value = capture_post_reg;
             ADDR_CAPTURE_FRAME_START: read_value = frame_start_reg;
             ADDR_CAPTURE_FRAME_LINES: read_value = frame_lines_reg;
@@ -480,15 +638,21 @@ module reg_file
 
     always_ff @(posedge clk_fe or posedge rst_reg) begin
         if (rst_reg) begin
-            read_register <= '0;
-            read_geometry <= 1'b0;
+            read_register  <= '0;
+            read_geometry  <= 1'b0;
+            read_weight    <= 1'b0;
+            read_imaginary <= 1'b0;
         end else if (bus_read) begin
-            read_register <= read_value;
-            read_geometry <= (bus_address[15:7] == 9'b0000_0001_0);
+            read_register  <= read_value;
+            read_geometry  <= (bus_address[15:7] == 9'b0000_0001_0);
+            read_weight    <= (bus_address[15:8] == 8'h02);
+            read_imaginary <= bus_address[0];
         end
     end
 
-    assign bus_read_data = read_geometry ? {{14{geometry_read_data[17]}}, geometry_read_data}
+    assign weight_part   = read_imaginary ? weight_word[17:0] : weight_word[35:18];
+    assign bus_read_data = read_geometry ? {{14{geometry_read_data[17]}}, geometry_read_data} :
+                           read_weight   ? {{14{weight_part[17]}}, weight_part}
                                          : read_register;
 
 endmodule

@@ -103,6 +103,14 @@ module acam_top
   logic [31:0] capture_valid_fe, capture_trigger_fe, capture_arm_index, capture_drops;
   logic [31:0] written_count, active_map;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        calibration_mark;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        calibration_take, calibration_load;
+  logic        cal_write, cal_band;
+  logic [5:0]  cal_mic;
+  logic [17:0] cal_real, cal_imag;
+
   spi_slave spi (
     .clk_fe         (clk_fe),
     .rst_reg        (rst_reg),
@@ -131,6 +139,14 @@ module acam_top
     .shadow_config       (shadow_config),
     .shadow_geo_addr     (shadow_geo_addr),
     .shadow_geo_data     (shadow_geo_data),
+    .calibration_mark    (calibration_mark),
+    .calibration_take    (calibration_take),
+    .calibration_load    (calibration_load),
+    .cal_write           (cal_write),
+    .cal_mic             (cal_mic),
+    .cal_band            (cal_band),
+    .cal_real            (cal_real),
+    .cal_imag            (cal_imag),
     .trigger_pin         (TRIGGER),
     .apply_pulse         (apply_pulse),
     .arm_pulse           (arm_pulse),
@@ -207,6 +223,11 @@ module acam_top
     .fall_phase       (fall_phase),
     .pdm_clk_level    (pdm_clk_level),
     .band_freq        (band_freq),
+    .cal_write        (cal_write),
+    .cal_mic          (cal_mic),
+    .cal_band         (cal_band),
+    .cal_real         (cal_real),
+    .cal_imag         (cal_imag),
     .ring_valid       (ring_valid),
     .ring_mic         (ring_mic),
     .ring_band        (ring_band),
@@ -270,6 +291,17 @@ module acam_top
     .apply_pending   (apply_pending),
     .map_skipped     ()
   );
+
+  // The weights are taken and loaded in the first cycle after every
+  // front-end reset, so map 0 runs on the shadow tables. A calibration set
+  // applied at a map start is not yet loaded here.
+  logic fe_reset_last;
+
+  always_ff @(posedge clk_fe)
+    fe_reset_last <= rst_fe;
+
+  assign calibration_take = fe_reset_last && !rst_fe;
+  assign calibration_load = calibration_take;
 
   // ==========================================================================
   // Beamformer

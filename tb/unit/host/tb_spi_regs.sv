@@ -62,6 +62,15 @@ module tb_spi_regs;
     logic [6:0]      shadow_geo_addr = '0;
     logic [17:0]     shadow_geo_data;
 
+    logic        calibration_mark;
+    logic        calibration_take = 1'b0;
+    logic        calibration_load = 1'b0;
+    logic        cal_write;
+    logic [5:0]  cal_mic;
+    logic        cal_band;
+    logic [17:0] cal_real;
+    logic [17:0] cal_imag;
+
     logic        trigger_pin = 1'b0;
     logic        apply_pulse;
     logic        arm_pulse;
@@ -108,6 +117,14 @@ module tb_spi_regs;
         .shadow_config       (shadow_config),
         .shadow_geo_addr     (shadow_geo_addr),
         .shadow_geo_data     (shadow_geo_data),
+        .calibration_mark    (calibration_mark),
+        .calibration_take    (calibration_take),
+        .calibration_load    (calibration_load),
+        .cal_write           (cal_write),
+        .cal_mic             (cal_mic),
+        .cal_band            (cal_band),
+        .cal_real            (cal_real),
+        .cal_imag            (cal_imag),
         .trigger_pin         (trigger_pin),
         .apply_pulse         (apply_pulse),
         .arm_pulse           (arm_pulse),
@@ -293,7 +310,7 @@ module tb_spi_regs;
 
     task automatic test_reset_values();
         expect_read("ID",                  16'h0000, 32'h4143414D);
-        expect_read("VERSION",             16'h0001, 32'h00010000);
+        expect_read("VERSION",             16'h0001, 32'h00020000);
         expect_read("STATUS",              16'h0002, 32'h0000022B);
         expect_read("SOFT_RESET",          16'h0003, 32'd0);
         expect_read("IRQ_STATUS",          16'h0004, 32'd0);
@@ -313,6 +330,12 @@ module tb_spi_regs;
         expect_read("SNAPSHOT_SPACING",    16'h0019, 32'd10);
         expect_read("MAP_PERIOD",          16'h001A, 32'd651);
         expect_read("POWER_SHIFT",         16'h001B, 32'd6);
+        expect_read("FOCUS_CURVATURE",     16'h001C, 32'd0);
+        expect_read("CALIBRATION",         16'h001D, 32'd0);
+        expect_read("CAL_WEIGHT wr 0",     16'h0200, 32'd32768);
+        expect_read("CAL_WEIGHT wi 0",     16'h0201, 32'd0);
+        expect_read("CAL_WEIGHT wr 127",   16'h02FE, 32'd32768);
+        expect_read("CAL_WEIGHT wi 127",   16'h02FF, 32'd0);
         expect_read("CAPTURE_POST",        16'h0020, 32'd65104);
         expect_read("CAPTURE_FRAME_START", 16'h0021, 32'd0);
         expect_read("CAPTURE_FRAME_LINES", 16'h0022, 32'd1);
@@ -331,6 +354,9 @@ module tb_spi_regs;
         check("shadow rows",  32'(shadow_config.rows), 32'd60);
         check("shadow u0",    {14'b0, shadow_config.u0}, 32'(-18'sd32390) & 32'h3FFFF);
         check("shadow period", 32'(shadow_config.period), 32'd651);
+        check("shadow curvature", 32'(shadow_config.focus_curvature), 32'd0);
+        check("shadow calibration", 32'(shadow_config.calibration), 32'd0);
+        check_mark("calibration mark", 32'd0);
         check("rise phase",   32'(pdm_rise_phase), 32'd6);
         check("fall phase",   32'(pdm_fall_phase), 32'd14);
         check("line blank",   32'(video_line_blank), 32'd32);
@@ -580,8 +606,191 @@ module tb_spi_regs;
     endtask
 
     // ========================================================================
+    // Calibration registers, mark and weight copy
+    // ========================================================================
+
+    function automatic logic [17:0] weight_value(input int index, input int seed);
+        return 18'(index * 40503 + seed * 7919 + 777);
+    endfunction
+
+    // Words seen on the copy bus since the last load
+    int          copy_cycle = 0;
+    int          copy_words = 0;
+    int          copy_first = 0;
+    int          copy_last  = 0;
+    int          copy_order_errors = 0;
+    logic [17:0] copy_real [128];
+    logic [17:0] copy_imag [128];
+
+    always @(posedge clk_fe) begin
+        copy_cycle++;
+        if (cal_write) begin
+            if ({cal_mic, cal_band} != 7'(copy_words)) begin
+                copy_order_errors++;
+            end
+            if (copy_words == 0) begin
+                copy_first = copy_cycle;
+            end
+            copy_last = copy_cycle;
+            copy_real[{cal_mic, cal_band}] = cal_real;
+            copy_imag[{cal_mic, cal_band}] = cal_imag;
+            copy_words++;
+        end
+    end
+
+    // The mark follows a write by up to three clk_fe cycles
+    task automatic check_mark(input string name, input logic [31:0] want);
+        settle();
+        check(name, 32'(calibration_mark), want);
+    endtask
+
+    task automatic pulse_take();
+        @(negedge clk_fe) calibration_take = 1'b1;
+        @(negedge clk_fe) calibration_take = 1'b0;
+    endtask
+
+    task automatic pulse_load();
+        copy_words = 0;
+        @(negedge clk_fe) calibration_load = 1'b1;
+        @(negedge clk_fe) calibration_load = 1'b0;
+    endtask
+
+    task automatic check_copy(input string name, input int seed, input logic unity);
+        repeat (160) @(posedge clk_fe);
+        #1;
+        check({name, " words"}, 32'(copy_words), 32'd128);
+        for (int i = 0; i < 128; i++) begin
+            check($sformatf("%s wr %0d", name, i), {14'b0, copy_real[i]},
+                  unity ? 32'd32768 : {14'b0, weight_value(2 * i, seed)});
+            check($sformatf("%s wi %0d", name, i), {14'b0, copy_imag[i]},
+                  unity ? 32'd0 : {14'b0, weight_value(2 * i + 1, seed)});
+        end
+    endtask
+
+    task automatic write_weights(input int seed);
+        logic [31:0] unused_word;
+        spi_select();
+        spi_header(8'h02, 16'h0200);
+        for (int i = 0; i < 256; i++) spi_word({14'h2A5A, weight_value(i, seed)}, unused_word);
+        spi_deselect();
+    endtask
+
+    task automatic test_calibration();
+        logic [31:0] word;
+
+        // FOCUS_CURVATURE keeps 18 bits and is limited on its way out
+        reg_write(16'h001C, 32'hFFFF_FFFF);
+        expect_read("FOCUS_CURVATURE raw", 16'h001C, 32'h0003_FFFF);
+        settle();
+        check("curvature high", 32'(shadow_config.focus_curvature), 32'd31567);
+        reg_write(16'h001C, 32'd31568);
+        settle();
+        check("curvature one over", 32'(shadow_config.focus_curvature), 32'd31567);
+        reg_write(16'h001C, 32'd12345);
+        expect_read("FOCUS_CURVATURE", 16'h001C, 32'd12345);
+        settle();
+        check("curvature kept", 32'(shadow_config.focus_curvature), 32'd12345);
+        check_mark("curvature does not mark", 32'd0);
+
+        // CALIBRATION keeps bit 0 and marks only when that bit changes
+        reg_write(16'h001D, 32'hFFFF_FFFE);
+        expect_read("CALIBRATION field", 16'h001D, 32'd0);
+        check_mark("unchanged CALIBRATION does not mark", 32'd0);
+        reg_write(16'h001D, 32'd3);
+        expect_read("CALIBRATION on", 16'h001D, 32'd1);
+        settle();
+        check("shadow calibration", 32'(shadow_config.calibration), 32'd1);
+        check_mark("CALIBRATION change marks", 32'd1);
+        pulse_take();
+        check_mark("take clears the mark", 32'd0);
+        reg_write(16'h001D, 32'd1);
+        check_mark("same CALIBRATION does not mark", 32'd0);
+
+        // Table burst, read back sign-extended
+        write_weights(1);
+        check_mark("table write marks", 32'd1);
+        spi_select();
+        spi_header(8'h03, 16'h0200);
+        for (int i = 0; i < 256; i++) begin
+            spi_word(32'h0, word);
+            check($sformatf("weight read %0d", i), word, 32'($signed(weight_value(i, 1))));
+        end
+        spi_deselect();
+        pulse_take();
+        check_mark("take after the burst", 32'd0);
+
+        // Same value, change, then the old value again
+        reg_write(16'h0207, {14'h0, weight_value(7, 1)});
+        check_mark("same weight does not mark", 32'd0);
+        reg_write(16'h0207, 32'd5);
+        check_mark("changed weight marks", 32'd1);
+        pulse_take();
+        reg_write(16'h0207, {14'h0, weight_value(7, 1)});
+        check_mark("restored weight marks", 32'd1);
+        pulse_take();
+
+        // A marking write in the cycle of the take keeps the mark
+        fork
+            reg_write(16'h0206, 32'd6);
+            begin
+                @(posedge regs.mark_write);
+                calibration_take = 1'b1;
+                @(posedge clk_fe);
+                #1 calibration_take = 1'b0;
+            end
+        join
+        check_mark("write against take", 32'd1);
+        fork
+            reg_write(16'h001D, 32'd0);
+            begin
+                @(posedge regs.mark_write);
+                calibration_take = 1'b1;
+                @(posedge clk_fe);
+                #1 calibration_take = 1'b0;
+            end
+        join
+        check_mark("CALIBRATION write against take", 32'd1);
+        pulse_take();
+        check_mark("take alone", 32'd0);
+
+        // Copy of the table, in word order, with calibration on
+        reg_write(16'h001D, 32'd1);
+        reg_write(16'h0206, {14'h0, weight_value(6, 1)});
+        pulse_load();
+        check_copy("copy on", 1, 1'b0);
+        check("copy on order", 32'(copy_order_errors), 32'd0);
+        check("copy on span", 32'(copy_last - copy_first), 32'd127);
+
+        // A host read during the copy holds it for one cycle
+        fork
+            reg_read(16'h0233, word);
+            begin
+                wait (spi.header_count == 5'd22);
+                pulse_load();
+            end
+        join
+        check("read during copy", word, 32'($signed(weight_value(51, 1))));
+        check_copy("copy with read", 1, 1'b0);
+        check("copy with read span", 32'(copy_last - copy_first), 32'd128);
+
+        // Calibration off sends unity and keeps the tables
+        reg_write(16'h001D, 32'd0);
+        pulse_load();
+        check_copy("copy off", 1, 1'b1);
+        expect_read("table kept", 16'h0233, 32'($signed(weight_value(51, 1))));
+        pulse_take();
+        check("copy order", 32'(copy_order_errors), 32'd0);
+    endtask
+
+    // ========================================================================
     // Access at reset release
     // ========================================================================
+
+    // The bus word of a weight in the first cycle after reset
+    task automatic reg_file_unity_at_release();
+        check("weight high at release", {14'b0, regs.weight_word[35:18]}, 32'd32768);
+        check("weight low at release", {14'b0, regs.weight_word[17:0]}, 32'd0);
+    endtask
 
     task automatic test_reset_edges();
         logic [31:0] word;
@@ -610,6 +819,35 @@ module tb_spi_regs;
         spi_deselect();
         check("read in first cycle after reset", word, 32'h4143414D);
         expect_read("geometry cleared by reset", 16'h0100, 32'd0);
+
+        // Weights read as unity from the first cycle after reset, and a copy
+        // loaded during the clear sends unity for every weight
+        write_weights(2);
+        reg_write(16'h001D, 32'd1);
+        check_mark("mark before reset", 32'd1);
+        @(posedge clk_fe);
+        #1 rst_reg = 1'b1;
+        repeat (3) @(posedge clk_fe);
+        rst_reg = 1'b0;
+        fork
+            begin
+                spi_select();
+                spi_header(8'h03, 16'h0202);
+                spi_word(32'h0, word);
+                spi_deselect();
+            end
+            begin
+                reg_file_unity_at_release();
+                copy_words = 0;
+                calibration_load = 1'b1;
+                @(negedge clk_fe) calibration_load = 1'b0;
+                check_copy("copy during clear", 2, 1'b1);
+            end
+        join
+        check("weight in first cycle after reset", word, 32'd32768);
+        check_mark("mark cleared by reset", 32'd0);
+        expect_read("CALIBRATION after reset", 16'h001D, 32'd0);
+        expect_read("weight wi after reset", 16'h0203, 32'd0);
 
         // A write that starts in the first cycle after release lands.
         @(posedge clk_fe);
@@ -652,6 +890,7 @@ module tb_spi_regs;
         test_write_and_limits();
         test_geometry_burst();
         test_irq_and_commands();
+        test_calibration();
         test_reset_edges();
 
         check("MISO window violations", 32'(miso_window_errors), 32'd0);
