@@ -425,6 +425,19 @@ frame can complete a data word sooner than 56 SCLK periods after the reset
 ends (11.2 µs at 5 MHz), so the clear, which takes 2.56 µs, never meets a
 host write.
 
+4.6 Calibration weights
+-----------------------
+
+The 256 CAL_WEIGHT words are held in one block RAM as 128 words of weight
+index (address − 0x0200) >>> 1, the real part over the imaginary part.
+Every CAL_WEIGHT word reads as its reset value, 32768 for a real part and 0
+for an imaginary part, from the first clk_fe cycle after rst_reg, because
+the clear of Section 4.5 also writes unity into the table and reads return
+unity until it ends. A write is taken whole one cycle after its word
+completes, once the stored part has been read to decide the calibration
+mark. The mark, the copy to the front end and their timing are fixed in
+the ACAM Design Specification, Sections 16.1 and 16.3.
+
 5. Video Port
 =============
 
@@ -634,7 +647,12 @@ CAL_WEIGHT or CALIBRATION write       Each word is taken whole, old or new.
 during the table copy at a map start  A write that changes a stored value
                                       marks the calibration, so the next
                                       apply is a history break and takes
-                                      the word if this copy missed it.
+                                      the word if this copy missed it. The
+                                      set is taken 255 clk_fe cycles before
+                                      the map start and the tables are
+                                      copied after it, so only a host that
+                                      keeps the rule of the first row gets
+                                      exactly the tables of the set taken.
 Second apply before the first has     The applies merge. The set copied is
 taken effect                          the shadow set at the copy.
 Trigger against re-arm                Arm is applied first. A trigger after

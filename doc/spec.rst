@@ -1410,10 +1410,55 @@ channel and input sample on average, so the unit's three multipliers carry
 36 of the 72 products per channel and input sample. The active weights of
 the 16 microphones of a unit are held in one EBR of that unit, and the
 shadow tables in one EBR of the register file, which adds 5 EBR to the plan
-of Section 12.8. The tables are copied from the shadow to the units after
-every front-end reset and at every map start that is a history break
-because of the calibration mark. The copy of the 256 words ends more than
-2,000 clk_fe cycles before the front end forms baseband sample m_k.
+of Section 12.8.
+
+Baseband sample n is formed in input sample 8n + 7. The band outputs of
+channel c pass down a delay line of twelve stages, and the products are
+taken from its second and twelfth stages on cycles that the mixers leave
+free. Each pair of products is summed exactly with the rounding constant
+and rounded once. The ring word of a band is written when its quadrature
+part is done, so the ring writes move from cycles 69 to 311 of the input
+sample to cycles 85 to 327, and the written count W (Section 4.2) advances
+16 clk_fe cycles later than in the shipping image. The schedule of channel
+c within input sample 8n + 7 is given below.
+
+=================================  ==========================================
+Step                               Cycles
+=================================  ==========================================
+Band outputs xI0, xQ0, xI1, xQ1    67 + 16c to 70 + 16c
+Weight reads                       68 + 16c to 71 + 16c, 78 + 16c to 81 + 16c
+Products xI · wr and −xQ · wi      69 + 16c to 72 + 16c
+Mixer products of channel c + 2    75 + 16c to 78 + 16c
+Products xI · wi and xQ · wr       79 + 16c to 82 + 16c
+Ring write of band b               85 + 16c + 2b
+=================================  ==========================================
+
+A table word holds wr in bits 35 to 18 and wi in bits 17 to 0 of one
+weight, at index 2m + b in the register file and 2(m mod 16) + b in the
+unit. A reset cannot clear an EBR, so after rst_reg the register file
+writes unity into all 128 words during the 128 clk_fe cycles in which it
+clears the geometry, and every read of the table, by the host or by the
+copy, returns unity until that clear has ended. A read in the first cycle
+after rst_reg therefore returns unity. The clear never meets a host write
+(ACAM Interface Specification, Section 4.5).
+
+The map scheduler takes the set with a calibration_take pulse, which
+clears the mark unless a marking write lands in the same cycle, and starts
+the copy with a calibration_load pulse. The register file then sends weight
+i = 2m + b on the copy bus (cal_write, cal_mic, cal_band, cal_real,
+cal_imag) in cycle L + 2 + i after the load in cycle L, and the unit writes
+it one cycle later. With CALIBRATION bit 0 at 0 at the load, unity is sent
+for every weight. A host access to the table holds the copy for one cycle,
+and a host write for two, so the units hold the whole table by cycle
+L + 132. A unit reads its weights only in cycles 68 to 321 of an input
+sample 8n + 7, so the copy lies after the formation of sample m_k − 1 and
+ends more than 2,000 cycles before that of sample m_k when L falls between
+cycle 319 of input sample 8m_k − 1 and cycle 623 of input sample 8m_k. The
+load is issued at the map start, in cycle 0 of input sample 8m_k, when the
+set taken there carried the mark. After every front-end reset it is
+issued in the first cycle after the release, counted as cycle 0, so the
+tables are in place by cycle 132 and the first weight read of sample 0
+follows in cycle 3,189.
 
 16.5 Resources and growth
 -------------------------
@@ -1480,4 +1525,13 @@ Unit             Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT
 ===============  =========  =====  ======  =====  =====  ======  ===  ====
 delay_generator  shipping   12     274.5   71.5   43     675.5   1    1
 fe_unit          shipping   4      1131.2  952.0  20     3155.2  2    3
+fe_unit          upgrade    4      1238.2  983.5  20     3325.2  3    3
 ===============  =========  =====  ======  =====  =====  ======  ===  ====
+
+The upgrade row of fe_unit comes from ``make growth`` on commit 84eb094.
+Calibration grows the heterodyne unit by 170 LUT sites, or 5.4%, within the
+limit of 315. Most of it is the exact sum of the product pair (18 CCU2C),
+the limit of y and the operand selection in front of the mixer multiplier.
+The delay lines of x and of the finished in-phase part are flip-flops
+(664 more per unit), which the LUT-site count leaves out, and the weights
+take the third EBR of the unit.
