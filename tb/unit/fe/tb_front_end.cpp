@@ -89,6 +89,7 @@ struct Run {
   bool need_cal_saturation = false;
   bool need_ties = false;
   bool need_cal_ties = false;
+  int64_t need_largest_sum = 0;
 };
 
 // Second-order sigma-delta of a two-tone signal, with full-scale segments
@@ -505,6 +506,9 @@ struct Bench {
       fail(stimulus.name + ": weight copies " + std::to_string(copies));
     if (stimulus.need_cal_saturation && ref.cal_saturations == 0)
       fail(stimulus.name + ": weights never saturate");
+    if (stimulus.need_largest_sum && ref.largest_sum != stimulus.need_largest_sum)
+      fail(stimulus.name + ": largest |x w| " + std::to_string(ref.largest_sum) + " want " +
+           std::to_string(stimulus.need_largest_sum));
     if (stimulus.need_cal_ties && ref.cal_ties == 0)
       fail(stimulus.name + ": stimulus has no rounding tie at shift 15");
     if (saturations != expected)
@@ -575,6 +579,30 @@ Weights largest_weights() {
   return w;
 }
 
+// PDM burst of one microphone from scripts/calibration_corner.py: with
+// F_0 = 40265 its band 0 output at baseband sample 30 is (-65535, 65535).
+// Run lengths from period 4728, alternating from a run of 0 bits.
+constexpr int64_t kCornerFirst = 4728;
+const std::vector<int> kCornerRuns = {
+  3, 2, 6, 1, 6, 1, 6, 1, 9, 1, 8, 1, 12, 1, 2, 1, 1, 1, 7, 1, 26, 1, 16, 1, 31, 10, 1, 13, 1, 21,
+  1, 11, 1, 16, 1, 9, 2, 1, 1, 40, 1, 21, 4, 1, 74, 12, 1, 20, 1, 26, 18, 4, 1, 72, 76, 1, 1, 78,
+  59, 1, 6, 1, 11, 67, 1, 7, 3, 3, 1, 5, 1, 11, 1, 55, 21, 1, 56, 3, 1, 20, 1, 2, 1, 11, 1, 14, 1,
+  4, 1, 4, 1, 3, 1, 27, 1, 10, 1, 2, 1, 12, 1, 1, 5, 1, 10, 1, 13, 1, 13, 1, 15, 1, 25, 1, 4, 1, 9};
+
+void place_corner(Run& run, int mic) {
+  const uint64_t bit = uint64_t(1) << mic;
+  for (auto& word : run.bits)
+    word &= ~bit;
+  int64_t period = kCornerFirst;
+  int level = 0;
+  for (int length : kCornerRuns) {
+    for (int i = 0; i < length; ++i, ++period)
+      if (level)
+        run.bits[period] |= bit;
+    level ^= 1;
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -613,6 +641,19 @@ int main(int argc, char** argv) {
   fourth.need_cal_saturation = true;
   bench.reset(5);
   bench.run(fourth, int64_t(fourth.samples) * kSampleCycles + 5000);
+  bench.continue_for(700);
+
+  // Run E: the largest sum of the format, x = (-65535, 65535) on microphone
+  // 37 at sample 30 with w = (-131072, -131072), 2^34 - 2^18 before rounding
+  Run fifth = make_run("run E", 2, 10, 40 * 8, 57, {{0, {40265, 80531}}});
+  place_corner(fifth, 37);
+  fifth.tables = {{0, unity_weights()}};
+  fifth.tables[0].second[37 * 2] = {-131072, -131072};
+  fifth.tables[0].second[37 * 2 + 1] = {131071, 131071};
+  fifth.need_cal_saturation = true;
+  fifth.need_largest_sum = (int64_t(1) << 34) - (int64_t(1) << 18);
+  bench.reset(4);
+  bench.run(fifth, int64_t(fifth.samples) * kSampleCycles + 5000);
 
   if (failures) {
     std::printf("tb_front_end: %d failures\n", failures);
