@@ -1415,7 +1415,9 @@ of Section 12.8.
 Baseband sample n is formed in input sample 8n + 7. The band outputs of
 channel c pass down a delay line of twelve stages, and the products are
 taken from its second and twelfth stages on cycles that the mixers leave
-free. Each pair of products is summed exactly with the rounding constant
+free. Each weight is read from the EBR two cycles ahead of its product and
+registered once more in the fabric, which keeps the output delay of the
+block off the path into the multiplier. Each pair of products is summed exactly with the rounding constant
 and rounded once. The ring word of a band is written when its quadrature
 part is done, so the ring writes move from cycles 69 to 311 of the input
 sample to cycles 85 to 327, and the written count W (Section 4.2) advances
@@ -1426,7 +1428,7 @@ c within input sample 8n + 7 is given below.
 Step                               Cycles
 =================================  ==========================================
 Band outputs xI0, xQ0, xI1, xQ1    67 + 16c to 70 + 16c
-Weight reads                       68 + 16c to 71 + 16c, 78 + 16c to 81 + 16c
+Weight reads                       67 + 16c to 70 + 16c, 77 + 16c to 80 + 16c
 Products xI · wr and −xQ · wi      69 + 16c to 72 + 16c
 Mixer products of channel c + 2    75 + 16c to 78 + 16c
 Products xI · wi and xQ · wr       79 + 16c to 82 + 16c
@@ -1450,15 +1452,15 @@ cal_imag) in cycle L + 2 + i after the load in cycle L, and the unit writes
 it one cycle later. With CALIBRATION bit 0 at 0 at the load, unity is sent
 for every weight. A host access to the table holds the copy for one cycle,
 and a host write for two, so the units hold the whole table by cycle
-L + 132. A unit reads its weights only in cycles 68 to 321 of an input
+L + 132. A unit reads its weights only in cycles 67 to 320 of an input
 sample 8n + 7, so the copy lies after the formation of sample m_k − 1 and
 ends more than 2,000 cycles before that of sample m_k when L falls between
-cycle 319 of input sample 8m_k − 1 and cycle 623 of input sample 8m_k. The
+cycle 318 of input sample 8m_k − 1 and cycle 622 of input sample 8m_k. The
 load is issued at the map start, in cycle 0 of input sample 8m_k, when the
 set taken there carried the mark. After every front-end reset it is
 issued in the first cycle after the release, counted as cycle 0, so the
 tables are in place by cycle 132 and the first weight read of sample 0
-follows in cycle 3,189.
+follows in cycle 3,188.
 
 16.5 Resources and growth
 -------------------------

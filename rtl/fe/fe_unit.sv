@@ -296,6 +296,7 @@ module fe_unit #(
   logic [35:0] weight_write_data;
   logic [4:0]  weight_read_addr;
   logic [35:0] weight_read_data;
+  logic [35:0] weight_word;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe)
@@ -309,10 +310,13 @@ module fe_unit #(
   (* ram_style = "block" *)
   logic [35:0] weights [32];
 
+  // The read is registered twice to keep the block's output delay off the
+  // path into the multiplier.
   always_ff @(posedge clk_fe) begin
     if (weight_write)
       weights[weight_write_addr] <= weight_write_data;
     weight_read_data <= weights[weight_read_addr];
+    weight_word      <= weight_read_data;
   end
 
   // ==========================================================================
@@ -341,9 +345,6 @@ module fe_unit #(
   assign late      = line_valid[TAPS-1];
   assign cal_issue = early || late;
   assign cal_part  = late ? !line_stream[TAPS-1][0] : line_stream[1][0];
-
-  assign weight_read_addr = line_valid[TAPS-2] ? {line_channel[TAPS-2], line_stream[TAPS-2][1]}
-                                               : {line_channel[0], line_stream[0][1]};
 
   // ==========================================================================
   // Mixers
@@ -377,7 +378,7 @@ module fe_unit #(
 
   always_comb begin
     if (cal_issue)
-      mix_b = cal_part ? $signed(weight_read_data[17:0]) : $signed(weight_read_data[35:18]);
+      mix_b = cal_part ? $signed(weight_word[17:0]) : $signed(weight_word[35:18]);
     else if (mix_term[0])
       mix_b = $signed(carrier_sin[mix_term[1]]);
     else
@@ -530,6 +531,10 @@ module fe_unit #(
     line_stream  <= {line_stream[TAPS-2:0], band_p4_addr[3:2]};
     line_channel <= {line_channel[TAPS-2:0], band_p4_addr[7:4]};
   end
+
+  // Each weight is read two cycles ahead of its product
+  assign weight_read_addr = line_valid[TAPS-3] ? {line_channel[TAPS-3], line_stream[TAPS-3][1]}
+                                               : {band_p4_addr[7:4], band_p4_addr[3]};
 
   // ==========================================================================
   // Calibration products
