@@ -1527,13 +1527,13 @@ Unit             Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT
 ===============  =========  =====  ======  =====  =====  ======  ===  ====
 delay_generator  shipping   12     274.5   71.5   43     675.5   1    1
 fe_unit          shipping   4      1131.2  952.0  20     3155.2  2    3
-fe_unit          upgrade    4      1238.2  983.5  20     3325.2  3    3
+fe_unit          upgrade    4      1246.8  980.5  20     3327.8  3    3
 ===============  =========  =====  ======  =====  =====  ======  ===  ====
 
-The upgrade row of fe_unit comes from ``make growth`` on commit 84eb094.
-Calibration grows the heterodyne unit by 170 LUT sites, or 5.4%, within the
+The upgrade row of fe_unit comes from ``make growth`` on commit b8955f5.
+Calibration grows the heterodyne unit by 173 LUT sites, or 5.5%, within the
 limit of 315. Most of it is the exact sum of the product pair (18 CCU2C),
 the limit of y and the operand selection in front of the mixer multiplier.
 The delay lines of x and of the finished in-phase part are flip-flops
-(664 more per unit), which the LUT-site count leaves out, and the weights
+(700 more per unit), which the LUT-site count leaves out, and the weights
 take the third EBR of the unit.
