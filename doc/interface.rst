@@ -385,6 +385,7 @@ SNAPSHOTS               1 to 64
 SNAPSHOT_SPACING        1 to 255
 MAP_PERIOD              16 to 4,095
 POWER_SHIFT             0 to 15
+FOCUS_CURVATURE         0 to 31,567          nearest focus 0.350 m
 CAPTURE_POST            1 to 258,047
 CAPTURE_FRAME_LINES     1 to 3,400
 VIDEO_LINE_BLANK        16 to 64
