@@ -1417,12 +1417,13 @@ channel c pass down a delay line of twelve stages, and the products are
 taken from its second and twelfth stages on cycles that the mixers leave
 free. Each weight is read from the EBR two cycles ahead of its product and
 registered once more in the fabric, which keeps the output delay of the
-block off the path into the multiplier. Each pair of products is summed exactly with the rounding constant
-and rounded once. The ring word of a band is written when its quadrature
-part is done, so the ring writes move from cycles 69 to 311 of the input
-sample to cycles 85 to 327, and the written count W (Section 4.2) advances
-16 clk_fe cycles later than in the shipping image. The schedule of channel
-c within input sample 8n + 7 is given below.
+block off the path into the multiplier. Each pair of products is summed
+exactly with the rounding constant and rounded once. The ring word of a
+band is written when its quadrature part is done, so the ring writes move
+from cycles 69 to 311 of the input sample to cycles 85 to 327, and the
+written count W (Section 4.2) advances 16 clk_fe cycles later than in the
+shipping image. The schedule of channel c within input sample 8n + 7 is
+given below.
 
 =================================  ==========================================
 Step                               Cycles
