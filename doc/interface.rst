@@ -385,6 +385,7 @@ SNAPSHOTS               1 to 64
 SNAPSHOT_SPACING        1 to 255
 MAP_PERIOD              16 to 4,095
 POWER_SHIFT             0 to 15
+FOCUS_CURVATURE         0 to 31,567          nearest focus 0.350 m
 CAPTURE_POST            1 to 258,047
 CAPTURE_FRAME_LINES     1 to 3,400
 VIDEO_LINE_BLANK        16 to 64
@@ -426,6 +427,19 @@ After rst_reg the RAM is cleared in the first 128 clk_fe cycles. No SPI
 frame can complete a data word sooner than 56 SCLK periods after the reset
 ends (11.2 µs at 5 MHz), so the clear, which takes 2.56 µs, never meets a
 host write.
+
+4.6 Calibration weights
+-----------------------
+
+The 256 CAL_WEIGHT words are held in one block RAM as 128 words of weight
+index (address − 0x0200) >>> 1, the real part over the imaginary part.
+Every CAL_WEIGHT word reads as its reset value, 32768 for a real part and 0
+for an imaginary part, from the first clk_fe cycle after rst_reg, because
+the clear of Section 4.5 also writes unity into the table and reads return
+unity until it ends. A write is taken whole one cycle after its word
+completes, once the stored part has been read to decide the calibration
+mark. The mark, the copy to the front end and their timing are fixed in
+the ACAM Design Specification, Sections 16.1 and 16.3.
 
 5. Video Port
 =============
