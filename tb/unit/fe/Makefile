@@ -10,15 +10,27 @@ CFLAGS   := -O2 -std=c++17 -I$(ROOT)/model/generated
 
 FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
             $(RTL)/fe/fe_timing.sv $(RTL)/fe/fe_nco.sv $(RTL)/fe/fe_unit.sv $(RTL)/fe/front_end.sv
+CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(RTL)/fe/calibration_unit.sv
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
              tb_map_scheduler_top.sv
 
-.PHONY: all front_end map_scheduler clean
+CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 
-all: front_end map_scheduler
+.PHONY: all front_end calibration_unit map_scheduler clean
+
+all: front_end calibration_unit map_scheduler
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
+
+# The two planted faults, a copy in the read window and a wrong model word,
+# must each make the bench fail
+calibration_unit: $(CAL_TB)
+	$<
+	! $< --late-copy > $(BUILD)/calibration_unit/late_copy.log
+	grep -q "copy cycles met a weight read" $(BUILD)/calibration_unit/late_copy.log
+	! $< --model-error > $(BUILD)/calibration_unit/model_error.log
+	grep -q "expected mic 17" $(BUILD)/calibration_unit/model_error.log
 
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
 	$<
@@ -27,6 +39,11 @@ $(BUILD)/front_end/Vfront_end: $(FE_RTL) tb_front_end.cpp $(ROOT)/model/generate
 	mkdir -p $(BUILD)/front_end
 	verilator $(VFLAGS) --Mdir $(BUILD)/front_end --top-module front_end \
 	  -CFLAGS "$(CFLAGS)" $(FE_RTL) $(abspath tb_front_end.cpp)
+
+$(CAL_TB): $(CAL_RTL) tb_calibration_unit.cpp
+	mkdir -p $(BUILD)/calibration_unit
+	verilator $(VFLAGS) --public-flat-rw --Mdir $(BUILD)/calibration_unit --top-module calibration_unit \
+	  -CFLAGS "$(CFLAGS) -I$(ROOT)/model/include" $(CAL_RTL) $(abspath tb_calibration_unit.cpp)
 
 $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 	mkdir -p $(BUILD)/map_scheduler
