@@ -16,6 +16,7 @@ import sys
 
 UNITS = {
     "fe_unit":        {"clocks": {"clk_fe": 66.7}},
+    "calibration_unit": {"clocks": {"clk_fe": 66.7}},
     "map_scheduler":  {"clocks": {"clk_fe": 66.7, "clk_bf": 166.7}},
     "capture_source": {"clocks": {"clk_fe": 66.7}},
     "lane":           {"clocks": {"clk": 166.7, "clk_fe": 66.7}},

@@ -13,11 +13,14 @@ module calibration_unit (
   input  logic [17:0]       cal_real,
   input  logic [17:0]       cal_imag,
 
-  // ring writes from the front end
+  // ring writes from the front end, whose units run in lockstep, so unit 0
+  // gives the channel, band and index of all four
   input  logic [3:0]        fe_ring_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][5:0]   fe_ring_mic,
   input  logic [3:0]        fe_ring_band,
   input  logic [3:0][7:0]   fe_ring_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][17:0]  fe_ring_xi,
   input  logic [3:0][17:0]  fe_ring_xq,
   input  logic              fe_written,
@@ -70,7 +73,8 @@ module calibration_unit (
     end
   end
 
-  // The baseband index is the same for every write of an input sample
+  // The baseband index is the same for every write of an input sample, and
+  // the next sample's first write comes long after the last calibrated one
   always_ff @(posedge clk_fe) begin
     if (fe_ring_valid[0] && !fe_ring_band[0]) begin
       channel_next <= fe_ring_mic[0][3:0];
@@ -118,7 +122,7 @@ module calibration_unit (
     else
       held <= take;
     for (int unit = 0; unit < 4; unit++) begin
-      if (rst_fe || !(take[unit] || held[unit]))
+      if (!(take[unit] || held[unit]))
         operand[unit] <= '0;
       else if (take[unit])
         operand[unit] <= waiting[unit];
@@ -161,8 +165,10 @@ module calibration_unit (
   // Products
   // ==========================================================================
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] product_first;
   logic signed [35:0] product_second;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   dsp_multiplier first_multiplier (
     .clk     (clk_fe),
@@ -183,15 +189,19 @@ module calibration_unit (
   // ==========================================================================
 
   // Stage n of the tag belongs to the word taken n cycles earlier
+  logic [6:1]      tag_word;
   logic [6:1][3:0] tag_take;
   logic [6:1]      tag_band;
   logic [6:1][3:0] tag_channel;
 
   always_ff @(posedge clk_fe) begin
-    if (rst_fe)
+    if (rst_fe) begin
+      tag_word <= '0;
       tag_take <= '0;
-    else
+    end else begin
+      tag_word <= {tag_word[5:1], taking};
       tag_take <= {tag_take[5:1], take};
+    end
     tag_band    <= {tag_band[5:1], take_band};
     tag_channel <= {tag_channel[5:1], channel};
   end
@@ -201,34 +211,45 @@ module calibration_unit (
   // ==========================================================================
 
   // Products of x and w are below 2^33 in magnitude, so the 35-bit sum is
-  // exact. The I products arrive four cycles after the take, Q one later.
+  // exact. Its bits below 14 only carry into the kept part. The I products
+  // arrive four cycles after the take, Q one cycle later.
   logic               subtract;
-  logic signed [34:0] sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0]        total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [20:0] scaled;
 
-  assign subtract = |tag_take[4];
+  assign subtract = tag_word[4];
 
   // One carry chain adds or subtracts. Written as a select of a sum and a
   // difference, it would synthesize as two chains and a select.
+  assign total = product_first[34:0] + (product_second[34:0] ^ {35{subtract}}) + 35'(subtract);
+
   always_ff @(posedge clk_fe)
-    sum <= product_first[34:0] + (product_second[34:0] ^ {35{subtract}}) + 35'(subtract);
+    scaled <= total[34:14];
 
-  // y = sat(rnd(sum, 15), 65535) from t = sum >>> 14, as (t + 1) >>> 1
-  logic signed [20:0] scaled;
-  logic [17:0]        incremented;
-  logic               over;
-  logic               under;
-  logic [17:0]        limited;
+  // y = sat(rnd(sum, 15), 65535) from t = sum >>> 14 as t[17:1] + t[0]
+  logic [16:0] halved;
+  logic        over;
+  logic        under;
+  logic [17:0] limited;
 
-  assign scaled      = sum[34:14];
-  assign incremented = scaled[17:0] + 18'd1;
-  assign over        = !scaled[20] && (scaled[19:17] != 3'b000 || &scaled[16:0]);
-  assign under       =  scaled[20] && (scaled[19:17] != 3'b111 || scaled[16:0] == 17'd0);
-  assign limited     = over  ? 18'sd65535 :
-                       under ? -18'sd65535 : {incremented[17], incremented[17:1]};
+  assign halved  = scaled[17:1] + 17'(scaled[0]);
+  assign over    = !scaled[20] && (scaled[19:17] != 3'b000 || &scaled[16:0]);
+  assign under   =  scaled[20] && (scaled[19:17] != 3'b111 || scaled[16:0] == 17'd0);
+  assign limited = over  ? 18'sd65535 :
+                   under ? -18'sd65535 : {halved[16], halved};
 
   // ==========================================================================
   // Calibrated ring writes
   // ==========================================================================
+
+  // Writes of different units never fall in one cycle, so the four streams
+  // share one set of data registers and differ only in their valid bits.
+  logic [17:0] out_xi;
+  logic [17:0] out_xq;
+  logic [3:0]  out_channel;
+  logic        out_band;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
@@ -236,18 +257,23 @@ module calibration_unit (
       saturation <= 1'b0;
     end else begin
       ring_valid <= tag_take[6];
-      saturation <= (|tag_take[5] || |tag_take[6]) && (over || under);
+      saturation <= (tag_word[5] || tag_word[6]) && (over || under);
     end
-    for (int unit = 0; unit < 4; unit++) begin
-      if (tag_take[5][unit])
-        ring_xi[unit] <= limited;
-      if (tag_take[6][unit]) begin
-        ring_xq[unit]    <= limited;
-        ring_mic[unit]   <= {2'(unit), tag_channel[6]};
-        ring_band[unit]  <= tag_band[6];
-        ring_index[unit] <= index;
-      end
+    if (tag_word[5])
+      out_xi <= limited;
+    if (tag_word[6]) begin
+      out_xq      <= limited;
+      out_channel <= tag_channel[6];
+      out_band    <= tag_band[6];
     end
+  end
+
+  for (genvar unit = 0; unit < 4; unit++) begin : streams
+    assign ring_mic[unit]   = {2'(unit), out_channel};
+    assign ring_band[unit]  = out_band;
+    assign ring_index[unit] = index;
+    assign ring_xi[unit]    = out_xi;
+    assign ring_xq[unit]    = out_xq;
   end
 
   // The last calibrated write of a sample comes 22 cycles after the last
