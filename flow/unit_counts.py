@@ -19,7 +19,7 @@ GROWTH_LIMIT = 0.10
 # are reported with no limit. A unit is every instance of the module; its
 # submodules are flattened into it.
 CHECKED = ["delay_generator", "fe_unit"]
-REPORTED = ["focus_setup", "fe_heterodyne"]
+REPORTED = ["focus_setup", "fe_heterodyne", "calibration_unit"]
 
 # A TRELLIS_DPR16X4 packs into two slices of RAM and the RAMW slice that
 # writes them, six LUT sites in all (nextpnr counts six TRELLIS_COMB).

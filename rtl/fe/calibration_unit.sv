@@ -20,9 +20,9 @@ module calibration_unit (
   input  logic [3:0][5:0]   fe_ring_mic,
   input  logic [3:0]        fe_ring_band,
   input  logic [3:0][7:0]   fe_ring_index,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][17:0]  fe_ring_xi,
   input  logic [3:0][17:0]  fe_ring_xq,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              fe_written,
 
   // calibrated ring writes
@@ -102,15 +102,16 @@ module calibration_unit (
   // Each unit keeps its two words of a slot in a two-stage queue that shifts
   // on every arrival and every take. An operand register holds the word for
   // its two cycles and is cleared otherwise, so the operand bus is an OR.
-  logic [3:0][35:0] arrived;
-  logic [3:0][35:0] waiting;
-  logic [3:0][35:0] operand;
+  // Band outputs lie within +-65535, so 17 bits of each part are kept.
+  logic [3:0][33:0] arrived;
+  logic [3:0][33:0] waiting;
+  logic [3:0][33:0] operand;
   logic [3:0]       held;
 
   always_ff @(posedge clk_fe) begin
     for (int unit = 0; unit < 4; unit++) begin
       if (fe_ring_valid[unit])
-        arrived[unit] <= {fe_ring_xi[unit], fe_ring_xq[unit]};
+        arrived[unit] <= {fe_ring_xi[unit][16:0], fe_ring_xq[unit][16:0]};
       if (fe_ring_valid[unit] || take[unit])
         waiting[unit] <= arrived[unit];
     end
@@ -129,7 +130,7 @@ module calibration_unit (
     end
   end
 
-  logic [35:0] word;
+  logic [33:0] word;
 
   assign word = operand[0] | operand[1] | operand[2] | operand[3];
 
@@ -172,14 +173,14 @@ module calibration_unit (
 
   dsp_multiplier first_multiplier (
     .clk     (clk_fe),
-    .a       ($signed(word[35:18])),
+    .a       ($signed({word[33], word[33:17]})),
     .b       ($signed(weight_first)),
     .product (product_first)
   );
 
   dsp_multiplier second_multiplier (
     .clk     (clk_fe),
-    .a       ($signed(word[17:0])),
+    .a       ($signed({word[16], word[16:0]})),
     .b       ($signed(weight_second)),
     .product (product_second)
   );
