@@ -349,6 +349,8 @@ void Bench::sample(const Table* copy, int copy_start, int stop)
                 int64_t sum_q = int64_t(x.i) * w.imag + int64_t(x.q) * w.real;
                 ties_ += ((sum_i & 0x7FFF) == 0x4000) + ((sum_q & 0x7FFF) == 0x4000);
                 saturations_expected_ += saturated;
+                if (w.real == acam::kUnityWeight && w.imag == 0 && (y.i != x.i || y.q != x.q || saturated))
+                    fail("unity weight changed the band output of mic " + std::to_string(mic));
                 if (options_.model_error && !model_error_done_ && sample_ >= 40 && mic == 17) {
                     y.i ^= 1;
                     model_error_done_ = true;
