@@ -103,31 +103,33 @@ module calibration_unit (
   // on every arrival and every take. An operand register holds the word for
   // its two cycles and is cleared otherwise, so the operand bus is an OR.
   // Band outputs lie within +-65535, so 17 bits of each part are kept.
-  logic [3:0][33:0] arrived;
-  logic [3:0][33:0] waiting;
-  logic [3:0][33:0] operand;
   logic [3:0]       held;
-
-  always_ff @(posedge clk_fe) begin
-    for (int unit = 0; unit < 4; unit++) begin
-      if (fe_ring_valid[unit])
-        arrived[unit] <= {fe_ring_xi[unit][16:0], fe_ring_xq[unit][16:0]};
-      if (fe_ring_valid[unit] || take[unit])
-        waiting[unit] <= arrived[unit];
-    end
-  end
+  logic [3:0][33:0] operand;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe)
       held <= '0;
     else
       held <= take;
-    for (int unit = 0; unit < 4; unit++) begin
+  end
+
+  for (genvar unit = 0; unit < 4; unit++) begin : queues
+    logic [33:0] arrived;
+    logic [33:0] waiting;
+    logic [33:0] operand_word;
+
+    always_ff @(posedge clk_fe) begin
+      if (fe_ring_valid[unit])
+        arrived <= {fe_ring_xi[unit][16:0], fe_ring_xq[unit][16:0]};
+      if (fe_ring_valid[unit] || take[unit])
+        waiting <= arrived;
       if (!(take[unit] || held[unit]))
-        operand[unit] <= '0;
+        operand_word <= '0;
       else if (take[unit])
-        operand[unit] <= waiting[unit];
+        operand_word <= waiting;
     end
+
+    assign operand[unit] = operand_word;
   end
 
   logic [33:0] word;
