@@ -85,6 +85,18 @@ module BB (
 endmodule
 
 (* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0     = 16'h0000,
+  parameter [15:0] INIT1     = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  logic CIN, A0, B0, C0, D0, A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+
+(* blackbox *)
 module MULT18X18D #(
   parameter REG_INPUTA_CLK   = "NONE",
   parameter REG_INPUTA_CE    = "CE0",

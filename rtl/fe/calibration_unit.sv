@@ -218,15 +218,45 @@ module calibration_unit (
   // arrive four cycles after the take, Q one cycle later.
   logic               subtract;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0]        total;
+  logic [35:0]        total;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [20:0] scaled;
 
   assign subtract = tag_word[4];
 
-  // One carry chain adds or subtracts. Written as a select of a sum and a
-  // difference, it would synthesize as two chains and a select.
-  assign total = product_first[34:0] + (product_second[34:0] ^ {35{subtract}}) + 35'(subtract);
+  // One carry chain adds or subtracts. Each CCU2C cell inverts its B input
+  // while C is high, where Yosys would invert the second product in 35 LUTs.
+  logic [35:0] first_term;
+  logic [35:0] second_term;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign first_term   = {product_first[34], product_first[34:0]};
+  assign second_term   = {product_second[34], product_second[34:0]};
+  assign carry[0] = subtract;
+
+  for (genvar pair = 0; pair < 18; pair++) begin : chain
+    CCU2C #(
+      .INIT0     (16'b1001_0110_1010_1010),
+      .INIT1     (16'b1001_0110_1010_1010),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) add_cell (
+      .CIN  (carry[pair]),
+      .A0   (first_term[2 * pair]),
+      .B0   (second_term[2 * pair]),
+      .C0   (subtract),
+      .D0   (1'b1),
+      .A1   (first_term[2 * pair + 1]),
+      .B1   (second_term[2 * pair + 1]),
+      .C1   (subtract),
+      .D1   (1'b1),
+      .S0   (total[2 * pair]),
+      .S1   (total[2 * pair + 1]),
+      .COUT (carry[pair + 1])
+    );
+  end
 
   always_ff @(posedge clk_fe)
     scaled <= total[34:14];

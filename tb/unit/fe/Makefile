@@ -10,7 +10,8 @@ CFLAGS   := -O2 -std=c++17 -I$(ROOT)/model/generated
 
 FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
             $(RTL)/fe/fe_timing.sv $(RTL)/fe/fe_nco.sv $(RTL)/fe/fe_unit.sv $(RTL)/fe/front_end.sv
-CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(RTL)/fe/calibration_unit.sv
+CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/CCU2C.sv \
+            $(RTL)/fe/calibration_unit.sv
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
              tb_map_scheduler_top.sv
 
