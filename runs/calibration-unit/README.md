@@ -2,7 +2,7 @@
 
 ## Runs
 
-The figures below come from the RTL of commit 8ebc9b4. The calibration unit
+The figures below come from the RTL of commit 35aa326. The calibration unit
 was checked alone and on a tree in which acam_top passes the four ring
 streams of the front end through the unit to the beamformer, takes written
 from the unit and adds its saturation output to FE_SATURATION, with the
@@ -14,8 +14,9 @@ front-end reset.
 | Unit testbench | `make unit-fe` | PASS, 3,261 writes, 1,541 saturations, 42 rounding ties, 0 copy cycles on a weight read |
 | Planted copy fault | `Vcalibration_unit --late-copy` | FAIL as required, 250 copy cycles met a weight read |
 | Planted model fault | `Vcalibration_unit --model-error` | FAIL as required, one word of microphone 17 differs |
-| Unit counts | `flow/unit_counts.py` on the wired tree | calibration_unit 131 LUT4, 27 CCU2C, 185 sites, 578 FF, 1 EBR, 2 MULT |
-| Out of context | `flow/ooc.py calibration_unit`, seed 1 | 173.6 MHz against 66.7 MHz, 195 TRELLIS_COMB |
+| Unit counts | `flow/unit_counts.py` on the wired tree | calibration_unit 96 LUT4, 27 CCU2C, 150 sites, 578 FF, 1 EBR, 2 MULT |
+| Out of context | `flow/ooc.py calibration_unit`, seed 1 | 173.9 MHz against 66.7 MHz, 160 TRELLIS_COMB |
+| CCU2C model | tb/prims/CCU2C.sv against the Yosys cell model, Icarus | equal on all 512 inputs for two settings; a model with generate and carry swapped gave 384 mismatches; a one-off run, not yet in `make prims-check` |
 | Top level | tb_basic, tb_reset_fe, tb_full_scale, tb_unity on the wired tree | maps equal to the model in all four |
 | Four-state | `make fourstate` on the wired tree | PASS |
 
@@ -23,19 +24,22 @@ front-end reset.
 
 Weighting inside fe_unit on the free cycles of the mixer multiplier was
 synthesized alone (`synth_ecp5 -nowidelut`) against the shipping fe_unit.
-It grew each unit by 122 LUT4 and 28 CCU2C, mostly in the exact pair sum,
-the limit of y and the operand selects, and by 664 FF for the products
-held until the ring write. The shared unit pays for the sum, rounding and
-limit once.
+It grew each unit by 122 LUT4, 28 CCU2C, 664 FF and one EBR. The shared
+unit pays for the sum, rounding and limit once.
 
 | Structure | LUT4 | CCU2C | Sites | FF | EBR | MULT |
 |---|---|---|---|---|---|---|
 | Weights in four fe_unit | 488 | 112 | 712 | 2,656 | 4 | 0 |
-| One calibration unit | 131 | 27 | 185 | 578 | 1 | 2 |
+| One calibration unit, generic adder (commit 8ebc9b4) | 131 | 27 | 185 | 578 | 1 | 2 |
+| One calibration unit, CCU2C chain | 96 | 27 | 150 | 578 | 1 | 2 |
 
-Of the 131 LUT4 of the unit, 34 form the OR of the four operand registers,
-35 invert the second product when the pair is subtracted (the CCU2C of
-this Yosys does not take the inversion), 17 select the limit and about 15
+Written as a sum with the second product inverted under a control, the
+adder took 35 LUT4 beside its 18 CCU2C, because Yosys inverts the operand
+in LUTs and passes only a constant to the C input of the carry cells, and
+a select between a sum and a difference took two chains. The chain is
+therefore built from CCU2C cells whose C input takes the subtract control,
+as the Yosys adder map does for a constant. Of the 96 LUT4 left, 34 form
+the OR of the four operand registers, 17 select the limit and about 14
 detect it, and 9 select the copy or read address of the weight table.
 
 ## Notes
