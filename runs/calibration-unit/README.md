@@ -2,7 +2,7 @@
 
 ## Runs
 
-The figures below come from the RTL of commit 35aa326. The calibration unit
+The figures below come from the RTL of commit 6bbe5da. The calibration unit
 was checked alone and on a tree in which acam_top passes the four ring
 streams of the front end through the unit to the beamformer, takes written
 from the unit and adds its saturation output to FE_SATURATION, with the
@@ -30,7 +30,7 @@ unit pays for the sum, rounding and limit once.
 | Structure | LUT4 | CCU2C | Sites | FF | EBR | MULT |
 |---|---|---|---|---|---|---|
 | Weights in four fe_unit | 488 | 112 | 712 | 2,656 | 4 | 0 |
-| One calibration unit, generic adder (commit 8ebc9b4) | 131 | 27 | 185 | 578 | 1 | 2 |
+| One calibration unit, generic adder (commit 3884b6f) | 131 | 27 | 185 | 578 | 1 | 2 |
 | One calibration unit, CCU2C chain | 96 | 27 | 150 | 578 | 1 | 2 |
 
 Written as a sum with the second product inverted under a control, the
