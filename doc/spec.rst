@@ -1403,17 +1403,60 @@ x = (−65,535, 65,535) and w = (−131,072, −131,072): xI · wr − xQ · wi 
 17,179,607,040 = 2^34 − 2^18, rounded 524,280, written as yI = 65,535 and
 counted, while yQ = 0.
 
-The products run on the mixer multiplier of each front-end unit, which the
-mixers use 4 cycles in 16 (Section 3.6). A unit forms 8 products per
-channel in the input sample that completes a baseband sample, one per
-channel and input sample on average, so the unit's three multipliers carry
-36 of the 72 products per channel and input sample. The active weights of
-the 16 microphones of a unit are held in one EBR of that unit, and the
-shadow tables in one EBR of the register file, which adds 5 EBR to the plan
-of Section 12.8. The tables are copied from the shadow to the units after
-every front-end reset and at every map start that is a history break
-because of the calibration mark. The copy of the 256 words ends more than
-2,000 clk_fe cycles before the front end forms baseband sample m_k.
+The weights are applied by one calibration unit, which the four front-end
+units share, on the ring write path between the front end and the history
+rings (Section 4.1). The heterodyne units are those of the shipping image.
+The unit holds the 128 active weights in one EBR with two ports of 18 bits,
+the real part of microphone m and band b in word 4m + 2b and the imaginary
+part in word 4m + 2b + 1, so one copy cycle writes both parts of a weight.
+The shadow tables are held in one EBR of the register file. They are copied
+to the unit, one weight per cycle, after every front-end reset and at every
+map start that is a history break because of the calibration mark, and the
+copy ends more than 2,000 clk_fe cycles before the front end forms baseband
+sample m_k.
+
+The front-end units write bands 0 and 1 of a channel two cycles apart in
+each slot of 16 cycles, all four in the same cycles. The calibration unit
+takes the eight words of a slot one at a time, units 0 to 3 in band 0 and
+then in band 1, and holds each for two cycles on two MULT18X18D. The first
+cycle forms xI · wr and xQ · wi and the second xI · wi and xQ · wr, because
+the two ports read the parts of the weight in opposite order. One carry
+chain subtracts the pair for yI and adds it for yQ, its cells inverting the
+second product themselves. The cycles are listed below for input sample
+8n + 7, which forms baseband sample n, with channel c, unit u and band b.
+
+==========================  ============================  ==========
+Event                       Cycle of the input sample     Range
+==========================  ============================  ==========
+Front-end ring write        69 + 16c + 2b                 69 to 311
+Weight reads                72 + 16c + 2u + 8b, and next  72 to 327
+Calibrated ring write       79 + 16c + 2u + 8b            79 to 333
+written                     333                           —
+==========================  ============================  ==========
+
+Each ring write therefore reaches its ring 10 + 2u + 6b cycles later than in
+the shipping image (10 to 22 cycles), and written comes 22 cycles later, so
+the written count W (Section 4.2) and the release of snapshots move by
+0.44 µs. The weights are read only in input samples 8n + 7, while the copy
+falls in input sample 8m_k or right after a front-end reset, before the
+first band output in input sample 7, so a copy write never meets a read.
+A saturated component gives one pulse on the saturation output of the
+unit, which is added to the front-end saturation count.
+
+The unit is counted by ``flow/unit_counts.py`` (``make growth``) under its
+own name (calibration_unit) with no limit, like the focus setup unit. Its
+count is listed below beside the growth of four fe_unit of a trial that
+weighted inside every heterodyne unit on the free cycles of the mixer
+multiplier, each synthesized alone against the shipping fe_unit with the
+same flow. The unit adds 2 EBR to the plan of Section 12.8 and brings the
+upgrade to 126 of the 156 MULT18X18D.
+
+======================================  =====  =====  =====  =====  ===  ====
+Structure                               LUT4   CCU2C  Sites  FF     EBR  MULT
+======================================  =====  =====  =====  =====  ===  ====
+Calibration unit                        96     27     150    578    1    2
+Weighting in four fe_unit, trial        488    112    712    2,656  4    0
+======================================  =====  =====  =====  =====  ===  ====
 
 16.5 Resources and growth
 -------------------------
