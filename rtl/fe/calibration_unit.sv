@@ -143,7 +143,10 @@ module calibration_unit (
   // Word {mic, band, part} holds the real part at part 0 and the imaginary
   // part at part 1. The copy writes both parts through the two ports in one
   // cycle. The reads of a word give (wr, wi) for I and (wi, wr) for Q, so the
-  // multipliers need no operand select.
+  // multipliers need no operand select. Unit u carries microphones 16u to
+  // 16u + 15, so the step gives the upper two bits of the microphone.
+  // The copy takes the port addresses while it writes. It never falls in an
+  // input sample that carries ring writes, so it never meets a read.
   logic [17:0] weights [256];
   logic [6:0]  weight_select;
   logic [7:0]  address_first;
@@ -232,9 +235,9 @@ module calibration_unit (
   logic [18:0] carry;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign first_term   = {product_first[34], product_first[34:0]};
-  assign second_term   = {product_second[34], product_second[34:0]};
-  assign carry[0] = subtract;
+  assign first_term  = {product_first[34], product_first[34:0]};
+  assign second_term = {product_second[34], product_second[34:0]};
+  assign carry[0]    = subtract;
 
   for (genvar pair = 0; pair < 18; pair++) begin : chain
     CCU2C #(
