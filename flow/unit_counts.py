@@ -15,6 +15,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SHIPPING_COMMIT = "4afe9ff"
 GROWTH_LIMIT = 0.10
 
+<<<<<<< HEAD
 # Modules synthesized as kept units. Every instance is its own module after
 # elaboration, so a pattern covers the instances and the plain name covers a
 # unit that is itself the top.
@@ -39,6 +40,13 @@ REQUIRED = {
     "acam_top": ["generator even", "generator odd", "heterodyne"],
     "fe_unit": ["heterodyne"],
 }
+=======
+# Units held to the growth limit, and units that the upgrade adds, which
+# are reported with no limit. A unit is every instance of the module; its
+# submodules are flattened into it.
+CHECKED = ["delay_generator", "fe_unit"]
+REPORTED = ["focus_setup", "fe_heterodyne", "calibration_unit"]
+>>>>>>> up-calunit
 
 # A TRELLIS_DPR16X4 packs into two slices of RAM and the RAMW slice that
 # writes them, six LUT sites in all (nextpnr counts six TRELLIS_COMB).

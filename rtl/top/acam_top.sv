@@ -186,12 +186,12 @@ module acam_top
   logic        pdm_clk_level;
   logic [1:0][16:0] band_freq;
 
-  logic [3:0]       ring_valid;
-  logic [3:0][5:0]  ring_mic;
-  logic [3:0]       ring_band;
-  logic [3:0][7:0]  ring_index;
-  logic [3:0][17:0] ring_xi, ring_xq;
-  logic             written;
+  logic [3:0]       fe_ring_valid, ring_valid;
+  logic [3:0][5:0]  fe_ring_mic, ring_mic;
+  logic [3:0]       fe_ring_band, ring_band;
+  logic [3:0][7:0]  fe_ring_index, ring_index;
+  logic [3:0][17:0] fe_ring_xi, fe_ring_xq, ring_xi, ring_xq;
+  logic             fe_written, written;
 
   logic [3:0]       capture_word_valid;
   logic [3:0][3:0]  capture_word_channel;
@@ -205,6 +205,7 @@ module acam_top
   logic [31:0] sample_index;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  fe_saturation_step;
+  logic        cal_saturation;
 
   pdm_io pdm_pins (
     .clk_fe        (clk_fe),
@@ -223,18 +224,13 @@ module acam_top
     .fall_phase       (fall_phase),
     .pdm_clk_level    (pdm_clk_level),
     .band_freq        (band_freq),
-    .cal_write        (cal_write),
-    .cal_mic          (cal_mic),
-    .cal_band         (cal_band),
-    .cal_real         (cal_real),
-    .cal_imag         (cal_imag),
-    .ring_valid       (ring_valid),
-    .ring_mic         (ring_mic),
-    .ring_band        (ring_band),
-    .ring_index       (ring_index),
-    .ring_xi          (ring_xi),
-    .ring_xq          (ring_xq),
-    .written          (written),
+    .ring_valid       (fe_ring_valid),
+    .ring_mic         (fe_ring_mic),
+    .ring_band        (fe_ring_band),
+    .ring_index       (fe_ring_index),
+    .ring_xi          (fe_ring_xi),
+    .ring_xq          (fe_ring_xq),
+    .written          (fe_written),
     .capture_valid    (capture_word_valid),
     .capture_channel  (capture_word_channel),
     .capture_data     (capture_word_data),
@@ -248,9 +244,35 @@ module acam_top
     .saturation_count (fe_saturation_step)
   );
 
+  // Weights on the ring writes, between the front end and the rings
+  calibration_unit calibration (
+    .clk_fe        (clk_fe),
+    .rst_fe        (rst_fe),
+    .cal_write     (cal_write),
+    .cal_mic       (cal_mic),
+    .cal_band      (cal_band),
+    .cal_real      (cal_real),
+    .cal_imag      (cal_imag),
+    .fe_ring_valid (fe_ring_valid),
+    .fe_ring_mic   (fe_ring_mic),
+    .fe_ring_band  (fe_ring_band),
+    .fe_ring_index (fe_ring_index),
+    .fe_ring_xi    (fe_ring_xi),
+    .fe_ring_xq    (fe_ring_xq),
+    .fe_written    (fe_written),
+    .ring_valid    (ring_valid),
+    .ring_mic      (ring_mic),
+    .ring_band     (ring_band),
+    .ring_index    (ring_index),
+    .ring_xi       (ring_xi),
+    .ring_xq       (ring_xq),
+    .written       (written),
+    .saturation    (cal_saturation)
+  );
+
   always_ff @(posedge clk_fe) begin
     if (rst_reg) fe_saturation <= '0;
-    else         fe_saturation <= fe_saturation + 32'(fe_saturation_step);
+    else         fe_saturation <= fe_saturation + 32'(fe_saturation_step) + 32'(cal_saturation);
   end
 
   // ==========================================================================
@@ -273,6 +295,9 @@ module acam_top
     .sample_phase    (sample_index[2:0]),
     .baseband_index  (baseband_index),
     .written         (written),
+    .calibration_mark (calibration_mark),
+    .calibration_take (calibration_take),
+    .calibration_load (calibration_load),
     .shadow_config   (shadow_config),
     .apply           (apply_pulse),
     .shadow_geo_addr (shadow_geo_addr),
@@ -291,17 +316,6 @@ module acam_top
     .apply_pending   (apply_pending),
     .map_skipped     ()
   );
-
-  // The weights are taken and loaded in the first cycle after every
-  // front-end reset, so map 0 runs on the shadow tables. A calibration set
-  // applied at a map start is not yet loaded here.
-  logic fe_reset_last;
-
-  always_ff @(posedge clk_fe)
-    fe_reset_last <= rst_fe;
-
-  assign calibration_take = fe_reset_last && !rst_fe;
-  assign calibration_load = calibration_take;
 
   // ==========================================================================
   // Beamformer
