@@ -19,7 +19,7 @@ MapScheduler::MapScheduler(const Registers& shadow)
 
 void MapScheduler::reset(const Registers& shadow)
 {
-    if (apply_pending_ || staged_valid_) active_ = limit_imaging(shadow);
+    active_ = limit_imaging(shadow);
     apply_pending_ = false;
     staged_valid_  = false;
     next_start_    = kHistory;

@@ -392,6 +392,29 @@ void test_restored_write_breaks_history()
     CHECK(!map_at(run, run.start).valid);
 }
 
+// A front-end reset takes the shadow set, tables and grid included, without
+// an apply, as the map scheduler does
+void test_reset_takes_shadow_set()
+{
+    Registers registers = short_maps(Variant::upgrade);
+    Image image(registers);
+    SyntheticArray array = tone_array(0.3);
+    run_periods(image, array, uint64_t(kPdmPerBaseband) * 40);
+
+    image.write_register(reg::GRID_SIZE, 0x0405);
+    image.write_register(reg::CALIBRATION, 1);
+    image.write_register(reg::SOFT_RESET, 1);
+    run_periods(image, array, 200);
+    image.write_register(reg::SOFT_RESET, 0);
+    run_periods(image, array, uint64_t(kPdmPerBaseband) * (kHistory + 2 * 200 + 8));
+
+    CHECK(!image.maps().empty());
+    const MapRecord& first = image.maps().front();
+    CHECK_EQ(first.words.at(3) & 0x7F, 5u);
+    CHECK_EQ((first.words.at(3) >> 8) & 0x3F, 4u);
+    CHECK_EQ(first.words.at(14), 1u << 16);
+}
+
 // ============================================================================
 // Calibration procedure
 // ============================================================================
@@ -576,6 +599,7 @@ int main()
         {"enable_change_breaks_history",  test_enable_change_breaks_history},
         {"unchanged_write_keeps_history", test_unchanged_write_keeps_history},
         {"restored_write_breaks_history", test_restored_write_breaks_history},
+        {"reset_takes_shadow_set",        test_reset_takes_shadow_set},
         {"procedure_far_field",           test_procedure_far_field},
         {"procedure_near_source",         test_procedure_near_source},
         {"dead_microphone_is_muted",      test_dead_microphone_is_muted},
