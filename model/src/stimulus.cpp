@@ -173,7 +173,12 @@ StimulusSettings load_stimulus(const std::string& path)
             else
                 throw std::runtime_error(path + ": stim_source must be tone or noise");
         } else if (key == "stim_frequency") {
-            settings.frequency = parse_number(key, value);
+            std::istringstream tones(value);
+            std::string tone;
+            tones >> tone;
+            settings.frequency = parse_number(key, tone);
+            while (tones >> tone)
+                settings.more_tones.push_back(parse_number(key, tone));
         } else if (key == "stim_band_low") {
             settings.band_low = parse_number(key, value);
         } else if (key == "stim_band_high") {
@@ -223,7 +228,9 @@ StimulusSettings load_stimulus(const std::string& path)
         settings.periods = 192 * (last + 16);
     }
     check_stimulus(settings);
-    if (settings.level > top_level(settings.source) + 1e-9 || settings.mic_noise > kNoiseTopLevel + 1e-9)
+    const double tones = 1.0 + settings.more_tones.size();
+    if (settings.level + 20.0 * std::log10(tones) > top_level(settings.source) + 1e-9 ||
+        settings.mic_noise > kNoiseTopLevel + 1e-9)
         throw std::runtime_error(path + ": level above the top level of the modulator");
     return settings;
 }
@@ -236,6 +243,9 @@ void check_stimulus(const StimulusSettings& settings)
     if (settings.source == SourceType::tone &&
         (settings.frequency <= 0.0 || settings.frequency >= 0.5 * kPdmRate))
         fail("tone frequency out of range");
+    for (double tone : settings.more_tones)
+        if (settings.source != SourceType::tone || tone <= 0.0 || tone >= 0.5 * kPdmRate)
+            fail("further tones need a tone source within range");
     if (settings.source == SourceType::noise &&
         (settings.band_low <= 0.0 || settings.band_high <= settings.band_low ||
          settings.band_high >= 0.5 * kPdmRate))
@@ -347,6 +357,8 @@ Stimulus::Stimulus(const StimulusSettings& settings, const Geometry& geometry)
     const double rms = std::pow(10.0, settings_.level / 20.0) / std::sqrt(2.0);
     if (settings_.source == SourceType::tone) {
         component_frequency_.assign(1, settings_.frequency);
+        component_frequency_.insert(component_frequency_.end(), settings_.more_tones.begin(),
+                                    settings_.more_tones.end());
         amplitude_ = rms * std::sqrt(2.0);
     } else {
         const int count = settings_.components;

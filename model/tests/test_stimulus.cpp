@@ -567,6 +567,60 @@ std::string write_temporary(const std::string& text)
     return path;
 }
 
+// ============================================================================
+// Several tones
+// ============================================================================
+
+// Every tone of a several-tone source carries the level, delays and mismatch
+// of a single tone at its frequency. The run holds whole cycles of both
+// tones and of their sum and difference, so each phasor sees its tone alone.
+std::string check_tones(const acam::Geometry& geometry)
+{
+    const double frequencies[] = {25000.0, 40000.0};
+    const uint64_t periods = 10000;
+    auto settings = quiet_tone(frequencies[0], 0.2, -0.1);
+    settings.more_tones = {frequencies[1]};
+    settings.mismatch = true;
+    settings.range = 0.6;
+    acam::Stimulus both(settings, geometry);
+    double worst_gain = 0.0, worst_phase = 0.0;
+    for (double frequency : frequencies) {
+        auto single_settings = settings;
+        single_settings.frequency = frequency;
+        single_settings.more_tones.clear();
+        acam::Stimulus single(single_settings, geometry);
+        const auto both_reference = tone_phasor(both, 0, frequency, periods);
+        const auto single_reference = tone_phasor(single, 0, frequency, periods);
+        for (int mic = 0; mic < acam::kMics; ++mic) {
+            const auto from_both = tone_phasor(both, mic, frequency, periods) / both_reference;
+            const auto from_single = tone_phasor(single, mic, frequency, periods) / single_reference;
+            worst_gain = std::max(worst_gain, std::fabs(std::abs(from_both) / std::abs(from_single) - 1.0));
+            worst_phase = std::max(worst_phase, std::fabs(std::arg(from_both / from_single)) * 180.0 / kPi);
+        }
+        worst_gain = std::max(worst_gain, std::fabs(std::abs(both_reference) / std::abs(single_reference) - 1.0));
+    }
+    if (worst_gain > 1e-9 || worst_phase > 1e-7)
+        return format("tone response differs from a single tone by %.3g in gain, %.3g deg", worst_gain,
+                      worst_phase);
+
+    // One frequency read from a case gives the default stream
+    const std::string path = write_temporary("stim_frequency = 25000\nstim_u = 0.1\nstim_v = 0.05\nstim_level = -4\n");
+    const auto loaded = acam::load_stimulus(path);
+    std::remove(path.c_str());
+    if (!loaded.more_tones.empty())
+        return "one frequency read as several";
+    acam::StimulusSettings plain;
+    plain.u = 0.1;
+    plain.v = 0.05;
+    plain.level = -4.0;
+    acam::Stimulus from_case(loaded, geometry);
+    acam::Stimulus from_code(plain, geometry);
+    for (int period = 0; period < 30000; ++period)
+        if (from_case.next() != from_code.next())
+            return format("one-tone stream from a case differs at period %.0f", period);
+    return "";
+}
+
 std::string check_case_settings()
 {
     const std::string good = write_temporary(
@@ -589,8 +643,17 @@ std::string check_case_settings()
     if (near.range != 0.75 || !near.mismatch || near.mismatch_seed != 7)
         return "range or mismatch not read back";
 
+    const std::string tones = write_temporary("stim_frequency = 25000  40000 48500\nstim_level = -14\n");
+    const auto several = acam::load_stimulus(tones);
+    std::remove(tones.c_str());
+    if (several.frequency != 25000.0 || several.more_tones != std::vector<double>{40000.0, 48500.0})
+        return "several tones not read back";
+
     for (const char* bad : {"stim_level = -3\n", "stim_source = noise\nstim_level = -10\n", "stim_colour = red\n", "stim_u = 0.5x\n",
-                            "stim_source = chirp\n", "stim_range = -1\n", "stim_mismatch = 2\n"}) {
+                            "stim_source = chirp\n", "stim_range = -1\n", "stim_mismatch = 2\n",
+                            "stim_frequency = 25000 40000\nstim_level = -9.9\n", "stim_frequency = 25000 4e4x\n",
+                            "stim_source = noise\nstim_frequency = 25000 40000\n", "stim_frequency = 25000 0\n",
+                            "stim_frequency =\n"}) {
         const std::string path = write_temporary(bad);
         bool thrown = false;
         try {
@@ -632,6 +695,7 @@ int main()
     run("stimulus_mismatch_tone", [&] { return check_mismatch_tone(geometry); });
     run("stimulus_mismatch_noise", [&] { return check_mismatch_noise(geometry); });
     run("stimulus_mismatch_switch", [&] { return check_mismatch_switch(geometry); });
+    run("stimulus_tones", [&] { return check_tones(geometry); });
     run("stimulus_deterministic", [&] { return check_determinism(geometry); });
     run("stimulus_case_settings", check_case_settings);
     return failures == 0 ? 0 : 1;

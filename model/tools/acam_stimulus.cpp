@@ -113,7 +113,8 @@ int main(int argc, char** argv)
         const auto settings = acam::load_stimulus(case_dir + "/case.cfg");
         const auto geometry = acam::load_geometry(geometry_path);
         acam::Stimulus stimulus(settings, geometry);
-        if (settings.level + stimulus.peak_gain_db() > acam::top_level(settings.source) + 1e-9)
+        const double tones = 20.0 * std::log10(1.0 + settings.more_tones.size());
+        if (settings.level + tones + stimulus.peak_gain_db() > acam::top_level(settings.source) + 1e-9)
             throw std::runtime_error("level plus the largest microphone gain (" +
                                      std::to_string(stimulus.peak_gain_db()) +
                                      " dB) above the top level of the modulator");

@@ -65,6 +65,7 @@ inline double top_level(SourceType source)
 struct StimulusSettings {
     SourceType source     = SourceType::tone;
     double     frequency  = 25000.0;
+    std::vector<double> more_tones;    // further tones at the same level
     double     band_low   = 23500.0;
     double     band_high  = 26500.0;
     double     u          = 0.0;
