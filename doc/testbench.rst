@@ -270,59 +270,110 @@ A run ends 500 µs after the last expected frame, after the last event, or
 when the stimulus runs out. It then reads the status and counter registers
 and prints them.
 
+A case can also state what the specification makes of it, in the keys
+below. ``tb/top/model_check.py`` checks them on the model output alone,
+before any RTL runs, so a case whose events no longer fall where its
+comment says fails even where the RTL would match the model. ``make
+tb-model-check`` runs this check on the short cases, and ``tb-short`` and
+``tb-upgrade`` include it.
+
+===========================  =================================================
+Key                          Model check (and harness check where marked)
+===========================  =================================================
+``tb_expect_valid``          numbers of the valid maps, in order, and no other
+``tb_expect_word14``         header word 14 of each valid map, in order
+``tb_expect_peak``           band, row and column of the peak, within one
+                             pixel on every valid map (harness too)
+``tb_expect_fe_saturation``  1 when the model counts front-end saturations,
+                             0 when it counts none (harness: FE_SATURATION
+                             not 0 when set)
+``tb_compare_image``         ``shipping``: the shipping model gives the same
+                             maps on the same stimulus and events, header
+                             word 14 excepted (harness fails the case
+                             otherwise)
+===========================  =================================================
+
 4.3 Short cases
 ---------------
 
 The short cases use an 8 × 6 grid, 4 snapshots spaced 8 samples and a map
 period of 40 samples (2.458 ms), set by registers on the product RTL. The
 first map starts 144 samples (8.85 ms) after the front-end reset, which sets
-most of the run length. The cases are listed below.
+most of the run length. The cases of the field upgrade use 2 snapshots and a
+map period of 16 samples, so a history break drops 9 maps and costs 144
+samples like the start. An apply in PDM period 192 · m_k + 10 or earlier
+takes effect at map k (ACAM Design Specification, Section 4.4), and these
+cases place applies at that period, two periods after it and inside a map.
+The cases are listed below.
 
-================  ============================================================
-Case              Action and pass criterion
-================  ============================================================
-tb_basic          four maps of both bands equal the model
-tb_stall          a 200-line capture frame is requested while maps flow and
-                  holds the video port for two map periods, every map and the
-                  capture frame equal the model
-tb_refused        capture requests starting or ending outside the frozen
-                  window are refused with IRQ_STATUS bit 4 and send nothing,
-                  the legal request that follows equals the model
-tb_reset_fe       front-end reset in map 1: the map in progress is dropped,
-                  ID answers right after the release, maps 0 to 2 after the
-                  restart equal the model
-tb_reset_bf       beamformer reset in map 1: map 1 is dropped, ID answers
-                  right after, later maps equal the model
-tb_bf_swap        beamformer resets shortly before, at and after the swaps of
-                  maps 1 to 3, only complete maps are sent
-tb_reset_mem      memory reset while capture records are written: the SDRAM
-                  is initialised again without violation, later maps and a
-                  new capture equal the model
-tb_reset_host     host reset inside a 200-line capture frame: the frame ends
-                  with FV and LV low, the next capture frame and later maps
-                  equal the model
-tb_reset_pin      RESET_N low for 20 µs inside a 200-line capture frame
-                  while maps flow: the checks of Section 4.4 pass, and maps 0
-                  to 2 after the release and a new capture frame equal the
-                  model
-tb_drift          drifting clocks with random phases, one run per listed
-                  seed: maps and a capture frame equal the model
-tb_grid           grid written and applied in map 1: maps 0 and 1 keep the old
-                  grid, map 2 on use the new one, all equal the model
-tb_band           band applies early in map 0, 60 periods before the start of
-                  map 2 and 5 periods before the start of map 3, each taking
-                  effect at that start: maps 1 to 6 are not sent, maps 0, 7
-                  and 8 equal the model
-tb_map_period     MAP_PERIOD changed while maps run: a write in map 1
-                  without an apply leaves map 2 at 40 samples, 56 samples
-                  applied in map 2 hold from map 3, 20 samples applied in
-                  map 4 hold from map 5 with the snapshot count cut to 3, 40
-                  samples applied in map 7 hold from map 8, and all ten maps
-                  equal the model
-tb_capture        arm, trigger, a trigger during post-triggering (ignored),
-                  re-arm and a TRIGGER pin edge soon after: three offloaded
-                  frames equal the model record for record
-================  ============================================================
+===================  ============================================================
+Case                 Action and pass criterion
+===================  ============================================================
+tb_basic             four maps of both bands equal the model
+tb_stall             a 200-line capture frame is requested while maps flow and
+                     holds the video port for two map periods, every map and the
+                     capture frame equal the model
+tb_refused           capture requests starting or ending outside the frozen
+                     window are refused with IRQ_STATUS bit 4 and send nothing,
+                     the legal request that follows equals the model
+tb_reset_fe          front-end reset in map 1: the map in progress is dropped,
+                     ID answers right after the release, maps 0 to 2 after the
+                     restart equal the model
+tb_reset_bf          beamformer reset in map 1: map 1 is dropped, ID answers
+                     right after, later maps equal the model
+tb_bf_swap           beamformer resets shortly before, at and after the swaps of
+                     maps 1 to 3, only complete maps are sent
+tb_reset_mem         memory reset while capture records are written: the SDRAM
+                     is initialised again without violation, later maps and a
+                     new capture equal the model
+tb_reset_host        host reset inside a 200-line capture frame: the frame ends
+                     with FV and LV low, the next capture frame and later maps
+                     equal the model
+tb_reset_pin         RESET_N low for 20 µs inside a 200-line capture frame
+                     while maps flow: the checks of Section 4.4 pass, and maps 0
+                     to 2 after the release and a new capture frame equal the
+                     model
+tb_drift             drifting clocks with random phases, one run per listed
+                     seed: maps and a capture frame equal the model
+tb_grid              grid written and applied in map 1: maps 0 and 1 keep the old
+                     grid, map 2 on use the new one, all equal the model
+tb_band              band applies early in map 0, 60 periods before the start of
+                     map 2 and 5 periods before the start of map 3, each taking
+                     effect at that start: maps 1 to 6 are not sent, maps 0, 7
+                     and 8 equal the model
+tb_map_period        MAP_PERIOD changed while maps run: a write in map 1
+                     without an apply leaves map 2 at 40 samples, 56 samples
+                     applied in map 2 hold from map 3, 20 samples applied in
+                     map 4 hold from map 5 with the snapshot count cut to 3, 40
+                     samples applied in map 7 hold from map 8, and all ten maps
+                     equal the model
+tb_capture           arm, trigger, a trigger during post-triggering (ignored),
+                     re-arm and a TRIGGER pin edge soon after: three offloaded
+                     frames equal the model record for record
+tb_focus             full grid, source at 0.350 m: maps 0 to 4 focused at
+                     0.350 m, 1 m (applied at the apply point of map 1), 1 m
+                     again (applied just past that of map 2), infinity and
+                     0.5 m (applied inside map 3), none dropped, all equal the
+                     model
+tb_calibration       mismatched array with ideal tables: new tables applied at
+                     the apply point of map 2, tables and focus just past that
+                     of map 11, and a band 0 change inside map 21 with the
+                     tables loaded each break the history, maps 0, 1, 11, 21
+                     and 31 are sent and equal the model
+tb_calibration_mark  two tones, mismatched array: an unchanged weight and
+                     CALIBRATION rewritten with a focus change inside map 1 break
+                     no history, a weight changed and restored early in map 3
+                     breaks it once, a band 1 weight written in map 13 waits
+                     for its apply just past the apply point of map 15, and
+                     CALIBRATION 0 at the apply point of map 26 drops map 26,
+                     maps 0 to 3, 13 to 15 and 25 are sent and equal the model
+tb_full_scale        a tone in each band, together at the top level, with band 0
+                     weights at 4 − 2^−15 and band 1 weights at the corners of
+                     the format: both bands saturate, FE_SATURATION counts, no
+                     component wraps, the band 0 peak stays on the source
+tb_unity             calibration on with unity weights and focus 0: maps equal
+                     the model and the shipping model, header word 14 excepted
+===================  ============================================================
 
 4.4 RESET_N pulse
 -----------------

@@ -11,7 +11,7 @@ TB_JOBS        ?= 4
 TB_SEED        ?=
 
 TB_IMAGE       ?= upgrade
-TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_full_scale tb_unity
+TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_calibration_mark tb_full_scale tb_unity
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
                   tb_capture $(TB_UPGRADE_CASES)
@@ -36,7 +36,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-model-check tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -119,7 +119,10 @@ $(TB_BUILD)/%/staged: tb-model FORCE
 	  $(TB_MODEL_BUILD)/acam_model $(TB_BUILD)/$*/shipping/case --pdm $(TB_BUILD)/$*/pdm.bin \
 	    --events $(TB_BUILD)/$*/model_events.txt --out $(TB_BUILD)/$*/shipping > $(TB_BUILD)/$*/shipping/model.log 2>&1 || \
 	    { cat $(TB_BUILD)/$*/shipping/model.log; exit 1; }; \
-	  if cmp -s $(TB_BUILD)/$*/maps.hex $(TB_BUILD)/$*/shipping/maps.hex; then \
+	  for image in . shipping; do \
+	    awk '/^# map/ { word = 0; print; next } { print (word++ == 14 ? "word 14" : $$0) }' \
+	      $(TB_BUILD)/$*/$$image/maps.hex > $(TB_BUILD)/$*/$$image/maps-no14.hex; done; \
+	  if cmp -s $(TB_BUILD)/$*/maps-no14.hex $(TB_BUILD)/$*/shipping/maps-no14.hex; then \
 	    echo "equal, $$(grep -c '^# map' $(TB_BUILD)/$*/maps.hex) map records" > $(TB_BUILD)/$*/shipping/compare.txt; \
 	  else echo "differ" > $(TB_BUILD)/$*/shipping/compare.txt; fi; \
 	  echo "  upgrade and shipping model maps: $$(cat $(TB_BUILD)/$*/shipping/compare.txt)"; fi
@@ -142,13 +145,23 @@ $(TB_DRIFT_RESULTS): $(TB_BUILD)/tb_drift/seed-%/result: $(TB_BUILD)/tb_drift/st
 	grep -h -E "seed|^RESULT" $(@D)/tb.log | sed 's/^/  /'
 	cat $@
 
-tb-short: $(TB_SHORT_RESULTS)
+# Model alone against the expectations that the cases state from the
+# specification, so a case that no longer tests what it says fails here
+# before any RTL runs.
+$(TB_BUILD)/model-check.summary: $(TB_SHORT_CASES:%=$(TB_BUILD)/%/staged) tb/top/model_check.py
+	$(PYTHON) tb/top/model_check.py $(TB_SHORT_CASES:%=$(TB_BUILD)/%) > $@ || true
+
+tb-model-check: $(TB_BUILD)/model-check.summary
+	@cat $<
+	@! grep -qv '^PASS' $<
+
+tb-short: $(TB_BUILD)/model-check.summary $(TB_SHORT_RESULTS)
 	@{ cat $^ /dev/null; $(if $(TB_SEED_MISSING),echo "$(TB_SEED_MISSING)";) } > $(TB_BUILD)/short.summary
 	@cat $(TB_BUILD)/short.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/short.summary
 
 # The upgrade cases alone, which the planted faults of the upgrade logic use
-tb-upgrade: $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)
+tb-upgrade: $(TB_BUILD)/model-check.summary $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)
 	@cat $^ > $(TB_BUILD)/upgrade.summary
 	@cat $(TB_BUILD)/upgrade.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/upgrade.summary
