@@ -455,34 +455,65 @@ prints the simulated time, the wall time, the capture records written and
 the frames received at that interval, so a run that is stopped shows how
 far it got.
 
+4.6 Calibration procedure
+-------------------------
+
+``make tb-cal-procedure`` runs the calibration procedure of the ACAM
+Interface Specification, Section 9, through the testbench. The reference
+capture case ``tb_cal_capture`` has a mismatched array (``stim_mismatch``,
+seed 1) hear two tones at the reset band centres at −21 dBFS each from a
+source 1 m out on the array axis. It arms and triggers in one COMMAND
+write, freezes a window of 65,601 records and offloads 65,540 of them in
+four capture frames, 0.7 s of simulated time. ``calibration_procedure.py``
+takes the records from the frames as the host receives them
+(``received.bin``), checks that they are consecutive, at least 65,536 and
+below 8,192 in magnitude, and ``acam_calibrate`` computes the 256 weights.
+The imaging case ``tb_cal_image`` is then staged with those weights written
+in one SPI burst in map 1, followed by CALIBRATION 1 and an apply, and
+images the same array from a new direction. The run passes when both cases
+pass against the model and the weights from the RTL frames equal those from
+the model frames word for word.
+
+``make tb-cal-procedure-model`` runs the host steps on the model alone. It
+also compares the weights from the model frames with the inverse of the
+drawn mismatch at the band centres, which they must match within 0.05 dB
+and 0.3°. In the run of Section 7 they differ by at most 0.0016 dB and
+0.011°, and with the reference source given at 0.5 m instead of 1 m they
+differ by 0.81 dB and 42°, which fails.
+
 5. Targets
 ==========
 
 The make targets of the testbench are listed below. Outputs and logs go to
 ``build/tb/``.
 
-===============  =============================================================
-Target           Runs
-===============  =============================================================
-tb-short         the short cases, the drift case once per listed seed; fails
-                 when ``rtl/top/acam_top.sv`` is absent or no seed is listed
-tb-full          ``tb_full``, and reports the simulated map period
-tb-capture-full  ``tb_capture_full``, and reports the rates of Section 4.5
-tb-drift-fresh   the drift case with fresh seeds, each printed
-tb-sdram-sweep   ``tb_basic`` at seven read returns of the SDRAM model
-                 (Section 3.3), fails if a point inside the limits fails or
-                 one outside them passes
-tb-selftest      the SDRAM and video checks on hand-made bad inputs, each of
-                 which must be flagged, and one legal sequence that must not
-tb-coverage      the short cases on a line-coverage build, and the RTL line
-                 coverage per file; fails below 90%
-tb-standin       the agents against a small stand-in top level: PDM
-                 loop-back through video frames, register read-back, an
-                 SDRAM write and read exerciser
-tb-replay        the harness comparisons, with the stand-in replaying the
-                 model frames, once clean and once with one bit inverted,
-                 which must fail
-===============  =============================================================
+======================  =============================================================
+Target                  Runs
+======================  =============================================================
+tb-short                the short cases, the drift case once per listed seed; fails
+                        when ``rtl/top/acam_top.sv`` is absent or no seed is listed
+tb-full                 ``tb_full``, and reports the simulated map period
+tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
+tb-model-check          the model alone against the expectations of the short cases
+                        (Section 4.2), also part of tb-short
+tb-cal-procedure        the calibration procedure through the RTL (Section 4.6),
+                        outside CI
+tb-cal-procedure-model  the host steps of the procedure on the model alone
+tb-drift-fresh          the drift case with fresh seeds, each printed
+tb-sdram-sweep          ``tb_basic`` at seven read returns of the SDRAM model
+                        (Section 3.3), fails if a point inside the limits fails or
+                        one outside them passes
+tb-selftest             the SDRAM and video checks on hand-made bad inputs, each of
+                        which must be flagged, and one legal sequence that must not
+tb-coverage             the short cases on a line-coverage build, and the RTL line
+                        coverage per file; fails below 90%
+tb-standin              the agents against a small stand-in top level: PDM
+                        loop-back through video frames, register read-back, an
+                        SDRAM write and read exerciser
+tb-replay               the harness comparisons, with the stand-in replaying the
+                        model frames, once clean and once with one bit inverted,
+                        which must fail
+======================  =============================================================
 
 6. Limits
 =========

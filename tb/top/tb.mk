@@ -36,7 +36,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-model-check tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -82,28 +82,31 @@ tb-model:
 # Case runs
 # ============================================================================
 
+# A case folder, or the generated one that TB_SOURCE_<case> names
+tb_case_source = $(or $(TB_SOURCE_$(1)),tests/cases/$(1))
+
 # Stage the case, then make its stimulus and the model expectations, once
 # with the case events and once without its domain resets. The model takes a
 # RESET_N pulse (R) as all four soft-reset bits set, because the harness
 # loads the case again after the pulse and a later write releases them.
 $(TB_BUILD)/%/staged: tb-model FORCE
 	rm -rf $(TB_BUILD)/$* && mkdir -p $(TB_BUILD)/$*/clean/case
-	cp tests/cases/$*/case.cfg $(TB_BUILD)/$*/
+	cp $(call tb_case_source,$*)/case.cfg $(TB_BUILD)/$*/
 	grep -qiE '^[[:space:]]*image[[:space:]]*=' $(TB_BUILD)/$*/case.cfg || echo "image = $(TB_IMAGE)" >> $(TB_BUILD)/$*/case.cfg
 	touch $(TB_BUILD)/$*/model_events.txt
-	if [ -f tests/cases/$*/events.txt ]; then \
-	  cp tests/cases/$*/events.txt $(TB_BUILD)/$*/; \
-	  sed -E 's/^([[:space:]]*[0-9]+)[[:space:]]+R[[:space:]].*/\1 W 0x0003 15/' tests/cases/$*/events.txt \
+	if [ -f $(call tb_case_source,$*)/events.txt ]; then \
+	  cp $(call tb_case_source,$*)/events.txt $(TB_BUILD)/$*/; \
+	  sed -E 's/^([[:space:]]*[0-9]+)[[:space:]]+R[[:space:]].*/\1 W 0x0003 15/' $(call tb_case_source,$*)/events.txt \
 	    > $(TB_BUILD)/$*/model_events.txt; \
 	  $(PYTHON) tb/top/expand_events.py $(TB_BUILD)/$*/model_events.txt $(TB_BUILD)/$*/model_events.txt; fi
-	grep -v '^#' $(or $(wildcard tests/cases/$*/geometry.csv),$(TB_GEOMETRY)) > $(TB_BUILD)/$*/geometry.csv
+	grep -v '^#' $(or $(wildcard $(call tb_case_source,$*)/geometry.csv),$(TB_GEOMETRY)) > $(TB_BUILD)/$*/geometry.csv
 	weights=$$(sed -n -E 's/^[[:space:]]*tb_weights[[:space:]]*=[[:space:]]*([a-z]+).*/\1/Ip' $(TB_BUILD)/$*/case.cfg); \
 	$(TB_MODEL_BUILD)/acam_stimulus $(TB_BUILD)/$* $${weights:+--weights $$weights $(TB_BUILD)/$*/weights.cfg} \
 	  > $(TB_BUILD)/$*/stimulus.log 2>&1 || { cat $(TB_BUILD)/$*/stimulus.log; exit 1; }; \
 	if [ -n "$$weights" ]; then cat $(TB_BUILD)/$*/weights.cfg >> $(TB_BUILD)/$*/case.cfg; fi
 	cp $(TB_BUILD)/$*/case.cfg $(TB_BUILD)/$*/geometry.csv $(TB_BUILD)/$*/clean/case/
-	if [ -f tests/cases/$*/events.txt ]; then \
-	  grep -v -E '^[[:space:]]*[0-9]+[[:space:]]+(W[[:space:]]+(0x0*3|3)|R)[[:space:]]' tests/cases/$*/events.txt \
+	if [ -f $(call tb_case_source,$*)/events.txt ]; then \
+	  grep -v -E '^[[:space:]]*[0-9]+[[:space:]]+(W[[:space:]]+(0x0*3|3)|R)[[:space:]]' $(call tb_case_source,$*)/events.txt \
 	    > $(TB_BUILD)/$*/clean/case/events.txt; \
 	  $(PYTHON) tb/top/expand_events.py $(TB_BUILD)/$*/clean/case/events.txt $(TB_BUILD)/$*/clean/case/events.txt; fi
 	$(TB_MODEL_BUILD)/acam_model $(TB_BUILD)/$* --events $(TB_BUILD)/$*/model_events.txt --out $(TB_BUILD)/$* \
@@ -195,6 +198,56 @@ tb-capture-full: $(TB_BUILD)/tb_capture_full/result
 	@grep -h "^RESULT" $(TB_BUILD)/tb_capture_full/tb.log
 	@cat $<
 	@grep -q '^PASS' $<
+
+# ============================================================================
+# Calibration procedure end to end
+# ============================================================================
+
+# The reference capture is offloaded through capture frames, the weights are
+# computed from the frames as the host receives them, and the imaging case is
+# staged with those weights loaded by one SPI burst. The model path runs the
+# host steps on the model's frames; the RTL path runs both cases in the
+# testbench and requires the same weights from the RTL's frames.
+TB_CAL_BUILD     := $(TB_BUILD)/cal
+TB_CAL_REFERENCE ?= 0,0,1.0
+TB_SOURCE_tb_cal_image = $(TB_CAL_BUILD)/tb_cal_image
+TB_CAL_HOST      := $(PYTHON) tb/top/calibration_procedure.py
+
+define tb_cal_weights
+	mkdir -p $(TB_CAL_BUILD)/$(2)
+	$(TB_CAL_HOST) captures $(1) $(TB_CAL_BUILD)/$(2)/capture.hex
+	$(TB_MODEL_BUILD)/acam_calibrate $(TB_CAL_BUILD)/$(2)/capture.hex $(TB_BUILD)/tb_cal_capture/geometry.csv \
+	  --source $(TB_CAL_REFERENCE) --out $(TB_CAL_BUILD)/$(2)/weights.cfg
+endef
+
+define tb_cal_image_source
+	rm -rf $(TB_SOURCE_tb_cal_image) && mkdir -p $(TB_SOURCE_tb_cal_image)
+	cp tests/cases/tb_cal_image/case.cfg $(TB_SOURCE_tb_cal_image)/
+	$(TB_CAL_HOST) events $(1) tests/cases/tb_cal_image/events.txt $(TB_SOURCE_tb_cal_image)/events.txt \
+	  --period $$(sed -n -E 's/^tb_weights_period[[:space:]]*=[[:space:]]*([0-9]+).*/\1/p' tests/cases/tb_cal_image/case.cfg)
+endef
+
+tb-cal-procedure-model: tb-model
+	$(MAKE) $(TB_BUILD)/tb_cal_capture/staged
+	$(call tb_cal_weights,$(TB_BUILD)/tb_cal_capture/frames.bin,model)
+	mkdir -p $(TB_CAL_BUILD)/ideal
+	cp tests/cases/tb_cal_image/case.cfg $(TB_BUILD)/tb_cal_capture/geometry.csv $(TB_CAL_BUILD)/ideal/
+	$(TB_MODEL_BUILD)/acam_stimulus $(TB_CAL_BUILD)/ideal --weights ideal $(TB_CAL_BUILD)/ideal/weights.cfg \
+	  > $(TB_CAL_BUILD)/ideal/stimulus.log
+	$(TB_CAL_HOST) compare $(TB_CAL_BUILD)/model/weights.cfg $(TB_CAL_BUILD)/ideal/weights.cfg
+	$(call tb_cal_image_source,$(TB_CAL_BUILD)/model/weights.cfg)
+	$(MAKE) $(TB_BUILD)/tb_cal_image/staged
+	$(PYTHON) tb/top/model_check.py $(TB_BUILD)/tb_cal_capture $(TB_BUILD)/tb_cal_image
+
+# About 0.7 s of simulated time for the capture, so outside CI
+tb-cal-procedure: tb-cal-procedure-model $(TB_BUILD)/obj/Vacam_top
+	$(MAKE) $(TB_BUILD)/tb_cal_capture/result
+	grep -q '^PASS' $(TB_BUILD)/tb_cal_capture/result
+	$(call tb_cal_weights,$(TB_BUILD)/tb_cal_capture/received.bin,rtl)
+	$(TB_CAL_HOST) compare --exact $(TB_CAL_BUILD)/rtl/weights.cfg $(TB_CAL_BUILD)/model/weights.cfg
+	$(call tb_cal_image_source,$(TB_CAL_BUILD)/rtl/weights.cfg)
+	$(MAKE) $(TB_BUILD)/tb_cal_image/result
+	grep -q '^PASS' $(TB_BUILD)/tb_cal_image/result
 
 # ============================================================================
 # Line coverage of the RTL over the short cases

@@ -914,6 +914,13 @@ int Harness::run()
     if (mic_->exhausted() && !options_.standin) check_.fail("stimulus exhausted", end, "pdm.bin too short for the case");
     if (anchor_time_ == NEVER) check_.fail("no PDM restart", end, "period 0 of the case never started");
 
+    // Complete frames as the host received them, laid out like the model's frames.bin
+    std::ofstream received(options_.work_dir + "/received.bin", std::ios::binary);
+    for (const VideoFrame& frame : video_->frames())
+        if (!frame.aborted && frame.kind != VideoFrame::UNKNOWN)
+            received.write(reinterpret_cast<const char*>(frame.bytes.data()), std::streamsize(frame.bytes.size()));
+    if (!received) check_.fail("received frames", end, "cannot write received.bin");
+
     return options_.standin ? check_standin() : check_case();
 }
 
