@@ -30,6 +30,28 @@ acceptance-tool:
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(TOOL)
 
 # ============================================================================
+# Runs
+# ============================================================================
+
+# Each run has its settings and the pass count it needs. The runs with the
+# feature off are the comparison for the run above them and need no count.
+ACCEPTANCE_RUNS ?= far-shipping far-upgrade near-focus near-off mismatch-calibrated mismatch-off
+
+RUN_far-shipping        := --variant shipping
+RUN_far-upgrade         := --variant upgrade --unity
+RUN_near-focus          := --variant upgrade --range 0.35,1.0 --focus
+RUN_near-off            := --variant upgrade --range 0.35,1.0
+RUN_mismatch-calibrated := --variant upgrade --mismatch 1 --calibrate
+RUN_mismatch-off        := --variant upgrade --mismatch 1
+
+REQUIRE_far-shipping        := 200
+REQUIRE_far-upgrade         := 200
+REQUIRE_near-focus          := 190
+REQUIRE_near-off            := 0
+REQUIRE_mismatch-calibrated := 190
+REQUIRE_mismatch-off        := 0
+
+# ============================================================================
 # Shards and merge
 # ============================================================================
 
@@ -37,15 +59,34 @@ acceptance-tool:
 # whether or not make was given -j.
 acceptance: acceptance-inputs acceptance-tool
 	mkdir -p $(RUN_DIR)
-	rm -f $(RUN_DIR)/shard_*.csv $(RUN_DIR)/results.csv $(RUN_DIR)/misses.csv
+	rm -f $(RUN_DIR)/summary.txt
+	status=0; \
+	$(foreach run,$(ACCEPTANCE_RUNS),$(call acceptance_run,$(run))) \
+	if [ -f $(RUN_DIR)/far-shipping/results.csv ] && [ -f $(RUN_DIR)/far-upgrade/results.csv ]; then \
+	    if cmp -s $(RUN_DIR)/far-shipping/results.csv $(RUN_DIR)/far-upgrade/results.csv; then \
+	        echo "far field: upgrade with unity tables equal to the shipping image, every position" | tee -a $(RUN_DIR)/summary.txt; \
+	    else echo "far field: upgrade results differ from the shipping image" | tee -a $(RUN_DIR)/summary.txt; status=1; fi; \
+	fi; \
+	exit $$status
+
+define acceptance_run
+	mkdir -p $(RUN_DIR)/$(1); \
+	rm -f $(RUN_DIR)/$(1)/shard_*.csv $(RUN_DIR)/$(1)/results.csv $(RUN_DIR)/$(1)/misses.csv; \
 	pids=""; \
 	for k in $(SHARD_IDS); do \
-	    $(TOOL) --positions $(POSITIONS) --geometry $(GEOMETRY) --shard $$k/$(SHARDS) \
-	        --output $(RUN_DIR)/shard_$$k.csv > $(RUN_DIR)/shard_$$k.log 2>&1 & \
+	    $(TOOL) --positions $(POSITIONS) --geometry $(GEOMETRY) --shard $$k/$(SHARDS) $(RUN_$(1)) \
+	        --output $(RUN_DIR)/$(1)/shard_$$k.csv > $(RUN_DIR)/$(1)/shard_$$k.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then grep -h acam_acceptance $(RUN_DIR)/shard_*.log; exit 1; fi
-	$(TOOL) --merge --output $(RUN_DIR)/results.csv --misses $(RUN_DIR)/misses.csv \
-	    $(SHARD_IDS:%=$(RUN_DIR)/shard_%.csv) | tee $(RUN_DIR)/summary.txt; \
-	exit $${PIPESTATUS[0]}
+	shards=0; for pid in $$pids; do wait $$pid || shards=1; done; \
+	if [ $$shards -ne 0 ]; then grep -h acam_acceptance $(RUN_DIR)/$(1)/shard_*.log; \
+	    echo "$(1): FAIL, a shard stopped" | tee -a $(RUN_DIR)/summary.txt; status=1; \
+	else \
+	    $(TOOL) --merge --output $(RUN_DIR)/$(1)/results.csv --misses $(RUN_DIR)/$(1)/misses.csv \
+	        --require $(REQUIRE_$(1)) $(SHARD_IDS:%=$(RUN_DIR)/$(1)/shard_%.csv) > $(RUN_DIR)/$(1)/summary.txt; \
+	    merged=$$?; \
+	    echo "$(1) ($(RUN_$(1))): $$(grep -h '^acceptance:' $(RUN_DIR)/$(1)/summary.txt | tr '\n' ' ')" \
+	        | tee -a $(RUN_DIR)/summary.txt; \
+	    [ $$merged -eq 0 ] || status=1; \
+	fi;
+endef

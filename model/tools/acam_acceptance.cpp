@@ -3,6 +3,7 @@
 // ============================================================================
 
 #include "acam/beamformer.h"
+#include "acam/calibration.h"
 #include "acam/image.h"
 #include "acam/registers.h"
 #include "acam/stimulus.h"
@@ -140,6 +141,91 @@ std::vector<Position> load_positions(const std::string& path)
 }
 
 // ============================================================================
+// Run settings
+// ============================================================================
+
+struct RunSettings {
+    acam::Variant       variant   = acam::Variant::shipping;
+    bool                unity     = false;    // CALIBRATION 1 with unity weights
+    std::vector<double> ranges;               // metres, by position index; none for far field
+    bool                focus     = false;    // FOCUS_CURVATURE at the source range
+    bool                mismatch  = false;
+    uint64_t            mismatch_seed = acam::kMismatchSeed;
+    bool                calibrate = false;    // tables from a reference capture
+};
+
+// FOCUS_CURVATURE of a focus distance, before the limit of the register
+uint32_t focus_word(double range)
+{
+    const double h = acam::kSoundSpeed / (2.0 * range * acam::kBasebandRate);
+    return static_cast<uint32_t>(std::lround(h * 1048576.0));
+}
+
+// ============================================================================
+// Reference capture and tables
+// ============================================================================
+
+// The calibration procedure on the model: two tones at the band centres from
+// 1 m on the array axis, one arm and trigger, 65,537 records frozen, weights
+// from the window. Imaging is off during the capture, because the tables do
+// not depend on maps.
+constexpr double   kReferenceRange   = 1.0;
+constexpr double   kReferenceLevel   = -21.0;
+constexpr double   kReferenceNoise   = -65.0;
+constexpr uint64_t kReferenceSeed    = 77;
+constexpr uint32_t kReferenceRecords = 65536;
+constexpr uint32_t kReferenceArm     = 1250;    // input sample of the arm
+
+std::array<int32_t, acam::kWeightWords> reference_tables(const acam::Geometry& geometry, const uint32_t* freq,
+                                                         uint64_t mismatch_seed)
+{
+    acam::StimulusSettings settings;
+    settings.frequency = acam::band_centre(freq[0]);
+    settings.more_tones.assign(1, acam::band_centre(freq[1]));
+    settings.range = kReferenceRange;
+    settings.level = kReferenceLevel;
+    settings.mic_noise = kReferenceNoise;
+    settings.seed = kReferenceSeed;
+    settings.mismatch = true;
+    settings.mismatch_seed = mismatch_seed;
+    settings.periods = uint64_t(kReferenceArm + kReferenceRecords + 64) * 24;
+    acam::Stimulus stimulus(settings, geometry);
+
+    acam::Registers registers;
+    registers.variant = acam::Variant::upgrade;
+    registers.band0_freq = freq[0];
+    registers.band1_freq = freq[1];
+    registers.control = 0x2;
+    registers.capture_post = kReferenceRecords;
+    for (int mic = 0; mic < acam::kMics; ++mic) {
+        registers.gx[mic] = acam::geometry_register(geometry.x[mic]);
+        registers.gy[mic] = acam::geometry_register(geometry.y[mic]);
+    }
+    acam::Image image(registers);
+    const uint64_t arm_period = uint64_t(kReferenceArm) * 24 + 12;
+    while (image.pdm_index() < settings.periods && image.capture().state() != acam::CaptureState::frozen) {
+        if (image.pdm_index() == arm_period)
+            image.command(0x6);
+        image.push_pdm(stimulus.next());
+    }
+    if (stimulus.overloaded())
+        throw std::runtime_error("reference capture: modulator overload");
+    if (image.capture().state() != acam::CaptureState::frozen)
+        throw std::runtime_error("reference capture: window not frozen");
+
+    acam::ReferenceSource source;
+    source.far_field = false;
+    source.z = kReferenceRange;
+    const bool bands[acam::kBands] = {true, true};
+    const auto result =
+        acam::calibrate_array(image.captures(), geometry.x.data(), geometry.y.data(), source, freq, bands);
+    if (!result.faulty.empty())
+        throw std::runtime_error("reference capture: microphone " + std::to_string(result.faulty[0].first) +
+                                 " reported faulty");
+    return result.words;
+}
+
+// ============================================================================
 // One position
 // ============================================================================
 
@@ -157,6 +243,7 @@ struct Result {
     uint32_t    map_saturations   = 0;
     uint64_t    front_saturations = 0;
     double      modulator_peak    = 0.0;
+    double      level             = 0.0;    // dBFS as run
     std::string cause;
 };
 
@@ -187,15 +274,30 @@ std::string classify(const Result& result, const acam::ImagingSet& set)
     return cause;
 }
 
-Result run_position(const Position& position, const acam::Geometry& geometry)
+Result run_position(const Position& position, const acam::Geometry& geometry, const RunSettings& run)
 {
     // Registers at reset, bands and geometry from the position
     acam::Registers registers;
+    registers.variant = run.variant;
     registers.band0_freq = position.freq_word[0];
     registers.band1_freq = position.freq_word[1];
     for (int mic = 0; mic < acam::kMics; ++mic) {
         registers.gx[mic] = acam::geometry_register(geometry.x[mic]);
         registers.gy[mic] = acam::geometry_register(geometry.y[mic]);
+    }
+    const double range = run.ranges.empty() ? 0.0 : run.ranges[size_t(position.index) % run.ranges.size()];
+    if (run.focus && range > 0.0)
+        registers.focus_curvature = focus_word(range);
+    if (run.unity)
+        registers.calibration = 1;
+    if (run.calibrate) {
+        // One table per frequency plan, kept for the positions that share it
+        static std::map<std::pair<uint32_t, uint32_t>, std::array<int32_t, acam::kWeightWords>> tables;
+        const auto plan = std::make_pair(position.freq_word[0], position.freq_word[1]);
+        if (!tables.count(plan))
+            tables[plan] = reference_tables(geometry, position.freq_word, run.mismatch_seed);
+        std::copy(tables[plan].begin(), tables[plan].end(), registers.cal_weight);
+        registers.calibration = 1;
     }
 
     acam::StimulusSettings settings;
@@ -208,6 +310,17 @@ Result run_position(const Position& position, const acam::Geometry& geometry)
     settings.level = position.level;
     settings.mic_noise = position.mic_noise;
     settings.seed = position.seed;
+    settings.range = range;
+    settings.mismatch = run.mismatch;
+    settings.mismatch_seed = run.mismatch_seed;
+    acam::check_stimulus(settings);
+
+    // A near source or a loud microphone lowers the level to keep the largest
+    // channel within the top level of the modulator
+    const double top = acam::top_level(settings.source);
+    const double peak_gain = acam::Stimulus(settings, geometry).peak_gain_db();
+    if (settings.level + peak_gain > top)
+        settings.level = top - peak_gain;
 
     // First valid map
     const acam::ImagingSet set = acam::limit_imaging(registers);
@@ -230,6 +343,7 @@ Result run_position(const Position& position, const acam::Geometry& geometry)
     }
 
     Result result;
+    result.level = settings.level;
     result.modulator_peak = stimulus.peak_state();
     result.front_saturations = image.droop_saturations() + image.band_saturations();
     if (stimulus.overloaded())
@@ -291,7 +405,7 @@ std::string result_line(const Position& position, const Result& result)
                   "%d,%.6f,%.6f,%d,%s,%.1f,%.1f,%d,%d,%d,%d,%d,%d,%u,%u,%.2f,%.2f,%u,%llu,%.3f,%s",
                   position.index, position.u, position.v, position.band,
                   position.source == acam::SourceType::tone ? "tone" : "noise", frequency,
-                  position.level, result.true_row, result.true_col, result.peak_row,
+                  result.level, result.true_row, result.true_col, result.peak_row,
                   result.peak_col, result.distance, result.pass ? 1 : 0, result.peak_word,
                   result.true_word, result.true_drop, result.contrast, result.map_saturations,
                   static_cast<unsigned long long>(result.front_saturations),
@@ -300,7 +414,7 @@ std::string result_line(const Position& position, const Result& result)
 }
 
 int run_shard(const std::string& positions_path, const std::string& geometry_path, int shard,
-              int shards, const std::string& output_path)
+              int shards, const std::string& output_path, const RunSettings& run)
 {
     const auto positions = load_positions(positions_path);
     const auto geometry = acam::load_geometry(geometry_path);
@@ -312,7 +426,7 @@ int run_shard(const std::string& positions_path, const std::string& geometry_pat
     for (const auto& position : positions) {
         if (position.index % shards != shard)
             continue;
-        const Result result = run_position(position, geometry);
+        const Result result = run_position(position, geometry, run);
         output << result_line(position, result) << "\n";
         output.flush();
         std::printf("position %3d  true (%2d, %2d)  peak (%2d, %2d)  distance %d  %s\n",
@@ -325,7 +439,7 @@ int run_shard(const std::string& positions_path, const std::string& geometry_pat
 }
 
 int merge(const std::vector<std::string>& inputs, const std::string& output_path,
-          const std::string& misses_path)
+          const std::string& misses_path, int required)
 {
     std::map<int, std::string> lines;
     int passed = 0;
@@ -382,9 +496,8 @@ int merge(const std::vector<std::string>& inputs, const std::string& output_path
     for (const auto& [index, line] : lines)
         if (split(line)[12] != "1")
             std::printf("miss: %s\n", line.c_str());
-    const bool accepted = complete && fraction >= kRequiredFraction;
-    std::printf("acceptance: %s (required %.0f %%)\n", accepted ? "PASS" : "FAIL",
-                100.0 * kRequiredFraction);
+    const bool accepted = complete && passed >= required;
+    std::printf("acceptance: %s (required %d of %d)\n", accepted ? "PASS" : "FAIL", required, kPositions);
     return accepted ? 0 : 1;
 }
 
@@ -393,7 +506,9 @@ int usage()
     std::fprintf(stderr,
                  "usage: acam_acceptance --positions FILE --geometry FILE --shard K/N "
                  "--output FILE\n"
-                 "       acam_acceptance --merge --output FILE --misses FILE SHARD_FILE...\n");
+                 "       acam_acceptance --merge --output FILE --misses FILE [--require N] SHARD_FILE...\n"
+                 "  run settings: --variant shipping|upgrade, --unity, --range R[,R...], --focus,\n"
+                 "  --mismatch SEED, --calibrate\n");
     return 2;
 }
 
@@ -404,6 +519,8 @@ int main(int argc, char** argv)
     std::string positions_path, geometry_path, output_path, misses_path;
     int shard = 0, shards = 1;
     bool merging = false;
+    int required = int(std::ceil(kRequiredFraction * kPositions));
+    RunSettings run;
     std::vector<std::string> inputs;
     for (int index = 1; index < argc; ++index) {
         const std::string argument = argv[index];
@@ -422,6 +539,25 @@ int main(int argc, char** argv)
                 return usage();
         } else if (argument == "--merge") {
             merging = true;
+        } else if (argument == "--require" && has_value) {
+            required = std::atoi(argv[++index]);
+        } else if (argument == "--variant" && has_value) {
+            const std::string variant = argv[++index];
+            if (variant != "shipping" && variant != "upgrade")
+                return usage();
+            run.variant = variant == "upgrade" ? acam::Variant::upgrade : acam::Variant::shipping;
+        } else if (argument == "--unity") {
+            run.unity = true;
+        } else if (argument == "--range" && has_value) {
+            for (const auto& field : split(argv[++index]))
+                run.ranges.push_back(number(field, "--range"));
+        } else if (argument == "--focus") {
+            run.focus = true;
+        } else if (argument == "--mismatch" && has_value) {
+            run.mismatch = true;
+            run.mismatch_seed = std::stoull(argv[++index]);
+        } else if (argument == "--calibrate") {
+            run.calibrate = true;
         } else if (merging && !argument.empty() && argument[0] != '-') {
             inputs.push_back(argument);
         } else {
@@ -433,11 +569,17 @@ int main(int argc, char** argv)
         if (merging) {
             if (output_path.empty() || misses_path.empty() || inputs.empty())
                 return usage();
-            return merge(inputs, output_path, misses_path);
+            return merge(inputs, output_path, misses_path, required);
         }
         if (positions_path.empty() || geometry_path.empty() || output_path.empty())
             return usage();
-        return run_shard(positions_path, geometry_path, shard, shards, output_path);
+        if (run.variant == acam::Variant::shipping && (run.unity || run.focus || run.calibrate))
+            throw std::runtime_error("the shipping image has no focus or calibration");
+        if ((run.unity && run.calibrate) || (run.calibrate && !run.mismatch))
+            throw std::runtime_error("--calibrate needs --mismatch and excludes --unity");
+        if (run.focus && run.ranges.empty())
+            throw std::runtime_error("--focus needs --range");
+        return run_shard(positions_path, geometry_path, shard, shards, output_path, run);
     } catch (const std::exception& error) {
         std::fprintf(stderr, "acam_acceptance: %s\n", error.what());
         return 1;
