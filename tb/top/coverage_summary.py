@@ -3,12 +3,13 @@
 # coverage_summary.py   RTL line coverage from an lcov file
 # ============================================================================
 
+import pathlib
 import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: coverage_summary.py FILE.info PREFIX MINIMUM")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: coverage_summary.py FILE.info PREFIX MINIMUM [FILES.f]")
     info_path, prefix, minimum = sys.argv[1], sys.argv[2], float(sys.argv[3])
 
     # Lines per source file under the prefix
@@ -40,6 +41,23 @@ def main():
         print(f"{path:60s} {len(lines):7d} {hit:7d} {100.0 * hit / len(lines):6.1f}%")
     percent = 100.0 * covered / total
     print(f"{'Total':60s} {total:7d} {covered:7d} {percent:6.1f}%")
+
+    # Every design file of the build must appear, so that a new file that no
+    # case reaches is counted rather than left out. A file without a single
+    # coverable line (types only) is listed and needs no lines.
+    missing = []
+    if len(sys.argv) == 5:
+        listed = [line.strip() for line in pathlib.Path(sys.argv[4]).read_text().splitlines()
+                  if line.strip().startswith(prefix + "/") and line.strip().endswith(".sv")]
+        for source in listed:
+            if not any(path == source or path.endswith("/" + source) for path in files):
+                text = pathlib.Path(source).read_text()
+                plain = "always" not in text and "assign" not in text and "initial" not in text
+                print(f"{source:60s} {'none':>7s}   {'no coverable line' if plain else 'NOT IN THE COVERAGE DATA'}")
+                if not plain:
+                    missing.append(source)
+    if missing:
+        sys.exit(f"FAIL coverage: {len(missing)} design files with logic have no coverage data")
 
     if percent < minimum:
         sys.exit(f"FAIL coverage: {percent:.1f}% of RTL lines, below {minimum:.0f}%")

@@ -268,7 +268,7 @@ $(TB_BUILD)/%/coverage.dat: $(TB_BUILD)/%/staged $(TB_BUILD)/cov/Vacam_top
 tb-coverage: $(TB_SHORT_CASES:%=$(TB_BUILD)/%/coverage.dat)
 	verilator_coverage --write $(TB_BUILD)/cov/merged.dat $^
 	verilator_coverage --write-info $(TB_BUILD)/cov/merged.info $(TB_BUILD)/cov/merged.dat
-	$(PYTHON) tb/top/coverage_summary.py $(TB_BUILD)/cov/merged.info rtl $(TB_COVERAGE_MIN)
+	$(PYTHON) tb/top/coverage_summary.py $(TB_BUILD)/cov/merged.info rtl $(TB_COVERAGE_MIN) $(TB_BUILD)/files.f
 
 # ============================================================================
 # Bring-up against the stand-in, and agent self-test
