@@ -558,6 +558,22 @@ tb_capture_full  pass    258,048 records, every rate within 1% of the budget
                          (runs/full-a71e957), 2.65 s simulated in 98 min
 ===============  ======  =====================================================
 
+The cases of the field upgrade and the calibration procedure were checked
+on the model alone (``make tb-model-check`` and ``make
+tb-cal-procedure-model``) at the commit that adds this paragraph, where
+the model has calibration and no focus term yet and the RTL has neither
+feature. All 19 short cases pass the model check, and the procedure's
+weights match the drawn mismatch within 0.0016 dB and 0.011°. The RTL runs
+of these cases wait for the upgrade RTL. On the RTL of that commit every
+case run as the upgrade image fails at the VERSION read (0x00010000 against
+0x00020000) and at the weight table read-back, because the register file is
+still that of the shipping image. The model check was seen to fail on three
+bad inputs: a wrong word 14 expectation in ``tb_calibration``, a weight
+rewrite in ``tb_calibration_mark`` that changes the stored value by one,
+which drops maps 2 and 3, and the shipping comparison applied to
+``tb_calibration_mark``, whose tables are not unity, which reports a
+difference.
+
 The new checks were each seen to fail on a bad input. With chip select
 falling 100 ns or 21 ns before rst_reg ends, the first frame after RESET_N
 is ignored and the ID check fails, while at 19 ns before the end the frame
