@@ -4,6 +4,7 @@
 # ============================================================================
 
 import pathlib
+import re
 import sys
 
 
@@ -43,8 +44,9 @@ def main():
     print(f"{'Total':60s} {total:7d} {covered:7d} {percent:6.1f}%")
 
     # Every design file of the build must appear, so that a new file that no
-    # case reaches is counted rather than left out. A file without a single
-    # coverable line (types only) is listed and needs no lines.
+    # case reaches is counted rather than left out. Line coverage counts only
+    # procedural code, so a file of types, instances and continuous
+    # assignments has no line to count and is listed as structural.
     missing = []
     if len(sys.argv) == 5:
         listed = [line.strip() for line in pathlib.Path(sys.argv[4]).read_text().splitlines()
@@ -52,8 +54,9 @@ def main():
         for source in listed:
             if not any(path == source or path.endswith("/" + source) for path in files):
                 text = pathlib.Path(source).read_text()
-                plain = "always" not in text and "assign" not in text and "initial" not in text
-                print(f"{source:60s} {'none':>7s}   {'no coverable line' if plain else 'NOT IN THE COVERAGE DATA'}")
+                code = re.sub(r"//.*", "", text)
+                plain = not re.search(r"\b(always\w*|initial|function|task)\b", code)
+                print(f"{source:60s} {'none':>7s}   {'structural' if plain else 'NOT IN THE COVERAGE DATA'}")
                 if not plain:
                     missing.append(source)
     if missing:
