@@ -506,7 +506,8 @@ tb-sdram-sweep          ``tb_basic`` at seven read returns of the SDRAM model
 tb-selftest             the SDRAM and video checks on hand-made bad inputs, each of
                         which must be flagged, and one legal sequence that must not
 tb-coverage             the short cases on a line-coverage build, and the RTL line
-                        coverage per file; fails below 90%
+                        coverage per file; fails below 90% and when a design
+                        file with procedural code has no line data
 tb-standin              the agents against a small stand-in top level: PDM
                         loop-back through video frames, register read-back, an
                         SDRAM write and read exerciser
@@ -585,6 +586,15 @@ next map start from the old period gives five maps that the model does not
 make in ``tb_map_period``. ``tb_reset_mem`` with the rate checks switched on
 fails them, because its capture stops for the reset, and ``tb-short`` fails
 when no drift seed is listed.
+
+The file list of the coverage build is that of the testbench, so every new
+RTL file is counted with the others. Line coverage counts only procedural
+code. A file of types, instances and continuous assignments therefore has
+no line data, and the summary lists it as structural, while a file with
+procedural code and no line data, such as a module that nothing
+instantiates, fails the run. On ``tb_basic`` alone nine files are
+structural (acam_pkg, ebr_512x36, acam_resets, dsp_multiplier, front_end,
+clock_forward, pdm_io, sdram_io and video_io), and the others reach 89.2%.
 
 The short cases reach 95.3% of the RTL lines (2,240 of 2,351) against the
 90% required. The files below 90% are listed below with what would reach
