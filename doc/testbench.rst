@@ -361,12 +361,12 @@ tb_calibration       mismatched array with ideal tables: new tables applied at
                      tables loaded each break the history, maps 0, 1, 11, 21
                      and 31 are sent and equal the model
 tb_calibration_mark  two tones, mismatched array: an unchanged weight and
-                     CALIBRATION rewritten with a focus change inside map 1 break
-                     no history, a weight changed and restored early in map 3
-                     breaks it once, a band 1 weight written in map 13 waits
-                     for its apply just past the apply point of map 15, and
-                     CALIBRATION 0 at the apply point of map 26 drops map 26,
-                     maps 0 to 3, 13 to 15 and 25 are sent and equal the model
+                     CALIBRATION rewritten with a focus change inside map 1
+                     break no history, a weight changed and restored early in
+                     map 3 breaks it once, a band 1 weight written in map 13
+                     waits for an apply, and with CALIBRATION 0 applied at the
+                     apply point of map 15 drops map 15, maps 0 to 3, 13 and
+                     14 are sent and equal the model
 tb_full_scale        a tone in each band, together at the top level, with band 0
                      weights at 4 − 2^−15 and band 1 weights at the corners of
                      the format: both bands saturate, FE_SATURATION counts, no
