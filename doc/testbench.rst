@@ -568,8 +568,11 @@ weights match the drawn mismatch within 0.0016 dB and 0.011°. The RTL runs
 of these cases wait for the upgrade RTL. On the RTL of that commit every
 case run as the upgrade image fails at the VERSION read (0x00010000 against
 0x00020000) and at the weight table read-back, because the register file is
-still that of the shipping image. The model check was seen to fail on three
-bad inputs: a wrong word 14 expectation in ``tb_calibration``, a weight
+still that of the shipping image. The reference capture case ``tb_cal_capture``
+passes on that RTL run as the shipping image, and the weights computed from
+the frames that the testbench received equal those from the model frames,
+all 256 words (runs/cal-procedure). The model check was seen to fail on
+three bad inputs: a wrong word 14 expectation in ``tb_calibration``, a weight
 rewrite in ``tb_calibration_mark`` that changes the stored value by one,
 which drops maps 2 and 3, and the shipping comparison applied to
 ``tb_calibration_mark``, whose tables are not unity, which reports a
