@@ -270,59 +270,110 @@ A run ends 500 µs after the last expected frame, after the last event, or
 when the stimulus runs out. It then reads the status and counter registers
 and prints them.
 
+A case can also state what the specification makes of it, in the keys
+below. ``tb/top/model_check.py`` checks them on the model output alone,
+before any RTL runs, so a case whose events no longer fall where its
+comment says fails even where the RTL would match the model. ``make
+tb-model-check`` runs this check on the short cases, and ``tb-short`` and
+``tb-upgrade`` include it.
+
+===========================  =================================================
+Key                          Model check (and harness check where marked)
+===========================  =================================================
+``tb_expect_valid``          numbers of the valid maps, in order, and no other
+``tb_expect_word14``         header word 14 of each valid map, in order
+``tb_expect_peak``           band, row and column of the peak, within one
+                             pixel on every valid map (harness too)
+``tb_expect_fe_saturation``  1 when the model counts front-end saturations,
+                             0 when it counts none (harness: FE_SATURATION
+                             not 0 when set)
+``tb_compare_image``         ``shipping``: the shipping model gives the same
+                             maps on the same stimulus and events, header
+                             word 14 excepted (harness fails the case
+                             otherwise)
+===========================  =================================================
+
 4.3 Short cases
 ---------------
 
 The short cases use an 8 × 6 grid, 4 snapshots spaced 8 samples and a map
 period of 40 samples (2.458 ms), set by registers on the product RTL. The
 first map starts 144 samples (8.85 ms) after the front-end reset, which sets
-most of the run length. The cases are listed below.
+most of the run length. The cases of the field upgrade use 2 snapshots and a
+map period of 16 samples, so a history break drops 9 maps and costs 144
+samples like the start. An apply in PDM period 192 · m_k + 10 or earlier
+takes effect at map k (ACAM Design Specification, Section 4.4), and these
+cases place applies at that period, two periods after it and inside a map.
+The cases are listed below.
 
-================  ============================================================
-Case              Action and pass criterion
-================  ============================================================
-tb_basic          four maps of both bands equal the model
-tb_stall          a 200-line capture frame is requested while maps flow and
-                  holds the video port for two map periods, every map and the
-                  capture frame equal the model
-tb_refused        capture requests starting or ending outside the frozen
-                  window are refused with IRQ_STATUS bit 4 and send nothing,
-                  the legal request that follows equals the model
-tb_reset_fe       front-end reset in map 1: the map in progress is dropped,
-                  ID answers right after the release, maps 0 to 2 after the
-                  restart equal the model
-tb_reset_bf       beamformer reset in map 1: map 1 is dropped, ID answers
-                  right after, later maps equal the model
-tb_bf_swap        beamformer resets shortly before, at and after the swaps of
-                  maps 1 to 3, only complete maps are sent
-tb_reset_mem      memory reset while capture records are written: the SDRAM
-                  is initialised again without violation, later maps and a
-                  new capture equal the model
-tb_reset_host     host reset inside a 200-line capture frame: the frame ends
-                  with FV and LV low, the next capture frame and later maps
-                  equal the model
-tb_reset_pin      RESET_N low for 20 µs inside a 200-line capture frame
-                  while maps flow: the checks of Section 4.4 pass, and maps 0
-                  to 2 after the release and a new capture frame equal the
-                  model
-tb_drift          drifting clocks with random phases, one run per listed
-                  seed: maps and a capture frame equal the model
-tb_grid           grid written and applied in map 1: maps 0 and 1 keep the old
-                  grid, map 2 on use the new one, all equal the model
-tb_band           band applies early in map 0, 60 periods before the start of
-                  map 2 and 5 periods before the start of map 3, each taking
-                  effect at that start: maps 1 to 6 are not sent, maps 0, 7
-                  and 8 equal the model
-tb_map_period     MAP_PERIOD changed while maps run: a write in map 1
-                  without an apply leaves map 2 at 40 samples, 56 samples
-                  applied in map 2 hold from map 3, 20 samples applied in
-                  map 4 hold from map 5 with the snapshot count cut to 3, 40
-                  samples applied in map 7 hold from map 8, and all ten maps
-                  equal the model
-tb_capture        arm, trigger, a trigger during post-triggering (ignored),
-                  re-arm and a TRIGGER pin edge soon after: three offloaded
-                  frames equal the model record for record
-================  ============================================================
+===================  ============================================================
+Case                 Action and pass criterion
+===================  ============================================================
+tb_basic             four maps of both bands equal the model
+tb_stall             a 200-line capture frame is requested while maps flow and
+                     holds the video port for two map periods, every map and the
+                     capture frame equal the model
+tb_refused           capture requests starting or ending outside the frozen
+                     window are refused with IRQ_STATUS bit 4 and send nothing,
+                     the legal request that follows equals the model
+tb_reset_fe          front-end reset in map 1: the map in progress is dropped,
+                     ID answers right after the release, maps 0 to 2 after the
+                     restart equal the model
+tb_reset_bf          beamformer reset in map 1: map 1 is dropped, ID answers
+                     right after, later maps equal the model
+tb_bf_swap           beamformer resets shortly before, at and after the swaps of
+                     maps 1 to 3, only complete maps are sent
+tb_reset_mem         memory reset while capture records are written: the SDRAM
+                     is initialised again without violation, later maps and a
+                     new capture equal the model
+tb_reset_host        host reset inside a 200-line capture frame: the frame ends
+                     with FV and LV low, the next capture frame and later maps
+                     equal the model
+tb_reset_pin         RESET_N low for 20 µs inside a 200-line capture frame
+                     while maps flow: the checks of Section 4.4 pass, and maps 0
+                     to 2 after the release and a new capture frame equal the
+                     model
+tb_drift             drifting clocks with random phases, one run per listed
+                     seed: maps and a capture frame equal the model
+tb_grid              grid written and applied in map 1: maps 0 and 1 keep the old
+                     grid, map 2 on use the new one, all equal the model
+tb_band              band applies early in map 0, 60 periods before the start of
+                     map 2 and 5 periods before the start of map 3, each taking
+                     effect at that start: maps 1 to 6 are not sent, maps 0, 7
+                     and 8 equal the model
+tb_map_period        MAP_PERIOD changed while maps run: a write in map 1
+                     without an apply leaves map 2 at 40 samples, 56 samples
+                     applied in map 2 hold from map 3, 20 samples applied in
+                     map 4 hold from map 5 with the snapshot count cut to 3, 40
+                     samples applied in map 7 hold from map 8, and all ten maps
+                     equal the model
+tb_capture           arm, trigger, a trigger during post-triggering (ignored),
+                     re-arm and a TRIGGER pin edge soon after: three offloaded
+                     frames equal the model record for record
+tb_focus             full grid, source at 0.350 m: maps 0 to 4 focused at
+                     0.350 m, 1 m (applied at the apply point of map 1), 1 m
+                     again (applied just past that of map 2), infinity and
+                     0.5 m (applied inside map 3), none dropped, all equal the
+                     model
+tb_calibration       mismatched array with ideal tables: new tables applied at
+                     the apply point of map 2, tables and focus just past that
+                     of map 11, and a band 0 change inside map 21 with the
+                     tables loaded each break the history, maps 0, 1, 11, 21
+                     and 31 are sent and equal the model
+tb_calibration_mark  two tones, mismatched array: an unchanged weight and
+                     CALIBRATION rewritten with a focus change inside map 1
+                     break no history, a weight changed and restored early in
+                     map 3 breaks it once, a band 1 weight written in map 13
+                     waits for an apply, and with CALIBRATION 0 applied at the
+                     apply point of map 15 drops map 15, maps 0 to 3, 13 and
+                     14 are sent and equal the model
+tb_full_scale        a tone in each band, together at the top level, with band 0
+                     weights at 4 − 2^−15 and band 1 weights at the corners of
+                     the format: both bands saturate, FE_SATURATION counts, no
+                     component wraps, the band 0 peak stays on the source
+tb_unity             calibration on with unity weights and focus 0: maps equal
+                     the model and the shipping model, header word 14 excepted
+===================  ============================================================
 
 4.4 RESET_N pulse
 -----------------
@@ -404,34 +455,66 @@ prints the simulated time, the wall time, the capture records written and
 the frames received at that interval, so a run that is stopped shows how
 far it got.
 
+4.6 Calibration procedure
+-------------------------
+
+``make tb-cal-procedure`` runs the calibration procedure of the ACAM
+Interface Specification, Section 9, through the testbench. The reference
+capture case ``tb_cal_capture`` has a mismatched array (``stim_mismatch``,
+seed 1) hear two tones at the reset band centres at −21 dBFS each from a
+source 1 m out on the array axis. It arms and triggers in one COMMAND
+write, freezes a window of 65,601 records and offloads 65,540 of them in
+four capture frames, 0.7 s of simulated time. ``calibration_procedure.py``
+takes the records from the frames as the host receives them
+(``received.bin``), checks that they are consecutive, at least 65,536 and
+below 8,192 in magnitude, and ``acam_calibrate`` computes the 256 weights.
+The imaging case ``tb_cal_image`` is then staged with those weights written
+in one SPI burst in map 1, followed by CALIBRATION 1 and an apply, and
+images the same array from a new direction. The run passes when both cases
+pass against the model and the weights from the RTL frames equal those from
+the model frames word for word.
+
+``make tb-cal-procedure-model`` runs the host steps on the model alone. It
+also compares the weights from the model frames with the inverse of the
+drawn mismatch at the band centres, which they must match within 0.05 dB
+and 0.3°. In the run of Section 7 they differ by at most 0.0016 dB and
+0.011°, and with the reference source given at 0.5 m instead of 1 m they
+differ by 0.81 dB and 42°, which fails.
+
 5. Targets
 ==========
 
 The make targets of the testbench are listed below. Outputs and logs go to
 ``build/tb/``.
 
-===============  =============================================================
-Target           Runs
-===============  =============================================================
-tb-short         the short cases, the drift case once per listed seed; fails
-                 when ``rtl/top/acam_top.sv`` is absent or no seed is listed
-tb-full          ``tb_full``, and reports the simulated map period
-tb-capture-full  ``tb_capture_full``, and reports the rates of Section 4.5
-tb-drift-fresh   the drift case with fresh seeds, each printed
-tb-sdram-sweep   ``tb_basic`` at seven read returns of the SDRAM model
-                 (Section 3.3), fails if a point inside the limits fails or
-                 one outside them passes
-tb-selftest      the SDRAM and video checks on hand-made bad inputs, each of
-                 which must be flagged, and one legal sequence that must not
-tb-coverage      the short cases on a line-coverage build, and the RTL line
-                 coverage per file; fails below 90%
-tb-standin       the agents against a small stand-in top level: PDM
-                 loop-back through video frames, register read-back, an
-                 SDRAM write and read exerciser
-tb-replay        the harness comparisons, with the stand-in replaying the
-                 model frames, once clean and once with one bit inverted,
-                 which must fail
-===============  =============================================================
+======================  =============================================================
+Target                  Runs
+======================  =============================================================
+tb-short                the short cases, the drift case once per listed seed; fails
+                        when ``rtl/top/acam_top.sv`` is absent or no seed is listed
+tb-full                 ``tb_full``, and reports the simulated map period
+tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
+tb-model-check          the model alone against the expectations of the short cases
+                        (Section 4.2), also part of tb-short
+tb-cal-procedure        the calibration procedure through the RTL (Section 4.6),
+                        outside CI
+tb-cal-procedure-model  the host steps of the procedure on the model alone
+tb-drift-fresh          the drift case with fresh seeds, each printed
+tb-sdram-sweep          ``tb_basic`` at seven read returns of the SDRAM model
+                        (Section 3.3), fails if a point inside the limits fails or
+                        one outside them passes
+tb-selftest             the SDRAM and video checks on hand-made bad inputs, each of
+                        which must be flagged, and one legal sequence that must not
+tb-coverage             the short cases on a line-coverage build, and the RTL line
+                        coverage per file; fails below 90% and when a design
+                        file with procedural code has no line data
+tb-standin              the agents against a small stand-in top level: PDM
+                        loop-back through video frames, register read-back, an
+                        SDRAM write and read exerciser
+tb-replay               the harness comparisons, with the stand-in replaying the
+                        model frames, once clean and once with one bit inverted,
+                        which must fail
+======================  =============================================================
 
 6. Limits
 =========
@@ -476,6 +559,25 @@ tb_capture_full  pass    258,048 records, every rate within 1% of the budget
                          (runs/full-a71e957), 2.65 s simulated in 98 min
 ===============  ======  =====================================================
 
+The cases of the field upgrade and the calibration procedure were checked
+on the model alone (``make tb-model-check`` and ``make
+tb-cal-procedure-model``) at the commit that adds this paragraph, where
+the model has calibration and no focus term yet and the RTL has neither
+feature. All 19 short cases pass the model check, and the procedure's
+weights match the drawn mismatch within 0.0016 dB and 0.011°. The RTL runs
+of these cases wait for the upgrade RTL. On the RTL of that commit every
+case run as the upgrade image fails at the VERSION read (0x00010000 against
+0x00020000) and at the weight table read-back, because the register file is
+still that of the shipping image. The reference capture case ``tb_cal_capture``
+passes on that RTL run as the shipping image, and the weights computed from
+the frames that the testbench received equal those from the model frames,
+all 256 words (runs/cal-procedure). The model check was seen to fail on
+three bad inputs: a wrong word 14 expectation in ``tb_calibration``, a weight
+rewrite in ``tb_calibration_mark`` that changes the stored value by one,
+which drops maps 2 and 3, and the shipping comparison applied to
+``tb_calibration_mark``, whose tables are not unity, which reports a
+difference.
+
 The new checks were each seen to fail on a bad input. With chip select
 falling 100 ns or 21 ns before rst_reg ends, the first frame after RESET_N
 is ignored and the ID check fails, while at 19 ns before the end the frame
@@ -487,6 +589,15 @@ next map start from the old period gives five maps that the model does not
 make in ``tb_map_period``. ``tb_reset_mem`` with the rate checks switched on
 fails them, because its capture stops for the reset, and ``tb-short`` fails
 when no drift seed is listed.
+
+The file list of the coverage build is that of the testbench, so every new
+RTL file is counted with the others. Line coverage counts only procedural
+code. A file of types, instances and continuous assignments therefore has
+no line data, and the summary lists it as structural, while a file with
+procedural code and no line data, such as a module that nothing
+instantiates, fails the run. On ``tb_basic`` alone nine files are
+structural (acam_pkg, ebr_512x36, acam_resets, dsp_multiplier, front_end,
+clock_forward, pdm_io, sdram_io and video_io), and the others reach 89.2%.
 
 The short cases reach 95.3% of the RTL lines (2,240 of 2,351) against the
 90% required. The files below 90% are listed below with what would reach
