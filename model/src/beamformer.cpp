@@ -63,14 +63,22 @@ bool MapScheduler::begin_period(int64_t period, const Registers& shadow, MapStar
 // ============================================================================
 
 DelayGenerator::DelayGenerator(const ImagingSet& set)
+    : curvature_(std::min(set.focus_curvature, kFocusLimit))
 {
     for (int m = 0; m < kMics; ++m) {
         int64_t gx = set.gx[m];
         int64_t gy = set.gy[m];
+
+        // Microphone constant h rho^2 of the focus term, in the start delay
+        int64_t radius_square = ((gx * gx) >> 20) + ((gy * gy) >> 20);
+        focus_constant_[m]    = (int64_t(curvature_) * radius_square) >> 17;
+        int64_t base = (int64_t(set.delay_base) << 24) + (m & 1 ? kPairOffset : 0) -
+                       (focus_constant_[m] << 13);
+        focus_offset_[m] = uint32_t(frac((base + (int64_t(1) << 16)) >> 17, 12));
+
         column_step_[m] = (gx * set.du) >> 6;
         row_step_[m]    = (gy * set.dv) >> 6;
-        start_[m]       = (int64_t(set.delay_base) << 24) + ((gx * set.u0) >> 6) +
-                          ((gy * set.v0) >> 6) + (m & 1 ? kPairOffset : 0);
+        start_[m]       = base + ((gx * set.u0) >> 6) + ((gy * set.v0) >> 6);
     }
 }
 

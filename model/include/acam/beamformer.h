@@ -77,22 +77,43 @@ private:
 
 constexpr int64_t  kPairOffset = 43691;       // 1/384 sample at 2^-24
 constexpr uint32_t kDelayLimit = 131071;
+constexpr uint32_t kFocusLimit = 31567;       // nearest focus 0.350 m
 
 class DelayGenerator {
 public:
     explicit DelayGenerator(const ImagingSet& set);
 
-    int64_t column_step(int mic) const { return column_step_[mic]; }
-    int64_t row_step(int mic) const    { return row_step_[mic]; }
-    int64_t start(int mic) const       { return start_[mic]; }
+    int64_t  column_step(int mic) const { return column_step_[mic]; }
+    int64_t  row_step(int mic) const    { return row_step_[mic]; }
+    int64_t  start(int mic) const       { return start_[mic]; }
+    uint32_t curvature() const          { return curvature_; }
+    int64_t  focus_constant(int mic) const { return focus_constant_[mic]; }
+    uint32_t focus_offset(int mic) const   { return focus_offset_[mic]; }
 
     // tau in the 36-bit generator register, 24 fraction bits
     int64_t  tau(int mic, int row, int col) const;
-    uint32_t delay(int mic, int row, int col) const { return delay_from_tau(tau(mic, row, col)); }
+    uint32_t delay(int mic, int row, int col) const
+    {
+        return focus_delay(tau(mic, row, col), focus_offset_[mic], curvature_);
+    }
 
     static uint32_t delay_from_tau(int64_t tau)
     {
         return uint32_t(usat(rnd(tau, 14), kDelayLimit));
+    }
+
+    // Fresnel term h G^2 at 2^-11 sample, from tau and the offset Q of its microphone
+    static int64_t focus_term(int64_t tau, uint32_t offset, uint32_t curvature)
+    {
+        int64_t far    = sign_extend(frac((tau >> 11) - (int64_t(offset) << 6), 18), 18);
+        int64_t square = (far * far) >> 18;
+        return (int64_t(curvature) * square) >> 17;
+    }
+
+    static uint32_t focus_delay(int64_t tau, uint32_t offset, uint32_t curvature)
+    {
+        int64_t sum = (tau >> 13) + focus_term(tau, offset, curvature) + 1;
+        return uint32_t(usat(sum >> 1, kDelayLimit));
     }
 
     static int phase_index(uint32_t freq, uint32_t delay)
@@ -101,9 +122,12 @@ public:
     }
 
 private:
-    int64_t column_step_[kMics];
-    int64_t row_step_[kMics];
-    int64_t start_[kMics];
+    int64_t  column_step_[kMics];
+    int64_t  row_step_[kMics];
+    int64_t  start_[kMics];
+    uint32_t curvature_;
+    int64_t  focus_constant_[kMics];
+    uint32_t focus_offset_[kMics];
 };
 
 // ============================================================================
