@@ -487,6 +487,13 @@ module beamformer
   logic [2:0]         geo_slot_q;
   logic               geo_is_y_q;
   logic signed [17:0] geo_data_q;
+  logic               geo_valid_f;
+  logic [3:0]         geo_lane_f;
+  logic [2:0]         geo_slot_f;
+  logic               geo_is_y_f;
+  logic signed [17:0] geo_data_f;
+  logic signed [22:0] geo_base_f;
+  logic [11:0]        geo_offset_f;
 
   always_ff @(posedge clk_bf) begin
     geo_read_d  <= setup_state == SETUP_READ;
@@ -525,17 +532,43 @@ module beamformer
   // descriptor registers and their other loads.
   logic signed [17:0] grid_u0, grid_du, grid_v0, grid_dv;
   logic [6:0]         delay_base;
+  logic [14:0]        setup_curvature;
   logic [16:0]        band0_freq, band1_freq;
+  logic [14:0]        focus_curvature;
 
   always_ff @(posedge clk_bf) begin
-    grid_u0    <= next_map.settings.u0;
-    grid_du    <= next_map.settings.du;
-    grid_v0    <= next_map.settings.v0;
-    grid_dv    <= next_map.settings.dv;
-    delay_base <= next_map.settings.delay_base;
-    band0_freq <= map.settings.band0_freq;
-    band1_freq <= map.settings.band1_freq;
+    grid_u0         <= next_map.settings.u0;
+    grid_du         <= next_map.settings.du;
+    grid_v0         <= next_map.settings.v0;
+    grid_dv         <= next_map.settings.dv;
+    delay_base      <= next_map.settings.delay_base;
+    setup_curvature <= next_map.settings.focus_curvature;
+    band0_freq      <= map.settings.band0_freq;
+    band1_freq      <= map.settings.band1_freq;
+    focus_curvature <= map.settings.focus_curvature;
   end
+
+  // ==========================================================================
+  // Focus setup
+  // ==========================================================================
+
+  focus_setup focus (
+    .clk             (clk_bf),
+    .geo_valid       (geo_valid_q),
+    .geo_lane        (geo_lane_q),
+    .geo_slot        (geo_slot_q),
+    .geo_is_y        (geo_is_y_q),
+    .geo_data        (geo_data_q),
+    .delay_base      (delay_base),
+    .focus_curvature (setup_curvature),
+    .out_valid       (geo_valid_f),
+    .out_lane        (geo_lane_f),
+    .out_slot        (geo_slot_f),
+    .out_is_y        (geo_is_y_f),
+    .out_data        (geo_data_f),
+    .out_base        (geo_base_f),
+    .out_offset      (geo_offset_f)
+  );
 
   // ==========================================================================
   // Lanes
@@ -554,9 +587,10 @@ module beamformer
     logic [2:0]         geo_slot_k;
     logic               geo_is_y_k;
     logic signed [17:0] geo_data_k;
+    logic signed [22:0] geo_base_k;
+    logic [11:0]        geo_offset_k;
     logic               setup_bank_k;
     logic signed [17:0] grid_u0_k, grid_du_k, grid_v0_k, grid_dv_k;
-    logic [6:0]         delay_base_k;
     logic               slot_valid_k;
     logic [2:0]         slot_phase_k;
     logic               slot_first_col_k;
@@ -565,20 +599,22 @@ module beamformer
     logic [7:0]         slot_index_k;
     logic               slot_bank_k;
     logic [16:0]        band0_freq_k, band1_freq_k;
+    logic [14:0]        focus_curvature_k;
 
     (* keep *)
     always_ff @(posedge clk_bf) begin
-      geo_valid_k      <= geo_valid_q;
-      geo_lane_k       <= geo_lane_q;
-      geo_slot_k       <= geo_slot_q;
-      geo_is_y_k       <= geo_is_y_q;
-      geo_data_k       <= geo_data_q;
+      geo_valid_k      <= geo_valid_f;
+      geo_lane_k       <= geo_lane_f;
+      geo_slot_k       <= geo_slot_f;
+      geo_is_y_k       <= geo_is_y_f;
+      geo_data_k       <= geo_data_f;
+      geo_base_k       <= geo_base_f;
+      geo_offset_k     <= geo_offset_f;
       setup_bank_k     <= setup_bank;
       grid_u0_k        <= grid_u0;
       grid_du_k        <= grid_du;
       grid_v0_k        <= grid_v0;
       grid_dv_k        <= grid_dv;
-      delay_base_k     <= delay_base;
       slot_valid_k     <= slot_valid;
       slot_phase_k     <= slot_phase;
       slot_first_col_k <= slot_first_col;
@@ -588,6 +624,7 @@ module beamformer
       slot_bank_k      <= slot_bank;
       band0_freq_k     <= band0_freq;
       band1_freq_k     <= band1_freq;
+      focus_curvature_k <= focus_curvature;
     end
 
     lane #(.LANE(k)) lane_unit (
@@ -605,12 +642,13 @@ module beamformer
       .geo_slot       (geo_slot_k),
       .geo_is_y       (geo_is_y_k),
       .geo_data       (geo_data_k),
+      .geo_base       (geo_base_k),
+      .geo_offset     (geo_offset_k),
       .setup_bank     (setup_bank_k),
       .grid_u0        (grid_u0_k),
       .grid_du        (grid_du_k),
       .grid_v0        (grid_v0_k),
       .grid_dv        (grid_dv_k),
-      .delay_base     (delay_base_k),
       .slot_valid     (slot_valid_k),
       .slot_phase     (slot_phase_k),
       .slot_first_col (slot_first_col_k),
@@ -620,6 +658,7 @@ module beamformer
       .slot_bank      (slot_bank_k),
       .band0_freq     (band0_freq_k),
       .band1_freq     (band1_freq_k),
+      .focus_curvature (focus_curvature_k),
       .partial_valid  (partial_valid[k]),
       .partial_i      (partial_i[k]),
       .partial_q      (partial_q[k])

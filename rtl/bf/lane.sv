@@ -23,12 +23,13 @@ module lane #(
   input  logic [2:0]             geo_slot,
   input  logic                   geo_is_y,
   input  logic signed [17:0]     geo_data,
+  input  logic signed [22:0]     geo_base,
+  input  logic [11:0]            geo_offset,
   input  logic                   setup_bank,
   input  logic signed [17:0]     grid_u0,
   input  logic signed [17:0]     grid_du,
   input  logic signed [17:0]     grid_v0,
   input  logic signed [17:0]     grid_dv,
-  input  logic [6:0]             delay_base,
 
   // slot broadcast
   input  logic                   slot_valid,
@@ -40,6 +41,7 @@ module lane #(
   input  logic                   slot_bank,
   input  logic [16:0]            band0_freq,
   input  logic [16:0]            band1_freq,
+  input  logic [14:0]            focus_curvature,
 
   // partial beam, once per slot
   output logic                   partial_valid,
@@ -87,6 +89,8 @@ module lane #(
   logic [2:0]         geo_slot_r;
   logic               geo_is_y_r;
   logic signed [17:0] geo_data_r;
+  logic signed [22:0] geo_base_r;
+  logic [11:0]        geo_offset_r;
 
   logic               slot_valid_r;
   logic [2:0]         slot_phase_r;
@@ -99,8 +103,8 @@ module lane #(
 
   logic               setup_bank_r;
   logic signed [17:0] grid_u0_r, grid_du_r, grid_v0_r, grid_dv_r;
-  logic [6:0]         delay_base_r;
   logic [16:0]        band0_freq_r, band1_freq_r;
+  logic [14:0]        focus_curvature_r;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -109,14 +113,16 @@ module lane #(
     grid_du_r        <= grid_du;
     grid_v0_r        <= grid_v0;
     grid_dv_r        <= grid_dv;
-    delay_base_r     <= delay_base;
     band0_freq_r     <= band0_freq;
     band1_freq_r     <= band1_freq;
+    focus_curvature_r <= focus_curvature;
     geo_valid_r      <= geo_valid;
     geo_lane_r       <= geo_lane;
     geo_slot_r       <= geo_slot;
     geo_is_y_r       <= geo_is_y;
     geo_data_r       <= geo_data;
+    geo_base_r       <= geo_base;
+    geo_offset_r     <= geo_offset;
     slot_valid_r     <= slot_valid;
     slot_phase_r     <= slot_phase;
     step_phase_r     <= slot_phase;
@@ -145,12 +151,13 @@ module lane #(
     .geo_slot       (geo_slot_r),
     .geo_is_y       (geo_is_y_r),
     .geo_data       (geo_data_r),
+    .geo_base       (geo_base_r),
+    .geo_offset     (geo_offset_r),
     .setup_bank     (setup_bank_r),
     .grid_u0        (grid_u0_r),
     .grid_du        (grid_du_r),
     .grid_v0        (grid_v0_r),
     .grid_dv        (grid_dv_r),
-    .delay_base     (delay_base_r),
     .slot_valid     (slot_valid_r),
     .slot_phase     (slot_phase_r),
     .step_phase     (step_phase_r),
@@ -161,6 +168,7 @@ module lane #(
     .slot_bank      (slot_bank_r),
     .band0_freq     (band0_freq_r),
     .band1_freq     (band1_freq_r),
+    .focus_curvature (focus_curvature_r),
     .tap_valid      (tap_valid),
     .tap_phase      (tap_phase),
     .tap_addr       (tap_addr),

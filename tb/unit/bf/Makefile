@@ -9,7 +9,7 @@ VFLAGS   := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDT
 
 PRIMS    := $(ROOT)/tb/prims
 BF_RTL   := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
-            $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
+            $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv $(RTL)/bf/focus_setup.sv \
             $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv $(RTL)/bf/beamformer.sv \
             $(PRIMS)/MULT18X18D.sv $(PRIMS)/DP16KD.sv bf_reference.sv
 
@@ -18,7 +18,7 @@ BF_RTL   := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
 test: $(BUILD)/tb_lane/Vtb_lane $(BUILD)/tb_beamformer/Vtb_beamformer
 	$(BUILD)/tb_lane/Vtb_lane > $(BUILD)/lane.log 2>&1; grep -E "PASS|FAIL" $(BUILD)/lane.log
 	grep -q "^PASS" $(BUILD)/lane.log && ! grep -q "FAIL" $(BUILD)/lane.log
-	for test in window fullscale reset; do \
+	for test in window fullscale focus reset; do \
 	  $(BUILD)/tb_beamformer/Vtb_beamformer +test=$$test > $(BUILD)/$$test.log 2>&1; \
 	  grep -E "PASS|FAIL" $(BUILD)/$$test.log; \
 	  grep -q "PASS" $(BUILD)/$$test.log && ! grep -q "FAIL" $(BUILD)/$$test.log || exit 1; \

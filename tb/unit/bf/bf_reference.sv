@@ -49,19 +49,41 @@ package bf_reference;
     return a < low ? low : (a > high ? high : a);
   endfunction
 
+  function automatic longint wrap(longint a, int bits);
+    return (a << (64 - bits)) >>> (64 - bits);
+  endfunction
+
+  // Start delay without the direction terms, focus constant included
+  function automatic longint start_base(imaging_config_t set, int m);
+    longint gx, gy, radius_square, focus_constant;
+    gx             = geo_x[m];
+    gy             = geo_y[m];
+    radius_square  = ((gx * gx) >>> 20) + ((gy * gy) >>> 20);
+    focus_constant = (longint'(set.focus_curvature) * radius_square) >>> 17;
+    return (longint'(set.delay_base) << 24) + ((m % 2 == 1) ? 43691 : 0) - (focus_constant << 13);
+  endfunction
+
+  function automatic longint focus_offset(imaging_config_t set, int m);
+    return ((start_base(set, m) + 65536) >>> 17) & 4095;
+  endfunction
+
   function automatic longint tau(imaging_config_t set, int m, int r, int c);
     longint gx, gy, column_step, row_step, start;
     gx          = geo_x[m];
     gy          = geo_y[m];
     column_step = (gx * longint'(set.du)) >>> 6;
     row_step    = (gy * longint'(set.dv)) >>> 6;
-    start       = (longint'(set.delay_base) << 24) + ((gx * longint'(set.u0)) >>> 6)
-                  + ((gy * longint'(set.v0)) >>> 6) + ((m % 2 == 1) ? 43691 : 0);
-    return start + longint'(r) * row_step + longint'(c) * column_step;
+    start       = start_base(set, m) + ((gx * longint'(set.u0)) >>> 6) + ((gy * longint'(set.v0)) >>> 6);
+    return wrap(start + longint'(r) * row_step + longint'(c) * column_step, 36);
   endfunction
 
   function automatic longint delay(imaging_config_t set, int m, int r, int c);
-    return limit(rnd(tau(set, m, r, c), 14), 0, 131071);
+    longint t, far, square, term;
+    t      = tau(set, m, r, c);
+    far    = wrap((t >>> 11) - (focus_offset(set, m) << 6), 18);
+    square = (far * far) >>> 18;
+    term   = (longint'(set.focus_curvature) * square) >>> 17;
+    return limit(((t >>> 13) + term + 1) >>> 1, 0, 131071);
   endfunction
 
   function automatic int phase_index(imaging_config_t set, int b, longint t);
@@ -162,7 +184,7 @@ package bf_reference;
     record_words.push_back(longint'(set.period));
     record_words.push_back(record_sats);
     record_words.push_back(longint'(set.power_shift) + 4);
-    record_words.push_back(0);
+    record_words.push_back(longint'(set.focus_curvature) | longint'(set.calibration) << 16);
     record_words.push_back(0);
     for (int b = 0; b < 2; b++)
       for (int p = 0; p < int'(set.rows) * int'(set.cols); p++)

@@ -202,7 +202,8 @@ module tb_beamformer;
 
   function automatic map_descriptor_t make_map(int number, int start, bit history, int cols, int rows,
                                                int snapshots, int spacing, int period, int shift,
-                                               int base, int u0, int du, int v0, int dv);
+                                               int base, int u0, int du, int v0, int dv,
+                                               int focus = 0);
     map_descriptor_t desc;
     desc                      = '0;
     desc.map_number           = 32'(number);
@@ -221,6 +222,7 @@ module tb_beamformer;
     desc.settings.du          = 18'(du);
     desc.settings.v0          = 18'(v0);
     desc.settings.dv          = 18'(dv);
+    desc.settings.focus_curvature = 15'(focus);
     return desc;
   endfunction
 
@@ -266,12 +268,27 @@ module tb_beamformer;
     end
   endtask
 
+  // Delays of a focused map that differ from the far-field ones
+  function automatic int focused_delays(input map_descriptor_t desc);
+    imaging_config_t far_set;
+    int              moved;
+    far_set                 = desc.settings;
+    far_set.focus_curvature = '0;
+    moved                   = 0;
+    for (int r = 0; r < int'(desc.settings.rows); r++)
+      for (int c = 0; c < int'(desc.settings.cols); c++)
+        for (int m = 0; m < 64; m++)
+          moved += int'(delay(desc.settings, m, r, c) != delay(far_set, m, r, c));
+    return moved;
+  endfunction
+
   // ==========================================================================
   // Scenarios
   // ==========================================================================
 
   string           test;
   map_descriptor_t map_a, map_b, map_c, map_d;
+  map_descriptor_t map_list [$];
   longint          sats_expected = 0;
 
   initial begin
@@ -334,6 +351,37 @@ module tb_beamformer;
       map_a = make_map(0, 144, 1'b1, 80, 60, 64, 10, 651, 6, 8, -32390, 820, 24190, -820);
       offer(map_a);
       sats_expected += record_sats;
+    end else if (test == "focus") begin
+      // Nearest focus at the first corner of the default grid, 1 m at the
+      // opposite corner, far field again, and 0.5 m over the whole grid
+      random_geometry(47000);
+      last_sample = 310;
+      map_a = make_map(0, 144, 1'b1, 8, 6, 2, 10, 40, 6, 8, -32390, 820, 24190, -820, 31567);
+      map_b = make_map(1, 184, 1'b1, 7, 5, 2, 10, 40, 6, 8, -32390 + 73 * 820, 820,
+                       24190 - 55 * 820, -820, 11049);
+      map_c = make_map(2, 224, 1'b1, 8, 6, 2, 10, 40, 6, 8, -32390, 820, 24190, -820);
+      map_d = make_map(3, 264, 1'b1, 8, 6, 2, 10, 40, 4, 8, -32390, 11 * 820, 24190, -11 * 820,
+                       22098);
+      map_list = {map_a, map_b, map_c, map_d};
+      offer(map_a);
+      sats_expected += record_sats;
+      offer(map_b);
+      sats_expected += record_sats;
+      offer(map_c);
+      sats_expected += record_sats;
+      offer(map_d);
+      sats_expected += record_sats;
+      foreach (map_list[i]) begin
+        int moved, taps;
+        moved = focused_delays(map_list[i]);
+        taps  = 64 * int'(map_list[i].settings.rows) * int'(map_list[i].settings.cols);
+        $display("map %0d at curvature %0d: %0d of %0d delays moved by focusing", i,
+                 map_list[i].settings.focus_curvature, moved, taps);
+        if ((map_list[i].settings.focus_curvature != '0) != (moved * 2 > taps)) begin
+          $display("ERROR map %0d: focusing moved %0d of %0d delays", i, moved, taps);
+          errors++;
+        end
+      end
     end else if (test == "reset") begin
       // Beamformer reset in mid-map, then two maps from the next descriptor
       random_geometry(40000);

@@ -38,6 +38,15 @@ module tb_lane;
   logic signed [17:0] geo_data   = '0;
   logic               setup_bank = 1'b0;
   imaging_config_t    setup_set;
+  logic [14:0]        curvature  = '0;
+
+  logic               focus_valid;
+  logic [3:0]         focus_lane;
+  logic [2:0]         focus_slot;
+  logic               focus_is_y;
+  logic signed [17:0] focus_data;
+  logic signed [22:0] focus_base;
+  logic [11:0]        focus_offset;
 
   logic               slot_valid     = 1'b0;
   logic [2:0]         slot_phase     = '0;
@@ -55,8 +64,26 @@ module tb_lane;
   localparam logic [16:0] FREQ1 = 17'd80531;
 
   // ==========================================================================
-  // Lanes under test
+  // Focus setup and lanes under test
   // ==========================================================================
+
+  focus_setup focus (
+    .clk             (clk),
+    .geo_valid       (geo_valid),
+    .geo_lane        (geo_lane),
+    .geo_slot        (geo_slot),
+    .geo_is_y        (geo_is_y),
+    .geo_data        (geo_data),
+    .delay_base      (setup_set.delay_base),
+    .focus_curvature (setup_set.focus_curvature),
+    .out_valid       (focus_valid),
+    .out_lane        (focus_lane),
+    .out_slot        (focus_slot),
+    .out_is_y        (focus_is_y),
+    .out_data        (focus_data),
+    .out_base        (focus_base),
+    .out_offset      (focus_offset)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_dut
     lane #(.LANE(k == 0 ? 0 : 7)) dut (
@@ -69,17 +96,18 @@ module tb_lane;
       .ring_xi        (ring_xi),
       .ring_xq        (ring_xq),
       .clk            (clk),
-      .geo_valid      (geo_valid),
-      .geo_lane       (geo_lane),
-      .geo_slot       (geo_slot),
-      .geo_is_y       (geo_is_y),
-      .geo_data       (geo_data),
+      .geo_valid      (focus_valid),
+      .geo_lane       (focus_lane),
+      .geo_slot       (focus_slot),
+      .geo_is_y       (focus_is_y),
+      .geo_data       (focus_data),
+      .geo_base       (focus_base),
+      .geo_offset     (focus_offset),
       .setup_bank     (setup_bank),
       .grid_u0        (setup_set.u0),
       .grid_du        (setup_set.du),
       .grid_v0        (setup_set.v0),
       .grid_dv        (setup_set.dv),
-      .delay_base     (setup_set.delay_base),
       .slot_valid     (slot_valid),
       .slot_phase     (slot_phase),
       .slot_first_col (slot_first_col),
@@ -89,6 +117,7 @@ module tb_lane;
       .slot_bank      (slot_bank),
       .band0_freq     (FREQ0),
       .band1_freq     (FREQ1),
+      .focus_curvature (curvature),
       .partial_valid  (partial_valid[k]),
       .partial_i      (partial_i[k]),
       .partial_q      (partial_q[k])
@@ -131,6 +160,8 @@ module tb_lane;
   int     errors   = 0;
   int     distinct_slots = 0;
   int     total_slots    = 0;
+  int     focused_taps   = 0;
+  int     focus_taps     = 0;
 
   task automatic expect_slot(input imaging_config_t set, input int b, input int r, input int c,
                              input longint index);
@@ -144,7 +175,15 @@ module tb_lane;
       unique_delays = 1'b1;
       for (int m = lane_of(k); m < 64; m += 12) begin
         longint t;
+        imaging_config_t far_set;
         t = delay(set, m, r, c);
+        far_set = set;
+        far_set.focus_curvature = '0;
+        if (set.focus_curvature != '0) begin
+          focus_taps++;
+          if (delay(far_set, m, r, c) != t)
+            focused_taps++;
+        end
         foreach (seen[j])
           if (seen[j] == t)
             unique_delays = 1'b0;
@@ -219,7 +258,7 @@ module tb_lane;
     end
     @(posedge clk);
     geo_valid <= 1'b0;
-    repeat (16) @(posedge clk);
+    repeat (32) @(posedge clk);
   endtask
 
   // Slots of one pass follow each other without a gap
@@ -242,7 +281,7 @@ module tb_lane;
   endtask
 
   function automatic imaging_config_t make_set(int cols, int rows, int base, int u0, int du,
-                                               int v0, int dv);
+                                               int v0, int dv, int focus = 0);
     imaging_config_t set;
     set             = '0;
     set.band0_freq  = FREQ0;
@@ -258,6 +297,7 @@ module tb_lane;
     set.snapshots   = 7'd1;
     set.spacing     = 8'd10;
     set.period      = 16'd651;
+    set.focus_curvature = 15'(focus);
     return set;
   endfunction
 
@@ -266,6 +306,7 @@ module tb_lane;
   // ==========================================================================
 
   imaging_config_t set_a, set_b, set_c;
+  imaging_config_t near_a, near_b, middle_a;
 
   initial begin
     // The geometry comes from the sample hash rather than $urandom, so
@@ -302,6 +343,27 @@ module tb_lane;
     slot_valid <= 1'b0;
     repeat (60) @(posedge clk);
 
+    // Nearest focus at the corners of the default grid, then a middle focus
+    // over the whole direction range. The slots of a map share its
+    // curvature, which changes only between maps.
+    near_a   = make_set(6, 5, 8, -32390, 820, 24190, -820, 31567);
+    near_b   = make_set(6, 5, 8, -32390 + 74 * 820, 820, 24190 - 55 * 820, -820, 31567);
+    middle_a = make_set(7, 6, 8, -60000, 20000, 60000, -24000, 11049);
+    curvature <= 15'd31567;
+    setup(near_a, 1'b1);
+    setup(near_b, 1'b0);
+    stream(near_a, 1'b1, 190);
+    stream(near_b, 1'b0, 240);
+    @(posedge clk);
+    slot_valid <= 1'b0;
+    repeat (60) @(posedge clk);
+    curvature <= 15'd11049;
+    setup(middle_a, 1'b1);
+    stream(middle_a, 1'b1, 150);
+    @(posedge clk);
+    slot_valid <= 1'b0;
+    repeat (60) @(posedge clk);
+
     for (int k = 0; k < 2; k++)
       if (pending_slots(k) != 0) begin
         $display("ERROR lane %0d: %0d slots never delivered", lane_of(k), pending_slots(k));
@@ -311,8 +373,13 @@ module tb_lane;
       $display("ERROR only %0d of %0d slots had distinct delays", distinct_slots, total_slots);
       errors++;
     end
+    if (focused_taps * 2 < focus_taps) begin
+      $display("ERROR focusing moved only %0d of %0d delays", focused_taps, focus_taps);
+      errors++;
+    end
     $display("lane test: %0d and %0d slots checked, %0d of %0d with distinct delays, %0d errors",
              checked[0], checked[1], distinct_slots, total_slots, errors);
+    $display("focusing moved %0d of %0d delays", focused_taps, focus_taps);
     if (errors == 0)
       $display("PASS tb_lane");
     else
