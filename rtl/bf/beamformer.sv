@@ -721,11 +721,22 @@ module beamformer
       return value[17:0];
   endfunction
 
+  // The lanes have no reset, so slots issued before a reset shorter than
+  // the lane pipeline would still arrive after it. Beams are therefore
+  // ignored for 63 cycles after the release. A slot leaves the adder tree
+  // at most 45 cycles after it is issued, and the setup of a new map takes
+  // more than 160 cycles before its first issue.
+  logic [5:0] flush_count;
+
   always_ff @(posedge clk_bf or posedge rst_bf) begin
-    if (rst_bf)
-      beam_valid <= 1'b0;
-    else
-      beam_valid <= cut_valid;
+    if (rst_bf) begin
+      flush_count <= '1;
+      beam_valid  <= 1'b0;
+    end else begin
+      if (flush_count != '0)
+        flush_count <= flush_count - 6'd1;
+      beam_valid <= cut_valid && flush_count == '0;
+    end
   end
 
   // The limited beam is registered by the square multipliers of the map

@@ -167,6 +167,43 @@ module tb_beamformer;
   end
 
   // ==========================================================================
+  // Slot latency
+  // ==========================================================================
+
+  // Every slot is written to its accumulator a fixed number of cycles after
+  // its last issue cycle (phase 5 of the issue counter).
+  localparam int SLOT_LATENCY = 45;
+
+  longint cycle           = 0;
+  longint issue_cycles [$];
+  int     latency_checked = 0;
+
+  always @(posedge clk_bf) begin
+    cycle++;
+    if (rst_bf) begin
+      issue_cycles = {};
+    end else begin
+      if (dut.map_state == 2'd2 && dut.issue_phase == 3'd5)
+        issue_cycles.push_back(cycle);
+      if (dut.slot_written) begin
+        if (issue_cycles.size() == 0) begin
+          $display("ERROR accumulator write without an issued slot");
+          errors++;
+        end else begin
+          longint issued;
+          issued = issue_cycles.pop_front();
+          if (cycle - issued != SLOT_LATENCY) begin
+            if (errors < 20)
+              $display("ERROR slot written %0d cycles after its last issue cycle", cycle - issued);
+            errors++;
+          end
+          latency_checked++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Map issue
   // ==========================================================================
 
@@ -424,6 +461,11 @@ module tb_beamformer;
       $display("ERROR saturation counter %0d, expected %0d", saturations, sats_expected);
       errors++;
     end
+    if (latency_checked == 0) begin
+      $display("ERROR no slot latency checked");
+      errors++;
+    end
+    $display("slot latency %0d cycles checked on %0d slots", SLOT_LATENCY, latency_checked);
     $display("test %s: %0d records, %0d words, completed %0d dropped %0d saturations %0d, %0d errors",
              test, records_seen, words_seen, maps_completed, maps_dropped, saturations, errors);
     if (errors == 0)
