@@ -1334,27 +1334,64 @@ Distance   FOCUS_CURVATURE  Second-order delay    Delivered delay t_m
 =========  ===============  ====================  =====================
 
 For comparison, far-field delays (FOCUS_CURVATURE 0) err by up to 0.75
-periods for a source at 0.350 m and by 0.26 periods at 1 m.
+periods for a source at 0.350 m and by 0.26 periods at 1 m. The delivered
+delay first misses the bound near 0.325 m (FOCUS_CURVATURE 33,960), so the
+limit leaves about 0.008 periods of margin. The model test
+``test_focus_error_table`` recomputes the table from the model's own delay
+generator.
 
 The two products lengthen the generator by six cycles. The read position
 leaves the generator eleven cycles after the slot input instead of five,
-and the phasor follows three cycles later as before. A slot therefore
-reaches its accumulator 45 cycles after its last issue cycle instead of 39,
-so the last write of a full-grid snapshot falls in cycle 57,645 counted from
-its first issue cycle (Section 16.4). The slot order, the six-cycle slot and
-the issue rate of Section 5.6 are unchanged, and the latency is the same
-with focusing on or off.
+and the phasor follows three cycles later as before. The generator
+registers are listed below with the cycle, counted from the slot input, in
+which each holds its value.
+
+=====  ======================================================================
+Cycle  Register contents
+=====  ======================================================================
+1      start delay or step, previous τ_m and Q_m from the tables
+2      τ_m (g is formed from it into the first multiplier)
+5      g · g (s goes into the second multiplier)
+8      h · s
+9      ((τ_m >>> 13) + Φ + 1) >>> 1
+10     t_m
+11     read position
+12     F_b · t_m
+14     phasor
+=====  ======================================================================
+
+A slot therefore reaches its accumulator 45 cycles after its last issue
+cycle instead of 39, so the last write of a full-grid snapshot falls in
+cycle 57,645 counted from its first issue cycle (Section 16.4). The slot
+order, the six-cycle slot and the issue rate of Section 5.6 are unchanged,
+and the latency is the same with focusing on or off. The beamformer unit
+testbench checks the 45 cycles on every slot. The lanes have no reset, so
+a slot issued before a beamformer reset shorter than the pipeline could
+still reach an accumulator after the release. The beamformer therefore
+ignores beams for 63 cycles after its reset ends, which is longer than the
+pipeline and shorter than the setup of the next map.
 
 The start delays of a map are formed while its geometry is read
 (Section 5.1). The focus setup unit of the beamformer computes K_m, the
 upper 23 bits of D · 2^24 + E_m − 2^13 · K_m and Q_m for each microphone
-as its gx_m and gy_m pass, on two multipliers of its own, and hands them to
-the generator of the microphone together with gy_m. The geometry therefore
-reaches the lanes eight cycles later than in the shipping image, and the
-last start delay is still written within the 32 settling cycles that follow
-the geometry read. The setup of a map uses the FOCUS_CURVATURE of that map,
-and so do its slots, so a change takes effect for whole maps at the map
-start of Section 4.4, like a change of grid.
+as its gx_m and gy_m pass, on two multipliers of its own. One multiplier
+squares gx_m and gy_m on consecutive cycles, and the other forms h · rq_m.
+K_m enters the generator only through the start base, so the base and Q_m
+are handed to the generator of the microphone together with gy_m, eight
+cycles after gy_m enters the focus setup. The bits of the start base below
+2^13 are those of E_m alone and are fixed per lane.
+
+Counted from the last cycle in which the geometry is read (address 127),
+gy_63 with its base and Q_63 reaches the generators in cycle 12, through the
+lane copy and lane registers. The generator writes Q_m into its offset
+table in that cycle, and the last start delay is written in cycle 21
+against cycle 13 in the shipping image, within the 32 settling cycles that
+follow the geometry read. The setup of a map uses the FOCUS_CURVATURE of
+its descriptor, and its slots use the same value from the copy of the map
+in progress, which changes only at a map start after every slot of the
+previous map has been written. A change of FOCUS_CURVATURE therefore takes
+effect for whole maps at the map start of Section 4.4, like a change of
+grid.
 
 16.3 Calibration
 ----------------
@@ -1472,12 +1509,24 @@ is unchanged by focusing. The focus setup unit sits outside the generators
 and is reported under its own name (focus_setup), with no limit, because
 the shipping image has no counterpart.
 
-The whole-image counts of the shipping build at commit 4afe9ff are given
-below, per instance. The upgrade build is counted when its RTL is in place.
+The whole-image counts are given below per instance, as printed by
+``make growth`` for the shipping build at commit 4afe9ff and the upgrade
+build with the focus RTL of commit 9609005. The even and odd generator rows
+are the instances of even and odd lanes in the same run, which differ by
+the pair offset in the start delay.
 
-===============  =========  =====  ======  =====  =====  ======  ===  ====
-Unit             Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT
-===============  =========  =====  ======  =====  =====  ======  ===  ====
-delay_generator  shipping   12     274.5   71.5   43     675.5   1    1
-fe_unit          shipping   4      1131.2  952.0  20     3155.2  2    3
-===============  =========  =====  ======  =====  =====  ======  ===  ====
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+Unit                   Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT  Growth
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+delay_generator        shipping   12     274.5   71.5   43     675.5   1    1     —
+delay_generator        upgrade    12     273.5   82.0   46     713.5   1    3     +5.6%
+delay_generator, even  shipping   6      274     65     43     662     1    1     —
+delay_generator, even  upgrade    6      273     79     46     707     1    3     +6.8%
+delay_generator, odd   shipping   6      275     78     43     689     1    1     —
+delay_generator, odd   upgrade    6      274     85     46     720     1    3     +4.5%
+focus_setup            upgrade    1      13      26     0      65      0    2     —
+fe_unit                shipping   4      1131.2  952.0  20     3155.2  2    3     —
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+
+The generator also grows from 374 to 636 flip-flops, mostly the delay line
+of the products, which the LUT-site count leaves out.

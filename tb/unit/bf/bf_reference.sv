@@ -53,14 +53,15 @@ package bf_reference;
     return (a << (64 - bits)) >>> (64 - bits);
   endfunction
 
+  function automatic longint focus_constant(imaging_config_t set, int m);
+    longint radius_square;
+    radius_square = ((geo_x[m] * geo_x[m]) >>> 20) + ((geo_y[m] * geo_y[m]) >>> 20);
+    return (longint'(set.focus_curvature) * radius_square) >>> 17;
+  endfunction
+
   // Start delay without the direction terms, focus constant included
   function automatic longint start_base(imaging_config_t set, int m);
-    longint gx, gy, radius_square, focus_constant;
-    gx             = geo_x[m];
-    gy             = geo_y[m];
-    radius_square  = ((gx * gx) >>> 20) + ((gy * gy) >>> 20);
-    focus_constant = (longint'(set.focus_curvature) * radius_square) >>> 17;
-    return (longint'(set.delay_base) << 24) + ((m % 2 == 1) ? 43691 : 0) - (focus_constant << 13);
+    return (longint'(set.delay_base) << 24) + ((m % 2 == 1) ? 43691 : 0) - (focus_constant(set, m) << 13);
   endfunction
 
   function automatic longint focus_offset(imaging_config_t set, int m);
@@ -77,13 +78,15 @@ package bf_reference;
     return wrap(start + longint'(r) * row_step + longint'(c) * column_step, 36);
   endfunction
 
-  function automatic longint delay(imaging_config_t set, int m, int r, int c);
-    longint t, far, square, term;
-    t      = tau(set, m, r, c);
-    far    = wrap((t >>> 11) - (focus_offset(set, m) << 6), 18);
+  function automatic longint focus_term(imaging_config_t set, int m, int r, int c);
+    longint far, square;
+    far    = wrap((tau(set, m, r, c) >>> 11) - (focus_offset(set, m) << 6), 18);
     square = (far * far) >>> 18;
-    term   = (longint'(set.focus_curvature) * square) >>> 17;
-    return limit(((t >>> 13) + term + 1) >>> 1, 0, 131071);
+    return (longint'(set.focus_curvature) * square) >>> 17;
+  endfunction
+
+  function automatic longint delay(imaging_config_t set, int m, int r, int c);
+    return limit(((tau(set, m, r, c) >>> 13) + focus_term(set, m, r, c) + 1) >>> 1, 0, 131071);
   endfunction
 
   function automatic int phase_index(imaging_config_t set, int b, longint t);

@@ -162,6 +162,11 @@ module tb_lane;
   int     total_slots    = 0;
   int     focused_taps   = 0;
   int     focus_taps     = 0;
+  bit     count_distinct = 1'b1;
+  longint largest_constant = 0;
+  longint largest_term     = 0;
+  int     limited_low      = 0;
+  int     limited_high     = 0;
 
   task automatic expect_slot(input imaging_config_t set, input int b, input int r, input int c,
                              input longint index);
@@ -184,6 +189,12 @@ module tb_lane;
           if (delay(far_set, m, r, c) != t)
             focused_taps++;
         end
+        if (focus_constant(set, m) > largest_constant)
+          largest_constant = focus_constant(set, m);
+        if (focus_term(set, m, r, c) > largest_term)
+          largest_term = focus_term(set, m, r, c);
+        limited_low  += int'(t == 0);
+        limited_high += int'(t == 131071);
         foreach (seen[j])
           if (seen[j] == t)
             unique_delays = 1'b0;
@@ -193,9 +204,11 @@ module tb_lane;
         sq += yq;
       end
       push_expect(k, si, sq);
-      total_slots++;
-      if (unique_delays)
-        distinct_slots++;
+      if (count_distinct) begin
+        total_slots++;
+        if (unique_delays)
+          distinct_slots++;
+      end
     end
   endtask
 
@@ -307,6 +320,7 @@ module tb_lane;
 
   imaging_config_t set_a, set_b, set_c;
   imaging_config_t near_a, near_b, middle_a;
+  imaging_config_t edge_a, edge_b;
 
   initial begin
     // The geometry comes from the sample hash rather than $urandom, so
@@ -364,6 +378,32 @@ module tb_lane;
     slot_valid <= 1'b0;
     repeat (60) @(posedge clk);
 
+    // Largest microphone constant, terms near their largest and both delay
+    // limits, on geometry and directions beyond the physical range. Clipped
+    // delays coincide, so these slots are left out of the distinct count.
+    for (int m = 0; m < 64; m += 12) begin
+      geo_x[m]     = -131072;
+      geo_y[m]     = -131072;
+      geo_x[m + 7] = m < 48 ? 131071 : -131072;
+      geo_y[m + 7] = -131072;
+    end
+    edge_a = make_set(5, 4, 127, -65536, 30000, -65536, 40000, 31567);
+    edge_b = make_set(5, 4, 0, 65535, -30000, -65536, 40000, 31567);
+    count_distinct = 1'b0;
+    curvature <= 15'd31567;
+    setup(edge_a, 1'b0);
+    setup(edge_b, 1'b1);
+    stream(edge_a, 1'b0, 254);
+    stream(edge_b, 1'b1, 200);
+    @(posedge clk);
+    slot_valid <= 1'b0;
+    repeat (60) @(posedge clk);
+    if (largest_constant != 7891 || largest_term < 15000 || limited_low == 0 || limited_high == 0) begin
+      $display("ERROR extremes not reached: constant %0d term %0d, %0d delays at 0 and %0d at the top",
+               largest_constant, largest_term, limited_low, limited_high);
+      errors++;
+    end
+
     for (int k = 0; k < 2; k++)
       if (pending_slots(k) != 0) begin
         $display("ERROR lane %0d: %0d slots never delivered", lane_of(k), pending_slots(k));
@@ -379,7 +419,8 @@ module tb_lane;
     end
     $display("lane test: %0d and %0d slots checked, %0d of %0d with distinct delays, %0d errors",
              checked[0], checked[1], distinct_slots, total_slots, errors);
-    $display("focusing moved %0d of %0d delays", focused_taps, focus_taps);
+    $display("focusing moved %0d of %0d delays, largest K_m %0d and Phi %0d, %0d delays at 0 and %0d at the top",
+             focused_taps, focus_taps, largest_constant, largest_term, limited_low, limited_high);
     if (errors == 0)
       $display("PASS tb_lane");
     else
