@@ -1372,27 +1372,64 @@ Distance   FOCUS_CURVATURE  Second-order delay    Delivered delay t_m
 =========  ===============  ====================  =====================
 
 For comparison, far-field delays (FOCUS_CURVATURE 0) err by up to 0.75
-periods for a source at 0.350 m and by 0.26 periods at 1 m.
+periods for a source at 0.350 m and by 0.26 periods at 1 m. The delivered
+delay first misses the bound near 0.325 m (FOCUS_CURVATURE 33,960), so the
+limit leaves about 0.008 periods of margin. The model test
+``test_focus_error_table`` recomputes the table from the model's own delay
+generator.
 
 The two products lengthen the generator by six cycles. The read position
 leaves the generator eleven cycles after the slot input instead of five,
-and the phasor follows three cycles later as before. A slot therefore
-reaches its accumulator 45 cycles after its last issue cycle instead of 39,
-so the last write of a full-grid snapshot falls in cycle 57,645 counted from
-its first issue cycle (Section 16.4). The slot order, the six-cycle slot and
-the issue rate of Section 5.6 are unchanged, and the latency is the same
-with focusing on or off.
+and the phasor follows three cycles later as before. The generator
+registers are listed below with the cycle, counted from the slot input, in
+which each holds its value.
+
+=====  ======================================================================
+Cycle  Register contents
+=====  ======================================================================
+1      start delay or step, previous τ_m and Q_m from the tables
+2      τ_m (g is formed from it into the first multiplier)
+5      g · g (s goes into the second multiplier)
+8      h · s
+9      ((τ_m >>> 13) + Φ + 1) >>> 1
+10     t_m
+11     read position
+12     F_b · t_m
+14     phasor
+=====  ======================================================================
+
+A slot therefore reaches its accumulator 45 cycles after its last issue
+cycle instead of 39, so the last write of a full-grid snapshot falls in
+cycle 57,645 counted from its first issue cycle (Section 16.4). The slot
+order, the six-cycle slot and the issue rate of Section 5.6 are unchanged,
+and the latency is the same with focusing on or off. The beamformer unit
+testbench checks the 45 cycles on every slot. The lanes have no reset, so
+a slot issued before a beamformer reset shorter than the pipeline could
+still reach an accumulator after the release. The beamformer therefore
+ignores beams for 63 cycles after its reset ends, which is longer than the
+pipeline and shorter than the setup of the next map.
 
 The start delays of a map are formed while its geometry is read
 (Section 5.1). The focus setup unit of the beamformer computes K_m, the
 upper 23 bits of D · 2^24 + E_m − 2^13 · K_m and Q_m for each microphone
-as its gx_m and gy_m pass, on two multipliers of its own, and hands them to
-the generator of the microphone together with gy_m. The geometry therefore
-reaches the lanes eight cycles later than in the shipping image, and the
-last start delay is still written within the 32 settling cycles that follow
-the geometry read. The setup of a map uses the FOCUS_CURVATURE of that map,
-and so do its slots, so a change takes effect for whole maps at the map
-start of Section 4.4, like a change of grid.
+as its gx_m and gy_m pass, on two multipliers of its own. One multiplier
+squares gx_m and gy_m on consecutive cycles, and the other forms h · rq_m.
+K_m enters the generator only through the start base, so the base and Q_m
+are handed to the generator of the microphone together with gy_m, eight
+cycles after gy_m enters the focus setup. The bits of the start base below
+2^13 are those of E_m alone and are fixed per lane.
+
+Counted from the last cycle in which the geometry is read (address 127),
+gy_63 with its base and Q_63 reaches the generators in cycle 12, through the
+lane copy and lane registers. The generator writes Q_m into its offset
+table in that cycle, and the last start delay is written in cycle 21
+against cycle 13 in the shipping image, within the 32 settling cycles that
+follow the geometry read. The setup of a map uses the FOCUS_CURVATURE of
+its descriptor, and its slots use the same value from the copy of the map
+in progress, which changes only at a map start after every slot of the
+previous map has been written. A change of FOCUS_CURVATURE therefore takes
+effect for whole maps at the map start of Section 4.4, like a change of
+grid.
 
 16.3 Calibration
 ----------------
@@ -1441,43 +1478,63 @@ x = (−65,535, 65,535) and w = (−131,072, −131,072): xI · wr − xQ · wi 
 17,179,607,040 = 2^34 − 2^18, rounded 524,280, written as yI = 65,535 and
 counted, while yQ = 0.
 
-<<<<<<< HEAD
-The products run on the mixer multiplier of each front-end unit, which the
-mixers use 4 cycles in 16 (Section 3.6). A unit forms 8 products per
-channel in the input sample that completes a baseband sample, one per
-channel and input sample on average, so the unit's three multipliers carry
-36 of the 72 products per channel and input sample. The active weights of
-the 16 microphones of a unit are held in one EBR of that unit, and the
-shadow tables in one EBR of the register file, which adds 5 EBR to the plan
-of Section 12.8.
+The weights are applied by one calibration unit, which the four front-end
+units share, on the ring write path between the front end and the history
+rings (Section 4.1). The heterodyne units are those of the shipping image.
+The unit holds the 128 active weights in one EBR with two ports of 18 bits,
+the real part of microphone m and band b in word 4m + 2b and the imaginary
+part in word 4m + 2b + 1, so one copy cycle writes both parts of a weight.
+The shadow tables are held in one EBR of the register file. They are copied
+to the unit, one weight per cycle, after every front-end reset and at every
+map start that is a history break because of the calibration mark, and the
+copy ends more than 2,000 clk_fe cycles before the front end forms baseband
+sample m_k.
 
-Baseband sample n is formed in input sample 8n + 7. The band outputs of
-channel c pass down a delay line of twelve stages, and the products are
-taken from its second and twelfth stages on cycles that the mixers leave
-free. Each weight is read from the EBR two cycles ahead of its product and
-registered once more in the fabric, which keeps the output delay of the
-block off the path into the multiplier. Each pair of products is summed
-exactly with the rounding constant and rounded once. The ring word of a
-band is written when its quadrature part is done, so the ring writes move
-from cycles 69 to 311 of the input sample to cycles 85 to 327, and the
-written count W (Section 4.2) advances 16 clk_fe cycles later than in the
-shipping image. The schedule of channel c within input sample 8n + 7 is
-given below.
+The front-end units write bands 0 and 1 of a channel two cycles apart in
+each slot of 16 cycles, all four in the same cycles. The calibration unit
+takes the eight words of a slot one at a time, units 0 to 3 in band 0 and
+then in band 1, and holds each for two cycles on two MULT18X18D. The first
+cycle forms xI · wr and xQ · wi and the second xI · wi and xQ · wr, because
+the two ports read the parts of the weight in opposite order. One carry
+chain subtracts the pair for yI and adds it for yQ, its cells inverting the
+second product themselves. The cycles are listed below for input sample
+8n + 7, which forms baseband sample n, with channel c, unit u and band b.
 
-=================================  ==========================================
-Step                               Cycles
-=================================  ==========================================
-Band outputs xI0, xQ0, xI1, xQ1    67 + 16c to 70 + 16c
-Weight reads                       67 + 16c to 70 + 16c, 77 + 16c to 80 + 16c
-Products xI · wr and −xQ · wi      69 + 16c to 72 + 16c
-Mixer products of channel c + 2    75 + 16c to 78 + 16c
-Products xI · wi and xQ · wr       79 + 16c to 82 + 16c
-Ring write of band b               85 + 16c + 2b
-=================================  ==========================================
+==========================  ============================  ==========
+Event                       Cycle of the input sample     Range
+==========================  ============================  ==========
+Front-end ring write        69 + 16c + 2b                 69 to 311
+Weight reads                72 + 16c + 2u + 8b, and next  72 to 327
+Calibrated ring write       79 + 16c + 2u + 8b            79 to 333
+written                     333                           —
+==========================  ============================  ==========
+
+Each ring write therefore reaches its ring 10 + 2u + 6b cycles later than in
+the shipping image (10 to 22 cycles), and written comes 22 cycles later, so
+the written count W (Section 4.2) and the release of snapshots move by
+0.44 µs. The weights are read only in input samples 8n + 7, while the copy
+falls in input sample 8m_k or right after a front-end reset, before the
+first band output in input sample 7, so a copy write never meets a read.
+A saturated component gives one pulse on the saturation output of the
+unit, which is added to the front-end saturation count.
+
+The unit is counted by ``flow/unit_counts.py`` (``make growth``) under its
+own name (calibration_unit) with no limit, like the focus setup unit. Its
+count is listed below beside the growth of four fe_unit of a trial that
+weighted inside every heterodyne unit on the free cycles of the mixer
+multiplier, each synthesized alone against the shipping fe_unit with the
+same flow. The unit adds 2 EBR to the plan of Section 12.8 and brings the
+upgrade to 126 of the 156 MULT18X18D.
+
+======================================  =====  =====  =====  =====  ===  ====
+Structure                               LUT4   CCU2C  Sites  FF     EBR  MULT
+======================================  =====  =====  =====  =====  ===  ====
+Calibration unit                        96     27     150    578    1    2
+Weighting in four fe_unit, trial        488    112    712    2,656  4    0
+======================================  =====  =====  =====  =====  ===  ====
 
 A table word holds wr in bits 35 to 18 and wi in bits 17 to 0 of one
-weight, at index 2m + b in the register file and 2(m mod 16) + b in the
-unit. A reset cannot clear an EBR, so after rst_reg the register file
+weight, at index 2m + b in the register file. A reset cannot clear an EBR, so after rst_reg the register file
 writes unity into all 128 words during the 128 clk_fe cycles in which it
 clears the geometry, and every read of the table, by the host or by the
 copy, returns unity until that clear has ended. A read in the first cycle
@@ -1488,12 +1545,12 @@ The map scheduler takes the set with a calibration_take pulse, which
 clears the mark unless a marking write lands in the same cycle, and starts
 the copy with a calibration_load pulse. The register file then sends weight
 i = 2m + b on the copy bus (cal_write, cal_mic, cal_band, cal_real,
-cal_imag) in cycle L + 2 + i after the load in cycle L, and the unit writes
-it one cycle later. With CALIBRATION bit 0 at 0 at the load, unity is sent
+cal_imag) in cycle L + 2 + i after the load in cycle L, and the calibration unit
+writes it one cycle later. With CALIBRATION bit 0 at 0 at the load, unity is sent
 for every weight. A host access to the table holds the copy for one cycle,
 and a host write for two, so the units hold the whole table by cycle
-L + 132. A unit reads its weights only in cycles 67 to 320 of an input
-sample 8n + 7, so the copy lies after the formation of sample m_k − 1 and
+L + 132. The calibration unit reads its weights only in cycles 72 to 328
+of an input sample 8n + 7, so the copy lies after the formation of sample m_k − 1 and
 ends more than 2,000 cycles before that of sample m_k when L falls between
 cycle 318 of input sample 8m_k − 1 and cycle 622 of input sample 8m_k. The
 load is issued at the map start, in cycle 0 of input sample 8m_k, when the
@@ -1583,7 +1640,7 @@ starts in cycle 0 of window 8 m_k. The apply is decided in cycle 129 of
 window 8 m_k − 1, where the set is taken, 255 cycles before the map start.
 Baseband sample n is formed, weighted and written to the rings in window
 8 n + 7, so the tables of map k can be loaded after the last write of
-sample m_k − 1, in cycle 311 of window 8 m_k − 1, and must be in place by
+sample m_k − 1, in cycle 333 of window 8 m_k − 1, and must be in place by
 window 8 m_k + 7. The first window after the front-end reset starts in
 cycle 433 after the release, counting the first cycle out of reset as
 cycle 0. The map scheduler gives the register file the pulses below, each
@@ -1624,62 +1681,6 @@ marks. The tables are copied from the shadow tables at the load and not at
 the take, so a write to CALIBRATION or CAL_WEIGHT between an apply command
 and the end of its copy is excluded by a host rule (ACAM Interface
 Specification, Section 8).
-=======
-The weights are applied by one calibration unit, which the four front-end
-units share, on the ring write path between the front end and the history
-rings (Section 4.1). The heterodyne units are those of the shipping image.
-The unit holds the 128 active weights in one EBR with two ports of 18 bits,
-the real part of microphone m and band b in word 4m + 2b and the imaginary
-part in word 4m + 2b + 1, so one copy cycle writes both parts of a weight.
-The shadow tables are held in one EBR of the register file. They are copied
-to the unit, one weight per cycle, after every front-end reset and at every
-map start that is a history break because of the calibration mark, and the
-copy ends more than 2,000 clk_fe cycles before the front end forms baseband
-sample m_k.
-
-The front-end units write bands 0 and 1 of a channel two cycles apart in
-each slot of 16 cycles, all four in the same cycles. The calibration unit
-takes the eight words of a slot one at a time, units 0 to 3 in band 0 and
-then in band 1, and holds each for two cycles on two MULT18X18D. The first
-cycle forms xI · wr and xQ · wi and the second xI · wi and xQ · wr, because
-the two ports read the parts of the weight in opposite order. One carry
-chain subtracts the pair for yI and adds it for yQ, its cells inverting the
-second product themselves. The cycles are listed below for input sample
-8n + 7, which forms baseband sample n, with channel c, unit u and band b.
-
-==========================  ============================  ==========
-Event                       Cycle of the input sample     Range
-==========================  ============================  ==========
-Front-end ring write        69 + 16c + 2b                 69 to 311
-Weight reads                72 + 16c + 2u + 8b, and next  72 to 327
-Calibrated ring write       79 + 16c + 2u + 8b            79 to 333
-written                     333                           —
-==========================  ============================  ==========
-
-Each ring write therefore reaches its ring 10 + 2u + 6b cycles later than in
-the shipping image (10 to 22 cycles), and written comes 22 cycles later, so
-the written count W (Section 4.2) and the release of snapshots move by
-0.44 µs. The weights are read only in input samples 8n + 7, while the copy
-falls in input sample 8m_k or right after a front-end reset, before the
-first band output in input sample 7, so a copy write never meets a read.
-A saturated component gives one pulse on the saturation output of the
-unit, which is added to the front-end saturation count.
-
-The unit is counted by ``flow/unit_counts.py`` (``make growth``) under its
-own name (calibration_unit) with no limit, like the focus setup unit. Its
-count is listed below beside the growth of four fe_unit of a trial that
-weighted inside every heterodyne unit on the free cycles of the mixer
-multiplier, each synthesized alone against the shipping fe_unit with the
-same flow. The unit adds 2 EBR to the plan of Section 12.8 and brings the
-upgrade to 126 of the 156 MULT18X18D.
-
-======================================  =====  =====  =====  =====  ===  ====
-Structure                               LUT4   CCU2C  Sites  FF     EBR  MULT
-======================================  =====  =====  =====  =====  ===  ====
-Calibration unit                        96     27     150    578    1    2
-Weighting in four fe_unit, trial        488    112    712    2,656  4    0
-======================================  =====  =====  =====  =====  ===  ====
->>>>>>> up-calunit
 
 16.5 Resources and growth
 -------------------------
@@ -1779,21 +1780,24 @@ is unchanged by focusing. The focus setup unit sits outside the generators
 and is reported under its own name (focus_setup), with no limit, because
 the shipping image has no counterpart.
 
-The whole-image counts of the shipping build at commit 4afe9ff are given
-below, per instance. The upgrade build is counted when its RTL is in place.
+The whole-image counts are given below per instance, as printed by
+``make growth`` for the shipping build at commit 4afe9ff and the upgrade
+build with the focus RTL of commit 9609005. The even and odd generator rows
+are the instances of even and odd lanes in the same run, which differ by
+the pair offset in the start delay.
 
-===============  =========  =====  ======  =====  =====  ======  ===  ====
-Unit             Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT
-===============  =========  =====  ======  =====  =====  ======  ===  ====
-delay_generator  shipping   12     274.5   71.5   43     675.5   1    1
-fe_unit          shipping   4      1131.2  952.0  20     3155.2  2    3
-fe_unit          upgrade    4      1246.8  980.5  20     3327.8  3    3
-===============  =========  =====  ======  =====  =====  ======  ===  ====
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+Unit                   Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT  Growth
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+delay_generator        shipping   12     274.5   71.5   43     675.5   1    1     —
+delay_generator        upgrade    12     273.5   82.0   46     713.5   1    3     +5.6%
+delay_generator, even  shipping   6      274     65     43     662     1    1     —
+delay_generator, even  upgrade    6      273     79     46     707     1    3     +6.8%
+delay_generator, odd   shipping   6      275     78     43     689     1    1     —
+delay_generator, odd   upgrade    6      274     85     46     720     1    3     +4.5%
+focus_setup            upgrade    1      13      26     0      65      0    2     —
+fe_unit                shipping   4      1131.2  952.0  20     3155.2  2    3     —
+=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
 
-The upgrade row of fe_unit comes from ``make growth`` on commit b8955f5.
-Calibration grows the heterodyne unit by 173 LUT sites, or 5.5%, within the
-limit of 315. Most of it is the exact sum of the product pair (18 CCU2C),
-the limit of y and the operand selection in front of the mixer multiplier.
-The delay lines of x and of the finished in-phase part are flip-flops
-(700 more per unit), which the LUT-site count leaves out, and the weights
-take the third EBR of the unit.
+The generator also grows from 374 to 636 flip-flops, mostly the delay line
+of the products, which the LUT-site count leaves out.

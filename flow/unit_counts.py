@@ -15,11 +15,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SHIPPING_COMMIT = "4afe9ff"
 GROWTH_LIMIT = 0.10
 
-<<<<<<< HEAD
 # Modules synthesized as kept units. Every instance is its own module after
 # elaboration, so a pattern covers the instances and the plain name covers a
 # unit that is itself the top.
-KEPT = ["delay_generator", "focus_setup", "fe_unit"]
+KEPT = ["delay_generator", "focus_setup", "calibration_unit", "fe_unit"]
 
 # The front-end unit is cut at its CIC output (cic_rounded). The CIC part is
 # every cell in the transitive fan-in of that wire within the unit, through
@@ -32,6 +31,7 @@ UNITS = [
     ("generator even", True),
     ("generator odd", True),
     ("focus_setup", False),
+    ("calibration_unit", False),
     ("heterodyne", True),
     ("capture and CIC", False),
     ("fe_unit whole", False),
@@ -40,13 +40,6 @@ REQUIRED = {
     "acam_top": ["generator even", "generator odd", "heterodyne"],
     "fe_unit": ["heterodyne"],
 }
-=======
-# Units held to the growth limit, and units that the upgrade adds, which
-# are reported with no limit. A unit is every instance of the module; its
-# submodules are flattened into it.
-CHECKED = ["delay_generator", "fe_unit"]
-REPORTED = ["focus_setup", "fe_heterodyne", "calibration_unit"]
->>>>>>> up-calunit
 
 # A TRELLIS_DPR16X4 packs into two slices of RAM and the RAMW slice that
 # writes them, six LUT sites in all (nextpnr counts six TRELLIS_COMB).
@@ -194,8 +187,8 @@ def unit_counts(stat, netlist):
 
         if base == "delay_generator":
             units.setdefault(f"generator {lane_parity(name)}", []).append(resources(cells))
-        elif base == "focus_setup":
-            units.setdefault("focus_setup", []).append(resources(cells))
+        elif base in ("focus_setup", "calibration_unit"):
+            units.setdefault(base, []).append(resources(cells))
         else:
             module_netlist = netlist["modules"].get(name) or netlist["modules"].get(name.lstrip("\\"))
             if module_netlist is None:
