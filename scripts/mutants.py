@@ -197,7 +197,7 @@ def plant(row, build, args):
     log = copy / "judge.log"
     try:
         with log.open("w") as handle:
-            result = subprocess.run(["make", "-C", str(copy), row["check"], f"BUILD={copy / 'build'}",
+            result = subprocess.run(["make", "-C", str(copy), *row["check"].split(), f"BUILD={copy / 'build'}",
                                      f"JOBS={args.jobs}"], stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
     except subprocess.TimeoutExpired:

@@ -20,7 +20,8 @@ CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
             $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
             $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
-            $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv $(RTL)/bf/beamformer.sv \
+            $(RTL)/bf/focus_setup.sv $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv \
+            $(RTL)/bf/beamformer.sv \
             $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
 .PHONY: all front_end calibration_unit map_scheduler map_scheduler_beamformer clean
