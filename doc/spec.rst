@@ -1362,10 +1362,12 @@ Cycle  Register contents
 
 A slot therefore reaches its accumulator 45 cycles after its last issue
 cycle instead of 39, so the last write of a full-grid snapshot falls in
-cycle 57,645 counted from its first issue cycle (Section 16.4). The slot
-order, the six-cycle slot and the issue rate of Section 5.6 are unchanged,
-and the latency is the same with focusing on or off. The beamformer unit
-testbench checks the 45 cycles on every slot. The lanes have no reset, so
+cycle 57,645 counted from its first issue cycle as cycle 1 (Section 16.4).
+The slot order, the six-cycle slot and the issue rate of Section 5.6 are
+unchanged, and the latency is the same with focusing on or off. The
+beamformer unit testbench checks the 45 cycles on every slot, and its
+full-grid runs check cycle 57,645 with focusing off and at the nearest
+focus. The lanes have no reset, so
 a slot issued before a beamformer reset shorter than the pipeline could
 still reach an accumulator after the release. The beamformer therefore
 ignores beams for 63 cycles after its reset ends, which is longer than the

@@ -25,8 +25,10 @@ test: $(BUILD)/tb_lane/Vtb_lane $(BUILD)/tb_beamformer/Vtb_beamformer
 	done
 
 fullsize: $(BUILD)/tb_beamformer/Vtb_beamformer
-	$< +test=fullsize > $(BUILD)/fullsize.log 2>&1; grep -E "PASS|FAIL" $(BUILD)/fullsize.log
-	grep -q "PASS" $(BUILD)/fullsize.log && ! grep -q "FAIL" $(BUILD)/fullsize.log
+	for test in fullsize fullfocus; do \
+	  $< +test=$$test > $(BUILD)/$$test.log 2>&1; grep -E "PASS|FAIL" $(BUILD)/$$test.log; \
+	  grep -q "PASS" $(BUILD)/$$test.log && ! grep -q "FAIL" $(BUILD)/$$test.log || exit 1; \
+	done
 
 define VERILATE
 	mkdir -p $(BUILD)/$(1)

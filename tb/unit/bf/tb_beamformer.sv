@@ -177,12 +177,17 @@ module tb_beamformer;
   longint cycle           = 0;
   longint issue_cycles [$];
   int     latency_checked = 0;
+  longint snapshot_first  = 0;
+  longint last_write      = 0;     // counted from the first issue cycle as cycle 1
 
   always @(posedge clk_bf) begin
     cycle++;
     if (rst_bf) begin
       issue_cycles = {};
     end else begin
+      if (dut.map_state == 2'd2 && dut.issue_phase == 3'd0 && dut.issue_col == '0
+          && dut.issue_row == '0 && !dut.issue_band)
+        snapshot_first = cycle;
       if (dut.map_state == 2'd2 && dut.issue_phase == 3'd5)
         issue_cycles.push_back(cycle);
       if (dut.slot_written) begin
@@ -198,6 +203,8 @@ module tb_beamformer;
             errors++;
           end
           latency_checked++;
+          if (cycle - snapshot_first + 1 > last_write)
+            last_write = cycle - snapshot_first + 1;
         end
       end
     end
@@ -379,13 +386,15 @@ module tb_beamformer;
         $display("ERROR full-scale map with no shift shows no accumulator saturation");
         errors++;
       end
-    end else if (test == "fullsize") begin
-      // Full grid and snapshot count at the baseband rate
-      random_geometry(20000);
+    end else if (test == "fullsize" || test == "fullfocus") begin
+      // Full grid and snapshot count at the baseband rate, far field or at
+      // the nearest focus
+      random_geometry(test == "fullsize" ? 20000 : 47000);
       last_sample = 144 + 640 + 4;
       sample_gap  = 3072 - 33;
       gap_from    = 140;
-      map_a = make_map(0, 144, 1'b1, 80, 60, 64, 10, 651, 6, 8, -32390, 820, 24190, -820);
+      map_a = make_map(0, 144, 1'b1, 80, 60, 64, 10, 651, 6, 8, -32390, 820, 24190, -820,
+                       test == "fullsize" ? 0 : 31567);
       offer(map_a);
       sats_expected += record_sats;
     end else if (test == "focus") begin
@@ -465,7 +474,12 @@ module tb_beamformer;
       $display("ERROR no slot latency checked");
       errors++;
     end
-    $display("slot latency %0d cycles checked on %0d slots", SLOT_LATENCY, latency_checked);
+    $display("slot latency %0d cycles checked on %0d slots, last write of a snapshot in cycle %0d",
+             SLOT_LATENCY, latency_checked, last_write);
+    if ((test == "fullsize" || test == "fullfocus") && last_write != 57645) begin
+      $display("ERROR last write of a full-grid snapshot in cycle %0d", last_write);
+      errors++;
+    end
     $display("test %s: %0d records, %0d words, completed %0d dropped %0d saturations %0d, %0d errors",
              test, records_seen, words_seen, maps_completed, maps_dropped, saturations, errors);
     if (errors == 0)
