@@ -255,8 +255,11 @@ end mixes input sample 8·m_k, formed from PDM periods 192·m_k to
 192·m_k + 23, from PDM period 192·m_k + 27 on, and the set is sampled 256
 clk_fe cycles before that, in PDM period 192·m_k + 11. The geometry is copied
 during the following 128 cycles. An apply that arrives by the end of PDM
-period 192·m_k + 10 therefore takes effect at map k, and a later one at map
-k + 1. From the start on the mixers
+period 192·m_k + 10 therefore takes effect at map k, and one that arrives
+after PDM period 192·m_k + 11 at map k + 1. One that arrives within that
+period takes effect at either, depending on its clk_fe cycle, and the model
+places it at map k + 1, so the top-level cases keep their apply commands
+out of that period. From the start on the mixers
 use the new F_b for input samples 8·m_k and later, and the beamformer uses
 the new set for map k and later. This is the one baseband index for both
 mixers and generators at which bands change. The next map starts at

@@ -865,6 +865,12 @@ int Harness::run()
     for (const ExpectedFrame& frame : expected_.frames) expected_captures += !frame.is_map;
     size_t frames_seen = 0, captures = 0;
     bool   last_map    = expected_.maps.empty();
+
+    // An invalid map never reaches the port, so the run waits for the last
+    // valid one
+    uint32_t last_number = expected_.maps.empty() ? 0 : expected_.maps.back().number;
+    for (const ExpectedMap& map : expected_.maps)
+        if (map.valid) last_number = map.number;
     Time   done_at     = NEVER;
     Time   progress    = fs_from_us(1000 * config_.number("TB_PROGRESS_MS", 0));
     Time   progress_at = progress ? progress : NEVER;
@@ -880,7 +886,7 @@ int Harness::run()
             const VideoFrame& frame = frames[frames_seen];
             if (frame.kind == VideoFrame::CAPTURE) ++captures;
             if (frame.kind == VideoFrame::MAP && !frame.aborted && frame.start > last_restart_ &&
-                release_period_ == final_release() && frame.header[1] >= expected_.maps.back().number)
+                release_period_ == final_release() && frame.header[1] >= last_number)
                 last_map = true;
         }
         if (done_at == NEVER && last_map && captures >= expected_captures && next_event_ >= config_.events.size())
