@@ -782,3 +782,12 @@ writes 1 to CALIBRATION and issues an apply. The apply is a history break,
 so the first map after it is dropped, and the calibration is in effect once
 ACTIVE_MAP has advanced twice after the apply command. Writing 0 to
 CALIBRATION and applying turns calibration off and keeps the tables.
+
+The weights hold only for the band centres at which they were measured,
+because the mismatch of a microphone changes with frequency (a delay
+mismatch turns its phase in proportion to f_b). A host that changes F_0 or
+F_1 with calibration on therefore writes the weights measured at the new
+centre in the same apply, or writes 0 to CALIBRATION in it. Weights taken at
+25 kHz and kept after band 0 moves to 40 kHz leave the worst microphone
+12.4° and 0.52 dB from the array mean under the model's assumed mismatch
+(model test weights_kept_across_band_change).

@@ -415,6 +415,43 @@ void test_reset_takes_shadow_set()
     CHECK_EQ(first.words.at(14), 1u << 16);
 }
 
+// Weights measured at one band centre and kept after the band moves leave
+// the mismatch of the new frequency partly uncorrected
+void test_weights_kept_across_band_change()
+{
+    auto mismatch = draw_mismatch(1);
+    auto residual = [&](double measured, double used, double& worst_db, double& worst_degrees) {
+        std::complex<double> response[kMics], mean_measured = 0.0;
+        for (int m = 0; m < kMics; ++m) {
+            response[m] = std::polar(mismatch[size_t(m)].gain_at(measured),
+                                     mismatch[size_t(m)].phase_at(measured) * M_PI / 180.0);
+            mean_measured += response[m] / double(kMics);
+        }
+        std::complex<double> corrected[kMics], mean_used = 0.0;
+        for (int m = 0; m < kMics; ++m) {
+            std::complex<double> weight = mean_measured / response[m];
+            corrected[m] = weight * std::polar(mismatch[size_t(m)].gain_at(used),
+                                               mismatch[size_t(m)].phase_at(used) * M_PI / 180.0);
+            mean_used += corrected[m] / double(kMics);
+        }
+        worst_db = worst_degrees = 0.0;
+        for (int m = 0; m < kMics; ++m) {
+            std::complex<double> ratio = corrected[m] / mean_used;
+            worst_db = std::max(worst_db, std::abs(20.0 * std::log10(std::abs(ratio))));
+            worst_degrees = std::max(worst_degrees, std::abs(std::arg(ratio)) * 180.0 / M_PI);
+        }
+    };
+
+    double kept_db, kept_degrees, fresh_db, fresh_degrees;
+    residual(band_centre(50332), band_centre(80531), kept_db, kept_degrees);
+    residual(band_centre(80531), band_centre(80531), fresh_db, fresh_degrees);
+    std::printf("  weights from 25 kHz used at 40 kHz: %.2f dB, %.1f degrees; measured at 40 kHz: %.4f dB, %.4f degrees\n",
+                kept_db, kept_degrees, fresh_db, fresh_degrees);
+    CHECK(kept_degrees > 5.0);
+    CHECK(fresh_degrees < 1e-6);
+    CHECK(fresh_db < 1e-6);
+}
+
 // ============================================================================
 // Calibration procedure
 // ============================================================================
@@ -600,6 +637,7 @@ int main()
         {"unchanged_write_keeps_history", test_unchanged_write_keeps_history},
         {"restored_write_breaks_history", test_restored_write_breaks_history},
         {"reset_takes_shadow_set",        test_reset_takes_shadow_set},
+        {"weights_kept_across_band_change", test_weights_kept_across_band_change},
         {"procedure_far_field",           test_procedure_far_field},
         {"procedure_near_source",         test_procedure_near_source},
         {"dead_microphone_is_muted",      test_dead_microphone_is_muted},
