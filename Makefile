@@ -22,7 +22,7 @@ SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults mutants hold-cases io-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases mutants hold-cases io-cases
 
 # ============================================================================
 # Static checks
@@ -118,7 +118,7 @@ io-check:
 # Full-size runs outside CI
 # ============================================================================
 
-full: acceptance tb-full tb-capture-full gate gate-fault pnr
+full: acceptance tb-full tb-capture-full gate gate-fault pnr golden-rebuild
 	$(MAKE) flash-release
 
 clean:

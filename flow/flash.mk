@@ -13,8 +13,10 @@ FLASH_STANDIN  := $(FLASH_DIR)/standin
 SHIPPING       ?= $(FLASH_STANDIN)/shipping.bit
 UPGRADE        ?= $(FLASH_STANDIN)/upgrade.bit
 FLASH_DECODE   := $(PYTHON) scripts/decode_flash.py
+GOLDEN_RECORD  := flow/golden.txt
+GOLDEN_DIR     := $(BUILD)/golden
 
-.PHONY: flash flash-release flash-standin flash-images flash-check flash-boot flash-faults
+.PHONY: flash flash-release flash-standin flash-images flash-check flash-boot flash-faults golden-rebuild golden-cases
 
 # ============================================================================
 # Stand-in images
@@ -75,13 +77,17 @@ flash-standin: $(FLASH_STANDIN)/shipping.bit $(FLASH_STANDIN)/upgrade.bit $(FLAS
 
 flash: flash-check flash-boot
 
-# Factory flash of the routed shipping image on the committed seed. The field
-# upgrade is not built, so the upgraded flash still carries the stand-in.
-RELEASE_BIT ?= $(BUILD)/pnr/seed$(SEED)/acam_top.bit
+# Release flashes. The shipping image is the frozen one rebuilt from its
+# release commit and must carry the recorded checksum. The upgrade is the
+# stand-in until RELEASE_UPGRADE names the routed upgrade bitstream.
+RELEASE_SHIPPING ?= $(GOLDEN_DIR)/shipping.bit
+RELEASE_UPGRADE  ?=
 
-flash-release:
-	test -f $(RELEASE_BIT) || { echo "FAIL flash-release: $(RELEASE_BIT) is missing, run make pnr"; exit 1; }
-	$(MAKE) flash SHIPPING=$(RELEASE_BIT) FLASH_DIR=$(BUILD)/flash/release
+flash-release: $(RELEASE_SHIPPING)
+	flow/golden.sh check $(GOLDEN_RECORD) $(RELEASE_SHIPPING)
+	$(if $(RELEASE_UPGRADE),test -f $(RELEASE_UPGRADE) || { echo "FAIL flash-release: $(RELEASE_UPGRADE) is missing"; exit 1; })
+	$(MAKE) flash SHIPPING=$(RELEASE_SHIPPING) $(if $(RELEASE_UPGRADE),UPGRADE=$(RELEASE_UPGRADE)) \
+	  FLASH_DIR=$(BUILD)/flash/release
 
 flash-images: $(SHIPPING) $(UPGRADE)
 	flow/flash.sh $(SHIPPING) $(UPGRADE) $(FLASH_DIR) $(GOLDEN_ADDRESS)
@@ -99,7 +105,8 @@ flash-check: flash-images
 # The decoder applies the documented boot rule to each flash image. Nothing
 # here is booted on a device.
 FLASH_BOOT = $(FLASH_DECODE) boot $(FLASH_DIR)/$(1).bin --golden-address $(GOLDEN_ADDRESS) --expect $(2) \
-  --source $(3) > $(FLASH_DIR)/$(1).log || (cat $(FLASH_DIR)/$(1).log; false); cat $(FLASH_DIR)/$(1).log
+  --expect-refresh $(2) --source $(3) > $(FLASH_DIR)/$(1).log || (cat $(FLASH_DIR)/$(1).log; false); \
+  cat $(FLASH_DIR)/$(1).log
 
 flash-boot: flash-images
 	mkdir -p $(FLASH_DIR)/boot
@@ -158,4 +165,52 @@ flash-faults: flash-boot $(FLASH_STANDIN)/worst.bit
 	$(call FLASH_FAULT,$(FLASH_DIR)/faults/overlap.bin,$(FLASH_DIR)/upgraded.bin,0x200000,overlap,primary-overlap)
 
 	$(call FLASH_FAULT,$(FLASH_DIR)/boot/corrupted.bin,$(FLASH_DIR)/upgraded.bin,$(GOLDEN_ADDRESS),corrupted,primary-incomplete)
+
+# Factory flash as ecpmulti alone builds it, the primary pointing at the golden image
+	cp $(FLASH_DIR)/factory.bin $(FLASH_DIR)/faults/bootaddr.bin
+	dd if=$(FLASH_DIR)/golden.images of=$(FLASH_DIR)/faults/bootaddr.bin bs=65536 \
+	  count=$$(($(GOLDEN_ADDRESS) / 65536)) conv=notrunc status=none
+	$(call FLASH_FAULT,$(FLASH_DIR)/faults/bootaddr.bin,$(FLASH_DIR)/upgraded.bin,$(GOLDEN_ADDRESS),bootaddr,primary-bootaddr)
+	! $(FLASH_DECODE) boot $(FLASH_DIR)/faults/bootaddr.bin --golden-address $(GOLDEN_ADDRESS) --expect primary \
+	  --expect-refresh primary --source $(SHIPPING) > $(FLASH_DIR)/faults/bootaddr-refresh.log
+	grep 'FAULT refresh-unexpected' $(FLASH_DIR)/faults/bootaddr-refresh.log
 	@echo "flash-faults: every planted fault was reported"
+
+# ============================================================================
+# Frozen shipping image
+# ============================================================================
+
+# Whole-device place and route of the release commit, 30 to 60 minutes
+golden-rebuild:
+	flow/golden.sh rebuild $(GOLDEN_RECORD) $(GOLDEN_DIR) 'build/pnr/seed*/acam_top.bit' synth pnr
+
+$(GOLDEN_DIR)/shipping.bit: $(GOLDEN_RECORD)
+	$(MAKE) golden-rebuild
+
+# The rebuild on a stand-in release, the commit that added the stand-in
+# designs, and on records that must fail
+GOLDEN_CASES   := tests/cases/golden
+GOLDEN_STANDIN := build/flash/standin/shipping.bit
+GOLDEN_CASE     = flow/golden.sh rebuild $(GOLDEN_CASES)/$(1).txt $(BUILD)/golden-cases/$(2) $(GOLDEN_STANDIN) $(3) \
+  > $(BUILD)/golden-cases/$(2).log
+GOLDEN_FAILS    = grep 'golden: FAIL, $(2)' $(BUILD)/golden-cases/$(1).log
+
+golden-cases: $(FLASH_STANDIN)/upgrade.bit
+	mkdir -p $(BUILD)/golden-cases
+	$(call GOLDEN_CASE,standin,standin,$(GOLDEN_STANDIN)) || (cat $(BUILD)/golden-cases/standin.log; false)
+	cat $(BUILD)/golden-cases/standin.log
+	flow/golden.sh check $(GOLDEN_CASES)/standin.txt $(BUILD)/golden-cases/standin/shipping.bit
+
+	! $(call GOLDEN_CASE,wrong,wrong,$(GOLDEN_STANDIN))
+	$(call GOLDEN_FAILS,wrong,the bitstream differs)
+	! $(call GOLDEN_CASE,unknown,unknown,$(GOLDEN_STANDIN))
+	$(call GOLDEN_FAILS,unknown,commit .* is not in this clone)
+	! $(call GOLDEN_CASE,standin,broken,no-such-goal)
+	$(call GOLDEN_FAILS,broken,the build of commit .* failed)
+	! $(call GOLDEN_CASE,unset,unset,$(GOLDEN_STANDIN))
+	$(call GOLDEN_FAILS,unset,record .* holds no release commit)
+	! $(call GOLDEN_CASE,missing,missing,$(GOLDEN_STANDIN))
+	$(call GOLDEN_FAILS,missing,record .* is missing)
+	! flow/golden.sh check $(GOLDEN_CASES)/standin.txt $(FLASH_STANDIN)/upgrade.bit > $(BUILD)/golden-cases/check.log
+	$(call GOLDEN_FAILS,check,the bitstream differs)
+	@echo "golden-cases: the stand-in release rebuilds, and every bad record or build fails"

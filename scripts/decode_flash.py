@@ -380,11 +380,17 @@ def check_flash(path, golden_address, report):
     for region, image in images.items():
         if not image.ctrl0 & MULTIBOOT_FLAG:
             report.fault(f"{region}-multiboot", f"CTRL0 0x{image.ctrl0:08x} lacks the multi-boot flag")
-    if "primary" in images and images["primary"].bootaddr != golden_address:
-        report.fault("primary-bootaddr",
-                     f"primary BOOTADDR 0x{images['primary'].bootaddr:06x}, expected 0x{golden_address:06x}")
-    if "golden" in images and images["golden"].bootaddr != 0:
-        report.fault("golden-bootaddr", f"golden BOOTADDR 0x{images['golden'].bootaddr:06x}, expected 0")
+    # Every refresh must go back to address 0, so that a newly installed
+    # primary starts from either image and a failed one falls back again.
+    for region, image in images.items():
+        if image.bootaddr != 0:
+            report.fault(f"{region}-bootaddr",
+                         f"{region} BOOTADDR 0x{image.bootaddr:06x}, expected 0, so a refresh from it "
+                         f"loads 0x{image.bootaddr:06x}")
+    if "primary" in images:
+        free = golden_address - images["primary"].end
+        print(f"  primary region of {golden_address} bytes has {free} bytes ({100 * free / golden_address:.1f}%) "
+              f"free behind the primary image")
     if "golden" in images and images["golden"].preamble - golden_address > LEAD_PAD + HEADER_ALLOWANCE:
         report.fault("golden-misplaced", f"golden preamble at 0x{images['golden'].preamble:06x}")
 
@@ -454,38 +460,61 @@ def command_check(args):
 # Boot decode
 # ============================================================================
 
+def load(data, address, golden_address):
+    # A load that fails follows the jump page, whether a power-up or a
+    # refresh started it.
+    region = {0: "primary", golden_address: "golden"}.get(address, f"0x{address:06x}")
+    try:
+        if address == 0:
+            image = parse_image(data, 0, golden_address)
+        else:
+            image = parse_image(data, address, JUMP_ADDRESS, address + PAGE_BYTES + HEADER_ALLOWANCE)
+        print(f"    {region} at 0x{address:06x} loads: {image.describe()}")
+        return region, image
+    except ParseFault as error:
+        print(f"    {region} at 0x{address:06x} fails: {error}")
+    try:
+        _, target, _ = parse_jump(data)
+        print(f"    jump page at 0x{JUMP_ADDRESS:06x} points at 0x{target:06x}")
+        region = "golden" if target == golden_address else f"0x{target:06x}"
+        image = parse_image(data, target, JUMP_ADDRESS, target + PAGE_BYTES + HEADER_ALLOWANCE)
+        print(f"    {region} at 0x{target:06x} loads: {image.describe()}")
+        return region, image
+    except ParseFault as error:
+        print(f"    fallback fails: {error}")
+    return None, None
+
+
 def command_boot(args):
     report = Report("boot")
     golden_address = int(args.golden_address, 0)
     data = Path(args.flash).read_bytes()
+    source = load_bit(args.source) if args.source else None
     print(f"{args.flash}")
-    loaded = None
 
-    try:
-        image = parse_image(data, 0, golden_address)
-        print(f"  primary at 0x000000 loads: {image.describe()}")
-        loaded = ("primary", image)
-    except ParseFault as error:
-        print(f"  primary at 0x000000 fails: {error}")
-        try:
-            _, target, _ = parse_jump(data)
-            print(f"  jump page at 0x{JUMP_ADDRESS:06x} points at 0x{target:06x}")
-            region = "golden" if target == golden_address else f"0x{target:06x}"
-            image = parse_image(data, target, JUMP_ADDRESS, target + PAGE_BYTES + HEADER_ALLOWANCE)
-            print(f"  image at 0x{target:06x} loads: {image.describe()}")
-            loaded = (region, image)
-        except ParseFault as error:
-            print(f"  fallback fails: {error}")
-
-    if loaded is None:
-        report.fault("boot-none", "no image loads")
+    print("  power-up loads address 0")
+    region, image = load(data, 0, golden_address)
+    if image is None:
+        report.fault("boot-none", "no image loads at power-up")
         return finish(report)
-    region, image = loaded
-    print(f"  device loads the {region} image, digest {image.digest}")
+    print(f"  device runs the {region} image, digest {image.digest}")
     if region != args.expect:
-        report.fault("boot-unexpected", f"loads the {region} image, expected the {args.expect} image")
-    if args.source:
-        compare_design(report, "boot-design", image, load_bit(args.source), "loaded")
+        report.fault("boot-unexpected", f"power-up loads the {region} image, expected the {args.expect} image")
+    if source:
+        compare_design(report, "boot-design", image, source, "loaded")
+
+    # PROGRAMN and REFRESH load the BOOTADDR of the running image
+    print(f"  refresh from the {region} image loads address 0x{image.bootaddr:06x}")
+    region, image = load(data, image.bootaddr, golden_address)
+    if image is None:
+        report.fault("refresh-none", "no image loads at a refresh")
+        return finish(report)
+    print(f"  device runs the {region} image, digest {image.digest}")
+    if region != args.expect_refresh:
+        report.fault("refresh-unexpected",
+                     f"a refresh loads the {region} image, expected the {args.expect_refresh} image")
+    if source:
+        compare_design(report, "refresh-design", image, source, "loaded")
     return finish(report)
 
 
@@ -512,8 +541,10 @@ def main():
     boot = commands.add_parser("boot", help="decode which image the boot rule loads")
     boot.add_argument("flash")
     boot.add_argument("--golden-address", required=True)
-    boot.add_argument("--expect", required=True, choices=("primary", "golden"))
-    boot.add_argument("--source", help="bitstream that the loaded image must match")
+    boot.add_argument("--expect", required=True, choices=("primary", "golden"), help="image loaded at power-up")
+    boot.add_argument("--expect-refresh", required=True, choices=("primary", "golden"),
+                      help="image loaded by a refresh from the running image")
+    boot.add_argument("--source", help="bitstream that every loaded image must match")
 
     args = parser.parse_args()
     try:
