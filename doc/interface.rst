@@ -656,3 +656,29 @@ each reset ends                       clk_fe edge one period before the end
                                       accessible, and a command is taken
                                       once STATUS shows the domain ready.
 ====================================  ========================================
+
+9. Configuration Images
+=======================
+
+The configuration flash holds the shipping image as the golden fallback
+and the shipping image or the field upgrade as the primary image at flash
+address 0 (ACAM Configuration Flash, Section 4). Once the host has
+installed the upgrade in the primary region, a power cycle, a low pulse on
+PROGRAMN or the REFRESH command starts it, whichever image runs at the
+time, because both images send a refresh back to address 0. When the
+primary fails to load (an interrupted or corrupted install), the device
+loads the golden shipping image instead, and a later refresh tries the
+primary again.
+
+The host tells the images apart by VERSION, as listed below.
+
+==========  =================  ==============================================
+VERSION     Image              After an install and a start
+==========  =================  ==============================================
+0x00010000  shipping           the upgrade did not load, the install is
+                               repeated
+0x00020000  upgrade            the upgrade runs
+==========  =================  ==============================================
+
+The primary and golden copies of the shipping image are the same image and
+read the same value.

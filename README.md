@@ -20,7 +20,7 @@ Test command: `make -j4 ci JOBS=4`
 | doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget               |
 | doc/floorplan.rst     | regions of the floorplan and the reason for each                       |
 | doc/sdram_budget.rst  | SDRAM interface timing and traffic budgets                             |
-| doc/flash.rst         | multi-boot flash layout and checks                                     |
+| doc/flash.rst         | multi-boot flash layout, boot rule, frozen shipping image, checks      |
 | doc/acceptance.rst    | reference array, stimulus, 200-position acceptance                     |
 | doc/testbench.rst     | top-level testbench, its cases and the gate-level test                 |
 
@@ -36,7 +36,8 @@ Test command: `make -j4 ci JOBS=4`
 | make tb-short            | top-level testbench, 14 short cases and the drift seeds of tests/cases/tb_drift/seeds.txt | yes   |
 | make prims-check         | project primitive models against a reference and Yosys's I/O models                       | yes   |
 | make synth, pack         | synth_ecp5 of the whole image, nextpnr packing                                            | yes   |
-| make flash, flash-faults | factory and upgraded flash with ecpmulti, decoded, faulty images                          | yes   |
+| make flash, flash-faults | factory and upgraded flash, decoded with a refresh, faulty images                         | yes   |
+| make golden-cases        | frozen-image rebuild on a stand-in release, and bad records that must fail                | yes   |
 | make mutants             | planted faults from tests/cases/mutants.tsv                                               | yes   |
 | make hold-cases          | hold check and hold change pass on eight small routed cases                               | yes   |
 | make io-cases            | I/O placement check on trimmed routed runs with known verdicts                            | yes   |
@@ -49,8 +50,9 @@ Test command: `make -j4 ci JOBS=4`
 | make ooc                 | every unit alone out of context                                                           | no    |
 | make pnr, seeds          | whole-device place and route with hold change passes, one seed (4) or four                | no    |
 | make io-check            | port registers and routed pad delays of the committed seed                                | no    |
-| make flash-release       | factory flash from the routed image of the committed seed                                 | no    |
-| make full                | acceptance, tb-full, tb-capture-full, gate, pnr and flash-release                         | no    |
+| make golden-rebuild      | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared          | no    |
+| make flash-release       | factory and upgraded flash from the rebuilt shipping image and RELEASE_UPGRADE            | no    |
+| make full                | acceptance, tb-full, tb-capture-full, gate, pnr, golden-rebuild and flash-release         | no    |
 
 Build outputs go to build/, which may be a link to a cache folder.
 
@@ -90,7 +92,8 @@ commits change the flow, the checks and the documents.
 | clk_host 62.5 MHz, whole device           | met       | 131.54 MHz seed 4; 133.12 on seed 2, 138.95 on seed 3                                                          | a71e957 |
 | Hold, assumed 0.42 ns device skew         | met       | worst slack 0.001 ns on seed 4, 0.004 ns on seeds 2 and 3, after 3, 4 and 5 hold change passes                 | a71e957 |
 | Whole device on seed 1                    | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
-| Multi-boot flash layout                   | met       | routed seed 4 image as primary and golden, decoded                                                             | a71e957 |
+| Multi-boot flash layout                   | met       | routed seed 4 image of a71e957 as primary and golden, both BOOTADDR 0, boot and refresh decoded                | 1c3a362 |
+| Frozen shipping image rebuilt             | not run   | flow/golden.txt not yet set, golden-rebuild fails on it, mechanics pass on a stand-in release                  | 1c3a362 |
 | make full from a clean checkout           | met       | every part passes in 99 min 15 s; seed 4 bitstream equal to the recorded one                                   | a71e957 |
 | Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
 
@@ -151,8 +154,11 @@ sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
 9. The model decides a late snapshot from an estimate of the beamformer's
    schedule (a fixed 48-cycle pipeline allowance), so a case within a few
    cycles of the late limit is not bit-exact.
-10. ecpmulti gives the primary image the golden image as its refresh
-    address, so a REFRESH from a running primary loads the golden image.
+10. The frozen shipping image is not recorded yet. flow/golden.txt reads
+    `commit not-yet-set` and `sha256 not-yet-set`, so make golden-rebuild,
+    make flash-release and make full fail until the release commit and the
+    checksum of its routed bitstream are written there (Configuration
+    Flash, Section 6).
 11. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
     allowance, so only tb_reset_pin covers a short memory reset in CI.
 12. nextpnr-ecp5's own hold analysis cannot flag a violation on this
