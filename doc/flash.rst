@@ -346,6 +346,13 @@ which shows the path of two routed images but not the upgrade itself.
 With the shipping stand-in given as ``RELEASE_SHIPPING`` the checksum
 check fails.
 
+The first half of a real rebuild was run with flow/golden.sh on commit
+a71e957, with ``make synth`` as the goal and the netlist as the compared
+file. The extracted tree synthesized in 163 s with the emptied environment,
+and its netlist (sha256 d1808b39...c7f8f4) equals the one of the make full
+run of that commit (runs/full-a71e957). The place and route half was not
+run.
+
 The decoder parser was checked against ecppack output. It reads plain and
 compressed bitstreams with every CRC matching, decodes a BOOTADDR set by
 ``ecppack --bootaddr``, and finds the same configuration in the compressed
