@@ -16,13 +16,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases io-cases io-check lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc acceptance full mutants clean
+.PHONY: ci hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases mutants hold-cases io-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins-cases mutants hold-cases io-cases
 
 # ============================================================================
 # Static checks
@@ -108,6 +108,22 @@ hold-cases:
 # I/O check against trimmed routed run folders with known verdicts
 io-cases:
 	tests/cases/io/run_cases.sh $(BUILD)/io $(PYTHON)
+
+# Pins, I/O standards and PLL settings against the frozen shipping release,
+# and the same check seen to fail on a moved pin, a changed I/O standard and
+# a changed PLL phase
+release-pins:
+	$(PYTHON) scripts/check_release_pins.py
+
+release-pins-cases:
+	mkdir -p $(BUILD)/release-pins
+	sed 's/SITE "A2"/SITE "A4"/' $(LPF) > $(BUILD)/release-pins/moved_pin.lpf
+	sed 's/IO_TYPE=LVCMOS18/IO_TYPE=LVCMOS25/' $(LPF) > $(BUILD)/release-pins/io_standard.lpf
+	sed 's/CLKOP_CPHASE     (2)/CLKOP_CPHASE     (3)/' rtl/clk/acam_pll.sv > $(BUILD)/release-pins/pll_phase.sv
+	$(PYTHON) scripts/check_release_pins.py --commit HEAD
+	! $(PYTHON) scripts/check_release_pins.py --commit HEAD --lpf $(BUILD)/release-pins/moved_pin.lpf
+	! $(PYTHON) scripts/check_release_pins.py --commit HEAD --lpf $(BUILD)/release-pins/io_standard.lpf
+	! $(PYTHON) scripts/check_release_pins.py --commit HEAD --pll $(BUILD)/release-pins/pll_phase.sv
 
 # Port registers and pad delays of the routed seed
 io-check:
