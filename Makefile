@@ -5,10 +5,12 @@
 BUILD      ?= build
 PYTHON     ?= /usr/bin/python3
 JOBS       ?= 8
-SEED       ?= 4
+# The committed seed is set here or on the command line, never taken from
+# an environment variable of the same name
+SEED       := 4
 TOP        := acam_top
 
-DEVICE     := --85k --package CABGA381 --speed 8
+DEVICE     := --85k --package CABGA381 --speed 8 --threads 1
 LPF        := constraints/acam.lpf
 
 RTL_PKG    := rtl/common/acam_pkg.sv

@@ -62,7 +62,7 @@ def run_unit(build, top, unit, seed):
     clock_script = folder / "clocks.py"
     clock_script.write_text("".join(f'ctx.addClock("{name}", {mhz})\n' for name, mhz in clocks.items()))
 
-    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--seed", str(seed),
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--threads", "1", "--seed", str(seed),
                "--out-of-context", "--json", str(netlist), "--pre-pack", str(clock_script)]
     if "pre_place" in unit:
         command += ["--pre-place", str(ROOT / unit["pre_place"])]

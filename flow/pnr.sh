@@ -21,7 +21,8 @@
 # has not finished in ECO_TIMEOUT seconds is stopped and counts as
 # unrouted. The folder of each pass is kept; the last pass is copied to the
 # out folder, which the figures read. A pass whose inputs are unchanged is
-# not run again.
+# not run again. record.txt in the out folder holds the netlist checksums,
+# every nextpnr command line and the checksums of the result.
 set -uo pipefail
 
 netlist=$1
@@ -36,15 +37,39 @@ eco_margin=${ECO_MARGIN-0.0}
 spare_count=${ECO_SPARES-6000}
 mkdir -p "$out"
 
+# ============================================================================
+# Run conditions
+# ============================================================================
+
+# nextpnr is told its thread count, one as every run gets one core, so the
+# result never rests on a count that nextpnr takes from the machine. Its
+# OpenMP loops, its Python and the checks run the same way everywhere.
+threads=1
+export OMP_NUM_THREADS=1 PYTHONHASHSEED=0 LC_ALL=C
+
 # PNR_OPTIONS adds nextpnr options to a run
 read -r -a extra_options <<< "${PNR_OPTIONS-}"
+
+record=$out/record.txt
+{
+  echo "netlist    $(sha256sum "$netlist")"
+  echo "nextpnr    $(nextpnr-ecp5 --version 2>&1)"
+  echo "binary     $(sha256sum "$(command -v nextpnr-ecp5)")"
+  echo "ecppack    $(ecppack --version 2>&1 | tail -n 1)"
+  echo "python     $("$python" --version 2>&1), $(getconf _NPROCESSORS_ONLN) cores, $(uname -n)"
+  echo "seed       $seed"
+  echo "options    ${PNR_OPTIONS-}"
+  echo "passes     ECO_PASSES $eco_passes, ECO_TIMEOUT $eco_timeout s, ECO_MARGIN $eco_margin ns, ECO_SPARES $spare_count"
+  echo "env        PYTHONHASHSEED $PYTHONHASHSEED, OMP_NUM_THREADS $OMP_NUM_THREADS, LC_ALL $LC_ALL"
+} > "$record"
+cat "$record"
 
 # Content of everything a pass reads, so a pass whose inputs are unchanged
 # is kept from an earlier run (file dates are not used)
 stamp_of() {
   {
     nextpnr-ecp5 --version 2>&1
-    echo "seed $seed options ${PNR_OPTIONS-} args $*"
+    echo "seed $seed threads $threads options ${PNR_OPTIONS-} args $*"
     sha256sum "$lpf" flow/post_route.py "$@" 2>/dev/null | cut -d' ' -f1
   }
 }
@@ -59,19 +84,25 @@ place_and_route() {
   if [ -f "$folder/stamp" ] && [ "$(head -n 1 "$folder/stamp")" = "$stamp" ] && \
      grep -q "Program finished normally" "$folder/nextpnr.log" 2>/dev/null; then
     echo "$(basename "$folder"): inputs unchanged, earlier run kept"
+    echo "$(basename "$folder"): kept, $(cat "$folder/command.txt" 2>/dev/null)" >> "$record"
     local kept_status
     kept_status=$(sed -n 2p "$folder/stamp")
     return "${kept_status:-0}"
   fi
   rm -rf "$folder"
   mkdir -p "$folder"
-  ACAM_REPORT_DIR=$folder ${LIMIT-} nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --lpf "$lpf" --json "$json" \
-    --placer static --router router2 --tmg-ripup --seed "$seed" "$@" "${extra_options[@]}" \
-    --post-route flow/post_route.py \
-    --textcfg "$folder/acam_top.config" \
-    --report "$folder/report.json" \
-    -l "$folder/nextpnr.log"
+  local command=(nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads "$threads"
+    --lpf "$lpf" --json "$json"
+    --placer static --router router2 --tmg-ripup --seed "$seed" "$@" "${extra_options[@]}"
+    --post-route flow/post_route.py
+    --textcfg "$folder/acam_top.config"
+    --report "$folder/report.json"
+    -l "$folder/nextpnr.log")
+  local line
+  line="${PASS_ENV-}ACAM_REPORT_DIR=$folder ${LIMIT:+$LIMIT }${command[*]}"
+  echo "$line" > "$folder/command.txt"
+  echo "$(basename "$folder"): $line" | tee -a "$record"
+  ACAM_REPORT_DIR=$folder ${LIMIT-} "${command[@]}"
   local status=$?
   # A run that finished is kept with its exit status, a missed clock included
   grep -q "Program finished normally" "$folder/nextpnr.log" 2>/dev/null && \
@@ -97,6 +128,7 @@ place_options=()
 spared=$out/acam_top.spares.json
 "$python" flow/spares.py --count "$spare_count" "$netlist" "$spared.part" > "$out/spares.txt" && \
   mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
+echo "spared     $(sha256sum "$spared")" | tee -a "$record"
 
 STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass1" "${place_options[@]}"
 route_status=$?
@@ -121,6 +153,7 @@ while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" 
   cat "$last/eco_links.txt" >> "$out/eco_links.txt"
   cp "$out/eco_links.txt" "$out/links/pass$pass.txt"
   ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt \
+    PASS_ENV="ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt " \
     STAMP_FILES="flow/hold_eco.py $last/bels.csv $out/links/pass$pass.txt" \
     LIMIT="timeout $eco_timeout" place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
   route_status=$?
@@ -146,10 +179,17 @@ echo "$last" > "$out/final_pass.txt"
 # ============================================================================
 
 pack_status=1
+rm -f "$out/acam_top.bit"
 if [ -f "$out/acam_top.config" ]; then
   ecppack --compress "$out/acam_top.config" "$out/acam_top.bit"
   pack_status=$?
 fi
+{
+  echo "result     $(basename "$last")"
+  for file in "$out/acam_top.config" "$out/acam_top.bit"; do
+    [ -f "$file" ] && echo "sha256     $(sha256sum "$file")"
+  done
+} | tee -a "$record"
 
 # ============================================================================
 # Figures

@@ -29,7 +29,7 @@ while IFS=$'\t' read -r name top mode options eco expect_tool expect_check _; do
   [ "$mode" = ooc ] && place=(--out-of-context --freq 100)
   extra=()
   [ "$options" != - ] && extra=($options)
-  ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
+  ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 "${place[@]}" "${extra[@]}" \
     --json "$out/$top.json" --placer static --router router2 --seed 1 \
     --post-route "$root/flow/post_route.py" -l "$out/nextpnr.log" -q > /dev/null 2>&1
 
@@ -48,7 +48,7 @@ while IFS=$'\t' read -r name top mode options eco expect_tool expect_check _; do
     fi
     ACAM_ECO_BELS=$first/bels.csv ACAM_ECO_LINKS=$first/eco_links.txt \
       ACAM_REPORT_DIR=$out \
-      nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
+      nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 "${place[@]}" "${extra[@]}" \
       --json "$out/$top.json" --placer static --router router2 --seed 1 \
       --pre-place "$root/flow/hold_eco.py" \
       --post-route "$root/flow/post_route.py" \
