@@ -11,6 +11,15 @@ option).
 | A | commit 3869471, per-unit front-end timing copies | none | 2, 3 |
 | B | commit 9e0e8e2 with a beamformer revision in progress (registered MULT18X18D and EBR output registers, not committed) | region plan of lanes, front-end units, map store and memory domain, each with its DSP and EBR rows | 1 to 4, and 2 without the floorplan |
 
+The runs did not write down the netlist checksum or the command line.
+`make synth` of commit 3869471 gives the set A netlist, sha256
+3242ca1ef0ea5ef94ae4b7f883256215fafa7e870f3c6676b4bdb01d10edeb80 with
+46,661 flip-flops as below. The set B netlist came from uncommitted RTL,
+so its checksum cannot be recovered. Set A ran the nextpnr command of
+flow/pnr.sh of commit 3869471 (as in runs/pnr-seed2, with its seed), and
+set B added `--pre-place` with its region script, so its exact command
+line is not known.
+
 ## Set A
 
 Neither seed routed. After 21 router2 iterations seed 2 still had 3,472

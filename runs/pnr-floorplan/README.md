@@ -14,6 +14,11 @@ seed 2, as the recorded run did.
 |               | beamformer and map FIFO in 18 to 110; memory domain and video in 86 to 124 |
 | front end     | front end, scheduler and capture source in 2 to 46, the rest free    |
 
+The netlist is the one of runs/pnr-seed2 (sha256 e577e415...5623e9b, from
+`make synth` of commit 3ca55e3). The trials ran the nextpnr command of that
+record with `--pre-place` and the region script added; the script was not
+kept, so its name and the exact command line are not known.
+
 ## Results
 
 The placer estimates after placement are given below beside those of the

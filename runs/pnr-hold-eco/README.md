@@ -10,6 +10,12 @@ hold with scripts/check_hold.py against the assumed 0.42 ns device skew
 hold on 4,252 to 4,378 register inputs (runs/pnr-seeds-f4e3a97). The
 attempts below led, in order, to the change passes of flow/pnr.sh.
 
+The netlist has the sha256 d1808b39...c7f8f4 of runs/pnr-determinism
+(`make synth` of commit f4e3a97). The attempts did not write down their
+command lines. They ran the nextpnr command of runs/pnr-seeds-f4e3a97 with
+the attempt's netlist (with its buffers or spares) and its placement
+script in `--pre-place`.
+
 ## Attempts
 
 | Attempt | Buffers | Placement of the change pass | Outcome |

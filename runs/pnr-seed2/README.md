@@ -13,6 +13,19 @@ placement.png shows the placement (orange front end, blue beamformer, green
 memory domain, magenta registers and video, yellow scheduler, cyan capture
 source).
 
+The run did not write down the netlist checksum or the command line.
+`make synth` of commit 3ca55e3 gives the netlist sha256
+e577e415545970222a6c5fddeda96b89ea6ae5728018cb9f7410f39de5623e9b (45,962
+flip-flops before nextpnr moves port registers into I/O cells). From
+flow/pnr.sh of commit 82152db:
+
+```
+ACAM_REPORT_DIR=build/pnr/seed2 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/acam.lpf
+  --json build/synth/acam_top.json --placer static --router router2 --seed 2
+  --post-route flow/post_route.py --textcfg build/pnr/seed2/acam_top.config
+  --report build/pnr/seed2/report.json -l build/pnr/seed2/nextpnr.log
+```
+
 ## Results
 
 The device use and the clock figures are given below.
