@@ -4,6 +4,7 @@
 # Run by nextpnr-ecp5 --post-route; ACAM_REPORT_DIR names the output folder.
 
 import csv
+import json
 import os
 import re
 import time
@@ -214,15 +215,121 @@ def dump_hold(cells_path, arcs_path):
           f"{time.time() - hold_start:.1f} s")
 
 
+# ============================================================================
+# Clock paths
+# ============================================================================
+
+# Every clock pin on a promoted global net is written with its path from the
+# DCC, one pip per level (Design Specification, Section 15.2). The pips into
+# a tile are walked up the routed net. Three joins of the tree have no pip
+# in the chip database (tile branch to row tap, tap to spine, spine to
+# quadrant wire), so each is taken from the Trellis global table, from which
+# the chip database is built, and the pip found there must be routed on the
+# same net. A pin whose path cannot be read is written with the reason and
+# an empty path.
+
+GLOBALS = os.environ.get("ACAM_TRELLIS_GLOBALS",
+                         "/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json")
+TILE_BRANCH = re.compile(r"^X(\d+)/Y(\d+)/G_HPBX(\d\d)00$")
+
+
+def read_globals():
+    with open(GLOBALS) as handle:
+        table = json.load(handle)
+    taps = []
+    for name, tap in table["taps"].items():
+        column = int(name[1:])
+        taps.append((tap["lx0"], tap["lx1"], column, "L"))
+        taps.append((tap["rx0"], tap["rx1"], column, "R"))
+    return table["quadrants"], taps, table["spines"]
+
+
+def tree_upper(net_wires, branch, tables):
+    """DCC, quadrant, spine and tap pips above a tile's branch wire."""
+    quadrants, taps, spines = tables
+    match = TILE_BRANCH.match(branch)
+    if match is None:
+        raise LookupError(f"path ends at {branch}, not at a tile branch")
+    x, y, index = int(match.group(1)), int(match.group(2)), match.group(3)
+    sides = [(column, side) for low, high, column, side in taps if low <= x <= high]
+    if len(sides) != 1:
+        raise LookupError(f"{len(sides)} row taps serve column {x}")
+    column, side = sides[0]
+    quadrant = [name for name, area in quadrants.items()
+                if area["x0"] <= column <= area["x1"] and area["y0"] <= y <= area["y1"]]
+    if len(quadrant) != 1 or quadrant[0] + str(column) not in spines:
+        raise LookupError(f"no spine for the tap at ({column},{y})")
+    spine = spines[quadrant[0] + str(column)]
+
+    def routed(wire):
+        pip = net_wires.get(wire)
+        if pip is None:
+            raise LookupError(f"{wire} is not routed on the net")
+        return pip
+
+    tap_pip = routed(f"X{column}/Y{y}/{side}_HPBX{index}00")
+    spine_pip = routed(f"X{spine['x']}/Y{spine['y']}/G_VPTX{index}00")
+    quadrant_pip = routed(f"X0/Y0/G_{quadrant[0]}PCLK{int(index)}")
+    dcc_pip = routed(source_wire(quadrant_pip))
+    if net_wires.get(source_wire(dcc_pip), "") is not None:
+        raise LookupError(f"{source_wire(dcc_pip)} is not the source of the net")
+    return [dcc_pip, quadrant_pip, spine_pip, tap_pip]
+
+
+def dump_clocks(clocks_path):
+    tables = read_globals()
+    pins = 0
+    faults = 0
+    with open(clocks_path + ".part", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["cell", "port", "net", "path", "fault"])
+        for name, net in ctx.nets:
+            if not name.startswith("$glbnet$"):
+                continue
+            net_wires = {}
+            for wire, entry in net.wires:
+                net_wires[wire] = entry.pip
+            upper = {}
+            for user in net.users:
+                sink = user.cell
+                if sink is None or sink.bel is None:
+                    continue
+                path = []
+                fault = ""
+                try:
+                    wire = pin_wire(sink, user.port)
+                    if wire not in net_wires:
+                        raise LookupError(f"pin wire {wire} is not routed on the net")
+                    while net_wires[wire] is not None:
+                        path.append(net_wires[wire])
+                        wire = source_wire(path[-1])
+                        if wire not in net_wires:
+                            raise LookupError(f"{wire} is not routed on the net")
+                    if wire not in upper:
+                        upper[wire] = tree_upper(net_wires, wire, tables)
+                    path = upper[wire] + path[::-1]
+                except LookupError as error:
+                    path = []
+                    fault = str(error)
+                    faults += 1
+                writer.writerow([sink.name, user.port, name, " ".join(path), fault])
+                pins += 1
+        writer.writerow(["#end", pins, faults, "", ""])
+    os.replace(clocks_path + ".part", clocks_path)
+    print(f"post_route: {pins} clock pins on global nets, {faults} without a readable path")
+
+
 # A fault in the hold dump must not cost the routed result, so it is written
 # to hold_error.txt, where scripts/check_hold.py reports it and fails.
-hold_files = [os.path.join(report_dir, name) for name in ("hold_cells.csv", "hold_arcs.csv", "hold_error.txt")]
+hold_files = [os.path.join(report_dir, name)
+              for name in ("hold_cells.csv", "hold_arcs.csv", "hold_error.txt", "hold_clocks.csv")]
 try:
     for path in hold_files:
         for stale in (path, path + ".part"):
             if os.path.exists(stale):
                 os.remove(stale)
     dump_hold(hold_files[0], hold_files[1])
+    dump_clocks(hold_files[3])
 except Exception as error:
     with open(hold_files[2], "w") as handle:
         handle.write(f"{type(error).__name__}: {error}\n")

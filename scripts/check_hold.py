@@ -16,11 +16,12 @@ import sys
 DEFAULT_TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
 # Primary clock skew across the device, assumed from the speed grade 8 class
-# of the ECP5 family data sheet. nextpnr-ecp5 reports zero insertion delay on
-# a promoted global net, and its chip database reaches each slice clock pin
-# through the same seven pips of fixed delay wherever the slice is placed, so
-# this one figure stands for the whole clock tree.
+# of the ECP5 family data sheet. A register pair takes the share of it that
+# belongs to the levels of the clock tree below the point where their two
+# clock paths part (Design Specification, Section 15.1).
 ASSUMED_SKEW_NS = 0.42
+TREE_LEVELS = ("slice clock select", "tile", "row branch", "row tap", "spine", "quadrant wire", "centre")
+WHOLE = "whole figure"
 
 CONSTANT_NETS = re.compile(r"^\$PACKER_(GND|VCC)")
 IO_REGISTERS = ("IOLOGIC", "SIOLOGIC")
@@ -221,6 +222,32 @@ def read_arcs(path):
     return arcs, float(trailer[3])
 
 
+def read_clock_paths(path):
+    """Routed clock path of every clock pin on a global net, by (cell, port)."""
+    paths = {}
+    trailer = None
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.reader(handle)
+            if next(reader, None) != ["cell", "port", "net", "path", "fault"]:
+                raise CheckError(f"{path}: unexpected header")
+            for row in reader:
+                if len(row) != 5 or trailer is not None:
+                    raise CheckError(f"{path}: unparsed row {row}")
+                if row[0] == "#end":
+                    trailer = row
+                    continue
+                cell, port, net, pips, fault = row
+                paths[(cell, port)] = (net, pips.split(), fault)
+    except OSError as error:
+        raise CheckError(f"{path}: {error}; was nextpnr run with flow/post_route.py?")
+    if trailer is None:
+        raise CheckError(f"{path}: no end line, the dump was cut short")
+    if int(trailer[1]) != len(paths):
+        raise CheckError(f"{path}: {len(paths)} clock pins read, {trailer[1]} written")
+    return paths
+
+
 # ============================================================================
 # Timing graph
 # ============================================================================
@@ -253,6 +280,8 @@ class Design:
         self.combinational = collections.defaultdict(list)
         self.io_registers = 0
         self.unmodelled = collections.Counter()
+        self.clock_paths = {}
+        self.fanin_table = None
         for name, (cell_type, params, _) in cells.items():
             self.model_cell(name, cell_type, params)
 
@@ -360,6 +389,36 @@ class Design:
                 self.captures.append((name, port, "CLK0", "pos", self.timing.multiply_hold[key]))
 
     # ------------------------------------------------------------------------
+    # Clock tree
+    # ------------------------------------------------------------------------
+
+    def tree_path(self, cell, port):
+        """Tree, DCC, quadrant, spine, tap and tile of a clock pin; None off the tree."""
+        net = self.net_of(cell, port)
+        if net is None or not net.startswith("$glbnet$"):
+            return None
+        entry = self.clock_paths.get((cell, port))
+        if entry is None:
+            raise CheckError(f"clock pin {cell}.{port} on {net} has no routed clock path in the dump")
+        tree, pips, fault = entry
+        if fault or tree != net or len(pips) < 5:
+            raise CheckError(f"clock path of {cell}.{port} cannot be read: {fault or ' '.join(pips) or 'empty'}")
+        dcc, quadrant, spine, tap, tile = pips[:5]
+        return (net, dcc, quadrant, spine, tile_of(tap), tap, tile_of(tile), tile)
+
+    def fanin(self):
+        if self.fanin_table is None:
+            table = collections.defaultdict(list)
+            for driver, loads in self.fanout.items():
+                for sink, sink_port, fast, _ in loads:
+                    table[(sink, sink_port)].append((driver, fast))
+            for (cell, source), targets in self.combinational.items():
+                for target, delay in targets:
+                    table[(cell, target)].append(((cell, source), delay))
+            self.fanin_table = table
+        return self.fanin_table
+
+    # ------------------------------------------------------------------------
     # Clock arrival
     # ------------------------------------------------------------------------
 
@@ -417,14 +476,6 @@ def minimum_arrival(design, sources):
     return arrival, previous
 
 
-def trace(previous, node):
-    path = [node]
-    while isinstance(previous.get(node), tuple) and len(path) < 200:
-        node = previous[node]
-        path.append(node)
-    return list(reversed(path))
-
-
 def path_delay(design, path, start):
     fast = slow = start
     for (cell, port), (next_cell, next_port) in zip(path, path[1:]):
@@ -474,6 +525,7 @@ def bounded(design, bounds):
     copy = object.__new__(Design)
     copy.__dict__.update(design.__dict__)
     copy.fanout = fanout
+    copy.fanin_table = None
     return copy
 
 
@@ -485,10 +537,106 @@ def tiles_apart(design, first, last):
 
 
 # ============================================================================
+# Skew per register pair
+# ============================================================================
+
+# Clock paths are compared from the DCC down. The level named is the one at
+# which the two paths take different pips; two registers of one slice share
+# the whole path and take the lowest figure.
+PARTING = (WHOLE, WHOLE, "centre", "quadrant wire", "spine", "row tap", "row branch", "tile")
+
+
+def tile_of(pip):
+    return "/".join(pip.split("/")[:2])
+
+
+def parting_level(first, second):
+    if first is None or second is None:
+        return WHOLE
+    for index, level in enumerate(PARTING):
+        if first[index] != second[index]:
+            return level
+    return TREE_LEVELS[0]
+
+
+def skew_figures(device_skew):
+    """Each level's share of the device figure, rounded up to 10 ps."""
+    figures = {WHOLE: device_skew}
+    for number, level in enumerate(TREE_LEVELS, 1):
+        picoseconds = round(device_skew * 1000 * number / len(TREE_LEVELS), 6)
+        figures[level] = math.ceil(picoseconds / 10) * 10 / 1000
+    return figures
+
+
+def pair_minimum(design, capture, base, capture_key, launch_of, earliest, full, bound, pair_skew):
+    """Smallest slack at one capture over every launch of its domain, each
+    pair with its own skew, and the path that gives it.
+
+    The search runs backwards from the capture and stops once no launch
+    could give less than the best found; bound is a slack that the search
+    is known to reach (the earliest launch at its lowest figure)."""
+    fanin = design.fanin()
+    best = (bound, None, None, None)
+    distance = {capture: 0.0}
+    following = {}
+    queue = [(0.0, capture)]
+    while queue:
+        delay, node = heapq.heappop(queue)
+        if delay > distance[node]:
+            continue
+        if earliest + delay - full - base >= best[0]:
+            break
+        launch = launch_of.get(node)
+        if launch is not None:
+            figure, level = pair_skew(launch[1], capture_key)
+            slack = launch[0] + delay - base - figure
+            if slack < best[0]:
+                best = (slack, node, figure, level)
+        for source, step in fanin.get(node, ()):
+            candidate = delay + step
+            if candidate < distance.get(source, math.inf):
+                distance[source] = candidate
+                following[source] = node
+                heapq.heappush(queue, (candidate, source))
+    if best[1] is None:
+        raise CheckError(f"no launch found for {capture[0]}.{capture[1]} within its forward arrival")
+    path = [best[1]]
+    while path[-1] != capture:
+        path.append(following[path[-1]])
+    return best[0], path, best[2], best[3]
+
+
+# ============================================================================
 # Check
 # ============================================================================
 
 def check(design, args):
+    figures = skew_figures(args.skew)
+    lowest = args.skew if args.whole_skew else min(figures.values())
+    keys = []
+    key_ids = {}
+    key_cache = {}
+    level_cache = {}
+
+    def key_of(cell, port):
+        if (cell, port) not in key_cache:
+            path = design.tree_path(cell, port)
+            if path is not None and path not in key_ids:
+                key_ids[path] = len(keys)
+                keys.append(path)
+            key_cache[(cell, port)] = None if path is None else key_ids[path]
+        return key_cache[(cell, port)]
+
+    def pair_skew(launch_key, capture_key):
+        if args.whole_skew:
+            return args.skew, WHOLE
+        pair = (launch_key, capture_key)
+        if pair not in level_cache:
+            level = parting_level(None if launch_key is None else keys[launch_key],
+                                  None if capture_key is None else keys[capture_key])
+            level_cache[pair] = (figures[level], level)
+        return level_cache[pair]
+
     # Registers by domain
     domains = collections.defaultdict(lambda: {"launches": [], "captures": []})
     clock_cache = {}
@@ -502,84 +650,117 @@ def check(design, args):
 
     for cell, port, clock_port, edge, clock_to_out in design.launches:
         domain, insertion = domain_of(cell, clock_port, edge)
-        domains[domain]["launches"].append(((cell, port), insertion + clock_to_out))
+        domains[domain]["launches"].append(((cell, port), insertion + clock_to_out, key_of(cell, clock_port)))
     for cell, port, clock_port, edge, hold in design.captures:
         domain, insertion = domain_of(cell, clock_port, edge)
-        domains[domain]["captures"].append(((cell, port), insertion + hold + args.skew))
+        domains[domain]["captures"].append(((cell, port), insertion + hold, key_of(cell, clock_port)))
     if not domains:
         print("no clocked registers found in the routed design")
         return 1
 
-    # Worst minimum path of every domain
-    print(f"Hold check, clock skew {args.skew:.3f} ns (assumed) on top of the routed clock delays")
-    print(f"{'domain':36s} {'launch':>7s} {'capture':>7s} {'arrival':>8s} {'required':>8s} {'slack':>7s} "
-          f"{'nextpnr':>7s} {'covers':>7s}  verdict   worst endpoint")
+    if args.whole_skew:
+        print(f"Hold check, device clock skew {args.skew:.3f} ns (assumed) on every register pair")
+    else:
+        print(f"Hold check, device clock skew {args.skew:.3f} ns (assumed) shared by the level at which the "
+              f"clock paths part")
+        print("skew by level: " + ", ".join(f"{level} {figures[level]:.2f}" for level in TREE_LEVELS) +
+              f", off the tree {figures[WHOLE]:.2f} ns")
+    print(f"{'domain':36s} {'launch':>7s} {'capture':>7s} {'arrival':>8s} {'required':>8s} {'skew':>5s} "
+          f"{'slack':>7s} {'nextpnr':>7s} {'covers':>7s}  verdict   level               worst endpoint")
+
+    # Worst minimum path of every domain. A pair's skew is never above the
+    # device figure, so only inputs that miss with the device figure on every
+    # pair, or that lie within the margin or below the worst slack found so
+    # far, are searched pair by pair.
     failures = []
     eco_launches = set()
     eco_bound_launches = {}
     unreached = 0
+    whole_misses = 0
     failing_domains = 0
+    threshold = max(0.0, args.eco_margin) if args.eco else 0.0
     shortest = bounded(design, route_bounds(design)) if args.eco and args.eco_bound else None
     for (root, edge), members in sorted(domains.items()):
         label = f"{edge}edge {root}"
-        sources = [(node, time, "launch") for node, time in members["launches"]]
-        arrival, previous = minimum_arrival(design, sources)
-        # Links that miss once every route is as short as the shortest of its kind
-        if shortest is not None:
-            short_arrival, short_previous = minimum_arrival(shortest, sources)
-            for node, required in members["captures"]:
-                if node in short_arrival and short_arrival[node] < required:
-                    path = trace(short_previous, node)
-                    link = (path[0][0], path[0][1], path[1][0], path[1][1])
-                    eco_bound_launches[link] = min(short_arrival[node] - required,
-                                                   eco_bound_launches.get(link, math.inf))
-        worst = None
-        for node, required in members["captures"]:
+        sources = [(node, time, "launch") for node, time, _ in members["launches"]]
+        launch_of = {node: (time, key) for node, time, key in members["launches"]}
+        earliest = min((time for _, time, _ in members["launches"]), default=0.0)
+        arrival, _ = minimum_arrival(design, sources)
+
+        candidates = []
+        for node, base, key in members["captures"]:
             if node not in arrival:
                 unreached += 1
                 continue
-            slack = arrival[node] - required
+            whole_slack = arrival[node] - base - args.skew
+            whole_misses += whole_slack < 0
+            candidates.append((whole_slack, node, base, key))
+        candidates.sort()
+        worst = None
+        for whole_slack, node, base, key in candidates:
+            if worst is not None and whole_slack >= max(threshold, worst[0]):
+                break
+            bound = arrival[node] - base - lowest + 1e-6
+            slack, path, figure, level = pair_minimum(design, node, base, key, launch_of, earliest, args.skew,
+                                                      bound, pair_skew)
             if worst is None or slack < worst[0]:
-                worst = (slack, node, required)
+                worst = (slack, path, figure, level, base)
             if slack < 0:
-                failures.append((slack, label, node, required, previous, arrival))
+                failures.append((slack, label, path, base + figure, level, launch_of[path[0]][0]))
             if args.eco and slack < args.eco_margin:
-                path = trace(previous, node)
                 eco_launches.add((path[0][0], path[0][1], path[1][0], path[1][1]))
+
+        # Links that miss once every route is as short as the shortest of its kind
+        if shortest is not None:
+            short_arrival, _ = minimum_arrival(shortest, sources)
+            for node, base, key in members["captures"]:
+                if node not in short_arrival or short_arrival[node] - base - args.skew >= 0:
+                    continue
+                bound = short_arrival[node] - base - lowest + 1e-6
+                slack, path, _, _ = pair_minimum(shortest, node, base, key, launch_of, earliest, args.skew,
+                                                 bound, pair_skew)
+                if slack < 0:
+                    link = (path[0][0], path[0][1], path[1][0], path[1][1])
+                    eco_bound_launches[link] = min(slack, eco_bound_launches.get(link, math.inf))
+
         if worst is None:
             print(f"{label:36s} {len(members['launches']):7d} {len(members['captures']):7d}  "
                   f"no register-to-register path")
             continue
-        slack, node, required = worst
-        path = trace(previous, node)
-        _, slow = path_delay(design, path, arrival[path[0]])
+        slack, path, figure, level, base = worst
+        fast, slow = path_delay(design, path, launch_of[path[0]][0])
+        required = base + figure
         verdict = "met" if slack >= 0 else "VIOLATED"
         failing_domains += slack < 0
-        print(f"{label:36s} {len(members['launches']):7d} {len(members['captures']):7d} {arrival[node]:8.3f} "
-              f"{required:8.3f} {slack:7.3f} {slow - required:7.3f} {slack + args.skew:7.3f}  {verdict:8s}  "
-              f"{node[0]}.{node[1]}")
+        print(f"{label:36s} {len(members['launches']):7d} {len(members['captures']):7d} {fast:8.3f} "
+              f"{required:8.3f} {figure:5.2f} {slack:7.3f} {slow - required:7.3f} {slack + figure:7.3f}  "
+              f"{verdict:8s}  {level:18s}  {path[-1][0]}.{path[-1][1]}")
 
     # Failing paths
     failures.sort(key=lambda item: item[0])
     if failures:
         spread = collections.Counter()
-        for slack, label, node, required, previous, arrival in failures:
-            apart = tiles_apart(design, trace(previous, node)[0][0], node[0])
+        levels = collections.Counter()
+        for slack, label, path, required, level, start in failures:
+            apart = tiles_apart(design, path[0][0], path[-1][0])
             spread["same tile" if apart == 0 else "one tile apart" if apart == 1 else "further apart"] += 1
+            levels[level] += 1
         listed = ", ".join(f"{count} {name}" for name, count in sorted(spread.items()))
         print(f"\n{len(failures)} register inputs miss hold plus skew ({listed})")
+        print("by the level at which the clock paths part: " +
+              ", ".join(f"{count} {name}" for name, count in sorted(levels.items())))
         if args.paths > 0:
             print(f"the {min(args.paths, len(failures))} worst:")
-    for slack, label, node, required, previous, arrival in failures[:args.paths]:
-        path = trace(previous, node)
-        fast, slow = path_delay(design, path, arrival[path[0]])
+    for slack, label, path, required, level, start in failures[:args.paths]:
+        fast, slow = path_delay(design, path, start)
         print(f"  slack {slack:6.3f} ns  arrival {fast:6.3f} ({slow:6.3f} at nextpnr figures)  "
-              f"required {required:6.3f}  {label}  {tiles_apart(design, path[0][0], node[0])} tiles apart")
+              f"required {required:6.3f}  {label}  parts at {level}, "
+              f"{tiles_apart(design, path[0][0], path[-1][0])} tiles apart")
         for cell, port in path:
             print(f"      {cell}.{port}  ({design.cells[cell][0]})")
 
     # First link of every minimum path below the margin (launching register
-    # and output, the cell and input that it reaches), for flow/hold_buffers.py
+    # and output, the cell and input that it reaches), for flow/hold_eco.py.
     # Links below the margin come first and then the others by their slack
     # at the shortest routes, so a change pass that runs out of spares has
     # buffered those that matter most
@@ -593,7 +774,8 @@ def check(design, args):
                   f"its kind ({len(eco_bound_launches)} such paths' links in all)")
 
     # Notes
-    print(f"\nregister inputs with no launch in their own domain: {unreached}")
+    print(f"\nregister inputs that miss with the device figure on every pair: {whole_misses}")
+    print(f"register inputs with no launch in their own domain: {unreached}")
     print(f"I/O registers not checked here (interface budgets): {design.io_registers}")
     print(f"arcs without fast pip figures, nextpnr figure used: {design.fast_missing}")
     return 1 if failing_domains else 0
@@ -602,7 +784,9 @@ def check(design, args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="routed run folder with hold_cells.csv and hold_arcs.csv")
-    parser.add_argument("--skew", type=float, default=ASSUMED_SKEW_NS, help="assumed clock skew, ns")
+    parser.add_argument("--skew", type=float, default=ASSUMED_SKEW_NS, help="assumed device clock skew, ns")
+    parser.add_argument("--whole-skew", action="store_true",
+                        help="apply the device skew to every register pair, whatever their clock paths share")
     parser.add_argument("--timing-db", default=DEFAULT_TIMING_DB)
     parser.add_argument("--paths", type=int, default=10, help="failing paths to list")
     parser.add_argument("--eco", help="file for the first links of minimum paths below the margin")
@@ -618,7 +802,7 @@ def main():
         error_file = folder / "hold_error.txt"
         if error_file.exists():
             raise CheckError(f"post-route hold dump failed: {error_file.read_text().strip()}")
-        for name in ("hold_cells.csv", "hold_arcs.csv"):
+        for name in ("hold_cells.csv", "hold_arcs.csv", "hold_clocks.csv"):
             if not (folder / name).exists():
                 raise CheckError(f"{folder / name} missing; was nextpnr run with flow/post_route.py?")
         timing = CellTiming(args.timing_db)
@@ -626,6 +810,7 @@ def main():
         cells = read_cells(folder / "hold_cells.csv")
         arcs, dump_seconds = read_arcs(folder / "hold_arcs.csv")
         design = Design(cells, arcs, timing)
+        design.clock_paths = read_clock_paths(folder / "hold_clocks.csv")
         if args.eco_bound:
             design.sites = read_sites(folder / "bels.csv")
         if design.unmodelled:
