@@ -6,10 +6,11 @@
 #
 # Pass 1 places and routes the synthesized netlist with the floorplan. Where
 # the hold check (scripts/check_hold.py) finds inputs that miss hold plus
-# the assumed clock skew, an engineering change pass follows, up to
-# ECO_PASSES of them: nextpnr packs the same netlist again, keeps every cell
-# at its bel of the previous pass, makes one of the ECO_SPARES spare LUTs
-# (flow/spares.py, added to the netlist before the first pass) into a buffer
+# its share of the assumed clock skew, pass 2 places and routes the netlist
+# again with spare LUTs (flow/spares.py), as many as the links that pass 1
+# listed and a quarter more, at least 64 more. Engineering change passes
+# follow, up to ECO_PASSES of them: nextpnr packs the same netlist again,
+# keeps every cell at its bel of the previous pass, makes a spare a buffer
 # on the first link of each path within ECO_MARGIN ns of a miss, or that
 # would miss with every route as short as the shortest of its kind
 # (check_hold.py --eco-bound), in any earlier pass, puts it on the free
@@ -33,7 +34,6 @@ floorplan=${6-flow/floorplan.py}
 eco_passes=${ECO_PASSES-6}
 eco_timeout=${ECO_TIMEOUT-3600}
 eco_margin=${ECO_MARGIN-0.0}
-spare_count=${ECO_SPARES-6000}
 mkdir -p "$out"
 
 # PNR_OPTIONS adds nextpnr options to a run
@@ -93,12 +93,7 @@ routed() {
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
-# Spare LUTs for the change passes, in every pass from the first
-spared=$out/acam_top.spares.json
-"$python" flow/spares.py --count "$spare_count" "$netlist" "$spared.part" > "$out/spares.txt" && \
-  mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
-
-STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass1" "${place_options[@]}"
+STAMP_FILES=$floorplan place_and_route "$netlist" "$out/pass1" "${place_options[@]}"
 route_status=$?
 "$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
   > "$out/pass1/hold.txt"
@@ -107,14 +102,40 @@ last=$out/pass1
 echo "pass 1: route $route_status, hold $hold_status"
 
 # ============================================================================
+# Pass 2, with spare LUTs
+# ============================================================================
+
+# Spares are sized from the links of pass 1. The packer names the cells of
+# carry chains differently once cells are added to the netlist, so pass 2
+# places and routes the netlist with spares afresh, and the change passes
+# start from it.
+pass=1
+spared=$out/acam_top.spares.json
+rm -f "$spared" "$out/spares.txt"
+if routed "$last" && [ "$hold_status" -eq 1 ]; then
+  "$python" flow/spares.py --links "$out/pass1/eco_links.txt" "$netlist" "$spared.part" > "$out/spares.txt" && \
+    mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
+  cat "$out/spares.txt"
+  pass=2
+  STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass2" "${place_options[@]}"
+  route_status=$?
+  "$python" scripts/check_hold.py "$out/pass2" --eco "$out/pass2/eco_links.txt" --eco-margin "$eco_margin" \
+    --eco-bound > "$out/pass2/hold.txt"
+  hold_status=$?
+  last=$out/pass2
+  echo "pass 2: route $route_status, hold $hold_status"
+fi
+
+# ============================================================================
 # Hold engineering change passes
 # ============================================================================
 
 # Each pass packs the same netlist, keeps the previous pass's placement and
 # makes spares into buffers on every link listed so far (flow/hold_eco.py)
-pass=1
+changes=0
 : > "$out/eco_links.txt"
-while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" ]; do
+while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$changes" -lt "$eco_passes" ]; do
+  changes=$((changes + 1))
   pass=$((pass + 1))
   folder=$out/pass$pass
   mkdir -p "$out/links"
@@ -129,7 +150,8 @@ while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$pass" -le "$eco_passes" 
     > "$folder/hold.txt"
   hold_status=$?
   last=$folder
-  echo "pass $pass: route $route_status, hold $hold_status"
+  buffers=$(grep -o "[0-9]* of [0-9]* spare LUTs made hold buffers" "$folder/nextpnr.log" | cut -d' ' -f1)
+  echo "pass $pass: route $route_status, hold $hold_status, buffers ${buffers:-none}"
 done
 
 # The last pass is the result

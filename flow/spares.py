@@ -2,21 +2,26 @@
 # ============================================================================
 # spares.py   Spare LUTs for the hold engineering change passes
 # ============================================================================
-# Usage: spares.py --count N [--top MODULE] <netlist in> <netlist out>
+# Usage: spares.py --links FILE [--top MODULE] <netlist in> <netlist out>
 #
-# Adds N unconnected LUT4 cells, "hold_spare$<n>", each with INIT 0xAAAA
-# (Z = A), to the synthesized netlist. Every pass of flow/pnr.sh packs this
-# same netlist, so the packer makes the same cells with the same names in
-# each pass, and an engineering change pass (flow/hold_eco.py) turns spares
-# into hold buffers by connecting them, without packing anything anew. The
-# spares change no logic: until a pass connects one, its input and output
-# are open.
+# Adds unconnected LUT4 cells, "hold_spare$<n>", each with INIT 0xAAAA
+# (Z = A), to the synthesized netlist: as many as the links that the hold
+# check of the first pass listed in FILE, and a quarter more, at least 64
+# more (Design Specification, Section 15.5). Every change pass of
+# flow/pnr.sh packs this same netlist, so the packer makes the same cells
+# with the same names in each of them, and a change pass (flow/hold_eco.py)
+# turns spares into hold buffers by connecting them, without packing
+# anything anew. The spares change no logic: until a pass connects one, its
+# input and output are open.
 
 import argparse
 import json
+import math
 import sys
 
 SPARE_INIT = "1010101010101010"    # Z = A
+SPARE_MARGIN = 0.25
+SPARE_FLOOR = 64
 
 
 def main():
@@ -24,8 +29,12 @@ def main():
     parser.add_argument("netlist_in")
     parser.add_argument("netlist_out")
     parser.add_argument("--top", default="acam_top")
-    parser.add_argument("--count", type=int, required=True)
+    parser.add_argument("--links", required=True, help="hold change links of the first pass")
     args = parser.parse_args()
+    with open(args.links) as handle:
+        listed = sum(1 for line in handle if line.strip())
+    count = listed + max(SPARE_FLOOR, math.ceil(listed * SPARE_MARGIN))
+    print(f"spares: {listed} links listed in {args.links}")
     with open(args.netlist_in) as handle:
         netlist = json.load(handle)
     module = netlist.get("modules", {}).get(args.top)
@@ -38,7 +47,7 @@ def main():
         return 1
     next_bit = 1 + max(bit for cell in cells.values() for bits in cell["connections"].values()
                        for bit in bits if isinstance(bit, int))
-    for index in range(args.count):
+    for index in range(count):
         name = f"hold_spare${index}"
         cells[name] = {
             "hide_name": 0,
@@ -52,7 +61,7 @@ def main():
         next_bit += 1
     with open(args.netlist_out, "w") as handle:
         json.dump(netlist, handle)
-    print(f"spares: {args.count} spare LUTs added")
+    print(f"spares: {count} spare LUTs added")
     return 0
 
 

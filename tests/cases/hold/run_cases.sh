@@ -12,44 +12,64 @@ python=${2:-python3}
 mkdir -p "$build"
 mismatches=0
 
-printf '%-14s %-10s %-10s %-10s %-10s %s\n' case nextpnr expected check expected verdict
-while IFS=$'\t' read -r name top mode options eco expect_tool expect_check _; do
+printf '%-14s %-9s %-9s %-6s %-9s %-6s %-9s %s\n' case nextpnr expected check expected whole expected verdict
+while IFS=$'\t' read -r name top mode options eco expect_tool expect_check expect_whole _; do
   [ "$name" = case ] && continue
   out=$build/$name
   mkdir -p "$out"
 
   yosys -q -l "$out/yosys.log" -p "read_verilog -sv $here/$top.sv; synth_ecp5 -top $top -json $out/$top.json"
-  # The eco cases carry spare LUTs from the first run on, as flow/pnr.sh does
-  if [ "$eco" != - ]; then
-    "$python" "$root/flow/spares.py" --top "$top" --count 1200 "$out/$top.json" "$out/$top.spares.json" \
-      > "$out/spares.txt" && mv "$out/$top.spares.json" "$out/$top.json"
-  fi
 
   place=(--lpf "$here/hold.lpf")
   [ "$mode" = ooc ] && place=(--out-of-context --freq 100)
   extra=()
   [ "$options" != - ] && extra=($options)
-  ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
+  # A case with a sites file has its registers bound to those sites
+  sites=()
+  [ -f "$here/$top.sites" ] && sites=(--pre-place "$here/place_sites.py")
+  CASE_SITES=$here/$top.sites ACAM_REPORT_DIR=$out nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    "${place[@]}" "${extra[@]}" "${sites[@]}" \
     --json "$out/$top.json" --placer static --router router2 --seed 1 \
     --post-route "$root/flow/post_route.py" -l "$out/nextpnr.log" -q > /dev/null 2>&1
 
-  # An engineering change pass as flow/pnr.sh runs it: buffers on the links
-  # that the first run lists, every other cell kept at its bel
-  if [ "$eco" != - ]; then
+  # clock-cut leaves one clock pin of the routed case without a readable
+  # clock path, as flow/post_route.py writes a pin that it cannot follow
+  if [ "$eco" = clock-cut ]; then
+    awk -F, 'BEGIN { OFS = "," } $1 == "stage1_TRELLIS_FF_Q" { $4 = ""; $5 = "path removed" } { print }' \
+      "$out/hold_clocks.csv" > "$out/hold_clocks.cut" && mv "$out/hold_clocks.cut" "$out/hold_clocks.csv"
+  fi
+
+  # Passes 2 and 3 as flow/pnr.sh runs them: the netlist with spares sized
+  # from the first run's links placed and routed afresh, then one change
+  # pass with buffers on the links that it lists, every other cell kept at
+  # its bel
+  if [ "$eco" = eco ] || [ "$eco" = eco-bad ]; then
     first=$out/first
     rm -rf "$first"
     mkdir -p "$first"
     mv "$out"/*.csv "$out/nextpnr.log" "$first/"
     "$python" "$root/scripts/check_hold.py" "$first" --eco "$first/eco_links.txt" --eco-margin 0.3 --eco-bound > "$first/hold.txt"
+    "$python" "$root/flow/spares.py" --top "$top" --links "$first/eco_links.txt" "$out/$top.json" \
+      "$out/$top.spares.json" > "$out/spares.txt"
+
+    spared=$out/spared
+    rm -rf "$spared"
+    mkdir -p "$spared"
+    ACAM_REPORT_DIR=$spared nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
+      --json "$out/$top.spares.json" --placer static --router router2 --seed 1 \
+      --post-route "$root/flow/post_route.py" -l "$spared/nextpnr.log" -q > /dev/null 2>&1
+    "$python" "$root/scripts/check_hold.py" "$spared" --eco "$spared/eco_links.txt" --eco-margin 0.3 --eco-bound \
+      > "$spared/hold.txt"
+
     # eco-bad names a sink cell that the netlist does not have
     if [ "$eco" = eco-bad ]; then
-      awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { $3 = "no_such_cell" } { print }' "$first/eco_links.txt" \
-        > "$first/eco_links.bad" && mv "$first/eco_links.bad" "$first/eco_links.txt"
+      awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { $3 = "no_such_cell" } { print }' "$spared/eco_links.txt" \
+        > "$spared/eco_links.bad" && mv "$spared/eco_links.bad" "$spared/eco_links.txt"
     fi
-    ACAM_ECO_BELS=$first/bels.csv ACAM_ECO_LINKS=$first/eco_links.txt \
+    ACAM_ECO_BELS=$spared/bels.csv ACAM_ECO_LINKS=$spared/eco_links.txt \
       ACAM_REPORT_DIR=$out \
       nextpnr-ecp5 --85k --package CABGA381 --speed 8 "${place[@]}" "${extra[@]}" \
-      --json "$out/$top.json" --placer static --router router2 --seed 1 \
+      --json "$out/$top.spares.json" --placer static --router router2 --seed 1 \
       --pre-place "$root/flow/hold_eco.py" \
       --post-route "$root/flow/post_route.py" \
       --textcfg "$out/$top.config" -l "$out/nextpnr.log" -q > /dev/null 2>&1
@@ -73,19 +93,31 @@ while IFS=$'\t' read -r name top mode options eco expect_tool expect_check _; do
   grep -q "Hold/min time violation" "$out/nextpnr.log" && tool=reported
   grep -q "Program finished normally" "$out/nextpnr.log" || tool=crashed
 
-  "$python" "$root/scripts/check_hold.py" "$out" > "$out/hold.txt"
-  case $? in
-    0) check=pass ;;
-    1) check=fail ;;
-    *) check=error ;;
-  esac
+  # Verdicts with the common clock path removed and with the device skew
+  # on every pair
+  verdicts=()
+  for rule in tree whole; do
+    option=()
+    [ "$rule" = whole ] && option=(--whole-skew)
+    "$python" "$root/scripts/check_hold.py" "$out" "${option[@]}" > "$out/hold_$rule.txt"
+    case $? in
+      0) verdicts+=(pass) ;;
+      1) verdicts+=(fail) ;;
+      *) verdicts+=(error) ;;
+    esac
+  done
+  cp "$out/hold_tree.txt" "$out/hold.txt"
+  check=${verdicts[0]}
+  whole=${verdicts[1]}
 
   verdict=ok
-  if [ "$tool" != "$expect_tool" ] || [ "$check" != "$expect_check" ] || [ "$buffers" != ok ]; then
+  if [ "$tool" != "$expect_tool" ] || [ "$check" != "$expect_check" ] || [ "$whole" != "$expect_whole" ] || \
+     [ "$buffers" != ok ]; then
     verdict=MISMATCH
     mismatches=$((mismatches + 1))
   fi
-  printf '%-14s %-10s %-10s %-10s %-10s %s\n' "$name" "$tool" "$expect_tool" "$check" "$expect_check" "$verdict"
+  printf '%-14s %-9s %-9s %-6s %-9s %-6s %-9s %s\n' "$name" "$tool" "$expect_tool" "$check" "$expect_check" \
+    "$whole" "$expect_whole" "$verdict"
 done < "$here/cases.tsv"
 
 [ "$mismatches" -eq 0 ]
