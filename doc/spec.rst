@@ -895,9 +895,9 @@ pins → fe             SPI, TRIGGER, RESET_N     two flops                   no
 15.1 Method
 -----------
 
-Hold is checked on the routed design by ``scripts/check_hold.py`` from two
+Hold is checked on the routed design by ``scripts/check_hold.py`` from three
 files that ``flow/post_route.py`` writes during the nextpnr-ecp5 run,
-``hold_cells.csv`` and ``hold_arcs.csv``. Every routed arc is written with
+``hold_cells.csv``, ``hold_arcs.csv`` and ``hold_clocks.csv``. Every routed arc is written with
 nextpnr's own delay and with the sum of the fast-corner pip delays along its
 routed tree, and the script takes the cell figures from the Trellis timing
 database, from which nextpnr-ecp5 builds its own chip database. For every
@@ -910,20 +910,30 @@ requires
 
 where t_CK is the routed clock delay to the register as nextpnr reports it,
 t_CO, t_route and t_cell are fast-corner figures and t_H is the slow-corner
-hold time of the input. On a promoted global net t_CK is zero, and t_skew
-stands for the whole primary clock tree (Section 15.2). A clock that passes
-a LUT or clock buffer with one live input is traced to its root, so a clock
-delayed in logic is checked against its source with the delay included. The
-check fails when any register input misses its requirement, and also when
-the dump is missing, cut short or unparsed, or holds a cell type that it has
-no model for.
+hold time of the input. On a promoted global net t_CK is zero, and t_skew is
+the share of the primary clock skew that belongs to the part of the tree
+that the launching and capturing registers do not share (Section 15.2). A
+clock that passes a LUT or clock buffer with one live input is traced to its
+root, so a clock delayed in logic is checked against its source with the
+delay included. The check fails when any register input misses its
+requirement, and also when the dump is missing, cut short or unparsed, holds
+a cell type that it has no model for, or has a clock pin on a global net
+whose routed clock path cannot be read.
+
+Because t_skew belongs to a register pair and not to an input, every input
+is first given its earliest arrival with the whole device figure. An input
+that misses under it, or lies within the listing margin of Section 15.5, is
+then searched backwards from the capture over every launch of its domain,
+each pair with its own t_skew, and the launch that leaves the least slack
+decides. ``--whole-skew`` applies the device figure to every pair, as the
+release of commit a71e957 did, and is kept for comparison.
 
 The figures are listed below.
 
 ==================================  ========  ===============================
 Figure                              Value     Source
 ==================================  ========  ===============================
-t_skew, primary clock skew          0.42 ns   assumed, from the speed grade 8
+Primary clock skew, device          0.42 ns   assumed, from the speed grade 8
                                               class of the device data sheet
 t_CO, flip-flop                     0.328 ns  Trellis database, fast corner
 t_CO, distributed RAM write to F    0.706 ns  Trellis database, fast corner
@@ -983,10 +993,52 @@ The chip database therefore gives two registers on one global the same clock
 arrival wherever they are placed, apart from 74 to 84 ps between a slice and
 an EBR clock pin, and it holds no figure for the skew of the physical tree.
 A clock arrival per register taken from the routed tree would give zero skew
-between any two slice registers, so it is not used, and the device-wide
-primary clock skew is applied to every path. This is pessimistic for
-registers in one tile, which share all of the tree but their own clock
-select, but no smaller figure for them is available.
+between any two slice registers, so it is not used.
+
+Instead the device figure is shared out over the seven levels of the tree.
+Two registers on one global see the same wires and switches from the DCC
+down to the level at which their clock paths part, so skew between them can
+only arise below that point. ``flow/post_route.py`` writes the routed path
+of every clock pin on a global net to ``hold_clocks.csv``, one pip per
+level. The three joins without a pip are taken from the Trellis global
+table, from which the chip database is built, and each must be found routed
+on the same net. The check compares the paths of the launching and the
+capturing register from the DCC down and charges the pair the device figure
+times the number of levels that they do not share, divided by seven and
+rounded up to the next 10 ps. The level named is the last wire or switch
+that the two paths share: a pair parts at the centre when it takes two
+quadrant wires, at a spine when it leaves the spine for two rows, and at the
+slice clock select when it shares one tile clock wire. Two registers of one
+slice share the whole path and are charged as a pair that parts at the
+slice clock select.
+
+The figures are listed below. Every one is assumed.
+
+==================  =============================================  ==========  =======
+Paths part at       Pair                                           Levels not  Skew
+                                                                   shared
+==================  =============================================  ==========  =======
+slice clock select  one tile, one tile clock wire, any two slices  1           0.06 ns
+tile                one tile, two tile clock wires                 2           0.12 ns
+row branch          two tiles on one side of one row tap           3           0.18 ns
+row tap             one row, the two sides of one row tap          4           0.24 ns
+spine               two rows served by one spine                   5           0.30 ns
+quadrant wire       two spines of one quadrant                     6           0.36 ns
+centre              two quadrants                                  7           0.42 ns
+none                two globals or DCCs, or a clock off the tree   all         0.42 ns
+==================  =============================================  ==========  =======
+
+An even share per level is taken as the conservative split because the
+centre switch, the quadrant wires and the spines span most of the die and
+are expected to carry most of its skew, while a row branch spans at most 14
+columns and a slice clock select lies inside one tile. Any split weighted
+towards the long wires would give the lower levels less than their even
+share. A register clocked on fabric routing or through logic keeps the
+whole figure, and its own routed clock delay is in t_CK. A clock pin on a
+global net whose path is missing from the dump, does not end at a tile
+branch or names a join not routed on the net stops the check with an
+error, so no pair is ever charged less for want of its path. No data-sheet
+figure for the skew within a quadrant, a row or a tile is available.
 
 15.3 Hold in nextpnr-ecp5
 -------------------------
@@ -1006,34 +1058,56 @@ therefore not taken as evidence, and only ``scripts/check_hold.py`` decides.
 ------------------
 
 ``tests/cases/hold/run_cases.sh`` places and routes the cases below and
-fails unless nextpnr and the check give the listed verdicts. The eco cases
-run one engineering change pass (Section 15.5) after the first run, with
+fails unless nextpnr and the check give the listed verdicts, the check both
+with the common clock path removed and with ``--whole-skew``. The registers
+of quadrant_chain and tile_chain are bound to the sites listed beside them.
+The eco cases run passes 2 and 3 of Section 15.5 after the first run, with
 every link within 0.3 ns of a miss and every link at risk of a shorter
-route. The margin is wider than the flow's, because the cases run one pass
-where the flow runs up to three: with no margin, one pass on the shift
-chain leaves three inputs missing by up to 0.020 ns, whose routes became
-shorter than any of their kind in the first run.
+route. The margin is wider than the flow's, because the cases run one
+change pass where the flow runs up to six, and it makes the pass on the
+shift chain buffer several hundred links.
 
-============  ========================================  ========  =====
-Case          Fault                                     nextpnr   Check
-============  ========================================  ========  =====
-xor_global    none, a LUT between registers             silent    pass
-xor_fabric    clock left on fabric routing              flagged   fail
-shift_global  none, direct register connections         silent    fail
-shift_eco     none, shift_global after a change pass    silent    pass
-late_capture  capture clock delayed by five LUTs        silent    fail
-late_launch   none, launch clock delayed by five LUTs   flagged   pass
-fanout_eco    none, LUTs feeding three registers each,  silent    pass
-              after a change pass
-eco_bad_link  a change link to a cell that the          stops     error
-              netlist does not have
-============  ========================================  ========  =====
+The cases and their verdicts are listed below.
+
+==============  ===========================================  ========  =====  ======
+Case            Fault                                        nextpnr   Check  Whole
+                                                                              figure
+==============  ===========================================  ========  =====  ======
+xor_global      none, a LUT between registers                silent    pass   pass
+xor_fabric      clock left on fabric routing                 flagged   fail   fail
+shift_global    none, direct register connections            silent    fail   fail
+shift_eco       none, shift_global after a change pass       silent    pass   fail
+late_capture    capture clock delayed by five LUTs           silent    fail   fail
+late_launch     none, launch clock delayed by five LUTs      flagged   pass   pass
+fanout_eco      none, LUTs feeding three registers each,     silent    pass   pass
+                after a change pass
+eco_bad_link    a change link to a cell that the netlist     stops     error  error
+                does not have
+quadrant_chain  none, direct connections one tile apart      silent    fail   fail
+                across the line between two quadrants
+tile_chain      none, direct connections between the four    silent    pass   fail
+                slices of one tile
+clock_cut       tile_chain with one clock pin's routed path  silent    error  error
+                removed from the dump
+==============  ===========================================  ========  =====  ======
 
 The check misses xor_fabric by 1.27 ns and late_capture by 2.78 ns, and
-nextpnr flags late_launch with a clock-to-clock delay of −0.90 ns. After
-one change pass the shift chain meets the check with 0.087 ns to spare, and
-``scripts/check_buffers.py`` passes on its configuration and fails on a copy
-with one buffer's INIT word changed.
+nextpnr flags late_launch with a clock-to-clock delay of −0.90 ns.
+quadrant_chain alternates its registers between tiles (67,45) and (68,45),
+on either side of the line between the upper quadrants, so its pairs part
+at the centre and keep the whole figure. Two of its connections cover
+0.400 and 0.402 ns of skew and miss by up to 0.020 ns under both rules. tile_chain holds
+its eight registers in the four slices of tile (40,30), whose pairs part at
+the slice clock select. Its shortest connection covers 0.357 ns, which
+leaves 0.297 ns of slack against 0.06 ns and misses by 0.063 ns against the
+whole figure, where six of its seven inputs fail. shift_global, spread over
+39 columns, misses on 694 inputs under the whole figure and on one with the
+common path removed, a connection one tile apart across the centre
+(−0.013 ns). The change pass of shift_eco lists its links by their slack
+with the common path removed, so connections in one tile with more than the
+shortest route are not buffered and still miss the whole figure.
+``scripts/check_buffers.py`` passes on the configuration of each eco case
+and fails on a copy with one buffer's INIT word changed.
 
 15.5 Hold Fix
 -------------
@@ -1041,28 +1115,33 @@ with one buffer's INIT word changed.
 ``flow/pnr.sh`` closes hold by engineering change passes after the first
 place and route, with spare LUTs, as follows.
 
-1. ``flow/spares.py`` adds 6,000 spare LUT4 cells (INIT 0xAAAA, Z = A,
-   input and output open) to the synthesized netlist, and every pass packs
-   that same netlist, so the packer makes the same cells with the same
-   names in each pass. Adding buffers to the netlist instead changes which
-   register the packer pairs with each LUT, and which names it gives the
-   carry chain cells that it makes, so a placement cannot be carried over
-   cell by cell.
-2. The first pass places and routes with the floorplan. The check then
-   lists (``check_hold.py --eco --eco-bound``) the first link of every
-   minimum path that misses, the launching register and output and the
-   cell and input that it reaches, and after them the first link of every
-   path that would miss if each of its connections took the shortest route
-   that any connection of the same kind has in that run. Two connections
-   are of one kind when their drivers sit at the same site of their tiles
-   (slice, and register or LUT) and drive from the same output, their loads
-   likewise, and the load's tile lies at the same offset from the driver's.
-   A change pass routes the whole design again, and a connection may then
-   take a shorter route than it had; the shortest route of its kind in the
-   same design is the evidence of what it may take. The links at risk are
-   listed by their slack at those routes, so that a pass that runs out of
-   spares has buffered the links that miss now and those at most risk.
-3. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
+1. The first pass places and routes the synthesized netlist with the
+   floorplan, without spares. If it meets hold it is the result and no
+   spare is added.
+2. Otherwise the check lists (``check_hold.py --eco --eco-bound``) the
+   first link of every minimum path that misses, the launching register and
+   output and the cell and input that it reaches, and after them the first
+   link of every path that would miss if each of its connections took the
+   shortest route that any connection of the same kind has in that run. Two
+   connections are of one kind when their drivers sit at the same site of
+   their tiles (slice, and register or LUT) and drive from the same output,
+   their loads likewise, and the load's tile lies at the same offset from
+   the driver's. A change pass routes the whole design again, and a
+   connection may then take a shorter route than it had; the shortest route
+   of its kind in the same design is the evidence of what it may take. The
+   links at risk are listed by their slack at those routes, so that a pass
+   that runs out of spares has buffered the links that miss now and those
+   at most risk.
+3. ``flow/spares.py`` adds spare LUT4 cells (INIT 0xAAAA, Z = A, input
+   and output open) to the synthesized netlist, as many as the links that
+   the first pass listed and a quarter more, at least 64 more. Pass 2
+   places and routes that netlist afresh with the floorplan, and its check
+   lists its own links as in step 2. Every later pass packs the same
+   netlist, so the packer makes the same cells with the same names in each.
+   The first pass cannot be carried over, because added cells change the
+   names that the packer gives the carry chain cells it makes, and added
+   buffers also change which register it pairs with each LUT.
+4. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
    previous pass before placement, then makes one spare into a buffer for
    each link listed so far: the spare's input takes the driver's net and
    its output every input of the listed cell on that net. Inputs that a
@@ -1075,31 +1154,44 @@ place and route, with spare LUTs, as follows.
    dropped: with those routes fixed an arc of a changed net had no path
    left, and with them free to be ripped up router2's overuse grew from one
    iteration to the next.
-4. The check runs again, and change passes go on while inputs miss and the
-   pass before was routed, up to six of them. A clock that a pass misses
-   does not stop the passes, because the next pass routes the whole design
-   again. They stop at the first pass that meets hold, whose clocks are
-   then the result whether or not they meet; no pass is run to route the
-   clocks again. A change pass whose router has not finished within an
-   hour counts as unrouted and stops the passes. The list of each pass is
-   the list of the pass before with the new links after it, so every spare
-   keeps the link it had and a link that names a buffer of an earlier pass
-   still finds it. The last pass gives the bitstream and every figure. ``scripts/check_buffers.py`` confirms in the
-   routed configuration that every spare in use is a LUT whose INIT is the
-   identity of one input, with that input routed.
+5. The check runs again, and change passes go on while inputs miss and the
+   pass before was routed, up to six of them after pass 2. A clock that a
+   pass misses does not stop the passes, because the next pass routes the
+   whole design again. They stop at the first pass that meets hold, whose
+   clocks are then the result whether or not they meet; no pass is run to
+   route the clocks again. A change pass whose router has not finished
+   within an hour counts as unrouted and stops the passes. The list of each
+   pass is the list of the pass before with the new links after it, so
+   every spare keeps the link it had and a link that names a buffer of an
+   earlier pass still finds it. Each change pass reports the buffers that
+   it made. The last pass gives the bitstream and every figure.
+   ``scripts/check_buffers.py`` confirms in the routed configuration that
+   every spare in use is a LUT whose INIT is the identity of one input,
+   with that input routed.
+
+Pass 2 is a placement of its own, so its links differ from those of the
+first pass as those of another seed would. Under the whole figure the first
+passes of seeds 1 to 4 (commit a71e957) missed on 4,024 to 4,807 inputs,
+19% apart, and the change passes that followed added 0.5% to 1.3% to the
+links of their first, so a quarter more covers both. The floor of 64 covers
+a first pass with few links. When the spares run out, ``flow/hold_eco.py``
+reports the links left without a buffer, and those still miss, so the run
+fails the check.
 
 A LUT adds at least 0.153 ns at the fast corner and its routing, more than
-the 0.063 ns by which a direct connection in one tile misses. The buffers
-change no logic; they are LUTs of the identity function on paths between
-registers of one clock.
+the 0.063 ns by which the shortest direct connection misses the whole
+figure. The buffers change no logic; they are LUTs of the identity function
+on paths between registers of one clock.
 
 15.6 Results
 ------------
 
 Every unit placed and routed out of context misses the check by 0.061 to
 0.063 ns. Out of context the clock ports are undriven and carry no routing,
-so the units have no tree at all, and the device-wide skew is their only
-clock figure, as it is on the whole device (Section 15.2). The shortest
+so the units have no tree at all, and every pair keeps the whole device
+figure (Section 15.2). The figures below were taken with the whole figure
+on every pair, before the skew was shared by level, and were not run
+again. The shortest
 route from a flip-flop output to the M input of a flip-flop in the same tile
 is 0.261 ns (0.310 ns at nextpnr's figures), so the earliest arrival is
 0.589 ns against 0.652 ns required, and such a connection covers 0.357 ns of
@@ -1159,6 +1251,7 @@ Paths between the rising and falling edge of one clock are not checked, and
 the design has none. A clock made in logic with two or more live inputs
 becomes a domain of its own, and the design has none. Each LUT is taken at
 its fastest input, and the carry chain at the faster of its even and odd
-halves. The 0.42 ns primary clock skew is an assumed figure and is the only
-source of every failure in Section 15.6, and no data-sheet figure for the
-skew within a quadrant, a row or a tile is used.
+halves. The 0.42 ns device figure and its shares by level (Section 15.2)
+are assumed and are the only source of every failure in Section 15.6, and
+no data-sheet figure for the skew within a quadrant, a row or a tile is
+used.

@@ -150,8 +150,8 @@ while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$changes" -lt "$eco_passe
     > "$folder/hold.txt"
   hold_status=$?
   last=$folder
-  buffers=$(grep -o "[0-9]* of [0-9]* spare LUTs made hold buffers" "$folder/nextpnr.log" | cut -d' ' -f1)
-  echo "pass $pass: route $route_status, hold $hold_status, buffers ${buffers:-none}"
+  "$python" scripts/check_buffers.py "$folder" > "$folder/buffers.txt"
+  echo "pass $pass: route $route_status, hold $hold_status, $(head -n 1 "$folder/buffers.txt")"
 done
 
 # The last pass is the result
