@@ -122,9 +122,10 @@ not confined; seed 4 keeps 0.2% of clk_bf margin on a ring block RAM output
 that crosses 5.93 ns of routing into its lane.
 
 The hold engineering change passes (Design Specification, Section 15.5)
-keep every cell of the first pass at its bel, so they keep this floorplan,
+keep every cell of the pass before at its bel, so they keep this floorplan,
 and move only the spare LUTs that they make into hold buffers, each to the
-free LUT site nearest its load. The spares carry no region. With these
+free LUT site nearest its load. The spares carry no region, and the pass
+that adds them places the whole netlist again with this floorplan. With these
 passes, seeds 4, 2 and 3 of commit a71e957 meet every clock and hold
 (runs/pnr-seeds-a71e957); seed 4 is the shipping image, with clk_bf at
 129.25 MHz limited by 6.98 ns of routing from the map store's copy

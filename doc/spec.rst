@@ -1139,8 +1139,9 @@ place and route, with spare LUTs, as follows.
    lists its own links as in step 2. Every later pass packs the same
    netlist, so the packer makes the same cells with the same names in each.
    The first pass cannot be carried over, because added cells change the
-   names that the packer gives the carry chain cells it makes, and added
-   buffers also change which register it pairs with each LUT.
+   names that the packer gives the carry chain cells it makes. With the 66
+   spares of seed 4, 1,199 of the 5,246 cells named ``$nextpnr_CCU2C_n`` held
+   another chain's logic than without them.
 4. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
    previous pass before placement, then makes one spare into a buffer for
    each link listed so far: the spare's input takes the driver's net and
