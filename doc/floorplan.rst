@@ -132,4 +132,9 @@ passes, seeds 4, 2 and 3 of commit a71e957 meet every clock and hold
 register to its drain start. On seed 1 the first change pass did not
 route: the overuse stayed where lane 11, the register file and the map
 scheduler meet, near (100 to 105, 57 to 60), where 78% of the LUT sites
-hold logic and 70 buffers were added beside their loads.
+hold logic and 70 buffers were added beside their loads. With the common
+clock path removed from the hold check, all four seeds meet every clock and
+hold with at most 7 buffers (runs/pnr-hold-cppr), seed 1 included. Their
+few misses cross column 67 to 68, the line between the left and right
+quadrants, which runs through the regions of lanes 1, 5 and 9 and of the
+map store.

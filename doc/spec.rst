@@ -1222,24 +1222,30 @@ hold dump, and front_end, which ``flow/ooc.py`` does not list, with the
 static placer and router2. map_scheduler has no register-to-register path
 on clk_bf.
 
-On the whole device (commit a71e957), the first pass misses on 4,024 to
-4,807 inputs per seed, most of them in one tile with the register that
-launches them. With the change passes of Section 15.5, seed 4 meets the
-check after three change passes, seed 2 after four and seed 3 after five,
-in every domain, and each meets every clock in the same pass:
+On the whole device the first pass misses on 0 to 2 inputs per seed with
+the common clock path removed, against 4,252 to 4,378 with the whole figure
+on every pair (runs/pnr-hold-cppr). Every miss is a direct connection of
+one or two tiles across the line between the left and right quadrants
+(column 67 to 68 or 69), whose pair parts at the centre. Seed 2 meets the
+check in the first pass. Seeds 4, 1 and 3 meet it after pass 2 with 66 or
+67 spares and one change pass with 2, 1 and 7 buffers, and every seed meets
+every clock in its result pass. The worst slack of each domain is listed
+below with the skew charged on its worst path.
 
-======  ======  ========  ========  ========  ========  =======
-Seed    Passes  clk_fe    clk_bf    clk_mem   clk_host  Buffers
-======  ======  ========  ========  ========  ========  =======
-4       4       0.005 ns  0.001 ns  0.048 ns  0.048 ns  4,598
-2       5       0.010 ns  0.004 ns  0.034 ns  0.048 ns  5,153
-3       6       0.005 ns  0.004 ns  0.048 ns  0.048 ns  5,304
-======  ======  ========  ========  ========  ========  =======
+======  ======  ================  ================  ================  ================  =======
+Seed    Pass    clk_fe            clk_bf            clk_mem           clk_host          Buffers
+======  ======  ================  ================  ================  ================  =======
+4       3       0.018 (0.42) ns   0.016 (0.30) ns   0.207 (0.30) ns   0.220 (0.18) ns   2
+1       3       0.047 (0.36) ns   0.016 (0.30) ns   0.117 (0.42) ns   0.227 (0.18) ns   1
+2       1       0.044 (0.36) ns   0.016 (0.30) ns   0.131 (0.30) ns   0.224 (0.18) ns   0
+3       3       0.018 (0.42) ns   0.016 (0.30) ns   0.095 (0.42) ns   0.224 (0.18) ns   7
+======  ======  ================  ================  ================  ================  =======
 
-The figures are the worst slack of each domain after the assumed skew, so
-the worst path of each domain covers at least 0.421 ns of skew. Seed 3
-meets the check after five change passes (worst slack 0.004 ns). On seed 1
-the first change pass did not route within the hour allowed.
+The worst clk_bf input on every seed is an address input of a ring block
+RAM, 0.016 ns above its 0.30 ns share. With the whole figure on every pair
+(commit a71e957, runs/pnr-seeds-a71e957) the first pass missed on 4,024 to
+4,807 inputs, seeds 4, 2 and 3 needed 4,598 to 5,304 buffers and three to
+five change passes, and the first change pass of seed 1 did not route.
 
 15.7 Not Covered
 ----------------

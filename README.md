@@ -39,7 +39,7 @@ Test command: `make -j4 ci JOBS=4`
 | make flash, flash-faults | factory and upgraded flash, decoded with a refresh, faulty images                         | yes   |
 | make golden-cases        | frozen-image rebuild on a stand-in release, and bad records that must fail                | yes   |
 | make mutants             | planted faults from tests/cases/mutants.tsv                                               | yes   |
-| make hold-cases          | hold check and hold change pass on eight small routed cases                               | yes   |
+| make hold-cases          | hold check, both skew rules, and hold change pass on eleven small routed cases            | yes   |
 | make io-cases            | I/O placement check on trimmed routed runs with known verdicts                            | yes   |
 | make tb-sdram-sweep      | read return swept across the SDRAM budget                                                 | no    |
 | make tb-drift-fresh      | drift case on new seeds, each printed                                                     | no    |
@@ -65,7 +65,11 @@ same; its factory flash is built from that image. The field upgrade is not
 part of this release and is not built. The figures below come from the
 commit named in each row; the records under runs/ give the commands and
 report lines. The RTL and the model are those of commit f4e3a97; the later
-commits change the flow, the checks and the documents.
+commits change the flow, the checks and the documents. Release 1.0 closed
+hold with the whole assumed clock skew on every register pair. The flow now
+removes the common part of the launch and capture clock paths, and with it
+all four seeds meet every clock and hold, seed 1 included
+(runs/pnr-hold-cppr).
 
 | Item                                      | State     | Figure                                                                                                         | Commit  |
 |-------------------------------------------|-----------|----------------------------------------------------------------------------------------------------------------|---------|
@@ -90,8 +94,10 @@ commits change the flow, the checks and the documents.
 | clk_bf 125 MHz, whole device              | met       | 129.25 MHz seed 4; 135.70 on seed 2, 125.55 on seed 3                                                          | a71e957 |
 | clk_mem 100 MHz, whole device             | met       | 123.53 MHz seed 4; 129.85 on seed 2, 117.98 on seed 3                                                          | a71e957 |
 | clk_host 62.5 MHz, whole device           | met       | 131.54 MHz seed 4; 133.12 on seed 2, 138.95 on seed 3                                                          | a71e957 |
-| Hold, assumed 0.42 ns device skew         | met       | worst slack 0.001 ns on seed 4, 0.004 ns on seeds 2 and 3, after 3, 4 and 5 hold change passes                 | a71e957 |
-| Whole device on seed 1                    | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
+| Hold, 0.42 ns skew on every pair          | met       | worst slack 0.001 ns on seed 4, 0.004 ns on seeds 2 and 3, after 3, 4 and 5 hold change passes                 | a71e957 |
+| Seed 1, 0.42 ns skew on every pair        | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
+| Hold, common clock path removed           | met       | seeds 4, 1, 2, 3: 2, 1, 0, 7 buffers, 66, 67, 0, 67 spares, every clock met (runs/pnr-hold-cppr)               | 8905421 |
+| Seed 1, common clock path removed         | met       | clk_bf 140.45 MHz, hold after pass 2 and one change pass with 1 buffer                                         | 8905421 |
 | Multi-boot flash layout                   | met       | routed seed 4 image of a71e957 as primary and golden, both BOOTADDR 0, boot and refresh decoded                | 1c3a362 |
 | Frozen shipping image rebuilt             | not run   | flow/golden.txt not yet set, golden-rebuild fails on it, mechanics pass on a stand-in release                  | 1c3a362 |
 | make full from a clean checkout           | met       | every part passes in 99 min 15 s; seed 4 bitstream equal to the recorded one                                   | a71e957 |
@@ -100,32 +106,34 @@ commits change the flow, the checks and the documents.
 Resources after routing on seed 4 (runs/pnr-seeds-a71e957): 41,487 LUT4
 sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
 (4,598 of them hold buffers), 37,694 FF, 131 EBR and 98 MULT18X18D of
-83,640, 83,640, 208 and 156.
+83,640, 83,640, 208 and 156. With the common clock path removed, seed 4
+carries 66 spare LUT4 sites, 2 of them hold buffers (runs/pnr-hold-cppr).
 
 ## Known issues
 
-1. Hold is met only through engineering change passes that turn spare
-   LUTs into buffers (Design Specification, Section 15.5). Without them
-   every seed misses on 4,024 to 4,807 inputs, most of them direct
-   flip-flop connections in one tile, which cover 0.357 ns of the
-   assumed 0.42 ns skew. The 6,000 spares take 7% of the LUT sites
-   whether used or not, and seed 2 needed 5,153 of them. The skew figure
-   is assumed for the speed grade and not confirmed against a data sheet
-   on this machine, and it is applied in full to registers of one tile.
-2. On seed 1 the first change pass did not route: overuse stayed where
-   lane 11, the register file and the map scheduler meet (78% of the LUT
-   sites there hold logic, and 70 buffers were added), and router2 was
-   stopped after an hour. The same pass routes without the timing-driven
-   ripup but then misses clk_bf at 114.22 MHz; spreading its buffers over
-   more tiles did not route either (runs/pnr-seeds-a71e957). Seeds 4, 2
-   and 3 route.
-3. clk_bf keeps 3.4% of margin on seed 4 (129.25 MHz), on a path with
-   6.98 ns of routing from the map store's copy register to its drain
-   start, and 0.4% on seed 3 (125.55 MHz), on a lane's step phase into its
-   delay generator with 7.21 ns of routing. The clocks move by several percent from one change pass to the
-   next, because each pass routes the whole design again (seed 2: clk_bf
-   126.76 to 135.70 MHz over its five passes, 123.53 in pass 4), so the
-   margin is within the router's spread from pass to pass.
+1. Hold is checked with the common part of the launch and capture clock
+   paths removed (Design Specification, Section 15.2). The 0.42 ns device
+   skew and its share by tree level (the levels that a pair does not
+   share, over seven, rounded up to 10 ps) are assumed, and neither is
+   confirmed against a data sheet on this machine. Under that rule the
+   first pass misses on 0 to 2 inputs per seed, every one a pair that
+   crosses the centre of the tree, and a second placement with 66 or 67
+   spares and one change pass close them. The shipping image of
+   Release 1.0 was closed under the earlier rule, with the whole figure on
+   every pair, 6,000 spares and 4,598 buffers.
+2. Under the earlier rule the first change pass of seed 1 did not route:
+   overuse stayed where lane 11, the register file and the map scheduler
+   meet, and router2 was stopped after an hour (runs/pnr-seeds-a71e957).
+   With the common clock path removed seed 1 meets every clock and hold
+   with one buffer (runs/pnr-hold-cppr).
+3. clk_bf keeps 1.0% of margin on seed 4 with the common clock path
+   removed (126.20 MHz), on a path with 6.78 ns of routing from lane 11's
+   rounding register into its rotation multiplier, against 3.4% under the
+   earlier rule (129.25 MHz). The pass that adds the spares places the
+   whole netlist again and every change pass routes it again, so the
+   clocks move by several percent from pass to pass (seed 4: clk_bf
+   125.20, 130.55 and 126.20 MHz in passes 1 to 3), and the margin is
+   within that spread.
 4. The field upgrade (focusing at a host-set distance and per-microphone
    gain and phase calibration) is not built, so its image, its per-unit
    growth against the 10% limit (R8) and its flash install are not shown.
@@ -170,6 +178,8 @@ sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
     budgets and were not examined one by one.
 14. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate: on
-    the small shift-chain case one pass left three inputs whose new routes
-    were shorter than any of their kind, and on the whole device every
-    seed needed more than one change pass.
+    the small shift-chain case under the whole figure one pass left three
+    inputs whose new routes were shorter than any of their kind, and on
+    the whole device under that figure every seed needed more than one
+    change pass. With the common clock path removed one change pass closed
+    each seed that missed.
