@@ -1094,18 +1094,19 @@ clock_cut       tile_chain with one clock pin's routed path  silent    error  er
 The check misses xor_fabric by 1.27 ns and late_capture by 2.78 ns, and
 nextpnr flags late_launch with a clock-to-clock delay of −0.90 ns.
 quadrant_chain alternates its registers between tiles (67,45) and (68,45),
-on either side of the line between the upper quadrants, so its pairs part
-at the centre and keep the whole figure. Two of its connections cover
-0.400 and 0.402 ns of skew and miss by up to 0.020 ns under both rules. tile_chain holds
-its eight registers in the four slices of tile (40,30), whose pairs part at
-the slice clock select. Its shortest connection covers 0.357 ns, which
-leaves 0.297 ns of slack against 0.06 ns and misses by 0.063 ns against the
-whole figure, where six of its seven inputs fail. shift_global, spread over
-39 columns, misses on 694 inputs under the whole figure and on one with the
-common path removed, a connection one tile apart across the centre
-(−0.013 ns). The change pass of shift_eco lists its links by their slack
-with the common path removed, so connections in one tile with more than the
-shortest route are not buffered and still miss the whole figure.
+on either side of the line between the upper quadrants, so its pairs part at
+the centre and keep the whole figure. Two of its connections cover 0.400 and
+0.402 ns of skew and miss by up to 0.020 ns under both rules. tile_chain
+holds its eight registers in the four slices of tile (40,30), whose pairs
+part at the slice clock select. Its shortest connection covers 0.357 ns,
+which leaves 0.297 ns of slack against 0.06 ns and misses by 0.063 ns
+against the whole figure, where six of its seven inputs fail. shift_global,
+spread over 39 columns, misses on 694 inputs under the whole figure and on
+one with the common path removed, a connection one tile apart across the
+centre (−0.013 ns). The change pass of shift_eco lists its links by their
+slack with the common path removed, so connections whose slack under that
+rule exceeds the margin are not buffered, and 183 of them, 177 in one tile,
+still miss the whole figure.
 ``scripts/check_buffers.py`` passes on the configuration of each eco case
 and fails on a copy with one buffer's INIT word changed.
 

@@ -111,7 +111,10 @@ as another seed's would; seed 4 lost clk_bf margin that way (125.20 MHz in
 pass 1, 130.55 in pass 2, 126.20 after the change pass). The change-pass
 buffer line of commit 8905421 printed "buffers none" for seeds 4 and 1; the
 buffer counts above come from the hold_eco lines of the console logs and
-from scripts/check_buffers.py run on each pass folder. No bitstream of
+from scripts/check_buffers.py run on each pass folder. flow/pnr.sh of
+commit 583fd0d, run again on the folder of seed 4, kept all three passes
+by their stamps, printed "pass 3: route 0, hold 0, hold buffers: 2 spares
+in use" and passed every check again. No bitstream of
 this run was compared with the shipping image, which stays frozen at
 commit a71e957, and make full, the flash images and the units out of
 context were not run again.
