@@ -122,13 +122,19 @@ not confined; seed 4 keeps 0.2% of clk_bf margin on a ring block RAM output
 that crosses 5.93 ns of routing into its lane.
 
 The hold engineering change passes (Design Specification, Section 15.5)
-keep every cell of the first pass at its bel, so they keep this floorplan,
+keep every cell of the pass before at its bel, so they keep this floorplan,
 and move only the spare LUTs that they make into hold buffers, each to the
-free LUT site nearest its load. The spares carry no region. With these
+free LUT site nearest its load. The spares carry no region, and the pass
+that adds them places the whole netlist again with this floorplan. With these
 passes, seeds 4, 2 and 3 of commit a71e957 meet every clock and hold
 (runs/pnr-seeds-a71e957); seed 4 is the shipping image, with clk_bf at
 129.25 MHz limited by 6.98 ns of routing from the map store's copy
 register to its drain start. On seed 1 the first change pass did not
 route: the overuse stayed where lane 11, the register file and the map
 scheduler meet, near (100 to 105, 57 to 60), where 78% of the LUT sites
-hold logic and 70 buffers were added beside their loads.
+hold logic and 70 buffers were added beside their loads. With the common
+clock path removed from the hold check, all four seeds meet every clock and
+hold with at most 7 buffers (runs/pnr-hold-cppr), seed 1 included. Their
+few misses cross column 67 to 68, the line between the left and right
+quadrants, which runs through the regions of lanes 1, 5 and 9 and of the
+map store.
