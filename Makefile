@@ -105,7 +105,7 @@ ooc:
 
 # Generator and heterodyne unit growth over the shipping image
 growth:
-	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth $(if $(UPGRADE),--upgrade $(UPGRADE))
+	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth $(if $(GROWTH_TREE),--upgrade $(GROWTH_TREE))
 
 # Growth check against planted front-end units with known verdicts
 growth-cases:
