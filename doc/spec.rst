@@ -1888,22 +1888,25 @@ the shipping image has no counterpart.
 
 The whole-image counts are given below per instance, as printed by
 ``make growth`` for the shipping build at commit 4afe9ff and the upgrade
-build with the focus RTL of commit 9609005. The even and odd generator rows
-are the instances of even and odd lanes in the same run, which differ by
-the pair offset in the start delay.
+build at commit c6c2952 (runs/growth-upgrade). The generator rows are the
+instances of even and odd lanes, which differ by the pair offset in the
+start delay. The heterodyne unit is the part of fe_unit after the CIC
+output, and its growth is that of the largest of the four upgrade
+instances against the shipping mean. Its RTL is unchanged, so its +3.0% is
+the mapping noise described above.
 
-=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
-Unit                   Build      Count  LUT4    CCU2C  DPR    Sites   EBR  MULT  Growth
-=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
-delay_generator        shipping   12     274.5   71.5   43     675.5   1    1     —
-delay_generator        upgrade    12     273.5   82.0   46     713.5   1    3     +5.6%
-delay_generator, even  shipping   6      274     65     43     662     1    1     —
-delay_generator, even  upgrade    6      273     79     46     707     1    3     +6.8%
-delay_generator, odd   shipping   6      275     78     43     689     1    1     —
-delay_generator, odd   upgrade    6      274     85     46     720     1    3     +4.5%
-focus_setup            upgrade    1      13      26     0      65      0    2     —
-fe_unit                shipping   4      1131.2  952.0  20     3155.2  2    3     —
-=====================  =========  =====  ======  =====  =====  ======  ===  ====  ======
+================  ========  =====  ======  =====  ===  ======  =====  ===  ====  ======
+Unit              Build     Count  LUT4    CCU2C  DPR  Sites   FF     EBR  MULT  Growth
+================  ========  =====  ======  =====  ===  ======  =====  ===  ====  ======
+Generator, even   shipping  6      274     65     43   662     374    1    1     —
+Generator, even   upgrade   6      273     79     46   707     636    1    3     +6.8%
+Generator, odd    shipping  6      275     78     43   689     375    1    1     —
+Generator, odd    upgrade   6      274     85     46   720     636    1    3     +4.5%
+Heterodyne unit   shipping  4      438.8   100.0  0    638.8   584    2    3     —
+Heterodyne unit   upgrade   4      436.0   102.8  0    641.5   584    2    3     +3.0%
+Focus setup       upgrade   1      13      26     0    65      279    0    2     —
+Calibration unit  upgrade   1      96      27     0    150     578    1    2     —
+================  ========  =====  ======  =====  ===  ======  =====  ===  ====  ======
 
 The generator also grows from 374 to 636 flip-flops, mostly the delay line
 of the products, which the LUT-site count leaves out.
