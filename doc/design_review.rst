@@ -192,12 +192,11 @@ state in the latest run is given in Section 2.
        That is +34% of the heterodyne part, which make growth passes as
        +7.1%. The accumulator and the two selects alone take 72 sites.
      - High
-     - Count the heterodyne part against its own shipping figure, cutting
-       both builds at the CIC output (cic_rounded), and keep the limit.
-       The calibration datapath must then be planned again to fit 66
-       sites, or moved out of the heterodyne unit into a unit of its own
-       on the ring write path with its own multiplier per front-end unit
-       (128 of 156 MULT18X18D), reported like focus_setup.
+     - The count is cut at the CIC output (cic_rounded) in both builds and
+       keeps the limit. The weights moved out of the heterodyne units into
+       one calibration unit on the ring write path, shared by the four
+       front-end units (150 LUT sites, 2 MULT18X18D, 1 EBR, Design
+       Specification, Section 16.3), reported like focus_setup.
      - make growth with the cut, shown to fail on the planned datapath
        before the fix; upgrade build with per-unit utilisation.
    * - R11
@@ -315,8 +314,10 @@ only where its named test or run was made in full and passed.
      - test_r7_band_change; tb_band against the model
      - covered
    * - R8
-     - upgrade build
-     - open
+     - make growth at c6c2952 (runs/growth-upgrade): generators +6.8% and
+       +4.5%, heterodyne units +3.0%, focus setup and calibration unit
+       reported beside them
+     - covered
    * - R9
      - test_r9_full_scale_inputs; front-end full-scale test; synthesis
        gives 98 MULT18X18D for 98 products
@@ -351,22 +352,28 @@ only where its named test or run was made in full and passed.
        pulse and the 15 µs memory reset failed
      - covered
    * - R10
-     - make growth with the CIC cut; upgrade build
-     - open
+     - make growth with the CIC cut at c6c2952 passes with the shared
+       calibration unit; the in-unit design of 9ebc2fb counts +28.5%;
+       make growth-cases fails on 90 extra sites in the band path
+     - covered
    * - R11
-     - tb_unity, tb_focus; generator unit test at h = 0
-     - open
+     - the start base reaches the generator whole; tb_unity and the
+       shipping short cases against the shipping model, tb_focus, and
+       tb_lane at h = 0 against the model pass
+     - covered
    * - R12
-     - Section 16.4; top-level case at the bound; full-size upgrade run
-     - open
+     - Section 16.4 written; test_schedule and
+       tb_map_scheduler_beamformer at the bound pass; no top-level case
+       at the bound was made
+     - partly
    * - R13
-     - model test of weights kept across a band change
-     - open
+     - Interface Specification, Section 9.3; model test
+       weights_kept_across_band_change (12.4° left after the move)
+     - covered
    * - R14
-     - model test of registers loaded during a front-end reset;
-       tb_reset_fe with those writes
-     - open
+     - model test reset_takes_shadow_set fails on the old model and
+       passes; no top-level case writes registers during a front-end reset
+     - partly
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R8 waits for the upgrade build. R10 to R14 stay open until their
-fixes land in the plan and the model.
+built. R12 and R14 lack a top-level case of their own.
