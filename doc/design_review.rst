@@ -12,7 +12,9 @@ case. A second reading of the plan added cases S1 to S4. S5 and S6 came from
 the interface budget and the reset tests after design work had begun, and S5
 changes the architecture's clock plan. R10 to R14 came from a reading of
 the field upgrade plan (Design Specification, Section 16, and the parts of
-the model that already carry it) before its RTL was written. The table
+the model that already carry it) before its RTL was written. R15 and R16
+came from a reading of the shared calibration unit, its copy engine in the
+register file and its take and load pulses after they were built. The table
 gives the case, its severity, the fix and the test or run that covers it.
 A test named here is in the repository or is still to be written, and its
 state in the latest run is given in Section 2.
@@ -270,6 +272,59 @@ state in the latest run is given in Section 2.
      - Model test that loads grid, CALIBRATION and weights during a
        front-end reset and checks map 0 and the next apply; tb_reset_fe
        with the same writes against the model.
+   * - R15
+     - Section 16.3 gives the copy timing apart from Section 16.4 and the
+       RTL. It issues the load in cycle 0 of input sample 8m_k (RTL and
+       Section 16.4 in cycle 1) and after a front-end reset in cycle 0 with
+       the table in place by cycle 132 (RTL in cycle 320, last copy word in
+       cycle 450). It puts weight i on the copy bus in cycle L + 2 + i
+       (RTL L + 3 + i, measured on reg_file), ends the reads in cycle 328
+       (RTL 327) and the first read of sample 0 in cycle 3,188 (RTL 3,193).
+       Its rule that any load from cycle 318 of input sample 8m_k − 1 to
+       cycle 622 of input sample 8m_k ends before the reads is wrong at the
+       low end. A load in cycle 318 puts the copy on the bus from cycle 321,
+       where it takes the table address from the band 1 reads of channel 15.
+       tb_calibration_unit with its copy moved to cycle 321 of a write
+       sample counts 14 copy cycles that met a read, 7 wrong words (mics 15,
+       31, 47 and 63, band 1) and one extra saturation. From cycle 327 it
+       still fails with 2 collisions, and from cycle 328 it passes.
+     - Medium
+     - State the copy timing once, in Section 16.4, as the RTL makes it:
+       load in cycle 1 of input sample 8m_k and in cycle 320 after a reset,
+       weight i on the bus in cycle L + 3 + i plus one cycle per host access
+       before it, and no load before cycle 325 of input sample 8m_k − 1.
+       Remove the other figures from Section 16.3 and give the last copy
+       word as 131 cycles after the map start in the Interface
+       Specification, Section 8.
+     - tb_calibration_unit with the copy on the bus from cycle 327 of a
+       write sample, which must fail, and from cycle 328, which must pass.
+       A scheduler and register file test that checks the copy bus cycles
+       of a load at a map start and after a front-end reset.
+   * - R16
+     - The calibration mark is set one cycle after a CALIBRATION write, but
+       the value reaches shadow_config four cycles after it. With the
+       commit in cycle C (cycle 129 of input sample 8m_k − 1), a write of
+       CALIBRATION from 0 to 1 that lands in cycle C − 3 to C is missing
+       from the set, while its mark is sampled by the take in cycle C + 1
+       and cleared. The load at the map start then copies with copy_enable
+       taken from calibration_reg, which is 1, so the rings are weighted
+       from m_k while header word 14 of every map reports calibration 0 and
+       the model, which follows the set, makes unweighted maps. The next
+       apply carries no mark and loads nothing. This contradicts the
+       Interface Specification, Section 8 (a write that breaks the host
+       rule marks, so the next apply is a history break that takes it) and
+       Section 16.4 (the front end keeps the weights of the active set).
+       Only a host that writes after its apply command meets it.
+     - Low
+     - Take the copy enable from the set that the scheduler took
+       (staged.calibration) instead of calibration_reg, and delay the
+       CALIBRATION mark through the same three stages as the set, so that
+       a write is either in the set with its mark or left with its mark for
+       the next apply.
+     - Register file and scheduler test with CALIBRATION written in each
+       cycle from C − 4 to C + 1, checking the set taken, the mark left for
+       the next apply, the copy enable and header word 14, and a top-level
+       case against the model.
 
 2. Coverage State
 =================
@@ -374,6 +429,15 @@ only where its named test or run was made in full and passed.
      - model test reset_takes_shadow_set fails on the old model and
        passes; no top-level case writes registers during a front-end reset
      - partly
+   * - R15
+     - the planted late copy of tb_calibration_unit starts in cycle 69,
+       and no case tries cycles 327 and 328. Section 16.3 still holds the
+       old figures.
+     - open
+   * - R16
+     - no test writes CALIBRATION within four cycles of a commit
+     - open
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R12 and R14 lack a top-level case of their own.
+built. R12 and R14 lack a top-level case of their own. R15 and R16 are
+open until their fixes and tests are made.
