@@ -430,14 +430,14 @@ only where its named test or run was made in full and passed.
        passes; no top-level case writes registers during a front-end reset
      - partly
    * - R15
-     - the planted late copy of tb_calibration_unit starts in cycle 69,
-       and no case tries cycles 327 and 328. Section 16.3 still holds the
-       old figures.
-     - open
+     - Section 16.3 gives the copy cycles of the RTL and the load window
+       from cycle 324; the planted late copy of tb_calibration_unit starts
+       in cycle 69, and no case in the repository tries cycles 327 and 328
+     - partly
    * - R16
      - no test writes CALIBRATION within four cycles of a commit
      - open
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R12 and R14 lack a top-level case of their own. R15 and R16 are
-open until their fixes and tests are made.
+built. R12 and R14 lack a top-level case of their own, R15 its boundary
+case, and R16 is open.

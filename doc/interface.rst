@@ -648,7 +648,7 @@ map start                             The same rule as for shadow registers
                                       applies.
 CAL_WEIGHT or CALIBRATION write       CALIBRATION is taken with the set,
 against an apply                      and the weight tables are copied up
-                                      to 130 clk_fe cycles after the map
+                                      to 131 clk_fe cycles after the map
                                       start (ACAM Design Specification,
                                       Section 16.4). The host writes neither
                                       between an apply command and the end

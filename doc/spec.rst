@@ -1651,19 +1651,21 @@ The map scheduler takes the set with a calibration_take pulse, which
 clears the mark unless a marking write lands in the same cycle, and starts
 the copy with a calibration_load pulse. The register file then sends weight
 i = 2m + b on the copy bus (cal_write, cal_mic, cal_band, cal_real,
-cal_imag) in cycle L + 2 + i after the load in cycle L, and the calibration unit
-writes it one cycle later. With CALIBRATION bit 0 at 0 at the load, unity is sent
-for every weight. A host access to the table holds the copy for one cycle,
-and a host write for two, so the units hold the whole table by cycle
-L + 132. The calibration unit reads its weights only in cycles 72 to 328
-of an input sample 8n + 7, so the copy lies after the formation of sample m_k − 1 and
-ends more than 2,000 cycles before that of sample m_k when L falls between
-cycle 318 of input sample 8m_k − 1 and cycle 622 of input sample 8m_k. The
-load is issued at the map start, in cycle 0 of input sample 8m_k, when the
-set taken there carried the mark. After every front-end reset it is
-issued in the first cycle after the release, counted as cycle 0, so the
-tables are in place by cycle 132 and the first weight read of sample 0
-follows in cycle 3,188.
+cal_imag) in cycle L + 3 + i after the load in cycle L, and the calibration
+unit writes it one cycle later, so the last word is written in cycle
+L + 131. With CALIBRATION bit 0 at 0 at the load, unity is sent for every
+weight. A host access to the table holds the copy for one cycle, and a host
+write for two. The calibration unit reads its weights only in cycles 72 to
+327 of an input sample 8n + 7. A copy therefore lies after the last read of
+sample m_k − 1 and ends more than 2,000 cycles before the first read of
+sample m_k when L falls between cycle 324 of input sample 8m_k − 1 and
+cycle 628 counted from the start of input sample 8m_k. A copy whose first
+write falls in cycle 327 of a sample meets a read, and one from cycle 328
+does not (ACAM Design Review, R15). The load cycles are those of
+Section 16.4: cycle 1 of input sample 8m_k for a set that carried the mark,
+so the tables are in place by cycle 132, and cycle 320 after a front-end
+reset, so they are in place by cycle 451 and the first weight read of
+sample 0 follows in cycle 3,193.
 
 16.4 Schedule and latency
 -------------------------
