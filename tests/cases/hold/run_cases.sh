@@ -9,13 +9,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$1
 python=${2:-python3}
+jobs=${HOLD_JOBS-4}
 mkdir -p "$build"
-mismatches=0
 
-printf '%-14s %-9s %-9s %-6s %-9s %-6s %-9s %s\n' case nextpnr expected check expected whole expected verdict
-while IFS=$'\t' read -r name top mode options eco expect_tool expect_check expect_whole _; do
-  [ "$name" = case ] && continue
-  out=$build/$name
+run_case() {
+  local name=$1 top=$2 mode=$3 options=$4 eco=$5 expect_tool=$6 expect_check=$7 expect_whole=$8
+  local out=$build/$name
   mkdir -p "$out"
 
   yosys -q -l "$out/yosys.log" -p "read_verilog -sv $here/$top.sv; synth_ecp5 -top $top -json $out/$top.json"
@@ -114,10 +113,32 @@ while IFS=$'\t' read -r name top mode options eco expect_tool expect_check expec
   if [ "$tool" != "$expect_tool" ] || [ "$check" != "$expect_check" ] || [ "$whole" != "$expect_whole" ] || \
      [ "$buffers" != ok ]; then
     verdict=MISMATCH
-    mismatches=$((mismatches + 1))
   fi
   printf '%-14s %-9s %-9s %-6s %-9s %-6s %-9s %s\n' "$name" "$tool" "$expect_tool" "$check" "$expect_check" \
-    "$whole" "$expect_whole" "$verdict"
+    "$whole" "$expect_whole" "$verdict" > "$out/verdict.txt"
+}
+
+# Cases run side by side, each nextpnr on one thread
+names=()
+while IFS=$'\t' read -r name top mode options eco expect_tool expect_check expect_whole _; do
+  [ "$name" = case ] && continue
+  names+=("$name")
+  rm -f "$build/$name/verdict.txt"
+  while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 1; done
+  run_case "$name" "$top" "$mode" "$options" "$eco" "$expect_tool" "$expect_check" "$expect_whole" &
 done < "$here/cases.tsv"
+wait
+
+printf '%-14s %-9s %-9s %-6s %-9s %-6s %-9s %s\n' case nextpnr expected check expected whole expected verdict
+mismatches=0
+for name in "${names[@]}"; do
+  if [ -f "$build/$name/verdict.txt" ]; then
+    cat "$build/$name/verdict.txt"
+    grep -q MISMATCH "$build/$name/verdict.txt" && mismatches=$((mismatches + 1))
+  else
+    echo "$name: no verdict, the case stopped"
+    mismatches=$((mismatches + 1))
+  fi
+done
 
 [ "$mismatches" -eq 0 ]
