@@ -16,9 +16,14 @@ TB_SDRAM := $(ROOT)/tb/unit/mem/sdram_stub.sv $(ROOT)/tb/unit/mem/tb_sdram_ctrl.
 FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
              10.0:10.0:16:11:4000 8.0:20.0:16:9:4000 8.0:20.0:1024:13:40000
 
-.PHONY: test lint fifo sdram faults clean
+# Map records drained at the full rate of one word every five clk_bf
+# cycles and spaced as at the stock rate (4.92 ms). The run ends after the
+# whole-window frame, the one that meets a drain, to save 60 s of CI.
+MAP_PEAK := +map_word_gap=5 +map_pause=567344 +window_only
 
-test: lint fifo sdram
+.PHONY: test lint fifo sdram sdram-peak faults clean
+
+test: lint fifo sdram sdram-peak
 
 # ============================================================================
 # Lint
@@ -61,6 +66,10 @@ $(BUILD)/obj_tb_sdram/tb_sdram: $(IO) $(RTL_ALL) $(TB_SDRAM)
 sdram: $(BUILD)/obj_tb_sdram/tb_sdram
 	$(BUILD)/obj_tb_sdram/tb_sdram | tee $(BUILD)/tb_sdram.log
 	grep -qx PASS $(BUILD)/tb_sdram.log
+
+sdram-peak: $(BUILD)/obj_tb_sdram/tb_sdram
+	$(BUILD)/obj_tb_sdram/tb_sdram $(MAP_PEAK) | tee $(BUILD)/tb_sdram_peak.log
+	grep -qx PASS $(BUILD)/tb_sdram_peak.log
 
 # ============================================================================
 # Planted faults, each must make its testbench fail

@@ -10,6 +10,7 @@ module tb_sdram_ctrl;
     parameter int CAS_LATENCY  = 2;
     parameter int MAP_WORDS    = 9616;
     parameter int MAP_WORD_GAP = 64;
+    parameter int MAP_PAUSE    = 0;
     parameter real SDRAM_CLOCK_LAG = 6.25;
 
     // ========================================================================
@@ -154,28 +155,40 @@ module tb_sdram_ctrl;
         .rd_valid (map_valid), .rd_data (map_data), .rd_active (map_active), .rd_level (map_level)
     );
 
-    // Records paced at one word every MAP_WORD_GAP clk_bf cycles
+    // Records paced at one word every map_word_gap clk_bf cycles, with
+    // map_pause idle cycles ahead of each record
+    int  map_word_gap = MAP_WORD_GAP;
+    int  map_pause    = MAP_PAUSE;
     int  map_next     = 0;
     int  map_word_ix  = 0;
     int  map_gap      = 0;
     int  map_stalls   = 0;
     bit  maps_enabled = 1'b0;
 
+    // One build serves both pacings, so the peak case costs no second compile
+    initial begin
+        void'($value$plusargs("map_word_gap=%d", map_word_gap));
+        void'($value$plusargs("map_pause=%d", map_pause));
+        $display("map source: one word every %0d clk_bf cycles, %0d cycles before each record",
+                 map_word_gap, map_pause);
+    end
+
     always @(posedge clk_bf) begin
         if (rst_bf) begin
             map_wr_en   <= 1'b0;
             map_word_ix <= 0;
-            map_gap     <= 0;
+            map_gap     <= map_pause;
         end else begin
             if (map_wr_en && map_wr_ready) begin
                 if (map_word_ix == MAP_WORDS - 1) begin
                     map_word_ix <= 0;
                     map_next    <= map_next + 1;
+                    map_gap     <= map_pause + map_word_gap - 1;
                 end else begin
                     map_word_ix <= map_word_ix + 1;
+                    map_gap     <= map_word_gap - 1;
                 end
                 map_wr_en <= 1'b0;
-                map_gap   <= MAP_WORD_GAP - 1;
             end else if (map_wr_en) begin
                 map_stalls <= map_stalls + 1;
             end else if (map_gap > 0) begin
@@ -345,6 +358,7 @@ module tb_sdram_ctrl;
                 line_word  <= 0;
                 word_phase <= 1'b0;
             end else if (frame_length != 0) begin
+                if (wait_cycles == 0) $display("%0t: video port waits inside a frame", $time);
                 wait_cycles <= wait_cycles + 1;
             end
         end else begin
@@ -457,6 +471,42 @@ module tb_sdram_ctrl;
     end
 
     // ========================================================================
+    // Map write time of each record
+    // ========================================================================
+
+    // A record must be in the SDRAM within one map period (40 ms), or the
+    // drain would still hold its buffer when the map after next needs it.
+    localparam longint MAP_PERIOD_CYCLES = 4000000;
+
+    longint mem_cycle         = 0;
+    longint record_first      = 0;
+    int     record_bursts     = 0;
+    int     records_timed     = 0;
+    longint record_cycles_max = 0;
+    logic [31:0] discarded_seen = '0;
+
+    always @(posedge clk_mem) begin
+        mem_cycle <= mem_cycle + 1;
+        if (map_discarded != discarded_seen) begin
+            discarded_seen <= map_discarded;
+            record_bursts  <= 0;
+        end else if (dut.engine.write_done && dut.engine.write_client == 2'(dut.MAP)) begin
+            if (record_bursts == 0) record_first = mem_cycle;
+            record_bursts <= record_bursts + 1;
+            if (dut.maps.slot_write) begin
+                automatic longint span = mem_cycle - record_first + 1;
+                $display("map record: %0d bursts in %0d cycles, %.2f MB/s",
+                         record_bursts + 1, span, (record_bursts + 1) * 16.0e3 / (span * 10.0));
+                if (record_bursts + 1 != 2 * MAP_WORDS / 8) fail("map record burst count");
+                if (span > MAP_PERIOD_CYCLES) fail("map record written over more than a map period");
+                if (span > record_cycles_max) record_cycles_max <= span;
+                records_timed <= records_timed + 1;
+                record_bursts <= 0;
+            end
+        end
+    end
+
+    // ========================================================================
     // Commands
     // ========================================================================
 
@@ -510,6 +560,43 @@ module tb_sdram_ctrl;
     endtask
 
     // ========================================================================
+    // Results
+    // ========================================================================
+
+    task automatic finish_run();
+        $display("bus: %0d cycles, %0d data cycles (%.1f %%), demand %0d cycles, efficiency %.1f %%",
+                 cycles, data_cycles, 100.0 * data_cycles / cycles, demand_cycles,
+                 100.0 * data_cycles / demand_cycles);
+        $display("streams: capture write %.2f MB/s, map write %.2f MB/s, frame read %.2f MB/s",
+                 words_by[0] * 2.0e3 / (cycles * 10.0), words_by[1] * 2.0e3 / (cycles * 10.0),
+                 words_by[2] * 2.0e3 / (cycles * 10.0));
+        $display("fifos: capture level max %0d of 1024, map level max %0d of 512, map stalls %0d, lost host words %0d",
+                 max_capture_level, max_map_level, map_stalls, lost_host_words);
+        $display("video: %0d lines, %0d wait cycles inside frames, %0d map frames, %0d capture frames, %0d refusals",
+                 lines_received, wait_cycles, map_frames, capture_frames, refusals);
+        $display("maps: %0d written, %0d dropped, %0d discarded; capture drops %0d",
+                 map_count, map_dropped, map_discarded, drop_count);
+        $display("map records: %0d timed, longest %0d cycles", records_timed, record_cycles_max);
+        $display("refresh: %0d, longest gap %0d cycles, mean gap %.1f cycles",
+                 memory.refresh_count, memory.max_refresh_gap,
+                 1.0 * (memory.cycle - memory.first_refresh) / memory.refresh_count);
+
+        if (drop_count != 0)               fail("capture records dropped");
+        if (lost_host_words != 0)          fail("host FIFO overflow");
+        if (wait_cycles != 0)              fail("video port waited for data inside a frame");
+        if (map_dropped != 0)              fail("maps dropped");
+        if (map_frames != int'(map_count)) fail("map frames sent differ from maps written");
+        if (map_frames < 3)                fail("too few map frames");
+        if (records_timed != int'(map_count)) fail("map records timed differ from maps written");
+        if (1.0 * (memory.cycle - memory.first_refresh) / memory.refresh_count > 781.25)
+            fail("mean refresh interval above 7.8125 us");
+        errors += memory.errors;
+        if (errors == 0) $display("PASS");
+        else             $display("FAIL %0d errors", errors);
+        $finish;
+    endtask
+
+    // ========================================================================
     // Sequence
     // ========================================================================
 
@@ -521,6 +608,9 @@ module tb_sdram_ctrl;
     int v_before;
     int t_before;
     int window;
+    bit window_only;
+
+    initial window_only = $test$plusargs("window_only");
 
     initial begin
         #100 rst_mem = 1'b0; rst_host = 1'b0; rst_bf = 1'b0; rst_fe = 1'b0;
@@ -572,6 +662,12 @@ module tb_sdram_ctrl;
         if (capture_header[6] != full_arm)         fail("header oldest sample");
         if (capture_header[6] + 1 != full_trigger) fail("trigger record not at offset 1");
         $display("%0t: full window frame, %0d lines, first sample %0d", $time, capture_header[2], capture_header[7]);
+
+        // Short peak run ends here, after the frame that meets a drain
+        if (window_only) begin
+            #2000000;
+            finish_run();
+        end
 
         wait (capture_state == 2'd3);
         v_before = int'(capture_valid_count);
@@ -630,39 +726,7 @@ module tb_sdram_ctrl;
         while (int'(map_count) < count_before + 1) @(posedge clk_mem);
         if (int'(map_discarded) != discarded_before + 1) fail("cut-short map not discarded");
         #2000000;
-
-        // ====================================================================
-        // Results
-        // ====================================================================
-
-        $display("bus: %0d cycles, %0d data cycles (%.1f %%), demand %0d cycles, efficiency %.1f %%",
-                 cycles, data_cycles, 100.0 * data_cycles / cycles, demand_cycles,
-                 100.0 * data_cycles / demand_cycles);
-        $display("streams: capture write %.2f MB/s, map write %.2f MB/s, frame read %.2f MB/s",
-                 words_by[0] * 2.0e3 / (cycles * 10.0), words_by[1] * 2.0e3 / (cycles * 10.0),
-                 words_by[2] * 2.0e3 / (cycles * 10.0));
-        $display("fifos: capture level max %0d of 1024, map level max %0d of 512, map stalls %0d, lost host words %0d",
-                 max_capture_level, max_map_level, map_stalls, lost_host_words);
-        $display("video: %0d lines, %0d wait cycles inside frames, %0d map frames, %0d capture frames, %0d refusals",
-                 lines_received, wait_cycles, map_frames, capture_frames, refusals);
-        $display("maps: %0d written, %0d dropped, %0d discarded; capture drops %0d",
-                 map_count, map_dropped, map_discarded, drop_count);
-        $display("refresh: %0d, longest gap %0d cycles, mean gap %.1f cycles",
-                 memory.refresh_count, memory.max_refresh_gap,
-                 1.0 * (memory.cycle - memory.first_refresh) / memory.refresh_count);
-
-        if (drop_count != 0)               fail("capture records dropped");
-        if (lost_host_words != 0)          fail("host FIFO overflow");
-        if (wait_cycles != 0)              fail("video port waited for data inside a frame");
-        if (map_dropped != 0)              fail("maps dropped");
-        if (map_frames != int'(map_count)) fail("map frames sent differ from maps written");
-        if (map_frames < 3)                fail("too few map frames");
-        if (1.0 * (memory.cycle - memory.first_refresh) / memory.refresh_count > 781.25)
-            fail("mean refresh interval above 7.8125 us");
-        errors += memory.errors;
-        if (errors == 0) $display("PASS");
-        else             $display("FAIL %0d errors", errors);
-        $finish;
+        finish_run();
     end
 
     initial begin
