@@ -195,8 +195,10 @@ module sdram_ctrl #(
     // Arbiter
     // ========================================================================
 
-    // Fixed priority, capture first, except that a client passed over
-    // STARVE_LIMIT times in a row takes the next grant.
+    // Fixed priority, capture, then frames, then maps, except that a client
+    // passed over STARVE_LIMIT times in a row takes the next grant. The frame
+    // reader goes ahead of the map writer because the video port cannot wait
+    // inside a frame, while a map writer held back only holds back the drain.
     logic [2:0] passed  [3];
     logic       starved [3];
     logic [1:0] winner;
@@ -204,17 +206,14 @@ module sdram_ctrl #(
     logic       take;
 
     always_comb begin
-        winner      = 2'(FRAME);
-        any_request   = 1'b0;
-        for (int c = 2; c >= 0; c--) begin
-            if (request_valid[c]) begin
-                any_request = 1'b1;
-                winner      = 2'(c);
-            end
-        end
-        for (int c = 2; c >= 0; c--) begin
-            if (request_valid[c] && starved[c]) winner = 2'(c);
-        end
+        any_request = request_valid[CAPTURE] || request_valid[FRAME] || request_valid[MAP];
+        if      (request_valid[CAPTURE] && starved[CAPTURE]) winner = 2'(CAPTURE);
+        else if (request_valid[FRAME]   && starved[FRAME])   winner = 2'(FRAME);
+        else if (request_valid[MAP]     && starved[MAP])     winner = 2'(MAP);
+        else if (request_valid[CAPTURE])                     winner = 2'(CAPTURE);
+        else if (request_valid[FRAME])                       winner = 2'(FRAME);
+        else if (request_valid[MAP])                         winner = 2'(MAP);
+        else                                                 winner = 2'(FRAME);
     end
 
     // Grants reach the clients a cycle after the take, which keeps the
