@@ -332,17 +332,33 @@ refreshes. Up to three due refreshes are kept.
 
 The streams and their rates are listed in the next table. The capture
 offload is a capture frame sent at the full video rate, 640 data bytes of
-every 672 PCLK cycles at 62.5 MHz.
+every 672 PCLK cycles at 62.5 MHz. Map frames share the video port with
+capture frames, so at the peak the map read is part of the offload rate.
 
-======================  ============  ======================================
-Stream                  Rate          Derivation
-======================  ============  ======================================
-Capture write           16.67 MB/s    64 × 2 B × 130,208 Hz
-Capture offload read    59.52 MB/s    62.5 MB/s × 640 / 672
-Map write               0.96 MB/s     19,232 words per 40 ms
-Map read                0.96 MB/s     as written
-Total                   78.11 MB/s    39.1 % of 200 MB/s
-======================  ============  ======================================
+A map is not written at its average rate. The drain offers a map word every
+five clk_bf cycles (Design Specification, Section 5.7), which is 100 MB/s.
+The map writer collects four 32-bit words, writes them as one burst of
+eight and takes the next four only after the burst, so alone on the bus it
+writes a burst every 19.2 cycles. A record of 2,404 bursts then takes
+46,134 cycles (0.46 ms, Section 4.3) of each 40 ms map period, and the map
+FIFO holds back the drain while the writer catches up.
+
+======================  ==========  ==========  ============================
+Stream                  Rate        Peak        Derivation
+======================  ==========  ==========  ============================
+Capture write           16.67 MB/s  16.67 MB/s  64 × 2 B × 130,208 Hz
+Capture offload read    59.52 MB/s  59.52 MB/s  62.5 MB/s × 640 / 672
+Map write               0.96 MB/s   83.4 MB/s   19,232 words per 40 ms,
+                                                16 B per 19.2 cycles at peak
+Map read                0.96 MB/s   0           as written, shares the port
+Total                   78.11 MB/s  159.6 MB/s  39.1 % and 79.8 % of 200 MB/s
+======================  ==========  ==========  ============================
+
+The peak is above the 138 MB/s that the bus delivers at the efficiency of
+Section 4.2. It lasts only while a record is written, and a map writer that
+is held back only holds back the drain, so the budget holds as long as the
+map writer gives way to the capture writer and the frame reader, which
+cannot wait. Section 4.3 sets the order that does this.
 
 4.2 Capacity
 ------------
@@ -357,43 +373,78 @@ cycles of turnaround.
 The traffic test of the memory domain runs a capture frame of 400 lines at
 the video rate together with map records at eight times their real rate,
 and re-arms the capture under the frame, so capture records are written at
-the full rate at the same time, with refresh. Its results are given in the
-next table.
+the full rate at the same time, with refresh. Its results on commit
+de426bd are given in the next table.
 
 =====================================  ===================
 Figure                                 Result
 =====================================  ===================
 Measured window                        445,637 cycles
 Data cycles                            41.2 %
-Cycles with work outstanding           265,216
-Efficiency with work outstanding       69.3 %
+Cycles with work outstanding           266,204
+Efficiency with work outstanding       69.0 %
 Capture write                          15.91 MB/s
 Map write                              7.69 MB/s
 Frame read                             58.89 MB/s
-Capture FIFO level, highest            10 of 1,024 words
+Capture FIFO level, highest            13 of 1,024 words
 Map FIFO level, highest                1 of 512 words
 Video port waits inside a frame        0 cycles
 Capture records dropped                0
 Refresh interval, mean and longest     767.9 and 776 cycles
 =====================================  ===================
 
-At 69.3 % efficiency the bus delivers about 139 MB/s, 1.8 times the demand
-of Section 4.1. The capture writer, which has the highest priority, never
-held more than 10 words in its FIFO, so the 1,024-word FIFO (16 records,
-123 µs) keeps a reserve of about a hundred times its use. The same test run
-with CL = 3 gave the same stream rates and efficiency.
+At 69.0 % efficiency the bus delivers about 138 MB/s, 1.8 times the rate
+column of Section 4.1. The capture writer, which has the highest priority,
+never held more than 13 words in its FIFO, so the 1,024-word FIFO (16
+records, 123 µs) keeps a reserve of about eighty times its use. A run with
+CL = 3, made while the map writer was still served ahead of the frame
+reader, gave the same stream rates and efficiency.
 
 4.3 Arbitration
 ---------------
 
 Requests are single bursts of eight words. The capture writer has the
-highest priority, then the map writer, then the frame reader. A client that
+highest priority, then the frame reader, then the map writer. A client that
 is passed over four times in a row (STARVE_LIMIT) takes the next grant, and
 of two such clients the one of higher priority goes first, so no client
 waits longer than five bursts of the others and one refresh.
 The frame reader requests a burst only while the host FIFO has room for it
 and for one more burst beyond every word already granted, so the host FIFO
 never overflows.
+
+The order follows from which streams can wait. The video port must not
+wait for data inside a frame, and the 1,024-word host FIFO covers only
+34 µs of video. The map writer can wait, because a full map FIFO holds back
+the drain, and a map is lost only when the drain is held off for a whole
+map period. Even with the other two clients requesting without a break,
+each map burst waits at most five bursts of the others and one refresh, and
+a burst takes at most 17 cycles (Section 4.2). A burst of the map writer
+then takes at most 5 × 17 + 20 + 17 = 122 cycles, so a record is written
+within 2,404 × 122 cycles (2.9 ms), well inside the 40 ms map period. The
+shipping image serves the map writer ahead of the frame reader and keeps
+that order.
+
+The traffic test also runs with every record drained at the peak, one word
+every five clk_bf cycles and a record every 4.92 ms, and ends 2 ms after
+the 400-line capture frame, which a drain meets (case sdram-peak of
+``make unit-mem``). The next table gives its results with the map writer
+ahead of the frame reader (commit a5e1485) and with the order above
+(commit de426bd).
+
+=====================================  ===================  ===================
+Figure                                 Map writer first     Frame reader first
+=====================================  ===================  ===================
+Video port waits inside a frame        691 clk_host cycles  0
+Map write of a record, alone           46,134 cycles        46,134 cycles
+Map write of a record under the frame  60,764 cycles        60,704 cycles
+Map write rate under the frame         63.30 MB/s           63.36 MB/s
+Efficiency with work outstanding       70.0 %               70.6 %
+Capture FIFO level, highest            15 of 1,024 words    16 of 1,024 words
+Capture records dropped                0                    0
+=====================================  ===================  ===================
+
+The record under the frame is written in 0.61 ms. The test fails a record
+that takes longer than a map period or that is not written as 2,404 bursts.
 
 5. Memory Map and Depth
 =======================

@@ -510,8 +510,9 @@ A map slot holds the map record with each 32-bit word stored low half first,
 and the slot is chosen by header word 1. The controller runs CAS latency 2,
 keeps rows open after a burst, issues bursts of eight words and refreshes
 every 768 clk_mem cycles (7.68 µs). It serves the capture stream first, then
-the map stream, then the frame reader, and a request passed over four times
-is served next. A map is ready when its last word is written. When all
+the frame reader, then the map stream, and a request passed over four times
+is served next. The shipping image serves the map stream ahead of the frame
+reader (Section 12.5). A map is ready when its last word is written. When all
 eight slots hold unsent maps, the oldest unsent map is overwritten and
 counted as dropped, and a map aimed at the slot being sent is dropped. A
 record cut short by a beamformer reset is discarded without being counted
@@ -797,21 +798,22 @@ The average is 25% of the 140 MB/s that the SDRAM gives at 70% efficiency,
 but the peak is 114% of it and 80% of the 200 MB/s bus. The peak lasts
 only while a map is written, and the map FIFO can hold back the drain, so
 the budget holds if the map write gives way and the two streams that
-cannot wait keep their rates. The capture writer is served first. The
-frame reader must be served ahead of the map writer, because the 1,024-word
-host FIFO covers only 34 µs of video.
+cannot wait keep their rates. The capture writer is served first and the
+frame reader second, ahead of the map writer, because the 1,024-word host
+FIFO covers only 34 µs of video.
 
-The memory-domain traffic test was run with every record drained at the
-peak rate (one word every five clk_bf cycles, a record every 4.92 ms) under
-a 400-line capture frame, with the capture re-armed under the frame so that
-it writes at full rate. The results are given below for the arbitration of
-the shipping image, which serves the map writer ahead of the frame reader,
-and with the two exchanged.
+The memory-domain traffic test runs a case with every record drained at
+the peak rate (one word every five clk_bf cycles, a record every 4.92 ms)
+under a 400-line capture frame, with the capture re-armed under the frame
+so that it writes at full rate. The results are given below for the
+arbitration of the shipping image, which serves the map writer ahead of the
+frame reader (commit a5e1485), and for that of the upgrade image (commit
+de426bd).
 
 =====================================  ===================  ===================
 Figure                                 Map writer first     Frame reader first
 =====================================  ===================  ===================
-Video port waits inside a frame        707 clk_host cycles  0
+Video port waits inside a frame        691 clk_host cycles  0
 Map write of a record, alone           83.4 MB/s            83.4 MB/s
 Map write of a record under a frame    63.3 MB/s            63.4 MB/s
 Efficiency with work outstanding       70.0%                70.6%
@@ -819,9 +821,12 @@ Capture records dropped                0                    0
 =====================================  ===================  ===================
 
 With the shipping arbitration the budget does not hold at the map write
-peak: a capture offload that meets the drain of a full-size map while the
-capture is armed stalls the video port. Refresh takes 8,192 auto-refresh
-commands in 64 ms, at most 1% of the bus.
+peak, because a capture offload that meets the drain of a full-size map
+while the capture is armed stalls the video port. The shipping image is
+frozen and keeps that order. The upgrade image writes the record under the
+frame in 0.61 ms of the 40 ms map period (ACAM SDRAM Interface and Traffic
+Budget, Section 4.3). Refresh takes 8,192 auto-refresh commands in 64 ms,
+at most 1% of the bus.
 
 12.6 Video port
 ---------------

@@ -51,10 +51,51 @@ the burst, so the map FIFO fills and holds back the drain (map level 514 and 29,
 writer served first, a drain that meets the capture frame keeps the frame
 reader behind for long enough to empty the 1,024-word host FIFO.
 
+## Repository test
+
+The case is now in the repository as `sdram-peak` of `make unit-mem`
+(`+map_word_gap=5 +map_pause=567344 +window_only`). It runs the same binary
+as the stock case and stops 2 ms after the 400-line capture frame, which
+the fourth record's drain meets, so it adds about 35 s to unit-mem. It
+also times every record's map write and fails a record that takes longer
+than a map period (4,000,000 clk_mem cycles) or is not 2,404 bursts. On
+commit a5e1485, with the map writer still ahead of the frame reader:
+
+```
+19883162000: video port waits inside a frame
+map record: 2404 bursts in 60764 cycles, 63.30 MB/s
+video: 645 lines, 691 wait cycles inside frames, 4 map frames, 1 capture frames, 1 refusals
+ERROR 22044250000: video port waited for data inside a frame
+FAIL 1 errors
+```
+
+Commit de426bd serves the frame reader ahead of the map writer in
+sdram_ctrl, with STARVE_LIMIT unchanged:
+
+```
+map record: 2404 bursts in 60704 cycles, 63.36 MB/s
+video: 645 lines, 0 wait cycles inside frames, 4 map frames, 1 capture frames, 1 refusals
+maps: 4 written, 0 dropped, 0 discarded; capture drops 0
+PASS
+```
+
+| Figure (sdram-peak)                   | a5e1485             | de426bd           |
+|---------------------------------------|---------------------|-------------------|
+| Video port waits inside a frame       | 691 clk_host cycles | 0                 |
+| Map write of a record, alone          | 46,134 cycles       | 46,134 cycles     |
+| Map write of a record under the frame | 60,764 cycles       | 60,704 cycles     |
+| Capture FIFO level, highest           | 15 of 1,024         | 16 of 1,024       |
+| Capture records dropped               | 0                   | 0                 |
+
+The whole stock sequence at the peak pacing (without `+window_only`, 57 ms,
+about 95 s) also passes on de426bd, with 0 waits in 1,553 lines, ten
+records, the longest 60,704 cycles, and no capture record dropped. The
+stock case still passes, with the efficiency with work outstanding at
+69.0 % (69.3 % before) and the capture FIFO at most 13 words (10 before).
+
 ## Not covered
 
-The change of priority was tried only in the copy; sdram_ctrl is unchanged
-in the repository. With the stock pacing of one word every 64 cycles the
-test passes with either arbitration. The run used the test's drifting
-clocks and one seed; the whole device with a full-size map under a capture
-frame and an armed capture was not simulated.
+The runs used the test's drifting clocks and one seed. The whole device
+with a full-size map under a capture frame and an armed capture was not
+simulated. The stock case was not run again with CL = 3 after the change.
+The shipping image keeps the map writer ahead of the frame reader.
