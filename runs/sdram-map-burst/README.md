@@ -87,6 +87,11 @@ PASS
 | Capture FIFO level, highest           | 15 of 1,024         | 16 of 1,024       |
 | Capture records dropped               | 0                   | 0                 |
 
+Both record checks fail on a copy of the test with the limit cut to
+50,000 cycles and the expected count raised to 2,405 bursts: the count
+check fails on all four records, and the limit check only on the record
+under the frame.
+
 The whole stock sequence at the peak pacing (without `+window_only`, 57 ms,
 about 95 s) also passes on de426bd, with 0 waits in 1,553 lines, ten
 records, the longest 60,704 cycles, and no capture record dropped. The
