@@ -180,6 +180,19 @@ state in the latest run is given in Section 2.
      - tb_reset_pin (20 µs RESET_N pulse in mid-traffic) and tb_reset_mem
        (154 µs memory reset while capture records are written), with no
        SDRAM model violation.
+   * - S7
+     - A map record drained at the map store's full rate (a word every
+       five clk_bf cycles, 100 MB/s) while a capture frame is read out at
+       the video rate. The arbiter served the map writer ahead of the frame
+       reader, the host FIFO ran empty and the video port waited 691
+       clk_host cycles inside a frame, which the Interface Specification
+       does not allow.
+     - Medium
+     - The frame reader is served ahead of the map writer, with the
+       starvation limit kept (ACAM Image: SDRAM Interface and Traffic
+       Budget, Section 4.3). The shipping image keeps the old order.
+     - unit-mem case sdram-peak, which fails with 691 waits on the old
+       order and passes with 0.
    * - R10
      - make growth counts the whole front-end unit as the heterodyne unit,
        but the architecture plans PDM capture and CIC as a unit of their
@@ -405,6 +418,11 @@ only where its named test or run was made in full and passed.
        model violation, and so does tb_reset_mem with the release moved to
        47 PDM periods (15 µs) after the set; before the fix both the 20 µs
        pulse and the 15 µs memory reset failed
+     - covered
+   * - S7
+     - unit-mem case sdram-peak on the upgrade RTL: 0 waits, record
+       written in 60,704 clk_mem cycles under the frame; 691 waits on the
+       old order
      - covered
    * - R10
      - make growth with the CIC cut at c6c2952 passes with the shared
