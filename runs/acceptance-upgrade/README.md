@@ -90,3 +90,31 @@ valid map of each position is judged, the microphone noise is −60 dBFS
 throughout, and the mismatch comes from one seed. The tables are computed
 from a capture of the model and written into the registers directly, not
 over SPI, which the calibration procedure case of the testbench covers.
+
+## 5. Rerun with the focus term
+
+`make -j4 acceptance` (eight shards) ran the six runs again on the model of
+commit 61911ad, which has the focus term of Design Specification,
+Section 16.2. near-focus now runs the focused delays and places every peak
+within one pixel, where the same sources with focus off miss ten times.
+The other five runs give the results of Section 2 again, and far-shipping
+and far-upgrade are still equal byte for byte.
+
+```
+far-shipping (--variant shipping): acceptance: 200 of 200 positions within 1 pixel (100.0 %), 0 missing acceptance: PASS (required 200 of 200)
+far-upgrade (--variant upgrade --unity): acceptance: 200 of 200 positions within 1 pixel (100.0 %), 0 missing acceptance: PASS (required 200 of 200)
+near-focus (--variant upgrade --range 0.35,1.0 --focus): acceptance: 200 of 200 positions within 1 pixel (100.0 %), 0 missing acceptance: PASS (required 190 of 200)
+near-off (--variant upgrade --range 0.35,1.0): acceptance: 190 of 200 positions within 1 pixel (95.0 %), 0 missing acceptance: PASS (required 0 of 200)
+mismatch-calibrated (--variant upgrade --mismatch 1 --calibrate): acceptance: 200 of 200 positions within 1 pixel (100.0 %), 0 missing acceptance: PASS (required 190 of 200)
+mismatch-off (--variant upgrade --mismatch 1): acceptance: 200 of 200 positions within 1 pixel (100.0 %), 0 missing acceptance: PASS (required 0 of 200)
+```
+
+| Run                 | Feature | Within 1 | Distance 0 |
+|---------------------|---------|----------|------------|
+| far-upgrade         | off     | 200/200  | 191        |
+| near-focus          | on      | 200/200  | 163        |
+| near-off            | off     | 190/200  | 148        |
+| mismatch-calibrated | on      | 200/200  | 193        |
+| mismatch-off        | off     | 200/200  | 158        |
+
+The ten misses of Section 3 are those of near-off in this run as well.
