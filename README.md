@@ -94,7 +94,8 @@ commits change the flow, the checks and the documents.
 | Whole device on seed 1                    | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
 | Multi-boot flash layout                   | met       | routed seed 4 image of a71e957 as primary and golden, both BOOTADDR 0, boot and refresh decoded                | 1c3a362 |
 | Frozen shipping image rebuilt             | not run   | flow/golden.txt not yet set, golden-rebuild fails on it, mechanics pass on a stand-in release                  | 1c3a362 |
-| make full from a clean checkout           | met       | every part passes in 99 min 15 s; seed 4 bitstream equal to the recorded one                                   | a71e957 |
+| make full from a clean checkout           | missed    | passed once in 99 min 15 s; at 4afe9ff on a second machine seed 4 differed and missed hold after pass 7        | a71e957 |
+| Seed 4 place and route repeated           | met       | byte-equal configuration in 2 whole-flow and 9 first-pass runs on one machine, with or beside other jobs       | 4fad685 |
 | Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
 
 Resources after routing on seed 4 (runs/pnr-seeds-a71e957): 41,487 LUT4
@@ -173,3 +174,13 @@ sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
     the small shift-chain case one pass left three inputs whose new routes
     were shorter than any of their kind, and on the whole device every
     seed needed more than one change pass.
+15. make full of commit 4afe9ff on a second machine of the same kind gave
+    a different first pass of seed 4 (clk_fe 63.23, clk_bf 133.28, clk_mem
+    121.17, clk_host 128.11 MHz, 4,950 hold misses), and make pnr failed
+    with hold missed after pass 7. On this machine the first pass is byte
+    for byte the same with any thread count, processor count or load tried
+    (runs/pnr-determinism), so the cause is not found. The run recorded
+    neither the netlist checksum nor the tool binary, which flow/pnr.sh
+    now writes to record.txt. From the second machine's first pass six
+    change passes did not close hold, so the closure of seed 4 rests on
+    the one first pass recorded here.
