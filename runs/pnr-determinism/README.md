@@ -112,19 +112,19 @@ flow ends as the recorded run did.
 
 ## Whole flow, after the change
 
-`make pnr` (seed 4, every pass) of commit 4fad685 was run twice, from a
-tree extracted with git archive, each with its own build folder and the
-netlist above. Run A shared the machine with the first-pass runs d2, d3,
+`make pnr` (seed 4, every pass) of commit 4fad685 was run two times,
+from a tree extracted with git archive, each with its own build folder and
+the netlist above. Run A shared the machine with the first-pass runs d2, d3,
 dL, tL, t16L, h4 and h32 and with run B, so one to three other place and
 route jobs ran beside it for all but six of its 62 minutes. Run B ran its
 first pass beside runs A, h4 and h32 and the hold cases, and its change
 passes with no other place and route job of this work apart from one
-minute of pass 2. Both ended in pass 4 with every clock, hold, the I/O check and the
+minute of pass 2. Each ended in pass 4 with every clock, hold, the I/O check and the
 hold-buffer check met, as the recorded run did, and gave the same
 configuration in every pass. report.json, placement.csv, bels.csv,
 crossings.csv, summary.txt and the links of every pass were equal too,
 while hold.txt and hold_arcs.csv differ in the dump time only and io.txt
-in the folder name. The figures of each pass, equal in both runs and equal
+in the folder name. The figures of each pass, equal in every run and equal
 to those of runs/pnr-seeds-a71e957, are listed below.
 
 | Pass | Configuration sha256 | clk_fe | clk_bf | clk_mem | clk_host | Hold misses | A, min | B, min |
@@ -134,7 +134,7 @@ to those of runs/pnr-seeds-a71e957, are listed below.
 | 3 | f0694fa6947752b8afb83edcc67972cff45f705cf110a292b1115ff6d4c3074c | 63.90 | 132.26 | 120.89 | 131.56 | 13 | 13.0 | 12.1 |
 | 4 | f5575182faffd620a0bc01b8a9e39a26458d1d9e2115a83a113afc76c410797f | 62.46 | 129.25 | 123.53 | 131.54 | 0 | 13.3 | 13.0 |
 
-The final files of both runs:
+The final files of every run:
 
 ```
 f5575182faffd620a0bc01b8a9e39a26458d1d9e2115a83a113afc76c410797f  build/pnr/seed4/acam_top.config
@@ -153,7 +153,7 @@ The flow before and after the change compares as follows.
 | SEED from the environment         | taken                                        | ignored                        |
 | Netlist sha256, command lines     | not written                                  | record.txt and command.txt     |
 | Seed 4 first pass, this machine   | 44d24deb..., 9 of 9 runs                     | 44d24deb..., 2 of 2 runs       |
-| Seed 4 whole flow, this machine   | not run (see below)                          | f5575182..., 2 of 2 runs       |
+| Seed 4 whole flow, this machine   | f5575182..., 1 run                           | f5575182..., 2 of 2 runs       |
 | Seed 4 first pass, second machine | different (63.23 MHz clk_fe, 4,950 misses)   | not run                        |
 | First pass wall time              | 16.0 to 22.2 min                             | 19.6 min (A), 19.1 min (B)     |
 
@@ -177,6 +177,11 @@ ACAM_ECO_BELS=<build>/pnr/seed4/pass3/bels.csv ACAM_ECO_LINKS=<build>/pnr/seed4/
   -l <build>/pnr/seed4/pass4/nextpnr.log
 ```
 
+`make pnr` of commit 7b462d0 (the flow before the change, without a
+thread setting) was also run once through every pass. It gave the four
+configurations above and the same final configuration and bitstream, so
+the change leaves the image of seed 4 as it was.
+
 The first-pass runs of the old flow gave the same pass 1 line without
 `--threads 1` (t1, tL and t16L added `--threads 1` or `--threads 16`
 through PNR_OPTIONS), with ECO_PASSES=0 in the environment.
@@ -185,8 +190,7 @@ through PNR_OPTIONS), with ECO_PASSES=0 in the environment.
 
 The second machine was not run again, so it is not known which of its
 inputs differed; a make full there with the changed flow would show it in
-record.txt. The flow before the change was not run through its change
-passes here, and seeds 1 to 3 were not run again. ECO_TIMEOUT stops a
+record.txt. Seeds 1 to 3 were not run again. ECO_TIMEOUT stops a
 change pass after 3,600 s of wall time, so on a slower or busier machine
 a pass near the limit can end otherwise (seed 1's first change pass ran
 past it); the seed 4 passes took 13 to 20 minutes here. hold_arcs.csv and
