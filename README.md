@@ -95,7 +95,7 @@ commits change the flow, the checks and the documents.
 | Multi-boot flash layout                   | met       | routed seed 4 image of a71e957 as primary and golden, both BOOTADDR 0, boot and refresh decoded                | 1c3a362 |
 | Frozen shipping image rebuilt             | not run   | flow/golden.txt not yet set, golden-rebuild fails on it, mechanics pass on a stand-in release                  | 1c3a362 |
 | make full from a clean checkout           | missed    | passed once in 99 min 15 s; at 4afe9ff on a second machine seed 4 differed and missed hold after pass 7        | a71e957 |
-| Seed 4 place and route repeated           | met       | byte-equal configuration in 2 whole-flow and 9 first-pass runs on one machine, with or beside other jobs       | 4fad685 |
+| Seed 4 place and route repeated           | met       | byte-equal configuration in 3 whole-flow and 9 first-pass runs on one machine, with or beside other jobs       | 4fad685 |
 | Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
 
 Resources after routing on seed 4 (runs/pnr-seeds-a71e957): 41,487 LUT4

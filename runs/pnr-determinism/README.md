@@ -112,20 +112,21 @@ flow ends as the recorded run did.
 
 ## Whole flow, after the change
 
-`make pnr` (seed 4, every pass) of commit 4fad685 was run two times,
+`make pnr` (seed 4, every pass) of commit 4fad685 was run three times,
 from a tree extracted with git archive, each with its own build folder and
-the netlist above. Run A shared the machine with the first-pass runs d2, d3,
-dL, tL, t16L, h4 and h32 and with run B, so one to three other place and
-route jobs ran beside it for all but six of its 62 minutes. Run B ran its
-first pass beside runs A, h4 and h32 and the hold cases, and its change
-passes with no other place and route job of this work apart from one
-minute of pass 2. Each ended in pass 4 with every clock, hold, the I/O check and the
-hold-buffer check met, as the recorded run did, and gave the same
-configuration in every pass. report.json, placement.csv, bels.csv,
-crossings.csv, summary.txt and the links of every pass were equal too,
-while hold.txt and hold_arcs.csv differ in the dump time only and io.txt
-in the folder name. The figures of each pass, equal in every run and equal
-to those of runs/pnr-seeds-a71e957, are listed below.
+the netlist above. Run A shared the machine with the first-pass runs d2,
+d3, dL, tL, t16L, h4 and h32 and with run B, so one to three other place
+and route jobs ran beside it for all but six of its 62 minutes. Run B ran
+its first pass beside runs A, h4 and h32 and the hold cases, and its
+change passes with no other place and route job of this work apart from
+one minute of pass 2. Run C ran beside the whole flow of commit 7b462d0
+(below). Each ended in pass 4 with every clock, hold, the I/O check and
+the hold-buffer check met, as the recorded run did, and the three gave the
+same configuration in every pass. report.json, placement.csv, bels.csv,
+crossings.csv, summary.txt and the links of every pass were equal too in
+A and B, while hold.txt and hold_arcs.csv differ in the dump time only and
+io.txt in the folder name. The figures of each pass, equal in every run
+and equal to those of runs/pnr-seeds-a71e957, are listed below.
 
 | Pass | Configuration sha256 | clk_fe | clk_bf | clk_mem | clk_host | Hold misses | A, min | B, min |
 |------|----------------------|--------|--------|---------|----------|-------------|--------|--------|
@@ -152,8 +153,8 @@ The flow before and after the change compares as follows.
 | Python hash seed                  | random per process                           | 0                              |
 | SEED from the environment         | taken                                        | ignored                        |
 | Netlist sha256, command lines     | not written                                  | record.txt and command.txt     |
-| Seed 4 first pass, this machine   | 44d24deb..., 9 of 9 runs                     | 44d24deb..., 2 of 2 runs       |
-| Seed 4 whole flow, this machine   | f5575182..., 1 run                           | f5575182..., 2 of 2 runs       |
+| Seed 4 first pass, this machine   | 44d24deb..., 9 of 9 runs                     | 44d24deb..., 3 of 3 runs       |
+| Seed 4 whole flow, this machine   | f5575182..., 1 run                           | f5575182..., 3 of 3 runs       |
 | Seed 4 first pass, second machine | different (63.23 MHz clk_fe, 4,950 misses)   | not run                        |
 | First pass wall time              | 16.0 to 22.2 min                             | 19.6 min (A), 19.1 min (B)     |
 
@@ -178,9 +179,9 @@ ACAM_ECO_BELS=<build>/pnr/seed4/pass3/bels.csv ACAM_ECO_LINKS=<build>/pnr/seed4/
 ```
 
 `make pnr` of commit 7b462d0 (the flow before the change, without a
-thread setting) was also run once through every pass. It gave the four
-configurations above and the same final configuration and bitstream, so
-the change leaves the image of seed 4 as it was.
+thread setting) was also run once through every pass, beside run C. It
+gave the four configurations above and the same final configuration and
+bitstream, so the change leaves the image of seed 4 as it was.
 
 The first-pass runs of the old flow gave the same pass 1 line without
 `--threads 1` (t1, tL and t16L added `--threads 1` or `--threads 16`
