@@ -162,12 +162,13 @@ commit and the sha256 of its routed bitstream are recorded in
 
 ::
 
-   commit  not-yet-set
-   sha256  not-yet-set
+   commit 33b1cdea422965864cd5db495da44686a7872641
+   sha256 10417f1be6731aa056ed3cbe3cfa0db62c714a5f627a59a639833ee362e52e77
 
-Neither value is set yet, so ``make golden-rebuild`` and ``make
-flash-release`` fail until the shipping image is cut at its release commit
-and recorded. The commit is given in full (40 hex digits).
+The commit is that of release 1.0.1 of the shipping image, and the sha256
+is that of its routed seed 4 bitstream (runs/release-1.0.1). The commit is
+given in full (40 hex digits). A record without a commit or a checksum
+makes ``make golden-rebuild`` and ``make flash-release`` fail.
 
 ``make golden-rebuild`` (flow/golden.sh) extracts the recorded commit with
 ``git archive`` into ``build/golden/tree``, runs that commit's own ``make
@@ -331,30 +332,21 @@ record file missing                    record is missing                        
 stand-in against the record
 =====================================  =======================================  ======
 
-The routed shipping image has not been rebuilt from a recorded commit,
-because flow/golden.txt is not yet set, and ``make golden-rebuild`` and
-``make flash-release`` fail on that record. The release flash was built
-from the routed image of commit a71e957, seed 4 (runs/pnr-seeds-a71e957),
-given as ``RELEASE_SHIPPING`` with a record of its own checksum given as
-``GOLDEN_RECORD`` on the command line. Its factory primary ends at
-0x220D53, leaving 914,093 bytes (29.1%) of the region free, and its golden
-copy runs from 0x300000 to 0x520D53. Both carry BOOTADDR 0, 13,294 frames
-and 131 EBR and match the routed bitstream, and the check and every boot
-and refresh decode pass. The same bitstream given also as
-``RELEASE_UPGRADE`` passes through the upgraded flash in the same way,
-which shows the path of two routed images but not the upgrade itself.
-With the shipping stand-in given as ``RELEASE_SHIPPING`` the checksum
-check fails.
-
-The first half of a real rebuild was run with flow/golden.sh on commit
-a71e957, with ``make synth`` as the goal and the netlist as the compared
-file. The extracted tree synthesized in 163 s with the emptied environment,
-and its netlist (sha256 d1808b39...c7f8f4) equals the one of the make full
-run of that commit (runs/full-a71e957). The place and route half was not
-run.
+The frozen shipping image was rebuilt by flow/golden.sh from a fresh clone
+of the repository at commit 33b1cde, with that commit's own ``make synth
+pnr`` in an emptied environment (runs/golden-1.0.1). The build took
+4,432 s beside other place-and-route jobs, and its bitstream has the
+recorded sha256. ``make flash-release`` built the release flash from that
+bitstream with the stand-in upgrade image, because the upgrade image is not
+closed yet. Its factory primary leaves 914,093 bytes (29.1%) of the primary
+region free, the golden copy starts at 0x300000, both carry BOOTADDR 0,
+13,294 frames and 131 EBR and match the routed bitstream, and the check and
+every boot and refresh decode pass, the interrupted install and the erased
+primary included. With the shipping stand-in given as ``RELEASE_SHIPPING``
+the checksum check fails.
 
 The decoder parser was checked against ecppack output. It reads plain and
 compressed bitstreams with every CRC matching, decodes a BOOTADDR set by
 ``ecppack --bootaddr``, and finds the same configuration in the compressed
 and uncompressed forms of one design. The upgrade image has not been
-routed, and no flash has been programmed or booted.
+closed, and no flash has been programmed or booted.
