@@ -24,7 +24,7 @@ SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins-cases mutants hold-cases io-cases growth-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases
 
 # ============================================================================
 # Static checks
