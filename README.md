@@ -8,7 +8,7 @@ video port and SPI registers. The RTL is SystemVerilog; model/ holds the
 bit-exact C++17 model, the point-source stimulus generator and the acceptance
 run.
 
-Test command: `make -j4 ci JOBS=4`
+Test command: `make -j8 ci JOBS=4`
 
 ## Documents
 
