@@ -8,107 +8,128 @@ video port and SPI registers. The RTL is SystemVerilog; model/ holds the
 bit-exact C++17 model, the point-source stimulus generator and the acceptance
 run.
 
+Two images share the pins and clocks. The shipping image is the golden
+fallback of the multi-boot flash and is frozen at its release commit. The
+upgrade image, built from this tree, adds focusing at a host-set distance
+and one complex calibration weight per microphone and band (Design
+Specification, Section 16). VERSION reads 0x00010000 in the shipping image
+and 0x00020000 in the upgrade image.
+
 Test command: `make -j8 ci JOBS=4`
 
 ## Documents
 
-| Document              | Content                                                                |
-|-----------------------|------------------------------------------------------------------------|
-| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold       |
-| doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering              |
-| doc/design_review.rst | review findings R1 to R9 and S1 to S6 with their tests                 |
-| doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget               |
-| doc/floorplan.rst     | regions of the floorplan and the reason for each                       |
-| doc/sdram_budget.rst  | SDRAM interface timing and traffic budgets                             |
-| doc/flash.rst         | multi-boot flash layout, boot rule, frozen shipping image, checks      |
-| doc/acceptance.rst    | reference array, stimulus, 200-position acceptance                     |
-| doc/testbench.rst     | top-level testbench, its cases and the gate-level test                 |
+| Document              | Content                                                                    |
+|-----------------------|----------------------------------------------------------------------------|
+| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold, upgrade  |
+| doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering, calibration     |
+| doc/design_review.rst | review findings R1 to R16 and S1 to S7 with their tests                    |
+| doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget                   |
+| doc/floorplan.rst     | regions of the floorplan and the reason for each                           |
+| doc/sdram_budget.rst  | SDRAM interface timing and traffic budgets                                 |
+| doc/flash.rst         | multi-boot flash layout, boot rule, frozen shipping image, checks          |
+| doc/acceptance.rst    | reference array, stimulus, the six acceptance runs                         |
+| doc/testbench.rst     | top-level testbench, its cases, the calibration procedure run, gate level  |
 
 ## Targets
 
-| Target                   | What it runs                                                                              | In CI |
-|--------------------------|-------------------------------------------------------------------------------------------|-------|
-| make check               | pin plan against the Trellis database, generated filters, documents                       | yes   |
-| make lint                | Verilator -Wall, Icarus and Yosys on the whole image                                      | yes   |
-| make fourstate           | control outputs after reset in Icarus                                                     | yes   |
-| make unit                | unit testbenches of the host, front end, memory, beamformer                               | yes   |
-| make model-test          | model unit tests and design-review tests                                                  | yes   |
-| make tb-short            | top-level testbench, 14 short cases and the drift seeds of tests/cases/tb_drift/seeds.txt | yes   |
-| make prims-check         | project primitive models against a reference and Yosys's I/O models                       | yes   |
-| make synth, pack         | synth_ecp5 of the whole image, nextpnr packing                                            | yes   |
-| make flash, flash-faults | factory and upgraded flash, decoded with a refresh, faulty images                         | yes   |
-| make golden-cases        | frozen-image rebuild on a stand-in release, and bad records that must fail                | yes   |
-| make mutants             | planted faults from tests/cases/mutants.tsv                                               | yes   |
-| make hold-cases          | hold check, both skew rules, and hold change pass on eleven small routed cases            | yes   |
-| make io-cases            | I/O placement check on trimmed routed runs with known verdicts                            | yes   |
-| make tb-sdram-sweep      | read return swept across the SDRAM budget                                                 | no    |
-| make tb-drift-fresh      | drift case on new seeds, each printed                                                     | no    |
-| make acceptance          | 200 source positions through the model                                                    | no    |
-| make tb-full             | full-size map (80 × 60, both bands, 64 snapshots)                                         | no    |
-| make tb-capture-full     | the whole 1.98 s capture window with imaging running                                      | no    |
-| make gate, gate-fault    | synthesized netlist through a short case, and with a planted fault                        | no    |
-| make ooc                 | every unit alone out of context                                                           | no    |
-| make pnr, seeds          | whole-device place and route with hold change passes, one seed (4) or four                | no    |
-| make io-check            | port registers and routed pad delays of the committed seed                                | no    |
-| make golden-rebuild      | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared          | no    |
-| make flash-release       | factory and upgraded flash from the rebuilt shipping image and RELEASE_UPGRADE            | no    |
-| make full                | acceptance, tb-full, tb-capture-full, gate, pnr, golden-rebuild and flash-release         | no    |
+| Target                        | What it runs                                                                                   | In CI |
+|-------------------------------|------------------------------------------------------------------------------------------------|-------|
+| make check                    | pin plan against the Trellis database, generated filters, documents                            | yes   |
+| make lint                     | Verilator -Wall, Icarus and Yosys on the whole image                                           | yes   |
+| make fourstate                | control outputs after reset in Icarus                                                          | yes   |
+| make unit                     | unit testbenches of the host, front end, calibration unit, memory, beamformer                  | yes   |
+| make model-test               | model unit tests and design-review tests                                                       | yes   |
+| make tb-short                 | model check of the cases, 19 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make prims-check              | project primitive models against a reference and Yosys's I/O models                            | yes   |
+| make synth, pack              | synth_ecp5 of the whole image, nextpnr packing                                                 | yes   |
+| make flash, flash-faults      | factory and upgraded flash, decoded with a refresh, faulty images                              | yes   |
+| make golden-cases             | frozen-image rebuild on a stand-in release, and bad records that must fail                     | yes   |
+| make release-pins-cases       | pin, I/O standard and PLL comparison, seen to fail on three planted changes                    | yes   |
+| make mutants                  | planted faults from tests/cases/mutants.tsv                                                    | yes   |
+| make hold-cases               | hold check, both skew rules, and hold change pass on eleven small routed cases                 | yes   |
+| make io-cases                 | I/O placement check on trimmed routed runs with known verdicts                                 | yes   |
+| make growth-cases             | growth count on the shipping front-end unit and two planted changes                            | yes   |
+| make release-pins             | pins, I/O standards and PLL settings against the frozen shipping release                       | no    |
+| make growth                   | generator, heterodyne, focus setup and calibration unit counts against the shipping image      | no    |
+| make tb-sdram-sweep           | read return swept across the SDRAM budget                                                      | no    |
+| make tb-drift-fresh           | drift case on new seeds, each printed                                                          | no    |
+| make tb-coverage              | RTL line coverage of the short cases, 90% needed                                               | no    |
+| make tb-cal-procedure         | reference capture from the RTL, weights computed, loaded over SPI, maps against the model      | no    |
+| make acceptance               | the six acceptance runs of 200 source positions through the model                              | no    |
+| make tb-full                  | full-size map (80 × 60, both bands, 64 snapshots)                                              | no    |
+| make tb-capture-full          | the whole 1.98 s capture window with imaging running                                           | no    |
+| make gate, gate-fault         | synthesized netlist through a short case, and with a planted fault                             | no    |
+| make ooc                      | every unit alone out of context                                                                | no    |
+| make pnr, seeds               | whole-device place and route with hold change passes, one seed (4) or four                     | no    |
+| make io-check                 | port registers and routed pad delays of the committed seed                                     | no    |
+| make golden-rebuild           | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared               | no    |
+| make flash-release            | factory and upgraded flash from the rebuilt shipping image and RELEASE_UPGRADE                 | no    |
+| make full                     | acceptance, tb-full, tb-capture-full, gate, pnr, golden-rebuild and flash-release              | no    |
 
 Build outputs go to build/, which may be a link to a cache folder.
 
 ## Status
 
-Release 1.0 of the shipping image. The image routed on the committed
-seed 4 of commit a71e957 meets every clock, hold against the assumed
-device clock skew and the I/O placement check, and seeds 2 and 3 do the
-same; its factory flash is built from that image. The field upgrade is not
-part of this release and is not built. The figures below come from the
-commit named in each row; the records under runs/ give the commands and
-report lines. The RTL and the model are those of commit f4e3a97; the later
-commits change the flow, the checks and the documents. Release 1.0 closed
-hold with the whole assumed clock skew on every register pair. The flow now
-removes the common part of the launch and capture clock paths, and with it
-all four seeds meet every clock and hold, seed 1 included
-(runs/pnr-hold-cppr).
+The figures below come from the commit named in each row; the records
+under runs/ give the commands and report lines.
 
-| Item                                      | State     | Figure                                                                                                         | Commit  |
-|-------------------------------------------|-----------|----------------------------------------------------------------------------------------------------------------|---------|
-| Model tests incl. R2, R7, R9, S3, S4      | met       | 59 of 59 pass                                                                                                  | f31d97c |
-| Acceptance, peak within one pixel         | met       | 200 of 200 positions, 95% needed                                                                               | a71e957 |
-| Top-level short cases against the model   | met       | 14 of 14 and 4 drift seeds pass                                                                                | f31d97c |
-| Unit testbenches                          | met       | host, front end, memory, beamformer pass                                                                       | f31d97c |
-| CI from a clean checkout, empty HOME      | met       | passes in 14 min 34 s (14 min 0 s at f31d97c)                                                                  | db67dc1 |
-| Full-size map in simulation               | met       | equal to the model, period 39.9974 ms                                                                          | a71e957 |
-| Whole capture window in simulation        | met       | 258,048 records, every rate within 1% of budget                                                                | a71e957 |
-| RTL line coverage of the short cases      | met       | 95.3% (2,240 of 2,351 lines), 90% needed                                                                       | 080daa8 |
-| Gate-level smoke test on the netlist      | met       | tb_gate equal to the model; a planted LUT fault gives 2 map mismatches                                         | a71e957 |
-| Control outputs known after reset         | met       | tb_fourstate, 850 samples                                                                                      | f31d97c |
-| Planted faults caught                     | met       | 3 of 3                                                                                                         | f31d97c |
-| I/O count                                 | met       | 98 of 205                                                                                                      | f94d03e |
-| Units out of context, a third above clock | met       | every unit; whole beamformer 167.6 MHz on seed 2 (169.2 on seed 3, 154.2 missed on seed 1)                     | f4e3a97 |
-| SDRAM read capture budget                 | met       | holds for a read return of 1.61 to 7.13 ns against 2.43 to 5.05 ns assumed; sweep passes inside, fails outside | ba5a839 |
-| SPI MISO margin at 5 MHz                  | met       | 63.62 ns with the routed figures of seed 4 and assumed pad figures                                             | a71e957 |
-| Port registers in their I/O cells         | met       | 90 of 90 on seeds 4, 2 and 3, routed figures of seed 4 in the interface budgets                                | a71e957 |
-| Routed Gray-pointer skew bounds           | met       | worst 1.20 ns against 8.0 and 10.0 ns on seeds 4, 2 and 3                                                      | a71e957 |
-| clk_fe 50 MHz, whole device               | met       | 62.46 MHz seed 4; 60.44 on seed 2, 69.89 on seed 3                                                             | a71e957 |
-| clk_bf 125 MHz, whole device              | met       | 129.25 MHz seed 4; 135.70 on seed 2, 125.55 on seed 3                                                          | a71e957 |
-| clk_mem 100 MHz, whole device             | met       | 123.53 MHz seed 4; 129.85 on seed 2, 117.98 on seed 3                                                          | a71e957 |
-| clk_host 62.5 MHz, whole device           | met       | 131.54 MHz seed 4; 133.12 on seed 2, 138.95 on seed 3                                                          | a71e957 |
-| Hold, 0.42 ns skew on every pair          | met       | worst slack 0.001 ns on seed 4, 0.004 ns on seeds 2 and 3, after 3, 4 and 5 hold change passes                 | a71e957 |
-| Seed 1, 0.42 ns skew on every pair        | missed    | first hold change pass unrouted (router2 stopped after 3600 s)                                                 | a71e957 |
-| Hold, common clock path removed           | met       | seeds 4, 1, 2, 3: 2, 1, 0, 7 buffers, 66, 67, 0, 67 spares, every clock met (runs/pnr-hold-cppr)               | 8905421 |
-| Seed 1, common clock path removed         | met       | clk_bf 140.45 MHz, hold after pass 2 and one change pass with 1 buffer                                         | 8905421 |
-| Multi-boot flash layout                   | met       | routed seed 4 image of a71e957 as primary and golden, both BOOTADDR 0, boot and refresh decoded                | 1c3a362 |
-| Frozen shipping image rebuilt             | not run   | flow/golden.txt not yet set, golden-rebuild fails on it, mechanics pass on a stand-in release                  | 1c3a362 |
-| make full from a clean checkout           | missed    | passed once in 99 min 15 s; at 4afe9ff on a second machine seed 4 differed and missed hold after pass 7        | a71e957 |
-| Seed 4 place and route repeated           | met       | byte-equal configuration in 3 whole-flow and 9 first-pass runs on one machine, with or beside other jobs       | 4fad685 |
-| Field upgrade (focusing, calibration)     | not built |                                                                                                                |         |
+### Release 2.0, the upgrade image
 
-Resources after routing on seed 4 (runs/pnr-seeds-a71e957): 41,487 LUT4
-sites of logic, carry and distributed RAM and 6,000 spare LUT4 sites
-(4,598 of them hold buffers), 37,694 FF, 131 EBR and 98 MULT18X18D of
-83,640, 83,640, 208 and 156. With the common clock path removed, seed 4
-carries 66 spare LUT4 sites, 2 of them hold buffers (runs/pnr-hold-cppr).
+Focusing and calibration are built at full size in all twelve generators
+and on the ring writes of all four front-end units, bit-exact with the
+model, and the acceptance runs meet their bar. The upgrade image is not
+yet closed: its first whole-device runs are recorded in runs/pnr-upgrade,
+and its flash install still carries a stand-in (known issues 4 and 5).
+
+| Item                                           | State     | Figure                                                                                                  | Commit  |
+|------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
+| Model tests                                    | met       | 90 of 90 pass                                                                                           | 6c93817 |
+| Acceptance (a), far field, focus off           | met       | 200 of 200 on both images, result files equal                                                           | 61911ad |
+| Acceptance (b), 0.350 m and 1.000 m, focused   | met       | 200 of 200 focused, 190 of 200 with focus off (runs/acceptance-upgrade)                                 | 61911ad |
+| Acceptance (c), mismatched array, calibrated   | met       | 200 of 200 (193 on the true pixel), 200 of 200 uncalibrated (158 on the true pixel)                     | 61911ad |
+| Top-level short cases against the model        | met       | 19 of 19 and 4 drift seeds pass, in the clean-checkout CI run                                           | 9645c7b |
+| Calibration procedure end to end               | met       | capture read from the RTL at the video port gives the model's 256 weights; tb_cal_image equal to model  | c6c2952 |
+| Full-size map in simulation                    | met       | equal to the model                                                                                      | c6c2952 |
+| Whole capture window in simulation             | open      | stopped at 1.92 s of the 2.65 s run with 249,460 records and 47 map frames, no mismatch                 | c6c2952 |
+| RTL line coverage of the short cases           | met       | 95.7% (2,477 of 2,588 lines), 90% needed                                                                | c6c2952 |
+| Planted faults caught                          | met       | 8 of 8, among them the focus term's sign, weights one microphone off and the band tables swapped        | 9645c7b |
+| Generator growth, LUT sites                    | met       | +6.8% even lanes, +4.5% odd lanes, 10% allowed (runs/growth-upgrade)                                    | c6c2952 |
+| Heterodyne unit growth, LUT sites              | met       | +3.0%, RTL unchanged; weights in one shared calibration unit (150 LUT sites, 2 MULT18X18D, 1 EBR)      | c6c2952 |
+| Synthesized resources                          | met       | 18,133 LUT4, 8,468 CCU2C, 43,226 FF, 133 DP16KD, 126 MULT18X18D of 156                                  | c6c2952 |
+| Nearest focus, delay error at 50 kHz           | met       | 0.054 of a period at 0.350 m, 1/16 allowed (model test focus_error_table)                               | 6c93817 |
+| Video port under a map drained at full rate    | met       | 0 waits inside a frame with the frame reader ahead of the map writer (691 before)                       | 8cf25f0 |
+| Pins, I/O standards, PLL settings as shipping  | met       | make release-pins against release 1.0.1: 197 constraints, 48 PLL settings, 24 top ports equal            | 6c93817 |
+| Whole device, every clock and hold             | missed    | not routed: legalisation with the floorplan did not end, router2 overused without it (runs/pnr-upgrade) | c6c2952 |
+| Upgraded flash with the closed upgrade image   | not run   | the upgraded flash carries a stand-in primary until the upgrade image closes                            |         |
+| CI from a clean checkout, empty HOME           | missed    | passes in 23 min 28 s beside four place-and-route jobs and a simulation, 20 min aimed at               | 9645c7b |
+
+### Release 1.0.1, the shipping image
+
+Release 1.0.1 is the RTL and netlist of release 1.0 placed and routed with
+the reproducible flow and the hold check with the common clock path
+removed, at commit 33b1cde. Its seed 4 bitstream is the frozen golden
+image, whose checksum flow/golden.txt and the Configuration Flash document
+state.
+
+| Item                                      | State     | Figure                                                                                                  | Commit  |
+|-------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
+| Netlist equal to release 1.0              | met       | sha256 d1808b39…c7f8f4, so function, model runs and simulations of a71e957 stand                        | 33b1cde |
+| Every clock, hold, crossings, I/O, buffers | met      | seeds 4, 1, 2, 3 all met; clk_bf 126.20, 140.45, 132.19, 133.67 MHz (runs/release-1.0.1)                | 33b1cde |
+| Hold spares and buffers, seed 4           | met       | 66 spares, 2 buffers, worst slack 0.016 ns                                                              | 33b1cde |
+| Seed 4 repeated                           | met       | byte-equal configuration on one machine with and beside other jobs (runs/pnr-determinism)               | 4fad685 |
+| Frozen image rebuilt from a clean checkout | met       | fresh clone at 33b1cde, its own make synth pnr: sha256 10417f1b…2e77 as recorded (runs/golden-1.0.1)     | 33b1cde |
+| Factory flash from the frozen image       | met       | make flash-release: primary and golden BOOTADDR 0, 29.1% of the primary region free, boot decodes pass  | 4a284a0 |
+
+### Release 1.0
+
+The figures of release 1.0 (commit a71e957) are kept in runs/pnr-seeds-a71e957
+and runs/full-a71e957: 200 of 200 acceptance positions, tb-full and
+tb-capture-full equal to the model, every clock and hold met on seeds 4, 2
+and 3 with the whole 0.42 ns skew on every register pair, 6,000 spares and
+4,598 hold buffers on seed 4, and seed 1 unrouted. make full passed once
+from a clean checkout; on a second machine seed 4 differed and missed hold
+after pass 7 (runs/pnr-determinism).
 
 ## Known issues
 
@@ -117,80 +138,112 @@ carries 66 spare LUT4 sites, 2 of them hold buffers (runs/pnr-hold-cppr).
    skew and its share by tree level (the levels that a pair does not
    share, over seven, rounded up to 10 ps) are assumed, and neither is
    confirmed against a data sheet on this machine. Under that rule the
-   first pass misses on 0 to 2 inputs per seed, every one a pair that
-   crosses the centre of the tree, and a second placement with 66 or 67
-   spares and one change pass close them. The shipping image of
-   Release 1.0 was closed under the earlier rule, with the whole figure on
-   every pair, 6,000 spares and 4,598 buffers.
-2. Under the earlier rule the first change pass of seed 1 did not route:
-   overuse stayed where lane 11, the register file and the map scheduler
-   meet, and router2 was stopped after an hour (runs/pnr-seeds-a71e957).
-   With the common clock path removed seed 1 meets every clock and hold
-   with one buffer (runs/pnr-hold-cppr).
-3. clk_bf keeps 1.0% of margin on seed 4 with the common clock path
-   removed (126.20 MHz), on a path with 6.78 ns of routing from lane 11's
-   rounding register into its rotation multiplier, against 3.4% under the
-   earlier rule (129.25 MHz). The pass that adds the spares places the
-   whole netlist again and every change pass routes it again, so the
-   clocks move by several percent from pass to pass (seed 4: clk_bf
-   125.20, 130.55 and 126.20 MHz in passes 1 to 3), and the margin is
-   within that spread.
-4. The field upgrade (focusing at a host-set distance and per-microphone
-   gain and phase calibration) is not built, so its image, its per-unit
-   growth against the 10% limit (R8) and its flash install are not shown.
-   The upgraded flash image carries a stand-in.
-5. The gate-level smoke test simulates the netlist that `make synth`
-   writes, without the spares and the hold buffers of the routed image;
-   the buffers are checked in the routed configuration only, as identity
-   LUTs with their input routed. It uses the project's own models of
-   DP16KD, MULT18X18D and ODDRX1F, because the installed Yosys has none, so
-   a misreading shared by a model and the RTL is not caught; prims-check is
-   a second reading of the same block descriptions. The gate case is two
-   maps on an 8 × 6 grid with no capture frame, reset or drift, so it runs
-   in make full and not in CI.
-6. All SDRAM, pad, board and PLL phase figures of the interface budgets
-   are assumed; the routed figures come from seed 4. clk_host comes from a
-   second EHXPLLL whose reference reaches it through 5.6 ns of general
-   routing, which changes the architecture's one-PLL clock plan (review
-   finding S5). The top-level testbench samples MISO without the routed
-   7.13 ns of the MISO flop and its routing, which the skewed unit runs
-   cover with a 36 ns pad.
-7. The 1.8 V PDM clock outputs keep the device default drive strength,
-   because the flow ignores DRIVE on 1.8 V pins.
-8. The acceptance array has identical microphones: no gain or phase
-   mismatch, clock skew, near field or reflections, so 200 of 200 overstates
-   the real margin. Only the first valid map of each position is judged.
-9. The model decides a late snapshot from an estimate of the beamformer's
-   schedule (a fixed 48-cycle pipeline allowance), so a case within a few
-   cycles of the late limit is not bit-exact.
-10. The frozen shipping image is not recorded yet. flow/golden.txt reads
-    `commit not-yet-set` and `sha256 not-yet-set`, so make golden-rebuild,
-    make flash-release and make full fail until the release commit and the
-    checksum of its routed bitstream are written there (Configuration
-    Flash, Section 6).
-11. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
+   first pass of the shipping image misses on 0 to 3 inputs per seed, each
+   a pair that parts high in the tree, and a second placement with 66 or
+   67 spares and one change pass close them (runs/release-1.0.1).
+2. clk_bf keeps 1.0% of margin on seed 4 of release 1.0.1 (126.20 MHz), on
+   a path with 6.78 ns of routing from lane 11's rounding register into
+   its rotation multiplier. The pass that adds the spares places the whole
+   netlist again, so the clocks move by several percent from pass to pass
+   (seed 4: clk_bf 125.20, 130.55 and 126.20 MHz in passes 1 to 3), and the
+   margin is within that spread.
+3. make full of commit 4afe9ff on a second machine of the same kind gave a
+   different first pass of seed 4, and make pnr failed with hold missed
+   after pass 7. On this machine the first pass and the whole flow are
+   byte for byte the same with any thread count, processor count or load
+   tried (runs/pnr-determinism), so the cause is not found. That run
+   recorded neither the netlist checksum nor the tool binary, which
+   flow/pnr.sh now writes to record.txt.
+4. The upgrade image is not closed. With the floorplan of the shipping
+   image the strict legalisation of the first pass did not end within
+   40 minutes on any of the four seeds, and the cause was not found. The
+   runs without the floorplan are recorded in runs/pnr-upgrade: every seed
+   placed, with clk_bf estimated at 94.5 to 139.1 MHz, and none routed within
+   the session, router2 still holding 12,000 to 17,000 overused wires.
+   Of the long clk_bf routes that the shipping runs name, the map store's
+   drain start and the map FIFO's room and full are registered in the
+   upgrade RTL; the beamformer reset into a synchronizer's reset input is
+   unchanged, and the lane's step phase into its generator was not
+   examined after the generator changed. Out of context only the changed
+   units were timed (delay generator 252.6 MHz, lane 239.5 MHz, focus
+   setup 283.8 MHz, calibration unit 173.9 MHz, map scheduler 121.8 MHz, register file
+   108.3 MHz),
+   runs/ooc is not brought up to date and the whole beamformer was not run
+   alone.
+5. The upgraded flash carries a stand-in upgrade image, so the install
+   payload of the real upgrade image and its margin in the primary region
+   are not shown. The factory flash and the faulty-image cases use the
+   frozen shipping image.
+6. The shipping image keeps two faults that the upgrade image fixes. A
+   map record drained at the map store's full rate while a capture frame
+   is read out makes the video port wait inside the frame (review finding
+   S7), and its model decides a late snapshot from a fixed 48-cycle
+   allowance of the beamformer's schedule, so a case within a few cycles
+   of the late limit is not bit-exact. The upgrade image limits the
+   snapshot count at the apply instead (Design Specification,
+   Section 16.4), so model and RTL never see a late snapshot.
+7. tb-full and the calibration procedure run were made at commit c6c2952,
+   before the arbiter order of S7 changed, and were not repeated; the
+   memory unit tests and the short cases ran after it. tb-capture-full of
+   the upgrade image was stopped at 1.92 s of its 2.65 s window, with every
+   record and map equal to the model so far, because the session's time
+   ran out. The gate-level test and make full were not run on the upgrade
+   image.
+8. Review findings R12, R14 and R15 lack a test of their own (a top-level
+   case at the schedule bound, one that writes registers while the front
+   end is in reset, and copies at cycles 327 and 328 of a write sample).
+   R16 is open: a CALIBRATION write within four clk_fe cycles before the
+   apply is decided is left out of the set but its mark is consumed, so
+   the copy can weight the rings with calibration shown off. Only a host
+   that writes after its apply command, against the host rule of the
+   Interface Specification, Section 8, can meet it.
+9. An apply that arrives within PDM period 192·m_k + 11 takes effect at
+   map k or k + 1 depending on its clk_fe cycle, and the model places it at
+   k + 1 (Design Specification, Section 4.4), so the top-level cases keep
+   their apply commands out of that period. Writes between an apply
+   command and its map start are never tested.
+10. The calibration unit takes channel, band and index from front-end unit
+    0 and relies on the four units running in lockstep, its written pulse
+    is a fixed 22-cycle delay of the front end's, and only the schedule
+    keeps the weight copy out of the read window.
+11. The assumed microphone mismatch (−1.6 to +1.6 dB and −30° to +36° at the band centres) moves no peak
+    by more than one pixel, so the 95% bar of acceptance run (c) shows no
+    gain from calibration; the count of peaks on the true pixel (193
+    against 158) does. The acceptance loads the tables directly, and only
+    tb_cal_image loads them over SPI. Clock skew between microphones and
+    reflections are not modelled.
+12. The heterodyne count moves by up to 3% between synthesis runs with its
+    RTL unchanged, because the whole image is mapped at once. The RTL tests
+    of the focus term reach 15,781 of its largest value of 15,783, which
+    only the model test reaches.
+13. The gate-level smoke test simulates the netlist that `make synth`
+    writes, without the spares and the hold buffers of the routed image;
+    the buffers are checked in the routed configuration only, as identity
+    LUTs with their input routed. It uses the project's own models of
+    DP16KD, MULT18X18D, CCU2C and ODDRX1F, because the installed Yosys has
+    none, so a misreading shared by a model and the RTL is not caught;
+    prims-check is a second reading of the same block descriptions and does
+    not yet cover CCU2C.
+14. All SDRAM, pad, board and PLL phase figures of the interface budgets
+    are assumed; the routed figures come from seed 4 of release 1.0.
+    clk_host comes from a second EHXPLLL whose reference reaches it through
+    5.6 ns of general routing (review finding S5). The top-level testbench
+    samples MISO without the routed delay of the MISO flop and its routing,
+    which the skewed unit runs cover with a 36 ns pad.
+15. The 1.8 V PDM clock outputs keep the device default drive strength,
+    because the flow ignores DRIVE on 1.8 V pins.
+16. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
     allowance, so only tb_reset_pin covers a short memory reset in CI.
-12. nextpnr-ecp5's own hold analysis cannot flag a violation on this
+17. nextpnr-ecp5's own hold analysis cannot flag a violation on this
     design (Design Specification, Section 15.3), so only
-    scripts/check_hold.py decides hold.
-13. scripts/check_hold.py finds 2,185 register inputs on seed 4 with no
-    launch in their own clock domain (fed from another clock, a port or a
-    constant). They are left to the crossing check and the interface
-    budgets and were not examined one by one.
-14. The hold change passes list the links at risk of a shorter route by
-    the shortest route of the same kind in the same run, an estimate: on
-    the small shift-chain case under the whole figure one pass left three
-    inputs whose new routes were shorter than any of their kind, and on
-    the whole device under that figure every seed needed more than one
-    change pass. With the common clock path removed one change pass closed
-    each seed that missed.
-15. make full of commit 4afe9ff on a second machine of the same kind gave
-    a different first pass of seed 4 (clk_fe 63.23, clk_bf 133.28, clk_mem
-    121.17, clk_host 128.11 MHz, 4,950 hold misses), and make pnr failed
-    with hold missed after pass 7. On this machine the first pass is byte
-    for byte the same with any thread count, processor count or load tried
-    (runs/pnr-determinism), so the cause is not found. The run recorded
-    neither the netlist checksum nor the tool binary, which flow/pnr.sh
-    now writes to record.txt. From the second machine's first pass six
-    change passes did not close hold, so the closure of seed 4 rests on
-    the one first pass recorded here.
+    scripts/check_hold.py decides hold. It finds 2,185 register inputs on
+    seed 4 of release 1.0 with no launch in their own clock domain, which
+    are left to the crossing check and the interface budgets and were not
+    examined one by one.
+18. The hold change passes list the links at risk of a shorter route by
+    the shortest route of the same kind in the same run, an estimate. Each
+    change pass has a wall-clock limit of 3,600 s (ECO_TIMEOUT), so a slow
+    or busy machine can stop a pass that would have finished.
+19. CI passed from a clean checkout in 23 min 28 s, measured while four
+    place-and-route jobs and a long simulation shared the machine, so it is
+    above the 20 minutes aimed at and was not measured on an idle machine.
