@@ -159,7 +159,7 @@ after pass 7 (runs/pnr-determinism).
    40 minutes on any of the four seeds, and the cause was not found. The
    runs without the floorplan are recorded in runs/pnr-upgrade: every seed
    placed, with clk_bf estimated at 94.5 to 139.1 MHz, and none routed within
-   the session, router2 still holding 12,000 to 17,000 overused wires.
+   the time given to the runs, router2 still holding 12,000 to 17,000 overused wires.
    Of the long clk_bf routes that the shipping runs name, the map store's
    drain start and the map FIFO's room and full are registered in the
    upgrade RTL; the beamformer reset into a synchronizer's reset input is
@@ -186,7 +186,7 @@ after pass 7 (runs/pnr-determinism).
    before the arbiter order of S7 changed, and were not repeated; the
    memory unit tests and the short cases ran after it. tb-capture-full of
    the upgrade image was stopped at 1.92 s of its 2.65 s window, with every
-   record and map equal to the model so far, because the session's time
+   record and map equal to the model so far, because the time given to it
    ran out. The gate-level test and make full were not run on the upgrade
    image.
 8. Review findings R12, R14 and R15 lack a test of their own (a top-level

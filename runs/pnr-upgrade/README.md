@@ -26,7 +26,7 @@ multipliers to the DSP row of its region; which constraint the legaliser
 cannot meet was not found.
 
 Without the floorplan every seed legalised and placed. The placer's
-estimates and the router's state when the session's runs ended are below.
+estimates and the router's state when the runs were stopped are below.
 
 | Seed | clk_fe est. | clk_bf est. | clk_mem est. | clk_host est. | Router state at the end |
 |------|-------------|-------------|--------------|---------------|-------------------------|
