@@ -24,6 +24,7 @@ module map_scheduler
   input  logic              calibration_mark,
   output logic              calibration_take,
   output logic              calibration_load,
+  output logic              calibration_enable,
 
   // front end
   output logic [1:0][16:0]  band_freq,
@@ -297,28 +298,28 @@ module map_scheduler
   // ==========================================================================
 
   // The mark is sampled in the take cycle, where the register file clears
-  // it. The reset set carries no mark, because the reset is a break anyway.
-  // The tables are loaded 320 cycles after a reset, which leaves the
-  // register file time to reset its own tables and ends the copy before any
-  // SPI write frame can follow the release.
+  // it. The take follows the cycle in which the set was taken, at a commit
+  // and at the end of a reset alike, because the register file delays the
+  // mark of a CALIBRATION write to one cycle after its value. The reset set
+  // carries no mark, because the reset is a break anyway. The tables are
+  // loaded 320 cycles after a reset, which leaves the register file time to
+  // reset its own tables and ends the copy before any SPI write frame can
+  // follow the release.
   localparam logic [8:0] RESET_LOAD_CYCLE = 9'd320;
 
-  logic       reset_take;
   logic       apply_take;
   logic [8:0] reset_wait;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      reset_take       <= 1'b1;
       apply_take       <= 1'b0;
       reset_wait       <= '0;
       staged_mark      <= 1'b0;
-      calibration_take <= 1'b0;
+      calibration_take <= 1'b1;
       calibration_load <= 1'b0;
     end else begin
-      reset_take       <= 1'b0;
       apply_take       <= commit;
-      calibration_take <= reset_take || commit;
+      calibration_take <= commit;
 
       if (apply_take)
         staged_mark <= calibration_mark;
@@ -343,6 +344,9 @@ module map_scheduler
   assign band_freq[0]     = active.band0_freq;
   assign band_freq[1]     = active.band1_freq;
   assign shadow_geo_addr  = copy_addr;
+
+  // The copy is weighted by the set taken, whose bit the map header shows
+  assign calibration_enable = staged.calibration;
 
   // ==========================================================================
   // Active geometry

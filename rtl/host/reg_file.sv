@@ -21,6 +21,7 @@ module reg_file
     output logic             calibration_mark,
     input  logic             calibration_take,
     input  logic             calibration_load,
+    input  logic             calibration_enable,
     output logic             cal_write,
     output logic [5:0]       cal_mic,
     output logic             cal_band,
@@ -530,16 +531,30 @@ module reg_file
     // Calibration mark
     // ========================================================================
 
-    logic mark_write;
+    // A CALIBRATION change reaches the mark five cycles after its write, one
+    // cycle after its value reaches shadow_config, because the scheduler
+    // samples the mark one cycle after it takes the set. The write is then
+    // either in the set with its mark or leaves its mark for the next take.
+    // A weight marks in the cycle after its write, when the word is already
+    // in the table, and the table is read only by a load 255 or more cycles
+    // after the take, so a weight needs no delay.
+    logic       weight_change;
+    logic       calibration_change;
+    logic [3:0] calibration_change_delay;
+    logic       mark_write;
 
-    assign mark_write = (weight_pending && stored_part != pending_data)
-                     || (bus_write && bus_address == ADDR_CALIBRATION && bus_write_data[0] != calibration_reg);
+    assign weight_change      = weight_pending && stored_part != pending_data;
+    assign calibration_change = bus_write && bus_address == ADDR_CALIBRATION
+                                && bus_write_data[0] != calibration_reg;
+    assign mark_write         = weight_change || calibration_change_delay[3];
 
     always_ff @(posedge clk_fe or posedge rst_reg) begin
         if (rst_reg) begin
-            calibration_mark <= 1'b0;
+            calibration_change_delay <= '0;
+            calibration_mark         <= 1'b0;
         end else begin
-            calibration_mark <= mark_write || (calibration_mark && !calibration_take);
+            calibration_change_delay <= {calibration_change_delay[2:0], calibration_change};
+            calibration_mark         <= mark_write || (calibration_mark && !calibration_take);
         end
     end
 
@@ -547,8 +562,10 @@ module reg_file
     // Weight copy
     // ========================================================================
 
-    // A load restarts the copy from weight 0. With the calibration off at
-    // the load every weight goes out as unity, so the units always multiply.
+    // A load restarts the copy from weight 0. With the calibration off in
+    // the set that the scheduler took every weight goes out as unity, so the
+    // units always multiply. The live register is never used here, because a
+    // write after the take belongs to the next set.
     logic       copy_enable;
     logic       copy_valid;
     logic [6:0] copy_read_index;
@@ -564,7 +581,7 @@ module reg_file
             if (calibration_load) begin
                 copy_active <= 1'b1;
                 copy_index  <= '0;
-                copy_enable <= calibration_reg;
+                copy_enable <= calibration_enable;
             end else if (copy_issue) begin
                 copy_index  <= copy_index + 7'd1;
                 copy_active <= copy_index != 7'd127;

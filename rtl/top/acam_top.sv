@@ -106,7 +106,7 @@ module acam_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic        calibration_mark;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        calibration_take, calibration_load;
+  logic        calibration_take, calibration_load, calibration_enable;
   logic        cal_write, cal_band;
   logic [5:0]  cal_mic;
   logic [17:0] cal_real, cal_imag;
@@ -142,6 +142,7 @@ module acam_top
     .calibration_mark    (calibration_mark),
     .calibration_take    (calibration_take),
     .calibration_load    (calibration_load),
+    .calibration_enable  (calibration_enable),
     .cal_write           (cal_write),
     .cal_mic             (cal_mic),
     .cal_band            (cal_band),
@@ -298,6 +299,7 @@ module acam_top
     .calibration_mark (calibration_mark),
     .calibration_take (calibration_take),
     .calibration_load (calibration_load),
+    .calibration_enable (calibration_enable),
     .shadow_config   (shadow_config),
     .apply           (apply_pulse),
     .shadow_geo_addr (shadow_geo_addr),

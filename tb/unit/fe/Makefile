@@ -17,6 +17,10 @@ SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_sche
 
 CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 
+TAKE_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/host/reg_file.sv \
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv
+TAKE_TB  := $(BUILD)/calibration_take/Vtb_calibration_take
+
 BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
             $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
             $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
@@ -24,9 +28,9 @@ BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
             $(RTL)/bf/beamformer.sv \
             $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
-.PHONY: all front_end calibration_unit map_scheduler map_scheduler_beamformer clean
+.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer clean
 
-all: front_end calibration_unit map_scheduler map_scheduler_beamformer
+all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
@@ -39,6 +43,20 @@ calibration_unit: $(CAL_TB)
 	grep -q "copy cycles met a weight read" $(BUILD)/calibration_unit/late_copy.log
 	! $< --model-error > $(BUILD)/calibration_unit/model_error.log
 	grep -q "expected mic 17" $(BUILD)/calibration_unit/model_error.log
+
+# Two planted faults in copies of the register file must each fail: the
+# mark delayed one stage short of its value, and the copy enabled by the
+# live register instead of the set taken
+calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_take \
+                  $(BUILD)/take_faults/live_enable/Vtb_calibration_take
+	$(TAKE_TB) > $(BUILD)/calibration_take.log 2>&1; grep -E "ERROR|PASS|FAIL" $(BUILD)/calibration_take.log | head -40
+	grep -q "^PASS" $(BUILD)/calibration_take.log && ! grep -q "ERROR" $(BUILD)/calibration_take.log
+	$(BUILD)/take_faults/short_delay/Vtb_calibration_take > $(BUILD)/take_faults/short_delay.log 2>&1
+	grep -q "^FAIL" $(BUILD)/take_faults/short_delay.log
+	grep -q "^ERROR CALIBRATION at C-3: mark left" $(BUILD)/take_faults/short_delay.log
+	$(BUILD)/take_faults/live_enable/Vtb_calibration_take > $(BUILD)/take_faults/live_enable.log 2>&1
+	grep -q "^FAIL" $(BUILD)/take_faults/live_enable.log
+	grep -q "^ERROR weight mark, CALIBRATION at C+100: weight 5 copied" $(BUILD)/take_faults/live_enable.log
 
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
 	$<
@@ -56,6 +74,29 @@ $(CAL_TB): $(CAL_RTL) tb_calibration_unit.cpp
 	mkdir -p $(BUILD)/calibration_unit
 	verilator $(VFLAGS) --public-flat-rw --Mdir $(BUILD)/calibration_unit --top-module calibration_unit \
 	  -CFLAGS "$(CFLAGS) -I$(ROOT)/model/include" $(CAL_RTL) $(abspath tb_calibration_unit.cpp)
+
+$(TAKE_TB): $(TAKE_RTL) tb_calibration_take.sv
+	mkdir -p $(BUILD)/calibration_take
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated \
+	  --Mdir $(BUILD)/calibration_take --top-module tb_calibration_take $(TAKE_RTL) tb_calibration_take.sv \
+	  > $(BUILD)/calibration_take.build.log 2>&1 || { tail -20 $(BUILD)/calibration_take.build.log; exit 1; }
+
+$(BUILD)/take_faults/short_delay.sv: $(RTL)/host/reg_file.sv
+	mkdir -p $(BUILD)/take_faults
+	sed 's/calibration_change_delay\[3\];/calibration_change_delay[2];/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/take_faults/live_enable.sv: $(RTL)/host/reg_file.sv
+	mkdir -p $(BUILD)/take_faults
+	sed 's/copy_enable <= calibration_enable;/copy_enable <= calibration_reg;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/take_faults/%/Vtb_calibration_take: $(BUILD)/take_faults/%.sv $(TAKE_RTL) tb_calibration_take.sv
+	mkdir -p $(BUILD)/take_faults/$*
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated \
+	  --Mdir $(BUILD)/take_faults/$* --top-module tb_calibration_take \
+	  $(filter-out $(RTL)/host/reg_file.sv,$(TAKE_RTL)) $< tb_calibration_take.sv \
+	  > $(BUILD)/take_faults/$*.build.log 2>&1 || { tail -20 $(BUILD)/take_faults/$*.build.log; exit 1; }
 
 $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 	mkdir -p $(BUILD)/map_scheduler

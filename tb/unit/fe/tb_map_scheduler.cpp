@@ -291,12 +291,12 @@ struct Bench {
     received_desc.clear();
     std::vector<int64_t> toggles;
 
-    // Calibration pulses: a take after the reset and at every commit, a
+    // Calibration pulses: a take in the release cycle and at every commit, a
     // load after the reset and at the start of every map whose set carried
     // the mark
     bool mark = marks.initial;
     std::vector<int64_t> takes, loads;
-    std::vector<int64_t> want_takes = {1}, want_loads = {kResetLoad};
+    std::vector<int64_t> want_takes = {0}, want_loads = {kResetLoad};
     for (const Apply& a : applies)
       if (start_cycle[a.effective_map] - kCommitLead + 1 < stop_cycle)
         want_takes.push_back(start_cycle[a.effective_map] - kCommitLead + 1);

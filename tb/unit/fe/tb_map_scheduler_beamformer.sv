@@ -96,6 +96,7 @@ module tb_map_scheduler_beamformer;
     .calibration_mark (1'b0),
     .calibration_take (calibration_take),
     .calibration_load (calibration_load),
+    .calibration_enable (),
     .band_freq        (band_freq),
     .descriptor       (descriptor),
     .desc_req_toggle  (desc_req_toggle),

@@ -60,7 +60,8 @@ module tb_map_scheduler_top
   output logic        apply_pending,
   output logic        map_skipped,
   output logic        calibration_take,
-  output logic        calibration_load
+  output logic        calibration_load,
+  output logic        calibration_enable
 );
 
   logic [3:0]      phase;
@@ -129,6 +130,7 @@ module tb_map_scheduler_top
     .calibration_mark (calibration_mark),
     .calibration_take (calibration_take),
     .calibration_load (calibration_load),
+    .calibration_enable (calibration_enable),
     .band_freq       (band_freq),
     .descriptor      (descriptor),
     .desc_req_toggle (desc_req_toggle),

@@ -65,6 +65,7 @@ module tb_spi_regs;
     logic        calibration_mark;
     logic        calibration_take = 1'b0;
     logic        calibration_load = 1'b0;
+    logic        calibration_enable = 1'b0;
     logic        cal_write;
     logic [5:0]  cal_mic;
     logic        cal_band;
@@ -120,6 +121,7 @@ module tb_spi_regs;
         .calibration_mark    (calibration_mark),
         .calibration_take    (calibration_take),
         .calibration_load    (calibration_load),
+        .calibration_enable  (calibration_enable),
         .cal_write           (cal_write),
         .cal_mic             (cal_mic),
         .cal_band            (cal_band),
@@ -638,9 +640,11 @@ module tb_spi_regs;
         end
     end
 
-    // The mark follows a write by up to three clk_fe cycles
+    // The mark follows a CALIBRATION write by five clk_fe cycles
     task automatic check_mark(input string name, input logic [31:0] want);
         settle();
+        repeat (2) @(posedge clk_fe);
+        #1;
         check(name, 32'(calibration_mark), want);
     endtask
 
@@ -756,6 +760,7 @@ module tb_spi_regs;
         // Copy of the table, in word order, with calibration on
         reg_write(16'h001D, 32'd1);
         reg_write(16'h0206, {14'h0, weight_value(6, 1)});
+        calibration_enable = 1'b1;
         pulse_load();
         check_copy("copy on", 1, 1'b0);
         check("copy on order", 32'(copy_order_errors), 32'd0);
@@ -773,8 +778,19 @@ module tb_spi_regs;
         check_copy("copy with read", 1, 1'b0);
         check("copy with read span", 32'(copy_last - copy_first), 32'd128);
 
-        // Calibration off sends unity and keeps the tables
+        // The copy follows the set taken, not the register, so calibration
+        // off in the set sends unity with the register on, and on in the
+        // set sends the table with the register off
+        calibration_enable = 1'b0;
+        pulse_load();
+        check_copy("copy off in the set", 1, 1'b1);
         reg_write(16'h001D, 32'd0);
+        calibration_enable = 1'b1;
+        pulse_load();
+        check_copy("copy on in the set", 1, 1'b0);
+
+        // Calibration off sends unity and keeps the tables
+        calibration_enable = 1'b0;
         pulse_load();
         check_copy("copy off", 1, 1'b1);
         expect_read("table kept", 16'h0233, 32'($signed(weight_value(51, 1))));
