@@ -327,13 +327,26 @@ state in the latest run is given in Section 2.
        Interface Specification, Section 8 (a write that breaks the host
        rule marks, so the next apply is a history break that takes it) and
        Section 16.4 (the front end keeps the weights of the active set).
-       Only a host that writes after its apply command meets it.
+       Only a host that writes after its apply command meets it. The RTL
+       has the same window at a front-end release, where the set is taken
+       in the last reset cycle, the take in cycle 1 after it cleared the
+       mark of a write in cycles −4 to 0 and the load in cycle 320 read
+       calibration_reg. No SPI write can land there, because it lands at
+       least 560 cycles away from the SOFT_RESET write that ends the
+       reset.
      - Low
      - Take the copy enable from the set that the scheduler took
-       (staged.calibration) instead of calibration_reg, and delay the
-       CALIBRATION mark through the same three stages as the set, so that
-       a write is either in the set with its mark or left with its mark for
-       the next apply.
+       (staged.calibration, on a calibration_enable port) instead of
+       calibration_reg, and delay the CALIBRATION mark four stages, to one
+       cycle after its value reaches shadow_config, because the take
+       samples the mark one cycle after the commit samples the set. Three
+       stages leave cycle C − 3 open. Hold the take through a front-end
+       reset and end it in the release cycle, so the rule does not rest on
+       the SPI frame timing there. A write is then either in the set with
+       its mark or left with its mark for the next apply. A CAL_WEIGHT
+       write needs no delay, because its mark arrives when the word is
+       already in the table, which only a load 255 or more cycles after
+       the take reads (Design Specification, Section 16.4).
      - Register file and scheduler test with CALIBRATION written in each
        cycle from C − 4 to C + 1, checking the set taken, the mark left for
        the next apply, the copy enable and header word 14, and a top-level
@@ -453,9 +466,19 @@ only where its named test or run was made in full and passed.
        in cycle 69, and no case in the repository tries cycles 327 and 328
      - partly
    * - R16
-     - no test writes CALIBRATION within four cycles of a commit
-     - open
+     - tb_calibration_take in make unit-fe passes 313 checks. CALIBRATION
+       written in each cycle from C − 5 to C + 1 of a commit is in the set
+       with its mark up to C − 4 and is left with its mark from C − 3, and
+       the next apply then loads it. Around a front-end release the
+       boundary lies between cycles −5 and −4. CAL_WEIGHT written from
+       C − 2 to C + 1 is always in the copy. After every load the copied
+       weight follows the calibration bit of the set and of header word 14.
+       The same test fails 60 checks on the RTL before the fix, 11 with the
+       mark delayed three stages and 14 with the copy enabled by
+       calibration_reg, and unit-fe requires the last two to fail. No
+       top-level case against the model was made.
+     - partly
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R12 and R14 lack a top-level case of their own, R15 its boundary
-case, and R16 is open.
+built. R12, R14 and R16 lack a top-level case of their own, and R15 its
+boundary case.

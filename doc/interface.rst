@@ -657,11 +657,18 @@ against an apply                      and the weight tables are copied up
                                       an SPI write frame lands at least
                                       11.2 µs after the read that shows the
                                       second advance of ACTIVE_MAP. A write
-                                      that breaks the rule is taken whole,
-                                      old or new, by the set and by the
-                                      copy separately, and it marks the
-                                      calibration, so the next apply is a
-                                      history break that takes it.
+                                      that breaks the rule is taken whole.
+                                      CALIBRATION is then either in the set
+                                      with its mark, or left out with its
+                                      mark kept, so that the next apply is
+                                      a history break that takes it. The
+                                      copy follows the calibration bit of
+                                      the set, and the rings are weighted
+                                      exactly when header word 14 says so.
+                                      A CAL_WEIGHT word is copied old or
+                                      new, and when its mark was not taken
+                                      with the set, the next apply is a
+                                      history break that copies it again.
 Second apply before the first has     The applies merge. The set copied is
 taken effect                          the shadow set at the copy.
 Trigger against re-arm                Arm is applied first. A trigger after

@@ -1362,7 +1362,9 @@ shipping registers gets the shipping function from either image.
 FOCUS_CURVATURE and CALIBRATION belong to the imaging set, and the 256
 CAL_WEIGHT words are carried with it like the geometry. An apply takes the
 whole set at the next map start m_k by the rule of Section 4.4. The
-beamformer uses the new FOCUS_CURVATURE from map k on. The front end uses
+beamformer uses the new FOCUS_CURVATURE from map k on. Header word 14 of a
+map carries h of its set in bits 14:0 and the calibration bit of its set in
+bit 16, where the shipping image sends 0 (Section 5.7). The front end uses
 the new CALIBRATION and weights from baseband sample m_k on, in both bands
 of every channel. Baseband sample m_k − 1, whose band output is formed
 before the map start, is the last one written with the old set. After a
@@ -1653,15 +1655,17 @@ after rst_reg therefore returns unity. The clear never meets a host write
 (ACAM Interface Specification, Section 4.5).
 
 The map scheduler takes the set with a calibration_take pulse, which
-clears the mark unless a marking write lands in the same cycle, and starts
-the copy with a calibration_load pulse. The register file then sends weight
-i = 2m + b on the copy bus (cal_write, cal_mic, cal_band, cal_real,
-cal_imag) in cycle L + 3 + i after the load in cycle L, and the calibration
-unit writes it one cycle later, so the last word is written in cycle
-L + 131. With CALIBRATION bit 0 at 0 at the load, unity is sent for every
-weight. A host access to the table holds the copy for one cycle, and a host
-write for two. The calibration unit reads its weights only in cycles 72 to
-327 of an input sample 8n + 7. A copy therefore lies after the last read of
+clears the mark unless a mark reaches it in the same cycle (Section 16.4),
+and starts the copy with a calibration_load pulse. The register file then
+sends weight i = 2m + b on the copy bus (cal_write, cal_mic, cal_band,
+cal_real, cal_imag) in cycle L + 3 + i after the load in cycle L, and the
+calibration unit writes it one cycle later, so the last word is written in
+cycle L + 131. The copy is enabled by the calibration bit of the set taken,
+which the scheduler gives the register file as calibration_enable, and
+never by the CALIBRATION register. With that bit at 0 unity is sent for
+every weight. A host access to the table holds the copy for one cycle, and
+a host write for two. The calibration unit reads its weights only in cycles
+72 to 327 of an input sample 8n + 7. A copy therefore lies after the last read of
 sample m_k − 1 and ends more than 2,000 cycles before the first read of
 sample m_k when L falls between cycle 324 of input sample 8m_k − 1 and
 cycle 628 counted from the start of input sample 8m_k. A copy whose first
@@ -1762,8 +1766,8 @@ one cycle long.
 ================  ======================================  =====================
 Pulse             Cycle                                   Purpose
 ================  ======================================  =====================
-calibration_take  cycle 1 after the front-end reset       clear the mark with
-                                                          the set of the reset
+calibration_take  every cycle of the front-end reset and  clear the mark with
+                  cycle 0 after it                        the set of the reset
 calibration_take  cycle 130 of window 8 m_k − 1, one      sample and clear the
                   cycle after the apply is decided        mark with the set
                                                           taken
@@ -1774,11 +1778,36 @@ calibration_load  cycle 1 of window 8 m_k, after the map  load the tables of a
                                                           mark
 ================  ======================================  =====================
 
-The scheduler samples calibration_mark in the cycle of calibration_take. A
-marking write in that cycle is not carried by the set and leaves the mark
-set for the next apply. A copy of the 128 weights, one per cycle from the cycle
-after the load, ends in cycle 129 of window 8 m_k for map k, 2,559 cycles
-before window 8 m_k + 7 starts. After a reset it ends in cycle 448, 2,673
+The set is taken from shadow_config in the cycle before calibration_take,
+which is cycle 129 of window 8 m_k − 1 at a commit and the last cycle of
+the reset after a front-end reset. The scheduler samples calibration_mark
+in the cycle of calibration_take, and the take clears the mark unless a
+mark reaches it in that cycle. A CALIBRATION write reaches shadow_config
+through four registers, four cycles after it lands, and its mark is delayed
+to reach calibration_mark one cycle later, so a take samples exactly the
+marks of the writes that the set holds. The boundaries are listed below,
+with the commit in cycle C and the release of the front-end reset in
+cycle 0.
+
+============================  ======================  =======================
+Write                         In the set, mark taken  Left out, mark kept
+============================  ======================  =======================
+CALIBRATION against a commit  cycle C − 4 or earlier  cycle C − 3 or later
+CALIBRATION against a reset   cycle −5 or earlier     cycle −4 or later
+CAL_WEIGHT against a commit   cycle C − 1 or earlier  cycle C or later
+============================  ======================  =======================
+
+A CAL_WEIGHT write reaches calibration_mark two cycles after it lands, when
+the word is already in the table, and the table is read only by a load at
+least 255 cycles after the take. A weight whose mark is taken is therefore
+always in the copy, and its mark needs no delay. The calibration bit of the
+set taken stays in the scheduler until the next commit, so the copy that it
+enables always follows the set, and the rings are weighted exactly when
+header word 14 shows calibration on.
+
+A copy of the 128 weights, one per cycle from the cycle after the load,
+ends in cycle 129 of window 8 m_k for map k, 2,559 cycles before window
+8 m_k + 7 starts. After a reset it ends in cycle 448, 2,673
 cycles before window 7 starts at cycle 3,121, and before cycle 560, the
 earliest at which an SPI write frame can follow the release of RESET_N or
 of SOFT_RESET bit 0.
@@ -1791,9 +1820,11 @@ reset carries no mark, because the reset sets B to 0 in any case. A set
 taken without the mark loads no tables, and the front end keeps the weights
 it has, which are those of the active set because every change of a weight
 marks. The tables are copied from the shadow tables at the load and not at
-the take, so a write to CALIBRATION or CAL_WEIGHT between an apply command
-and the end of its copy is excluded by a host rule (ACAM Interface
-Specification, Section 8).
+the take, so a CAL_WEIGHT write between the take and the end of the copy
+can reach the rings one apply before the set that carries its mark. Such a
+write, like any calibration write between an apply command and the end of
+its copy, is excluded by a host rule (ACAM Interface Specification,
+Section 8).
 
 16.5 Resources and growth
 -------------------------

@@ -535,9 +535,9 @@ module reg_file
     // cycle after its value reaches shadow_config, because the scheduler
     // samples the mark one cycle after it takes the set. The write is then
     // either in the set with its mark or leaves its mark for the next take.
-    // A weight marks in the cycle after its write, when the word is already
-    // in the table, and the table is read only by a load 255 or more cycles
-    // after the take, so a weight needs no delay.
+    // A weight change reaches the mark two cycles after its write, together
+    // with the word in the table, and the table is read only by a load 255
+    // or more cycles after the take, so a weight needs no delay.
     logic       weight_change;
     logic       calibration_change;
     logic [3:0] calibration_change_delay;
