@@ -733,7 +733,7 @@ module tb_spi_regs;
         check_mark("restored weight marks", 32'd1);
         pulse_take();
 
-        // A marking write in the cycle of the take keeps the mark
+        // A mark that arrives in the cycle of the take is kept
         fork
             reg_write(16'h0206, 32'd6);
             begin
