@@ -32,13 +32,19 @@ front_end: $(BUILD)/front_end/Vfront_end
 	$<
 
 # The two planted faults, a copy in the read window and a wrong model word,
-# must each make the bench fail
+# must each make the bench fail. A copy on the bus from cycle 327 of a write
+# sample meets the last weight read and must fail, one from cycle 328 must pass.
 calibration_unit: $(CAL_TB)
 	$<
 	! $< --late-copy > $(BUILD)/calibration_unit/late_copy.log
 	grep -q "copy cycles met a weight read" $(BUILD)/calibration_unit/late_copy.log
 	! $< --model-error > $(BUILD)/calibration_unit/model_error.log
 	grep -q "expected mic 17" $(BUILD)/calibration_unit/model_error.log
+	! $< --copy-cycle 327 > $(BUILD)/calibration_unit/copy_327.log
+	grep -q "copy cycles met a weight read" $(BUILD)/calibration_unit/copy_327.log
+	tail -1 $(BUILD)/calibration_unit/copy_327.log
+	$< --copy-cycle 328 > $(BUILD)/calibration_unit/copy_328.log || { cat $(BUILD)/calibration_unit/copy_328.log; exit 1; }
+	tail -1 $(BUILD)/calibration_unit/copy_328.log
 
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
 	$<

@@ -152,11 +152,13 @@ struct Expected {
     int             band;
     int             index;
     acam::Complex18 y;
+    int             saturations;
 };
 
 struct Options {
     bool late_copy   = false;   // copy placed in the ring-write window
     bool model_error = false;   // model answer changed for one word
+    int  copy_cycle  = -1;      // first bus cycle of a copy in a write sample
 };
 
 class Bench {
@@ -170,6 +172,7 @@ private:
     void reset(int cycles);
     void gap(int cycles, const Table* copy);
     void sample(const Table* copy, int copy_start, int stop = kSampleCycles);
+    void drive_copy();
     void check_outputs();
 
     Options           options_;
@@ -191,6 +194,10 @@ private:
     uint64_t ties_        = 0;
     uint64_t collisions_  = 0;
     bool     model_error_done_ = false;
+
+    // Copy that runs on past the end of its sample
+    const Table* spill_      = nullptr;
+    int          spill_word_ = 0;
 };
 
 // Inputs are set before the rising edge that ends the cycle; outputs are
@@ -256,6 +263,24 @@ void Bench::check_outputs()
     saturations_ += dut_.saturation;
 }
 
+// A copy carried over from the previous sample owns the bus until its last
+// word, and its table becomes active when that word has been sent
+void Bench::drive_copy()
+{
+    if (!spill_) return;
+    int m = spill_word_ >> 1, b = spill_word_ & 1;
+    dut_.cal_write = 1;
+    dut_.cal_mic   = m;
+    dut_.cal_band  = b;
+    dut_.cal_real  = uint32_t((*spill_)[m][b].real) & 0x3FFFF;
+    dut_.cal_imag  = uint32_t((*spill_)[m][b].imag) & 0x3FFFF;
+    if (++spill_word_ == 2 * acam::kMics) {
+        active_ = *spill_;
+        fresh_  = true;
+        spill_  = nullptr;
+    }
+}
+
 void Bench::reset(int cycles)
 {
     dut_.rst_fe = 1;
@@ -263,9 +288,13 @@ void Bench::reset(int cycles)
     dut_.fe_written = 0;
     dut_.cal_write = 0;
 
-    // Writes of the first reset cycle left the unit before the reset
+    // Writes of the first reset cycle left the unit before the reset, and
+    // the words still in the unit take their saturations with them
     cycle();
-    for (auto& queue : expected_) queue.clear();
+    for (auto& queue : expected_) {
+        for (const Expected& e : queue) saturations_expected_ -= e.saturations;
+        queue.clear();
+    }
     written_at_.clear();
     for (int k = 1; k < cycles; ++k) cycle();
     dut_.rst_fe = 0;
@@ -304,11 +333,19 @@ void Bench::sample(const Table* copy, int copy_start, int stop)
     const bool table_first = writes && fresh_;
     if (writes) fresh_ = false;
 
+    const bool spills = copy && copy_start + 2 * acam::kMics > stop;
     for (int sc = 0; sc < stop; ++sc) {
         int word = sc - copy_start;
-        dut_.cal_write = copy && word >= 0 && word < 2 * acam::kMics;
-        if (dut_.cal_write) {
+        dut_.cal_write = 0;
+        if (spills && word == 0) {
+            spill_      = copy;
+            spill_word_ = 0;
+        }
+        if (spill_) {
+            drive_copy();
+        } else if (copy && word >= 0 && word < 2 * acam::kMics) {
             int m = word >> 1, b = word & 1;
+            dut_.cal_write = 1;
             dut_.cal_mic  = m;
             dut_.cal_band = b;
             dut_.cal_real = uint32_t((*copy)[m][b].real) & 0x3FFFF;
@@ -355,7 +392,7 @@ void Bench::sample(const Table* copy, int copy_start, int stop)
                     y.i ^= 1;
                     model_error_done_ = true;
                 }
-                expected_[u].push_back({now_ + uint64_t(write_delay(u, band)), mic, band, index, y});
+                expected_[u].push_back({now_ + uint64_t(write_delay(u, band)), mic, band, index, y, saturated});
             }
             dut_.fe_ring_mic   = mics;
             dut_.fe_ring_index = indices;
@@ -367,7 +404,7 @@ void Bench::sample(const Table* copy, int copy_start, int stop)
     dut_.cal_write = 0;
     dut_.fe_ring_valid = 0;
     dut_.fe_written = 0;
-    if (copy) {
+    if (copy && !spills) {
         active_ = *copy;
         fresh_  = true;
     }
@@ -388,7 +425,19 @@ int Bench::run()
 
     // Copies at map starts, in cycles 2 to 129 of samples 8m
     const Table* plan[] = {&corners, &corners, &moderate, &corners, &unity, &moderate};
-    for (const Table* table : plan) {
+    for (int step = 0; step < 6; ++step) {
+        const Table* table = plan[step];
+        if (options_.copy_cycle >= 0 && step == 1) {
+            // The moderate table follows on the bus from the given cycle of
+            // the write sample and must reach the reads of the next one only.
+            // Its first words differ from the corner weights of the last
+            // reads, so a copy that takes their address changes a word.
+            sample(table, kCopyCycle);
+            for (int k = 0; k < 6; ++k) sample(nullptr, 0);
+            sample(&moderate, options_.copy_cycle);
+            for (int k = 0; k < 16; ++k) sample(nullptr, 0);
+            continue;
+        }
         int copy_start = kCopyCycle;
         if (options_.late_copy && table == &moderate) copy_start = kRingCycle;
         sample(table, copy_start);
@@ -437,6 +486,13 @@ int main(int argc, char** argv)
     for (int k = 1; k < argc; ++k) {
         if (!std::strcmp(argv[k], "--late-copy")) options.late_copy = true;
         else if (!std::strcmp(argv[k], "--model-error")) options.model_error = true;
+        else if (!std::strcmp(argv[k], "--copy-cycle") && k + 1 < argc) {
+            options.copy_cycle = std::atoi(argv[++k]);
+            if (options.copy_cycle < 0 || options.copy_cycle >= kSampleCycles) {
+                std::fprintf(stderr, "copy cycle %d is outside the input sample\n", options.copy_cycle);
+                return 2;
+            }
+        }
         else {
             std::fprintf(stderr, "unknown option %s\n", argv[k]);
             return 2;
