@@ -73,6 +73,14 @@ def check_case(folder):
         if valid != expected:
             problems.append(f"valid maps {valid}, expected {expected}")
 
+    if "tb_expect_word3" in settings:
+        expected = numbers(settings["tb_expect_word3"])
+        checked.append("header word 3")
+        found = [words[3] for _, words in valid_maps]
+        if found != expected:
+            problems.append("header word 3 " + " ".join(f"0x{w:08x}" for w in found) +
+                            ", expected " + " ".join(f"0x{w:08x}" for w in expected))
+
     if "tb_expect_word14" in settings:
         expected = numbers(settings["tb_expect_word14"])
         checked.append("header word 14")

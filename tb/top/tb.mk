@@ -16,6 +16,9 @@ TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
                   tb_capture $(TB_UPGRADE_CASES)
 TB_FULL_CASES  ?= tb_full
+
+# Cases of review findings R12 and R14, each over two minutes
+TB_REVIEW_CASES ?= tb_schedule_bound tb_reset_fe_load
 TB_REPLAY      ?= tb_basic tb_stall tb_capture
 
 # The drift case runs once per committed seed, or with TB_SEED alone
@@ -36,7 +39,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -168,6 +171,15 @@ tb-upgrade: $(TB_BUILD)/model-check.summary $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/r
 	@cat $^ > $(TB_BUILD)/upgrade.summary
 	@cat $(TB_BUILD)/upgrade.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/upgrade.summary
+
+# The review cases, with their own model check
+$(TB_BUILD)/review-check.summary: $(TB_REVIEW_CASES:%=$(TB_BUILD)/%/staged) tb/top/model_check.py
+	$(PYTHON) tb/top/model_check.py $(TB_REVIEW_CASES:%=$(TB_BUILD)/%) > $@ || true
+
+tb-review: $(TB_BUILD)/review-check.summary $(TB_REVIEW_CASES:%=$(TB_BUILD)/%/result)
+	@cat $^ > $(TB_BUILD)/review.summary
+	@cat $(TB_BUILD)/review.summary
+	@! grep -qv '^PASS' $(TB_BUILD)/review.summary
 
 # Fresh drift seeds outside CI. A seed that fails goes into seeds.txt.
 tb-drift-fresh: $(TB_BUILD)/tb_drift/staged $(TB_BUILD)/obj/Vacam_top

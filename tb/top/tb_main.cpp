@@ -20,6 +20,7 @@
 #include <fstream>
 #include <functional>
 #include <memory>
+#include <sstream>
 #include <stdexcept>
 
 // ============================================================================
@@ -270,6 +271,7 @@ private:
     void schedule_next_event();
     void perform_event(const CaseEvent& event, Time deadline);
     Time period_time(uint64_t period) const;
+    int64_t event_shift(uint64_t period) const;
     std::vector<uint64_t> release_periods() const;
     uint64_t final_release() const;
     Time frame_time(int bits) const;
@@ -638,12 +640,31 @@ Time Harness::period_time(uint64_t period) const
 // Case events
 // ============================================================================
 
+// tb_event_shift = period cycles [period cycles ...] ends the SPI frame of
+// the event at that period the given number of clk_fe cycles later, or
+// earlier when negative. The model still takes the event at its period, so
+// a case can place a register write on one clk_fe cycle of the RTL.
+int64_t Harness::event_shift(uint64_t period) const
+{
+    std::istringstream fields(config_.get("TB_EVENT_SHIFT", ""));
+    std::string at, cycles;
+    while (fields >> at) {
+        if (!(fields >> cycles)) throw std::runtime_error("tb_event_shift must be pairs of period and cycles");
+        if (static_cast<uint64_t>(parse_integer(at)) == period) return parse_integer(cycles);
+    }
+    return 0;
+}
+
 void Harness::schedule_next_event()
 {
     if (next_event_ >= config_.events.size() || release_pending_) return;
     const CaseEvent& event = config_.events[next_event_];
-    Time deadline = period_time(event.period) - lead_;
+    int64_t shift = event_shift(event.period);
+    Time deadline = period_time(event.period) - lead_ + shift * pll.period(CLOCK_FE);
     int  words    = event.kind == 'W' ? static_cast<int>(event.words.size()) : 1;
+    if (shift)
+        std::printf("NOTE   tb     event of period %llu ends its frame %lld clk_fe cycles off the period\n",
+                    static_cast<unsigned long long>(event.period), static_cast<long long>(shift));
     Time start    = deadline - frame_time(24 + 32 * words);
     if (event.kind == 'T') start = deadline;
     if (event.kind == 'R') start = deadline - frame_time(40);
@@ -1253,6 +1274,12 @@ int Harness::check_case()
     for (const auto& [address, value] : final_reads_)
         if (address == 0x0042 && config_.reg("TB_EXPECT_FE_SATURATION", 0) && value == 0)
             check_.fail("no saturation", now(), "FE_SATURATION is 0 on a case that must saturate");
+
+    // Dropped maps, which include every map made invalid by a late snapshot
+    std::string dropped = config_.get("TB_EXPECT_MAP_DROPPED", "");
+    for (const auto& [address, value] : final_reads_)
+        if (address == 0x0041 && !dropped.empty() && value != static_cast<uint32_t>(parse_integer(dropped)))
+            check_.fail("maps dropped", now(), "MAP_DROPPED " + std::to_string(value) + ", expected " + dropped);
     if (final_reads_.size() < 10) check_.fail("final reads", now(), "register reads did not complete");
 
     // Summary
