@@ -17,8 +17,8 @@ TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_
                   tb_capture $(TB_UPGRADE_CASES)
 TB_FULL_CASES  ?= tb_full
 
-# Cases of review findings R12 and R14, each over two minutes
-TB_REVIEW_CASES ?= tb_schedule_bound tb_reset_fe_load
+# Cases of review findings R12, R14 and R16, each over two minutes
+TB_REVIEW_CASES ?= tb_schedule_bound tb_reset_fe_load tb_calibration_commit
 TB_REPLAY      ?= tb_basic tb_stall tb_capture
 
 # The drift case runs once per committed seed, or with TB_SEED alone
