@@ -247,9 +247,10 @@ state in the latest run is given in Section 2.
        160-cycle geometry setup about 210 in the snapshot that meets it),
        and correct Sections 4.3 and 4.4, the Interface Specification and
        the known-issues list.
-     - test_schedule_bound; tb_map_scheduler; a top-level case at the
-       bound (80 × 60, S = 1, N = 10, P = 100) with header word 3 checked;
-       full-size upgrade run in which no snapshot is late.
+     - test_schedule_bound; tb_map_scheduler; tb_schedule_bound, a
+       top-level case at the bound (80 × 60, S = 1, N = 10, P = 100) with
+       header word 3 checked; full-size upgrade run in which no snapshot is
+       late.
    * - R13
      - The weights belong to a band index, not to the frequency at which
        they were measured, and a band change keeps them with calibration
@@ -283,8 +284,8 @@ state in the latest run is given in Section 2.
      - MapScheduler::reset takes the limited shadow set, weights and mark
        included, at every front-end reset, as the specification states.
      - Model test that loads grid, CALIBRATION and weights during a
-       front-end reset and checks map 0 and the next apply; tb_reset_fe
-       with the same writes against the model.
+       front-end reset and checks map 0 and the next apply;
+       tb_reset_fe_load with the same writes against the model.
    * - R15
      - Section 16.3 gives the copy timing apart from Section 16.4 and the
        RTL. It issues the load in cycle 0 of input sample 8m_k (RTL and
@@ -436,26 +437,43 @@ only where its named test or run was made in full and passed.
      - covered
    * - R12
      - Section 16.4 written; test_schedule and
-       tb_map_scheduler_beamformer at the bound pass; no top-level case
-       at the bound was made
-     - partly
+       tb_map_scheduler_beamformer at the bound pass; tb_schedule_bound
+       (make tb-review, commit 424e452): header word 3 reads 0x06093C50
+       (9 snapshots) in maps 0 to 2 of the model, all three maps equal the
+       model at the video port and MAP_DROPPED is 0; the model check fails
+       on an expectation of 10 snapshots; tb-full on the upgrade RTL
+       (commit c6c2952) equal to the model
+     - covered
    * - R13
      - Interface Specification, Section 9.3; model test
        weights_kept_across_band_change (12.4° left after the move)
      - covered
    * - R14
      - model test reset_takes_shadow_set fails on the old model and
-       passes; no top-level case writes registers during a front-end reset
-     - partly
+       passes; tb_reset_fe_load (make tb-review, commit 424e452): after
+       the writes during the front-end reset maps 0 to 3 are 8 × 6 with
+       header word 14 at 0x10000, the next apply drops no map, and all
+       five maps equal the model; the model check fails with the writes
+       moved after the release
+     - covered
    * - R15
      - Section 16.3 gives the copy cycles of the RTL and the load window
-       from cycle 324; the planted late copy of tb_calibration_unit starts
-       in cycle 69, and no case in the repository tries cycles 327 and 328
+       from cycle 324; make unit-fe runs tb_calibration_unit with the copy
+       on the bus from cycle 327 of a write sample, which fails as
+       required (1 copy cycle on a weight read, 1 wrong word, 1 extra
+       saturation), and from cycle 328, which passes; tb_map_scheduler
+       checks the load cycles, and no unit test checks weight i on the
+       copy bus in cycle L + 3 + i
      - partly
    * - R16
-     - no test writes CALIBRATION within four cycles of a commit
+     - tb_calibration_commit (make tb-review, commit 95b3093) writes
+       CALIBRATION from 0 to 1 in cycle C − 2 of a commit and fails on
+       the RTL as the finding states: maps 1 to 3 dropped, map 4 weighted
+       with header word 14 at 0, maps 5 to 7 sent against the model; the
+       same case at C + 1 passes; no register file and scheduler test
+       writes in each cycle from C − 4 to C + 1
      - open
 
 R6 is partly covered because the images are stand-ins until the upgrade is
-built. R12 and R14 lack a top-level case of their own, R15 its boundary
-case, and R16 is open.
+built. R15 lacks a check of the copy bus offset after a load, and R16 is
+open until its fix passes tb_calibration_commit.

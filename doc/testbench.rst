@@ -233,6 +233,13 @@ arm or a trigger 12 periods into a capture record, and an apply away from
 the start of PDM period 192 · m_k, which are the instants at which the
 model takes them.
 
+The key ``tb_event_shift`` lists pairs of a period and a number of clk_fe
+cycles. The SPI frame of the event at that period then ends that many
+cycles later than the rule above, or earlier when the number is negative,
+while the model still takes the event at its period. With the clocks of the
+normal cases the register write of a frame falls on a fixed clk_fe cycle, so
+a case can place it on one cycle of the RTL.
+
 4.2 Expectations
 ----------------
 
@@ -281,6 +288,7 @@ tb-model-check`` runs this check on the short cases, and ``tb-short`` and
 Key                          Model check (and harness check where marked)
 ===========================  =================================================
 ``tb_expect_valid``          numbers of the valid maps, in order, and no other
+``tb_expect_word3``          header word 3 of each valid map, in order
 ``tb_expect_word14``         header word 14 of each valid map, in order
 ``tb_expect_peak``           band, row and column of the peak, within one
                              pixel on every valid map (harness too)
@@ -291,6 +299,7 @@ Key                          Model check (and harness check where marked)
                              maps on the same stimulus and events, header
                              word 14 excepted (harness fails the case
                              otherwise)
+``tb_expect_map_dropped``    harness only: MAP_DROPPED at the end of the run
 ===========================  =================================================
 
 4.3 Short cases
@@ -481,6 +490,62 @@ and 0.3°. In the run of Section 7 they differ by at most 0.0016 dB and
 0.011°, and with the reference source given at 0.5 m instead of 1 m they
 differ by 0.81 dB and 42°, which fails.
 
+4.7 Cases of review findings
+----------------------------
+
+Three cases test review findings R12, R14 and R16 of the ACAM Design
+Review at the top level. Each takes about three minutes, above the two
+minutes allowed a short case, so ``make tb-review`` runs them with their
+own model check and they stay out of ``tb-short``. They are listed below.
+
+=====================  =======  ===================================================
+Case                   Finding  Action and pass criterion
+=====================  =======  ===================================================
+tb_schedule_bound      R12      80 × 60 grid with S = 1, N = 10 and P = 100: the
+                                worst-case schedule keeps 9 snapshots, header
+                                word 3 of maps 0 to 2 reads 0x06093C50, every
+                                map equals the model and MAP_DROPPED stays 0, so
+                                no snapshot was late
+tb_reset_fe_load       R14      SOFT_RESET bit 0 set in map 1 of a 4 × 3 grid,
+                                then GRID_SIZE 0x0608, CALIBRATION 1 and
+                                CAL_WEIGHT[0] 16,384 written before it is
+                                cleared: maps 0 to 3 after the release are 8 × 6
+                                with header word 14 at 0x10000, the apply in map 1
+                                after the release drops no map, and every map
+                                equals the model
+tb_calibration_commit  R16      CALIBRATION written from 0 to 1 in cycle C − 2 of
+                                the commit of an apply for map 1, after the apply
+                                command: the write misses the set and keeps its
+                                mark, so maps 1 to 4 are sent with calibration
+                                off and unweighted rings, and the next apply, in
+                                map 4, breaks the history at map 5 and turns
+                                calibration on. Maps 0 to 4, 8 and 9 equal the
+                                model, with header word 14 at 0 up to map 4 and
+                                0x10000 after
+=====================  =======  ===================================================
+
+The commit of map k falls in cycle C, cycle 129 of input sample window
+8 m_k − 1 (ACAM Design Specification, Section 16.4), which is cycle 2 of
+PDM period 192 · m_k + 11 as the harness counts periods. A write event of
+period p reaches the register file in cycle 5 of period p − 2 under the
+rule of Section 4.1. The write of tb_calibration_commit is therefore an
+event of period 36,877 (192 · 192 + 13), which the model leaves out of the
+set taken in period 36,875, with ``tb_event_shift = 36877 -5``, so that the
+register write falls in cycle C − 2. These cycles were measured on a copy
+of the RTL that printed the commit and the CALIBRATION write
+(runs/review-cases), which gave the write 40 ns (two clk_fe cycles) before the commit and the mark sampled
+as 1 by the take in cycle C + 1.
+
+A write in cycles C − 3 to C misses the set but its mark is taken with it
+(ACAM Design Review, R16). On that RTL tb_calibration_commit fails with
+the faults of the finding: maps 1 to 3 are dropped for a history break at
+map 1, map 4 differs from the model from its first map word with header
+word 14 at 0 because its rings are weighted, and maps 5 to 7 are sent
+because the next apply carries no mark. The same case with the write moved
+to cycle C + 1 (``tb_event_shift = 36877 -2``) passes. The case must pass
+once the fix of R16 is in, because the fix leaves every write of cycles
+C − 3 to C out of the set with its mark, as the model does.
+
 5. Targets
 ==========
 
@@ -492,6 +557,8 @@ Target                  Runs
 ======================  =============================================================
 tb-short                the short cases, the drift case once per listed seed; fails
                         when ``rtl/top/acam_top.sv`` is absent or no seed is listed
+tb-review               the cases of review findings R12, R14 and R16 (Section 4.7)
+                        with their model check, outside CI
 tb-full                 ``tb_full``, and reports the simulated map period
 tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
 tb-model-check          the model alone against the expectations of the short cases
@@ -617,6 +684,24 @@ rtl/bf/carrier_rom.sv            0.0%    the table function, which runs only
                                          at elaboration
 rtl/generated/carrier_table.svh  50.0%   the sine lookup, which no unit calls
 ===============================  ======  =====================================
+
+The cases of review findings (Section 4.7) were run on the RTL of commit
+0e161af (runs/review-cases), two at a time on a shared machine. Their
+results are listed below.
+
+=====================  ======  =========  ======  ===================================
+Case                   Result  Simulated  Wall    Note
+=====================  ======  =========  ======  ===================================
+tb_schedule_bound      pass    30.4 ms    180 s   9 snapshots kept, MAP_DROPPED 0
+tb_reset_fe_load       pass    26.6 ms    164 s   maps 0 to 3 after the release 8 × 6,
+                                                  calibration on
+tb_calibration_commit  fail    41.8 ms    192 s   R16 open, 8 failures, passes with
+                                                  the write in cycle C + 1
+=====================  ======  =========  ======  ===================================
+
+The model check of these cases fails on an expectation of ten snapshots in
+tb_schedule_bound and on tb_reset_fe_load with its writes moved after the
+release.
 
 8. Gate-Level Smoke Test
 ========================
