@@ -430,8 +430,9 @@ int Bench::run()
         if (options_.copy_cycle >= 0 && step == 1) {
             // The moderate table follows on the bus from the given cycle of
             // the write sample and must reach the reads of the next one only.
-            // Its first words differ from the corner weights of the last
-            // reads, so a copy that takes their address changes a word.
+            // A copy word takes the read address, and with the corner table
+            // active the weights of microphone 0 and of the last read
+            // (microphone 63, band 1) differ, so a collision changes a word.
             sample(table, kCopyCycle);
             for (int k = 0; k < 6; ++k) sample(nullptr, 0);
             sample(&moderate, options_.copy_cycle);

@@ -15,6 +15,8 @@ time on a shared machine, so the wall times are those of a loaded host.
 | same case, write in C + 1 | R16 | 41.8 ms | 189 s | PASS |
 | tb_calibration_unit `--copy-cycle 327` | R15 | — | 1 s | FAIL as required |
 | tb_calibration_unit `--copy-cycle 328` | R15 | — | 1 s | PASS |
+| `make unit-fe` with both boundary runs | R15 | — | 238 s | PASS |
+| `make -j3 tb-short JOBS=3 TB_JOBS=3` | — | — | 854 s | PASS, 19 cases, 4 drift seeds, model check |
 
 The model check of the three cases passes, and it fails on two bad inputs:
 tb_schedule_bound expecting ten snapshots in header word 3, and
@@ -93,9 +95,16 @@ this bench counts one there, and with a copied table whose first words
 equal the weights of the last read (both unity) the collision changes no
 word. The bench therefore copies tables that differ there.
 
+The harness check of MAP_DROPPED fails on tb_reset_fe_load with
+`tb_expect_map_dropped = 0`, where the map in progress at the reset is
+dropped.
+
+```
+ERROR tb        26664.660 us  maps dropped: MAP_DROPPED 1, expected 0
+```
+
 ## Not run
 
-The harness check of MAP_DROPPED was not seen to fail on a bad input in
-these runs. No register file and scheduler test writes CALIBRATION in each
-cycle from C − 4 to C + 1, and no unit test checks the copy bus offset of
-L + 3 after a load.
+No register file and scheduler test writes CALIBRATION in each cycle from
+C − 4 to C + 1, and no unit test checks the copy bus offset of L + 3 after
+a load.
