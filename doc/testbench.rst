@@ -701,7 +701,9 @@ tb_calibration_commit  fail    41.8 ms    192 s   R16 open, 8 failures, passes w
 
 The model check of these cases fails on an expectation of ten snapshots in
 tb_schedule_bound and on tb_reset_fe_load with its writes moved after the
-release.
+release, and the MAP_DROPPED check fails on tb_reset_fe_load expecting no
+dropped map. With the harness of these cases ``tb-short`` passes all 19
+short cases and the 4 listed drift seeds (commit 95b3093).
 
 8. Gate-Level Smoke Test
 ========================
