@@ -17,6 +17,7 @@ time on a shared machine, so the wall times are those of a loaded host.
 | tb_calibration_unit `--copy-cycle 328` | R15 | — | 1 s | PASS |
 | `make unit-fe` with both boundary runs | R15 | — | 238 s | PASS |
 | `make -j3 tb-short JOBS=3 TB_JOBS=3` | — | — | 854 s | PASS, 19 cases, 4 drift seeds, model check |
+| `make -j3 tb-review TB_JOBS=3` | R12, R14, R16 | — | 193 s | model check 3 of 3 PASS; tb_schedule_bound PASS (131 s), tb_reset_fe_load PASS (107 s), tb_calibration_commit FAIL (192 s, 8 failures) |
 
 The model check of the three cases passes, and it fails on two bad inputs:
 tb_schedule_bound expecting ten snapshots in header word 3, and
