@@ -199,10 +199,10 @@ stand-in is a counter, the upgrade stand-in adds one initialised EBR).
 from two routed bitstreams. The shipping image is ``build/golden/shipping.bit``,
 which golden-rebuild writes when it is missing or older than the record,
 and its checksum is compared with the record again before the flash is
-built. The upgrade image is the bitstream that ``RELEASE_UPGRADE`` names
-(``make flash-release RELEASE_UPGRADE=build/pnr/seed4/acam_top.bit`` once
-the upgrade is routed on the main line), and the stand-in upgrade while it
-is empty. ``make flash-faults`` runs the decoder on faulty images. The
+built. The upgrade image is the bitstream that ``RELEASE_UPGRADE`` names,
+by default ``build/pnr/seed4/acam_top.bit`` that ``make pnr`` writes, and
+the target fails when that file is missing. An empty ``RELEASE_UPGRADE``
+builds the release flash with the stand-in upgrade. ``make flash-faults`` runs the decoder on faulty images. The
 outputs are listed below.
 
 =====================  ==========================================================

@@ -79,9 +79,10 @@ flash: flash-check flash-boot
 
 # Release flashes. The shipping image is the frozen one rebuilt from its
 # release commit and must carry the recorded checksum. The upgrade is the
-# stand-in until RELEASE_UPGRADE names the routed upgrade bitstream.
+# routed image of the committed seed, and an empty RELEASE_UPGRADE puts the
+# stand-in in its place.
 RELEASE_SHIPPING ?= $(GOLDEN_DIR)/shipping.bit
-RELEASE_UPGRADE  ?=
+RELEASE_UPGRADE  ?= $(BUILD)/pnr/seed$(SEED)/acam_top.bit
 
 flash-release: $(RELEASE_SHIPPING)
 	flow/golden.sh check $(GOLDEN_RECORD) $(RELEASE_SHIPPING)
