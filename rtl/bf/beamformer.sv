@@ -52,16 +52,27 @@ module beamformer
   logic        fe_reset;
   logic        request_sync;
 
+  // The crossings and the map store take a local copy of rst_bf, asserted
+  // with it and released one cycle later, so that the long rst_bf net ends
+  // at two flops instead of their reset inputs. Nothing reaches the store
+  // before fe_reset has fallen, which is at least three cycles after that.
+  (* keep *) logic [1:0] rst_local;
+
+  always_ff @(posedge clk_bf or posedge rst_bf) begin
+    if (rst_bf) rst_local <= '1;
+    else        rst_local <= '0;
+  end
+
   cdc_sync #(.WIDTH(16)) written_cross (
     .clk      (clk_bf),
-    .rst      (rst_bf),
+    .rst      (rst_local[0]),
     .async_in (written_gray),
     .sync_out (written_sync)
   );
 
   cdc_sync #(.RESET_VALUE(1'b1)) fe_reset_cross (
     .clk      (clk_bf),
-    .rst      (rst_bf),
+    .rst      (rst_local[0]),
     .async_in (rst_fe),
     .sync_out (fe_reset)
   );
@@ -754,7 +765,7 @@ module beamformer
 
   map_store store (
     .clk              (clk_bf),
-    .rst              (rst_bf),
+    .rst              (rst_local[1]),
     .context_load     (context_load),
     .context_first    (map_snapshot == '0),
     .context_buffer   (map_buffer),

@@ -24,12 +24,11 @@ module delay_generator #(
   // slot stream, one microphone per cycle
   input  logic               slot_valid,
   input  logic [2:0]         slot_phase,
-  input  logic [2:0]         step_phase,     // copy of slot_phase for the step tables
+  input  logic [3:0][3:0]    step_index,     // {slot_bank, slot_phase} once per table
   input  logic               slot_first_col,
   input  logic               slot_first_row,
   input  logic               slot_band,
   input  logic [7:0]         slot_index,
-  input  logic               slot_bank,
   input  logic [16:0]        band0_freq,
   input  logic [16:0]        band1_freq,
   input  logic [14:0]        focus_curvature,
@@ -113,22 +112,19 @@ module delay_generator #(
   // Stage 0, table read and step select
   // ==========================================================================
 
-  logic [3:0]         bank_index;
   logic signed [35:0] operand_base;
   logic signed [35:0] operand_step;
 
-  assign bank_index = {slot_bank, step_phase};
-
   always_comb begin
     if (slot_first_col && slot_first_row) begin
-      operand_base = start_delay[bank_index];
+      operand_base = start_delay[step_index[0]];
       operand_step = '0;
     end else if (slot_first_col) begin
       operand_base = delay_row[slot_phase];
-      operand_step = 36'(row_step[bank_index]);
+      operand_step = 36'(row_step[step_index[1]]);
     end else begin
       operand_base = delay_now[slot_phase];
-      operand_step = 36'(column_step[bank_index]);
+      operand_step = 36'(column_step[step_index[2]]);
     end
   end
 
@@ -149,7 +145,7 @@ module delay_generator #(
     s1_index     <= slot_index;
     s1_base      <= operand_base;
     s1_step      <= operand_step;
-    s1_offset    <= focus_offset[bank_index];
+    s1_offset    <= focus_offset[step_index[3]];
   end
 
   // ==========================================================================

@@ -94,12 +94,13 @@ module lane #(
 
   logic               slot_valid_r;
   logic [2:0]         slot_phase_r;
-  logic [2:0]         step_phase_r;
+  // One table index for each of the generator's four step tables, so that
+  // no index bit drives every table of the lane
+  logic [3:0][3:0]    step_index_r;
   logic               slot_first_col_r;
   logic               slot_first_row_r;
   logic               slot_band_r;
   logic [7:0]         slot_index_r;
-  logic               slot_bank_r;
 
   logic               setup_bank_r;
   logic signed [17:0] grid_u0_r, grid_du_r, grid_v0_r, grid_dv_r;
@@ -125,12 +126,11 @@ module lane #(
     geo_offset_r     <= geo_offset;
     slot_valid_r     <= slot_valid;
     slot_phase_r     <= slot_phase;
-    step_phase_r     <= slot_phase;
+    step_index_r     <= {4{slot_bank, slot_phase}};
     slot_first_col_r <= slot_first_col;
     slot_first_row_r <= slot_first_row;
     slot_band_r      <= slot_band;
     slot_index_r     <= slot_index;
-    slot_bank_r      <= slot_bank;
   end
 
   // ==========================================================================
@@ -160,12 +160,11 @@ module lane #(
     .grid_dv        (grid_dv_r),
     .slot_valid     (slot_valid_r),
     .slot_phase     (slot_phase_r),
-    .step_phase     (step_phase_r),
+    .step_index     (step_index_r),
     .slot_first_col (slot_first_col_r),
     .slot_first_row (slot_first_row_r),
     .slot_band      (slot_band_r),
     .slot_index     (slot_index_r),
-    .slot_bank      (slot_bank_r),
     .band0_freq     (band0_freq_r),
     .band1_freq     (band1_freq_r),
     .focus_curvature (focus_curvature_r),
