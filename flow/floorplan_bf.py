@@ -3,13 +3,21 @@
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place on the beamformer alone.
 #
-# Each lane (rings, generator and multipliers) is held in a strip of its own
-# that spans one MULT18X18D row and one EBR row. The map store is held below
-# the lanes, and the EBRs of each map bank, with the registers that drive
-# them, beside EBR sites of the bottom EBR row. The broadcast copy for lane
-# k is held in a box halfway between the middle of the die and the lane's
-# strip, so that neither of its two register hops spans the whole distance.
-# The schedule, the adder tree and the square multipliers stay free.
+# The lanes take three tiers of four, one tier per MULT18X18D row, with the
+# EBR row below it, and lane k sits in tier k / 4 and column k mod 4, so
+# that each tier is one group of the adder tree's second level. The map
+# store is held below the lowest tier, and the EBRs of each map bank, with
+# the registers that drive them, beside EBR sites of the bottom EBR row. The
+# broadcast copy for lane k is held in a box halfway between the middle of
+# the die and the lane's region, so that neither of its two register hops
+# spans the whole distance. The schedule, the adder tree and the square
+# multipliers stay free.
+#
+# A lane holds nine MULT18X18D, and two DSP rows have 104 sites for the 108
+# of twelve lanes, so every lane region must reach into a DSP row of its own
+# tier. The static placer's legaliser never gives up on a cell whose region
+# has no free site of its type, so every region is checked against its cells
+# below before placement starts.
 #
 # Yosys names some shared cells after one of their users, so a bank region
 # takes only the EBRs and the registers that drive them, and carry chains
@@ -22,14 +30,12 @@ import re
 # ============================================================================
 
 # LFE5U-85F rows: MULT18X18D at y = 10, 34, 58 and DP16KD at y = 22, 46, 70,
-# 82, each row 52 sites wide. Lanes 0 to 5 take the upper band left to
-# right and lanes 6 to 11 the lower band right to left, so that the
-# adder-tree pairs and the group of lanes 4 to 7 are neighbours.
-UPPER_ROWS   = (21, 38)
-LOWER_ROWS   = (54, 71)
-STRIPS       = [(2, 21), (22, 42), (43, 63), (64, 84), (85, 104), (105, 124)]
+# 82, each row 52 sites wide. The columns give each lane 12 to 14 MULT18X18D
+# and 12 to 14 DP16KD sites for its 9 and its 6 or 7.
+TIER_ROWS    = [(2, 24), (25, 47), (48, 70)]
+STRIPS       = [(2, 32), (33, 63), (64, 94), (95, 124)]
 
-# Map store below the lower band. Each bank has 12 to 14 EBR sites for its
+# Map store below the lowest tier. Each bank has 12 to 14 EBR sites for its
 # ten EBRs, and both bands of a buffer share a read address, so they are
 # neighbours.
 STORE_REGION = (2, 74, 124, 93)
@@ -41,6 +47,8 @@ CENTRE       = (63, 48)
 COPY_WIDTH   = 5
 COPY_HEIGHT  = 2
 
+CHECKED    = ("MULT18X18D", "DP16KD", "TRELLIS_COMB", "TRELLIS_FF")
+
 LANE_CELL  = re.compile(r"^(?:.*\.)?g_lane\[(\d+)\]\.lane_unit\.")
 COPY_CELL  = re.compile(r"^(?:.*\.)?g_lane\[(\d+)\]\.(?!lane_unit\.)")
 BANK_CELL  = re.compile(r"^(?:.*\.)?g_buffer\[(\d)\]\.g_band\[(\d)\]\.bank\.")
@@ -48,20 +56,15 @@ STORE_CELL = re.compile(r"^(?:.*\.)?store\.")
 
 
 def lane_region(lane):
-    if lane < 6:
-        x0, x1 = STRIPS[lane]
-        y0, y1 = UPPER_ROWS
-    else:
-        x0, x1 = STRIPS[11 - lane]
-        y0, y1 = LOWER_ROWS
+    x0, x1 = STRIPS[lane % 4]
+    y0, y1 = TIER_ROWS[lane // 4]
     return x0, y0, x1, y1
 
 
 def copy_region(lane):
     x0, y0, x1, y1 = lane_region(lane)
-    near_row = y1 if lane < 6 else y0
     x = ((x0 + x1) // 2 + CENTRE[0]) // 2
-    y = (near_row + CENTRE[1]) // 2
+    y = ((y0 + y1) // 2 + CENTRE[1]) // 2
     return x - COPY_WIDTH, y - COPY_HEIGHT, x + COPY_WIDTH, y + COPY_HEIGHT
 
 
@@ -86,40 +89,58 @@ def drives_bank_ebr(cell, bank):
 # Constraints
 # ============================================================================
 
+regions = {}
 for lane in range(12):
-    ctx.createRectangularRegion(f"lane{lane}", *lane_region(lane))
-    ctx.createRectangularRegion(f"copy{lane}", *copy_region(lane))
-ctx.createRectangularRegion("store", *STORE_REGION)
+    regions[f"lane{lane}"] = lane_region(lane)
+    regions[f"copy{lane}"] = copy_region(lane)
+regions["store"] = STORE_REGION
 for (buffer, band), (x0, x1) in BANK_COLUMNS.items():
-    ctx.createRectangularRegion(f"bank{buffer}{band}", x0, BANK_ROWS[0], x1, BANK_ROWS[1])
+    regions[f"bank{buffer}{band}"] = (x0, BANK_ROWS[0], x1, BANK_ROWS[1])
+for region, rectangle in regions.items():
+    ctx.createRectangularRegion(region, *rectangle)
 
-lane_cells = [0] * 12
-copy_cells = [0] * 12
-bank_cells = 0
-store_cells = 0
+demand = {region: dict.fromkeys(CHECKED, 0) for region in regions}
 for name, cell in ctx.cells:
     lane_match = LANE_CELL.match(name)
     copy_match = COPY_CELL.match(name)
     bank = bank_of(name)
     if lane_match:
-        lane = int(lane_match.group(1))
-        ctx.constrainCellToRegion(name, f"lane{lane}")
-        lane_cells[lane] += 1
+        region = f"lane{lane_match.group(1)}"
     elif copy_match:
-        lane = int(copy_match.group(1))
-        ctx.constrainCellToRegion(name, f"copy{lane}")
-        copy_cells[lane] += 1
+        region = f"copy{copy_match.group(1)}"
     elif bank is not None and (cell.type == "DP16KD" or drives_bank_ebr(cell, bank)):
-        ctx.constrainCellToRegion(name, f"bank{bank[0]}{bank[1]}")
-        bank_cells += 1
+        region = f"bank{bank[0]}{bank[1]}"
     elif "$CCU2_COMB" in name or cell.type == "MULT18X18D":
         continue
     elif STORE_CELL.match(name):
-        ctx.constrainCellToRegion(name, "store")
-        store_cells += 1
+        region = "store"
+    else:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    if cell.type in CHECKED:
+        demand[region][cell.type] += 1
 
-if min(lane_cells) == 0 or min(copy_cells) == 0 or bank_cells == 0 or store_cells == 0:
-    raise RuntimeError(f"floorplan_bf.py: regions left empty, lanes {lane_cells}, copies {copy_cells}, "
-                       f"banks {bank_cells}, store {store_cells}")
-print(f"floorplan_bf.py: lane cells {lane_cells}, copy cells {copy_cells}, "
-      f"map bank cells {bank_cells}, store cells {store_cells}")
+# ============================================================================
+# Sites against demand
+# ============================================================================
+
+sites = {region: dict.fromkeys(CHECKED, 0) for region in regions}
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    if bel_type not in CHECKED:
+        continue
+    location = ctx.getBelLocation(bel)
+    for region, (x0, y0, x1, y1) in regions.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            sites[region][bel_type] += 1
+
+print(f"{'region':8s}" + "".join(f" {cell_type:>14s}" for cell_type in CHECKED))
+short = []
+for region in regions:
+    print(f"{region:8s}" + "".join(f" {demand[region][t]:6d} / {sites[region][t]:5d}" for t in CHECKED))
+    short += [f"{region} {t} {demand[region][t]} > {sites[region][t]}"
+              for t in CHECKED if demand[region][t] > sites[region][t]]
+    if sum(demand[region].values()) == 0:
+        short.append(f"{region} empty")
+if short:
+    raise RuntimeError("floorplan_bf.py: " + ", ".join(short))

@@ -22,6 +22,7 @@ UNITS = {
     "lane":           {"clocks": {"clk": 166.7, "clk_fe": 66.7}},
     "delay_generator": {"clocks": {"clk": 166.7}},
     "focus_setup":    {"clocks": {"clk": 166.7}},
+    "map_store":      {"clocks": {"clk": 166.7}},
     "beamformer":     {"clocks": {"clk_bf": 166.7, "clk_fe": 66.7},
                        "pnr": ["--placer", "static", "--router", "router2", "--tmg-ripup"],
                        "pre_place": "flow/floorplan_bf.py", "seed": 2, "timeout": 1800},
