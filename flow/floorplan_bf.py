@@ -10,13 +10,16 @@
 # the registers that drive them, beside EBR sites of the bottom EBR row. The
 # broadcast copy for lane k is held in a box halfway between the middle of
 # the die and the lane's region, so that neither of its two register hops
-# spans the whole distance. The schedule, the adder tree and the square
-# multipliers stay free.
+# spans the whole distance. The schedule, the adder tree, the beam limit
+# and the square multipliers stay free. The limit logic carries the names
+# of the map store's square multipliers, which sit in a DSP row 16 rows
+# above the store, so the store's name pattern leaves it out.
 #
 # A lane holds nine MULT18X18D, and two DSP rows have 104 sites for the 108
 # of twelve lanes, so every lane region must reach into a DSP row of its own
-# tier. The static placer's legaliser never gives up on a cell whose region
-# has no free site of its type, so every region is checked against its cells
+# tier. The static placer's legaliser reports a cell whose region has no
+# free site of its type only when its own iteration limit runs out, after
+# about half an hour here, so every region is checked against its cells
 # below before placement starts.
 #
 # Yosys names some shared cells after one of their users, so a bank region
@@ -52,7 +55,7 @@ CHECKED    = ("MULT18X18D", "DP16KD", "TRELLIS_COMB", "TRELLIS_FF")
 LANE_CELL  = re.compile(r"^(?:.*\.)?g_lane\[(\d+)\]\.lane_unit\.")
 COPY_CELL  = re.compile(r"^(?:.*\.)?g_lane\[(\d+)\]\.(?!lane_unit\.)")
 BANK_CELL  = re.compile(r"^(?:.*\.)?g_buffer\[(\d)\]\.g_band\[(\d)\]\.bank\.")
-STORE_CELL = re.compile(r"^(?:.*\.)?store\.")
+STORE_CELL = re.compile(r"^(?:.*\.)?store\.(?!square_of_)")
 
 
 def lane_region(lane):
@@ -99,23 +102,66 @@ for (buffer, band), (x0, x1) in BANK_COLUMNS.items():
 for region, rectangle in regions.items():
     ctx.createRectangularRegion(region, *rectangle)
 
-demand = {region: dict.fromkeys(CHECKED, 0) for region in regions}
+region_of = {}
 for name, cell in ctx.cells:
     lane_match = LANE_CELL.match(name)
     copy_match = COPY_CELL.match(name)
     bank = bank_of(name)
     if lane_match:
-        region = f"lane{lane_match.group(1)}"
+        region_of[name] = f"lane{lane_match.group(1)}"
     elif copy_match:
-        region = f"copy{copy_match.group(1)}"
+        region_of[name] = f"copy{copy_match.group(1)}"
     elif bank is not None and (cell.type == "DP16KD" or drives_bank_ebr(cell, bank)):
-        region = f"bank{bank[0]}{bank[1]}"
+        region_of[name] = f"bank{bank[0]}{bank[1]}"
     elif "$CCU2_COMB" in name or cell.type == "MULT18X18D":
         continue
     elif STORE_CELL.match(name):
-        region = "store"
-    else:
-        continue
+        region_of[name] = "store"
+
+# ============================================================================
+# Map store registers under other names
+# ============================================================================
+
+# Yosys names some map store registers after a beamformer net that they
+# feed (a buffer state bit after free_pick), so the names leave them free,
+# and one was placed 17 columns from the bank request that it drives. A
+# free LUT or flip-flop whose constrained neighbours all lie in the map
+# store joins the store. Only nets of at most 16 users count, and clock and
+# reset pins do not.
+STORE_REGIONS = {"store"} | {f"bank{buffer}{band}" for buffer, band in BANK_COLUMNS}
+CONTROL_PINS  = {"CLK", "LSR", "WCK", "WRE"}
+
+
+def neighbours(cell):
+    for port, info in cell.ports:
+        net = info.net
+        if port in CONTROL_PINS or net is None:
+            continue
+        users = [net.driver.cell]
+        for user in net.users:
+            users.append(user.cell)
+        if len(users) > 17:
+            continue
+        for other in users:
+            if other is not None and other.name != cell.name:
+                yield other.name
+
+
+joined = 0
+for sweep in range(2):
+    known = dict(region_of)
+    for name, cell in ctx.cells:
+        if name in known or cell.type not in ("TRELLIS_COMB", "TRELLIS_FF") or "CCU2" in name:
+            continue
+        votes = {known[other] for other in neighbours(cell) if other in known}
+        if votes and votes <= STORE_REGIONS:
+            region_of[name] = "store"
+            joined += 1
+print(f"floorplan_bf.py: {joined} free cells joined the map store")
+
+demand = {region: dict.fromkeys(CHECKED, 0) for region in regions}
+for name, region in region_of.items():
+    cell = ctx.cells[name]
     ctx.constrainCellToRegion(name, region)
     if cell.type in CHECKED:
         demand[region][cell.type] += 1
