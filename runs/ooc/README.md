@@ -2,62 +2,161 @@
 
 ## Run
 
-`make ooc` (flow/ooc.py) was run on the RTL of commit f4e3a97. Each unit
-was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed
-with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`,
-with every clock of the unit constrained a third above its system clock
+`make ooc` (flow/ooc.py) was run on the RTL of commit 0e161af, release 2.0
+of the upgrade image. Each unit was synthesized alone with
+`synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, with
+every clock of the unit constrained a third above its system clock
 (66.7 MHz for clk_fe, 166.7 MHz for clk_bf, 133.3 MHz for clk_mem and
 83.3 MHz for clk_host). The whole beamformer uses the static placer,
 router2 with its timing-driven ripup (`--tmg-ripup`) and
-flow/floorplan_bf.py on seed 2, and the whole front end the static placer
-and router2 on seed 1; the other units use the default placer and router
-on seed 1. summary.txt beside this record holds the tool figures of that
-run. The beamformer was also run alone on seeds 1 and 3
-(`flow/ooc.py --seed N beamformer`).
+flow/floorplan_bf.py, and the whole front end the static placer and
+router2 on seed 1; the other units use the default placer and router on
+seed 1. The map store is timed alone for the first time. The beamformer
+was run on seeds 1, 2 and 3 (`flow/ooc.py --seed N beamformer`) with the
+floorplan of commit 53be99e, and summary.txt beside this record holds the
+tool figures of the run, with seed 2, the beamformer's own seed.
 
 ## Results
 
-Every unit meets its out-of-context target on its own seed. The whole
-beamformer routes at 167.6 MHz on seed 2 and 169.2 MHz on seed 3, and
-misses at 154.2 MHz on seed 1. The seed 1 limit runs from the rounded sum
-of the adder tree through the saturation compare of the beam value (a
-carry chain) and the limit into the A input of the power multiplier,
-1.87 ns of logic and 4.61 ns of routing:
+Every unit meets its out-of-context target alone, the new and changed units
+of release 2.0 included. The whole beamformer misses clk_bf on all three
+seeds, by 0.5% to 2.5%. The figures by commit are given below, in MHz.
+
+| Unit             | Clock    | Target MHz | b59fc8b      | 24f13e4      | f4e3a97                                   | 0e161af                                    |
+|------------------|----------|------------|--------------|--------------|-------------------------------------------|--------------------------------------------|
+| fe_unit          | clk_fe   | 66.7       | 137.8        | 151.7        | 151.7                                     | 151.7                                      |
+| calibration_unit | clk_fe   | 66.7       | not run      | not run      | not run                                   | 173.9                                      |
+| front_end        | clk_fe   | 66.7       | not run      | 120.9        | 120.9                                     | 120.9                                      |
+| map_scheduler    | clk_fe   | 66.7       | 142.1        | 124.8        | 124.8                                     | 122.1                                      |
+| capture_source   | clk_fe   | 66.7       | 190.4        | 180.2        | 180.2                                     | 180.2                                      |
+| reg_file         | clk_fe   | 66.7       | 219.6        | 213.5        | 213.5                                     | 108.3                                      |
+| spi_slave        | clk_fe   | 66.7       | 214.2        | 211.8        | 211.8                                     | 211.8                                      |
+| delay_generator  | clk_bf   | 166.7      | not run      | not run      | not run                                   | 252.6                                      |
+| focus_setup      | clk_bf   | 166.7      | not run      | not run      | not run                                   | 283.8                                      |
+| lane             | clk_bf   | 166.7      | 173.0        | 216.9        | 226.3                                     | 239.5                                      |
+| map_store        | clk_bf   | 166.7      | not run      | not run      | not run                                   | 208.2                                      |
+| beamformer       | clk_bf   | 166.7      | not routed   | 138.9 missed | 167.6 (seed 3 169.2, seed 1 154.2 missed) | 165.8 missed (seed 3 165.2, seed 1 162.5)  |
+| capture_writer   | clk_mem  | 133.3      | not run      | 201.8        | 201.8                                     | 201.8                                      |
+| map_writer       | clk_mem  | 133.3      | not run      | 191.1        | 191.1                                     | 191.1                                      |
+| frame_reader     | clk_mem  | 133.3      | not run      | 188.1        | 188.1                                     | 188.1                                      |
+| sdram_engine     | clk_mem  | 133.3      | not run      | 177.0        | 177.0                                     | 177.0                                      |
+| sdram_ctrl       | clk_mem  | 133.3      | 158.1        | 160.9        | 160.9                                     | 160.0                                      |
+| async_fifo       | both     | 133.3      | 172.5, 197.1 | 170.9, 197.1 | 170.9, 197.1                              | 256.2, 197.0                               |
+| video_port       | clk_host | 83.3       | 151.1        | 148.5        | 148.5                                     | 148.5                                      |
+
+The register file fell from 213.5 to 108.3 MHz with its calibration tables
+and copy, still 62% above its target. The lane (239.5 MHz, 9 MULT18X18D,
+1,889 flip-flops) and the beamformer's clk_fe side (233.9 MHz) meet with
+room.
+
+## Beamformer Floorplan
+
+With the floorplan of commit f4e3a97 the upgrade beamformer never left
+the static placer's first legalisation, that of its 228 DSP and EBR cells,
+on seed 2, and nextpnr stopped 28 minutes after the run began:
 
 ```
-clk-to-q  0.40  0.40 Source cut_i_TRELLIS_FF_Q_2.Q
-routing   1.44  3.72 Net store.square_of_q.a_LUT4_Z_D (74,64) -> (77,74)
-routing   2.02  6.44 Net beam_next_i[0] (77,74) -> multiplier
-setup     0.04  6.48 Sink store.square_of_i.multiplier.A0
+Info: Strict legalising 228 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
 ```
 
-| Unit           | Clock    | Target MHz | b59fc8b      | 24f13e4      | f4e3a97                        |
-|----------------|----------|------------|--------------|--------------|--------------------------------|
-| fe_unit        | clk_fe   | 66.7       | 137.8        | 151.7        | 151.7                          |
-| front_end      | clk_fe   | 66.7       | not run      | 120.9        | 120.9                          |
-| map_scheduler  | clk_fe   | 66.7       | 142.1        | 124.8        | 124.8                          |
-| capture_source | clk_fe   | 66.7       | 190.4        | 180.2        | 180.2                          |
-| reg_file       | clk_fe   | 66.7       | 219.6        | 213.5        | 213.5                          |
-| spi_slave      | clk_fe   | 66.7       | 214.2        | 211.8        | 211.8                          |
-| lane           | clk_bf   | 166.7      | 173.0        | 216.9        | 226.3                          |
-| beamformer     | clk_bf   | 166.7      | not routed   | 138.9 missed | 167.6 (seed 3 169.2, seed 1 154.2 missed) |
-| capture_writer | clk_mem  | 133.3      | not run      | 201.8        | 201.8                          |
-| map_writer     | clk_mem  | 133.3      | not run      | 191.1        | 191.1                          |
-| frame_reader   | clk_mem  | 133.3      | not run      | 188.1        | 188.1                          |
-| sdram_engine   | clk_mem  | 133.3      | not run      | 177.0        | 177.0                          |
-| sdram_ctrl     | clk_mem  | 133.3      | 158.1        | 160.9        | 160.9                          |
-| async_fifo     | both     | 133.3      | 172.5, 197.1 | 170.9, 197.1 | 170.9, 197.1                   |
-| video_port     | clk_host | 83.3       | 151.1        | 148.5        | 148.5                          |
+That floorplan held every lane, multipliers included, in a strip of two
+bands of six, on DSP rows 34 and 58 only. An upgrade lane has nine
+MULT18X18D, but the strips of lanes 0, 3, 4, 5, 6, 7, 8 and 11 hold eight
+multiplier sites, and the two rows hold 104 sites for the 108 multipliers
+of twelve lanes, so no layout on two rows can fit. The legaliser rips up
+one multiplier of the region for the ninth, then another for that one,
+until its own iteration limit runs out. With the same floorplan and only
+the lane multipliers left free, the 228 cells legalised at once, but the
+next legalisation, of 31,301 logic cells, had not ended after 13 minutes
+and was stopped. Every flip-flop of a logic tile must share one clock and
+one LSR net, and the lane's ten or eleven such sets (six of them single
+generator flip-flops with a reset of their own) need 240 to 243 of the
+strip's 320 to 336 tiles, too full for the greedy search. LUT use was
+near half and carry chains were at most 5 tiles long in strips 20 or 21
+tiles wide.
 
-Between 24f13e4 and f4e3a97 only the beamformer RTL changed (the lane,
-the map store and the drain), and the other units give the same figures.
-The beamformer rose from 138.9 MHz once the map banks registered their own
-read request and the drain went through a two-word buffer, and with the
-timing-driven ripup.
+The floorplan of commit 9156ce6 places the lanes in three tiers of four,
+one tier per DSP row with the EBR row below it (lane k in tier k / 4), so
+that each tier is one group of the adder tree's second level. Each lane
+now has 12 to 14 multiplier and 12 to 14 EBR sites and a third of its
+region's logic tiles, and the script fails before placement when a region
+has fewer sites of a type than cells. On the old geometry that check stops
+at once:
 
-## Not covered
+```
+RuntimeError: floorplan_bf.py: lane0 MULT18X18D 9 > 8, lane3 MULT18X18D 9 > 8, lane4 MULT18X18D 9 > 8, ...
+```
 
+The floorplan of commit 53be99e also moves 698 free cells into the map
+store, those whose constrained neighbours all lie there, because Yosys
+names some store registers after beamformer nets (a buffer state bit after
+free_pick was placed 17 columns from the bank request that it drives). It
+leaves the beam limit logic free, which carries the square multipliers'
+names but must sit beside them in DSP row 58, 16 rows above the store.
+The runs are compared below.
+
+| Floorplan                          | Seed | Result                                                   |
+|------------------------------------|------|----------------------------------------------------------|
+| f4e3a97, two bands of six          | 2    | DSP legalisation failed after 28 minutes                 |
+| same, lane multipliers left free   | 2    | logic legalisation not ended after 13 minutes, stopped   |
+| 9156ce6, three tiers of four       | 2    | routed in 11.5 minutes, clk_bf 163.9 MHz                 |
+| 9156ce6                            | 3    | router2 failing timing after 25 minutes, stopped         |
+| 53be99e, store cells by neighbour  | 1    | clk_bf 162.5 MHz                                         |
+| 53be99e                            | 2    | clk_bf 165.8 MHz                                         |
+| 53be99e                            | 3    | clk_bf 165.2 MHz                                         |
+
+## Beamformer Misses
+
+Every miss of commit 53be99e lies in the map store's drain, with 1.3 ns or
+less of logic and 4.7 to 5.5 ns of routing across the store, which spans
+the die under its 40 EBRs. The map store alone meets at 208.2 MHz. The
+critical paths are listed below.
+
+Seed 1, 162.5 MHz: the drain's fetch decision into a bank's read request.
+
+```
+clk-to-q  0.40  0.40 Source map_fifo_write_LUT4_C_Z_TRELLIS_FF_DI.Q
+routing   0.56  3.09 Net store.drain_fetch (66,79) -> (66,80)
+routing   1.79  5.06 Net store.g_buffer[1].g_band[1].bank.rd_en_LUT4_Z_D[3] (66,80) -> (51,83)
+routing   0.92  6.16 Net store.bank_rd_en[0] (51,83) -> (48,81)
+setup     0.00  6.16 Sink store.g_buffer[1].g_band[1].bank.read_select_TRELLIS_FF_Q_9.CE
+1.29 ns logic, 4.86 ns routing
+```
+
+Seed 2, 165.8 MHz: the last-column compare of the drain into its state.
+
+```
+clk-to-q  0.40  0.40 Source store.last_col_TRELLIS_FF_Q_4.Q
+routing   1.34  3.86 Net store.fetch_last_LUT4_Z_C[1] (63,76) -> (72,79)
+routing   1.69  5.73 Net store.drain_state_TRELLIS_FF_DI_Q_LUT4_A_Z_TRELLIS_FF_DI_Q_LUT4_C_Z[0] (72,79) -> (64,75)
+setup     0.00  6.03 Sink store.fetch_last_LUT4_Z_C_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q_1.DI
+1.29 ns logic, 4.74 ns routing
+```
+
+Seed 3, 165.2 MHz: a header copy strobe into the enable of a header word
+23 columns away.
+
+```
+clk-to-q  0.40  0.40 Source store.copy_take_TRELLIS_FF_Q.Q
+routing   4.14  6.05 Net map_fifo_write_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_C_Z (58,78) -> (35,79)
+setup     0.00  6.05 Sink store.header_queue[4]_TRELLIS_FF_Q_13.CE
+0.57 ns logic, 5.48 ns routing
+```
+
+The floorplan of commit 9156ce6 missed on seed 2 at 163.9 MHz on the
+bank request path of seed 1, from the free buffer state bit at (67,73).
+The paths differ from seed to seed, so a fix of one leaves the others, and
+the RTL was not changed. Copies of the drain state registers behind the
+fetch decision and of the header strobes, one per bank, would shorten all
+three without changing a cycle, and were not tried.
+
+## Not Covered
+
+The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3.
 The reads of the map scheduler's geometry port and the video port's
 blanking crossing show no register-to-register path in their second clock
-and are timed only in the whole device. The beamformer meets its target on
-two of three seeds, not on every seed.
+and are timed only in the whole device. The units other than the
+beamformer were run on seed 1 alone, and the whole front end on seed 1
+alone. Hold is not checked out of context.
