@@ -73,7 +73,8 @@ next legalisation, of 31,301 logic cells, had not ended after 13 minutes
 and was stopped. Every flip-flop of a logic tile must share one clock and
 one LSR net, and the lane's ten or eleven such sets (six of them single
 generator flip-flops with a reset of their own) need 240 to 243 of the
-strip's 320 to 336 tiles, too full for the greedy search. LUT use was
+strip's 320 to 336 tiles, a fill at which the greedy legaliser did not
+finish. LUT use was
 near half and carry chains were at most 5 tiles long in strips 20 or 21
 tiles wide.
 
@@ -106,6 +107,7 @@ The runs are compared below.
 | 53be99e, store cells by neighbour  | 1    | clk_bf 162.5 MHz                                         |
 | 53be99e                            | 2    | clk_bf 165.8 MHz                                         |
 | 53be99e                            | 3    | clk_bf 165.2 MHz                                         |
+| 53be99e, store in columns 30-96    | 1, 3 | clk_bf 163.9 and 165.3 MHz, not kept                     |
 
 ## Beamformer Misses
 
