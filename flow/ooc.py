@@ -73,15 +73,19 @@ def run_unit(build, top, unit, seed):
     command += unit.get("pnr", [])
     command += ["--report", str(report), "-l", str(folder / "nextpnr.log"), "-q"]
     report.unlink(missing_ok=True)
+    # The console keeps the floorplan's region table and any Python error
+    console = folder / "console.txt"
     # The timing-driven ripup of router2 keeps iterating while any path
     # fails, so a unit that sets a time limit is stopped there.
     try:
-        subprocess.run(command, capture_output=True, text=True, timeout=unit.get("timeout"))
+        with open(console, "w") as output:
+            subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, text=True,
+                           timeout=unit.get("timeout"))
     except subprocess.TimeoutExpired:
         return top, None, f"place and route stopped after {unit['timeout']} s, see {folder / 'nextpnr.log'}"
     # A missed clock makes nextpnr exit non-zero after writing its report
     if not report.exists():
-        return top, None, f"place and route failed, see {folder / 'nextpnr.log'}"
+        return top, None, f"place and route failed, see {folder / 'nextpnr.log'} and {console}"
 
     return top, json.loads(report.read_text()), None
 
