@@ -83,11 +83,13 @@ one tier per DSP row with the EBR row below it (lane k in tier k / 4), so
 that each tier is one group of the adder tree's second level. Each lane
 now has 12 to 14 multiplier and 12 to 14 EBR sites and a third of its
 region's logic tiles, and the script fails before placement when a region
-has fewer sites of a type than cells. On the old geometry that check stops
-at once:
+has fewer sites of a type than cells. With the old strip columns (2-21,
+22-42, 43-63 and 64-84) in the new tiers, flow/ooc.py stops before
+placement, and the console of the unit reads:
 
 ```
-RuntimeError: floorplan_bf.py: lane0 MULT18X18D 9 > 8, lane3 MULT18X18D 9 > 8, lane4 MULT18X18D 9 > 8, ...
+RuntimeError: floorplan_bf.py: lane0 MULT18X18D 9 > 8, lane3 MULT18X18D 9 > 8, lane4 MULT18X18D 9 > 8, lane7 MULT18X18D 9 > 8, lane8 MULT18X18D 9 > 8, lane11 MULT18X18D 9 > 8
+ERROR: Error occurred while executing Python script flow/floorplan_bf.py
 ```
 
 The floorplan of commit 53be99e also moves 698 free cells into the map
