@@ -161,6 +161,8 @@ three without changing a cycle, and were not tried.
 The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3.
 The reads of the map scheduler's geometry port and the video port's
 blanking crossing show no register-to-register path in their second clock
-and are timed only in the whole device. The units other than the
-beamformer were run on seed 1 alone, and the whole front end on seed 1
-alone. Hold is not checked out of context.
+and are timed only in the whole device. Every unit other than the
+beamformer, the whole front end included, was run on seed 1 alone. Hold is
+not checked out of context. The whole-device floorplan (flow/floorplan.py)
+binds each lane's multipliers itself, outside the lane's region where the
+region has too few sites, and was neither changed nor recorded here.
