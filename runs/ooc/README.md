@@ -156,6 +156,33 @@ the RTL was not changed. Copies of the drain state registers behind the
 fetch decision and of the header strobes, one per bank, would shorten all
 three without changing a cycle, and were not tried.
 
+## Release 2.0 RTL
+
+Commit 800b30d gives each of the generator's four step tables its own copy
+of the table index and resets the map store and the beamformer crossings
+from a local copy of rst_bf. `flow/ooc.py lane delay_generator beamformer`
+on that RTL, the beamformer on its seed 2:
+
+| Unit            | Clock  | Target MHz | 0e161af      | 800b30d      |
+|-----------------|--------|------------|--------------|--------------|
+| delay_generator | clk_bf | 166.7      | 252.6        | 250.5        |
+| lane            | clk_bf | 166.7      | 239.5        | 239.1        |
+| lane            | clk_fe | 66.7       | 249.6        | 292.4        |
+| beamformer      | clk_bf | 166.7      | 165.8 missed | 165.3 missed |
+| beamformer      | clk_fe | 66.7       | 233.9        | 201.6        |
+
+The beamformer's miss is again in the map store's drain, from the result
+column register through the last-column compare into the enables of the
+result row and band registers:
+
+```
+clk-to-q  0.40  0.40 Source store.result_col_TRELLIS_FF_Q.Q
+routing   1.40  1.80 Net store.result_col[0] (55,78) -> (54,78)
+routing   1.65  4.90 Net store.last_result_col_LUT4_C_Z_LUT4_D_Z[1] (54,78) -> (73,75)
+setup     0.00  6.05 Sink store.result_band_TRELLIS_FF_Q.CE
+1.29 ns logic, 4.75 ns routing
+```
+
 ## Not Covered
 
 The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3.
