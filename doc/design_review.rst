@@ -85,8 +85,8 @@ state in the latest run is given in Section 2.
      - make flash and make flash-faults: factory and upgraded flash built
        with ecpmulti, layout decoded, a corrupted primary shown to select
        the golden image by the documented boot rule (ACAM Configuration
-       Flash, Section 6). Run on stand-in images; the upgrade image is not
-       built yet.
+       Flash, Section 6), in CI on stand-in images; make flash-release
+       with the frozen shipping image and the routed upgrade image.
    * - R7
      - A band change reaches the mixers at once but the generators only at
        the next map, so half a map is steered for the wrong carrier.
@@ -390,8 +390,12 @@ only where its named test or run was made in full and passed.
        against the model
      - covered
    * - R6
-     - make flash and make flash-faults on stand-in images
-     - partly
+     - make flash and make flash-faults on stand-in images in CI; make
+       flash-release at commit 800b30d with the frozen shipping image and
+       the seed 4 upgrade image: power-up and refresh load the upgrade,
+       the corrupted, erased and interrupted installs load the golden
+       image
+     - covered
    * - R7
      - test_r7_band_change; tb_band against the model
      - covered
@@ -495,5 +499,4 @@ only where its named test or run was made in full and passed.
        with header word 14 at 0, maps 5 to 7 sent against the model).
      - covered
 
-R6 is partly covered because the images are stand-ins until the upgrade is
-built. R15 lacks a check of weight i on the copy bus in cycle L + 3 + i.
+R15 lacks a check of weight i on the copy bus in cycle L + 3 + i.

@@ -336,13 +336,17 @@ The frozen shipping image was rebuilt by flow/golden.sh from a fresh clone
 of the repository at commit 33b1cde, with that commit's own ``make synth
 pnr`` in an emptied environment (runs/golden-1.0.1). The build took
 4,432 s beside other place-and-route jobs, and its bitstream has the
-recorded sha256. ``make flash-release`` built the release flash from that
-bitstream with the stand-in upgrade image, because the upgrade image is not
-closed yet. Its factory primary leaves 914,093 bytes (29.1%) of the primary
-region free, the golden copy starts at 0x300000, both carry BOOTADDR 0,
-13,294 frames and 131 EBR and match the routed bitstream, and the check and
-every boot and refresh decode pass, the interrupted install and the erased
-primary included. With the shipping stand-in given as ``RELEASE_SHIPPING``
+recorded sha256. At commit 800b30d ``make flash-release`` built both
+release flashes from that bitstream and the seed 4 upgrade image of
+runs/release-2.0. The factory primary leaves 914,093 bytes (29.1%) of the
+primary region free, and the upgrade image, which holds 133 EBR, ends at
+0x221f6f and leaves 909,457 bytes (28.9%) free, so the install payload of
+3,145,728 bytes is the whole primary region with that margin behind the
+image. The golden copy starts at 0x300000, every image carries BOOTADDR 0
+and 13,294 frames and matches its routed bitstream, and the check and
+every boot and refresh decode pass. Power-up and a refresh of the upgraded
+flash load the upgrade image, and the corrupted, erased and interrupted
+installs load the golden image. With the shipping stand-in given as ``RELEASE_SHIPPING``
 the checksum check fails.
 
 The decoder parser was checked against ecppack output. It reads plain and

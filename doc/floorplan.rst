@@ -138,3 +138,13 @@ hold with at most 7 buffers (runs/pnr-hold-cppr), seed 1 included. Their
 few misses cross column 67 to 68, the line between the left and right
 quadrants, which runs through the regions of lanes 1, 5 and 9 and of the
 map store.
+
+The upgrade image uses the same floorplan. Each of its lanes holds nine
+multipliers, more than the DSP row share of most lane rectangles, so the
+multipliers that do not fit take the nearest free sites of the row outside
+the rectangle and carry no region. With the netlist of commit 800b30d all
+four seeds meet every clock and hold, with clk_bf at 129.12, 129.40,
+127.08 and 128.06 MHz on seeds 4, 1, 2 and 3 (runs/release-2.0). The
+netlist of commit c6c2952 held the static placer in its strict
+legalisation for over 40 minutes on every seed, and the cause was not
+found (runs/pnr-upgrade).

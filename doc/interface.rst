@@ -527,7 +527,8 @@ Word  Content
 11    map period P
 12    saturation count of the map
 13    map word exponent s + 4
-14    0
+14    0 in the shipping image; in the upgrade image FOCUS_CURVATURE in
+      bits 14:0 and the calibration bit of the map in bit 16
 15    0
 ====  =================================================================
 

@@ -428,7 +428,8 @@ Word  Content
 11    map period P
 12    saturation count of the map (beam and accumulator)
 13    map word exponent s + 4
-14    0
+14    0 in the shipping image; in the upgrade image FOCUS_CURVATURE h in bits
+      14:0 and the calibration bit of the set in bit 16 (Section 16.1)
 15    0
 ====  =======================================================================
 
