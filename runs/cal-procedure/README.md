@@ -54,3 +54,17 @@ tolerance check works.
 Not run: the imaging case on the RTL, which needs the upgrade register file
 and front end, and the procedure with a faulty microphone. The noise margin
 of step 3 of the procedure (40 dB) is set by the stimulus and not measured.
+
+## 4. Upgrade image
+
+`make tb-cal-procedure` ran the whole procedure on the upgrade RTL at
+commits 0e161af and 800b30d: the reference capture on the RTL, the
+weights computed from the frames received at the video port, those
+weights compared with the model's, and `tb_cal_image` on the RTL with the
+tables loaded by one SPI burst. Both runs passed.
+
+```
+weights equal, 256 words
+PASS tb_cal_capture
+PASS tb_cal_image
+```

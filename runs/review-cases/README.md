@@ -104,8 +104,23 @@ dropped.
 ERROR tb        26664.660 us  maps dropped: MAP_DROPPED 1, expected 0
 ```
 
+## After the R16 fix
+
+`make -j4 tb-review TB_JOBS=3` on commit 800b30d, which carries the R16
+fix (the CALIBRATION mark delayed to one cycle after its value reaches the
+set, and the copy enabled by the set taken), passed every case. The write
+cycle of the R16 case was not measured again, because the fix does not
+change when the register file takes an SPI write.
+
+```
+PASS model tb_calibration_commit (valid maps, header word 14, peak; fe saturations 0, bf saturations 0)
+PASS tb_schedule_bound
+PASS tb_reset_fe_load
+PASS tb_calibration_commit
+```
+
 ## Not run
 
-No register file and scheduler test writes CALIBRATION in each cycle from
-C − 4 to C + 1, and no unit test checks the copy bus offset of L + 3 after
-a load.
+No unit test checks the copy bus offset of L + 3 after a load. The
+register file and scheduler test that writes CALIBRATION in each cycle
+from C − 5 to C + 1 (tb_calibration_take) came with the R16 fix.

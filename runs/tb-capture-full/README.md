@@ -38,6 +38,24 @@ RESULT SDRAM commands ACTIVE 402340 READ 2223024 WRITE 2223048 REFRESH 345210, C
 PASS tb_capture_full (0 failures)
 ```
 
+## Upgrade image
+
+The same case was run on the upgrade image at commit 0e161af, whose SDRAM
+arbiter serves the frame reader ahead of the map writer, with focus and
+calibration off as the case leaves them. It simulated 2.653 s in 11,871 s
+beside other jobs (0.22 ms per second) and passed with no failure. Every
+rate of the table above is the same to the digits shown, except the
+average over the run, 26.814 MB/s.
+
+```
+RESULT capture records written 258048 in 1981.802 ms, CAPTURE_VALID 258048
+RESULT maps checked 66, capture records checked 258045, register reads checked 5
+RESULT SDRAM commands ACTIVE 389764 READ 2223024 WRITE 2223048 REFRESH 345424, CAS latency 2, burst 8
+PASS tb_capture_full (0 failures)
+```
+
+@@CAP800@@
+
 ## Not covered
 
 The last three records of the window are not offloaded by this case,

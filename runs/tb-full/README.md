@@ -26,6 +26,13 @@ the video port 39.9974 ms apart, the nominal period of 651 samples at
 16,276.04 Hz, so the beamformer keeps the stated rate of two band maps 25
 times a second. A map frame holds the port for 656.4 µs.
 
+## Upgrade image
+
+The same case passed on the upgrade image at commits c6c2952, 0e161af and
+800b30d, with focus and calibration off as the case leaves them, every
+word of the three map records equal to the model and the map period at
+39.9974 ms.
+
 ## Not covered
 
 The run used one source, one seed and aligned clocks. The drifting-clock
