@@ -54,7 +54,9 @@ RESULT SDRAM commands ACTIVE 389764 READ 2223024 WRITE 2223048 REFRESH 345424, C
 PASS tb_capture_full (0 failures)
 ```
 
-@@CAP800@@
+At commit 800b30d, which adds the R16 fix and the two clk_bf changes to
+the RTL, the case simulated 2.653 s in 12,062 s and passed again with the
+same rates, records and SDRAM command counts.
 
 ## Not covered
 
