@@ -92,7 +92,7 @@ checkout has not yet passed (known issues 3 and 6).
 | Acceptance (a), far field, focus off           | met       | 200 of 200 on both images, result files equal                                                           | 61911ad |
 | Acceptance (b), 0.350 m and 1.000 m, focused   | met       | 200 of 200 focused, 190 of 200 with focus off (runs/acceptance-upgrade)                                 | 61911ad |
 | Acceptance (c), mismatched array, calibrated   | met       | 200 of 200 (193 on the true pixel), 200 of 200 uncalibrated (158 on the true pixel)                     | 61911ad |
-| Top-level short cases against the model        | met       | 19 of 19 and 4 drift seeds pass, in the clean-checkout CI run                                           | 0e161af |
+| Top-level short cases against the model        | met       | 19 of 19 and 4 drift seeds pass, in the clean-checkout CI run                                           | d43a0a5 |
 | Review cases at the schedule bound, in a front-end reset, CALIBRATION at a commit | met | make tb-review: 3 of 3 equal to the model (runs/review-cases)                    | 800b30d |
 | Calibration procedure end to end               | met       | capture read from the RTL at the video port gives the model's 256 weights; tb_cal_image equal to model  | 800b30d |
 | Full-size map in simulation                    | met       | equal to the model                                                                                      | 800b30d |
