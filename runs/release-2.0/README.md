@@ -88,6 +88,8 @@ interrupted installs load the golden image.
 
 The clk_bf margin of 1.7% to 3.5% lies within the spread of the passes,
 in which clk_bf moved by up to 6.5 MHz on one seed. The skew shares by
-tree level are assumed. This image was built once on one machine, and its
-rebuild from a clean checkout was not run. The gate-level test simulates
-the netlist without the spares and buffers of this routed image.
+tree level are assumed. The rebuild of seed 4 from a clean checkout of
+commit d43a0a5 gave the same bitstream on the same machine
+(runs/full-2.0), and no second machine was used. The gate-level test
+simulates the netlist without the spares and buffers of this routed
+image.
