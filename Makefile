@@ -100,8 +100,10 @@ pack: $(BUILD)/synth/$(TOP).json
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh $< $(LPF) $(SEED) $(BUILD)/pnr/seed$(SEED) $(PYTHON)
 
+# Fails when any seed fails, after all four have ended
 seeds: $(BUILD)/synth/$(TOP).json
-	for seed in 1 2 3 4; do flow/pnr.sh $< $(LPF) $$seed $(BUILD)/pnr/seed$$seed $(PYTHON) & done; wait
+	pids=""; for seed in 1 2 3 4; do flow/pnr.sh $< $(LPF) $$seed $(BUILD)/pnr/seed$$seed $(PYTHON) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(JOBS)

@@ -126,61 +126,62 @@ module map_store
   logic        result_band;
   logic [12:0] result_addr;
 
-  // The context and the counters are formed as next values, and whether
-  // the next column and row are the last is registered from them, so that
-  // no compare lies between the counters and their enables.
-  logic        first_snapshot_next;
-  logic        acc_buffer_next;
-  logic [6:0]  last_result_col_next;
-  logic [5:0]  last_result_row_next;
-  logic [6:0]  result_col_next;
-  logic [5:0]  result_row_next;
+  // Whether the present column and row are the last is registered beside
+  // the counters, from the count before the last and from whether a map has
+  // one column or row, so that no compare lies between the counters and
+  // their enables.
+  logic [6:0]  last_result_col_less;
+  logic [5:0]  last_result_row_less;
+  logic        one_result_col;
+  logic        one_result_row;
   logic        result_col_last;
   logic        result_row_last;
+  logic        first_snapshot_next;
+  logic        acc_buffer_next;
 
-  always_comb begin
-    first_snapshot_next  = context_load ? context_first        : first_snapshot;
-    acc_buffer_next      = context_load ? context_buffer       : acc_buffer;
-    last_result_col_next = context_load ? context_cols - 7'd1  : last_result_col;
-    last_result_row_next = context_load ? context_rows - 6'd1  : last_result_row;
-    result_col_next      = result_col;
-    result_row_next      = result_row;
+  assign first_snapshot_next = context_load ? context_first  : first_snapshot;
+  assign acc_buffer_next     = context_load ? context_buffer : acc_buffer;
+
+  always_ff @(posedge clk) begin
+    first_snapshot <= first_snapshot_next;
+    acc_buffer     <= acc_buffer_next;
     if (context_load) begin
-      result_col_next = '0;
-      result_row_next = '0;
-    end else if (beam_valid) begin
-      if (result_col_last) begin
-        result_col_next = '0;
-        result_row_next = result_row_last ? 6'd0 : result_row + 6'd1;
-      end else begin
-        result_col_next = result_col + 7'd1;
-      end
+      last_result_col      <= context_cols - 7'd1;
+      last_result_row      <= context_rows - 6'd1;
+      last_result_col_less <= context_cols - 7'd2;
+      last_result_row_less <= context_rows - 6'd2;
+      one_result_col       <= context_cols == 7'd1;
+      one_result_row       <= context_rows == 6'd1;
+      shift                <= context_shift;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_snapshot  <= first_snapshot_next;
-    acc_buffer      <= acc_buffer_next;
-    last_result_col <= last_result_col_next;
-    last_result_row <= last_result_row_next;
-    result_col      <= result_col_next;
-    result_row      <= result_row_next;
-    result_col_last <= result_col_next == last_result_col_next;
-    result_row_last <= result_row_next == last_result_row_next;
-    if (context_load)
-      shift <= context_shift;
-  end
-
-  always_ff @(posedge clk) begin
     if (context_load) begin
-      result_band <= 1'b0;
-      result_addr <= '0;
+      result_col      <= '0;
+      result_row      <= '0;
+      result_band     <= 1'b0;
+      result_addr     <= '0;
+      result_col_last <= context_cols == 7'd1;
+      result_row_last <= context_rows == 6'd1;
     end else if (beam_valid) begin
-      if (result_col_last && result_row_last) begin
-        result_band <= 1'b1;
-        result_addr <= '0;
+      if (result_col_last) begin
+        result_col      <= '0;
+        result_col_last <= one_result_col;
+        if (result_row_last) begin
+          result_row      <= '0;
+          result_row_last <= one_result_row;
+          result_band     <= 1'b1;
+          result_addr     <= '0;
+        end else begin
+          result_row      <= result_row + 6'd1;
+          result_row_last <= result_row == last_result_row_less;
+          result_addr     <= result_addr + 13'd1;
+        end
       end else begin
-        result_addr <= result_addr + 13'd1;
+        result_col      <= result_col + 7'd1;
+        result_col_last <= result_col == last_result_col_less;
+        result_addr     <= result_addr + 13'd1;
       end
     end
   end
@@ -500,6 +501,11 @@ module map_store
   // are registered from the next drain state, so that they leave registers.
   logic         col_last;
   logic         row_last;
+  logic         header_last;
+  logic [6:0]   last_col_less;
+  logic [5:0]   last_row_less;
+  logic         one_col;
+  logic         one_row;
 
   assign drain_pick   = buffer_state[0] != BUFFER_FULL;
   assign drain_finish = drain_state == DRAIN_FINISH && !out_valid && !spare_valid;
@@ -529,8 +535,9 @@ module map_store
   logic [2:0]   arrive_count_next;
   logic         pixel_full_next;
   logic         pixel_last_next;
-  logic [6:0]   last_col_next;
-  logic [5:0]   last_row_next;
+  logic         col_last_next;
+  logic         row_last_next;
+  logic         header_last_next;
   logic         emit_ready_next;
   logic         emit_pixel_next;
   logic         move_next;
@@ -621,7 +628,7 @@ module map_store
       DRAIN_HEADER: begin
         if (emit_header) begin
           header_word_next = header_word + 4'd1;
-          if (header_word == 4'd15)
+          if (header_last)
             drain_state_next = DRAIN_PIXELS;
         end
       end
@@ -639,9 +646,28 @@ module map_store
       default: drain_state_next = DRAIN_IDLE;
     endcase
 
-    // The last column and row are taken with the first header word
-    last_col_next = copy_take[0] ? set.cols - 7'd1 : last_col;
-    last_row_next = copy_take[0] ? set.rows - 6'd1 : last_row;
+    // The last column and row are taken with the first header word, while
+    // the drain still points at the first pixel. Whether the next column
+    // and row are the last is formed from the count before the last.
+    col_last_next = col_last;
+    row_last_next = row_last;
+    if (copy_take[0]) begin
+      col_last_next = set.cols == 7'd1;
+      row_last_next = set.rows == 6'd1;
+    end else if (drain_state == DRAIN_IDLE) begin
+      col_last_next = one_col;
+      row_last_next = one_row;
+    end else if (drain_fetch) begin
+      if (col_last) begin
+        col_last_next = one_col;
+        row_last_next = row_last ? one_row : drain_row == last_row_less;
+      end else begin
+        col_last_next = drain_col == last_col_less;
+      end
+    end
+    header_last_next = drain_state == DRAIN_IDLE ? 1'b0
+                     : emit_header               ? header_word == 4'd14
+                     :                             header_last;
 
     // The fetch of the next cycle, as drain_fetch forms it from the state
     emit_ready_next  = !spare_valid_next;
@@ -656,10 +682,16 @@ module map_store
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    last_col <= last_col_next;
-    last_row <= last_row_next;
-    col_last <= drain_col_next == last_col_next;
-    row_last <= drain_row_next == last_row_next;
+    if (copy_take[0]) begin
+      last_col      <= set.cols - 7'd1;
+      last_row      <= set.rows - 6'd1;
+      last_col_less <= set.cols - 7'd2;
+      last_row_less <= set.rows - 6'd2;
+      one_col       <= set.cols == 7'd1;
+      one_row       <= set.rows == 6'd1;
+    end
+    col_last <= col_last_next;
+    row_last <= row_last_next;
   end
 
   (* keep *)
@@ -683,6 +715,7 @@ module map_store
       spare_valid  <= 1'b0;
       spare_data   <= '0;
       header_word  <= '0;
+      header_last  <= 1'b0;
       drain_band   <= 1'b0;
       drain_col    <= '0;
       drain_row    <= '0;
@@ -701,6 +734,7 @@ module map_store
       out_valid    <= out_valid_next;
       spare_valid  <= spare_valid_next;
       header_word  <= header_word_next;
+      header_last  <= header_last_next;
       drain_band   <= drain_band_next;
       drain_col    <= drain_col_next;
       drain_row    <= drain_row_next;
@@ -733,7 +767,16 @@ module map_store
   // Every registered request, strobe and flag above equals, from the second
   // cycle after a reset, the decode of the present state that it replaces.
 `ifndef SYNTHESIS
+  // The flags of the drain hold from its first header word, and those of
+  // the result counters from the first context.
   logic settled;
+  logic context_seen;
+
+  initial context_seen = 1'b0;
+
+  always @(posedge clk)
+    if (context_load)
+      context_seen <= 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) settled <= 1'b0;
@@ -746,9 +789,13 @@ module map_store
         $error("map_store: registered drain fetch out of step with the drain state");
       if (header_shift != {16{emit_header}})
         $error("map_store: registered header shift out of step with the header emit");
-      if (col_last != (drain_col == last_col) || row_last != (drain_row == last_row))
+      if (header_last != (header_word == 4'd15))
+        $error("map_store: registered last header word out of step with the header count");
+      if ((drain_state == DRAIN_HEADER || drain_state == DRAIN_PIXELS || drain_state == DRAIN_FINISH)
+          && (col_last != (drain_col == last_col) || row_last != (drain_row == last_row)))
         $error("map_store: registered last column or row out of step with the drain counters");
-      if (result_col_last != (result_col == last_result_col) || result_row_last != (result_row == last_result_row))
+      if (context_seen
+          && (result_col_last != (result_col == last_result_col) || result_row_last != (result_row == last_result_row)))
         $error("map_store: registered last column or row out of step with the result counters");
       for (int b = 0; b < 2; b++)
         for (int n = 0; n < 2; n++)
