@@ -147,4 +147,8 @@ four seeds meet every clock and hold, with clk_bf at 129.12, 129.40,
 127.08 and 128.06 MHz on seeds 4, 1, 2 and 3 (runs/release-2.0). The
 netlist of commit c6c2952 held the static placer in its strict
 legalisation for over 40 minutes on every seed, and the cause was not
-found (runs/pnr-upgrade).
+found (runs/pnr-upgrade). A map store that registered its bank requests
+from next-state values (commit 0164a44) met every check on seeds 2 and 3,
+but on seed 4 it brought the map FIFO's ready, 30 rows above the store,
+in front of five LUTs and missed clk_bf, and seed 1 stalled in the same
+legalisation, so it was not adopted (runs/pnr-store-0164a44).

@@ -183,9 +183,69 @@ setup     0.00  6.05 Sink store.result_band_TRELLIS_FF_Q.CE
 1.29 ns logic, 4.75 ns routing
 ```
 
+## Map Store Requests From Registers
+
+Commits b054600 and 0164a44 form the map store's bank requests, drain
+fetch, header queue shift, last-column, last-row and last-header-word
+flags from next-state values and register them, one request register per
+bank and one shift strobe per header word, so that each bank's request
+reaches its own request register as a route alone and no compare lies
+before a counter's enable. Every cycle of the store was as before: a
+simulation check in the store compared each registered copy with the
+decode of the present state that it replaced, unit-bf and tb-short
+passed on 0164a44, and a planted fault that dropped the move term from the
+next fetch stopped the windowed beamformer case on that check in the CI
+run of commit 378a3b3. `flow/ooc.py --seed N beamformer` was
+run on seeds 1, 2 and 3 of each commit.
+
+| Commit  | Seed | clk_bf MHz                                   | Limit                                            |
+|---------|------|----------------------------------------------|--------------------------------------------------|
+| b054600 | 1    | 168.4 met                                    | drain state through the next fetch into a bank request register, 5 LUTs |
+| b054600 | 2    | 164.3 missed                                 | result row, its increment and the compare with the last row |
+| b054600 | 3    | stopped by hand while routing, 152.3 at that time | not read                                    |
+| 0164a44 | 1    | no figure: router2 still failing 35 endpoints at iteration 986 when the 1800 s limit stopped it | not reported |
+| 0164a44 | 2    | no figure: 7 endpoints failing at iteration 1050 at the limit | not reported                     |
+| 0164a44 | 3    | 166.4 missed                                 | the beamformer's snapshot and setup decision, 5 LUTs, 1.48 ns logic and 4.53 ns routing |
+
+Commit 0164a44 replaced the compare of b054600's seed 2 limit with flags
+formed from the count before the last. On its seed 3 the map store is no
+longer the limit; the path runs from the setup state through the release,
+snapshot and setup decisions into the enable of a setup register, inside
+a few tiles at (55 to 60, 69 to 75):
+
+```
+clk-to-q  0.40  0.40 Source imaging_enable_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_CE.Q (60,69)
+routing   0.81  2.08 Net ahead_released_LUT4_B_D[2] (60,69) -> (55,71)
+routing   0.56  3.60 Net context_load_TRELLIS_FF_Q_DI[2] (55,71) -> (57,72)
+routing   0.78  4.57 Net geo_addr_..._LUT4_Z_1_D_LUT4_D_Z (57,72) -> (59,75)
+routing   0.79  5.54 Net imaging_enable_LUT4_C_Z[2] (59,75) -> (60,69)
+setup     0.00  6.01 Sink imaging_enable_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_CE_1.CE
+1.48 ns logic, 4.53 ns routing
+```
+
+Seeds 1 and 2 of 0164a44 were also placed and routed without the
+timing-driven ripup, as a diagnosis outside the unit's flow, to read their
+limits: 152.7 and 151.9 MHz, on a drain state register into a bank address
+register 5.25 ns of routing away (seed 1) and on a bank's EBR output
+through the OR of its ten EBRs into its word register (seed 2). Without
+the ripup every earlier commit also routed well below its target, so these
+figures say where the router starts, not where it ends.
+
+This is the fourth attempt at the beamformer's out-of-context target,
+after the three floorplans above, and it misses too. Its best figure is
+168.4 MHz on seed 1 of b054600; on 0164a44 it is 166.4 MHz on seed 3,
+0.2% short, and the other two seeds did not end within the limit. In the
+whole device the registered fetch drew the map FIFO's ready into a path of
+five LUTs, and seed 4 missed clk_bf in its second pass and did not route
+in its third (runs/pnr-store-0164a44), so the map store went back to the
+RTL of commit 800b30d, and the release keeps its figure of 165.3 MHz on
+seed 2.
+
 ## Not Covered
 
-The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3.
+The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3
+of every commit recorded here but seed 1 of b054600, whose RTL is not the
+release's.
 The reads of the map scheduler's geometry port and the video port's
 blanking crossing show no register-to-register path in their second clock
 and are timed only in the whole device. Every unit other than the
