@@ -83,8 +83,9 @@ model, and the acceptance runs meet their bar. The image of commit 800b30d
 meets every clock and hold on seeds 4, 1, 2 and 3 with the floorplan and
 flow of the shipping image, and its seed 4 bitstream is the primary image
 of the upgraded flash (runs/release-2.0). Out of context the whole
-beamformer misses its clk_bf target by 0.8%, and make full from a clean
-checkout has not yet passed (known issues 3 and 6).
+beamformer misses its clk_bf target by 0.8% (known issue 3). make full
+passed from a clean checkout of commit 9410c3c, whose RTL is that of
+800b30d (runs/full-2.0).
 
 | Item                                           | State     | Figure                                                                                                  | Commit  |
 |------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
@@ -111,8 +112,8 @@ checkout has not yet passed (known issues 3 and 6).
 | Hold spares and buffers, seed 4                | met       | 72 spares, 8 buffers, worst slack 0.016 ns                                                              | 800b30d |
 | Seed 4 rebuilt from a clean checkout           | met       | netlist, every pass and the bitstream (sha256 4b006b32…b7be) byte-equal, same machine (runs/full-2.0)   | d43a0a5 |
 | Upgraded flash with the closed upgrade image   | met       | make flash-release: upgrade image primary, 909,457 bytes (28.9%) of the primary region free, boot decodes pass | 800b30d |
-| make full from a clean checkout                | open      | all parts but tb-capture-full passed, seed 4 bitstream and golden rebuild byte-equal; tb-capture-full still running (runs/full-2.0) | d43a0a5 |
-| CI from a clean checkout, empty HOME           | met       | passed in 13 min 8 s beside out-of-context and place-and-route runs (load 5 to 15), after the planted faults ran one short case each instead of nineteen in series | 378a3b3 |
+| make full from a clean checkout                | met       | passed in 167 min, seed 4 bitstream, golden rebuild and both flash images byte-equal to the records (runs/full-2.0) | 9410c3c |
+| CI from a clean checkout, empty HOME           | met       | passed in 17 min 9 s beside make full (load 15 to 19), after the planted faults ran one short case each instead of nineteen in series | 407d64a |
 
 ### Release 1.0.1, the shipping image
 
@@ -193,14 +194,8 @@ after pass 7 (runs/pnr-determinism).
    on seed 1 in pass 2, for over 80 minutes, after its first pass had
    legalised at once. The cause is not found, so a later netlist can meet
    it again (runs/pnr-upgrade, runs/pnr-store-0164a44).
-6. make full of commit d43a0a5 from a clean checkout with an empty HOME
-   passed the acceptance, tb-full, gate, gate-fault, synth, place and
-   route of seed 4 (bitstream byte-equal to runs/release-2.0) and the
-   golden rebuild, and flash-release run by hand in the same clone gave
-   the same flash images. Its tb-capture-full was still running at
-   0.2 ms of simulated time per second when this state was recorded, so
-   make full itself has not passed (runs/full-2.0). It ran on the machine
-   that built the release, not on a second one.
+6. make full passed from a clean checkout of commit 9410c3c on the machine
+   that built the release, not on a second one (runs/full-2.0).
 7. The shipping image keeps two faults that the upgrade image fixes. A
    map record drained at the map store's full rate while a capture frame
    is read out makes the video port wait inside the frame (review finding
@@ -268,7 +263,7 @@ after pass 7 (runs/pnr-determinism).
     out-of-context runs beside it in its last ten minutes), 22 min of it in
     the planted faults, because the two drawn RTL faults each ran all
     nineteen short cases in series. They are now judged by tb_basic, which
-    fails on both, and CI passed at commit 378a3b3 in 13 min 8 s, beside
-    out-of-context and place-and-route runs. That tree held a ninth planted
-    fault and the registered map store, both since withdrawn; the CI time of
-    the present tree on an idle machine is not measured here.
+    fails on both, and CI passed at commit 378a3b3 in 13 min 8 s beside
+    out-of-context and place-and-route runs, and at commit 407d64a in
+    17 min 9 s beside make full (load average 15 to 19). The CI time of the
+    present tree on an idle machine is not measured here.

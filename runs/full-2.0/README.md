@@ -2,49 +2,50 @@
 
 ## Run
 
-A clean clone of commit d43a0a5, whose RTL, model and flow equal those of
-commit 800b30d, ran `make -j5 -k full JOBS=4` with an empty HOME and
-nothing in build/, beside CI, two long simulations and out-of-context
-runs (load average 7 to 19). The target runs the six acceptance runs,
-tb-full, tb-capture-full, gate and gate-fault on the upgrade netlist,
-place and route of the upgrade image on seed 4 with its change passes,
-the rebuild of the frozen shipping image from its release commit, and then
-flash-release with both images.
+A clean clone of commit 9410c3c, whose RTL, model and flow equal those of
+commit 800b30d, ran `make -j6 -k full JOBS=4` with an empty HOME and
+nothing in build/, from 11:52 to 14:40, beside a CI run in its first
+25 minutes (load average 15 to 19, then 3 to 6). The target runs the six
+acceptance runs, tb-full, tb-capture-full, gate and gate-fault on the
+upgrade netlist, place and route of the upgrade image on seed 4 with its
+change passes, the rebuild of the frozen shipping image from its release
+commit, and then flash-release with both images. make full exited 0 after
+167 min 21 s.
 
 ## Results
 
 | Part            | Result                                                                                       |
 |-----------------|----------------------------------------------------------------------------------------------|
-| acceptance      | far field 200 of 200 on both images with equal result files, near focus 200 of 200 (190 with focus off), mismatched array 200 of 200 calibrated and uncalibrated |
+| acceptance      | far field 200 of 200 on both images, near focus 200 of 200, mismatched array 200 of 200 calibrated and uncalibrated |
 | tb-full         | 3 maps equal to the model, map period 39.9974 ms at the video port                           |
-| gate            | tb_gate on the synthesized netlist equal to the model, 14.52 ms simulated                    |
+| tb-capture-full | 258,048 records written, 258,045 checked, 66 maps equal to the model, every rate within 1% of its budget, 2.65 s simulated |
+| gate            | tb_gate on the synthesized netlist equal to the model, 14.524 ms simulated                   |
 | gate-fault      | planted LUT fault caught, 2 map mismatches                                                   |
 | synth           | netlist sha256 01cc056c…55bd84, equal to that of runs/release-2.0                            |
-| pnr, seed 4     | every clock and hold met in pass 3; the first two passes, the spared netlist, the configuration and the bitstream (sha256 4b006b32…b7be) equal to those of runs/release-2.0 byte for byte |
+| pnr, seed 4     | every clock and hold met in pass 3; spared netlist 459606bd…911b and bitstream (sha256 4b006b32…b7be) equal to those of runs/release-2.0 |
 | golden-rebuild  | commit 33b1cde rebuilt in its own tree, sha256 10417f1b…2e77 as recorded in flow/golden.txt  |
-| tb-capture-full | still running when this record was written, at 1.26 s of 2.65 s after 99 minutes            |
-| flash-release   | not yet reached by make, which runs it after tb-capture-full                                  |
+| flash-release   | check and every boot decode passed; factory, install and upgraded images byte-equal to those of the working tree |
 
 ```
-far field: upgrade with unity tables equal to the shipping image, every position
 PASS build/tb/tb_full (0 failures)
+PASS build/tb/tb_capture_full (0 failures)
+RESULT maps checked 66, capture records checked 258045, register reads checked 5
 PASS build/tb/tb_gate (0 failures)
   caught: ERROR tb        13041.288 us  map mismatch: map 0 word 16 of 112: 0x00000023, model 0x0000006d
-golden: PASS, commit 33b1cdea422965864cd5db495da44686a7872641 rebuilds its recorded shipping image
 route 0, pack 0, timing and crossings 0, hold 0 (pass3), io 0, buffers 0
 sha256     4b006b32fc3625244eddba057e69c139d4c22b5c38cf5f5ea9567b9301f7b7be  build/pnr/seed4/acam_top.bit
+golden: PASS, commit 33b1cdea422965864cd5db495da44686a7872641 rebuilds its recorded shipping image
+boot: PASS
+eaf85b4d22c1904f1bc3191aa8ab9815da94c77439e50c6896289e51cefd2d66  build/flash/release/factory.bin
+2e94603c282e5142e7a3ace8175d2be7383363b46b8bb55a857f94408d06fbec  build/flash/release/upgraded.bin
+real	167m20.802s
+rc=0
 ```
 
-`make flash-release` was then run by hand in the same clone on the two
-rebuilt bitstreams. Its check and every boot decode passed, and the
-factory and upgraded flash images are byte for byte those of the working
-tree (runs/release-2.0).
+An earlier clean clone, of commit d43a0a5, passed every part but
+tb-capture-full, which was still running when its session ended.
 
 ## Not covered
 
-make full has not finished, because tb-capture-full runs at about 0.2 ms
-of simulated time per second on this loaded machine and needs about three
-hours. The same case passed on the upgrade RTL of commit 0e161af, and its
-run on commit 800b30d is recorded in runs/tb-capture-full. The clean
-checkout ran on the machine that made runs/release-2.0, so the
+The clean checkout ran on the machine that made runs/release-2.0, so the
 reproduction on a second machine is not shown.
