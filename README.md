@@ -110,10 +110,10 @@ passed from a clean checkout of commit 9410c3c, whose RTL is that of
 | Every unit out of context, a third above       | missed    | every unit met but the whole beamformer, clk_bf 165.3 MHz against 166.7 on seed 2; a fourth attempt, not adopted, reached 166.4 (runs/ooc) | 800b30d |
 | Whole device, every clock, hold, crossings, I/O, buffers | met | seeds 4, 1, 2, 3 all met; clk_bf 129.12, 129.40, 127.08, 128.06 MHz (runs/release-2.0)     | 800b30d |
 | Hold spares and buffers, seed 4                | met       | 72 spares, 8 buffers, worst slack 0.016 ns                                                              | 800b30d |
-| Seed 4 rebuilt from a clean checkout           | met       | netlist, every pass and the bitstream (sha256 4b006b32…b7be) byte-equal, same machine (runs/full-2.0)   | d43a0a5 |
+| Seed 4 rebuilt from a clean checkout           | met       | netlist, every pass and the bitstream (sha256 4b006b32…b7be) byte-equal, on the release machine and on a second machine of the same kind (runs/full-2.0) | d43a0a5, 0340234 |
 | Upgraded flash with the closed upgrade image   | met       | make flash-release: upgrade image primary, 909,457 bytes (28.9%) of the primary region free, boot decodes pass | 800b30d |
-| make full from a clean checkout                | met       | passed in 167 min, seed 4 bitstream, golden rebuild and both flash images byte-equal to the records (runs/full-2.0) | 9410c3c |
-| CI from a clean checkout, empty HOME           | met       | passed in 17 min 9 s beside make full (load 15 to 19), after the planted faults ran one short case each instead of nineteen in series | 407d64a |
+| make full from a clean checkout                | met       | passed in 167 min, seed 4 bitstream, golden rebuild and both flash images byte-equal to the records; on a second machine passed in 104 min 54 s with every checksum equal (runs/full-2.0) | 9410c3c, 0340234 |
+| CI from a clean checkout, empty HOME           | met       | landing run passed in 12 min 14 s with no other run on the machine; 17 min 9 s beside make full (load 15 to 19) | 0340234, 407d64a |
 
 ### Release 1.0.1, the shipping image
 
@@ -183,9 +183,12 @@ after pass 7 (runs/pnr-determinism).
    different first pass of seed 4, and make pnr failed with hold missed
    after pass 7. On this machine the first pass and the whole flow are
    byte for byte the same with any thread count, processor count or load
-   tried (runs/pnr-determinism), so the cause is not found. That run
-   recorded neither the netlist checksum nor the tool binary, which
-   flow/pnr.sh now writes to record.txt.
+   tried (runs/pnr-determinism), and make full of commit 0340234 on a
+   second machine gave the netlist, seed 4 bitstream and flash images of
+   the release machine (runs/full-2.0), so the cause of the earlier
+   difference is not found. That run recorded neither the netlist
+   checksum nor the tool binary, which flow/pnr.sh now writes to
+   record.txt.
 5. With the floorplan of the shipping image the netlist of commit c6c2952
    held the static placer in its strict legalisation for over 40 minutes
    on every seed, and once more on seed 4 when rebuilt to the same
@@ -194,8 +197,8 @@ after pass 7 (runs/pnr-determinism).
    on seed 1 in pass 2, for over 80 minutes, after its first pass had
    legalised at once. The cause is not found, so a later netlist can meet
    it again (runs/pnr-upgrade, runs/pnr-store-0164a44).
-6. make full passed from a clean checkout of commit 9410c3c on the machine
-   that built the release, not on a second one (runs/full-2.0).
+6. make full was run once on a second machine, from commit 0340234, and
+   its repeatability there is not shown (runs/full-2.0).
 7. The shipping image keeps two faults that the upgrade image fixes. A
    map record drained at the map store's full rate while a capture frame
    is read out makes the video port wait inside the frame (review finding
@@ -258,12 +261,9 @@ after pass 7 (runs/pnr-determinism).
     the shortest route of the same kind in the same run, an estimate. Each
     change pass has a wall-clock limit of 3,600 s (ECO_TIMEOUT), so a slow
     or busy machine can stop a pass that would have finished.
-19. CI of commit b9f3d26 took 29 min 55 s in its landing run, and 26 min
-    12 s here from a clean checkout with an empty HOME (unit and
-    out-of-context runs beside it in its last ten minutes), 22 min of it in
-    the planted faults, because the two drawn RTL faults each ran all
+19. CI of commit b9f3d26 took 29 min 55 s in its landing run, 22 min of it
+    in the planted faults, because the two drawn RTL faults each ran all
     nineteen short cases in series. They are now judged by tb_basic, which
-    fails on both, and CI passed at commit 378a3b3 in 13 min 8 s beside
-    out-of-context and place-and-route runs, and at commit 407d64a in
-    17 min 9 s beside make full (load average 15 to 19). The CI time of the
-    present tree on an idle machine is not measured here.
+    fails on both. The landing run of commit 0340234 passed in 12 min
+    14 s with no other run on the machine, and a clean checkout of commit
+    407d64a passed in 17 min 9 s beside make full (load average 15 to 19).

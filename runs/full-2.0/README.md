@@ -45,7 +45,33 @@ rc=0
 An earlier clean clone, of commit d43a0a5, passed every part but
 tb-capture-full, which was still running when its session ended.
 
+## Second Machine
+
+A clean clone of commit 0340234, whose RTL, model and flow equal those of
+commit 9410c3c, ran `make -j6 -k full JOBS=4` once on another machine of
+the same kind (15 cores), with an empty HOME and nothing in build/. It
+exited 0 after 104 min 54 s. Its figures are listed below as that run
+reported them; its logs are not kept here.
+
+| Part            | Result on the second machine                                                                 |
+|-----------------|----------------------------------------------------------------------------------------------|
+| acceptance      | far field 200 of 200 on both variants with equal results, near 200 focused and 190 unfocused, mismatched 200 and 200 |
+| tb-full         | passed                                                                                       |
+| tb-capture-full | 66 maps and 258,045 capture records checked                                                  |
+| gate            | passed; gate-fault caught with 2 mismatches                                                  |
+| synth           | netlist sha256 01cc056c…55bd84                                                               |
+| pnr, seed 4     | pass 3 met every check with 8 buffers, bitstream sha256 4b006b32…b7be                        |
+| golden-rebuild  | commit 33b1cde gave sha256 10417f1b…2e77                                                     |
+| flash-release   | factory.bin eaf85b4d… and upgraded.bin 2e94603c…, each equal to the figures above; every boot decode passed |
+
+Every checksum equals that of the first machine, so the netlist, every
+place-and-route pass of seed 4 and both flash images are reproduced on a
+second machine. The same run counted 2,451 register inputs of the upgrade
+netlist with no launch in their own clock domain, which the crossing
+check of the Design Specification, Section 14 classifies.
+
 ## Not covered
 
-The clean checkout ran on the machine that made runs/release-2.0, so the
-reproduction on a second machine is not shown.
+The second machine ran the flow once, so its own run-to-run repeatability
+is not shown. The failed reproduction of commit 4afe9ff on a second
+machine (runs/pnr-determinism) keeps its unknown cause.

@@ -90,6 +90,7 @@ The clk_bf margin of 1.7% to 3.5% lies within the spread of the passes,
 in which clk_bf moved by up to 6.5 MHz on one seed. The skew shares by
 tree level are assumed. The rebuild of seed 4 from a clean checkout of
 commit d43a0a5 gave the same bitstream on the same machine
-(runs/full-2.0), and no second machine was used. The gate-level test
+(runs/full-2.0), and a clean clone of commit 0340234 gave it again on a
+second machine of the same kind (runs/full-2.0). The gate-level test
 simulates the netlist without the spares and buffers of this routed
 image.
