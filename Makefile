@@ -24,7 +24,7 @@ SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack crossings crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases
 
 # ============================================================================
 # Static checks
@@ -157,3 +157,4 @@ clean:
 -include tb/gate/gate.mk
 -include flow/mutants.mk
 -include flow/flash.mk
+-include flow/crossings.mk

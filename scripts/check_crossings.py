@@ -345,9 +345,9 @@ def load_table(path):
             line = line.split("#", 1)[0].strip()
             if not line:
                 continue
-            fields = [field.strip() for field in line.split("|")]
+            fields = [field.strip() for field in re.split(r"\s+\|\s+", line)]
             if len(fields) != 5:
-                sys.exit(f"{path}:{number}: expected five fields separated by |")
+                sys.exit(f"{path}:{number}: expected five fields separated by " | "")
             sink, launcher, domain, kind, reason = fields
             rules.append((re.compile(sink), re.compile(launcher), domain, kind, reason))
     return rules
@@ -508,6 +508,26 @@ class Checker:
                         found.append(Crossing(name, port, bit, domain, sorted(launchers, key=str)))
         return found
 
+    def memories(self):
+        """Memories whose write and read ports are on different clocks, each
+        judged by the table."""
+        found = []
+        for name, cell in self.netlist.cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            ports = {domain for port, domain in self.sinks[name]}
+            if len(ports) < 2:
+                continue
+            write = self.domains.of_clock(cell["connections"]["CLKA"][0])
+            read = self.domains.of_clock(cell["connections"]["CLKB"][0])
+            reason = None
+            for sink_pattern, launch_pattern, domain, kind, text in self.table:
+                if kind == "dual-clock memory" and sink_pattern.search(name) and domain in ("*", read):
+                    reason = text
+                    break
+            found.append((name, write, read, reason))
+        return found
+
     def table_rule(self, crossing, sink):
         names = [self.label(bit) for bit in crossing.launchers]
         for sink_pattern, launch_pattern, domain, kind, reason in self.table:
@@ -566,7 +586,11 @@ class Checker:
             gray = all(any("gray" in name.split(".")[-1].lower()
                            for name in self.netlist.bit_names.get(crossing.launchers[0], []))
                        for crossing in group)
-            if gray:
+            domains_of_bits = [self.launch_domain.get(crossing.launchers[0]) for crossing in group]
+            if len(set(domains_of_bits)) == len(group):
+                for crossing in group:
+                    crossing.detail = f"{len(group)} flags from {len(group)} domains, {crossing.detail}"
+            elif gray:
                 for crossing in group:
                     crossing.kind = "Gray code bit"
                     crossing.detail = f"{len(group)} bits, {crossing.detail}"
@@ -593,7 +617,7 @@ class Checker:
                 continue
 
             rule = self.table_rule(crossing, crossing.sink)
-            if rule and rule[0] in ("quasi-static setting", "port input", "reset synchronizer"):
+            if rule and rule[0] in ("quasi-static setting", "port input"):
                 crossing.kind, crossing.detail = rule
                 continue
 
@@ -734,7 +758,22 @@ def main():
                 handle.write(f"{crossing.kind}\t{'/'.join(source_domains(checker, crossing))}->{crossing.domain}"
                              f"\t{crossing.sink}\t{crossing.detail}\t{sources}{more}\n")
 
+    memories = checker.memories()
+    print()
+    print(f"dual-clock memories: {len(memories)}")
+    pairs = collections.Counter((write, read, reason is not None) for name, write, read, reason in memories)
+    for (write, read, judged), count in sorted(pairs.items()):
+        print(f"{write:10s} {read:10s} {'judged' if judged else 'no rule':40s} {count:7d}")
+    unjudged = [name for name, write, read, reason in memories if reason is None]
+
+    if arguments.list:
+        with open(arguments.list, "a") as handle:
+            for name, write, read, reason in memories:
+                handle.write(f"dual-clock memory\t{write}->{read}\t{name}\t{reason or 'no rule fits'}\t\n")
+
     unclassified = [crossing for crossing in crossings if crossing.kind == "unclassified"]
+    for name in unjudged:
+        print(f"dual-clock memory {name}: no rule fits")
     if unclassified:
         print()
         print("unclassified inputs:")
@@ -744,9 +783,10 @@ def main():
             print(f"  {crossing.sink} ({crossing.domain}) from {sources}{more}: {crossing.detail}")
     if not crossings:
         print("no crossing found, which a design with several clocks cannot give")
-    status = 1 if unclassified or errors or not crossings else 0
+    status = 1 if unclassified or unjudged or errors or not crossings else 0
     print()
-    print("FAIL" if status else "PASS", f"{len(crossings) - len(unclassified)} of {len(crossings)} classified")
+    print("FAIL" if status else "PASS", f"{len(crossings) - len(unclassified)} of {len(crossings)} inputs classified,",
+          f"{len(memories) - len(unjudged)} of {len(memories)} dual-clock memories judged")
     sys.exit(status)
 
 
