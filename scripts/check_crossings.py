@@ -6,6 +6,7 @@
 import argparse
 import collections
 import json
+import pathlib
 import re
 import sys
 
@@ -231,6 +232,12 @@ def element_ports(netlist, domains, name, cell):
         launches.append(("O", "pin:" + label))
     elif kind == "EHXPLLL":
         launches.append(("LOCK", "lock"))
+
+        # A clock output that reaches a register input as data is reported
+        # as a launch of its own, since no rule accepts it
+        for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            if port in connections:
+                launches.append((port, "clock"))
     return sinks, launches
 
 
@@ -347,11 +354,15 @@ def load_table(path):
                 continue
             fields = [field.strip() for field in re.split(r"\s+\|\s+", line)]
             if len(fields) != 5:
-                sys.exit(f"{path}:{number}: expected five fields separated by " | "")
+                sys.exit(f'{path}:{number}: expected five fields separated by " | "')
             sink, launcher, domain, kind, reason = fields
+            if kind not in TABLE_KINDS:
+                sys.exit(f"{path}:{number}: class {kind!r} is not one of {', '.join(TABLE_KINDS)}")
             rules.append((re.compile(sink), re.compile(launcher), domain, kind, reason))
     return rules
 
+
+TABLE_KINDS = ("quasi-static setting", "port input", "independent flags", "dual-clock memory")
 
 KINDS = [
     "synchronizer first stage",
@@ -390,9 +401,9 @@ class Checker:
                     if domain.startswith("pin:"):
                         self.launch_domain[bit] = "pin"
                         self.launch_label[bit] = domain[4:]
-                    elif domain == "lock":
-                        self.launch_domain[bit] = "lock"
-                        self.launch_label[bit] = f"{name}.LOCK"
+                    elif domain in ("lock", "clock"):
+                        self.launch_domain[bit] = domain
+                        self.launch_label[bit] = f"{name}.{port}"
                     else:
                         self.launch_domain[bit] = domain
             if cell["type"] == "TRELLIS_FF":
@@ -406,6 +417,8 @@ class Checker:
                     "Q": connections["Q"][0],
                     "async": str(cell["parameters"].get("SRMODE", "LSR_OVER_CE")).strip() == "ASYNC",
                 }
+                if flop["domain"] is None:
+                    self.domains.errors.append(f"{name}: flop without a clock")
                 self.flops[name] = flop
                 self.flop_of_q[flop["Q"]] = name
         for bit, (cell, label) in netlist.driver.items():
@@ -428,7 +441,7 @@ class Checker:
             name = self.netlist.name(self.flops[cell]["Q"])
             if GENERATED.search(name):
                 source = self.netlist.cells[cell].get("attributes", {}).get("src", "")
-                name = f"{cell.split('.')[0]}.<{source.split('|')[0].rsplit('.', 1)[0]}>"
+                name = f"<{source.split('|')[0].rsplit('.', 1)[0]}>"
             return f"{name} {port}"
         pins = self.netlist.cells[cell]["connections"][port]
         return f"{cell} {port}" + (f"[{index}]" if len(pins) > 1 else "")
@@ -720,12 +733,15 @@ def main():
     parser = argparse.ArgumentParser(description="Classify every clock crossing of a synthesized netlist")
     parser.add_argument("netlist")
     parser.add_argument("--top")
-    parser.add_argument("--table", default="scripts/crossing_rules.txt")
+    parser.add_argument("--table", default=str(pathlib.Path(__file__).with_name("crossing_rules.txt")))
     parser.add_argument("--list", help="write every crossing with its class to this file")
     arguments = parser.parse_args()
 
-    netlist = Netlist(arguments.netlist, arguments.top)
-    checker = Checker(netlist, load_table(arguments.table))
+    try:
+        netlist = Netlist(arguments.netlist, arguments.top)
+        checker = Checker(netlist, load_table(arguments.table))
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"error: cannot read the netlist or the rules: {error!r}")
     crossings = checker.crossings()
     checker.classify(crossings)
 
