@@ -328,6 +328,7 @@ class Cones:
 
 BIT_INDEX = re.compile(r"\[\d+\]$")
 FLAG_DEPTH = 3
+ROUTED_BOUND = "cdc_data"
 
 
 def base_name(name):
@@ -773,6 +774,16 @@ def main():
                 more = f" and {len(crossing.launchers) - 4} more" if len(crossing.launchers) > 4 else ""
                 handle.write(f"{crossing.kind}\t{'/'.join(source_domains(checker, crossing))}->{crossing.domain}"
                              f"\t{crossing.sink}\t{crossing.detail}\t{sources}{more}\n")
+
+    # Data words held under a handshake need the routed bound of the
+    # timing check, which finds its registers by the cdc_data name
+    unbounded = collections.Counter(base_name(crossing.sink.split(" ")[0]) for crossing in crossings
+                                    if crossing.kind == "data enabled by a synchronized flag"
+                                    and ROUTED_BOUND not in crossing.cell)
+    print()
+    print(f"handshake data inputs without a routed-delay bound: {sum(unbounded.values())}")
+    for name, count in sorted(unbounded.items()):
+        print(f"  {name} ({count} bits), not named {ROUTED_BOUND}")
 
     memories = checker.memories()
     print()
