@@ -918,32 +918,175 @@ document.
 14. Clock Crossings
 ===================
 
-Every crossing is listed below with its mechanism and the routed-delay bound
-that the timing check applies. A Gray pointer may change on consecutive
-source edges and is sampled on any destination edge, so the skew between its
-bits, in both directions, must stay below the shorter of the two periods.
-Data held stable under a request and acknowledge must arrive within two
-destination periods.
+The four domains are treated as asynchronous. A crossing is any flip-flop,
+EBR or multiplier input whose combinational fan-in holds a register, EBR or
+multiplier output of another clock, a PLL lock output or an input pin, and
+any EBR whose ports are on two clocks. ``scripts/check_crossings.py`` finds
+every crossing in the synthesized netlist and places it in one of the
+classes of Section 14.1. An input that fits no class fails the check, which
+``make crossings`` runs in CI. The crossings of the upgrade image are listed
+in Section 14.2 and their routed-delay bounds are given in Section 14.3.
 
-====================  ========================  ==========================  ==========
-Crossing              Data                      Mechanism                   Bound
-====================  ========================  ==========================  ==========
-fe → bf               ring samples              dual-clock EBR              released
-                                                                            by W
-fe → bf               written count W           Gray code, two flops        8 ns skew
-fe → bf               map descriptor, geometry  toggle request and          16 ns
-                                                acknowledge
-bf → mem              map FIFO pointers         Gray code, two flops        8 ns skew
-mem → bf              map FIFO pointers         Gray code, two flops        8 ns skew
-fe → mem              capture FIFO pointers     Gray code, two flops        10 ns skew
-mem → fe              capture FIFO pointers     Gray code, two flops        10 ns skew
-mem → host            host FIFO pointers        Gray code, two flops        10 ns skew
-host → mem            host FIFO pointers        Gray code, two flops        10 ns skew
-fe ↔ mem, fe ↔ host,  commands, status,         request and acknowledge,    two
-bf → fe               counters                  two flops                   destination
-                                                                            periods
-pins → fe             SPI, TRIGGER, RESET_N     two flops                   none
-====================  ========================  ==========================  ==========
+14.1 Classes
+------------
+
+Each class is decided from the netlist as stated below. The first four are
+structural. The last three hold only the crossings that
+``scripts/crossing_rules.txt`` names, each with the section that makes it
+safe.
+
+==============================  ==============================================
+Class                           Rule in the netlist
+==============================  ==============================================
+Synchronizer first stage        A flop without an enable, fed by exactly one
+                                launch of another domain or a pin, whose only
+                                load is the data input of a second flop of its
+                                clock without an enable. The chain length is
+                                counted along such links. Several first stages
+                                of one register vector must carry a Gray code
+                                or flags from different domains, or be named
+                                as independent flags.
+Gray code bit                   A first stage of a multi-bit synchronizer whose
+                                launching register carries a Gray code (its
+                                RTL name holds ``gray``).
+Reset synchronizer              The asynchronous clear of a flop in a release
+                                chain: flops of one clock sharing that clear,
+                                the first taking a constant and each next one
+                                the output of the one before.
+Data enabled by a synchronized  A data register whose enable leads back, within
+flag                            three registers of its clock, to a
+                                synchronizer fed from the data's own domain,
+                                and whose every launching register is written
+                                only under the same request (its enable leads
+                                back, within three registers, to the request
+                                or to the acknowledge returned into its
+                                domain).
+Quasi-static setting            A named input that changes only under a reset
+                                handshake or the shadow and apply rule.
+Port input                      A named input pin register with its interface
+                                budget.
+Dual-clock memory               A named EBR with the count or pointer that
+                                keeps its reads behind its writes.
+==============================  ==============================================
+
+14.2 Crossing table
+-------------------
+
+The crossings of the upgrade netlist are listed below, grouped by the
+register or memory that they reach. The inputs column counts flop and
+hard-block inputs, and a memory row counts EBRs. The register names are
+those of the netlist.
+
+===========  ============================================  ======  ==================  ==========================================
+Crossing     Registers                                     Inputs  Class               Bound or reason
+===========  ============================================  ======  ==================  ==========================================
+fe → bf      ring EBRs of the lanes                        64      dual-clock          a sample is read only after W has passed
+                                                                   memory              it (Section 4.2)
+fe → bf      beam.written_cross (W)                        16      Gray code bit       8 ns skew
+fe → bf      scheduler.geometry EBR                        1       dual-clock          written only in the copy after a commit,
+                                                                   memory              which waits for the descriptor
+                                                                                       acknowledge (Section 4.4)
+fe → bf      beam.next_map (map descriptor)                242     data, flag          16 ns
+                                                                   beam.request_sync
+fe → bf      beam.request_cross, beam.fe_reset_cross,      5       first stage,        none
+             imaging_enable_cross, resets.soft_bf_cross,           2 flops
+             beam_status_cross acknowledge
+fe → bf      count_reset, beam_status_cross source reset   5       reset               none
+                                                                   synchronizer
+bf → fe      beam_status_cross (counters)                  64      data, flag          40 ns
+                                                                   request_sync
+bf → fe      scheduler.ack_meta, beam_status_cross         3       first stage,        none
+             request, domain_ready_cross bit 0                     2 flops
+bf → fe      beam_status_cross destination reset           2       reset               none
+                                                                   synchronizer
+bf → mem     map_fifo write pointer                        10      Gray code bit       8 ns skew
+bf → mem     map_fifo storage EBR                          1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+bf → mem     map_fifo.wr_clear_sync1                       1       first stage,        none
+                                                                   2 flops
+mem → bf     map_fifo read pointer                         10      Gray code bit       8 ns skew
+mem → bf     map_fifo.rd_request_sync1, rd_ack_sync1       2       first stage,        none
+                                                                   2 flops
+fe → mem     capture_fifo write pointer                    11      Gray code bit       10 ns skew
+fe → mem     capture_fifo storage EBR                      1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+fe → mem     capture_settings_cross, frame_request_cross   126     data, flag          20 ns
+                                                                   request_sync
+fe → mem     capture_fifo.wr_clear_sync1,                  9       first stage,        none
+             map_frames_enable_cross,                              2 flops
+             resets.soft_mem_cross, two requests and
+             four acknowledges of handshakes
+fe → mem     map_ready_cross source reset                  2       reset               none
+                                                                   synchronizer
+mem → fe     capture_fifo read pointer                     11      Gray code bit       10 ns skew
+mem → fe     memory_status_cross                           103     data, flag          40 ns
+                                                                   request_sync
+mem → fe     capture.frozen_sync1, capture_fifo request    10      first stage,        none
+             and acknowledge, four requests and two                2 flops
+             acknowledges of handshakes,
+             domain_ready_cross bit 1
+mem → fe     map_ready_cross destination reset             2       reset               none
+                                                                   synchronizer
+mem → host   host_fifo write pointer                       11      Gray code bit       10 ns skew
+mem → host   host_fifo storage EBR                         1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+mem → host   host_fifo.wr_clear_sync1                      1       first stage,        none
+                                                                   2 flops
+host → mem   host_fifo read pointer                        11      Gray code bit       10 ns skew
+host → mem   host_fifo.rd_request_sync1, rd_ack_sync1      2       first stage,        none
+                                                                   2 flops
+fe → host    video.blanking_crossing                       24      data, flag          32 ns
+                                                                   request_sync
+fe → host    resets.soft_host_cross, blanking request      2       first stage,        none
+                                                                   2 flops
+fe → host    blanking destination reset                    2       reset               none
+                                                                   synchronizer
+host → fe    blanking acknowledge, domain_ready_cross      2       first stage,        none
+             bit 2                                                 2 flops
+host → fe    blanking source reset                         2       reset               none
+                                                                   synchronizer
+RESET_N,     rst_reg, rst_fe, rst_bf, rst_mem, rst_host    15      reset               none
+lock → all   release chains                                        synchronizer,
+                                                                   3 stages
+RESET_N,     clear of resets.soft_bf_cross,                6       quasi-static        released while rst_reg still holds
+lock → bf,   soft_mem_cross, soft_host_cross                       setting             SOFT_RESET at 0, so the flops keep their
+mem, host                                                                              reset value (Section 10)
+lock → fe    STATUS bit 0 read register                    1       quasi-static        the lock changes only while rst_reg holds
+                                                                   setting             the register file in reset (Section 10)
+pins → fe    pdm_data_q (PDM_DATA)                         32      port input          ACAM Pins, Clocks and Resets, Section 7
+pins → fe    spi.pin_crossing (SCLK, CS_N, MOSI)           3       first stage,        independent flags, oversampled (ACAM
+                                                                   2 flops             Interface Specification, Section 3.3)
+pins → fe    registers.trigger_crossing (TRIGGER)          1       first stage,        ACAM Interface Specification, Section 6
+                                                                   2 flops
+pins → mem   sdram_dq_in (SDRAM_DQ)                        16      port input          ACAM Image: SDRAM Interface and Traffic
+                                                                                       Budget, Section 2.3
+===========  ============================================  ======  ==================  ==========================================
+
+The map descriptor is taken by a registered strobe that follows the
+synchronized request, so its flag lies one register before the enable. The
+shadow and apply rule reaches the beamformer only through this descriptor
+and the geometry EBR (Section 4.4), so no setting of the imaging set
+crosses on its own.
+
+14.3 Routed-delay bounds
+------------------------
+
+A Gray pointer may change on consecutive source edges and is sampled on
+any destination edge, so the skew between its bits, in both directions,
+must stay below the shorter of the two periods. Data held stable under a
+request and acknowledge must arrive within two destination periods. A
+level or reset that passes a synchronizer has no bound. The bounds are
+checked on the routed design by ``scripts/check_cdc.py``, which finds the
+Gray pointers by the names ``gray_sync`` and ``meta_sync_reg`` and the
+handshake data by ``cdc_data``. ``scripts/check_crossings.py`` lists the
+handshake data inputs that carry none of these names.
+
+14.4 Shipping image
+-------------------
+
+The netlist of release 1.0.1 has the same crossings except the map
+descriptor, which is 226 bits wide there. Its 749 crossing inputs and 68
+dual-clock EBRs are all classified.
 
 
 15. Hold Check
