@@ -246,6 +246,7 @@ class Cones:
         self.netlist = netlist
         self.launch_domain = launch_domain
         self.memo = {}
+        self.loops = set()
 
     def inputs_of(self, bit):
         """Nets feeding a net through one combinational cell, or None when the
@@ -277,6 +278,7 @@ class Cones:
         if root in self.memo:
             return self.memo[root]
         stack = [(root, False)]
+        open_nets = set()
         while stack:
             bit, expanded = stack.pop()
             if bit in self.memo:
@@ -290,11 +292,15 @@ class Cones:
                 self.memo[bit] = frozenset([domain]) if domain else frozenset()
                 continue
             if not expanded:
+                open_nets.add(bit)
                 stack.append((bit, True))
                 for other in feeding:
-                    if other not in self.memo:
+                    if other in open_nets:
+                        self.loops.add(self.netlist.name(other))
+                    elif other not in self.memo:
                         stack.append((other, False))
             else:
+                open_nets.discard(bit)
                 result = set()
                 for other in feeding:
                     result |= self.memo.get(other, frozenset())
@@ -746,7 +752,7 @@ def main():
     crossings = checker.crossings()
     checker.classify(crossings)
 
-    errors = checker.domains.errors
+    errors = checker.domains.errors + [f"combinational loop through {name}" for name in sorted(checker.cones.loops)]
     for error in errors:
         print("error:", error)
 
