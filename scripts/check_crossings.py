@@ -348,6 +348,7 @@ class Crossing:
         self.bit = bit
         self.domain = domain
         self.launchers = launchers
+        self.sink = None
         self.kind = None
         self.detail = ""
 
@@ -584,9 +585,36 @@ class Checker:
             crossing.detail = f"{length} flops"
             first_stages[base_name(self.netlist.name(self.flops[name]["Q"]))].append(crossing)
 
-        # Flops behind a first stage carry synchronized levels
+        # Multi-bit synchronizers carry a Gray code or independent flags
+        for group in first_stages.values():
+            if len(group) == 1:
+                continue
+            sources = {base_name(self.label(crossing.launchers[0])) for crossing in group}
+            rules = [self.table_rule(crossing, crossing.sink) for crossing in group]
+            gray = all(any("gray" in name.split(".")[-1].lower()
+                           for name in self.netlist.bit_names.get(crossing.launchers[0], []))
+                       for crossing in group)
+            domains_of_bits = {self.launch_domain.get(crossing.launchers[0]) for crossing in group}
+            if len(domains_of_bits) == len(group):
+                for crossing in group:
+                    crossing.detail = f"{len(group)} flags from {len(group)} domains, {crossing.detail}"
+            elif gray:
+                for crossing in group:
+                    crossing.kind = "Gray code bit"
+                    crossing.detail = f"{len(group)} bits, {crossing.detail}"
+            elif all(rule and rule[0] == "independent flags" for rule in rules):
+                for crossing in group:
+                    crossing.detail = f"{len(group)} independent flags, {crossing.detail}: {rules[0][1]}"
+            else:
+                for crossing in group:
+                    crossing.kind = None
+                    crossing.detail = f"{len(group)}-bit synchronizer of {', '.join(sorted(sources))} is not a Gray code"
+
+        # Flops behind an accepted first stage carry synchronized levels
         for group in first_stages.values():
             for crossing in group:
+                if crossing.kind is None:
+                    continue
                 current, depth = [crossing.cell], 0
                 while current and depth < 3:
                     following = []
@@ -597,35 +625,10 @@ class Checker:
                                 following.append(successor)
                     current, depth = following, depth + 1
 
-        # Multi-bit synchronizers carry a Gray code or independent flags
-        for group_name, group in first_stages.items():
-            if len(group) == 1:
-                continue
-            sources = {base_name(self.label(crossing.launchers[0])) for crossing in group}
-            rule = self.table_rule(group[0], group[0].sink)
-            gray = all(any("gray" in name.split(".")[-1].lower()
-                           for name in self.netlist.bit_names.get(crossing.launchers[0], []))
-                       for crossing in group)
-            domains_of_bits = [self.launch_domain.get(crossing.launchers[0]) for crossing in group]
-            if len(set(domains_of_bits)) == len(group):
-                for crossing in group:
-                    crossing.detail = f"{len(group)} flags from {len(group)} domains, {crossing.detail}"
-            elif gray:
-                for crossing in group:
-                    crossing.kind = "Gray code bit"
-                    crossing.detail = f"{len(group)} bits, {crossing.detail}"
-            elif rule and rule[0] == "independent flags":
-                for crossing in group:
-                    crossing.detail = f"{len(group)} independent flags, {crossing.detail}: {rule[1]}"
-            else:
-                for crossing in group:
-                    crossing.kind = None
-                    crossing.detail = f"{len(group)}-bit synchronizer of {', '.join(sorted(sources))} is not a Gray code"
-
         for crossing in crossings:
             if crossing.kind:
                 continue
-            if not hasattr(crossing, "sink"):
+            if crossing.sink is None:
                 crossing.sink = self.sink_label(crossing.cell, crossing.port, self.netlist.cells[
                     crossing.cell]["connections"][crossing.port].index(crossing.bit))
 
