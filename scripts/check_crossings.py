@@ -707,7 +707,8 @@ class Checker:
 
         # Launching registers held under the same request
         for bit in crossing.launchers:
-            if bit not in self.held_memo:
+            held_key = (bit, frozenset(requests))
+            if held_key not in self.held_memo:
                 def under_request(candidate):
                     if candidate in requests:
                         return True
@@ -721,8 +722,8 @@ class Checker:
                     for net in pins:
                         starts |= self.cones.launchers(net, {source})
                     held, _ = self.registers_back(starts, source, under_request)
-                self.held_memo[bit] = bool(held)
-            if not self.held_memo[bit]:
+                self.held_memo[held_key] = bool(held)
+            if not self.held_memo[held_key]:
                 crossing.detail = (f"enable flag {self.netlist.name(flags[0])} is synchronized, but "
                                    f"{self.label(bit)} is not written under its request")
                 return None
