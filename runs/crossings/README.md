@@ -49,8 +49,25 @@ strobe of the synchronized request and was never named for the check.
 Bits 10 and 11 of `frame_request_cross.dst_cdc_data` (fe → mem, 20 ns)
 were renamed by synthesis to `memory.frames.lines_clamped_TRELLIS_FF_Q`
 and `..._Q_1` after the net that they drive. Both are safe by structure
-and are listed by the crossing check on every run, but their routed
-delays stay unbounded until the routed check also takes them.
+and are listed by the crossing check on every run, but no check of the
+flow bounds their routed delays until the routed check also takes them.
+
+Their routed delays were read once from the routed arc lists
+(`hold_arcs.csv`, nextpnr's own delay) of the four seeds placed and routed
+from this netlist for release 2.0. The longest arc into each group is
+given below.
+
+| Seed | beam.next_map | frame request bits 10, 11 |
+|------|---------------|---------------------------|
+| 1    | 1.838 ns      | 1.381 ns                  |
+| 2    | 3.387 ns      | 0.996 ns                  |
+| 3    | 1.662 ns      | 1.018 ns                  |
+| 4    | 1.864 ns      | 0.770 ns                  |
+| Bound | 16 ns (two clk_bf periods) | 20 ns (two clk_mem periods) |
+
+```
+seed 2: 3.387 ns scheduler.active_TRELLIS_FF_Q_25 -> beam.next_map_TRELLIS_FF_Q_2
+```
 
 Known issue 17 counts 2,185 (shipping) and 2,451 (upgrade) routed
 register inputs that no launch of their own domain reaches. That count is
