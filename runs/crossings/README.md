@@ -69,6 +69,11 @@ given below.
 seed 2: 3.387 ns scheduler.active_TRELLIS_FF_Q_25 -> beam.next_map_TRELLIS_FF_Q_2
 ```
 
+The shipping image has the same two groups, 226 descriptor bits and the
+same two frame request bits. On the four routed seeds of release 1.0.1
+their longest arcs are 2.029 to 2.662 ns and 0.572 to 1.180 ns, so the
+frozen image meets both bounds as built.
+
 Known issue 17 counts 2,185 (shipping) and 2,451 (upgrade) routed
 register inputs that no launch of their own domain reaches. That count is
 made by the hold check on the routed design and also takes in inputs that
