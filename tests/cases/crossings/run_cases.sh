@@ -42,7 +42,7 @@ while IFS=$'\t' read -r name top expected reported; do
   verdict=ok
   if [ "$check" != "$expected" ]; then
     verdict=MISMATCH
-  elif [ "$reported" != - ] && ! grep -A1000 '^unclassified inputs:' "$build/$name.txt" | grep -q "^  $reported"; then
+  elif [ "$reported" != - ] && ! grep -A1000 '^unclassified inputs:' "$build/$name.txt" | grep -qF "  $reported"; then
     verdict="MISMATCH, $reported not reported by name"
   fi
   [ "$verdict" = ok ] || mismatches=$((mismatches + 1))

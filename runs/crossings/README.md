@@ -84,7 +84,7 @@ reconciled input by input.
 
 ## Planted cases
 
-`make crossings-cases` synthesizes five small cases with `flow/synth.tcl`
+`make crossings-cases` synthesizes six small cases with `flow/synth.tcl`
 beside the project's crossing modules (`cdc_sync`, `cdc_reset`, `cdc_bus`,
 `async_fifo`). The safe case must pass and each planted one must fail with
 its register named.
@@ -96,6 +96,7 @@ its register named.
 | crossings_enable | handshake word enabled by an unsynchronized clk_fe flag | fail | planted_hold     |
 | crossings_bus    | binary count through a two-flop synchronizer         | fail    | planted_bus      |
 | crossings_unheld | synchronized enable over a word that keeps counting  | fail    | planted_word     |
+| crossings_reset  | clk_bf flops cleared by a clk_fe register            | fail    | source line 29   |
 
 ```
   planted_direct[0] DI (clk_bf) from source_fe[0]: no rule fits
@@ -103,8 +104,15 @@ its register named.
   planted_hold[0] DI (clk_bf) from source_hold[0]: no rule fits
   planted_bus.meta_sync_reg[0] DI (clk_bf) from binary_fe[0]: 8-bit synchronizer of binary_fe is not a Gray code
   planted_word[0] DI (clk_bf) from source_fe[0]: enable flag toggle_bf is synchronized, but source_fe[0] is not written under its request
+  <tests/cases/crossings/crossings_reset.sv:29> LSR (clk_bf) from clear_fe: no rule fits
 PASS every case has its expected verdict
 ```
+
+Synthesis drops the name of a register whose every load is logic, so the
+cleared count of crossings_reset is reported by its source line. The safe
+case shows the naming hazard of the routed check once more: its
+`cdc_bus` output register drives a port and is named `setting_bf` after
+it, so the check lists it among the handshake data without a routed bound.
 
 ## Not covered
 
