@@ -773,6 +773,7 @@ def main():
     for kind in KINDS:
         print(f"{kind:40s} {by_kind.get(kind, 0):7d}")
     print()
+    print("per domain pair, an input with launches of several domains under each:")
     print(f"{'From':10s} {'To':10s} {'Class':40s} {'Inputs':>7s}")
     for (source, sink, kind), count in sorted(by_pair.items(), key=lambda item: (item[0][0], item[0][1], KINDS.index(item[0][2]))):
         print(f"{source:10s} {sink:10s} {kind:40s} {count:7d}")
