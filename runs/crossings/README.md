@@ -2,7 +2,7 @@
 
 ## Run
 
-`make crossings` at commit 749274f on the upgrade netlist of main's RTL
+`make crossings` at commit 38fa361 on the upgrade netlist of main's RTL
 (commit 0340234, sha256 01cc056c…55bd84, 71,014 cells), and
 `scripts/check_crossings.py` once on the shipping netlist of release 1.0.1
 (commit 33b1cde, sha256 d1808b39…c7f8f4), both from `make synth` with
