@@ -41,6 +41,8 @@ Test command: `make -j8 ci JOBS=4`
 | make unit                     | unit testbenches of the host, front end, calibration unit, memory, beamformer                  | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
 | make tb-short                 | model check of the cases, 19 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
+| make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
 | make prims-check              | project primitive models against a reference and Yosys's I/O models                            | yes   |
 | make synth, pack              | synth_ecp5 of the whole image, nextpnr packing                                                 | yes   |
 | make flash, flash-faults      | factory and upgraded flash, decoded with a refresh, faulty images                              | yes   |
@@ -108,6 +110,7 @@ passed from a clean checkout of commit 9410c3c, whose RTL is that of
 | Video port under a map drained at full rate    | met       | 0 waits inside a frame with the frame reader ahead of the map writer (691 before)                       | 8cf25f0 |
 | Pins, I/O standards, PLL settings as shipping  | met       | make release-pins against release 1.0.1: 197 constraints, 48 PLL settings, 24 top ports equal            | 6c93817 |
 | Every unit out of context, a third above       | missed    | every unit met but the whole beamformer, clk_bf 165.3 MHz against 166.7 on seed 2; a fourth attempt, not adopted, reached 166.4 (runs/ooc) | 800b30d |
+| Clock crossings of the netlist classified      | met       | 765 of 765 inputs and 68 of 68 dual-clock EBRs classified, none unsafe (runs/crossings)                | aa675c8 |
 | Whole device, every clock, hold, crossings, I/O, buffers | met | seeds 4, 1, 2, 3 all met; clk_bf 129.12, 129.40, 127.08, 128.06 MHz (runs/release-2.0)     | 800b30d |
 | Hold spares and buffers, seed 4                | met       | 72 spares, 8 buffers, worst slack 0.016 ns                                                              | 800b30d |
 | Seed 4 rebuilt from a clean checkout           | met       | netlist, every pass and the bitstream (sha256 4b006b32…b7be) byte-equal, on the release machine and on a second machine of the same kind (runs/full-2.0) | d43a0a5, 0340234 |
@@ -131,6 +134,7 @@ state.
 | Seed 4 repeated                           | met       | byte-equal configuration on one machine with and beside other jobs (runs/pnr-determinism)               | 4fad685 |
 | Frozen image rebuilt from a clean checkout | met       | fresh clone at 33b1cde, its own make synth pnr: sha256 10417f1b…2e77 as recorded (runs/golden-1.0.1)     | 33b1cde |
 | Frozen image rebuilt within make full     | met       | clean clone of d43a0a5: golden-rebuild of 33b1cde gives sha256 10417f1b…2e77 again (runs/full-2.0)      | d43a0a5 |
+| Clock crossings of the netlist classified | met       | 749 of 749 inputs and 68 of 68 dual-clock EBRs classified, none unsafe (runs/crossings)                | aa675c8 |
 | Factory flash from the frozen image       | met       | make flash-release: primary and golden BOOTADDR 0, 29.1% of the primary region free, boot decodes pass  | 800b30d |
 
 ### Release 1.0
@@ -254,9 +258,12 @@ after pass 7 (runs/pnr-determinism).
 17. nextpnr-ecp5's own hold analysis cannot flag a violation on this
     design (Design Specification, Section 15.3), so only
     scripts/check_hold.py decides hold. It finds 2,185 register inputs on
-    seed 4 of release 1.0 with no launch in their own clock domain, which
-    are left to the crossing check and the interface budgets and were not
-    examined one by one.
+    seed 4 of release 1.0 and 2,451 on the upgrade netlist with no launch
+    in their own clock domain, a count that also takes inputs driven only
+    by constants. make crossings classifies every input of the synthesized
+    netlist with a launch from another domain (765 in the upgrade, 749 in
+    the shipping image), and the two counts were not reconciled input by
+    input (runs/crossings).
 18. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
     change pass has a wall-clock limit of 3,600 s (ECO_TIMEOUT), so a slow
