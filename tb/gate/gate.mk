@@ -6,7 +6,8 @@ BUILD          ?= build
 PYTHON         ?= python3
 TOP            ?= acam_top
 TB_BUILD       ?= $(BUILD)/tb
-GATE_BUILD     ?= $(BUILD)/gate
+GATE_PRIMS     ?= project
+GATE_BUILD     ?= $(BUILD)/gate$(if $(filter yosys,$(GATE_PRIMS)),-yosys)
 GATE_NETLIST   ?= $(BUILD)/synth/$(TOP).json
 GATE_CASE      ?= tb_gate
 GATE_FAULT     ?= front.units[0].fe.
@@ -18,9 +19,14 @@ GATE_TB        := $(addprefix tb/top/,tb_main.cpp tb_case.cpp sdram_model.cpp sp
 GATE_HEADERS   := $(wildcard tb/top/*.h)
 
 # Project models and stand-ins come first, so that Verilator keeps them over
-# the Yosys modules of the same name and reports those as duplicates.
-GATE_MODELS    := tb/gate/EHXPLLL.sv tb/gate/TRELLIS_IO.sv tb/prims/DP16KD.sv tb/prims/MULT18X18D.sv \
-                  tb/prims/ODDRX1F.sv
+# the Yosys modules of the same name and reports those as duplicates. CCU2C
+# is always the Yosys model. GATE_PRIMS=yosys also takes DP16KD from Yosys,
+# whose DP16KD is a black box with no behaviour, so that run cannot pass.
+ifeq ($(filter project yosys,$(GATE_PRIMS)),)
+    $(error GATE_PRIMS must be project or yosys, not '$(GATE_PRIMS)')
+endif
+GATE_MODELS    := tb/gate/EHXPLLL.sv tb/gate/TRELLIS_IO.sv tb/prims/MULT18X18D.sv tb/prims/ODDRX1F.sv \
+                  $(if $(filter project,$(GATE_PRIMS)),tb/prims/DP16KD.sv)
 GATE_LIBRARY   := -DNO_INCLUDES +incdir+$(YOSYS_SHARE)/ecp5 -v $(YOSYS_SHARE)/ecp5/cells_sim.v \
                   -v $(YOSYS_SHARE)/simcells.v
 
