@@ -213,7 +213,8 @@ module tb_prims;
     logic [3:0]  wide_byte_enable;
     logic [35:0] wide_data, wide_out;
     logic        wide_write_enable, wide_write_clock_enable, wide_read_enable, wide_output_enable;
-    int          wide_checks;
+    logic        wide_read_reset;
+    int          wide_checks, wide_resets;
 
     logic [13:0] wide_port_a;
     logic [13:0] wide_port_b;
@@ -230,7 +231,7 @@ module tb_prims;
         .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
         `BUS14(ADA, wide_port_a),
         `BUS18(DIA, wide_data), `BUS18HIGH(DIB, wide_data),
-        .CLKB (clock_b), .CEB (wide_read_enable), .WEB (1'b0), .OCEB (wide_output_enable), .RSTB (1'b0),
+        .CLKB (clock_b), .CEB (wide_read_enable), .WEB (1'b0), .OCEB (wide_output_enable), .RSTB (wide_read_reset),
         .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
         `BUS14(ADB, wide_port_b),
         `BUS18(DOA, wide_out), `BUS18HIGH(DOB, wide_out)
@@ -239,6 +240,8 @@ module tb_prims;
     logic [35:0] wide_memory [512];
     logic [35:0] wide_read = '0;
     logic [35:0] wide_shown = '0;
+    logic        wide_read_known = 1'b1;
+    logic        wide_shown_known = 1'b1;
 
     always @(posedge clock_a) begin
         if (wide_write_clock_enable && wide_write_enable)
@@ -253,14 +256,26 @@ module tb_prims;
     end
 
     always @(posedge clock_b) begin
-        if (wide_output_enable) wide_shown = wide_read;
+        // RSTB clears the output register ahead of OCEB. Whether it also
+        // clears the read latch is not described, so the output is not
+        // compared until a read without RSTB has reached it.
+        if (wide_read_reset) begin
+            wide_shown       = '0;
+            wide_shown_known = 1'b1;
+            wide_resets++;
+        end else if (wide_output_enable) begin
+            wide_shown       = wide_read;
+            wide_shown_known = wide_read_known;
+        end
         if (wide_read_enable) wide_read = wide_memory[wide_read_address];
+        wide_read_known = !wide_read_reset && (wide_read_known || wide_read_enable);
         #0.5;
-        if (wide_out !== wide_shown) mismatch("DP16KD 36-bit OUTREG", wide_out, wide_shown);
-        wide_checks++;
+        if (wide_shown_known && wide_out !== wide_shown) mismatch("DP16KD 36-bit OUTREG", wide_out, wide_shown);
+        if (wide_shown_known) wide_checks++;
         wide_read_address  = 9'($urandom(seed) % 24);
         wide_read_enable   = $urandom(seed) % 4 != 0;
         wide_output_enable = $urandom(seed) % 5 != 0;
+        wide_read_reset    = $urandom(seed) % 9 == 0;
     end
 
     // ========================================================================
@@ -480,7 +495,7 @@ module tb_prims;
     initial begin
         {reg_a, reg_b, reg_signed_a, reg_signed_b, reg_enable, reg_reset} = '0;
         {wide_write_address, wide_byte_enable, wide_data, wide_write_enable, wide_write_clock_enable} = '0;
-        {wide_read_address, wide_read_enable, wide_output_enable} = '0;
+        {wide_read_address, wide_read_enable, wide_output_enable, wide_read_reset, wide_resets} = '0;
         {table_address_a, table_address_b, table_enable_a, table_enable_b, table_output_a, table_output_b} = '0;
         {dual_address_a, dual_byte_a, dual_data_a, dual_enable_a, dual_write_a} = '0;
         {dual_address_b, dual_byte_b, dual_data_b, dual_enable_b, dual_write_b} = '0;
@@ -492,11 +507,11 @@ module tb_prims;
         done = 1'b1;
         $display("NOTE   MULT18X18D registered       %6d cycles", reg_checks);
         $display("NOTE   MULT18X18D no register      %6d operand pairs", direct_checks);
-        $display("NOTE   DP16KD 36-bit OUTREG        %6d read cycles", wide_checks);
+        $display("NOTE   DP16KD 36-bit OUTREG        %6d read cycles, %0d with RSTB", wide_checks, wide_resets);
         $display("NOTE   DP16KD 18-bit OUTREG        %6d read cycles", table_checks);
         $display("NOTE   DP16KD 18-bit NOREG RBW     %6d read cycles", dual_checks);
         $display("NOTE   DP16KD 36-bit NOREG         %6d read cycles", ring_checks);
-        if (errors != 0 || reg_checks < 10000 || direct_checks < 10000 || wide_checks < 10000 ||
+        if (errors != 0 || reg_checks < 10000 || direct_checks < 10000 || wide_checks < 10000 || wide_resets < 1000 ||
             table_checks < 10000 || dual_checks < 10000 || ring_checks < 10000)
             $display("FAIL tb_prims (%0d mismatches)", errors);
         else

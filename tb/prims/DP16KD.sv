@@ -242,6 +242,62 @@ module DP16KD #(
         end
     end
 
+    // ========================================================================
+    // Collisions between the ports
+    // ========================================================================
+
+    // A read on one port at the edge that writes the same word through the
+    // other port has no defined result, and Yosys puts read-old logic around
+    // the block when the two ports share a clock. The words keep the order
+    // of the blocks below, so each collision is counted and the first one
+    // reported. Each port stamps its edge, and the port that finds the other
+    // stamp at the same time checks the pair.
+    int          collisions;
+    realtime     edge_time_a;
+    realtime     edge_time_b;
+    logic        edge_read_a, edge_write_a, edge_read_b, edge_write_b;
+    logic [9:0]  edge_word_a, edge_word_b;
+
+    initial begin
+        collisions  = 0;
+        edge_time_a = -1.0;
+        edge_time_b = -1.0;
+    end
+
+    function automatic bit collide(input logic read_here, input logic write_here, input logic [9:0] word_here,
+                                   input logic read_there, input logic write_there, input logic [9:0] word_there);
+        bit same_word = WIDE ? word_here[9:1] == word_there[9:1] : word_here == word_there;
+        return same_word && ((write_here && (read_there || write_there)) || (read_here && write_there));
+    endfunction
+
+    task automatic report_collision(input logic [9:0] word);
+        collisions++;
+        if (collisions == 1)
+            $warning("DP16KD: word %0d read and written through both ports at one edge, result undefined", word);
+    endtask
+
+    /* verilator lint_off BLKSEQ */
+    always @(posedge CLKA) begin
+        edge_time_a  = $realtime;
+        edge_read_a  = CEA && select_a == 3'b000 && !WIDE;
+        edge_write_a = CEA && select_a == 3'b000 && WEA && (WIDE ? address_a[3:0] != 4'b0 : address_a[1:0] != 2'b0);
+        edge_word_a  = WIDE ? {address_a[13:5], 1'b0} : address_a[13:4];
+        if (edge_time_b == edge_time_a &&
+            collide(edge_read_a, edge_write_a, edge_word_a, edge_read_b, edge_write_b, edge_word_b))
+            report_collision(edge_word_a);
+    end
+
+    always @(posedge CLKB) begin
+        edge_time_b  = $realtime;
+        edge_read_b  = CEB && select_b == 3'b000;
+        edge_write_b = CEB && select_b == 3'b000 && WEB && INFERRED && !WIDE && address_b[1:0] != 2'b0;
+        edge_word_b  = WIDE ? {address_b[13:5], 1'b0} : address_b[13:4];
+        if (edge_time_a == edge_time_b &&
+            collide(edge_read_b, edge_write_b, edge_word_b, edge_read_a, edge_write_a, edge_word_a))
+            report_collision(edge_word_b);
+    end
+    /* verilator lint_on BLKSEQ */
+
     if (INFERRED) begin : g_inferred
 
         // ====================================================================

@@ -4,6 +4,17 @@
 
 `timescale 1ns / 1ps
 
+// Bit-level port connections of a vector
+`define BUS14(p, v) \
+    .p``13(v[13]), .p``12(v[12]), .p``11(v[11]), .p``10(v[10]), .p``9(v[9]), .p``8(v[8]), \
+    .p``7(v[7]), .p``6(v[6]), .p``5(v[5]), .p``4(v[4]), .p``3(v[3]), .p``2(v[2]), \
+    .p``1(v[1]), .p``0(v[0])
+`define BUS18(p, v, o) \
+    .p``17(v[o + 17]), .p``16(v[o + 16]), .p``15(v[o + 15]), .p``14(v[o + 14]), .p``13(v[o + 13]), \
+    .p``12(v[o + 12]), .p``11(v[o + 11]), .p``10(v[o + 10]), .p``9(v[o + 9]), .p``8(v[o + 8]), \
+    .p``7(v[o + 7]), .p``6(v[o + 6]), .p``5(v[o + 5]), .p``4(v[o + 4]), .p``3(v[o + 3]), \
+    .p``2(v[o + 2]), .p``1(v[o + 1]), .p``0(v[o])
+
 module tb_ebr;
 
     // ========================================================================
@@ -236,6 +247,75 @@ module tb_ebr;
     end
 
     // ========================================================================
+    // Collisions between the ports of one clock
+    // ========================================================================
+
+    // The project model must count every edge at which one port reads or
+    // writes the word that the other port writes, here in the 36-bit modes
+    // with and without output registers and in the 18-bit mode that writes
+    // through both ports.
+    logic [13:0] hit_address_a, hit_address_b;
+    logic [35:0] hit_data;
+    logic [35:0] hit_out_noreg, hit_out_outreg, hit_out_dual;
+    logic        hit_enable_a, hit_write_a, hit_enable_b, hit_write_b;
+    int          hit_expected_wide, hit_expected_dual;
+
+    DP16KD #(
+        .DATA_WIDTH_A (36), .DATA_WIDTH_B (36), .REGMODE_A ("NOREG"), .REGMODE_B ("NOREG"),
+        .RESETMODE ("ASYNC"), .ASYNC_RESET_RELEASE ("ASYNC"), .GSR ("DISABLED")
+    ) hit_noreg (
+        .CLKA (clock_a), .CEA (hit_enable_a), .WEA (hit_write_a), .OCEA (1'b0), .RSTA (1'b0),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), `BUS14(ADA, hit_address_a),
+        `BUS18(DIA, hit_data, 0), `BUS18(DIB, hit_data, 18),
+        .CLKB (clock_a), .CEB (hit_enable_b), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0), `BUS14(ADB, hit_address_b),
+        `BUS18(DOA, hit_out_noreg, 0), `BUS18(DOB, hit_out_noreg, 18)
+    );
+
+    DP16KD #(
+        .DATA_WIDTH_A (36), .DATA_WIDTH_B (36), .REGMODE_A ("OUTREG"), .REGMODE_B ("OUTREG"),
+        .RESETMODE ("SYNC"), .ASYNC_RESET_RELEASE ("SYNC"), .GSR ("DISABLED")
+    ) hit_outreg (
+        .CLKA (clock_a), .CEA (hit_enable_a), .WEA (hit_write_a), .OCEA (1'b0), .RSTA (1'b0),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), `BUS14(ADA, hit_address_a),
+        `BUS18(DIA, hit_data, 0), `BUS18(DIB, hit_data, 18),
+        .CLKB (clock_a), .CEB (hit_enable_b), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0), `BUS14(ADB, hit_address_b),
+        `BUS18(DOA, hit_out_outreg, 0), `BUS18(DOB, hit_out_outreg, 18)
+    );
+
+    DP16KD #(
+        .DATA_WIDTH_A (18), .DATA_WIDTH_B (18), .REGMODE_A ("NOREG"), .REGMODE_B ("NOREG"),
+        .RESETMODE ("ASYNC"), .ASYNC_RESET_RELEASE ("ASYNC"), .GSR ("DISABLED"),
+        .WRITEMODE_A ("READBEFOREWRITE"), .WRITEMODE_B ("READBEFOREWRITE")
+    ) hit_dual (
+        .CLKA (clock_a), .CEA (hit_enable_a), .WEA (hit_write_a), .OCEA (1'b1), .RSTA (1'b0),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), `BUS14(ADA, hit_address_a), `BUS18(DIA, hit_data, 0),
+        .CLKB (clock_a), .CEB (hit_enable_b), .WEB (hit_write_b), .OCEB (1'b1), .RSTB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0), `BUS14(ADB, hit_address_b), `BUS18(DIB, hit_data, 18),
+        `BUS18(DOA, hit_out_dual, 0), `BUS18(DOB, hit_out_dual, 18)
+    );
+
+    // In the 36-bit mode ADA[3:0] are byte enables and word w is 18-bit
+    // words 2w and 2w + 1; in the 18-bit mode ADx[1:0] are byte enables.
+    always @(posedge clock_a) begin
+        if (hit_enable_a && hit_write_a && hit_address_a[3:0] != 0 && hit_enable_b &&
+            hit_address_a[13:5] == hit_address_b[13:5])
+            hit_expected_wide++;
+        if (hit_address_a[13:4] == hit_address_b[13:4] && hit_enable_a && hit_enable_b &&
+            ((hit_write_a && hit_address_a[1:0] != 0) || (hit_write_b && hit_address_b[1:0] != 0)))
+            hit_expected_dual++;
+        #0.5;
+        hit_enable_a  = $urandom(seed) % 4 != 0;
+        hit_write_a   = $urandom(seed) % 2 != 0;
+        hit_enable_b  = $urandom(seed) % 4 != 0;
+        hit_write_b   = $urandom(seed) % 3 == 0;
+        hit_address_a = {9'($urandom(seed) % 6), 1'($urandom(seed)), 4'($urandom(seed))};
+        hit_address_b = {9'($urandom(seed) % 6), 1'($urandom(seed)), 4'($urandom(seed))};
+        hit_data      = {4'($urandom(seed)), 32'($urandom(seed))};
+    end
+
+    // ========================================================================
     // Result
     // ========================================================================
 
@@ -246,6 +326,8 @@ module tb_ebr;
         {split_enable_b, split_write_b, split_bytes_b, split_address_b, split_data_b} = '0;
         {wide_write_enable, wide_read_enable, wide_bytes, wide_write_address, wide_read_address, wide_data} = '0;
         {wide_split_read_enable, wide_split_read_address, table_address} = '0;
+        {hit_enable_a, hit_write_a, hit_enable_b, hit_write_b, hit_address_a, hit_address_b, hit_data} = '0;
+        {hit_expected_wide, hit_expected_dual} = '0;
         errors = 0;
         for (int index = 0; index < 14; index++) checks[index] = 0;
 
@@ -261,6 +343,12 @@ module tb_ebr;
             $display("NOTE   %-40s %6d checks", names[index], checks[index]);
             if (checks[index] < 20) errors++;
         end
+        $display("NOTE   collisions counted 36-bit NOREG %0d, OUTREG %0d, 18-bit %0d, expected %0d, %0d",
+                 hit_noreg.collisions, hit_outreg.collisions, hit_dual.collisions, hit_expected_wide,
+                 hit_expected_dual);
+        if (hit_noreg.collisions != hit_expected_wide || hit_outreg.collisions != hit_expected_wide ||
+            hit_dual.collisions != hit_expected_dual || hit_expected_wide < 100 || hit_expected_dual < 100)
+            errors++;
         if (errors != 0)
             $display("FAIL tb_ebr (%0d mismatches)", errors);
         else
