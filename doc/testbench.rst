@@ -711,32 +711,168 @@ short cases and the 4 listed drift seeds (commit 95b3093).
 ``make gate`` simulates the netlist that ``make synth`` writes in the same
 harness, through ``tests/cases/tb_gate`` (two maps on the 8 × 6 grid with
 two snapshots and the shortest legal map period), against the model. The
-netlist is written as Verilog by Yosys. LUT4, TRELLIS_FF, CCU2C,
-TRELLIS_DPR16X4 and the I/O flip-flops use the Yosys ECP5 cell models where
-they are installed. DP16KD, MULT18X18D and ODDRX1F use the project models of
-``tb/prims``, because Yosys models none of them, and ``tb/gate`` holds a
-stand-in EHXPLLL that takes its clocks from the harness through the same
-DPI calls as the simulation PLL, and a TRELLIS_IO stand-in without the
-high-impedance compare that Verilator refuses at the top level.
+netlist is written as Verilog by Yosys. ``tb/gate`` holds a stand-in EHXPLLL
+that takes its clocks from the harness through the same DPI calls as the
+simulation PLL, and a TRELLIS_IO stand-in without the high-impedance
+compare that Verilator refuses at the top level.
 ``tb/gate/prepare_netlist.py`` fails on any cell type without a model.
 
 ``make gate-fault`` flips one INIT bit of a LUT in the band-filter read
 address of front-end unit 0 and passes only if the harness then reports
-map mismatches. ``make prims-check`` compares the project models of DP16KD
-and MULT18X18D, in every configuration the netlist uses, with a reference
-written from the block descriptions, and the I/O flip-flop and pad models
-with the Yosys ones. It fails on wrong copies of the models (a multiplier
-that ignores SIGNEDA or skips its pipeline register, a read-before-write RAM
-that returns the new word, a RAM that ignores its read reset). The gate
-build and run take about 20 minutes (in the ``make full`` run of commit
-a71e957, 8 minutes to build and 11.5 to simulate 12.88 ms), so ``gate`` and
-``gate-fault`` run in ``make full`` and ``prims-check`` runs in CI. There
-the netlist passed with no failure, and the planted fault gave two map
-mismatches.
+map mismatches. The gate build and run take about 20 minutes (in the
+``make full`` run of commit a71e957, 8 minutes to build and 11.5 to
+simulate 12.88 ms), so ``gate`` and ``gate-fault`` run in ``make full``.
+There the netlist passed with no failure, and the planted fault gave two
+map mismatches.
 
-The smoke test has these limits. The project models are the same reading of
-the primitives that the RTL simulation uses, so a misreading shared by both
-passes. Timing, global set and reset and unknown values are not simulated.
-The case sends no capture frame and has no reset in mid-traffic, no drift
-and no band or grid change, so the capture writer and frame reader are not
-exercised at gate level.
+8.1 Cell Models
+---------------
+
+The installed Yosys (0.69) has behavioural models of LUT4, TRELLIS_FF,
+CCU2C, TRELLIS_DPR16X4 and the I/O flip-flops. It declares DP16KD,
+MULT18X18D and ODDRX1F as black boxes, with their parameters and ports and
+no behaviour, so the gate-level test takes those three from ``tb/prims``.
+The RTL simulation uses the ``tb/prims`` models of the primitives that the
+RTL instantiates. The model of each cell and its second reading are listed
+below.
+
+==========================  ==============  ===============================  ================
+Cell                        Gate level      Second reading                   Check
+==========================  ==============  ===============================  ================
+LUT4, TRELLIS_FF,           Yosys           none                             none
+TRELLIS_DPR16X4
+CCU2C                       Yosys           project model, same trace        prims-ccu2c
+DP16KD                      project         Yosys memory mapping (NOREG),    prims-ebr,
+                                            data-sheet reference (all)       prims-reference
+MULT18X18D                  project         data-sheet reference             prims-reference
+ODDRX1F                     project         none                             none
+IFS1P3DX, OFS1P3DX,         Yosys           project model, same trace        prims-io
+OFS1P3BX, BB
+==========================  ==============  ===============================  ================
+
+``make gate GATE_PRIMS=yosys`` builds the same test in ``build/gate-yosys``
+with the Yosys DP16KD in place of the project model. Every block RAM output
+is then undriven, so that run must fail. It was run once, on the netlist of
+release 2.0, and failed at the first register read-back from a block RAM
+(runs/prims-yosys).
+
+8.2 Primitive Checks
+--------------------
+
+``make prims-check`` runs in CI. It needs the synthesized netlist, whose
+settings it checks (Section 8.3), and runs the checks listed below. Each
+must pass, and each planted copy of a model must fail.
+
+================  ==============================================  ================================
+Part              Comparison                                      Planted copy that must fail
+================  ==============================================  ================================
+prims-reference   DP16KD and MULT18X18D models against a          none in the target
+                  reference written from the block descriptions
+prims-io          I/O flip-flop and pad models against the        none in the target
+                  Yosys models, one trace
+prims-ccu2c       CCU2C model against the Yosys model, one        second half carries CIN
+                  trace of 294,912 samples                        instead of the first carry
+prims-ebr         DP16KD model under the Yosys mapping of five    lane 0 byte enable writes
+                  test memories against the memories themselves   every lane, collisions
+                                                                  not counted
+prims-configs     every DP16KD and CCU2C setting of the netlist   none in the target
+                  against the settings run above
+================  ==============================================  ================================
+
+The CCU2C trace holds 64 settings. The first is the INIT pair of every
+CCU2C in the netlists (0x96AA and 0x96AA, INJECT1_0 and INJECT1_1 "NO"),
+the next three have the same INITs with the other injection settings, and
+the rest have INITs and settings drawn from a fixed hash. Each setting sees
+all 512 input combinations and then 4,096 random ones. The two models give
+the same trace.
+
+The test memories of ``tests/cases/prims/ebr_memories.sv`` are synthesized
+by ``synth_ecp5``. Yosys maps them onto DP16KD through its own description
+of the block, in which READBEFOREWRITE returns the old word on the writing
+port, NORMAL leaves the output of the writing port unchanged, RESETMODE
+ASYNC clears the read data at once, ADx[1:0] (18 bits) and ADA[3:0]
+(36 bits) enable bytes, and INITVAL holds 18-bit words in 20-bit slots.
+The mapped netlist, on the project model and the Yosys LUT and flip-flop
+models, is compared with the source memory 0.5 ns after every edge and
+during each asynchronous reset. Addresses are drawn from 10 or 12 words,
+so that a read often meets a write of the same word in one cycle. The test
+memories are listed below.
+
+=================  ===========  ===========================  =====================================
+Memory             Size         Ports                        Mapping
+=================  ===========  ===========================  =====================================
+ram_dual_shared    1024 × 18    A writes, A and B read,      two DP16KD 18-bit READBEFOREWRITE,
+                                one clock                    70 flip-flops and 64 LUT4 around them
+ram_dual_split     1024 × 18    both write and read,         one DP16KD 18-bit READBEFOREWRITE
+                                two clocks
+ram_wide_shared    512 × 36     A writes, B reads,           one DP16KD 36-bit, 89 flip-flops and
+                                one clock                    47 LUT4 around it
+ram_wide_split     512 × 36     A writes, B reads,           one DP16KD 36-bit
+                                two clocks
+rom_table          1024 × 18    A reads                      one DP16KD 18-bit READBEFOREWRITE
+=================  ===========  ===========================  =====================================
+
+The two readings differ at a collision between the ports. The Yosys
+description gives a result for a read and a write of one word in one cycle
+only on one port (WRITEMODE). When the two ports share a clock and the
+memory must return the old word, Yosys delays each write by one cycle and
+bypasses the read around the block, which is the logic listed in the table
+above. The project model returned the old word there, a result that the
+block is not described to give. The Yosys reading is the right one,
+because the block's modes are defined per port and nothing defines the
+other port's view of the same edge. The project model now counts every edge
+at which one port reads or writes a word that the other port writes and
+reports the first one of each instance as undefined. It still returns the
+old word, because Verilator cannot carry an unknown word through the
+gate-level test. Three direct instances on one clock (36-bit NOREG, 36-bit
+OUTREG and 18-bit READBEFOREWRITE with both ports writing) must count exactly
+the collisions that the bench predicts, 846, 846 and 479 in 200 µs.
+
+Yosys maps no OUTREG setting, so the output registers of DP16KD have only
+the data-sheet reading of ``tb/gate/tb_prims.sv``. That reference drives
+RSTB of the 36-bit OUTREG block, as 40 instances of the netlist do. RSTB
+clears the output register ahead of OCEB. Whether it also clears the read
+latch is not described, so the output is not compared again until a read
+without RSTB has reached it.
+
+8.3 Netlist Settings
+--------------------
+
+``tb/prims/check/prim_configs.py`` lists the DP16KD settings (parameters
+and the control pins that are driven rather than tied) and the CCU2C
+settings of a netlist. It fails on a setting that no check runs, taking
+the CCU2C settings from the trace and the DP16KD settings from the mapped
+test memories and from a table of the reference bench. With the reference
+entry of the 36-bit OUTREG block changed to RSTB tied low, it reports the
+104 instances of that setting as not covered and fails. The settings of the
+netlists of release 2.0 (commit 0340234) and release 1.0.1 are listed
+below.
+
+=================================================  ==========  =========  ==========================
+DP16KD setting                                     Release     Release    Checked by
+                                                   2.0         1.0.1
+=================================================  ==========  =========  ==========================
+18/18 NOREG, RESETMODE ASYNC, READBEFOREWRITE      11          10         mapping, reference
+36/36 NOREG, RESETMODE ASYNC, NORMAL               6           5          mapping, reference
+18/18 OUTREG, RESETMODE SYNC, NORMAL               12          12         reference
+36/36 OUTREG, RESETMODE SYNC, NORMAL               104         104        reference
+=================================================  ==========  =========  ==========================
+
+Every instance has CSDECODE "0b000" with CSx tied low, GSR "DISABLED" and
+RSTA tied low. RSTB is tied low except on 40 of the 36-bit OUTREG
+instances, and the NOREG instances never use their asynchronous reset. The
+CCU2C of both netlists are all of one setting, 8,473 and 8,250 cells.
+
+8.4 Limits
+----------
+
+The smoke test has these limits. DP16KD with output registers, MULT18X18D
+and ODDRX1F have no reading from the installed tools, so a misreading
+shared by the project model, its reference and the RTL passes. ODDRX1F has
+no check at all. The CCU2C trace uses known inputs only, so the two models
+may still differ on unknown values. The test clocks never share an edge
+between different clocks, so a collision between ports on two clocks that
+meet is not run. Timing, global set and reset and unknown values are not
+simulated at gate level. The case sends no capture frame and has no reset
+in mid-traffic, no drift and no band or grid change, so the capture writer
+and frame reader are not exercised at gate level.
