@@ -826,7 +826,12 @@ reports the first one of each instance as undefined. It still returns the
 old word, because Verilator cannot carry an unknown word through the
 gate-level test. Three direct instances on one clock (36-bit NOREG, 36-bit
 OUTREG and 18-bit READBEFOREWRITE with both ports writing) must count exactly
-the collisions that the bench predicts, 846, 846 and 479 in 200 µs.
+the collisions that the bench predicts, 846, 846 and 479 in 200 µs. In the
+gate-level test of the release 2.0 netlist the model reported collisions in
+four inferred blocks (registers.geometry_ram, registers.weight_ram,
+scheduler.geometry and video.line_ram), which the synthesis left without
+read-first logic. The test passed with the old word, and whether those
+reads are used is not examined (runs/prims-yosys).
 
 Yosys maps no OUTREG setting, so the output registers of DP16KD have only
 the data-sheet reading of ``tb/gate/tb_prims.sv``. That reference drives
