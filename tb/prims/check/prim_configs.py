@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# prim_configs.py   DP16KD and CCU2C settings of a netlist against the checks
+# prim_configs.py   Netlist DP16KD and CCU2C settings against the checks
 # ============================================================================
 
 import argparse
