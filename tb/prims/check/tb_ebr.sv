@@ -331,8 +331,8 @@ module tb_ebr;
         errors = 0;
         for (int index = 0; index < 14; index++) checks[index] = 0;
 
-        // The read registers start at zero in both readings, so the first
-        // reset only clears what the sources and mapped netlists agree on.
+        // The source memories give their read registers no initial value,
+        // so every one is cleared once before the comparison starts.
         #0.5;
         {shared_reset_a, shared_reset_b, split_reset_a, split_reset_b, wide_reset, wide_split_reset} = '1;
         #1.7;
