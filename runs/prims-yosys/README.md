@@ -79,7 +79,9 @@ These blocks are inferred, and the synthesis log of release 2.0 holds no
 read-first emulation, so the netlist takes the block's own result at such an
 edge. The gate-level test passed with the old word that the model returns.
 Whether any of these reads is used was not examined, and the totals per
-instance were not recorded.
+instance were not recorded. On the RTL, where only the DP16KD instances
+that the RTL names use the model, tb_basic and tb_reset_bf passed and
+reported no collision, and `make unit-bf` passed with none.
 
 ## 5. Not Run
 
