@@ -43,7 +43,7 @@ Test command: `make -j8 ci JOBS=4`
 | make tb-short                 | model check of the cases, 19 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
 | make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
-| make prims-check              | project primitive models against a reference and Yosys's I/O models                            | yes   |
+| make prims-check              | CCU2C and I/O models against Yosys's, DP16KD under the Yosys memory mapping, every netlist setting covered | yes   |
 | make synth, pack              | synth_ecp5 of the whole image, nextpnr packing                                                 | yes   |
 | make flash, flash-faults      | factory and upgraded flash, decoded with a refresh, faulty images                              | yes   |
 | make golden-cases             | frozen-image rebuild on a stand-in release, and bad records that must fail                     | yes   |
@@ -238,13 +238,20 @@ after pass 7 (runs/pnr-determinism).
     of the focus term reach 15,781 of its largest value of 15,783, which
     only the model test reaches.
 13. The gate-level smoke test simulates the netlist that `make synth`
-    writes, without the spares and the hold buffers of the routed image;
-    the buffers are checked in the routed configuration only, as identity
-    LUTs with their input routed. It uses the project's own models of
-    DP16KD, MULT18X18D, CCU2C and ODDRX1F, because the installed Yosys has
-    none, so a misreading shared by a model and the RTL is not caught;
-    prims-check is a second reading of the same block descriptions and does
-    not yet cover CCU2C.
+    writes, without the spares and the hold buffers of the routed image.
+    The buffers are checked in the routed configuration only, as identity
+    LUTs with their input routed. The installed Yosys declares DP16KD,
+    MULT18X18D and ODDRX1F as black boxes with no behaviour, so the test
+    takes those three from tb/prims and the Yosys models of LUT4,
+    TRELLIS_FF, CCU2C and TRELLIS_DPR16X4. make prims-check reads two
+    primitives twice: CCU2C against the Yosys model on every input of the
+    netlist setting and 63 others, and DP16KD without output registers
+    cycle by cycle under the Yosys mapping of five test memories. DP16KD
+    with output registers and MULT18X18D are compared only with a
+    reference written from the block descriptions, and ODDRX1F is not
+    checked, so a misreading of those that the RTL shares is not caught.
+    `make gate GATE_PRIMS=yosys` fails at the first block RAM read-back,
+    because the Yosys DP16KD drives no output (runs/prims-yosys).
 14. All SDRAM, pad, board and PLL phase figures of the interface budgets
     are assumed; the routed figures come from seed 4 of release 1.0.
     clk_host comes from a second EHXPLLL whose reference reaches it through
