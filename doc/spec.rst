@@ -1949,3 +1949,644 @@ Calibration unit  upgrade   1      96      27     0    150     578    1    2    
 
 The generator also grows from 374 to 636 flip-flops, mostly the delay line
 of the products, which the LUT-site count leaves out.
+
+17. Microphone Health and Board Self-Test
+=========================================
+
+Release 2.1 of the upgrade image adds a health monitor for the 64
+microphones and a board self-test for production. The monitor counts the
+PDM samples of every microphone and sums its band power over every map
+period while the camera images, and the host reads the results over SPI.
+The self-test is a test mode entered by register, in which the memory
+domain tests the SDRAM, the frame reader sends a test frame and the monitor
+reports the microphone lines with the imaging chain stopped.
+
+With the monitor off and outside test mode, release 2.1 makes maps and
+captures bit-equal to those of release 2.0 on the same stimulus, header
+word 15 included. With the monitor on, the map words, header words 0 to 14
+and the capture records stay bit-equal, and header word 15, which release
+2.0 sends as 0, carries the monitor's summary (Section 17.3). The monitor
+only reads the PDM bits and the band outputs, so it adds no cycle to the
+ring write path and changes no ring word.
+
+17.1 Registers and versions
+---------------------------
+
+Release 2.1 adds the registers below to the map of Section 9. None of them
+is shadowed. Their fields and the host procedures are given in the ACAM
+Interface Specification, Sections 4.7, 4.8, 11 and 12.
+
+======  ===================  ====  ==========  ================================
+Addr    Name                 Type  Reset       Content
+======  ===================  ====  ==========  ================================
+0x0009  FEATURES             RO    0x00000003  bit 0 microphone health, bit 1
+                                               board self-test
+0x0028  HEALTH_CONTROL       RW    0           bit 0 monitor enable, bit 1
+                                               hold
+0x0029  HEALTH_LIMITS        RW    0x04000401  bits 3:0 density shift d, 11:8
+                                               copy shift c, 31:16 run limit U
+0x002C  TEST_CONTROL         RW    0           bit 0 test mode, bits 10:8
+                                               array stride s
+0x004A  HEALTH_MAP           RO    0           map number k of the read set
+0x004B  HEALTH_SUMMARY       RO    0           summary of the read set, laid
+                                               out as header word 15
+0x004C  HEALTH_STUCK0,1      RO    0           stuck flags, microphone m in
+                                               bit m mod 32 of the word at
+                                               0x004C + (m >>> 5)
+0x004E  HEALTH_DENSITY0,1    RO    0           density flags, likewise
+0x0050  HEALTH_COPY0,1       RO    0           copy flags, likewise
+0x0052  TEST_STATUS          RO    0           state, phase and verdict of the
+                                               SDRAM test
+0x0053  TEST_FAIL_ADDRESS    RO    0           first failing word address
+0x0054  TEST_FAIL_DATA       RO    0           its expected and read words
+0x0055  TEST_DATA_LINES      RO    0           failing DQ lines
+0x0056  TEST_ADDRESS_LINES   RO    0           failing address bits
+0x0057  TEST_ERRORS          RO    0           failing words
+0x0400  HEALTH_FIGURES       RO    0           figure f of microphone m at
+                                               0x0400 + 8m + f
+======  ===================  ====  ==========  ================================
+
+COMMAND gains bit 4, which starts the SDRAM test, and bit 5, which requests
+a test frame. IRQ_STATUS and IRQ_ENABLE gain bit 6 (health set published)
+and bit 7 (SDRAM test ended).
+
+VERSION stays 0x00020000, because the calibration procedure of release 2.0
+goes on only when VERSION reads exactly that value (ACAM Interface
+Specification, Section 9.1), so a new value would stop release 2.0 software
+on a unit that runs release 2.1. FEATURES tells the releases apart. The
+shipping image and release 2.0 have no register at 0x0009 and read it as 0,
+as the table below shows.
+
+==========  ==========  ========================================
+VERSION     FEATURES    Image
+==========  ==========  ========================================
+0x00010000  0           shipping image, also the golden fallback
+0x00020000  0           upgrade image, release 2.0
+0x00020000  0x00000003  upgrade image, release 2.1
+==========  ==========  ========================================
+
+Every register of release 2.0 keeps its address, reset value and behaviour.
+HEALTH_CONTROL and TEST_CONTROL reset to 0, so a host that knows only the
+registers of release 2.0 never starts the monitor or the test mode and gets
+the function of release 2.0. The older images read the new registers as 0
+and ignore writes to them and to the new COMMAND bits.
+
+17.2 Health figures
+-------------------
+
+The monitor takes the PDM bits b(m, p) of Section 3.1, as 0 or 1, for
+microphone m and PDM index p counted from the front-end reset. It samples
+the PDM lines at the phases of PDM_PHASE like the front end, so it sees the
+same bits. It also takes the band outputs x = (xI, xQ) of Section 3.5, as
+the front-end units put them on the ring write bus, before the calibration
+weight of Section 16.3.
+
+The period of map k covers PDM indices 192 · m_k to 192 · m_(k+1) − 1 and
+baseband samples m_k to m_(k+1) − 1. It holds T = 192 · P samples of each
+microphone and P band samples, with P the map period of map k. Periods
+follow the map schedule in clk_fe whether or not the map is made, so they
+continue with imaging disabled and in test mode. Map 0 starts at index 144,
+so no period contains PDM index 0.
+
+For microphone m and a period, the figures are defined as follows, with the
+partner bit q(m, p) = b(m − 1, p) for odd m and q(m, p) = b(m + 1, p − 1)
+for even m, which is the bit of the other microphone of the line captured
+just before b(m, p).
+
+- The ones count O is the number of indices p of the period with
+  b(m, p) = 1.
+- The transition count R is the number of p with b(m, p) ≠ b(m, p − 1).
+- The pair match count A is the number of p with b(m, p) = q(m, p).
+- The longest run L is the largest r(m, p) over the period, with
+  r(m, 0) = 1 and r(m, p) = min(r(m, p − 1) + 1, 65,535) when
+  b(m, p) = b(m, p − 1), and 1 otherwise. Runs are counted from the
+  front-end reset, so a run that began in an earlier period counts in full.
+- The level E_b of band b is the sum of xI² + xQ² over the P band samples.
+
+The figures of a microphone are read at 0x0400 + 8m + f, with the index f
+and the formats listed below.
+
+=====  ============  =======  ===================  ===========================
+f      Figure        Width    Range                Note
+=====  ============  =======  ===================  ===========================
+0      O             20 u     0 to T               T at most 786,240
+1      R             20 u     0 to T
+2      A             20 u     0 to T
+3      L             16 u     1 to 65,535          saturating
+4      E_0           32       0 to 2^45 − 1        floating word, band 0
+5      E_1           32       0 to 2^45 − 1        floating word, band 1
+6      flags         3 u      —                    bit 0 stuck, 1 density,
+                                                   2 copy (Section 17.4)
+7      —             —        —                    reads 0
+=====  ============  =======  ===================  ===========================
+
+T reaches 192 · 4,095 = 786,240 at the longest map period, below 2^20.
+Each term of a level is at most 2 · 65,535² < 2^33 and a period holds at
+most 4,095 band samples, so E_b < 2^45 and the sum is exact in 45 bits. It
+is read as a floating word with the exponent e in bits 31:27 and the
+mantissa M in bits 26:0:
+
+| ``e = max(0, ℓ − 27)``, with ℓ the bit length of E_b (0 for E_b = 0)
+| ``M = E_b >>> e``
+
+A level below 2^27 therefore reads as E_b itself, and M · 2^e lies within
+2^−26 of E_b, relatively, at any level. The mean square of the period is
+E_b / P, and its level is 10 · log10(E_b / (P · 2^32)) dBFS, because a tone
+at PDM full scale gives a band magnitude of 65,536 (Section 3.5).
+
+17.3 Publication, hold and the map header
+-----------------------------------------
+
+The figures of a period are summed in one of two sets while the other set
+is read. At the start of map k + 1, in cycle 0 of input sample window
+8 · m_(k+1) (Section 16.4), the set of the period of map k becomes the read
+set and the next period starts in the other set. The last PDM bit of the
+period is captured 27 PDM periods, about 430 clk_fe cycles, before that map
+start and the last band output about 70 cycles before it, so every figure
+and flag of the period is final there.
+
+A period is counted when HEALTH_CONTROL bit 0 is 1 at its own map start,
+and its set is published only when the bit is still 1 at the map start that
+ends it and no front-end reset lies between. The limits of HEALTH_LIMITS
+are taken at the map start of a period and hold for the whole period.
+IRQ_STATUS bit 6 is set in the cycle after each publication.
+
+While HEALTH_CONTROL bit 1 (hold) is 1, no set is published, and a period
+that ends meanwhile is lost to the registers, though its summary still
+reaches the map header. A hold that takes effect in the cycle of a map
+start or earlier keeps that publication out. Every word of a later SPI
+frame is fetched after the hold took effect, so all words read between
+setting and clearing the hold come from one set, which HEALTH_MAP names. While no set has been published
+since the last front-end reset or RESET_N, HEALTH_SUMMARY bit 7 is 0 and
+every figure, flag word and HEALTH_MAP reads 0.
+
+Word 15 of the header of map k carries the summary of the period of map
+k − 1, laid out as listed below. HEALTH_SUMMARY has the same layout for the
+read set.
+
+=====  =================================================================
+Bits   Content
+=====  =================================================================
+6:0    microphones flagged stuck, 0 to 64
+7      1 when the word carries a summary
+14:8   microphones flagged for density, 0 to 64
+15     0
+22:16  microphones flagged as a copy of their partner, 0 to 64
+23     0
+31:24  bits 7:0 of the map number k − 1 of the period
+=====  =================================================================
+
+The summary is final at the map start m_k, where the descriptor of map k
+leaves clk_fe, so it travels to the beamformer with that descriptor and
+needs no crossing of its own. The word is 0 unless the period of map k − 1
+was counted and ended with the monitor still enabled, as for a
+publication, so it is 0 for map 0 after every front-end reset. The map header carries the summary whatever the hold, so
+word 15 of map k equals HEALTH_SUMMARY after the publication at m_k unless
+the hold kept that set out.
+
+17.4 Line flags
+---------------
+
+The monitor sets three flags per microphone and period from its figures and
+the limits of HEALTH_LIMITS, as listed below.
+
+=======  ===============================  =======  ===========================
+Flag     Set when                         Default  Meaning at the default
+=======  ===============================  =======  ===========================
+stuck    L ≥ U                            1,024    no transition over 1,024
+                                                   samples (0.33 ms)
+density  ``|2 · O − T| > T >>> d``        d = 1    ones density below 1/4 or
+                                                   above 3/4
+copy     ``T − A < T >>> c``              c = 4    fewer than T/16 samples
+                                                   differ from the partner
+=======  ===============================  =======  ===========================
+
+U is limited to 16 to 65,535 and d and c to 1 to 8 when a period takes
+them. The register keeps the value written. T is even, so T >>> 1 is exact.
+
+A modulator with an input of mean μ gives a ones density of (1 + μ)/2, so
+the density flag at d = 1 takes a mean beyond half of full scale, and the
+acceptance stimulus has none. Two healthy microphones of one line agree on
+a sample with a probability of about (1 + ρ)/2, where ρ is the correlation
+of their inputs, which is at most A²/2 = 0.2 for a tone at the top level of
+−4 dBFS (A = 0.63, ACAM Stimulus and Acceptance, Section 4.3). A healthy
+pair therefore matches on about 60% of its samples against the 15/16 of the
+copy flag. A stable modulator is not expected to hold one output for 1,024
+samples, eight periods of 25 kHz. The model test of Section 17.12 must show all three on
+the acceptance positions, with the largest healthy L, A and density
+reported.
+
+17.5 Board faults
+-----------------
+
+The faults that the monitor is meant to find, and what it shows for each,
+are listed below. L is the line of the microphone (Section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Fault
+     - PDM bits
+     - Shown as
+   * - line stuck at 0 or 1 (no microphone, data trace open or shorted,
+       clock open)
+     - both channels of the line constant
+     - stuck, density and copy on both channels
+   * - falling-edge microphone missing
+     - b(2L + 1, p) = b(2L, p)
+     - copy on channel 2L + 1
+   * - rising-edge microphone missing
+     - b(2L, p) = b(2L + 1, p − 1)
+     - copy on channel 2L
+   * - select strap open, both microphones on one edge
+     - the driven edge carries both outputs, the other edge holds the line
+     - copy on the channel of the undriven edge
+   * - microphone 6 dB low
+     - acoustic input halved, its own noise unchanged
+     - level 6 dB below the array (Section 17.6)
+   * - no acoustic input
+     - its own noise only
+     - level at the noise floor (Section 17.6)
+
+A microphone drives its line only in its own half of the PDM period. Where
+one is missing, the line capacitance is assumed to hold the level that the
+partner drove last against the weak pull-down of the PDM inputs (ACAM Pins,
+Clocks and Resets, Section 1.4), so the missing channel copies its
+partner. A board whose pull-down discharges the line within the half period
+shows the missing channel as stuck at 0 instead. The stimulus generator of
+the model reproduces the faults of the first, second, third, fifth and sixth
+rows from a committed seed, with a missing microphone holding its partner's
+level. The contention of two microphones on one edge is not generated.
+
+A fault of a PDM clock output stops the eight microphones of its four
+lines, which then read stuck at 0. With no microphones fitted every line
+reads stuck at 0, so in test mode the stuck masks name every line and edge
+that has no working microphone.
+
+17.6 Levels under the acceptance stimulus
+-----------------------------------------
+
+A tone or band noise at L dBFS inside the ±2 kHz passband gives a mean
+square E_b / P = 2^32 · 10^(L/10), because a tone at PDM full scale gives a
+band magnitude of 65,536 and the chain is flat within 0.04 dB there
+(Sections 3.5 and 3.7). The microphone noise of the acceptance stimulus,
+−60 dBFS over 20 to 50 kHz, is white at the modulator input. The band
+filter has an equivalent noise bandwidth of Σh² / (Σh)² · 130,208 Hz =
+12.84 kHz, so that noise adds −63.7 dBFS, a mean square of 1,839. The
+quantisation noise of the modulator (ACAM Stimulus and Acceptance,
+Section 4.2), taken to rise as f^8 from the figure measured at 48 kHz, adds
+about 16 at a band centre of 25 kHz, 460 at 40 kHz and 1,960 at 48.5 kHz.
+The floor of a microphone with no acoustic input is therefore about 1,855
+at 25 kHz and 3,800 at 48.5 kHz. The expected mean squares at the
+acceptance levels are listed below for 25 kHz.
+
+==============  ============  ============  ========  ========  ========
+Source          Healthy       6 dB low      Relative  No input  Relative
+==============  ============  ============  ========  ========  ========
+tone −4 dBFS    1.71 · 10^9   4.27 · 10^8   −6.0 dB   1,855     −59.6 dB
+noise −14 dBFS  1.71 · 10^8   4.27 · 10^7   −6.0 dB   1,855     −49.6 dB
+tone −32 dBFS   2.71 · 10^6   6.79 · 10^5   −6.0 dB   1,855     −31.6 dB
+noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,855     −26.7 dB
+−60 dBFS        6,150         2,930         −3.2 dB   1,855     −5.2 dB
+==============  ============  ============  ========  ========  ========
+
+At 48.5 kHz the floor is about 3,800, and the −60 dBFS row becomes 8,100,
+4,870 (−2.2 dB) and 3,800 (−3.3 dB). In the other rows the healthy and
+6 dB low figures move by less than 0.1 dB and the floor rises by 2.9 dB. With P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits
+and reads with e = 14, and the smallest, 1.21 · 10^6, has 21 bits and reads
+exactly. The relative resolution of 2^−26 lies far below the spread of a
+noise figure over one period, about 4%, because the 12.84 kHz noise
+bandwidth leaves the 651 band samples nearly independent.
+
+The format thus tells the three microphones apart at every acceptance
+level. At −60 dBFS, however, the source stands less than 4 dB above the
+noise floor, so the difference shrinks to 2 to 5 dB and depends on the band.
+The host procedure (ACAM Interface Specification, Section 11) therefore
+judges sensitivity only in a band whose median mean square reaches 2^18
+(−42.1 dBFS). The acceptance positions at −4, −14, −32 and −37 dBFS do so
+(134 of 200) and those at −60 dBFS do not. Where a band is judged the floor
+is at most 3,800 / 2^18 = 1.5% of the median, so a 6 dB low microphone
+reads between −5.8 and −6.0 dB, one with no acoustic input below −18 dB,
+and a healthy microphone within the spread of the array, ±1.6 dB under
+the mismatch of the ACAM Stimulus and Acceptance, Section 3.4, and ±1.5 dB
+from the 1/r law at 0.350 m. The procedure's limits of −3 dB, −12 dB and
++6 dB leave at least 1.4 dB on each side.
+
+17.7 Test mode
+--------------
+
+TEST_CONTROL bit 0 enters test mode when written 1 and leaves it when
+written 0. The map scheduler samples the bit with the apply decision, in
+PDM period 192 · m_k + 11, and the value there decides whether map k is a
+test map by the rule of an apply command (Section 4.4). The other parts
+follow the bit directly. What each part does in test mode is listed below.
+
+==============  ==============================================================
+Part            In test mode
+==============  ==============================================================
+front end       runs as while imaging with the PDM clocks, the rings and the
+                monitor, so the rings stay filled and the figures go on
+map scheduler   keeps the schedule and marks every map whose sample saw the
+                bit at 1 as a test map in its descriptor
+beamformer      acknowledges the descriptor of a test map, which uses up its
+                number and is neither made nor counted, as with imaging
+                disabled (Section 5.7); maps begun before are finished,
+                drained and written as usual
+capture source  from the cycle after the write, pushes no record and drops
+                arm and trigger commands
+capture writer  returns an armed or post-triggering capture to idle on seeing
+                the bit; a frozen window stays frozen and can be offloaded
+                until an SDRAM test starts
+SDRAM           refreshed; the SDRAM test runs on COMMAND bit 4
+frame reader    sends the maps begun before the entry, and a test frame on
+                COMMAND bit 5
+==============  ==============================================================
+
+When the bit returns to 0, a waiting or running SDRAM test ends after its
+burst in progress with state done and the aborted flag (Section 17.8), and the first map whose sample sees 0 is made. The
+front end and the rings ran throughout, so that map is valid unless a band
+or calibration change breaks its history, and it equals the model. The
+capture stays idle until the host arms it. Test mode changes no register
+and no health figure.
+
+17.8 SDRAM self-test
+--------------------
+
+COMMAND bit 4 starts the test. The memory domain refuses a start, with
+TEST_STATUS bit 9, when it does not see test mode or when a test is already
+waiting or running. Otherwise the test waits (state 1) until the map
+writer is between records and the frame reader between frames, and then
+takes the SDRAM (state 2). At that point every map waiting in a slot is
+dropped and counted in MAP_DROPPED, a waiting capture frame request is
+refused, and the capture window is abandoned, so the capture state becomes
+idle and CAPTURE_VALID 0. While the test runs, the arbiter serves only the
+test as a fourth client, refresh goes on at its interval and takes its turn
+as for any client, a record that reaches the map FIFO waits there and is
+written after the test, and no map or capture frame starts. A test frame
+reads no SDRAM and may be sent meanwhile.
+
+The test runs its four phases in order, each as bursts of eight words at
+word addresses that are multiples of 8. Each phase writes all its bursts
+and then reads them back in the same order. The phases are listed below,
+with a the word address and j the word of its burst.
+
+=====  ===============  ============================  ========================
+Phase  Name             Bursts                        Word written and
+                                                      expected
+=====  ===============  ============================  ========================
+0      data lines       four, at words 0 to 31        2^a for a < 16, the
+                        (bank 0, row 0)               complement of 2^(a − 16)
+                                                      for a ≥ 16
+1      address lines    22, at 0 and at 2^i for       0xA000 + 16 · i + j,
+                        i = 3 to 23, two rounds       then 0x5000 + 16 · i + j
+2      array pattern    every burst whose index       p(a) =
+                        a >>> 3 is a multiple of 2^s  (a ⊕ (a >>> 8)) mod 2^16
+3      array inverse    as phase 2                    the complement of p(a)
+=====  ===============  ============================  ========================
+
+In phase 1 the base burst at word 0 counts as i = 0. The first round writes
+the bursts at 2^3 up to 2^23 and then the base, and reads the base and 2^3
+to 2^23. The second round writes them from 2^23 down to 2^3 and then the
+base, and reads in the same order as the first. Because the base is written
+last, an address line stuck at either level, or two lines shorted low,
+make a burst and the base one location, which then reads the base's words.
+Two lines shorted high make the two bursts one location, which holds the
+one written later, and the second round reverses that order, so each of the
+two bursts fails in one round. p(a) changes with every single address bit,
+so a burst that lands on another location fails phase 2 or 3.
+
+Every word read is compared with the word expected. The results are listed
+below.
+
+=======================  =====================================================
+Result                   Content
+=======================  =====================================================
+state                    0 none, 1 waiting, 2 running, 3 done
+phase                    the phase running, or the last one begun
+phase failed             one flag per phase group: data lines, address
+                         lines, array (phases 2 and 3)
+passed                   done with no failure
+aborted                  ended by leaving test mode before it was done
+first failure            word address, expected and read word of the first
+                         word that differed, in test order
+data lines               bit n set when any word of phase 0 differed in bit n
+address lines            bit i set when the burst at 2^i read wrong in either
+                         round of phase 1, for i = 3 to 23
+errors                   words that differed in all phases, saturating at
+                         2^32 − 1
+=======================  =====================================================
+
+The word address bits of phase 1 name the SDRAM pins as listed below.
+
+================  ==========  ===========================================
+Word address bit  Bus phase   Pin
+================  ==========  ===========================================
+3 to 8            column      A3 to A8
+9 to 21           row         A0 to A12
+22 and 23         bank        BA0 and BA1
+================  ==========  ===========================================
+
+A fault on pin An for n from 3 to 8 therefore sets bits n and 9 + n, one on
+A0 to A2, A9, A11 or A12 sets bit 9 + n alone, and one on BA0 or BA1 sets
+bit 22 or 23. The test cannot name A10, which also selects auto-precharge
+in column commands and all banks in PRECHARGE, nor A0 to A2 as column
+lines, because every burst starts at a column that is a multiple of 8 and
+writes and reads see the same burst order. A fault on A10, or one that
+changes the mode word 0x0023 (A0, A1 or A5 low, or A2 to A4, A6 to A9 high),
+breaks the controller's timing or burst mode and fails every phase, and the
+mask then lists lines that need not be faulty. A data-line fault corrupts
+the later phases too, so the address mask names lines only when phase 0
+passed.
+
+Phases 2 and 3 cover the whole array with s = 0, 2,097,152 bursts each way.
+In a row the engine issues a burst every eight cycles (SDRAM budget,
+Section 3). A change of row costs five more cycles after a write burst
+(PRECHARGE nine cycles after the WRITE, ACTIVE two later, WRITE two later)
+and four after a read burst. A refresh every 768 cycles costs twelve more
+cycles after a write and eleven after a read, including the ACTIVE that
+reopens the row. A write pass over 32,768 rows then takes
+(2,097,152 · 8 + 32,768 · 5) / (1 − 12/768) = 17,209,962 cycles and a read
+pass (2,097,152 · 8 + 32,768 · 4) / (1 − 11/768) = 17,153,983 cycles, so
+the whole array takes 68,727,889 clk_mem cycles (0.687 s) over the four
+passes. With the allowances of the SDRAM budget (Section 4.2), six cycles
+per change of row and 20 per refresh, it takes at most 0.697 s. Phases 0
+and 1 add about 1,200 cycles. Each word is read back about 0.17 s after it
+was written, more than twice the 64 ms refresh period, so a refresh fault
+shows as a failed word. The stride s of TEST_CONTROL takes every 2^s-th
+burst and keeps every row for s up to 6, as listed below.
+
+=====  ==========  ============  ===========
+s      Bursts      Cycles        Time
+=====  ==========  ============  ===========
+0      2,097,152   68,727,889    0.687 s
+3      262,144     9,114,966     91.1 ms
+6      32,768      1,663,351     16.6 ms
+=====  ==========  ============  ===========
+
+The figures for s > 0 assume that every row holds 64 >>> s bursts of eight
+cycles and one change of row, and the rows are visited in address order
+as at s = 0.
+
+17.9 Test frame
+---------------
+
+COMMAND bit 5 in test mode requests one test frame. It is framed like a
+full map frame, 61 lines of 640 bytes, and is sent when no map is waiting,
+like a capture frame request. One request can wait, and a request outside
+test mode or while one waits is refused with TEST_STATUS bit 9. The frame
+is made by the frame reader in clk_mem and reaches the port through the
+host FIFO, so its blanking and line timing are those of every frame. Its
+lines are listed below.
+
+=======  =====================================================================
+Line     Content
+=======  =====================================================================
+0        header words 0 to 15 in bytes 0 to 63, zeros after them: word 0
+         0x54535430 ("TST0"), word 1 the number of test frames sent since the
+         memory reset before this one, word 2 the line count 60, words 3 to
+         15 zero
+1        walking one, byte i = 2^(i mod 8) for i = 0 to 639
+2 to 60  37,760 bytes of PRBS-15, continuing from line to line
+=======  =====================================================================
+
+The PRBS is the sequence s_n = 1 for n < 15 and s_n = s_(n−14) ⊕ s_(n−15)
+for n ≥ 15 (the polynomial x^15 + x^14 + 1), started afresh in every test
+frame. Bit d of PRBS byte i, on VID_D[d], is s_(8i+d). Each data line thus
+carries its own phase of the sequence, so two shorted lines differ from the
+expected bytes. The first 16 bytes are FF 7F 00 20 00 18 00 0A 80 07 20 02
+98 01 AA 80 in hex. A line stuck at either level fails line 1 in at least
+every eighth byte and the PRBS in about half of its bytes.
+
+17.10 Resets
+------------
+
+The effect of each reset on the monitor and the self-test is listed below.
+A loss of lock acts as RESET_N, and Section 10 gives the rest.
+
+=======  ===================================  ================================
+Reset    Health monitor                       Test mode and self-test
+=======  ===================================  ================================
+RESET_N  every register to its reset value,   test mode ends, the SDRAM is
+         so the monitor stops and the read    initialised again, results read
+         set is cleared                       0 (state none)
+fe       period in progress abandoned, read   test mode stays requested, and
+         set cleared until the start of map   map 0 is a test map when the bit
+         1 publishes period 0, runs counted   is 1; a running test and a test
+         again from the reset                 frame go on
+bf       none                                 none
+mem      none                                 a waiting or running test is
+                                              abandoned and the SDRAM
+                                              initialised again; results read
+                                              0 (state none) from the reset
+                                              on; a test frame ends as a
+                                              frame cut short
+host     none                                 a test frame on the port is
+                                              abandoned and not sent again
+=======  ===================================  ================================
+
+A host that started a test and reads state 0 knows that it did not end,
+because the state of an accepted start leaves 0 within a microsecond of
+the command and any SPI read frame takes longer. After a memory reset the test can be
+started again once STATUS shows the memory ready and the SDRAM initialised.
+A command sent to the memory domain while it is in reset is dropped
+(ACAM Interface Specification, Section 4.4).
+
+17.11 Clock crossings
+---------------------
+
+The release adds the signals below between clock domains. Each belongs to
+a row of Section 14 and takes its mechanism and bound, so the rows of that
+table do not change.
+
+============================  =========  =====  ==========================
+Signal                        Crossing   Bits   Row of Section 14
+============================  =========  =====  ==========================
+test mode                     fe → mem   1      commands and status, two
+                                                flops
+SDRAM test start with s       fe → mem   4      commands, request and
+                                                acknowledge
+test frame request            fe → mem   1      commands, request and
+                                                acknowledge
+test results                  mem → fe   135    status, request and
+                                                acknowledge
+header word 15, test map bit  fe → bf    33     map descriptor, toggle
+                                                request and acknowledge
+============================  =========  =====  ==========================
+
+The results are resent continuously as one word, so every field of one register comes from
+one transfer. While a test runs, two registers read one after the other
+may come from two transfers. Once the state is done they change only at
+the next start command, a memory reset or RESET_N. A memory reset clears
+the results on both sides (Section 10), which is the state none of
+Section 17.10. The monitor, its registers and the read set are all in
+clk_fe and cross nothing.
+
+17.12 Units, resources and verification
+---------------------------------------
+
+The new logic lies outside the delay generators and the heterodyne units,
+whose RTL does not change. The monitor takes the PDM lines from pdm_io and
+the band outputs from the ring write buses between the front end and the
+calibration unit, and the map header gains word 15 in the map store. The
+units are listed below with an estimate taken from the out-of-context
+figures of the nearest existing unit (runs/ooc, commit 0e161af).
+
+=============  ======  =====  =====  ===  ====  ================================
+Unit           Domain  LUT    FF     EBR  MULT  Basis
+=============  ======  =====  =====  ===  ====  ================================
+pdm_health     fe      700    1,300  2    0     capture_source (563 LUT, 275 FF)
+                                                and a buffer of 16 samples of 64
+                                                microphones
+level_monitor  fe      200    450    1    1     calibration_unit (160 LUT, 578
+                                                FF, 1 EBR, 2 MULT)
+reg_file       fe      250    250    0    0     health registers, read set
+                                                select, floating word, masks
+sdram_test     mem     600    350    0    0     capture_writer (552 LUT, 219 FF)
+frame_reader   mem     150    60     0    0     test frame: header, walking one,
+                                                16-bit PRBS step
+crossings      all     150    450    0    0     cdc_bus of 131 bits, descriptor
+                                                and header word 15
+Total                  2,050  2,860  3    1
+=============  ======  =====  =====  ===  ====  ================================
+
+The release therefore adds about 2.5% of the 83,640 LUT4 and brings the
+upgrade image to 136 of 208 EBR and 127 of 156 MULT18X18D. These figures are
+estimates to be replaced by the synthesized counts of each unit.
+
+The model computes every figure, flag and summary of Sections 17.2 to 17.4
+and header word 15 bit for bit, and writes them for the testbench as
+health.hex, one line ``# health k`` per published period followed by the
+512 words of 0x0400 to 0x05FF and the words of 0x004A to 0x0051, in hex.
+The checks that the release needs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Pass condition
+   * - model, healthy acceptance array (the positions of run far-shipping)
+     - no line flag and no microphone judged weak, silent or loud by the
+       Interface Specification, Section 11, on any position
+   * - model, each fault of Section 17.5 that the generator makes, on the
+       same positions
+     - line faults flagged on every position, the 6 dB low and the silent
+       microphone judged on every judged position
+   * - top level, each generated fault
+     - registers, header word 15 and maps equal to the model
+   * - top level, a run of U − 1 and of U samples
+     - flag clear and set, equal to the model
+   * - top level, band change, calibration change and front-end reset
+       during a period
+     - figures equal to the model
+   * - SDRAM model faults: one DQ stuck, two DQ shorted, one address line
+       stuck, two shorted, one bank line open
+     - each detected and named by the data and address masks; the healthy
+       model passes
+   * - test frame at the receiver
+     - passes, and fails with one data line stuck
+   * - whole array at s = 0, outside CI
+     - time within 1% of 68,727,889 cycles and below the bound of 0.697 s
+   * - leaving test mode
+     - the first map made after it equal to the model
