@@ -430,7 +430,8 @@ Word  Content
 13    map word exponent s + 4
 14    0 in the shipping image; in the upgrade image FOCUS_CURVATURE h in bits
       14:0 and the calibration bit of the set in bit 16 (Section 16.1)
-15    0
+15    0 in the shipping image and release 2.0; in release 2.1 the health
+      summary of the period of map k − 1 (Section 17.3)
 ====  =======================================================================
 
 6. Capture
@@ -579,16 +580,20 @@ Addr    Name                   Type  Reset       Content
 0x0004  IRQ_STATUS             W1C   0           bit 0 map ready, 1 capture
                                                  frozen, 2 map dropped, 3
                                                  capture frame sent, 4 capture
-                                                 request refused, 5 saturation
+                                                 request refused, 5 saturation,
+                                                 6 health set published, 7
+                                                 SDRAM test ended (Section 17)
 0x0005  IRQ_ENABLE             RW    0           as IRQ_STATUS
 0x0006  CONTROL                RW    0x3         bit 0 imaging enable, 1 map
                                                  frames enable, 2 TRIGGER pin
                                                  enable
 0x0007  COMMAND                WO    —           bit 0 apply, 1 arm capture, 2
                                                  trigger, 3 capture frame
-                                                 request
+                                                 request, 4 SDRAM test start, 5
+                                                 test frame request
 0x0008  PDM_PHASE              RW    0x0E06      bits 3:0 rise phase, 11:8 fall
                                                  phase
+0x0009  FEATURES               RO    0x00000003  release 2.1 (Section 17.1)
 0x0010  BAND0_FREQ             SH    50332       F_0 (25.000 kHz), 40265–100663
 0x0011  BAND1_FREQ             SH    80531       F_1 (40.000 kHz), 40265–100663
 0x0012  GRID_SIZE              SH    0x3C50      bits 6:0 cols (1–80), 13:8
@@ -613,6 +618,9 @@ Addr    Name                   Type  Reset       Content
                                                  (16–64)
 0x0024  VIDEO_FRAME_BLANK      RW    256         PCLK cycles between frames
                                                  (16–4095)
+0x0028  HEALTH_CONTROL         RW    0           release 2.1 (Section 17.1)
+0x0029  HEALTH_LIMITS          RW    0x04000401  release 2.1 (Section 17.1)
+0x002C  TEST_CONTROL           RW    0           release 2.1 (Section 17.1)
 0x0040  MAP_COUNT              RO    0           maps written to SDRAM
 0x0041  MAP_DROPPED            RO    0           maps dropped
 0x0042  FE_SATURATION          RO    0           front-end saturations
@@ -623,6 +631,10 @@ Addr    Name                   Type  Reset       Content
 0x0047  CAPTURE_DROPS          RO    0           dropped records
 0x0048  SAMPLE_COUNT           RO    0           written count W
 0x0049  ACTIVE_MAP             RO    0           number of the map in progress
+0x004A  HEALTH_MAP to          RO    0           release 2.1, health read set
+        HEALTH_COPY1                             (Section 17.3)
+0x0052  TEST_STATUS to         RO    0           release 2.1, SDRAM test
+        TEST_ERRORS                              results (Section 17.8)
 0x0100  GEOMETRY               SH    0           gx_m at 0x0100 + 2m, gy_m at
                                                  0x0101 + 2m, 18 bits signed
 0x0200  CAL_WEIGHT             SH    unity       wr of microphone m, band b at
@@ -630,10 +642,14 @@ Addr    Name                   Type  Reset       Content
                                                  0x0201 + 4m + 2b, 18 bits
                                                  signed, unit 2^−15, reset
                                                  32768 and 0 (Section 16.1)
+0x0400  HEALTH_FIGURES         RO    0           release 2.1, figure f of
+                                                 microphone m at 0x0400 +
+                                                 8m + f (Section 17.2)
 ======  =====================  ====  ==========  =============================
 
 A value outside the stated range is limited to it when applied. Counters wrap
-at 2^32.
+at 2^32. The shipping image and release 2.0 read the registers of release
+2.1 as 0 and ignore writes to them.
 
 10. Resets
 ==========
@@ -906,6 +922,7 @@ maps.hex         expected map records (Section 5.7), one 32-bit word per line
                  ``# map k valid`` or ``# map k dropped``
 capture.hex      expected capture records, one line per record: the input
                  sample index j in decimal, then 64 words of 4 hex digits
+health.hex       expected health sets of release 2.1 (Section 17.12)
 ===============  ==============================================================
 
 The geometry registers are ``gx_m = round(x_m · f_bb / c · 2^14)`` and
