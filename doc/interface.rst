@@ -308,16 +308,21 @@ Addr    Name                 Type  Reset       Content
 0x0004  IRQ_STATUS           W1C   0           bit 0 map ready, 1 capture
                                                frozen, 2 map dropped, 3
                                                capture frame sent, 4 capture
-                                               request refused, 5 saturation
+                                               request refused, 5 saturation,
+                                               6 health set published, 7
+                                               SDRAM test ended
 0x0005  IRQ_ENABLE           RW    0           bits as IRQ_STATUS
 0x0006  CONTROL              RW    0x3         bit 0 imaging enable, 1 map
                                                frames enable, 2 TRIGGER pin
                                                enable
 0x0007  COMMAND              WO    —           bit 0 apply, 1 arm capture, 2
                                                trigger, 3 capture frame
-                                               request
+                                               request, 4 SDRAM test start, 5
+                                               test frame request
 0x0008  PDM_PHASE            RW    0x00000E06  bits 3:0 rise phase, 11:8 fall
                                                phase
+0x0009  FEATURES             RO    0x00000003  bit 0 microphone health, 1
+                                               board self-test
 0x0010  BAND0_FREQ           SH    50332       F_0 (25.000 kHz)
 0x0011  BAND1_FREQ           SH    80531       F_1 (40.000 kHz)
 0x0012  GRID_SIZE            SH    0x3C50      bits 6:0 cols, 13:8 rows
@@ -337,6 +342,11 @@ Addr    Name                 Type  Reset       Content
 0x0022  CAPTURE_FRAME_LINES  RW    1           lines of five records
 0x0023  VIDEO_LINE_BLANK     RW    32          PCLK cycles between lines
 0x0024  VIDEO_FRAME_BLANK    RW    256         PCLK cycles between frames
+0x0028  HEALTH_CONTROL       RW    0           bit 0 monitor enable, 1 hold
+0x0029  HEALTH_LIMITS        RW    0x04000401  bits 3:0 density shift, 11:8
+                                               copy shift, 31:16 run limit
+0x002C  TEST_CONTROL         RW    0           bit 0 test mode, 10:8 array
+                                               stride
 0x0040  MAP_COUNT            RO    0           maps written to SDRAM
 0x0041  MAP_DROPPED          RO    0           maps dropped
 0x0042  FE_SATURATION        RO    0           front-end saturations
@@ -347,19 +357,40 @@ Addr    Name                 Type  Reset       Content
 0x0047  CAPTURE_DROPS        RO    0           dropped records
 0x0048  SAMPLE_COUNT         RO    0           written count W
 0x0049  ACTIVE_MAP           RO    0           number of the map in progress
+0x004A  HEALTH_MAP           RO    0           map number of the read set
+0x004B  HEALTH_SUMMARY       RO    0           summary of the read set
+0x004C  HEALTH_STUCK0        RO    0           stuck flags, 0 to 31
+0x004D  HEALTH_STUCK1        RO    0           stuck flags, 32 to 63
+0x004E  HEALTH_DENSITY0      RO    0           density flags, 0 to 31
+0x004F  HEALTH_DENSITY1      RO    0           density flags, 32 to 63
+0x0050  HEALTH_COPY0         RO    0           copy flags, 0 to 31
+0x0051  HEALTH_COPY1         RO    0           copy flags, 32 to 63
+0x0052  TEST_STATUS          RO    0           SDRAM test state and verdict
+0x0053  TEST_FAIL_ADDRESS    RO    0           first failing word address
+0x0054  TEST_FAIL_DATA       RO    0           its expected and read words
+0x0055  TEST_DATA_LINES      RO    0           failing DQ lines
+0x0056  TEST_ADDRESS_LINES   RO    0           failing address bits
+0x0057  TEST_ERRORS          RO    0           failing words
 0x0100  GEOMETRY             SH    0           gx_m at 0x0100 + 2m, gy_m at
                                                0x0101 + 2m, m = 0 to 63
 0x0200  CAL_WEIGHT           SH    unity       wr of microphone m, band b at
                                                0x0200 + 4m + 2b, wi at
                                                0x0201 + 4m + 2b, reset 32768
                                                and 0
+0x0400  HEALTH_FIGURES       RO    0           figure f of microphone m at
+                                               0x0400 + 8m + f, m = 0 to 63
 ======  ===================  ====  ==========  ================================
 
 VERSION tells the upgrade image from the shipping image, which the device
-runs as its golden fallback after a failed install. The shipping image has
-no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it reads them as
-0 and ignores writes to them. Their arithmetic and apply rules are given in
-the ACAM Design Specification, Sections 16.1 to 16.3.
+runs as its golden fallback after a failed install, and FEATURES tells
+release 2.1 of the upgrade image from release 2.0 (Section 10). The shipping
+image has no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it
+reads them as 0 and ignores writes to them. Their arithmetic and apply
+rules are given in the ACAM Design Specification, Sections 16.1 to 16.3.
+The shipping image and release 2.0 likewise have none of the registers
+from FEATURES to HEALTH_FIGURES that release 2.1 adds, nor COMMAND bits 4
+and 5 and IRQ_STATUS bits 6 and 7. They are given in Sections 4.7 and 4.8
+and in the ACAM Design Specification, Section 17.
 
 The RO counters and STATUS reflect their sources in other clock domains
 through the crossings of the top level, a few cycles late. Counters wrap at
@@ -390,6 +421,9 @@ CAPTURE_POST            1 to 258,047
 CAPTURE_FRAME_LINES     1 to 3,400
 VIDEO_LINE_BLANK        16 to 64
 VIDEO_FRAME_BLANK       16 to 4,095
+HEALTH_LIMITS shifts    1 to 8               density and copy shift
+HEALTH_LIMITS run       16 to 65,535         run limit U
+TEST_CONTROL stride     0 to 6               taken at the test start
 ======================  ===================  ==============================
 
 The imaging set is limited on its way to the map scheduler and reaches it
@@ -415,6 +449,10 @@ of the input sample that holds the PDM period after its arrival (ACAM Design
 Specification, Sections 4.4 and 6.1). A
 command to a clock domain that is in reset, or whose crossing has not yet
 come out of reset, is dropped. STATUS shows which domains are ready.
+SDRAM test start (bit 4) and test frame request (bit 5) leave the register
+file one clk_fe cycle after the write and reach the memory domain through
+a request and acknowledge crossing. Each is refused outside test mode, as
+given in Section 4.8.
 
 4.5 Geometry
 ------------

@@ -2525,7 +2525,7 @@ SDRAM test start with s       fe → mem   4      commands, request and
                                                 acknowledge
 test frame request            fe → mem   1      commands, request and
                                                 acknowledge
-test results                  mem → fe   135    status, request and
+test results                  mem → fe   138    status, request and
                                                 acknowledge
 header word 15, test map bit  fe → bf    33     map descriptor, toggle
                                                 request and acknowledge
