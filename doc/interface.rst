@@ -479,6 +479,107 @@ completes, once the stored part has been read to decide the calibration
 mark. The mark, the copy to the front end and their timing are fixed in
 the ACAM Design Specification, Sections 16.1 and 16.3.
 
+4.7 Health registers
+--------------------
+
+The health monitor of release 2.1 counts the PDM samples and sums the band
+power of every microphone over every map period (ACAM Design Specification,
+Sections 17.2 to 17.4). HEALTH_CONTROL and HEALTH_LIMITS hold its fields
+below, and every other bit reads 0.
+
+==============  =====  =====  =========================================
+Register        Bits   Reset  Content
+==============  =====  =====  =========================================
+HEALTH_CONTROL  0      0      monitor enable, taken at each map start
+HEALTH_CONTROL  1      0      hold, no set is published while it is 1
+HEALTH_LIMITS   3:0    1      density shift d
+HEALTH_LIMITS   11:8   4      copy shift c
+HEALTH_LIMITS   31:16  1,024  run limit U in PDM samples
+==============  =====  =====  =========================================
+
+The read set is the set of the last published period. HEALTH_MAP holds the
+number k of its map, HEALTH_SUMMARY its summary in the layout of header
+word 15 (Section 5.3), and each pair of flag words one flag of every
+microphone, microphone m in bit m mod 32 of the word at the pair's address
+plus m >>> 5. The figures of microphone m lie at 0x0400 + 8m + f as listed
+below.
+
+=====  ==========================  =====================================
+f      Figure                      Format
+=====  ==========================  =====================================
+0      ones count O                bits 19:0
+1      transition count R          bits 19:0
+2      pair match count A          bits 19:0
+3      longest run L               bits 15:0, saturating at 65,535
+4      level E_0, band 0           floating word
+5      level E_1, band 1           floating word
+6      flags                       bit 0 stuck, 1 density, 2 copy
+7      none                        reads 0
+=====  ==========================  =====================================
+
+A floating word holds the exponent e in bits 31:27 and the mantissa M in
+bits 26:0, and the level is E = M · 2^e, exact while e is 0 and within
+2^−26 of the exact sum otherwise. The mean square of band b over the period
+is E / P, with P the map period of map k (header word 11), and its level is
+10 · log10(E / (P · 2^32)) dBFS.
+
+A set is published in the cycle of a map start, so a read frame without the
+hold may take words from two sets. A host that sets the hold, reads and
+clears it gets one set, and HEALTH_MAP names it. While no set has been
+published since the last front-end reset or RESET_N, HEALTH_SUMMARY bit 7
+is 0 and every health register but HEALTH_CONTROL and HEALTH_LIMITS reads 0.
+
+4.8 Self-test registers
+-----------------------
+
+TEST_CONTROL holds the test mode of release 2.1 (ACAM Design Specification,
+Sections 17.7 to 17.9) in bit 0 and the stride s of the whole-array phases
+in bits 10:8. The stride is taken when a test starts. The SDRAM test
+results cross from clk_mem as one word, and TEST_STATUS holds its state and
+verdict as listed below.
+
+=====  ================================================================
+Bits   Content
+=====  ================================================================
+1:0    state: 0 none, 1 waiting for the memory to go idle, 2 running,
+       3 done
+3:2    phase running, or the last one begun: 0 data lines, 1 address
+       lines, 2 array pattern, 3 array inverse
+4      data-line phase failed
+5      address-line phase failed
+6      array phase failed
+7      passed, that is done with bits 4 to 8 at 0
+8      aborted by leaving test mode
+9      the last SDRAM test start or test frame request was refused,
+       cleared by the next one accepted
+10     imaging stopped, the last map start was a test map
+=====  ================================================================
+
+The other result registers are listed below. They read 0 after RESET_N and
+during and after a memory reset, and a start command clears them.
+
+==================  ==========  ================================================
+Register            Bits        Content
+==================  ==========  ================================================
+TEST_FAIL_ADDRESS   23:0        word address of the first word that differed
+TEST_FAIL_ADDRESS   29:28       its phase
+TEST_FAIL_ADDRESS   31          1 when a word has differed
+TEST_FAIL_DATA      15:0        expected word of the first failure
+TEST_FAIL_DATA      31:16       word read
+TEST_DATA_LINES     15:0        bit n set when a word of phase 0 differed on
+                                DQ[n]
+TEST_ADDRESS_LINES  23:3        bit i set when the burst at word address 2^i
+                                read wrong in phase 1
+TEST_ERRORS         31:0        words that differed, saturating at 2^32 − 1
+==================  ==========  ================================================
+
+Bits 3 to 8 of TEST_ADDRESS_LINES are the column lines A3 to A8, bits 9 to
+21 the row lines A0 to A12 and bits 22 and 23 the bank lines BA0 and BA1,
+so a pin An for n from 3 to 8 shows in two bits. Every field of one
+register comes from one transfer. While a test runs, two registers may come
+from two transfers, and once the state is 3 they stay until the next start
+command, a memory reset or RESET_N.
+
 5. Video Port
 =============
 
@@ -567,8 +668,24 @@ Word  Content
 13    map word exponent s + 4
 14    0 in the shipping image; in the upgrade image FOCUS_CURVATURE in
       bits 14:0 and the calibration bit of the map in bit 16
-15    0
+15    0 in the shipping image and release 2.0; in release 2.1 the health
+      summary of the period of map k − 1, laid out as below
 ====  =================================================================
+
+The health summary of release 2.1 is laid out as listed below. It is 0
+while the monitor is off, so a release 2.0 host sees word 15 at 0.
+
+=====  ==============================================================
+Bits   Content
+=====  ==============================================================
+6:0    microphones flagged stuck, 0 to 64
+7      1 when the word carries a summary
+14:8   microphones flagged for density, 0 to 64
+15     0
+22:16  microphones flagged as a copy of their partner, 0 to 64
+23     0
+31:24  bits 7:0 of the number of the map whose period it covers
+=====  ==============================================================
 
 The number of map lines is n = ⌈2 · cols · rows / 160⌉.
 
@@ -605,6 +722,30 @@ cut short therefore has fewer lines than its header implies and must be
 discarded by the host. Words that arrive outside a frame are dropped until
 the first word of the next frame. A host reset ends the frame at once, as
 given in Section 7.
+
+5.6 Test frames
+---------------
+
+In test mode COMMAND bit 5 requests a test frame, which is sent like a full
+map frame of 61 lines and follows the timing of Section 5.2. It waits while
+a map is waiting, like a capture frame. Its content is given below and
+defined bit for bit in the ACAM Design Specification, Section 17.9.
+
+=======  ============================================================
+Line     Content
+=======  ============================================================
+0        bytes 0 to 63: header words 0 to 15, word 0 0x54535430
+         ("TST0"), word 1 the count of earlier test frames since the
+         memory reset, word 2 the line count 60, words 3 to 15 zero;
+         bytes 64 to 639: 0
+1        walking one, byte i = 2^(i mod 8)
+2 to 60  PRBS-15 (x^15 + x^14 + 1), bit d of byte i on VID_D[d],
+         beginning FF 7F 00 20 00 18 00 0A 80 07 20 02 98 01 AA 80
+=======  ============================================================
+
+A receiver compares every byte of lines 1 to 60. A byte that differs in bit
+d names VID_D[d], and two lines shorted together show as differences on
+both in the PRBS lines.
 
 6. IRQ, TRIGGER and RESET_N
 ===========================
@@ -662,6 +803,12 @@ SOFT_RESET host  VID_FV, VID_LV and VID_D low at once, the frame is abandoned
 After a host reset the port waits VIDEO_FRAME_BLANK cycles with VID_FV low
 and then sends the next frame whose first word it receives. A word offered
 by the host FIFO in the first clk_host cycle after the reset ends is taken.
+
+In release 2.1 RESET_N also ends test mode, a front-end reset clears the
+health read set until the first period after it is published, and a memory
+reset abandons an SDRAM test and returns its results to 0. Test mode stays
+requested through a soft reset of any domain. The ACAM Design Specification,
+Section 17.10, gives each case.
 
 8. Concurrent Requests
 ======================
@@ -851,15 +998,18 @@ primary fails to load (an interrupted or corrupted install), the device
 loads the golden shipping image instead, and a later refresh tries the
 primary again.
 
-The host tells the images apart by VERSION, as listed below.
+The host tells the images apart by VERSION and FEATURES, as listed below.
+VERSION stays 0x00020000 in release 2.1, so release 2.0 software that
+checks it (Section 9.1) runs unchanged.
 
-==========  =================  ==============================================
-VERSION     Image              After an install and a start
-==========  =================  ==============================================
-0x00010000  shipping           the upgrade did not load, the install is
-                               repeated
-0x00020000  upgrade            the upgrade runs
-==========  =================  ==============================================
+==========  ==========  ====================  ================================
+VERSION     FEATURES    Image                 After an install and a start
+==========  ==========  ====================  ================================
+0x00010000  0           shipping              the upgrade did not load, the
+                                              install is repeated
+0x00020000  0           upgrade, release 2.0  release 2.0 runs
+0x00020000  0x00000003  upgrade, release 2.1  release 2.1 runs
+==========  ==========  ====================  ================================
 
 The primary and golden copies of the shipping image are the same image and
 read the same value.
