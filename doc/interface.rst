@@ -1013,3 +1013,181 @@ VERSION     FEATURES    Image                 After an install and a start
 
 The primary and golden copies of the shipping image are the same image and
 read the same value.
+
+11. Microphone Health Procedure
+===============================
+
+The host of release 2.1 finds failed microphones from the health figures,
+warns the user and takes each one out of the beam by zeroing its
+calibration weights. The monitor runs beside imaging, and its figures come
+before the calibration weight, so a microphone with a zero weight is still
+watched and can be restored when it recovers.
+
+11.1 Start and reading
+----------------------
+
+The steps below start the monitor and read one set.
+
+1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
+   have bit 0 set.
+2. Write HEALTH_LIMITS if the defaults are not wanted, then write 1 to
+   HEALTH_CONTROL. The first period starts at the next map start, so the
+   first set is published at the map start after it, within two map
+   periods, and sets IRQ_STATUS bit 6.
+3. Write 3 to HEALTH_CONTROL (enable and hold), read 0x004A to 0x0051 in
+   one burst of eight words and 0x0400 to 0x05FF in one burst of 512 words
+   (3.3 ms at 5 MHz), and write 1 to HEALTH_CONTROL. Go on only if
+   HEALTH_SUMMARY bit 7 is 1.
+
+11.2 Judgement
+--------------
+
+A microphone is judged failed by the rules below, applied to one set. The
+rules and limits are those that the model tests of the ACAM Design
+Specification, Section 17.12 check against the acceptance positions.
+
+1. A microphone with its stuck, density or copy flag set has a line fault.
+   A copy flag names a line whose two microphones share one edge, and the
+   driven edge may then carry the output of both microphones, so both
+   microphones of that line are failed.
+2. For each band b the mean square E_b / P of every microphone without a
+   line fault is formed, and M_b is their median.
+3. When M_b is at least 2^18 (−42.1 dBFS), a microphone is weak if its mean
+   square is below M_b / 2 (−3 dB), silent if below M_b / 16 (−12 dB) and
+   loud if above 4 · M_b (+6 dB). A weak, silent or loud microphone in
+   either band is failed.
+4. When M_b is below 2^18, band b is not judged, because the source then
+   stands too close to the microphone noise (ACAM Design Specification,
+   Section 17.6) and a working microphone cannot be told from a 6 dB low
+   one. The line flags still hold.
+
+A failed microphone is reported with its number m, its line m >>> 1 and
+its edge, rising for even m and falling for odd m. In the field a passing
+sound or a knock on the housing can move one set, so a host should zero a
+weight only when the same verdict holds in three consecutive sets, and the
+model tests judge single sets.
+
+11.3 Zeroing a weight
+---------------------
+
+The host takes microphone m out of every map by writing 0 to both parts of
+its weights in both bands, the four words 0x0200 + 4m to 0x0203 + 4m, in
+one burst. If CALIBRATION bit 0 is 0, the host writes 1 to it. It then
+issues an apply. The change of weights marks the calibration, so the apply
+is a history break, the first map after it is dropped and the weights are
+in effect once ACTIVE_MAP has advanced twice (Section 9.3). On a unit that
+was never calibrated the other weights hold their reset value of unity, so
+enabling calibration changes nothing else. When the unit is calibrated
+again (Section 9.2), the failed microphone is left out of the array mean
+and keeps the weight 0.
+
+Each zeroed microphone lowers the beam of a source by a factor of 63/64 and
+its map words by 0.14 dB, which the host may take into account in the
+levels that it shows. To restore a microphone the host writes its measured
+weights back and applies in the same way.
+
+11.4 Requests that meet
+-----------------------
+
+The outcome where health requests meet is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Hold against a publication
+     - A hold that takes effect in the cycle of a map start or earlier
+       keeps that publication out. A later hold keeps the new set. Either
+       way every word read under the hold comes from one set.
+   * - Read without the hold across a publication
+     - Each word is whole, but the words of one frame may come from two
+       sets. HEALTH_MAP read before and after tells.
+   * - HEALTH_LIMITS written during a period
+     - The period in progress keeps the limits taken at its start, and the
+       next period takes the new ones.
+   * - Monitor enabled during a period
+     - Counting starts at the next map start. Disabling abandons the period
+       in progress, and the read set stays.
+   * - Front-end reset during a read
+     - Words fetched after the reset read 0 until the next publication.
+   * - CAL_WEIGHT write of a failed microphone
+     - The rules of Section 8 for calibration writes apply unchanged.
+
+12. Board Self-Test Procedure
+=============================
+
+In production the host shows that the SDRAM, the video port and the
+microphone lines of a board are soldered and working, at speed and in about
+a second, with the steps below. The unit runs release 2.1 of the upgrade
+image.
+
+1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
+   have bit 1 set.
+2. Write 1 to TEST_CONTROL, or 0x601 for the stride s = 6 of a quick run.
+   Imaging stops at the next map start, where TEST_STATUS bit 10 rises, and
+   the capture is stopped at once.
+3. Microphone lines: write 1 to HEALTH_CONTROL, wait for the second
+   publication after the write (IRQ_STATUS bit 6 twice) and read the set as
+   in Section 11.1. A board with every microphone fitted and working shows
+   no stuck, density or copy flag. A flag of microphone m names line
+   m >>> 1 and its rising edge for even m or falling edge for odd m. A line
+   with no microphone, an open data trace or an open clock reads stuck at 0
+   on both edges. With a reference tone at the array the levels can be
+   judged as in Section 11.2.
+4. SDRAM: write COMMAND bit 4 and wait for IRQ_STATUS bit 7, or poll
+   TEST_STATUS until bits 1:0 read 3. The test first waits for a map record
+   being written and a frame on the port, then runs for 0.687 s at s = 0
+   and 16.6 ms at s = 6. Bit 7 set is a pass. Otherwise the failing DQ
+   lines are in TEST_DATA_LINES, the failing address lines in
+   TEST_ADDRESS_LINES (Section 4.8) and the first failure in
+   TEST_FAIL_ADDRESS and TEST_FAIL_DATA. The address lines are named only
+   when the data-line phase passed.
+5. Video port: write COMMAND bit 5 and compare the test frame received with
+   Section 5.6. A difference in bit d names VID_D[d]. A missing frame points
+   at VID_FV, VID_LV or VID_PCLK.
+6. Write 0 to TEST_CONTROL. Imaging resumes at the next map start that
+   samples the bit, and that map is valid and sent. The SDRAM held no map
+   and no capture after the test, so the host arms the capture again.
+
+The outcome where self-test requests meet other requests is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SDRAM test start outside test mode or while a test waits or runs
+     - Refused, TEST_STATUS bit 9, state unchanged.
+   * - SDRAM test start during a capture frame or while a map record is
+       written
+     - The test waits (state 1) until the frame has left the frame reader
+       and the record is written, then drops the maps waiting in slots
+       (MAP_DROPPED) and abandons the capture window.
+   * - Capture frame request in test mode
+     - Served while the window is frozen and no SDRAM test has started,
+       refused (IRQ_STATUS bit 4) once one has.
+   * - Arm or trigger in test mode
+     - Dropped.
+   * - Apply in test mode
+     - Taken at its map start as usual, so the front end changes bands
+       there, and the maps made after test mode use the set.
+   * - Map record drained during the SDRAM test
+     - Held in the map FIFO and written after the test, then sent as usual.
+   * - Test frame request during the SDRAM test
+     - Sent, because it reads no SDRAM.
+   * - Second test frame request while one waits
+     - Refused, TEST_STATUS bit 9.
+   * - TEST_CONTROL bit 0 cleared during a waiting or running test
+     - The test ends after its burst in progress, state 3 with bit 8 set.
+   * - Stride written during a test
+     - Taken by the next start only.
+   * - Result read while a test runs
+     - Every field of one register is from one transfer. Registers read one
+       after the other may come from two.
+   * - Access in the first cycle after a memory reset ends
+     - The registers answer at once. A start command is taken once STATUS
+       shows the memory ready and the SDRAM initialised, and is dropped
+       before.
