@@ -2133,9 +2133,13 @@ that ends meanwhile is lost to the registers, though its summary still
 reaches the map header. A hold that takes effect in the cycle of a map
 start or earlier keeps that publication out. Every word of a later SPI
 frame is fetched after the hold took effect, so all words read between
-setting and clearing the hold come from one set, which HEALTH_MAP names. While no set has been published
-since the last front-end reset or RESET_N, HEALTH_SUMMARY bit 7 is 0 and
-every figure, flag word and HEALTH_MAP reads 0.
+setting and clearing the hold come from one set, which HEALTH_MAP names.
+The set of a period that ends under the hold is overwritten by the next
+period, so the held set is never written.
+
+While no set has been published since the last front-end reset or RESET_N,
+HEALTH_SUMMARY bit 7 is 0 and every figure, flag word and HEALTH_MAP
+reads 0.
 
 Word 15 of the header of map k carries the summary of the period of map
 k − 1, laid out as listed below. HEALTH_SUMMARY has the same layout for the
@@ -2157,9 +2161,10 @@ The summary is final at the map start m_k, where the descriptor of map k
 leaves clk_fe, so it travels to the beamformer with that descriptor and
 needs no crossing of its own. The word is 0 unless the period of map k − 1
 was counted and ended with the monitor still enabled, as for a
-publication, so it is 0 for map 0 after every front-end reset. The map header carries the summary whatever the hold, so
-word 15 of map k equals HEALTH_SUMMARY after the publication at m_k unless
-the hold kept that set out.
+publication, so it is 0 for map 0 after every front-end reset. The map
+header carries the summary whatever the hold, so word 15 of map k equals
+HEALTH_SUMMARY after the publication at m_k unless the hold kept that set
+out.
 
 17.4 Line flags
 ---------------
@@ -2185,19 +2190,20 @@ A modulator with an input of mean μ gives a ones density of (1 + μ)/2, so
 the density flag at d = 1 takes a mean beyond half of full scale, and the
 acceptance stimulus has none. Two healthy microphones of one line agree on
 a sample with a probability of about (1 + ρ)/2, where ρ is the correlation
-of their inputs, which is at most A²/2 = 0.2 for a tone at the top level of
-−4 dBFS (A = 0.63, ACAM Stimulus and Acceptance, Section 4.3). A healthy
+of their inputs, which is at most 0.63² / 2 = 0.2 for a tone at the top
+level of −4 dBFS, whose amplitude is 0.63 (ACAM Stimulus and Acceptance,
+Section 4.3). A healthy
 pair therefore matches on about 60% of its samples against the 15/16 of the
 copy flag. A stable modulator is not expected to hold one output for 1,024
-samples, eight periods of 25 kHz. The model test of Section 17.12 must show all three on
-the acceptance positions, with the largest healthy L, A and density
-reported.
+samples, eight periods of 25 kHz. The model test of Section 17.12 must
+show all three on the acceptance positions, with the largest healthy L, A
+and density reported.
 
 17.5 Board faults
 -----------------
 
 The faults that the monitor is meant to find, and what it shows for each,
-are listed below. L is the line of the microphone (Section 1).
+are listed below for the microphones 2j and 2j + 1 of line j (Section 1).
 
 .. list-table::
    :header-rows: 1
@@ -2211,11 +2217,11 @@ are listed below. L is the line of the microphone (Section 1).
      - both channels of the line constant
      - stuck, density and copy on both channels
    * - falling-edge microphone missing
-     - b(2L + 1, p) = b(2L, p)
-     - copy on channel 2L + 1
+     - b(2j + 1, p) = b(2j, p)
+     - copy on channel 2j + 1
    * - rising-edge microphone missing
-     - b(2L, p) = b(2L + 1, p − 1)
-     - copy on channel 2L
+     - b(2j, p) = b(2j + 1, p − 1)
+     - copy on channel 2j
    * - select strap open, both microphones on one edge
      - the driven edge carries both outputs, the other edge holds the line
      - copy on the channel of the undriven edge
@@ -2244,8 +2250,8 @@ that has no working microphone.
 17.6 Levels under the acceptance stimulus
 -----------------------------------------
 
-A tone or band noise at L dBFS inside the ±2 kHz passband gives a mean
-square E_b / P = 2^32 · 10^(L/10), because a tone at PDM full scale gives a
+A tone or band noise at a level of λ dBFS inside the ±2 kHz passband gives
+a mean square E_b / P = 2^32 · 10^(λ/10), because a tone at PDM full scale gives a
 band magnitude of 65,536 and the chain is flat within 0.04 dB there
 (Sections 3.5 and 3.7). The microphone noise of the acceptance stimulus,
 −60 dBFS over 20 to 50 kHz, is white at the modulator input. The band
@@ -2270,8 +2276,9 @@ noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,855     −26.7 dB
 
 At 48.5 kHz the floor is about 3,800, and the −60 dBFS row becomes 8,100,
 4,870 (−2.2 dB) and 3,800 (−3.3 dB). In the other rows the healthy and
-6 dB low figures move by less than 0.1 dB and the floor rises by 2.9 dB. With P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits
-and reads with e = 14, and the smallest, 1.21 · 10^6, has 21 bits and reads
+6 dB low figures move by less than 0.1 dB and the floor rises by 2.9 dB.
+With P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits and
+reads with e = 14, and the smallest, 1.21 · 10^6, has 21 bits and reads
 exactly. The relative resolution of 2^−26 lies far below the spread of a
 noise figure over one period, about 4%, because the 12.84 kHz noise
 bandwidth leaves the 651 band samples nearly independent.
@@ -2321,8 +2328,9 @@ frame reader    sends the maps begun before the entry, and a test frame on
 ==============  ==============================================================
 
 When the bit returns to 0, a waiting or running SDRAM test ends after its
-burst in progress with state done and the aborted flag (Section 17.8), and the first map whose sample sees 0 is made. The
-front end and the rings ran throughout, so that map is valid unless a band
+burst in progress with state done and the aborted flag (Section 17.8), and
+the first map whose sample sees 0 is made. The front end and the rings ran
+throughout, so that map is valid unless a band
 or calibration change breaks its history, and it equals the model. The
 capture stays idle until the host arms it. Test mode changes no register
 and no health figure.
@@ -2338,8 +2346,8 @@ takes the SDRAM (state 2). At that point every map waiting in a slot is
 dropped and counted in MAP_DROPPED, a waiting capture frame request is
 refused, and the capture window is abandoned, so the capture state becomes
 idle and CAPTURE_VALID 0. While the test runs, the arbiter serves only the
-test as a fourth client, refresh goes on at its interval and takes its turn
-as for any client, a record that reaches the map FIFO waits there and is
+test as a fourth client, refresh goes on at its interval and holds off the
+test's bursts as it holds off those of any client, a record that reaches the map FIFO waits there and is
 written after the test, and no map or capture frame starts. A test frame
 reads no SDRAM and may be sent meanwhile.
 
@@ -2404,15 +2412,17 @@ Word address bit  Bus phase   Pin
 22 and 23         bank        BA0 and BA1
 ================  ==========  ===========================================
 
-A fault on pin An for n from 3 to 8 therefore sets bits n and 9 + n, one on
-A0 to A2, A9, A11 or A12 sets bit 9 + n alone, and one on BA0 or BA1 sets
-bit 22 or 23. The test cannot name A10, which also selects auto-precharge
+Where a fault leaves A10 and the mode word intact, one on pin An for n from
+3 to 8 therefore sets bits n and 9 + n, one on A0 to A2, A9, A11 or A12
+sets bit 9 + n alone, and one on BA0 or BA1 sets bit 22 or 23. The test cannot name A10, which also selects auto-precharge
 in column commands and all banks in PRECHARGE, nor A0 to A2 as column
 lines, because every burst starts at a column that is a multiple of 8 and
 writes and reads see the same burst order. A fault on A10, or one that
-changes the mode word 0x0023 (A0, A1 or A5 low, or A2 to A4, A6 to A9 high),
-breaks the controller's timing or burst mode and fails every phase, and the
-mask then lists lines that need not be faulty. A data-line fault corrupts
+changes the mode word 0x0023 (A0, A1 or A5 low, or A2, A4 or A6 to A9
+high), breaks the controller's timing or burst mode and fails every phase,
+and the mask then lists lines that need not be faulty. A3 high only selects
+the interleaved burst order, which equals the sequential one for a burst
+that starts at a multiple of 8. A data-line fault corrupts
 the later phases too, so the address mask names lines only when phase 0
 passed.
 
@@ -2504,8 +2514,9 @@ host     none                                 a test frame on the port is
 
 A host that started a test and reads state 0 knows that it did not end,
 because the state of an accepted start leaves 0 within a microsecond of
-the command and any SPI read frame takes longer. After a memory reset the test can be
-started again once STATUS shows the memory ready and the SDRAM initialised.
+the command and any SPI read frame takes longer. After a memory reset the
+test can be started again once STATUS shows the memory ready and the SDRAM
+initialised.
 A command sent to the memory domain while it is in reset is dropped
 (ACAM Interface Specification, Section 4.4).
 
@@ -2531,8 +2542,8 @@ header word 15, test map bit  fe → bf    33     map descriptor, toggle
                                                 request and acknowledge
 ============================  =========  =====  ==========================
 
-The results are resent continuously as one word, so every field of one register comes from
-one transfer. While a test runs, two registers read one after the other
+The results are resent continuously as one word, so every field of one
+register comes from one transfer. While a test runs, two registers read one after the other
 may come from two transfers. Once the state is done they change only at
 the next start command, a memory reset or RESET_N. A memory reset clears
 the results on both sides (Section 10), which is the state none of
@@ -2567,7 +2578,8 @@ crossings      all     150    450    0    0     cdc_bus of 131 bits, descriptor
 Total                  2,050  2,860  3    1
 =============  ======  =====  =====  ===  ====  ================================
 
-The release therefore adds about 2.5% of the 83,640 LUT4 and brings the
+The rows of reg_file and frame_reader are what those units gain. The
+release therefore adds about 2.5% of the 83,640 LUT4 and brings the
 upgrade image to 136 of 208 EBR and 127 of 156 MULT18X18D. These figures are
 estimates to be replaced by the synthesized counts of each unit.
 
