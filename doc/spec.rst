@@ -522,7 +522,8 @@ eight slots hold unsent maps, the oldest unsent map is overwritten and
 counted as dropped, and a map aimed at the slot being sent is dropped. A
 record cut short by a beamformer reset is discarded without being counted
 as a map. The timing and traffic budgets are given in the ACAM SDRAM
-Interface and Traffic Budget.
+Interface and Traffic Budget. In the test mode of release 2.1 the SDRAM
+self-test is a fourth client, served alone while it runs (Section 17.8).
 
 8. Host Frames
 ==============
@@ -551,7 +552,8 @@ Word  Content
 
 Waiting maps are sent in map order as soon as they are ready. A capture frame
 is started only when no map is waiting. The host port buffers a whole line
-before it raises LV.
+before it raises LV. In test mode the frame reader of release 2.1 also
+sends test frames (Section 17.9).
 
 9. Registers
 ============
@@ -697,7 +699,8 @@ host        The frame in progress is abandoned with FV and LV low, and the
 RESET_N, or a loss of lock in either PLL, resets every domain and the
 registers together. SOFT_RESET resets to 0, so every domain leaves that
 reset at once and the chain runs on the reset values of the registers with
-the geometry cleared (ACAM Interface Specification, Section 6).
+the geometry cleared (ACAM Interface Specification, Section 6). Release 2.1
+adds the effects on the health monitor and the self-test of Section 17.10.
 
 11. Internal Interfaces
 =======================
@@ -726,6 +729,9 @@ async_fifo (×3)      two       capture fe→mem, map bf→mem, host mem→host
 sdram_ctrl           mem       SDRAM timing, refresh, arbitration, capture
                                writer, map writer, frame reader
 video_port           host      line buffering from the host FIFO, PCLK, FV, LV
+pdm_health           fe        release 2.1, PDM figures and line flags
+level_monitor        fe        release 2.1, band levels before the weight
+sdram_test           mem       release 2.1, SDRAM self-test client
 ===================  ========  ===============================================
 
 The streams between units are defined below.
