@@ -2433,8 +2433,8 @@ the later phases too, so the address mask names lines only when phase 0
 passed.
 
 Phases 2 and 3 cover the whole array with s = 0, 2,097,152 bursts each way.
-In a row the engine issues a burst every eight cycles (SDRAM budget,
-Section 3). A change of row costs five more cycles after a write burst
+In a row the engine issues a burst every eight cycles (ACAM SDRAM
+Interface and Traffic Budget, Section 3). A change of row costs five more cycles after a write burst
 (PRECHARGE nine cycles after the WRITE, ACTIVE two later, WRITE two later)
 and four after a read burst. A refresh every 768 cycles costs twelve more
 cycles after a write and eleven after a read, including the ACTIVE that
@@ -2442,7 +2442,7 @@ reopens the row. A write pass over 32,768 rows then takes
 (2,097,152 · 8 + 32,768 · 5) / (1 − 12/768) = 17,209,962 cycles and a read
 pass (2,097,152 · 8 + 32,768 · 4) / (1 − 11/768) = 17,153,983 cycles, so
 the whole array takes 68,727,889 clk_mem cycles (0.687 s) over the four
-passes. With the allowances of the SDRAM budget (Section 4.2), six cycles
+passes. With the allowances of the same budget (Section 4.2), six cycles
 per change of row and 20 per refresh, it takes at most 0.697 s. Phases 0
 and 1 add about 1,200 cycles. Each word is read back about 0.17 s after it
 was written, more than twice the 64 ms refresh period, so a refresh fault
