@@ -734,10 +734,10 @@ defined bit for bit in the ACAM Design Specification, Section 17.9.
 =======  ============================================================
 Line     Content
 =======  ============================================================
-0        bytes 0 to 63: header words 0 to 15, word 0 0x54535430
-         ("TST0"), word 1 the count of earlier test frames since the
-         memory reset, word 2 the line count 60, words 3 to 15 zero;
-         bytes 64 to 639: 0
+0        header words 0 to 15 in bytes 0 to 63 and zeros after them,
+         word 0 0x54535430 ("TST0"), word 1 the count of earlier test
+         frames since the memory reset, word 2 the line count 60, words 3
+         to 15 zero
 1        walking one, byte i = 2^(i mod 8)
 2 to 60  PRBS-15 (x^15 + x^14 + 1), bit d of byte i on VID_D[d],
          beginning FF 7F 00 20 00 18 00 0A 80 07 20 02 98 01 AA 80

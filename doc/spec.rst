@@ -2321,14 +2321,14 @@ map scheduler   keeps the schedule and marks every map whose sample saw the
                 bit at 1 as a test map in its descriptor
 beamformer      acknowledges the descriptor of a test map, which uses up its
                 number and is neither made nor counted, as with imaging
-                disabled (Section 5.7); maps begun before are finished,
+                disabled (Section 5.7). Maps begun before are finished,
                 drained and written as usual
 capture source  from the cycle after the write, pushes no record and drops
                 arm and trigger commands
 capture writer  returns an armed or post-triggering capture to idle on seeing
-                the bit; a frozen window stays frozen and can be offloaded
+                the bit. A frozen window stays frozen and can be offloaded
                 until an SDRAM test starts
-SDRAM           refreshed; the SDRAM test runs on COMMAND bit 4
+SDRAM           refreshed as usual, tested on COMMAND bit 4
 frame reader    sends the maps begun before the entry, and a test frame on
                 COMMAND bit 5
 ==============  ==============================================================
@@ -2505,14 +2505,14 @@ RESET_N  every register to its reset value,   test mode ends, the SDRAM is
          set is cleared                       0 (state none)
 fe       period in progress abandoned, read   test mode stays requested, and
          set cleared until the start of map   map 0 is a test map when the bit
-         1 publishes period 0, runs counted   is 1; a running test and a test
+         1 publishes period 0, runs counted   is 1. A running test and a test
          again from the reset                 frame go on
 bf       none                                 none
 mem      none                                 a waiting or running test is
                                               abandoned and the SDRAM
-                                              initialised again; results read
+                                              initialised again. Results read
                                               0 (state none) from the reset
-                                              on; a test frame ends as a
+                                              on, and a test frame ends as a
                                               frame cut short
 host     none                                 a test frame on the port is
                                               abandoned and not sent again
@@ -2617,8 +2617,8 @@ The checks that the release needs are listed below.
      - figures equal to the model
    * - SDRAM model faults: one DQ stuck, two DQ shorted, one address line
        stuck, two shorted, one bank line open
-     - each detected and named by the data and address masks; the healthy
-       model passes
+     - each detected and named by the data and address masks, and the
+       healthy model passes
    * - test frame at the receiver
      - passes, and fails with one data line stuck
    * - whole array at s = 0, outside CI
