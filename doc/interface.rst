@@ -1148,8 +1148,8 @@ image.
    Section 5.6. A difference in bit d names VID_D[d]. A missing frame points
    at VID_FV, VID_LV or VID_PCLK.
 6. Write 0 to TEST_CONTROL. Imaging resumes at the next map start that
-   samples the bit, and that map is valid and sent. The SDRAM held no map
-   and no capture after the test, so the host arms the capture again.
+   samples the bit, and that map is valid and sent. After an SDRAM test the
+   SDRAM holds no map and no capture, so the host arms the capture again.
 
 The outcome where self-test requests meet other requests is given below.
 
