@@ -451,8 +451,9 @@ command to a clock domain that is in reset, or whose crossing has not yet
 come out of reset, is dropped. STATUS shows which domains are ready.
 SDRAM test start (bit 4) and test frame request (bit 5) leave the register
 file one clk_fe cycle after the write and reach the memory domain through
-a request and acknowledge crossing. Each is refused outside test mode, as
-given in Section 4.8.
+a request and acknowledge crossing. The register file drops either while
+STATUS bit 3 is low, including one that still waits for the crossing when
+the bit falls. Each is refused outside test mode, as given in Section 4.8.
 
 4.5 Geometry
 ------------
@@ -509,7 +510,7 @@ f      Figure                      Format
 =====  ==========================  =====================================
 0      ones count O                bits 19:0
 1      transition count R          bits 19:0
-2      pair match count A          bits 19:0
+2      unpartnered ones count A    bits 19:0
 3      longest run L               bits 15:0, saturating at 65,535
 4      level E_0, band 0           floating word
 5      level E_1, band 1           floating word
@@ -527,7 +528,9 @@ A set is published in the cycle of a map start, so a read frame without the
 hold may take words from two sets. A host that sets the hold, reads and
 clears it gets one set, and HEALTH_MAP names it. While no set has been
 published since the last front-end reset or RESET_N, HEALTH_SUMMARY bit 7
-is 0 and every health register but HEALTH_CONTROL and HEALTH_LIMITS reads 0.
+is 0 and every health register but HEALTH_CONTROL and HEALTH_LIMITS reads
+0. The set of map 0 also has HEALTH_MAP at 0, so bit 7 tells it from no
+set.
 
 4.8 Self-test registers
 -----------------------
@@ -548,11 +551,13 @@ Bits   Content
 4      data-line phase failed
 5      address-line phase failed
 6      array phase failed
-7      passed, that is done with bits 4 to 8 at 0
+7      passed, that is done with bits 4, 5, 6 and 8 at 0
 8      aborted by leaving test mode
-9      the last SDRAM test start or test frame request was refused,
-       cleared by the next one accepted
+9      the last SDRAM test start was refused, cleared by the next one
+       accepted
 10     imaging stopped, the last map start was a test map
+11     the last test frame request was refused, cleared by the next one
+       accepted
 =====  ================================================================
 
 The other result registers are listed below. They read 0 after RESET_N and
@@ -578,7 +583,8 @@ Bits 3 to 8 of TEST_ADDRESS_LINES are the column lines A3 to A8, bits 9 to
 so a pin An for n from 3 to 8 shows in two bits. Every field of one
 register comes from one transfer. While a test runs, two registers may come
 from two transfers, and once the state is 3 they stay until the next start
-command, a memory reset or RESET_N.
+command, a memory reset or RESET_N, except bit 11, which follows the test
+frame requests.
 
 5. Video Port
 =============
@@ -682,7 +688,7 @@ Bits   Content
 7      1 when the word carries a summary
 14:8   microphones flagged for density, 0 to 64
 15     0
-22:16  microphones flagged as a copy of their partner, 0 to 64
+22:16  microphones with the copy flag, 0 to 64
 23     0
 31:24  bits 7:0 of the number of the map whose period it covers
 =====  ==============================================================
@@ -1047,19 +1053,23 @@ rules and limits are those that the model tests of the ACAM Design
 Specification, Section 17.12 check against the acceptance positions.
 
 1. A microphone with its stuck, density or copy flag set has a line fault.
-   A copy flag names a line whose two microphones share one edge, and the
-   driven edge may then carry the output of both microphones, so both
-   microphones of that line are failed.
-2. For each band b the mean square E_b / P of every microphone without a
-   line fault is formed, and M_b is their median.
-3. When M_b is at least 2^18 (−42.1 dBFS), a microphone is weak if its mean
-   square is below M_b / 2 (−3 dB), silent if below M_b / 16 (−12 dB) and
-   loud if above 4 · M_b (+6 dB). A weak, silent or loud microphone in
+   A copy flag marks a channel whose edge no microphone drives. The line
+   may then carry a missing microphone or two microphones on one edge,
+   whose driven edge carries the output of both, so both microphones of
+   that line are failed.
+2. For each band b the excess X_b = E_b / P − F_b of every microphone
+   without a line fault is formed, where F_b is the floor of that
+   microphone and band (Section 12), and M_b is the median of the excesses.
+3. When M_b is at least the mean floor of the band, a microphone is weak if
+   its excess is below M_b / 2 (−3 dB), silent if below M_b / 16 (−12 dB)
+   and loud if above 4 · M_b (+6 dB). A weak, silent or loud microphone in
    either band is failed.
-4. When M_b is below 2^18, band b is not judged, because the source then
-   stands too close to the microphone noise (ACAM Design Specification,
-   Section 17.6) and a working microphone cannot be told from a 6 dB low
-   one. The line flags still hold.
+4. When M_b is below the mean floor, no source stands at the array and band
+   b is not judged. The line flags still hold.
+5. A unit whose floors were never measured takes every F_b as 0 and judges
+   a band only when M_b reaches 2^18 (−42.1 dBFS). It then cannot tell a
+   6 dB low microphone from a working one with a source near −60 dBFS
+   (ACAM Design Specification, Section 17.6).
 
 A failed microphone is reported with its number m, its line m >>> 1 and
 its edge, rising for even m and falling for odd m. In the field a passing
@@ -1078,8 +1088,10 @@ is a history break, the first map after it is dropped and the weights are
 in effect once ACTIVE_MAP has advanced twice (Section 9.3). On a unit that
 was never calibrated the other weights hold their reset value of unity, so
 enabling calibration changes nothing else. When the unit is calibrated
-again (Section 9.2), the failed microphone is left out of the array mean
-and keeps the weight 0.
+again (Section 9.2), the host leaves the failed microphone out of the
+array mean and gives it the weight 0 itself. The rule of Section 9.2
+leaves out only a microphone below a quarter of the mean, and a 6 dB low
+microphone or a channel that copies its partner responds above that.
 
 Each zeroed microphone lowers the beam of a source by a factor of 63/64 and
 its map words by 0.14 dB, which the host may take into account in the
@@ -1134,10 +1146,16 @@ image.
    no stuck, density or copy flag. A flag of microphone m names line
    m >>> 1 and its rising edge for even m or falling edge for odd m. A line
    with no microphone, an open data trace or an open clock reads stuck at 0
-   on both edges. With a reference tone at the array the levels can be
-   judged as in Section 11.2.
+   on both edges. With no acoustic source at the array, the mean of
+   E_b / P over the next 16 sets is the floor F_b of each microphone and
+   band, which the host keeps with the calibration tables for each band
+   centre that it will use, because the quantisation noise in the floor
+   rises with frequency. With a reference tone at the array the levels can
+   then be judged as in Section 11.2.
 4. SDRAM: write COMMAND bit 4 and wait for IRQ_STATUS bit 7, or poll
-   TEST_STATUS until bits 1:0 read 3. The test first waits for a map record
+   TEST_STATUS until bits 1:0 read 3. A start refused (bit 9) or a state
+   that returns to 0, after a memory reset, ends the step without a
+   result, and no IRQ follows. The test first waits for a map record
    being written and a frame on the port, then runs for 0.687 s at s = 0
    and 16.6 ms at s = 6. Bit 7 set is a pass. Otherwise the failing DQ
    lines are in TEST_DATA_LINES, the failing address lines in
@@ -1148,7 +1166,8 @@ image.
    Section 5.6. A difference in bit d names VID_D[d]. A missing frame points
    at VID_FV, VID_LV or VID_PCLK.
 6. Write 0 to TEST_CONTROL. Imaging resumes at the next map start that
-   samples the bit, and that map is valid and sent. After an SDRAM test the
+   samples the bit, and that map is valid and sent unless an apply in test
+   mode changed the bands or the calibration. After an SDRAM test the
    SDRAM holds no map and no capture, so the host arms the capture again.
 
 The outcome where self-test requests meet other requests is given below.
@@ -1179,7 +1198,7 @@ The outcome where self-test requests meet other requests is given below.
    * - Test frame request during the SDRAM test
      - Sent, because it reads no SDRAM.
    * - Second test frame request while one waits
-     - Refused, TEST_STATUS bit 9.
+     - Refused, TEST_STATUS bit 11.
    * - TEST_CONTROL bit 0 cleared during a waiting or running test
      - The test ends after its burst in progress, state 3 with bit 8 set.
    * - Stride written during a test
@@ -1188,6 +1207,7 @@ The outcome where self-test requests meet other requests is given below.
      - Every field of one register is from one transfer. Registers read one
        after the other may come from two.
    * - Access in the first cycle after a memory reset ends
-     - The registers answer at once. A start command is taken once STATUS
-       shows the memory ready and the SDRAM initialised, and is dropped
-       before.
+     - The registers answer at once. A start or test frame request written
+       while STATUS bit 3 is low is dropped. A start written once it is
+       high is taken, and the test waits in state 1 until STATUS bit 5
+       shows the SDRAM initialised.

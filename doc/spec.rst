@@ -2079,7 +2079,8 @@ just before b(m, p).
 - The ones count O is the number of indices p of the period with
   b(m, p) = 1.
 - The transition count R is the number of p with b(m, p) ≠ b(m, p − 1).
-- The pair match count A is the number of p with b(m, p) = q(m, p).
+- The unpartnered ones count A is the number of p with b(m, p) = 1 and
+  q(m, p) = 0.
 - The longest run L is the largest r(m, p) over the period, with
   r(m, 0) = 1 and r(m, p) = min(r(m, p − 1) + 1, 65,535) when
   b(m, p) = b(m, p − 1), and 1 otherwise. Runs are counted from the
@@ -2125,7 +2126,7 @@ is read. At the start of map k + 1, in cycle 0 of input sample window
 8 · m_(k+1) (Section 16.4), the set of the period of map k becomes the read
 set and the next period starts in the other set. The last PDM bit of the
 period is captured 27 PDM periods, about 430 clk_fe cycles, before that map
-start and the last band output about 70 cycles before it, so every figure
+start and the last band output about 55 cycles before it, so every figure
 and flag of the period is final there.
 
 A period is counted when HEALTH_CONTROL bit 0 is 1 at its own map start,
@@ -2158,7 +2159,7 @@ Bits   Content
 7      1 when the word carries a summary
 14:8   microphones flagged for density, 0 to 64
 15     0
-22:16  microphones flagged as a copy of their partner, 0 to 64
+22:16  microphones with the copy flag, 0 to 64
 23     0
 31:24  bits 7:0 of the map number k − 1 of the period
 =====  =================================================================
@@ -2185,8 +2186,8 @@ stuck    L ≥ U                            1,024    no transition over 1,024
                                                    samples (0.33 ms)
 density  ``|2 · O − T| > T >>> d``        d = 1    ones density below 1/4 or
                                                    above 3/4
-copy     ``T − A < T >>> c``              c = 4    fewer than T/16 samples
-                                                   differ from the partner
+copy     ``A < T >>> c``                  c = 4    fewer than T/16 ones where
+                                                   the partner bit is 0
 =======  ===============================  =======  ===========================
 
 U is limited to 16 to 65,535 and d and c to 1 to 8 when a period takes
@@ -2194,16 +2195,18 @@ them. The register keeps the value written. T is even, so T >>> 1 is exact.
 
 A modulator with an input of mean μ gives a ones density of (1 + μ)/2, so
 the density flag at d = 1 takes a mean beyond half of full scale, and the
-acceptance stimulus has none. Two healthy microphones of one line agree on
-a sample with a probability of about (1 + ρ)/2, where ρ is the correlation
-of their inputs, which is at most 0.63² / 2 = 0.2 for a tone at the top
-level of −4 dBFS, whose amplitude is 0.63 (ACAM Stimulus and Acceptance,
-Section 4.3). A healthy
-pair therefore matches on about 60% of its samples against the 15/16 of the
-copy flag. A stable modulator is not expected to hold one output for 1,024
-samples, eight periods of 25 kHz. The model test of Section 17.12 must
-show all three on the acceptance positions, with the largest healthy L, A
-and density reported.
+acceptance stimulus has none. Two healthy microphones of one line differ
+on a sample with a probability of about (1 − ρ)/2, where ρ is the
+correlation of their inputs, which is at most 0.63² / 2 = 0.2 for a tone at
+the top level of −4 dBFS, whose amplitude is 0.63 (ACAM Stimulus and
+Acceptance, Section 4.3). Half of those samples are a 1 against a partner
+0, so a healthy microphone has A near 0.2 · T, about three times the T/16
+of the copy flag. An edge that no microphone drives can read 1 only where
+the line was driven high before it, so its A is 0 whether the line holds,
+decays or does both (Section 17.5). A stable modulator is not expected to
+hold one output for 1,024 samples, eight periods of 25 kHz. The model test
+of Section 17.12 must show all three on the acceptance positions, with the
+largest healthy L and density and the smallest healthy A reported.
 
 17.5 Board faults
 -----------------
@@ -2223,13 +2226,15 @@ are listed below for the microphones 2j and 2j + 1 of line j (Section 1).
      - both channels of the line constant
      - stuck, density and copy on both channels
    * - falling-edge microphone missing
-     - b(2j + 1, p) = b(2j, p)
-     - copy on channel 2j + 1
+     - b(2j + 1, p) ≤ b(2j, p), the partner's level held always, never or
+       on some samples
+     - copy on channel 2j + 1, also stuck when the level is never held
    * - rising-edge microphone missing
-     - b(2j, p) = b(2j + 1, p − 1)
-     - copy on channel 2j
+     - b(2j, p) ≤ b(2j + 1, p − 1), likewise
+     - copy on channel 2j, likewise
    * - select strap open, both microphones on one edge
-     - the driven edge carries both outputs, the other edge holds the line
+     - the driven edge carries both outputs and their contention, the
+       undriven edge at most the level driven last
      - copy on the channel of the undriven edge
    * - microphone 6 dB low
      - acoustic input halved, its own noise unchanged
@@ -2238,15 +2243,44 @@ are listed below for the microphones 2j and 2j + 1 of line j (Section 1).
      - its own noise only
      - level at the noise floor (Section 17.6)
 
-A microphone drives its line only in its own half of the PDM period. Where
-one is missing, the line capacitance is assumed to hold the level that the
-partner drove last against the weak pull-down of the PDM inputs (ACAM Pins,
-Clocks and Resets, Section 1.4), so the missing channel copies its
-partner. A board whose pull-down discharges the line within the half period
-shows the missing channel as stuck at 0 instead. The stimulus generator of
-the model reproduces the faults of the first, second, third, fifth and sixth
-rows from a committed seed, with a missing microphone holding its partner's
-level. The contention of two microphones on one edge is not generated.
+A microphone drives its line only in its own half of the PDM period, and
+an edge that no microphone drives reads what is left of the level driven
+last. At the default phases the partner releases the line 165.5 to 185 ns
+after the clock edge that starts its half and the undriven edge is sampled
+280 ns after that edge, so the line floats for 95 to 114.5 ns (ACAM Pins,
+Clocks and Resets, Section 7). The weak pull-down of the PDM inputs (ACAM
+Pins, Clocks and Resets, Section 1.4) discharges it meanwhile. The figures
+of that discharge are listed below, all assumed from the typical class of
+the device family data sheet and of the flex.
+
+==================================================  ======  =======
+Figure                                              Min     Max
+==================================================  ======  =======
+Pull-down current of a PDM input                    30 µA   150 µA
+Line capacitance, two microphones, input and flex   10 pF   30 pF
+Fall from 1.8 V to the LVCMOS18 input threshold     0.63 V  1.17 V
+==================================================  ======  =======
+
+A high line reaches the threshold C · ΔV / I = 42 ns to 1.17 µs after its
+release, against the 95 to 114.5 ns before the sample. A board may
+therefore hold the partner's level, lose it on every sample or lose it on
+some, and one board can move between these with temperature and supply.
+Because the pull-down can only lower the line, an undriven edge reads 1
+only where it was driven high, which the partner bit shows as 1, so A is 0
+on that channel in every one of these cases and under contention. A copy
+flag taken from the agreement b = q alone would miss a line that holds
+only part of the time. With the partner's 1 held on a fraction x of the
+samples, the missing channel agrees with its partner on (1 + x)/2 of them
+and has a ones density of x/2, so for x from 1/2 to 7/8 neither such a
+flag at 15/16 nor the density flag would be set (ACAM Design Review, R17).
+
+The stimulus generator of the model reproduces the faults of the table
+from a committed seed: a line stuck at 0 and at 1, a missing microphone
+whose edge holds every partner 1, none of them and each one with a
+probability x drawn from 1/2 to 7/8, two microphones on one edge whose
+driven edge reads either bit at random where they differ and whose
+undriven edge holds a 1 with the probability x, a microphone 6 dB low and a
+microphone with no acoustic input.
 
 A fault of a PDM clock output stops the eight microphones of its four
 lines, which then read stuck at 0. With no microphones fitted every line
@@ -2264,44 +2298,63 @@ band magnitude of 65,536 and the chain is flat within 0.04 dB there
 filter has an equivalent noise bandwidth of Σh² / (Σh)² · 130,208 Hz =
 12.84 kHz, so that noise adds −63.7 dBFS, a mean square of 1,839. The
 quantisation noise of the modulator (ACAM Stimulus and Acceptance,
-Section 4.2), taken to rise as f^8 from the figure measured at 48 kHz, adds
-about 16 at a band centre of 25 kHz, 460 at 40 kHz and 1,960 at 48.5 kHz.
-The floor of a microphone with no acoustic input is therefore about 1,855
-at 25 kHz and 3,800 at 48.5 kHz. The expected mean squares at the
-acceptance levels are listed below for 25 kHz.
+Section 4.2) is −69.7 dBFS within ±2 kHz of 48 kHz, a mean square of 460,
+and rises as f^8, so it adds about 2 at a band centre of 25 kHz, 107 at
+40 kHz and 500 at 48.5 kHz. The floor of a microphone with no acoustic
+input is therefore about 1,841 at 25 kHz and 2,339 at 48.5 kHz. The
+expected mean squares at the acceptance levels are listed below for
+25 kHz.
 
 ==============  ============  ============  ========  ========  ========
 Source          Healthy       6 dB low      Relative  No input  Relative
 ==============  ============  ============  ========  ========  ========
-tone −4 dBFS    1.71 · 10^9   4.27 · 10^8   −6.0 dB   1,855     −59.6 dB
-noise −14 dBFS  1.71 · 10^8   4.27 · 10^7   −6.0 dB   1,855     −49.6 dB
-tone −32 dBFS   2.71 · 10^6   6.79 · 10^5   −6.0 dB   1,855     −31.6 dB
-noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,855     −26.7 dB
-−60 dBFS        6,150         2,930         −3.2 dB   1,855     −5.2 dB
+tone −4 dBFS    1.71 · 10^9   4.27 · 10^8   −6.0 dB   1,841     −59.7 dB
+noise −14 dBFS  1.71 · 10^8   4.27 · 10^7   −6.0 dB   1,841     −49.7 dB
+tone −32 dBFS   2.71 · 10^6   6.79 · 10^5   −6.0 dB   1,841     −31.7 dB
+noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,841     −26.7 dB
+−60 dBFS        6,136         2,915         −3.2 dB   1,841     −5.2 dB
 ==============  ============  ============  ========  ========  ========
 
-At 48.5 kHz the floor is about 3,800, and the −60 dBFS row becomes 8,100,
-4,870 (−2.2 dB) and 3,800 (−3.3 dB). In the other rows the healthy and
-6 dB low figures move by less than 0.1 dB and the floor rises by 2.9 dB.
+At 48.5 kHz the floor is about 2,339, and the −60 dBFS row becomes 6,634,
+3,413 (−2.9 dB) and 2,339 (−4.5 dB). In the other rows the healthy and
+6 dB low figures move by less than 0.1 dB and the floor rises by 1.0 dB.
 With P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits and
-reads with e = 14, and the smallest, 1.21 · 10^6, has 21 bits and reads
+reads with e = 14, and the smallest, 1.20 · 10^6, has 21 bits and reads
 exactly. The relative resolution of 2^−26 lies far below the spread of a
 noise figure over one period, about 4%, because the 12.84 kHz noise
 bandwidth leaves the 651 band samples nearly independent.
 
-The format thus tells the three microphones apart at every acceptance
-level. At −60 dBFS, however, the source stands less than 4 dB above the
-noise floor, so the difference shrinks to 2 to 5 dB and depends on the band.
-The host procedure (ACAM Interface Specification, Section 11) therefore
-judges sensitivity only in a band whose median mean square reaches 2^18
-(−42.1 dBFS). The acceptance positions at −4, −14, −32 and −37 dBFS do so
-(134 of 200) and those at −60 dBFS do not. Where a band is judged the floor
-is at most 3,800 / 2^18 = 1.5% of the median, so a 6 dB low microphone
-reads between −5.8 and −6.0 dB, one with no acoustic input below −18 dB,
-and a healthy microphone within the spread of the array, ±1.6 dB under
-the mismatch of the ACAM Stimulus and Acceptance, Section 3.4, and ±1.5 dB
-from the 1/r law at 0.350 m. The procedure's limits of −3 dB, −12 dB and
-+6 dB leave at least 1.4 dB on each side.
+At −60 dBFS the source stands 3.7 dB above the floor at 25 kHz and only
+2.6 dB above it at 48.5 kHz, so the mean square of a 6 dB low microphone
+lies only 2.9 to 3.2 dB below that of a healthy one, and a limit on the
+mean square alone cannot separate them on an array with the ±1.6 dB of
+mismatch below. Leaving such a band unjudged would miss both faults at 66
+of the 200 acceptance positions (ACAM Design Review, R18). The host
+procedure (ACAM Interface
+Specification, Section 11) therefore judges the excess
+X = E_b / P − F over the floor F of the same microphone and band, which
+the host measures once with no acoustic source (ACAM Interface
+Specification, Section 12). Removing the floor makes a 6 dB low
+microphone read −6.0 dB and one with no acoustic input read near 0 at
+every level. The spread of one set at −60 dBFS, from the microphone noise
+that crosses the source, is about 5% of a healthy excess at 48.5 kHz, or
+223 against 4,295, and 145 for a 6 dB low microphone. A floor averaged
+over 16 sets adds 26. The limit of −3 dB therefore lies 9.6 standard
+deviations below a healthy excess and 7.3 above a 6 dB low one, and a
+microphone with no acoustic input, at 0 ± 106, falls below the −12 dB limit
+of 268 in all but about 0.6% of sets and below −3 dB in every one, so it is
+failed in every set. At the four higher levels the floor is at most 2,339
+against a median of at least 8.6 · 10^5, so the excess and the mean square
+give the same verdict.
+
+A healthy microphone of the mismatched array lies within ±1.6 dB of the
+array (ACAM Stimulus and Acceptance, Section 3.4), and one at 0.350 m
+within ±0.9 dB of the origin from the 1/r law for a source in the corner
+of the field. The limits of −3 dB, −12 dB and +6 dB leave at least 1.4 dB
+for the mismatch, 2.1 dB for the range and 0.5 dB where both meet, with the
+floor removed. On a
+calibrated unit the host can also scale each excess by the squared
+magnitude of the weight of its microphone, which takes out the mismatch.
 
 17.7 Test mode
 --------------
@@ -2387,6 +2440,23 @@ one written later, and the second round reverses that order, so each of the
 two bursts fails in one round. p(a) changes with every single address bit,
 so a burst that lands on another location fails phase 2 or 3.
 
+The engine keeps the state of every bank as it commanded it, so a faulty
+bank line makes the device open a bank other than the one that the engine
+believes open. The test therefore precharges all banks before every burst
+whose bank differs from that of the burst before it, in every phase,
+through a precharge request that the engine gains for the test alone. Each
+ACTIVE then meets closed banks, and each READ or WRITE reaches the bank
+that its ACTIVE opened, because a bank line carries the same fault in both
+commands. Without that precharge, BA1 stuck at 0 turns the ACTIVE of the
+burst at 2^23 into an ACTIVE to bank 0 while bank 0 still holds the row of
+the burst at 2^21, which the device does not allow and the SDRAM model of
+the testbench counts as a violation (ACAM Design Review, R19). The bank
+changes five times in a round of phase 1 and four times in a pass of
+phases 2 and 3, and each change costs what a change of row costs, so the
+times below do not move. A fault that joins a bank line to an address
+line can still send a column command to a closed bank, and its mask may
+then list lines that need not be faulty.
+
 Every word read is compared with the word expected. The results are listed
 below.
 
@@ -2445,8 +2515,10 @@ the whole array takes 68,727,889 clk_mem cycles (0.687 s) over the four
 passes. With the allowances of the same budget (Section 4.2), six cycles
 per change of row and 20 per refresh, it takes at most 0.697 s. Phases 0
 and 1 add about 1,200 cycles. Each word is read back about 0.17 s after it
-was written, more than twice the 64 ms refresh period, so a refresh fault
-shows as a failed word. The stride s of TEST_CONTROL takes every 2^s-th
+was written. A device near room temperature keeps most of its cells for
+far longer than the 64 ms that the refresh period guarantees, so a passing
+test does not show that refresh works, and the SDRAM model of the
+testbench checks the refresh interval instead. The stride s of TEST_CONTROL takes every 2^s-th
 burst and keeps every row for s up to 6, as listed below.
 
 =====  ==========  ============  ===========
@@ -2467,7 +2539,7 @@ as at s = 0.
 COMMAND bit 5 in test mode requests one test frame. It is framed like a
 full map frame, 61 lines of 640 bytes, and is sent when no map is waiting,
 like a capture frame request. One request can wait, and a request outside
-test mode or while one waits is refused with TEST_STATUS bit 9. The frame
+test mode or while one waits is refused with TEST_STATUS bit 11. The frame
 is made by the frame reader in clk_mem and reaches the port through the
 host FIFO, so its blanking and line timing are those of every frame. Its
 lines are listed below.
@@ -2520,11 +2592,18 @@ host     none                                 a test frame on the port is
 
 A host that started a test and reads state 0 knows that it did not end,
 because the state of an accepted start leaves 0 within a microsecond of
-the command and any SPI read frame takes longer. After a memory reset the
-test can be started again once STATUS shows the memory ready and the SDRAM
-initialised.
-A command sent to the memory domain while it is in reset is dropped
-(ACAM Interface Specification, Section 4.4).
+the command and any SPI read frame takes longer.
+
+The register file drops an SDRAM test start or a test frame request that
+is written while STATUS bit 3 shows the memory domain not ready, and
+clears one still waiting for its crossing when that bit falls, as the
+ACAM Interface Specification, Section 4.4 requires of a command to a
+domain in reset. The request and acknowledge crossing alone holds such a
+command in clk_fe, because its source side is not ready while either side
+is in reset, and delivers it in the first cycles after the release, as it
+does for a capture frame request today (ACAM Design Review, R20). A start
+written once STATUS bit 3 is high is taken, and the test waits in state 1
+until the SDRAM has been initialised.
 
 17.11 Clock crossings
 ---------------------
@@ -2542,16 +2621,17 @@ SDRAM test start with s       fe → mem   4      commands, request and
                                                 acknowledge
 test frame request            fe → mem   1      commands, request and
                                                 acknowledge
-test results                  mem → fe   138    status, request and
+test results                  mem → fe   139    status, request and
                                                 acknowledge
 header word 15, test map bit  fe → bf    33     map descriptor, toggle
                                                 request and acknowledge
 ============================  =========  =====  ==========================
 
 The results are resent continuously as one word, so every field of one
-register comes from one transfer. While a test runs, two registers read one after the other
-may come from two transfers. Once the state is done they change only at
-the next start command, a memory reset or RESET_N. A memory reset clears
+register comes from one transfer. While a test runs, two registers read
+one after the other may come from two transfers. Once the state is done
+they change only at the next start command, a memory reset or RESET_N,
+except the refusal flag of the test frame requests. A memory reset clears
 the results on both sides (Section 10), which is the state none of
 Section 17.10. The monitor, its registers and the read set are all in
 clk_fe and cross nothing.
@@ -2569,11 +2649,13 @@ figures of the nearest existing unit (runs/ooc, commit 0e161af).
 =============  ======  =====  =====  ===  ====  ================================
 Unit           Domain  LUT    FF     EBR  MULT  Basis
 =============  ======  =====  =====  ===  ====  ================================
-pdm_health     fe      700    1,300  2    0     capture_source (563 LUT, 275 FF)
-                                                and a buffer of 16 samples of 64
-                                                microphones
-level_monitor  fe      200    450    1    1     calibration_unit (160 LUT, 578
-                                                FF, 1 EBR, 2 MULT)
+pdm_health     fe      700    2,400  2    0     capture_source (563 LUT, 275 FF)
+                                                and two buffers of 16 samples of
+                                                64 microphones, one filling
+                                                while the other is counted
+level_monitor  fe      200    450    2    1     calibration_unit (160 LUT, 578
+                                                FF, 1 EBR, 2 MULT), one EBR per
+                                                set
 reg_file       fe      250    250    0    0     health registers, read set
                                                 select, floating word, masks
 sdram_test     mem     600    350    0    0     capture_writer (552 LUT, 219 FF)
@@ -2581,12 +2663,16 @@ frame_reader   mem     150    60     0    0     test frame: header, walking one,
                                                 16-bit PRBS step
 crossings      all     150    450    0    0     cdc_bus of 131 bits, descriptor
                                                 and header word 15
-Total                  2,050  2,860  3    1
+Total                  2,050  3,960  4    1
 =============  ======  =====  =====  ===  ====  ================================
 
 The rows of reg_file and frame_reader are what those units gain. The
+level monitor keeps its two sets in two EBR, because the accumulation
+reads and writes one 36-bit half of a 45-bit sum in every cycle of the
+256 cycles of ring words in an input sample, while an SPI read must be
+answered within a few clk_fe cycles from the other set. The
 release therefore adds about 2.5% of the 83,640 LUT4 and brings the
-upgrade image to 136 of 208 EBR and 127 of 156 MULT18X18D. These figures are
+upgrade image to 137 of 208 EBR and 127 of 156 MULT18X18D. These figures are
 estimates to be replaced by the synthesized counts of each unit.
 
 The model computes every figure, flag and summary of Sections 17.2 to 17.4
@@ -2601,14 +2687,18 @@ The checks that the release needs are listed below.
 
    * - Check
      - Pass condition
-   * - model, healthy acceptance array (the positions of run far-shipping)
+   * - model, healthy acceptance array (the 200 positions of runs
+       far-shipping, near-off and mismatch-off), with the floors of the
+       same cases run without the source
      - no line flag and no microphone judged weak, silent or loud by the
        Interface Specification, Section 11, on any position
    * - model, each fault of Section 17.5 that the generator makes, on the
-       same positions
-     - line faults flagged on every position, the 6 dB low and the silent
-       microphone judged on every judged position
-   * - top level, each generated fault
+       200 positions of run far-shipping
+     - line faults flagged on every position, the missing microphone in
+       each of its three forms and the contention case flagged copy, the
+       6 dB low and the silent microphone failed on every position
+   * - top level, each generated fault, the missing microphone in each
+       form
      - registers, header word 15 and maps equal to the model
    * - top level, a run of U − 1 and of U samples
      - flag clear and set, equal to the model
@@ -2617,8 +2707,13 @@ The checks that the release needs are listed below.
      - figures equal to the model
    * - SDRAM model faults: one DQ stuck, two DQ shorted, one address line
        stuck, two shorted, one bank line open
-     - each detected and named by the data and address masks, and the
-       healthy model passes
+     - each detected and named by the data and address masks with no
+       protocol violation counted by the SDRAM model, and the healthy
+       model passes
+   * - top level, SDRAM test start and test frame request written while
+       the memory domain is held in reset
+     - both dropped: state 0 and no test frame after the release, no
+       command of the test at the SDRAM model
    * - test frame at the receiver
      - passes, and fails with one data line stuck
    * - whole array at s = 0, outside CI
