@@ -23,7 +23,7 @@ Test command: `make -j8 ci JOBS=4`
 |-----------------------|----------------------------------------------------------------------------|
 | doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold, upgrade  |
 | doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering, calibration     |
-| doc/design_review.rst | review findings R1 to R16 and S1 to S7 with their tests                    |
+| doc/design_review.rst | review findings R1 to R20 and S1 to S7 with their tests                    |
 | doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget                   |
 | doc/floorplan.rst     | regions of the floorplan and the reason for each                           |
 | doc/sdram_budget.rst  | SDRAM interface timing and traffic budgets                                 |
