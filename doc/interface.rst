@@ -1053,10 +1053,10 @@ rules and limits are those that the model tests of the ACAM Design
 Specification, Section 17.12 check against the acceptance positions.
 
 1. A microphone with its stuck, density or copy flag set has a line fault.
-   A copy flag marks a channel whose edge no microphone drives. The line
-   may then carry a missing microphone or two microphones on one edge,
-   whose driven edge carries the output of both, so both microphones of
-   that line are failed.
+   A copy flag alone marks a channel whose edge no microphone drives. The
+   line may then carry a missing microphone or two microphones on one
+   edge, whose driven edge carries the output of both, so both microphones
+   of that line are failed.
 2. For each band b the excess X_b = E_b / P − F_b of every microphone
    without a line fault is formed, where F_b is the floor of that
    microphone and band (Section 12), and M_b is the median of the excesses.

@@ -2192,6 +2192,8 @@ copy     ``A < T >>> c``                  c = 4    fewer than T/16 ones where
 
 U is limited to 16 to 65,535 and d and c to 1 to 8 when a period takes
 them. The register keeps the value written. T is even, so T >>> 1 is exact.
+Note that c of 1 or 2 puts the copy limit above the A of a healthy
+microphone, which sets the flag on every line.
 
 A modulator with an input of mean μ gives a ones density of (1 + μ)/2, so
 the density flag at d = 1 takes a mean beyond half of full scale, and the
