@@ -742,8 +742,8 @@ Line     Content
 =======  ============================================================
 0        header words 0 to 15 in bytes 0 to 63 and zeros after them,
          word 0 0x54535430 ("TST0"), word 1 the count of earlier test
-         frames since the memory reset, word 2 the line count 60, words 3
-         to 15 zero
+         frames begun since the memory reset, word 2 the line count 60,
+         words 3 to 15 zero
 1        walking one, byte i = 2^(i mod 8)
 2 to 60  PRBS-15 (x^15 + x^14 + 1), bit d of byte i on VID_D[d],
          beginning FF 7F 00 20 00 18 00 0A 80 07 20 02 98 01 AA 80
@@ -1153,9 +1153,9 @@ image.
    rises with frequency. With a reference tone at the array the levels can
    then be judged as in Section 11.2.
 4. SDRAM: write COMMAND bit 4 and wait for IRQ_STATUS bit 7, or poll
-   TEST_STATUS until bits 1:0 read 3. A start refused (bit 9) or a state
-   that returns to 0, after a memory reset, ends the step without a
-   result, and no IRQ follows. The test first waits for a map record
+   TEST_STATUS until bits 1:0 read 3. A refused start (bit 9), or a state
+   back at 0 after a memory reset, ends the step without a result and
+   raises no IRQ. The test first waits for a map record
    being written and a frame on the port, then runs for 0.687 s at s = 0
    and 16.6 ms at s = 6. Bit 7 set is a pass. Otherwise the failing DQ
    lines are in TEST_DATA_LINES, the failing address lines in

@@ -2332,31 +2332,29 @@ lies only 2.9 to 3.2 dB below that of a healthy one, and a limit on the
 mean square alone cannot separate them on an array with the ±1.6 dB of
 mismatch below. Leaving such a band unjudged would miss both faults at 66
 of the 200 acceptance positions (ACAM Design Review, R18). The host
-procedure (ACAM Interface
-Specification, Section 11) therefore judges the excess
-X = E_b / P − F over the floor F of the same microphone and band, which
-the host measures once with no acoustic source (ACAM Interface
-Specification, Section 12). Removing the floor makes a 6 dB low
-microphone read −6.0 dB and one with no acoustic input read near 0 at
-every level. The spread of one set at −60 dBFS, from the microphone noise
-that crosses the source, is about 5% of a healthy excess at 48.5 kHz, or
-223 against 4,295, and 145 for a 6 dB low microphone. A floor averaged
-over 16 sets adds 26. The limit of −3 dB therefore lies 9.6 standard
-deviations below a healthy excess and 7.3 above a 6 dB low one, and a
-microphone with no acoustic input, at 0 ± 106, falls below the −12 dB limit
-of 268 in all but about 0.6% of sets and below −3 dB in every one, so it is
-failed in every set. At the four higher levels the floor is at most 2,339
-against a median of at least 8.6 · 10^5, so the excess and the mean square
-give the same verdict.
+procedure (ACAM Interface Specification, Section 11) therefore judges the
+excess X = E_b / P − F over the floor F of the same microphone and band,
+which the host measures once with no acoustic source (ACAM Interface
+Specification, Section 12). Removing the floor makes a 6 dB low microphone
+read −6.0 dB and one with no acoustic input read near 0 at every level. The
+spread of one set at −60 dBFS, from the microphone noise that crosses the
+source, is about 5% of a healthy excess at 48.5 kHz, or 223 against 4,295,
+and 145 for a 6 dB low microphone. A floor averaged over 16 sets adds 26.
+The limit of −3 dB therefore lies 9.6 standard deviations below a healthy
+excess and 7.3 above a 6 dB low one, and a microphone with no acoustic
+input, at 0 ± 106, falls below the −12 dB limit of 268 in all but about
+0.6% of sets and below −3 dB in every one, so it is failed in every set. At
+the four higher levels the floor is at most 2,339 against a median of at
+least 8.6 · 10^5, so the excess and the mean square give the same verdict.
 
 A healthy microphone of the mismatched array lies within ±1.6 dB of the
 array (ACAM Stimulus and Acceptance, Section 3.4), and one at 0.350 m
-within ±0.9 dB of the origin from the 1/r law for a source in the corner
-of the field. The limits of −3 dB, −12 dB and +6 dB leave at least 1.4 dB
-for the mismatch, 2.1 dB for the range and 0.5 dB where both meet, with the
-floor removed. On a
-calibrated unit the host can also scale each excess by the squared
-magnitude of the weight of its microphone, which takes out the mismatch.
+within ±0.9 dB of the origin from the 1/r law for a source in the corner of
+the field. The limits of −3 dB, −12 dB and +6 dB leave at least 1.4 dB for
+the mismatch, 2.1 dB for the range and 0.5 dB where both meet, with the
+floor removed. On a calibrated unit the host can also scale each excess by
+the squared magnitude of the weight of its microphone, which takes out the
+mismatch.
 
 17.7 Test mode
 --------------
@@ -2505,23 +2503,24 @@ the later phases too, so the address mask names lines only when phase 0
 passed.
 
 Phases 2 and 3 cover the whole array with s = 0, 2,097,152 bursts each way.
-In a row the engine issues a burst every eight cycles (ACAM SDRAM
-Interface and Traffic Budget, Section 3). A change of row costs five more cycles after a write burst
-(PRECHARGE nine cycles after the WRITE, ACTIVE two later, WRITE two later)
-and four after a read burst. A refresh every 768 cycles costs twelve more
-cycles after a write and eleven after a read, including the ACTIVE that
-reopens the row. A write pass over 32,768 rows then takes
-(2,097,152 · 8 + 32,768 · 5) / (1 − 12/768) = 17,209,962 cycles and a read
-pass (2,097,152 · 8 + 32,768 · 4) / (1 − 11/768) = 17,153,983 cycles, so
-the whole array takes 68,727,889 clk_mem cycles (0.687 s) over the four
-passes. With the allowances of the same budget (Section 4.2), six cycles
-per change of row and 20 per refresh, it takes at most 0.697 s. Phases 0
-and 1 add about 1,200 cycles. Each word is read back about 0.17 s after it
-was written. A device near room temperature keeps most of its cells for
-far longer than the 64 ms that the refresh period guarantees, so a passing
-test does not show that refresh works, and the SDRAM model of the
-testbench checks the refresh interval instead. The stride s of TEST_CONTROL takes every 2^s-th
-burst and keeps every row for s up to 6, as listed below.
+In a row the engine issues a burst every eight cycles (ACAM SDRAM Interface
+and Traffic Budget, Section 3). A change of row costs five more cycles
+after a write burst (PRECHARGE nine cycles after the WRITE, ACTIVE two
+later, WRITE two later) and four after a read burst. A refresh every 768
+cycles costs twelve more cycles after a write and eleven after a read,
+including the ACTIVE that reopens the row. A write pass over 32,768 rows
+then takes (2,097,152 · 8 + 32,768 · 5) / (1 − 12/768) = 17,209,962 cycles
+and a read pass (2,097,152 · 8 + 32,768 · 4) / (1 − 11/768) = 17,153,983
+cycles, so the whole array takes 68,727,889 clk_mem cycles (0.687 s) over
+the four passes. With the allowances of the same budget (Section 4.2), six
+cycles per change of row and 20 per refresh, it takes at most 0.697 s.
+Phases 0 and 1 add about 1,200 cycles. Each word is read back about 0.17 s
+after it was written. A device near room temperature keeps most of its
+cells for far longer than the 64 ms that the refresh period guarantees, so
+a passing test does not show that refresh works, and the SDRAM model of the
+testbench checks the refresh interval instead. The stride s of TEST_CONTROL
+takes every 2^s-th burst and keeps every row for s up to 6, as listed
+below.
 
 =====  ==========  ============  ===========
 s      Bursts      Cycles        Time
@@ -2550,9 +2549,9 @@ lines are listed below.
 Line     Content
 =======  =====================================================================
 0        header words 0 to 15 in bytes 0 to 63, zeros after them: word 0
-         0x54535430 ("TST0"), word 1 the number of test frames sent since the
-         memory reset before this one, word 2 the line count 60, words 3 to
-         15 zero
+         0x54535430 ("TST0"), word 1 the number of test frames begun since
+         the memory reset before this one, a frame cut short included, word
+         2 the line count 60, words 3 to 15 zero
 1        walking one, byte i = 2^(i mod 8) for i = 0 to 639
 2 to 60  37,760 bytes of PRBS-15, continuing from line to line
 =======  =====================================================================
