@@ -308,16 +308,21 @@ Addr    Name                 Type  Reset       Content
 0x0004  IRQ_STATUS           W1C   0           bit 0 map ready, 1 capture
                                                frozen, 2 map dropped, 3
                                                capture frame sent, 4 capture
-                                               request refused, 5 saturation
+                                               request refused, 5 saturation,
+                                               6 health set published, 7
+                                               SDRAM test ended
 0x0005  IRQ_ENABLE           RW    0           bits as IRQ_STATUS
 0x0006  CONTROL              RW    0x3         bit 0 imaging enable, 1 map
                                                frames enable, 2 TRIGGER pin
                                                enable
 0x0007  COMMAND              WO    —           bit 0 apply, 1 arm capture, 2
                                                trigger, 3 capture frame
-                                               request
+                                               request, 4 SDRAM test start, 5
+                                               test frame request
 0x0008  PDM_PHASE            RW    0x00000E06  bits 3:0 rise phase, 11:8 fall
                                                phase
+0x0009  FEATURES             RO    0x00000003  bit 0 microphone health, 1
+                                               board self-test
 0x0010  BAND0_FREQ           SH    50332       F_0 (25.000 kHz)
 0x0011  BAND1_FREQ           SH    80531       F_1 (40.000 kHz)
 0x0012  GRID_SIZE            SH    0x3C50      bits 6:0 cols, 13:8 rows
@@ -337,6 +342,11 @@ Addr    Name                 Type  Reset       Content
 0x0022  CAPTURE_FRAME_LINES  RW    1           lines of five records
 0x0023  VIDEO_LINE_BLANK     RW    32          PCLK cycles between lines
 0x0024  VIDEO_FRAME_BLANK    RW    256         PCLK cycles between frames
+0x0028  HEALTH_CONTROL       RW    0           bit 0 monitor enable, 1 hold
+0x0029  HEALTH_LIMITS        RW    0x04000401  bits 3:0 density shift, 11:8
+                                               copy shift, 31:16 run limit
+0x002C  TEST_CONTROL         RW    0           bit 0 test mode, 10:8 array
+                                               stride
 0x0040  MAP_COUNT            RO    0           maps written to SDRAM
 0x0041  MAP_DROPPED          RO    0           maps dropped
 0x0042  FE_SATURATION        RO    0           front-end saturations
@@ -347,19 +357,40 @@ Addr    Name                 Type  Reset       Content
 0x0047  CAPTURE_DROPS        RO    0           dropped records
 0x0048  SAMPLE_COUNT         RO    0           written count W
 0x0049  ACTIVE_MAP           RO    0           number of the map in progress
+0x004A  HEALTH_MAP           RO    0           map number of the read set
+0x004B  HEALTH_SUMMARY       RO    0           summary of the read set
+0x004C  HEALTH_STUCK0        RO    0           stuck flags, 0 to 31
+0x004D  HEALTH_STUCK1        RO    0           stuck flags, 32 to 63
+0x004E  HEALTH_DENSITY0      RO    0           density flags, 0 to 31
+0x004F  HEALTH_DENSITY1      RO    0           density flags, 32 to 63
+0x0050  HEALTH_COPY0         RO    0           copy flags, 0 to 31
+0x0051  HEALTH_COPY1         RO    0           copy flags, 32 to 63
+0x0052  TEST_STATUS          RO    0           SDRAM test state and verdict
+0x0053  TEST_FAIL_ADDRESS    RO    0           first failing word address
+0x0054  TEST_FAIL_DATA       RO    0           its expected and read words
+0x0055  TEST_DATA_LINES      RO    0           failing DQ lines
+0x0056  TEST_ADDRESS_LINES   RO    0           failing address bits
+0x0057  TEST_ERRORS          RO    0           failing words
 0x0100  GEOMETRY             SH    0           gx_m at 0x0100 + 2m, gy_m at
                                                0x0101 + 2m, m = 0 to 63
 0x0200  CAL_WEIGHT           SH    unity       wr of microphone m, band b at
                                                0x0200 + 4m + 2b, wi at
                                                0x0201 + 4m + 2b, reset 32768
                                                and 0
+0x0400  HEALTH_FIGURES       RO    0           figure f of microphone m at
+                                               0x0400 + 8m + f, m = 0 to 63
 ======  ===================  ====  ==========  ================================
 
 VERSION tells the upgrade image from the shipping image, which the device
-runs as its golden fallback after a failed install. The shipping image has
-no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it reads them as
-0 and ignores writes to them. Their arithmetic and apply rules are given in
-the ACAM Design Specification, Sections 16.1 to 16.3.
+runs as its golden fallback after a failed install, and FEATURES tells
+release 2.1 of the upgrade image from release 2.0 (Section 10). The shipping
+image has no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it
+reads them as 0 and ignores writes to them. Their arithmetic and apply
+rules are given in the ACAM Design Specification, Sections 16.1 to 16.3.
+The shipping image and release 2.0 likewise have none of the registers
+from FEATURES to HEALTH_FIGURES that release 2.1 adds, nor COMMAND bits 4
+and 5 and IRQ_STATUS bits 6 and 7. They are given in Sections 4.7 and 4.8
+and in the ACAM Design Specification, Section 17.
 
 The RO counters and STATUS reflect their sources in other clock domains
 through the crossings of the top level, a few cycles late. Counters wrap at
@@ -390,6 +421,9 @@ CAPTURE_POST            1 to 258,047
 CAPTURE_FRAME_LINES     1 to 3,400
 VIDEO_LINE_BLANK        16 to 64
 VIDEO_FRAME_BLANK       16 to 4,095
+HEALTH_LIMITS shifts    1 to 8               density and copy shift
+HEALTH_LIMITS run       16 to 65,535         run limit U
+TEST_CONTROL stride     0 to 6               taken at the test start
 ======================  ===================  ==============================
 
 The imaging set is limited on its way to the map scheduler and reaches it
@@ -415,6 +449,11 @@ of the input sample that holds the PDM period after its arrival (ACAM Design
 Specification, Sections 4.4 and 6.1). A
 command to a clock domain that is in reset, or whose crossing has not yet
 come out of reset, is dropped. STATUS shows which domains are ready.
+SDRAM test start (bit 4) and test frame request (bit 5) leave the register
+file one clk_fe cycle after the write and reach the memory domain through
+a request and acknowledge crossing. The register file drops either while
+STATUS bit 3 is low, including one that still waits for the crossing when
+the bit falls. Each is refused outside test mode, as given in Section 4.8.
 
 4.5 Geometry
 ------------
@@ -440,6 +479,112 @@ unity until it ends. A write is taken whole one cycle after its word
 completes, once the stored part has been read to decide the calibration
 mark. The mark, the copy to the front end and their timing are fixed in
 the ACAM Design Specification, Sections 16.1 and 16.3.
+
+4.7 Health registers
+--------------------
+
+The health monitor of release 2.1 counts the PDM samples and sums the band
+power of every microphone over every map period (ACAM Design Specification,
+Sections 17.2 to 17.4). HEALTH_CONTROL and HEALTH_LIMITS hold its fields
+below, and every other bit reads 0.
+
+==============  =====  =====  =========================================
+Register        Bits   Reset  Content
+==============  =====  =====  =========================================
+HEALTH_CONTROL  0      0      monitor enable, taken at each map start
+HEALTH_CONTROL  1      0      hold, no set is published while it is 1
+HEALTH_LIMITS   3:0    1      density shift d
+HEALTH_LIMITS   11:8   4      copy shift c
+HEALTH_LIMITS   31:16  1,024  run limit U in PDM samples
+==============  =====  =====  =========================================
+
+The read set is the set of the last published period. HEALTH_MAP holds the
+number k of its map, HEALTH_SUMMARY its summary in the layout of header
+word 15 (Section 5.3), and each pair of flag words one flag of every
+microphone, microphone m in bit m mod 32 of the word at the pair's address
+plus m >>> 5. The figures of microphone m lie at 0x0400 + 8m + f as listed
+below.
+
+=====  ==========================  =====================================
+f      Figure                      Format
+=====  ==========================  =====================================
+0      ones count O                bits 19:0
+1      transition count R          bits 19:0
+2      unpartnered ones count A    bits 19:0
+3      longest run L               bits 15:0, saturating at 65,535
+4      level E_0, band 0           floating word
+5      level E_1, band 1           floating word
+6      flags                       bit 0 stuck, 1 density, 2 copy
+7      none                        reads 0
+=====  ==========================  =====================================
+
+A floating word holds the exponent e in bits 31:27 and the mantissa M in
+bits 26:0, and the level is E = M · 2^e, exact while e is 0 and within
+2^−26 of the exact sum otherwise. The mean square of band b over the period
+is E / P, with P the map period of map k (header word 11), and its level is
+10 · log10(E / (P · 2^32)) dBFS.
+
+A set is published in the cycle of a map start, so a read frame without the
+hold may take words from two sets. A host that sets the hold, reads and
+clears it gets one set, and HEALTH_MAP names it. While no set has been
+published since the last front-end reset or RESET_N, HEALTH_SUMMARY bit 7
+is 0 and every health register but HEALTH_CONTROL and HEALTH_LIMITS reads
+0. The set of map 0 also has HEALTH_MAP at 0, so bit 7 tells it from no
+set.
+
+4.8 Self-test registers
+-----------------------
+
+TEST_CONTROL holds the test mode of release 2.1 (ACAM Design Specification,
+Sections 17.7 to 17.9) in bit 0 and the stride s of the whole-array phases
+in bits 10:8. The stride is taken when a test starts. The SDRAM test
+results cross from clk_mem as one word, and TEST_STATUS holds its state and
+verdict as listed below.
+
+=====  ================================================================
+Bits   Content
+=====  ================================================================
+1:0    state: 0 none, 1 waiting for the memory to go idle, 2 running,
+       3 done
+3:2    phase running, or the last one begun: 0 data lines, 1 address
+       lines, 2 array pattern, 3 array inverse
+4      data-line phase failed
+5      address-line phase failed
+6      array phase failed
+7      passed, that is done with bits 4, 5, 6 and 8 at 0
+8      aborted by leaving test mode
+9      the last SDRAM test start was refused, cleared by the next one
+       accepted
+10     imaging stopped, the last map start was a test map
+11     the last test frame request was refused, cleared by the next one
+       accepted
+=====  ================================================================
+
+The other result registers are listed below. They read 0 after RESET_N and
+during and after a memory reset, and a start command clears them.
+
+==================  ==========  ================================================
+Register            Bits        Content
+==================  ==========  ================================================
+TEST_FAIL_ADDRESS   23:0        word address of the first word that differed
+TEST_FAIL_ADDRESS   29:28       its phase
+TEST_FAIL_ADDRESS   31          1 when a word has differed
+TEST_FAIL_DATA      15:0        expected word of the first failure
+TEST_FAIL_DATA      31:16       word read
+TEST_DATA_LINES     15:0        bit n set when a word of phase 0 differed on
+                                DQ[n]
+TEST_ADDRESS_LINES  23:3        bit i set when the burst at word address 2^i
+                                read wrong in phase 1
+TEST_ERRORS         31:0        words that differed, saturating at 2^32 − 1
+==================  ==========  ================================================
+
+Bits 3 to 8 of TEST_ADDRESS_LINES are the column lines A3 to A8, bits 9 to
+21 the row lines A0 to A12 and bits 22 and 23 the bank lines BA0 and BA1,
+so a pin An for n from 3 to 8 shows in two bits. Every field of one
+register comes from one transfer. While a test runs, two registers may come
+from two transfers, and once the state is 3 they stay until the next start
+command, a memory reset or RESET_N, except bit 11, which follows the test
+frame requests.
 
 5. Video Port
 =============
@@ -529,8 +674,24 @@ Word  Content
 13    map word exponent s + 4
 14    0 in the shipping image; in the upgrade image FOCUS_CURVATURE in
       bits 14:0 and the calibration bit of the map in bit 16
-15    0
+15    0 in the shipping image and release 2.0; in release 2.1 the health
+      summary of the period of map k − 1, laid out as below
 ====  =================================================================
+
+The health summary of release 2.1 is laid out as listed below. It is 0
+while the monitor is off, so a release 2.0 host sees word 15 at 0.
+
+=====  ==============================================================
+Bits   Content
+=====  ==============================================================
+6:0    microphones flagged stuck, 0 to 64
+7      1 when the word carries a summary
+14:8   microphones flagged for density, 0 to 64
+15     0
+22:16  microphones with the copy flag, 0 to 64
+23     0
+31:24  bits 7:0 of the number of the map whose period it covers
+=====  ==============================================================
 
 The number of map lines is n = ⌈2 · cols · rows / 160⌉.
 
@@ -567,6 +728,30 @@ cut short therefore has fewer lines than its header implies and must be
 discarded by the host. Words that arrive outside a frame are dropped until
 the first word of the next frame. A host reset ends the frame at once, as
 given in Section 7.
+
+5.6 Test frames
+---------------
+
+In test mode COMMAND bit 5 requests a test frame, which is sent like a full
+map frame of 61 lines and follows the timing of Section 5.2. It waits while
+a map is waiting, like a capture frame. Its content is given below and
+defined bit for bit in the ACAM Design Specification, Section 17.9.
+
+=======  ============================================================
+Line     Content
+=======  ============================================================
+0        header words 0 to 15 in bytes 0 to 63 and zeros after them,
+         word 0 0x54535430 ("TST0"), word 1 the count of earlier test
+         frames begun since the memory reset, word 2 the line count 60,
+         words 3 to 15 zero
+1        walking one, byte i = 2^(i mod 8)
+2 to 60  PRBS-15 (x^15 + x^14 + 1), bit d of byte i on VID_D[d],
+         beginning FF 7F 00 20 00 18 00 0A 80 07 20 02 98 01 AA 80
+=======  ============================================================
+
+A receiver compares every byte of lines 1 to 60. A byte that differs in bit
+d names VID_D[d], and two lines shorted together show as differences on
+both in the PRBS lines.
 
 6. IRQ, TRIGGER and RESET_N
 ===========================
@@ -624,6 +809,12 @@ SOFT_RESET host  VID_FV, VID_LV and VID_D low at once, the frame is abandoned
 After a host reset the port waits VIDEO_FRAME_BLANK cycles with VID_FV low
 and then sends the next frame whose first word it receives. A word offered
 by the host FIFO in the first clk_host cycle after the reset ends is taken.
+
+In release 2.1 RESET_N also ends test mode, a front-end reset clears the
+health read set until the first period after it is published, and a memory
+reset abandons an SDRAM test and returns its results to 0. Test mode stays
+requested through a soft reset of any domain. The ACAM Design Specification,
+Section 17.10, gives each case.
 
 8. Concurrent Requests
 ======================
@@ -813,15 +1004,210 @@ primary fails to load (an interrupted or corrupted install), the device
 loads the golden shipping image instead, and a later refresh tries the
 primary again.
 
-The host tells the images apart by VERSION, as listed below.
+The host tells the images apart by VERSION and FEATURES, as listed below.
+VERSION stays 0x00020000 in release 2.1, so release 2.0 software that
+checks it (Section 9.1) runs unchanged.
 
-==========  =================  ==============================================
-VERSION     Image              After an install and a start
-==========  =================  ==============================================
-0x00010000  shipping           the upgrade did not load, the install is
-                               repeated
-0x00020000  upgrade            the upgrade runs
-==========  =================  ==============================================
+==========  ==========  ====================  ================================
+VERSION     FEATURES    Image                 After an install and a start
+==========  ==========  ====================  ================================
+0x00010000  0           shipping              the upgrade did not load, the
+                                              install is repeated
+0x00020000  0           upgrade, release 2.0  release 2.0 runs
+0x00020000  0x00000003  upgrade, release 2.1  release 2.1 runs
+==========  ==========  ====================  ================================
 
 The primary and golden copies of the shipping image are the same image and
 read the same value.
+
+11. Microphone Health Procedure
+===============================
+
+The host of release 2.1 finds failed microphones from the health figures,
+warns the user and takes each one out of the beam by zeroing its
+calibration weights. The monitor runs beside imaging, and its figures come
+before the calibration weight, so a microphone with a zero weight is still
+watched and can be restored when it recovers.
+
+11.1 Start and reading
+----------------------
+
+The steps below start the monitor and read one set.
+
+1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
+   have bit 0 set.
+2. Write HEALTH_LIMITS if the defaults are not wanted, then write 1 to
+   HEALTH_CONTROL. The first period starts at the next map start, so the
+   first set is published at the map start after it, within two map
+   periods, and sets IRQ_STATUS bit 6.
+3. Write 3 to HEALTH_CONTROL (enable and hold), read 0x004A to 0x0051 in
+   one burst of eight words and 0x0400 to 0x05FF in one burst of 512 words
+   (3.3 ms at 5 MHz), and write 1 to HEALTH_CONTROL. Go on only if
+   HEALTH_SUMMARY bit 7 is 1.
+
+11.2 Judgement
+--------------
+
+A microphone is judged failed by the rules below, applied to one set. The
+rules and limits are those that the model tests of the ACAM Design
+Specification, Section 17.12 check against the acceptance positions.
+
+1. A microphone with its stuck, density or copy flag set has a line fault.
+   A copy flag alone marks a channel whose edge no microphone drives. The
+   line may then carry a missing microphone or two microphones on one
+   edge, whose driven edge carries the output of both, so both microphones
+   of that line are failed.
+2. For each band b the excess X_b = E_b / P − F_b of every microphone
+   without a line fault is formed, where F_b is the floor of that
+   microphone and band (Section 12), and M_b is the median of the excesses.
+3. When M_b is at least the mean floor of the band, a microphone is weak if
+   its excess is below M_b / 2 (−3 dB), silent if below M_b / 16 (−12 dB)
+   and loud if above 4 · M_b (+6 dB). A weak, silent or loud microphone in
+   either band is failed.
+4. When M_b is below the mean floor, no source stands at the array and band
+   b is not judged. The line flags still hold.
+5. A unit whose floors were never measured takes every F_b as 0 and judges
+   a band only when M_b reaches 2^18 (−42.1 dBFS). It then cannot tell a
+   6 dB low microphone from a working one with a source near −60 dBFS
+   (ACAM Design Specification, Section 17.6).
+
+A failed microphone is reported with its number m, its line m >>> 1 and
+its edge, rising for even m and falling for odd m. In the field a passing
+sound or a knock on the housing can move one set, so a host should zero a
+weight only when the same verdict holds in three consecutive sets, and the
+model tests judge single sets.
+
+11.3 Zeroing a weight
+---------------------
+
+The host takes microphone m out of every map by writing 0 to both parts of
+its weights in both bands, the four words 0x0200 + 4m to 0x0203 + 4m, in
+one burst. If CALIBRATION bit 0 is 0, the host writes 1 to it. It then
+issues an apply. The change of weights marks the calibration, so the apply
+is a history break, the first map after it is dropped and the weights are
+in effect once ACTIVE_MAP has advanced twice (Section 9.3). On a unit that
+was never calibrated the other weights hold their reset value of unity, so
+enabling calibration changes nothing else. When the unit is calibrated
+again (Section 9.2), the host leaves the failed microphone out of the
+array mean and gives it the weight 0 itself. The rule of Section 9.2
+leaves out only a microphone below a quarter of the mean, and a 6 dB low
+microphone or a channel that copies its partner responds above that.
+
+Each zeroed microphone lowers the beam of a source by a factor of 63/64 and
+its map words by 0.14 dB, which the host may take into account in the
+levels that it shows. To restore a microphone the host writes its measured
+weights back and applies in the same way.
+
+11.4 Requests that meet
+-----------------------
+
+The outcome where health requests meet is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Hold against a publication
+     - A hold that takes effect in the cycle of a map start or earlier
+       keeps that publication out. A later hold keeps the new set. Either
+       way every word read under the hold comes from one set.
+   * - Read without the hold across a publication
+     - Each word is whole, but the words of one frame may come from two
+       sets. HEALTH_MAP read before and after tells.
+   * - HEALTH_LIMITS written during a period
+     - The period in progress keeps the limits taken at its start, and the
+       next period takes the new ones.
+   * - Monitor enabled during a period
+     - Counting starts at the next map start. Disabling abandons the period
+       in progress, and the read set stays.
+   * - Front-end reset during a read
+     - Words fetched after the reset read 0 until the next publication.
+   * - CAL_WEIGHT write of a failed microphone
+     - The rules of Section 8 for calibration writes apply unchanged.
+
+12. Board Self-Test Procedure
+=============================
+
+In production the host shows that the SDRAM, the video port and the
+microphone lines of a board are soldered and working, at speed and in about
+a second, with the steps below. The unit runs release 2.1 of the upgrade
+image.
+
+1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
+   have bit 1 set.
+2. Write 1 to TEST_CONTROL, or 0x601 for the stride s = 6 of a quick run.
+   Imaging stops at the next map start, where TEST_STATUS bit 10 rises, and
+   the capture is stopped at once.
+3. Microphone lines: write 1 to HEALTH_CONTROL, wait for the second
+   publication after the write (IRQ_STATUS bit 6 twice) and read the set as
+   in Section 11.1. A board with every microphone fitted and working shows
+   no stuck, density or copy flag. A flag of microphone m names line
+   m >>> 1 and its rising edge for even m or falling edge for odd m. A line
+   with no microphone, an open data trace or an open clock reads stuck at 0
+   on both edges. With no acoustic source at the array, the mean of
+   E_b / P over the next 16 sets is the floor F_b of each microphone and
+   band, which the host keeps with the calibration tables for each band
+   centre that it will use, because the quantisation noise in the floor
+   rises with frequency. With a reference tone at the array the levels can
+   then be judged as in Section 11.2.
+4. SDRAM: write COMMAND bit 4 and wait for IRQ_STATUS bit 7, or poll
+   TEST_STATUS until bits 1:0 read 3. A refused start (bit 9), or a state
+   back at 0 after a memory reset, ends the step without a result and
+   raises no IRQ. The test first waits for a map record
+   being written and a frame on the port, then runs for 0.687 s at s = 0
+   and 16.6 ms at s = 6. Bit 7 set is a pass. Otherwise the failing DQ
+   lines are in TEST_DATA_LINES, the failing address lines in
+   TEST_ADDRESS_LINES (Section 4.8) and the first failure in
+   TEST_FAIL_ADDRESS and TEST_FAIL_DATA. The address lines are named only
+   when the data-line phase passed.
+5. Video port: write COMMAND bit 5 and compare the test frame received with
+   Section 5.6. A difference in bit d names VID_D[d]. A missing frame points
+   at VID_FV, VID_LV or VID_PCLK.
+6. Write 0 to TEST_CONTROL. Imaging resumes at the next map start that
+   samples the bit, and that map is valid and sent unless an apply in test
+   mode changed the bands or the calibration. After an SDRAM test the
+   SDRAM holds no map and no capture, so the host arms the capture again.
+
+The outcome where self-test requests meet other requests is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SDRAM test start outside test mode or while a test waits or runs
+     - Refused, TEST_STATUS bit 9, state unchanged.
+   * - SDRAM test start during a capture frame or while a map record is
+       written
+     - The test waits (state 1) until the frame has left the frame reader
+       and the record is written, then drops the maps waiting in slots
+       (MAP_DROPPED) and abandons the capture window.
+   * - Capture frame request in test mode
+     - Served while the window is frozen and no SDRAM test has started,
+       refused (IRQ_STATUS bit 4) once one has.
+   * - Arm or trigger in test mode
+     - Dropped.
+   * - Apply in test mode
+     - Taken at its map start as usual, so the front end changes bands
+       there, and the maps made after test mode use the set.
+   * - Map record drained during the SDRAM test
+     - Held in the map FIFO and written after the test, then sent as usual.
+   * - Test frame request during the SDRAM test
+     - Sent, because it reads no SDRAM.
+   * - Second test frame request while one waits
+     - Refused, TEST_STATUS bit 11.
+   * - TEST_CONTROL bit 0 cleared during a waiting or running test
+     - The test ends after its burst in progress, state 3 with bit 8 set.
+   * - Stride written during a test
+     - Taken by the next start only.
+   * - Result read while a test runs
+     - Every field of one register is from one transfer. Registers read one
+       after the other may come from two.
+   * - Access in the first cycle after a memory reset ends
+     - The registers answer at once. A start or test frame request written
+       while STATUS bit 3 is low is dropped. A start written once it is
+       high is taken, and the test waits in state 1 until STATUS bit 5
+       shows the SDRAM initialised.
