@@ -740,6 +740,23 @@ def source_domains(checker, crossing):
                    for bit in crossing.launchers})
 
 
+def sink_port(checker, crossing):
+    pins = checker.netlist.cells[crossing.cell]["connections"][crossing.port]
+    if len(pins) == 1:
+        return crossing.port
+    return f"{crossing.port}{pins.index(crossing.bit)}"
+
+
+def source_cells(checker, crossing):
+    names = set()
+    for bit in crossing.launchers:
+        if isinstance(bit, tuple):
+            bit = bit[1]
+        cell, port = checker.netlist.driver.get(bit, ("<pin>", checker.netlist.name(bit)))
+        names.add(f"<pin>{port}" if cell == "<pin>" else cell)
+    return sorted(names)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Classify every clock crossing of a synthesized netlist")
     parser.add_argument("netlist")
@@ -778,13 +795,17 @@ def main():
     for (source, sink, kind), count in sorted(by_pair.items(), key=lambda item: (item[0][0], item[0][1], KINDS.index(item[0][2]))):
         print(f"{source:10s} {sink:10s} {kind:40s} {count:7d}")
 
+    # The cell columns name the sink and every launching cell as the
+    # netlist does, so the routed check can find them after placement
     if arguments.list:
         with open(arguments.list, "w") as handle:
             for crossing in sorted(crossings, key=lambda item: (item.kind, item.sink)):
                 sources = ", ".join(checker.label(bit) for bit in crossing.launchers[:4])
                 more = f" and {len(crossing.launchers) - 4} more" if len(crossing.launchers) > 4 else ""
                 handle.write(f"{crossing.kind}\t{'/'.join(source_domains(checker, crossing))}->{crossing.domain}"
-                             f"\t{crossing.sink}\t{crossing.detail}\t{sources}{more}\n")
+                             f"\t{crossing.sink}\t{crossing.detail}\t{sources}{more}"
+                             f"\t{crossing.cell}\t{sink_port(checker, crossing)}"
+                             f"\t{';'.join(source_cells(checker, crossing))}\n")
 
     # Data words held under a handshake need the routed bound of the
     # timing check, which finds its registers by the cdc_data name
@@ -807,7 +828,7 @@ def main():
     if arguments.list:
         with open(arguments.list, "a") as handle:
             for name, write, read, reason in memories:
-                handle.write(f"dual-clock memory\t{write}->{read}\t{name}\t{reason or 'no rule fits'}\t\n")
+                handle.write(f"dual-clock memory\t{write}->{read}\t{name}\t{reason or 'no rule fits'}\t\t{name}\t\t\n")
 
     unclassified = [crossing for crossing in crossings if crossing.kind == "unclassified"]
     for name in unjudged:
