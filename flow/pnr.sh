@@ -218,6 +218,8 @@ fi
 # ============================================================================
 
 "$python" scripts/placement_png.py "$out/placement.csv" "$out/placement.png"
+rm -f "$out/crossing_list.txt"
+"$python" scripts/check_crossings.py "$netlist" --list "$out/crossing_list.txt" > "$out/crossing_check.txt"
 "$python" scripts/timing_summary.py "$out"
 summary_status=$?
 cat "$out/hold.txt"

@@ -3,6 +3,7 @@
 # timing_summary.py   Clock and crossing figures of a routed run
 # ============================================================================
 
+import argparse
 import json
 import pathlib
 import re
@@ -21,9 +22,12 @@ def clock_key(name):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: timing_summary.py <pnr folder>")
-    folder = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Clock and crossing figures of a routed run")
+    parser.add_argument("folder", help="routed pass folder")
+    parser.add_argument("--list", help="crossing list of the netlist, crossing_list.txt of the folder by default")
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.folder)
+    crossing_list = arguments.list or str(folder / "crossing_list.txt")
     report = json.loads((folder / "report.json").read_text())
     failures = 0
     lines = []
@@ -70,7 +74,8 @@ def main():
     # Crossings
     # ========================================================================
 
-    crossing = subprocess.run([sys.executable, str(HERE / "check_cdc.py"), str(folder / "crossings.csv")])
+    crossing = subprocess.run([sys.executable, str(HERE / "check_cdc.py"), str(folder / "crossings.csv"),
+                               "--list", crossing_list, "--paths", str(folder / "crossing_paths.csv")])
     failures += crossing.returncode != 0
     sys.exit(1 if failures else 0)
 
