@@ -8,6 +8,8 @@ crossings: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(BUILD)/crossings
 	$(PYTHON) scripts/check_crossings.py $< --list $(BUILD)/crossings/list.txt
 
-# Verdicts on a safe case and four planted crossings
+# Verdicts on a safe case and five planted crossings, then the routed
+# bounds on a trimmed routed run with planted late arcs
 crossings-cases:
 	tests/cases/crossings/run_cases.sh $(BUILD)/crossings-cases $(PYTHON)
+	tests/cases/cdc/run_cases.sh $(BUILD)/crossings-routed-cases $(PYTHON)
