@@ -807,15 +807,15 @@ def main():
                              f"\t{crossing.cell}\t{sink_port(checker, crossing)}"
                              f"\t{';'.join(source_cells(checker, crossing))}\n")
 
-    # Data words held under a handshake need the routed bound of the
-    # timing check, which finds its registers by the cdc_data name
+    # Handshake data without the cdc_data name is bounded on the routed
+    # design only through the sink cells of the list
     unbounded = collections.Counter(base_name(crossing.sink.split(" ")[0]) for crossing in crossings
                                     if crossing.kind == "data enabled by a synchronized flag"
                                     and ROUTED_BOUND not in crossing.cell)
     print()
-    print(f"handshake data inputs without a routed-delay bound: {sum(unbounded.values())}")
+    print(f"handshake data inputs not named {ROUTED_BOUND}, bounded from the list: {sum(unbounded.values())}")
     for name, count in sorted(unbounded.items()):
-        print(f"  {name} ({count} bits), not named {ROUTED_BOUND}")
+        print(f"  {name} ({count} bits)")
 
     memories = checker.memories()
     print()
