@@ -1075,11 +1075,42 @@ A Gray pointer may change on consecutive source edges and is sampled on
 any destination edge, so the skew between its bits, in both directions,
 must stay below the shorter of the two periods. Data held stable under a
 request and acknowledge must arrive within two destination periods. A
-level or reset that passes a synchronizer has no bound. The bounds are
-checked on the routed design by ``scripts/check_cdc.py``, which finds the
-Gray pointers by the names ``gray_sync`` and ``meta_sync_reg`` and the
-handshake data by ``cdc_data``. ``scripts/check_crossings.py`` lists the
-handshake data inputs that carry none of these names.
+level or reset that passes a synchronizer has no bound.
+
+The bounds are checked on every routed run by ``scripts/check_cdc.py``,
+which ``flow/pnr.sh`` runs with the crossing list that
+``scripts/check_crossings.py`` writes from the netlist of the run. The
+list names the sink cell and the launching cells of each input as the
+synthesized netlist does, and the routed design keeps these names. The
+path of an input is the longest chain of routed arcs from any of its
+listed launching cells to its pin, with the slow-corner delay of every
+LUT on the way, a hold buffer (Section 15.5) included. The LUT delays are
+those of the Trellis timing database from which nextpnr builds its chip
+database, and clock-to-output and setup times are not added. The rule of
+each class is given below.
+
+==================================  ========================================
+Class                               Routed rule
+==================================  ========================================
+Gray code bit                       Longest path of each bit below the
+                                    shorter of the two periods, which also
+                                    holds the skew below it
+Data enabled by a synchronized      Longest path below two destination
+flag                                periods
+Synchronizer first stage, reset     No bound, the path is reported
+synchronizer, quasi-static setting
+Port input                          Not checked here, the interface budget
+                                    of Section 14.2 applies
+Dual-clock memory                   Not checked here, the read rule of
+                                    Section 14.2 applies
+==================================  ========================================
+
+A listed input whose sink cell is missing from the routed design, whose
+sink is on another clock than the list gives, or that has no routed path
+from its listed launching cells fails the check, and so does a list
+without the cell columns or an unclassified input. The check also keeps
+its earlier search of the synchronizer cells by the names ``gray_sync``,
+``meta_sync_reg`` and ``cdc_data``, with the same output lines.
 
 14.4 Shipping image
 -------------------
