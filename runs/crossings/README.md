@@ -114,6 +114,120 @@ case shows the naming hazard of the routed check once more: its
 `cdc_bus` output register drives a port and is named `setting_bf` after
 it, so the check lists it among the handshake data without a routed bound.
 
+## Routed bounds from the crossing list
+
+The routed check (`scripts/check_cdc.py`) now takes every classified
+input from the crossing list, which names the sink cell and the launching
+cells of each input as the synthesized netlist does. The two groups named
+under Findings are bounded this way like every other handshake word, so
+that gap is closed. `flow/pnr.sh` writes the list from its netlist before
+`scripts/timing_summary.py` runs the check.
+
+The check was run at commit c471698 on the four routed folders of
+release 2.0 (netlist 01cc056c…55bd84, result pass 3 on every seed), with
+the list of `scripts/check_crossings.py` from the same netlist.
+
+```
+python3 scripts/check_crossings.py acam_top.json --list list.txt
+python3 scripts/check_cdc.py seed<N>/crossings.csv --list list.txt --paths paths<N>.csv
+```
+
+Every seed passed, and every listed input was found in the routed design.
+
+```
+excluded: 68 dual-clock memory, 48 port input (port inputs have their interface budgets, memories their read rule)
+717 of 717 classified inputs found routed, 0 not matched
+PASS routed crossing bounds, 0 failure(s)
+```
+
+The longest path into each bounded group is given below in ns, as the
+sum of the routed arcs and of the LUTs between them. No handshake or Gray
+path on any seed passes a LUT or a hold buffer, so these figures are
+nextpnr's own arc delays and the LUT figures do not enter them. The Gray
+pointer figures equal the `max` column of the earlier output lines, which
+the check still prints unchanged.
+
+| Group                         | Crossing   | Bits | Bound | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-------------------------------|------------|------|-------|--------|--------|--------|--------|
+| beam.written_cross (Gray)     | fe → bf    | 16   | 8.0   | 1.239  | 1.027  | 1.182  | 1.543  |
+| map_fifo.wr_gray_sync1        | bf → mem   | 10   | 8.0   | 0.702  | 0.983  | 0.712  | 0.731  |
+| map_fifo.rd_gray_sync1        | mem → bf   | 10   | 8.0   | 0.938  | 0.768  | 0.936  | 0.765  |
+| capture_fifo.wr_gray_sync1    | fe → mem   | 11   | 10.0  | 0.838  | 0.939  | 0.988  | 1.464  |
+| capture_fifo.rd_gray_sync1    | mem → fe   | 11   | 10.0  | 1.021  | 0.945  | 0.966  | 1.162  |
+| host_fifo.wr_gray_sync1       | mem → host | 11   | 10.0  | 0.781  | 0.979  | 0.712  | 0.623  |
+| host_fifo.rd_gray_sync1       | host → mem | 11   | 10.0  | 0.790  | 0.760  | 0.782  | 0.731  |
+| beam.next_map                 | fe → bf    | 242  | 16.0  | 1.838  | 3.387  | 1.662  | 1.864  |
+| frame_request_data            | fe → mem   | 44   | 20.0  | 1.381  | 1.958  | 1.221  | 1.733  |
+| frame_request_data[10:11]     | fe → mem   | 2    | 20.0  | 1.381  | 0.996  | 1.018  | 0.770  |
+| capture_settings_mem          | fe → mem   | 64   | 20.0  | 1.511  | 2.003  | 1.653  | 1.400  |
+| memory.capture_post           | fe → mem   | 18   | 20.0  | 0.971  | 1.340  | 1.405  | 1.445  |
+| video.blanking                | fe → host  | 24   | 32.0  | 1.037  | 0.898  | 1.004  | 0.999  |
+| beam_status_fe                | bf → fe    | 64   | 40.0  | 1.726  | 2.975  | 1.380  | 1.634  |
+| memory_status_fe              | mem → fe   | 50   | 40.0  | 1.855  | 1.389  | 1.234  | 1.475  |
+| map_count_fe                  | mem → fe   | 32   | 40.0  | 1.144  | 0.994  | 1.356  | 1.153  |
+| capture_valid_fe              | mem → fe   | 18   | 40.0  | 1.066  | 1.021  | 0.772  | 1.134  |
+| capture_state_fe              | mem → fe   | 2    | 40.0  | 0.760  | 0.609  | 0.919  | 0.623  |
+| status_flags                  | mem → fe   | 1    | 40.0  | 0.929  | 0.963  | 0.727  | 0.725  |
+
+The figures of the two groups agree with the arcs read once under
+Findings. The longest descriptor path is the same arc on seed 2.
+
+```
+  beam.next_map: 3.387 ns scheduler.active_TRELLIS_FF_Q_25 -> beam.next_map_TRELLIS_FF_Q_2
+```
+
+The classes without a bound are reported with their longest path. It is
+below 4.9 ns for every synchronizer first stage (the TRIGGER pin register
+on every seed), below 9.5 ns for the quasi-static settings and below
+10.8 ns for the reset synchronizer stages, whose paths from RESET_N and
+the PLL lock pass one or two LUTs.
+
+| Class without a bound    | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|--------------------------|--------|--------|--------|--------|
+| Synchronizer first stage | 4.808  | 3.123  | 4.851  | 3.909  |
+| Quasi-static setting     | 7.949  | 9.283  | 9.484  | 8.734  |
+| Reset synchronizer       | 9.508  | 10.361 | 10.736 | 10.195 |
+
+### Seen to fail
+
+A copy of the seed 4 folder whose `hold_arcs.csv` carries the arc into
+`beam.next_map[198]` at 17 ns fails the new check through
+`scripts/timing_summary.py`, while the check as it was at commit aa675c8
+passes the same folder, because that register carries no `cdc_data` name.
+
+```
+beam.next_map                                              clk_fe->clk_bf     handshake     242   16.631   17.000     16.0    0 OVER
+  beam.next_map: 17.000 ns scheduler.active_TRELLIS_FF_Q_168 -> beam.next_map_TRELLIS_FF_Q_4 OVER
+FAIL routed crossing bounds, 1 failure(s)
+```
+
+`make crossings-cases` (in CI) runs the same plant on a trimmed copy of
+the seed 4 folder in `tests/cases/cdc/good`, made by
+`tests/cases/cdc/make_cases.py` and cut to six groups that cover every
+bounded and reported class, one port input and one memory.
+The cases and their verdicts are listed below.
+
+| Case          | Planted fault                                           | Verdict |
+|---------------|---------------------------------------------------------|---------|
+| good          | none                                                    | pass    |
+| next_map_late | arc into beam.next_map[198] at 17 ns                    | fail    |
+| spare_link    | hold spare on that link, 0.5 ns after it                | pass    |
+| spare_late    | hold spare on that link, 15 ns after it, 17.044 ns path | fail    |
+| missing_sink  | sink cell of beam.next_map[198] removed                 | fail    |
+| old_list      | crossing list without the cell columns                  | fail    |
+| no_list       | crossing list missing                                   | fail    |
+
+### Not checked
+
+No hold buffer sits on a crossing path on any of the four seeds, so the
+arcs through a spare were exercised only by the planted cases. The
+pass folders hold no cell delays from nextpnr, so a LUT on a path is
+given the slow figure of the Trellis timing database, with the pin
+mapping of the hold check. Clock-to-output and setup times are not part
+of the bounded figure. The new check has not yet run inside a complete
+`flow/pnr.sh` run, since no place and route was run for this change; its
+steps after routing were run by hand on copies of the folders.
+
 ## Not covered
 
 A Gray code is recognized by the name of its launching register, not
