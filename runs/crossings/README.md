@@ -223,7 +223,12 @@ No hold buffer sits on a crossing path on any of the four seeds, so the
 arcs through a spare were exercised only by the planted cases. The
 pass folders hold no cell delays from nextpnr, so a LUT on a path is
 given the slow figure of the Trellis timing database, with the pin
-mapping of the hold check. Clock-to-output and setup times are not part
+mapping of the hold check. These figures were compared once with the
+logic steps of the critical paths in `nextpnr.log` of the four seeds:
+0.18 ns from a LUT input to F, 0.355 against 0.35 ns from a carry input
+to FCO and 0.056 against 0.06 ns along the carry, while the check takes
+0.349 ns from FCI to F where nextpnr prints 0.33 ns, the larger of the two
+slice halves. Clock-to-output and setup times are not part
 of the bounded figure. The new check has not yet run inside a complete
 `flow/pnr.sh` run, since no place and route was run for this change; its
 steps after routing were run by hand on copies of the folders.
