@@ -244,6 +244,11 @@ def check_list(routed, rows, paths_file=None):
             found = routed_names(routed, name)
             if not found:
                 unmatched.append(f"{row['label']}: source cell {name} not in the routed design")
+            for cell in found:
+                source_clock = routed.clock(cell)
+                if source_clock is not None and source_clock not in row["sources_domain"]:
+                    unmatched.append(f"{row['label']}: source cell {cell} clocked by {source_clock}, "
+                                     f"listed from {'/'.join(row['sources_domain'])}")
             sources |= found
         if not sources:
             continue

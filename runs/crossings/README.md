@@ -214,6 +214,7 @@ The cases and their verdicts are listed below.
 | spare_link    | hold spare on that link, 0.5 ns after it                | pass    |
 | spare_late    | hold spare on that link, 15 ns after it, 17.044 ns path | fail    |
 | missing_sink  | sink cell of beam.next_map[198] removed                 | fail    |
+| wrong_clock   | sink of beam.next_map[198] on the clk_fe tree           | fail    |
 | old_list      | crossing list without the cell columns                  | fail    |
 | no_list       | crossing list missing                                   | fail    |
 
