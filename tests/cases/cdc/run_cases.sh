@@ -39,7 +39,7 @@ done
 grep -v ",$sink," "$build/good/hold_arcs.csv" | grep -v '^#end' > "$build/missing_sink/hold_arcs.csv"
 echo "#end,$(($(wc -l < "$build/missing_sink/hold_arcs.csv") - 1)),0,0,,," >> "$build/missing_sink/hold_arcs.csv"
 grep -v "^$sink," "$build/good/hold_cells.csv" > "$build/missing_sink/hold_cells.csv"
-sed -i "s/^\\\$glbnet\\\$clk_bf,\\\$gbuf\\\$clk_bf,CLKO,$sink,CLK,/\$glbnet\$clk_fe,\$gbuf\$clk_fe,CLKO,$sink,CLK,/" \
+sed -i 's/^$glbnet$clk_bf,$gbuf$clk_bf,CLKO,'"$sink"',CLK,/$glbnet$clk_fe,$gbuf$clk_fe,CLKO,'"$sink"',CLK,/' \
   "$build/wrong_clock/hold_arcs.csv"
 cut -f 1-5 "$build/good/crossing_list.txt" > "$build/old_list/crossing_list.txt"
 rm "$build/no_list/crossing_list.txt"
