@@ -1107,9 +1107,8 @@ Dual-clock memory                   Not checked here, the read rule of
 
 A listed input whose sink cell is missing from the routed design, whose
 sink or launching flop is on another clock than the list gives, or that
-has no routed path
-from its listed launching cells fails the check, and so does a list
-without the cell columns or an unclassified input. The check also keeps
+has no routed path from its listed launching cells fails the check, and
+so does a list without the cell columns or an unclassified input. The check also keeps
 its earlier search of the synchronizer cells by the names ``gray_sync``,
 ``meta_sync_reg`` and ``cdc_data``, with the same output lines.
 

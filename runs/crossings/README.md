@@ -125,7 +125,9 @@ that gap is closed. `flow/pnr.sh` writes the list from its netlist before
 
 The check was run at commit c471698 on the four routed folders of
 release 2.0 (netlist 01cc056c…55bd84, result pass 3 on every seed), with
-the list of `scripts/check_crossings.py` from the same netlist.
+the list of `scripts/check_crossings.py` from the same netlist, and again
+with the same output once the clocks of the launching flops were checked
+too (commit 908f557).
 
 ```
 python3 scripts/check_crossings.py acam_top.json --list list.txt
