@@ -51,9 +51,10 @@ module map_scheduler
   // Map timing
   // ==========================================================================
 
-  // The apply is decided 255 cycles before the map start, so an apply
-  // registered at least 256 cycles before it takes effect there.
-  localparam logic [8:0] COMMIT_CYCLE = 9'd129;
+  // The commit falls in cycle 3 of PDM period 192 m + 11, 254 cycles before
+  // the map start. The shadow set and the delayed apply seen there both end
+  // with the register writes of the last cycle of PDM period 192 m + 10.
+  localparam logic [8:0] COMMIT_CYCLE = 9'd130;
 
   logic [31:0] next_start;
   logic [31:0] next_map;
@@ -120,7 +121,7 @@ module map_scheduler
   // snapshot cost R C + 48 is summed one row per cycle and the step terms
   // are formed in two more cycles. The lag of the worst-case schedule is
   // then stepped one snapshot per cycle, so the bound takes at most 126 of
-  // the 255 cycles between commit and map start.
+  // the 254 cycles between commit and map start.
   localparam logic [18:0] COST_ALLOWANCE = 19'd48;
   localparam logic [18:0] CARRY_LAG      = 19'd5120;
   localparam logic [18:0] LAG_LIMIT      = 19'd39680;
@@ -199,6 +200,7 @@ module map_scheduler
   // Apply
   // ==========================================================================
 
+  logic [1:0] apply_delay;
   logic pending;
   logic committed;
   logic reset_set;
@@ -228,6 +230,7 @@ module map_scheduler
     if (rst_fe) begin
       staged          <= shadow_config;
       active          <= shadow_config;
+      apply_delay     <= '0;
       pending         <= 1'b0;
       committed       <= 1'b1;
       reset_set       <= 1'b1;
@@ -246,14 +249,18 @@ module map_scheduler
     end else begin
       map_skipped <= 1'b0;
 
-      if (apply)
+      // The apply takes two more stages, as many as the shadow set behind
+      // its register, so that an apply and a write landing in the same
+      // cycle are taken at the same commit.
+      apply_delay <= {apply_delay[0], apply};
+      if (apply_delay[1])
         pending <= 1'b1;
 
       if (commit) begin
         staged    <= shadow_config;
         committed <= 1'b1;
         reset_set <= 1'b0;
-        pending   <= apply;
+        pending   <= apply_delay[1];
         copy_busy <= 1'b1;
         copy_addr <= '0;
       end
@@ -333,7 +340,7 @@ module map_scheduler
   end
 
   // The set taken at a reset is no host apply, so it shows no pending state
-  assign apply_pending    = pending || (committed && !reset_set);
+  assign apply_pending    = pending || |apply_delay || (committed && !reset_set);
 
   // A commit needs an idle channel and nothing else requests, so the active
   // set only changes at a map start that also offers its descriptor.

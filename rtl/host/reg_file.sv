@@ -536,7 +536,7 @@ module reg_file
     // samples the mark one cycle after it takes the set. The write is then
     // either in the set with its mark or leaves its mark for the next take.
     // A weight change reaches the mark two cycles after its write, together
-    // with the word in the table, and the table is read only by a load 255
+    // with the word in the table, and the table is read only by a load 254
     // or more cycles after the take, so a weight needs no delay.
     logic       weight_change;
     logic       calibration_change;

@@ -50,11 +50,13 @@ calibration_unit: $(CAL_TB)
 	$< --copy-cycle 328 > $(BUILD)/calibration_unit/copy_328.log || { cat $(BUILD)/calibration_unit/copy_328.log; exit 1; }
 	tail -1 $(BUILD)/calibration_unit/copy_328.log
 
-# Two planted faults in copies of the register file must each fail: the
-# mark delayed one stage short of its value, and the copy enabled by the
-# live register instead of the set taken
+# Three planted faults in copies of the register file must each fail: the
+# mark delayed one stage short of its value, the copy enabled by the live
+# register instead of the set taken, and the copy bus one cycle late
 calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_take \
-                  $(BUILD)/take_faults/live_enable/Vtb_calibration_take
+                  $(BUILD)/take_faults/live_enable/Vtb_calibration_take \
+                  $(BUILD)/take_faults/late_copy/Vtb_calibration_take \
+                  $(BUILD)/take_faults/commit_moved/Vtb_calibration_take
 	$(TAKE_TB) > $(BUILD)/calibration_take.log 2>&1; grep -E "ERROR|PASS|FAIL" $(BUILD)/calibration_take.log | head -40
 	grep -q "^PASS" $(BUILD)/calibration_take.log && ! grep -q "ERROR" $(BUILD)/calibration_take.log
 	$(BUILD)/take_faults/short_delay/Vtb_calibration_take > $(BUILD)/take_faults/short_delay.log 2>&1
@@ -63,6 +65,13 @@ calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_ta
 	$(BUILD)/take_faults/live_enable/Vtb_calibration_take > $(BUILD)/take_faults/live_enable.log 2>&1
 	grep -q "^FAIL" $(BUILD)/take_faults/live_enable.log
 	grep -q "^ERROR weight mark, CALIBRATION at C+100: weight 5 copied" $(BUILD)/take_faults/live_enable.log
+	$(BUILD)/take_faults/late_copy/Vtb_calibration_take > $(BUILD)/take_faults/late_copy.log 2>&1
+	grep -q "^FAIL" $(BUILD)/take_faults/late_copy.log
+	grep -q "^ERROR copy bus: 128 weights off cycle L + 3 + i" $(BUILD)/take_faults/late_copy.log
+	$(BUILD)/take_faults/commit_moved/Vtb_calibration_take > $(BUILD)/take_faults/commit_moved.log 2>&1
+	grep -q "^FAIL" $(BUILD)/take_faults/commit_moved.log
+	grep -q "commit in cycle 3 of PDM period 192 m + 11: .*, expected" $(BUILD)/take_faults/commit_moved.log
+	grep "^copy bus" $(BUILD)/calibration_take.log
 
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
 	$<
@@ -96,6 +105,25 @@ $(BUILD)/take_faults/live_enable.sv: $(RTL)/host/reg_file.sv
 	mkdir -p $(BUILD)/take_faults
 	sed 's/copy_enable <= calibration_enable;/copy_enable <= calibration_reg;/' $< > $@
 	! cmp -s $< $@
+
+$(BUILD)/take_faults/late_copy.sv: $(RTL)/host/reg_file.sv
+	mkdir -p $(BUILD)/take_faults
+	perl -0pe 's/(    logic       copy_enable;\n)/$$1    logic       load_late;\n    always_ff \@(posedge clk_fe) load_late <= calibration_load;\n/; \
+	  s/if \(calibration_load\) begin/if (load_late) begin/; s/!calibration_load;/!load_late;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+# The commit one cycle later, which the pinned commit cycle must catch
+$(BUILD)/take_faults/commit_moved.sv: $(RTL)/fe/map_scheduler.sv
+	mkdir -p $(BUILD)/take_faults
+	sed "s/COMMIT_CYCLE = 9'd130;/COMMIT_CYCLE = 9'd131;/" $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/take_faults/commit_moved/Vtb_calibration_take: $(BUILD)/take_faults/commit_moved.sv $(TAKE_RTL) tb_calibration_take.sv
+	mkdir -p $(BUILD)/take_faults/commit_moved
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated \
+	  --Mdir $(BUILD)/take_faults/commit_moved --top-module tb_calibration_take \
+	  $(filter-out $(RTL)/fe/map_scheduler.sv,$(TAKE_RTL)) $< tb_calibration_take.sv \
+	  > $(BUILD)/take_faults/commit_moved.build.log 2>&1 || { tail -20 $(BUILD)/take_faults/commit_moved.build.log; exit 1; }
 
 $(BUILD)/take_faults/%/Vtb_calibration_take: $(BUILD)/take_faults/%.sv $(TAKE_RTL) tb_calibration_take.sv
 	mkdir -p $(BUILD)/take_faults/$*

@@ -198,6 +198,7 @@ module tb_calibration_take;
   localparam logic [17:0] TEST_REAL  = 18'd12345;
   localparam logic [17:0] UNITY_REAL = 18'd32768;
 
+  int          fe_release_cycle = 0;
   int          commit_cycle = -1;
   int          take_cycle   = -1;
   int          load_cycle   = -1;
@@ -219,6 +220,49 @@ module tb_calibration_take;
       copy_words++;
       if ({cal_mic, cal_band} == 7'd5)
         copy_real5 = cal_real;
+    end
+  end
+
+  // Copy bus after every load: weight i in cycle L + 3 + i when no host
+  // access to the weights falls inside the copy
+  localparam int COPY_LEAD = 3;
+
+  int          bus_load      = -1;
+  int          bus_accesses  = 0;
+  int          copies_timed  = 0;
+  int          copies_skipped = 0;
+  int          copy_misses   = 0;
+  logic        bus_seen [128];
+
+  always @(negedge clk_fe) begin
+    if (calibration_load) begin
+      bus_load     = cycle;
+      bus_accesses = 0;
+      foreach (bus_seen[i]) bus_seen[i] = 1'b0;
+    end else if (bus_load >= 0) begin
+      if (registers.weight_access || registers.weight_pending)
+        bus_accesses++;
+      if (cal_write) begin
+        if (cycle != bus_load + COPY_LEAD + int'({cal_mic, cal_band}))
+          copy_misses++;
+        bus_seen[{cal_mic, cal_band}] = 1'b1;
+      end
+      if (cycle == bus_load + COPY_LEAD + 128) begin
+        if (bus_accesses != 0) begin
+          copies_skipped++;
+        end else begin
+          copies_timed++;
+          for (int i = 0; i < 128; i++)
+            if (!bus_seen[i]) copy_misses++;
+          if (copy_misses != 0)
+            $display("ERROR copy bus: %0d weights off cycle L + 3 + i in the load of cycle %0d",
+                     copy_misses, bus_load);
+          errors += copy_misses != 0;
+          checks++;
+        end
+        copy_misses = 0;
+        bus_load    = -1;
+      end
     end
   end
 
@@ -289,12 +333,14 @@ module tb_calibration_take;
     bus_put(ADDR_COMMAND, 32'd1);
 
     if (do_write) begin
-      wait_at(8 * start - 1, 129 + offset);
+      wait_at(8 * start - 1, 130 + offset);
       write_cycle = cycle;
       bus_put(address, data);
     end
 
     wait_at(8 * start - 1, 300);
+    check({name, ": commit in cycle 3 of PDM period 192 m + 11"}, commit_cycle - fe_release_cycle,
+          16 * (192 * start + 11) + 3);
     check({name, ": take one cycle after the commit"}, take_cycle, commit_cycle + 1);
     if (do_write)
       check({name, ": write cycle from the commit"}, write_cycle - commit_cycle, offset);
@@ -306,7 +352,7 @@ module tb_calibration_take;
     check({name, ": load at the map start"}, load_cycle != load_before, want_load);
     check({name, ": history break"}, longint'(history_break) == start, want_load);
     if (want_load)
-      check({name, ": load cycle"}, load_cycle, commit_cycle + 256);
+      check({name, ": load cycle"}, load_cycle, commit_cycle + 255);
     check_weighting(name, want_set, want_load);
     $display("%-52s set %0d  load %0d  mark left %0d", name, want_set, want_load, want_left);
   endtask
@@ -359,8 +405,9 @@ module tb_calibration_take;
     rst_fe = 1'b1;
     for (int relative = -12; relative <= 2; relative++) begin
       if (relative == 0) begin
-        rst_fe        = 1'b0;
-        release_cycle = cycle;
+        rst_fe           = 1'b0;
+        release_cycle    = cycle;
+        fe_release_cycle = cycle;
       end
       if (relative == offset) begin
         bus_address    = ADDR_CALIBRATION;
@@ -428,6 +475,10 @@ module tb_calibration_take;
     end
     for (int offset = -2; offset <= 1; offset++)
       weight_case(offset, 18'(1000 + offset + 2));
+
+    $display("copy bus: %0d loads with weight i in cycle L + 3 + i checked, %0d with host accesses skipped",
+             copies_timed, copies_skipped);
+    check("loads with a timed copy", copies_timed >= 20, 1);
 
     if (errors == 0)
       $display("PASS tb_calibration_take: %0d checks", checks);

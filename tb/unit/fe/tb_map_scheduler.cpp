@@ -21,7 +21,7 @@ namespace {
 constexpr int64_t kFirstWindow    = 433;    // cycle of input sample 0
 constexpr int64_t kBasebandCycles = 3072;
 constexpr int64_t kHistory        = 144;
-constexpr int64_t kCommitLead     = 255;    // commit cycle before the map start
+constexpr int64_t kCommitLead     = 254;    // commit cycle before the map start
 constexpr int64_t kResetLoad      = 320;    // table load after the reset release
 
 struct Settings {
@@ -476,8 +476,8 @@ int main(int argc, char** argv) {
       {0, true},  {1, true},  {1, true},  {2, false}, {2, false}, {2, false},
       {3, false}, {3, false}, {-1, false}, {3, false}, {3, true}};
   std::vector<Bench::Apply> applies = {
-      {map_cycle(m1) - 256, 1, 1, 1},      // at the limit, taken at map 1
-      {map_cycle(m2) - 255, 2, 2, 3},      // one cycle late, taken at map 3
+      {map_cycle(m1) - 257, 1, 1, 1},      // at the limit, taken at map 1
+      {map_cycle(m2) - 256, 2, 2, 3},      // one cycle late, taken at map 3
       {map_cycle(m4) + 1000, 3, 3, 6},     // map 4 not acknowledged in time
   };
   bench.ack_release[4] = map_cycle(m5) - 100;
