@@ -73,20 +73,20 @@ def check_case(folder):
         if valid != expected:
             problems.append(f"valid maps {valid}, expected {expected}")
 
-    if "tb_expect_word3" in settings:
-        expected = numbers(settings["tb_expect_word3"])
-        checked.append("header word 3")
-        found = [words[3] for _, words in valid_maps]
+    # tb_expect_word<n> lists header word n of every valid map in order
+    for key in sorted(settings):
+        match = re.fullmatch(r"tb_expect_word(\d+)", key)
+        if not match:
+            continue
+        word = int(match.group(1))
+        if word >= HEADER_WORDS:
+            problems.append(f"{key}: no header word {word}")
+            continue
+        expected = numbers(settings[key])
+        checked.append(f"header word {word}")
+        found = [words[word] for _, words in valid_maps]
         if found != expected:
-            problems.append("header word 3 " + " ".join(f"0x{w:08x}" for w in found) +
-                            ", expected " + " ".join(f"0x{w:08x}" for w in expected))
-
-    if "tb_expect_word14" in settings:
-        expected = numbers(settings["tb_expect_word14"])
-        checked.append("header word 14")
-        found = [words[14] for _, words in valid_maps]
-        if found != expected:
-            problems.append("header word 14 " + " ".join(f"0x{w:x}" for w in found) +
+            problems.append(f"header word {word} " + " ".join(f"0x{w:x}" for w in found) +
                             ", expected " + " ".join(f"0x{w:x}" for w in expected))
 
     if "tb_expect_peak" in settings:

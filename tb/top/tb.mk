@@ -14,7 +14,7 @@ TB_IMAGE       ?= upgrade
 TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_calibration_mark tb_full_scale tb_unity
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
-                  tb_capture $(TB_UPGRADE_CASES)
+                  tb_capture tb_apply_sweep tb_apply_sweep_late $(TB_UPGRADE_CASES)
 TB_FULL_CASES  ?= tb_full
 
 # Cases of review findings R12, R14 and R16, each over two minutes
@@ -60,9 +60,11 @@ $(TB_BUILD)/files.f: FORCE
 # Builds
 # ============================================================================
 
-$(TB_BUILD)/obj/Vacam_top: $(TB_BUILD)/files.f $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl tb/sim tb/prims -name '*.sv*' 2>/dev/null)
+# The write probe is bound into acam_top of this build only
+$(TB_BUILD)/obj/Vacam_top: $(TB_BUILD)/files.f $(TB_SOURCES) $(TB_HEADERS) tb/top/write_probe.sv \
+                           $(shell find rtl tb/sim tb/prims -name '*.sv*' 2>/dev/null)
 	test -f rtl/top/acam_top.sv || { echo "FAIL tb: rtl/top/acam_top.sv is missing"; exit 1; }
-	$(TB_VERILATOR) -Mdir $(TB_BUILD)/obj -f $(TB_BUILD)/files.f $(abspath $(TB_SOURCES)) \
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/obj -f $(TB_BUILD)/files.f tb/top/write_probe.sv $(abspath $(TB_SOURCES)) \
 	    > $(TB_BUILD)/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
 $(TB_BUILD)/standin/Vacam_top: tb/top/standin/acam_top.sv tb/sim/acam_pll.sv $(TB_SOURCES) $(TB_HEADERS)
@@ -140,6 +142,10 @@ $(TB_BUILD)/%/result: $(TB_BUILD)/%/staged $(TB_BUILD)/obj/Vacam_top
 	  echo "PASS $*" > $@; } || echo "FAIL $* (see $(TB_BUILD)/$*/tb.log)" > $@
 	if grep -qx differ $(TB_BUILD)/$*/shipping/compare.txt 2>/dev/null; then \
 	  echo "FAIL $* (upgrade model maps differ from the shipping model maps)" > $@; fi
+	if grep -qiE '^[[:space:]]*tb_expect_(commit_offset|landing)[[:space:]]*=' $(TB_BUILD)/$*/case.cfg; then \
+	  $(PYTHON) tb/top/probe_check.py $(TB_BUILD)/$*/case.cfg $(TB_BUILD)/$*/tb.log > $(TB_BUILD)/$*/probe.txt || \
+	    echo "FAIL $* (write probe, see $(TB_BUILD)/$*/probe.txt)" > $@; \
+	  cat $(TB_BUILD)/$*/probe.txt; fi
 	grep -h -E "seed|^RESULT" $(TB_BUILD)/$*/tb.log | sed 's/^/  /'
 	cat $@
 
