@@ -299,9 +299,12 @@ state in the latest run is given in Section 2.
        low end. A load in cycle 318 puts the copy on the bus from cycle 321,
        where it takes the table address from the band 1 reads of channel 15.
        tb_calibration_unit with its copy moved to cycle 321 of a write
-       sample counts 14 copy cycles that met a read, 7 wrong words (mics 15,
-       31, 47 and 63, band 1) and one extra saturation. From cycle 327 it
-       still fails with 2 collisions, and from cycle 328 it passes.
+       sample counts 7 copy cycles that met a read (cycles 321 to 327), 4
+       wrong words (mics 15, 31, 47 and 63, band 1) and two extra
+       saturations. The reads of the last slot fill cycles 312 to 327, so a
+       copy from cycle 327 still fails with 1 collision, the cycle in which
+       both ports of the read of microphone 63, band 1 take the copy
+       address, and one from cycle 328 passes.
      - Medium
      - State the copy timing once, in Section 16.4, as the RTL makes it:
        load in cycle 1 of input sample 8m_k and in cycle 320 after a reset,
@@ -346,7 +349,7 @@ state in the latest run is given in Section 2.
        the SPI frame timing there. A write is then either in the set with
        its mark or left with its mark for the next apply. A CAL_WEIGHT
        write needs no delay, because its mark arrives when the word is
-       already in the table, which only a load 255 or more cycles after
+       already in the table, which only a load 254 or more cycles after
        the take reads (Design Specification, Section 16.4).
      - Register file and scheduler test with CALIBRATION written in each
        cycle from C − 4 to C + 1, checking the set taken, the mark left for
@@ -478,12 +481,15 @@ only where its named test or run was made in full and passed.
        from cycle 324; make unit-fe runs tb_calibration_unit with the copy
        on the bus from cycle 327 of a write sample, which fails as
        required (1 copy cycle on a weight read, 1 wrong word, 1 extra
-       saturation), and from cycle 328, which passes; tb_map_scheduler
-       checks the load cycles, and no unit test checks weight i on the
-       copy bus in cycle L + 3 + i
-     - partly
+       saturation), and from cycle 328, which passes; from cycle 326 it
+       counts 2. tb_calibration_take (commit e179081) checks weight i on
+       the copy bus in cycle L + 3 + i in all 22 loads of its run, at map
+       starts and after front-end releases, and unit-fe requires a
+       register file whose copy starts one cycle late to fail it (128
+       weights off in every load); tb_map_scheduler checks the load cycles
+     - covered
    * - R16
-     - tb_calibration_take in make unit-fe passes 313 checks. CALIBRATION
+     - tb_calibration_take in make unit-fe passes 360 checks. CALIBRATION
        written in each cycle from C − 5 to C + 1 of a commit is in the set
        with its mark up to C − 4 and is left with its mark from C − 3, and
        the next apply then loads it. Around a front-end release the
@@ -497,6 +503,10 @@ only where its named test or run was made in full and passed.
        to 1 in cycle C − 2 of a commit and failed on the RTL before the
        fix as the finding states (maps 1 to 3 dropped, map 4 weighted
        with header word 14 at 0, maps 5 to 7 sent against the model).
+       Since commit 1b60e31 a write probe finds the commit and the write
+       in every run and the case requires the write at C − 2, so its
+       harness shift (−4 cycles with the commit in cycle 3 of PDM period
+       192 m_k + 11) is checked and not measured once. tb_calibration_take
+       pins the commit to that cycle, and unit-fe requires it to fail with
+       the commit one cycle later.
      - covered
-
-R15 lacks a check of weight i on the copy bus in cycle L + 3 + i.

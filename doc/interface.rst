@@ -634,30 +634,41 @@ below.
 ====================================  ========================================
 Case                                  Outcome
 ====================================  ========================================
-Shadow register write against the     The apply copies the set as it stood
-apply at a map start                  three clk_fe cycles before the copy.
-                                      Every field of one register comes from
-                                      one write. Whether a write that lands
-                                      between the apply command and its map
-                                      start joins that apply is free. A set
+Shadow register write or apply        Both are decided by the PDM period in
+command against the commit at a map   which the register file takes them. A
+start                                 write or apply that lands by the last
+                                      clk_fe cycle of PDM period
+                                      192·m_k + 10 is in the set of map k,
+                                      and one that lands later is left for
+                                      the next commit, for every cycle of
+                                      arrival and as the model places it
+                                      (ACAM Design Specification, Section
+                                      4.4). A write that lands between an
+                                      apply command and its map start thus
+                                      joins that apply only before PDM
+                                      period 192·m_k + 11. Every field of one
+                                      register comes from one write. A set
                                       is certain to be in effect once
                                       ACTIVE_MAP has advanced twice after
-                                      the apply command, and the host writes
-                                      again only after that.
-Geometry write during the copy at a   Each word is taken whole, old or new.
-map start                             The same rule as for shadow registers
-                                      applies.
+                                      the apply command.
+Geometry write during the copy at a   Each word is taken whole. A word that
+map start                             lands from the first cycle of PDM
+                                      period 192·m_k + 11 up to its own copy
+                                      cycle still joins the set of map k, so
+                                      the host writes the geometry again
+                                      only after ACTIVE_MAP has advanced
+                                      twice after the apply command.
 CAL_WEIGHT or CALIBRATION write       CALIBRATION is taken with the set,
 against an apply                      and the weight tables are copied up
                                       to 131 clk_fe cycles after the map
                                       start (ACAM Design Specification,
                                       Section 16.4). The host writes neither
                                       between an apply command and the end
-                                      of that copy. The rule for shadow
-                                      registers above meets this, because
-                                      an SPI write frame lands at least
-                                      11.2 µs after the read that shows the
-                                      second advance of ACTIVE_MAP. A write
+                                      of that copy. The geometry rule above
+                                      meets this, because an SPI write
+                                      frame lands at least 11.2 µs after
+                                      the read that shows the second
+                                      advance of ACTIVE_MAP. A write
                                       that breaks the rule is taken whole.
                                       CALIBRATION is then either in the set
                                       with its mark, or left out with its
@@ -671,7 +682,7 @@ against an apply                      and the weight tables are copied up
                                       with the set, the next apply is a
                                       history break that copies it again.
 Second apply before the first has     The applies merge. The set copied is
-taken effect                          the shadow set at the copy.
+taken effect                          the shadow set at the commit.
 Trigger against re-arm                Arm is applied first. A trigger after
                                       the arm tags the record of its own
                                       sample, or the record after the arm

@@ -252,15 +252,36 @@ The imaging registers and the geometry (Section 9) have a shadow copy written
 by the host and an active copy used by the chain. An apply command copies the
 whole shadow set into the active set at the next map start m_k. The front
 end mixes input sample 8·m_k, formed from PDM periods 192·m_k to
-192·m_k + 23, from PDM period 192·m_k + 27 on, and the set is sampled 256
-clk_fe cycles before that, in PDM period 192·m_k + 11. The geometry is copied
-during the following 128 cycles. An apply that arrives by the end of PDM
-period 192·m_k + 10 therefore takes effect at map k, and one that arrives
-after PDM period 192·m_k + 11 at map k + 1. One that arrives within that
-period takes effect at either, depending on its clk_fe cycle, and the model
-places it at map k + 1, so the top-level cases keep their apply commands
-out of that period. From the start on the mixers
-use the new F_b for input samples 8·m_k and later, and the beamformer uses
+192·m_k + 23, from PDM period 192·m_k + 27 on. The map scheduler commits the
+set in cycle 3 of PDM period 192·m_k + 11 (phase counter value 3), 254
+clk_fe cycles before the map start, and copies the geometry during the
+following 128 cycles.
+
+A write or an apply command arrives in the clk_fe cycle in which the
+register file takes it. A shadow register reaches the scheduler four cycles
+after its write, and the scheduler delays the apply command by the same
+four cycles, so the commit sees exactly the writes and applies that arrived
+by the last cycle of PDM period 192·m_k + 10. The decision is therefore made
+by PDM period, as the table below shows for every clk_fe cycle of arrival.
+
+==============================================  =============================
+Arrival of an apply command or shadow write     Takes effect with
+==============================================  =============================
+PDM period 192·m_k + 10 or earlier              the set of map k
+PDM period 192·m_k + 11 or later                the set of map k + 1
+==============================================  =============================
+
+A shadow write that arrives between an apply command and the commit joins
+that apply, and one that arrives after the commit is left for the next
+apply. The model takes a register event at the start of its PDM period and
+takes the set at the start of PDM period 192·m_k + 11, so an arrival in
+period p is its event of period p + 1 and model and RTL agree for every
+arrival cycle. Geometry words are the one exception. The copy reads word i
+in cycle i + 1 after the commit, so a write of word i that arrives from the
+first cycle of PDM period 192·m_k + 11 up to that cycle still joins the set,
+where the model leaves it out.
+
+From the map start on the mixers use the new F_b for input samples 8·m_k and later, and the beamformer uses
 the new set for map k and later. This is the one baseband index for both
 mixers and generators at which bands change. The next map starts at
 m_(k+1) = m_k + P, with P taken from the set active for map k.
@@ -1387,8 +1408,9 @@ at a history break, so no valid map is ever made from samples of two
 calibration sets.
 
 A write to any of these registers that lands between an apply command and
-its map start may or may not join that apply, as for the other shadow
-registers (ACAM Interface Specification, Section 8).
+its map start joins that apply by the rule of Section 4.4, as for the other
+shadow registers, and the host rule of the ACAM Interface Specification,
+Section 8, still applies to the weight tables.
 
 16.2 Focusing
 -------------
@@ -1749,13 +1771,14 @@ Set                        P       Kept  Limited by
 
 The map scheduler sums c one row per cycle, forms the step and room terms
 in two more cycles and then steps L_s one snapshot per cycle, so the count
-is known at most 126 of the 255 cycles after the set is taken and before the
+is known at most 126 of the 254 cycles after the set is taken and before the
 map start.
 
 Cycles of the front-end timing are counted as cycle c of the input sample
 window j, the clk_fe cycle in which sample j is started plus c. Map k
-starts in cycle 0 of window 8 m_k. The apply is decided in cycle 129 of
-window 8 m_k − 1, where the set is taken, 255 cycles before the map start.
+starts in cycle 0 of window 8 m_k. The apply is decided in cycle 130 of
+window 8 m_k − 1, where the set is taken, 254 cycles before the map start.
+That cycle is cycle 3 of PDM period 192 m_k + 11 (Section 4.4).
 Baseband sample n is formed, weighted and written to the rings in window
 8 n + 7, so the tables of map k can be loaded after the last write of
 sample m_k − 1, in cycle 333 of window 8 m_k − 1, and must be in place by
@@ -1769,7 +1792,7 @@ Pulse             Cycle                                   Purpose
 ================  ======================================  =====================
 calibration_take  every cycle of the front-end reset and  clear the mark with
                   cycle 0 after it                        the set of the reset
-calibration_take  cycle 130 of window 8 m_k − 1, one      sample and clear the
+calibration_take  cycle 131 of window 8 m_k − 1, one      sample and clear the
                   cycle after the apply is decided        mark with the set
                                                           taken
 calibration_load  cycle 320 after the front-end reset     load the tables of
@@ -1780,7 +1803,7 @@ calibration_load  cycle 1 of window 8 m_k, after the map  load the tables of a
 ================  ======================================  =====================
 
 The set is taken from shadow_config in the cycle before calibration_take,
-which is cycle 129 of window 8 m_k − 1 at a commit and the last cycle of
+which is cycle 130 of window 8 m_k − 1 at a commit and the last cycle of
 the reset after a front-end reset. The scheduler samples calibration_mark
 in the cycle of calibration_take, and the take clears the mark unless a
 mark reaches it in that cycle. A CALIBRATION write reaches shadow_config
@@ -1800,7 +1823,7 @@ CAL_WEIGHT against a commit   cycle C − 1 or earlier  cycle C or later
 
 A CAL_WEIGHT write reaches calibration_mark two cycles after it lands, when
 the word is already in the table, and the table is read only by a load at
-least 255 cycles after the take. A weight whose mark is taken is therefore
+least 254 cycles after the take. A weight whose mark is taken is therefore
 always in the copy, and its mark needs no delay. The calibration bit of the
 set taken stays in the scheduler until the next commit, so the copy that it
 enables always follows the set, and the rings are weighted exactly when

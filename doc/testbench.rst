@@ -240,6 +240,20 @@ while the model still takes the event at its period. With the clocks of the
 normal cases the register write of a frame falls on a fixed clk_fe cycle, so
 a case can place it on one cycle of the RTL.
 
+The harness build binds a write probe (``tb/top/write_probe.sv``) into the
+top level. It prints every register write and every commit of the map
+scheduler with its front-end PDM period and its cycle in that period, the
+phase counter value. After the run ``probe_check.py`` compares those lines
+with two keys of the case, and the case fails on any difference. The key
+``tb_expect_landing`` gives an address and then ``period:cycle`` for each
+write of it that must land in that cycle, and may name more addresses in
+turn. The key ``tb_expect_commit_offset`` gives an address and an offset in
+clk_fe cycles, and every write of the address within 16 cycles of a commit
+must land at that offset from it. With the clocks of the normal cases a
+write event of period p lands in cycle 5 of PDM period p − 2, so an event
+shifted by 11 + c cycles lands in cycle c of period p − 1, which the model
+takes at the start of period p.
+
 4.2 Expectations
 ----------------
 
@@ -359,6 +373,16 @@ tb_map_period        MAP_PERIOD changed while maps run: a write in map 1
 tb_capture           arm, trigger, a trigger during post-triggering (ignored),
                      re-arm and a TRIGGER pin edge soon after: three offloaded
                      frames equal the model record for record
+tb_apply_sweep       an apply lands in cycle 0, 1, ..., 7 of PDM period
+                     192 · m_j + 11 of every other map and in cycle 15 of PDM
+                     period 192 · m_j + 10, with a v0 write in the last cycle
+                     before the next cut or a u0 write in the first cycle after
+                     it: each apply takes effect at map j + 1 (at map j for
+                     period 192 · m_j + 10), the writes join the set of their
+                     side of the cut, every write is found in its cycle by the
+                     write probe, and all 19 maps equal the model
+tb_apply_sweep_late  the same with cycles 8 to 15 of PDM period 192 · m_j + 11
+                     and cycle 0 of PDM period 192 · m_j + 10
 tb_focus             full grid, source at 0.350 m: maps 0 to 4 focused at
                      0.350 m, 1 m (applied at the apply point of map 1), 1 m
                      again (applied just past that of map 2), infinity and
@@ -524,17 +548,16 @@ tb_calibration_commit  R16      CALIBRATION written from 0 to 1 in cycle C − 2
                                 0x10000 after
 =====================  =======  ===================================================
 
-The commit of map k falls in cycle C, cycle 129 of input sample window
-8 m_k − 1 (ACAM Design Specification, Section 16.4), which is cycle 2 of
-PDM period 192 · m_k + 11 as the harness counts periods. A write event of
-period p reaches the register file in cycle 5 of period p − 2 under the
-rule of Section 4.1. The write of tb_calibration_commit is therefore an
-event of period 36,877 (192 · 192 + 13), which the model leaves out of the
-set taken in period 36,875, with ``tb_event_shift = 36877 -5``, so that the
-register write falls in cycle C − 2. These cycles were measured on a copy
-of the RTL that printed the commit and the CALIBRATION write
-(runs/review-cases), which gave the write 40 ns (two clk_fe cycles) before the commit and the mark sampled
-as 1 by the take in cycle C + 1.
+The commit of map k falls in cycle C, cycle 130 of input sample window
+8 m_k − 1 (ACAM Design Specification, Section 16.4), which is cycle 3 of
+PDM period 192 · m_k + 11 as the harness counts periods. The write of
+tb_calibration_commit is therefore an event of period 36,877
+(192 · 192 + 13), which the model leaves out of the set taken in period
+36,875, with ``tb_event_shift = 36877 -4``, so that the register write
+falls in cycle C − 2. The case lists ``tb_expect_commit_offset = 0x001D
+-2``, so the write probe checks that offset in every run, and the case
+fails when the commit or the harness timing moves. With the commit one
+cycle later the probe finds the write at C − 3 and the case fails.
 
 A write in cycles C − 3 to C misses the set but its mark is taken with it
 (ACAM Design Review, R16). On that RTL tb_calibration_commit fails with
@@ -542,7 +565,7 @@ the faults of the finding: maps 1 to 3 are dropped for a history break at
 map 1, map 4 differs from the model from its first map word with header
 word 14 at 0 because its rings are weighted, and maps 5 to 7 are sent
 because the next apply carries no mark. The same case with the write moved
-to cycle C + 1 (``tb_event_shift = 36877 -2``) passes. The case must pass
+to cycle C + 1 (``tb_event_shift = 36877 -2`` on that RTL) passes. The case must pass
 once the fix of R16 is in, because the fix leaves every write of cycles
 C − 3 to C out of the set with its mark, as the model does.
 
