@@ -227,8 +227,12 @@ Each line of ``events.txt`` is a PDM period and an action: ``W address
 value`` writes a register, ``C bits`` writes COMMAND, ``T level`` sets the
 TRIGGER pin and ``R ns`` holds RESET_N low for ns nanoseconds
 (Section 4.4). The model applies an action at the start of its period. The
-harness ends the SPI frame 300 ns before that period starts and fails the
-run when a frame ends more than two PDM periods late. The cases place an
+harness ends the SPI frame of a ``W`` or ``C`` event 20 ns after that period
+starts. With the clocks of the normal cases its last write then lands in
+cycle 5 of PDM period p − 1, and the model, which takes a request in the
+period after its arrival (ACAM Design Specification, Section 4.4), takes it
+at the start of period p. A ``T`` event sets the pin 300 ns before its
+period. The run fails when a frame ends more than two PDM periods late. The cases place an
 arm or a trigger 12 periods into a capture record, and an apply away from
 the start of PDM period 192 · m_k, which are the instants at which the
 model takes them.
@@ -249,10 +253,8 @@ with two keys of the case, and the case fails on any difference. The key
 write of it that must land in that cycle, and may name more addresses in
 turn. The key ``tb_expect_commit_offset`` gives an address and an offset in
 clk_fe cycles, and every write of the address within 16 cycles of a commit
-must land at that offset from it. With the clocks of the normal cases a
-write event of period p lands in cycle 5 of PDM period p − 2, so an event
-shifted by 11 + c cycles lands in cycle c of period p − 1, which the model
-takes at the start of period p.
+must land at that offset from it. An event of period p shifted by c − 5
+cycles lands in cycle c of PDM period p − 1.
 
 4.2 Expectations
 ----------------
@@ -553,7 +555,7 @@ The commit of map k falls in cycle C, cycle 130 of input sample window
 PDM period 192 · m_k + 11 as the harness counts periods. The write of
 tb_calibration_commit is therefore an event of period 36,877
 (192 · 192 + 13), which the model leaves out of the set taken in period
-36,875, with ``tb_event_shift = 36877 -4``, so that the register write
+36,875, with ``tb_event_shift = 36877 -20``, so that the register write
 falls in cycle C − 2. The case lists ``tb_expect_commit_offset = 0x001D
 -2``, so the write probe checks that offset in every run, and the case
 fails when the commit or the harness timing moves. With the commit one

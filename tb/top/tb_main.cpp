@@ -661,6 +661,12 @@ void Harness::schedule_next_event()
     const CaseEvent& event = config_.events[next_event_];
     int64_t shift = event_shift(event.period);
     Time deadline = period_time(event.period) - lead_ + shift * pll.period(CLOCK_FE);
+
+    // A register write lands about 27 clk_fe cycles before its frame ends.
+    // Its frame therefore ends one PDM period later, so the write lands in
+    // period p - 1, and the model, which takes it at the start of period p,
+    // sees it in the period after its arrival like every other request.
+    if (event.kind == 'W' || event.kind == 'C') deadline += 16 * pll.period(CLOCK_FE);
     int  words    = event.kind == 'W' ? static_cast<int>(event.words.size()) : 1;
     if (shift)
         std::printf("NOTE   tb     event of period %llu ends its frame %lld clk_fe cycles off the period\n",

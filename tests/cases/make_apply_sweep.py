@@ -17,7 +17,7 @@ ADDRESS_V0 = 0x0015
 ADDRESS_COMMAND = 0x0007
 
 # The harness lands the register write of an event at period p in cycle 5
-# of PDM period p - 2 (the write probe confirms every landing listed)
+# of PDM period p - 1 (the write probe confirms every landing listed)
 DEFAULT_LANDING = 5
 
 
@@ -32,7 +32,7 @@ def cut(k):
 def landing(period, cycle):
     """Model period and harness shift of a write landing in a given cycle of
     a PDM period: the model takes it at the start of the next period."""
-    return period + 1, 16 + cycle - DEFAULT_LANDING
+    return period + 1, cycle - DEFAULT_LANDING
 
 
 def make_case(name, cycles, edge_cycle):
