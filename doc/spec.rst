@@ -271,9 +271,9 @@ PDM period 192·m_k + 10 or earlier              the set of map k
 PDM period 192·m_k + 11 or later                the set of map k + 1
 ==============================================  =============================
 
-A shadow write that arrives between an apply command and the commit joins
-that apply, and one that arrives after the commit is left for the next
-apply. The model takes a register event at the start of its PDM period and
+A shadow write that arrives between an apply command and the end of PDM
+period 192·m_k + 10 joins that apply, and one that arrives later is left for
+the next apply. The model takes a register event at the start of its PDM period and
 takes the set at the start of PDM period 192·m_k + 11, so an arrival in
 period p is its event of period p + 1 and model and RTL agree for every
 arrival cycle. Geometry words are the one exception. The copy reads word i
@@ -281,8 +281,8 @@ in cycle i + 1 after the commit, so a write of word i that arrives from the
 first cycle of PDM period 192·m_k + 11 up to that cycle still joins the set,
 where the model leaves it out.
 
-From the map start on the mixers use the new F_b for input samples 8·m_k and later, and the beamformer uses
-the new set for map k and later. This is the one baseband index for both
+From the map start on the mixers use the new F_b for input samples 8·m_k
+and later, and the beamformer uses the new set for map k and later. This is the one baseband index for both
 mixers and generators at which bands change. The next map starts at
 m_(k+1) = m_k + P, with P taken from the set active for map k.
 
@@ -1407,10 +1407,11 @@ like a change of grid and breaks no history. The active weights change only
 at a history break, so no valid map is ever made from samples of two
 calibration sets.
 
-A write to any of these registers that lands between an apply command and
-its map start joins that apply by the rule of Section 4.4, as for the other
-shadow registers, and the host rule of the ACAM Interface Specification,
-Section 8, still applies to the weight tables.
+A write to FOCUS_CURVATURE or CALIBRATION that lands between an apply
+command and its map start joins that apply only when it lands by the last
+cycle of PDM period 192·m_k + 10, as for the other shadow registers
+(Section 4.4). The weight tables are copied at the load, so the host rule
+of the ACAM Interface Specification, Section 8, still applies to them.
 
 16.2 Focusing
 -------------
