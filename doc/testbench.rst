@@ -651,6 +651,11 @@ tb_capture_full  pass    258,048 records, every rate within 1% of the budget
                          (runs/full-a71e957), 2.65 s simulated in 98 min
 ===============  ======  =====================================================
 
+The sweep cases ``tb_apply_sweep`` and ``tb_apply_sweep_late`` came later.
+At commit 768dfda each equals the model in all 19 maps and finds its 17
+listed writes in their cycles, in 112 s beside two other cases
+(runs/apply-timing).
+
 The cases of the field upgrade and the calibration procedure were checked
 on the model alone (``make tb-model-check`` and ``make
 tb-cal-procedure-model``) at the commit that adds this paragraph, where
