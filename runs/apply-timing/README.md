@@ -18,9 +18,8 @@ writes and applies that landed by the last cycle of PDM period
 192 m_k + 10. Commit 1b60e31 adds a write probe bound into the top level of
 the testbench, which prints every register write and commit by PDM period
 and cycle, and the two sweep cases. The harness ends the frame of a
-register event one PDM period later since the commit that adds this
-record, so that an event of period p lands in period p − 1, the period
-before the model takes it.
+register event one PDM period later since commit 768dfda, so that an event
+of period p lands in period p − 1, the period before the model takes it.
 
 | Arrival of an apply or shadow write | RTL before, map | RTL after, map | Model, map |
 |---|---|---|---|
@@ -45,7 +44,10 @@ simulations at a time.
 | the same on the scheduler of 0340234 | 1b60e31 | FAIL, 9 and 8 map mismatches |
 | tb_calibration_commit | 1b60e31 | PASS, write of 0x001d at commit −2 |
 | the same with the commit in cycle 131 | 1b60e31 | FAIL, write probe |
-| `make -j3 tb-short tb-review TB_JOBS=3` | harness of this record | PASS, 21 cases, 4 drift seeds, 3 review cases |
+| `make -j3 tb-short tb-review TB_JOBS=3` | 768dfda | PASS, 21 cases, 4 drift seeds, 3 review cases |
+| `make -j2 unit model-test`, lint, fourstate, check | 768dfda | PASS, model tests 90 of 90 |
+| `make tb-standin` | 768dfda | PASS |
+| `make tb-replay` | 768dfda | FAIL at the VERSION read, the stand-in being a shipping image; PASS with `TB_IMAGE=shipping` |
 
 On the scheduler of 0340234 the apply that lands in cycle 0 of PDM period
 192 m_1 + 11 is taken at map 1, and every v0 write in the last cycle of
