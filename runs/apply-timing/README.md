@@ -47,6 +47,8 @@ simulations at a time.
 | `make -j3 tb-short tb-review TB_JOBS=3` | 768dfda | PASS, 21 cases, 4 drift seeds, 3 review cases |
 | `make -j2 unit model-test`, lint, fourstate, check | 768dfda | PASS, model tests 90 of 90 |
 | `make tb-standin` | 768dfda | PASS |
+| `make mutants JOBS=2` | 768dfda | 8 of 8 planted faults caught, 7 min 45 s |
+| `make synth`, `make gate` | 768dfda | 18,241 LUT4, 8,472 CCU2C, 43,376 FF, 133 DP16KD, 126 MULT18X18D; tb_gate PASS, 2 maps checked, 14.524 ms simulated in 908 s |
 | `make tb-replay` | 768dfda | FAIL at the VERSION read, the stand-in being a shipping image; PASS with `TB_IMAGE=shipping` |
 
 On the scheduler of 0340234 the apply that lands in cycle 0 of PDM period
@@ -72,6 +74,8 @@ FAIL probe: write of 0x001d at commit -3, expected -2
 
 Geometry words that land from the first cycle of PDM period 192 m_k + 11
 up to their copy cycle still join the set of map k, and no case places a
-geometry write there. The gate-level smoke test, the stand-in and replay
-runs and tb-full were not rerun with the new harness timing. Whole-device
-place and route of the new scheduler is not part of these runs.
+geometry write there. tb-full, tb-capture-full, tb-cal-procedure and
+gate-fault were not rerun with the new harness timing. Whole-device place
+and route of the new scheduler is not part of these runs. The netlist
+differs from that of 800b30d by two flip-flops of the delayed apply and 35
+LUT4, within the spread of the whole-image mapping.
