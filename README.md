@@ -40,7 +40,7 @@ Test command: `make -j8 ci JOBS=4`
 | make fourstate                | control outputs after reset in Icarus                                                          | yes   |
 | make unit                     | unit testbenches of the host, front end, calibration unit, memory, beamformer                  | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
-| make tb-short                 | model check of the cases, 19 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make tb-short                 | model check of the cases, 21 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
 | make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
 | make prims-check              | CCU2C and I/O models against Yosys's, DP16KD under the Yosys memory mapping, every netlist setting covered | yes   |
@@ -211,18 +211,21 @@ after pass 7 (runs/pnr-determinism).
    of the late limit is not bit-exact. The upgrade image limits the
    snapshot count at the apply instead (Design Specification,
    Section 16.4), so model and RTL never see a late snapshot.
-8. R15 has no check that weight i is on the copy bus in cycle L + 3 + i,
-   and the design review gives 2 collisions for a copy from cycle 327 where
-   tb_calibration_unit counts 1 (and 2 from cycle 326). tb_calibration_commit
-   places its CALIBRATION write two cycles before the commit with a
-   harness shift of −5 cycles that was measured once on a copy of the RTL
-   which printed the commit cycle, and is not a committed check. The three
-   review cases run in make tb-review, outside CI, at 107 to 192 s each.
-9. An apply that arrives within PDM period 192·m_k + 11 takes effect at
-    map k or k + 1 depending on its clk_fe cycle, and the model places it at
-    k + 1 (Design Specification, Section 4.4), so the top-level cases keep
-    their apply commands out of that period. Writes between an apply
-    command and its map start are never tested.
+8. The review cases tb_schedule_bound, tb_reset_fe_load and
+   tb_calibration_commit run in make tb-review, outside CI, at 98 to 141 s
+   each (runs/apply-timing). A write probe checks in every run that
+   tb_calibration_commit lands its CALIBRATION write two cycles before
+   the commit, and tb_calibration_take checks weight i on the copy bus in
+   cycle L + 3 + i and pins the commit cycle.
+9. An apply command or shadow write is taken by the PDM period in which
+   it lands (Design Specification, Section 4.4), as the model places it,
+   and tb_apply_sweep and tb_apply_sweep_late check every clk_fe cycle of
+   PDM period 192·m_k + 11. A geometry word that lands from the first
+   cycle of that period up to its own copy cycle still joins the set of
+   map k, where the model leaves it out, so no case writes geometry
+   there. The test harness now ends a frame of register writes one PDM
+   period later than before, and tb-full, tb-capture-full,
+   tb-cal-procedure and gate-fault were not run again with it.
 10. The calibration unit takes channel, band and index from front-end unit
     0 and relies on the four units running in lockstep, its written pulse
     is a fixed 22-cycle delay of the front end's, and only the schedule
