@@ -3,6 +3,8 @@
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place.
 
+import math
+
 # ============================================================================
 # Regions
 # ============================================================================
@@ -136,6 +138,47 @@ for name in parent:
 
 chain_region = {chain: max(count, key=count.get) for chain, count in votes.items()}
 
+
+def requested_region(name):
+    if name in parent:
+        return chain_region.get(root(name))
+    return region_of(name)
+
+
+def disjoint(first, second):
+    ax0, ay0, ax1, ay1 = REGIONS[first][:4]
+    bx0, by0, bx1, by1 = REGIONS[second][:4]
+    return ax1 < bx0 or bx1 < ax0 or ay1 < by0 or by1 < ay0
+
+
+# ============================================================================
+# LUT and flip-flop pairs
+# ============================================================================
+
+# The packer joins a LUT and the flip-flop on its F output into one logic
+# cell, and a LUT may carry the name of a net that belongs to another unit.
+# Where the two names ask for regions that do not overlap, the pair has no
+# legal site and the static legaliser never returns, so the LUT is left free
+# (the flip-flop if the LUT is part of a carry chain).
+pairs = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for port in cell.ports:
+        net = port.second.net
+        if port.first != "DI" or net is None or net.driver.cell is None:
+            continue
+        if net.driver.cell.type == "TRELLIS_COMB" and net.driver.port == "F":
+            pairs.append((net.driver.cell.name, name))
+
+split_pairs = []
+for lut, flop in pairs:
+    lut_region, flop_region = requested_region(lut), requested_region(flop)
+    if lut_region and flop_region and disjoint(lut_region, flop_region):
+        split_pairs.append((lut, flop))
+
+released = {flop if lut in parent else lut for lut, flop in split_pairs}
+
 # ============================================================================
 # Regions and constraints
 # ============================================================================
@@ -146,19 +189,19 @@ for region, (x0, y0, x1, y1, _, _) in REGIONS.items():
 demand = {region: {} for region in REGIONS}
 hard_cells = {}
 
+constrained = {}
+
 for name, cell in ctx.cells:
     if cell.bel is not None:
         continue
-    if name in parent:
-        region = chain_region.get(root(name))
-    else:
-        region = region_of(name)
-    if region is None:
+    region = requested_region(name)
+    if region is None or name in released:
         continue
     if cell.type in HARD_BLOCKS:
         hard_cells.setdefault((region, cell.type), []).append(name)
         continue
     ctx.constrainCellToRegion(name, region)
+    constrained[name] = region
     demand[region][cell.type] = demand[region].get(cell.type, 0) + 1
 
 # ============================================================================
@@ -185,14 +228,82 @@ for region, (x0, y0, x1, y1, dsp_row, ebr_row) in REGIONS.items():
             demand[region][cell_type] = demand[region].get(cell_type, 0) + 1
 
 # ============================================================================
+# Control sets
+# ============================================================================
+
+# The flip-flops of a logic tile share one clock and one LSR net, and the two
+# of a slice share one CE, so every control set of a region takes slices and
+# tiles of its own.
+control_sets = {region: {} for region in REGIONS}
+
+for name, cell in ctx.cells:
+    region = constrained.get(name)
+    if region is None or cell.type != "TRELLIS_FF":
+        continue
+    net_names = {}
+    for port in cell.ports:
+        net = port.second.net
+        net_names[port.first] = net.name if net is not None else ""
+    params = {key: (cell.params[key] if key in cell.params else "") for key in
+              ("CLKMUX", "LSRMUX", "SRMODE", "CEMUX", "GSR")}
+    tile_key = (net_names.get("CLK", ""), net_names.get("LSR", ""), params["CLKMUX"], params["LSRMUX"],
+                params["SRMODE"])
+    slice_key = (net_names.get("CE", ""), params["CEMUX"], params["GSR"])
+    slices = control_sets[region].setdefault(tile_key, {})
+    slices[slice_key] = slices.get(slice_key, 0) + 1
+
+
+def control_set_tiles(region):
+    return sum(math.ceil(sum(math.ceil(count / 2) for count in slices.values()) / 4)
+               for slices in control_sets[region].values())
+
+
+# ============================================================================
 # Report
 # ============================================================================
 
-print(f"{'region':8s} {'LUT':>6s} {'FF':>6s} {'RAMW':>5s} {'EBR':>4s} {'MULT':>5s} {'use':>5s}")
+print(f"{'region':8s} {'LUT':>6s} {'FF':>6s} {'RAMW':>5s} {'EBR':>4s} {'MULT':>5s} {'use':>5s} "
+      f"{'sets':>4s} {'tiles':>9s} {'fill':>5s}")
 for region in REGIONS:
     count = demand[region]
     luts = count.get("TRELLIS_COMB", 0) + 2 * count.get("TRELLIS_RAMW", 0)
     flops = count.get("TRELLIS_FF", 0)
     use = max(luts / capacity[region]["TRELLIS_COMB"], flops / capacity[region]["TRELLIS_FF"])
+    tiles = capacity[region]["TRELLIS_FF"] // 8
+    needed = control_set_tiles(region)
     print(f"{region:8s} {luts:6d} {flops:6d} {count.get('TRELLIS_RAMW', 0):5d} "
-          f"{count.get('DP16KD', 0):4d} {count.get('MULT18X18D', 0):5d} {use:5.0%}")
+          f"{count.get('DP16KD', 0):4d} {count.get('MULT18X18D', 0):5d} {use:5.0%} "
+          f"{len(control_sets[region]):4d} {needed:4d}/{tiles:<4d} {needed / tiles:5.0%}")
+print(f"LUT and flip-flop pairs in regions apart: {len(split_pairs)}, LUTs or flip-flops left free: {len(released)}")
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# A region whose flip-flops need more than CONTROL_SET_LIMIT of its logic
+# tiles by control set fails before placement. The lanes of the upgrade
+# image need 64% and legalise at once.
+CONTROL_SET_LIMIT = 0.75
+
+problems = []
+for lut, flop in split_pairs:
+    if lut in constrained and flop in constrained:
+        problems.append(f"LUT {lut} ({constrained[lut]}) drives flip-flop {flop} ({constrained[flop]}), "
+                        f"one logic cell in two regions apart")
+for region in REGIONS:
+    count = demand[region]
+    luts = count.get("TRELLIS_COMB", 0) + 2 * count.get("TRELLIS_RAMW", 0)
+    flops = count.get("TRELLIS_FF", 0)
+    tiles = capacity[region]["TRELLIS_FF"] // 8
+    needed = control_set_tiles(region)
+    if luts > capacity[region]["TRELLIS_COMB"]:
+        problems.append(f"{region} LUT {luts} > {capacity[region]['TRELLIS_COMB']} sites")
+    if flops > capacity[region]["TRELLIS_FF"]:
+        problems.append(f"{region} FF {flops} > {capacity[region]['TRELLIS_FF']} sites")
+    if count.get("TRELLIS_RAMW", 0) > tiles:
+        problems.append(f"{region} RAMW {count['TRELLIS_RAMW']} > {tiles} tiles")
+    if needed > CONTROL_SET_LIMIT * tiles:
+        problems.append(f"{region} flip-flop control sets need {needed} of {tiles} tiles "
+                        f"({needed / tiles:.0%}), more than {CONTROL_SET_LIMIT:.0%}")
+if problems:
+    raise RuntimeError("floorplan.py: " + "; ".join(problems))
