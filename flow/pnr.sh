@@ -20,8 +20,10 @@
 # clocks, and stop at the first pass that meets hold: that pass is the
 # result, and its clocks are not routed again. A change pass whose router
 # has not finished in ECO_TIMEOUT seconds is stopped and counts as
-# unrouted. The folder of each pass is kept; the last pass is copied to the
-# out folder, which the figures read. A pass whose inputs are unchanged is
+# unrouted, and passes 1 and 2 are stopped after PASS_TIMEOUT seconds. A
+# stopped pass fails the run with the stage named from its log. The folder
+# of each pass is kept; the last pass is copied to the out folder, which the
+# figures read. A pass whose inputs are unchanged is
 # not run again. record.txt in the out folder holds the netlist checksums,
 # every nextpnr command line and the checksums of the result.
 set -uo pipefail
@@ -34,6 +36,7 @@ python=$5
 floorplan=${6-flow/floorplan.py}
 eco_passes=${ECO_PASSES-6}
 eco_timeout=${ECO_TIMEOUT-3600}
+pass_timeout=${PASS_TIMEOUT-3600}
 eco_margin=${ECO_MARGIN-0.0}
 mkdir -p "$out"
 
@@ -59,7 +62,7 @@ record=$out/record.txt
   echo "python     $("$python" --version 2>&1), $(getconf _NPROCESSORS_ONLN) cores, $(uname -n)"
   echo "seed       $seed"
   echo "options    ${PNR_OPTIONS-}"
-  echo "passes     ECO_PASSES $eco_passes, ECO_TIMEOUT $eco_timeout s, ECO_MARGIN $eco_margin ns"
+  echo "passes     ECO_PASSES $eco_passes, ECO_TIMEOUT $eco_timeout s, ECO_MARGIN $eco_margin ns, PASS_TIMEOUT $pass_timeout s"
   echo "env        PYTHONHASHSEED $PYTHONHASHSEED, OMP_NUM_THREADS $OMP_NUM_THREADS, LC_ALL $LC_ALL"
 } > "$record"
 cat "$record"
@@ -116,6 +119,35 @@ routed() {
   grep -q "Program finished normally" "$1/nextpnr.log" 2>/dev/null && [ -f "$1/acam_top.config" ]
 }
 
+# Stage of a stopped pass, from the last stage heading in its log
+stage_of() {
+  awk '/Packing IOs/ { stage = "packing" }
+       /Running Static placer/ { stage = "placement" }
+       /Strict legalising/ { stage = "legalisation" }
+       /HPWL after legalise/ { stage = "placement" }
+       /Running simulated annealing placer/ { stage = "placement refinement" }
+       /Routing globals|Running router2/ { stage = "routing" }
+       /Running router1 to check/ { stage = "route check" }
+       /Critical path report/ { stage = "timing report" }
+       END { print (stage == "" ? "start-up" : stage) }' "$1/nextpnr.log" 2>/dev/null || echo "start-up"
+}
+
+# timeout gives 124, or 137 when nextpnr had to be killed after its grace
+stopped_by_limit() {
+  [ "$1" -eq 124 ] || [ "$1" -eq 137 ]
+}
+
+# A pass stopped by its limit is reported with its stage and last log line
+report_limit() {
+  local folder=$1 number=$2 limit=$3
+  local message
+  message="pass $number: stopped after $limit s in $(stage_of "$folder"), last line: $(tail -n 1 "$folder/nextpnr.log" 2>/dev/null)"
+  echo "$message"
+  echo "$message" >> "$record"
+  stopped="${stopped:+$stopped; }$message"
+}
+stopped=
+
 # ============================================================================
 # Pass 1
 # ============================================================================
@@ -124,8 +156,12 @@ routed() {
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
-STAMP_FILES=$floorplan place_and_route "$netlist" "$out/pass1" "${place_options[@]}"
+# The first passes took 16 to 22 minutes with up to three other runs beside
+# them, so PASS_TIMEOUT (one hour) stops only a pass that has stalled, such
+# as a legaliser that finds no site for a cell.
+STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$netlist" "$out/pass1" "${place_options[@]}"
 route_status=$?
+stopped_by_limit "$route_status" && report_limit "$out/pass1" 1 "$pass_timeout"
 "$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
   > "$out/pass1/hold.txt"
 hold_status=$?
@@ -149,8 +185,10 @@ if routed "$last" && [ "$hold_status" -eq 1 ]; then
   cat "$out/spares.txt"
   echo "spared     $(sha256sum "$spared")" | tee -a "$record"
   pass=2
-  STAMP_FILES=$floorplan place_and_route "$spared" "$out/pass2" "${place_options[@]}"
+  STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$spared" "$out/pass2" \
+    "${place_options[@]}"
   route_status=$?
+  stopped_by_limit "$route_status" && report_limit "$out/pass2" 2 "$pass_timeout"
   "$python" scripts/check_hold.py "$out/pass2" --eco "$out/pass2/eco_links.txt" --eco-margin "$eco_margin" \
     --eco-bound > "$out/pass2/hold.txt"
   hold_status=$?
@@ -176,9 +214,9 @@ while routed "$last" && [ "$hold_status" -eq 1 ] && [ "$changes" -lt "$eco_passe
   ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt \
     PASS_ENV="ACAM_ECO_BELS=$last/bels.csv ACAM_ECO_LINKS=$out/links/pass$pass.txt " \
     STAMP_FILES="flow/hold_eco.py $last/bels.csv $out/links/pass$pass.txt" \
-    LIMIT="timeout $eco_timeout" place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
+    LIMIT="timeout -k 60 $eco_timeout" place_and_route "$spared" "$folder" --pre-place flow/hold_eco.py
   route_status=$?
-  [ "$route_status" -eq 124 ] && echo "pass $pass: router stopped after $eco_timeout s"
+  stopped_by_limit "$route_status" && report_limit "$folder" "$pass" "$eco_timeout"
   "$python" scripts/check_hold.py "$folder" --eco "$folder/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
     > "$folder/hold.txt"
   hold_status=$?
@@ -231,5 +269,6 @@ buffers_status=$?
 cat "$out/buffers.txt"
 
 echo "route $route_status, pack $pack_status, timing and crossings $summary_status, hold $hold_status ($(basename "$last")), io $io_status, buffers $buffers_status"
-[ "$route_status" -eq 0 ] && [ "$pack_status" -eq 0 ] && [ "$summary_status" -eq 0 ] && [ "$hold_status" -eq 0 ] && \
+[ -n "$stopped" ] && echo "FAIL time limit: $stopped"
+[ -z "$stopped" ] && [ "$route_status" -eq 0 ] && [ "$pack_status" -eq 0 ] && [ "$summary_status" -eq 0 ] && [ "$hold_status" -eq 0 ] && \
   [ "$io_status" -eq 0 ] && [ "$buffers_status" -eq 0 ]
