@@ -18,13 +18,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
+.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks
@@ -112,6 +112,11 @@ growth:
 # Growth check against planted front-end units with known verdicts
 growth-cases:
 	tests/cases/growth/run_cases.sh $(BUILD)/growth-cases $(PYTHON)
+
+# Floorplan check on the netlist and two planted floorplans, and a pass
+# stopped by its time limit
+floorplan-cases: $(BUILD)/synth/$(TOP).json
+	tests/cases/floorplan/run_cases.sh $(BUILD)/floorplan-cases $< $(PYTHON)
 
 # Hold check against small routed cases with known verdicts
 hold-cases:

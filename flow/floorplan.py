@@ -281,15 +281,17 @@ print(f"LUT and flip-flop pairs in regions apart: {len(split_pairs)}, LUTs or fl
 # ============================================================================
 
 # A region whose flip-flops need more than CONTROL_SET_LIMIT of its logic
-# tiles by control set fails before placement. The lanes of the upgrade
-# image need 64% and legalise at once.
+# tiles by control set fails before placement. The upgrade lanes need 64%,
+# and a narrowed lane legalised at 77% but not at 82%.
 CONTROL_SET_LIMIT = 0.75
 
 problems = []
-for lut, flop in split_pairs:
-    if lut in constrained and flop in constrained:
-        problems.append(f"LUT {lut} ({constrained[lut]}) drives flip-flop {flop} ({constrained[flop]}), "
-                        f"one logic cell in two regions apart")
+still_split = [(lut, flop) for lut, flop in split_pairs if lut in constrained and flop in constrained]
+for lut, flop in still_split[:3]:
+    problems.append(f"LUT {lut} ({constrained[lut]}) drives flip-flop {flop} ({constrained[flop]}), "
+                    f"one logic cell in two regions apart")
+if len(still_split) > 3:
+    problems.append(f"{len(still_split) - 3} more such pairs")
 for region in REGIONS:
     count = demand[region]
     luts = count.get("TRELLIS_COMB", 0) + 2 * count.get("TRELLIS_RAMW", 0)
