@@ -14,7 +14,10 @@ binds each multiplier and block RAM of a region to the free sites of the
 region's DSP and EBR rows nearest the region's centre, and constrains every
 other cell whose hierarchical name matches the region. A carry chain takes
 the region that most of its cells ask for, so a chain never straddles two
-regions. Cells that match no name, among them the beamformer control and
+regions. The packer joins a LUT and the flip-flop on its F output into one
+logic cell, so where their names ask for regions that do not overlap, the
+LUT is left free (the flip-flop if the LUT is part of a carry chain), and
+the pair is placed by the flip-flop's region. Cells that match no name, among them the beamformer control and
 adder tree, the per-lane broadcast copies, the registers, the scheduler and
 the clock-crossing cells, are placed freely.
 
@@ -108,7 +111,63 @@ The reasons for each region are these.
   capture FIFO its block RAM and read side were placed 40 columns away,
   which was the seed 2 clk_mem miss.
 
-4. Results
+4. Checks Before Placement
+==========================
+
+The floorplan script prints the fill of every region and fails before
+placement when a region cannot be legalised. The static placer's strict
+legaliser places each cell or cluster at random sites around its solver
+position within its region and has no exit for one that finds no legal
+site, so an overfull region or a split cluster holds it until the pass time
+limit of ``flow/pnr.sh`` stops it. The checks are listed below.
+
+===============================  =============================================================
+Check                            Fails when
+===============================  =============================================================
+LUT and flip-flop pair           a LUT and the flip-flop on its F output are still constrained
+                                 to two regions that do not overlap
+LUT sites                        LUT4 plus twice the RAMW cells exceed the region's LUT sites
+Flip-flop sites                  flip-flops exceed the region's flip-flop sites
+RAMW sites                       RAMW cells exceed the region's logic tiles
+Control-set tiles                the tiles needed by control set exceed 75% of the logic tiles
+Hard-block sites                 a region has fewer free sites in its DSP or EBR row than cells
+===============================  =============================================================
+
+The flip-flops of a logic tile share one clock and one LSR net with the
+same clock and reset modes, and the two flip-flops of a slice share one CE
+net. A control set of n_s flip-flops whose CE nets hold n_{s,e} flip-flops
+therefore needs
+
+.. math::
+
+   T_s = \left\lceil \frac{1}{4} \sum_e \left\lceil \frac{n_{s,e}}{2} \right\rceil \right\rceil
+
+tiles, and a region needs the sum of T_s over its sets. LUTs can share
+any of these tiles, so the count bounds the flip-flops alone. The upgrade lanes
+need 64% and legalise within seconds. With lane 0 narrowed, 77% still
+legalised within seconds, while at 82% the legaliser was still ripping up
+and replacing the lane's flip-flops after 20 minutes and at 96% it looped
+on a flip-flop with a reset net of its own (runs/legaliser), so the limit
+is set at 75%. The fill of the upgrade netlist of commit
+800b30d is given below.
+
+=========  ====  =====  ======  ==========  ==========
+Region     Sets  Tiles  Needed  Fill        LUT use
+=========  ====  =====  ======  ==========  ==========
+fe0 - fe3  5-6   672    256     38 - 40%    68 - 72%
+lane0-3    11    378    243     61 - 65%    59 - 62%
+lane4-11   10    378    241     60 - 64%    58 - 62%
+store      12    2068   302     15%         14%
+memory     17    1134   249     22%         34%
+=========  ====  =====  ======  ==========  ==========
+
+Lanes 3, 7 and 11 have 399 tiles. ``make floorplan-cases`` runs the
+script on the synthesized netlist and on two planted floorplans, one with
+lane 0 narrowed to 12 columns and one with the pair rule removed and the
+flip-flops of fe0 sent to the memory region, and each planted one must fail
+with its message.
+
+5. Results
 ==========
 
 With this floorplan (commit 5fb2490), seeds 3 and 1 of the netlist of
@@ -146,8 +205,13 @@ the rectangle and carry no region. With the netlist of commit 800b30d all
 four seeds meet every clock and hold, with clk_bf at 129.12, 129.40,
 127.08 and 128.06 MHz on seeds 4, 1, 2 and 3 (runs/release-2.0). The
 netlist of commit c6c2952 held the static placer in its strict
-legalisation for over 40 minutes on every seed, and the cause was not
-found (runs/pnr-upgrade). A map store that registered its bank requests
+legalisation for over 40 minutes on every seed (runs/pnr-upgrade). Seven
+LUTs of front-end unit 0 there carry the name of a capture FIFO net, so
+they were constrained to the memory region while the flip-flops they feed
+were constrained to fe0, and the legaliser looped on the first such pair.
+With the pair rule, the same netlist legalises within seconds on seeds 2
+and 4, and the netlist of commit 800b30d has no such pair, so its
+constraints are unchanged (runs/legaliser). A map store that registered its bank requests
 from next-state values (commit 0164a44) met every check on seeds 2 and 3,
 but on seed 4 it brought the map FIFO's ready, 30 rows above the store,
 in front of five LUTs and missed clk_bf, and seed 1 stalled in the same
