@@ -215,4 +215,11 @@ constraints are unchanged (runs/legaliser). A map store that registered its bank
 from next-state values (commit 0164a44) met every check on seeds 2 and 3,
 but on seed 4 it brought the map FIFO's ready, 30 rows above the store,
 in front of five LUTs and missed clk_bf, and seed 1 stalled in the same
-legalisation, so it was not adopted (runs/pnr-store-0164a44).
+legalisation, so it was not adopted (runs/pnr-store-0164a44). That stall
+has another cause. Its pass 2 netlist has no split pair, and lane 10 needs
+64% of its tiles by control set, but the legaliser kept ripping up the
+lane's flip-flops for its five ring read enables, each the only flip-flop
+of its control set, so the floorplan check passes it and only the pass
+time limit stops it. Leaving such single flip-flops free legalised that
+pass within seconds, but it changes the constraints of the released
+netlist and is not part of the floorplan (runs/legaliser).
