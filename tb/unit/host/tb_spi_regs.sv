@@ -778,6 +778,23 @@ module tb_spi_regs;
         check_copy("copy with read", 1, 1'b0);
         check("copy with read span", 32'(copy_last - copy_first), 32'd128);
 
+        // A load in the cycle of a host write holds the copy while the
+        // write is held, so word 0 leaves with the written part
+        fork
+            reg_write(16'h0200, 32'h0000_0123);
+            begin
+                @(posedge bus_write);
+                copy_words = 0;
+                #1 calibration_load = 1'b1;
+                @(posedge clk_fe);
+                #1 calibration_load = 1'b0;
+            end
+        join
+        repeat (160) @(posedge clk_fe);
+        check("copy against a held write", {14'b0, copy_real[0]}, 32'h0000_0123);
+        check("copy against a held write words", 32'(copy_words), 32'd128);
+        reg_write(16'h0200, {14'h0, weight_value(0, 1)});
+
         // The copy follows the set taken, not the register, so calibration
         // off in the set sends unity with the register on, and on in the
         // set sends the table with the register off
