@@ -64,8 +64,12 @@ calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_ta
 	grep -q "^FAIL" $(BUILD)/take_faults/live_enable.log
 	grep -q "^ERROR weight mark, CALIBRATION at C+100: weight 5 copied" $(BUILD)/take_faults/live_enable.log
 
-map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top
+# A commit moved to 84 cycles before the map start lets the geometry copy
+# run into the next descriptor request, which the collision check must stop
+map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top $(BUILD)/sched_faults/late_commit/Vtb_map_scheduler_top
 	$<
+	! $(BUILD)/sched_faults/late_commit/Vtb_map_scheduler_top > $(BUILD)/sched_faults/late_commit.log 2>&1
+	grep -q "EBR collision, geometry word" $(BUILD)/sched_faults/late_commit.log
 
 map_scheduler_beamformer: $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_beamformer
 	$< > $(BUILD)/map_scheduler_beamformer.log 2>&1; grep -E "ERROR|PASS|FAIL|snapshots|turnaround" $(BUILD)/map_scheduler_beamformer.log
@@ -108,6 +112,17 @@ $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 	mkdir -p $(BUILD)/map_scheduler
 	verilator $(VFLAGS) --Mdir $(BUILD)/map_scheduler --top-module tb_map_scheduler_top \
 	  -CFLAGS "$(CFLAGS)" $(SCHED_RTL) $(abspath tb_map_scheduler.cpp)
+
+$(BUILD)/sched_faults/late_commit.sv: $(RTL)/fe/map_scheduler.sv
+	mkdir -p $(BUILD)/sched_faults
+	sed "s/COMMIT_CYCLE = 9'd129;/COMMIT_CYCLE = 9'd300;/" $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/sched_faults/%/Vtb_map_scheduler_top: $(BUILD)/sched_faults/%.sv $(SCHED_RTL) tb_map_scheduler.cpp
+	mkdir -p $(BUILD)/sched_faults/$*
+	verilator $(VFLAGS) --Mdir $(BUILD)/sched_faults/$* --top-module tb_map_scheduler_top \
+	  -CFLAGS "$(CFLAGS)" $(filter-out $(RTL)/fe/map_scheduler.sv,$(SCHED_RTL)) $< $(abspath tb_map_scheduler.cpp) \
+	  > $(BUILD)/sched_faults/$*.build.log 2>&1 || { tail -20 $(BUILD)/sched_faults/$*.build.log; exit 1; }
 
 $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_beamformer: $(BFTB_RTL)
 	mkdir -p $(BUILD)/map_scheduler_beamformer

@@ -32,9 +32,14 @@ SPI_SHORT_LOW    := +sclk_high=182 +sclk_low=18
 SPI_SHORT_PERIOD := +sclk_high=50 +sclk_low=50
 SPI_SHORT_IDLE   := +cs_idle=15
 
-.PHONY: test negative
+# Planted copies that each collision check must stop: the geometry bypass
+# removed, the weight copy taken in a held write, the fill let into a half
+# that is being sent
+PLANT := $(BUILD)/plant
 
-test: $(BUILD)/tb_spi_regs.vvp $(BUILD)/tb_video_port.vvp $(BUILD)/tb_cdc.vvp negative
+.PHONY: test negative collisions
+
+test: $(BUILD)/tb_spi_regs.vvp $(BUILD)/tb_video_port.vvp $(BUILD)/tb_cdc.vvp negative collisions
 	vvp -n $(BUILD)/tb_spi_regs.vvp                    | tee $(BUILD)/spi_nominal.log     | grep -q "^PASS tb_spi_regs"
 	vvp -n $(BUILD)/tb_spi_regs.vvp $(SPI_LIMITS_HIGH) | tee $(BUILD)/spi_limits_high.log | grep -q "^PASS tb_spi_regs"
 	vvp -n $(BUILD)/tb_spi_regs.vvp $(SPI_LIMITS_LOW)  | tee $(BUILD)/spi_limits_low.log  | grep -q "^PASS tb_spi_regs"
@@ -60,3 +65,35 @@ $(BUILD)/tb_video_port.vvp: $(VIDEO_SOURCES)
 $(BUILD)/tb_cdc.vvp: $(CDC_SOURCES)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -s tb_cdc -o $@ $(CDC_SOURCES)
+
+collisions: $(PLANT)/no_bypass/tb_spi_regs.vvp $(PLANT)/copy_through/tb_spi_regs.vvp \
+            $(PLANT)/fill_free/tb_video_port.vvp
+	vvp -n $(PLANT)/no_bypass/tb_spi_regs.vvp > $(PLANT)/no_bypass.log 2>&1 || true
+	grep -q "EBR collision, scheduler took geometry word" $(PLANT)/no_bypass.log
+	vvp -n $(PLANT)/copy_through/tb_spi_regs.vvp > $(PLANT)/copy_through.log 2>&1 || true
+	grep -q "EBR collision, weight word" $(PLANT)/copy_through.log
+	vvp -n $(PLANT)/fill_free/tb_video_port.vvp > $(PLANT)/fill_free.log 2>&1 || true
+	grep -q "EBR collision, line word" $(PLANT)/fill_free.log
+
+$(PLANT)/no_bypass.sv: $(HOST)/reg_file.sv
+	mkdir -p $(PLANT)
+	sed 's/assign shadow_geo_data = bypass ? bypass_data : scheduler_read_data;/assign shadow_geo_data = scheduler_read_data;/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/copy_through.sv: $(HOST)/reg_file.sv
+	mkdir -p $(PLANT)
+	sed 's/= copy_active && !weight_access && !weight_pending;/= copy_active \&\& !weight_access;/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/fill_free.sv: $(HOST)/video_port.sv
+	mkdir -p $(PLANT)
+	sed 's/assign fill_free  = !half_ready\[fill_half\];/assign fill_free  = 1'"'"'b1;/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/%/tb_spi_regs.vvp: $(PLANT)/%.sv $(SPI_SOURCES)
+	mkdir -p $(@D)
+	iverilog -g2012 -s tb_spi_regs -o $@ $(filter-out $(HOST)/reg_file.sv,$(SPI_SOURCES)) $<
+
+$(PLANT)/%/tb_video_port.vvp: $(PLANT)/%.sv $(VIDEO_SOURCES)
+	mkdir -p $(@D)
+	iverilog -g2012 -s tb_video_port -o $@ $(filter-out $(HOST)/video_port.sv,$(VIDEO_SOURCES)) $<
