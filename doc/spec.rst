@@ -178,6 +178,13 @@ FIR takes 15 products, the mixers 4 and the band filters 16 per channel and
 input sample. The order of accumulation inside a unit is free, because every
 sum is exact before its single rounding.
 
+The two EBRs of a unit never see a read and a write of one word at one
+edge. The droop FIR delay line is written in cycles 4 to 19 of an input
+sample and read for the filter in cycles 23 to 278. The band accumulators
+are read and written with their stream field one apart, so the two
+addresses always differ. Both schedules are fixed by the input sample
+cycle.
+
 3.7 Coefficients
 ----------------
 
@@ -283,6 +290,26 @@ first map after a band change is invalid and the next one is valid.
 
 A change of grid, geometry, snapshot count or shift breaks no history,
 because every map is made with one active set.
+
+The device does not define the word that one port of an EBR reads at the
+edge at which the other port writes that word, so neither geometry EBR uses
+such a read. In the shadow EBR of the register file the host port writes
+and the scheduler port reads for the copy. When both ports address one word
+in a write cycle, a registered compare passes the written word to the
+scheduler in place of the block output. This covers a host write during a
+copy and also the clear after rst_reg, whose 128 writes meet the 128 reads
+of the copy that follows the reset, so the active geometry of map 0 is zero
+only through this bypass. In the active EBR of the scheduler the copy
+writes in clk_fe and the beamformer reads in clk_bf. The beamformer takes
+the read data only while it reads the geometry for a descriptor, between
+the request and its acknowledge. A commit waits for the acknowledge, and
+its copy ends at least 126 clk_fe cycles before the map start that sends
+the next request. After a front-end reset the copy begins two clk_fe cycles
+after the release, when fe_reset has already returned the beamformer setup
+to idle. The only reads that meet a copy write are therefore the idle reads
+of word 0, whose data is dropped. In simulation the register file stops
+when the scheduler port takes a block word in a collision cycle, and the
+scheduler stops when a copy write falls while a descriptor is outstanding.
 
 5. Beamformer
 =============
@@ -551,6 +578,14 @@ Word  Content
 Waiting maps are sent in map order as soon as they are ready. A capture frame
 is started only when no map is waiting. The host port buffers a whole line
 before it raises LV.
+
+The line buffer is one EBR in clk_host with two halves. The fill side
+writes only a half that is not marked ready, and the send side reads a half
+for a line only while it is marked ready, so a word read for a line is
+never written in the same cycle. The fill can meet a read of its word only
+while the send side is idle or blanking, and that read never reaches D[7:0].
+In simulation the video port stops when a line read meets a write of its
+word.
 
 9. Registers
 ============
@@ -1797,6 +1832,15 @@ clears the geometry, and every read of the table, by the host or by the
 copy, returns unity until that clear has ended. A read in the first cycle
 after rst_reg therefore returns unity. The clear never meets a host write
 (ACAM Interface Specification, Section 4.5).
+
+A read of a table word at the edge that writes it is not used. The only
+writes are the clear and the held host write. Reads in the clear are
+replaced by unity. The copy gives way in the cycle of the held write, and
+a host access never falls in that cycle, because bus accesses come from
+separate rising edges of SCLK, at least two clk_fe cycles apart. In simulation the
+register file stops when a read taken by the copy or the host meets a write
+of its word, and the register test loads the copy in the cycle of a held
+write to show that weight 0 then leaves with the written part.
 
 The map scheduler takes the set with a calibration_take pulse, which
 clears the mark unless a mark reaches it in the same cycle (Section 16.4),
