@@ -830,8 +830,15 @@ the collisions that the bench predicts, 846, 846 and 479 in 200 µs. In the
 gate-level test of the release 2.0 netlist the model reported collisions in
 four inferred blocks (registers.geometry_ram, registers.weight_ram,
 scheduler.geometry and video.line_ram), which the synthesis left without
-read-first logic. The test passed with the old word, and whether those
-reads are used is not examined (runs/prims-yosys).
+read-first logic. The test passed with the old word (runs/prims-yosys).
+None of those reads is used, for the reasons given in the ACAM Design
+Specification (Sections 4.4, 8 and 16.3), and the RTL of the three modules
+stops the simulation if one is (runs/ebr-collisions). ``make unit`` runs a
+planted copy of each module against its check, and each must stop: the
+register file without the geometry bypass and with the weight copy taken in
+a held write (``tb_spi_regs``), the video port with the fill let into a half
+that is being sent (``tb_video_port``), and the map scheduler with the commit
+moved to cycle 300 (``tb_map_scheduler``).
 
 Yosys maps no OUTREG setting, so the output registers of DP16KD have only
 the data-sheet reading of ``tb/gate/tb_prims.sv``. That reference drives
