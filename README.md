@@ -43,6 +43,7 @@ Test command: `make -j8 ci JOBS=4`
 | make tb-short                 | model check of the cases, 21 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
 | make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
+| make floorplan-cases          | floorplan check before placement on the netlist, a planted overfull region and split pair, pass limit | yes   |
 | make prims-check              | CCU2C and I/O models against Yosys's, DP16KD under the Yosys memory mapping, every netlist setting covered | yes   |
 | make synth, pack              | synth_ecp5 of the whole image, nextpnr packing                                                 | yes   |
 | make flash, flash-faults      | factory and upgraded flash, decoded with a refresh, faulty images                              | yes   |
@@ -193,14 +194,23 @@ after pass 7 (runs/pnr-determinism).
    difference is not found. That run recorded neither the netlist
    checksum nor the tool binary, which flow/pnr.sh now writes to
    record.txt.
-5. With the floorplan of the shipping image the netlist of commit c6c2952
-   held the static placer in its strict legalisation for over 40 minutes
-   on every seed, and once more on seed 4 when rebuilt to the same
-   checksum, while the netlists of commits 0e161af and 800b30d legalised
-   within minutes on all four seeds. The netlist of commit 0164a44 met it
-   on seed 1 in pass 2, for over 80 minutes, after its first pass had
-   legalised at once. The cause is not found, so a later netlist can meet
-   it again (runs/pnr-upgrade, runs/pnr-store-0164a44).
+5. The netlist of commit c6c2952 held the static placer's strict
+   legalisation on every seed. Seven LUTs of front-end unit 0 carry a
+   capture FIFO net name, so they were constrained to the memory region
+   while the flip-flops they feed, packed with them into one logic cell,
+   were constrained to fe0, and the legaliser has no exit for a cell with
+   no legal site. flow/floorplan.py now leaves such a LUT free, and fails
+   before placement on a split pair or on a region whose flip-flops need
+   more than 75% of its tiles by control set (a narrowed lane legalised at
+   77% and not at 82%, one seed). c6c2952 then legalises within seconds
+   on seeds 2 and 4, and pass 1 of 800b30d is byte-equal (runs/legaliser).
+   The pass 2 stall of 0164a44 on seed 1 has a second cause that the check
+   does not foresee: five single-flip-flop control sets in lane 10, which
+   is at 64%. Leaving such sets free legalised that pass in 5 s, and was
+   not adopted because it changes the constraints of every netlist. Every
+   pass of flow/pnr.sh now stops after 3,600 s (PASS_TIMEOUT, ECO_TIMEOUT)
+   and fails the run with its stage, so a stall fails the run instead of
+   holding it.
 6. make full was run once on a second machine, from commit 0340234, and
    its repeatability there is not shown (runs/full-2.0).
 7. The shipping image keeps two faults that the upgrade image fixes. A
@@ -276,11 +286,30 @@ after pass 7 (runs/pnr-determinism).
     input (runs/crossings).
 18. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
-    change pass has a wall-clock limit of 3,600 s (ECO_TIMEOUT), so a slow
-    or busy machine can stop a pass that would have finished.
+    pass has a wall-clock limit of 3,600 s (PASS_TIMEOUT for passes 1 and
+    2, ECO_TIMEOUT for the change passes), so a slow or busy machine can
+    stop a pass that would have finished.
 19. CI of commit b9f3d26 took 29 min 55 s in its landing run, 22 min of it
     in the planted faults, because the two drawn RTL faults each ran all
     nineteen short cases in series. They are now judged by tb_basic, which
     fails on both. The landing run of commit 0340234 passed in 12 min
     14 s with no other run on the machine, and a clean checkout of commit
     407d64a passed in 17 min 9 s beside make full (load average 15 to 19).
+20. The block RAM model of the gate-level test returns the old word when
+    one port reads a word that the other port writes at the same edge, and
+    the device leaves that read undefined. No such read is used in the
+    design (Design Specification, Sections 3.6, 4.4, 8 and 16.3), and the
+    RTL stops the simulation if one is (runs/ebr-collisions). The
+    beamformer memories were checked only by simulation, which showed no
+    collision in them, and were not traced cycle by cycle.
+21. The Interface Specification, Section 4.4, says that a command to a
+    clock domain in reset is dropped, but a capture frame request made
+    during a memory reset waits in its crossing and is refused after the
+    reset. This was found by reading the RTL and is not tested.
+22. The routed crossing check adds arc and LUT delays without the
+    clock-to-output and setup times, and gives no bound to synchronizer
+    first stages, reset stages and quasi-static settings, whose routed
+    paths it only reports (up to 4.85, 10.74 and 9.48 ns on release 2.0).
+    A Gray code is recognised by the name of its source register, and the
+    flag and request searches of the netlist check stop three registers
+    back, so a deeper handshake fails the check (runs/crossings).
