@@ -143,7 +143,7 @@ $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 
 $(BUILD)/sched_faults/late_commit.sv: $(RTL)/fe/map_scheduler.sv
 	mkdir -p $(BUILD)/sched_faults
-	sed "s/COMMIT_CYCLE = 9'd129;/COMMIT_CYCLE = 9'd300;/" $< > $@
+	sed "s/COMMIT_CYCLE = 9'd130;/COMMIT_CYCLE = 9'd300;/" $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/sched_faults/%/Vtb_map_scheduler_top: $(BUILD)/sched_faults/%.sv $(SCHED_RTL) tb_map_scheduler.cpp
