@@ -169,19 +169,24 @@ module beamformer
   } map_state_t;
 
   setup_state_t    setup_state;
+  setup_state_t    setup_state_next;
   map_state_t      map_state;
+  map_state_t      map_state_next;
 
   map_descriptor_t next_map;
   logic [3:0]      next_capture;
   logic [3:0]      map_capture;
   logic            next_valid;
+  logic            next_valid_next;
   map_descriptor_t map;
   logic            map_bank;
   logic [6:0]      map_snapshot;
   logic [31:0]     map_index;
   logic            map_started;
+  logic            map_started_next;
   logic            map_late;
   logic            map_abandon;
+  logic            map_abandon_next;
   logic            map_buffer;
 
   logic [6:0]      geo_addr;
@@ -212,10 +217,13 @@ module beamformer
   logic            ahead_released;
   logic            ahead_late;
   logic            wait_settled;
-  logic            released;
   logic            late;
   logic            free_any;
   logic            free_pick;
+  logic            wait_ready_next;
+  logic            snapshot_started;
+  logic            snapshot_claim;
+  logic            setup_ready;
   logic            snapshot_go;
   logic            setup_go;
   logic            issue_last;
@@ -231,21 +239,111 @@ module beamformer
     wait_settled   <= map_state == MAP_WAIT;
   end
 
-  assign released  = ahead_released && wait_settled;
   assign late      = ahead_late && wait_settled;
   assign free_any  = |buffer_free;
   assign free_pick = !buffer_free[0];
 
-  // Start a released snapshot, or claim a buffer first at snapshot 0
+  // Next state of the schedule and setup
   always_comb begin
-    snapshot_go = 1'b0;
-    if (map_state == MAP_WAIT && !map_abandon && !fe_reset && setup_state == SETUP_IDLE && released)
-      snapshot_go = map_started || free_any;
+    setup_state_next = setup_state;
+    map_state_next   = map_state;
+    next_valid_next  = next_valid;
+    map_abandon_next = map_abandon || fe_reset;
+    map_started_next = map_started;
+
+    case (setup_state)
+      SETUP_IDLE:
+        if (setup_go && imaging_enable)
+          setup_state_next = SETUP_READ;
+      SETUP_READ:
+        if (geo_addr == 7'd127)
+          setup_state_next = SETUP_SETTLE;
+      SETUP_SETTLE:
+        if (settle_count == 5'd31 && !fe_reset) begin
+          setup_state_next = SETUP_IDLE;
+          next_valid_next  = 1'b1;
+        end
+      default:
+        setup_state_next = SETUP_IDLE;
+    endcase
+
+    if (fe_reset && setup_state != SETUP_IDLE)
+      setup_state_next = SETUP_IDLE;
+
+    case (map_state)
+      MAP_IDLE:
+        if (next_valid && !fe_reset) begin
+          map_state_next   = MAP_WAIT;
+          next_valid_next  = 1'b0;
+          map_abandon_next = 1'b0;
+          map_started_next = 1'b0;
+        end
+      MAP_WAIT:
+        if (map_abandon || fe_reset)
+          map_state_next = MAP_IDLE;
+        else if (!map_started && late && !free_any)
+          map_state_next = MAP_IDLE;
+        else if (snapshot_go) begin
+          map_state_next   = MAP_ISSUE;
+          map_started_next = 1'b1;
+        end
+      MAP_ISSUE:
+        if (issue_last)
+          map_state_next = MAP_FLUSH;
+      MAP_FLUSH:
+        if (inflight == '0) begin
+          if (map_abandon || fe_reset || map_snapshot == last_snapshot)
+            map_state_next = MAP_IDLE;
+          else
+            map_state_next = MAP_WAIT;
+        end
+      default:
+        map_state_next = MAP_IDLE;
+    endcase
+
+    if (next_valid && fe_reset)
+      next_valid_next = 1'b0;
   end
 
-  assign setup_go   = setup_state == SETUP_IDLE && pending && !fe_reset && !next_valid
-                      && (map_state == MAP_IDLE || map_state == MAP_WAIT) && !snapshot_go;
-  assign issue_last = issue_phase == 3'd5 && issue_band && issue_col_end && issue_row_end;
+  // The state terms of both start decisions are registered from the next
+  // state, so that each decision lies two LUTs from registers. A wait
+  // counts only from its second cycle, when the registered release has seen
+  // the new map_index.
+  assign wait_ready_next = map_state == MAP_WAIT && map_state_next == MAP_WAIT
+                           && !map_abandon_next && setup_state_next == SETUP_IDLE;
+
+  always_ff @(posedge clk_bf or posedge rst_bf) begin
+    if (rst_bf) begin
+      snapshot_started <= 1'b0;
+      snapshot_claim   <= 1'b0;
+      setup_ready      <= 1'b1;
+    end else begin
+      snapshot_started <= wait_ready_next && map_started_next;
+      snapshot_claim   <= wait_ready_next && !map_started_next;
+      setup_ready      <= setup_state_next == SETUP_IDLE && !next_valid_next
+                          && (map_state_next == MAP_IDLE || map_state_next == MAP_WAIT);
+    end
+  end
+
+  // Start a released snapshot, or claim a buffer first at snapshot 0
+  assign snapshot_go = ahead_released && !fe_reset && (snapshot_started || (snapshot_claim && free_any));
+  assign setup_go    = setup_ready && pending && !fe_reset && !snapshot_go;
+  assign issue_last  = issue_phase == 3'd5 && issue_band && issue_col_end && issue_row_end;
+
+`ifndef SYNTHESIS
+  // Both decisions against their decode from the present state
+  logic snapshot_decode;
+  logic setup_decode;
+
+  assign snapshot_decode = map_state == MAP_WAIT && !map_abandon && !fe_reset && setup_state == SETUP_IDLE
+                           && ahead_released && wait_settled && (map_started || free_any);
+  assign setup_decode    = setup_state == SETUP_IDLE && pending && !fe_reset && !next_valid
+                           && (map_state == MAP_IDLE || map_state == MAP_WAIT) && !snapshot_decode;
+
+  always @(posedge clk_bf)
+    if (!rst_bf && (snapshot_go != snapshot_decode || setup_go != setup_decode))
+      $error("beamformer: registered start decision out of step with the map and setup states");
+`endif
 
   always_ff @(posedge clk_bf or posedge rst_bf) begin
     if (rst_bf) begin
@@ -296,13 +394,8 @@ module beamformer
           geo_lane_count <= '0;
           geo_slot_count <= '0;
           settle_count   <= '0;
-          if (setup_go) begin
-            if (imaging_enable) begin
-              setup_state <= SETUP_READ;
-            end else begin
-              desc_take <= 1'b1;
-            end
-          end
+          if (setup_go && !imaging_enable)
+            desc_take <= 1'b1;
         end
 
         SETUP_READ: begin
@@ -315,31 +408,26 @@ module beamformer
               geo_lane_count <= geo_lane_count + 4'd1;
             end
           end
-          if (geo_addr == 7'd127)
-            setup_state <= SETUP_SETTLE;
         end
 
         SETUP_SETTLE: begin
           settle_count <= settle_count + 5'd1;
-          if (settle_count == 5'd31 && !fe_reset) begin
-            setup_state <= SETUP_IDLE;
-            next_valid  <= 1'b1;
-            desc_take   <= 1'b1;
-          end
+          if (settle_count == 5'd31 && !fe_reset)
+            desc_take <= 1'b1;
         end
 
-        default: setup_state <= SETUP_IDLE;
+        default: ;
       endcase
 
-      if (fe_reset && setup_state != SETUP_IDLE)
-        setup_state <= SETUP_IDLE;
+      setup_state <= setup_state_next;
+      map_state   <= map_state_next;
+      next_valid  <= next_valid_next;
+      map_abandon <= map_abandon_next;
+      map_started <= map_started_next;
 
       // ----------------------------------------------------------------------
       // Map schedule
       // ----------------------------------------------------------------------
-
-      if (fe_reset)
-        map_abandon <= 1'b1;
 
       case (map_state)
         MAP_IDLE: begin
@@ -350,11 +438,7 @@ module beamformer
             map_bank     <= ~map_bank;
             map_snapshot <= '0;
             map_index    <= next_map.start_index;
-            map_started  <= 1'b0;
             map_late     <= 1'b0;
-            map_abandon  <= 1'b0;
-            next_valid   <= 1'b0;
-            map_state    <= MAP_WAIT;
           end
         end
 
@@ -362,15 +446,11 @@ module beamformer
           if (map_abandon || fe_reset) begin
             close       <= map_started;
             close_valid <= 1'b0;
-            map_state   <= MAP_IDLE;
-          end else if (!map_started && late && !free_any) begin
-            map_state <= MAP_IDLE;
           end else if (snapshot_go) begin
             if (!map_started) begin
               claim        <= 1'b1;
               claim_buffer <= free_pick;
               map_buffer   <= free_pick;
-              map_started  <= 1'b1;
             end
             map_late     <= map_late || late;
             context_load <= 1'b1;
@@ -380,7 +460,6 @@ module beamformer
             issue_row     <= '0;
             issue_row_end <= last_row == '0;
             issue_band    <= 1'b0;
-            map_state    <= MAP_ISSUE;
           end
         end
 
@@ -404,8 +483,6 @@ module beamformer
               issue_col_end <= issue_col + 7'd1 == last_col;
             end
           end
-          if (issue_last)
-            map_state <= MAP_FLUSH;
         end
 
         MAP_FLUSH: begin
@@ -413,20 +490,17 @@ module beamformer
             if (map_abandon || fe_reset) begin
               close       <= 1'b1;
               close_valid <= 1'b0;
-              map_state   <= MAP_IDLE;
             end else if (map_snapshot == last_snapshot) begin
               close       <= 1'b1;
               close_valid <= map.history_ok && !map_late;
-              map_state   <= MAP_IDLE;
             end else begin
               map_snapshot <= map_snapshot + 7'd1;
               map_index    <= map_index + 32'(map.settings.spacing);
-              map_state    <= MAP_WAIT;
             end
           end
         end
 
-        default: map_state <= MAP_IDLE;
+        default: ;
       endcase
 
       // ----------------------------------------------------------------------
@@ -449,10 +523,8 @@ module beamformer
                  && map_snapshot == last_snapshot
                  && !(map.history_ok && !map_late))
           dropped_now = dropped_now + 2'd1;
-        if (next_valid && fe_reset) begin
+        if (next_valid && fe_reset)
           dropped_now = dropped_now + 2'd1;
-          next_valid  <= 1'b0;
-        end
 
         drop_step  <= dropped_now;
         open_step  <= opened_now;
@@ -518,45 +590,48 @@ module beamformer
     geo_data_q  <= geo_rd_data;
   end
 
-  logic       slot_valid;
-  logic [2:0] slot_phase;
-  logic       slot_first_col;
-  logic       slot_first_row;
-  logic       slot_band;
-  logic [7:0] slot_index;
-  logic       slot_bank;
-  logic       setup_bank;
+  logic [6:0]  delay_base;
+  logic [14:0] setup_curvature;
 
   always_ff @(posedge clk_bf) begin
-    slot_valid     <= map_state == MAP_ISSUE;
-    slot_phase     <= issue_phase;
-    slot_first_col <= issue_col == '0;
-    slot_first_row <= issue_row == '0;
-    slot_band      <= issue_band;
-    slot_index     <= map_index[7:0];
-    slot_bank      <= map_bank;
-    setup_bank     <= ~map_bank;
-  end
-
-  // The grid and band settings reach the lane copies through registers of
-  // their own, so that the copies' fan-out across the die is kept off the
-  // descriptor registers and their other loads.
-  logic signed [17:0] grid_u0, grid_du, grid_v0, grid_dv;
-  logic [6:0]         delay_base;
-  logic [14:0]        setup_curvature;
-  logic [16:0]        band0_freq, band1_freq;
-  logic [14:0]        focus_curvature;
-
-  always_ff @(posedge clk_bf) begin
-    grid_u0         <= next_map.settings.u0;
-    grid_du         <= next_map.settings.du;
-    grid_v0         <= next_map.settings.v0;
-    grid_dv         <= next_map.settings.dv;
     delay_base      <= next_map.settings.delay_base;
     setup_curvature <= next_map.settings.focus_curvature;
-    band0_freq      <= map.settings.band0_freq;
-    band1_freq      <= map.settings.band1_freq;
-    focus_curvature <= map.settings.focus_curvature;
+  end
+
+  // The slot, bank, grid and band broadcast has one register per tier of
+  // four lanes, loaded from the sources of the single register it replaces,
+  // so that each lane's own copy is one tier away and no cycle moves.
+  for (genvar t = 0; t < NUM_LANES / 4; t++) begin : g_tier
+    logic               setup_bank_t;
+    logic signed [17:0] grid_u0_t, grid_du_t, grid_v0_t, grid_dv_t;
+    logic               slot_valid_t;
+    logic [2:0]         slot_phase_t;
+    logic               slot_first_col_t;
+    logic               slot_first_row_t;
+    logic               slot_band_t;
+    logic [7:0]         slot_index_t;
+    logic               slot_bank_t;
+    logic [16:0]        band0_freq_t, band1_freq_t;
+    logic [14:0]        focus_curvature_t;
+
+    (* keep *)
+    always_ff @(posedge clk_bf) begin
+      setup_bank_t      <= ~map_bank;
+      grid_u0_t         <= next_map.settings.u0;
+      grid_du_t         <= next_map.settings.du;
+      grid_v0_t         <= next_map.settings.v0;
+      grid_dv_t         <= next_map.settings.dv;
+      slot_valid_t      <= map_state == MAP_ISSUE;
+      slot_phase_t      <= issue_phase;
+      slot_first_col_t  <= issue_col == '0;
+      slot_first_row_t  <= issue_row == '0;
+      slot_band_t       <= issue_band;
+      slot_index_t      <= map_index[7:0];
+      slot_bank_t       <= map_bank;
+      band0_freq_t      <= map.settings.band0_freq;
+      band1_freq_t      <= map.settings.band1_freq;
+      focus_curvature_t <= map.settings.focus_curvature;
+    end
   end
 
   // ==========================================================================
@@ -621,21 +696,21 @@ module beamformer
       geo_data_k       <= geo_data_f;
       geo_base_k       <= geo_base_f;
       geo_offset_k     <= geo_offset_f;
-      setup_bank_k     <= setup_bank;
-      grid_u0_k        <= grid_u0;
-      grid_du_k        <= grid_du;
-      grid_v0_k        <= grid_v0;
-      grid_dv_k        <= grid_dv;
-      slot_valid_k     <= slot_valid;
-      slot_phase_k     <= slot_phase;
-      slot_first_col_k <= slot_first_col;
-      slot_first_row_k <= slot_first_row;
-      slot_band_k      <= slot_band;
-      slot_index_k     <= slot_index;
-      slot_bank_k      <= slot_bank;
-      band0_freq_k     <= band0_freq;
-      band1_freq_k     <= band1_freq;
-      focus_curvature_k <= focus_curvature;
+      setup_bank_k     <= g_tier[k / 4].setup_bank_t;
+      grid_u0_k        <= g_tier[k / 4].grid_u0_t;
+      grid_du_k        <= g_tier[k / 4].grid_du_t;
+      grid_v0_k        <= g_tier[k / 4].grid_v0_t;
+      grid_dv_k        <= g_tier[k / 4].grid_dv_t;
+      slot_valid_k     <= g_tier[k / 4].slot_valid_t;
+      slot_phase_k     <= g_tier[k / 4].slot_phase_t;
+      slot_first_col_k <= g_tier[k / 4].slot_first_col_t;
+      slot_first_row_k <= g_tier[k / 4].slot_first_row_t;
+      slot_band_k      <= g_tier[k / 4].slot_band_t;
+      slot_index_k     <= g_tier[k / 4].slot_index_t;
+      slot_bank_k      <= g_tier[k / 4].slot_bank_t;
+      band0_freq_k     <= g_tier[k / 4].band0_freq_t;
+      band1_freq_k     <= g_tier[k / 4].band1_freq_t;
+      focus_curvature_k <= g_tier[k / 4].focus_curvature_t;
     end
 
     lane #(.LANE(k)) lane_unit (
