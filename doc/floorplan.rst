@@ -15,8 +15,9 @@ region's DSP and EBR rows nearest the region's centre, and constrains every
 other cell whose hierarchical name matches the region. A carry chain takes
 the region that most of its cells ask for, so a chain never straddles two
 regions. Cells that match no name, among them the beamformer control and
-adder tree, the per-lane broadcast copies, the registers, the scheduler and
-the clock-crossing cells, are placed freely.
+adder tree, the broadcast registers of each lane tier and the per-lane
+copies, the registers, the scheduler and the clock-crossing cells, are
+placed freely.
 
 The floorplan is what lets the image route. Without it, the netlist of
 commit 24f13e4 still had 11,774 overused wires after eleven router2

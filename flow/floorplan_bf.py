@@ -10,8 +10,9 @@
 # the registers that drive them, beside EBR sites of the bottom EBR row. The
 # broadcast copy for lane k is held in a box halfway between the middle of
 # the die and the lane's region, so that neither of its two register hops
-# spans the whole distance. The schedule, the adder tree, the beam limit
-# and the square multipliers stay free. The limit logic carries the names
+# spans the whole distance. The schedule, the broadcast registers of each
+# tier, the adder tree, the beam limit and the square multipliers stay
+# free. The limit logic carries the names
 # of the map store's square multipliers, which sit in a DSP row 16 rows
 # above the store, so the store's name pattern leaves it out.
 #
