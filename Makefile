@@ -18,7 +18,7 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
+.PHONY: ci hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
@@ -65,6 +65,9 @@ unit-mem:
 
 unit-bf:
 	$(MAKE) -C tb/unit/bf test BUILD=$(abspath $(BUILD))/unit/bf
+
+unit-bf-window:
+	$(MAKE) -C tb/unit/bf window BUILD=$(abspath $(BUILD))/unit/bf
 
 # ============================================================================
 # Model

@@ -13,7 +13,7 @@ BF_RTL   := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
             $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv $(RTL)/bf/beamformer.sv \
             $(PRIMS)/MULT18X18D.sv $(PRIMS)/DP16KD.sv bf_reference.sv
 
-.PHONY: test fullsize clean
+.PHONY: test window fullsize clean
 
 test: $(BUILD)/tb_lane/Vtb_lane $(BUILD)/tb_beamformer/Vtb_beamformer
 	$(BUILD)/tb_lane/Vtb_lane > $(BUILD)/lane.log 2>&1; grep -E "PASS|FAIL" $(BUILD)/lane.log
@@ -23,6 +23,11 @@ test: $(BUILD)/tb_lane/Vtb_lane $(BUILD)/tb_beamformer/Vtb_beamformer
 	  grep -E "PASS|FAIL" $(BUILD)/$$test.log; \
 	  grep -q "PASS" $(BUILD)/$$test.log && ! grep -q "FAIL" $(BUILD)/$$test.log || exit 1; \
 	done
+
+# The windowed beamformer case alone, for planted map store faults
+window: $(BUILD)/tb_beamformer/Vtb_beamformer
+	$< +test=window > $(BUILD)/window.log 2>&1; grep -E "PASS|FAIL" $(BUILD)/window.log
+	grep -q "PASS" $(BUILD)/window.log && ! grep -q "FAIL" $(BUILD)/window.log
 
 fullsize: $(BUILD)/tb_beamformer/Vtb_beamformer
 	for test in fullsize fullfocus; do \
