@@ -248,6 +248,7 @@ module map_store
   logic        drain_band;
   logic [12:0] drain_addr;
   logic        fetch_if_ready;
+  logic        fetch_step;
   logic        fetch_if_stall;
   logic        drain_buffer_next;
   logic        drain_band_next;
@@ -260,6 +261,16 @@ module map_store
   // and once for a cycle in which it stalls. A registered copy of the
   // FIFO's ready picks one beside the bank, so the ready reaches no logic
   // ahead of these registers.
+  // Whether a buffer drains in the next cycle is formed without the claim
+  // and close, which never name a full or draining buffer, so the
+  // beamformer's decode of them stays off the requests.
+  logic [1:0] draining_next;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      draining_next[b] = buffer_state[b] == BUFFER_DRAIN ? !(drain_finish && drain_buffer == 1'(b))
+                                                         : drain_start && drain_pick == 1'(b);
+
   logic [1:0] request_if_ready [2];
   logic [1:0] request_if_stall [2];
   logic [1:0] ready_bank       [2];
@@ -269,7 +280,7 @@ module map_store
     for (int b = 0; b < 2; b++)
       for (int n = 0; n < 2; n++) begin
         ready_bank[b][n] <= map_fifo_ready;
-        if (buffer_state_next[b] == BUFFER_DRAIN) begin
+        if (draining_next[b]) begin
           request_if_ready[b][n] <= fetch_if_ready && drain_buffer_next == 1'(b) && drain_band_next == 1'(n);
           request_if_stall[b][n] <= fetch_if_stall && drain_buffer_next == 1'(b) && drain_band_next == 1'(n);
           bank_rd_addr[b][n]     <= drain_addr_next;
@@ -608,6 +619,15 @@ module map_store
       pending_last_next = fetch_last;
       arrive_count_next = 3'd4;
       fetch_done_next   = fetch_last;
+    end else if (move) begin
+      pending_next = 1'b0;
+    end
+
+    // The pointer steps in the cycle after its fetch, from a registered
+    // copy of the fetch, so the ready's select stays off the counters. A
+    // fetch waits for its word to arrive, four cycles, before the next can
+    // leave, so no fetch sees the pointer before it steps.
+    if (fetch_step) begin
       if (col_last) begin
         drain_col_next = '0;
         if (row_last) begin
@@ -622,8 +642,6 @@ module map_store
         drain_col_next  = drain_col + 7'd1;
         drain_addr_next = drain_addr + 13'd1;
       end
-    end else if (move) begin
-      pending_next = 1'b0;
     end
 
     if (move) begin
@@ -683,7 +701,7 @@ module map_store
     end else if (drain_state == DRAIN_IDLE) begin
       col_last_next = one_col;
       row_last_next = one_row;
-    end else if (drain_fetch) begin
+    end else if (fetch_step) begin
       if (col_last) begin
         col_last_next = one_col;
         row_last_next = row_last ? one_row : drain_row == last_row_less;
@@ -730,6 +748,10 @@ module map_store
   logic drain_fetch_if_ready;
   logic drain_fetch_if_stall;
   logic ready_fetch;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fetch_step <= 1'b0;
+    else     fetch_step <= drain_fetch;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
@@ -843,6 +865,11 @@ module map_store
       if (ready_fetch != ready_before || ready_header != {4{ready_before}}
           || ready_bank[0] != {2{ready_before}} || ready_bank[1] != {2{ready_before}})
         $error("map_store: registered FIFO ready out of step with the ready of the cycle before");
+      for (int b = 0; b < 2; b++)
+        if (draining_next[b] != (buffer_state_next[b] == BUFFER_DRAIN))
+          $error("map_store: claim or close names a full or draining buffer");
+      if (fetch_step && drain_fetch)
+        $error("map_store: drain fetch in the cycle after a fetch, before the pointer steps");
       if (drain_fetch != ((drain_state == DRAIN_HEADER || drain_state == DRAIN_PIXELS) && !fetch_done
                           && (!pending || move)))
         $error("map_store: registered drain fetch out of step with the drain state");
