@@ -42,6 +42,9 @@ REGIONS = {
 # First match wins. Cells that match nothing are placed freely, among them
 # the beamformer control and adder tree, the per-lane broadcast copies, the
 # registers, the scheduler and the clock-crossing cells.
+# The write side of the capture FIFO runs on clk_fe, and Yosys names the
+# capture source's index compare after its full flag, so those cells are
+# placed freely instead of in the memory region across the die.
 PLACEMENT = [
     # name prefix                    region
     ("front.units[0].",              "fe0"),
@@ -63,6 +66,7 @@ PLACEMENT = [
     ("beam.g_lane[11].lane_unit.",   "lane11"),
     ("beam.store.",                  "store"),
     ("memory.",                      "memory"),
+    ("capture_fifo.wr_",             None),
     ("capture_fifo.",                "memory"),
     ("host_fifo.",                   "memory"),
     ("video.",                       "memory"),
