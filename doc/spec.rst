@@ -178,6 +178,13 @@ FIR takes 15 products, the mixers 4 and the band filters 16 per channel and
 input sample. The order of accumulation inside a unit is free, because every
 sum is exact before its single rounding.
 
+The two EBRs of a unit never see a read and a write of one word at one
+edge. The droop FIR delay line is written in cycles 4 to 19 of an input
+sample and read for the filter in cycles 23 to 278. The band accumulators
+are read and written with their stream field one apart, so the two
+addresses always differ. Both schedules are fixed by the input sample
+cycle.
+
 3.7 Coefficients
 ----------------
 
@@ -304,6 +311,26 @@ first map after a band change is invalid and the next one is valid.
 
 A change of grid, geometry, snapshot count or shift breaks no history,
 because every map is made with one active set.
+
+The device does not define the word that one port of an EBR reads at the
+edge at which the other port writes that word, so neither geometry EBR uses
+such a read. In the shadow EBR of the register file the host port writes
+and the scheduler port reads for the copy. When both ports address one word
+in a write cycle, a registered compare passes the written word to the
+scheduler in place of the block output. This covers a host write during a
+copy and also the clear after rst_reg, whose 128 writes meet the 128 reads
+of the copy that follows the reset, so the active geometry of map 0 is zero
+only through this bypass. In the active EBR of the scheduler the copy
+writes in clk_fe and the beamformer reads in clk_bf. The beamformer takes
+the read data only while it reads the geometry for a descriptor, between
+the request and its acknowledge. A commit waits for the acknowledge, and
+its copy ends at least 126 clk_fe cycles before the map start that sends
+the next request. After a front-end reset the copy begins two clk_fe cycles
+after the release, when fe_reset has already returned the beamformer setup
+to idle. The only reads that meet a copy write are therefore the idle reads
+of word 0, whose data is dropped. In simulation the register file stops
+when the scheduler port takes a block word in a collision cycle, and the
+scheduler stops when a copy write falls while a descriptor is outstanding.
 
 5. Beamformer
 =============
@@ -572,6 +599,14 @@ Word  Content
 Waiting maps are sent in map order as soon as they are ready. A capture frame
 is started only when no map is waiting. The host port buffers a whole line
 before it raises LV.
+
+The line buffer is one EBR in clk_host with two halves. The fill side
+writes only a half that is not marked ready, and the send side reads a half
+for a line only while it is marked ready, so a word read for a line is
+never written in the same cycle. The fill can meet a read of its word only
+while the send side is idle or blanking, and that read never reaches D[7:0].
+In simulation the video port stops when a line read meets a write of its
+word.
 
 9. Registers
 ============
@@ -939,32 +974,175 @@ document.
 14. Clock Crossings
 ===================
 
-Every crossing is listed below with its mechanism and the routed-delay bound
-that the timing check applies. A Gray pointer may change on consecutive
-source edges and is sampled on any destination edge, so the skew between its
-bits, in both directions, must stay below the shorter of the two periods.
-Data held stable under a request and acknowledge must arrive within two
-destination periods.
+The four domains are treated as asynchronous. A crossing is any flip-flop,
+EBR or multiplier input whose combinational fan-in holds a register, EBR or
+multiplier output of another clock, a PLL lock output or an input pin, and
+any EBR whose ports are on two clocks. ``scripts/check_crossings.py`` finds
+every crossing in the synthesized netlist and places it in one of the
+classes of Section 14.1. An input that fits no class fails the check, which
+``make crossings`` runs in CI. The crossings of the upgrade image are listed
+in Section 14.2 and their routed-delay bounds are given in Section 14.3.
 
-====================  ========================  ==========================  ==========
-Crossing              Data                      Mechanism                   Bound
-====================  ========================  ==========================  ==========
-fe → bf               ring samples              dual-clock EBR              released
-                                                                            by W
-fe → bf               written count W           Gray code, two flops        8 ns skew
-fe → bf               map descriptor, geometry  toggle request and          16 ns
-                                                acknowledge
-bf → mem              map FIFO pointers         Gray code, two flops        8 ns skew
-mem → bf              map FIFO pointers         Gray code, two flops        8 ns skew
-fe → mem              capture FIFO pointers     Gray code, two flops        10 ns skew
-mem → fe              capture FIFO pointers     Gray code, two flops        10 ns skew
-mem → host            host FIFO pointers        Gray code, two flops        10 ns skew
-host → mem            host FIFO pointers        Gray code, two flops        10 ns skew
-fe ↔ mem, fe ↔ host,  commands, status,         request and acknowledge,    two
-bf → fe               counters                  two flops                   destination
-                                                                            periods
-pins → fe             SPI, TRIGGER, RESET_N     two flops                   none
-====================  ========================  ==========================  ==========
+14.1 Classes
+------------
+
+Each class is decided from the netlist as stated below. The first four are
+structural. The last three hold only the crossings that
+``scripts/crossing_rules.txt`` names, each with the section that makes it
+safe.
+
+==============================  ==============================================
+Class                           Rule in the netlist
+==============================  ==============================================
+Synchronizer first stage        A flop without an enable, fed by exactly one
+                                launch of another domain or a pin, whose only
+                                load is the data input of a second flop of its
+                                clock without an enable. The chain length is
+                                counted along such links. Several first stages
+                                of one register vector must carry a Gray code
+                                or flags from different domains, or be named
+                                as independent flags.
+Gray code bit                   A first stage of a multi-bit synchronizer whose
+                                launching register carries a Gray code (its
+                                RTL name holds ``gray``).
+Reset synchronizer              The asynchronous clear of a flop in a release
+                                chain: flops of one clock sharing that clear,
+                                the first taking a constant and each next one
+                                the output of the one before.
+Data enabled by a synchronized  A data register whose enable leads back, within
+flag                            three registers of its clock, to a
+                                synchronizer fed from the data's own domain,
+                                and whose every launching register is written
+                                only under the same request (its enable leads
+                                back, within three registers, to the request
+                                or to the acknowledge returned into its
+                                domain).
+Quasi-static setting            A named input that changes only under a reset
+                                handshake or the shadow and apply rule.
+Port input                      A named input pin register with its interface
+                                budget.
+Dual-clock memory               A named EBR with the count or pointer that
+                                keeps its reads behind its writes.
+==============================  ==============================================
+
+14.2 Crossing table
+-------------------
+
+The crossings of the upgrade netlist are listed below, grouped by the
+register or memory that they reach. The inputs column counts flop and
+hard-block inputs, and a memory row counts EBRs. The register names are
+those of the netlist.
+
+===========  ============================================  ======  ==================  ==========================================
+Crossing     Registers                                     Inputs  Class               Bound or reason
+===========  ============================================  ======  ==================  ==========================================
+fe → bf      ring EBRs of the lanes                        64      dual-clock          a sample is read only after W has passed
+                                                                   memory              it (Section 4.2)
+fe → bf      beam.written_cross (W)                        16      Gray code bit       8 ns skew
+fe → bf      scheduler.geometry EBR                        1       dual-clock          written only in the copy after a commit,
+                                                                   memory              which waits for the descriptor
+                                                                                       acknowledge (Section 4.4)
+fe → bf      beam.next_map (map descriptor)                242     data, flag          16 ns
+                                                                   beam.request_sync
+fe → bf      beam.request_cross, beam.fe_reset_cross,      5       first stage,        none
+             imaging_enable_cross, resets.soft_bf_cross,           2 flops
+             beam_status_cross acknowledge
+fe → bf      count_reset, beam_status_cross source reset   5       reset               none
+                                                                   synchronizer
+bf → fe      beam_status_cross (counters)                  64      data, flag          40 ns
+                                                                   request_sync
+bf → fe      scheduler.ack_meta, beam_status_cross         3       first stage,        none
+             request, domain_ready_cross bit 0                     2 flops
+bf → fe      beam_status_cross destination reset           2       reset               none
+                                                                   synchronizer
+bf → mem     map_fifo write pointer                        10      Gray code bit       8 ns skew
+bf → mem     map_fifo storage EBR                          1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+bf → mem     map_fifo.wr_clear_sync1                       1       first stage,        none
+                                                                   2 flops
+mem → bf     map_fifo read pointer                         10      Gray code bit       8 ns skew
+mem → bf     map_fifo.rd_request_sync1, rd_ack_sync1       2       first stage,        none
+                                                                   2 flops
+fe → mem     capture_fifo write pointer                    11      Gray code bit       10 ns skew
+fe → mem     capture_fifo storage EBR                      1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+fe → mem     capture_settings_cross, frame_request_cross   126     data, flag          20 ns
+                                                                   request_sync
+fe → mem     capture_fifo.wr_clear_sync1,                  9       first stage,        none
+             map_frames_enable_cross,                              2 flops
+             resets.soft_mem_cross, two requests and
+             four acknowledges of handshakes
+fe → mem     map_ready_cross source reset                  2       reset               none
+                                                                   synchronizer
+mem → fe     capture_fifo read pointer                     11      Gray code bit       10 ns skew
+mem → fe     memory_status_cross                           103     data, flag          40 ns
+                                                                   request_sync
+mem → fe     capture.frozen_sync1, capture_fifo request    10      first stage,        none
+             and acknowledge, four requests and two                2 flops
+             acknowledges of handshakes,
+             domain_ready_cross bit 1
+mem → fe     map_ready_cross destination reset             2       reset               none
+                                                                   synchronizer
+mem → host   host_fifo write pointer                       11      Gray code bit       10 ns skew
+mem → host   host_fifo storage EBR                         1       dual-clock          a word is read only below the write
+                                                                   memory              pointer
+mem → host   host_fifo.wr_clear_sync1                      1       first stage,        none
+                                                                   2 flops
+host → mem   host_fifo read pointer                        11      Gray code bit       10 ns skew
+host → mem   host_fifo.rd_request_sync1, rd_ack_sync1      2       first stage,        none
+                                                                   2 flops
+fe → host    video.blanking_crossing                       24      data, flag          32 ns
+                                                                   request_sync
+fe → host    resets.soft_host_cross, blanking request      2       first stage,        none
+                                                                   2 flops
+fe → host    blanking destination reset                    2       reset               none
+                                                                   synchronizer
+host → fe    blanking acknowledge, domain_ready_cross      2       first stage,        none
+             bit 2                                                 2 flops
+host → fe    blanking source reset                         2       reset               none
+                                                                   synchronizer
+RESET_N,     rst_reg, rst_fe, rst_bf, rst_mem, rst_host    15      reset               none
+lock → all   release chains                                        synchronizer,
+                                                                   3 stages
+RESET_N,     clear of resets.soft_bf_cross,                6       quasi-static        released while rst_reg still holds
+lock → bf,   soft_mem_cross, soft_host_cross                       setting             SOFT_RESET at 0, so the flops keep their
+mem, host                                                                              reset value (Section 10)
+lock → fe    STATUS bit 0 read register                    1       quasi-static        the lock changes only while rst_reg holds
+                                                                   setting             the register file in reset (Section 10)
+pins → fe    pdm_data_q (PDM_DATA)                         32      port input          ACAM Pins, Clocks and Resets, Section 7
+pins → fe    spi.pin_crossing (SCLK, CS_N, MOSI)           3       first stage,        independent flags, oversampled (ACAM
+                                                                   2 flops             Interface Specification, Section 3.3)
+pins → fe    registers.trigger_crossing (TRIGGER)          1       first stage,        ACAM Interface Specification, Section 6
+                                                                   2 flops
+pins → mem   sdram_dq_in (SDRAM_DQ)                        16      port input          ACAM Image: SDRAM Interface and Traffic
+                                                                                       Budget, Section 2.3
+===========  ============================================  ======  ==================  ==========================================
+
+The map descriptor is taken by a registered strobe that follows the
+synchronized request, so its flag lies one register before the enable. The
+shadow and apply rule reaches the beamformer only through this descriptor
+and the geometry EBR (Section 4.4), so no setting of the imaging set
+crosses on its own.
+
+14.3 Routed-delay bounds
+------------------------
+
+A Gray pointer may change on consecutive source edges and is sampled on
+any destination edge, so the skew between its bits, in both directions,
+must stay below the shorter of the two periods. Data held stable under a
+request and acknowledge must arrive within two destination periods. A
+level or reset that passes a synchronizer has no bound. The bounds are
+checked on the routed design by ``scripts/check_cdc.py``, which finds the
+Gray pointers by the names ``gray_sync`` and ``meta_sync_reg`` and the
+handshake data by ``cdc_data``. ``scripts/check_crossings.py`` lists the
+handshake data inputs that carry none of these names.
+
+14.4 Shipping image
+-------------------
+
+The netlist of release 1.0.1 has the same crossings except the map
+descriptor, which is 226 bits wide there. Its 749 crossing inputs and 68
+dual-clock EBRs are all classified.
 
 
 15. Hold Check
@@ -1677,6 +1855,15 @@ clears the geometry, and every read of the table, by the host or by the
 copy, returns unity until that clear has ended. A read in the first cycle
 after rst_reg therefore returns unity. The clear never meets a host write
 (ACAM Interface Specification, Section 4.5).
+
+A read of a table word at the edge that writes it is not used. The only
+writes are the clear and the held host write. Reads in the clear are
+replaced by unity. The copy gives way in the cycle of the held write, and
+a host access never falls in that cycle, because bus accesses come from
+separate rising edges of SCLK, at least two clk_fe cycles apart. In simulation the
+register file stops when a read taken by the copy or the host meets a write
+of its word, and the register test loads the copy in the cycle of a held
+write to show that weight 0 then leaves with the written part.
 
 The map scheduler takes the set with a calibration_take pulse, which
 clears the mark unless a mark reaches it in the same cycle (Section 16.4),
