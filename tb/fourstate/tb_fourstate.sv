@@ -75,4 +75,43 @@ module tb_fourstate;
     $finish;
   end
 
+  // ==========================================================================
+  // Block RAM collision checks
+  // ==========================================================================
+
+  // Icarus has no bind, so the checks are instantiated on the hierarchy
+  reg_file_collisions registers_collisions (
+    .clk_fe              (dut.registers.clk_fe),
+    .rst_reg             (dut.registers.rst_reg),
+    .geometry_write      (dut.registers.geometry_write),
+    .geometry_index      (dut.registers.geometry_index),
+    .geometry_write_data (dut.registers.geometry_write_data),
+    .shadow_geo_addr     (dut.registers.shadow_geo_addr),
+    .shadow_geo_data     (dut.registers.shadow_geo_data),
+    .clear_active        (dut.registers.clear_active),
+    .copy_issue          (dut.registers.copy_issue),
+    .weight_access       (dut.registers.weight_access),
+    .weight_write_high   (dut.registers.weight_write_high),
+    .weight_write_low    (dut.registers.weight_write_low),
+    .weight_write_index  (dut.registers.weight_write_index),
+    .weight_read_index   (dut.registers.weight_read_index)
+  );
+
+  map_scheduler_collisions scheduler_collisions (
+    .clk_fe         (dut.scheduler.clk_fe),
+    .rst_fe         (dut.scheduler.rst_fe),
+    .geo_write      (dut.scheduler.geo_write),
+    .geo_write_addr (dut.scheduler.geo_write_addr),
+    .channel_idle   (dut.scheduler.channel_idle)
+  );
+
+  video_port_collisions video_collisions (
+    .clk_host          (dut.video.clk_host),
+    .rst_host          (dut.video.rst_host),
+    .sending_line      (dut.video.send_state == dut.video.SEND_LINE),
+    .ram_write         (dut.video.ram_write),
+    .ram_write_address (dut.video.ram_write_address),
+    .ram_read_address  (dut.video.ram_read_address)
+  );
+
 endmodule

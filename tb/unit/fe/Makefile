@@ -5,6 +5,7 @@
 ROOT     := $(abspath ../../..)
 BUILD    := $(ROOT)/build/fe/tb
 RTL      := $(ROOT)/rtl
+SIM      := $(ROOT)/tb/sim
 VFLAGS   := -Wall -Wno-fatal --cc --exe --build -j 2 -I$(RTL)/generated -I$(RTL)/common
 CFLAGS   := -O2 -std=c++17 -I$(ROOT)/model/generated
 
@@ -13,16 +14,17 @@ FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
 CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/CCU2C.sv \
             $(RTL)/fe/calibration_unit.sv
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
-             tb_map_scheduler_top.sv
+             $(SIM)/map_scheduler_collisions.sv tb_map_scheduler_top.sv
 
 CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 
 TAKE_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/host/reg_file.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
+            $(SIM)/reg_file_collisions.sv $(SIM)/map_scheduler_collisions.sv
 TAKE_TB  := $(BUILD)/calibration_take/Vtb_calibration_take
 
 BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv $(SIM)/map_scheduler_collisions.sv \
             $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
             $(RTL)/bf/focus_setup.sv $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv \
             $(RTL)/bf/beamformer.sv \

@@ -6,11 +6,12 @@ ROOT   := ../../..
 BUILD  ?= $(ROOT)/build/host/sim
 COMMON := $(ROOT)/rtl/common
 HOST   := $(ROOT)/rtl/host
+SIM    := $(ROOT)/tb/sim
 
 SPI_SOURCES   := $(COMMON)/acam_pkg.sv $(COMMON)/cdc_sync.sv $(HOST)/spi_slave.sv \
-                 $(HOST)/reg_file.sv tb_spi_regs.sv
+                 $(HOST)/reg_file.sv $(SIM)/reg_file_collisions.sv tb_spi_regs.sv
 VIDEO_SOURCES := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_bus.sv \
-                 $(HOST)/video_port.sv tb_video_port.sv
+                 $(HOST)/video_port.sv $(SIM)/video_port_collisions.sv tb_video_port.sv
 CDC_SOURCES   := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_pulse.sv \
                  $(COMMON)/cdc_bus.sv tb_cdc.sv
 

@@ -946,4 +946,26 @@ module tb_spi_regs;
         $finish;
     end
 
+    // ========================================================================
+    // Block RAM collision checks
+    // ========================================================================
+
+    // Icarus has no bind, so the checks are instantiated on the hierarchy
+    reg_file_collisions regs_collisions (
+        .clk_fe              (regs.clk_fe),
+        .rst_reg             (regs.rst_reg),
+        .geometry_write      (regs.geometry_write),
+        .geometry_index      (regs.geometry_index),
+        .geometry_write_data (regs.geometry_write_data),
+        .shadow_geo_addr     (regs.shadow_geo_addr),
+        .shadow_geo_data     (regs.shadow_geo_data),
+        .clear_active        (regs.clear_active),
+        .copy_issue          (regs.copy_issue),
+        .weight_access       (regs.weight_access),
+        .weight_write_high   (regs.weight_write_high),
+        .weight_write_low    (regs.weight_write_low),
+        .weight_write_index  (regs.weight_write_index),
+        .weight_read_index   (regs.weight_read_index)
+    );
+
 endmodule

@@ -465,4 +465,18 @@ module tb_video_port;
         $finish;
     end
 
+    // ========================================================================
+    // Block RAM collision checks
+    // ========================================================================
+
+    // Icarus has no bind, so the check is instantiated on the hierarchy
+    video_port_collisions video_collisions (
+        .clk_host          (dut.clk_host),
+        .rst_host          (dut.rst_host),
+        .sending_line      (dut.send_state == dut.SEND_LINE),
+        .ram_write         (dut.ram_write),
+        .ram_write_address (dut.ram_write_address),
+        .ram_read_address  (dut.ram_read_address)
+    );
+
 endmodule
