@@ -862,8 +862,14 @@ four inferred blocks (registers.geometry_ram, registers.weight_ram,
 scheduler.geometry and video.line_ram), which the synthesis left without
 read-first logic. The test passed with the old word (runs/prims-yosys).
 None of those reads is used, for the reasons given in the ACAM Design
-Specification (Sections 4.4, 8 and 16.3), and the RTL of the three modules
-stops the simulation if one is (runs/ebr-collisions). ``make unit`` runs a
+Specification (Sections 4.4, 8 and 16.3). A checker module of each of the
+three modules in ``tb/sim`` stops the simulation if one is
+(runs/ebr-collisions). The checkers are kept out of ``rtl/`` because Yosys
+carries source lines into cell names, so any line added there changes the
+netlist. Verilator builds take them by ``bind`` statements. Icarus has no
+``bind``, so ``tb_fourstate``, ``tb_spi_regs`` and ``tb_video_port``
+instantiate them on the hierarchy, and the gate-level build leaves them out.
+``make unit`` runs a
 planted copy of each module against its check, and each must stop: the
 register file without the geometry bypass and with the weight copy taken in
 a held write (``tb_spi_regs``), the video port with the fill let into a half

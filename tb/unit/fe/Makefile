@@ -75,7 +75,7 @@ calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_ta
 	grep -q "commit in cycle 3 of PDM period 192 m + 11: .*, expected" $(BUILD)/take_faults/commit_moved.log
 	grep "^copy bus" $(BUILD)/calibration_take.log
 
-# A commit moved to 84 cycles before the map start lets the geometry copy
+# A commit moved from cycle 130 to cycle 350 lets the geometry copy
 # run into the next descriptor request, which the collision check must stop
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top $(BUILD)/sched_faults/late_commit/Vtb_map_scheduler_top
 	$<
@@ -145,7 +145,7 @@ $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 
 $(BUILD)/sched_faults/late_commit.sv: $(RTL)/fe/map_scheduler.sv
 	mkdir -p $(BUILD)/sched_faults
-	sed "s/COMMIT_CYCLE = 9'd129;/COMMIT_CYCLE = 9'd300;/" $< > $@
+	sed "s/COMMIT_CYCLE = 9'd130;/COMMIT_CYCLE = 9'd350;/" $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/sched_faults/%/Vtb_map_scheduler_top: $(BUILD)/sched_faults/%.sv $(SCHED_RTL) tb_map_scheduler.cpp
