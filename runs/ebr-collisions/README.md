@@ -13,7 +13,7 @@ ports on one clock were checked the same way. The beamformer memories in
 
 ## 2. Result
 
-No collision read is used, so the RTL is unchanged apart from the checks.
+No collision read is used, so the RTL is unchanged.
 The reasons are given in the ACAM Design Specification, Sections 3.6, 4.4,
 8 and 16.3. They are summarized below.
 
@@ -32,8 +32,16 @@ geometry of map 0 is zero only because the bypass supplies the written word.
 
 ## 3. Checks
 
-The register file, the map scheduler and the video port now stop the
-simulation (`$fatal`, outside synthesis) when a collision read is taken.
+A checker module of the register file, the map scheduler and the video
+port stops the simulation (`$fatal`) when a collision read is taken. The
+checkers are in `tb/sim` (`reg_file_collisions.sv`,
+`map_scheduler_collisions.sv` and `video_port_collisions.sv`), outside
+`rtl/`, because the checks first sat in the RTL under `ifndef SYNTHESIS`,
+which shifted source lines that Yosys carries into cell names, so the
+netlist no longer matched the one that was placed and routed. Verilator
+builds bind the checkers to the modules. Icarus has no `bind`, so
+`tb_fourstate`, `tb_spi_regs` and `tb_video_port` instantiate them on the
+hierarchy. The gate-level build does not read `tb/sim`.
 The map scheduler check is on the window rather than the word, because its
 ports are on unrelated clocks: a copy write while a descriptor is
 outstanding fails. The register test also gained a load in the cycle of a
@@ -46,13 +54,13 @@ Each check was run on the design and on a planted copy, in `make unit`.
 | reg_file, geometry bypass removed            | tb_spi_regs       | pass     | stops, scheduler took geometry word 0 from the block      |
 | reg_file, copy_issue without the held write  | tb_spi_regs       | pass     | stops, weight word 0 read while written                   |
 | video_port, fill_free tied high              | tb_video_port     | pass     | stops, line word 286 read while written                   |
-| map_scheduler, COMMIT_CYCLE 300              | tb_map_scheduler  | pass     | stops, geometry word 83 written while a descriptor is outstanding |
+| map_scheduler, COMMIT_CYCLE 350              | tb_map_scheduler  | pass     | stops, geometry word 83 written while a descriptor is outstanding |
 
 ```
-FATAL: build/plant/reg_file_no_bypass.sv:471: reg_file: EBR collision, scheduler took geometry word 0 from the block
-FATAL: build/plant/reg_file_copy_through.sv:554: reg_file: EBR collision, weight word 0 read while written
-FATAL: build/plant/video_fill_free.sv:292: video_port: EBR collision, line word 286 read while written
-%Fatal: sched_late_commit.sv:381: Assertion failed in TOP.tb_map_scheduler_top.scheduler: map_scheduler: EBR collision, geometry word 83 written while a descriptor is outstanding
+FATAL: ../../../tb/sim/reg_file_collisions.sv:41: reg_file: EBR collision, scheduler took geometry word 0 from the block
+FATAL: ../../../tb/sim/reg_file_collisions.sv:53: reg_file: EBR collision, weight word 0 read while written
+FATAL: ../../../tb/sim/video_port_collisions.sv:18: video_port: EBR collision, line word 286 read while written
+%Fatal: map_scheduler_collisions.sv:18: Assertion failed in TOP.tb_map_scheduler_top.scheduler.collisions: map_scheduler: EBR collision, geometry word 33 written while a descriptor is outstanding
 ```
 
 ## 4. Probe
@@ -76,9 +84,9 @@ host write of word 0 while the idle scheduler port pointed at it.
 
 ## 5. Runs
 
-The top-level runs used the RTL of commit 87d6c3a, which adds the checks
-and which the later commits of this record leave unchanged. The planted
-copies were first run by hand, which gave the lines in Section 3.
+The runs in the table below used the RTL of commit 87d6c3a, which held the
+checks inline. The planted copies were first run by hand. The lines of
+Section 3 are from the bound checkers, after the move to `tb/sim`.
 
 | Target              | Result                                     |
 |---------------------|--------------------------------------------|
@@ -88,13 +96,27 @@ copies were first run by hand, which gave the lines in Section 3.
 | make fourstate      | pass                                       |
 | make model-test     | pass, 90 of 90                             |
 
+After the move every file under `rtl/` is byte-equal to commit f5be149,
+and `make synth` writes the netlist that was placed and routed. The planted
+scheduler copy had to move its commit to cycle 350, because the scheduler
+now commits at cycle 130 and the copy at cycle 300 no longer met a
+descriptor.
+
+| Target (bound checkers)                              | Result                                          |
+|------------------------------------------------------|-------------------------------------------------|
+| make lint                                            | pass                                            |
+| make fourstate                                       | pass                                            |
+| make unit-host                                       | pass, three planted copies stop                 |
+| make unit-fe                                         | pass, planted scheduler copy stops             |
+| make tb-short, tb_basic, tb_stall and tb_refused     | pass, 3 of 3                                    |
+| make synth, sha256 of acam_top.json                  | d807974f1ec7a007b9b90af9d349057b8b1afca2543d6896a01599e97dd30760 |
+
 ## 6. Not Run
 
 The gate-level test was not run again, so the DP16KD model still returns
 the old word there and the collision count it prints is unchanged. The
 simulation clocks of the top-level cases share edges only now and then, so
-the scheduler check guards the window and not each pair of edges. Synthesis
-was not run again; the checks are excluded by SYNTHESIS, which `make lint`
-parses with Yosys. The rings, map banks and carrier ROM of the beamformer
-were not traced here, and the unit tests of the beamformer and the
+the scheduler check guards the window and not each pair of edges. The full
+`make tb-short` was not run after the move, only three of its cases. The
+rings, map banks and carrier ROM of the beamformer were not traced here, and the unit tests of the beamformer and the
 gate-level record report no collision in them.
