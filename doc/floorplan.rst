@@ -17,9 +17,10 @@ the region that most of its cells ask for, so a chain never straddles two
 regions. The packer joins a LUT and the flip-flop on its F output into one
 logic cell, so where their names ask for regions that do not overlap, the
 LUT is left free (the flip-flop if the LUT is part of a carry chain), and
-the pair is placed by the flip-flop's region. Cells that match no name, among them the beamformer control and
-adder tree, the per-lane broadcast copies, the registers, the scheduler and
-the clock-crossing cells, are placed freely.
+the pair is placed by the flip-flop's region. Cells that match no name,
+among them the beamformer control and adder tree, the broadcast registers
+of each lane tier and the per-lane copies, the registers, the scheduler
+and the clock-crossing cells, are placed freely.
 
 The floorplan is what lets the image route. Without it, the netlist of
 commit 24f13e4 still had 11,774 overused wires after eleven router2

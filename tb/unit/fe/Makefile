@@ -5,6 +5,7 @@
 ROOT     := $(abspath ../../..)
 BUILD    := $(ROOT)/build/fe/tb
 RTL      := $(ROOT)/rtl
+SIM      := $(ROOT)/tb/sim
 VFLAGS   := -Wall -Wno-fatal --cc --exe --build -j 2 -I$(RTL)/generated -I$(RTL)/common
 CFLAGS   := -O2 -std=c++17 -I$(ROOT)/model/generated
 
@@ -13,22 +14,27 @@ FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
 CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/CCU2C.sv \
             $(RTL)/fe/calibration_unit.sv
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
-             tb_map_scheduler_top.sv
+             $(SIM)/map_scheduler_collisions.sv tb_map_scheduler_top.sv
 
 CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 
 TAKE_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/host/reg_file.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
+            $(SIM)/reg_file_collisions.sv $(SIM)/map_scheduler_collisions.sv
 TAKE_TB  := $(BUILD)/calibration_take/Vtb_calibration_take
 
 BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv $(SIM)/map_scheduler_collisions.sv \
             $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
             $(RTL)/bf/focus_setup.sv $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv \
             $(RTL)/bf/beamformer.sv \
             $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
 .PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer clean
+
+# A planted copy whose edit matched nothing must not be left behind as
+# up to date
+.DELETE_ON_ERROR:
 
 all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer
 
@@ -73,7 +79,7 @@ calibration_take: $(TAKE_TB) $(BUILD)/take_faults/short_delay/Vtb_calibration_ta
 	grep -q "commit in cycle 3 of PDM period 192 m + 11: .*, expected" $(BUILD)/take_faults/commit_moved.log
 	grep "^copy bus" $(BUILD)/calibration_take.log
 
-# A commit moved to 84 cycles before the map start lets the geometry copy
+# A commit moved from cycle 130 to cycle 350 lets the geometry copy
 # run into the next descriptor request, which the collision check must stop
 map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top $(BUILD)/sched_faults/late_commit/Vtb_map_scheduler_top
 	$<
@@ -143,7 +149,7 @@ $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 
 $(BUILD)/sched_faults/late_commit.sv: $(RTL)/fe/map_scheduler.sv
 	mkdir -p $(BUILD)/sched_faults
-	sed "s/COMMIT_CYCLE = 9'd130;/COMMIT_CYCLE = 9'd300;/" $< > $@
+	sed "s/COMMIT_CYCLE = 9'd130;/COMMIT_CYCLE = 9'd350;/" $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/sched_faults/%/Vtb_map_scheduler_top: $(BUILD)/sched_faults/%.sv $(SCHED_RTL) tb_map_scheduler.cpp

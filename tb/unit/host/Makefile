@@ -6,11 +6,12 @@ ROOT   := ../../..
 BUILD  ?= $(ROOT)/build/host/sim
 COMMON := $(ROOT)/rtl/common
 HOST   := $(ROOT)/rtl/host
+SIM    := $(ROOT)/tb/sim
 
 SPI_SOURCES   := $(COMMON)/acam_pkg.sv $(COMMON)/cdc_sync.sv $(HOST)/spi_slave.sv \
-                 $(HOST)/reg_file.sv tb_spi_regs.sv
+                 $(HOST)/reg_file.sv $(SIM)/reg_file_collisions.sv tb_spi_regs.sv
 VIDEO_SOURCES := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_bus.sv \
-                 $(HOST)/video_port.sv tb_video_port.sv
+                 $(HOST)/video_port.sv $(SIM)/video_port_collisions.sv tb_video_port.sv
 CDC_SOURCES   := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_pulse.sv \
                  $(COMMON)/cdc_bus.sv tb_cdc.sv
 
@@ -38,6 +39,10 @@ SPI_SHORT_IDLE   := +cs_idle=15
 PLANT := $(BUILD)/plant
 
 .PHONY: test negative collisions
+
+# A planted copy whose edit matched nothing must not be left behind as
+# up to date
+.DELETE_ON_ERROR:
 
 test: $(BUILD)/tb_spi_regs.vvp $(BUILD)/tb_video_port.vvp $(BUILD)/tb_cdc.vvp negative collisions
 	vvp -n $(BUILD)/tb_spi_regs.vvp                    | tee $(BUILD)/spi_nominal.log     | grep -q "^PASS tb_spi_regs"
