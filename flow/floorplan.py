@@ -183,6 +183,40 @@ for lut, flop in pairs:
 
 released = {flop if lut in parent else lut for lut, flop in split_pairs}
 
+
+# ============================================================================
+# Flip-flops alone in their control set
+# ============================================================================
+
+# A flip-flop whose clock and LSR no other flip-flop of its region shares
+# needs a logic tile to itself, and the static legaliser churns on such
+# cells once the region's tiles near them hold other sets (a pass of
+# commit 0164a44 never left legalisation for five ring read enables of
+# lane 10), so they are left free.
+def tile_key_of(cell):
+    net_names = {}
+    for port in cell.ports:
+        net = port.second.net
+        net_names[port.first] = net.name if net is not None else ""
+    params = {key: (cell.params[key] if key in cell.params else "") for key in
+              ("CLKMUX", "LSRMUX", "SRMODE", "CEMUX", "GSR")}
+    tile_key = (net_names.get("CLK", ""), net_names.get("LSR", ""), params["CLKMUX"], params["LSRMUX"],
+                params["SRMODE"])
+    slice_key = (net_names.get("CE", ""), params["CEMUX"], params["GSR"])
+    return tile_key, slice_key
+
+
+members = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell.bel is not None or name in released:
+        continue
+    region = requested_region(name)
+    if region is not None:
+        members.setdefault((region, tile_key_of(cell)[0]), []).append(name)
+
+lonely = {names[0] for names in members.values() if len(names) == 1}
+released |= lonely
+
 # ============================================================================
 # Regions and constraints
 # ============================================================================
@@ -244,15 +278,7 @@ for name, cell in ctx.cells:
     region = constrained.get(name)
     if region is None or cell.type != "TRELLIS_FF":
         continue
-    net_names = {}
-    for port in cell.ports:
-        net = port.second.net
-        net_names[port.first] = net.name if net is not None else ""
-    params = {key: (cell.params[key] if key in cell.params else "") for key in
-              ("CLKMUX", "LSRMUX", "SRMODE", "CEMUX", "GSR")}
-    tile_key = (net_names.get("CLK", ""), net_names.get("LSR", ""), params["CLKMUX"], params["LSRMUX"],
-                params["SRMODE"])
-    slice_key = (net_names.get("CE", ""), params["CEMUX"], params["GSR"])
+    tile_key, slice_key = tile_key_of(cell)
     slices = control_sets[region].setdefault(tile_key, {})
     slices[slice_key] = slices.get(slice_key, 0) + 1
 
@@ -278,7 +304,8 @@ for region in REGIONS:
     print(f"{region:8s} {luts:6d} {flops:6d} {count.get('TRELLIS_RAMW', 0):5d} "
           f"{count.get('DP16KD', 0):4d} {count.get('MULT18X18D', 0):5d} {use:5.0%} "
           f"{len(control_sets[region]):4d} {needed:4d}/{tiles:<4d} {needed / tiles:5.0%}")
-print(f"LUT and flip-flop pairs in regions apart: {len(split_pairs)}, LUTs or flip-flops left free: {len(released)}")
+print(f"LUT and flip-flop pairs in regions apart: {len(split_pairs)}, flip-flops alone in their control set: "
+      f"{len(lonely)}, cells left free: {len(released)}")
 
 # ============================================================================
 # Checks

@@ -570,13 +570,13 @@ module beamformer
   logic [2:0]         geo_slot_q;
   logic               geo_is_y_q;
   logic signed [17:0] geo_data_q;
-  logic               geo_valid_f;
-  logic [3:0]         geo_lane_f;
-  logic [2:0]         geo_slot_f;
-  logic               geo_is_y_f;
-  logic signed [17:0] geo_data_f;
-  logic signed [22:0] geo_base_f;
-  logic [11:0]        geo_offset_f;
+  logic [NUM_LANES/4-1:0]        geo_valid_f;
+  logic [NUM_LANES/4-1:0][3:0]   geo_lane_f;
+  logic [NUM_LANES/4-1:0][2:0]   geo_slot_f;
+  logic [NUM_LANES/4-1:0]        geo_is_y_f;
+  logic [NUM_LANES/4-1:0][17:0]  geo_data_f;
+  logic [NUM_LANES/4-1:0][22:0]  geo_base_f;
+  logic [NUM_LANES/4-1:0][11:0]  geo_offset_f;
 
   always_ff @(posedge clk_bf) begin
     geo_read_d  <= setup_state == SETUP_READ;
@@ -638,7 +638,7 @@ module beamformer
   // Focus setup
   // ==========================================================================
 
-  focus_setup focus (
+  focus_setup #(.COPIES(NUM_LANES / 4)) focus (
     .clk             (clk_bf),
     .geo_valid       (geo_valid_q),
     .geo_lane        (geo_lane_q),
@@ -689,13 +689,13 @@ module beamformer
 
     (* keep *)
     always_ff @(posedge clk_bf) begin
-      geo_valid_k      <= geo_valid_f;
-      geo_lane_k       <= geo_lane_f;
-      geo_slot_k       <= geo_slot_f;
-      geo_is_y_k       <= geo_is_y_f;
-      geo_data_k       <= geo_data_f;
-      geo_base_k       <= geo_base_f;
-      geo_offset_k     <= geo_offset_f;
+      geo_valid_k      <= geo_valid_f[k / 4];
+      geo_lane_k       <= geo_lane_f[k / 4];
+      geo_slot_k       <= geo_slot_f[k / 4];
+      geo_is_y_k       <= geo_is_y_f[k / 4];
+      geo_data_k       <= geo_data_f[k / 4];
+      geo_base_k       <= geo_base_f[k / 4];
+      geo_offset_k     <= geo_offset_f[k / 4];
       setup_bank_k     <= g_tier[k / 4].setup_bank_t;
       grid_u0_k        <= g_tier[k / 4].grid_u0_t;
       grid_du_k        <= g_tier[k / 4].grid_du_t;

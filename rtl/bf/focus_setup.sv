@@ -2,7 +2,9 @@
 // focus_setup.sv   Focus constant and offset per microphone
 // ============================================================================
 
-module focus_setup (
+module focus_setup #(
+  parameter int COPIES = 1
+) (
   input  logic               clk,
 
   // geometry read and settings of the map being set up
@@ -14,14 +16,15 @@ module focus_setup (
   input  logic [6:0]         delay_base,
   input  logic [14:0]        focus_curvature,
 
-  // geometry to the lanes, eight cycles later, base and offset with gy
-  output logic               out_valid,
-  output logic [3:0]         out_lane,
-  output logic [2:0]         out_slot,
-  output logic               out_is_y,
-  output logic signed [17:0] out_data,
-  output logic signed [22:0] out_base,
-  output logic [11:0]        out_offset
+  // geometry to the lanes, eight cycles later, base and offset with gy,
+  // in one copy per group of lanes
+  output logic [COPIES-1:0]        out_valid,
+  output logic [COPIES-1:0][3:0]   out_lane,
+  output logic [COPIES-1:0][2:0]   out_slot,
+  output logic [COPIES-1:0]        out_is_y,
+  output logic [COPIES-1:0][17:0]  out_data,
+  output logic [COPIES-1:0][22:0]  out_base,
+  output logic [COPIES-1:0][11:0]  out_offset
 );
 
   localparam int LATENCY = 8;
@@ -30,11 +33,11 @@ module focus_setup (
   // Geometry delay line
   // ==========================================================================
 
-  logic               line_valid [1:LATENCY];
-  logic [3:0]         line_lane  [1:LATENCY];
-  logic [2:0]         line_slot  [1:LATENCY];
-  logic               line_is_y  [1:LATENCY];
-  logic signed [17:0] line_data  [1:LATENCY];
+  logic               line_valid [1:LATENCY-1];
+  logic [3:0]         line_lane  [1:LATENCY-1];
+  logic [2:0]         line_slot  [1:LATENCY-1];
+  logic               line_is_y  [1:LATENCY-1];
+  logic signed [17:0] line_data  [1:LATENCY-1];
 
   always_ff @(posedge clk) begin
     line_valid[1] <= geo_valid;
@@ -42,7 +45,7 @@ module focus_setup (
     line_slot[1]  <= geo_slot;
     line_is_y[1]  <= geo_is_y;
     line_data[1]  <= geo_data;
-    for (int k = 2; k <= LATENCY; k++) begin
+    for (int k = 2; k <= LATENCY - 1; k++) begin
       line_valid[k] <= line_valid[k-1];
       line_lane[k]  <= line_lane[k-1];
       line_slot[k]  <= line_slot[k-1];
@@ -50,12 +53,6 @@ module focus_setup (
       line_data[k]  <= line_data[k-1];
     end
   end
-
-  assign out_valid = line_valid[LATENCY];
-  assign out_lane  = line_lane[LATENCY];
-  assign out_slot  = line_slot[LATENCY];
-  assign out_is_y  = line_is_y[LATENCY];
-  assign out_data  = line_data[LATENCY];
 
   // ==========================================================================
   // Squared distance
@@ -67,7 +64,6 @@ module focus_setup (
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] square_product;
   logic signed [35:0] constant_product;
-  logic signed [22:0] rounded_base;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0]        square_x;
   logic [15:0]        radius_square;
@@ -104,11 +100,30 @@ module focus_setup (
     base_rounding = base_fixed + 23'sd8;
   end
 
-  always_ff @(posedge clk) begin
-    out_base     <= base_fixed - 23'(focus_constant);
-    rounded_base <= base_rounding - 23'(focus_constant);
-  end
+  // ==========================================================================
+  // Output copies
+  // ==========================================================================
 
-  assign out_offset = rounded_base[15:4];
+  // The last stage is repeated once per group of lanes, so that no register
+  // drives all twelve lanes across the die. The copies are kept because
+  // Yosys merges identical registers.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [22:0] rounded_base;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      out_valid[copy]  <= line_valid[LATENCY-1];
+      out_lane[copy]   <= line_lane[LATENCY-1];
+      out_slot[copy]   <= line_slot[LATENCY-1];
+      out_is_y[copy]   <= line_is_y[LATENCY-1];
+      out_data[copy]   <= line_data[LATENCY-1];
+      out_base[copy]   <= base_fixed - 23'(focus_constant);
+      rounded_base     <= base_rounding - 23'(focus_constant);
+    end
+
+    assign out_offset[copy] = rounded_base[15:4];
+  end
 
 endmodule

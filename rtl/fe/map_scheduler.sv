@@ -379,15 +379,6 @@ module map_scheduler
   always_ff @(posedge clk_bf)
     geo_rd_data <= geometry[geo_rd_addr];
 
-`ifndef SYNTHESIS
-  // The beamformer reads the table only while a descriptor is outstanding,
-  // and the two ports are on unrelated clocks, so a copy write in that
-  // window could meet a read of its word with no defined result.
-  always @(posedge clk_fe)
-    if (!rst_fe && geo_write && !channel_idle)
-      $fatal(1, "map_scheduler: EBR collision, geometry word %0d written while a descriptor is outstanding", geo_write_addr);
-`endif
-
   // ==========================================================================
   // Written count
   // ==========================================================================

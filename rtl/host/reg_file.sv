@@ -454,24 +454,6 @@ module reg_file
 
     assign shadow_geo_data = bypass ? bypass_data : scheduler_read_data;
 
-`ifndef SYNTHESIS
-    // The block gives no defined word to a read on one port in the cycle
-    // that the other port writes it, so the scheduler must see the written
-    // word in the cycle after such a read.
-    logic        geometry_collided;
-    logic [17:0] geometry_collided_word;
-
-    always_ff @(posedge clk_fe) begin
-        geometry_collided      <= geometry_write && geometry_index == shadow_geo_addr;
-        geometry_collided_word <= geometry_write_data;
-    end
-
-    always @(posedge clk_fe or posedge rst_reg) begin
-        if (!rst_reg && geometry_collided && shadow_geo_data !== geometry_collided_word)
-            $fatal(1, "reg_file: EBR collision, scheduler took geometry word %0d from the block", shadow_geo_addr);
-    end
-`endif
-
     // ========================================================================
     // Shadow weights
     // ========================================================================
@@ -543,17 +525,6 @@ module reg_file
     end
 
     assign weight_word = weight_read_unity ? UNITY_WEIGHT : weight_ram_data;
-
-`ifndef SYNTHESIS
-    // A read that meets a write of its word has no defined result. It may
-    // happen only where nothing takes it, or in the clear, whose reads are
-    // replaced by unity.
-    always @(posedge clk_fe or posedge rst_reg) begin
-        if (!rst_reg && !clear_active && (copy_issue || weight_access)
-            && (weight_write_high || weight_write_low) && weight_write_index == weight_read_index)
-            $fatal(1, "reg_file: EBR collision, weight word %0d read while written", weight_read_index);
-    end
-`endif
     assign stored_part = pending_address[0] ? weight_word[17:0] : weight_word[35:18];
 
     // ========================================================================

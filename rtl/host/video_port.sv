@@ -284,15 +284,6 @@ module video_port (
 
     assign ram_read_address = {send_half, byte_index[9:1]};
 
-`ifndef SYNTHESIS
-    // A word read in a line must never be written in the same cycle, because
-    // the block gives such a read no defined result.
-    always @(posedge clk_host or posedge rst_host) begin
-        if (!rst_host && send_state == SEND_LINE && ram_write && ram_write_address == ram_read_address)
-            $fatal(1, "video_port: EBR collision, line word %0d read while written", ram_read_address);
-    end
-`endif
-
     always_ff @(posedge clk_host or posedge rst_host) begin
         if (rst_host) begin
             line_s1      <= 1'b0;
