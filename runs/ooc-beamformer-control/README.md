@@ -128,11 +128,37 @@ routes more easily around the shorter control and broadcast nets. The map
 store and the lane's delay table remain the next limits, with 0.4% to 1.5%
 of margin.
 
+## Whole Device, First Pass
+
+The netlist of commit b45675e (make synth) was placed and routed once with
+the first-pass command of flow/pnr.sh on seeds 1 and 2, outside make pnr,
+with no spares, no change passes and no hold check. Seed 2 met clk_bf at
+129.08 MHz, limited by a header copy strobe of the map store into the
+enable of a header queue word (0.57 ns logic, 7.17 ns routing). Seed 1
+missed clk_bf at 122.55 MHz against 125 MHz, on a path from the setup
+state through the geometry address logic into the enable of the geometry
+slot count, placed 50 columns away beside the front end:
+
+```
+clk-to-q  0.40  0.40 Source beam.setup_state_next_TRELLIS_FF_DI.Q
+routing   0.71  1.11 Net beam.next_capture_TRELLIS_FF_Q_DI[0] (86,72) -> (86,71)
+routing   3.77  5.05 Net beam.geo_addr_TRELLIS_FF_Q_3_DI_LUT4_D_Z[0] (86,71) -> (36,49)
+routing   1.92  7.50 Net beam.geo_addr_TRELLIS_FF_Q_3_DI_LUT4_D_Z[2] (36,49) -> (24,49)
+setup     0.00  8.16 Sink beam.geo_slot_count_TRELLIS_FF_Q_2.CE
+1.12 ns logic, 7.05 ns routing
+```
+
+The geometry counters are drawn towards the map scheduler's geometry port
+in the front end, and their enables are decoded from the setup state in
+the beamformer control. Neither broadcast nor start decision is the limit
+of either seed. The later passes were not run, so these figures are not
+comparable with the final passes of release 2.0.
+
 ## Not Covered
 
-The whole device was not placed and routed with this RTL, so the clk_bf
-margin of seeds 4, 1, 2 and 3 and the whole-device delay of the broadcast
-nets are not measured. nextpnr reports only the worst path of each clock,
+The whole device was placed and routed with this RTL only in a first
+pass on seeds 1 and 2, so the clk_bf margin of the four seeds after the
+change passes is not measured. nextpnr reports only the worst path of each clock,
 so the slack of the start decisions themselves is not known, only that it
 exceeds that of the reported paths. Hold is not checked out of context.
 The geometry broadcast from focus_setup keeps its single register.
