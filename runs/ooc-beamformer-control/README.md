@@ -137,7 +137,7 @@ with no spares, no change passes and no hold check. Seed 2 met clk_bf at
 enable of a header queue word (0.57 ns logic, 7.17 ns routing). Seed 1
 missed clk_bf at 122.55 MHz against 125 MHz, on a path from the setup
 state through the geometry address logic into the enable of the geometry
-slot count, placed 62 columns away in the front end's rows:
+slot count, placed 62 columns away in the front end's region:
 
 ```
 clk-to-q  0.40  0.40 Source beam.setup_state_next_TRELLIS_FF_DI.Q
