@@ -17,9 +17,14 @@ the region that most of its cells ask for, so a chain never straddles two
 regions. The packer joins a LUT and the flip-flop on its F output into one
 logic cell, so where their names ask for regions that do not overlap, the
 LUT is left free (the flip-flop if the LUT is part of a carry chain), and
-the pair is placed by the flip-flop's region. Cells that match no name,
-among them the beamformer control and adder tree, the broadcast registers
-of each lane tier and the per-lane copies, the registers, the scheduler
+the pair is placed by the flip-flop's region. A flip-flop that no other
+flip-flop of its region shares a clock and LSR net with needs a logic tile
+of its own, and is left free as well (71 flip-flops in the netlist of
+commit 2266b08). The write side of the capture FIFO runs on clk_fe and is
+left free, because the capture source's index compare carries the FIFO's
+name. Cells that match no name, among them the beamformer control and
+adder tree, the broadcast registers of each lane tier, the geometry copies
+of the focus setup and the per-lane copies, the registers, the scheduler
 and the clock-crossing cells, are placed freely.
 
 The floorplan is what lets the image route. Without it, the netlist of
@@ -222,5 +227,6 @@ has another cause. Its pass 2 netlist has no split pair, and lane 10 needs
 lane's flip-flops for its five ring read enables, each the only flip-flop
 of its control set, so the floorplan check passes it and only the pass
 time limit stops it. Leaving such single flip-flops free legalised that
-pass within seconds, but it changes the constraints of the released
-netlist and is not part of the floorplan (runs/legaliser).
+pass within seconds (runs/legaliser). It changes the constraints of the
+released netlist, so it became part of the floorplan with the RTL of
+commit 2266b08, whose four seeds all legalised (runs/pnr-geometry-tier).
