@@ -21,7 +21,7 @@ Test command: `make -j8 ci JOBS=4`
 
 | Document              | Content                                                                    |
 |-----------------------|----------------------------------------------------------------------------|
-| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold, upgrade  |
+| doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold, upgrade, health and self-test plan |
 | doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering, calibration     |
 | doc/design_review.rst | review findings R1 to R20 and S1 to S7 with their tests                    |
 | doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget                   |
@@ -77,6 +77,38 @@ Build outputs go to build/, which may be a link to a cache folder.
 
 The figures below come from the commit named in each row; the records
 under runs/ give the commands and report lines.
+
+### This tree, after release 2.0
+
+The tree adds a crossing check of the synthesized netlist and a routed
+bound for every classified crossing, a second reading of CCU2C and DP16KD,
+checks that no block RAM read in a port collision is used, the apply
+taken by the PDM period in which it lands, committed checks of review
+findings R15 and R16, the cause of the legaliser stall with a floorplan
+check and a time limit on every pass, and three changes for clk_bf: a
+broadcast register per tier of four lanes, the snapshot and setup
+decisions from registered next-state terms, and a copy of the geometry
+stream per tier. Its RTL differs from release 2.0. Seeds 4, 2 and 3 of
+it meet every clock and hold, seed 1 misses clk_bf by 0.3%, and its seed 4
+bitstream has not yet been put into a flash image (known issues 2 and 3). Release 2.1
+(microphone health and board self-test) is specified in the Design
+Specification, Section 17, and the Interface Specification, and reviewed
+(findings R17 to R20), and none of it is built.
+
+| Item                                           | State     | Figure                                                                                                  | Commit  |
+|------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
+| Clock crossings of the netlist classified      | met       | 765 of 765 inputs and 68 of 68 dual-clock EBRs, none unsafe; five planted crossings each fail by name (runs/crossings) | aa675c8 |
+| Routed bound of every classified crossing      | met       | 717 of 717 listed inputs found on seeds 1 to 4 of release 2.0, worst handshake path 3.39 ns against 16 ns (runs/crossings) | b3911b7 |
+| Primitive models read twice                    | partly    | CCU2C equal to the Yosys model on 294,912 samples; DP16KD equal under the Yosys mapping of five memories; DP16KD output registers, MULT18X18D and ODDRX1F not read twice (known issue 13) | 7fb2f6f |
+| Block RAM port collisions                      | met       | no collision read used in the geometry, weight, scheduler and line RAMs; four planted copies stop their checks (runs/ebr-collisions) | 2e2160d |
+| R15 and R16 committed checks                   | met       | weight i on the copy bus in cycle L + 3 + i and the commit cycle pinned, each failing on its planted copy (runs/apply-timing) | e179081 |
+| Apply at every clk_fe cycle of its PDM period  | met       | tb_apply_sweep and tb_apply_sweep_late, 38 maps equal to the model; 9 and 8 mismatches on the earlier scheduler (runs/apply-timing) | 1b60e31 |
+| Legaliser stall                                | met       | cause found (a LUT and its flip-flop constrained to regions apart), floorplan check and pass limits seen to fail on planted cases (runs/legaliser) | 9cc3686 |
+| Beamformer out of context, a third above       | missed    | control change alone 167.4, 168.0 and 169.2 MHz on seeds 1 to 3 (runs/ooc-beamformer-control); with the geometry tier 166.3 on seed 2 and 165.1 on seed 3 against 166.7 (runs/pnr-geometry-tier) | 0d5e4ca, 2266b08 |
+| Whole device, every clock and hold, four seeds | missed    | seeds 4, 2 and 3 meet every clock, hold, crossing, I/O and buffer check; seed 1 meets hold and misses clk_bf at 124.67 MHz (runs/pnr-geometry-tier) | 2266b08 |
+| Whole device, clk_bf at 131.3 MHz on two seeds | met       | seed 4 137.23 MHz (9.8%), seed 2 143.62 MHz (14.9%), seed 3 127.06 MHz (1.6%) (runs/pnr-geometry-tier) | 2266b08 |
+| Planted faults caught                          | met       | 9 of 9 in the CI run, fault 9 the setup start term taken from the present state, caught by unit-bf      | 0112b8a |
+| CI from a clean checkout, empty HOME           | met       | passed in 18 min 6 s beside four place-and-route seeds (load 10 to 13), 21 short cases and 4 drift seeds | 0112b8a |
 
 ### Release 2.0, the upgrade image
 
@@ -161,29 +193,35 @@ after pass 7 (runs/pnr-determinism).
    runs/release-2.0).
 2. clk_bf keeps 1.0% of margin on seed 4 of release 1.0.1 (126.20 MHz)
    and 1.7% to 3.5% on the four seeds of release 2.0 (129.12 MHz on seed
-   4). The pass that adds the spares places the whole netlist again, so
-   the clocks move by several percent from pass to pass (release 2.0 seed
-   4: clk_bf 135.24, 128.75 and 129.12 MHz in passes 1 to 3), and the
-   margin is within that spread. The seed 4 limit of release 2.0 runs from
-   a map store drain register through the map FIFO's full flag into a
-   header queue word, with 6.99 ns of routing, and those of seeds 1 and 2
-   are the grid broadcast register into a lane's own copy, one net of
-   7.3 to 7.5 ns across the die.
+   4), within the several percent by which it moves from pass to pass,
+   because the pass that adds the spares places the whole netlist again.
+   Of three attempts to reach 131.3 MHz (5%) on two seeds, the third met
+   it and left seed 1 short of the clock. The registered map store of
+   commit 0164a44 met on seeds 2 and 3 at 130.75 and 125.02 MHz
+   (runs/pnr-store-0164a44). Commit f5be149 registered both
+   outcomes of the map FIFO's ready and added the tier broadcast, and met
+   every check on seed 2 only, at 125.75 MHz, with the new store logic and
+   the FIFO's ready as its limits (runs/pnr-store-tier-f5be149). Commit
+   2266b08, the RTL of this tree, returned the store to release 2.0 and
+   added a geometry copy per tier, and met 131.3 MHz on seeds 4 and 2
+   (137.23 and 143.62 MHz) and every check on seed 3 (127.06 MHz), while
+   seed 1 met hold and missed clk_bf at 124.67 MHz, limited by a map store
+   header strobe with 7.45 ns of routing (runs/pnr-geometry-tier). The
+   change pass routes the whole design again, and clk_bf moved by up to
+   14 MHz between passes 2 and 3. In pass 1 the limits were the
+   beamformer's control (the snapshot and setup decision, the geometry
+   setup counters and the descriptor capture strobe), which the floorplan
+   places freely.
 3. Out of context the whole beamformer misses its clk_bf target of
-   166.7 MHz at 165.3 MHz (commit 800b30d, seed 2), and at 162.5 to
-   165.8 MHz on seeds 1 to 3 of commit 0e161af. Every miss lies in the map
-   store's drain, on a different path per seed, with about 1.3 ns of logic
-   and 4.7 to 5.5 ns of routing across the store (runs/ooc). Three
-   floorplans of the beamformer alone were tried. A fourth attempt,
-   commit 0164a44, registered the store's bank requests, drain fetch,
-   header strobes and last-pixel flags from next-state values, cycle for
-   cycle as before: out of context its seed 3 reached 166.4 MHz, limited
-   by the beamformer's snapshot and setup decision, and seeds 1 and 2 did
-   not end within the unit's 1,800 s. In the whole device the registered
-   fetch put the map FIFO's ready in front of five LUTs, seed 4 missed
-   clk_bf at 124.08 MHz in pass 2 and did not route in pass 3, and seed 1
-   stalled in legalisation (runs/pnr-store-0164a44), so the store went
-   back to the RTL of 800b30d. Every other unit meets its target.
+   166.7 MHz on the RTL of this tree, at 166.3 MHz on seed 2 and
+   165.1 MHz on seed 3, limited inside a lane's delay generator (step
+   table to base register, rounded delay to its limit). The broadcast and
+   decision change of commit 0d5e4ca alone met on seeds 1 to 3 (167.4,
+   168.0 and 169.2 MHz, runs/ooc-beamformer-control); with the registered
+   map store outcomes the unit did not route within 1,800 s on any seed
+   (runs/pnr-store-tier-f5be149). Release 2.0 reached 165.3 MHz on seed 2,
+   and the fourth attempt of the store, commit 0164a44, 166.4 MHz on seed
+   3 (runs/ooc). Every other unit meets its target.
 4. make full of commit 4afe9ff on a second machine of the same kind gave a
    different first pass of seed 4, and make pnr failed with hold missed
    after pass 7. On this machine the first pass and the whole flow are
