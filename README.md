@@ -90,7 +90,9 @@ broadcast register per tier of four lanes, the snapshot and setup
 decisions from registered next-state terms, and a copy of the geometry
 stream per tier. Its RTL differs from release 2.0. Seeds 4, 2 and 3 of
 it meet every clock and hold, seed 1 misses clk_bf by 0.3%, and its seed 4
-bitstream has not yet been put into a flash image (known issues 2 and 3). Release 2.1
+bitstream has not yet been put into a flash image. make full, the
+acceptance runs, tb-full and tb-capture-full were not run on this RTL
+(known issues 2 and 3). Release 2.1
 (microphone health and board self-test) is specified in the Design
 Specification, Section 17, and the Interface Specification, and reviewed
 (findings R17 to R20), and none of it is built.
@@ -351,3 +353,10 @@ after pass 7 (runs/pnr-determinism).
     A Gray code is recognised by the name of its source register, and the
     flag and request searches of the netlist check stop three registers
     back, so a deeper handshake fails the check (runs/crossings).
+23. Release 2.1 (microphone health and board self-test) is specified in
+    the Design Specification, Section 17, and the Interface Specification,
+    and review findings R17 to R20 are fixed in that plan, but no RTL,
+    model or test of it exists, so every figure of the plan (level floors,
+    thresholds, whole-array test time, resources) is derived and not
+    measured. Microphones may need a start-up time after the PDM clocks
+    restart at a front-end reset, which the plan does not cover.
