@@ -110,7 +110,7 @@ Specification, Section 17, and the Interface Specification, and reviewed
 | Whole device, every clock and hold, four seeds | missed    | seeds 4, 2 and 3 meet every clock, hold, crossing, I/O and buffer check; seed 1 meets hold and misses clk_bf at 124.67 MHz (runs/pnr-geometry-tier) | 2266b08 |
 | Whole device, clk_bf at 131.3 MHz on two seeds | met       | seed 4 137.23 MHz (9.8%), seed 2 143.62 MHz (14.9%), seed 3 127.06 MHz (1.6%) (runs/pnr-geometry-tier) | 2266b08 |
 | Planted faults caught                          | met       | 9 of 9 in the CI run, fault 9 the setup start term taken from the present state, caught by unit-bf      | 0112b8a |
-| CI from a clean checkout, empty HOME           | met       | passed in 18 min 6 s beside four place-and-route seeds (load 10 to 13), 21 short cases and 4 drift seeds | 0112b8a |
+| CI from a clean checkout, empty HOME           | met       | passed in 12 min 43 s with no other run on the machine; 18 min 6 s at 0112b8a beside four place-and-route seeds | 0e9389d |
 
 ### Release 2.0, the upgrade image
 
