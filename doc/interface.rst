@@ -1131,8 +1131,9 @@ The outcome where health requests meet is given below.
      - The period in progress keeps the limits taken at its start, and the
        next period takes the new ones.
    * - Monitor enabled during a period
-     - Counting starts at the next map start. Disabling abandons the period
-       in progress, and the read set stays.
+     - Counting starts at the next map start. The bit is taken only at map
+       starts, so disabling abandons the period in progress unless the bit
+       is 1 again at the map start that ends it. The read set stays.
    * - Front-end reset during a read
      - Words fetched after the reset read 0 until the next publication.
    * - CAL_WEIGHT write of a failed microphone
