@@ -10,6 +10,7 @@
 #include <fstream>
 #include <sstream>
 #include <stdexcept>
+#include <utility>
 
 namespace acam {
 
@@ -137,6 +138,72 @@ Geometry load_geometry(const std::string& path)
 }
 
 // ============================================================================
+// Board faults
+// ============================================================================
+
+namespace {
+
+const std::pair<const char*, FaultKind> kFaultNames[] = {
+    {"stuck0", FaultKind::stuck0},
+    {"stuck1", FaultKind::stuck1},
+    {"missing_hold", FaultKind::missing_hold},
+    {"missing_float", FaultKind::missing_float},
+    {"missing_partial", FaultKind::missing_partial},
+    {"same_edge", FaultKind::same_edge},
+    {"low6db", FaultKind::low6db},
+    {"silent", FaultKind::silent},
+};
+
+}  // namespace
+
+const char* fault_name(FaultKind kind)
+{
+    for (const auto& [name, value] : kFaultNames)
+        if (value == kind)
+            return name;
+    return "unknown";
+}
+
+bool line_fault(FaultKind kind)
+{
+    return kind != FaultKind::low6db && kind != FaultKind::silent;
+}
+
+std::vector<BoardFault> parse_board_faults(const std::string& text)
+{
+    std::vector<BoardFault> faults;
+    std::istringstream list(text + ",");
+    std::string item;
+    while (std::getline(list, item, ',')) {
+        item = trim(item);
+        const auto colon = item.find(':');
+        if (colon == std::string::npos)
+            throw std::runtime_error("board_fault: expected kind:mic, got '" + item + "'");
+
+        const std::string kind = trim(item.substr(0, colon));
+        const std::string mic = trim(item.substr(colon + 1));
+        BoardFault fault;
+        bool known = false;
+        for (const auto& [name, value] : kFaultNames)
+            if (kind == name) {
+                fault.kind = value;
+                known = true;
+            }
+        if (!known)
+            throw std::runtime_error("board_fault: unknown kind '" + kind +
+                                     "' (stuck0, stuck1, missing_hold, missing_float, "
+                                     "missing_partial, same_edge, low6db or silent)");
+        if (mic.empty() || mic.find_first_not_of("0123456789") != std::string::npos ||
+            mic.size() > 3 || std::stoi(mic) >= kMics)
+            throw std::runtime_error("board_fault: microphone '" + mic + "' of " + kind +
+                                     " is not 0 to 63");
+        fault.mic = std::stoi(mic);
+        faults.push_back(fault);
+    }
+    return faults;
+}
+
+// ============================================================================
 // Case settings
 // ============================================================================
 
@@ -147,7 +214,7 @@ StimulusSettings load_stimulus(const std::string& path)
         throw std::runtime_error("cannot open " + path);
 
     StimulusSettings settings;
-    bool have_periods = false;
+    bool have_periods = false, have_faults = false;
     uint64_t maps = 1, map_period = 651, snapshots = 64, spacing = 10;
     std::string line;
     while (std::getline(file, line)) {
@@ -207,6 +274,17 @@ StimulusSettings load_stimulus(const std::string& path)
             have_periods = true;
         } else if (key == "stim_components") {
             settings.components = static_cast<int>(parse_count(key, value));
+        } else if (key == "board_fault") {
+            if (have_faults)
+                throw std::runtime_error(path + ": board_fault set twice");
+            try {
+                settings.faults = parse_board_faults(value);
+            } catch (const std::exception& error) {
+                throw std::runtime_error(path + ": " + error.what());
+            }
+            have_faults = true;
+        } else if (key == "fault_seed") {
+            settings.fault_seed = parse_count(key, value);
         } else if (key.rfind("stim_", 0) == 0) {
             throw std::runtime_error(path + ": unknown stimulus key " + key);
         } else if (key == "maps") {
@@ -254,6 +332,19 @@ void check_stimulus(const StimulusSettings& settings)
         fail("stim_components must be 1 to 4096");
     if (!(settings.range >= 0.0) || std::isinf(settings.range))
         fail("stim_range must be 0 (far field) or a distance in metres");
+
+    // At most one line fault per line and one acoustic fault per microphone
+    std::array<int, kMics> line_faults{}, acoustic_faults{};
+    for (const auto& fault : settings.faults) {
+        const std::string name = std::string(fault_name(fault.kind)) + ":" + std::to_string(fault.mic);
+        if (fault.mic < 0 || fault.mic >= kMics)
+            fail("board fault " + name + " names no microphone");
+        if (fault.hold > 1.0)
+            fail("board fault " + name + " holds more than every sample");
+        if (line_fault(fault.kind) ? line_faults[fault.mic >> 1]++ : acoustic_faults[fault.mic]++)
+            fail("board fault " + name + " meets another fault of its " +
+                 (line_fault(fault.kind) ? "line" : "microphone"));
+    }
 }
 
 // ============================================================================
@@ -401,6 +492,29 @@ Stimulus::Stimulus(const StimulusSettings& settings, const Geometry& geometry)
                    std::sqrt(kNoiseScale);
     for (int mic = 0; mic < kMics; ++mic)
         noise_state_[mic] = stream_seed(settings_.seed, mic);
+
+    // Board faults, each with its own random stream
+    acoustic_gain_.fill(1.0);
+    for (const auto& fault : settings_.faults) {
+        BoardFault applied = fault;
+        uint64_t state = stream_seed(settings_.fault_seed, 5000 + static_cast<uint64_t>(fault.mic) * 16 +
+                                                               static_cast<uint64_t>(fault.kind));
+        const double drawn = kHoldLow + (kHoldHigh - kHoldLow) * uniform(state);
+        if (fault.kind == FaultKind::missing_partial || fault.kind == FaultKind::same_edge)
+            applied.hold = fault.hold < 0.0 ? drawn : fault.hold;
+        else if (fault.kind == FaultKind::missing_hold)
+            applied.hold = 1.0;
+        else
+            applied.hold = 0.0;
+        faults_.push_back(applied);
+
+        if (fault.kind == FaultKind::low6db)
+            acoustic_gain_[fault.mic] = 0.5;
+        else if (fault.kind == FaultKind::silent)
+            acoustic_gain_[fault.mic] = 0.0;
+        else
+            line_faults_.push_back({fault.kind, fault.mic, applied.hold, state});
+    }
 }
 
 double Stimulus::sample_time(int mic, uint64_t period)
@@ -419,7 +533,7 @@ double Stimulus::source_sample(int mic, uint64_t period) const
         const size_t at = index * kMics + mic;
         sum += c * component_cos_[at] - s * component_sin_[at];
     }
-    return amplitude_ * sum;
+    return acoustic_gain_[mic] * (amplitude_ * sum);
 }
 
 void Stimulus::fill_block()
@@ -466,13 +580,70 @@ void Stimulus::fill_block()
                 noise_spare_[mic] = radius * std::sin(angle);
                 noise_has_spare_[mic] = true;
             }
-            const double input = amplitude_ * signal[mic] + noise_sigma_ * noise;
+            const double input = acoustic_gain_[mic] * (amplitude_ * signal[mic]) + noise_sigma_ * noise;
             if (modulators_[mic].step(input))
                 word |= uint64_t{1} << mic;
         }
-        block_[slot] = word;
+        block_[slot] = line_faults_.empty() ? word : apply_faults(word);
     }
     block_next_ = 0;
+}
+
+// The edge of channel 2j comes first in a PDM period, so the partner bit
+// q of an even channel is the odd bit of the period before (last_word_) and
+// that of an odd channel is the even bit of the same period. An undriven
+// edge reads the partner's 1 only when the pull-down has not yet reached
+// the threshold, which each sample does with probability x.
+uint64_t Stimulus::apply_faults(uint64_t word)
+{
+    uint64_t faulted = word;
+    for (auto& fault : line_faults_) {
+        const int even = fault.mic & ~1;
+        const int odd = even + 1;
+        const bool own_even = (fault.mic & 1) == 0;
+        const bool raw_even = (word >> even) & 1;
+        const bool raw_odd = (word >> odd) & 1;
+        const bool last_odd = (last_word_ >> odd) & 1;
+        const bool keep = uniform(fault.state) < fault.hold;
+
+        bool bit_even = raw_even, bit_odd = raw_odd;
+        switch (fault.kind) {
+        case FaultKind::stuck0:
+        case FaultKind::stuck1:
+            bit_even = bit_odd = fault.kind == FaultKind::stuck1;
+            break;
+
+        case FaultKind::missing_hold:
+        case FaultKind::missing_float:
+        case FaultKind::missing_partial:
+            if (own_even)
+                bit_even = last_odd && keep;
+            else
+                bit_odd = raw_even && keep;
+            break;
+
+        // Where the two outputs differ on the shared edge, either wins
+        case FaultKind::same_edge: {
+            const bool contention = raw_even != raw_odd && (splitmix(fault.state) & 1);
+            if (own_even) {
+                bit_even = last_odd && keep;
+                bit_odd = raw_even == raw_odd ? raw_odd : contention;
+            } else {
+                bit_even = raw_even == raw_odd ? raw_even : contention;
+                bit_odd = bit_even && keep;
+            }
+            break;
+        }
+
+        default:
+            break;
+        }
+
+        faulted &= ~((uint64_t{1} << even) | (uint64_t{1} << odd));
+        faulted |= (uint64_t{bit_even} << even) | (uint64_t{bit_odd} << odd);
+    }
+    last_word_ = faulted;
+    return faulted;
 }
 
 uint64_t Stimulus::next()

@@ -22,7 +22,8 @@ int usage()
                  "usage: acam_stimulus CASE_DIR [--geometry FILE] [--output FILE]\n"
                  "                     [--weights ideal|largest FILE]\n"
                  "  reads CASE_DIR/case.cfg and CASE_DIR/geometry.csv and writes\n"
-                 "  CASE_DIR/pdm.bin unless --output is given\n"
+                 "  CASE_DIR/pdm.bin unless --output is given, with the board faults\n"
+                 "  of board_fault = kind:mic[,kind:mic...] and fault_seed = N\n"
                  "  --weights also writes CAL_WEIGHT settings for case.cfg: the inverse of\n"
                  "  the drawn mismatch at the band centres, or the largest gains\n");
     return 2;
@@ -140,6 +141,13 @@ int main(int argc, char** argv)
 
         std::printf("%s: %llu PDM periods, peak modulator state %.3f\n", output_path.c_str(),
                     static_cast<unsigned long long>(settings.periods), stimulus.peak_state());
+        for (const auto& fault : stimulus.faults()) {
+            std::printf("board fault %s:%d on line %d", acam::fault_name(fault.kind), fault.mic, fault.mic >> 1);
+            if (fault.kind == acam::FaultKind::missing_partial || fault.kind == acam::FaultKind::same_edge)
+                std::printf(", x = %.4f from fault seed %llu", fault.hold,
+                            static_cast<unsigned long long>(settings.fault_seed));
+            std::printf("\n");
+        }
         if (stimulus.overloaded()) {
             std::remove(output_path.c_str());
             std::fprintf(stderr, "acam_stimulus: modulator overload (state above %.1f)\n",

@@ -52,6 +52,37 @@ struct Geometry {
 Geometry load_geometry(const std::string& path);
 
 // ----------------------------------------------------------------------------
+// Board faults
+// ----------------------------------------------------------------------------
+
+enum class FaultKind {
+    stuck0,
+    stuck1,
+    missing_hold,
+    missing_float,
+    missing_partial,
+    same_edge,
+    low6db,
+    silent
+};
+
+// An undriven edge keeps the partner's 1 on a fraction x of the samples,
+// drawn per fault from this range unless the fault gives its own.
+constexpr double   kHoldLow   = 0.5;
+constexpr double   kHoldHigh  = 0.875;
+constexpr uint64_t kFaultSeed = 2101;
+
+struct BoardFault {
+    FaultKind kind = FaultKind::stuck0;
+    int       mic  = 0;
+    double    hold = -1.0;    // x, drawn when negative
+};
+
+const char*             fault_name(FaultKind kind);
+bool                    line_fault(FaultKind kind);
+std::vector<BoardFault> parse_board_faults(const std::string& text);
+
+// ----------------------------------------------------------------------------
 // Stimulus settings
 // ----------------------------------------------------------------------------
 
@@ -78,9 +109,12 @@ struct StimulusSettings {
     int        components = 64;
     bool       mismatch   = false;
     uint64_t   mismatch_seed = kMismatchSeed;
+    std::vector<BoardFault> faults;
+    uint64_t   fault_seed = kFaultSeed;
 };
 
-// Reads the stim_* keys of a case.cfg and ignores every other key
+// Reads the stim_* keys, board_fault and fault_seed of a case.cfg and
+// ignores every other key
 StimulusSettings load_stimulus(const std::string& path);
 void             check_stimulus(const StimulusSettings& settings);
 
@@ -139,6 +173,9 @@ public:
 
     const MicrophoneMismatch& mismatch(int mic) const { return mismatch_[mic]; }
 
+    // Faults as applied, with the drawn x filled in
+    const std::vector<BoardFault>& faults() const { return faults_; }
+
     // Largest gain of any microphone over any source component, in dB
     double peak_gain_db() const { return peak_gain_db_; }
 
@@ -154,7 +191,15 @@ public:
     bool              overloaded() const;
 
 private:
-    void fill_block();
+    struct LineFault {
+        FaultKind kind;
+        int       mic;
+        double    hold;
+        uint64_t  state;
+    };
+
+    void     fill_block();
+    uint64_t apply_faults(uint64_t word);
 
     StimulusSettings              settings_;
     std::array<double, kMics>     advance_{};
@@ -165,6 +210,11 @@ private:
     std::array<uint64_t, kMics>   noise_state_{};
     std::array<double, kMics>     noise_spare_{};
     std::array<bool, kMics>       noise_has_spare_{};
+
+    std::vector<BoardFault>       faults_;
+    std::vector<LineFault>        line_faults_;
+    std::array<double, kMics>     acoustic_gain_{};
+    uint64_t                      last_word_ = 0;
 
     double                amplitude_   = 0.0;
     double                noise_sigma_ = 0.0;
