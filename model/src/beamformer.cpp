@@ -52,6 +52,7 @@ bool MapScheduler::begin_period(int64_t period, const Registers& shadow, MapStar
     start.start      = next_start_;
     start.history_ok = next_start_ - history_break_ >= kHistory;
     start.set        = active_;
+    start.test_map   = (shadow.test_control & 1) != 0;
 
     next_start_ += active_.period;
     ++next_number_;
@@ -112,6 +113,7 @@ std::array<uint32_t, kHeaderWords> map_header(const MapStart& start, uint32_t sa
     header[12] = saturations;
     header[13] = uint32_t(set.power_shift + 4);
     header[14] = std::min(set.focus_curvature, uint32_t(31567)) | uint32_t(set.calibration) << 16;
+    header[15] = start.health_word;
     return header;
 }
 

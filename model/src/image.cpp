@@ -22,6 +22,9 @@ void Image::push_pdm(uint64_t bits)
     if (!fe_reset_) {
         MapStart start;
         if (scheduler_.begin_period(fe_period_, shadow_, start)) start_map(start);
+        if (health_pending_ && fe_period_ == health_start_ * kPdmPerBaseband + kHealthStartPeriods)
+            health_map_start();
+        health_.push_pdm(fe_period_, bits);
 
         for (int m = 0; m < kMics; ++m) cic_[m].integrate(int((bits >> m) & 1) * 2 - 1);
         if (fe_period_ % kDecimation == kDecimation - 1) input_sample(uint32_t(fe_period_ / kDecimation));
@@ -42,7 +45,7 @@ void Image::input_sample(uint32_t index)
     }
 
     // Capture record
-    if (!mem_reset_) capture_.push(index, d, shadow_.capture_post);
+    if (!mem_reset_ && !test_mode()) capture_.push(index, d, shadow_.capture_post);
     if (capture_.take_frozen_event()) irq_status_ |= irq_bit::CAPTURE_FROZEN;
 
     // Mixers, band filters and ring writes
@@ -53,6 +56,7 @@ void Image::input_sample(uint32_t index)
         int carrier = oscillator_[b].index();
         for (int m = 0; m < kMics; ++m)
             if (band_filter_[b][m].push(mix(d[m], carrier))) {
+                health_.push_band(sample, b, m, band_filter_[b][m].output());
                 band_filter_[b][m].calibrate(set.calibration, set.weight[weight_index(m, b, 0)],
                                              set.weight[weight_index(m, b, 1)]);
                 rings_[m].write(b, sample, band_filter_[b][m].output());
@@ -91,8 +95,13 @@ uint64_t Image::band_saturations() const
 
 void Image::start_map(const MapStart& start)
 {
-    active_map_ = start.number;
-    if (!(shadow_.control & control_bit::IMAGING)) return;
+    active_map_        = start.number;
+    health_pending_    = true;
+    health_test_map_   = start.test_map;
+    health_number_     = start.number;
+    health_start_      = start.start;
+    health_next_start_ = scheduler_.next_start();
+    if (!(shadow_.control & control_bit::IMAGING) || start.test_map) return;
 
     if (bf_reset_) {
         MapRecord record;
@@ -102,6 +111,16 @@ void Image::start_map(const MapStart& start)
         return;
     }
     beamformer_->begin_map(start);
+}
+
+void Image::health_map_start()
+{
+    health_pending_ = false;
+    test_map_status_ = health_test_map_;
+    uint32_t word = health_.map_start(health_number_, health_start_, health_next_start_, shadow_.health_control,
+                                      shadow_.health_limits);
+    beamformer_->set_health_word(health_number_, word);
+    if (health_.take_published()) irq_status_ |= irq_bit::HEALTH_PUBLISHED;
 }
 
 void Image::close_map(MapRecord record)
@@ -137,6 +156,10 @@ void Image::write_register(uint16_t address, uint32_t value)
     case reg::COMMAND:
         command(value);
         break;
+    case reg::TEST_CONTROL:
+        shadow_.write(address, value);
+        if (test_mode()) capture_.front_end_reset();
+        break;
     default:
         shadow_.write(address, value);
         break;
@@ -168,9 +191,11 @@ uint32_t Image::read_register(uint16_t address)
     case reg::CAPTURE_DROPS:     return capture_.drops();
     case reg::SAMPLE_COUNT:      return uint32_t(written_);
     case reg::ACTIVE_MAP:        return active_map_;
+    case reg::TEST_STATUS:       return test_refusals_ | uint32_t(test_map_status_) << 10;
     default:
         break;
     }
+    if (health_register(address)) return health_.read(address);
     uint32_t value = 0;
     shadow_.read(address, value);
     return value;
@@ -179,16 +204,37 @@ uint32_t Image::read_register(uint16_t address)
 void Image::command(uint32_t bits)
 {
     if (bits & command_bit::APPLY) scheduler_.apply();
-    if ((bits & command_bit::ARM) && !fe_reset_ && !mem_reset_) capture_.arm();
-    if ((bits & command_bit::TRIGGER) && !fe_reset_) capture_.trigger();
+    if ((bits & command_bit::ARM) && !fe_reset_ && !mem_reset_ && !test_mode()) capture_.arm();
+    if ((bits & command_bit::TRIGGER) && !fe_reset_ && !test_mode()) capture_.trigger();
     if (bits & command_bit::FRAME_REQUEST) frame_request();
+    if (bits & (command_bit::SDRAM_TEST | command_bit::TEST_FRAME)) test_command(bits);
+}
+
+// The SDRAM test and the test frame are checked against the SDRAM model and
+// the video receiver of the testbench, so only the refusals and the capture
+// window that a start abandons are modelled here.
+void Image::test_command(uint32_t bits)
+{
+    if (shadow_.variant == Variant::shipping || mem_reset_) return;
+    if (bits & command_bit::SDRAM_TEST) {
+        if (test_mode()) {
+            test_refusals_ &= ~(1u << 9);
+            capture_.memory_reset();
+        } else {
+            test_refusals_ |= 1u << 9;
+        }
+    }
+    if (bits & command_bit::TEST_FRAME) {
+        if (test_mode()) test_refusals_ &= ~(1u << 11);
+        else test_refusals_ |= 1u << 11;
+    }
 }
 
 void Image::set_trigger_pin(bool level)
 {
     bool rising = level && !trigger_pin_;
     trigger_pin_ = level;
-    if (rising && (shadow_.control & control_bit::TRIGGER_PIN) && !fe_reset_) capture_.trigger();
+    if (rising && (shadow_.control & control_bit::TRIGGER_PIN) && !fe_reset_ && !test_mode()) capture_.trigger();
 }
 
 void Image::frame_request()
@@ -225,6 +271,7 @@ void Image::soft_reset(uint32_t value)
     if (rising & 4) {
         mem_reset_ = true;
         capture_.memory_reset();
+        test_refusals_ = 0;
     }
     if (falling & 4) mem_reset_ = false;
 
@@ -236,6 +283,8 @@ void Image::front_end_reset_assert()
 {
     fe_reset_ = true;
     if (beamformer_->in_progress()) close_map(beamformer_->abandon());
+    health_.reset();
+    health_pending_ = false;
     capture_.front_end_reset();
 
     retired_droop_saturations_ = droop_saturations();

@@ -37,6 +37,7 @@ const NamedRegister kRegisterNames[] = {
     {"CONTROL",             reg::CONTROL},
     {"COMMAND",             reg::COMMAND},
     {"PDM_PHASE",           reg::PDM_PHASE},
+    {"FEATURES",            reg::FEATURES},
     {"BAND0_FREQ",          reg::BAND0_FREQ},
     {"BAND1_FREQ",          reg::BAND1_FREQ},
     {"GRID_SIZE",           reg::GRID_SIZE},
@@ -56,6 +57,9 @@ const NamedRegister kRegisterNames[] = {
     {"CAPTURE_FRAME_LINES", reg::CAPTURE_FRAME_LINES},
     {"VIDEO_LINE_BLANK",    reg::VIDEO_LINE_BLANK},
     {"VIDEO_FRAME_BLANK",   reg::VIDEO_FRAME_BLANK},
+    {"HEALTH_CONTROL",      reg::HEALTH_CONTROL},
+    {"HEALTH_LIMITS",       reg::HEALTH_LIMITS},
+    {"TEST_CONTROL",        reg::TEST_CONTROL},
     {"MAP_COUNT",           reg::MAP_COUNT},
     {"MAP_DROPPED",         reg::MAP_DROPPED},
     {"FE_SATURATION",       reg::FE_SATURATION},
@@ -66,8 +70,23 @@ const NamedRegister kRegisterNames[] = {
     {"CAPTURE_DROPS",       reg::CAPTURE_DROPS},
     {"SAMPLE_COUNT",        reg::SAMPLE_COUNT},
     {"ACTIVE_MAP",          reg::ACTIVE_MAP},
+    {"HEALTH_MAP",          reg::HEALTH_MAP},
+    {"HEALTH_SUMMARY",      reg::HEALTH_SUMMARY},
+    {"HEALTH_STUCK0",       reg::HEALTH_STUCK0},
+    {"HEALTH_STUCK1",       reg::HEALTH_STUCK1},
+    {"HEALTH_DENSITY0",     reg::HEALTH_DENSITY0},
+    {"HEALTH_DENSITY1",     reg::HEALTH_DENSITY1},
+    {"HEALTH_COPY0",        reg::HEALTH_COPY0},
+    {"HEALTH_COPY1",        reg::HEALTH_COPY1},
+    {"TEST_STATUS",         reg::TEST_STATUS},
+    {"TEST_FAIL_ADDRESS",   reg::TEST_FAIL_ADDRESS},
+    {"TEST_FAIL_DATA",      reg::TEST_FAIL_DATA},
+    {"TEST_DATA_LINES",     reg::TEST_DATA_LINES},
+    {"TEST_ADDRESS_LINES",  reg::TEST_ADDRESS_LINES},
+    {"TEST_ERRORS",         reg::TEST_ERRORS},
     {"GEOMETRY",            reg::GEOMETRY},
     {"CAL_WEIGHT",          reg::CAL_WEIGHT},
+    {"HEALTH_FIGURES",      reg::HEALTH_FIGURES},
 };
 
 // Tables that a case may set word by word as NAME[index]
@@ -162,7 +181,8 @@ namespace {
 bool upgrade_register(uint16_t address)
 {
     return address == reg::FOCUS_CURVATURE || address == reg::CALIBRATION ||
-           (address >= reg::CAL_WEIGHT && address < reg::CAL_WEIGHT_END);
+           (address >= reg::CAL_WEIGHT && address < reg::CAL_WEIGHT_END) || address == reg::FEATURES ||
+           address == reg::HEALTH_CONTROL || address == reg::HEALTH_LIMITS || address == reg::TEST_CONTROL;
 }
 
 }  // namespace
@@ -171,7 +191,15 @@ bool Registers::write(uint16_t address, uint32_t value)
 {
     if (upgrade_register(address)) {
         if (variant == Variant::shipping) return true;
-        if (address == reg::FOCUS_CURVATURE) {
+        if (address == reg::FEATURES) {
+            return false;
+        } else if (address == reg::HEALTH_CONTROL) {
+            health_control = value & 0x3;
+        } else if (address == reg::HEALTH_LIMITS) {
+            health_limits = value & 0xFFFF0F0F;
+        } else if (address == reg::TEST_CONTROL) {
+            test_control = value & 0x701;
+        } else if (address == reg::FOCUS_CURVATURE) {
             focus_curvature = value & 0x3FFFF;
         } else if (address == reg::CALIBRATION) {
             if ((value & 1) != calibration) ++calibration_mark;
@@ -219,6 +247,10 @@ bool Registers::read(uint16_t address, uint32_t& value) const
 {
     if (upgrade_register(address)) {
         if (variant == Variant::shipping)               value = 0;
+        else if (address == reg::FEATURES)             value = kUpgradeFeatures;
+        else if (address == reg::HEALTH_CONTROL)       value = health_control;
+        else if (address == reg::HEALTH_LIMITS)        value = health_limits;
+        else if (address == reg::TEST_CONTROL)         value = test_control;
         else if (address == reg::FOCUS_CURVATURE)      value = focus_curvature;
         else if (address == reg::CALIBRATION)          value = calibration;
         else                                           value = uint32_t(cal_weight[address - reg::CAL_WEIGHT]);

@@ -20,10 +20,11 @@ namespace acam {
 // Schedule constants
 // ============================================================================
 
-constexpr int     kPdmPerBaseband   = 192;
-constexpr int     kApplyPointPeriods = 11;    // 256 clk_fe cycles before sample 8 m is mixed
-constexpr int     kReleaseMargin    = 2;
-constexpr int     kLateMargin       = 64;
+constexpr int     kPdmPerBaseband     = 192;
+constexpr int     kApplyPointPeriods  = 11;   // 256 clk_fe cycles before sample 8 m is mixed
+constexpr int     kHealthStartPeriods = 27;   // map start in clk_fe, cycle 0 of window 8 m
+constexpr int     kReleaseMargin      = 2;
+constexpr int     kLateMargin         = 64;
 
 constexpr uint32_t kMapMagic     = 0x4D415030;
 constexpr int      kHeaderWords  = 16;
@@ -37,6 +38,8 @@ struct MapStart {
     int64_t    start;
     bool       history_ok;
     ImagingSet set;
+    bool       test_map    = false;
+    uint32_t   health_word = 0;
 };
 
 class MapScheduler {
@@ -241,6 +244,12 @@ public:
     void begin_map(const MapStart& start);
     bool in_progress() const { return in_progress_; }
     const MapStart& current() const { return start_; }
+
+    // Header word 15, known only at the map start in clk_fe after the set is taken
+    void set_health_word(uint32_t number, uint32_t word)
+    {
+        if (in_progress_ && start_.number == number) start_.health_word = word;
+    }
 
     // Compute every snapshot that W releases; true when the map is complete
     bool service(int64_t written, const HistoryRing* rings);

@@ -8,6 +8,7 @@
 #include "acam/capture.h"
 #include "acam/frames.h"
 #include "acam/front_end.h"
+#include "acam/health.h"
 #include "acam/registers.h"
 
 #include <cstdint>
@@ -40,6 +41,9 @@ public:
     const CaptureUnit&    capture() const          { return capture_; }
     const HistoryRing&    ring(int mic) const      { return rings_[mic]; }
     const BandOscillator& oscillator(int band) const { return oscillator_[band]; }
+    const HealthMonitor&  health() const           { return health_; }
+    HealthMonitor&        health()                 { return health_; }
+    bool                  test_mode() const        { return (shadow_.test_control & 1) != 0; }
     int64_t               written_count() const    { return written_; }
     int64_t               front_end_period() const { return fe_period_; }
 
@@ -60,6 +64,8 @@ private:
     void front_end_reset_release();
     void beamformer_reset_assert();
     void frame_request();
+    void health_map_start();
+    void test_command(uint32_t bits);
 
     Registers    shadow_;
     MapScheduler scheduler_;
@@ -71,6 +77,7 @@ private:
     BandFilter     band_filter_[kBands][kMics];
     HistoryRing    rings_[kMics];
     std::unique_ptr<Beamformer> beamformer_;
+    HealthMonitor  health_;
 
     uint64_t pdm_index_  = 0;
     int64_t  fe_period_  = 0;
@@ -89,6 +96,15 @@ private:
     uint32_t irq_status_         = 0;
     uint32_t capture_frames_     = 0;
     uint64_t seen_saturations_   = 0;
+
+    // Map start in clk_fe, 16 PDM periods after the set is taken
+    bool     health_pending_     = false;
+    bool     health_test_map_    = false;
+    uint32_t health_number_      = 0;
+    int64_t  health_start_       = 0;
+    int64_t  health_next_start_  = 0;
+    bool     test_map_status_    = false;
+    uint32_t test_refusals_      = 0;
 
     std::vector<MapRecord> maps_;
     std::vector<Frame>     frames_;

@@ -40,6 +40,7 @@ constexpr uint16_t IRQ_ENABLE          = 0x0005;
 constexpr uint16_t CONTROL             = 0x0006;
 constexpr uint16_t COMMAND             = 0x0007;
 constexpr uint16_t PDM_PHASE           = 0x0008;
+constexpr uint16_t FEATURES            = 0x0009;
 constexpr uint16_t BAND0_FREQ          = 0x0010;
 constexpr uint16_t BAND1_FREQ          = 0x0011;
 constexpr uint16_t GRID_SIZE           = 0x0012;
@@ -59,6 +60,9 @@ constexpr uint16_t CAPTURE_FRAME_START = 0x0021;
 constexpr uint16_t CAPTURE_FRAME_LINES = 0x0022;
 constexpr uint16_t VIDEO_LINE_BLANK    = 0x0023;
 constexpr uint16_t VIDEO_FRAME_BLANK   = 0x0024;
+constexpr uint16_t HEALTH_CONTROL      = 0x0028;
+constexpr uint16_t HEALTH_LIMITS       = 0x0029;
+constexpr uint16_t TEST_CONTROL        = 0x002C;
 constexpr uint16_t MAP_COUNT           = 0x0040;
 constexpr uint16_t MAP_DROPPED         = 0x0041;
 constexpr uint16_t FE_SATURATION       = 0x0042;
@@ -69,10 +73,26 @@ constexpr uint16_t CAPTURE_ARM_INDEX   = 0x0046;
 constexpr uint16_t CAPTURE_DROPS       = 0x0047;
 constexpr uint16_t SAMPLE_COUNT        = 0x0048;
 constexpr uint16_t ACTIVE_MAP          = 0x0049;
+constexpr uint16_t HEALTH_MAP          = 0x004A;
+constexpr uint16_t HEALTH_SUMMARY      = 0x004B;
+constexpr uint16_t HEALTH_STUCK0       = 0x004C;
+constexpr uint16_t HEALTH_STUCK1       = 0x004D;
+constexpr uint16_t HEALTH_DENSITY0     = 0x004E;
+constexpr uint16_t HEALTH_DENSITY1     = 0x004F;
+constexpr uint16_t HEALTH_COPY0        = 0x0050;
+constexpr uint16_t HEALTH_COPY1        = 0x0051;
+constexpr uint16_t TEST_STATUS         = 0x0052;
+constexpr uint16_t TEST_FAIL_ADDRESS   = 0x0053;
+constexpr uint16_t TEST_FAIL_DATA      = 0x0054;
+constexpr uint16_t TEST_DATA_LINES     = 0x0055;
+constexpr uint16_t TEST_ADDRESS_LINES  = 0x0056;
+constexpr uint16_t TEST_ERRORS         = 0x0057;
 constexpr uint16_t GEOMETRY            = 0x0100;
 constexpr uint16_t GEOMETRY_END        = 0x0180;
 constexpr uint16_t CAL_WEIGHT          = 0x0200;
 constexpr uint16_t CAL_WEIGHT_END      = 0x0300;
+constexpr uint16_t HEALTH_FIGURES      = 0x0400;
+constexpr uint16_t HEALTH_FIGURES_END  = 0x0600;
 }  // namespace reg
 
 namespace command_bit {
@@ -80,6 +100,8 @@ constexpr uint32_t APPLY         = 1u << 0;
 constexpr uint32_t ARM           = 1u << 1;
 constexpr uint32_t TRIGGER       = 1u << 2;
 constexpr uint32_t FRAME_REQUEST = 1u << 3;
+constexpr uint32_t SDRAM_TEST    = 1u << 4;
+constexpr uint32_t TEST_FRAME    = 1u << 5;
 }  // namespace command_bit
 
 namespace control_bit {
@@ -89,12 +111,14 @@ constexpr uint32_t TRIGGER_PIN = 1u << 2;
 }  // namespace control_bit
 
 namespace irq_bit {
-constexpr uint32_t MAP_READY       = 1u << 0;
-constexpr uint32_t CAPTURE_FROZEN  = 1u << 1;
-constexpr uint32_t MAP_DROPPED     = 1u << 2;
-constexpr uint32_t FRAME_SENT      = 1u << 3;
-constexpr uint32_t REQUEST_REFUSED = 1u << 4;
-constexpr uint32_t SATURATION      = 1u << 5;
+constexpr uint32_t MAP_READY        = 1u << 0;
+constexpr uint32_t CAPTURE_FROZEN   = 1u << 1;
+constexpr uint32_t MAP_DROPPED      = 1u << 2;
+constexpr uint32_t FRAME_SENT       = 1u << 3;
+constexpr uint32_t REQUEST_REFUSED  = 1u << 4;
+constexpr uint32_t SATURATION       = 1u << 5;
+constexpr uint32_t HEALTH_PUBLISHED = 1u << 6;
+constexpr uint32_t SDRAM_TEST_ENDED = 1u << 7;
 }  // namespace irq_bit
 
 // ============================================================================
@@ -107,6 +131,7 @@ enum class Variant { shipping, upgrade };
 
 constexpr uint32_t kShippingVersion = 0x00010000;
 constexpr uint32_t kUpgradeVersion  = 0x00020000;
+constexpr uint32_t kUpgradeFeatures = 0x00000003;
 
 // ============================================================================
 // Calibration weights
@@ -152,6 +177,9 @@ struct Registers {
     uint32_t focus_curvature     = 0;
     uint32_t calibration         = 0;
     int32_t  cal_weight[kWeightWords];
+    uint32_t health_control      = 0;
+    uint32_t health_limits       = 0x04000401;
+    uint32_t test_control        = 0;
 
     // Writes that changed a stored calibration value, carried by the set
     // taken at an apply; a change breaks the history at that set's map start.
