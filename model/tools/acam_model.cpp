@@ -24,7 +24,7 @@ const char* kUsage =
     "  --pdm       PDM stream, default <case_dir>/pdm.bin\n"
     "  --events    timed writes and commands, default <case_dir>/events.txt when present\n"
     "  --geometry  array positions, default <case_dir>/geometry.csv\n"
-    "  --out       folder for maps.hex, capture.hex and frames.bin, default .\n";
+    "  --out       folder for maps.hex, health.hex, capture.hex and frames.bin, default .\n";
 
 void write_maps(const std::string& path, const std::vector<acam::MapRecord>& maps)
 {
@@ -34,6 +34,20 @@ void write_maps(const std::string& path, const std::vector<acam::MapRecord>& map
         std::fprintf(file, "# map %u %s\n", record.number, record.valid ? "valid" : "dropped");
         if (!record.valid) continue;
         for (uint32_t word : record.words) std::fprintf(file, "%08x\n", word);
+    }
+    if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
+}
+
+void write_health(const std::string& path, const std::vector<acam::HealthSet>& sets)
+{
+    std::FILE* file = std::fopen(path.c_str(), "w");
+    if (!file) throw std::runtime_error("cannot write " + path);
+    for (const acam::HealthSet& set : sets) {
+        std::fprintf(file, "# health %u\n", set.map_number);
+        for (uint16_t address = acam::reg::HEALTH_FIGURES; address < acam::reg::HEALTH_FIGURES_END; ++address)
+            std::fprintf(file, "%08x\n", set.word(address));
+        for (uint16_t address = acam::reg::HEALTH_MAP; address <= acam::reg::HEALTH_COPY1; ++address)
+            std::fprintf(file, "%08x\n", set.word(address));
     }
     if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
 }
@@ -145,6 +159,7 @@ int main(int argc, char** argv)
 
         std::filesystem::create_directories(out_dir);
         write_maps(out_dir + "/maps.hex", image.maps());
+        write_health(out_dir + "/health.hex", image.health().published());
         write_captures(out_dir + "/capture.hex", image.captures());
         write_frames(out_dir + "/frames.bin", image.frames());
 
@@ -163,6 +178,9 @@ int main(int argc, char** argv)
         std::printf("periods %llu, maps %zu (%zu valid), capture records %zu, frames %zu, %.3f s\n",
                     (unsigned long long)image.pdm_index(), image.maps().size(), valid,
                     image.captures().size(), image.frames().size(), seconds);
+        if (!image.health().published().empty())
+            std::printf("health sets %zu, last summary %08x\n", image.health().published().size(),
+                        image.health().published().back().summary);
         std::printf("fe saturations %u, bf saturations %u\n", image.read_register(acam::reg::FE_SATURATION),
                     image.read_register(acam::reg::BF_SATURATION));
 
