@@ -45,7 +45,7 @@ void Image::input_sample(uint32_t index)
     }
 
     // Capture record
-    if (!mem_reset_ && !test_mode()) capture_.push(index, d, shadow_.capture_post);
+    if (!mem_reset_) capture_.push(index, d, shadow_.capture_post);
     if (capture_.take_frozen_event()) irq_status_ |= irq_bit::CAPTURE_FROZEN;
 
     // Mixers, band filters and ring writes
@@ -205,7 +205,7 @@ void Image::command(uint32_t bits)
 {
     if (bits & command_bit::APPLY) scheduler_.apply();
     if ((bits & command_bit::ARM) && !fe_reset_ && !mem_reset_ && !test_mode()) capture_.arm();
-    if ((bits & command_bit::TRIGGER) && !fe_reset_ && !test_mode()) capture_.trigger();
+    if ((bits & command_bit::TRIGGER) && !fe_reset_) capture_.trigger();
     if (bits & command_bit::FRAME_REQUEST) frame_request();
     if (bits & (command_bit::SDRAM_TEST | command_bit::TEST_FRAME)) test_command(bits);
 }
@@ -234,7 +234,7 @@ void Image::set_trigger_pin(bool level)
 {
     bool rising = level && !trigger_pin_;
     trigger_pin_ = level;
-    if (rising && (shadow_.control & control_bit::TRIGGER_PIN) && !fe_reset_ && !test_mode()) capture_.trigger();
+    if (rising && (shadow_.control & control_bit::TRIGGER_PIN) && !fe_reset_) capture_.trigger();
 }
 
 void Image::frame_request()

@@ -19,8 +19,10 @@ using BitPattern = std::function<uint64_t(int64_t)>;
 
 constexpr uint32_t kDefaultLimits = 0x04000401;
 
+// Map start k falls in cycle 1 of PDM period 192 m_k + 27, 254 cycles after
+// the apply decision in cycle 3 of period 192 m_k + 11
 int64_t pdm_of(int64_t sample)       { return sample * kPdmPerBaseband; }
-int64_t health_start(int64_t sample) { return pdm_of(sample) + kHealthStartPeriods; }
+int64_t health_start(int64_t sample) { return pdm_of(sample) + 27; }
 
 uint64_t bit(int mic, bool value) { return uint64_t(value) << mic; }
 
@@ -151,6 +153,12 @@ void test_health_run_saturation()
     CHECK_EQ(run.set(12, bits).mic[20].longest_run, 65535u);
     CHECK_EQ(run.set(13, bits).mic[20].longest_run, 65535u);
     CHECK_EQ(run.set(13, bits).mic[21].longest_run, 1u);
+
+    // Runs count from the reset, not from before it
+    MonitorRun again(16);
+    for (int64_t p = 0; p < 40000; ++p) again.monitor.push_pdm(p, bits(p));
+    again.monitor.reset();
+    CHECK_EQ(again.set(0, bits).mic[20].longest_run, uint32_t(kBegin + kSamples));
 }
 
 void test_health_density_and_copy_limits()
@@ -220,7 +228,8 @@ void test_health_level_sum()
     monitor.map_start(0, start, next, 1, kDefaultLimits);
     for (int64_t n = start - 1; n <= next; ++n) {
         monitor.push_band(n, 0, 9, {65535, -65535});
-        monitor.push_band(n, 1, 9, {n & 1 ? -3 : 3, 4});
+        bool outside = n < start || n >= next;
+        monitor.push_band(n, 1, 9, outside ? Complex18{1000, 0} : Complex18{n & 1 ? -3 : 3, 4});
         monitor.push_band(n, 1, 10, {-65535, 0});
     }
     monitor.map_start(1, next, next + 16, 1, kDefaultLimits);
