@@ -170,6 +170,21 @@ HealthFloors mean_floors(const std::vector<HealthSet>& sets)
 // Monitor
 // ============================================================================
 
+namespace {
+
+// Lane masks of one byte of microphones, 0xFFFF where the run goes on
+std::array<std::array<uint16_t, 8>, 256> keep_lanes()
+{
+    std::array<std::array<uint16_t, 8>, 256> lanes{};
+    for (int byte = 0; byte < 256; ++byte)
+        for (int i = 0; i < 8; ++i) lanes[byte][i] = (byte >> i) & 1 ? 0xFFFF : 0;
+    return lanes;
+}
+
+const std::array<std::array<uint16_t, 8>, 256> kKeepLanes = keep_lanes();
+
+}  // namespace
+
 void HealthMonitor::Accumulation::clear()
 {
     std::memset(this, 0, sizeof(*this));
@@ -208,18 +223,36 @@ void HealthMonitor::push_pdm(int64_t index, uint64_t bits)
     if (index >= next_begin_) target = &next_;
     else if (open_valid_ && index >= open_begin_) target = &open_;
 
+    // Runs as 16-bit lanes, so the loops below vectorise
+    uint16_t keep[kMics];
+    for (int byte = 0; byte < 8; ++byte)
+        std::memcpy(keep + 8 * byte, kKeepLanes[(~changed >> (8 * byte)) & 0xFF].data(), sizeof(uint16_t) * 8);
     for (int m = 0; m < kMics; ++m) {
-        uint32_t change = uint32_t(changed >> m) & 1;
-        run_[m] = change ? 1 : std::min(run_[m] + 1, kHealthRunLimit);
+        uint16_t run = uint16_t(run_[m] + (run_[m] != kHealthRunLimit));
+        run_[m] = uint16_t((run & keep[m]) | (~keep[m] & 1));
     }
     if (!target) return;
 
-    for (int m = 0; m < kMics; ++m) {
-        target->ones[m]        += uint32_t(bits >> m) & 1;
-        target->transitions[m] += uint32_t(changed >> m) & 1;
-        target->unpartnered[m] += uint32_t(alone >> m) & 1;
-        target->longest[m]      = std::max(target->longest[m], run_[m]);
+    count(target->ones, bits);
+    count(target->transitions, changed);
+    count(target->unpartnered, alone);
+    for (int m = 0; m < kMics; ++m) target->longest[m] = std::max(target->longest[m], run_[m]);
+}
+
+void HealthMonitor::count(uint64_t* planes, uint64_t mask)
+{
+    for (int i = 0; mask != 0 && i < kCountBits; ++i) {
+        uint64_t carry = planes[i] & mask;
+        planes[i] ^= mask;
+        mask = carry;
     }
+}
+
+uint32_t HealthMonitor::counted(const uint64_t* planes, int mic)
+{
+    uint32_t value = 0;
+    for (int i = 0; i < kCountBits; ++i) value |= uint32_t((planes[i] >> mic) & 1) << i;
+    return value;
 }
 
 void HealthMonitor::push_band(int64_t sample, int band, int mic, Complex18 x)
@@ -246,9 +279,9 @@ uint32_t HealthMonitor::map_start(uint32_t number, int64_t start, int64_t next_s
         set.period     = uint32_t(start * 192 - open_begin_) / 192;
         set.limits     = limits_;
         for (int m = 0; m < kMics; ++m) {
-            set.mic[m].ones        = open_.ones[m];
-            set.mic[m].transitions = open_.transitions[m];
-            set.mic[m].unpartnered = open_.unpartnered[m];
+            set.mic[m].ones        = counted(open_.ones, m);
+            set.mic[m].transitions = counted(open_.transitions, m);
+            set.mic[m].unpartnered = counted(open_.unpartnered, m);
             set.mic[m].longest_run = open_.longest[m];
             for (int b = 0; b < kBands; ++b) set.mic[m].level[b] = open_.level[b][m];
         }

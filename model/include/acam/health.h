@@ -145,14 +145,21 @@ public:
     const std::vector<HealthSet>& published() const    { return published_sets_; }
 
 private:
+    // Counts are held bit-sliced, plane i holding bit i of every microphone's
+    // count, so one PDM word is added to all 64 counters in a few operations.
+    static constexpr int kCountBits = 20;
+
     struct Accumulation {
-        uint32_t ones[kMics];
-        uint32_t transitions[kMics];
-        uint32_t unpartnered[kMics];
-        uint32_t longest[kMics];
+        uint64_t ones[kCountBits];
+        uint64_t transitions[kCountBits];
+        uint64_t unpartnered[kCountBits];
+        uint16_t longest[kMics];
         uint64_t level[kBands][kMics];
         void clear();
     };
+
+    static void     count(uint64_t* planes, uint64_t mask);
+    static uint32_t counted(const uint64_t* planes, int mic);
 
     Accumulation open_;
     Accumulation next_;
@@ -165,7 +172,7 @@ private:
 
     uint64_t previous_         = 0;
     bool     first_            = true;
-    uint32_t run_[kMics]       = {};
+    uint16_t run_[kMics]       = {};
 
     HealthSet read_set_;
     bool      has_read_set_    = false;
