@@ -8,6 +8,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
 #include <cstring>
 
 namespace acam {
@@ -100,6 +101,21 @@ uint32_t HealthSet::word(uint16_t address) const
     case 5:  return health_float(figures.level[1]);
     case 6:  return figures.flags;
     default: return 0;
+    }
+}
+
+void write_health_hex(std::ostream& out, const std::vector<HealthSet>& sets)
+{
+    char line[16];
+    auto put = [&](uint32_t word) {
+        std::snprintf(line, sizeof(line), "%08x\n", word);
+        out << line;
+    };
+    for (const HealthSet& set : sets) {
+        out << "# health " << set.map_number << "\n";
+        for (uint16_t address = reg::HEALTH_FIGURES; address < reg::HEALTH_FIGURES_END; ++address)
+            put(set.word(address));
+        for (uint16_t address = reg::HEALTH_MAP; address <= reg::HEALTH_COPY1; ++address) put(set.word(address));
     }
 }
 

@@ -9,6 +9,7 @@
 
 #include <functional>
 #include <random>
+#include <sstream>
 #include <vector>
 
 using namespace acam;
@@ -608,6 +609,38 @@ void test_health_registers()
     CHECK_EQ(shipping.read_register(reg::HEALTH_SUMMARY), 0u);
 }
 
+void test_health_hex()
+{
+    HealthSet set;
+    set.map_number = 300;
+    set.period     = 16;
+    for (int m = 0; m < kMics; ++m) {
+        set.mic[m].ones        = uint32_t(m);
+        set.mic[m].unpartnered = 1000;
+        set.mic[m].longest_run = m == 63 ? 2000 : 5;
+        set.mic[m].level[1]    = uint64_t(1) << 30;
+    }
+    set.finish();
+    std::ostringstream out;
+    write_health_hex(out, {set, set});
+
+    std::vector<std::string> lines;
+    std::istringstream in(out.str());
+    for (std::string line; std::getline(in, line);) lines.push_back(line);
+    CHECK_EQ(lines.size(), size_t(2 * 521));
+    CHECK_EQ(lines[0], std::string("# health 300"));
+    CHECK_EQ(lines[521], std::string("# health 300"));
+    CHECK_EQ(lines[1 + 8 * 7 + 0], std::string("00000007"));
+    CHECK_EQ(lines[1 + 8 * 7 + 3], std::string("00000005"));
+    CHECK_EQ(lines[1 + 8 * 7 + 5], std::string("24000000"));
+    CHECK_EQ(lines[1 + 8 * 63 + 6], std::string("00000003"));
+    CHECK_EQ(lines[1 + 512], std::string("0000012c"));
+    CHECK_EQ(lines[1 + 513], std::string("2c004081"));
+    CHECK_EQ(lines[1 + 514], std::string("00000000"));
+    CHECK_EQ(lines[1 + 515], std::string("80000000"));
+    CHECK_EQ(lines[1 + 517], std::string("ffffffff"));
+}
+
 // ============================================================================
 // Judgement
 // ============================================================================
@@ -670,6 +703,7 @@ int main()
         {"test_mode_maps",                   test_test_mode_maps},
         {"test_mode_refusals",               test_test_mode_refusals},
         {"health_registers",                 test_health_registers},
+        {"health_hex",                       test_health_hex},
         {"health_judgement",                 test_health_judgement},
     });
 }

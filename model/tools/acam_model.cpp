@@ -40,16 +40,10 @@ void write_maps(const std::string& path, const std::vector<acam::MapRecord>& map
 
 void write_health(const std::string& path, const std::vector<acam::HealthSet>& sets)
 {
-    std::FILE* file = std::fopen(path.c_str(), "w");
+    std::ofstream file(path);
+    acam::write_health_hex(file, sets);
+    file.close();
     if (!file) throw std::runtime_error("cannot write " + path);
-    for (const acam::HealthSet& set : sets) {
-        std::fprintf(file, "# health %u\n", set.map_number);
-        for (uint16_t address = acam::reg::HEALTH_FIGURES; address < acam::reg::HEALTH_FIGURES_END; ++address)
-            std::fprintf(file, "%08x\n", set.word(address));
-        for (uint16_t address = acam::reg::HEALTH_MAP; address <= acam::reg::HEALTH_COPY1; ++address)
-            std::fprintf(file, "%08x\n", set.word(address));
-    }
-    if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
 }
 
 void write_captures(const std::string& path, const std::vector<acam::CaptureRecord>& records)

@@ -9,6 +9,7 @@
 
 #include <array>
 #include <cstdint>
+#include <ostream>
 #include <vector>
 
 namespace acam {
@@ -75,6 +76,9 @@ struct HealthSet {
 };
 
 bool health_register(uint16_t address);
+
+// health.hex: "# health k", then 0x0400 to 0x05FF and 0x004A to 0x0051, one word a line
+void write_health_hex(std::ostream& out, const std::vector<HealthSet>& sets);
 
 // ============================================================================
 // Host judgement of one set
