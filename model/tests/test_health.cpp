@@ -553,6 +553,11 @@ void test_test_mode_maps()
     // Periods went on through the test maps
     CHECK_EQ(image.health().published().size(), size_t(5));
     CHECK_EQ(image.health().published()[2].map_number, 2u);
+
+    // An SDRAM test start abandons the capture window
+    image.write_register(reg::TEST_CONTROL, 1);
+    image.command(command_bit::SDRAM_TEST);
+    CHECK_EQ(image.read_register(reg::CAPTURE_VALID), 0u);
 }
 
 void test_test_mode_refusals()
