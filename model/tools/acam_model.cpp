@@ -24,7 +24,7 @@ const char* kUsage =
     "  --pdm       PDM stream, default <case_dir>/pdm.bin\n"
     "  --events    timed writes and commands, default <case_dir>/events.txt when present\n"
     "  --geometry  array positions, default <case_dir>/geometry.csv\n"
-    "  --out       folder for maps.hex, capture.hex and frames.bin, default .\n";
+    "  --out       folder for maps.hex, health.hex, capture.hex and frames.bin, default .\n";
 
 void write_maps(const std::string& path, const std::vector<acam::MapRecord>& maps)
 {
@@ -36,6 +36,14 @@ void write_maps(const std::string& path, const std::vector<acam::MapRecord>& map
         for (uint32_t word : record.words) std::fprintf(file, "%08x\n", word);
     }
     if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
+}
+
+void write_health(const std::string& path, const std::vector<acam::HealthSet>& sets)
+{
+    std::ofstream file(path);
+    acam::write_health_hex(file, sets);
+    file.close();
+    if (!file) throw std::runtime_error("cannot write " + path);
 }
 
 void write_captures(const std::string& path, const std::vector<acam::CaptureRecord>& records)
@@ -145,6 +153,7 @@ int main(int argc, char** argv)
 
         std::filesystem::create_directories(out_dir);
         write_maps(out_dir + "/maps.hex", image.maps());
+        write_health(out_dir + "/health.hex", image.health().published());
         write_captures(out_dir + "/capture.hex", image.captures());
         write_frames(out_dir + "/frames.bin", image.frames());
 
@@ -163,6 +172,9 @@ int main(int argc, char** argv)
         std::printf("periods %llu, maps %zu (%zu valid), capture records %zu, frames %zu, %.3f s\n",
                     (unsigned long long)image.pdm_index(), image.maps().size(), valid,
                     image.captures().size(), image.frames().size(), seconds);
+        if (!image.health().published().empty())
+            std::printf("health sets %zu, last summary %08x\n", image.health().published().size(),
+                        image.health().published().back().summary);
         std::printf("fe saturations %u, bf saturations %u\n", image.read_register(acam::reg::FE_SATURATION),
                     image.read_register(acam::reg::BF_SATURATION));
 
