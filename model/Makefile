@@ -20,7 +20,10 @@ TABLES_DIR := generated
 
 SOURCES   := $(wildcard src/*.cpp)
 TOOLS     := $(wildcard tools/*.cpp)
+# The health acceptance test runs for minutes, so it is built with the
+# tests but run only by the health-acceptance target.
 TESTS     := $(wildcard tests/*.cpp)
+SLOW      := $(OUT)/tests/test_health_acceptance
 
 OBJECTS   := $(SOURCES:src/%.cpp=$(OUT)/obj/%.o)
 TOOL_BINS := $(TOOLS:tools/%.cpp=$(OUT)/%)
@@ -73,7 +76,7 @@ $(OUT)/tests/%: $(OUT)/obj/tests/%.o $(LIBRARY)
 # neither counts as one test judged by its exit status.
 test: $(TEST_BINS)
 	@passed=0; failed=0; \
-	for binary in $(TEST_BINS); do \
+	for binary in $(filter-out $(SLOW),$(TEST_BINS)); do \
 	    name=$$(basename $$binary); \
 	    $$binary > $$binary.log 2>&1; status=$$?; \
 	    cat $$binary.log; \

@@ -16,7 +16,7 @@ TOOL        := $(MODEL_BUILD)/acam_acceptance
 SHARD_IDS   := $(shell seq 0 $$(($(SHARDS) - 1)))
 
 .DEFAULT_GOAL := acceptance
-.PHONY: acceptance acceptance-inputs acceptance-tool
+.PHONY: acceptance acceptance-inputs acceptance-tool health-acceptance
 
 # ============================================================================
 # Inputs and tool
@@ -90,3 +90,17 @@ define acceptance_run
 	    [ $$merged -eq 0 ] || status=1; \
 	fi;
 endef
+
+# ============================================================================
+# Health monitor on the acceptance positions
+# ============================================================================
+
+HEALTH_DIR     := $(abspath $(BUILD))/stim/health
+HEALTH_THREADS ?= 3
+
+health-acceptance: acceptance-inputs
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_BUILD)/tests/test_health_acceptance
+	mkdir -p $(HEALTH_DIR)
+	$(MODEL_BUILD)/tests/test_health_acceptance --positions $(POSITIONS) --geometry $(GEOMETRY) \
+	    --threads $(HEALTH_THREADS) --output $(HEALTH_DIR) 2>&1 | tee $(HEALTH_DIR)/summary.txt; \
+	exit $${PIPESTATUS[0]}
