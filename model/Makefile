@@ -20,9 +20,10 @@ TABLES_DIR := generated
 
 SOURCES   := $(wildcard src/*.cpp)
 TOOLS     := $(wildcard tools/*.cpp)
-# The health acceptance test runs for minutes, so it is built with the
-# tests but run only by the health-acceptance target.
 TESTS     := $(wildcard tests/*.cpp)
+
+# The health acceptance test runs for minutes, so it is built with the
+# tests but run only by health-acceptance in acceptance.mk.
 SLOW      := $(OUT)/tests/test_health_acceptance
 
 OBJECTS   := $(SOURCES:src/%.cpp=$(OUT)/obj/%.o)
