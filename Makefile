@@ -18,7 +18,7 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance full mutants clean
+.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance full mutants clean
 
 # ============================================================================
 # Continuous integration
@@ -79,6 +79,11 @@ model-test:
 acceptance:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 	$(MAKE) -f model/acceptance.mk BUILD=$(abspath $(BUILD))
+
+# Health monitor rows of the release 2.1 checks on the acceptance positions
+health-acceptance:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -f model/acceptance.mk BUILD=$(abspath $(BUILD)) health-acceptance
 
 # ============================================================================
 # Synthesis and implementation
@@ -154,7 +159,7 @@ io-check:
 # Full-size runs outside CI
 # ============================================================================
 
-full: acceptance tb-full tb-capture-full gate gate-fault pnr golden-rebuild
+full: acceptance health-acceptance tb-full tb-capture-full gate gate-fault pnr golden-rebuild
 	$(MAKE) flash-release
 
 clean:
