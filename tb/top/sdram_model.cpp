@@ -5,7 +5,9 @@
 #include "sdram_model.h"
 
 #include <algorithm>
+#include <cctype>
 #include <cstdlib>
+#include <sstream>
 #include <stdexcept>
 
 namespace {
@@ -16,7 +18,146 @@ const char* const COMMAND_NAMES[8] = {
 
 enum Command { MODE, REFRESH, PRECHARGE, ACTIVE, WRITE, READ, TERMINATE, NOP };
 
+constexpr int ADDRESS_PINS = 15;
+
+std::string lower(std::string text)
+{
+    for (char& c : text) c = static_cast<char>(std::tolower(static_cast<unsigned char>(c)));
+    return text;
+}
+
+int dq_line(const std::string& text, const std::string& whole)
+{
+    if (text.empty() || text.size() > 2 || text.find_first_not_of("0123456789") != std::string::npos ||
+        std::stoi(text) > 15)
+        throw std::runtime_error("sdram_fault: '" + text + "' is not a DQ line 0 to 15 in '" + whole + "'");
+    return std::stoi(text);
+}
+
+int address_pin(const std::string& text, const std::string& whole)
+{
+    std::string digits = text.size() > 2 && text.compare(0, 2, "ba") == 0 ? text.substr(2)
+                         : text.size() > 1 && text[0] == 'a'              ? text.substr(1)
+                                                                          : "";
+    bool bank = text.compare(0, 2, "ba") == 0;
+    if (digits.empty() || digits.size() > 2 || digits.find_first_not_of("0123456789") != std::string::npos ||
+        std::stoi(digits) > (bank ? 1 : 12))
+        throw std::runtime_error("sdram_fault: '" + text + "' is not a pin A0 to A12, BA0 or BA1 in '" + whole + "'");
+    return bank ? 13 + std::stoi(digits) : std::stoi(digits);
+}
+
 }  // namespace
+
+// ============================================================================
+// Board faults
+// ============================================================================
+
+SdramFault SdramFault::parse(const std::string& text)
+{
+    std::string whole = lower(text);
+    whole.erase(std::remove_if(whole.begin(), whole.end(), [](unsigned char c) { return std::isspace(c); }),
+                whole.end());
+
+    SdramFault fault;
+    if (whole.empty() || whole == "none") return fault;
+
+    std::vector<std::string> fields;
+    std::stringstream        stream(whole);
+    for (std::string field; std::getline(stream, field, ':');) fields.push_back(field);
+
+    // Optional wiring of a short
+    const std::string& kind = fields[0];
+    bool               is_short = kind == "dq_short" || kind == "addr_short";
+    size_t             operands = is_short ? 2 : 1;
+    if (is_short && fields.size() == 4 && (fields[3] == "and" || fields[3] == "or")) {
+        fault.wired_or = fields[3] == "or";
+        fields.pop_back();
+    }
+    if (fields.size() != operands + 1)
+        throw std::runtime_error("sdram_fault: wrong number of fields in '" + text + "'");
+
+    if (kind == "dq_stuck0" || kind == "dq_stuck1") {
+        fault.kind  = kind == "dq_stuck0" ? dq_stuck0 : dq_stuck1;
+        fault.first = dq_line(fields[1], text);
+    } else if (kind == "dq_short") {
+        fault.kind   = dq_short;
+        fault.first  = dq_line(fields[1], text);
+        fault.second = dq_line(fields[2], text);
+    } else if (kind == "addr_stuck0" || kind == "addr_stuck1") {
+        fault.kind  = kind == "addr_stuck0" ? addr_stuck0 : addr_stuck1;
+        fault.first = address_pin(fields[1], text);
+    } else if (kind == "addr_short") {
+        fault.kind   = addr_short;
+        fault.first  = address_pin(fields[1], text);
+        fault.second = address_pin(fields[2], text);
+    } else if (kind == "bank_open") {
+        fault.kind  = bank_open;
+        fault.first = fields[1] == "0" || fields[1] == "ba0" ? 13 : fields[1] == "1" || fields[1] == "ba1" ? 14 : -1;
+        if (fault.first < 0) throw std::runtime_error("sdram_fault: '" + fields[1] + "' is not bank line 0 or 1");
+    } else {
+        throw std::runtime_error("sdram_fault: unknown kind in '" + text + "'");
+    }
+    if (is_short && fault.first == fault.second)
+        throw std::runtime_error("sdram_fault: a line shorted to itself in '" + text + "'");
+    return fault;
+}
+
+std::string SdramFault::pin_name(int pin)
+{
+    return pin >= 13 ? "BA" + std::to_string(pin - 13) : "A" + std::to_string(pin);
+}
+
+std::string SdramFault::describe() const
+{
+    const char* wiring = wired_or ? "wired OR" : "wired AND";
+    switch (kind) {
+    case dq_stuck0:   return "DQ" + std::to_string(first) + " stuck at 0";
+    case dq_stuck1:   return "DQ" + std::to_string(first) + " stuck at 1";
+    case dq_short:    return "DQ" + std::to_string(first) + " and DQ" + std::to_string(second) + " shorted, " + wiring;
+    case addr_stuck0: return pin_name(first) + " stuck at 0";
+    case addr_stuck1: return pin_name(first) + " stuck at 1";
+    case addr_short:  return pin_name(first) + " and " + pin_name(second) + " shorted, " + wiring;
+    case bank_open:   return pin_name(first) + " open, read low by the device";
+    default:          return "none";
+    }
+}
+
+namespace {
+
+uint32_t join_lines(uint32_t value, int first, int second, bool wired_or)
+{
+    uint32_t a = (value >> first) & 1, b = (value >> second) & 1;
+    uint32_t level = wired_or ? (a | b) : (a & b);
+    value &= ~((1u << first) | (1u << second));
+    return value | (level << first) | (level << second);
+}
+
+}  // namespace
+
+uint16_t SdramFault::apply_dq(uint16_t value) const
+{
+    switch (kind) {
+    case dq_stuck0: return static_cast<uint16_t>(value & ~(1u << first));
+    case dq_stuck1: return static_cast<uint16_t>(value | (1u << first));
+    case dq_short:  return static_cast<uint16_t>(join_lines(value, first, second, wired_or));
+    default:        return value;
+    }
+}
+
+uint16_t SdramFault::apply_address(uint16_t bus) const
+{
+    switch (kind) {
+    case addr_stuck0:
+    case bank_open:   return static_cast<uint16_t>(bus & ~(1u << first));
+    case addr_stuck1: return static_cast<uint16_t>(bus | (1u << first));
+    case addr_short:  return static_cast<uint16_t>(join_lines(bus, first, second, wired_or));
+    default:          return bus;
+    }
+}
+
+// ============================================================================
+// Construction
+// ============================================================================
 
 SdramModel::SdramModel(const SdramPins& pins, Random& random, SdramTiming timing)
     : pins_(pins), random_(random), timing_(timing)
@@ -32,6 +173,17 @@ SdramModel::SdramModel(const SdramPins& pins, Random& random, SdramTiming timing
     std::printf("NOTE   sdram  read return %.3f ns, capture setup %.3f ns, hold %.3f ns\n",
                 timing_.clock_delay_ns, timing_.capture_setup_ns, timing_.capture_hold_ns);
 }
+
+void SdramModel::plant(const SdramFault& fault)
+{
+    fault_ = fault;
+    if (fault_.kind != SdramFault::none) {
+        std::printf("NOTE   sdram  board fault: %s\n", fault_.describe().c_str());
+        set_dq_in(*pins_.dq_in);
+    }
+}
+
+void SdramModel::set_dq_in(uint16_t value) { *pins_.dq_in = fault_.apply_dq(value); }
 
 uint64_t SdramModel::commands(const char* name) const
 {
@@ -53,6 +205,14 @@ SdramModel::Snapshot SdramModel::sample() const
     s.dqm    = *pins_.dqm;
     s.dq_out = *pins_.dq_out;
     s.dq_en  = *pins_.dq_en;
+
+    // The device sees the board, the controller its own drivers
+    if (fault_.kind != SdramFault::none) {
+        uint16_t bus = fault_.apply_address(static_cast<uint16_t>((s.addr & 0x1FFF) | ((s.ba & 3) << 13)));
+        s.addr   = bus & 0x1FFF;
+        s.ba     = static_cast<uint8_t>((bus >> 13) & 3);
+        s.dq_out = fault_.apply_dq(s.dq_out);
+    }
     return s;
 }
 
@@ -69,8 +229,8 @@ void SdramModel::drive(Time now)
 {
     while (!drive_events_.empty() && drive_events_.front().time <= now) {
         const DriveEvent& event = drive_events_.front();
-        driving_      = event.drive;
-        *pins_.dq_in  = event.value;
+        driving_ = event.drive;
+        set_dq_in(event.value);
         drive_events_.pop_front();
     }
 }
@@ -321,6 +481,7 @@ void SdramModel::decode(Time now, const Snapshot& pins)
     switch (command) {
     case ACTIVE: {
         Bank& b = banks_[bank];
+        if (b.state == BankState::active) ++open_bank_activates_;
         require(b.state == BankState::idle, b.state == BankState::closing ? "command to closing bank"
                                                                           : "ACTIVE to open bank",
                 now, name, bank);

@@ -7,6 +7,7 @@
 #include "tb_common.h"
 
 #include <deque>
+#include <string>
 #include <unordered_map>
 #include <vector>
 
@@ -62,6 +63,31 @@ struct SdramTiming {
 };
 
 // ============================================================================
+// Board faults
+// ============================================================================
+
+// A fault acts on the pins between the controller and the device. A stuck
+// line holds its level for both sides, and a short joins two lines as a
+// wired AND unless the text ends in ":or". An open bank line leaves the
+// device input low, the level the self-test analysis assumes for it.
+// Address pins are numbered 0 to 12 for A0 to A12 and 13, 14 for BA0, BA1.
+struct SdramFault {
+    enum Kind { none, dq_stuck0, dq_stuck1, dq_short, addr_stuck0, addr_stuck1, addr_short, bank_open };
+
+    Kind kind     = none;
+    int  first    = -1;
+    int  second   = -1;
+    bool wired_or = false;
+
+    static SdramFault parse(const std::string& text);
+    static std::string pin_name(int pin);
+
+    std::string describe() const;
+    uint16_t    apply_dq(uint16_t value) const;
+    uint16_t    apply_address(uint16_t bus) const;
+};
+
+// ============================================================================
 // Model
 // ============================================================================
 
@@ -86,6 +112,10 @@ public:
     int      burst_length() const { return burst_length_; }
     uint64_t commands(const char* name) const;
     uint64_t uninitialised_reads() const { return uninitialised_reads_; }
+    uint64_t open_bank_activates() const { return open_bank_activates_; }
+
+    void              plant(const SdramFault& fault);
+    const SdramFault& fault() const { return fault_; }
 
     Checker  check{"sdram"};
 
@@ -119,6 +149,7 @@ private:
     };
 
     Snapshot sample() const;
+    void     set_dq_in(uint16_t value);
     void     rising_edge(Time now, const Snapshot& pins);
     void     decode(Time now, const Snapshot& pins);
     void     start_burst(Time now, const Snapshot& pins, bool write);
@@ -178,4 +209,7 @@ private:
     std::unordered_map<uint32_t, uint16_t> storage_;
     std::map<std::string, uint64_t>        command_counts_;
     uint64_t                               uninitialised_reads_ = 0;
+    uint64_t                               open_bank_activates_ = 0;
+
+    SdramFault fault_;
 };

@@ -4,6 +4,9 @@
 
 #include "video_receiver.h"
 
+#include <cctype>
+#include <stdexcept>
+
 void VideoReceiver::observe(Time now)
 {
     uint8_t pclk = *pins_.pclk;
@@ -12,9 +15,28 @@ void VideoReceiver::observe(Time now)
     if (!previous_pclk_ && pclk) sample(now, previous_data_, previous_fv_, previous_lv_);
 
     previous_pclk_ = pclk;
-    previous_data_ = *pins_.data;
+    previous_data_ = static_cast<uint8_t>((*pins_.data & ~force_mask_) | force_level_);
     previous_fv_   = *pins_.fv;
     previous_lv_   = *pins_.lv;
+}
+
+void VideoReceiver::set_fault(const std::string& text)
+{
+    std::string value;
+    for (char c : text)
+        if (!std::isspace(static_cast<unsigned char>(c))) value += static_cast<char>(std::tolower(c));
+    force_mask_  = 0;
+    force_level_ = 0;
+    if (value.empty() || value == "none") return;
+
+    size_t colon = value.find(':');
+    std::string kind = value.substr(0, colon);
+    std::string line = colon == std::string::npos ? "" : value.substr(colon + 1);
+    if ((kind != "stuck0" && kind != "stuck1") || line.size() != 1 || line[0] < '0' || line[0] > '7')
+        throw std::runtime_error("video_fault: '" + text + "' is not stuck0:N or stuck1:N with N from 0 to 7");
+    force_mask_  = static_cast<uint8_t>(1u << (line[0] - '0'));
+    force_level_ = kind == "stuck1" ? force_mask_ : 0;
+    std::printf("NOTE   video  VID_D[%c] forced to %c at the receiver\n", line[0], kind.back());
 }
 
 // ============================================================================
@@ -133,10 +155,88 @@ void VideoReceiver::parse(VideoFrame& frame, Time now)
         if (static_cast<uint32_t>(frame.lines) != 1 + frame.header[2])
             check.fail("capture frame length", now,
                        std::to_string(frame.lines) + " lines, header says " + std::to_string(frame.header[2]));
+    } else if (frame.header[0] == TST_TAG) {
+        frame.kind = VideoFrame::TEST;
+        if (frame.lines < TEST_LINES) frame.aborted = true;
+        if (frame.aborted) return;
+        if (frame.lines != TEST_LINES)
+            check.fail("test frame length", now, std::to_string(frame.lines) + " lines");
+        check_test_frame(frame, now, header_padding_clear);
+        return;
     } else {
         frame.kind = VideoFrame::UNKNOWN;
         if (!frame.aborted) check.fail("frame tag", now, "header word 0 " + std::to_string(frame.header[0]));
         return;
     }
     if (!header_padding_clear && !frame.aborted) check.fail("header padding", now, "non-zero after word 15");
+}
+
+// ============================================================================
+// Test frame
+// ============================================================================
+
+std::vector<uint8_t> VideoReceiver::test_pattern()
+{
+    std::vector<uint8_t> bytes(LINE_BYTES * (TEST_LINES - 1), 0);
+    for (int i = 0; i < LINE_BYTES; ++i) bytes[i] = static_cast<uint8_t>(1u << (i % 8));
+
+    // PRBS-15, s(n) = s(n - 14) ^ s(n - 15), the first 15 bits set
+    uint16_t state = 0x7FFF;
+    for (size_t i = LINE_BYTES; i < bytes.size(); ++i) {
+        uint8_t byte = 0;
+        for (int d = 0; d < 8; ++d) {
+            int bit = state & 1;
+            byte |= static_cast<uint8_t>(bit << d);
+            int next = ((state >> 1) ^ state) & 1;
+            state = static_cast<uint16_t>((state >> 1) | (next << 14));
+        }
+        bytes[i] = byte;
+    }
+    return bytes;
+}
+
+void VideoReceiver::check_test_frame(VideoFrame& frame, Time now, bool header_padding_clear)
+{
+    static const std::vector<uint8_t> expected = test_pattern();
+
+    // Header words 0 and 2 to 15; word 1 is the frame count
+    uint64_t errors = 0;
+    uint8_t  lines  = 0;
+    int      first  = -1;
+    auto compare = [&](size_t offset, uint8_t want) {
+        uint8_t difference = frame.bytes[offset] ^ want;
+        if (!difference) return;
+        ++errors;
+        lines |= difference;
+        if (first < 0) first = static_cast<int>(offset);
+    };
+    const uint32_t header[16] = {TST_TAG, 0, 60};
+    for (int word = 0; word < 16; ++word)
+        if (word != 1)
+            for (int byte = 0; byte < 4; ++byte)
+                compare(4 * word + byte, static_cast<uint8_t>(header[word] >> (8 * byte)));
+    for (int offset = 64; offset < LINE_BYTES; ++offset) compare(offset, 0);
+
+    for (size_t index = 0; index < expected.size() && LINE_BYTES + index < frame.bytes.size(); ++index)
+        compare(LINE_BYTES + index, expected[index]);
+
+    frame.test_errors = errors;
+    frame.test_lines  = lines;
+    frame.test_first  = first;
+    frame.test_passed = errors == 0 && header_padding_clear && frame.lines == TEST_LINES;
+
+    // A bad frame is expected only with a forced line, and then it must fail
+    if (frame.test_passed) {
+        ++test_passed_;
+        std::printf("NOTE   video  test frame %u passed\n", frame.header[1]);
+        if (force_mask_) check.fail("test frame passed with a forced line", now, "frame " + std::to_string(frame.header[1]));
+    } else {
+        ++test_failed_;
+        char mask[8];
+        std::snprintf(mask, sizeof mask, "0x%02X", lines);
+        std::string detail = "frame " + std::to_string(frame.header[1]) + ", " + std::to_string(errors) +
+                             " bytes differ, VID_D lines " + mask + ", first at byte " + std::to_string(first);
+        std::printf("NOTE   video  test frame failed: %s\n", detail.c_str());
+        if (!force_mask_) check.fail("test frame content", now, detail);
+    }
 }

@@ -6,6 +6,7 @@
 
 #include "tb_common.h"
 
+#include <string>
 #include <vector>
 
 struct VideoPins {
@@ -16,7 +17,7 @@ struct VideoPins {
 };
 
 struct VideoFrame {
-    enum Kind { MAP, CAPTURE, UNKNOWN };
+    enum Kind { MAP, CAPTURE, TEST, UNKNOWN };
 
     Kind                  kind    = UNKNOWN;
     bool                  aborted = false;
@@ -26,6 +27,12 @@ struct VideoFrame {
     std::vector<uint32_t> header;
     std::vector<uint32_t> words;
     std::vector<uint8_t>  bytes;
+
+    // Test frame verdict
+    bool                  test_passed = false;
+    uint64_t              test_errors = 0;
+    uint8_t               test_lines  = 0;
+    int                   test_first  = -1;
 };
 
 class VideoReceiver : public Agent {
@@ -33,6 +40,11 @@ public:
     static constexpr int LINE_BYTES   = 640;
     static constexpr uint32_t MAP_TAG = 0x4D415030;
     static constexpr uint32_t CAP_TAG = 0x43415030;
+    static constexpr uint32_t TST_TAG = 0x54535430;
+    static constexpr int      TEST_LINES = 61;
+
+    // Expected bytes of a test frame from its walking-one line on
+    static std::vector<uint8_t> test_pattern();
 
     explicit VideoReceiver(const VideoPins& pins) : pins_(pins) {}
 
@@ -45,6 +57,12 @@ public:
     std::vector<VideoFrame>& frames() { return frames_; }
     uint64_t                 clocks() const { return clocks_; }
 
+    // Forced VID_D line at the receiver: "stuck0:N" or "stuck1:N"
+    void     set_fault(const std::string& text);
+    bool     fault_planted() const { return force_mask_ != 0; }
+    int      test_frames_passed() const { return test_passed_; }
+    int      test_frames_failed() const { return test_failed_; }
+
     Time next_time() const override { return NEVER; }
     void drive(Time) override {}
     void observe(Time now) override;
@@ -56,6 +74,7 @@ private:
     void end_line(Time now);
     void end_frame(Time now, bool aborted);
     void parse(VideoFrame& frame, Time now);
+    void check_test_frame(VideoFrame& frame, Time now, bool header_padding_clear);
 
     VideoPins pins_;
     uint8_t   previous_pclk_ = 0;
@@ -74,6 +93,11 @@ private:
     int64_t   idle_lv_     = 0;
     int64_t   idle_fv_     = 0;
     uint64_t  clocks_      = 0;
+
+    uint8_t   force_mask_  = 0;
+    uint8_t   force_level_ = 0;
+    int       test_passed_ = 0;
+    int       test_failed_ = 0;
 
     VideoFrame              frame_;
     std::vector<VideoFrame> frames_;
