@@ -107,6 +107,18 @@ void VideoReceiver::end_frame(Time now, bool aborted)
 // Frame contents
 // ============================================================================
 
+// A tag that differs from TST0 on at most two VID_D lines still marks a test
+// frame, so a frame broken by a stuck or shorted line is judged, not dropped.
+// MAP0 and CAP0 differ from it on five and four lines.
+bool VideoReceiver::is_test_tag(uint32_t word)
+{
+    uint32_t difference = word ^ TST_TAG;
+    uint8_t  lines = static_cast<uint8_t>(difference | difference >> 8 | difference >> 16 | difference >> 24);
+    int      count = 0;
+    for (int d = 0; d < 8; ++d) count += (lines >> d) & 1;
+    return count <= 2;
+}
+
 void VideoReceiver::parse(VideoFrame& frame, Time now)
 {
     if (frame.bytes.size() % LINE_BYTES != 0 && !frame.aborted)
@@ -155,7 +167,7 @@ void VideoReceiver::parse(VideoFrame& frame, Time now)
         if (static_cast<uint32_t>(frame.lines) != 1 + frame.header[2])
             check.fail("capture frame length", now,
                        std::to_string(frame.lines) + " lines, header says " + std::to_string(frame.header[2]));
-    } else if (frame.header[0] == TST_TAG) {
+    } else if (is_test_tag(frame.header[0])) {
         frame.kind = VideoFrame::TEST;
         if (frame.lines < TEST_LINES) frame.aborted = true;
         if (frame.aborted) return;

@@ -45,6 +45,7 @@ public:
 
     // Expected bytes of a test frame from its walking-one line on
     static std::vector<uint8_t> test_pattern();
+    static bool                 is_test_tag(uint32_t word);
 
     explicit VideoReceiver(const VideoPins& pins) : pins_(pins) {}
 

@@ -21,9 +21,9 @@ FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
 # whole-window frame, the one that meets a drain, to save 60 s of CI.
 MAP_PEAK := +map_word_gap=5 +map_pause=567344 +window_only
 
-.PHONY: test lint fifo sdram sdram-peak faults clean
+.PHONY: test lint fifo sdram sdram-peak selftest selftest-whole selftest-plants faults clean
 
-test: lint fifo sdram sdram-peak
+test: lint fifo sdram sdram-peak selftest
 
 # ============================================================================
 # Lint
@@ -72,6 +72,64 @@ sdram-peak: $(BUILD)/obj_tb_sdram/tb_sdram
 	grep -qx PASS $(BUILD)/tb_sdram_peak.log
 
 # ============================================================================
+# SDRAM self-test with board faults in the C++ SDRAM model, Verilator
+# ============================================================================
+
+SELFTEST     := $(BUILD)/obj_selftest/tb_sdram_selftest
+SELFTEST_CPP := $(ROOT)/tb/unit/mem/tb_sdram_selftest.cpp $(ROOT)/tb/top/sdram_model.cpp \
+                $(ROOT)/tb/top/video_receiver.cpp
+
+$(SELFTEST): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+	mkdir -p $(BUILD)
+	verilator --cc --exe --build --pins-inout-enables -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	    --top-module tb_sdram_selftest -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/top" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+	    --Mdir $(BUILD)/obj_selftest -o tb_sdram_selftest \
+	    $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) > $(BUILD)/selftest_build.log 2>&1 \
+	    || { tail -40 $(BUILD)/selftest_build.log; exit 1; }
+
+# Stride 6 with every listed fault, three processes
+selftest: $(SELFTEST)
+	rm -rf $(BUILD)/selftest && mkdir -p $(BUILD)/selftest
+	@set -e; cases="receiver control $$($(SELFTEST) --list)"; \
+	echo $$cases | tr ' ' '\n' | xargs -P 3 -I{} sh -c \
+	    '$(SELFTEST) --case "{}" > "$(BUILD)/selftest/$$(echo {} | tr : _).log" 2>&1 || true'; \
+	status=0; for name in $$cases; do \
+	    log="$(BUILD)/selftest/$$(echo $$name | tr : _).log"; \
+	    grep -E '^(ok  |FAIL|NOTE   MODE)' $$log | sed "s/^/$$name: /"; \
+	    tail -1 $$log | grep -qx PASS || { echo "FAIL selftest case $$name"; status=1; }; \
+	done; exit $$status
+
+# Whole array at s = 0, outside CI
+selftest-whole: $(SELFTEST)
+	$(SELFTEST) --stride 0 --case none | tee $(BUILD)/selftest_whole.log
+	tail -1 $(BUILD)/selftest_whole.log | grep -qx PASS
+
+# Each check of the harness seen failing: plant, case and the check's line
+SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
+                   receiver_forced,receiver,names.that.line \
+                   fault_unknown,dq_stuck0:5,equal.to.the.reference \
+                   naming_wrong,addr_stuck0:A7,names.exactly \
+                   violation,addr_stuck0:BA1,no.protocol.violation \
+                   timing_stride,none,within.1% \
+                   refuse_outside,control,outside.test.mode.refused \
+                   frame_forced,control,fails.with.VID_D \
+                   abort_kept,control,leaving.test.mode \
+                   clear_by_start,control,clears.every.result \
+                   no_reset,control,read.0.in.and.after
+
+selftest-plants: $(SELFTEST)
+	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
+	@set -e; for entry in $(SELFTEST_PLANTS); do \
+	    set -- $$(echo $$entry | tr ',' ' '); \
+	    log=$(BUILD)/selftest_plants/$$1.log; \
+	    $(SELFTEST) --case $$2 --plant $$1 > $$log 2>&1 || true; \
+	    if grep -E "^FAIL .*$$3" $$log > /dev/null && tail -1 $$log | grep -qx FAIL; then \
+	        echo "caught  $$1: $$(grep -E "^FAIL .*$$3" $$log | head -1)"; \
+	    else echo "MISSED  $$1 ($$2, $$3)"; exit 1; fi; \
+	done
+
+# ============================================================================
 # Planted faults, each must make its testbench fail
 # ============================================================================
 
@@ -79,4 +137,4 @@ faults:
 	python3 $(ROOT)/tb/unit/mem/plant_faults.py
 
 clean:
-	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
+	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/selftest $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
