@@ -14,6 +14,8 @@ module capture_writer #(
     output logic        fifo_read,
 
     input  logic [31:0] capture_post,
+    input  logic        test_mode,
+    input  logic        test_claim,
 
     output logic        request_valid,
     output logic [23:3] request_address,
@@ -24,6 +26,7 @@ module capture_writer #(
     input  logic        write_done,
 
     output logic [1:0]  state,
+    output logic        bursts_idle,
     output logic [17:0] valid_count,
     output logic [17:0] write_record,
     output logic [17:0] post_limit,
@@ -79,6 +82,7 @@ module capture_writer #(
     // record_start holds word_count == 0 in a register of its own, so no
     // count compare comes ahead of the FIFO read.
     assign idle_buffers    = !buffer_full[0] && !buffer_full[1];
+    assign bursts_idle     = idle_buffers;
     assign start_word      = fifo_data[17:16] != 2'b00;
     assign misplaced_start = !record_start && start_word;
 
@@ -92,14 +96,16 @@ module capture_writer #(
         end
     end
 
-    assign keep_word    = record_start ? fifo_data[17:16] == 2'b10
-                                         || ((state == STATE_ARMED || state == STATE_POST) && start_word)
-                                       : record_keep;
+    assign keep_word    = !test_mode && (record_start ? fifo_data[17:16] == 2'b10
+                                                        || ((state == STATE_ARMED || state == STATE_POST) && start_word)
+                                                      : record_keep);
     assign buffer_write = fifo_read && keep_word;
 
     // A record start in mid-record, or a cleared FIFO, abandons the partial
-    // record.
-    assign abandon = (misplaced_start && fifo_valid) || (!fifo_active && !record_start);
+    // record. Test mode does too, because the source stops pushing records
+    // and the one in progress may never complete.
+    assign abandon = (misplaced_start && fifo_valid) || (!fifo_active && !record_start)
+                  || (test_mode && record_keep && !record_start);
 
 `ifndef SYNTHESIS
     always @(posedge clk or posedge rst) begin
@@ -229,6 +235,16 @@ module capture_writer #(
                         if (post_left == '0) state <= STATE_FROZEN;
                     end
                 end
+            end
+
+            // Test mode stops an armed capture at once, while a frozen window
+            // stays for offload until the self-test overwrites the ring
+            if (test_mode && (state == STATE_ARMED || state == STATE_POST))
+                state <= STATE_IDLE;
+
+            if (test_claim) begin
+                state       <= STATE_IDLE;
+                valid_count <= '0;
             end
         end
     end

@@ -33,6 +33,14 @@ module frame_reader #(
     input  logic [31:0] frame_arm_index,
     input  logic [31:0] frame_drop_count,
 
+    input  logic        test_mode,
+    input  logic        test_frame_request,
+    input  logic        test_hold,
+    input  logic        test_owner,
+    input  logic        test_claim,
+    output logic        between_frames,
+    output logic        test_frame_refused,
+
     input  logic [1:0]  capture_state,
     input  logic [17:0] valid_count,
     input  logic [17:0] write_record,
@@ -51,6 +59,8 @@ module frame_reader #(
     localparam int          LINE_WORDS  = 320;
     localparam int          MAX_LINES   = 3400;
     localparam logic [31:0] CAPTURE_TAG = 32'h43415030;
+    localparam logic [31:0] TEST_TAG    = 32'h54535430;
+    localparam int          TEST_LINES  = 60;
 
     // ========================================================================
     // Capture request
@@ -71,9 +81,9 @@ module frame_reader #(
     // Frame phases
     // ========================================================================
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         FRAME_IDLE, FRAME_CHECK, FRAME_HEADER_READ, FRAME_HEADER_MAKE, FRAME_ZEROS,
-        FRAME_DATA_READ, FRAME_PAD, FRAME_DRAIN
+        FRAME_DATA_READ, FRAME_PAD, FRAME_DRAIN, FRAME_TEST
     } frame_phase_t;
 
     frame_phase_t phase;
@@ -98,7 +108,40 @@ module frame_reader #(
     logic [31:0]  header_value;
     logic         reading;
 
-    assign reading  = phase == FRAME_HEADER_READ || phase == FRAME_DATA_READ;
+    assign reading        = phase == FRAME_HEADER_READ || phase == FRAME_DATA_READ;
+    assign between_frames = phase == FRAME_IDLE;
+
+    // ========================================================================
+    // Test frame
+    // ========================================================================
+
+    logic         test_frame;
+    logic         test_pending;
+    logic [31:0]  test_frames_begun;
+    logic [5:0]   test_line;
+    logic         walk_line;
+    logic         last_line;
+    logic [14:0]  prbs_window;
+    logic [30:0]  prbs_bits;
+    logic [15:0]  walk_word;
+    logic [15:0]  test_word;
+
+    // Sixteen steps of x^15 + x^14 + 1 per word, the window holding the
+    // next fifteen bits of the sequence
+    function automatic logic [30:0] prbs_extend(input logic [14:0] window);
+        logic [30:0] bits;
+        bits[14:0] = window;
+        for (int k = 15; k < 31; k++) bits[k] = bits[k - 14] ^ bits[k - 15];
+        return bits;
+    endfunction
+
+    assign prbs_bits = prbs_extend(prbs_window);
+
+    // Byte i holds 2^(i mod 8), two bytes to a word
+    assign walk_word = line_word[1] ? (line_word[0] ? 16'h8040 : 16'h2010)
+                                    : (line_word[0] ? 16'h0804 : 16'h0201);
+
+    assign test_word = walk_line ? walk_word : prbs_bits[15:0];
 
     // ========================================================================
     // Room in the host FIFO
@@ -136,7 +179,7 @@ module frame_reader #(
     end
 
     assign make_word = host_active && word_room
-                    && (phase == FRAME_HEADER_MAKE || phase == FRAME_ZEROS
+                    && (phase == FRAME_HEADER_MAKE || phase == FRAME_ZEROS || phase == FRAME_TEST
                         || (phase == FRAME_PAD && !line_start));
 
     assign push_read  = read_valid && reading && !aborted && (phase == FRAME_HEADER_READ || keep_any);
@@ -155,10 +198,16 @@ module frame_reader #(
 
     logic        start_map;
     logic        start_capture;
+    logic        start_test;
 
+    // A waiting or running self-test holds back every frame that reads the
+    // SDRAM. A test frame reads none and goes once the test has the SDRAM.
     assign start_map     = phase == FRAME_IDLE && host_active && map_frames_enable
-                        && queue_count != '0;
-    assign start_capture = phase == FRAME_IDLE && host_active && !start_map && capture_pending;
+                        && queue_count != '0 && !test_hold;
+    assign start_capture = phase == FRAME_IDLE && host_active && !start_map && capture_pending
+                        && !test_hold;
+    assign start_test    = phase == FRAME_IDLE && host_active && !start_map && !start_capture
+                        && test_pending && (test_owner || !test_hold);
     assign queue_pop     = start_map;
 
     // ========================================================================
@@ -219,16 +268,22 @@ module frame_reader #(
 
     // Header words 0 and 9 to 15 are constants and are not stored
     assign header_index = line_word[4:1];
-    assign header_value = header_index == 4'd0 ? CAPTURE_TAG
+    assign header_value = test_frame ? (header_index == 4'd0 ? TEST_TAG
+                                      : header_index == 4'd1 ? test_frames_begun
+                                      : header_index == 4'd2 ? 32'(TEST_LINES)
+                                      : 32'h0000_0000)
+                        : header_index == 4'd0 ? CAPTURE_TAG
                         : header_index > 4'd8  ? 32'h0000_0000
                         : header_word[header_index];
 
     assign push      = make_word || push_read;
     assign push_data = push_read ? read_data
                      : phase == FRAME_HEADER_MAKE ? (line_word[0] ? header_value[31:16] : header_value[15:0])
+                     : phase == FRAME_TEST ? test_word
                      : 16'h0000;
-    assign push_last = line_end && ((phase == FRAME_ZEROS && data_words == '0)
+    assign push_last = line_end && ((phase == FRAME_ZEROS && data_words == '0 && !test_frame)
                                  || (phase == FRAME_DATA_READ && keep_last)
+                                 || (phase == FRAME_TEST && last_line)
                                  ||  phase == FRAME_PAD);
 
     // ========================================================================
@@ -302,6 +357,14 @@ module frame_reader #(
             keep_left             <= '0;
             keep_any              <= 1'b0;
             keep_last             <= 1'b0;
+            test_frame            <= 1'b0;
+            test_pending          <= 1'b0;
+            test_frames_begun     <= '0;
+            test_line             <= '0;
+            walk_line             <= 1'b0;
+            last_line             <= 1'b0;
+            prbs_window           <= '1;
+            test_frame_refused    <= 1'b0;
         end else begin
             capture_frame_sent    <= 1'b0;
             capture_frame_refused <= 1'b0;
@@ -361,6 +424,7 @@ module frame_reader #(
                         sending       <= 1'b1;
                         sending_slot  <= queue_head;
                         capture_frame <= 1'b0;
+                        test_frame    <= 1'b0;
                         data_words    <= 21'(head_words);
                         bursts_left   <= 18'd4;
                         requests_done <= 1'b0;
@@ -371,8 +435,22 @@ module frame_reader #(
                     // Capture frame, checked against the window when it starts
                     if (start_capture) begin
                         capture_pending <= 1'b0;
+                        test_frame      <= 1'b0;
                         check_count     <= 3'(CHECK_CYCLES);
                         phase           <= FRAME_CHECK;
+                    end
+
+                    // Test frame, made here from its header and sequences
+                    if (start_test) begin
+                        test_pending  <= 1'b0;
+                        test_frame    <= 1'b1;
+                        capture_frame <= 1'b0;
+                        data_words    <= '0;
+                        test_line     <= 6'd1;
+                        walk_line     <= 1'b1;
+                        last_line     <= 1'b0;
+                        prbs_window   <= '1;
+                        phase         <= FRAME_HEADER_MAKE;
                     end
                 end
 
@@ -402,8 +480,19 @@ module frame_reader #(
                         bursts_left   <= 18'((data_words + 21'd7) >> 3);
                         requests_done <= data_words == '0;
                     end
-                    if (data_words == '0) phase <= FRAME_DRAIN;
-                    else                  phase <= FRAME_DATA_READ;
+                    if (test_frame)            phase <= FRAME_TEST;
+                    else if (data_words == '0) phase <= FRAME_DRAIN;
+                    else                       phase <= FRAME_DATA_READ;
+                end
+
+                FRAME_TEST: if (make_word) begin
+                    if (!walk_line) prbs_window <= prbs_bits[30:16];
+                    if (line_end) begin
+                        test_line <= test_line + 1'b1;
+                        walk_line <= 1'b0;
+                        last_line <= test_line == 6'(TEST_LINES - 1);
+                        if (last_line) phase <= FRAME_DRAIN;
+                    end
                 end
 
                 FRAME_DATA_READ: if (reads_done) phase <= FRAME_PAD;
@@ -417,9 +506,10 @@ module frame_reader #(
                     phase   <= FRAME_IDLE;
                     sending <= 1'b0;
                     if (!aborted && host_active) begin
-                        if (capture_frame) capture_frame_sent <= 1'b1;
-                        else               map_frame_sent     <= 1'b1;
+                        if (capture_frame)    capture_frame_sent <= 1'b1;
+                        else if (!test_frame) map_frame_sent     <= 1'b1;
                     end
+                    if (test_frame) test_frames_begun <= test_frames_begun + 1'b1;
                 end
 
                 default: ;
@@ -431,9 +521,10 @@ module frame_reader #(
                 phase   <= FRAME_DRAIN;
             end
 
-            // One request waits; another while it waits is refused
+            // One request waits; another while it waits is refused, as is
+            // every request once the self-test has taken the SDRAM
             if (frame_request) begin
-                if ((capture_pending && !start_capture) || phase == FRAME_CHECK) begin
+                if ((capture_pending && !start_capture) || phase == FRAME_CHECK || test_owner) begin
                     capture_frame_refused <= 1'b1;
                 end else begin
                     capture_pending    <= 1'b1;
@@ -441,6 +532,20 @@ module frame_reader #(
                     pending_lines      <= lines_clamped;
                     pending_arm_index  <= frame_arm_index;
                     pending_drop_count <= frame_drop_count;
+                end
+            end
+
+            if (test_claim && capture_pending) begin
+                capture_pending       <= 1'b0;
+                capture_frame_refused <= 1'b1;
+            end
+
+            if (test_frame_request) begin
+                if (!test_mode || (test_pending && !start_test)) begin
+                    test_frame_refused <= 1'b1;
+                end else begin
+                    test_pending       <= 1'b1;
+                    test_frame_refused <= 1'b0;
                 end
             end
         end

@@ -26,6 +26,10 @@ module map_writer (
     input  logic        sending,
     input  logic [2:0]  sending_slot,
 
+    input  logic        test_hold,
+    input  logic        test_claim,
+    output logic        between_records,
+
     output logic        map_ready,
     output logic [31:0] map_count,
     output logic [31:0] map_dropped,
@@ -79,13 +83,15 @@ module map_writer (
         end
     end
 
+    // The self-test takes the SDRAM only between records and between
+    // frames, so the queue is still when it drops every waiting map.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int i = 0; i < 8; i++) queue[i] <= '0;
             queue_count <= '0;
         end else begin
             for (int i = 0; i < 8; i++) queue[i] <= queue_next[i];
-            queue_count <= count_next;
+            queue_count <= test_claim ? '0 : count_next;
         end
     end
 
@@ -145,7 +151,7 @@ module map_writer (
         fifo_read = 1'b0;
         if (fifo_valid && fifo_active) begin
             case (map_state)
-                MAP_IDLE:    fifo_read = 1'b1;
+                MAP_IDLE:    fifo_read = !test_hold;
                 MAP_HEADER:  fifo_read = !first_word;
                 MAP_BODY:    fifo_read = !first_word && !buffer_full;
                 MAP_DISCARD: fifo_read = !first_word;
@@ -167,6 +173,8 @@ module map_writer (
 
     assign queue_remove = claim_now && !slot_busy;
     assign remove_slot  = slot;
+
+    assign between_records = map_state == MAP_IDLE && !buffer_full && !queue_append;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -265,7 +273,16 @@ module map_writer (
                     map_count         <= map_count + 1'b1;
                 end
             end
+
+            if (test_claim) map_dropped <= map_dropped + 32'(queue_count);
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst) begin
+        if (!rst && test_claim && (!between_records || queue_pop))
+            $error("map_writer: test claim in mid-record or with a frame starting");
+    end
+`endif
 
 endmodule

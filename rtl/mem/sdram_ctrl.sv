@@ -39,6 +39,13 @@ module sdram_ctrl #(
     input  logic [31:0] capture_post,
     input  logic        map_frames_enable,
 
+    // Board self-test
+    input  logic         test_mode,
+    input  logic         test_start,
+    input  logic [2:0]   test_stride,
+    input  logic         test_frame_request,
+    output logic [138:0] test_results,
+
     // Status
     output logic        sdram_initialised,
     output logic [1:0]  capture_state,
@@ -71,6 +78,7 @@ module sdram_ctrl #(
     localparam int CAPTURE = 0;
     localparam int MAP     = 1;
     localparam int FRAME   = 2;
+    localparam int TEST    = 3;
 
     // ========================================================================
     // Clients
@@ -100,6 +108,20 @@ module sdram_ctrl #(
     logic        sending;
     logic [2:0]  sending_slot;
 
+    logic        test_hold;
+    logic        test_claim;
+    logic        test_owner;
+    logic        test_request;
+    logic        test_write;
+    logic [23:3] test_address;
+    logic        test_precharge;
+    logic        test_granted;
+    logic [15:0] test_word;
+    logic        capture_idle;
+    logic        writer_idle;
+    logic        reader_idle;
+    logic        test_frame_refused;
+
     capture_writer #(.RING_RECORDS(RING_RECORDS)) capture (
         .clk               (clk_mem),
         .rst               (rst_mem),
@@ -108,6 +130,8 @@ module sdram_ctrl #(
         .fifo_active       (capture_active),
         .fifo_read         (capture_read),
         .capture_post      (capture_post),
+        .test_mode         (test_mode),
+        .test_claim        (test_claim),
         .request_valid     (request_valid[CAPTURE]),
         .request_address   (request_address[CAPTURE]),
         .request_granted   (granted[CAPTURE]),
@@ -115,6 +139,7 @@ module sdram_ctrl #(
         .write_word        (capture_word),
         .write_done        (write_done && write_client == 2'(CAPTURE)),
         .state             (capture_state),
+        .bursts_idle       (capture_idle),
         .valid_count       (valid_count),
         .write_record      (write_record),
         .post_limit        (post_limit),
@@ -141,6 +166,9 @@ module sdram_ctrl #(
         .queue_pop       (queue_pop),
         .sending         (sending),
         .sending_slot    (sending_slot),
+        .test_hold       (test_hold),
+        .test_claim      (test_claim),
+        .between_records (writer_idle),
         .map_ready       (map_ready),
         .map_count       (map_count),
         .map_dropped     (map_dropped),
@@ -157,7 +185,7 @@ module sdram_ctrl #(
         .request_valid         (request_valid[FRAME]),
         .request_address       (request_address[FRAME]),
         .request_granted       (granted[FRAME]),
-        .read_valid            (read_valid),
+        .read_valid            (read_valid && !test_owner),
         .read_data             (read_data),
         .map_frames_enable     (map_frames_enable),
         .queue_count           (queue_count),
@@ -171,6 +199,13 @@ module sdram_ctrl #(
         .frame_lines           (frame_lines),
         .frame_arm_index       (frame_arm_index),
         .frame_drop_count      (frame_drop_count),
+        .test_mode             (test_mode),
+        .test_frame_request    (test_frame_request),
+        .test_hold             (test_hold),
+        .test_owner            (test_owner),
+        .test_claim            (test_claim),
+        .between_frames        (reader_idle),
+        .test_frame_refused    (test_frame_refused),
         .capture_state         (capture_state),
         .valid_count           (valid_count),
         .write_record          (write_record),
@@ -180,6 +215,33 @@ module sdram_ctrl #(
         .capture_frame_sent    (capture_frame_sent),
         .capture_frame_refused (capture_frame_refused),
         .map_frame_sent        (map_frame_sent)
+    );
+
+    sdram_test test (
+        .clk               (clk_mem),
+        .rst               (rst_mem),
+        .test_mode         (test_mode),
+        .start             (test_start),
+        .stride            (test_stride),
+        .frame_refused     (test_frame_refused),
+        .initialised       (sdram_initialised),
+        .writer_idle       (writer_idle),
+        .reader_idle       (reader_idle),
+        .capture_idle      (capture_idle),
+        .hold              (test_hold),
+        .claim             (test_claim),
+        .owner             (test_owner),
+        .request_valid     (test_request),
+        .request_write     (test_write),
+        .request_address   (test_address),
+        .request_precharge (test_precharge),
+        .request_granted   (test_granted),
+        .write_index       (write_index),
+        .write_word        (test_word),
+        .write_done        (write_done && write_client == 2'(TEST)),
+        .read_valid        (read_valid && test_owner),
+        .read_data         (read_data),
+        .results           (test_results)
     );
 
     assign capture_valid_count = 32'(valid_count);
@@ -199,14 +261,18 @@ module sdram_ctrl #(
     // passed over STARVE_LIMIT times in a row takes the next grant. The frame
     // reader goes ahead of the map writer because the video port cannot wait
     // inside a frame, while a map writer held back only holds back the drain.
+    // The self-test takes the SDRAM only when the other clients are between
+    // bursts, and while it runs the engine serves it alone.
     logic [2:0] passed  [3];
     logic       starved [3];
     logic [1:0] winner;
     logic       any_request;
+    logic       client_request;
     logic       take;
+    logic       client_take;
 
     always_comb begin
-        any_request = request_valid[CAPTURE] || request_valid[FRAME] || request_valid[MAP];
+        client_request = request_valid[CAPTURE] || request_valid[FRAME] || request_valid[MAP];
         if      (request_valid[CAPTURE] && starved[CAPTURE]) winner = 2'(CAPTURE);
         else if (request_valid[FRAME]   && starved[FRAME])   winner = 2'(FRAME);
         else if (request_valid[MAP]     && starved[MAP])     winner = 2'(MAP);
@@ -219,14 +285,25 @@ module sdram_ctrl #(
     // Grants reach the clients a cycle after the take, which keeps the
     // arbitration out of their counters. The engine holds a taken request
     // for at least three cycles, so no request is taken twice.
+    assign any_request = test_owner ? test_request : client_request;
+    assign client_take = take && !test_owner;
+
     always_ff @(posedge clk_mem or posedge rst_mem) begin
-        if (rst_mem) granted <= '0;
-        else         for (int c = 0; c < 3; c++) granted[c] <= take && winner == 2'(c);
+        if (rst_mem) begin
+            granted      <= '0;
+            test_granted <= 1'b0;
+        end else begin
+            for (int c = 0; c < 3; c++) granted[c] <= client_take && winner == 2'(c);
+            test_granted <= take && test_owner;
+        end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk_mem or posedge rst_mem) begin
-        if (!rst_mem && take && granted != '0) $error("sdram_ctrl: request taken before its grant arrived");
+        if (!rst_mem && take && (granted != '0 || test_granted))
+            $error("sdram_ctrl: request taken before its grant arrived");
+        if (!rst_mem && test_owner && client_request)
+            $error("sdram_ctrl: client request while the self-test holds the SDRAM");
     end
 `endif
 
@@ -236,7 +313,7 @@ module sdram_ctrl #(
         if (rst_mem) begin
             for (int i = 0; i < 3; i++) passed[i]  <= '0;
             for (int i = 0; i < 3; i++) starved[i] <= 1'(STARVE_LIMIT == 0);
-        end else if (take) begin
+        end else if (client_take) begin
             for (int c = 0; c < 3; c++) begin
                 if (winner == 2'(c)) begin
                     passed[c]  <= '0;
@@ -258,31 +335,32 @@ module sdram_ctrl #(
         .INIT_WAIT        (INIT_WAIT),
         .REFRESH_INTERVAL (REFRESH_INTERVAL)
     ) engine (
-        .clk             (clk_mem),
-        .rst             (rst_mem),
-        .request_valid   (any_request),
-        .request_write   (winner != 2'(FRAME)),
-        .request_address (request_address[winner]),
-        .request_client  (winner),
-        .request_take    (take),
-        .write_client    (write_client),
-        .write_index     (write_index),
-        .write_word      (write_client == 2'(MAP) ? map_word : capture_word),
-        .write_done      (write_done),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .initialised     (sdram_initialised),
-        .sdram_cke       (sdram_cke),
-        .sdram_cs_n      (sdram_cs_n),
-        .sdram_ras_n     (sdram_ras_n),
-        .sdram_cas_n     (sdram_cas_n),
-        .sdram_we_n      (sdram_we_n),
-        .sdram_ba        (sdram_ba),
-        .sdram_addr      (sdram_addr),
-        .sdram_dqm       (sdram_dqm),
-        .sdram_dq_out    (sdram_dq_out),
-        .sdram_dq_oe     (sdram_dq_oe),
-        .sdram_dq_in     (sdram_dq_in)
+        .clk               (clk_mem),
+        .rst               (rst_mem),
+        .request_valid     (any_request),
+        .request_write     (test_owner ? test_write : winner != 2'(FRAME)),
+        .request_address   (test_owner ? test_address : request_address[winner]),
+        .request_client    (test_owner ? 2'(TEST) : winner),
+        .request_precharge (test_owner && test_precharge),
+        .request_take      (take),
+        .write_client      (write_client),
+        .write_index       (write_index),
+        .write_word        (write_client == 2'(MAP) ? map_word : write_client == 2'(TEST) ? test_word : capture_word),
+        .write_done        (write_done),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .initialised       (sdram_initialised),
+        .sdram_cke         (sdram_cke),
+        .sdram_cs_n        (sdram_cs_n),
+        .sdram_ras_n       (sdram_ras_n),
+        .sdram_cas_n       (sdram_cas_n),
+        .sdram_we_n        (sdram_we_n),
+        .sdram_ba          (sdram_ba),
+        .sdram_addr        (sdram_addr),
+        .sdram_dqm         (sdram_dqm),
+        .sdram_dq_out      (sdram_dq_out),
+        .sdram_dq_oe       (sdram_dq_oe),
+        .sdram_dq_in       (sdram_dq_in)
     );
 
 endmodule

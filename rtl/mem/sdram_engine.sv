@@ -22,6 +22,7 @@ module sdram_engine #(
     input  logic        request_write,
     input  logic [23:3] request_address,
     input  logic [1:0]  request_client,
+    input  logic        request_precharge,
     output logic        request_take,
 
     output logic [1:0]  write_client,
@@ -141,6 +142,7 @@ module sdram_engine #(
     logic [1:0]  current_client;
     logic        current_open;
     logic        current_hit;
+    logic        current_precharge;
 
     assign request_take = initialised && !current_valid && request_valid;
 
@@ -150,12 +152,15 @@ module sdram_engine #(
 
     // One flag per command, so the timers and the bank state decode no
     // command code. Every bank command except LOAD MODE goes to the bank of
-    // the request in service.
+    // the request in service. A request that asks for it first closes every
+    // bank, which the self-test needs because a faulty bank line would
+    // otherwise meet a bank that the engine believes closed.
     logic        any_open;
     logic        all_precharge_ready;
     logic        all_activate_ready;
     logic        refresh_wanted;
     logic        serve;
+    logic        serve_burst;
     logic        issue_precharge;
     logic        precharge_all;
     logic        issue_refresh;
@@ -178,19 +183,21 @@ module sdram_engine #(
     always_comb begin
         refresh_wanted  = initialised && refresh_pending != '0;
         serve           = initialised && refresh_pending == '0 && current_decoded;
+        serve_burst     = serve && !current_precharge;
 
         precharge_all   = (init_state == INIT_PRECHARGE && init_expired)
-                       || (refresh_wanted && any_open && all_precharge_ready);
+                       || (refresh_wanted && any_open && all_precharge_ready)
+                       || (serve && current_precharge && all_precharge_ready);
         issue_precharge = precharge_all
-                       || (serve && !current_hit && current_open && precharge_ready[current_bank]);
+                       || (serve_burst && !current_hit && current_open && precharge_ready[current_bank]);
         issue_refresh   = (init_state == INIT_REFRESH && all_activate_ready && init_expired)
                        || (refresh_wanted && !any_open && all_activate_ready);
         issue_mode      = init_state == INIT_MODE && all_activate_ready;
-        issue_active    = serve && !current_hit && !current_open
+        issue_active    = serve_burst && !current_hit && !current_open
                        && activate_ready[current_bank] && rrd_ready;
-        issue_read      = serve && current_hit && !current_write
+        issue_read      = serve_burst && current_hit && !current_write
                        && column_ready[current_bank] && bus_ready;
-        issue_write     = serve && current_hit && current_write
+        issue_write     = serve_burst && current_hit && current_write
                        && column_ready[current_bank] && bus_ready && turn_ready;
     end
 
@@ -332,6 +339,7 @@ module sdram_engine #(
             current_client  <= '0;
             current_open    <= 1'b0;
             current_hit     <= 1'b0;
+            current_precharge <= 1'b0;
             command_q       <= CMD_NOP;
             bank_q          <= '0;
             addr_q          <= '0;
@@ -380,10 +388,12 @@ module sdram_engine #(
                 current_row     <= request_address[21:9];
                 current_column  <= request_address[8:3];
                 current_client  <= request_client;
+                current_precharge <= request_precharge;
             end else if (current_valid && !current_decoded) begin
                 current_decoded <= 1'b1;
                 current_open    <= bank_open[current_bank];
                 current_hit     <= bank_open[current_bank] && bank_row[current_bank] == current_row;
+                current_precharge <= current_precharge && any_open;
             end
 
             // Bank state
@@ -405,6 +415,7 @@ module sdram_engine #(
                     if (precharge_all || current_bank == 2'(b)) bank_open[b] <= 1'b0;
                 current_open <= 1'b0;
                 current_hit  <= 1'b0;
+                if (precharge_all) current_precharge <= 1'b0;
             end
 
             command_q <= command;

@@ -6,7 +6,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/mem
 
 RTL_MEM := $(addprefix $(ROOT)/rtl/mem/, sdram_engine.sv capture_writer.sv map_writer.sv \
-                                         frame_reader.sv sdram_ctrl.sv)
+                                         frame_reader.sv sdram_test.sv sdram_ctrl.sv)
 RTL_ALL := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/mem/capture_source.sv $(RTL_MEM)
 IO      := $(addprefix $(ROOT)/tb/prims/, BB.sv IFS1P3DX.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv) \
            $(ROOT)/rtl/io/clock_forward.sv $(ROOT)/rtl/io/sdram_io.sv
