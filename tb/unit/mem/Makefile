@@ -79,14 +79,18 @@ SELFTEST     := $(BUILD)/obj_selftest/tb_sdram_selftest
 SELFTEST_CPP := $(ROOT)/tb/unit/mem/tb_sdram_selftest.cpp $(ROOT)/tb/top/sdram_model.cpp \
                 $(ROOT)/tb/top/video_receiver.cpp
 
-$(SELFTEST): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+define selftest_build
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build --pins-inout-enables -Wno-fatal -Wno-lint -Wno-style -j 3 \
 	    --top-module tb_sdram_selftest -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/top" \
-	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-	    --Mdir $(BUILD)/obj_selftest -o tb_sdram_selftest \
-	    $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) > $(BUILD)/selftest_build.log 2>&1 \
-	    || { tail -40 $(BUILD)/selftest_build.log; exit 1; }
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" --Mdir $(dir $@) -o tb_sdram_selftest \
+	    $(IO) $(1) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) > $(dir $@)build.log 2>&1 \
+	    || { tail -40 $(dir $@)build.log; exit 1; }
+endef
+
+$(SELFTEST): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+	mkdir -p $(dir $@)
+	$(call selftest_build,$(RTL_ALL))
 
 # Stride 6 with every listed fault, three processes
 selftest: $(SELFTEST)
@@ -118,8 +122,26 @@ SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
                    clear_by_start,control,clears.every.result \
                    no_reset,control,read.0.in.and.after
 
-selftest-plants: $(SELFTEST)
+# The same build without the test's precharge before a change of bank, where
+# BA1 held low must send an ACTIVE to an open bank (ACAM Design Review, R19)
+NO_PRECHARGE      := $(BUILD)/obj_selftest_no_precharge/tb_sdram_selftest
+NO_PRECHARGE_LINE := request_precharge <= !bank_known || next_address[23:22] != last_bank;
+NO_PRECHARGE_RTL  := $(filter-out %/sdram_test.sv,$(RTL_ALL)) $(BUILD)/obj_selftest_no_precharge/sdram_test.sv
+
+$(NO_PRECHARGE): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+	mkdir -p $(dir $@)
+	grep -qF '$(NO_PRECHARGE_LINE)' $(ROOT)/rtl/mem/sdram_test.sv || { echo "FAIL plant: precharge line not found"; exit 1; }
+	sed 's/$(subst [,\[,$(subst ],\],$(NO_PRECHARGE_LINE)))/request_precharge <= 1'"'"'b0;/' \
+	    $(ROOT)/rtl/mem/sdram_test.sv > $(dir $@)sdram_test.sv
+	! cmp -s $(ROOT)/rtl/mem/sdram_test.sv $(dir $@)sdram_test.sv
+	$(call selftest_build,$(NO_PRECHARGE_RTL))
+
+selftest-plants: $(SELFTEST) $(NO_PRECHARGE)
 	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
+	$(NO_PRECHARGE) --case addr_stuck0:BA1 > $(BUILD)/selftest_plants/no_precharge.log 2>&1 || true
+	grep -E '^FAIL no ACTIVE to an open bank' $(BUILD)/selftest_plants/no_precharge.log \
+	    && tail -1 $(BUILD)/selftest_plants/no_precharge.log | grep -qx FAIL \
+	    || { echo "MISSED  no_precharge"; exit 1; }
 	@set -e; for entry in $(SELFTEST_PLANTS); do \
 	    set -- $$(echo $$entry | tr ',' ' '); \
 	    log=$(BUILD)/selftest_plants/$$1.log; \
@@ -137,4 +159,4 @@ faults:
 	python3 $(ROOT)/tb/unit/mem/plant_faults.py
 
 clean:
-	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/selftest $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
+	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/obj_selftest_no_precharge $(BUILD)/selftest $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log

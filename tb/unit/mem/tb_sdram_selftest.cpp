@@ -168,7 +168,7 @@ Reference reference(const SdramFault& fault, int stride)
 
     uint16_t mode = fault.apply_address(0x0023);
     outcome.mode_in_bank = (mode >> 13) != 0;
-    if ((mode & 0x1FFF) != 0x0023 && (mode & 0x1FFF) != 0x002B) outcome.predictable = false;
+    if ((mode & 0x3FF) != 0x0023 && (mode & 0x3FF) != 0x002B) outcome.predictable = false;
     bool interleaved = mode & 0x8;
 
     std::vector<uint32_t> memory(1u << 24, 0);
@@ -377,7 +377,7 @@ private:
     std::unique_ptr<SdramModel>         model_;
     Time                                now_         = 0;
     Time                                next_mem_    = MEM_HALF;
-    Time                                next_sdram_  = SDRAM_LAG;
+    Time                                next_sdram_  = MEM_HALF + SDRAM_LAG;
     uint64_t                            cycle_count_ = 0;
     std::vector<Frame>                  frames_;
 };
@@ -472,12 +472,11 @@ void receiver_case()
     const uint8_t first[16] = {0xFF, 0x7F, 0x00, 0x20, 0x00, 0x18, 0x00, 0x0A,
                                0x80, 0x07, 0x20, 0x02, 0x98, 0x01, 0xAA, 0x80};
     std::vector<uint8_t> pattern = VideoReceiver::test_pattern();
-    expect(pattern.size() == 60u * 640 && std::memcmp(&pattern[640], first, 16) == 0 &&
-               !(plant("receiver_pattern")),
+    if (plant("receiver_pattern")) pattern[645] ^= 0x10;
+    expect(pattern.size() == 60u * 640 && std::memcmp(&pattern[640], first, 16) == 0,
            "PRBS-15 begins FF 7F 00 20 00 18 00 0A 80 07 20 02 98 01 AA 80");
 
     std::vector<uint8_t> frame = model_test_frame(0);
-    if (plant("receiver_pattern")) frame[640 * 30] ^= 0x10;
 
     VideoPlayer clean;
     const VideoFrame* seen = judge(clean, frame);
@@ -525,12 +524,12 @@ void fault_case(const std::string& text, int stride)
     if (fault.kind == SdramFault::none) {
         expect(run.results.passed && run.results.errors == 0, "healthy board passes");
     } else if (named.address) {
-        expect(!run.results.passed && run.results.address_failed && !run.results.data_failed,
-               "address-line phase failed, data-line phase passed");
         char line[96];
         std::snprintf(line, sizeof line, "address mask %06X names exactly the faulty lines (%06X)",
                       run.results.address_lines, named.lines);
-        expect(run.results.address_lines == named.lines && run.results.data_lines == 0, line);
+        expect(!run.results.passed && run.results.address_failed && run.results.address_lines == named.lines, line);
+        std::snprintf(line, sizeof line, "data-line phase passed, data mask %04X empty", run.results.data_lines);
+        expect(!run.results.data_failed && run.results.data_lines == 0, line);
     } else {
         expect(!run.results.passed && run.results.data_failed, "data-line phase failed");
         char line[96];
@@ -539,22 +538,12 @@ void fault_case(const std::string& text, int stride)
         expect(run.results.data_lines == named.lines, line);
     }
 
-    // A bank line held high reaches the MODE command, which the model
-    // counts because a device without a register at BA != 0 would not take
-    // the mode word. Every other violation fails the case.
-    const auto& counts = bench.model().check.counts();
-    uint64_t mode_faults = counts.count("unsupported mode") ? counts.at("unsupported mode") : 0;
-    uint64_t other       = bench.model().check.total() - mode_faults;
+    // A bank line held high also reaches the MODE command, which the model
+    // counts as a violation because BA must be 0 there.
     bench.model().check.report();
+    if (want.mode_in_bank) std::printf("NOTE   MODE sent with a bank line high\n");
     expect(bench.model().open_bank_activates() == 0, "no ACTIVE to an open bank");
-    if (want.mode_in_bank) {
-        std::printf("NOTE   MODE sent with a bank line high %llu times\n",
-                    static_cast<unsigned long long>(mode_faults));
-        expect(other == 0 && mode_faults == bench.model().commands("MODE"),
-               "no protocol violation except the MODE with a bank line high");
-    } else {
-        expect(bench.model().check.total() == 0, "no protocol violation counted by the SDRAM model");
-    }
+    expect(bench.model().check.total() == 0, "no protocol violation counted by the SDRAM model");
 
     uint64_t table = table_cycles(stride);
     if (table) {
@@ -712,7 +701,7 @@ void control_case()
 const std::vector<std::string> CI_FAULTS = {
     "none",
     "dq_stuck0:5",       "dq_stuck1:12",      "dq_short:3:4",      "dq_short:9:14:or",
-    "addr_stuck0:A7",    "addr_stuck1:A3",    "addr_stuck1:A11",   "addr_stuck0:A12",
+    "addr_stuck0:A7",    "addr_stuck1:A3",    "addr_stuck0:A4",    "addr_stuck1:A11",   "addr_stuck0:A12",
     "addr_short:A6:A8",  "addr_short:A9:A11:or",
     "addr_stuck0:BA0",   "addr_stuck0:BA1",   "addr_stuck1:BA0",   "addr_stuck1:BA1",
     "addr_short:BA0:BA1", "addr_short:BA0:BA1:or",
