@@ -118,9 +118,22 @@ SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
                    timing_stride,none,within.1% \
                    refuse_outside,control,outside.test.mode.refused \
                    frame_forced,control,fails.with.VID_D \
-                   abort_kept,control,leaving.test.mode \
+                   third_request_skipped,control,a.third.while.it.waits \
+                   abort_kept,control,leaving.test.mode.ends.the.test \
+                   waiting_abort_kept,control,ends.a.waiting.test \
                    clear_by_start,control,clears.every.result \
-                   no_reset,control,read.0.in.and.after
+                   no_reset,control,read.0.in.and.after \
+                   no_reset,control,after.the.reset.has.count.0 \
+                   start_skipped,control,accepted.start.leaves.state.0 \
+                   running_start_skipped,control,start.while.running.refused \
+                   running_frame_skipped,control,sent.while.the.test.runs \
+                   start_in_test_mode,control,after.the.abort \
+                   dq9_missing,control,DQ9.stuck.at.1.fails \
+                   repair_skipped,control,repaired.board.passes \
+                   repair_skipped,control,before.the.initialisation.passes \
+                   reset_start_skipped,control,waits.in.state.1 \
+                   waiting_start_skipped,control,start.while.waiting.refused \
+                   mode_word,addr_stuck0:A0,mode.word.and.the.bank
 
 # The same build without the test's precharge before a change of bank, where
 # BA1 held low must send an ACTIVE to an open bank (ACAM Design Review, R19)
@@ -139,8 +152,9 @@ $(NO_PRECHARGE): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SEL
 selftest-plants: $(SELFTEST) $(NO_PRECHARGE)
 	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
 	$(NO_PRECHARGE) --case addr_stuck0:BA1 > $(BUILD)/selftest_plants/no_precharge.log 2>&1 || true
-	grep -E '^FAIL no ACTIVE to an open bank' $(BUILD)/selftest_plants/no_precharge.log \
+	@grep -q '^FAIL no ACTIVE to an open bank' $(BUILD)/selftest_plants/no_precharge.log \
 	    && tail -1 $(BUILD)/selftest_plants/no_precharge.log | grep -qx FAIL \
+	    && echo "caught  no_precharge: FAIL no ACTIVE to an open bank" \
 	    || { echo "MISSED  no_precharge"; exit 1; }
 	@set -e; for entry in $(SELFTEST_PLANTS); do \
 	    set -- $$(echo $$entry | tr ',' ' '); \

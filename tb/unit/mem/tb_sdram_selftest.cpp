@@ -570,12 +570,12 @@ void control_case()
     // Start and frame request outside test mode
     top.test_mode = plant("refuse_outside") ? 1 : 0;
     top.test_stride = 6;
-    bench.pulse(bench.top().test_start);
+    bench.pulse(top.test_start);
     bench.cycles(20);
     Results r = bench.results();
     expect(r.start_refused && r.state == 0, "start outside test mode refused, state stays 0");
     if (plant("refuse_outside")) return;
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     bench.cycles(20);
     r = bench.results();
     expect(r.frame_refused && bench.frames().empty(), "test frame request outside test mode refused");
@@ -583,7 +583,7 @@ void control_case()
     // Test frame in test mode
     top.test_mode = 1;
     bench.cycles(4);
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     bool sent = bench.wait_for([&] { return !bench.frames().empty() && bench.frames().back().closed; }, 100000);
     r = bench.results();
     expect(sent && !r.frame_refused, "test frame sent in test mode, refusal flag cleared");
@@ -598,28 +598,50 @@ void control_case()
         expect(seen && !seen->test_passed && seen->test_lines == 0x20, "same frame fails with VID_D[5] stuck at 0");
     }
 
-    // Accepted start, then a second start while running
+    // One request waits behind a frame on its way, the next is refused
     size_t frames_before = bench.frames().size();
+    bench.pulse(top.test_frame_request);
+    bench.cycles(100);
+    bench.pulse(top.test_frame_request);
+    bench.cycles(20);
+    bool waiting_accepted = !bench.results().frame_refused;
+    if (!plant("third_request_skipped")) bench.pulse(top.test_frame_request);
+    bench.cycles(20);
+    expect(waiting_accepted && bench.results().frame_refused,
+           "second request waits, a third while it waits is refused");
+    sent = bench.wait_for([&] { return bench.frames().size() == frames_before + 2 && bench.frames().back().closed; },
+                          200000);
+    bench.cycles(100);
+    bool counts_right = sent && bench.frames().size() == frames_before + 2;
+    for (size_t index = frames_before; counts_right && index < bench.frames().size(); ++index) {
+        VideoPlayer next;
+        seen = judge(next, bench.frames()[index].bytes);
+        counts_right = seen && seen->test_passed && seen->header[1] == index;
+    }
+    expect(counts_right, "exactly the two accepted frames sent, counts 1 and 2, both pass");
+
+    // Accepted start, then a second start while running
+    frames_before = bench.frames().size();
     top.test_stride = 6;
-    bench.pulse(bench.top().test_start);
+    if (!plant("start_skipped")) bench.pulse(top.test_start);
     bool left_zero = bench.wait_for([&] { return bench.results().state != 0; }, 100);
     expect(left_zero && !bench.results().start_refused, "accepted start leaves state 0 within 100 cycles");
     bench.wait_for([&] { return bench.results().state == 2; }, 1000);
     bench.cycles(5000);
-    bench.pulse(bench.top().test_start);
+    if (!plant("running_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 2, "start while running refused, the test goes on");
 
     // Test frame while the test runs
-    bench.pulse(bench.top().test_frame_request);
+    if (!plant("running_frame_skipped")) bench.pulse(top.test_frame_request);
     sent = bench.wait_for([&] { return bench.frames().size() > frames_before && bench.frames().back().closed; },
                           100000);
     expect(sent && bench.results().state == 2, "test frame sent while the test runs");
     if (sent) {
         VideoPlayer second;
         seen = judge(second, bench.frames().back().bytes);
-        expect(seen && seen->test_passed && seen->header[1] == 1, "test frame 1 passes, count 1");
+        expect(seen && seen->test_passed && seen->header[1] == 3, "test frame 3 passes, count 3");
     }
 
     // Leaving test mode aborts after the burst in progress
@@ -630,7 +652,8 @@ void control_case()
     if (plant("abort_kept")) return;
 
     // Start outside test mode keeps the results
-    bench.pulse(bench.top().test_start);
+    if (plant("start_in_test_mode")) top.test_mode = 1;
+    bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 3 && r.aborted, "start after the abort outside test mode refused, results kept");
@@ -638,15 +661,15 @@ void control_case()
     // A failing run, then a start that clears it
     top.test_mode = 1;
     bench.cycles(4);
-    bench.model().plant(SdramFault::parse("dq_stuck1:9"));
+    if (!plant("dq9_missing")) bench.model().plant(SdramFault::parse("dq_stuck1:9"));
     Run run = run_test(bench, 6, 2 * table_cycles(6));
     expect(run.ended && run.results.data_failed && run.results.errors > 0, "run with DQ9 stuck at 1 fails");
-    bench.model().plant(SdramFault{});
+    if (!plant("repair_skipped")) bench.model().plant(SdramFault{});
     top.test_stride = 6;
     if (plant("clear_by_start")) {
         r = bench.results();
     } else {
-        bench.pulse(bench.top().test_start);
+        bench.pulse(top.test_start);
         bench.wait_for([&] { return bench.results().state != 3; }, 100);
         r = bench.results();
     }
@@ -656,7 +679,7 @@ void control_case()
     expect(run.ended && run.results.passed && run.results.errors == 0, "next run on the repaired board passes");
 
     // Memory reset in a running test clears the results and the frame count
-    bench.pulse(bench.top().test_start);
+    bench.pulse(top.test_start);
     bench.wait_for([&] { return bench.results().state == 2; }, 1000);
     bench.cycles(20000);
     if (!plant("no_reset")) top.rst_mem = 1;
@@ -668,16 +691,16 @@ void control_case()
     expect(zero_in_reset && bench.results().raw_zero, "results read 0 in and after a memory reset in a running test");
 
     // After the reset a start waits for the initialisation
-    bench.pulse(bench.top().test_start);
+    if (!plant("reset_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.state == 1 && !top.sdram_initialised, "start after the reset waits in state 1 for the initialisation");
-    bench.pulse(bench.top().test_start);
+    if (!plant("waiting_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 1, "start while waiting refused");
     size_t frames_after_reset = bench.frames().size();
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     sent = bench.wait_for([&] { return bench.frames().size() > frames_after_reset && bench.frames().back().closed; },
                           100000);
     if (sent) {
@@ -690,6 +713,18 @@ void control_case()
     run.ended  = bench.wait_for([&] { return bench.results().state == 3; }, 2 * table_cycles(6) + INIT_LIMIT);
     run.results = bench.results();
     expect(run.ended && run.results.passed, "test started before the initialisation passes");
+
+    // Leaving test mode while a start waits
+    top.rst_mem = 1;
+    bench.cycles(20);
+    top.rst_mem = 0;
+    bench.pulse(top.test_start);
+    bench.cycles(20);
+    bool waiting = bench.results().state == 1;
+    if (!plant("waiting_abort_kept")) top.test_mode = 0;
+    ended = bench.wait_for([&] { return bench.results().state == 3; }, 64);
+    r = bench.results();
+    expect(waiting && ended && r.aborted && !r.passed, "leaving test mode ends a waiting test, aborted");
 
     bench.model().check.report();
     expect(bench.model().check.total() == 0 && bench.model().open_bank_activates() == 0,
