@@ -382,7 +382,7 @@ private:
     std::vector<Frame>                  frames_;
 };
 
-// Accepted start and a run to the end, in clk_mem cycles from state 2 to 3
+// Start and run, timed from state 2 to state 3
 struct Run {
     bool     accepted = false;
     bool     ended    = false;
@@ -493,8 +493,7 @@ void receiver_case()
     }
 }
 
-// One board fault at stride s: results equal to the reference, the faulty
-// lines named and no protocol violation
+// Board fault at a stride
 void fault_case(const std::string& text, int stride)
 {
     std::printf("---- fault %s, stride %d\n", text.c_str(), stride);
@@ -558,7 +557,7 @@ void fault_case(const std::string& text, int stride)
         expect(run.cycles < 69700000, "whole array below 0.697 s at 100 MHz");
 }
 
-// Starts, refusals, abort, clearing and test frames on a healthy board
+// Commands and test frames on a healthy board
 void control_case()
 {
     std::printf("---- control\n");
@@ -731,8 +730,10 @@ void control_case()
            "no protocol violation counted by the SDRAM model");
 }
 
-// Fault list of the CI run. Each address fault leaves the mode word and A10
-// intact, the condition under which the self-test can name its lines.
+// Fault list of the CI run. The address faults are those whose lines the
+// test is specified to name. The A3, A4 and BA-high cases fail, because
+// words 0 to 31 of the data-line phase use A3 and A4 and a MODE command with
+// a bank line high is not legal.
 const std::vector<std::string> CI_FAULTS = {
     "none",
     "dq_stuck0:5",       "dq_stuck1:12",      "dq_short:3:4",      "dq_short:9:14:or",
