@@ -152,9 +152,10 @@ module sdram_engine #(
 
     // One flag per command, so the timers and the bank state decode no
     // command code. Every bank command except LOAD MODE goes to the bank of
-    // the request in service. A request that asks for it first closes every
-    // bank, which the self-test needs because a faulty bank line would
-    // otherwise meet a bank that the engine believes closed.
+    // the request in service. A request may ask for every bank to be closed
+    // first. The self-test asks at each change of bank, because with a faulty
+    // bank line the device can hold open a bank that the engine believes
+    // closed.
     logic        any_open;
     logic        all_precharge_ready;
     logic        all_activate_ready;
@@ -330,25 +331,25 @@ module sdram_engine #(
                 bank_open[b] <= 1'b0;
                 bank_row[b]  <= '0;
             end
-            current_valid   <= 1'b0;
-            current_decoded <= 1'b0;
-            current_write   <= 1'b0;
-            current_bank    <= '0;
-            current_row     <= '0;
-            current_column  <= '0;
-            current_client  <= '0;
-            current_open    <= 1'b0;
-            current_hit     <= 1'b0;
+            current_valid     <= 1'b0;
+            current_decoded   <= 1'b0;
+            current_write     <= 1'b0;
+            current_bank      <= '0;
+            current_row       <= '0;
+            current_column    <= '0;
+            current_client    <= '0;
+            current_open      <= 1'b0;
+            current_hit       <= 1'b0;
             current_precharge <= 1'b0;
-            command_q       <= CMD_NOP;
-            bank_q          <= '0;
-            addr_q          <= '0;
-            write_active    <= 1'b0;
-            write_last      <= 1'b0;
-            write_client    <= '0;
-            write_index     <= '0;
-            read_active     <= 1'b0;
-            read_index      <= '0;
+            command_q         <= CMD_NOP;
+            bank_q            <= '0;
+            addr_q            <= '0;
+            write_active      <= 1'b0;
+            write_last        <= 1'b0;
+            write_client      <= '0;
+            write_index       <= '0;
+            read_active       <= 1'b0;
+            read_index        <= '0;
         end else begin
             // Initialisation sequence
             init_count   <= init_count_next;
@@ -381,18 +382,18 @@ module sdram_engine #(
 
             // Request decode
             if (request_take) begin
-                current_valid   <= 1'b1;
-                current_decoded <= 1'b0;
-                current_write   <= request_write;
-                current_bank    <= request_address[23:22];
-                current_row     <= request_address[21:9];
-                current_column  <= request_address[8:3];
-                current_client  <= request_client;
+                current_valid     <= 1'b1;
+                current_decoded   <= 1'b0;
+                current_write     <= request_write;
+                current_bank      <= request_address[23:22];
+                current_row       <= request_address[21:9];
+                current_column    <= request_address[8:3];
+                current_client    <= request_client;
                 current_precharge <= request_precharge;
             end else if (current_valid && !current_decoded) begin
-                current_decoded <= 1'b1;
-                current_open    <= bank_open[current_bank];
-                current_hit     <= bank_open[current_bank] && bank_row[current_bank] == current_row;
+                current_decoded   <= 1'b1;
+                current_open      <= bank_open[current_bank];
+                current_hit       <= bank_open[current_bank] && bank_row[current_bank] == current_row;
                 current_precharge <= current_precharge && any_open;
             end
 

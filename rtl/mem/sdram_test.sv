@@ -62,16 +62,24 @@ module sdram_test (
         endcase
     endfunction
 
-    function automatic logic [15:0] word_of(input logic [1:0] test_phase, input logic round_two,
-                                            input logic [23:0] word_address, input logic [4:0] line);
+    // Word j of a burst is its base word with j, or in phase 0 a one-hot of
+    // the word address, flipped in. The base is found once per burst, which
+    // keeps the data path to the pins short.
+    function automatic logic [15:0] base_of(input logic [1:0] test_phase, input logic round_two,
+                                            input logic [23:3] address, input logic [4:0] line);
         logic [15:0] pattern;
-        pattern = word_address[15:0] ^ word_address[23:8];
+        pattern = {address[15:3], 3'b000} ^ address[23:8];
         case (test_phase)
-            2'd0:    return word_address[4] ? ~(16'd1 << word_address[3:0]) : 16'd1 << word_address[3:0];
-            2'd1:    return (round_two ? 16'h5000 : 16'hA000) | {7'd0, line, 1'b0, word_address[2:0]};
+            2'd0:    return {16{address[4]}};
+            2'd1:    return (round_two ? 16'h5000 : 16'hA000) | {7'd0, line, 4'd0};
             2'd2:    return pattern;
             default: return ~pattern;
         endcase
+    endfunction
+
+    function automatic logic [15:0] word_of(input logic [1:0] test_phase, input logic [15:0] base,
+                                            input logic address_bit, input logic [2:0] word);
+        return base ^ (test_phase == 2'd0 ? 16'd1 << {address_bit, word} : {13'd0, word});
     endfunction
 
     // ========================================================================
@@ -110,8 +118,11 @@ module sdram_test (
 
     logic [20:0]  step;
     logic [20:0]  step_last;
+    logic         step_moved;
+    logic         settled;
     logic         requests_done;
     logic [4:0]   request_line;
+    logic [15:0]  request_base;
     logic [1:0]   last_bank;
     logic         bank_known;
     logic [4:0]   next_line;
@@ -121,27 +132,33 @@ module sdram_test (
     // Bursts granted and not yet written or read back, in order
     logic [23:3]  queue_address [4];
     logic [4:0]   queue_line    [4];
+    logic [15:0]  queue_base    [4];
     logic [1:0]   queue_head;
     logic [1:0]   queue_tail;
     logic [1:0]   queued;
     logic         queue_pop;
     logic [23:3]  head_address;
     logic [4:0]   head_line;
+    logic [15:0]  head_base;
 
     assign head_address = queue_address[queue_head];
     assign head_line    = queue_line[queue_head];
+    assign head_base    = queue_base[queue_head];
 
-    assign next_line    = line_of(second_round, reading, step[4:0]);
+    // The line of the next burst is registered, so a request waits one
+    // cycle after each step for it to settle.
     assign next_address = address_of(phase, next_line, step, stride_taken);
-    assign may_request  = owner && !stopping && !requests_done && !request_valid && queued != 2'd3;
+    assign may_request  = owner && !stopping && !requests_done && !request_valid && queued != 2'd3
+                       && settled;
 
     assign request_write = !reading;
-    assign write_word    = word_of(phase, second_round, {head_address, write_index}, head_line);
+    assign write_word    = word_of(phase, head_base, head_address[3], write_index);
 
     always_ff @(posedge clk) begin
         if (request_granted) begin
             queue_address[queue_tail] <= request_address;
             queue_line[queue_tail]    <= request_line;
+            queue_base[queue_tail]    <= request_base;
         end
     end
 
@@ -184,7 +201,7 @@ module sdram_test (
             if (read_valid) read_word <= read_word + 1'b1;
 
             check_valid      <= read_valid;
-            check_expected   <= word_of(phase, second_round, {head_address, read_word}, head_line);
+            check_expected   <= word_of(phase, head_base, head_address[3], read_word);
             check_read       <= read_data;
             check_address    <= {head_address, read_word};
             check_line       <= head_line;
@@ -207,10 +224,11 @@ module sdram_test (
     logic last_pass;
     logic ready;
 
-    assign drained   = queued == '0 && !request_valid && !check_valid && !compare_valid;
-    assign pass_end  = owner && !stopping && requests_done && drained;
-    assign last_pass = phase == 2'd3 && reading;
-    assign ready     = initialised && writer_idle && reader_idle && capture_idle;
+    assign drained    = queued == '0 && !request_valid && !check_valid && !compare_valid;
+    assign step_moved = request_granted || pass_end || start;
+    assign pass_end   = owner && !stopping && requests_done && drained;
+    assign last_pass  = phase == 2'd3 && reading;
+    assign ready      = initialised && writer_idle && reader_idle && capture_idle;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -239,10 +257,13 @@ module sdram_test (
             errors            <= '0;
             step              <= '0;
             step_last         <= '0;
+            settled           <= 1'b0;
+            next_line         <= '0;
             requests_done     <= 1'b0;
             request_valid     <= 1'b0;
             request_address   <= '0;
             request_line      <= '0;
+            request_base      <= '0;
             request_precharge <= 1'b0;
             last_bank         <= '0;
             bank_known        <= 1'b0;
@@ -258,6 +279,10 @@ module sdram_test (
                 2'd1:    step_last <= 21'd21;
                 default: step_last <= 21'h1FFFFF >> stride_taken;
             endcase
+
+            settled      <= !step_moved;
+            next_line    <= line_of(second_round, reading, step[4:0]);
+            request_base <= base_of(phase, second_round, request_address, request_line);
 
             // Request, held until its grant
             if (request_granted) begin
