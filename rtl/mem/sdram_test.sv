@@ -47,10 +47,10 @@ module sdram_test (
     // Phase 1 names each burst by its line i, the base burst being i = 0
     function automatic logic [4:0] line_of(input logic round_two, input logic read_pass,
                                            input logic [4:0] index);
-        if (read_pass)          return index == 5'd0 ? 5'd0 : index + 5'd2;
+        if (read_pass)           return index == 5'd0 ? 5'd0 : index + 5'd2;
         else if (index == 5'd21) return 5'd0;
-        else if (round_two)     return 5'd23 - index;
-        else                    return index + 5'd3;
+        else if (round_two)      return 5'd23 - index;
+        else                     return index + 5'd3;
     endfunction
 
     function automatic logic [23:3] address_of(input logic [1:0] test_phase, input logic [4:0] line,
@@ -62,9 +62,9 @@ module sdram_test (
         endcase
     endfunction
 
-    // Word j of a burst is its base word with j, or in phase 0 a one-hot of
-    // the word address, flipped in. The base is found once per burst, which
-    // keeps the data path to the pins short.
+    // Word j of a burst is its base word XOR j, or in phase 0 its base word
+    // XOR a one-hot of the word address. The base is worked out once per
+    // burst to keep the path to the DQ outputs short.
     function automatic logic [15:0] base_of(input logic [1:0] test_phase, input logic round_two,
                                             input logic [23:3] address, input logic [4:0] line);
         logic [15:0] pattern;
