@@ -1,5 +1,5 @@
 // ============================================================================
-// sdram_ctrl.sv   SDRAM controller, arbiter, writers and frame reader
+// sdram_ctrl.sv   SDRAM controller, arbiter, writers, frame reader and self-test
 // ============================================================================
 
 module sdram_ctrl #(
@@ -261,8 +261,9 @@ module sdram_ctrl #(
     // passed over STARVE_LIMIT times in a row takes the next grant. The frame
     // reader goes ahead of the map writer because the video port cannot wait
     // inside a frame, while a map writer held back only holds back the drain.
-    // The self-test takes the SDRAM only when the other clients are between
-    // bursts, and while it runs the engine serves it alone.
+    // The self-test takes the SDRAM only once the other clients have
+    // finished their records and frames, and while it runs the engine serves
+    // it alone.
     logic [2:0] passed  [3];
     logic       starved [3];
     logic [1:0] winner;
