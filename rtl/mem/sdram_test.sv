@@ -44,10 +44,13 @@ module sdram_test (
     // Burst order and test words
     // ========================================================================
 
-    // Phase 1 names each burst by its line i, the base burst being i = 0
-    function automatic logic [4:0] line_of(input logic round_two, input logic read_pass,
+    // Phase 1 names each burst by its line i, the base burst being i = 0.
+    // Phase 0 carries its burst number in the same field.
+    function automatic logic [4:0] line_of(input logic [1:0] test_phase, input logic [1:0] data_burst,
+                                           input logic round_two, input logic read_pass,
                                            input logic [4:0] index);
-        if (read_pass)           return index == 5'd0 ? 5'd0 : index + 5'd2;
+        if (test_phase == 2'd0)  return {3'd0, data_burst};
+        else if (read_pass)      return index == 5'd0 ? 5'd0 : index + 5'd2;
         else if (index == 5'd21) return 5'd0;
         else if (round_two)      return 5'd23 - index;
         else                     return index + 5'd3;
@@ -56,21 +59,21 @@ module sdram_test (
     function automatic logic [23:3] address_of(input logic [1:0] test_phase, input logic [4:0] line,
                                                input logic [20:0] index, input logic [2:0] shift);
         case (test_phase)
-            2'd0:    return 21'(index[1:0]);
+            2'd0:    return 21'd0;
             2'd1:    return line == 5'd0 ? 21'd0 : 21'd1 << (line - 5'd3);
             default: return index << shift;
         endcase
     endfunction
 
     // Word j of a burst is its base word XOR j, or in phase 0 its base word
-    // XOR a one-hot of the word address. The base is worked out once per
+    // XOR a one-hot of 8 b + j for burst b. The base is worked out once per
     // burst to keep the path to the DQ outputs short.
     function automatic logic [15:0] base_of(input logic [1:0] test_phase, input logic round_two,
                                             input logic [23:3] address, input logic [4:0] line);
         logic [15:0] pattern;
         pattern = {address[15:3], 3'b000} ^ address[23:8];
         case (test_phase)
-            2'd0:    return {16{address[4]}};
+            2'd0:    return {16{line[1]}};
             2'd1:    return (round_two ? 16'h5000 : 16'hA000) | {7'd0, line, 4'd0};
             2'd2:    return pattern;
             default: return ~pattern;
@@ -78,8 +81,8 @@ module sdram_test (
     endfunction
 
     function automatic logic [15:0] word_of(input logic [1:0] test_phase, input logic [15:0] base,
-                                            input logic address_bit, input logic [2:0] word);
-        return base ^ (test_phase == 2'd0 ? 16'd1 << {address_bit, word} : {13'd0, word});
+                                            input logic burst_bit, input logic [2:0] word);
+        return base ^ (test_phase == 2'd0 ? 16'd1 << {burst_bit, word} : {13'd0, word});
     endfunction
 
     // ========================================================================
@@ -89,6 +92,7 @@ module sdram_test (
     logic [1:0]   state;
     logic [1:0]   phase;
     logic         second_round;
+    logic [1:0]   data_burst;
     logic         reading;
     logic         stopping;
     logic [2:0]   stride_taken;
@@ -152,7 +156,7 @@ module sdram_test (
                        && settled;
 
     assign request_write = !reading;
-    assign write_word    = word_of(phase, head_base, head_address[3], write_index);
+    assign write_word    = word_of(phase, head_base, head_line[0], write_index);
 
     always_ff @(posedge clk) begin
         if (request_granted) begin
@@ -201,7 +205,7 @@ module sdram_test (
             if (read_valid) read_word <= read_word + 1'b1;
 
             check_valid      <= read_valid;
-            check_expected   <= word_of(phase, head_base, head_address[3], read_word);
+            check_expected   <= word_of(phase, head_base, head_line[0], read_word);
             check_read       <= read_data;
             check_address    <= {head_address, read_word};
             check_line       <= head_line;
@@ -238,6 +242,7 @@ module sdram_test (
             claim             <= 1'b0;
             phase             <= '0;
             second_round      <= 1'b0;
+            data_burst        <= '0;
             reading           <= 1'b0;
             stopping          <= 1'b0;
             stride_taken      <= '0;
@@ -275,13 +280,13 @@ module sdram_test (
 
             // Pass length in bursts, less one
             case (phase)
-                2'd0:    step_last <= 21'd3;
+                2'd0:    step_last <= 21'd0;
                 2'd1:    step_last <= 21'd21;
                 default: step_last <= 21'h1FFFFF >> stride_taken;
             endcase
 
             settled      <= !step_moved;
-            next_line    <= line_of(second_round, reading, step[4:0]);
+            next_line    <= line_of(phase, data_burst, second_round, reading, step[4:0]);
             request_base <= base_of(phase, second_round, request_address, request_line);
 
             // Request, held until its grant
@@ -328,13 +333,15 @@ module sdram_test (
             end
 
             // Next pass once the last one has drained: writes then reads of
-            // each phase, and phase 1 twice
+            // each phase, phase 0 once per burst and phase 1 twice
             if (pass_end) begin
                 step          <= '0;
                 requests_done <= 1'b0;
                 reading       <= !reading;
                 if (reading) begin
-                    if (phase == 2'd1 && !second_round) begin
+                    if (phase == 2'd0 && data_burst != 2'd3) begin
+                        data_burst <= data_burst + 1'b1;
+                    end else if (phase == 2'd1 && !second_round) begin
                         second_round <= 1'b1;
                     end else if (!last_pass) begin
                         phase        <= phase + 1'b1;
@@ -379,6 +386,7 @@ module sdram_test (
                     hold           <= 1'b1;
                     phase          <= '0;
                     second_round   <= 1'b0;
+                    data_burst     <= '0;
                     reading        <= 1'b0;
                     stopping       <= 1'b0;
                     stride_taken   <= stride;

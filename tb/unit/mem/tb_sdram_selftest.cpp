@@ -212,12 +212,15 @@ Reference reference(const SdramFault& fault, int stride)
         return wrong;
     };
 
-    // Phase 0, data lines
-    auto walking = [](uint32_t a) -> uint16_t {
-        return a < 16 ? static_cast<uint16_t>(1u << a) : static_cast<uint16_t>(~(1u << (a - 16)));
-    };
-    for (uint32_t base = 0; base < 32; base += 8) write(base, walking);
-    for (uint32_t base = 0; base < 32; base += 8) read(base, 0, walking);
+    // Phase 0, data lines, four bursts at word 0, each read back in turn
+    for (uint32_t burst = 0; burst < 4; ++burst) {
+        auto walking = [burst](uint32_t a) -> uint16_t {
+            uint32_t n = 8 * burst + (a & 7);
+            return n < 16 ? static_cast<uint16_t>(1u << n) : static_cast<uint16_t>(~(1u << (n - 16)));
+        };
+        write(0, walking);
+        read(0, 0, walking);
+    }
 
     // Phase 1, address lines, two rounds with the base written last
     for (int round = 0; round < 2; ++round) {
