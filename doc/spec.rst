@@ -2653,17 +2653,20 @@ written after the test, and no map or capture frame starts. A test frame
 reads no SDRAM and may be sent meanwhile.
 
 The test runs its four phases in order, each as bursts of eight words at
-word addresses that are multiples of 8. Each phase writes all its bursts
-and then reads them back in the same order. The phases are listed below,
-with a the word address and j the word of its burst.
+word addresses that are multiples of 8. Phase 0 reads each of its bursts
+back before it writes the next. Phases 1 to 3 write all their bursts and
+then read them back in the same order. The phases are listed below, with a
+the word address, j the word of its burst and b the burst of phase 0,
+counted from 0.
 
 =====  ===============  ============================  ========================
 Phase  Name             Bursts                        Word written and
                                                       expected
 =====  ===============  ============================  ========================
-0      data lines       four, at words 0 to 31        2^a for a < 16, the
-                        (bank 0, row 0)               complement of 2^(a − 16)
-                                                      for a ≥ 16
+0      data lines       four in turn, each at words   2^n for n < 16, the
+                        0 to 7 (bank 0, row 0)        complement of 2^(n − 16)
+                                                      for n ≥ 16, where
+                                                      n = 8 · b + j
 1      address lines    22, at 0 and at 2^i for       0xA000 + 16 · i + j,
                         i = 3 to 23, two rounds       then 0x5000 + 16 · i + j
 2      array pattern    every burst whose index       p(a) =
@@ -2732,17 +2735,31 @@ Word address bit  Bus phase   Pin
 
 Where a fault leaves A10 and the mode word intact, one on pin An for n from
 3 to 8 therefore sets bits n and 9 + n, one on A0 to A2, A9, A11 or A12
-sets bit 9 + n alone, and one on BA0 or BA1 sets bit 22 or 23. The test cannot name A10, which also selects auto-precharge
-in column commands and all banks in PRECHARGE, nor A0 to A2 as column
-lines, because every burst starts at a column that is a multiple of 8 and
-writes and reads see the same burst order. A fault on A10, or one that
-changes the mode word 0x0023 (A0, A1 or A5 low, or A2, A4 or A6 to A9
-high), breaks the controller's timing or burst mode and fails every phase,
-and the mask then lists lines that need not be faulty. A3 high only selects
-the interleaved burst order, which equals the sequential one for a burst
-that starts at a multiple of 8. A data-line fault corrupts
-the later phases too, so the address mask names lines only when phase 0
-passed.
+sets bit 9 + n alone, and one on BA0 or BA1 sets bit 22 or 23. Such a
+fault passes phase 0, because every command of that phase sends bank 0,
+row 0 and column 0, which the fault moves to one and the same location, and
+the device itself steps column bits 0 to 2 through the burst. The test cannot name A10, which also selects auto-precharge in
+column commands and all banks in PRECHARGE, nor A0 to A2 as column lines,
+because every burst starts at a column that is a multiple of 8 and writes
+and reads see the same burst order. A fault on A10, or one that changes the
+mode word 0x0023 (A0, A1 or A5 low, or A2, A4 or A6 to A9 high), breaks the
+controller's timing or burst mode and fails every phase, and the mask then
+lists lines that need not be faulty. A3 high only selects the interleaved
+burst order, which equals the sequential one for a burst that starts at a
+multiple of 8. A data-line fault corrupts the later phases too, so the
+address mask names lines only when phase 0 passed.
+
+A fault that holds BA0 or BA1 high also reaches the MODE REGISTER SET
+command of the initialisation, where both bank lines must be low. The
+controller cannot avoid this, and what the device then does is not defined.
+A device that ignores the bank lines in that command loads the mode word as
+sent, and the test names bit 22 or 23 as for a bank line held low. A device
+that takes the bank code as the select of another mode register leaves the
+mode register undefined, and the test then fails as for a broken mode word.
+The SDRAM model of the testbench counts such a command as one protocol
+violation and loads its mode register from A0 to A12, so with BA0 or BA1
+stuck at 1 the testbench expects exactly one violation and the result of
+the first kind of device.
 
 Phases 2 and 3 cover the whole array with s = 0, 2,097,152 bursts each way.
 In a row the engine issues a burst every eight cycles (ACAM SDRAM Interface
