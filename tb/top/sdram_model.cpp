@@ -575,8 +575,16 @@ void SdramModel::decode(Time now, const Snapshot& pins)
         else check.fail("unsupported mode", now, "burst code " + std::to_string(code));
         if (latency == 2 || latency == 3) cas_latency_ = latency;
         else check.fail("unsupported mode", now, "CAS latency " + std::to_string(latency));
-        if (pins.addr & 0x180 || bank != 0)
+        if (pins.addr & 0x180)
             check.fail("unsupported mode", now, "reserved mode bits set");
+
+        // BA0 and BA1 must be low here. A device may take a bank code as the
+        // select of another mode register, so the command is counted, and the
+        // mode word is still loaded from A0 to A12 to let a test go on.
+        if (bank != 0) {
+            ++mode_bank_sets_;
+            check.fail("MODE with a bank line high", now, "BA " + std::to_string(bank));
+        }
         single_write_  = pins.addr & 0x200;
         mode_set_edge_ = edge_count_;
         any_mode_set_  = true;

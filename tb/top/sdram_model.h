@@ -113,6 +113,7 @@ public:
     uint64_t commands(const char* name) const;
     uint64_t uninitialised_reads() const { return uninitialised_reads_; }
     uint64_t open_bank_activates() const { return open_bank_activates_; }
+    uint64_t mode_bank_sets() const { return mode_bank_sets_; }
 
     void              plant(const SdramFault& fault);
     const SdramFault& fault() const { return fault_; }
@@ -210,6 +211,7 @@ private:
     std::map<std::string, uint64_t>        command_counts_;
     uint64_t                               uninitialised_reads_ = 0;
     uint64_t                               open_bank_activates_ = 0;
+    uint64_t                               mode_bank_sets_      = 0;
 
     SdramFault fault_;
 };

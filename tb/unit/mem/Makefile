@@ -133,7 +133,8 @@ SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
                    repair_skipped,control,before.the.initialisation.passes \
                    reset_start_skipped,control,waits.in.state.1 \
                    waiting_start_skipped,control,start.while.waiting.refused \
-                   mode_word,addr_stuck0:A0,mode.word.and.the.bank
+                   mode_word,addr_stuck0:A0,mode.word.and.the.bank \
+                   fault_after_mode,addr_stuck1:BA1,the.MODE.with.a.bank.line.high
 
 # The same build without the test's precharge before a change of bank, where
 # BA1 held low must send an ACTIVE to an open bank (ACAM Design Review, R19)

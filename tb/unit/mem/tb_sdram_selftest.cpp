@@ -387,9 +387,10 @@ private:
 
 // Start and run, timed from state 2 to state 3
 struct Run {
-    bool     accepted = false;
-    bool     ended    = false;
-    uint64_t cycles   = 0;
+    bool     accepted    = false;
+    bool     ended       = false;
+    uint64_t cycles      = 0;
+    uint64_t line_cycles = 0;
     Results  results;
 };
 
@@ -401,8 +402,15 @@ Run run_test(Bench& bench, int stride, uint64_t limit)
     run.accepted = bench.wait_for([&] { return bench.results().state != 0; }, 100) && !bench.results().start_refused;
     if (!run.accepted) return run;
     if (!bench.wait_for([&] { return bench.results().state >= 2; }, 1000)) return run;
+    // Phases 0 and 1 timed up to the first cycle of phase 2
     uint64_t begun = bench.cycle_count();
-    run.ended  = bench.wait_for([&] { return bench.results().state == 3; }, limit);
+    run.ended = bench.wait_for(
+        [&] {
+            Results now = bench.results();
+            if (run.line_cycles == 0 && now.phase >= 2) run.line_cycles = bench.cycle_count() - begun;
+            return now.state == 3;
+        },
+        limit);
     run.cycles = bench.cycle_count() - begun;
     run.results = bench.results();
     return run;
@@ -507,16 +515,18 @@ void fault_case(const std::string& text, int stride)
     SdramFault board = fault;
     if (plant("fault_unknown")) board = SdramFault::parse("dq_stuck1:7");
     if (plant("violation"))     board = SdramFault::parse("addr_short:BA0:A9");
-    bench.model().plant(board);
+    if (!plant("fault_after_mode")) bench.model().plant(board);
     bench.top().test_mode = 1;
     expect(bench.wait_initialised(), "SDRAM initialised");
+    if (plant("fault_after_mode")) bench.model().plant(board);
     int run_stride = plant("timing_stride") ? stride - 1 : stride;
     Run run = run_test(bench, run_stride, 4 * table_cycles(stride) + 100000);
     expect(run.accepted && run.ended, "test accepted and ended");
 
     std::printf("       result    %s\n", run.results.text().c_str());
     std::printf("       reference %s%s\n", want.results.text().c_str(), want.predictable ? "" : " (not predictable)");
-    std::printf("       %llu cycles from state 2 to 3\n", static_cast<unsigned long long>(run.cycles));
+    std::printf("       %llu cycles from state 2 to 3, %llu of them in phases 0 and 1\n",
+                static_cast<unsigned long long>(run.cycles), static_cast<unsigned long long>(run.line_cycles));
 
     expect(want.predictable, "fault leaves the mode word and the bank of every burst to the reference");
     expect(run.results.same_verdict(want.results) && !run.results.aborted, "results equal to the reference");
@@ -540,12 +550,16 @@ void fault_case(const std::string& text, int stride)
         expect(run.results.data_lines == named.lines, line);
     }
 
-    // A bank line held high also reaches the MODE command, which the model
-    // counts as a violation because BA must be 0 there.
+    // A bank line held high also reaches the MODE command of the
+    // initialisation, which the model counts and then loads from A0 to A12.
     bench.model().check.report();
-    if (want.mode_in_bank) std::printf("NOTE   MODE sent with a bank line high\n");
     expect(bench.model().open_bank_activates() == 0, "no ACTIVE to an open bank");
-    expect(bench.model().check.total() == 0, "no protocol violation counted by the SDRAM model");
+    if (want.mode_in_bank) {
+        expect(bench.model().mode_bank_sets() == 1 && bench.model().check.total() == 1,
+               "exactly one protocol violation counted by the SDRAM model, the MODE with a bank line high");
+    } else {
+        expect(bench.model().check.total() == 0, "no protocol violation counted by the SDRAM model");
+    }
 
     uint64_t table = table_cycles(stride);
     if (table) {
@@ -734,9 +748,7 @@ void control_case()
 }
 
 // Fault list of the CI run. The address faults are those whose lines the
-// test is specified to name. The A3, A4 and BA-high cases fail, because
-// words 0 to 31 of the data-line phase use A3 and A4 and a MODE command with
-// a bank line high is not legal.
+// test is specified to name.
 const std::vector<std::string> CI_FAULTS = {
     "none",
     "dq_stuck0:5",       "dq_stuck1:12",      "dq_short:3:4",      "dq_short:9:14:or",
