@@ -518,7 +518,10 @@ void fault_case(const std::string& text, int stride)
     if (!plant("fault_after_mode")) bench.model().plant(board);
     bench.top().test_mode = 1;
     expect(bench.wait_initialised(), "SDRAM initialised");
-    if (plant("fault_after_mode")) bench.model().plant(board);
+    if (plant("fault_after_mode")) {
+        bench.wait_for([&] { return bench.model().initialised(); }, 100);
+        bench.model().plant(board);
+    }
     int run_stride = plant("timing_stride") ? stride - 1 : stride;
     Run run = run_test(bench, run_stride, 4 * table_cycles(stride) + 100000);
     expect(run.accepted && run.ended, "test accepted and ended");
