@@ -1,0 +1,462 @@
+// ============================================================================
+// pdm_health.sv   PDM bit counts, runs and line flags
+// ============================================================================
+
+module pdm_health
+  import acam_pkg::*;
+(
+  input  logic              clk_fe,
+  input  logic              rst_fe,
+
+  // PDM lines and capture phases
+  input  logic [31:0]       pdm_data_q,
+  input  logic [3:0]        rise_phase,
+  input  logic [3:0]        fall_phase,
+
+  // period control
+  input  logic              map_start,
+  input  logic [31:0]       next_map_start,
+  input  logic              write_set,
+  input  logic [20:0]       density_high,
+  input  logic [20:0]       density_low,
+  input  logic [19:0]       copy_limit,
+  input  logic [15:0]       run_limit,
+
+  // figure read, word {set, mic, figure}
+  input  logic [8:0]        read_word,
+  output logic [22:0]       read_figure,
+
+  // flags of the last period, microphone m in bit m
+  output logic [63:0]       stuck_flags,
+  output logic [63:0]       density_flags,
+  output logic [63:0]       copy_flags,
+  output logic [6:0]        stuck_count,
+  output logic [6:0]        density_count,
+  output logic [6:0]        copy_count
+);
+
+  // ==========================================================================
+  // PDM capture
+  // ==========================================================================
+
+  // The phase counter and the two capture registers repeat those of
+  // fe_timing and fe_unit, so the bits and the PDM index are the front end's
+  logic [3:0]  phase;
+  logic        period_done;
+  logic [31:0] rise_bits;
+  logic [31:0] fall_bits;
+  logic        step;
+  logic [63:0] sample_bits;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      phase       <= '0;
+      period_done <= 1'b0;
+      rise_bits   <= '0;
+      fall_bits   <= '0;
+    end else begin
+      phase <= phase + 4'd1;
+      if (phase == 4'd15)
+        period_done <= 1'b1;
+      if (phase == rise_phase)
+        rise_bits <= pdm_data_q;
+      if (phase == fall_phase)
+        fall_bits <= pdm_data_q;
+    end
+  end
+
+  // Bits of PDM period p are complete at phase 0 of period p + 1
+  assign step = period_done && phase == 4'd0;
+
+  always_comb
+    for (int line = 0; line < 32; line++) begin
+      sample_bits[2 * line]     = rise_bits[line];
+      sample_bits[2 * line + 1] = fall_bits[line];
+    end
+
+  // ==========================================================================
+  // Block buffers
+  // ==========================================================================
+
+  // Blocks of 16 PDM indices start at multiples of 16, and 192 · m is one,
+  // so no period boundary falls inside a block. Bit i of a word is sample
+  // 16b + i. The counted block is loaded from the same nets that shift the
+  // filling block, so it costs no multiplexer.
+  logic [3:0]        position;
+  logic [63:0][15:0] fill;
+  logic [63:0][15:0] count;
+  logic [63:0]       last_bits;
+  logic              block_done;
+
+  assign block_done = step && position == 4'd15;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe)
+      position <= '0;
+    else if (step)
+      position <= position + 4'd1;
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (step)
+      for (int m = 0; m < 64; m++)
+        fill[m] <= {sample_bits[m], fill[m][15:1]};
+    if (block_done)
+      for (int m = 0; m < 64; m++) begin
+        count[m]     <= {sample_bits[m], fill[m][15:1]};
+        last_bits[m] <= count[m][15];
+      end
+  end
+
+  // ==========================================================================
+  // Block position in the map schedule
+  // ==========================================================================
+
+  // boundary is the baseband index m of the next period start. It is set
+  // from next_map_start at each map start, which comes 27 PDM periods after
+  // 192 · m, so the first block of a period is always recognised against the
+  // value of the map start before and the last one against its own.
+  logic [31:0] block_baseband;
+  logic [3:0]  block_part;
+  logic [31:0] boundary;
+  logic        in_period;
+  logic        second_due;
+  logic        after_reset;
+  logic        block_first;
+  logic        block_last;
+
+  assign block_first = block_baseband == boundary && block_part == 4'd0;
+  assign block_last  = in_period && block_baseband + 32'd1 == boundary && block_part == 4'd11;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      block_baseband <= '0;
+      block_part     <= '0;
+      boundary       <= 32'(HISTORY);
+      in_period      <= 1'b0;
+      second_due     <= 1'b0;
+      after_reset    <= 1'b1;
+    end else begin
+      if (map_start)
+        boundary <= next_map_start;
+
+      if (block_done) begin
+        block_part <= (block_part == 4'd11) ? 4'd0 : block_part + 4'd1;
+        if (block_part == 4'd11)
+          block_baseband <= block_baseband + 32'd1;
+        if (block_first)
+          in_period <= 1'b1;
+        second_due  <= block_first;
+        after_reset <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sweep over the microphones
+  // ==========================================================================
+
+  // A sweep takes the 64 microphones of one block in 256 cycles, four cycles
+  // each, and ends as the next block is loaded. Its attributes travel with
+  // every cycle's token, because the last microphone's writes spill three
+  // cycles into the next sweep.
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] slot;
+    logic       fresh;
+    logic       counted;
+    logic       first;
+    logic       second;
+    logic       last;
+    logic       set;
+  } token_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t     sweep;
+  token_t     token1;
+  token_t     token2;
+  token_t     token3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0] mic0;
+  logic [5:0] mic1;
+  logic [5:0] mic3;
+  logic [1:0] figure1;
+  logic [1:0] figure3;
+  logic       mic_start0;
+  logic       mic_start1;
+  logic       mic_start2;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      sweep  <= '0;
+      token1 <= '0;
+      token2 <= '0;
+      token3 <= '0;
+    end else begin
+      if (block_done) begin
+        sweep.valid   <= 1'b1;
+        sweep.slot    <= '0;
+        sweep.fresh   <= after_reset;
+        sweep.counted <= in_period || block_first;
+        sweep.first   <= block_first;
+        sweep.second  <= second_due;
+        sweep.last    <= block_last;
+        sweep.set     <= write_set;
+      end else if (sweep.valid) begin
+        sweep.slot <= sweep.slot + 8'd1;
+        if (sweep.slot == 8'd255)
+          sweep.valid <= 1'b0;
+      end
+      token1 <= sweep;
+      token2 <= token1;
+      token3 <= token2;
+    end
+  end
+
+  assign mic0       = sweep.slot[7:2];
+  assign mic1       = token1.slot[7:2];
+  assign mic3       = token3.slot[7:2];
+  assign figure1    = token1.slot[1:0];
+  assign figure3    = token3.slot[1:0];
+  assign mic_start0 = sweep.valid && sweep.slot[1:0] == 2'd0;
+  assign mic_start1 = token1.valid && token1.slot[1:0] == 2'd0;
+  assign mic_start2 = token2.valid && token2.slot[1:0] == 2'd0;
+
+  // ==========================================================================
+  // Line words
+  // ==========================================================================
+
+  logic [15:0] even_bits;
+  logic [15:0] odd_bits;
+  logic        even_prev;
+  logic        odd_prev;
+
+  always_ff @(posedge clk_fe)
+    if (sweep.valid && sweep.slot[2:0] == 3'd0) begin
+      even_bits <= count[{mic0[5:1], 1'b0}];
+      odd_bits  <= count[{mic0[5:1], 1'b1}];
+      even_prev <= last_bits[{mic0[5:1], 1'b0}];
+      odd_prev  <= last_bits[{mic0[5:1], 1'b1}];
+    end
+
+  // ==========================================================================
+  // Run and seed memories
+  // ==========================================================================
+
+  // The first block of a period is counted before its map start has chosen
+  // the set, so its figures wait in the seed memory and the second block adds
+  // them in place of the set's words.
+  logic [15:0] runs [64];
+  logic [15:0] run_in;
+  logic [15:0] run_out;
+  (* ram_style = "distributed" *)
+  logic [30:0] seeds [64];
+  logic [30:0] seed_data;
+  logic [30:0] seed_word;
+
+  always_ff @(posedge clk_fe) begin
+    if (mic_start0)
+      run_in <= runs[mic0];
+    if (mic_start1)
+      seed_data <= seeds[mic1];
+  end
+
+  // ==========================================================================
+  // Block figures, stage 1
+  // ==========================================================================
+
+  logic [15:0] bits;
+  logic        previous;
+  logic [15:0] partner;
+  logic [15:0] same;
+  logic [15:0] leading;
+  logic [15:0] inner;
+  logic [15:0] trailing;
+  logic [15:0] span;
+
+  assign bits     = mic1[0] ? odd_bits : even_bits;
+  assign previous = mic1[0] ? odd_prev : even_prev;
+  assign partner  = mic1[0] ? even_bits : {odd_bits[14:0], odd_prev};
+
+  // The first block after the reset starts a run at index 0
+  assign same[0] = !token1.fresh && bits[0] == previous;
+  for (genvar i = 1; i < 16; i++) begin : compare
+    assign same[i] = bits[i] == bits[i - 1];
+  end
+
+  // Ones of same at the old end continue the carried run, ones at the new
+  // end form the run carried out, and the rest are runs inside the block
+  assign leading = same & ~(same + 16'd1);
+  assign inner   = same & (same + 16'd1);
+
+  always_comb begin
+    logic unbroken;
+    unbroken = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      unbroken    = unbroken & same[15 - i];
+      trailing[i] = unbroken;
+    end
+  end
+
+  // Bit j - 1 of span is set when inner holds j ones in a row
+  always_comb begin
+    logic [15:0] window;
+    window = inner;
+    for (int j = 1; j <= 16; j++) begin
+      span[j - 1] = window != 16'd0;
+      window      = window & (inner >> j);
+    end
+  end
+
+  logic [4:0]  ones_add;
+  logic [4:0]  transitions_add;
+  logic [4:0]  unpartnered_add;
+  logic [4:0]  lead_length;
+  logic [4:0]  trail_length;
+  logic [4:0]  inner_length;
+  logic        all_same;
+  logic [15:0] run_carried;
+
+  always_ff @(posedge clk_fe)
+    if (mic_start1) begin
+      ones_add        <= 5'($countones(bits));
+      transitions_add <= 5'($countones(bits ^ {bits[14:0], previous}));
+      unpartnered_add <= 5'($countones(bits & ~partner));
+      lead_length     <= 5'($countones(leading));
+      trail_length    <= 5'($countones(trailing));
+      inner_length    <= 5'($countones(span));
+      all_same        <= &same;
+      run_carried     <= run_in;
+    end
+
+  // ==========================================================================
+  // Block figures, stage 2
+  // ==========================================================================
+
+  logic [16:0] carried_sum;
+  logic [15:0] carried;
+  logic [15:0] block_longest;
+  logic [4:0]  ones_inc;
+  logic [4:0]  transitions_inc;
+  logic [4:0]  unpartnered_inc;
+
+  assign carried_sum = {1'b0, run_carried} + {12'd0, lead_length};
+  assign carried     = carried_sum[16] ? 16'hffff : carried_sum[15:0];
+
+  always_ff @(posedge clk_fe)
+    if (mic_start2) begin
+      if (all_same) begin
+        run_out       <= carried;
+        block_longest <= carried;
+      end else begin
+        run_out       <= {11'd0, trail_length} + 16'd1;
+        block_longest <= (lead_length != 5'd0 && carried > {11'd0, inner_length} + 16'd1)
+                         ? carried : {11'd0, inner_length} + 16'd1;
+      end
+      ones_inc        <= ones_add;
+      transitions_inc <= transitions_add;
+      unpartnered_inc <= unpartnered_add;
+      seed_word       <= seed_data;
+    end
+
+  // Written one cycle later, long before the next block reads the word
+  always_ff @(posedge clk_fe)
+    if (token3.valid && figure3 == 2'd0) begin
+      runs[mic3] <= run_out;
+      if (token3.first)
+        seeds[mic3] <= {ones_inc, transitions_inc, unpartnered_inc, block_longest};
+    end
+
+  // ==========================================================================
+  // Figure sets
+  // ==========================================================================
+
+  // Word {set, m, f} holds O, R, A for f = 0 to 2 and {flags, L} for f = 3.
+  // Figure f of a microphone is read in the cycle after its token and
+  // written three cycles after it.
+  logic [22:0] figures [512];
+  logic [22:0] figure_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] figure_old;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_fe) begin
+    figure_data <= figures[{token1.set, mic1, figure1}];
+    figure_old  <= figure_data;
+    read_figure <= figures[read_word];
+  end
+
+  logic [19:0] old_value;
+  logic [19:0] new_value;
+  logic [15:0] new_longest;
+  logic [19:0] ones_total;
+  logic [19:0] unpartnered_total;
+  logic        stuck;
+  logic        density;
+  logic        copy;
+
+  always_comb begin
+    old_value = figure_old[19:0];
+    if (token3.second)
+      case (figure3)
+        2'd0:    old_value = {15'd0, seed_word[30:26]};
+        2'd1:    old_value = {15'd0, seed_word[25:21]};
+        2'd2:    old_value = {15'd0, seed_word[20:16]};
+        default: old_value = {4'd0, seed_word[15:0]};
+      endcase
+
+    case (figure3)
+      2'd0:    new_value = old_value + {15'd0, ones_inc};
+      2'd1:    new_value = old_value + {15'd0, transitions_inc};
+      default: new_value = old_value + {15'd0, unpartnered_inc};
+    endcase
+
+    new_longest = (old_value[15:0] > block_longest) ? old_value[15:0] : block_longest;
+  end
+
+  assign stuck = new_longest >= run_limit;
+  assign copy  = unpartnered_total < copy_limit;
+
+  always_ff @(posedge clk_fe) begin
+    if (token3.valid && token3.counted && !token3.first)
+      figures[{token3.set, mic3, figure3}] <= (figure3 == 2'd3)
+        ? {token3.last ? {copy, density, stuck} : 3'd0, 4'd0, new_longest}
+        : {3'd0, new_value};
+
+    if (token3.valid && figure3 == 2'd0)
+      ones_total <= new_value;
+    if (token3.valid && figure3 == 2'd1)
+      density <= {ones_total, 1'b0} > density_high || {ones_total, 1'b0} < density_low;
+    if (token3.valid && figure3 == 2'd2)
+      unpartnered_total <= new_value;
+  end
+
+  // ==========================================================================
+  // Flags of the period
+  // ==========================================================================
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      stuck_count   <= '0;
+      density_count <= '0;
+      copy_count    <= '0;
+    end else if (sweep.valid && sweep.slot == 8'd0 && sweep.last) begin
+      stuck_count   <= '0;
+      density_count <= '0;
+      copy_count    <= '0;
+    end else if (token3.valid && token3.last && figure3 == 2'd3) begin
+      stuck_count   <= stuck_count + 7'(stuck);
+      density_count <= density_count + 7'(density);
+      copy_count    <= copy_count + 7'(copy);
+    end
+  end
+
+  // Microphones come in order, so the flags shift in from the top
+  always_ff @(posedge clk_fe)
+    if (token3.valid && token3.last && figure3 == 2'd3) begin
+      stuck_flags   <= {stuck, stuck_flags[63:1]};
+      density_flags <= {density, density_flags[63:1]};
+      copy_flags    <= {copy, copy_flags[63:1]};
+    end
+
+endmodule
