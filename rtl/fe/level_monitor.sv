@@ -6,10 +6,12 @@ module level_monitor (
   input  logic              clk_fe,
   input  logic              rst_fe,
 
-  // ring writes before the calibration unit
+  // ring writes before the calibration unit, whose units run in lockstep
   input  logic [3:0]        ring_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][5:0]   ring_mic,
   input  logic [3:0]        ring_band,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][17:0]  ring_xi,
   input  logic [3:0][17:0]  ring_xq,
   input  logic [31:0]       baseband_index,
@@ -49,65 +51,103 @@ module level_monitor (
   end
 
   // ==========================================================================
-  // Word holding
+  // Slot sequence
   // ==========================================================================
 
-  // Band 0 and band 1 of a channel arrive two cycles apart on all four buses
-  // once every 16 cycles. Each word holds its register until its two squares
-  // have been taken, which ends before the same band arrives again.
-  logic [7:0]       pending;
-  logic [7:0][5:0]  hold_mic;
-  logic [7:0][17:0] hold_xi;
-  logic [7:0][17:0] hold_xq;
-  logic             words_active;
-  logic             words_first;
-  logic             words_last;
-
-  logic [7:0]       arriving;
-  logic [2:0]       pick;
-  logic             picked;
-  logic             quadrature;
-  logic [2:0]       current;
-
-  always_comb begin
-    arriving = '0;
-    for (int unit = 0; unit < 4; unit++)
-      if (ring_valid[unit])
-        arriving[{ring_band[unit], 2'(unit)}] = 1'b1;
-
-    pick = '0;
-    for (int i = 7; i >= 0; i--)
-      if (pending[i])
-        pick = 3'(i);
-  end
-
-  assign picked = !quadrature && pending != 8'd0;
+  // The units write bands 0 and 1 of one channel two cycles apart in every
+  // 16-cycle slot, all four in the same cycles, so unit 0 gives the channel
+  // of all four. Step 2k takes word k, unit by unit and band 0 first, and the
+  // word then holds the multiplier for two cycles (I, then Q).
+  logic       slot_arrived;
+  logic       slot_start;
+  logic       stepping;
+  logic [3:0] step;
+  logic [3:0] channel_next;
+  logic [3:0] channel;
+  logic       words_counted;
+  logic       words_first;
+  logic       words_last;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      pending    <= '0;
-      quadrature <= 1'b0;
+      slot_arrived <= 1'b0;
+      slot_start   <= 1'b0;
+      stepping     <= 1'b0;
+      step         <= '0;
     end else begin
-      pending    <= (pending & ~(picked ? 8'd1 << pick : 8'd0)) | arriving;
-      quadrature <= picked;
+      slot_arrived <= ring_valid[0] && !ring_band[0];
+      slot_start   <= slot_arrived;
+      if (slot_start) begin
+        stepping <= 1'b1;
+        step     <= '0;
+      end else if (stepping) begin
+        step <= step + 4'd1;
+        if (step == 4'd15)
+          stepping <= 1'b0;
+      end
     end
-    if (picked)
-      current <= pick;
   end
 
+  // Every slot of an input sample carries the same band sample
   always_ff @(posedge clk_fe) begin
-    for (int unit = 0; unit < 4; unit++)
-      if (ring_valid[unit]) begin
-        hold_mic[{ring_band[unit], 2'(unit)}] <= ring_mic[unit];
-        hold_xi[{ring_band[unit], 2'(unit)}]  <= ring_xi[unit];
-        hold_xq[{ring_band[unit], 2'(unit)}]  <= ring_xq[unit];
-      end
-    if (ring_valid != 4'd0) begin
-      words_active <= active;
-      words_first  <= baseband_index == period_start;
-      words_last   <= baseband_index + 32'd1 == period_end;
+    if (ring_valid[0] && !ring_band[0]) begin
+      channel_next  <= ring_mic[0][3:0];
+      words_counted <= active;
+      words_first   <= baseband_index == period_start;
+      words_last    <= baseband_index + 32'd1 == period_end;
     end
+    if (slot_start)
+      channel <= channel_next;
   end
+
+  logic       taking;
+  logic [3:0] take;
+
+  assign taking = stepping && !step[0];
+
+  for (genvar unit = 0; unit < 4; unit++) begin : take_decode
+    assign take[unit] = taking && step[2:1] == 2'(unit);
+  end
+
+  // ==========================================================================
+  // Word queues
+  // ==========================================================================
+
+  // Each unit keeps its two words of a slot in a two-stage queue that shifts
+  // on every arrival and every take. An operand register holds the word for
+  // its two cycles and is cleared otherwise, so the operand bus is an OR.
+  // Band outputs lie within +-65535, so 17 bits of each part are kept.
+  logic [3:0]       held;
+  logic [3:0][33:0] queue_operand;
+  logic [33:0]      word;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe)
+      held <= '0;
+    else
+      held <= take;
+  end
+
+  for (genvar unit = 0; unit < 4; unit++) begin : queues
+    logic [33:0] arrived;
+    logic [33:0] waiting;
+    logic [33:0] operand_word;
+
+    always_ff @(posedge clk_fe) begin
+      if (ring_valid[unit])
+        arrived <= {ring_xi[unit][16:0], ring_xq[unit][16:0]};
+      if (ring_valid[unit] || take[unit])
+        waiting <= arrived;
+      if (!(take[unit] || held[unit]))
+        operand_word <= '0;
+      else if (take[unit])
+        operand_word <= waiting;
+    end
+
+    assign queue_operand[unit] = operand_word;
+  end
+
+  assign word = queue_operand[0] | queue_operand[1] | queue_operand[2] | queue_operand[3];
 
   // ==========================================================================
   // Squares
@@ -125,6 +165,9 @@ module level_monitor (
 
   token_t             issue;
   token_t [6:1]       token;
+  logic               second_half;
+  logic [5:0]         take_mic;
+  logic               take_band;
   logic signed [17:0] operand;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] product;
@@ -132,23 +175,29 @@ module level_monitor (
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      token <= '0;
+      second_half <= 1'b0;
+      token       <= '0;
     end else begin
-      token[1] <= issue;
+      second_half <= held != 4'd0;
+      token[1]    <= issue;
       for (int i = 2; i <= 6; i++)
         token[i] <= token[i - 1];
+    end
+    if (taking) begin
+      take_mic  <= {step[2:1], channel};
+      take_band <= step[3];
     end
   end
 
   always_comb begin
-    issue.valid      = picked || quadrature;
-    issue.quadrature = quadrature;
-    issue.mic        = quadrature ? hold_mic[current] : hold_mic[pick];
-    issue.band       = quadrature ? current[2] : pick[2];
-    issue.counted    = words_active;
+    issue.valid      = held != 4'd0 || second_half;
+    issue.quadrature = second_half;
+    issue.mic        = take_mic;
+    issue.band       = take_band;
+    issue.counted    = words_counted;
     issue.first      = words_first;
     issue.last       = words_last;
-    operand          = quadrature ? hold_xq[current] : hold_xi[pick];
+    operand          = second_half ? {word[16], word[16:0]} : {word[33], word[33:17]};
   end
 
   // Three cycles from operand to product

@@ -157,9 +157,9 @@ module pdm_health
   // ==========================================================================
 
   // A sweep takes the 64 microphones of one block in 256 cycles, four cycles
-  // each, and ends as the next block is loaded. Its attributes travel with
-  // every cycle's token, because the last microphone's writes spill three
-  // cycles into the next sweep.
+  // each, and ends as the next block is loaded. token[n] is the sweep token
+  // of n cycles before and carries the block's attributes, because the last
+  // microphone's writes spill into the next sweep.
   typedef struct packed {
     logic       valid;
     logic [7:0] slot;
@@ -172,55 +172,39 @@ module pdm_health
   } token_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  token_t     sweep;
-  token_t     token1;
-  token_t     token2;
-  token_t     token3;
+  token_t [5:0] token;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0] mic0;
-  logic [5:0] mic1;
-  logic [5:0] mic3;
-  logic [1:0] figure1;
-  logic [1:0] figure3;
-  logic       mic_start0;
-  logic       mic_start1;
-  logic       mic_start2;
+  logic [5:0]   mic_start;
+  logic [5:0]   mic [6];
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      sweep  <= '0;
-      token1 <= '0;
-      token2 <= '0;
-      token3 <= '0;
+      token <= '0;
     end else begin
       if (block_done) begin
-        sweep.valid   <= 1'b1;
-        sweep.slot    <= '0;
-        sweep.fresh   <= after_reset;
-        sweep.counted <= in_period || block_first;
-        sweep.first   <= block_first;
-        sweep.second  <= second_due;
-        sweep.last    <= block_last;
-        sweep.set     <= write_set;
-      end else if (sweep.valid) begin
-        sweep.slot <= sweep.slot + 8'd1;
-        if (sweep.slot == 8'd255)
-          sweep.valid <= 1'b0;
+        token[0].valid   <= 1'b1;
+        token[0].slot    <= '0;
+        token[0].fresh   <= after_reset;
+        token[0].counted <= in_period || block_first;
+        token[0].first   <= block_first;
+        token[0].second  <= second_due;
+        token[0].last    <= block_last;
+        token[0].set     <= write_set;
+      end else if (token[0].valid) begin
+        token[0].slot <= token[0].slot + 8'd1;
+        if (token[0].slot == 8'd255)
+          token[0].valid <= 1'b0;
       end
-      token1 <= sweep;
-      token2 <= token1;
-      token3 <= token2;
+      for (int n = 1; n < 6; n++)
+        token[n] <= token[n - 1];
     end
   end
 
-  assign mic0       = sweep.slot[7:2];
-  assign mic1       = token1.slot[7:2];
-  assign mic3       = token3.slot[7:2];
-  assign figure1    = token1.slot[1:0];
-  assign figure3    = token3.slot[1:0];
-  assign mic_start0 = sweep.valid && sweep.slot[1:0] == 2'd0;
-  assign mic_start1 = token1.valid && token1.slot[1:0] == 2'd0;
-  assign mic_start2 = token2.valid && token2.slot[1:0] == 2'd0;
+  always_comb
+    for (int n = 0; n < 6; n++) begin
+      mic[n]       = token[n].slot[7:2];
+      mic_start[n] = token[n].valid && token[n].slot[1:0] == 2'd0;
+    end
 
   // ==========================================================================
   // Line words
@@ -232,11 +216,11 @@ module pdm_health
   logic        odd_prev;
 
   always_ff @(posedge clk_fe)
-    if (sweep.valid && sweep.slot[2:0] == 3'd0) begin
-      even_bits <= count[{mic0[5:1], 1'b0}];
-      odd_bits  <= count[{mic0[5:1], 1'b1}];
-      even_prev <= last_bits[{mic0[5:1], 1'b0}];
-      odd_prev  <= last_bits[{mic0[5:1], 1'b1}];
+    if (token[0].valid && token[0].slot[2:0] == 3'd0) begin
+      even_bits <= count[{mic[0][5:1], 1'b0}];
+      odd_bits  <= count[{mic[0][5:1], 1'b1}];
+      even_prev <= last_bits[{mic[0][5:1], 1'b0}];
+      odd_prev  <= last_bits[{mic[0][5:1], 1'b1}];
     end
 
   // ==========================================================================
@@ -248,123 +232,160 @@ module pdm_health
   // them in place of the set's words.
   logic [15:0] runs [64];
   logic [15:0] run_in;
-  logic [15:0] run_out;
   (* ram_style = "distributed" *)
   logic [30:0] seeds [64];
   logic [30:0] seed_data;
-  logic [30:0] seed_word;
 
   always_ff @(posedge clk_fe) begin
-    if (mic_start0)
-      run_in <= runs[mic0];
-    if (mic_start1)
-      seed_data <= seeds[mic1];
+    if (mic_start[0])
+      run_in <= runs[mic[0]];
+    if (mic_start[3])
+      seed_data <= seeds[mic[3]];
   end
 
   // ==========================================================================
-  // Block figures, stage 1
+  // Block figures
   // ==========================================================================
 
+  // Stage n works in the cycle of token[n] of the microphone's first slot
+
+  // Stage 1, bits against the previous bit and the partner
   logic [15:0] bits;
   logic        previous;
   logic [15:0] partner;
   logic [15:0] same;
-  logic [15:0] leading;
-  logic [15:0] inner;
-  logic [15:0] trailing;
-  logic [15:0] span;
 
-  assign bits     = mic1[0] ? odd_bits : even_bits;
-  assign previous = mic1[0] ? odd_prev : even_prev;
-  assign partner  = mic1[0] ? even_bits : {odd_bits[14:0], odd_prev};
+  assign bits     = mic[1][0] ? odd_bits : even_bits;
+  assign previous = mic[1][0] ? odd_prev : even_prev;
+  assign partner  = mic[1][0] ? even_bits : {odd_bits[14:0], odd_prev};
 
   // The first block after the reset starts a run at index 0
-  assign same[0] = !token1.fresh && bits[0] == previous;
+  assign same[0] = !token[1].fresh && bits[0] == previous;
   for (genvar i = 1; i < 16; i++) begin : compare
     assign same[i] = bits[i] == bits[i - 1];
   end
 
-  // Ones of same at the old end continue the carried run, ones at the new
-  // end form the run carried out, and the rest are runs inside the block
-  assign leading = same & ~(same + 16'd1);
-  assign inner   = same & (same + 16'd1);
+  logic [15:0] same_1;
+  logic [15:0] run_1;
+  logic [4:0]  ones_1;
+  logic [4:0]  transitions_1;
+  logic [4:0]  unpartnered_1;
+
+  always_ff @(posedge clk_fe)
+    if (mic_start[1]) begin
+      same_1        <= same;
+      run_1         <= run_in;
+      ones_1        <= 5'($countones(bits));
+      transitions_1 <= 5'($countones(bits ^ {bits[14:0], previous}));
+      unpartnered_1 <= 5'($countones(bits & ~partner));
+    end
+
+  // Stage 2, ones of same at the old end continue the carried run, ones at
+  // the new end form the run carried out, and the rest are runs inside
+  logic [15:0] leading;
+  logic [15:0] trailing;
+
+  assign leading = same_1 & ~(same_1 + 16'd1);
 
   always_comb begin
     logic unbroken;
     unbroken = 1'b1;
     for (int i = 0; i < 16; i++) begin
-      unbroken    = unbroken & same[15 - i];
+      unbroken    = unbroken & same_1[15 - i];
       trailing[i] = unbroken;
     end
   end
 
-  // Bit j - 1 of span is set when inner holds j ones in a row
+  logic [15:0] inner_2;
+  logic [4:0]  lead_2;
+  logic [4:0]  trail_2;
+  logic        all_same_2;
+  logic [15:0] run_2;
+  logic [4:0]  ones_2;
+  logic [4:0]  transitions_2;
+  logic [4:0]  unpartnered_2;
+
+  always_ff @(posedge clk_fe)
+    if (mic_start[2]) begin
+      inner_2       <= same_1 & (same_1 + 16'd1);
+      lead_2        <= 5'($countones(leading));
+      trail_2       <= 5'($countones(trailing));
+      all_same_2    <= &same_1;
+      run_2         <= run_1;
+      ones_2        <= ones_1;
+      transitions_2 <= transitions_1;
+      unpartnered_2 <= unpartnered_1;
+    end
+
+  // Stage 3, longest run inside the block and the carried run. Bit j - 1 of
+  // span is set when inner holds j ones in a row.
+  logic [15:0] span;
+  logic [16:0] carried_sum;
+
   always_comb begin
     logic [15:0] window;
-    window = inner;
+    window = inner_2;
     for (int j = 1; j <= 16; j++) begin
       span[j - 1] = window != 16'd0;
-      window      = window & (inner >> j);
+      window      = window & (inner_2 >> j);
     end
   end
 
-  logic [4:0]  ones_add;
-  logic [4:0]  transitions_add;
-  logic [4:0]  unpartnered_add;
-  logic [4:0]  lead_length;
-  logic [4:0]  trail_length;
-  logic [4:0]  inner_length;
-  logic        all_same;
-  logic [15:0] run_carried;
+  assign carried_sum = {1'b0, run_2} + {12'd0, lead_2};
+
+  logic [4:0]  inner_3;
+  logic [15:0] carried_3;
+  logic        continued_3;
+  logic [4:0]  trail_3;
+  logic        all_same_3;
+  logic [4:0]  ones_3;
+  logic [4:0]  transitions_3;
+  logic [4:0]  unpartnered_3;
 
   always_ff @(posedge clk_fe)
-    if (mic_start1) begin
-      ones_add        <= 5'($countones(bits));
-      transitions_add <= 5'($countones(bits ^ {bits[14:0], previous}));
-      unpartnered_add <= 5'($countones(bits & ~partner));
-      lead_length     <= 5'($countones(leading));
-      trail_length    <= 5'($countones(trailing));
-      inner_length    <= 5'($countones(span));
-      all_same        <= &same;
-      run_carried     <= run_in;
+    if (mic_start[3]) begin
+      inner_3       <= 5'($countones(span));
+      carried_3     <= carried_sum[16] ? 16'hffff : carried_sum[15:0];
+      continued_3   <= lead_2 != 5'd0;
+      trail_3       <= trail_2;
+      all_same_3    <= all_same_2;
+      ones_3        <= ones_2;
+      transitions_3 <= transitions_2;
+      unpartnered_3 <= unpartnered_2;
     end
 
-  // ==========================================================================
-  // Block figures, stage 2
-  // ==========================================================================
-
-  logic [16:0] carried_sum;
-  logic [15:0] carried;
+  // Stage 4, run carried out and longest run of the block
+  logic [15:0] inner_run;
+  logic [15:0] run_out;
   logic [15:0] block_longest;
   logic [4:0]  ones_inc;
   logic [4:0]  transitions_inc;
   logic [4:0]  unpartnered_inc;
+  logic [30:0] seed_word;
 
-  assign carried_sum = {1'b0, run_carried} + {12'd0, lead_length};
-  assign carried     = carried_sum[16] ? 16'hffff : carried_sum[15:0];
+  assign inner_run = {11'd0, inner_3} + 16'd1;
 
   always_ff @(posedge clk_fe)
-    if (mic_start2) begin
-      if (all_same) begin
-        run_out       <= carried;
-        block_longest <= carried;
+    if (mic_start[4]) begin
+      if (all_same_3) begin
+        run_out       <= carried_3;
+        block_longest <= carried_3;
       end else begin
-        run_out       <= {11'd0, trail_length} + 16'd1;
-        block_longest <= (lead_length != 5'd0 && carried > {11'd0, inner_length} + 16'd1)
-                         ? carried : {11'd0, inner_length} + 16'd1;
+        run_out       <= {11'd0, trail_3} + 16'd1;
+        block_longest <= (continued_3 && carried_3 > inner_run) ? carried_3 : inner_run;
       end
-      ones_inc        <= ones_add;
-      transitions_inc <= transitions_add;
-      unpartnered_inc <= unpartnered_add;
+      ones_inc        <= ones_3;
+      transitions_inc <= transitions_3;
+      unpartnered_inc <= unpartnered_3;
       seed_word       <= seed_data;
     end
 
-  // Written one cycle later, long before the next block reads the word
+  // Written in the first figure cycle, long before the next block reads
   always_ff @(posedge clk_fe)
-    if (token3.valid && figure3 == 2'd0) begin
-      runs[mic3] <= run_out;
-      if (token3.first)
-        seeds[mic3] <= {ones_inc, transitions_inc, unpartnered_inc, block_longest};
+    if (mic_start[5]) begin
+      runs[mic[5]] <= run_out;
+      if (token[5].first)
+        seeds[mic[5]] <= {ones_inc, transitions_inc, unpartnered_inc, block_longest};
     end
 
   // ==========================================================================
@@ -372,16 +393,19 @@ module pdm_health
   // ==========================================================================
 
   // Word {set, m, f} holds O, R, A for f = 0 to 2 and {flags, L} for f = 3.
-  // Figure f of a microphone is read in the cycle after its token and
-  // written three cycles after it.
+  // Figure f of a microphone is read with token[3] of slot f and written
+  // with token[5], once stage 4 holds the block's figures.
   logic [22:0] figures [512];
   logic [22:0] figure_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] figure_old;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  figure;
+
+  assign figure = token[5].slot[1:0];
 
   always_ff @(posedge clk_fe) begin
-    figure_data <= figures[{token1.set, mic1, figure1}];
+    figure_data <= figures[{token[3].set, mic[3], token[3].slot[1:0]}];
     figure_old  <= figure_data;
     read_figure <= figures[read_word];
   end
@@ -394,18 +418,19 @@ module pdm_health
   logic        stuck;
   logic        density;
   logic        copy;
+  logic        last_figure;
 
   always_comb begin
     old_value = figure_old[19:0];
-    if (token3.second)
-      case (figure3)
+    if (token[5].second)
+      case (figure)
         2'd0:    old_value = {15'd0, seed_word[30:26]};
         2'd1:    old_value = {15'd0, seed_word[25:21]};
         2'd2:    old_value = {15'd0, seed_word[20:16]};
         default: old_value = {4'd0, seed_word[15:0]};
       endcase
 
-    case (figure3)
+    case (figure)
       2'd0:    new_value = old_value + {15'd0, ones_inc};
       2'd1:    new_value = old_value + {15'd0, transitions_inc};
       default: new_value = old_value + {15'd0, unpartnered_inc};
@@ -414,20 +439,21 @@ module pdm_health
     new_longest = (old_value[15:0] > block_longest) ? old_value[15:0] : block_longest;
   end
 
-  assign stuck = new_longest >= run_limit;
-  assign copy  = unpartnered_total < copy_limit;
+  assign stuck       = new_longest >= run_limit;
+  assign copy        = unpartnered_total < copy_limit;
+  assign last_figure = token[5].valid && token[5].last && figure == 2'd3;
 
   always_ff @(posedge clk_fe) begin
-    if (token3.valid && token3.counted && !token3.first)
-      figures[{token3.set, mic3, figure3}] <= (figure3 == 2'd3)
-        ? {token3.last ? {copy, density, stuck} : 3'd0, 4'd0, new_longest}
+    if (token[5].valid && token[5].counted && !token[5].first)
+      figures[{token[5].set, mic[5], figure}] <= (figure == 2'd3)
+        ? {token[5].last ? {copy, density, stuck} : 3'd0, 4'd0, new_longest}
         : {3'd0, new_value};
 
-    if (token3.valid && figure3 == 2'd0)
+    if (token[5].valid && figure == 2'd0)
       ones_total <= new_value;
-    if (token3.valid && figure3 == 2'd1)
+    if (token[5].valid && figure == 2'd1)
       density <= {ones_total, 1'b0} > density_high || {ones_total, 1'b0} < density_low;
-    if (token3.valid && figure3 == 2'd2)
+    if (token[5].valid && figure == 2'd2)
       unpartnered_total <= new_value;
   end
 
@@ -440,11 +466,11 @@ module pdm_health
       stuck_count   <= '0;
       density_count <= '0;
       copy_count    <= '0;
-    end else if (sweep.valid && sweep.slot == 8'd0 && sweep.last) begin
+    end else if (token[0].valid && token[0].slot == 8'd0 && token[0].last) begin
       stuck_count   <= '0;
       density_count <= '0;
       copy_count    <= '0;
-    end else if (token3.valid && token3.last && figure3 == 2'd3) begin
+    end else if (last_figure) begin
       stuck_count   <= stuck_count + 7'(stuck);
       density_count <= density_count + 7'(density);
       copy_count    <= copy_count + 7'(copy);
@@ -453,7 +479,7 @@ module pdm_health
 
   // Microphones come in order, so the flags shift in from the top
   always_ff @(posedge clk_fe)
-    if (token3.valid && token3.last && figure3 == 2'd3) begin
+    if (last_figure) begin
       stuck_flags   <= {stuck, stuck_flags[63:1]};
       density_flags <= {density, density_flags[63:1]};
       copy_flags    <= {copy, copy_flags[63:1]};
