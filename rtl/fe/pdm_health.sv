@@ -79,33 +79,64 @@ module pdm_health
   // ==========================================================================
 
   // Blocks of 16 PDM indices start at multiples of 16, and 192 · m is one,
-  // so no period boundary falls inside a block. Bit i of a word is sample
-  // 16b + i. The counted block is loaded from the same nets that shift the
-  // filling block, so it costs no multiplexer.
-  logic [3:0]        position;
-  logic [63:0][15:0] fill;
-  logic [63:0][15:0] count;
-  logic [63:0]       last_bits;
-  logic              block_done;
+  // so no period boundary falls inside a block. The bits of a sample are
+  // staged at the step and written over the next 16 cycles into the bank of
+  // their sample position, four bits per cycle: word {parity, c} of a bank
+  // holds lines c and c + 16. A sweep then reads all 16 banks of one line in
+  // one cycle while the next block fills the other parity.
+  logic [3:0]  position;
+  logic        parity;
+  logic        block_done;
+  logic [63:0] stage_bits;
+  logic [3:0]  stage_position;
+  logic        stage_parity;
+  logic        staged;
+  logic [3:0]  write_line;
+  logic [3:0]  write_bits;
 
   assign block_done = step && position == 4'd15;
 
   always_ff @(posedge clk_fe) begin
-    if (rst_fe)
+    if (rst_fe) begin
       position <= '0;
-    else if (step)
+      parity   <= 1'b0;
+      staged   <= 1'b0;
+    end else if (step) begin
       position <= position + 4'd1;
+      if (position == 4'd15)
+        parity <= !parity;
+      staged <= 1'b1;
+    end
   end
 
-  always_ff @(posedge clk_fe) begin
-    if (step)
-      for (int m = 0; m < 64; m++)
-        fill[m] <= {sample_bits[m], fill[m][15:1]};
-    if (block_done)
-      for (int m = 0; m < 64; m++) begin
-        count[m]     <= {sample_bits[m], fill[m][15:1]};
-        last_bits[m] <= count[m][15];
-      end
+  always_ff @(posedge clk_fe)
+    if (step) begin
+      stage_bits     <= sample_bits;
+      stage_position <= position;
+      stage_parity   <= parity;
+    end
+
+  // Line c is written in phase c + 1, line 15 in the phase 0 of the next step
+  assign write_line = phase - 4'd1;
+  assign write_bits = {stage_bits[2 * write_line + 33], stage_bits[2 * write_line + 32],
+                       stage_bits[2 * write_line + 1],  stage_bits[2 * write_line]};
+
+  logic [4:0]  read_address;
+  logic        read_upper;
+  logic [15:0] even_column;
+  logic [15:0] odd_column;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : banks
+    logic [3:0] cells [32];
+    logic [3:0] stored;
+
+    always_ff @(posedge clk_fe)
+      if (staged && stage_position == 4'(bank))
+        cells[{stage_parity, write_line}] <= write_bits;
+
+    assign stored            = cells[read_address];
+    assign even_column[bank] = read_upper ? stored[2] : stored[0];
+    assign odd_column[bank]  = read_upper ? stored[3] : stored[1];
   end
 
   // ==========================================================================
@@ -157,7 +188,8 @@ module pdm_health
   // ==========================================================================
 
   // A sweep takes the 64 microphones of one block in 256 cycles, four cycles
-  // each, and ends as the next block is loaded. token[n] is the sweep token
+  // each. It starts two cycles after the block's last step, once line 0 of
+  // the last sample is in its bank. token[n] is the sweep token
   // of n cycles before and carries the block's attributes, because the last
   // microphone's writes spill into the next sweep.
   typedef struct packed {
@@ -173,23 +205,34 @@ module pdm_health
 
   /* verilator lint_off UNUSEDSIGNAL */
   token_t [5:0] token;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]   mic_start;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]   mic [6];
+
+  token_t next_sweep;
+  logic   sweep_due;
+  logic   sweep_parity;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      token <= '0;
+      sweep_due  <= 1'b0;
+      next_sweep <= '0;
+      token      <= '0;
     end else begin
+      sweep_due <= block_done;
       if (block_done) begin
-        token[0].valid   <= 1'b1;
-        token[0].slot    <= '0;
-        token[0].fresh   <= after_reset;
-        token[0].counted <= in_period || block_first;
-        token[0].first   <= block_first;
-        token[0].second  <= second_due;
-        token[0].last    <= block_last;
-        token[0].set     <= write_set;
+        next_sweep.valid   <= 1'b1;
+        next_sweep.slot    <= '0;
+        next_sweep.fresh   <= after_reset;
+        next_sweep.counted <= in_period || block_first;
+        next_sweep.first   <= block_first;
+        next_sweep.second  <= second_due;
+        next_sweep.last    <= block_last;
+        next_sweep.set     <= write_set;
+        sweep_parity       <= parity;
+      end
+      if (sweep_due) begin
+        token[0] <= next_sweep;
       end else if (token[0].valid) begin
         token[0].slot <= token[0].slot + 8'd1;
         if (token[0].slot == 8'd255)
@@ -214,33 +257,56 @@ module pdm_health
   logic [15:0] odd_bits;
   logic        even_prev;
   logic        odd_prev;
+  logic        line_load;
+  logic [4:0]  line;
+
+  assign line_load    = token[0].valid && token[0].slot[2:0] == 3'd0;
+  assign line         = mic[0][5:1];
+  assign read_address = {sweep_parity, line[3:0]};
+  assign read_upper   = line[4];
 
   always_ff @(posedge clk_fe)
-    if (token[0].valid && token[0].slot[2:0] == 3'd0) begin
-      even_bits <= count[{mic[0][5:1], 1'b0}];
-      odd_bits  <= count[{mic[0][5:1], 1'b1}];
-      even_prev <= last_bits[{mic[0][5:1], 1'b0}];
-      odd_prev  <= last_bits[{mic[0][5:1], 1'b1}];
+    if (line_load) begin
+      even_bits <= even_column;
+      odd_bits  <= odd_column;
     end
 
-  // ==========================================================================
-  // Run and seed memories
-  // ==========================================================================
-
-  // The first block of a period is counted before its map start has chosen
-  // the set, so its figures wait in the seed memory and the second block adds
-  // them in place of the set's words.
-  logic [15:0] runs [64];
-  logic [15:0] run_in;
-  (* ram_style = "distributed" *)
-  logic [30:0] seeds [64];
-  logic [30:0] seed_data;
+  // The last bits of each line are kept for the next block's sweep, which
+  // reads them in the cycle before they are replaced
+  logic [1:0] last_bits [32];
 
   always_ff @(posedge clk_fe) begin
-    if (mic_start[0])
-      run_in <= runs[mic[0]];
-    if (mic_start[3])
-      seed_data <= seeds[mic[3]];
+    if (line_load)
+      {odd_prev, even_prev} <= last_bits[line];
+    if (token[1].valid && token[1].slot[2:0] == 3'd0)
+      last_bits[mic[1][5:1]] <= {odd_bits[15], even_bits[15]};
+  end
+
+  // ==========================================================================
+  // Runs and seeds
+  // ==========================================================================
+
+  // Word {0, m} holds the run carried out of microphone m's last block. The
+  // first block of a period is counted before its map start has chosen the
+  // set, so its figures wait in word {1, m} and the second block adds them
+  // in place of the set's words. Both share the port, the run read with
+  // token[0] and the seed with token[3].
+  (* ram_style = "block" *)
+  logic [35:0] block_state [128];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] state_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  state_read;
+  logic        state_write;
+  logic [6:0]  state_word;
+  logic [35:0] state_value;
+
+  assign state_read = mic_start[3] ? {1'b1, mic[3]} : {1'b0, mic[0]};
+
+  always_ff @(posedge clk_fe) begin
+    state_data <= block_state[state_read];
+    if (state_write)
+      block_state[state_word] <= state_value;
   end
 
   // ==========================================================================
@@ -274,7 +340,7 @@ module pdm_health
   always_ff @(posedge clk_fe)
     if (mic_start[1]) begin
       same_1        <= same;
-      run_1         <= run_in;
+      run_1         <= state_data[15:0];
       ones_1        <= 5'($countones(bits));
       transitions_1 <= 5'($countones(bits ^ {bits[14:0], previous}));
       unpartnered_1 <= 5'($countones(bits & ~partner));
@@ -377,16 +443,18 @@ module pdm_health
       ones_inc        <= ones_3;
       transitions_inc <= transitions_3;
       unpartnered_inc <= unpartnered_3;
-      seed_word       <= seed_data;
+      seed_word       <= state_data[30:0];
     end
 
-  // Written in the first figure cycle, long before the next block reads
-  always_ff @(posedge clk_fe)
-    if (mic_start[5]) begin
-      runs[mic[5]] <= run_out;
-      if (token[5].first)
-        seeds[mic[5]] <= {ones_inc, transitions_inc, unpartnered_inc, block_longest};
-    end
+  // Run in the first figure cycle and seed in the second, both long before
+  // the next block reads them
+  always_comb begin
+    state_word  = {token[5].slot[0], mic[5]};
+    state_value = token[5].slot[0] ? {5'd0, ones_inc, transitions_inc, unpartnered_inc, block_longest}
+                                   : {20'd0, run_out};
+    state_write = token[5].valid && token[5].slot[1:0] == 2'd0
+                  || token[5].valid && token[5].slot[1:0] == 2'd1 && token[5].first;
+  end
 
   // ==========================================================================
   // Figure sets
