@@ -30,10 +30,11 @@ module level_monitor (
   // Period of the ring words
   // ==========================================================================
 
-  // Band sample n is written in input sample window 8n + 7 while
-  // baseband_index is n, and the last word of a period leaves about 70
-  // cycles before the map start that ends it, so the sums switch periods
-  // exactly at the map start.
+  // Band sample n is written in cycles 69 to 311 of input sample window
+  // 8n + 7, while baseband_index is n. The last level of a period is stored
+  // by cycle 334 of window 8 m - 1, 50 cycles before the map start that
+  // ends the period, and the first word of the next period comes seven
+  // windows after it, so the periods switch exactly at the map start.
   logic        active;
   logic [31:0] period_start;
   logic [31:0] period_end;

@@ -143,10 +143,14 @@ module pdm_health
   // Block position in the map schedule
   // ==========================================================================
 
-  // boundary is the baseband index m of the next period start. It is set
-  // from next_map_start at each map start, which comes 27 PDM periods after
-  // 192 · m, so the first block of a period is always recognised against the
-  // value of the map start before and the last one against its own.
+  // boundary is the baseband index of the next period start, taken from
+  // next_map_start at each map start. The map start of map k falls in phase 1
+  // of PDM period 192 m_k + 27 (cycle 0 of input sample window 8 m_k). The
+  // first block of period k is loaded at phase 0 of PDM period 192 m_k + 16,
+  // before that map start, and the second at 192 m_k + 32, after it, so only
+  // the first block waits for the set. The last block of period k - 1 is
+  // loaded at phase 0 of 192 m_k and its flags are final 263 cycles later,
+  // 170 cycles before the map start.
   logic [31:0] block_baseband;
   logic [3:0]  block_part;
   logic [31:0] boundary;
@@ -189,8 +193,8 @@ module pdm_health
 
   // A sweep takes the 64 microphones of one block in 256 cycles, four cycles
   // each. It starts two cycles after the block's last step, once line 0 of
-  // the last sample is in its bank. token[n] is the sweep token
-  // of n cycles before and carries the block's attributes, because the last
+  // the last sample is in its bank. token[n] is the sweep token of n cycles
+  // before and carries the block's attributes, because the last
   // microphone's writes spill into the next sweep.
   typedef struct packed {
     logic       valid;
