@@ -21,12 +21,16 @@ module health_monitor (
   input  logic [3:0][17:0]  ring_xi,
   input  logic [3:0][17:0]  ring_xq,
 
-  // front-end schedule
+  // front-end schedule, of which only the baseband index is needed because
+  // the monitor keeps its own copy of the PDM phase
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic              sample_start,
   input  logic [8:0]        sample_cycle,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]       baseband_index,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              running,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // map schedule
   input  logic              map_start,
@@ -36,6 +40,7 @@ module health_monitor (
   // HEALTH_CONTROL and HEALTH_LIMITS
   input  logic              enable,
   input  logic              hold,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       limits,
   /* verilator lint_on UNUSEDSIGNAL */
 
