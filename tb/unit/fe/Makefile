@@ -30,13 +30,16 @@ BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
             $(RTL)/bf/beamformer.sv \
             $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
-.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer clean
+HEALTH_RTL := $(RTL)/fe/fe_timing.sv $(RTL)/fe/health_monitor.sv tb_health_monitor_top.sv
+HEALTH_TB  := $(BUILD)/health_monitor/Vtb_health_monitor_top
+
+.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
 .DELETE_ON_ERROR:
 
-all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer
+all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
@@ -89,6 +92,16 @@ map_scheduler: $(BUILD)/map_scheduler/Vtb_map_scheduler_top $(BUILD)/sched_fault
 map_scheduler_beamformer: $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_beamformer
 	$< > $(BUILD)/map_scheduler_beamformer.log 2>&1; grep -E "ERROR|PASS|FAIL|snapshots|turnaround" $(BUILD)/map_scheduler_beamformer.log
 	grep -q "^PASS" $(BUILD)/map_scheduler_beamformer.log && ! grep -q "ERROR" $(BUILD)/map_scheduler_beamformer.log
+
+health_monitor: $(HEALTH_TB)
+	$(HEALTH_TB) > $(BUILD)/health_monitor.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/health_monitor.log | head -60
+	grep -q "^PASS" $(BUILD)/health_monitor.log && ! grep -q "^ERROR" $(BUILD)/health_monitor.log
+
+$(HEALTH_TB): $(HEALTH_RTL) tb_health_monitor.cpp
+	mkdir -p $(BUILD)/health_monitor
+	verilator $(VFLAGS) --Mdir $(BUILD)/health_monitor --top-module tb_health_monitor_top \
+	  -CFLAGS "$(CFLAGS)" $(HEALTH_RTL) $(abspath tb_health_monitor.cpp) \
+	  > $(BUILD)/health_monitor.build.log 2>&1 || { tail -20 $(BUILD)/health_monitor.build.log; exit 1; }
 
 $(BUILD)/front_end/Vfront_end: $(FE_RTL) tb_front_end.cpp $(ROOT)/model/generated/acam_tables.h
 	mkdir -p $(BUILD)/front_end

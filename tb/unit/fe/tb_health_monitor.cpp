@@ -763,6 +763,9 @@ void Bench::check_read(int64_t cycle) {
   bool good = false;
   for (uint32_t value : pending_.allowed)
     good |= seen == value;
+  if (pending_.allowed.size() > 1 && pending_.allowed[0] != pending_.allowed[1] && good)
+    cover(seen == pending_.allowed[0] ? "word read in the publication cycle from the new set"
+                                      : "word read in the publication cycle from the old set");
 
   std::string text = segment_->name + " cycle " + std::to_string(cycle - 1) + " address " + hex(pending_.address);
   if (pending_.address >= 0x0400 && pending_.address <= 0x05ff)
@@ -1108,7 +1111,7 @@ int main(int argc, char** argv) {
     longest.periods = {4095, 16, 16};
     longest.limits  = {limits_word(65535, 4, 1), kLimitsReset};
     longest.enable  = {1};
-    longest.reads   = {{1, 0, false}};
+    longest.reads   = {{1, 1, false}};
     longest.sweep_every = 1;
     longest.end_map = 2;
     longest.end_offset = 1000;
