@@ -485,7 +485,9 @@ void Bench::plan_reads(const Segment& segment) {
     hold_events_.push_back({at + 1600, 0});
   }
 
-  // sparse single reads, also through the reset
+  // first cycles after the release, then sparse single reads, also through the reset
+  reads_.emplace_back(0, 0x004bu);
+  reads_.emplace_back(1, 0x0400u + uint32_t(rng_() % 512));
   for (int64_t cycle = 50; cycle < end_cycle_ + segment.reset_cycles + 40; cycle += 700 + int64_t(rng_() % 3000))
     reads_.emplace_back(cycle, (rng_() & 1) ? 0x0400u + uint32_t(rng_() % 512) : 0x004au + uint32_t(rng_() % 8));
   for (int64_t cycle = end_cycle_ - 2; cycle < end_cycle_ + segment.reset_cycles + 3; ++cycle)
@@ -942,6 +944,8 @@ void Bench::run(const Segment& segment) {
         pending_.allowed.push_back(0);
       if (in_reset)
         cover("read during the front-end reset");
+      if (cycle == 0)
+        cover("read in the first cycle after the reset");
       if (hold_)
         cover("read under the hold");
     }
@@ -1148,6 +1152,7 @@ int main(int argc, char** argv) {
       "hold set in the map start cycle", "hold set before the map start cycle",
       "hold set one cycle after the map start", "read under the hold",
       "read in the publication cycle", "read in the cycle after a publication", "read during the front-end reset",
+      "read in the first cycle after the reset",
       "front-end reset in mid-period", "RESET_N"};
   const std::vector<std::string> full_only = {"T at 192 * 4095", "map number above 255", "L saturated at 65535",
                                               "E at or above 2^44"};
