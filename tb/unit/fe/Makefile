@@ -30,7 +30,9 @@ BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
             $(RTL)/bf/beamformer.sv \
             $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/DP16KD.sv tb_map_scheduler_beamformer.sv
 
-HEALTH_RTL := $(RTL)/fe/fe_timing.sv $(RTL)/fe/health_monitor.sv tb_health_monitor_top.sv
+HEALTH_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
+              $(RTL)/fe/fe_timing.sv $(RTL)/fe/pdm_health.sv $(RTL)/fe/level_monitor.sv \
+              $(RTL)/fe/health_monitor.sv tb_health_monitor_top.sv
 HEALTH_TB  := $(BUILD)/health_monitor/Vtb_health_monitor_top
 
 .PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor clean

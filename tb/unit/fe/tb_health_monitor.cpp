@@ -852,14 +852,14 @@ void Bench::run(const Segment& segment) {
         const int     channel = slot / 16;
         const int     band    = (slot % 16) / 2;
         const int64_t sample  = window / 8;
-        uint64_t xi_bits = 0, xq_bits = 0;
+        unsigned __int128 xi_bits = 0, xq_bits = 0;
         uint32_t mics = 0;
         uint32_t indices = 0;
         for (int unit = 0; unit < 4; ++unit) {
           int32_t xi, xq;
           band_word(16 * unit + channel, band, sample, &xi, &xq);
-          xi_bits |= uint64_t(uint32_t(xi) & 0x3ffff) << (18 * unit);
-          xq_bits |= uint64_t(uint32_t(xq) & 0x3ffff) << (18 * unit);
+          xi_bits |= (unsigned __int128)(uint32_t(xi) & 0x3ffff) << (18 * unit);
+          xq_bits |= (unsigned __int128)(uint32_t(xq) & 0x3ffff) << (18 * unit);
           mics    |= uint32_t(16 * unit + channel) << (6 * unit);
           indices |= uint32_t(sample & 0xff) << (8 * unit);
         }
@@ -868,12 +868,10 @@ void Bench::run(const Segment& segment) {
         top_->ring_band  = band ? 15 : 0;
         top_->ring_mic   = mics;
         top_->ring_index = indices;
-        top_->ring_xi[0] = uint32_t(xi_bits);
-        top_->ring_xi[1] = uint32_t(xi_bits >> 32);
-        top_->ring_xi[2] = 0;
-        top_->ring_xq[0] = uint32_t(xq_bits);
-        top_->ring_xq[1] = uint32_t(xq_bits >> 32);
-        top_->ring_xq[2] = 0;
+        for (int word = 0; word < 3; ++word) {
+          top_->ring_xi[word] = uint32_t(xi_bits >> (32 * word));
+          top_->ring_xq[word] = uint32_t(xq_bits >> (32 * word));
+        }
       }
     }
 
