@@ -34,6 +34,9 @@ HEALTH_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/dsp_multiplier.sv $(ROOT)/
               $(RTL)/fe/fe_timing.sv $(RTL)/fe/pdm_health.sv $(RTL)/fe/level_monitor.sv \
               $(RTL)/fe/health_monitor.sv tb_health_monitor_top.sv
 HEALTH_TB  := $(BUILD)/health_monitor/Vtb_health_monitor_top
+PLANT_DIR  := $(BUILD)/health_faults
+PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
+PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
 .PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor clean
 
@@ -95,9 +98,34 @@ map_scheduler_beamformer: $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_be
 	$< > $(BUILD)/map_scheduler_beamformer.log 2>&1; grep -E "ERROR|PASS|FAIL|snapshots|turnaround" $(BUILD)/map_scheduler_beamformer.log
 	grep -q "^PASS" $(BUILD)/map_scheduler_beamformer.log && ! grep -q "ERROR" $(BUILD)/map_scheduler_beamformer.log
 
-health_monitor: $(HEALTH_TB)
+# Every planted fault of tb_health_monitor_faults.pl must fail the short run
+# with an error of its own check. The bench's own timing check and its case
+# count are shown to fail by moving the map starts one cycle and by leaving
+# out the hold procedures.
+health_monitor: $(HEALTH_TB) $(PLANT_TB)
 	$(HEALTH_TB) > $(BUILD)/health_monitor.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/health_monitor.log | head -60
 	grep -q "^PASS" $(BUILD)/health_monitor.log && ! grep -q "^ERROR" $(BUILD)/health_monitor.log
+	perl tb_health_monitor_faults.pl --list | while IFS="$$(printf '\t')" read -r number check text; do \
+	  log=$(PLANT_DIR)/plant_$$number.log; \
+	  if $(PLANT_TB) --quick --stop-after 40 +plant=$$number > $$log 2>&1; then echo "planted fault $$number ($$text) passed"; exit 1; fi; \
+	  grep -Eq "^ERROR $$check" $$log || { echo "planted fault $$number ($$text) failed without ERROR $$check"; exit 1; }; \
+	  echo "planted fault $$number, $$text: $$(grep -Em1 "^ERROR $$check" $$log)"; \
+	done
+	$(PLANT_TB) --quick --stop-after 40 --window-offset 1 > $(PLANT_DIR)/window_offset.log 2>&1; test $$? -ne 0
+	grep -q "^ERROR bench timing:" $(PLANT_DIR)/window_offset.log
+	$(PLANT_TB) --quick --no-hold > $(PLANT_DIR)/no_hold.log 2>&1; test $$? -ne 0
+	grep -q "^ERROR coverage: hold set in the map start cycle never reached" $(PLANT_DIR)/no_hold.log
+
+$(PLANT_DIR)/%.sv: $(RTL)/fe/%.sv tb_health_monitor_faults.pl
+	mkdir -p $(PLANT_DIR)
+	perl tb_health_monitor_faults.pl $< $@
+
+$(PLANT_TB): $(PLANT_RTL) $(HEALTH_RTL) tb_health_monitor.cpp
+	mkdir -p $(PLANT_DIR)/build
+	verilator $(VFLAGS) --Mdir $(PLANT_DIR)/build --top-module tb_health_monitor_top \
+	  -CFLAGS "$(CFLAGS)" $(filter-out $(RTL)/fe/pdm_health.sv $(RTL)/fe/level_monitor.sv $(RTL)/fe/health_monitor.sv,$(HEALTH_RTL)) \
+	  $(PLANT_RTL) $(abspath tb_health_monitor.cpp) \
+	  > $(PLANT_DIR)/build.log 2>&1 || { tail -20 $(PLANT_DIR)/build.log; exit 1; }
 
 $(HEALTH_TB): $(HEALTH_RTL) tb_health_monitor.cpp
 	mkdir -p $(BUILD)/health_monitor

@@ -68,7 +68,13 @@ constexpr int64_t kFullScale      = 65535;
 
 constexpr uint32_t kLimitsReset   = 0x04000401;
 
-int64_t map_start_cycle(int64_t start) { return kFirstWindow + kBasebandCycles * start; }
+// Moved only by --window-offset, which shows that the timing check can fail
+int64_t first_window = kFirstWindow;
+
+// Cleared by --no-hold, which shows that an unreached case fails the run
+bool hold_procedures = true;
+
+int64_t map_start_cycle(int64_t start) { return first_window + kBasebandCycles * start; }
 
 // ============================================================================
 // Checks and coverage
@@ -82,6 +88,7 @@ struct CheckClass {
 std::map<std::string, CheckClass> checks;
 std::map<std::string, int64_t>    coverage;
 int                               failures = 0;
+int                               stop_after = 0;  // --stop-after, for the planted-fault runs
 
 void check(const std::string& name, bool good, const std::string& text) {
   CheckClass& entry = checks[name];
@@ -92,6 +99,10 @@ void check(const std::string& name, bool good, const std::string& text) {
   ++failures;
   if (entry.failed <= 4)
     std::printf("ERROR %s: %s\n", name.c_str(), text.c_str());
+  if (stop_after && failures >= stop_after) {
+    std::printf("FAIL tb_health_monitor: stopped after %d failures\n", failures);
+    std::exit(1);
+  }
 }
 
 void cover(const std::string& name, bool hit = true) {
@@ -480,6 +491,8 @@ void Bench::plan_reads(const Segment& segment) {
       add_sweep(starts_[read.map] - 300, 1);
       continue;
     }
+    if (!hold_procedures)
+      continue;
     hold_events_.push_back({at, 1});
     add_sweep(at + 2, 2);
     hold_events_.push_back({at + 1600, 0});
@@ -844,9 +857,9 @@ void Bench::run(const Segment& segment) {
       top_->ring_xi[word] = uint32_t(rng_());
       top_->ring_xq[word] = uint32_t(rng_());
     }
-    if (!in_reset && cycle >= kFirstWindow) {
-      const int64_t window = (cycle - kFirstWindow) / kWindowCycles;
-      const int     offset = int((cycle - kFirstWindow) % kWindowCycles);
+    if (!in_reset && cycle >= first_window) {
+      const int64_t window = (cycle - first_window) / kWindowCycles;
+      const int     offset = int((cycle - first_window) % kWindowCycles);
       const int     slot   = offset - kRingFirst;
       if (window % 8 == 7 && offset >= kRingFirst && offset <= kRingLast && (slot % 16 == 0 || slot % 16 == 2)) {
         const int     channel = slot / 16;
@@ -898,9 +911,9 @@ void Bench::run(const Segment& segment) {
     if (!in_reset) {
       check("bench timing", top_->phase == phase,
             "phase counter " + std::to_string(top_->phase) + " in cycle " + std::to_string(cycle));
-      const bool window_start = cycle >= kFirstWindow && (cycle - kFirstWindow) % kWindowCycles == 0;
-      if (window_start || cycle == kFirstWindow - 1 || top_->sample_start) {
-        const int64_t window = (cycle - kFirstWindow) / kWindowCycles;
+      const bool window_start = cycle >= first_window && (cycle - first_window) % kWindowCycles == 0;
+      if (window_start || cycle == first_window - 1 || top_->sample_start) {
+        const int64_t window = (cycle - first_window) / kWindowCycles;
         check("bench timing",
               top_->sample_start == window_start && (!window_start ||
               (top_->sample_cycle == 0 && int64_t(top_->sample_index) == window &&
@@ -1031,8 +1044,16 @@ void base_mics(Segment& segment, std::mt19937_64& rng) {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   bool quick = false;
-  for (int i = 1; i < argc; ++i)
-    quick |= std::string(argv[i]) == "--quick";
+  for (int i = 1; i < argc; ++i) {
+    const std::string option = argv[i];
+    quick   |= option == "--quick";
+    if (option == "--no-hold")
+      hold_procedures = false;
+    if (option == "--window-offset" && i + 1 < argc)
+      first_window += std::atoi(argv[++i]);
+    if (option == "--stop-after" && i + 1 < argc)
+      stop_after = std::atoi(argv[++i]);
+  }
 
   Bench bench;
   std::mt19937_64 rng(7);
