@@ -337,7 +337,7 @@ class Bench {
     bool     valid = false;
     uint32_t address = 0;
     std::vector<uint32_t> allowed;
-    int64_t  cycle = 0;
+    bool     in_publication = false;
   };
 
   void step_clock() {
@@ -357,9 +357,11 @@ class Bench {
   void map_start(int64_t cycle, int map);
   void publish(const Period& period, int64_t cycle);
   void check_read(int64_t cycle);
-  void reset_cycle(int64_t cycle, bool first, const Segment& segment);
 
   int period_of_bit(int64_t pdm_index);
+  Limits planned_limits(int map) const {
+    return take_limits(segment_->limits[std::min<size_t>(size_t(map), segment_->limits.size() - 1)]);
+  }
   int period_of_sample(int64_t sample);
 
   std::unique_ptr<Vtb_health_monitor_top> top_;
@@ -564,9 +566,7 @@ void Bench::generate_bits(int64_t pdm_index) {
         bit = 1;
         break;
       case Bit::Runs: {
-        const int k_now = std::max(k, 0);
-        const int64_t length = take_limits(segment_->limits[std::min<size_t>(k_now, segment_->limits.size() - 1)])
-                                   .run_limit + plan.delta;
+        const int64_t length = planned_limits(std::max(k, 0)).run_limit + plan.delta;
         bit = previous_[mic];
         if (++run_count_[mic] > length || pdm_index == 0) {
           bit = pdm_index == 0 ? int(rng_() & 1) : bit ^ 1;
@@ -582,7 +582,7 @@ void Bench::generate_bits(int64_t pdm_index) {
         bit = partner;
         if (k >= 0 && !partner) {
           const Period& period = periods_[k];
-          const int64_t target = int64_t(period.samples() >> take_limits(segment_->limits[std::min<size_t>(k, segment_->limits.size() - 1)]).copy_shift) + plan.delta;
+          const int64_t target = int64_t(period.samples() >> planned_limits(k).copy_shift) + plan.delta;
           if (int64_t(target_count_[mic]) < target) {
             bit = 1;
             ++target_count_[mic];
@@ -598,7 +598,7 @@ void Bench::generate_bits(int64_t pdm_index) {
         }
         const Period& period = periods_[k];
         const int64_t t = period.samples();
-        const int64_t limit = t >> take_limits(segment_->limits[std::min<size_t>(k, segment_->limits.size() - 1)]).density_shift;
+        const int64_t limit = t >> planned_limits(k).density_shift;
         const int64_t excess = limit + plan.delta + ((limit + plan.delta) & 1);
         const int64_t ones = plan.high ? (t + excess) / 2 : (t - excess) / 2;
         const int64_t i = pdm_index - kBitsPerSample * period.start;
@@ -759,7 +759,7 @@ void Bench::map_start(int64_t cycle, int map) {
 
   period.counted = enable_;
   period.limits  = take_limits(limits_);
-  const uint32_t planned = segment_->limits[std::min<size_t>(map, segment_->limits.size() - 1)];
+  const uint32_t planned = planned_limits(map).raw;
   if (limits_ != planned) {
     std::printf("ERROR bench: limits %s at map %d, planned %s\n", hex(limits_).c_str(), map, hex(planned).c_str());
     std::exit(2);
@@ -778,7 +778,7 @@ void Bench::check_read(int64_t cycle) {
   bool good = false;
   for (uint32_t value : pending_.allowed)
     good |= seen == value;
-  if (pending_.allowed.size() > 1 && pending_.allowed[0] != pending_.allowed[1] && good)
+  if (pending_.in_publication && pending_.allowed[0] != pending_.allowed[1] && good)
     cover(seen == pending_.allowed[0] ? "word read in the publication cycle from the new set"
                                       : "word read in the publication cycle from the old set");
 
@@ -941,7 +941,7 @@ void Bench::run(const Segment& segment) {
 
     if (reading) {
       pending_.valid   = true;
-      pending_.cycle   = cycle;
+      pending_.in_publication = published_cycle_ == cycle;
       pending_.address = top_->read_address;
       pending_.allowed = {image_word(image_, pending_.address)};
       if (published_cycle_ == cycle) {
@@ -1006,6 +1006,8 @@ void base_mics(Segment& segment, std::mt19937_64& rng) {
   }
   segment.mics[3]  = {Bit::Stuck0};
   segment.mics[8]  = {Bit::Stuck1};
+  segment.mics[56] = {Bit::Stuck1};                // whole line
+  segment.mics[57] = {Bit::Stuck1};
   segment.mics[10] = {Bit::Runs, 0.5, -1};
   segment.mics[11] = {Bit::Runs, 0.5, 0};
   segment.mics[13] = {Bit::Runs, 0.5, -1};
