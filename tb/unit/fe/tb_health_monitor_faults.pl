@@ -42,7 +42,7 @@ my @faults = (
   [22, 'copy word:',        'copy word high half from the low half'],
   [23, 'E[01]:',            'exponent from bit 28, E = 2^27 read as 0'],
   [24, 'E1:',               'band 1 without its Q square'],
-  [25, 'E0:',               'band 0 words of unit 3 dropped'],
+  [25, 'E0:',               'band 0 word of unit 3 replaced by the last'],
 );
 
 # ----------------------------------------------------------------------------
@@ -51,17 +51,17 @@ my @faults = (
 
 my %edits = (
   'pdm_health.sv' => [
-    ["ones_add        <= 5'(\$countones(bits));",
-     "ones_add        <= 5'(\$countones(plant == 1 ? partner : bits));"],
-    ["transitions_add <= 5'(\$countones(bits ^ {bits[14:0], previous}));",
-     "transitions_add <= 5'(\$countones(bits ^ {bits[14:0], plant == 2 ? bits[0] : previous}));"],
-    ["assign partner  = mic1[0] ? even_bits : {odd_bits[14:0], odd_prev};",
-     "assign partner  = mic1[0] ? (plant == 4 ? {even_bits[14:0], even_prev} : even_bits)\n" .
-     "                          : (plant == 3 ? odd_bits : {odd_bits[14:0], odd_prev});"],
-    ["assign carried     = carried_sum[16] ? 16'hffff : carried_sum[15:0];",
-     "assign carried     = (carried_sum[16] && plant != 5) ? 16'hffff : carried_sum[15:0];"],
-    ["assign stuck = new_longest >= run_limit;",
-     "assign stuck = plant == 6 ? new_longest > run_limit : new_longest >= run_limit;"],
+    ["ones_1        <= 5'(\$countones(bits));",
+     "ones_1        <= 5'(\$countones(plant == 1 ? partner : bits));"],
+    ["transitions_1 <= 5'(\$countones(bits ^ {bits[14:0], previous}));",
+     "transitions_1 <= 5'(\$countones(bits ^ {bits[14:0], plant == 2 ? bits[0] : previous}));"],
+    ["assign partner  = mic[1][0] ? even_bits : {odd_bits[14:0], odd_prev};",
+     "assign partner  = mic[1][0] ? (plant == 4 ? {even_bits[14:0], even_prev} : even_bits)\n" .
+     "                            : (plant == 3 ? odd_bits : {odd_bits[14:0], odd_prev});"],
+    ["carried_3     <= carried_sum[16] ? 16'hffff : carried_sum[15:0];",
+     "carried_3     <= (carried_sum[16] && plant != 5) ? 16'hffff : carried_sum[15:0];"],
+    ["assign stuck       = new_longest >= run_limit;",
+     "assign stuck       = plant == 6 ? new_longest > run_limit : new_longest >= run_limit;"],
     ["if (phase == rise_phase)",
      "if (phase == rise_phase + (plant == 7 ? 4'd1 : 4'd0))"],
   ],
@@ -101,9 +101,8 @@ my %edits = (
      "      if (total_next[i] && !(plant == 23 && i == 27))"],
     ["power <= {1'b0, square_i} + {1'b0, product[31:0]};",
      "power <= {1'b0, square_i} + ((plant == 24 && token[3].band) ? 33'd0 : {1'b0, product[31:0]});"],
-    ["        arriving[{ring_band[unit], 2'(unit)}] = 1'b1;",
-     "        if (!(plant == 25 && unit == 3 && !ring_band[unit]))\n" .
-     "          arriving[{ring_band[unit], 2'(unit)}] = 1'b1;"],
+    ["      if (ring_valid[unit])\n        arrived <=",
+     "      if (ring_valid[unit] && !(plant == 25 && unit == 3 && !ring_band[unit]))\n        arrived <="],
   ],
 );
 
