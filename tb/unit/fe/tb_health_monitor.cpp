@@ -266,6 +266,7 @@ struct HoldRead {
   int     map;                                     // hold set relative to this map start
   int64_t offset;
   bool    straddle;                                // reads without the hold across the map start
+  int64_t length = 1600;                           // cycles under the hold
 };
 
 struct Segment {
@@ -292,7 +293,7 @@ uint64_t isqrt(uint64_t value) {
   return root;
 }
 
-// Greedy sum of squares, two per band sample, each below full scale
+// Greedy sum of squares, two per band sample, none above full scale
 std::vector<std::pair<int32_t, int32_t>> decompose(uint64_t target, std::mt19937_64& rng) {
   std::vector<std::pair<int32_t, int32_t>> words;
   uint64_t rest = target;
@@ -375,6 +376,7 @@ class Bench {
   std::vector<std::pair<int64_t, uint32_t>> reads_;
   size_t                  enable_next_ = 0, hold_next_ = 0, limits_next_ = 0, read_next_ = 0;
   uint32_t                enable_ = 0, hold_ = 0, limits_ = kLimitsReset;
+  int64_t                 hold_since_ = 0;
   int64_t                 end_cycle_ = 0;
   size_t                  bit_cursor_ = 0, sample_cursor_ = 0;
 
@@ -497,7 +499,10 @@ void Bench::plan_reads(const Segment& segment) {
       continue;
     hold_events_.push_back({at, 1});
     add_sweep(at + 2, 2);
-    hold_events_.push_back({at + 1600, 0});
+    for (int64_t start : starts_)
+      if (start > at + 1200 && start + 1200 < at + read.length)
+        add_sweep(start + 10, 2);
+    hold_events_.push_back({at + read.length, 0});
   }
 
   // first cycles after the release, then sparse single reads, also through the reset
@@ -740,6 +745,8 @@ void Bench::map_start(int64_t cycle, int map) {
       header = summary_of(last);
     if (whole && hold_)
       cover("publication kept out by the hold");
+    if (whole && hold_ && hold_since_ < starts_[size_t(map) - 1])
+      cover("second publication kept out by one hold");
     if (whole && hold_ && hold_events_.size() && std::any_of(hold_events_.begin(), hold_events_.end(),
                                                              [cycle](const Event& e) { return e.cycle == cycle && e.value; }))
       cover("hold set in the map start cycle");
@@ -823,8 +830,11 @@ void Bench::run(const Segment& segment) {
     // registers
     while (enable_next_ < enable_events_.size() && enable_events_[enable_next_].cycle <= cycle)
       enable_ = enable_events_[enable_next_++].value;
-    while (hold_next_ < hold_events_.size() && hold_events_[hold_next_].cycle <= cycle)
+    while (hold_next_ < hold_events_.size() && hold_events_[hold_next_].cycle <= cycle) {
+      if (!hold_ && hold_events_[hold_next_].value)
+        hold_since_ = cycle;
       hold_ = hold_events_[hold_next_++].value;
+    }
     while (limits_next_ < limits_events_.size() && limits_events_[limits_next_].cycle <= cycle)
       limits_ = limits_events_[limits_next_++].value;
     if (in_reset && segment.register_reset) {
@@ -854,8 +864,9 @@ void Bench::run(const Segment& segment) {
     top_->ring_mic   = uint32_t(rng_() & 0xffffff);
     top_->ring_index = uint32_t(rng_());
     for (int word = 0; word < 3; ++word) {
-      top_->ring_xi[word] = uint32_t(rng_());
-      top_->ring_xq[word] = uint32_t(rng_());
+      const uint32_t mask = word == 2 ? 0xffu : 0xffffffffu;
+      top_->ring_xi[word] = uint32_t(rng_()) & mask;
+      top_->ring_xq[word] = uint32_t(rng_()) & mask;
     }
     if (!in_reset && cycle >= first_window) {
       const int64_t window = (cycle - first_window) / kWindowCycles;
@@ -922,6 +933,14 @@ void Bench::run(const Segment& segment) {
               std::to_string(top_->sample_start) + " index " + std::to_string(top_->sample_index));
       }
     }
+
+    // ring words in the cycles that the front-end testbench pins
+    if (top_->ring_valid)
+      check("bench timing",
+            top_->running && int64_t(top_->baseband_index) == (cycle - first_window) / kBasebandCycles &&
+            int(top_->sample_cycle) == int((cycle - first_window) % kWindowCycles) &&
+            (top_->sample_index & 7) == 7,
+            "ring word in cycle " + std::to_string(cycle) + ", sample cycle " + std::to_string(top_->sample_cycle));
 
     // outputs of this cycle
     check_read(cycle);
@@ -1048,7 +1067,7 @@ int main(int argc, char** argv) {
   bool quick = false;
   for (int i = 1; i < argc; ++i) {
     const std::string option = argv[i];
-    quick   |= option == "--quick";
+    quick |= option == "--quick";
     if (option == "--no-hold")
       hold_procedures = false;
     if (option == "--window-offset" && i + 1 < argc)
@@ -1088,7 +1107,7 @@ int main(int argc, char** argv) {
                     limits_word(1024, 4, 1),  limits_word(100, 2, 2), limits_word(7, 3, 5),
                     limits_word(1024, 4, 1)};
   limits.enable  = {1};
-  limits.reads   = {{4, 0, true}, {8, 0, false}};
+  limits.reads   = {{4, 0, true}, {8, 0, false}, {10, -3000, false, 3000 + 2 * 49152 + 200}};
   limits.end_map = 14;
   limits.end_offset = 3000;
   limits.reset_cycles = 9;
@@ -1171,7 +1190,7 @@ int main(int argc, char** argv) {
       "E = 2^27 - 1, exponent 0", "E = 2^27, exponent 1", "E = 2^28 - 1, mantissa truncated",
       "counted, disabled at its end", "not counted, enabled at its end", "publication kept out by the hold",
       "hold set in the map start cycle", "hold set before the map start cycle",
-      "hold set one cycle after the map start", "read under the hold",
+      "hold set one cycle after the map start", "second publication kept out by one hold", "read under the hold",
       "read in the publication cycle", "read in the cycle after a publication", "read during the front-end reset",
       "read in the first cycle after the reset",
       "front-end reset in mid-period", "RESET_N"};

@@ -43,6 +43,7 @@ my @faults = (
   [23, 'E[01]:',            'exponent from bit 28, E = 2^27 read as 0'],
   [24, 'E1:',               'band 1 without its Q square'],
   [25, 'E0:',               'band 0 word of unit 3 replaced by the last'],
+  [26, '(O|R|A|L|E0|E1|flags):', 'sets swapped at a map start under the hold'],
 );
 
 # ----------------------------------------------------------------------------
@@ -95,6 +96,10 @@ my %edits = (
      "16'h004e: register_value <= plant == 21 ? read_copy[31:0] : read_density[31:0];"],
     ["16'h0051: register_value <= read_copy[63:32];",
      "16'h0051: register_value <= plant == 22 ? read_copy[31:0] : read_copy[63:32];"],
+    ["      if (publish) begin\n        read_set      <= write_set;\n        write_set     <= read_set;\n",
+     "      if (plant == 26 && map_start && period_counted && enable && hold) begin\n" .
+     "        read_set  <= write_set;\n        write_set <= read_set;\n      end\n" .
+     "      if (publish) begin\n        read_set      <= write_set;\n        write_set     <= read_set;\n"],
   ],
   'level_monitor.sv' => [
     ["      if (total_next[i])",
