@@ -27,9 +27,10 @@ namespace {
 // (c = 0), and the inputs of cycle c are taken by the edge that ends it.
 //
 // PDM index. fe_timing clears its phase counter in reset and adds one per
-// cycle, so the counter reads c mod 16 in cycle c. The Design Specification
-// (Section 2) makes counter value 0 the start of PDM period k and period 0
-// the first after the release, so cycle c lies in period p = c >> 4.
+// cycle, so the counter reads c mod 16 in cycle c. The ACAM Design
+// Specification, Section 2, makes counter value 0 the start of PDM period
+// k and period 0 the first after the release, so cycle c lies in period
+// p = c >> 4.
 // fe_unit loads rise_bits from pdm_data_q in the cycle whose counter equals
 // the rise phase, and fall_bits likewise (Section 3.1), and integrates
 // channel 2j + 0 from rise_bits[j] and 2j + 1 from fall_bits[j]. Hence
@@ -46,12 +47,15 @@ namespace {
 //
 // Period boundary. The period of map k covers PDM indices 192 m_k to
 // 192 m_(k+1) - 1 (Section 17.2), whose first bit is taken in cycle
-// 3,072 m_k + rise_phase, 432 cycles before the map start of map k. Bits of
-// a period therefore arrive before its map start, and the bench assigns
-// them by index and never by the map_start pulse. Band sample n is on the
-// ring bus in cycles 69 + 16 c + 2 b of window 8 n + 7 (fe_unit, channel c
-// of a unit, band b), after map start m_k when n >= m_k, so the band
-// samples of the period of map k are n = m_k to m_(k+1) - 1.
+// 3,072 m_k + rise_phase, 433 - rise_phase cycles before map start k. Its
+// last bit is taken in cycle 3,072 m_(k+1) - 16 + fall_phase, 449 -
+// fall_phase cycles before map start k + 1. Bits of a period therefore
+// begin to arrive before its own map start, and the bench assigns them by
+// index and never by the map_start pulse. Band sample n is on the ring bus
+// in sample cycles 69 + 16 c + 2 b of window 8 n + 7 (channel c of a unit,
+// band b, the cycles that tb_front_end checks on fe_unit), which follow map
+// start m_k when n >= m_k, so the band samples of the period of map k are
+// n = m_k to m_(k+1) - 1.
 //
 // The bench checks the phase counter, sample_start, sample_index and
 // baseband_index of fe_timing against these cycles in every run.
@@ -315,7 +319,7 @@ std::vector<std::pair<int32_t, int32_t>> decompose(uint64_t target, std::mt19937
 
 class Bench {
  public:
-  Bench() : top_(std::make_unique<Vtb_health_monitor_top>()), rng_(20261) {
+  explicit Bench(uint64_t seed) : top_(std::make_unique<Vtb_health_monitor_top>()), rng_(seed) {
     top_->clk_fe = 0;
     top_->rst_fe = 1;
     top_->limits = kLimitsReset;
@@ -1065,6 +1069,7 @@ void base_mics(Segment& segment, std::mt19937_64& rng) {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   bool quick = false;
+  uint64_t seed = 20261;
   for (int i = 1; i < argc; ++i) {
     const std::string option = argv[i];
     quick |= option == "--quick";
@@ -1074,10 +1079,12 @@ int main(int argc, char** argv) {
       first_window += std::atoi(argv[++i]);
     if (option == "--stop-after" && i + 1 < argc)
       stop_after = std::atoi(argv[++i]);
+    if (option == "--seed" && i + 1 < argc)
+      seed = std::strtoull(argv[++i], nullptr, 0);
   }
 
-  Bench bench;
-  std::mt19937_64 rng(7);
+  Bench bench(seed);
+  std::mt19937_64 rng(seed ^ 7);
 
   // Default limits, enable and hold against the map starts, reset in mid-period
   Segment basic;
