@@ -113,9 +113,20 @@ module beamformer
   logic [1:0] saturation_step;
   logic       reset_drop;
 
+  // A test map is taken as with imaging disabled. The enable and the test
+  // bit are merged in one register, so the start decisions keep their depth.
+  // The bit is stable from its request toggle, which reaches pending one
+  // synchronizer stage after this register first samples the new word.
+  logic map_wanted;
+
+  always_ff @(posedge clk_bf or posedge rst_count) begin
+    if (rst_count) map_wanted <= 1'b0;
+    else           map_wanted <= imaging_enable && !descriptor.test_map;
+  end
+
   assign desc_ack_toggle = ack_toggle;
   assign pending         = request_sync != ack_toggle;
-  assign reset_drop      = rst_bf && pending && imaging_enable;
+  assign reset_drop      = rst_bf && pending && map_wanted;
 
   // Maps open when the beamformer reset arrives are counted from the value
   // sampled on the cycle before it. maps_open follows the registered open,
@@ -253,7 +264,7 @@ module beamformer
 
     case (setup_state)
       SETUP_IDLE:
-        if (setup_go && imaging_enable)
+        if (setup_go && map_wanted)
           setup_state_next = SETUP_READ;
       SETUP_READ:
         if (geo_addr == 7'd127)
@@ -394,7 +405,7 @@ module beamformer
           geo_lane_count <= '0;
           geo_slot_count <= '0;
           settle_count   <= '0;
-          if (setup_go && !imaging_enable)
+          if (setup_go && !map_wanted)
             desc_take <= 1'b1;
         end
 
@@ -545,7 +556,7 @@ module beamformer
   // would otherwise drive 226 enables each.
   (* keep *)
   always_ff @(posedge clk_bf) begin
-    next_capture <= {4{setup_go && imaging_enable}};
+    next_capture <= {4{setup_go && map_wanted}};
     map_capture  <= {4{map_state == MAP_IDLE && next_valid && !fe_reset}};
   end
 

@@ -52,7 +52,8 @@ module map_store
   } buffer_state_t;
 
   buffer_state_t   buffer_state [2];
-  // history_ok is kept with the copy although the drain never reads it
+  // history_ok and test_map are kept with the copy although the drain never
+  // reads them
   /* verilator lint_off UNUSEDSIGNAL */
   map_descriptor_t header       [2];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -365,7 +366,7 @@ module map_store
   logic [15:0]     copy_take;
   logic [3:0]      drain_select;
   logic [15:0]     drain_hot;
-  // history_ok of the drained copy is not part of the record
+  // history_ok and test_map of the drained copy are not part of the record
   /* verilator lint_off UNUSEDSIGNAL */
   map_descriptor_t drained;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -412,7 +413,7 @@ module map_store
     header_words[12] = drained_sats;
     header_words[13] = 32'(set.power_shift) + 32'd4;
     header_words[14] = {15'd0, set.calibration, 1'b0, set.focus_curvature};
-    header_words[15] = '0;
+    header_words[15] = drained.health_word;
   end
 
   always_ff @(posedge clk) begin

@@ -81,6 +81,8 @@ package acam_pkg;
     logic [31:0]                  map_number;
     logic [31:0]                  start_index;
     logic                         history_ok;
+    logic [31:0]                  health_word;
+    logic                         test_map;
   } map_descriptor_t;
 
 endpackage

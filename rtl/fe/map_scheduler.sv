@@ -26,6 +26,14 @@ module map_scheduler
   output logic              calibration_load,
   output logic              calibration_enable,
 
+  // health monitor and test mode
+  input  logic              test_mode,
+  input  logic [31:0]       health_word,
+  output logic              map_start,
+  output logic [31:0]       map_start_number,
+  output logic [31:0]       next_map_start,
+  output logic              test_map_status,
+
   // front end
   output logic [1:0][16:0]  band_freq,
 
@@ -58,7 +66,6 @@ module map_scheduler
 
   logic [31:0] next_start;
   logic [31:0] next_map;
-  logic        map_start;
   logic        commit_point;
 
   assign map_start    = sample_start && sample_phase == 3'd0 && baseband_index == next_start;
@@ -215,6 +222,7 @@ module map_scheduler
   logic offer_history;
   logic staged_mark;
   logic history_cut;
+  logic [31:0] start_after;
 
   assign commit       = commit_point && pending && channel_idle && !copy_busy;
   assign fit_restart  = commit;
@@ -222,6 +230,7 @@ module map_scheduler
                      || staged.band1_freq != active.band1_freq;
   assign history_ok   = history_settled || next_start - history_break >= 32'(HISTORY);
   assign history_cut  = committed && (bands_change || staged_mark);
+  assign start_after  = next_start + 32'(committed ? limited.period : active.period);
 
   // After a reset the shadow set is taken at once, so the oscillators start
   // on the register values, and the rest of it and the geometry follow at
@@ -295,10 +304,47 @@ module map_scheduler
 
         active_map <= next_map;
         next_map   <= next_map + 32'd1;
-        next_start <= next_start + 32'(committed ? limited.period : active.period);
+        next_start <= start_after;
       end
     end
   end
+
+  // ==========================================================================
+  // Test maps and health word
+  // ==========================================================================
+
+  // The bit takes the three stages of the apply behind its register, so a
+  // TEST_CONTROL write and an apply in the same cycle reach the same map.
+  logic [2:0]  test_delay;
+  logic        test_sample;
+  logic        offer_test;
+  logic [31:0] offer_health;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      test_delay      <= '0;
+      test_sample     <= 1'b0;
+      test_map_status <= 1'b0;
+      offer_test      <= 1'b0;
+      offer_health    <= '0;
+    end else begin
+      test_delay <= {test_delay[1:0], test_mode};
+
+      if (commit_point)
+        test_sample <= test_delay[2];
+
+      if (map_start) begin
+        test_map_status <= test_sample;
+        if (channel_idle) begin
+          offer_test   <= test_sample;
+          offer_health <= health_word;
+        end
+      end
+    end
+  end
+
+  assign map_start_number = next_map;
+  assign next_map_start   = start_after;
 
   // ==========================================================================
   // Calibration take and load
@@ -348,6 +394,8 @@ module map_scheduler
   assign descriptor.map_number  = offer_map;
   assign descriptor.start_index = offer_start;
   assign descriptor.history_ok  = offer_history;
+  assign descriptor.health_word = offer_health;
+  assign descriptor.test_map    = offer_test;
   assign band_freq[0]     = active.band0_freq;
   assign band_freq[1]     = active.band1_freq;
   assign shadow_geo_addr  = copy_addr;

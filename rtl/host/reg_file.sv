@@ -33,6 +33,8 @@ module reg_file
     output logic             arm_pulse,
     output logic             trigger_pulse,
     output logic             frame_request_pulse,
+    output logic             test_start_pulse,
+    output logic             test_frame_pulse,
 
     output logic [3:0]       soft_reset,
     output logic             imaging_enable,
@@ -44,10 +46,15 @@ module reg_file
     output logic [11:0]      capture_frame_lines,
     output logic [7:0]       video_line_blank,
     output logic [15:0]      video_frame_blank,
+    output logic             health_enable,
+    output logic             health_hold,
+    output logic [31:0]      health_limits,
+    output logic             test_mode,
+    output logic [2:0]       test_stride,
 
     input  logic [6:0]       status_flags,
     input  logic [1:0]       capture_state,
-    input  logic [5:0]       irq_events,
+    input  logic [7:0]       irq_events,
     input  logic [31:0]      map_count,
     input  logic [31:0]      map_dropped,
     input  logic [31:0]      fe_saturation,
@@ -58,6 +65,9 @@ module reg_file
     input  logic [31:0]      capture_drops,
     input  logic [31:0]      sample_count,
     input  logic [31:0]      active_map,
+    input  logic [31:0]      health_read_data,
+    input  logic [138:0]     test_results,
+    input  logic             test_map_status,
     output logic             irq
 );
 
@@ -74,6 +84,7 @@ module reg_file
     localparam logic [15:0] ADDR_CONTROL             = 16'h0006;
     localparam logic [15:0] ADDR_COMMAND             = 16'h0007;
     localparam logic [15:0] ADDR_PDM_PHASE           = 16'h0008;
+    localparam logic [15:0] ADDR_FEATURES            = 16'h0009;
     localparam logic [15:0] ADDR_BAND0_FREQ          = 16'h0010;
     localparam logic [15:0] ADDR_BAND1_FREQ          = 16'h0011;
     localparam logic [15:0] ADDR_GRID_SIZE           = 16'h0012;
@@ -93,6 +104,9 @@ module reg_file
     localparam logic [15:0] ADDR_CAPTURE_FRAME_LINES = 16'h0022;
     localparam logic [15:0] ADDR_VIDEO_LINE_BLANK    = 16'h0023;
     localparam logic [15:0] ADDR_VIDEO_FRAME_BLANK   = 16'h0024;
+    localparam logic [15:0] ADDR_HEALTH_CONTROL      = 16'h0028;
+    localparam logic [15:0] ADDR_HEALTH_LIMITS       = 16'h0029;
+    localparam logic [15:0] ADDR_TEST_CONTROL        = 16'h002C;
     localparam logic [15:0] ADDR_MAP_COUNT           = 16'h0040;
     localparam logic [15:0] ADDR_MAP_DROPPED         = 16'h0041;
     localparam logic [15:0] ADDR_FE_SATURATION       = 16'h0042;
@@ -103,9 +117,16 @@ module reg_file
     localparam logic [15:0] ADDR_CAPTURE_DROPS       = 16'h0047;
     localparam logic [15:0] ADDR_SAMPLE_COUNT        = 16'h0048;
     localparam logic [15:0] ADDR_ACTIVE_MAP          = 16'h0049;
+    localparam logic [15:0] ADDR_TEST_STATUS         = 16'h0052;
+    localparam logic [15:0] ADDR_TEST_FAIL_ADDRESS   = 16'h0053;
+    localparam logic [15:0] ADDR_TEST_FAIL_DATA      = 16'h0054;
+    localparam logic [15:0] ADDR_TEST_DATA_LINES     = 16'h0055;
+    localparam logic [15:0] ADDR_TEST_ADDRESS_LINES  = 16'h0056;
+    localparam logic [15:0] ADDR_TEST_ERRORS         = 16'h0057;
 
     localparam logic [31:0] ID_VALUE                 = 32'h4143414D;
     localparam logic [31:0] VERSION_VALUE            = 32'h00020000;
+    localparam logic [31:0] FEATURES_VALUE           = 32'h00000003;
 
     // ========================================================================
     // Reset values and limits
@@ -133,6 +154,10 @@ module reg_file
     localparam logic [31:0] RESET_FRAME_LINES  = 32'd1;
     localparam logic [31:0] RESET_LINE_BLANK   = 32'd32;
     localparam logic [31:0] RESET_FRAME_BLANK  = 32'd256;
+    localparam logic [31:0] RESET_LIMITS       = 32'h04000401;
+
+    localparam logic [31:0] LIMITS_FIELDS      = 32'hFFFF0F0F;
+    localparam logic [31:0] TEST_FIELDS        = 32'h00000701;
 
     localparam logic [31:0] FREQ_MIN           = 32'd40265;
     localparam logic [31:0] FREQ_MAX           = 32'd100663;
@@ -141,6 +166,7 @@ module reg_file
     localparam logic [31:0] LINE_BLANK_MAX     = 32'd64;
     localparam logic [31:0] FRAME_BLANK_MAX    = 32'd4095;
     localparam logic [31:0] CURVATURE_MAX      = 32'd31567;
+    localparam logic [2:0]  STRIDE_MAX         = 3'd6;
 
     localparam logic [35:0] UNITY_WEIGHT       = {18'd32768, 18'd0};
 
@@ -172,8 +198,8 @@ module reg_file
     // ========================================================================
 
     logic [3:0]  soft_reset_reg;
-    logic [5:0]  irq_status;
-    logic [5:0]  irq_enable;
+    logic [7:0]  irq_status;
+    logic [7:0]  irq_enable;
     logic [2:0]  control;
     logic [3:0]  rise_phase_reg;
     logic [3:0]  fall_phase_reg;
@@ -197,10 +223,13 @@ module reg_file
     logic [31:0] frame_lines_reg;
     logic [31:0] line_blank_reg;
     logic [31:0] frame_blank_reg;
+    logic [1:0]  health_control_reg;
+    logic [31:0] health_limits_reg;
+    logic [31:0] test_control_reg;
 
-    logic [5:0]  irq_clear;
+    logic [7:0]  irq_clear;
 
-    assign irq_clear = (bus_write && bus_address == ADDR_IRQ_STATUS) ? bus_write_data[5:0] : 6'b0;
+    assign irq_clear = (bus_write && bus_address == ADDR_IRQ_STATUS) ? bus_write_data[7:0] : 8'b0;
 
     always_ff @(posedge clk_fe or posedge rst_reg) begin
         if (rst_reg) begin
@@ -230,6 +259,9 @@ module reg_file
             frame_lines_reg  <= RESET_FRAME_LINES;
             line_blank_reg   <= RESET_LINE_BLANK;
             frame_blank_reg  <= RESET_FRAME_BLANK;
+            health_control_reg <= '0;
+            health_limits_reg  <= RESET_LIMITS;
+            test_control_reg   <= '0;
         end else begin
             // An event in the cycle of its clear stays pending.
             irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -237,7 +269,7 @@ module reg_file
             if (bus_write) begin
                 case (bus_address)
                     ADDR_SOFT_RESET:          soft_reset_reg   <= bus_write_data[3:0];
-                    ADDR_IRQ_ENABLE:          irq_enable       <= bus_write_data[5:0];
+                    ADDR_IRQ_ENABLE:          irq_enable       <= bus_write_data[7:0];
                     ADDR_CONTROL:             control          <= bus_write_data[2:0];
                     ADDR_PDM_PHASE: begin
                                               rise_phase_reg   <= bus_write_data[3:0];
@@ -265,6 +297,9 @@ module reg_file
                     ADDR_CAPTURE_FRAME_LINES: frame_lines_reg  <= bus_write_data;
                     ADDR_VIDEO_LINE_BLANK:    line_blank_reg   <= bus_write_data;
                     ADDR_VIDEO_FRAME_BLANK:   frame_blank_reg  <= bus_write_data;
+                    ADDR_HEALTH_CONTROL:      health_control_reg <= bus_write_data[1:0];
+                    ADDR_HEALTH_LIMITS:       health_limits_reg  <= bus_write_data & LIMITS_FIELDS;
+                    ADDR_TEST_CONTROL:        test_control_reg   <= bus_write_data & TEST_FIELDS;
                     default: ;
                 endcase
             end
@@ -282,7 +317,13 @@ module reg_file
     logic trigger_edge;
     logic trigger_command;
 
+    // A test start or test frame request is dropped while STATUS bit 3 is
+    // low. The top level clears one that still waits for its crossing when
+    // the bit falls.
+    logic memory_ready;
+
     assign write_command = bus_write && (bus_address == ADDR_COMMAND);
+    assign memory_ready  = status_flags[3];
 
     // The pin is sampled through reset, and edges count only from the second
     // cycle after release, when trigger_last holds a real sample.
@@ -305,6 +346,8 @@ module reg_file
             arm_pulse           <= 1'b0;
             trigger_pulse       <= 1'b0;
             frame_request_pulse <= 1'b0;
+            test_start_pulse    <= 1'b0;
+            test_frame_pulse    <= 1'b0;
         end else begin
             trigger_last        <= trigger_sync;
             trigger_primed      <= 1'b1;
@@ -313,6 +356,8 @@ module reg_file
             apply_pulse         <= write_command && bus_write_data[0];
             arm_pulse           <= write_command && bus_write_data[1];
             frame_request_pulse <= write_command && bus_write_data[3];
+            test_start_pulse    <= write_command && bus_write_data[4] && memory_ready;
+            test_frame_pulse    <= write_command && bus_write_data[5] && memory_ready;
             trigger_pulse       <= trigger_command || trigger_edge;
         end
     end
@@ -400,6 +445,14 @@ module reg_file
             irq                 <= |(irq_status & irq_enable);
         end
     end
+
+    // Health and test settings leave straight from their registers, so
+    // capture stops in the cycle after the TEST_CONTROL write.
+    assign health_enable = health_control_reg[0];
+    assign health_hold   = health_control_reg[1];
+    assign health_limits = health_limits_reg;
+    assign test_mode     = test_control_reg[0];
+    assign test_stride   = test_control_reg[10:8] > STRIDE_MAX ? STRIDE_MAX : test_control_reg[10:8];
 
     // ========================================================================
     // Shadow geometry
@@ -607,6 +660,8 @@ module reg_file
     logic [31:0] read_register;
     logic        read_geometry;
     logic        read_weight;
+    logic        read_health;
+    logic        health_address;
     logic        read_imaginary;
     logic [17:0] weight_part;
 
@@ -616,10 +671,11 @@ module reg_file
             ADDR_VERSION:             read_value = VERSION_VALUE;
             ADDR_STATUS:              read_value = {22'b0, capture_state, 1'b0, status_flags};
             ADDR_SOFT_RESET:          read_value = {28'b0, soft_reset_reg};
-            ADDR_IRQ_STATUS:          read_value = {26'b0, irq_status};
-            ADDR_IRQ_ENABLE:          read_value = {26'b0, irq_enable};
+            ADDR_IRQ_STATUS:          read_value = {24'b0, irq_status};
+            ADDR_IRQ_ENABLE:          read_value = {24'b0, irq_enable};
             ADDR_CONTROL:             read_value = {29'b0, control};
             ADDR_PDM_PHASE:           read_value = {20'b0, fall_phase_reg, 4'b0, rise_phase_reg};
+            ADDR_FEATURES:            read_value = FEATURES_VALUE;
             ADDR_BAND0_FREQ:          read_value = band0_freq_reg;
             ADDR_BAND1_FREQ:          read_value = band1_freq_reg;
             ADDR_GRID_SIZE:           read_value = {18'b0, rows_reg, 1'b0, cols_reg};
@@ -639,6 +695,9 @@ module reg_file
             ADDR_CAPTURE_FRAME_LINES: read_value = frame_lines_reg;
             ADDR_VIDEO_LINE_BLANK:    read_value = line_blank_reg;
             ADDR_VIDEO_FRAME_BLANK:   read_value = frame_blank_reg;
+            ADDR_HEALTH_CONTROL:      read_value = {30'b0, health_control_reg};
+            ADDR_HEALTH_LIMITS:       read_value = health_limits_reg;
+            ADDR_TEST_CONTROL:        read_value = test_control_reg;
             ADDR_MAP_COUNT:           read_value = map_count;
             ADDR_MAP_DROPPED:         read_value = map_dropped;
             ADDR_FE_SATURATION:       read_value = fe_saturation;
@@ -649,27 +708,42 @@ module reg_file
             ADDR_CAPTURE_DROPS:       read_value = capture_drops;
             ADDR_SAMPLE_COUNT:        read_value = sample_count;
             ADDR_ACTIVE_MAP:          read_value = active_map;
+            ADDR_TEST_STATUS:         read_value = {20'b0, test_results[10], test_map_status, test_results[9:0]};
+            ADDR_TEST_FAIL_ADDRESS:   read_value = {test_results[37], 1'b0, test_results[36:35], 4'b0,
+                                                    test_results[34:11]};
+            ADDR_TEST_FAIL_DATA:      read_value = {test_results[69:54], test_results[53:38]};
+            ADDR_TEST_DATA_LINES:     read_value = {16'b0, test_results[85:70]};
+            ADDR_TEST_ADDRESS_LINES:  read_value = {8'b0, test_results[106:86], 3'b0};
+            ADDR_TEST_ERRORS:         read_value = test_results[138:107];
             default:                  read_value = 32'b0;
         endcase
     end
+
+    // The health monitor answers 0x004A to 0x0051 and 0x0400 to 0x05FF
+    // itself, one cycle after the read.
+    assign health_address = (bus_address >= 16'h004A && bus_address <= 16'h0051)
+                            || bus_address[15:9] == 7'b0000_010;
 
     always_ff @(posedge clk_fe or posedge rst_reg) begin
         if (rst_reg) begin
             read_register  <= '0;
             read_geometry  <= 1'b0;
             read_weight    <= 1'b0;
+            read_health    <= 1'b0;
             read_imaginary <= 1'b0;
         end else if (bus_read) begin
             read_register  <= read_value;
             read_geometry  <= (bus_address[15:7] == 9'b0000_0001_0);
             read_weight    <= (bus_address[15:8] == 8'h02);
+            read_health    <= health_address;
             read_imaginary <= bus_address[0];
         end
     end
 
     assign weight_part   = read_imaginary ? weight_word[17:0] : weight_word[35:18];
     assign bus_read_data = read_geometry ? {{14{geometry_read_data[17]}}, geometry_read_data} :
-                           read_weight   ? {{14{weight_part[17]}}, weight_part}
+                           read_weight   ? {{14{weight_part[17]}}, weight_part} :
+                           read_health   ? health_read_data
                                          : read_register;
 
 endmodule

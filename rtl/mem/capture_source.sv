@@ -15,6 +15,7 @@ module capture_source (
     input  logic        arm,
     input  logic        trigger,
     input  logic        memory_frozen,
+    input  logic        test_mode,
 
     input  logic        fifo_ready,
     input  logic        fifo_active,
@@ -111,6 +112,8 @@ module capture_source (
     logic [31:0]   trigger_target;
     logic          arm_reached;
     logic          trigger_reached;
+    logic          arm_taken;
+    logic          trigger_taken;
 
     // A command acts on the record of the input sample that holds the PDM
     // period after the one in which it arrived; earlier records still in
@@ -124,6 +127,8 @@ module capture_source (
     assign trigger_distance = complete_index - trigger_target;
     assign arm_reached      = !arm_distance[31];
     assign trigger_reached  = !trigger_distance[31];
+    assign arm_taken        = arm && !test_mode;
+    assign trigger_taken    = trigger && !test_mode;
 
     always_ff @(posedge clk_fe or posedge rst_fe) begin
         if (rst_fe) begin
@@ -146,7 +151,9 @@ module capture_source (
     logic        wanted;
     logic        complete_half_q;
 
-    assign wanted       = state != SOURCE_IDLE && state != SOURCE_FROZEN;
+    // Test mode stops new records and drop counts, and a record already
+    // being pushed is finished, so the FIFO never holds part of one.
+    assign wanted       = state != SOURCE_IDLE && state != SOURCE_FROZEN && !test_mode;
     assign push_start   = complete && wanted && !pushing && fifo_active
                        && fifo_free >= 11'd64;
     assign read_address = {complete_half_q, push_word[3:0]};
@@ -172,17 +179,17 @@ module capture_source (
             if (!frozen_sync2) seen_unfrozen <= 1'b1;
 
             // Arm and trigger commands
-            if (arm) begin
+            if (arm_taken) begin
                 state           <= SOURCE_ARMING;
                 trigger_pending <= 1'b0;
                 arm_target      <= next_sample_index;
-            end else if (trigger && (state == SOURCE_ARMING || state == SOURCE_ARMED)
+            end else if (trigger_taken && (state == SOURCE_ARMING || state == SOURCE_ARMED)
                          && !trigger_pending) begin
                 trigger_pending <= 1'b1;
                 trigger_target  <= next_sample_index;
             end
 
-            if (!arm && state == SOURCE_POST && seen_unfrozen && frozen_sync2)
+            if (!arm_taken && state == SOURCE_POST && seen_unfrozen && frozen_sync2)
                 state <= SOURCE_FROZEN;
 
             // Record start, or a drop for lack of room
@@ -190,12 +197,12 @@ module capture_source (
                 pushing         <= 1'b1;
                 push_word       <= '0;
                 complete_half_q <= complete_half;
-                if (state == SOURCE_ARMING && !arm && arm_reached) begin
+                if (state == SOURCE_ARMING && !arm_taken && arm_reached) begin
                     push_tag      <= TAG_ARM;
                     arm_index     <= complete_index;
                     state         <= SOURCE_ARMED;
                     seen_unfrozen <= 1'b0;
-                end else if (trigger_pending && !arm && state == SOURCE_ARMED && trigger_reached) begin
+                end else if (trigger_pending && !arm_taken && state == SOURCE_ARMED && trigger_reached) begin
                     push_tag        <= TAG_TRIGGER;
                     trigger_pending <= 1'b0;
                     state           <= SOURCE_POST;
@@ -220,7 +227,7 @@ module capture_source (
             end
 
             // A memory-side clear ends the capture
-            if (!fifo_active && !arm) begin
+            if (!fifo_active && !arm_taken) begin
                 state           <= SOURCE_IDLE;
                 trigger_pending <= 1'b0;
             end

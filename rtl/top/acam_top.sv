@@ -88,6 +88,14 @@ module acam_top
   logic [6:0]  shadow_geo_addr;
   logic [17:0] shadow_geo_data;
   logic        apply_pulse, arm_pulse, trigger_pulse, frame_request_pulse;
+  logic        test_start_pulse, test_frame_pulse;
+  logic        health_enable, health_hold, test_mode;
+  logic [31:0] health_limits;
+  logic [2:0]  test_stride;
+  logic [31:0] health_read_data;
+  logic        health_published;
+  logic [138:0] test_results_fe;
+  logic        test_map_status;
   logic        imaging_enable, map_frames_enable;
   logic [3:0]  rise_phase, fall_phase;
   logic [17:0] capture_post;
@@ -97,7 +105,7 @@ module acam_top
   logic [15:0] video_frame_blank;
 
   logic [6:0]  status_flags;
-  logic [5:0]  irq_events;
+  logic [7:0]  irq_events;
   logic [1:0]  capture_state_fe;
   logic [31:0] map_count_fe, map_dropped_fe, fe_saturation, bf_saturation_fe;
   logic [31:0] capture_valid_fe, capture_trigger_fe, capture_arm_index, capture_drops;
@@ -153,6 +161,8 @@ module acam_top
     .arm_pulse           (arm_pulse),
     .trigger_pulse       (trigger_pulse),
     .frame_request_pulse (frame_request_pulse),
+    .test_start_pulse    (test_start_pulse),
+    .test_frame_pulse    (test_frame_pulse),
     .soft_reset          (soft_reset),
     .imaging_enable      (imaging_enable),
     .map_frames_enable   (map_frames_enable),
@@ -163,6 +173,11 @@ module acam_top
     .capture_frame_lines (capture_frame_lines),
     .video_line_blank    (video_line_blank),
     .video_frame_blank   (video_frame_blank),
+    .health_enable       (health_enable),
+    .health_hold         (health_hold),
+    .health_limits       (health_limits),
+    .test_mode           (test_mode),
+    .test_stride         (test_stride),
     .status_flags        (status_flags),
     .capture_state       (capture_state_fe),
     .irq_events          (irq_events),
@@ -176,6 +191,9 @@ module acam_top
     .capture_drops       (capture_drops),
     .sample_count        (written_count),
     .active_map          (active_map),
+    .health_read_data    (health_read_data),
+    .test_results        (test_results_fe),
+    .test_map_status     (test_map_status),
     .irq                 (IRQ)
   );
 
@@ -286,6 +304,9 @@ module acam_top
   logic [6:0]  geo_rd_addr;
   logic [17:0] geo_rd_data;
   logic        apply_pending;
+  logic        map_start;
+  logic [31:0] map_start_number, next_map_start;
+  logic [31:0] health_word;
 
   map_scheduler scheduler (
     .clk_fe          (clk_fe),
@@ -300,6 +321,12 @@ module acam_top
     .calibration_take (calibration_take),
     .calibration_load (calibration_load),
     .calibration_enable (calibration_enable),
+    .test_mode       (test_mode),
+    .health_word     (health_word),
+    .map_start       (map_start),
+    .map_start_number (map_start_number),
+    .next_map_start  (next_map_start),
+    .test_map_status (test_map_status),
     .shadow_config   (shadow_config),
     .apply           (apply_pulse),
     .shadow_geo_addr (shadow_geo_addr),
@@ -318,6 +345,23 @@ module acam_top
     .apply_pending   (apply_pending),
     .map_skipped     ()
   );
+
+  // ==========================================================================
+  // Health monitor and self-test
+  // ==========================================================================
+
+  // Held at their release 2.0 values until the monitor and the memory test
+  // are placed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic stub_unused;
+  assign stub_unused = ^{health_enable, health_hold, health_limits, test_stride, test_start_pulse,
+                         test_frame_pulse, map_start, map_start_number, next_map_start};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign health_word      = '0;
+  assign health_read_data = '0;
+  assign health_published = 1'b0;
+  assign test_results_fe  = '0;
 
   // ==========================================================================
   // Beamformer
@@ -400,6 +444,7 @@ module acam_top
     .arm           (arm_pulse),
     .trigger       (trigger_pulse),
     .memory_frozen (memory_frozen_fe),
+    .test_mode     (test_mode),
     .fifo_ready    (capture_fifo_ready),
     .fifo_active   (capture_fifo_wr_active),
     .fifo_free     (capture_fifo_free),
@@ -659,6 +704,7 @@ module acam_top
   logic [2:0]   domain_ready;
   logic         map_ready_fe, frame_refused_fe, capture_frame_done_fe;
   logic [1:0]   capture_state_previous;
+  logic [1:0]   test_state_previous;
   logic [31:0]  dropped_previous, saturation_previous;
 
   assign memory_status_mem = {sdram_initialised, capture_state_mem, capture_valid_mem, capture_trigger_mem,
@@ -743,16 +789,20 @@ module acam_top
   always_ff @(posedge clk_fe) begin
     if (rst_reg) begin
       capture_state_previous <= '0;
+      test_state_previous    <= '0;
       dropped_previous       <= '0;
       saturation_previous    <= '0;
     end else begin
       capture_state_previous <= capture_state_fe;
+      test_state_previous    <= test_results_fe[1:0];
       dropped_previous       <= map_dropped_fe;
       saturation_previous    <= fe_saturation + bf_saturation_fe;
     end
   end
 
   assign irq_events = {
+    test_results_fe[1:0] == 2'd3 && test_state_previous != 2'd3,
+    health_published,
     (fe_saturation + bf_saturation_fe) != saturation_previous,
     frame_refused_fe,
     capture_frame_done_fe,

@@ -346,7 +346,8 @@ module tb_spi_regs;
         for (int i = 0; i < 10; i++) begin
             expect_read("counter", 16'h0040 + 16'(i), 32'h1000_0040 + 32'(i));
         end
-        expect_read("unmapped", 16'h0009, 32'd0);
+        expect_read("FEATURES", 16'h0009, 32'd3);
+        expect_read("unmapped", 16'h000A, 32'd0);
         expect_read("unmapped", 16'h0180, 32'd0);
         expect_read("GEOMETRY 0",   16'h0100, 32'd0);
         expect_read("GEOMETRY 127", 16'h017F, 32'd0);
