@@ -115,8 +115,9 @@ module beamformer
 
   // A test map is taken as with imaging disabled. The enable and the test
   // bit are merged in one register, so the start decisions keep their depth.
-  // The bit is stable from its request toggle, which reaches pending one
-  // synchronizer stage after this register first samples the new word.
+  // The bit is stable from its request toggle and is sampled again in the
+  // cycle that pending rises, so its routed delay must stay below one clk_bf
+  // period, not the two of the descriptor words.
   logic map_wanted;
 
   always_ff @(posedge clk_bf or posedge rst_count) begin

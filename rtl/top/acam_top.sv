@@ -105,6 +105,7 @@ module acam_top
   logic [15:0] video_frame_blank;
 
   logic [6:0]  status_flags;
+  logic [2:0]  domain_ready;
   logic [7:0]  irq_events;
   logic [1:0]  capture_state_fe;
   logic [31:0] map_count_fe, map_dropped_fe, fe_saturation, bf_saturation_fe;
@@ -347,21 +348,38 @@ module acam_top
   );
 
   // ==========================================================================
-  // Health monitor and self-test
+  // Health monitor
   // ==========================================================================
 
-  // Held at their release 2.0 values until the monitor and the memory test
-  // are placed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic stub_unused;
-  assign stub_unused = ^{health_enable, health_hold, health_limits, test_stride, test_start_pulse,
-                         test_frame_pulse, map_start, map_start_number, next_map_start};
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign health_word      = '0;
-  assign health_read_data = '0;
-  assign health_published = 1'b0;
-  assign test_results_fe  = '0;
+  // The monitor reads the band outputs ahead of the calibration weights
+  health_monitor health (
+    .clk_fe         (clk_fe),
+    .rst_fe         (rst_fe),
+    .pdm_data_q     (pdm_data_q),
+    .rise_phase     (rise_phase),
+    .fall_phase     (fall_phase),
+    .ring_valid     (fe_ring_valid),
+    .ring_mic       (fe_ring_mic),
+    .ring_band      (fe_ring_band),
+    .ring_index     (fe_ring_index),
+    .ring_xi        (fe_ring_xi),
+    .ring_xq        (fe_ring_xq),
+    .sample_start   (sample_start),
+    .sample_cycle   (sample_cycle),
+    .baseband_index (baseband_index),
+    .running        (fe_running),
+    .map_start      (map_start),
+    .map_number     (map_start_number),
+    .next_map_start (next_map_start),
+    .enable         (health_enable),
+    .hold           (health_hold),
+    .limits         (health_limits),
+    .read           (bus_read),
+    .read_address   (bus_address),
+    .read_data      (health_read_data),
+    .published      (health_published),
+    .header_word    (health_word)
+  );
 
   // ==========================================================================
   // Beamformer
@@ -532,6 +550,9 @@ module acam_top
   logic [31:0] capture_valid_mem, capture_trigger_mem;
   logic [31:0] map_count_mem, map_dropped_mem;
   logic        map_ready_mem, capture_frame_sent_mem, capture_frame_refused_mem;
+  logic        test_mode_mem, test_start_mem, test_frame_mem;
+  logic [2:0]  test_stride_mem;
+  logic [138:0] test_results_mem;
 
   logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
   logic [1:0]  sdram_ba, sdram_dqm;
@@ -581,6 +602,76 @@ module acam_top
     .dst_data  (frame_request_data)
   );
 
+  // ==========================================================================
+  // Self-test crossings
+  // ==========================================================================
+
+  cdc_sync test_mode_cross (
+    .clk      (clk_mem),
+    .rst      (rst_mem),
+    .async_in (test_mode),
+    .sync_out (test_mode_mem)
+  );
+
+  // A test command waits here for its crossing. One still waiting when
+  // STATUS bit 3 falls is cleared, so a memory reset drops it instead of
+  // sending it after the release.
+  logic       test_start_pending, test_start_ready;
+  logic [2:0] test_start_stride;
+  logic       test_frame_pending, test_frame_ready;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_reg || !domain_ready[1])                   test_start_pending <= 1'b0;
+    else if (test_start_pulse)                         test_start_pending <= 1'b1;
+    else if (test_start_pending && test_start_ready)   test_start_pending <= 1'b0;
+
+    if (rst_reg || !domain_ready[1])                   test_frame_pending <= 1'b0;
+    else if (test_frame_pulse)                         test_frame_pending <= 1'b1;
+    else if (test_frame_pending && test_frame_ready)   test_frame_pending <= 1'b0;
+
+    if (rst_reg)               test_start_stride <= '0;
+    else if (test_start_pulse) test_start_stride <= test_stride;
+  end
+
+  cdc_bus #(.WIDTH(3)) test_start_cross (
+    .src_clk   (clk_fe),
+    .src_rst   (rst_reg),
+    .src_valid (test_start_pending && test_start_ready),
+    .src_data  (test_start_stride),
+    .src_ready (test_start_ready),
+    .dst_clk   (clk_mem),
+    .dst_rst   (rst_mem),
+    .dst_valid (test_start_mem),
+    .dst_data  (test_stride_mem)
+  );
+
+  cdc_bus #(.WIDTH(1)) test_frame_cross (
+    .src_clk   (clk_fe),
+    .src_rst   (rst_reg),
+    .src_valid (test_frame_pending && test_frame_ready),
+    .src_data  (1'b1),
+    .src_ready (test_frame_ready),
+    .dst_clk   (clk_mem),
+    .dst_rst   (rst_mem),
+    .dst_valid (test_frame_mem),
+    .dst_data  ()
+  );
+
+  // Results are resent continuously, so every register reads one transfer
+  logic test_results_ready;
+
+  cdc_bus #(.WIDTH(139)) test_results_cross (
+    .src_clk   (clk_mem),
+    .src_rst   (rst_mem),
+    .src_valid (test_results_ready),
+    .src_data  (test_results_mem),
+    .src_ready (test_results_ready),
+    .dst_clk   (clk_fe),
+    .dst_rst   (rst_reg),
+    .dst_valid (),
+    .dst_data  (test_results_fe)
+  );
+
   sdram_ctrl memory (
     .clk_mem               (clk_mem),
     .rst_mem               (rst_mem),
@@ -603,6 +694,11 @@ module acam_top
     .frame_drop_count      (capture_settings_mem[31:0]),
     .capture_post          ({14'b0, capture_settings_mem[81:64]}),
     .map_frames_enable     (map_frames_enable_mem),
+    .test_mode             (test_mode_mem),
+    .test_start            (test_start_mem),
+    .test_stride           (test_stride_mem),
+    .test_frame_request    (test_frame_mem),
+    .test_results          (test_results_mem),
     .sdram_initialised     (sdram_initialised),
     .capture_state         (capture_state_mem),
     .capture_frozen        (capture_frozen_mem),
@@ -701,7 +797,6 @@ module acam_top
   logic         memory_status_ready;
   logic [63:0]  beam_status_bf, beam_status_fe;
   logic         beam_status_ready;
-  logic [2:0]   domain_ready;
   logic         map_ready_fe, frame_refused_fe, capture_frame_done_fe;
   logic [1:0]   capture_state_previous;
   logic [1:0]   test_state_previous;
