@@ -113,21 +113,15 @@ module beamformer
   logic [1:0] saturation_step;
   logic       reset_drop;
 
-  // A test map is taken as with imaging disabled. The enable and the test
-  // bit are merged in one register, so the start decisions keep their depth.
-  // The bit is stable from its request toggle and is sampled again in the
-  // cycle that pending rises, so its routed delay must stay below one clk_bf
-  // period, not the two of the descriptor words.
+  // A test map is taken as with imaging disabled. Its bit is held from the
+  // request toggle until the acknowledge, like every descriptor word, and
+  // only the decisions of a pending request read it.
   logic map_wanted;
 
-  always_ff @(posedge clk_bf or posedge rst_count) begin
-    if (rst_count) map_wanted <= 1'b0;
-    else           map_wanted <= imaging_enable && !descriptor.test_map;
-  end
+  assign map_wanted = imaging_enable && !descriptor.test_map;
 
   assign desc_ack_toggle = ack_toggle;
   assign pending         = request_sync != ack_toggle;
-  assign reset_drop      = rst_bf && pending && map_wanted;
 
   // Maps open when the beamformer reset arrives are counted from the value
   // sampled on the cycle before it. maps_open follows the registered open,
@@ -138,6 +132,7 @@ module beamformer
   always_ff @(posedge clk_bf or posedge rst_count) begin
     if (rst_count) begin
       ack_toggle     <= 1'b0;
+      reset_drop     <= 1'b0;
       rst_bf_before  <= 1'b1;
       open_before    <= '0;
       maps_completed <= '0;
@@ -146,6 +141,9 @@ module beamformer
     end else begin
       rst_bf_before <= rst_bf;
       open_before   <= open_next;
+
+      // Registered, so no counter bit reads the descriptor
+      reset_drop <= rst_bf && pending && map_wanted;
 
       if (rst_bf) begin
         if (pending)

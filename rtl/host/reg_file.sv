@@ -223,8 +223,8 @@ module reg_file
     logic [31:0] frame_lines_reg;
     logic [31:0] line_blank_reg;
     logic [31:0] frame_blank_reg;
-    logic [1:0]  health_control_reg;
-    logic [31:0] health_limits_reg;
+    logic [1:0]  health_reg;
+    logic [31:0] limits_reg;
     logic [31:0] test_control_reg;
 
     logic [7:0]  irq_clear;
@@ -259,9 +259,9 @@ module reg_file
             frame_lines_reg  <= RESET_FRAME_LINES;
             line_blank_reg   <= RESET_LINE_BLANK;
             frame_blank_reg  <= RESET_FRAME_BLANK;
-            health_control_reg <= '0;
-            health_limits_reg  <= RESET_LIMITS;
-            test_control_reg   <= '0;
+            health_reg       <= '0;
+            limits_reg       <= RESET_LIMITS;
+            test_control_reg <= '0;
         end else begin
             // An event in the cycle of its clear stays pending.
             irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -297,9 +297,9 @@ module reg_file
                     ADDR_CAPTURE_FRAME_LINES: frame_lines_reg  <= bus_write_data;
                     ADDR_VIDEO_LINE_BLANK:    line_blank_reg   <= bus_write_data;
                     ADDR_VIDEO_FRAME_BLANK:   frame_blank_reg  <= bus_write_data;
-                    ADDR_HEALTH_CONTROL:      health_control_reg <= bus_write_data[1:0];
-                    ADDR_HEALTH_LIMITS:       health_limits_reg  <= bus_write_data & LIMITS_FIELDS;
-                    ADDR_TEST_CONTROL:        test_control_reg   <= bus_write_data & TEST_FIELDS;
+                    ADDR_HEALTH_CONTROL:      health_reg       <= bus_write_data[1:0];
+                    ADDR_HEALTH_LIMITS:       limits_reg       <= bus_write_data & LIMITS_FIELDS;
+                    ADDR_TEST_CONTROL:        test_control_reg <= bus_write_data & TEST_FIELDS;
                     default: ;
                 endcase
             end
@@ -448,9 +448,9 @@ module reg_file
 
     // Health and test settings leave straight from their registers, so
     // capture stops in the cycle after the TEST_CONTROL write.
-    assign health_enable = health_control_reg[0];
-    assign health_hold   = health_control_reg[1];
-    assign health_limits = health_limits_reg;
+    assign health_enable = health_reg[0];
+    assign health_hold   = health_reg[1];
+    assign health_limits = limits_reg;
     assign test_mode     = test_control_reg[0];
     assign test_stride   = test_control_reg[10:8] > STRIDE_MAX ? STRIDE_MAX : test_control_reg[10:8];
 
@@ -695,8 +695,8 @@ module reg_file
             ADDR_CAPTURE_FRAME_LINES: read_value = frame_lines_reg;
             ADDR_VIDEO_LINE_BLANK:    read_value = line_blank_reg;
             ADDR_VIDEO_FRAME_BLANK:   read_value = frame_blank_reg;
-            ADDR_HEALTH_CONTROL:      read_value = {30'b0, health_control_reg};
-            ADDR_HEALTH_LIMITS:       read_value = health_limits_reg;
+            ADDR_HEALTH_CONTROL:      read_value = {30'b0, health_reg};
+            ADDR_HEALTH_LIMITS:       read_value = limits_reg;
             ADDR_TEST_CONTROL:        read_value = test_control_reg;
             ADDR_MAP_COUNT:           read_value = map_count;
             ADDR_MAP_DROPPED:         read_value = map_dropped;
