@@ -17,6 +17,9 @@ import sys
 UNITS = {
     "fe_unit":        {"clocks": {"clk_fe": 66.7}},
     "calibration_unit": {"clocks": {"clk_fe": 66.7}},
+    "health_monitor": {"clocks": {"clk_fe": 66.7}},
+    "pdm_health":     {"clocks": {"clk_fe": 66.7}},
+    "level_monitor":  {"clocks": {"clk_fe": 66.7}},
     "map_scheduler":  {"clocks": {"clk_fe": 66.7, "clk_bf": 166.7}},
     "capture_source": {"clocks": {"clk_fe": 66.7}},
     "lane":           {"clocks": {"clk": 166.7, "clk_fe": 66.7}},
@@ -33,6 +36,7 @@ UNITS = {
     "map_writer":     {"clocks": {"clk": 133.3}},
     "frame_reader":   {"clocks": {"clk": 133.3}},
     "sdram_engine":   {"clocks": {"clk": 133.3}},
+    "sdram_test":     {"clocks": {"clk": 133.3}},
     "sdram_ctrl":     {"clocks": {"clk_mem": 133.3}},
     "reg_file":       {"clocks": {"clk_fe": 66.7}},
     "spi_slave":      {"clocks": {"clk_fe": 66.7}},
