@@ -113,9 +113,15 @@ module beamformer
   logic [1:0] saturation_step;
   logic       reset_drop;
 
+  // A test map is taken as with imaging disabled. Its bit is held from the
+  // request toggle until the acknowledge, like every descriptor word, and
+  // only the decisions of a pending request read it.
+  logic map_wanted;
+
+  assign map_wanted = imaging_enable && !descriptor.test_map;
+
   assign desc_ack_toggle = ack_toggle;
   assign pending         = request_sync != ack_toggle;
-  assign reset_drop      = rst_bf && pending && imaging_enable;
 
   // Maps open when the beamformer reset arrives are counted from the value
   // sampled on the cycle before it. maps_open follows the registered open,
@@ -126,6 +132,7 @@ module beamformer
   always_ff @(posedge clk_bf or posedge rst_count) begin
     if (rst_count) begin
       ack_toggle     <= 1'b0;
+      reset_drop     <= 1'b0;
       rst_bf_before  <= 1'b1;
       open_before    <= '0;
       maps_completed <= '0;
@@ -134,6 +141,9 @@ module beamformer
     end else begin
       rst_bf_before <= rst_bf;
       open_before   <= open_next;
+
+      // Registered, so no counter bit reads the descriptor
+      reset_drop <= rst_bf && pending && map_wanted;
 
       if (rst_bf) begin
         if (pending)
@@ -253,7 +263,7 @@ module beamformer
 
     case (setup_state)
       SETUP_IDLE:
-        if (setup_go && imaging_enable)
+        if (setup_go && map_wanted)
           setup_state_next = SETUP_READ;
       SETUP_READ:
         if (geo_addr == 7'd127)
@@ -394,7 +404,7 @@ module beamformer
           geo_lane_count <= '0;
           geo_slot_count <= '0;
           settle_count   <= '0;
-          if (setup_go && !imaging_enable)
+          if (setup_go && !map_wanted)
             desc_take <= 1'b1;
         end
 
@@ -545,7 +555,7 @@ module beamformer
   // would otherwise drive 226 enables each.
   (* keep *)
   always_ff @(posedge clk_bf) begin
-    next_capture <= {4{setup_go && imaging_enable}};
+    next_capture <= {4{setup_go && map_wanted}};
     map_capture  <= {4{map_state == MAP_IDLE && next_valid && !fe_reset}};
   end
 
