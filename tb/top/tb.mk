@@ -12,9 +12,21 @@ TB_SEED        ?=
 
 TB_IMAGE       ?= upgrade
 TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_calibration_mark tb_full_scale tb_unity
+
+# Microphone health and board self-test
+TB_HEALTH_CASES   ?= tb_health_lines tb_health_missing tb_health_edge tb_health_level tb_health_run \
+                     tb_health_band tb_health_reset
+TB_SELFTEST_CASES ?= tb_selftest_sdram tb_selftest_reset tb_selftest_exit tb_selftest_addr_stuck0 \
+                     tb_testframe_pass tb_testframe_stuck
+
+# The other planted SDRAM faults, each a whole test at stride 6, outside CI
+TB_SDRAM_FAULT_CASES ?= tb_selftest_dq_stuck0 tb_selftest_dq_stuck1 tb_selftest_dq_short \
+                        tb_selftest_addr_stuck1 tb_selftest_addr_short tb_selftest_bank_open
+
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
-                  tb_capture tb_apply_sweep tb_apply_sweep_late $(TB_UPGRADE_CASES)
+                  tb_capture tb_apply_sweep tb_apply_sweep_late $(TB_UPGRADE_CASES) \
+                  $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES)
 TB_FULL_CASES  ?= tb_full
 
 # Cases of review findings R12, R14 and R16, each over two minutes
@@ -39,7 +51,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-sdram-faults tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -142,12 +154,37 @@ $(TB_BUILD)/%/result: $(TB_BUILD)/%/staged $(TB_BUILD)/obj/Vacam_top
 	  echo "PASS $*" > $@; } || echo "FAIL $* (see $(TB_BUILD)/$*/tb.log)" > $@
 	if grep -qx differ $(TB_BUILD)/$*/shipping/compare.txt 2>/dev/null; then \
 	  echo "FAIL $* (upgrade model maps differ from the shipping model maps)" > $@; fi
+	$(call tb_expected_failure,$*)
 	if grep -qiE '^[[:space:]]*tb_expect_(commit_offset|landing)[[:space:]]*=' $(TB_BUILD)/$*/case.cfg; then \
 	  $(PYTHON) tb/top/probe_check.py $(TB_BUILD)/$*/case.cfg $(TB_BUILD)/$*/tb.log > $(TB_BUILD)/$*/probe.txt || \
 	    echo "FAIL $* (write probe, see $(TB_BUILD)/$*/probe.txt)" > $@; \
 	  cat $(TB_BUILD)/$*/probe.txt; fi
 	grep -h -E "seed|^RESULT" $(TB_BUILD)/$*/tb.log | sed 's/^/  /'
 	cat $@
+
+# A case with tb_expect_failure plants a fault that one check must catch. It
+# passes only as a completed run whose every error is of that kind, and one
+# of them carries tb_expect_failure_detail. A crash, a run cut short or a
+# clean pass fails it.
+define tb_expected_failure
+	kind=$$(sed -n -E 's/^[[:space:]]*tb_expect_failure[[:space:]]*=[[:space:]]*([^#]*[^#[:space:]]).*/\1/Ip' $(TB_BUILD)/$(1)/case.cfg); \
+	detail=$$(sed -n -E 's/^[[:space:]]*tb_expect_failure_detail[[:space:]]*=[[:space:]]*([^#]*[^#[:space:]]).*/\1/Ip' $(TB_BUILD)/$(1)/case.cfg); \
+	log=$(TB_BUILD)/$(1)/tb.log; \
+	if [ -n "$$kind" ]; then \
+	  errors=$$(grep '^ERROR' $$log); \
+	  if ! grep -q '^RESULT maps checked' $$log; then \
+	    echo "FAIL $(1) (planted fault: the run did not complete, see $$log)"; \
+	  elif [ -z "$$errors" ]; then \
+	    echo "FAIL $(1) (planted fault not caught: no $$kind error)"; \
+	  elif echo "$$errors" | grep -v -q -E "^ERROR +[a-z]+ +[0-9.]+ us  $$kind: "; then \
+	    echo "FAIL $(1) (planted fault: errors other than $$kind, see $$log)"; \
+	  elif [ -n "$$detail" ] && ! echo "$$errors" | grep -q -F "$$detail"; then \
+	    echo "FAIL $(1) (planted fault: no $$kind error names $$detail)"; \
+	  else \
+	    echo "PASS $(1) (fails as expected: $$(echo "$$errors" | head -1 | sed -E 's/^ERROR +[a-z]+ +[0-9.]+ us  //'))"; \
+	  fi > $(TB_BUILD)/$(1)/result; \
+	fi
+endef
 
 $(TB_DRIFT_RESULTS): $(TB_BUILD)/tb_drift/seed-%/result: $(TB_BUILD)/tb_drift/staged $(TB_BUILD)/obj/Vacam_top
 	mkdir -p $(@D)
@@ -171,6 +208,15 @@ tb-short: $(TB_BUILD)/model-check.summary $(TB_SHORT_RESULTS)
 	@{ cat $^ /dev/null; $(if $(TB_SEED_MISSING),echo "$(TB_SEED_MISSING)";) } > $(TB_BUILD)/short.summary
 	@cat $(TB_BUILD)/short.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/short.summary
+
+# Planted SDRAM faults outside CI, with their own model check
+$(TB_BUILD)/sdram-faults-check.summary: $(TB_SDRAM_FAULT_CASES:%=$(TB_BUILD)/%/staged) tb/top/model_check.py
+	$(PYTHON) tb/top/model_check.py $(TB_SDRAM_FAULT_CASES:%=$(TB_BUILD)/%) > $@ || true
+
+tb-sdram-faults: $(TB_BUILD)/sdram-faults-check.summary $(TB_SDRAM_FAULT_CASES:%=$(TB_BUILD)/%/result)
+	@cat $^ > $(TB_BUILD)/sdram-faults.summary
+	@cat $(TB_BUILD)/sdram-faults.summary
+	@! grep -qv '^PASS' $(TB_BUILD)/sdram-faults.summary
 
 # The upgrade cases alone, which the planted faults of the upgrade logic use
 tb-upgrade: $(TB_BUILD)/model-check.summary $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)

@@ -46,7 +46,8 @@ const std::vector<RegisterInfo>& register_map()
         {"STATUS",              0x0002, false}, {"SOFT_RESET",          0x0003, true},
         {"IRQ_STATUS",          0x0004, true},  {"IRQ_ENABLE",          0x0005, true},
         {"CONTROL",             0x0006, true},  {"COMMAND",             0x0007, true},
-        {"PDM_PHASE",           0x0008, true},  {"BAND0_FREQ",          0x0010, true},
+        {"PDM_PHASE",           0x0008, true},  {"FEATURES",            0x0009, false},
+        {"BAND0_FREQ",          0x0010, true},
         {"BAND1_FREQ",          0x0011, true},  {"GRID_SIZE",           0x0012, true},
         {"GRID_U0",             0x0013, true},  {"GRID_DU",             0x0014, true},
         {"GRID_V0",             0x0015, true},  {"GRID_DV",             0x0016, true},
@@ -56,11 +57,20 @@ const std::vector<RegisterInfo>& register_map()
         {"CALIBRATION",         0x001D, true},  {"CAPTURE_POST",        0x0020, true},
         {"CAPTURE_FRAME_START", 0x0021, true},  {"CAPTURE_FRAME_LINES", 0x0022, true},
         {"VIDEO_LINE_BLANK",    0x0023, true},  {"VIDEO_FRAME_BLANK",   0x0024, true},
+        {"HEALTH_CONTROL",      0x0028, true},  {"HEALTH_LIMITS",       0x0029, true},
+        {"TEST_CONTROL",        0x002C, true},
         {"MAP_COUNT",           0x0040, false}, {"MAP_DROPPED",         0x0041, false},
         {"FE_SATURATION",       0x0042, false}, {"BF_SATURATION",       0x0043, false},
         {"CAPTURE_VALID",       0x0044, false}, {"CAPTURE_TRIGGER",     0x0045, false},
         {"CAPTURE_ARM_INDEX",   0x0046, false}, {"CAPTURE_DROPS",       0x0047, false},
         {"SAMPLE_COUNT",        0x0048, false}, {"ACTIVE_MAP",          0x0049, false},
+        {"HEALTH_MAP",          0x004A, false}, {"HEALTH_SUMMARY",      0x004B, false},
+        {"HEALTH_STUCK0",       0x004C, false}, {"HEALTH_STUCK1",       0x004D, false},
+        {"HEALTH_DENSITY0",     0x004E, false}, {"HEALTH_DENSITY1",     0x004F, false},
+        {"HEALTH_COPY0",        0x0050, false}, {"HEALTH_COPY1",        0x0051, false},
+        {"TEST_STATUS",         0x0052, false}, {"TEST_FAIL_ADDRESS",   0x0053, false},
+        {"TEST_FAIL_DATA",      0x0054, false}, {"TEST_DATA_LINES",     0x0055, false},
+        {"TEST_ADDRESS_LINES",  0x0056, false}, {"TEST_ERRORS",         0x0057, false},
     };
     return map;
 }
@@ -72,7 +82,7 @@ int register_address(const std::string& name)
         if (upper(name) == info.name) return info.address;
 
     const struct { const char* name; uint16_t address; int words; } tables[] = {
-        {"GEOMETRY", 0x0100, 128}, {"CAL_WEIGHT", 0x0200, 256}};
+        {"GEOMETRY", 0x0100, 128}, {"CAL_WEIGHT", 0x0200, 256}, {"HEALTH_FIGURES", 0x0400, 512}};
     std::string key = upper(trim(name));
     size_t open = key.find('[');
     if (open == std::string::npos || key.back() != ']') return -1;
@@ -154,7 +164,7 @@ CaseConfig load_case(const std::string& case_dir, const std::string& geometry_pa
             const RegisterInfo* info = nullptr;
             for (const RegisterInfo& entry : register_map())
                 if (entry.address == address) info = &entry;
-            if ((info && !info->writable) || address == 0x0003 || address == 0x0007)
+            if ((info && !info->writable) || address == 0x0003 || address == 0x0007 || address >= 0x0400)
                 throw std::runtime_error(config_path + ": " + name + " cannot be set by a case");
             config.writes.push_back({static_cast<uint16_t>(address),
                                      static_cast<uint32_t>(parse_integer(value))});
@@ -302,4 +312,197 @@ std::vector<uint64_t> load_stream(const std::string& path)
     for (size_t index = 0; index < words.size(); ++index)
         for (int byte = 7; byte >= 0; --byte) words[index] = (words[index] << 8) | bytes[8 * index + byte];
     return words;
+}
+
+// ============================================================================
+// Health sets
+// ============================================================================
+
+// One record per published set: the 512 figure words, then 0x004A to 0x0051.
+// Map numbers restart after a front-end reset, which starts a new segment.
+std::vector<HealthSet> load_health(const std::string& path)
+{
+    std::ifstream file(path);
+    if (!file) throw std::runtime_error("cannot open " + path);
+    std::vector<HealthSet> sets;
+    std::vector<uint32_t>  words;
+    std::string line;
+    int     number  = 0;
+    int     segment = 0;
+    int64_t last    = -1;
+    auto close = [&]() {
+        if (sets.empty()) return;
+        if (words.size() != HEALTH_FIGURE_WORDS + HEALTH_SUMMARY_WORDS)
+            throw std::runtime_error(path + ": set " + std::to_string(sets.back().map) + " holds " +
+                                     std::to_string(words.size()) + " words");
+        sets.back().figures.assign(words.begin(), words.begin() + HEALTH_FIGURE_WORDS);
+        sets.back().summary.assign(words.begin() + HEALTH_FIGURE_WORDS, words.end());
+        words.clear();
+    };
+    while (std::getline(file, line)) {
+        ++number;
+        line = trim(line);
+        if (line.empty()) continue;
+        std::string where = path + ":" + std::to_string(number);
+        if (line[0] == '#') {
+            std::stringstream stream(line.substr(1));
+            std::string word, rest;
+            int64_t     map = -1;
+            stream >> word >> map;
+            if (word != "health" || map < 0 || (stream >> rest))
+                throw std::runtime_error(where + ": unparsed line '" + line + "'");
+            close();
+            if (map <= last) ++segment;
+            last = map;
+            sets.push_back({static_cast<uint32_t>(map), segment, {}, {}});
+            continue;
+        }
+        if (sets.empty()) throw std::runtime_error(where + ": word before the first set");
+        size_t used = 0;
+        unsigned long value = 0;
+        try {
+            value = std::stoul(line, &used, 16);
+        } catch (const std::exception&) {
+            used = 0;
+        }
+        if (used != line.size() || value > 0xFFFFFFFFul) throw std::runtime_error(where + ": unparsed word '" + line + "'");
+        words.push_back(static_cast<uint32_t>(value));
+    }
+    close();
+    return sets;
+}
+
+// ============================================================================
+// SDRAM self-test results
+// ============================================================================
+
+namespace {
+
+// Word address bits of phase 1 that name one pin: column and row for A3 to
+// A8, row alone for the other address pins, bank for BA0 and BA1. A10 has
+// none, because it fails every phase.
+uint32_t pin_bits(const std::string& name, bool& named)
+{
+    std::string pin = upper(trim(name));
+    named = true;
+    if (pin == "BA0") return 1u << 22;
+    if (pin == "BA1") return 1u << 23;
+    if (pin.size() < 2 || pin[0] != 'A' || pin.find_first_not_of("0123456789", 1) != std::string::npos)
+        throw std::runtime_error("sdram_fault: unknown pin '" + name + "'");
+    int line = std::stoi(pin.substr(1));
+    if (line > 12) throw std::runtime_error("sdram_fault: unknown pin '" + name + "'");
+    if (line == 10) {
+        named = false;
+        return 0;
+    }
+    uint32_t bits = 1u << (9 + line);
+    if (line >= 3 && line <= 8) bits |= 1u << line;
+    return bits;
+}
+
+uint16_t data_phase_word(int address)
+{
+    return static_cast<uint16_t>(address < 16 ? 1u << address : ~(1u << (address - 16)));
+}
+
+int lowest_bit(uint32_t bits)
+{
+    int bit = 0;
+    while (!(bits >> bit & 1)) ++bit;
+    return bit;
+}
+
+}  // namespace
+
+TestExpectation expected_test_results(const std::string& fault)
+{
+    TestExpectation expected;
+    std::vector<std::string> fields;
+    std::stringstream stream(trim(fault));
+    std::string field;
+    while (std::getline(stream, field, ':')) fields.push_back(trim(field));
+    std::string kind = fields.empty() ? "" : fields[0];
+    auto need = [&](size_t count) {
+        if (fields.size() != count) throw std::runtime_error("sdram_fault: malformed '" + fault + "'");
+    };
+    auto data_line = [&](const std::string& text) {
+        int64_t line = parse_integer(text);
+        if (line < 0 || line > 15) throw std::runtime_error("sdram_fault: no DQ line " + text);
+        return static_cast<int>(line);
+    };
+
+    // Healthy device
+    if (kind.empty() || kind == "none") {
+        expected.failed = false;
+        expected.data_lines_known = expected.address_lines_known = true;
+        return expected;
+    }
+    expected.failed = true;
+
+    // Data lines fail phase 0 at the first word that drives the line to the
+    // other level, and corrupt every later phase
+    if (kind == "dq_stuck0" || kind == "dq_stuck1" || kind == "dq_short") {
+        need(kind == "dq_short" ? 3 : 2);
+        int      line = data_line(fields[1]);
+        uint32_t mask = 1u << line;
+        if (kind == "dq_short") mask |= 1u << data_line(fields[2]);
+        expected.data_failed      = true;
+        expected.data_lines_known = true;
+        expected.data_lines       = mask;
+        expected.first_known      = true;
+        expected.first_phase      = 0;
+        int address = 0;
+        if (kind == "dq_stuck0") address = line;
+        if (kind == "dq_stuck1") address = line == 0 ? 1 : 0;
+        if (kind == "dq_short")  address = lowest_bit(mask);
+        expected.first_address  = static_cast<uint32_t>(address);
+        expected.expected_word  = data_phase_word(address);
+        expected.read_difference = static_cast<uint16_t>(mask);
+        if (kind != "dq_short") {
+            expected.read_known = true;
+            expected.read_word  = kind == "dq_stuck0" ? static_cast<uint16_t>(expected.expected_word & ~mask)
+                                                      : static_cast<uint16_t>(expected.expected_word | mask);
+        }
+        return expected;
+    }
+
+    // Address and bank lines pass phase 0 and are named in phase 1, where
+    // the burst at the lowest named bit is read first with the words of
+    // another burst
+    uint32_t bits  = 0;
+    bool     named = true;
+    if (kind == "addr_stuck0" || kind == "addr_stuck1") {
+        need(2);
+        bits = pin_bits(fields[1], named);
+    } else if (kind == "addr_short") {
+        need(3);
+        bool second = true;
+        bits = pin_bits(fields[1], named) | pin_bits(fields[2], second);
+        named = named && second;
+    } else if (kind == "bank_open") {
+        need(2);
+        int64_t bank = parse_integer(fields[1]);
+        if (bank < 0 || bank > 1) throw std::runtime_error("sdram_fault: no bank line " + fields[1]);
+        bits = 1u << (22 + bank);
+    } else {
+        throw std::runtime_error("sdram_fault: unknown kind '" + kind + "'");
+    }
+    if (!named) return expected;
+    expected.data_lines_known    = true;
+    expected.address_failed      = true;
+    expected.address_lines_known = true;
+    expected.address_lines       = bits;
+    if (kind != "bank_open") {
+        int bit = lowest_bit(bits);
+        expected.first_known   = true;
+        expected.first_phase   = 1;
+        expected.first_address = 1u << bit;
+        expected.expected_word = static_cast<uint16_t>(0xA000 + 16 * bit);
+        if (kind != "addr_short") {
+            expected.read_known = true;
+            expected.read_word  = 0xA000;
+        }
+        expected.read_difference = 0xFFFF;
+    }
+    return expected;
 }

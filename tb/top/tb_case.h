@@ -74,3 +74,44 @@ struct Expectations {
 
 Expectations load_expectations(const std::string& directory);
 std::vector<uint64_t> load_stream(const std::string& path);
+
+// ============================================================================
+// Health sets
+// ============================================================================
+
+constexpr size_t HEALTH_FIGURE_WORDS  = 512;
+constexpr size_t HEALTH_SUMMARY_WORDS = 8;
+
+struct HealthSet {
+    uint32_t              map;
+    int                   segment;
+    std::vector<uint32_t> figures;    // 0x0400 to 0x05FF
+    std::vector<uint32_t> summary;    // 0x004A to 0x0051
+};
+
+std::vector<HealthSet> load_health(const std::string& path);
+
+// ============================================================================
+// SDRAM self-test results
+// ============================================================================
+
+// Results that the specification fixes for one planted SDRAM fault. A field
+// whose flag is false is left unchecked.
+struct TestExpectation {
+    bool     failed              = false;
+    bool     data_failed         = false;
+    bool     address_failed      = false;
+    bool     data_lines_known    = false;
+    uint32_t data_lines          = 0;
+    bool     address_lines_known = false;
+    uint32_t address_lines       = 0;
+    bool     first_known         = false;
+    int      first_phase         = 0;
+    uint32_t first_address       = 0;
+    uint16_t expected_word       = 0;
+    bool     read_known          = false;
+    uint16_t read_word           = 0;
+    uint16_t read_difference     = 0;
+};
+
+TestExpectation expected_test_results(const std::string& fault);

@@ -49,6 +49,9 @@ PllSettings pll;
 const char* const CLOCK_NAMES[4] = {"clk_bf", "clk_mem", "clk_host", "clk_fe"};
 constexpr int     CLOCK_FE       = 3;
 
+constexpr uint32_t TEST_TAG         = 0x54535430;
+constexpr int      TEST_FRAME_LINES = 61;
+
 }  // namespace
 
 // ============================================================================
@@ -163,6 +166,11 @@ public:
 
     explicit TrafficMonitor(const SdramPins& pins) : pins_(pins) {}
 
+    // The first burst of the self-test writes 1, 2, 4, ... at word address
+    // 0, which no map or capture record starts with.
+    const std::vector<Time>& test_starts() const { return test_starts_; }
+    const std::vector<Time>& capture_writes() const { return capture_writes_; }
+
     Time next_time() const override { return NEVER; }
     void drive(Time) override {}
     void observe(Time now) override
@@ -176,6 +184,9 @@ public:
             ++stream.bursts;
             stream.first = std::min(stream.first, now);
             stream.last  = now;
+            if (!we_n_ && capture) capture_writes_.push_back(now);
+            if (!we_n_ && bank_ == 0 && row_[0] == 0 && (address_ & 0x1FF) == 0 && dq_enable_ && data_ == 0x0001)
+                test_starts_.push_back(now);
         }
         if (rising && cke_ && !cs_n_ && !ras_n_ && cas_n_ && we_n_) row_[bank_] = address_ & 0x1FFF;
 
@@ -187,6 +198,8 @@ public:
         we_n_    = *pins_.we_n;
         bank_    = *pins_.ba & 3;
         address_ = *pins_.addr;
+        data_      = *pins_.dq_out;
+        dq_enable_ = *pins_.dq_en != 0;
     }
 
     const Stream& stream(bool write, bool capture) const { return streams_[write][capture]; }
@@ -197,8 +210,12 @@ private:
     SdramPins pins_;
     uint8_t   clock_ = 0, cke_ = 0, cs_n_ = 1, ras_n_ = 1, cas_n_ = 1, we_n_ = 1, bank_ = 0;
     uint16_t  address_ = 0;
+    uint16_t  data_ = 0;
+    bool      dq_enable_ = false;
     int       row_[4] = {};
     Stream    streams_[2][2];
+    std::vector<Time> test_starts_;
+    std::vector<Time> capture_writes_;
 };
 
 // ============================================================================
@@ -291,6 +308,18 @@ private:
     void check_peak(const VideoFrame& frame);
     bool near_reset_time(Time when) const;
 
+    // Health registers and self-test
+    void parse_release21_keys();
+    void schedule_period_checks();
+    void read_health_set(size_t index);
+    void check_health_set(size_t index, Time at, const std::vector<uint32_t>& summary,
+                          const std::vector<uint32_t>& figures);
+    void poll_test_results(Time limit);
+    void check_test_results(Time at, const std::vector<uint32_t>& words);
+    void check_test_frames();
+    void check_test_commands();
+    int  segment_of(uint64_t period) const;
+
     Options    options_;
     CaseConfig config_;
     Expectations expected_;
@@ -331,6 +360,33 @@ private:
     std::vector<uint64_t> reset_periods_;
     std::vector<Time>     reset_times_;
     std::vector<std::pair<uint16_t, uint32_t>> final_reads_;
+
+    struct HealthRead {
+        uint64_t period;
+        bool     empty;
+        int64_t  map;
+    };
+    struct StatusRead {
+        uint64_t period;
+        uint32_t value;
+        uint32_t mask;
+        bool     scheduled;
+    };
+    std::vector<HealthSet>  health_;
+    std::vector<HealthRead> health_reads_;
+    std::vector<StatusRead> status_reads_;
+    bool       test_results_      = false;
+    bool       test_results_done_ = false;
+    bool       test_results_scheduled_ = false;
+    uint64_t   test_results_period_ = 0;
+    TestExpectation test_expected_;
+    int        pending_checks_    = 0;
+    int        test_frames_expected_ = -1;
+    std::vector<Time> memory_reset_times_;
+    Time       next_event_start_  = NEVER;
+    uint8_t    video_data_        = 0;
+    int        video_fault_line_  = -1;
+    int        video_fault_level_ = 0;
 };
 
 Harness::Harness(const Options& options) : options_(options)
@@ -388,7 +444,10 @@ Harness::Harness(const Options& options) : options_(options)
     mic_->load(stream_);
     mic_->on_restart([this](Time at) { on_restart(at); });
 
-    video_ = std::make_unique<VideoReceiver>(VideoPins{&top_->VID_PCLK, &top_->VID_D, &top_->VID_FV, &top_->VID_LV});
+    // A planted data-line fault is applied to a copy of VID_D that only the
+    // receiver sees, so the device pins stay as driven.
+    parse_release21_keys();
+    video_ = std::make_unique<VideoReceiver>(VideoPins{&top_->VID_PCLK, &video_data_, &top_->VID_FV, &top_->VID_LV});
     video_->set_blanking(static_cast<int>(config_.reg("VIDEO_LINE_BLANK", 32)),
                          static_cast<int>(config_.reg("VIDEO_FRAME_BLANK", 256)));
 
@@ -427,6 +486,10 @@ void Harness::simulate(Time limit, const std::function<bool()>& stop)
         for (Agent* agent : agents_)
             if (agent->next_time() <= next) agent->drive(next);
         top_->eval();
+        video_data_ = top_->VID_D;
+        if (video_fault_line_ >= 0)
+            video_data_ = static_cast<uint8_t>(video_fault_level_ ? video_data_ | (1u << video_fault_line_)
+                                                                  : video_data_ & ~(1u << video_fault_line_));
         for (Agent* agent : agents_) agent->observe(next);
 
         if (stop && stop()) break;
@@ -501,6 +564,7 @@ void Harness::setup_case()
     timeline_.at(fs_from_us(4), [this](Time) {
         expect_read(0x0000, 0x4143414D, "ID after power-up");
         expect_read(0x0001, version_, "VERSION");
+        expect_read(0x0009, upgrade_ ? 3 : 0, "FEATURES");
         load_case_registers();
 
         // Release starts PDM period 0 of the model. The restart can come
@@ -607,6 +671,7 @@ void Harness::on_restart(Time at)
     std::printf("NOTE   tb     %12.3f us  PDM period %llu starts\n", us_from_fs(at),
                 static_cast<unsigned long long>(release_period_));
     schedule_next_event();
+    schedule_period_checks();
 }
 
 // Front-end releases of the case. A RESET_N pulse sets all four soft-reset
@@ -674,7 +739,9 @@ void Harness::schedule_next_event()
     Time start    = deadline - frame_time(24 + 32 * words);
     if (event.kind == 'T') start = deadline;
     if (event.kind == 'R') start = deadline - frame_time(40);
+    next_event_start_ = std::max(start, now());
     timeline_.at(std::max(start, now()), [this, deadline](Time at) {
+        next_event_start_ = NEVER;
         const CaseEvent& current = config_.events[next_event_++];
         if (current.kind == 'T' && at > deadline)
             check_.fail("event late", at, "period " + std::to_string(current.period));
@@ -701,6 +768,7 @@ void Harness::perform_event(const CaseEvent& event, Time deadline)
     if (address == 0x0003) {
         reset_periods_.push_back(event.period);
         reset_times_.push_back(deadline);
+        if (value & 4) memory_reset_times_.push_back(deadline);
         if ((soft_reset_sent_ & 1) && !(value & 1)) {
             release_pending_ = true;
             release_period_  = event.period;
@@ -717,6 +785,11 @@ void Harness::perform_event(const CaseEvent& event, Time deadline)
         soft_reset_ = value;
         if (released) read_after_reset(released);
     });
+
+    // The set is read in the frames right after the hold is written
+    if (address == 0x0028 && (value & 2))
+        for (size_t index = 0; index < health_reads_.size(); ++index)
+            if (health_reads_[index].period == event.period) read_health_set(index);
 }
 
 // ============================================================================
@@ -734,8 +807,11 @@ const std::map<uint16_t, uint32_t> PIN_RESET_VALUES = {
     {0x0014, 820},        {0x0015, 24190},      {0x0016, 0xFFFFFCCC}, {0x0017, 8},
     {0x0018, 64},         {0x0019, 10},         {0x001A, 651},        {0x001B, 6},
     {0x0020, 65104},      {0x0021, 0},          {0x0022, 1},          {0x0023, 32},
-    {0x0024, 256},
+    {0x0024, 256},        {0x0029, 0x04000401},
 };
+
+constexpr uint16_t PIN_RESET_LAST   = 0x002C;
+constexpr uint16_t STATUS_RESET_END = 0x0058;
 
 }  // namespace
 
@@ -745,6 +821,7 @@ void Harness::pulse_reset_pin(const CaseEvent& event, Time deadline)
 {
     reset_periods_.push_back(event.period);
     reset_times_.push_back(deadline);
+    memory_reset_times_.push_back(deadline);
 
     spi_->write(0x0005, {0x3F, 0x1});
 
@@ -799,12 +876,14 @@ void Harness::setup_after_pin_reset(Time start)
     expect_read(0x0000, 0x4143414D, "ID in the first cycle after RESET_N");
 
     // Every register at its reset value, and nothing left of the cut burst
-    spi_->read(0x0000, 0x25, [this](Time at, const std::vector<uint32_t>& words) {
+    spi_->read(0x0000, PIN_RESET_LAST + 1, [this](Time at, const std::vector<uint32_t>& words) {
         ++reads_checked_;
-        for (uint16_t address = 0; address < 0x25; ++address) {
+        for (uint16_t address = 0; address <= PIN_RESET_LAST; ++address) {
             auto     found = PIN_RESET_VALUES.find(address);
             uint32_t value = found == PIN_RESET_VALUES.end() ? 0 : found->second;
             if (address == 0x0001) value = version_;
+            if (address == 0x0009) value = upgrade_ ? 3 : 0;
+            if (address == 0x0029 && !upgrade_) value = 0;
             if (address == 0x0002 || words[address] == value) continue;
             char text[120];
             std::snprintf(text, sizeof text, "address 0x%04x read 0x%08x after RESET_N, reset value 0x%08x",
@@ -812,9 +891,9 @@ void Harness::setup_after_pin_reset(Time start)
             spi_check_.fail("register reset", at, text);
         }
     });
-    spi_->read(0x0040, 10, [this](Time at, const std::vector<uint32_t>& words) {
+    spi_->read(0x0040, STATUS_RESET_END - 0x0040, [this](Time at, const std::vector<uint32_t>& words) {
         ++reads_checked_;
-        for (int index = 0; index < 10; ++index)
+        for (int index = 0; index < STATUS_RESET_END - 0x0040; ++index)
             if (index != 8 && words[index] != 0) {
                 char text[80];
                 std::snprintf(text, sizeof text, "address 0x%04x reads %u after RESET_N", 0x40 + index, words[index]);
@@ -890,8 +969,9 @@ int Harness::run()
     // frame has arrived or been abandoned, and every event is done.
     size_t expected_captures = 0;
     for (const ExpectedFrame& frame : expected_.frames) expected_captures += !frame.is_map;
-    size_t frames_seen = 0, captures = 0;
-    bool   last_map    = expected_.maps.empty();
+    size_t frames_seen = 0, captures = 0, test_frames = 0;
+    bool   last_map    = std::none_of(expected_.maps.begin(), expected_.maps.end(),
+                                      [](const ExpectedMap& map) { return map.valid; });
 
     // An invalid map never reaches the port, so the run waits for the last
     // valid one
@@ -912,11 +992,14 @@ int Harness::run()
         for (; frames_seen < frames.size(); ++frames_seen) {
             const VideoFrame& frame = frames[frames_seen];
             if (frame.kind == VideoFrame::CAPTURE) ++captures;
+            if (!frame.aborted && !frame.header.empty() && frame.header[0] == TEST_TAG) ++test_frames;
             if (frame.kind == VideoFrame::MAP && !frame.aborted && frame.start > last_restart_ &&
                 release_period_ == final_release() && frame.header[1] >= last_number)
                 last_map = true;
         }
-        if (done_at == NEVER && last_map && captures >= expected_captures && next_event_ >= config_.events.size())
+        bool tests_done = pending_checks_ == 0 && static_cast<int>(test_frames) >= test_frames_expected_;
+        if (done_at == NEVER && last_map && captures >= expected_captures && next_event_ >= config_.events.size() &&
+            tests_done)
             done_at = now() + fs_from_us(500);
         return now() >= done_at;
     });
@@ -924,7 +1007,8 @@ int Harness::run()
 
     // Counters at the end of the run
     if (!options_.standin) {
-        const uint16_t addresses[] = {0x0002, 0x0004, 0x0040, 0x0041, 0x0042, 0x0043, 0x0044, 0x0045, 0x0047, 0x0049};
+        const uint16_t addresses[] = {0x0002, 0x0004, 0x0040, 0x0041, 0x0042, 0x0043, 0x0044, 0x0045, 0x0047, 0x0049,
+                                      0x004A, 0x004B, 0x0052};
         for (uint16_t address : addresses)
             spi_->read(address, 1, [this, address](Time, const std::vector<uint32_t>& words) {
                 final_reads_.push_back({address, words[0]});
@@ -955,6 +1039,402 @@ int Harness::run()
     if (!received) check_.fail("received frames", end, "cannot write received.bin");
 
     return options_.standin ? check_standin() : check_case();
+}
+
+// ============================================================================
+// Health registers and self-test
+// ============================================================================
+
+namespace {
+
+std::vector<std::string> words_of(const std::string& text, char separator)
+{
+    std::vector<std::string> fields;
+    std::stringstream stream(text);
+    std::string field;
+    while (std::getline(stream, field, separator)) fields.push_back(field);
+    return fields;
+}
+
+// Test frame with its frame count, bit for bit as the specification lists it
+std::vector<uint8_t> test_frame_bytes(uint32_t number)
+{
+    constexpr size_t LINE = VideoReceiver::LINE_BYTES;
+    std::vector<uint8_t> bytes(TEST_FRAME_LINES * LINE, 0);
+    const uint32_t header[3] = {TEST_TAG, number, TEST_FRAME_LINES - 1};
+    for (int word = 0; word < 3; ++word)
+        for (int byte = 0; byte < 4; ++byte) bytes[4 * word + byte] = static_cast<uint8_t>(header[word] >> (8 * byte));
+
+    // Walking one
+    for (size_t index = 0; index < LINE; ++index) bytes[LINE + index] = static_cast<uint8_t>(1u << (index % 8));
+
+    // PRBS-15, bit d of byte i is s(8i + d)
+    size_t count = (TEST_FRAME_LINES - 2) * LINE;
+    std::vector<uint8_t> sequence(8 * count);
+    for (size_t n = 0; n < sequence.size(); ++n) sequence[n] = n < 15 ? 1 : sequence[n - 14] ^ sequence[n - 15];
+    for (size_t index = 0; index < count; ++index) {
+        uint8_t byte = 0;
+        for (int bit = 0; bit < 8; ++bit) byte |= static_cast<uint8_t>(sequence[8 * index + bit] << bit);
+        bytes[2 * LINE + index] = byte;
+    }
+    return bytes;
+}
+
+}  // namespace
+
+void Harness::parse_release21_keys()
+{
+    // tb_health_read = period[:map | :none] ..., each at a hold write
+    for (const std::string& item : words_of(config_.get("TB_HEALTH_READ", ""), ' ')) {
+        if (item.empty()) continue;
+        std::vector<std::string> fields = words_of(item, ':');
+        HealthRead read{static_cast<uint64_t>(parse_integer(fields[0])), false, -1};
+        if (fields.size() == 2 && fields[1] == "none") read.empty = true;
+        else if (fields.size() == 2) read.map = parse_integer(fields[1]);
+        else if (fields.size() != 1) throw std::runtime_error("tb_health_read: malformed '" + item + "'");
+        bool hold = std::any_of(config_.events.begin(), config_.events.end(), [&](const CaseEvent& event) {
+            return event.kind == 'W' && event.address == 0x0028 && (event.value & 2) && event.period == read.period;
+        });
+        if (!hold) throw std::runtime_error("tb_health_read: no hold written in period " + fields[0]);
+        health_reads_.push_back(read);
+    }
+    if (!health_reads_.empty() && !options_.standin) health_ = load_health(options_.work_dir + "/health.hex");
+
+    // tb_expect_test_status = period:value:mask ...
+    for (const std::string& item : words_of(config_.get("TB_EXPECT_TEST_STATUS", ""), ' ')) {
+        if (item.empty()) continue;
+        std::vector<std::string> fields = words_of(item, ':');
+        if (fields.size() != 3) throw std::runtime_error("tb_expect_test_status: malformed '" + item + "'");
+        status_reads_.push_back({static_cast<uint64_t>(parse_integer(fields[0])),
+                                 static_cast<uint32_t>(parse_integer(fields[1])),
+                                 static_cast<uint32_t>(parse_integer(fields[2])), false});
+    }
+
+    // tb_test_results = period, judged against sdram_fault
+    std::string results = config_.get("TB_TEST_RESULTS", "");
+    if (!results.empty()) {
+        test_results_        = true;
+        test_results_period_ = static_cast<uint64_t>(parse_integer(results));
+        test_expected_       = expected_test_results(config_.get("SDRAM_FAULT", ""));
+    }
+    std::string frames = config_.get("TB_EXPECT_TEST_FRAMES", "");
+    if (!frames.empty()) test_frames_expected_ = static_cast<int>(parse_integer(frames));
+
+    // video_fault = stuck0:N | stuck1:N
+    std::string fault = config_.get("VIDEO_FAULT", "");
+    if (!fault.empty()) {
+        std::vector<std::string> fields = words_of(fault, ':');
+        if (fields.size() != 2 || (fields[0] != "stuck0" && fields[0] != "stuck1"))
+            throw std::runtime_error("video_fault: malformed '" + fault + "'");
+        video_fault_line_  = static_cast<int>(parse_integer(fields[1]));
+        video_fault_level_ = fields[0] == "stuck1";
+        if (video_fault_line_ < 0 || video_fault_line_ > 7) throw std::runtime_error("video_fault: no line " + fields[1]);
+        std::printf("NOTE   tb     VID_D[%d] held at %d at the receiver\n", video_fault_line_, video_fault_level_);
+    }
+}
+
+int Harness::segment_of(uint64_t period) const
+{
+    int segment = 0;
+    for (uint64_t release : release_periods()) segment += release <= period;
+    return segment;
+}
+
+// Reads and polls that belong to the front-end run now starting
+void Harness::schedule_period_checks()
+{
+    uint64_t next_release = UINT64_MAX;
+    for (uint64_t release : release_periods())
+        if (release > anchor_period_) next_release = std::min(next_release, release);
+    auto due = [&](uint64_t period) { return period >= anchor_period_ && period < next_release; };
+
+    for (size_t index = 0; index < status_reads_.size(); ++index) {
+        StatusRead& read = status_reads_[index];
+        if (read.scheduled || !due(read.period)) continue;
+        read.scheduled = true;
+        ++pending_checks_;
+        timeline_.at(period_time(read.period), [this, index](Time) {
+            spi_->read(0x0052, 1, [this, index](Time at, const std::vector<uint32_t>& words) {
+                const StatusRead& read = status_reads_[index];
+                ++reads_checked_;
+                std::printf("NOTE   tb     %12.3f us  TEST_STATUS 0x%08x in period %llu\n", us_from_fs(at), words[0],
+                            static_cast<unsigned long long>(read.period));
+                if ((words[0] & read.mask) != read.value) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, "period %llu: TEST_STATUS 0x%08x, expected 0x%08x under mask 0x%08x",
+                                  static_cast<unsigned long long>(read.period), words[0], read.value, read.mask);
+                    check_.fail("test status", at, text);
+                }
+                --pending_checks_;
+            });
+        });
+    }
+
+    if (test_results_ && !test_results_scheduled_ && due(test_results_period_)) {
+        test_results_scheduled_ = true;
+        ++pending_checks_;
+        Time start = period_time(test_results_period_);
+        Time limit = start + fs_from_us(1000 * config_.number("TB_TEST_LIMIT_MS", 40));
+        timeline_.at(start, [this, limit](Time) { poll_test_results(limit); });
+    }
+}
+
+void Harness::read_health_set(size_t index)
+{
+    ++pending_checks_;
+    auto summary = std::make_shared<std::vector<uint32_t>>();
+    spi_->read(0x004A, HEALTH_SUMMARY_WORDS, [summary](Time, const std::vector<uint32_t>& words) { *summary = words; });
+    spi_->read(0x0400, HEALTH_FIGURE_WORDS, [this, index, summary](Time at, const std::vector<uint32_t>& words) {
+        ++reads_checked_;
+        check_health_set(index, at, *summary, words);
+        --pending_checks_;
+    });
+}
+
+void Harness::check_health_set(size_t index, Time at, const std::vector<uint32_t>& summary,
+                               const std::vector<uint32_t>& figures)
+{
+    const HealthRead& read = health_reads_[index];
+    unsigned long long period = read.period;
+    uint32_t map  = summary[0];
+    uint32_t word = summary[1];
+    std::printf("NOTE   tb     %12.3f us  health set read from period %llu: HEALTH_MAP %u, HEALTH_SUMMARY 0x%08x "
+                "(stuck %u, density %u, copy %u)\n",
+                us_from_fs(at), period, map, word, word & 0x7F, (word >> 8) & 0x7F, (word >> 16) & 0x7F);
+
+    // Nothing published since the reset
+    if (read.empty) {
+        for (size_t offset = 0; offset < summary.size() + figures.size(); ++offset) {
+            bool     first   = offset < summary.size();
+            uint32_t value   = first ? summary[offset] : figures[offset - summary.size()];
+            uint32_t address = first ? 0x004A + offset : 0x0400 + offset - summary.size();
+            if (value == 0) continue;
+            char text[160];
+            std::snprintf(text, sizeof text, "period %llu: 0x%04x reads 0x%08x with no set published", period, address, value);
+            check_.fail("health read", at, text);
+            return;
+        }
+        std::printf("RESULT health registers read from period %llu: all 520 words 0, no set published\n", period);
+        return;
+    }
+
+    if (!(word & 0x80)) {
+        check_.fail("health read", at, "period " + std::to_string(period) + ": HEALTH_SUMMARY bit 7 clear, no set");
+        return;
+    }
+    if (read.map >= 0 && map != static_cast<uint32_t>(read.map))
+        check_.fail("health read", at, "period " + std::to_string(period) + ": HEALTH_MAP " + std::to_string(map) +
+                                           ", expected " + std::to_string(read.map));
+
+    // The set of the same map in the same front-end run
+    int segment = segment_of(read.period);
+    const HealthSet* model = nullptr;
+    for (const HealthSet& set : health_)
+        if (set.map == map && set.segment == segment) model = &set;
+    if (!model) {
+        check_.fail("health read", at, "the model publishes no set of map " + std::to_string(map) + " in run " +
+                                           std::to_string(segment));
+        return;
+    }
+    int      differ = 0;
+    uint32_t first_address = 0, first_read = 0, first_model = 0;
+    auto compare = [&](uint32_t address, uint32_t value, uint32_t expected) {
+        if (value == expected) return;
+        if (differ++ == 0) first_address = address, first_read = value, first_model = expected;
+    };
+    for (size_t offset = 0; offset < HEALTH_SUMMARY_WORDS; ++offset)
+        compare(0x004A + offset, summary[offset], model->summary[offset]);
+    for (size_t offset = 0; offset < HEALTH_FIGURE_WORDS; ++offset)
+        compare(0x0400 + offset, figures[offset], model->figures[offset]);
+    if (differ) {
+        char text[200];
+        std::snprintf(text, sizeof text, "set of map %u: %d words differ, first 0x%04x (microphone %u figure %u) "
+                      "read 0x%08x, model 0x%08x", map, differ, first_address,
+                      first_address >= 0x0400 ? (first_address - 0x0400) / 8 : 0, first_address % 8, first_read,
+                      first_model);
+        check_.fail("health set mismatch", at, text);
+    }
+    std::printf("RESULT health set of map %u read from period %llu: %d of 520 words differ from the model\n", map,
+                period, differ);
+}
+
+void Harness::poll_test_results(Time limit)
+{
+    // Stay clear of the frame of the next event
+    Time length = frame_time(24 + 32 * 6) + fs_from_us(5);
+    if (spi_->busy() || (next_event_start_ != NEVER && next_event_start_ < now() + length)) {
+        timeline_.at(now() + fs_from_us(50), [this, limit](Time) { poll_test_results(limit); });
+        return;
+    }
+    spi_->read(0x0052, 6, [this, limit](Time at, const std::vector<uint32_t>& words) {
+        if ((words[0] & 3) == 3) {
+            ++reads_checked_;
+            check_test_results(at, words);
+            --pending_checks_;
+            return;
+        }
+        if (at > limit) {
+            char text[120];
+            std::snprintf(text, sizeof text, "TEST_STATUS 0x%08x, state %u at the time limit", words[0], words[0] & 3);
+            check_.fail("SDRAM test not done", at, text);
+            --pending_checks_;
+            return;
+        }
+        timeline_.at(at + fs_from_us(200), [this, limit](Time) { poll_test_results(limit); });
+    });
+}
+
+void Harness::check_test_results(Time at, const std::vector<uint32_t>& words)
+{
+    uint32_t status = words[0], fail_address = words[1], fail_data = words[2];
+    uint32_t data_lines = words[3], address_lines = words[4], errors = words[5];
+    std::printf("RESULT SDRAM test: TEST_STATUS 0x%08x, TEST_FAIL_ADDRESS 0x%08x, TEST_FAIL_DATA 0x%08x, "
+                "TEST_DATA_LINES 0x%08x, TEST_ADDRESS_LINES 0x%08x, TEST_ERRORS %u\n",
+                status, fail_address, fail_data, data_lines, address_lines, errors);
+
+    const TestExpectation& expected = test_expected_;
+    auto require = [&](bool ok, const std::string& what) {
+        if (!ok) check_.fail("SDRAM test result", at, what);
+    };
+    auto hex = [](uint32_t value) {
+        char text[16];
+        std::snprintf(text, sizeof text, "0x%08x", value);
+        return std::string(text);
+    };
+
+    // Verdict
+    require((status & 0x30F) == 0x00F, "TEST_STATUS " + hex(status) + ": not done in phase 3, or aborted or refused");
+    require(((status >> 7) & 1) == !expected.failed, "passed bit " + std::to_string((status >> 7) & 1));
+    require(((status >> 6) & 1) == expected.failed, "array phase bit " + std::to_string((status >> 6) & 1));
+    require(static_cast<bool>(fail_address >> 31) == expected.failed, "TEST_FAIL_ADDRESS " + hex(fail_address));
+    require((errors != 0) == expected.failed, "TEST_ERRORS " + std::to_string(errors));
+    require(!(fail_address & 0x4F000000) && !(data_lines >> 16) && !(address_lines & 0xFF000007),
+            "reserved result bits set");
+    if (!expected.failed) require(fail_data == 0, "TEST_FAIL_DATA " + hex(fail_data) + " on a passing test");
+
+    // Lines named
+    if (expected.data_lines_known) {
+        require(((status >> 4) & 1) == expected.data_failed, "data-line phase bit " + std::to_string((status >> 4) & 1));
+        require(data_lines == expected.data_lines,
+                "TEST_DATA_LINES " + hex(data_lines) + ", expected " + hex(expected.data_lines));
+    }
+    if (expected.address_lines_known) {
+        require(((status >> 5) & 1) == expected.address_failed,
+                "address-line phase bit " + std::to_string((status >> 5) & 1));
+        require(address_lines == expected.address_lines,
+                "TEST_ADDRESS_LINES " + hex(address_lines) + ", expected " + hex(expected.address_lines));
+    }
+
+    // First failure in test order
+    if (expected.first_known) {
+        uint32_t address = fail_address & 0x00FFFFFF;
+        uint32_t phase   = (fail_address >> 28) & 3;
+        require(address == expected.first_address && phase == static_cast<uint32_t>(expected.first_phase),
+                "first failure at word " + std::to_string(address) + " of phase " + std::to_string(phase) +
+                    ", expected word " + std::to_string(expected.first_address) + " of phase " +
+                    std::to_string(expected.first_phase));
+        require((fail_data & 0xFFFF) == expected.expected_word,
+                "expected word " + hex(fail_data & 0xFFFF) + ", specification " + hex(expected.expected_word));
+        uint16_t read = static_cast<uint16_t>(fail_data >> 16);
+        if (expected.read_known)
+            require(read == expected.read_word, "word read " + hex(read) + ", specification " + hex(expected.read_word));
+        else
+            require(read != expected.expected_word && !((read ^ expected.expected_word) & ~expected.read_difference),
+                    "word read " + hex(read) + " differs outside the faulty lines");
+    }
+    test_results_done_ = true;
+}
+
+void Harness::check_test_frames()
+{
+    const std::vector<VideoFrame>& frames = video_->frames();
+    int received = 0;
+    for (size_t index = 0; index < frames.size(); ++index) {
+        const VideoFrame& frame = frames[index];
+        bool tagged = frame.header.size() >= 1 && frame.header[0] == TEST_TAG;
+        if (!tagged && !(frame.kind == VideoFrame::UNKNOWN && test_frames_expected_ >= 0 &&
+                         frame.lines == TEST_FRAME_LINES))
+            continue;
+
+        // Frames begun since the memory reset before this one
+        Time reset = 0;
+        for (Time at : memory_reset_times_)
+            if (at < frame.start) reset = std::max(reset, at);
+        uint32_t number = 0;
+        for (size_t earlier = 0; earlier < index; ++earlier)
+            if (frames[earlier].start > reset && !frames[earlier].header.empty() &&
+                (frames[earlier].header[0] == TEST_TAG || frames[earlier].kind == VideoFrame::UNKNOWN))
+                ++number;
+
+        if (frame.aborted) {
+            std::printf("NOTE   tb     %12.3f us  test frame %u cut short\n", us_from_fs(frame.end), number);
+            if (!near_reset_time(frame.end)) check_.fail("frame abandoned", frame.end, "test frame ended early");
+            continue;
+        }
+        ++received;
+        std::vector<uint8_t> expected = test_frame_bytes(number);
+        if (frame.bytes.size() != expected.size()) {
+            check_.fail("test frame", frame.end, std::to_string(frame.bytes.size()) + " bytes, expected " +
+                                                     std::to_string(expected.size()));
+            continue;
+        }
+        size_t  differ = 0, first = 0;
+        uint8_t lines  = 0;
+        for (size_t at = 0; at < expected.size(); ++at) {
+            uint8_t difference = frame.bytes[at] ^ expected[at];
+            if (!difference) continue;
+            if (differ++ == 0) first = at;
+            lines |= difference;
+        }
+        std::printf("RESULT test frame %u at %.3f us: %zu of %zu bytes differ, VID_D lines 0x%02x\n", number,
+                    us_from_fs(frame.start), differ, expected.size(), lines);
+        if (differ) {
+            char text[200];
+            std::snprintf(text, sizeof text, "frame %u: %zu bytes differ, first line %zu byte %zu read 0x%02x "
+                          "expected 0x%02x, VID_D lines 0x%02x", number, differ, first / VideoReceiver::LINE_BYTES,
+                          first % VideoReceiver::LINE_BYTES, frame.bytes[first], expected[first], lines);
+            check_.fail("test frame", frame.end, text);
+        }
+    }
+    if (test_frames_expected_ >= 0 && received != test_frames_expected_)
+        check_.fail("test frames", now(), std::to_string(received) + " test frames received, expected " +
+                                              std::to_string(test_frames_expected_));
+}
+
+void Harness::check_test_commands()
+{
+    // Self-test runs seen at the SDRAM pins
+    const std::vector<Time>& starts = traffic_->test_starts();
+    std::printf("RESULT self-test runs at the SDRAM %zu%s\n", starts.size(),
+                starts.empty() ? "" : (", first at " + std::to_string(us_from_fs(starts.front())) + " us").c_str());
+    std::string runs = config_.get("TB_EXPECT_TEST_RUNS", "");
+    if (!runs.empty() && static_cast<int64_t>(starts.size()) != parse_integer(runs))
+        check_.fail("test commands", now(), std::to_string(starts.size()) + " self-test runs at the SDRAM, expected " + runs);
+    std::string after = config_.get("TB_TEST_WRITES_AFTER", "");
+    if (!after.empty()) {
+        Time from = period_time(static_cast<uint64_t>(parse_integer(after)));
+        for (Time at : starts)
+            if (at < from) check_.fail("test commands", at, "self-test burst before period " + after);
+    }
+
+    // Capture writes inside the idle windows
+    std::vector<std::string> bounds = words_of(config_.get("TB_EXPECT_CAPTURE_IDLE", ""), ' ');
+    bounds.erase(std::remove(bounds.begin(), bounds.end(), std::string()), bounds.end());
+    if (bounds.size() % 2) throw std::runtime_error("tb_expect_capture_idle must be pairs of periods");
+    for (size_t index = 0; index < bounds.size(); index += 2) {
+        Time from = period_time(static_cast<uint64_t>(parse_integer(bounds[index])));
+        Time to   = period_time(static_cast<uint64_t>(parse_integer(bounds[index + 1])));
+        size_t bursts = std::count_if(traffic_->capture_writes().begin(), traffic_->capture_writes().end(),
+                                      [&](Time at) { return at >= from && at < to; });
+        std::printf("RESULT capture write bursts from period %s to %s: %zu\n", bounds[index].c_str(),
+                    bounds[index + 1].c_str(), bursts);
+        if (bursts) check_.fail("capture not idle", to, std::to_string(bursts) + " capture write bursts");
+    }
+
+    for (const StatusRead& read : status_reads_)
+        if (!read.scheduled) check_.fail("test status", now(), "period " + std::to_string(read.period) + " never reached");
+    if (test_results_ && !test_results_scheduled_)
+        check_.fail("SDRAM test not done", now(), "period " + std::to_string(test_results_period_) + " never reached");
 }
 
 // ============================================================================
@@ -1286,7 +1766,17 @@ int Harness::check_case()
     for (const auto& [address, value] : final_reads_)
         if (address == 0x0041 && !dropped.empty() && value != static_cast<uint32_t>(parse_integer(dropped)))
             check_.fail("maps dropped", now(), "MAP_DROPPED " + std::to_string(value) + ", expected " + dropped);
-    if (final_reads_.size() < 10) check_.fail("final reads", now(), "register reads did not complete");
+    if (final_reads_.size() < 13) check_.fail("final reads", now(), "register reads did not complete");
+
+    // Health and self-test
+    check_test_frames();
+    check_test_commands();
+    if (pending_checks_ > 0)
+        check_.fail("checks not done", now(), std::to_string(pending_checks_) + " health or self-test reads never completed");
+    bool published = std::any_of(health_reads_.begin(), health_reads_.end(),
+                                 [](const HealthRead& read) { return !read.empty; });
+    if (published && !(irq_status & (1u << 6))) check_.fail("health IRQ", now(), "IRQ_STATUS bit 6 clear");
+    if (test_results_ && !(irq_status & (1u << 7))) check_.fail("test IRQ", now(), "IRQ_STATUS bit 7 clear");
 
     // Summary
     std::printf("RESULT maps checked %d, capture records checked %d, register reads checked %d\n", maps_checked,
