@@ -422,6 +422,9 @@ TestExpectation expected_test_results(const std::string& fault)
     std::string field;
     while (std::getline(stream, field, ':')) fields.push_back(trim(field));
     std::string kind = fields.empty() ? "" : fields[0];
+
+    // A short is a wired AND unless marked as a wired OR; the masks are the same
+    if (fields.size() == 4 && fields[3] == "or") fields.pop_back();
     auto need = [&](size_t count) {
         if (fields.size() != count) throw std::runtime_error("sdram_fault: malformed '" + fault + "'");
     };

@@ -384,9 +384,6 @@ private:
     int        test_frames_expected_ = -1;
     std::vector<Time> memory_reset_times_;
     Time       next_event_start_  = NEVER;
-    uint8_t    video_data_        = 0;
-    int        video_fault_line_  = -1;
-    int        video_fault_level_ = 0;
 };
 
 Harness::Harness(const Options& options) : options_(options)
@@ -432,6 +429,11 @@ Harness::Harness(const Options& options) : options_(options)
     SdramTiming timing;
     timing.clock_delay_ns = config_.number("TB_SDRAM_CLOCK_DELAY_NS", timing.clock_delay_ns);
     sdram_ = std::make_unique<SdramModel>(sdram_pins, random_, timing);
+    std::string sdram_fault = config_.get("SDRAM_FAULT", "");
+    if (!sdram_fault.empty()) {
+        sdram_->plant(SdramFault::parse(sdram_fault));
+        std::printf("NOTE   tb     SDRAM board fault %s\n", sdram_->fault().describe().c_str());
+    }
 
     spi_ = std::make_unique<SpiMaster>(SpiPins{&top_->SPI_SCLK, &top_->SPI_CS_N, &top_->SPI_MOSI, &top_->SPI_MISO},
                                        config_.number("TB_SPI_HZ", 5e6));
@@ -444,12 +446,15 @@ Harness::Harness(const Options& options) : options_(options)
     mic_->load(stream_);
     mic_->on_restart([this](Time at) { on_restart(at); });
 
-    // A planted data-line fault is applied to a copy of VID_D that only the
-    // receiver sees, so the device pins stay as driven.
     parse_release21_keys();
-    video_ = std::make_unique<VideoReceiver>(VideoPins{&top_->VID_PCLK, &video_data_, &top_->VID_FV, &top_->VID_LV});
+    video_ = std::make_unique<VideoReceiver>(VideoPins{&top_->VID_PCLK, &top_->VID_D, &top_->VID_FV, &top_->VID_LV});
     video_->set_blanking(static_cast<int>(config_.reg("VIDEO_LINE_BLANK", 32)),
                          static_cast<int>(config_.reg("VIDEO_FRAME_BLANK", 256)));
+    std::string video_fault = config_.get("VIDEO_FAULT", "");
+    if (!video_fault.empty()) {
+        video_->set_fault(video_fault);
+        std::printf("NOTE   tb     VID_D fault %s at the receiver\n", video_fault.c_str());
+    }
 
     reference_ = std::make_unique<ReferenceClock>(&top_->CLK25, fs_from_ns(20));
     traffic_   = std::make_unique<TrafficMonitor>(sdram_pins);
@@ -486,10 +491,6 @@ void Harness::simulate(Time limit, const std::function<bool()>& stop)
         for (Agent* agent : agents_)
             if (agent->next_time() <= next) agent->drive(next);
         top_->eval();
-        video_data_ = top_->VID_D;
-        if (video_fault_line_ >= 0)
-            video_data_ = static_cast<uint8_t>(video_fault_level_ ? video_data_ | (1u << video_fault_line_)
-                                                                  : video_data_ & ~(1u << video_fault_line_));
         for (Agent* agent : agents_) agent->observe(next);
 
         if (stop && stop()) break;
@@ -992,7 +993,7 @@ int Harness::run()
         for (; frames_seen < frames.size(); ++frames_seen) {
             const VideoFrame& frame = frames[frames_seen];
             if (frame.kind == VideoFrame::CAPTURE) ++captures;
-            if (!frame.aborted && !frame.header.empty() && frame.header[0] == TEST_TAG) ++test_frames;
+            if (!frame.aborted && frame.kind == VideoFrame::TEST) ++test_frames;
             if (frame.kind == VideoFrame::MAP && !frame.aborted && frame.start > last_restart_ &&
                 release_period_ == final_release() && frame.header[1] >= last_number)
                 last_map = true;
@@ -1119,18 +1120,6 @@ void Harness::parse_release21_keys()
     }
     std::string frames = config_.get("TB_EXPECT_TEST_FRAMES", "");
     if (!frames.empty()) test_frames_expected_ = static_cast<int>(parse_integer(frames));
-
-    // video_fault = stuck0:N | stuck1:N
-    std::string fault = config_.get("VIDEO_FAULT", "");
-    if (!fault.empty()) {
-        std::vector<std::string> fields = words_of(fault, ':');
-        if (fields.size() != 2 || (fields[0] != "stuck0" && fields[0] != "stuck1"))
-            throw std::runtime_error("video_fault: malformed '" + fault + "'");
-        video_fault_line_  = static_cast<int>(parse_integer(fields[1]));
-        video_fault_level_ = fields[0] == "stuck1";
-        if (video_fault_line_ < 0 || video_fault_line_ > 7) throw std::runtime_error("video_fault: no line " + fields[1]);
-        std::printf("NOTE   tb     VID_D[%d] held at %d at the receiver\n", video_fault_line_, video_fault_level_);
-    }
 }
 
 int Harness::segment_of(uint64_t period) const
@@ -1351,10 +1340,7 @@ void Harness::check_test_frames()
     int received = 0;
     for (size_t index = 0; index < frames.size(); ++index) {
         const VideoFrame& frame = frames[index];
-        bool tagged = frame.header.size() >= 1 && frame.header[0] == TEST_TAG;
-        if (!tagged && !(frame.kind == VideoFrame::UNKNOWN && test_frames_expected_ >= 0 &&
-                         frame.lines == TEST_FRAME_LINES))
-            continue;
+        if (frame.kind != VideoFrame::TEST) continue;
 
         // Frames begun since the memory reset before this one
         Time reset = 0;
@@ -1362,9 +1348,7 @@ void Harness::check_test_frames()
             if (at < frame.start) reset = std::max(reset, at);
         uint32_t number = 0;
         for (size_t earlier = 0; earlier < index; ++earlier)
-            if (frames[earlier].start > reset && !frames[earlier].header.empty() &&
-                (frames[earlier].header[0] == TEST_TAG || frames[earlier].kind == VideoFrame::UNKNOWN))
-                ++number;
+            if (frames[earlier].start > reset && frames[earlier].kind == VideoFrame::TEST) ++number;
 
         if (frame.aborted) {
             std::printf("NOTE   tb     %12.3f us  test frame %u cut short\n", us_from_fs(frame.end), number);
