@@ -1580,7 +1580,10 @@ int Harness::check_case()
     // Frame log
     for (const VideoFrame& frame : frames)
         std::printf("NOTE   video  %12.3f us  %s frame %u, %d lines, %.3f us long%s\n", us_from_fs(frame.start),
-                    frame.kind == VideoFrame::MAP ? "map" : frame.kind == VideoFrame::CAPTURE ? "capture" : "unknown",
+                    frame.kind == VideoFrame::MAP       ? "map"
+                    : frame.kind == VideoFrame::CAPTURE ? "capture"
+                    : frame.kind == VideoFrame::TEST    ? "test"
+                                                        : "unknown",
                     frame.header.empty() ? 0 : frame.header[1], frame.lines, us_from_fs(frame.end - frame.start),
                     frame.aborted ? ", abandoned" : "");
 
