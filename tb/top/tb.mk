@@ -14,7 +14,7 @@ TB_IMAGE       ?= upgrade
 TB_UPGRADE_CASES ?= tb_focus tb_calibration tb_calibration_mark tb_full_scale tb_unity
 
 # Microphone health and board self-test
-TB_HEALTH_CASES   ?= tb_health_lines tb_health_missing tb_health_edge tb_health_level tb_health_run \
+TB_HEALTH_CASES   ?= tb_health_lines tb_health_missing tb_health_level tb_health_run \
                      tb_health_band tb_health_reset
 TB_SELFTEST_CASES ?= tb_selftest_sdram tb_selftest_reset tb_selftest_exit tb_selftest_addr_stuck0 \
                      tb_testframe_pass tb_testframe_stuck

@@ -566,6 +566,23 @@ void Harness::setup_case()
         expect_read(0x0000, 0x4143414D, "ID after power-up");
         expect_read(0x0001, version_, "VERSION");
         expect_read(0x0009, upgrade_ ? 3 : 0, "FEATURES");
+
+        // Health and self-test registers at their reset values. They are not
+        // read again after RESET_N, where the reset case leaves no room on
+        // the register port before its release event.
+        expect_read(0x0028, 0, "HEALTH_CONTROL at reset");
+        expect_read(0x0029, upgrade_ ? 0x04000401 : 0, "HEALTH_LIMITS at reset");
+        expect_read(0x002C, 0, "TEST_CONTROL at reset");
+        spi_->read(0x004A, 14, [this](Time at, const std::vector<uint32_t>& words) {
+            ++reads_checked_;
+            for (int index = 0; index < 14; ++index)
+                if (words[index] != 0) {
+                    char text[80];
+                    std::snprintf(text, sizeof text, "address 0x%04x reads 0x%08x at reset", 0x004A + index,
+                                  words[index]);
+                    spi_check_.fail("register reset", at, text);
+                }
+        });
         load_case_registers();
 
         // Release starts PDM period 0 of the model. The restart can come
@@ -808,11 +825,11 @@ const std::map<uint16_t, uint32_t> PIN_RESET_VALUES = {
     {0x0014, 820},        {0x0015, 24190},      {0x0016, 0xFFFFFCCC}, {0x0017, 8},
     {0x0018, 64},         {0x0019, 10},         {0x001A, 651},        {0x001B, 6},
     {0x0020, 65104},      {0x0021, 0},          {0x0022, 1},          {0x0023, 32},
-    {0x0024, 256},        {0x0029, 0x04000401},
+    {0x0024, 256},
 };
 
-constexpr uint16_t PIN_RESET_LAST   = 0x002C;
-constexpr uint16_t STATUS_RESET_END = 0x0058;
+constexpr uint16_t PIN_RESET_LAST   = 0x0024;
+constexpr uint16_t STATUS_RESET_END = 0x004A;
 
 }  // namespace
 
@@ -884,7 +901,6 @@ void Harness::setup_after_pin_reset(Time start)
             uint32_t value = found == PIN_RESET_VALUES.end() ? 0 : found->second;
             if (address == 0x0001) value = version_;
             if (address == 0x0009) value = upgrade_ ? 3 : 0;
-            if (address == 0x0029 && !upgrade_) value = 0;
             if (address == 0x0002 || words[address] == value) continue;
             char text[120];
             std::snprintf(text, sizeof text, "address 0x%04x read 0x%08x after RESET_N, reset value 0x%08x",
