@@ -376,7 +376,6 @@ private:
     std::vector<HealthRead> health_reads_;
     std::vector<StatusRead> status_reads_;
     bool       test_results_      = false;
-    bool       test_results_done_ = false;
     bool       test_results_scheduled_ = false;
     uint64_t   test_results_period_ = 0;
     TestExpectation test_expected_;
@@ -1347,7 +1346,6 @@ void Harness::check_test_results(Time at, const std::vector<uint32_t>& words)
             require(read != expected.expected_word && !((read ^ expected.expected_word) & ~expected.read_difference),
                     "word read " + hex(read) + " differs outside the faulty lines");
     }
-    test_results_done_ = true;
 }
 
 void Harness::check_test_frames()
