@@ -22,6 +22,10 @@ SOURCES   := $(wildcard src/*.cpp)
 TOOLS     := $(wildcard tools/*.cpp)
 TESTS     := $(wildcard tests/*.cpp)
 
+# The health acceptance test runs for minutes, so it is built with the
+# tests but run only by health-acceptance in acceptance.mk.
+SLOW      := $(OUT)/tests/test_health_acceptance
+
 OBJECTS   := $(SOURCES:src/%.cpp=$(OUT)/obj/%.o)
 TOOL_BINS := $(TOOLS:tools/%.cpp=$(OUT)/%)
 TEST_BINS := $(TESTS:tests/%.cpp=$(OUT)/tests/%)
@@ -73,7 +77,7 @@ $(OUT)/tests/%: $(OUT)/obj/tests/%.o $(LIBRARY)
 # neither counts as one test judged by its exit status.
 test: $(TEST_BINS)
 	@passed=0; failed=0; \
-	for binary in $(TEST_BINS); do \
+	for binary in $(filter-out $(SLOW),$(TEST_BINS)); do \
 	    name=$$(basename $$binary); \
 	    $$binary > $$binary.log 2>&1; status=$$?; \
 	    cat $$binary.log; \
