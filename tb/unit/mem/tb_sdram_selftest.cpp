@@ -382,7 +382,7 @@ private:
     std::vector<Frame>                  frames_;
 };
 
-// Accepted start and a run to the end, in clk_mem cycles from state 2 to 3
+// Start and run, timed from state 2 to state 3
 struct Run {
     bool     accepted = false;
     bool     ended    = false;
@@ -493,8 +493,7 @@ void receiver_case()
     }
 }
 
-// One board fault at stride s: results equal to the reference, the faulty
-// lines named and no protocol violation
+// Board fault at a stride
 void fault_case(const std::string& text, int stride)
 {
     std::printf("---- fault %s, stride %d\n", text.c_str(), stride);
@@ -558,7 +557,7 @@ void fault_case(const std::string& text, int stride)
         expect(run.cycles < 69700000, "whole array below 0.697 s at 100 MHz");
 }
 
-// Starts, refusals, abort, clearing and test frames on a healthy board
+// Commands and test frames on a healthy board
 void control_case()
 {
     std::printf("---- control\n");
@@ -570,12 +569,12 @@ void control_case()
     // Start and frame request outside test mode
     top.test_mode = plant("refuse_outside") ? 1 : 0;
     top.test_stride = 6;
-    bench.pulse(bench.top().test_start);
+    bench.pulse(top.test_start);
     bench.cycles(20);
     Results r = bench.results();
     expect(r.start_refused && r.state == 0, "start outside test mode refused, state stays 0");
     if (plant("refuse_outside")) return;
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     bench.cycles(20);
     r = bench.results();
     expect(r.frame_refused && bench.frames().empty(), "test frame request outside test mode refused");
@@ -583,7 +582,7 @@ void control_case()
     // Test frame in test mode
     top.test_mode = 1;
     bench.cycles(4);
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     bool sent = bench.wait_for([&] { return !bench.frames().empty() && bench.frames().back().closed; }, 100000);
     r = bench.results();
     expect(sent && !r.frame_refused, "test frame sent in test mode, refusal flag cleared");
@@ -598,28 +597,50 @@ void control_case()
         expect(seen && !seen->test_passed && seen->test_lines == 0x20, "same frame fails with VID_D[5] stuck at 0");
     }
 
-    // Accepted start, then a second start while running
+    // One request waits behind a frame on its way, the next is refused
     size_t frames_before = bench.frames().size();
+    bench.pulse(top.test_frame_request);
+    bench.cycles(100);
+    bench.pulse(top.test_frame_request);
+    bench.cycles(20);
+    bool waiting_accepted = !bench.results().frame_refused;
+    if (!plant("third_request_skipped")) bench.pulse(top.test_frame_request);
+    bench.cycles(20);
+    expect(waiting_accepted && bench.results().frame_refused,
+           "second request waits, a third while it waits is refused");
+    sent = bench.wait_for([&] { return bench.frames().size() == frames_before + 2 && bench.frames().back().closed; },
+                          200000);
+    bench.cycles(100);
+    bool counts_right = sent && bench.frames().size() == frames_before + 2;
+    for (size_t index = frames_before; counts_right && index < bench.frames().size(); ++index) {
+        VideoPlayer next;
+        seen = judge(next, bench.frames()[index].bytes);
+        counts_right = seen && seen->test_passed && seen->header[1] == index;
+    }
+    expect(counts_right, "exactly the two accepted frames sent, counts 1 and 2, both pass");
+
+    // Accepted start, then a second start while running
+    frames_before = bench.frames().size();
     top.test_stride = 6;
-    bench.pulse(bench.top().test_start);
+    if (!plant("start_skipped")) bench.pulse(top.test_start);
     bool left_zero = bench.wait_for([&] { return bench.results().state != 0; }, 100);
     expect(left_zero && !bench.results().start_refused, "accepted start leaves state 0 within 100 cycles");
     bench.wait_for([&] { return bench.results().state == 2; }, 1000);
     bench.cycles(5000);
-    bench.pulse(bench.top().test_start);
+    if (!plant("running_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 2, "start while running refused, the test goes on");
 
     // Test frame while the test runs
-    bench.pulse(bench.top().test_frame_request);
+    if (!plant("running_frame_skipped")) bench.pulse(top.test_frame_request);
     sent = bench.wait_for([&] { return bench.frames().size() > frames_before && bench.frames().back().closed; },
                           100000);
     expect(sent && bench.results().state == 2, "test frame sent while the test runs");
     if (sent) {
         VideoPlayer second;
         seen = judge(second, bench.frames().back().bytes);
-        expect(seen && seen->test_passed && seen->header[1] == 1, "test frame 1 passes, count 1");
+        expect(seen && seen->test_passed && seen->header[1] == 3, "test frame 3 passes, count 3");
     }
 
     // Leaving test mode aborts after the burst in progress
@@ -630,7 +651,8 @@ void control_case()
     if (plant("abort_kept")) return;
 
     // Start outside test mode keeps the results
-    bench.pulse(bench.top().test_start);
+    if (plant("start_in_test_mode")) top.test_mode = 1;
+    bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 3 && r.aborted, "start after the abort outside test mode refused, results kept");
@@ -638,15 +660,15 @@ void control_case()
     // A failing run, then a start that clears it
     top.test_mode = 1;
     bench.cycles(4);
-    bench.model().plant(SdramFault::parse("dq_stuck1:9"));
+    if (!plant("dq9_missing")) bench.model().plant(SdramFault::parse("dq_stuck1:9"));
     Run run = run_test(bench, 6, 2 * table_cycles(6));
     expect(run.ended && run.results.data_failed && run.results.errors > 0, "run with DQ9 stuck at 1 fails");
-    bench.model().plant(SdramFault{});
+    if (!plant("repair_skipped")) bench.model().plant(SdramFault{});
     top.test_stride = 6;
     if (plant("clear_by_start")) {
         r = bench.results();
     } else {
-        bench.pulse(bench.top().test_start);
+        bench.pulse(top.test_start);
         bench.wait_for([&] { return bench.results().state != 3; }, 100);
         r = bench.results();
     }
@@ -656,7 +678,7 @@ void control_case()
     expect(run.ended && run.results.passed && run.results.errors == 0, "next run on the repaired board passes");
 
     // Memory reset in a running test clears the results and the frame count
-    bench.pulse(bench.top().test_start);
+    bench.pulse(top.test_start);
     bench.wait_for([&] { return bench.results().state == 2; }, 1000);
     bench.cycles(20000);
     if (!plant("no_reset")) top.rst_mem = 1;
@@ -668,16 +690,16 @@ void control_case()
     expect(zero_in_reset && bench.results().raw_zero, "results read 0 in and after a memory reset in a running test");
 
     // After the reset a start waits for the initialisation
-    bench.pulse(bench.top().test_start);
+    if (!plant("reset_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.state == 1 && !top.sdram_initialised, "start after the reset waits in state 1 for the initialisation");
-    bench.pulse(bench.top().test_start);
+    if (!plant("waiting_start_skipped")) bench.pulse(top.test_start);
     bench.cycles(20);
     r = bench.results();
     expect(r.start_refused && r.state == 1, "start while waiting refused");
     size_t frames_after_reset = bench.frames().size();
-    bench.pulse(bench.top().test_frame_request);
+    bench.pulse(top.test_frame_request);
     sent = bench.wait_for([&] { return bench.frames().size() > frames_after_reset && bench.frames().back().closed; },
                           100000);
     if (sent) {
@@ -691,13 +713,27 @@ void control_case()
     run.results = bench.results();
     expect(run.ended && run.results.passed, "test started before the initialisation passes");
 
+    // Leaving test mode while a start waits
+    top.rst_mem = 1;
+    bench.cycles(20);
+    top.rst_mem = 0;
+    bench.pulse(top.test_start);
+    bench.cycles(20);
+    bool waiting = bench.results().state == 1;
+    if (!plant("waiting_abort_kept")) top.test_mode = 0;
+    ended = bench.wait_for([&] { return bench.results().state == 3; }, 64);
+    r = bench.results();
+    expect(waiting && ended && r.aborted && !r.passed, "leaving test mode ends a waiting test, aborted");
+
     bench.model().check.report();
     expect(bench.model().check.total() == 0 && bench.model().open_bank_activates() == 0,
            "no protocol violation counted by the SDRAM model");
 }
 
-// Fault list of the CI run. Each address fault leaves the mode word and A10
-// intact, the condition under which the self-test can name its lines.
+// Fault list of the CI run. The address faults are those whose lines the
+// test is specified to name. The A3, A4 and BA-high cases fail, because
+// words 0 to 31 of the data-line phase use A3 and A4 and a MODE command with
+// a bank line high is not legal.
 const std::vector<std::string> CI_FAULTS = {
     "none",
     "dq_stuck0:5",       "dq_stuck1:12",      "dq_short:3:4",      "dq_short:9:14:or",
