@@ -6,7 +6,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/mem
 
 RTL_MEM := $(addprefix $(ROOT)/rtl/mem/, sdram_engine.sv capture_writer.sv map_writer.sv \
-                                         frame_reader.sv sdram_ctrl.sv)
+                                         frame_reader.sv sdram_test.sv sdram_ctrl.sv)
 RTL_ALL := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/mem/capture_source.sv $(RTL_MEM)
 IO      := $(addprefix $(ROOT)/tb/prims/, BB.sv IFS1P3DX.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv) \
            $(ROOT)/rtl/io/clock_forward.sv $(ROOT)/rtl/io/sdram_io.sv
@@ -21,9 +21,9 @@ FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
 # whole-window frame, the one that meets a drain, to save 60 s of CI.
 MAP_PEAK := +map_word_gap=5 +map_pause=567344 +window_only
 
-.PHONY: test lint fifo sdram sdram-peak faults clean
+.PHONY: test lint fifo sdram sdram-peak selftest selftest-whole selftest-plants faults clean
 
-test: lint fifo sdram sdram-peak
+test: lint fifo sdram sdram-peak selftest
 
 # ============================================================================
 # Lint
@@ -72,6 +72,101 @@ sdram-peak: $(BUILD)/obj_tb_sdram/tb_sdram
 	grep -qx PASS $(BUILD)/tb_sdram_peak.log
 
 # ============================================================================
+# SDRAM self-test with board faults in the C++ SDRAM model, Verilator
+# ============================================================================
+
+SELFTEST     := $(BUILD)/obj_selftest/tb_sdram_selftest
+SELFTEST_CPP := $(ROOT)/tb/unit/mem/tb_sdram_selftest.cpp $(ROOT)/tb/top/sdram_model.cpp \
+                $(ROOT)/tb/top/video_receiver.cpp
+
+define selftest_build
+	mkdir -p $(BUILD)
+	verilator --cc --exe --build --pins-inout-enables -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	    --top-module tb_sdram_selftest -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/top" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" --Mdir $(dir $@) -o tb_sdram_selftest \
+	    $(IO) $(1) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) > $(dir $@)build.log 2>&1 \
+	    || { tail -40 $(dir $@)build.log; exit 1; }
+endef
+
+$(SELFTEST): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+	mkdir -p $(dir $@)
+	$(call selftest_build,$(RTL_ALL))
+
+# Stride 6 with every listed fault, three processes
+selftest: $(SELFTEST)
+	rm -rf $(BUILD)/selftest && mkdir -p $(BUILD)/selftest
+	@set -e; cases="receiver control $$($(SELFTEST) --list)"; \
+	echo $$cases | tr ' ' '\n' | xargs -P 3 -I{} sh -c \
+	    '$(SELFTEST) --case "{}" > "$(BUILD)/selftest/$$(echo {} | tr : _).log" 2>&1 || true'; \
+	status=0; for name in $$cases; do \
+	    log="$(BUILD)/selftest/$$(echo $$name | tr : _).log"; \
+	    grep -E '^(ok  |FAIL|NOTE   MODE)' $$log | sed "s/^/$$name: /"; \
+	    tail -1 $$log | grep -qx PASS || { echo "FAIL selftest case $$name"; status=1; }; \
+	done; exit $$status
+
+# Whole array at s = 0, outside CI
+selftest-whole: $(SELFTEST)
+	$(SELFTEST) --stride 0 --case none | tee $(BUILD)/selftest_whole.log
+	tail -1 $(BUILD)/selftest_whole.log | grep -qx PASS
+
+# Each check of the harness seen failing: plant, case and the check's line
+SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
+                   receiver_forced,receiver,names.that.line \
+                   fault_unknown,dq_stuck0:5,equal.to.the.reference \
+                   naming_wrong,addr_stuck0:A7,names.exactly \
+                   violation,addr_stuck0:BA1,no.protocol.violation \
+                   timing_stride,none,within.1% \
+                   refuse_outside,control,outside.test.mode.refused \
+                   frame_forced,control,fails.with.VID_D \
+                   third_request_skipped,control,a.third.while.it.waits \
+                   abort_kept,control,leaving.test.mode.ends.the.test \
+                   waiting_abort_kept,control,ends.a.waiting.test \
+                   clear_by_start,control,clears.every.result \
+                   no_reset,control,read.0.in.and.after \
+                   no_reset,control,after.the.reset.has.count.0 \
+                   start_skipped,control,accepted.start.leaves.state.0 \
+                   running_start_skipped,control,start.while.running.refused \
+                   running_frame_skipped,control,sent.while.the.test.runs \
+                   start_in_test_mode,control,after.the.abort \
+                   dq9_missing,control,DQ9.stuck.at.1.fails \
+                   repair_skipped,control,repaired.board.passes \
+                   repair_skipped,control,before.the.initialisation.passes \
+                   reset_start_skipped,control,waits.in.state.1 \
+                   waiting_start_skipped,control,start.while.waiting.refused \
+                   mode_word,addr_stuck0:A0,mode.word.and.the.bank \
+                   fault_after_mode,addr_stuck1:BA1,the.MODE.with.a.bank.line.high
+
+# The same build without the test's precharge before a change of bank, where
+# BA1 held low must send an ACTIVE to an open bank (ACAM Design Review, R19)
+NO_PRECHARGE      := $(BUILD)/obj_selftest_no_precharge/tb_sdram_selftest
+NO_PRECHARGE_LINE := request_precharge <= !bank_known || next_address[23:22] != last_bank;
+NO_PRECHARGE_RTL  := $(filter-out %/sdram_test.sv,$(RTL_ALL)) $(BUILD)/obj_selftest_no_precharge/sdram_test.sv
+
+$(NO_PRECHARGE): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SELFTEST_CPP) $(wildcard $(ROOT)/tb/top/*.h)
+	mkdir -p $(dir $@)
+	grep -qF '$(NO_PRECHARGE_LINE)' $(ROOT)/rtl/mem/sdram_test.sv || { echo "FAIL plant: precharge line not found"; exit 1; }
+	sed 's/$(subst [,\[,$(subst ],\],$(NO_PRECHARGE_LINE)))/request_precharge <= 1'"'"'b0;/' \
+	    $(ROOT)/rtl/mem/sdram_test.sv > $(dir $@)sdram_test.sv
+	! cmp -s $(ROOT)/rtl/mem/sdram_test.sv $(dir $@)sdram_test.sv
+	$(call selftest_build,$(NO_PRECHARGE_RTL))
+
+selftest-plants: $(SELFTEST) $(NO_PRECHARGE)
+	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
+	$(NO_PRECHARGE) --case addr_stuck0:BA1 > $(BUILD)/selftest_plants/no_precharge.log 2>&1 || true
+	@grep -q '^FAIL no ACTIVE to an open bank' $(BUILD)/selftest_plants/no_precharge.log \
+	    && tail -1 $(BUILD)/selftest_plants/no_precharge.log | grep -qx FAIL \
+	    && echo "caught  no_precharge: FAIL no ACTIVE to an open bank" \
+	    || { echo "MISSED  no_precharge"; exit 1; }
+	@set -e; for entry in $(SELFTEST_PLANTS); do \
+	    set -- $$(echo $$entry | tr ',' ' '); \
+	    log=$(BUILD)/selftest_plants/$$1.log; \
+	    $(SELFTEST) --case $$2 --plant $$1 > $$log 2>&1 || true; \
+	    if grep -E "^FAIL .*$$3" $$log > /dev/null && tail -1 $$log | grep -qx FAIL; then \
+	        echo "caught  $$1: $$(grep -E "^FAIL .*$$3" $$log | head -1)"; \
+	    else echo "MISSED  $$1 ($$2, $$3)"; exit 1; fi; \
+	done
+
+# ============================================================================
 # Planted faults, each must make its testbench fail
 # ============================================================================
 
@@ -79,4 +174,4 @@ faults:
 	python3 $(ROOT)/tb/unit/mem/plant_faults.py
 
 clean:
-	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
+	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/obj_selftest_no_precharge $(BUILD)/selftest $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
