@@ -88,6 +88,14 @@ module acam_top
   logic [6:0]  shadow_geo_addr;
   logic [17:0] shadow_geo_data;
   logic        apply_pulse, arm_pulse, trigger_pulse, frame_request_pulse;
+  logic        test_start_pulse, test_frame_pulse;
+  logic        health_enable, health_hold, test_mode;
+  logic [31:0] health_limits;
+  logic [2:0]  test_stride;
+  logic [31:0] health_read_data;
+  logic        health_published;
+  logic [138:0] test_results_fe;
+  logic        test_map_status;
   logic        imaging_enable, map_frames_enable;
   logic [3:0]  rise_phase, fall_phase;
   logic [17:0] capture_post;
@@ -97,7 +105,8 @@ module acam_top
   logic [15:0] video_frame_blank;
 
   logic [6:0]  status_flags;
-  logic [5:0]  irq_events;
+  logic [2:0]  domain_ready;
+  logic [7:0]  irq_events;
   logic [1:0]  capture_state_fe;
   logic [31:0] map_count_fe, map_dropped_fe, fe_saturation, bf_saturation_fe;
   logic [31:0] capture_valid_fe, capture_trigger_fe, capture_arm_index, capture_drops;
@@ -153,6 +162,8 @@ module acam_top
     .arm_pulse           (arm_pulse),
     .trigger_pulse       (trigger_pulse),
     .frame_request_pulse (frame_request_pulse),
+    .test_start_pulse    (test_start_pulse),
+    .test_frame_pulse    (test_frame_pulse),
     .soft_reset          (soft_reset),
     .imaging_enable      (imaging_enable),
     .map_frames_enable   (map_frames_enable),
@@ -163,6 +174,11 @@ module acam_top
     .capture_frame_lines (capture_frame_lines),
     .video_line_blank    (video_line_blank),
     .video_frame_blank   (video_frame_blank),
+    .health_enable       (health_enable),
+    .health_hold         (health_hold),
+    .health_limits       (health_limits),
+    .test_mode           (test_mode),
+    .test_stride         (test_stride),
     .status_flags        (status_flags),
     .capture_state       (capture_state_fe),
     .irq_events          (irq_events),
@@ -176,6 +192,9 @@ module acam_top
     .capture_drops       (capture_drops),
     .sample_count        (written_count),
     .active_map          (active_map),
+    .health_read_data    (health_read_data),
+    .test_results        (test_results_fe),
+    .test_map_status     (test_map_status),
     .irq                 (IRQ)
   );
 
@@ -286,6 +305,9 @@ module acam_top
   logic [6:0]  geo_rd_addr;
   logic [17:0] geo_rd_data;
   logic        apply_pending;
+  logic        map_start;
+  logic [31:0] map_start_number, next_map_start;
+  logic [31:0] health_word;
 
   map_scheduler scheduler (
     .clk_fe          (clk_fe),
@@ -300,6 +322,12 @@ module acam_top
     .calibration_take (calibration_take),
     .calibration_load (calibration_load),
     .calibration_enable (calibration_enable),
+    .test_mode       (test_mode),
+    .health_word     (health_word),
+    .map_start       (map_start),
+    .map_start_number (map_start_number),
+    .next_map_start  (next_map_start),
+    .test_map_status (test_map_status),
     .shadow_config   (shadow_config),
     .apply           (apply_pulse),
     .shadow_geo_addr (shadow_geo_addr),
@@ -317,6 +345,40 @@ module acam_top
     .history_break   (),
     .apply_pending   (apply_pending),
     .map_skipped     ()
+  );
+
+  // ==========================================================================
+  // Health monitor
+  // ==========================================================================
+
+  // The monitor reads the band outputs ahead of the calibration weights
+  health_monitor health (
+    .clk_fe         (clk_fe),
+    .rst_fe         (rst_fe),
+    .pdm_data_q     (pdm_data_q),
+    .rise_phase     (rise_phase),
+    .fall_phase     (fall_phase),
+    .ring_valid     (fe_ring_valid),
+    .ring_mic       (fe_ring_mic),
+    .ring_band      (fe_ring_band),
+    .ring_index     (fe_ring_index),
+    .ring_xi        (fe_ring_xi),
+    .ring_xq        (fe_ring_xq),
+    .sample_start   (sample_start),
+    .sample_cycle   (sample_cycle),
+    .baseband_index (baseband_index),
+    .running        (fe_running),
+    .map_start      (map_start),
+    .map_number     (map_start_number),
+    .next_map_start (next_map_start),
+    .enable         (health_enable),
+    .hold           (health_hold),
+    .limits         (health_limits),
+    .read           (bus_read),
+    .read_address   (bus_address),
+    .read_data      (health_read_data),
+    .published      (health_published),
+    .header_word    (health_word)
   );
 
   // ==========================================================================
@@ -400,6 +462,7 @@ module acam_top
     .arm           (arm_pulse),
     .trigger       (trigger_pulse),
     .memory_frozen (memory_frozen_fe),
+    .test_mode     (test_mode),
     .fifo_ready    (capture_fifo_ready),
     .fifo_active   (capture_fifo_wr_active),
     .fifo_free     (capture_fifo_free),
@@ -487,6 +550,9 @@ module acam_top
   logic [31:0] capture_valid_mem, capture_trigger_mem;
   logic [31:0] map_count_mem, map_dropped_mem;
   logic        map_ready_mem, capture_frame_sent_mem, capture_frame_refused_mem;
+  logic        test_mode_mem, test_start_mem, test_frame_mem;
+  logic [2:0]  test_stride_mem;
+  logic [138:0] test_results_mem;
 
   logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
   logic [1:0]  sdram_ba, sdram_dqm;
@@ -536,6 +602,76 @@ module acam_top
     .dst_data  (frame_request_data)
   );
 
+  // ==========================================================================
+  // Self-test crossings
+  // ==========================================================================
+
+  cdc_sync test_mode_cross (
+    .clk      (clk_mem),
+    .rst      (rst_mem),
+    .async_in (test_mode),
+    .sync_out (test_mode_mem)
+  );
+
+  // A test command waits here for its crossing. One still waiting when
+  // STATUS bit 3 falls is cleared, so a memory reset drops it instead of
+  // sending it after the release.
+  logic       test_start_pending, test_start_ready;
+  logic [2:0] test_start_stride;
+  logic       test_frame_pending, test_frame_ready;
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_reg || !domain_ready[1])                   test_start_pending <= 1'b0;
+    else if (test_start_pulse)                         test_start_pending <= 1'b1;
+    else if (test_start_pending && test_start_ready)   test_start_pending <= 1'b0;
+
+    if (rst_reg || !domain_ready[1])                   test_frame_pending <= 1'b0;
+    else if (test_frame_pulse)                         test_frame_pending <= 1'b1;
+    else if (test_frame_pending && test_frame_ready)   test_frame_pending <= 1'b0;
+
+    if (rst_reg)               test_start_stride <= '0;
+    else if (test_start_pulse) test_start_stride <= test_stride;
+  end
+
+  cdc_bus #(.WIDTH(3)) test_start_cross (
+    .src_clk   (clk_fe),
+    .src_rst   (rst_reg),
+    .src_valid (test_start_pending && test_start_ready),
+    .src_data  (test_start_stride),
+    .src_ready (test_start_ready),
+    .dst_clk   (clk_mem),
+    .dst_rst   (rst_mem),
+    .dst_valid (test_start_mem),
+    .dst_data  (test_stride_mem)
+  );
+
+  cdc_bus #(.WIDTH(1)) test_frame_cross (
+    .src_clk   (clk_fe),
+    .src_rst   (rst_reg),
+    .src_valid (test_frame_pending && test_frame_ready),
+    .src_data  (1'b1),
+    .src_ready (test_frame_ready),
+    .dst_clk   (clk_mem),
+    .dst_rst   (rst_mem),
+    .dst_valid (test_frame_mem),
+    .dst_data  ()
+  );
+
+  // Results are resent continuously, so every register reads one transfer
+  logic test_results_ready;
+
+  cdc_bus #(.WIDTH(139)) test_results_cross (
+    .src_clk   (clk_mem),
+    .src_rst   (rst_mem),
+    .src_valid (test_results_ready),
+    .src_data  (test_results_mem),
+    .src_ready (test_results_ready),
+    .dst_clk   (clk_fe),
+    .dst_rst   (rst_reg),
+    .dst_valid (),
+    .dst_data  (test_results_fe)
+  );
+
   sdram_ctrl memory (
     .clk_mem               (clk_mem),
     .rst_mem               (rst_mem),
@@ -558,6 +694,11 @@ module acam_top
     .frame_drop_count      (capture_settings_mem[31:0]),
     .capture_post          ({14'b0, capture_settings_mem[81:64]}),
     .map_frames_enable     (map_frames_enable_mem),
+    .test_mode             (test_mode_mem),
+    .test_start            (test_start_mem),
+    .test_stride           (test_stride_mem),
+    .test_frame_request    (test_frame_mem),
+    .test_results          (test_results_mem),
     .sdram_initialised     (sdram_initialised),
     .capture_state         (capture_state_mem),
     .capture_frozen        (capture_frozen_mem),
@@ -656,9 +797,9 @@ module acam_top
   logic         memory_status_ready;
   logic [63:0]  beam_status_bf, beam_status_fe;
   logic         beam_status_ready;
-  logic [2:0]   domain_ready;
   logic         map_ready_fe, frame_refused_fe, capture_frame_done_fe;
   logic [1:0]   capture_state_previous;
+  logic [1:0]   test_state_previous;
   logic [31:0]  dropped_previous, saturation_previous;
 
   assign memory_status_mem = {sdram_initialised, capture_state_mem, capture_valid_mem, capture_trigger_mem,
@@ -743,16 +884,20 @@ module acam_top
   always_ff @(posedge clk_fe) begin
     if (rst_reg) begin
       capture_state_previous <= '0;
+      test_state_previous    <= '0;
       dropped_previous       <= '0;
       saturation_previous    <= '0;
     end else begin
       capture_state_previous <= capture_state_fe;
+      test_state_previous    <= test_results_fe[1:0];
       dropped_previous       <= map_dropped_fe;
       saturation_previous    <= fe_saturation + bf_saturation_fe;
     end
   end
 
   assign irq_events = {
+    test_results_fe[1:0] == 2'd3 && test_state_previous != 2'd3,
+    health_published,
     (fe_saturation + bf_saturation_fe) != saturation_previous,
     frame_refused_fe,
     capture_frame_done_fe,
