@@ -434,8 +434,12 @@ state in the latest run is given in Section 2.
        and a bank-line fault only makes two bursts one location, so BA0 and
        BA1 are named in bits 22 and 23 (Design Specification, Section 17.8).
      - SDRAM model with BA0 and BA1 each stuck at 0 and at 1, and with the
-       two shorted: the line named and no protocol violation counted. The
-       same cases without the precharge must count the violation.
+       two shorted: the line named and no ACTIVE to an open bank. With BA0
+       or BA1 stuck at 1 the MODE of the initialisation carries the bank
+       line high, so exactly one violation, the MODE with a bank line high,
+       is counted there and the line is still named (Design Specification,
+       Section 17.8). In the other cases no violation is counted. The same
+       cases without the precharge must count an ACTIVE to an open bank.
    * - R20
      - Section 17.10 and the Interface Specification, Section 12 say that a
        test start written while the memory domain is in reset is dropped,
@@ -618,22 +622,63 @@ only where its named test or run was made in full and passed.
        the commit one cycle later.
      - covered
    * - R17
-     - fix in the plan; the model test of the missing-microphone forms and
-       the contention case and the top-level cases are not written, because
-       the monitor and its model do not exist yet
-     - planned
+     - make health-acceptance at commit bf62bc8 (outside CI, run by make
+       full): on the 200 positions of far-shipping the missing microphone
+       holding every partner 1, none of them, a drawn fraction (0.501 to
+       0.869) and the fractions 1/2, 3/4 and 7/8, and the contention case,
+       are each flagged copy on 200 of 200 positions. The healthy arrays
+       of far-shipping, near-off and mismatch-off are never flagged, with
+       the smallest A/T 0.188, 0.194 and 0.195. The agreement of the plan
+       at x = 3/4 reaches at most 0.8772 and passes 15/16 on no position,
+       which the run reports without making it a pass condition.
+       test_health (15 tests) and test_faults (8 checks) pass in make
+       model-test. tb_health_missing (tb-short, commit 1948378) flags copy
+       on the four forms and reads a set equal to the model in all 520
+       words. tb_health_lines flags a line stuck at 0 and one stuck at 1
+       on both channels, equal to the model
+     - covered
    * - R18
-     - fix in the plan; the model test on the 200 positions with measured
-       floors is not written
-     - planned
+     - make health-acceptance at commit bf62bc8: with the floors of 16
+       sets per frequency plan, the 6 dB low and the silent microphone are
+       failed on 200 of 200 positions (at most −4.88 dB and −9.00 dB
+       relative to the median excess) and no healthy microphone of the
+       three runs is failed. The same sets judged by the rule of 2^18 on
+       the median miss both faults on 66 positions, which the run reports
+       beside its verdict rather than as a separate failing run.
+       tb_health_level (tb-short, commit 1948378) passes with the 6 dB low
+       microphone within 1 dB of −6.0 dB and the silent one within 6 dB of
+       −49.7 dB. The healthy margin to the −3 dB limit is only 0.16 dB on
+       mismatch-off, against the 1.4 dB that the plan estimated (Design
+       Specification, Section 17.6)
+     - covered
    * - R19
-     - fix in the plan; the bank-line faults of the SDRAM model and the
-       self-test RTL are not written
-     - planned
+     - tb_sdram_selftest in make unit-mem passes 22 cases and 207 checks:
+       BA0 and BA1 each stuck at 0 and at 1, shorted as wired AND and as
+       wired OR, and each open, are named in bits 22 and 23 with no ACTIVE
+       to an open bank, and the stuck-at-1 cases count exactly one MODE
+       with a bank line high. tb_selftest_addr_stuck0 (BA1 stuck at 0, in
+       tb-short) and tb_selftest_bank_open (BA0 open, in tb-sdram-faults
+       at commit 8c61d4b) pass at the top level. make selftest-plants
+       builds the test without the precharge and requires an ACTIVE to an
+       open bank, but only with BA1 stuck at 0. The other bank-line cases
+       are not run without the precharge
+     - partly covered
    * - R20
-     - fix in the plan; the top-level case of commands during a memory
-       reset is not written
-     - planned
+     - tb_selftest_reset (tb-short, commit 1948378) passes: the start and
+       the test frame request written during the memory reset are dropped,
+       TEST_STATUS reads 0 in the reset, and the same commands 45 µs after
+       the release leave the test waiting in state 1, with exactly one
+       test at the SDRAM after them and one test frame. A copy of the
+       register file without the memory-ready gate failed the case once,
+       with TEST_STATUS 0xA01 (both second commands refused), but that
+       copy is not kept as a target. The second commands are written 45 µs
+       after the release, not in the first cycle after STATUS bit 3 rises
+     - partly covered
 
-R17 to R20 are fixed in the plan, and their tests wait for the RTL and the
-model of release 2.1.
+R17 and R18 are covered by the model on the acceptance positions and by
+the top-level cases. R19 lacks the runs without the precharge for every
+bank-line case but BA1 stuck at 0. R20 lacks a write in the first cycle
+after STATUS bit 3 rises and a kept planted copy of the register file.
+Every short case of release 2.1 passes except tb_selftest_exit, where the
+maps after test mode do not arrive because of a beamformer fault that does
+not bear on R17 to R20.

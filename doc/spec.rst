@@ -2452,6 +2452,24 @@ hold one output for 1,024 samples, eight periods of 25 kHz. The model test
 of Section 17.12 must show all three on the acceptance positions, with the
 largest healthy L and density and the smallest healthy A reported.
 
+The health acceptance run (``make health-acceptance`` at commit bf62bc8)
+reads the set of map 0 at each of the 200 positions of the three healthy
+runs. No flag is set on any position, and the extremes of the figures are
+listed below against the flag limits at the default register value.
+
+=============  =========  ==================  ============
+Run            Largest L  Ones density O / T  Smallest A/T
+=============  =========  ==================  ============
+far-shipping   11         0.4999 to 0.5001    0.188
+near-off       11         0.4999 to 0.5001    0.194
+mismatch-off   11         0.4999 to 0.5001    0.195
+Flag limit     1,024      0.25 to 0.75        0.0625
+=============  =========  ==================  ============
+
+The longest healthy run is about 1% of U, the largest density bias
+``|2 · O − T| / T`` is 0.0003 against 0.5, and the smallest healthy A is
+three times the copy limit.
+
 17.5 Board faults
 -----------------
 
@@ -2540,63 +2558,116 @@ band magnitude of 65,536 and the chain is flat within 0.04 dB there
 (Sections 3.5 and 3.7). The microphone noise of the acceptance stimulus,
 −60 dBFS over 20 to 50 kHz, is white at the modulator input. The band
 filter has an equivalent noise bandwidth of Σh² / (Σh)² · 130,208 Hz =
-12.84 kHz, so that noise adds −63.7 dBFS, a mean square of 1,839. The
-quantisation noise of the modulator (ACAM Stimulus and Acceptance,
-Section 4.2) is −69.7 dBFS within ±2 kHz of 48 kHz, a mean square of 460,
-and rises as f^8, so it adds about 2 at a band centre of 25 kHz, 107 at
-40 kHz and 500 at 48.5 kHz. The floor of a microphone with no acoustic
-input is therefore about 1,841 at 25 kHz and 2,339 at 48.5 kHz. The
-expected mean squares at the acceptance levels are listed below for
+12.84 kHz, so that noise adds −63.7 dBFS, a mean square of 1,839.
+
+The quantisation noise of the modulator adds to this and rises steeply
+with frequency. The floor F of a microphone with no acoustic input was
+measured on the model in the health acceptance run (``make
+health-acceptance`` at commit bf62bc8), for each of the 101 frequency
+plans of the acceptance positions, as the mean of 16 sets with the
+microphone noise alone. The floors at four band centres are listed below,
+as the mean over the 64 microphones and the range between microphones,
+beside the estimate that this section gave before the measurement.
+
+===========  ==========  ================  ==========
+Band centre  Floor F     Between           Estimate
+             (mean)      microphones
+===========  ==========  ================  ==========
+21.5 kHz     1,834       1,796 to 1,867
+25 kHz       1,857       1,825 to 1,882    1,841
+40 kHz       2,301       2,253 to 2,358    1,946
+48.5 kHz     3,731       3,549 to 3,912    2,339
+===========  ==========  ================  ==========
+
+The estimate took the quantisation noise as −69.7 dBFS (a mean square of
+460) within ±2 kHz of 48 kHz (ACAM Stimulus and Acceptance, Section 4.2)
+and scaled it as f^8 to the band centres. That is contradicted at the
+higher centres. Above the microphone noise the measured floor rises by
+about 20 at 25 kHz, 460 at 40 kHz and 1,890 at 48.5 kHz, so the model
+reaches the quantisation noise of the estimate near 40 kHz and four times
+that figure at 48.5 kHz. A likely cause is that the band filter passes the
+rising quantisation noise over its whole 12.84 kHz noise bandwidth rather
+than over ±2 kHz, but the run does not separate the two noises. Every
+figure below uses the measured floors.
+
+The expected mean squares at the acceptance levels are listed below for
 25 kHz.
 
 ==============  ============  ============  ========  ========  ========
 Source          Healthy       6 dB low      Relative  No input  Relative
 ==============  ============  ============  ========  ========  ========
-tone −4 dBFS    1.71 · 10^9   4.27 · 10^8   −6.0 dB   1,841     −59.7 dB
-noise −14 dBFS  1.71 · 10^8   4.27 · 10^7   −6.0 dB   1,841     −49.7 dB
-tone −32 dBFS   2.71 · 10^6   6.79 · 10^5   −6.0 dB   1,841     −31.7 dB
-noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,841     −26.7 dB
-−60 dBFS        6,136         2,915         −3.2 dB   1,841     −5.2 dB
+tone −4 dBFS    1.71 · 10^9   4.27 · 10^8   −6.0 dB   1,857     −59.6 dB
+noise −14 dBFS  1.71 · 10^8   4.27 · 10^7   −6.0 dB   1,857     −49.6 dB
+tone −32 dBFS   2.71 · 10^6   6.79 · 10^5   −6.0 dB   1,857     −31.6 dB
+noise −37 dBFS  8.59 · 10^5   2.16 · 10^5   −6.0 dB   1,857     −26.7 dB
+−60 dBFS        6,152         2,931         −3.2 dB   1,857     −5.2 dB
 ==============  ============  ============  ========  ========  ========
 
-At 48.5 kHz the floor is about 2,339, and the −60 dBFS row becomes 6,634,
-3,413 (−2.9 dB) and 2,339 (−4.5 dB). In the other rows the healthy and
-6 dB low figures move by less than 0.1 dB and the floor rises by 1.0 dB.
-With P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits and
-reads with e = 14, and the smallest, 1.20 · 10^6, has 21 bits and reads
-exactly. The relative resolution of 2^−26 lies far below the spread of a
-noise figure over one period, about 4%, because the 12.84 kHz noise
-bandwidth leaves the 651 band samples nearly independent.
+At 48.5 kHz the floor of 3,731 makes the −60 dBFS row 8,026, 4,805
+(−2.2 dB) and 3,731 (−3.3 dB). In the other rows the healthy and 6 dB low
+figures move by less than 0.1 dB and the floor rises by 3.0 dB. With
+P = 651 the largest sum of the table, 1.11 · 10^12, has 41 bits and reads
+with e = 14, and the smallest, 1.21 · 10^6, has 21 bits and reads exactly.
+The relative resolution of 2^−26 lies far below the spread of a noise
+figure over one period, about 4%, because the 12.84 kHz noise bandwidth
+leaves the 651 band samples nearly independent.
 
-At −60 dBFS the source stands 3.7 dB above the floor at 25 kHz and only
-2.6 dB above it at 48.5 kHz, so the mean square of a 6 dB low microphone
-lies only 2.9 to 3.2 dB below that of a healthy one, and a limit on the
-mean square alone cannot separate them on an array with the ±1.6 dB of
-mismatch below. Leaving such a band unjudged would miss both faults at 66
-of the 200 acceptance positions (ACAM Design Review, R18). The host
-procedure (ACAM Interface Specification, Section 11) therefore judges the
-excess X = E_b / P − F over the floor F of the same microphone and band,
-which the host measures once with no acoustic source (ACAM Interface
+At −60 dBFS the source stands 3.6 dB above the floor at 25 kHz and only
+0.6 dB above it at 48.5 kHz, so the mean square of a 6 dB low microphone
+lies only 2.2 to 3.2 dB below that of a healthy one, and a limit on the
+mean square alone cannot separate them on an array with mismatch. Leaving
+such a band unjudged misses both faults at 66 of the 200 acceptance
+positions, as the health acceptance run shows with the judgement of a
+median of 2^18 (ACAM Design Review, R18). The host procedure (ACAM
+Interface Specification, Section 11) therefore judges the excess
+X = E_b / P − F over the floor F of the same microphone and band, which
+the host measures once with no acoustic source (ACAM Interface
 Specification, Section 12). Removing the floor makes a 6 dB low microphone
-read −6.0 dB and one with no acoustic input read near 0 at every level. The
-spread of one set at −60 dBFS, from the microphone noise that crosses the
-source, is about 5% of a healthy excess at 48.5 kHz, or 223 against 4,295,
-and 145 for a 6 dB low microphone. A floor averaged over 16 sets adds 26.
-The limit of −3 dB therefore lies 9.6 standard deviations below a healthy
-excess and 7.3 above a 6 dB low one, and a microphone with no acoustic
-input, at 0 ± 106, falls below the −12 dB limit of 268 in all but about
-0.6% of sets and below −3 dB in every one, so it is failed in every set. At
-the four higher levels the floor is at most 2,339 against a median of at
-least 8.6 · 10^5, so the excess and the mean square give the same verdict.
+read −6.0 dB and one with no acoustic input read near 0 at every level.
+
+The spread of one set at −60 dBFS comes from the microphone and
+quantisation noise that crosses the source. It was estimated with a floor
+of 2,339 at 48.5 kHz as 223 against a healthy excess of 4,295, 145 for a
+6 dB low microphone and 106 with no acoustic input, with 26 added by a
+floor averaged over 16 sets. The measured floor is 1.6 times higher, so
+these spreads are low there and the margins are taken from the run. On
+the 200 positions of the faulted run the 6 dB low microphone reads at most
+−4.88 dB and the microphone with no acoustic input at most −9.00 dB
+relative to the median excess, and both are failed on every position. The
+one with no acoustic input stays above the −12 dB limit on 3 of the 200
+positions, against about 0.6% of sets in the estimate, and is failed
+there as weak. At the four higher levels the floor is at most 3,912
+against a median of at least 8.6 · 10^5, so the excess and the mean square
+give the same verdict.
 
 A healthy microphone of the mismatched array lies within ±1.6 dB of the
 array (ACAM Stimulus and Acceptance, Section 3.4), and one at 0.350 m
 within ±0.9 dB of the origin from the 1/r law for a source in the corner of
-the field. The limits of −3 dB, −12 dB and +6 dB leave at least 1.4 dB for
-the mismatch, 2.1 dB for the range and 0.5 dB where both meet, with the
-floor removed. On a calibrated unit the host can also scale each excess by
-the squared magnitude of the weight of its microphone, which takes out the
-mismatch.
+the field. This section estimated that the limits of −3 dB, −12 dB and
++6 dB leave at least 1.4 dB for the mismatch, 2.1 dB for the range and
+0.5 dB where both meet, with the floor removed. The health acceptance run
+gives the healthy excess relative to the median listed below, over every
+judged band of the 200 positions.
+
+=============  ==================  ===============  ===============
+Run            Healthy X / M       Margin to −3 dB  Margin to +6 dB
+=============  ==================  ===============  ===============
+far-shipping   −0.99 to +1.06 dB   2.02 dB          4.96 dB
+near-off       −1.37 to +1.44 dB   1.64 dB          4.58 dB
+mismatch-off   −2.85 to +2.28 dB   0.16 dB          3.74 dB
+=============  ==================  ===============  ===============
+
+The measurement contradicts the estimate. The room left for the mismatch
+is 0.16 dB, not 1.4 dB, and that for the range 1.64 dB, not 2.1 dB. The
+eight lowest readings of mismatch-off all lie on positions at −60 dBFS,
+where the spread of one set adds to the mismatch. The draw limits of the
+mismatch also allow ±1.95 dB at 48.5 kHz, where the gain slope adds to the
+gain. No run combines mismatch and
+range, so the case where both meet is not measured. The limits are not
+changed. A healthy microphone of an uncalibrated array with this mismatch
+can therefore be judged weak in a set at −60 dBFS. On a calibrated unit
+the host can also scale each excess by the squared magnitude of the weight
+of its microphone, which takes out the mismatch.
 
 17.7 Test mode
 --------------
@@ -2903,8 +2974,9 @@ The new logic lies outside the delay generators and the heterodyne units,
 whose RTL does not change. The monitor takes the PDM lines from pdm_io and
 the band outputs from the ring write buses between the front end and the
 calibration unit, and the map header gains word 15 in the map store. The
-units are listed below with an estimate taken from the out-of-context
-figures of the nearest existing unit (runs/ooc, commit 0e161af).
+units were first sized from the out-of-context figures of the nearest
+existing unit (runs/ooc, commit 0e161af), as listed below. The LUT column
+counts logic sites (TRELLIS_COMB) there.
 
 =============  ======  =====  =====  ===  ====  ================================
 Unit           Domain  LUT    FF     EBR  MULT  Basis
@@ -2930,53 +3002,105 @@ The rows of reg_file and frame_reader are what those units gain. The
 level monitor keeps its two sets in two EBR, because the accumulation
 reads and writes one 36-bit half of a 45-bit sum in every cycle of the
 256 cycles of ring words in an input sample, while an SPI read must be
-answered within a few clk_fe cycles from the other set. The
-release therefore adds about 2.5% of the 83,640 LUT4 and brings the
-upgrade image to 137 of 208 EBR and 127 of 156 MULT18X18D. These figures are
-estimates to be replaced by the synthesized counts of each unit.
+answered within a few clk_fe cycles from the other set.
+
+The synthesized counts of the new units, each built alone with ``yosys
+synth_ecp5 -nowidelut``, are listed below. Sites are counted as LUT4 + 2 ·
+CCU2C + 6 · DPR16X4, as in the ACAM Design Review (R10). Packing can add
+feed-through sites, so the logic sites of a placed unit may be somewhat
+higher. The read multiplexer, floating word and flag masks that the
+estimate placed in reg_file are part of health_monitor, which holds both
+halves.
+
+==============  ======  =====  =====  =======  =====  =====  ===  ====
+Unit            Domain  LUT4   CCU2C  DPR16X4  Sites  FF     EBR  MULT
+==============  ======  =====  =====  =======  =====  =====  ===  ====
+pdm_health      fe      923    154    34       1,435  965    3    0
+level_monitor   fe      472    57     0        586    882    2    1
+health_monitor  fe      1,796  248    34       2,496  2,250  5    1
+sdram_test      mem     502    32     12       638    382    0    0
+==============  ======  =====  =====  =======  =====  =====  ===  ====
+
+The monitor takes 2,496 sites against 1,150 estimated for its two halves
+and the register logic, and 2,250 FF against 3,100. pdm_health keeps its
+sample blocks in distributed RAM and the state of each line in a block RAM
+beside its figures, so it needs fewer flip-flops, more logic and one EBR
+more than estimated. The self-test takes 638 sites against 600, and the
+whole sdram_ctrl with it 3,464 logic sites and 1,778 FF out of context. The
+growth of reg_file, frame_reader and the crossings is not counted on its
+own. Out of context the monitor reaches 106.70, 108.32 and 103.07 MHz on
+seeds 1 to 3 against 66.7 MHz, and sdram_ctrl 149.0 MHz against 133.3 MHz.
+The packed image of commit a394204 uses 46,545 of the 83,640 logic sites,
+138 of 208 EBR and 127 of 156 MULT18X18D, one EBR more than the estimate
+gave.
 
 The model computes every figure, flag and summary of Sections 17.2 to 17.4
 and header word 15 bit for bit, and writes them for the testbench as
 health.hex, one line ``# health k`` per published period followed by the
 512 words of 0x0400 to 0x05FF and the words of 0x004A to 0x0051, in hex.
-The checks that the release needs are listed below.
+The checks that the release needs are listed below with the make target
+that runs each. ``health-acceptance`` and ``tb-sdram-faults`` run outside
+CI, and ``selftest-whole`` is a target of ``tb/unit/mem/Makefile``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 38 38 24
 
    * - Check
      - Pass condition
+     - Target
    * - model, healthy acceptance array (the 200 positions of runs
        far-shipping, near-off and mismatch-off), with the floors of the
        same cases run without the source
      - no line flag and no microphone judged weak, silent or loud by the
        Interface Specification, Section 11, on any position
+     - ``health-acceptance``
    * - model, each fault of Section 17.5 that the generator makes, on the
        200 positions of run far-shipping
      - line faults flagged on every position, the missing microphone in
        each of its three forms and the contention case flagged copy, the
        6 dB low and the silent microphone failed on every position
+     - ``health-acceptance``
+   * - model, figures and flags against their definitions
+     - test_health and test_faults pass
+     - ``model-test``
+   * - health monitor unit against the definitions of Sections 17.2 to
+       17.4
+     - every required case reached with no error, and every planted
+       fault of the unit caught
+     - ``unit-fe`` (tb_health_monitor)
    * - top level, each generated fault, the missing microphone in each
        form
      - registers, header word 15 and maps equal to the model
+     - ``tb-short`` (tb_health_lines, tb_health_missing,
+       tb_health_level)
    * - top level, a run of U − 1 and of U samples
      - flag clear and set, equal to the model
+     - ``tb-short`` (tb_health_run)
    * - top level, band change, calibration change and front-end reset
        during a period
      - figures equal to the model
+     - ``tb-short`` (tb_health_band, tb_health_reset)
    * - SDRAM model faults: one DQ stuck, two DQ shorted, one address line
        stuck, two shorted, one bank line open
      - each detected and named by the data and address masks with no
-       protocol violation counted by the SDRAM model, and the healthy
-       model passes
+       protocol violation counted by the SDRAM model, except exactly one
+       MODE with a bank line high for BA0 or BA1 stuck at 1 (Section
+       17.8), and the healthy model passes
+     - ``unit-mem`` (tb_sdram_selftest), ``tb-short``
+       (tb_selftest_sdram, tb_selftest_addr_stuck0) and
+       ``tb-sdram-faults``
    * - top level, SDRAM test start and test frame request written while
        the memory domain is held in reset
      - both dropped: state 0 and no test frame after the release, no
        command of the test at the SDRAM model
+     - ``tb-short`` (tb_selftest_reset)
    * - test frame at the receiver
      - passes, and fails with one data line stuck
+     - ``tb-short`` (tb_testframe_pass, tb_testframe_stuck)
    * - whole array at s = 0, outside CI
      - time within 1% of 68,727,889 cycles and below the bound of 0.697 s
+     - ``selftest-whole``
    * - leaving test mode
      - the first map made after it equal to the model
+     - ``tb-short`` (tb_selftest_exit)
