@@ -186,6 +186,34 @@ Interface and Traffic Budget, Section 2.3). ``make tb-sdram-sweep`` runs
 ``tb_basic`` at the seven read returns of Section 2.7 of that document,
 which include points 0.06 ns inside and outside each limit.
 
+The key ``sdram_fault`` of a case plants one board fault between the
+controller and the device, in the forms listed below. The device sees the
+faulty address, bank and data lines, and the controller reads the faulty
+data lines. Address pins are named A0 to A12, BA0 and BA1, and a short is
+a wired AND unless its setting ends in ``:or``.
+
+==============================  ==============================================
+Setting                         Fault
+==============================  ==============================================
+``dq_stuck0:N``,                DQ N (0 to 15) held at 0 or at 1
+``dq_stuck1:N``
+``dq_short:N:M``                DQ N and DQ M joined
+``addr_stuck0:P``,              pin P held at 0 or at 1
+``addr_stuck1:P``
+``addr_short:P:Q``              pins P and Q joined
+``bank_open:B``                 bank line B (0, 1, BA0 or BA1) open, read low
+                                by the device
+==============================  ==============================================
+
+MODE REGISTER SET needs both bank lines low, which BA0 or BA1 stuck at 1
+prevents. The model counts such a command as the violation "MODE with a
+bank line high" and still loads its mode register from A0 to A12, so the
+self-test goes on and names the line (ACAM Design Specification, Section
+17.8). It also keeps its own count of every ACTIVE to an open bank, which
+the self-test checks require to be 0. The harness counts a self-test run
+at each write of 0x0001 to word 0 of bank 0, row 0, the first burst of
+the test, which no map or capture record begins with.
+
 3.4 Video receiver
 ------------------
 
@@ -209,6 +237,20 @@ Header line           zero after the 16 header words
 A frame that ends inside a line or before its stated line count is marked
 abandoned. An abandoned frame is allowed only within two map periods of a
 soft reset.
+
+A frame whose first header word differs from the test frame tag
+0x54535430 on at most two VID_D lines is taken as a test frame, so a frame
+broken by a stuck or shorted line is judged rather than dropped. The map
+and capture tags differ from it on five and four lines. A test frame must
+have 61 lines. Header words 0 and 2 to 15, the line padding, the walking
+one line and the 59 PRBS-15 lines are compared with the ACAM Design
+Specification, Section 17.9, and the receiver reports the VID_D lines on
+which any byte differs. The key ``video_fault`` (``stuck0:N`` or
+``stuck1:N``) forces VID_D[N] at the receiver. A test frame that differs
+is a failure without a forced line, and one that passes with a forced line
+is also a failure. The harness then compares every complete test frame
+byte for byte, header word 1 included, which counts the test frames since
+the last memory reset.
 
 4. Test Cases
 =============
@@ -318,6 +360,68 @@ Key                          Model check (and harness check where marked)
 ``tb_expect_map_dropped``    harness only: MAP_DROPPED at the end of the run
 ===========================  =================================================
 
+Release 2.1 adds the harness keys listed below. A period P is a PDM period
+of the case as in ``events.txt``.
+
+=============================  ==============================================
+Key                            Harness check
+=============================  ==============================================
+``tb_health_read``             ``P``, ``P:k`` or ``P:none``, each at a hold
+                               written in period P: the frames after the
+                               hold read 0x004A to 0x0051 and 0x0400 to
+                               0x05FF, and all 520 words equal the model's
+                               set of the map that HEALTH_MAP names, which
+                               must be k, or with ``none`` all read 0
+``tb_expect_test_status``      ``P:value:mask`` pairs: TEST_STATUS read in
+                               period P equals the value under the mask
+``tb_test_results``            ``P``: from period P TEST_STATUS is polled
+                               every 200 µs until the test is done, within
+                               ``tb_test_limit_ms`` (40 ms by default), and
+                               the six result registers must give what the
+                               ACAM Design Specification, Section 17.8, makes
+                               of ``sdram_fault``: verdict, phase bits, line
+                               masks and the first failing word
+``tb_expect_test_frames``      complete test frames received
+``tb_expect_test_runs``        self-test runs seen at the SDRAM pins
+``tb_test_writes_after``       ``P``: no self-test run begins before period P
+``tb_expect_capture_idle``     pairs of periods: no capture write burst
+                               between each pair
+``tb_expect_failure``          a planted fault, with the kind of the error
+                               that must catch it (Section 4.8)
+``tb_expect_failure_detail``   text that one error of that kind must hold
+=============================  ==============================================
+
+When a case reads a published set, IRQ_STATUS bit 6 must be set at the end
+of the run, and bit 7 when it has ``tb_test_results``. At power-up the
+harness reads FEATURES (3 on the upgrade image, 0 on the shipping image),
+HEALTH_CONTROL, HEALTH_LIMITS and TEST_CONTROL at their reset values and
+0x004A to 0x0057 as 0. These are not read again after RESET_N, where the
+register port has no room before the release event of the case.
+
+The model check gains the keys listed below. Header word 15 is checked
+with ``tb_expect_word15`` like any other header word.
+
+=========================  ==================================================
+Key                        Model check
+=========================  ==================================================
+``tb_expect_flags``        ``stuck:list density:list copy:list``: the
+                           microphones with each flag in every published
+                           set, a microphone marked ``?`` allowed either way,
+                           in both figure 6 and the flag words
+``tb_expect_flags<k>``     the same for the set of map k alone
+``tb_expect_level``        ``band:mic:dB:tolerance`` items: the level of the
+                           microphone against the median of the microphones
+                           without a flag or a stated level, in every set
+=========================  ==================================================
+
+Whenever a case enables the monitor or states one of these keys, the
+check also derives O, R, A, L, the flags, HEALTH_MAP, the summary and the
+flag words of every set in ``health.hex`` from ``pdm.bin`` by the
+definitions of the ACAM Design Specification, Sections 17.2 to 17.4, and
+reports any word that differs. The levels are not derived there, because
+they need the band outputs. A case that changes MAP_PERIOD cannot be
+derived and fails the check.
+
 4.3 Short cases
 ---------------
 
@@ -409,6 +513,9 @@ tb_full_scale        a tone in each band, together at the top level, with band 0
 tb_unity             calibration on with unity weights and focus 0: maps equal
                      the model and the shipping model, header word 14 excepted
 ===================  ============================================================
+
+The cases of the health monitor and the board self-test are given in
+Section 4.8.
 
 4.4 RESET_N pulse
 -----------------
@@ -571,6 +678,96 @@ to cycle C + 1 (``tb_event_shift = 36877 -2`` on that RTL) passes. The case must
 once the fix of R16 is in, because the fix leaves every write of cycles
 C − 3 to C out of the set with its mark, as the model does.
 
+4.8 Health and self-test cases
+------------------------------
+
+The cases of release 2.1 use the short-case grid and map period of Section
+4.3 with a tone at 25 kHz and −14 dBFS. The key ``board_fault`` of
+``acam_stimulus`` places microphone and line faults in ``pdm.bin``
+(ACAM Design Specification, Section 17.5), so the testbench plays them
+without change. A health case writes the hold in a chosen period, reads
+the set under it and clears it after the read. The twelve cases below run
+in ``tb-short``.
+
+=======================  ====================================================
+Case                     Action and pass criterion
+=======================  ====================================================
+tb_health_lines          lines 5 and 10 stuck at 0 and at 1: stuck, density
+                         and copy on microphones 10, 11, 20 and 21 alone, the
+                         set of map 0 equal to the model, header word 15 of
+                         maps 1 and 2 carrying four microphones of each flag
+tb_health_missing        microphone 33 holding every partner 1, 40 holding
+                         none, 7 holding a drawn fraction and 26 with its
+                         select strap open: each flagged copy, 40 also stuck
+                         and density, no other microphone flagged, and the
+                         set of map 0 equal to the model. The density flag
+                         of 7 and 26 may go either way
+tb_health_level          microphone 45 6 dB low and 50 with no acoustic
+                         input: no line flag, in every set the band 0 level
+                         of 45 within 1 dB of −6.0 dB and that of 50 within
+                         6 dB of −49.7 dB of the array median, and the set
+                         of map 0 equal to the model
+tb_health_run            line 5 stuck at 0 with U at 35,328, then 50,689 from
+                         map 2: the stuck flag set at L = U in period 0 and
+                         clear at L = U − 1 in period 2, both sets equal to
+                         the model
+tb_health_band           weights, CALIBRATION 1 and a band 0 move to 30 kHz
+                         applied in period 1: the set of map 2 equal to the
+                         model, so the levels follow the band change and
+                         ignore the weights, maps 0 and 1 sent
+tb_health_reset          front-end reset in period 1: all 520 words read 0
+                         under a hold after the release, and the set of map 0
+                         after the restart, whose run counts from the
+                         release, equal to the model
+tb_selftest_sdram        SDRAM test at stride 6 on a healthy device: done in
+                         phase 3, passed, every failure field 0, IRQ_STATUS
+                         bit 7 set, no violation
+tb_selftest_reset        test start and test frame request during a memory
+                         reset: TEST_STATUS 0 in the reset, both dropped. The
+                         same commands 45 µs after the release wait in state
+                         1 with no refusal, and exactly one test and one test
+                         frame (count 0) follow them
+tb_selftest_exit         test mode entered in map 1 and left in map 3: maps 2
+                         and 3 are test maps, the armed capture returns to
+                         idle and a later arm is dropped, a test frame is
+                         sent with TEST_STATUS bit 10 set, maps 0, 1, 4, 5
+                         and 6 equal the model and a new capture equals the
+                         model
+tb_selftest_addr_stuck0  BA1 stuck at 0: bit 23 alone named, the first failure
+                         at word 2^23 of phase 1, no ACTIVE to an open bank
+tb_testframe_pass        one test frame of 61 lines, equal to the
+                         specification, TEST_STATUS bit 11 clear
+tb_testframe_stuck       VID_D[7] stuck at 0 at the receiver: the test frame
+                         check fails on VID_D7 alone, and no other check
+=======================  ====================================================
+
+A case with ``tb_expect_failure`` plants a fault that one check must
+catch. It passes only as a completed run whose every error is of the named
+kind, one of them holding ``tb_expect_failure_detail``. A crash, a run cut
+short or a clean pass fails it. tb_testframe_stuck is such a case.
+
+``make tb-sdram-faults`` runs the other planted SDRAM faults outside CI,
+because each is a whole test at stride 6 of about 70 s. Every case expects
+the results that Section 17.8 of the specification gives for its fault and
+no protocol violation. They are listed below.
+
+=======================  ====================================================
+Case                     Fault and pass criterion
+=======================  ====================================================
+tb_selftest_dq_stuck0    DQ5 stuck at 0: data mask 0x0020, first failure word
+                         5 of phase 0
+tb_selftest_dq_stuck1    DQ12 stuck at 1: data mask 0x1000, first failure
+                         word 0 of phase 0, 0x1001 read
+tb_selftest_dq_short     DQ6 and DQ9 shorted: data mask 0x0240, first failure
+                         word 6 of phase 0
+tb_selftest_addr_stuck1  A5 stuck at 1: phase 0 passed, address mask
+                         0x00004020, first failure word 32 of phase 1
+tb_selftest_addr_short   A7 and A8 shorted: phase 0 passed, address mask
+                         0x00030180, first failure word 128 of phase 1
+tb_selftest_bank_open    BA0 open: phase 0 passed, bit 22 alone named, no
+                         ACTIVE to an open bank
+=======================  ====================================================
+
 5. Targets
 ==========
 
@@ -584,6 +781,8 @@ tb-short                the short cases, the drift case once per listed seed; fa
                         when ``rtl/top/acam_top.sv`` is absent or no seed is listed
 tb-review               the cases of review findings R12, R14 and R16 (Section 4.7)
                         with their model check, outside CI
+tb-sdram-faults         the six planted SDRAM faults of Section 4.8 with their model
+                        check, outside CI
 tb-full                 ``tb_full``, and reports the simulated map period
 tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
 tb-model-check          the model alone against the expectations of the short cases
@@ -618,6 +817,12 @@ the first access after the reset needs chip select high at that moment. The
 output-cell and board delays are zero in the primitive models except for
 the read return and the capture window of the SDRAM model and the MISO
 delay of the SPI master.
+
+The model reads the SDRAM test results as 0 and puts no test frame in
+``frames.bin``, so the harness derives both from the ACAM Design
+Specification, Sections 17.8 and 17.9, rather than from the model. A health
+set is read only under a hold that a case event writes, and the SDRAM test
+result registers other than TEST_STATUS only once the test is done.
 
 7. Verification Status
 ======================
@@ -686,6 +891,44 @@ next map start from the old period gives five maps that the model does not
 make in ``tb_map_period``. ``tb_reset_mem`` with the rate checks switched on
 fails them, because its capture stops for the reset, and ``tb-short`` fails
 when no drift seed is listed.
+
+The cases of release 2.1 (Section 4.8) were run by ``tb-short`` on commit
+1948378, where every other short case and the four drift seeds also pass,
+and by ``tb-sdram-faults`` on commit 8c61d4b, two or three at a time on a
+shared machine. Their results are listed below.
+
+=======================  ======  =========  ======  ===============================
+Case                     Result  Simulated  Wall    Note
+=======================  ======  =========  ======  ===============================
+tb_health_lines          pass    19.6 ms    63 s    set of map 0: 0 of 520 words
+                                                    differ
+tb_health_missing        pass    19.6 ms    67 s    likewise
+tb_health_level          pass    19.6 ms    65 s    likewise
+tb_health_run            pass    24.1 ms    96 s    sets of maps 0 and 2 equal
+tb_health_band           pass    24.1 ms    94 s    set of map 2 equal
+tb_health_reset          pass    32.0 ms    108 s   520 words 0 before the first
+                                                    publication, then equal
+tb_selftest_sdram        pass    21.2 ms    71 s    TEST_STATUS 0x0000048F
+tb_selftest_reset        pass    21.7 ms    73 s    one test, first burst 4,399 µs
+tb_selftest_exit         fail    29.9 ms    94 s    maps 4 to 6 never arrive
+tb_selftest_addr_stuck0  pass    21.2 ms    73 s    TEST_ADDRESS_LINES 0x00800000
+tb_testframe_pass        pass    5.5 ms     18 s    0 of 39,040 bytes differ
+tb_testframe_stuck       pass    5.0 ms     18 s    fails as planted, 18,965 bytes
+                                                    differ on VID_D7 alone
+tb_selftest_dq_stuck0    pass    21.2 ms    67 s    TEST_DATA_LINES 0x0020
+tb_selftest_dq_stuck1    pass    21.2 ms    67 s    TEST_DATA_LINES 0x1000
+tb_selftest_dq_short     pass    21.2 ms    69 s    TEST_DATA_LINES 0x0240
+tb_selftest_addr_stuck1  pass    21.2 ms    64 s    TEST_ADDRESS_LINES 0x00004020
+tb_selftest_addr_short   pass    21.2 ms    67 s    TEST_ADDRESS_LINES 0x00030180
+tb_selftest_bank_open    pass    21.2 ms    64 s    TEST_ADDRESS_LINES 0x00400000
+=======================  ======  =========  ======  ===============================
+
+tb_selftest_exit fails after test mode is left. The beamformer takes the
+descriptor of a test map, which is not made, twice in consecutive cycles,
+so the maps after test mode never arrive, and the run then waits for them
+until the stimulus runs out. The test frame and the idle capture of the
+same case pass. The case stays in ``tb-short`` until the beamformer is
+fixed.
 
 The file list of the coverage build is that of the testbench, so every new
 RTL file is counted with the others. Line coverage counts only procedural
@@ -924,3 +1167,102 @@ meet is not run. Timing, global set and reset and unknown values are not
 simulated at gate level. The case sends no capture frame and has no reset
 in mid-traffic, no drift and no band or grid change, so the capture writer
 and frame reader are not exercised at gate level.
+
+9. Unit Benches of Release 2.1
+==============================
+
+9.1 Health monitor
+------------------
+
+``make unit-fe`` runs tb_health_monitor, a Verilator bench of
+health_monitor with its two halves and fe_timing, against a C++ reference
+written from the definitions of the ACAM Design Specification, Sections
+17.2 to 17.4. The bench drives pdm_data_q with the bit of each microphone
+in the cycle of its capture phase and with random levels in every other
+cycle, so a monitor that samples at the wrong phase fails. It places the
+ring words in the front-end sample cycles, pulses the map starts, changes
+the enable, hold and limits, and reads the registers through the read
+port in chosen cycles. A seed option draws other stimulus, and seeds 1 to
+8 pass. The run is made of the segments listed below.
+
+==============  ===========================================================
+Segment         Content
+==============  ===========================================================
+basic           default limits, enable and hold against the map starts,
+                reads, periods of 16 to 31 samples, front-end reset in
+                mid-period
+limits          limits at and beyond their clamps, other capture phases,
+                RESET_N
+early reset     front-end reset early in the period after the first
+                publication
+late enable     monitor enabled from map 2, a period that ends in the reset
+longest period  P = 4,095: T at 786,240, L saturated, E at the top of its
+                range (full run only)
+many maps       262 maps, so the map number wraps in the summary (full run
+                only)
+==============  ===========================================================
+
+Every run must reach 35 listed cases, among them L = U − 1 and L = U, each
+limit written beyond its clamp, A = T >>> c and T >>> c − 1 on even and
+odd microphones, E at 2^27 − 1 and 2^27, a hold set before, in and after
+the map start cycle, and reads in the publication cycle and during the
+front-end reset. The full run must reach four more. A case not reached
+fails the run. The full run simulates 29.7 million cycles in about 1.5
+minutes.
+
+The target also builds a copy of the monitor with 26 planted faults,
+selected at run time, and requires each to fail a short run with an error
+of its own check. The bench's timing check must fail with the map starts
+moved one cycle, and its case count with the hold procedures left out.
+The bench drives only the ring write order of the present fe_unit, runs
+periods of 16 to 31 samples and of 4,095 only, and places no front-end
+reset in the cycle after a publication.
+
+9.2 SDRAM self-test
+-------------------
+
+``make unit-mem`` runs tb_sdram_selftest, a Verilator build of sdram_ctrl
+with the I/O primitives, against the SDRAM model and the video receiver
+of the top-level testbench (Sections 3.3 and 3.4). A reference derives the
+results of each board fault from the ACAM Design Specification, Section
+17.8, so the verdict, phase bits, line masks and first failure are checked
+for every case. The 22 cases run in three processes and are listed below.
+
+===========  ================================================================
+Case         Content
+===========  ================================================================
+receiver     the test frame check passes a well-formed frame and fails one
+             with a forced VID_D line, naming that line alone
+control      refusals outside test mode, test frames and their counts, a
+             request while one waits, starts while running or waiting,
+             leaving test mode in a running and a waiting test, a memory
+             reset during a test, a start that waits for the
+             initialisation, a repaired board
+none         healthy device: passed, with the time at stride 6 within 1% of
+             the specification's table
+faults       DQ5 stuck at 0, DQ12 stuck at 1, DQ3 and DQ4 shorted, DQ9 and
+             DQ14 shorted as wired OR, A7, A4 and A12 stuck at 0, A3 and A11
+             stuck at 1, A6 and A8 shorted, A9 and A11 shorted as wired OR,
+             BA0 and BA1 each stuck at 0 and at 1, BA0 and BA1 shorted as
+             wired AND and as wired OR, BA0 and BA1 each open
+===========  ================================================================
+
+Every fault case must give the results of the reference, name exactly the
+faulty lines, send no ACTIVE to an open bank and count no protocol
+violation, except exactly one MODE with a bank line high when BA0 or BA1
+is stuck at 1. All 22 cases and their 207 checks pass. At stride 6 the
+test takes 1,664,102 cycles against 1,663,351 in the table, and phases 0
+and 1 take 1,171 cycles.
+
+Two targets of ``tb/unit/mem/Makefile`` run outside CI.
+``selftest-whole`` tests the whole array at s = 0 on a healthy device in
+about 55 s. It takes 68,722,932 cycles against 68,727,889 in the table
+(−0.007%), or 0.687 s against the bound of 0.697 s. ``selftest-plants``
+runs 25 planted changes of the bench, each on its case, and requires the
+named check to fail. It also builds the self-test without its precharge
+at a change of bank, where BA1 stuck at 0 must then count an ACTIVE to an
+open bank. All 26 plants are caught.
+
+The older planted faults of the memory domain (``make -C tb/unit/mem
+faults``, outside CI) fail, because two of the FIFO plants no longer match
+``rtl/common/async_fifo.sv`` since commit 8c78dc2.
