@@ -649,7 +649,11 @@ only where its named test or run was made in full and passed.
        microphone within 1 dB of −6.0 dB and the silent one within 6 dB of
        −49.7 dB. The healthy margin to the −3 dB limit is only 0.16 dB on
        mismatch-off, against the 1.4 dB that the plan estimated (Design
-       Specification, Section 17.6)
+       Specification, Section 17.6). The measured floor at 48.5 kHz is
+       3,731, close to the 3,800 of the plan, so the correction to 2,339
+       in the failing case above was wrong. With that floor a 6 dB low
+       microphone at −60 dBFS lies only 2.2 dB below a healthy one, which
+       strengthens the case for judging the excess
      - covered
    * - R19
      - tb_sdram_selftest in make unit-mem passes 22 cases and 207 checks:

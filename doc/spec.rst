@@ -2641,13 +2641,13 @@ against a median of at least 8.6 · 10^5, so the excess and the mean square
 give the same verdict.
 
 A healthy microphone of the mismatched array lies within ±1.6 dB of the
-array (ACAM Stimulus and Acceptance, Section 3.4), and one at 0.350 m
-within ±0.9 dB of the origin from the 1/r law for a source in the corner of
-the field. This section estimated that the limits of −3 dB, −12 dB and
-+6 dB leave at least 1.4 dB for the mismatch, 2.1 dB for the range and
-0.5 dB where both meet, with the floor removed. The health acceptance run
-gives the healthy excess relative to the median listed below, over every
-judged band of the 200 positions.
+array at the reset band centres (ACAM Stimulus and Acceptance, Section
+3.4), and one at 0.350 m within ±0.9 dB of the origin from the 1/r law for
+a source in the corner of the field. This section estimated that the limits
+of −3 dB, −12 dB and +6 dB leave at least 1.4 dB for the mismatch, 2.1 dB
+for the range and 0.5 dB where both meet, with the floor removed. The
+health acceptance run gives the healthy excess relative to the median
+listed below, over every judged band of the 200 positions.
 
 =============  ==================  ===============  ===============
 Run            Healthy X / M       Margin to −3 dB  Margin to +6 dB
@@ -2657,17 +2657,17 @@ near-off       −1.37 to +1.44 dB   1.64 dB          4.58 dB
 mismatch-off   −2.85 to +2.28 dB   0.16 dB          3.74 dB
 =============  ==================  ===============  ===============
 
-The measurement contradicts the estimate. The room left for the mismatch
-is 0.16 dB, not 1.4 dB, and that for the range 1.64 dB, not 2.1 dB. The
-eight lowest readings of mismatch-off all lie on positions at −60 dBFS,
-where the spread of one set adds to the mismatch. The draw limits of the
-mismatch also allow ±1.95 dB at 48.5 kHz, where the gain slope adds to the
-gain. No run combines mismatch and
-range, so the case where both meet is not measured. The limits are not
-changed. A healthy microphone of an uncalibrated array with this mismatch
-can therefore be judged weak in a set at −60 dBFS. On a calibrated unit
-the host can also scale each excess by the squared magnitude of the weight
-of its microphone, which takes out the mismatch.
+The measurement contradicts the estimate. The room left for the mismatch is
+0.16 dB, not 1.4 dB, and that for the range 1.64 dB, not 2.1 dB. The eight
+lowest readings of mismatch-off all lie on positions at −60 dBFS, where the
+spread of one set adds to the mismatch. The draw limits of the mismatch
+also allow ±1.95 dB at 48.5 kHz, where the gain slope adds to the gain. No
+run combines mismatch and range, so the case where both meet is not
+measured. The limits are not changed. A healthy microphone of an
+uncalibrated array with this mismatch can therefore be judged weak in a set
+at −60 dBFS. On a calibrated unit the host can also scale each excess by
+the squared magnitude of the weight of its microphone, which takes out the
+mismatch.
 
 17.7 Test mode
 --------------
