@@ -2646,8 +2646,8 @@ array at the reset band centres (ACAM Stimulus and Acceptance, Section
 a source in the corner of the field. This section estimated that the limits
 of −3 dB, −12 dB and +6 dB leave at least 1.4 dB for the mismatch, 2.1 dB
 for the range and 0.5 dB where both meet, with the floor removed. The
-health acceptance run gives the healthy excess relative to the median
-listed below, over every judged band of the 200 positions.
+healthy excess X relative to the median M that the health acceptance run
+measures over every judged band of the 200 positions is listed below.
 
 =============  ==================  ===============  ===============
 Run            Healthy X / M       Margin to −3 dB  Margin to +6 dB
