@@ -404,7 +404,9 @@ module beamformer
           geo_lane_count <= '0;
           geo_slot_count <= '0;
           settle_count   <= '0;
-          if (setup_go && !map_wanted)
+          // setup_go holds for one more cycle while the acknowledge
+          // toggle clears pending, so a second take would undo the first
+          if (setup_go && !map_wanted && !desc_take)
             desc_take <= 1'b1;
         end
 
