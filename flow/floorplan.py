@@ -32,6 +32,7 @@ REGIONS = {
     "lane10":  ( 70,  48,  87,  70,  58,  70),
     "lane11":  ( 88,  48, 106,  70,  58,  70),
     "store":   ( 31,  71, 124,  93,  58,  82),
+    "health":  ( 31,  71,  80,  93,  58,  82),
     "memory":  (107,   2, 124,  70,  34,  46),
 }
 
@@ -65,6 +66,7 @@ PLACEMENT = [
     ("beam.g_lane[10].lane_unit.",   "lane10"),
     ("beam.g_lane[11].lane_unit.",   "lane11"),
     ("beam.store.",                  "store"),
+    ("health.",                      "health"),
     ("memory.",                      "memory"),
     ("capture_fifo.wr_",             None),
     ("capture_fifo.",                "memory"),
