@@ -38,7 +38,7 @@ PLANT_DIR  := $(BUILD)/health_faults
 PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
 PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
-.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor clean
+.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
@@ -102,6 +102,11 @@ map_scheduler_beamformer: $(BUILD)/map_scheduler_beamformer/Vtb_map_scheduler_be
 # with an error of its own check. The bench's own timing check and its case
 # count are shown to fail by moving the map starts one cycle and by leaving
 # out the hold procedures.
+# The bench alone, for the planted faults of tests/cases/mutants.tsv
+health_monitor_bench: $(HEALTH_TB)
+	$(HEALTH_TB) > $(BUILD)/health_monitor.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/health_monitor.log | head -20
+	grep -q "^PASS" $(BUILD)/health_monitor.log && ! grep -q "^ERROR" $(BUILD)/health_monitor.log
+
 health_monitor: $(HEALTH_TB) $(PLANT_TB)
 	$(HEALTH_TB) > $(BUILD)/health_monitor.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/health_monitor.log | head -60
 	grep -q "^PASS" $(BUILD)/health_monitor.log && ! grep -q "^ERROR" $(BUILD)/health_monitor.log
