@@ -25,7 +25,7 @@ TB_SDRAM_FAULT_CASES ?= tb_selftest_dq_stuck0 tb_selftest_dq_stuck1 tb_selftest_
 
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
-                  tb_capture tb_apply_sweep tb_apply_sweep_late $(TB_UPGRADE_CASES) \
+                  tb_capture tb_apply_sweep tb_apply_sweep_late tb_imaging_off $(TB_UPGRADE_CASES) \
                   $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES)
 TB_FULL_CASES  ?= tb_full
 
