@@ -18,7 +18,7 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance full mutants clean
+.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
 
 # ============================================================================
 # Continuous integration
@@ -79,6 +79,10 @@ model-test:
 acceptance:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 	$(MAKE) -f model/acceptance.mk BUILD=$(abspath $(BUILD))
+
+# SDRAM self-test over the whole array at stride 0, about a minute
+selftest-whole:
+	$(MAKE) -C tb/unit/mem selftest-whole BUILD=$(abspath $(BUILD))/unit/mem
 
 # Health monitor rows of the release 2.1 checks on the acceptance positions
 health-acceptance:

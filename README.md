@@ -12,8 +12,12 @@ Two images share the pins and clocks. The shipping image is the golden
 fallback of the multi-boot flash and is frozen at its release commit. The
 upgrade image, built from this tree, adds focusing at a host-set distance
 and one complex calibration weight per microphone and band (Design
-Specification, Section 16). VERSION reads 0x00010000 in the shipping image
-and 0x00020000 in the upgrade image.
+Specification, Section 16). Release 2.1 of the upgrade image adds a health
+monitor of the 64 microphones that runs while the camera images and a
+board self-test of the SDRAM, the video port and the microphone lines,
+entered by register (Design Specification, Section 17). VERSION reads
+0x00010000 in the shipping image and 0x00020000 in both upgrade releases,
+and FEATURES (0x0009) reads 3 in release 2.1 and 0 in the others.
 
 Test command: `make -j8 ci JOBS=4`
 
@@ -38,9 +42,9 @@ Test command: `make -j8 ci JOBS=4`
 | make check                    | pin plan against the Trellis database, generated filters, documents                            | yes   |
 | make lint                     | Verilator -Wall, Icarus and Yosys on the whole image                                           | yes   |
 | make fourstate                | control outputs after reset in Icarus                                                          | yes   |
-| make unit                     | unit testbenches of the host, front end, calibration unit, memory, beamformer                  | yes   |
+| make unit                     | unit testbenches of the host, front end, calibration unit, health monitor, memory and SDRAM self-test, beamformer | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
-| make tb-short                 | model check of the cases, 21 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make tb-short                 | model check of the cases, 34 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
 | make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
 | make floorplan-cases          | floorplan check before placement on the netlist, a planted overfull region and split pair, pass limit | yes   |
@@ -61,6 +65,9 @@ Test command: `make -j8 ci JOBS=4`
 | make tb-review                | cases of review findings R12, R14 and R16 at the top level against the model                  | no    |
 | make tb-cal-procedure         | reference capture from the RTL, weights computed, loaded over SPI, maps against the model      | no    |
 | make acceptance               | the six acceptance runs of 200 source positions through the model                              | no    |
+| make health-acceptance        | health monitor model on the 200 positions of three runs, healthy and with eleven board faults | no    |
+| make selftest-whole           | SDRAM self-test unit harness over the whole array at stride 0, time against the specification | no    |
+| make tb-sdram-faults          | SDRAM self-test at the top level on six more planted board faults                              | no    |
 | make tb-full                  | full-size map (80 × 60, both bands, 64 snapshots)                                              | no    |
 | make tb-capture-full          | the whole 1.98 s capture window with imaging running                                           | no    |
 | make gate, gate-fault         | synthesized netlist through a short case, and with a planted fault                             | no    |
@@ -69,7 +76,7 @@ Test command: `make -j8 ci JOBS=4`
 | make io-check                 | port registers and routed pad delays of the committed seed                                     | no    |
 | make golden-rebuild           | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared               | no    |
 | make flash-release            | factory and upgraded flash from the rebuilt shipping image and the seed 4 upgrade image        | no    |
-| make full                     | acceptance, tb-full, tb-capture-full, gate, pnr of the upgrade, golden-rebuild, flash-release  | no    |
+| make full                     | acceptance, health-acceptance, tb-full, tb-capture-full, gate, pnr of the upgrade, golden-rebuild, flash-release | no    |
 
 Build outputs go to build/, which may be a link to a cache folder.
 
@@ -353,10 +360,47 @@ after pass 7 (runs/pnr-determinism).
     A Gray code is recognised by the name of its source register, and the
     flag and request searches of the netlist check stop three registers
     back, so a deeper handshake fails the check (runs/crossings).
-23. Release 2.1 (microphone health and board self-test) is specified in
-    the Design Specification, Section 17, and the Interface Specification,
-    and review findings R17 to R20 are fixed in that plan, but no RTL,
-    model or test of it exists, so every figure of the plan (level floors,
-    thresholds, whole-array test time, resources) is derived and not
-    measured. Microphones may need a start-up time after the PDM clocks
-    restart at a front-end reset, which the plan does not cover.
+23. The health acceptance run passes with one healthy microphone of the
+    mismatched array 0.16 dB inside the −3 dB limit (position 29, a
+    −60 dBFS tone in the 48.48 kHz band), where the Design Specification,
+    Section 17.6 had expected at least 1.4 dB of room, so another noise
+    seed may fail it. The floors that the model measures lie above the
+    section's earlier estimates at the higher band centres (3,731 against
+    2,339 at 48.5 kHz), and the section now carries the measured ones.
+    Only the period of map 0 is judged per position, and mismatch and range
+    are not combined in one run (runs/health-acceptance).
+24. The shipping image and release 2.0 acknowledge a descriptor that is
+    not made (imaging disabled) twice, so the acknowledge oscillates, the
+    scheduler skips map starts and a stale map is set up and dropped after
+    the enable (MAP_DROPPED 2 on release 2.0 in tb_imaging_off). Release
+    2.1 takes such a descriptor once (runs/imaging-off). The frozen images
+    keep the fault.
+25. `make -C tb/unit/mem faults` fails, because two planted FIFO faults no
+    longer find their lines in rtl/common/async_fifo.sv since commit
+    8c78dc2. The target is not in CI, and the other five faults it plants
+    are caught.
+26. Review finding R19 is partly covered: only BA1 stuck at 0 is run
+    without the precharge. R20 is partly covered: the second commands of
+    tb_selftest_reset go in 45 µs after the release, not in the first
+    cycle, and the failure of a register file without the memory-ready
+    gate (TEST_STATUS 0xA01) was shown once and is not kept as a target.
+27. The C++ model does not model the SDRAM self-test or the test frame.
+    The results are checked against expectations derived from the Design
+    Specification, Section 17.8, by the unit harness's reference and by
+    the top-level harness, and test frames against the receiver's own
+    generator. A microphone may need a start-up time after the PDM clocks
+    restart at a front-end reset, which the specification does not cover.
+28. The health monitor keeps its own copy of the front end's PDM phase
+    counter and takes the band words in the fixed order of today's
+    front-end units, so it relies on both being cleared by one reset and
+    on the four units running in lockstep. Its unit testbench drives only
+    that order, with period lengths of 16 to 31 and 4,095 samples, and does
+    not put a front-end reset in the cycle after a publication. A read in
+    the cycle of a publication returns the old set.
+29. The new units exceed the estimate of the Design Specification,
+    Section 17.12: the health monitor takes 1,796 LUT4, 248 CCU2C, 2,250
+    flip-flops and 5 block RAMs against about 900 LUT and 4 block RAMs,
+    because pdm_health keeps a second copy of its sets for the one-cycle
+    host read. The unit checks of the new registers and the scheduler's
+    test bit were run once and not committed, so those paths are checked
+    by the top-level cases only.
