@@ -3,12 +3,13 @@
 # plant_faults.py   Planted memory-domain faults that the testbenches must catch
 # ============================================================================
 
+import os
 import pathlib
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "mem" / "faults"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "mem")) / "faults"
 
 # ============================================================================
 # Faults: file, original text, planted text, testbench, options
@@ -22,15 +23,17 @@ FAULTS = [
     # told, which is the one-sided reset of the design review.
     ("fifo_one_sided_clear", "rtl/common/async_fifo.sv",
      ["            if (rd_request_sync2) begin\n                wr_clearing <= 1'b1;\n                wr_running  <= 1'b0;",
-      "        if (rd_acknowledging) begin\n            rd_bin    <= '0;",
+      "        if (rd_acknowledging) begin\n            rd_bin       <= '0;",
       "        end else if (wr_clear_sync2) begin\n            rd_requesting    <= 1'b0;"],
      ["            if (1'b0) begin\n                wr_clearing <= 1'b1;\n                wr_running  <= 1'b0;",
-      "        if (rd_acknowledging || rd_requesting) begin\n            rd_bin    <= '0;",
+      "        if (rd_acknowledging || rd_requesting) begin\n            rd_bin       <= '0;",
       "        end else if (wr_clear_sync2 || rd_requesting) begin\n            rd_requesting    <= 1'b0;"],
      "fifo", []),
     ("fifo_full_off_by_one", "rtl/common/async_fifo.sv",
-     ["wr_full <= wr_room_step == '0;", "wr_full <= wr_room_stay == '0;"],
-     ["wr_full <= wr_room_step == pointer_t'(-1);", "wr_full <= wr_room_stay == pointer_t'(-1);"],
+     ["wr_full      <= (rd_bin_seen ^ pointer_t'(DEPTH)) == wr_bin_next;",
+      "wr_full      <= (rd_bin_seen ^ pointer_t'(DEPTH)) == wr_bin;"],
+     ["wr_full      <= wr_room_step == pointer_t'(-1);",
+      "wr_full      <= wr_room_stay == pointer_t'(-1);"],
      "fifo", FIFO_SLOW_READER),
     ("engine_read_latency", "rtl/mem/sdram_engine.sv",
      "localparam int READ_PIPE     = CAS_LATENCY + 3;",
