@@ -14,6 +14,7 @@ VIDEO_SOURCES := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_bus.
                  $(HOST)/video_port.sv $(SIM)/video_port_collisions.sv tb_video_port.sv
 CDC_SOURCES   := $(COMMON)/cdc_reset.sv $(COMMON)/cdc_sync.sv $(COMMON)/cdc_pulse.sv \
                  $(COMMON)/cdc_bus.sv tb_cdc.sv
+REGS21_SOURCES := $(COMMON)/acam_pkg.sv $(COMMON)/cdc_sync.sv $(HOST)/reg_file.sv tb_regs21.sv
 
 # SPI master at 5 MHz with each SCLK level at its minimum and the CS_N
 # timing at its limits, then with the pads skewed apart and the MISO path at
@@ -38,13 +39,13 @@ SPI_SHORT_IDLE   := +cs_idle=15
 # that is being sent
 PLANT := $(BUILD)/plant
 
-.PHONY: test negative collisions
+.PHONY: test negative collisions regs21 regs21-plants
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
 .DELETE_ON_ERROR:
 
-test: $(BUILD)/tb_spi_regs.vvp $(BUILD)/tb_video_port.vvp $(BUILD)/tb_cdc.vvp negative collisions
+test: $(BUILD)/tb_spi_regs.vvp $(BUILD)/tb_video_port.vvp $(BUILD)/tb_cdc.vvp negative collisions regs21 regs21-plants
 	vvp -n $(BUILD)/tb_spi_regs.vvp                    | tee $(BUILD)/spi_nominal.log     | grep -q "^PASS tb_spi_regs"
 	vvp -n $(BUILD)/tb_spi_regs.vvp $(SPI_LIMITS_HIGH) | tee $(BUILD)/spi_limits_high.log | grep -q "^PASS tb_spi_regs"
 	vvp -n $(BUILD)/tb_spi_regs.vvp $(SPI_LIMITS_LOW)  | tee $(BUILD)/spi_limits_low.log  | grep -q "^PASS tb_spi_regs"
@@ -94,6 +95,42 @@ $(PLANT)/fill_free.sv: $(HOST)/video_port.sv
 	mkdir -p $(PLANT)
 	sed 's/assign fill_free  = !half_ready\[fill_half\];/assign fill_free  = 1'"'"'b1;/' $< > $@
 	! cmp -s $< $@
+
+# Release 2.1 registers
+regs21: $(BUILD)/tb_regs21.vvp
+	vvp -n $(BUILD)/tb_regs21.vvp | tee $(BUILD)/regs21.log | grep -E "^(PASS|FAIL)"
+	grep -q "^PASS tb_regs21" $(BUILD)/regs21.log
+
+$(BUILD)/tb_regs21.vvp: $(REGS21_SOURCES)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -s tb_regs21 -o $@ $(REGS21_SOURCES)
+
+# Copies with the memory-ready gate taken off the SDRAM test start or the
+# test frame request, which must each fail
+READY_START := test_start_pulse    <= write_command \&\& bus_write_data\[4\]
+READY_FRAME := test_frame_pulse    <= write_command \&\& bus_write_data\[5\]
+
+regs21-plants: $(PLANT)/start_ungated/tb_regs21.vvp $(PLANT)/frame_ungated/tb_regs21.vvp
+	vvp -n $(PLANT)/start_ungated/tb_regs21.vvp > $(PLANT)/start_ungated.log 2>&1 || true
+	grep -q "^FAIL STATUS bit 3 low, test starts" $(PLANT)/start_ungated.log
+	grep -q "^FAIL tb_regs21" $(PLANT)/start_ungated.log
+	vvp -n $(PLANT)/frame_ungated/tb_regs21.vvp > $(PLANT)/frame_ungated.log 2>&1 || true
+	grep -q "^FAIL STATUS bit 3 low, frame requests" $(PLANT)/frame_ungated.log
+	grep -q "^FAIL tb_regs21" $(PLANT)/frame_ungated.log
+
+$(PLANT)/start_ungated.sv: $(HOST)/reg_file.sv
+	mkdir -p $(PLANT)
+	sed 's/$(READY_START) \&\& memory_ready;/$(READY_START);/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/frame_ungated.sv: $(HOST)/reg_file.sv
+	mkdir -p $(PLANT)
+	sed 's/$(READY_FRAME) \&\& memory_ready;/$(READY_FRAME);/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/%/tb_regs21.vvp: $(PLANT)/%.sv $(REGS21_SOURCES)
+	mkdir -p $(@D)
+	iverilog -g2012 -s tb_regs21 -o $@ $(filter-out $(HOST)/reg_file.sv,$(REGS21_SOURCES)) $<
 
 $(PLANT)/%/tb_spi_regs.vvp: $(PLANT)/%.sv $(SPI_SOURCES)
 	mkdir -p $(@D)
