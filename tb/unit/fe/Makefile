@@ -38,13 +38,13 @@ PLANT_DIR  := $(BUILD)/health_faults
 PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
 PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
-.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench clean
+.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
 .DELETE_ON_ERROR:
 
-all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor
+all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor test_map
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
@@ -189,6 +189,36 @@ $(BUILD)/take_faults/%/Vtb_calibration_take: $(BUILD)/take_faults/%.sv $(TAKE_RT
 	  --Mdir $(BUILD)/take_faults/$* --top-module tb_calibration_take \
 	  $(filter-out $(RTL)/host/reg_file.sv,$(TAKE_RTL)) $< tb_calibration_take.sv \
 	  > $(BUILD)/take_faults/$*.build.log 2>&1 || { tail -20 $(BUILD)/take_faults/$*.build.log; exit 1; }
+
+# Test-map bit against TEST_CONTROL writes at the last arrival cycle that
+# counts and the first that does not. A copy that samples the bit one stage
+# short takes a write one cycle too late for map 4 and must fail.
+TESTMAP_TB    := $(BUILD)/test_map/Vtb_testmap
+TESTMAP_SHORT := $(BUILD)/test_map_faults/short_delay/Vtb_testmap
+
+test_map: $(TESTMAP_TB) $(TESTMAP_SHORT)
+	$(TESTMAP_TB) > $(BUILD)/test_map.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/test_map.log | head -20
+	grep -q "^PASS tb_testmap" $(BUILD)/test_map.log && ! grep -q "^ERROR" $(BUILD)/test_map.log
+	$(TESTMAP_SHORT) > $(BUILD)/test_map_faults/short_delay.log 2>&1
+	grep -q "^FAIL tb_testmap" $(BUILD)/test_map_faults/short_delay.log
+	grep -q "^ERROR test bit of map 4 (epoch 1): 0, expected 1" $(BUILD)/test_map_faults/short_delay.log
+
+$(TESTMAP_TB): $(TAKE_RTL) tb_testmap.sv
+	mkdir -p $(BUILD)/test_map
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated \
+	  --Mdir $(BUILD)/test_map --top-module tb_testmap $(TAKE_RTL) tb_testmap.sv \
+	  > $(BUILD)/test_map.build.log 2>&1 || { tail -20 $(BUILD)/test_map.build.log; exit 1; }
+
+$(BUILD)/test_map_faults/short_delay.sv: $(RTL)/fe/map_scheduler.sv
+	mkdir -p $(BUILD)/test_map_faults
+	sed 's/test_sample <= test_delay\[2\];/test_sample <= test_delay[1];/' $< > $@
+	! cmp -s $< $@
+
+$(TESTMAP_SHORT): $(BUILD)/test_map_faults/short_delay.sv $(TAKE_RTL) tb_testmap.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated \
+	  --Mdir $(@D) --top-module tb_testmap $(filter-out $(RTL)/fe/map_scheduler.sv,$(TAKE_RTL)) $< tb_testmap.sv \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(BUILD)/map_scheduler/Vtb_map_scheduler_top: $(SCHED_RTL) tb_map_scheduler.cpp
 	mkdir -p $(BUILD)/map_scheduler
