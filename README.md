@@ -375,10 +375,10 @@ after pass 7 (runs/pnr-determinism).
     the enable (MAP_DROPPED 2 on release 2.0 in tb_imaging_off). Release
     2.1 takes such a descriptor once (runs/imaging-off). The frozen images
     keep the fault.
-25. `make -C tb/unit/mem faults` fails, because two planted FIFO faults no
-    longer find their lines in rtl/common/async_fifo.sv since commit
-    8c78dc2. The target is not in CI, and the other five faults it plants
-    are caught.
+25. `make -C tb/unit/mem faults` had failed since commit 8c78dc2, because
+    two planted FIFO faults no longer found their lines. They now follow
+    the rewritten lines and all seven faults are caught, but the target
+    is not in CI.
 26. Review finding R19 is partly covered: only BA1 stuck at 0 is run
     without the precharge. R20 is partly covered: the second commands of
     tb_selftest_reset go in 45 µs after the release, not in the first
@@ -401,6 +401,6 @@ after pass 7 (runs/pnr-determinism).
     Section 17.12: the health monitor takes 1,796 LUT4, 248 CCU2C, 2,250
     flip-flops and 5 block RAMs against about 900 LUT and 4 block RAMs,
     because pdm_health keeps a second copy of its sets for the one-cycle
-    host read. The unit checks of the new registers and the scheduler's
-    test bit were run once and not committed, so those paths are checked
-    by the top-level cases only.
+    host read. The clearing of a test command still waiting for its
+    crossing when STATUS bit 3 falls is made at the top level and checked
+    only by tb_selftest_reset.
