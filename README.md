@@ -85,7 +85,41 @@ Build outputs go to build/, which may be a link to a cache folder.
 The figures below come from the commit named in each row; the records
 under runs/ give the commands and report lines.
 
-### This tree, after release 2.0
+### Release 2.1, health monitor and self-test
+
+The health monitor and the board self-test of the Design Specification,
+Section 17, are built at full size in the upgrade image, with the model,
+the stimulus faults, the SDRAM model faults and the test-frame check of the
+testbench. With both functions idle the short cases, the acceptance runs
+and the full-size map equal those of release 2.0, and with the monitor on
+every case equals the model, header word 15 and the health registers
+included. The image is not yet closed: on the first netlists place and
+route did not converge on any seed within its pass limit
+(runs/release-2.1), so there is no 2.1 bitstream or flash image yet, and
+make full of the release failed on that step.
+
+| Item                                           | State     | Figure                                                                                                  | Commit  |
+|------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
+| Model tests                                    | met       | 113 of 113, among them test_health (15) and test_faults (8)                                              | 6ea7140 |
+| Acceptance runs on the release 2.1 model       | met       | the six runs as in release 2.0 (runs/health-acceptance)                                                 | bf62bc8 |
+| Health model on the acceptance positions       | met       | healthy arrays never flagged or failed, eleven board faults caught on 200 of 200 positions; one healthy microphone 0.16 dB inside the −3 dB limit (known issue 23) | bf62bc8 |
+| Health monitor unit test                       | met       | tb_health_monitor against its own reference, 38 required cases, 26 planted faults caught                | 605bbcb |
+| SDRAM self-test against planted board faults   | met       | 22 of 22 harness cases with the lines named, whole array 68,722,932 cycles (0.687 s) against 68,727,889 (runs/sdram-selftest) | 69dfd85 |
+| Top-level short cases against the model        | met       | 34 cases and 4 drift seeds, 13 of them new: six health, four self-test, two test-frame cases and tb_imaging_off | 09b20ea |
+| SDRAM fault cases at the top level             | met       | six more faults in make tb-sdram-faults, all named                                                       | 69dfd85 |
+| Review findings R17 to R20                     | partly    | R17 and R18 covered, R19 and R20 partly (known issue 26)                                                | 605bbcb |
+| Imaging disabled and enabled again             | met       | tb_imaging_off with no map dropped; the frozen images drop one or two (runs/imaging-off)                | 9cf4159 |
+| Planted faults caught                          | met       | 12 of 12, among them a health count from the partner microphone, the stuck limit off by one and the SDRAM test's expected word from the next address | 09b20ea |
+| Full-size map in simulation                    | met       | tb-full equal to the model in make full                                                                 | 09b20ea |
+| Gate-level smoke test and its planted fault    | met       | tb_gate equal to the model, the planted LUT caught with 2 mismatches in make full                      | 09b20ea |
+| Every unit out of context, a third above       | met       | every unit met, the whole beamformer at 167.6 MHz against 166.7, health_monitor 106.7 and sdram_ctrl 149.0 against 66.7 and 133.3 | 69dfd85 |
+| Clock crossings of the netlist classified      | met       | 952 of 952 inputs and 68 of 68 dual-clock EBRs, none unsafe                                             | 09b20ea |
+| Synthesized resources                          | met       | 20,889 LUT4, 8,774 CCU2C, 46,835 FF, 138 DP16KD, 127 MULT18X18D of 156                                  | 09b20ea |
+| Whole device, every clock and hold             | missed    | see runs/release-2.1                                                                                    | 09b20ea |
+| Upgraded flash with 2.1 primary                | open      | no closed 2.1 bitstream                                                                                 |         |
+| make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/release-2.1)                                      | 09b20ea |
+
+### Between releases 2.0 and 2.1
 
 The tree adds a crossing check of the synthesized netlist and a routed
 bound for every classified crossing, a second reading of CCU2C and DP16KD,
@@ -95,14 +129,10 @@ findings R15 and R16, the cause of the legaliser stall with a floorplan
 check and a time limit on every pass, and three changes for clk_bf: a
 broadcast register per tier of four lanes, the snapshot and setup
 decisions from registered next-state terms, and a copy of the geometry
-stream per tier. Its RTL differs from release 2.0. Seeds 4, 2 and 3 of
-it meet every clock and hold, seed 1 misses clk_bf by 0.3%, and its seed 4
-bitstream has not yet been put into a flash image. make full, the
-acceptance runs, tb-full and tb-capture-full were not run on this RTL
-(known issues 2 and 3). Release 2.1
-(microphone health and board self-test) is specified in the Design
-Specification, Section 17, and the Interface Specification, and reviewed
-(findings R17 to R20), and none of it is built.
+stream per tier, all of them carried into release 2.1. At commit 2266b08,
+before release 2.1, seeds 4, 2 and 3 met every clock and hold and seed 1
+missed clk_bf by 0.3% (known issues 2 and 3). Its bitstream was never put
+into a flash image.
 
 | Item                                           | State     | Figure                                                                                                  | Commit  |
 |------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
@@ -221,16 +251,12 @@ after pass 7 (runs/pnr-determinism).
    beamformer's control (the snapshot and setup decision, the geometry
    setup counters and the descriptor capture strobe), which the floorplan
    places freely.
-3. Out of context the whole beamformer misses its clk_bf target of
-   166.7 MHz on the RTL of this tree, at 166.3 MHz on seed 2 and
-   165.1 MHz on seed 3, limited inside a lane's delay generator (step
-   table to base register, rounded delay to its limit). The broadcast and
-   decision change of commit 0d5e4ca alone met on seeds 1 to 3 (167.4,
-   168.0 and 169.2 MHz, runs/ooc-beamformer-control); with the registered
-   map store outcomes the unit did not route within 1,800 s on any seed
-   (runs/pnr-store-tier-f5be149). Release 2.0 reached 165.3 MHz on seed 2,
-   and the fourth attempt of the store, commit 0164a44, 166.4 MHz on seed
-   3 (runs/ooc). Every other unit meets its target.
+3. Out of context the whole beamformer of release 2.1 meets its clk_bf
+   target of 166.7 MHz at 167.6 MHz on seed 2 (make ooc at commit
+   69dfd85), 0.5% above it. The RTL of commit 2266b08 reached 166.3 MHz on
+   seed 2 and 165.1 MHz on seed 3, limited inside a lane's delay generator,
+   and release 2.0 165.3 MHz (runs/ooc, runs/pnr-geometry-tier). Seeds 1
+   and 3 were not run out of context on the release 2.1 RTL.
 4. make full of commit 4afe9ff on a second machine of the same kind gave a
    different first pass of seed 4, and make pnr failed with hold missed
    after pass 7. On this machine the first pass and the whole flow are
