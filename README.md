@@ -114,8 +114,10 @@ make full of the release failed on that step.
 | Gate-level smoke test and its planted fault    | met       | tb_gate equal to the model, the planted LUT caught with 2 mismatches in make full                      | 09b20ea |
 | Every unit out of context, a third above       | met       | every unit met, the whole beamformer at 167.6 MHz against 166.7, health_monitor 106.7 and sdram_ctrl 149.0 against 66.7 and 133.3 | 69dfd85 |
 | Clock crossings of the netlist classified      | met       | 952 of 952 inputs and 68 of 68 dual-clock EBRs, none unsafe                                             | 09b20ea |
+| Pins, I/O standards, PLL settings as shipping  | met       | make release-pins against release 1.0.1: pins, I/O standards, PLL settings and 24 top ports equal      | 636a356 |
+| RTL line coverage of the short cases           | met       | 95.9% (3,211 of 3,347 lines); health_monitor 100%, level_monitor 100%, pdm_health 99.5%, sdram_test 91.0% | b05d2b8 |
 | Synthesized resources                          | met       | 20,889 LUT4, 8,774 CCU2C, 46,835 FF, 138 DP16KD, 127 MULT18X18D of 156                                  | 09b20ea |
-| Whole device, every clock and hold             | missed    | see runs/release-2.1                                                                                    | 09b20ea |
+| Whole device, every clock and hold             | missed    | seeds 1 to 4 stopped by the 3,600 s limit in pass 1 routing, overuse growing from iteration 22 to 28 at a hotspot in the map store's centre (runs/release-2.1, known issue 30) | 09b20ea |
 | Upgraded flash with 2.1 primary                | open      | no closed 2.1 bitstream                                                                                 |         |
 | make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/release-2.1)                                      | 09b20ea |
 
@@ -430,3 +432,14 @@ after pass 7 (runs/pnr-determinism).
     host read. The clearing of a test command still waiting for its
     crossing when STATUS bit 3 falls is made at the top level and checked
     only by tb_selftest_reset.
+30. Release 2.1 is not closed. On the netlist of commit 09b20ea every seed
+    legalised and then stopped in pass 1 routing at the 3,600 s limit,
+    with overused wires falling to 768 to 1,627 and growing again to 10,004
+    to 14,750. A congestion heatmap puts the cause at the centre of the map
+    store, where the health region (columns 31 to 80) and the register
+    logic of release 2.1 meet the store's block RAMs (runs/release-2.1).
+    The first netlist with the monitor placed freely failed legalisation
+    on three seeds of four (runs/pnr-health-region). So no 2.1 bitstream,
+    hold, routed crossing, I/O or buffer check, flash image or make full
+    exists, and the pins, I/O standards and PLL settings are checked only
+    in the sources (make release-pins).
