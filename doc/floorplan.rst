@@ -97,7 +97,7 @@ lane0-3    34-106    2-24    10       22       53%   lanes 0 to 3, 17 or 18 colu
 lane4-7    34-106    25-47   34       46       50%   lanes 4 to 7
 lane8-11   34-106    48-70   58       70       50%   lanes 8 to 11
 store      31-124    71-93   58       82       16%   map store: accumulators, banks, drain
-health     31-60     71-93   58       82       66%   health monitor of release 2.1
+health     31-80     71-93   58       82       41%   health monitor of release 2.1
 memory     107-124   2-70    34       46       31%   SDRAM controller, capture and host FIFOs, video port
 =========  ========  ======  =======  =======  ====  ==========================================
 
@@ -112,10 +112,8 @@ The reasons for each region are these.
   EBR rows it uses. Unit 3 has no DSP row in its tier and takes row 58.
 * The map store sits in the bottom rows, below the lane tiers it collects
   from, because its 40 block RAMs fill the EBR row at row 82.
-* The health monitor shares the left third of the map store's rows, beside
-  front-end unit 3 and clear of the store's block RAMs in the middle of
-  row 82, where a region reaching column 80 congested the router
-  (runs/release-2.1). Placed freely, its cells were drawn into the front-end
+* The health monitor shares the left half of the map store's rows, beside
+  front-end unit 3. Placed freely, its cells were drawn into the front-end
   regions by the PDM lines and ring buses, and the strict legaliser then
   found no site for the whole design on seeds 1, 2 and 4 of the first
   release 2.1 netlist (runs/pnr-health-region).
@@ -172,7 +170,7 @@ fe0 - fe3  5-6   672    256     38 - 40%    68 - 72%
 lane0-3    11    378    243     61 - 65%    59 - 62%
 lane4-11   10    378    241     60 - 64%    58 - 62%
 store      12    2068   302     15%         14%
-health     24    660    325     49%         66%
+health     24    1100   331     30%         41%
 memory     14    1134   293     26%         43%
 =========  ====  =====  ======  ==========  ==========
 
