@@ -43,10 +43,31 @@ The most congested nets there are register-file and interrupt logic
 store bank read enable. The health monitor and the wider register read
 multiplexer of release 2.1 have crowded the store's centre.
 
-## Next
+## A narrower health region
 
-Two floorplans that keep the health region off the store's centre
-(columns 31 to 60, alone on seeds 4 and 2 and with the register file in a
-region of its own at columns 81 to 106 on seeds 1 and 3) were started on
-the same netlist, pass 1 only. No 2.1 bitstream, hold pass, crossing
-check or flash image exists yet.
+The health region was then cut to columns 31 to 60, clear of the store's
+centre (commit 205241a), and the same netlist ran the full flow on seeds 1
+to 4 from 03:22 beside a CI run. The region then filled 49% of its tiles
+by control set and 67% of its LUTs, and routing diverged sooner and from
+a higher floor, so the runs were stopped and the region restored to
+columns 31 to 80 (commit 909f1a1).
+
+| Seed | Least overused wires (iteration) | Last iteration | Overused |
+|------|----------------------------------|----------------|----------|
+| 1    | 3,688 (14)                       | 31             | 9,763    |
+| 2    | 5,401 (12)                       | 26             | 10,476   |
+| 3    | 3,986 (13)                       | 29             | 9,427    |
+| 4    | 3,074 (15)                       | 35             | 9,660    |
+
+The health monitor is dense in wiring as well as at the store's centre:
+its sixteen distributed-RAM banks of block bits, the per-unit queues of
+the ring words and its read-out multiplexers need more room than a third
+of the store's rows gives them. A register-file region of its own
+(columns 81 to 106) was started on seeds 1 and 3 and stopped before
+routing with the others, so it is untested.
+
+## Not run
+
+No 2.1 bitstream, hold pass, routed crossing check, I/O or buffer check or
+flash image exists. Whether router2 converges on this netlist given more
+than the pass limit was not seen.
