@@ -438,8 +438,12 @@ after pass 7 (runs/pnr-determinism).
     to 14,750. A congestion heatmap puts the cause at the centre of the map
     store, where the health region (columns 31 to 80) and the register
     logic of release 2.1 meet the store's block RAMs (runs/release-2.1).
-    The first netlist with the monitor placed freely failed legalisation
-    on three seeds of four (runs/pnr-health-region). So no 2.1 bitstream,
+    A region cut to columns 31 to 60 routed worse on every seed (least
+    overuse 3,074 to 5,401 wires), and the first netlist with the monitor
+    placed freely failed legalisation on three seeds of four
+    (runs/pnr-health-region). Those are two attempts; the wiring density
+    of the health monitor itself, its distributed-RAM banks and read-out
+    multiplexers, is the next thing to reduce. So no 2.1 bitstream,
     hold, routed crossing, I/O or buffer check, flash image or make full
     exists, and the pins, I/O standards and PLL settings are checked only
     in the sources (make release-pins).
