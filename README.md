@@ -105,7 +105,7 @@ make full of the release failed on that step.
 | Health model on the acceptance positions       | met       | healthy arrays never flagged or failed, eleven board faults caught on 200 of 200 positions; one healthy microphone 0.16 dB inside the −3 dB limit (known issue 23) | bf62bc8 |
 | Health monitor unit test                       | met       | tb_health_monitor against its own reference, 38 required cases, 26 planted faults caught                | 605bbcb |
 | SDRAM self-test against planted board faults   | met       | 22 of 22 harness cases with the lines named, whole array 68,722,932 cycles (0.687 s) against 68,727,889 (runs/sdram-selftest) | 69dfd85 |
-| Top-level short cases against the model        | met       | 34 cases and 4 drift seeds, 13 of them new: six health, four self-test, two test-frame cases and tb_imaging_off | 09b20ea |
+| Top-level short cases against the model        | met       | 34 cases and 4 drift seeds, 13 of them new: six health, four self-test, two test-frame cases and tb_imaging_off | 6fd2eb4 |
 | SDRAM fault cases at the top level             | met       | six more faults in make tb-sdram-faults, all named                                                       | 69dfd85 |
 | Review findings R17 to R20                     | partly    | R17 and R18 covered, R19 and R20 partly (known issue 26)                                                | 605bbcb |
 | Imaging disabled and enabled again             | met       | tb_imaging_off with no map dropped; the frozen images drop one or two (runs/imaging-off)                | 9cf4159 |
@@ -119,7 +119,8 @@ make full of the release failed on that step.
 | Synthesized resources                          | met       | 20,889 LUT4, 8,774 CCU2C, 46,835 FF, 138 DP16KD, 127 MULT18X18D of 156                                  | 09b20ea |
 | Whole device, every clock and hold             | missed    | seeds 1 to 4 stopped by the 3,600 s limit in pass 1 routing, overuse growing from iteration 22 to 28 at a hotspot in the map store's centre (runs/release-2.1, known issue 30) | 09b20ea |
 | Upgraded flash with 2.1 primary                | open      | no closed 2.1 bitstream                                                                                 |         |
-| make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/release-2.1)                                      | 09b20ea |
+| make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/full-2.1)                                         | 09b20ea |
+| CI from a clean checkout, empty HOME           | met       | passed in 16 min 56 s beside four place-and-route runs (load 7 to 14)                                   | 6fd2eb4 |
 
 ### Between releases 2.0 and 2.1
 
