@@ -110,7 +110,8 @@ make full of the release failed on that step.
 | Review findings R17 to R20                     | partly    | R17 and R18 covered, R19 and R20 partly (known issue 26)                                                | 605bbcb |
 | Imaging disabled and enabled again             | met       | tb_imaging_off with no map dropped; the frozen images drop one or two (runs/imaging-off)                | 9cf4159 |
 | Planted faults caught                          | met       | 12 of 12, among them a health count from the partner microphone, the stuck limit off by one and the SDRAM test's expected word from the next address | 09b20ea |
-| Full-size map in simulation                    | met       | tb-full equal to the model in make full                                                                 | 09b20ea |
+| Full-size map in simulation                    | met       | tb-full equal to the model in make full (runs/full-2.1)                                                 | 09b20ea |
+| Whole capture window in simulation             | met       | 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 | 09b20ea |
 | Gate-level smoke test and its planted fault    | met       | tb_gate equal to the model, the planted LUT caught with 2 mismatches in make full                      | 09b20ea |
 | Every unit out of context, a third above       | met       | every unit met, the whole beamformer at 167.6 MHz against 166.7, health_monitor 106.7 and sdram_ctrl 149.0 against 66.7 and 133.3 | 69dfd85 |
 | Clock crossings of the netlist classified      | met       | 952 of 952 inputs and 68 of 68 dual-clock EBRs, none unsafe                                             | 09b20ea |

@@ -1,0 +1,36 @@
+# make full Record, Release 2.1
+
+## Run
+
+A clean clone of commit 09b20ea ran `make -j6 -k full JOBS=4` with an
+empty HOME and nothing in build/, from 01:26 to 04:31, beside place and
+route of seeds 1 to 3, a CI run and other simulations (load average 9 to
+30). make full failed after 184 min 52 s, on place and route of seed 4
+alone, so flash-release did not run.
+
+## Results
+
+| Part              | Result                                                                                       |
+|-------------------|----------------------------------------------------------------------------------------------|
+| acceptance        | far field 200 of 200 on both images, near focus 200 of 200, mismatched array 200 of 200 calibrated and uncalibrated, near-off 190 of 200 |
+| health-acceptance | healthy arrays of far-shipping, near-off and mismatch-off never flagged or failed; 11 of 11 faults caught on every position |
+| tb-full           | 3 maps equal to the model, map period 39.9974 ms at the video port                           |
+| tb-capture-full   | 258,048 records written, 258,045 checked, 66 maps equal to the model, map rate 25.0018 maps/s, capture offload 59.523 MB/s against 59.52, 2.65 s simulated |
+| gate              | tb_gate on the synthesized netlist equal to the model                                        |
+| gate-fault        | planted LUT fault caught, 2 map mismatches                                                   |
+| pnr, seed 4       | stopped by the 3,600 s limit in pass 1 routing (runs/release-2.1)                             |
+| golden-rebuild    | commit 33b1cde rebuilt in its own tree in 3,342 s, sha256 10417f1b…2e77 as recorded           |
+| flash-release     | not run, no 2.1 image                                                                        |
+
+```
+PASS health_acceptance_faults: 11 of 11 faults caught on every position
+PASS build/tb/tb_capture_full (0 failures)
+RESULT maps checked 66, capture records checked 258045, register reads checked 10
+  caught: ERROR tb        13181.480 us  map mismatch: map 0 word 16 of 112: 0x00000023, model 0x0000006d
+golden: PASS, commit 33b1cdea422965864cd5db495da44686a7872641 rebuilds its recorded shipping image, copied to build/golden/shipping.bit
+FAIL time limit: pass 1: stopped after 3600 s in routing, last line: Info:     iter=63 wires=1093723 overused=10004 overuse=10160 tmgfail=2284 archfail=NA
+make: *** [Makefile:106: pnr] Error 1
+```
+
+The selftest-whole target was added after this run and ran on its own
+(runs/sdram-selftest).
