@@ -121,7 +121,7 @@ make full of the release failed on that step.
 | Whole device, every clock and hold             | missed    | seeds 1 to 4 stopped by the 3,600 s limit in pass 1 routing, overuse growing from iteration 22 to 28 at a hotspot in the map store's centre (runs/release-2.1, known issue 30) | 09b20ea |
 | Upgraded flash with 2.1 primary                | open      | no closed 2.1 bitstream                                                                                 |         |
 | make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/full-2.1)                                         | 09b20ea |
-| CI from a clean checkout, empty HOME           | met       | passed in 16 min 56 s beside four place-and-route runs (load 7 to 14)                                   | 6fd2eb4 |
+| CI from a clean checkout, empty HOME           | met       | passed in 15 min 28 s beside two place-and-route runs and tb-capture-full; 16 min 56 s at 6fd2eb4 beside four | d813399 |
 
 ### Between releases 2.0 and 2.1
 

@@ -69,5 +69,9 @@ routing with the others, so it is untested.
 ## Not run
 
 No 2.1 bitstream, hold pass, routed crossing check, I/O or buffer check or
-flash image exists. Whether router2 converges on this netlist given more
-than the pass limit was not seen.
+flash image exists. Seeds 4 and 3 of the 09b20ea netlist with the region
+to column 80 were routed again without the pass limit from 03:53 on a
+quieter machine (load 5 to 11). Seed 4 repeated the first run iteration
+for iteration (9,054 overused at iteration 61), and seed 3 reached 11,820
+at iteration 72, so the divergence is not an effect of the load. Both
+were stopped at 04:44 with the session.
