@@ -448,8 +448,11 @@ class Checker:
         if cell in self.flops:
             name = self.netlist.name(self.flops[cell]["Q"])
             if GENERATED.search(name):
-                source = self.netlist.cells[cell].get("attributes", {}).get("src", "")
-                name = f"<{source.split('|')[0].rsplit('.', 1)[0]}>"
+                # A unit kept whole through synthesis and flattened after it
+                # puts its instance line ahead of the cell's own source line
+                entries = self.netlist.cells[cell].get("attributes", {}).get("src", "").split("|")
+                source = ([entry for entry in entries if "share/yosys" not in entry] or entries)[-1]
+                name = f"<{source.rsplit('.', 1)[0]}>"
             return f"{name} {port}"
         pins = self.netlist.cells[cell]["connections"][port]
         return f"{cell} {port}" + (f"[{index}]" if len(pins) > 1 else "")
