@@ -9,7 +9,11 @@ The floorplan gives every lane, every front-end unit, the map store and the
 memory domain a rectangle of the die that contains the DSP and EBR rows its
 multipliers and block RAMs use, and confines the unit's logic to it.
 ``flow/floorplan.py`` holds the region table and the name table and is run
-by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Before placement it
+by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Because regions are
+given by name, ``flow/synth.tcl`` keeps the health monitor and the
+register file whole through ``synth_ecp5`` and flattens them after mapping,
+so that every cell of theirs carries its own unit's name (Section 3).
+Before placement it
 binds each multiplier and block RAM of a region to the free sites of the
 region's DSP and EBR rows nearest the region's centre, and constrains every
 other cell whose hierarchical name matches the region. A carry chain takes
@@ -84,7 +88,8 @@ columns in the middle of the die, the map store takes the bottom of the die
 across its width, and the memory domain sits against the SDRAM banks on the
 right. The regions are listed below in tile coordinates (inclusive), with
 the utilisation that the floorplan script reported for the netlist of
-commit 24f13e4, the larger of LUT and flip-flop use over the rectangle.
+commit 24f13e4 (the health row for that of commit 392c364), the larger of
+LUT and flip-flop use over the rectangle.
 
 =========  ========  ======  =======  =======  ====  ==========================================
 Region     Columns   Rows    DSP row  EBR row  Use   Contents
@@ -97,7 +102,7 @@ lane0-3    34-106    2-24    10       22       53%   lanes 0 to 3, 17 or 18 colu
 lane4-7    34-106    25-47   34       46       50%   lanes 4 to 7
 lane8-11   34-106    48-70   58       70       50%   lanes 8 to 11
 store      31-124    71-93   58       82       16%   map store: accumulators, banks, drain
-health     31-80     71-93   58       82       41%   health monitor of release 2.1
+health     31-80     71-93   58       82       31%   health monitor of release 2.1
 memory     107-124   2-70    34       46       31%   SDRAM controller, capture and host FIFOs, video port
 =========  ========  ======  =======  =======  ====  ==========================================
 
@@ -117,6 +122,15 @@ The reasons for each region are these.
   regions by the PDM lines and ring buses, and the strict legaliser then
   found no site for the whole design on seeds 1, 2 and 4 of the first
   release 2.1 netlist (runs/pnr-health-region).
+  Flattened before mapping, Yosys named about 800 LUTs, 195 flip-flops
+  and 138 carry cells of the register file after health monitor nets, so
+  the region held part of the register file while the rest was placed
+  freely, and every seed of that netlist diverged in routing at the map
+  store's centre, with the region as it is or widened to the store's
+  rectangle. With both units kept whole through synthesis, the same floor
+  plan routed on seeds 4 and 1 at the first attempt, and confining the
+  register file to the store's right end made routing worse
+  (runs/pnr-synth-units), so the register file stays free.
 * The memory domain sits against banks 2 and 3, which hold every SDRAM pin,
   and keeps the capture and host FIFOs and the video port with it so that
   the capture and map streams leave the die at its right edge. Without the
@@ -170,18 +184,19 @@ fe0 - fe3  5-6   672    256     38 - 40%    68 - 72%
 lane0-3    11    378    243     61 - 65%    59 - 62%
 lane4-11   10    378    241     60 - 64%    58 - 62%
 store      12    2068   302     15%         14%
-health     24    1100   331     30%         41%
-memory     14    1134   293     26%         43%
+health     23    1100   295     27%         31%
+memory     14    1134   293     26%         44%
 =========  ====  =====  ======  ==========  ==========
 
 Lanes 3, 7 and 11 have 399 tiles. ``make floorplan-cases`` runs the
 script on the synthesized netlist and on two planted floorplans, one with
 lane 0 narrowed to 12 columns and one with the pair rule removed and the
 flip-flops of fe0 sent to the memory region, and each planted one must fail
-with its message. The release 2.1 netlist has one pair in regions apart, a
-health LUT that Yosys names after a front-end ring net, and the script
-leaves that LUT free. The health and memory rows come from the release 2.1
-netlist and the others from release 2.0.
+with its message. The release 2.1 netlist of commit 09b20ea, flattened
+before mapping, had one pair in regions apart, a health LUT that Yosys
+named after a front-end ring net, which the script left free; the netlist
+of commit 392c364 has none. The health and memory rows come from the
+netlist of commit 392c364 and the others from release 2.0.
 
 5. Results
 ==========
