@@ -21,9 +21,9 @@ FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
 # whole-window frame, the one that meets a drain, to save 60 s of CI.
 MAP_PEAK := +map_word_gap=5 +map_pause=567344 +window_only
 
-.PHONY: test lint fifo sdram sdram-peak selftest selftest-whole selftest-plants faults clean
+.PHONY: test lint fifo sdram sdram-peak selftest selftest-no-precharge selftest-whole selftest-plants faults clean
 
-test: lint fifo sdram sdram-peak selftest
+test: lint fifo sdram sdram-peak selftest selftest-no-precharge
 
 # ============================================================================
 # Lint
@@ -136,8 +136,23 @@ SELFTEST_PLANTS := receiver_pattern,receiver,PRBS-15 \
                    mode_word,addr_stuck0:A0,mode.word.and.the.bank \
                    fault_after_mode,addr_stuck1:BA1,the.MODE.with.a.bank.line.high
 
-# The same build without the test's precharge before a change of bank, where
-# BA1 held low must send an ACTIVE to an open bank (ACAM Design Review, R19)
+selftest-plants: $(SELFTEST) selftest-no-precharge
+	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
+	@set -e; for entry in $(SELFTEST_PLANTS); do \
+	    set -- $$(echo $$entry | tr ',' ' '); \
+	    log=$(BUILD)/selftest_plants/$$1.log; \
+	    $(SELFTEST) --case $$2 --plant $$1 > $$log 2>&1 || true; \
+	    if grep -E "^FAIL .*$$3" $$log > /dev/null && tail -1 $$log | grep -qx FAIL; then \
+	        echo "caught  $$1: $$(grep -E "^FAIL .*$$3" $$log | head -1)"; \
+	    else echo "MISSED  $$1 ($$2, $$3)"; exit 1; fi; \
+	done
+
+# ============================================================================
+# Self-test without its precharge at a change of bank
+# ============================================================================
+
+# Each bank-line fault then sends an ACTIVE to a bank whose row is still open
+# (ACAM Design Review, R19), so every case must fail that check.
 NO_PRECHARGE      := $(BUILD)/obj_selftest_no_precharge/tb_sdram_selftest
 NO_PRECHARGE_LINE := request_precharge <= !bank_known || next_address[23:22] != last_bank;
 NO_PRECHARGE_RTL  := $(filter-out %/sdram_test.sv,$(RTL_ALL)) $(BUILD)/obj_selftest_no_precharge/sdram_test.sv
@@ -150,21 +165,21 @@ $(NO_PRECHARGE): $(IO) $(RTL_ALL) $(ROOT)/tb/unit/mem/tb_sdram_selftest.sv $(SEL
 	! cmp -s $(ROOT)/rtl/mem/sdram_test.sv $(dir $@)sdram_test.sv
 	$(call selftest_build,$(NO_PRECHARGE_RTL))
 
-selftest-plants: $(SELFTEST) $(NO_PRECHARGE)
-	rm -rf $(BUILD)/selftest_plants && mkdir -p $(BUILD)/selftest_plants
-	$(NO_PRECHARGE) --case addr_stuck0:BA1 > $(BUILD)/selftest_plants/no_precharge.log 2>&1 || true
-	@grep -q '^FAIL no ACTIVE to an open bank' $(BUILD)/selftest_plants/no_precharge.log \
-	    && tail -1 $(BUILD)/selftest_plants/no_precharge.log | grep -qx FAIL \
-	    && echo "caught  no_precharge: FAIL no ACTIVE to an open bank" \
-	    || { echo "MISSED  no_precharge"; exit 1; }
-	@set -e; for entry in $(SELFTEST_PLANTS); do \
-	    set -- $$(echo $$entry | tr ',' ' '); \
-	    log=$(BUILD)/selftest_plants/$$1.log; \
-	    $(SELFTEST) --case $$2 --plant $$1 > $$log 2>&1 || true; \
-	    if grep -E "^FAIL .*$$3" $$log > /dev/null && tail -1 $$log | grep -qx FAIL; then \
-	        echo "caught  $$1: $$(grep -E "^FAIL .*$$3" $$log | head -1)"; \
-	    else echo "MISSED  $$1 ($$2, $$3)"; exit 1; fi; \
-	done
+BANK_FAULTS := addr_stuck0:BA0 addr_stuck0:BA1 addr_stuck1:BA0 addr_stuck1:BA1 \
+               addr_short:BA0:BA1 addr_short:BA0:BA1:or bank_open:0 bank_open:1
+
+selftest-no-precharge: $(NO_PRECHARGE)
+	rm -rf $(BUILD)/no_precharge && mkdir -p $(BUILD)/no_precharge
+	echo $(BANK_FAULTS) | tr ' ' '\n' | xargs -P 3 -I{} sh -c \
+	    '$(NO_PRECHARGE) --case "{}" > "$(BUILD)/no_precharge/$$(echo {} | tr : _).log" 2>&1 || true'
+	@status=0; for fault in $(BANK_FAULTS); do \
+	    log="$(BUILD)/no_precharge/$$(echo $$fault | tr : _).log"; \
+	    count=$$(sed -n -E 's/^ +sdram +ACTIVE to open bank +([0-9]+)$$/\1/p' $$log); \
+	    if grep -qx 'ok   test accepted and ended' $$log && grep -qx 'FAIL no ACTIVE to an open bank' $$log \
+	       && [ -n "$$count" ] && tail -1 $$log | grep -qx FAIL; then \
+	        echo "caught  no_precharge $$fault: $$count ACTIVE to an open bank"; \
+	    else echo "MISSED  no_precharge $$fault (see $$log)"; status=1; fi; \
+	done; exit $$status
 
 # ============================================================================
 # Planted faults, each must make its testbench fail
@@ -174,4 +189,4 @@ faults:
 	python3 $(ROOT)/tb/unit/mem/plant_faults.py
 
 clean:
-	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/obj_selftest_no_precharge $(BUILD)/selftest $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
+	rm -rf $(BUILD)/obj_tb_sdram $(BUILD)/obj_selftest $(BUILD)/obj_selftest_no_precharge $(BUILD)/selftest $(BUILD)/no_precharge $(BUILD)/selftest_plants $(BUILD)/faults $(BUILD)/*.vvp $(BUILD)/*.log
