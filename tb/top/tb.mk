@@ -51,7 +51,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-sdram-faults tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-sdram-faults tb-ungated tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -217,6 +217,69 @@ tb-sdram-faults: $(TB_BUILD)/sdram-faults-check.summary $(TB_SDRAM_FAULT_CASES:%
 	@cat $^ > $(TB_BUILD)/sdram-faults.summary
 	@cat $(TB_BUILD)/sdram-faults.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/sdram-faults.summary
+
+# ============================================================================
+# Self-test commands without the memory-ready gate
+# ============================================================================
+
+# The register file passes a test start or test frame request written while
+# STATUS bit 3 is low, and the top level keeps it waiting through the memory
+# reset, so it reaches the memory domain after the release. Either half of
+# the gate alone drops the command, so both are removed. The R20 case must
+# then fail on its TEST_STATUS checks alone (ACAM Design Review, R20).
+TB_UNGATED       := $(TB_BUILD)/ungated
+TB_UNGATED_CASES ?= tb_selftest_reset
+
+$(TB_UNGATED)/reg_file.sv: rtl/host/reg_file.sv
+	mkdir -p $(@D)
+	sed 's/\(test_\(start\|frame\)_pulse .*\) && memory_ready;/\1;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "FAIL plant: gate of reg_file not found"; rm -f $@; exit 1; }
+
+$(TB_UNGATED)/acam_top.sv: rtl/top/acam_top.sv
+	mkdir -p $(@D)
+	sed 's/if (rst_reg || !domain_ready\[1\])\( *test_\(start\|frame\)_pending <=\)/if (rst_reg)\1/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "FAIL plant: clear of acam_top not found"; rm -f $@; exit 1; }
+
+$(TB_UNGATED)/files.f: $(TB_BUILD)/files.f $(TB_UNGATED)/reg_file.sv $(TB_UNGATED)/acam_top.sv
+	sed -e 's|^rtl/host/reg_file.sv$$|$(TB_UNGATED)/reg_file.sv|' \
+	    -e 's|^rtl/top/acam_top.sv$$|$(TB_UNGATED)/acam_top.sv|' $< > $@
+	test $$(grep -c '^$(TB_UNGATED)/' $@) -eq 2 || { echo "FAIL plant: files not replaced"; rm -f $@; exit 1; }
+
+$(TB_UNGATED)/obj/Vacam_top: $(TB_UNGATED)/files.f $(TB_SOURCES) $(TB_HEADERS) tb/top/write_probe.sv \
+                             $(shell find rtl tb/sim tb/prims -name '*.sv*' 2>/dev/null)
+	$(TB_VERILATOR) -Mdir $(TB_UNGATED)/obj -f $< tb/top/write_probe.sv $(abspath $(TB_SOURCES)) \
+	    > $(TB_UNGATED)/verilator.log 2>&1 || { tail -40 $(TB_UNGATED)/verilator.log; exit 1; }
+
+# The staged case is copied so the run leaves the result of the normal build
+# alone. It passes only as a complete run that reads TEST_STATUS 0xA01 (test
+# waiting, both second commands refused), has no error other than the
+# TEST_STATUS checks, and lands its writes as listed.
+$(TB_UNGATED_CASES:%=$(TB_UNGATED)/%/result): $(TB_UNGATED)/%/result: $(TB_BUILD)/%/staged $(TB_UNGATED)/obj/Vacam_top
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(TB_BUILD)/$*/. $(@D)/
+	rm -f $(@D)/result $(@D)/tb.log $(@D)/probe.txt $(@D)/received.bin
+	$(TB_UNGATED)/obj/Vacam_top --case $(@D) --work $(@D) > $(@D)/tb.log 2>&1 || true
+	log=$(@D)/tb.log; errors=$$(grep '^ERROR' $$log); \
+	if ! grep -q '^RESULT maps checked' $$log; then \
+	  echo "FAIL ungated $* (the run did not complete, see $$log)"; \
+	elif ! echo "$$errors" | grep -q -E '^ERROR +tb +[0-9.]+ us  test status: .*TEST_STATUS 0x00000a01,'; then \
+	  echo "FAIL ungated $* (planted fault not caught: no TEST_STATUS 0x00000a01 read)"; \
+	elif echo "$$errors" | grep -v -q -E '^ERROR +tb +[0-9.]+ us  (test status|SDRAM test result): '; then \
+	  echo "FAIL ungated $* (errors of other kinds, see $$log)"; \
+	else \
+	  echo "PASS ungated $* (fails as expected: $$(echo "$$errors" | head -1 | sed -E 's/^ERROR +tb +[0-9.]+ us  //'))"; \
+	fi > $@
+	$(PYTHON) tb/top/probe_check.py $(@D)/case.cfg $(@D)/tb.log > $(@D)/probe.txt || \
+	  echo "FAIL ungated $* (write probe, see $(@D)/probe.txt)" > $@
+	cat $(@D)/probe.txt
+	grep -h -E "TEST_STATUS|^RESULT self-test" $(@D)/tb.log | sed 's/^/  /'
+	cat $@
+
+# Outside CI, a build of about a minute and a run of about two
+tb-ungated: $(TB_UNGATED_CASES:%=$(TB_UNGATED)/%/result)
+	@cat $^ > $(TB_UNGATED)/summary
+	@cat $(TB_UNGATED)/summary
+	@! grep -qv '^PASS' $(TB_UNGATED)/summary
 
 # The upgrade cases alone, which the planted faults of the upgrade logic use
 tb-upgrade: $(TB_BUILD)/model-check.summary $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)
