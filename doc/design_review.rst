@@ -660,29 +660,44 @@ only where its named test or run was made in full and passed.
        BA0 and BA1 each stuck at 0 and at 1, shorted as wired AND and as
        wired OR, and each open, are named in bits 22 and 23 with no ACTIVE
        to an open bank, and the stuck-at-1 cases count exactly one MODE
-       with a bank line high. tb_selftest_addr_stuck0 (BA1 stuck at 0, in
-       tb-short) and tb_selftest_bank_open (BA0 open, in tb-sdram-faults
-       at commit 8c61d4b) pass at the top level. make selftest-plants
-       builds the test without the precharge and requires an ACTIVE to an
-       open bank, but only with BA1 stuck at 0. The other bank-line cases
-       are not run without the precharge
-     - partly covered
+       with a bank line high. The same eight cases on the build without
+       the precharge (selftest-no-precharge, part of make unit-mem from
+       commit 214a3a3) each count an ACTIVE to an open bank, 2 to 12 in a
+       run, the first in the first round of phase 1, and the target fails
+       when it is pointed at the build with the precharge. Every case can
+       produce one, because each fault sends the ACTIVE of the burst at
+       2^22 or 2^23 to a bank whose row an earlier burst left open.
+       tb_selftest_addr_stuck0 (BA1 stuck at 0, in tb-short) and
+       tb_selftest_bank_open (BA0 open, in tb-sdram-faults at commit
+       8c61d4b) pass at the top level
+     - covered
    * - R20
-     - tb_selftest_reset (tb-short, commit 1948378) passes: the start and
-       the test frame request written during the memory reset are dropped,
-       TEST_STATUS reads 0 in the reset, and the same commands 45 µs after
-       the release leave the test waiting in state 1, with exactly one
-       test at the SDRAM after them and one test frame. A copy of the
-       register file without the memory-ready gate failed the case once,
-       with TEST_STATUS 0xA01 (both second commands refused), but that
-       copy is not kept as a target. The second commands are written 45 µs
-       after the release, not in the first cycle after STATUS bit 3 rises
-     - partly covered
+     - tb_selftest_reset (tb-short, commit 3f0e501) passes: the start and
+       the test frame request written during the memory reset are dropped
+       and TEST_STATUS reads 0 in the reset. The same commands go out in
+       the SPI frame right after the first STATUS read after the release,
+       34.2 µs after the release write, and the test waits in state 1 for
+       the initialisation, with exactly one test at the SDRAM after them
+       and one test frame. No write can land in the first cycle after
+       STATUS bit 3 rises, because the bit rises about 0.1 µs after the
+       release write, inside the release frame. The write probe pins the
+       landing, and the case fails with the frame started two cycles
+       later. make
+       tb-ungated (outside CI) runs the case on a copy whose register file
+       passes both commands while the bit is low and whose top level keeps
+       them waiting through the reset. The case then fails as required
+       with TEST_STATUS 0xA01 (both second commands refused), and the
+       target fails on the unchanged RTL
+     - covered
 
 R17 and R18 are covered by the model on the acceptance positions and by
-the top-level cases. R19 lacks the runs without the precharge for every
-bank-line case but BA1 stuck at 0. R20 lacks a write in the first cycle
-after STATUS bit 3 rises and a kept planted copy of the register file.
-Every short case of release 2.1 passes except tb_selftest_exit, where the
-maps after test mode do not arrive because of a beamformer fault that does
-not bear on R17 to R20.
+the top-level cases, R19 by the unit bench and R20 by the top-level case
+and its planted copy. Either change of that copy alone passes
+tb_selftest_reset, because the register file and the top level each drop
+the commands written in the reset. The gate of the register file alone is
+caught by regs21-plants in make unit-host, but the clearing of a waiting
+command at the top level when STATUS bit 3 falls is reached by no test.
+tb_selftest_exit failed until the beamformer fix of commit 9cf4159 and
+passes on commit 3f0e501, with maps 0, 1, 4, 5 and 6 equal to the model.
+The other short cases of release 2.1 passed on commit 1948378 and were not
+run again.

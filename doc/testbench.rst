@@ -724,9 +724,10 @@ tb_selftest_sdram        SDRAM test at stride 6 on a healthy device: done in
                          bit 7 set, no violation
 tb_selftest_reset        test start and test frame request during a memory
                          reset: TEST_STATUS 0 in the reset, both dropped. The
-                         same commands 45 µs after the release wait in state
-                         1 with no refusal, and exactly one test and one test
-                         frame (count 0) follow them
+                         same commands in the frame after the first STATUS
+                         read of the release wait in state 1 with no
+                         refusal, and exactly one test and one test frame
+                         (count 0) follow them
 tb_selftest_exit         test mode entered in map 1 and left in map 3: maps 2
                          and 3 are test maps, the armed capture returns to
                          idle and a later arm is dropped, a test frame is
@@ -745,6 +746,18 @@ A case with ``tb_expect_failure`` plants a fault that one check must
 catch. It passes only as a completed run whose every error is of the named
 kind, one of them holding ``tb_expect_failure_detail``. A crash, a run cut
 short or a clean pass fails it. tb_testframe_stuck is such a case.
+
+The harness reads ID and then STATUS in the two SPI frames after every
+soft-reset release (Section 4.2). STATUS bit 3 rises about 0.1 µs after
+the release write lands, while the release frame is still running, so no
+write can land in the first cycle after the rise, and the STATUS read is
+the first to show the bit. tb_selftest_reset writes its second commands in
+the frame right after that read, as a host that polls STATUS would. Its
+event is shifted so that the frame waits for the read, and the write probe
+requires the COMMAND write in cycle 3 of PDM period 1706, 1,710 clk_fe
+cycles (34.2 µs) after the release write in cycle 5 of period 1599. The
+SDRAM is initialised about 200 µs after the release, so the test is still
+waiting in state 1 when TEST_STATUS is read in period 1800.
 
 ``make tb-sdram-faults`` runs the other planted SDRAM faults outside CI,
 because each is a whole test at stride 6 of about 70 s. Every case expects
@@ -768,6 +781,17 @@ tb_selftest_bank_open    BA0 open: phase 0 passed, bit 22 alone named, no
                          ACTIVE to an open bank
 =======================  ====================================================
 
+``make tb-ungated`` runs tb_selftest_reset outside CI on a copy of the RTL
+that keeps a test command written while STATUS bit 3 is low. In that copy
+the register file passes the command without the memory-ready gate, and
+the top level no longer clears a waiting command when the bit falls. Both
+parts are removed, because either of them alone drops the commands of the
+case. The target passes only when the run completes and reads TEST_STATUS
+0x00000A01 where 0x001 is expected (a test waiting and both second
+commands refused), every error is one of the two TEST_STATUS checks and
+the writes land as listed. A build of about a minute and a run of about
+100 s keep it out of CI.
+
 5. Targets
 ==========
 
@@ -783,6 +807,9 @@ tb-review               the cases of review findings R12, R14 and R16 (Section 4
                         with their model check, outside CI
 tb-sdram-faults         the six planted SDRAM faults of Section 4.8 with their model
                         check, outside CI
+tb-ungated              ``tb_selftest_reset`` on a copy without the memory-ready gate
+                        of the self-test commands, which must fail (Section 4.8),
+                        outside CI
 tb-full                 ``tb_full``, and reports the simulated map period
 tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
 tb-model-check          the model alone against the expectations of the short cases
@@ -895,7 +922,8 @@ when no drift seed is listed.
 The cases of release 2.1 (Section 4.8) were run by ``tb-short`` on commit
 1948378, where every other short case and the four drift seeds also pass,
 and by ``tb-sdram-faults`` on commit 8c61d4b, two or three at a time on a
-shared machine. Their results are listed below.
+shared machine. tb_selftest_reset and tb_selftest_exit were run again, one
+at a time, on commit 3f0e501. Their results are listed below.
 
 =======================  ======  =========  ======  ===============================
 Case                     Result  Simulated  Wall    Note
@@ -909,8 +937,8 @@ tb_health_band           pass    24.1 ms    94 s    set of map 2 equal
 tb_health_reset          pass    32.0 ms    108 s   520 words 0 before the first
                                                     publication, then equal
 tb_selftest_sdram        pass    21.2 ms    71 s    TEST_STATUS 0x0000048F
-tb_selftest_reset        pass    21.7 ms    73 s    one test, first burst 4,399 µs
-tb_selftest_exit         fail    29.9 ms    94 s    maps 4 to 6 never arrive
+tb_selftest_reset        pass    21.7 ms    86 s    one test, first burst 4,399 µs
+tb_selftest_exit         pass    29.4 ms    136 s   maps 0, 1 and 4 to 6 equal
 tb_selftest_addr_stuck0  pass    21.2 ms    73 s    TEST_ADDRESS_LINES 0x00800000
 tb_testframe_pass        pass    5.5 ms     18 s    0 of 39,040 bytes differ
 tb_testframe_stuck       pass    5.0 ms     18 s    fails as planted, 18,965 bytes
@@ -923,12 +951,14 @@ tb_selftest_addr_short   pass    21.2 ms    67 s    TEST_ADDRESS_LINES 0x0003018
 tb_selftest_bank_open    pass    21.2 ms    64 s    TEST_ADDRESS_LINES 0x00400000
 =======================  ======  =========  ======  ===============================
 
-tb_selftest_exit fails after test mode is left. The beamformer takes the
-descriptor of a test map, which is not made, twice in consecutive cycles,
-so the maps after test mode never arrive, and the run then waits for them
-until the stimulus runs out. The test frame and the idle capture of the
-same case pass. The case stays in ``tb-short`` until the beamformer is
-fixed.
+On commit 1948378 tb_selftest_exit failed after test mode was left. The
+beamformer took the descriptor of a test map, which is not made, twice in
+consecutive cycles, so maps 4 to 6 never arrived. Commit 9cf4159 takes
+such a descriptor once, and the case passes. On commit 3f0e501 ``make
+tb-ungated`` passes, because tb_selftest_reset fails on the planted copy
+with TEST_STATUS 0x00000A01 in period 1800 and no error outside its two
+TEST_STATUS checks, and the target fails when the unchanged RTL is run in
+place of the copy.
 
 The file list of the coverage build is that of the testbench, so every new
 RTL file is counted with the others. Line coverage counts only procedural
@@ -1254,14 +1284,40 @@ is stuck at 1. All 22 cases and their 207 checks pass. At stride 6 the
 test takes 1,664,102 cycles against 1,663,351 in the table, and phases 0
 and 1 take 1,171 cycles.
 
+``make unit-mem`` also builds the self-test without its precharge at a
+change of bank (``selftest-no-precharge``) and runs the eight bank-line
+cases on it. The engine then opens a bank that it believes closed while
+the faulty line sends the ACTIVE to a bank whose row is still open, so each
+case must count an ACTIVE to an open bank in a completed run. The build and
+the runs add about 15 s. The counts are listed below.
+
+=====================  ======  ==========================================
+Case                   Count   First ACTIVE to an open bank
+=====================  ======  ==========================================
+BA0 stuck at 0         10      burst at 2^22 of phase 1, first round
+BA0 stuck at 1         10      burst at 2^22 of phase 1, first round
+BA0 open               10      burst at 2^22 of phase 1, first round
+BA1 stuck at 0         2       burst at 2^23 of phase 1, first round
+BA1 stuck at 1         2       burst at 2^23 of phase 1, first round
+BA1 open               2       burst at 2^23 of phase 1, first round
+BA0, BA1 wired AND     12      burst at 2^22 of phase 1, first round
+BA0, BA1 wired OR      10      burst at 2^23 of phase 1, first round
+=====================  ======  ==========================================
+
+Phase 1 gives two of them, or four under the wired AND. In phases 2 and 3
+a fault adds one at each change of bank in address order between two
+banks that it joins, which a BA0 fault and both shorts do twice in each
+of the four passes. A BA1 fault joins bank 0 with bank 2 and bank 1 with
+bank 3, so the first burst of bank 2 finds the last row of bank 0 already
+closed by a refresh made during bank 1.
+
 Two targets of ``tb/unit/mem/Makefile`` run outside CI.
 ``selftest-whole`` tests the whole array at s = 0 on a healthy device in
 about 55 s. It takes 68,722,932 cycles against 68,727,889 in the table
 (−0.007%), or 0.687 s against the bound of 0.697 s. ``selftest-plants``
 runs 25 planted changes of the bench, each on its case, and requires the
-named check to fail. It also builds the self-test without its precharge
-at a change of bank, where BA1 stuck at 0 must then count an ACTIVE to an
-open bank. All 26 plants are caught.
+named check to fail. It requires ``selftest-no-precharge`` as well, so all
+25 plants and the eight cases without the precharge are caught.
 
 The older planted faults of the memory domain (``make -C tb/unit/mem
 faults``, outside CI) fail, because two of the FIFO plants no longer match
