@@ -682,10 +682,9 @@ only where its named test or run was made in full and passed.
        STATUS bit 3 rises, because the bit rises about 0.1 µs after the
        release write, inside the release frame. The write probe pins the
        landing, and the case fails with the frame started two cycles
-       later. make
-       tb-ungated (outside CI) runs the case on a copy whose register file
-       passes both commands while the bit is low and whose top level keeps
-       them waiting through the reset. The case then fails as required
+       later. make tb-ungated (outside CI) runs the case on a copy whose
+       register file passes both commands while the bit is low and whose
+       top level keeps them waiting through the reset. The case then fails as required
        with TEST_STATUS 0xA01 (both second commands refused), and the
        target fails on the unchanged RTL
      - covered

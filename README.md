@@ -68,6 +68,7 @@ Test command: `make -j8 ci JOBS=4`
 | make health-acceptance        | health monitor model on the 200 positions of three runs, healthy and with eleven board faults | no    |
 | make selftest-whole           | SDRAM self-test unit harness over the whole array at stride 0, time against the specification | no    |
 | make tb-sdram-faults          | SDRAM self-test at the top level on six more planted board faults                              | no    |
+| make tb-ungated               | tb_selftest_reset on a copy without the memory-ready gate of the self-test commands, which must fail | no    |
 | make tb-full                  | full-size map (80 × 60, both bands, 64 snapshots)                                              | no    |
 | make tb-capture-full          | the whole 1.98 s capture window with imaging running                                           | no    |
 | make gate, gate-fault         | synthesized netlist through a short case, and with a planted fault                             | no    |
@@ -107,7 +108,7 @@ make full of the release failed on that step.
 | SDRAM self-test against planted board faults   | met       | 22 of 22 harness cases with the lines named, whole array 68,722,932 cycles (0.687 s) against 68,727,889 (runs/sdram-selftest) | 69dfd85 |
 | Top-level short cases against the model        | met       | 34 cases and 4 drift seeds, 13 of them new: six health, four self-test, two test-frame cases and tb_imaging_off | 6fd2eb4 |
 | SDRAM fault cases at the top level             | met       | six more faults in make tb-sdram-faults, all named                                                       | 69dfd85 |
-| Review findings R17 to R20                     | partly    | R17 and R18 covered, R19 and R20 partly (known issue 26)                                                | 605bbcb |
+| Review findings R17 to R20                     | met       | R17 to R20 covered: every bank-line fault without the precharge sends an ACTIVE to an open bank, and tb_selftest_reset writes its second commands right after the first STATUS read and fails on a copy without the memory-ready gate (known issue 26) | 77f4eae |
 | Imaging disabled and enabled again             | met       | tb_imaging_off with no map dropped; the frozen images drop one or two (runs/imaging-off)                | 9cf4159 |
 | Planted faults caught                          | met       | 12 of 12, among them a health count from the partner microphone, the stuck limit off by one and the SDRAM test's expected word from the next address | 09b20ea |
 | Full-size map in simulation                    | met       | tb-full equal to the model in make full (runs/full-2.1)                                                 | 09b20ea |
@@ -409,11 +410,13 @@ after pass 7 (runs/pnr-determinism).
     two planted FIFO faults no longer found their lines. They now follow
     the rewritten lines and all seven faults are caught, but the target
     is not in CI.
-26. Review finding R19 is partly covered: only BA1 stuck at 0 is run
-    without the precharge. R20 is partly covered: the second commands of
-    tb_selftest_reset go in 45 µs after the release, not in the first
-    cycle, and the failure of a register file without the memory-ready
-    gate (TEST_STATUS 0xA01) was shown once and is not kept as a target.
+26. The top-level clearing of a test command still waiting for its
+    crossing when STATUS bit 3 falls is reached by no test. The register
+    file already drops every command the host can write during a memory
+    reset, so tb_selftest_reset passes without it. The first clk_fe cycle
+    after STATUS bit 3 rises cannot be written from the SPI port, so the
+    case writes in the frame right after the first STATUS read, 34.2 µs
+    after the release (ACAM Design Review, R20).
 27. The C++ model does not model the SDRAM self-test or the test frame.
     The results are checked against expectations derived from the Design
     Specification, Section 17.8, by the unit harness's reference and by
@@ -431,9 +434,7 @@ after pass 7 (runs/pnr-determinism).
     Section 17.12: the health monitor takes 1,796 LUT4, 248 CCU2C, 2,250
     flip-flops and 5 block RAMs against about 900 LUT and 4 block RAMs,
     because pdm_health keeps a second copy of its sets for the one-cycle
-    host read. The clearing of a test command still waiting for its
-    crossing when STATUS bit 3 falls is made at the top level and checked
-    only by tb_selftest_reset.
+    host read.
 30. Release 2.1 is not closed. On the netlist of commit 09b20ea every seed
     legalised and then stopped in pass 1 routing at the 3,600 s limit,
     with overused wires falling to 768 to 1,627 and growing again to 10,004
