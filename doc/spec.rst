@@ -3043,8 +3043,9 @@ and header word 15 bit for bit, and writes them for the testbench as
 health.hex, one line ``# health k`` per published period followed by the
 512 words of 0x0400 to 0x05FF and the words of 0x004A to 0x0051, in hex.
 The checks that the release needs are listed below with the make target
-that runs each. ``health-acceptance`` and ``tb-sdram-faults`` run outside
-CI, and ``selftest-whole`` is a target of ``tb/unit/mem/Makefile``.
+that runs each. ``health-acceptance``, ``tb-sdram-faults`` and
+``tb-ungated`` run outside CI, and ``selftest-whole`` is a target of
+``tb/unit/mem/Makefile``.
 
 .. list-table::
    :header-rows: 1
@@ -3094,11 +3095,21 @@ CI, and ``selftest-whole`` is a target of ``tb/unit/mem/Makefile``.
      - ``unit-mem`` (tb_sdram_selftest), ``tb-short``
        (tb_selftest_sdram, tb_selftest_addr_stuck0) and
        ``tb-sdram-faults``
+   * - SDRAM test without its precharge at a change of bank, each
+       bank-line fault
+     - an ACTIVE to an open bank counted in every case
+     - ``unit-mem`` (selftest-no-precharge)
    * - top level, SDRAM test start and test frame request written while
-       the memory domain is held in reset
-     - both dropped: state 0 and no test frame after the release, no
-       command of the test at the SDRAM model
+       the memory domain is held in reset, and again right after the
+       first STATUS read that shows the memory ready
+     - the first pair dropped, with no command of the test at the SDRAM
+       model, and the second taken, the test waiting in state 1 for the
+       initialisation and one test frame sent
      - ``tb-short`` (tb_selftest_reset)
+   * - the same case on a register file and top level without the
+       memory-ready gate, outside CI
+     - the case fails with TEST_STATUS 0xA01
+     - ``tb-ungated``
    * - test frame at the receiver
      - passes, and fails with one data line stuck
      - ``tb-short`` (tb_testframe_pass, tb_testframe_stuck)
