@@ -75,3 +75,12 @@ quieter machine (load 5 to 11). Seed 4 repeated the first run iteration
 for iteration (9,054 overused at iteration 61), and seed 3 reached 11,820
 at iteration 72, so the divergence is not an effect of the load. Both
 were stopped at 04:44 with the session.
+
+## Outcome
+
+The cause was the netlist: flattened before mapping, Yosys named part of
+the register file after health monitor nets, so the floor plan split the
+register file between the health region and free placement. With the two
+units kept whole through synthesis, the same floor plan routed on every
+seed (runs/pnr-synth-units), and the netlist of commit 392c364 closed on
+seeds 4, 1, 2 and 3 (runs/seeds-392c364).
