@@ -94,10 +94,11 @@ the stimulus faults, the SDRAM model faults and the test-frame check of the
 testbench. With both functions idle the short cases, the acceptance runs
 and the full-size map equal those of release 2.0, and with the monitor on
 every case equals the model, header word 15 and the health registers
-included. The image is not yet closed: on the first netlists place and
-route did not converge on any seed within its pass limit
-(runs/release-2.1), so there is no 2.1 bitstream or flash image yet, and
-make full of the release failed on that step.
+included. The image is closed on seeds 4, 1, 2 and 3 with every clock and
+hold met (runs/seeds-392c364), once synthesis kept the health monitor and
+the register file whole so that the floor plan finds their cells by name
+(runs/pnr-synth-units); the flattened netlist of commit 09b20ea did not
+route on any seed (runs/release-2.1).
 
 | Item                                           | State     | Figure                                                                                                  | Commit  |
 |------------------------------------------------|-----------|---------------------------------------------------------------------------------------------------------|---------|
@@ -115,13 +116,13 @@ make full of the release failed on that step.
 | Whole capture window in simulation             | met       | 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 | 09b20ea |
 | Gate-level smoke test and its planted fault    | met       | tb_gate equal to the model, the planted LUT caught with 2 mismatches in make full                      | 09b20ea |
 | Every unit out of context, a third above       | met       | every unit met, the whole beamformer at 167.6 MHz against 166.7, health_monitor 106.7 and sdram_ctrl 149.0 against 66.7 and 133.3 | 69dfd85 |
-| Clock crossings of the netlist classified      | met       | 952 of 952 inputs and 68 of 68 dual-clock EBRs, none unsafe                                             | 09b20ea |
+| Clock crossings of the netlist classified      | met       | 954 of 954 inputs and 68 of 68 dual-clock EBRs, none unsafe; routed bounds met on every seed          | 392c364 |
 | Pins, I/O standards, PLL settings as shipping  | met       | make release-pins against release 1.0.1: pins, I/O standards, PLL settings and 24 top ports equal      | 636a356 |
 | RTL line coverage of the short cases           | met       | 95.9% (3,211 of 3,347 lines); health_monitor 100%, level_monitor 100%, pdm_health 99.5%, sdram_test 91.0% | b05d2b8 |
-| Synthesized resources                          | met       | 20,889 LUT4, 8,774 CCU2C, 46,835 FF, 138 DP16KD, 127 MULT18X18D of 156                                  | 09b20ea |
-| Whole device, every clock and hold             | missed    | seeds 1 to 4 stopped by the 3,600 s limit in pass 1 routing, overuse growing from iteration 22 to 28 at a hotspot in the map store's centre (runs/release-2.1, known issue 30) | 09b20ea |
-| Upgraded flash with 2.1 primary                | open      | no closed 2.1 bitstream                                                                                 |         |
-| make full from a clean checkout                | missed    | every step passed but place and route of seed 4 (runs/full-2.1)                                         | 09b20ea |
+| Synthesized resources                          | met       | 21,140 LUT4, 8,817 CCU2C, 47,202 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D of 156 (runs/seeds-392c364) | 392c364 |
+| Whole device, every clock and hold             | met       | seeds 4, 1, 2 and 3 meet every clock and hold in their third pass, clk_bf 133.46, 135.23, 133.78 and 129.77 MHz (margins 6.8, 8.2, 7.0 and 3.8%), crossing, I/O and buffer checks passed (runs/seeds-392c364) | 392c364 |
+| Upgraded flash with 2.1 primary                | open      | the closed seed 4 bitstream exists (runs/seeds-392c364); make flash-release of make full at 392c364 had not run yet |         |
+| make full from a clean checkout                | open      | at 392c364 the acceptance, health acceptance, tb-full, gate, gate-fault, place and route of seed 4 and golden-rebuild passed; tb-capture-full and flash-release were still running | 392c364 |
 | CI from a clean checkout, empty HOME           | met       | passed in 15 min 28 s beside two place-and-route runs and tb-capture-full; 16 min 56 s at 6fd2eb4 beside four | d813399 |
 
 ### Between releases 2.0 and 2.1
@@ -435,18 +436,12 @@ after pass 7 (runs/pnr-determinism).
     flip-flops and 5 block RAMs against about 900 LUT and 4 block RAMs,
     because pdm_health keeps a second copy of its sets for the one-cycle
     host read.
-30. Release 2.1 is not closed. On the netlist of commit 09b20ea every seed
-    legalised and then stopped in pass 1 routing at the 3,600 s limit,
-    with overused wires falling to 768 to 1,627 and growing again to 10,004
-    to 14,750. A congestion heatmap puts the cause at the centre of the map
-    store, where the health region (columns 31 to 80) and the register
-    logic of release 2.1 meet the store's block RAMs (runs/release-2.1).
-    A region cut to columns 31 to 60 routed worse on every seed (least
-    overuse 3,074 to 5,401 wires), and the first netlist with the monitor
-    placed freely failed legalisation on three seeds of four
-    (runs/pnr-health-region). Those are two attempts; the wiring density
-    of the health monitor itself, its distributed-RAM banks and read-out
-    multiplexers, is the next thing to reduce. So no 2.1 bitstream,
-    hold, routed crossing, I/O or buffer check, flash image or make full
-    exists, and the pins, I/O standards and PLL settings are checked only
-    in the sources (make release-pins).
+30. The floor plan finds a unit's cells by the names that Yosys gives them
+    when it flattens the design. Only the health monitor and the register
+    file are kept whole until after mapping, so in the other units a few
+    cells still carry a neighbour's name: in the netlist of commit 392c364,
+    82 capture source flip-flops are named after front-end nets and placed
+    in the front-end regions, 16 scheduler flip-flops likewise, and 8
+    beamformer flip-flops are named after scheduler nets. No check looks
+    for such cells before placement; the floorplan check counts only the
+    LUT and flip-flop pairs that fall in regions apart.
