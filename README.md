@@ -123,7 +123,7 @@ route on any seed (runs/release-2.1).
 | Whole device, every clock and hold             | met       | seeds 4, 1, 2 and 3 meet every clock and hold in their third pass, clk_bf 133.46, 135.23, 133.78 and 129.77 MHz (margins 6.8, 8.2, 7.0 and 3.8%), crossing, I/O and buffer checks passed (runs/seeds-392c364) | 392c364 |
 | Upgraded flash with 2.1 primary                | open      | the closed seed 4 bitstream exists (runs/seeds-392c364); make flash-release of make full at 392c364 had not run yet |         |
 | make full from a clean checkout                | open      | at 392c364 the acceptance, health acceptance, tb-full, gate, gate-fault, place and route of seed 4 and golden-rebuild passed; tb-capture-full and flash-release were still running | 392c364 |
-| CI from a clean checkout, empty HOME           | met       | passed in 15 min 28 s beside two place-and-route runs and tb-capture-full; 16 min 56 s at 6fd2eb4 beside four | d813399 |
+| CI from a clean checkout, empty HOME           | met       | passed in 14 min 53 s beside make full and the place and route of three seeds                          | f5bccd0 |
 
 ### Between releases 2.0 and 2.1
 
