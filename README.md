@@ -121,7 +121,7 @@ route on any seed (runs/release-2.1).
 | RTL line coverage of the short cases           | met       | 95.9% (3,211 of 3,347 lines); health_monitor 100%, level_monitor 100%, pdm_health 99.5%, sdram_test 91.0% | b05d2b8 |
 | Synthesized resources                          | met       | 21,140 LUT4, 8,817 CCU2C, 47,202 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D of 156 (runs/seeds-392c364) | 392c364 |
 | Whole device, every clock and hold             | met       | seeds 4, 1, 2 and 3 meet every clock and hold in their third pass, clk_bf 133.46, 135.23, 133.78 and 129.77 MHz (margins 6.8, 8.2, 7.0 and 3.8%), crossing, I/O and buffer checks passed (runs/seeds-392c364) | 392c364 |
-| Upgraded flash with 2.1 primary                | open      | the closed seed 4 bitstream exists (runs/seeds-392c364); make flash-release of make full at 392c364 had not run yet |         |
+| Upgraded flash with 2.1 primary                | met       | 2.1 primary with 897,867 bytes (28.5%) of its region free, shipping golden, check and five boot decodes pass, every planted faulty install reported (runs/flash-2.1) | 392c364 |
 | make full from a clean checkout                | open      | at 392c364 the acceptance, health acceptance, tb-full, gate, gate-fault, place and route of seed 4 and golden-rebuild passed; tb-capture-full and flash-release were still running | 392c364 |
 | CI from a clean checkout, empty HOME           | met       | passed in 14 min 53 s beside make full and the place and route of three seeds                          | f5bccd0 |
 
