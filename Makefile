@@ -18,13 +18,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci floorplan-cases hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
+.PHONY: ci floorplan-cases names hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack crossings crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
+ci: check lint fourstate unit model-test tb-short prims-check synth pack crossings names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks
@@ -120,6 +120,11 @@ ooc:
 # Generator and heterodyne unit growth over the shipping image
 growth:
 	$(PYTHON) flow/unit_counts.py --build $(BUILD)/growth $(if $(GROWTH_TREE),--upgrade $(GROWTH_TREE))
+
+# Every cell of the health monitor and the register file under its own
+# instance name, which the floor plan places by
+names: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/check_names.py $<
 
 # Growth check against planted front-end units with known verdicts
 growth-cases:

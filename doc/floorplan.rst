@@ -188,6 +188,15 @@ health     23    1100   295     27%         31%
 memory     14    1134   293     26%         44%
 =========  ====  =====  ======  ==========  ==========
 
+``make names`` checks the synthesized netlist for the two units kept
+whole. Every flip-flop, carry cell, distributed RAM, block RAM and
+multiplier whose own source line lies in the health monitor's or the
+register file's files must carry that unit's instance prefix, and no cell
+under either prefix may come from another unit's file. The netlist of
+commit 392c364 passes with 2,537 and 1,694 such cells, and the netlist of
+commit 09b20ea, flattened before mapping, fails with 618 stray cells, 333
+of them register-file flip-flops and carry cells under ``health.``.
+
 Lanes 3, 7 and 11 have 399 tiles. ``make floorplan-cases`` runs the
 script on the synthesized netlist and on two planted floorplans, one with
 lane 0 narrowed to 12 columns and one with the pair rule removed and the

@@ -46,6 +46,7 @@ Test command: `make -j8 ci JOBS=4`
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
 | make tb-short                 | model check of the cases, 34 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
+| make names                    | every cell of the health monitor and the register file under its own instance name, which the floor plan places by | yes   |
 | make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
 | make floorplan-cases          | floorplan check before placement on the netlist, a planted overfull region and split pair, pass limit | yes   |
 | make prims-check              | CCU2C and I/O models against Yosys's, DP16KD under the Yosys memory mapping, every netlist setting covered | yes   |
@@ -442,6 +443,7 @@ after pass 7 (runs/pnr-determinism).
     cells still carry a neighbour's name: in the netlist of commit 392c364,
     82 capture source flip-flops are named after front-end nets and placed
     in the front-end regions, 16 scheduler flip-flops likewise, and 8
-    beamformer flip-flops are named after scheduler nets. No check looks
-    for such cells before placement; the floorplan check counts only the
-    LUT and flip-flop pairs that fall in regions apart.
+    beamformer flip-flops are named after scheduler nets. make names checks
+    the names of the two kept units only (it fails with 618 stray cells on
+    the flattened netlist of commit 09b20ea), and the floorplan check
+    counts only the LUT and flip-flop pairs that fall in regions apart.

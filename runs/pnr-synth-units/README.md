@@ -90,6 +90,15 @@ instance line. `placement.png` shows B4 (health monitor red, register file
 and video port magenta, scheduler yellow, lanes and store blue, front end
 orange, memory green).
 
+`scripts/check_names.py` (make names, in CI from commit 392c364's
+successors) passes on N1 and fails on N0:
+
+```
+N1: PASS every cell of the health monitor and the register file carries its own instance name
+N0:   stray   333  rtl/host/reg_file.sv named under health., for example health.any_published_LUT4_A_Z_LUT4_D_C_LUT4_C_1_Z_TRELLIS_FF_Q
+N0: FAIL 618 cells of a kept unit under another name or of another unit under a kept unit's name
+```
+
 Not run: seeds 2 and 3 of N1, the hold passes, and the post-route checks;
 those belong to the closure runs of the committed netlist
 (runs/release-2.1).
