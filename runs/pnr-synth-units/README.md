@@ -90,8 +90,8 @@ instance line. `placement.png` shows B4 (health monitor red, register file
 and video port magenta, scheduler yellow, lanes and store blue, front end
 orange, memory green).
 
-`scripts/check_names.py` (make names, in CI from commit 392c364's
-successors) passes on N1 and fails on N0:
+`scripts/check_names.py` (make names, in CI from commit c88aaca)
+passes on N1 and fails on N0:
 
 ```
 N1: PASS every cell of the health monitor and the register file carries its own instance name
