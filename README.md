@@ -124,7 +124,7 @@ route on any seed (runs/release-2.1).
 | Whole device, every clock and hold             | met       | seeds 4, 1, 2 and 3 meet every clock and hold in their third pass, clk_bf 133.46, 135.23, 133.78 and 129.77 MHz (margins 6.8, 8.2, 7.0 and 3.8%), crossing, I/O and buffer checks passed (runs/seeds-392c364) | 392c364 |
 | Upgraded flash with 2.1 primary                | met       | 2.1 primary with 897,867 bytes (28.5%) of its region free, shipping golden, check and five boot decodes pass, every planted faulty install reported (runs/flash-2.1) | 392c364 |
 | make full from a clean checkout                | open      | at 392c364 the acceptance, health acceptance, tb-full, gate, gate-fault, place and route of seed 4 and golden-rebuild passed; tb-capture-full and flash-release were still running | 392c364 |
-| CI from a clean checkout, empty HOME           | met       | passed in 14 min 53 s beside make full and the place and route of three seeds                          | f5bccd0 |
+| CI from a clean checkout, empty HOME           | met       | passed in 15 min 43 s beside make full, with make names; 14 min 53 s at f5bccd0                           | b1e1345 |
 
 ### Between releases 2.0 and 2.1
 
