@@ -96,7 +96,9 @@ testbench. With both functions idle the short cases, the acceptance runs
 and the full-size map equal those of release 2.0, and with the monitor on
 every case equals the model, header word 15 and the health registers
 included. The image is closed on seeds 4, 1, 2 and 3 with every clock and
-hold met (runs/seeds-392c364), once synthesis kept the health monitor and
+hold met (runs/seeds-392c364), its upgraded flash is built and decoded
+(runs/flash-2.1), and make full passes from a clean checkout
+(runs/full-2.1). It closed once synthesis kept the health monitor and
 the register file whole so that the floor plan finds their cells by name
 (runs/pnr-synth-units); the flattened netlist of commit 09b20ea did not
 route on any seed (runs/release-2.1).
@@ -113,9 +115,9 @@ route on any seed (runs/release-2.1).
 | Review findings R17 to R20                     | met       | R17 to R20 covered: every bank-line fault without the precharge sends an ACTIVE to an open bank, and tb_selftest_reset writes its second commands right after the first STATUS read and fails on a copy without the memory-ready gate (known issue 26) | 77f4eae |
 | Imaging disabled and enabled again             | met       | tb_imaging_off with no map dropped; the frozen images drop one or two (runs/imaging-off)                | 9cf4159 |
 | Planted faults caught                          | met       | 12 of 12, among them a health count from the partner microphone, the stuck limit off by one and the SDRAM test's expected word from the next address | 09b20ea |
-| Full-size map in simulation                    | met       | tb-full equal to the model in make full (runs/full-2.1)                                                 | 09b20ea |
-| Whole capture window in simulation             | met       | 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 | 09b20ea |
-| Gate-level smoke test and its planted fault    | met       | tb_gate equal to the model, the planted LUT caught with 2 mismatches in make full                      | 09b20ea |
+| Full-size map in simulation                    | met       | tb-full equal to the model in make full (runs/full-2.1)                                                 | 392c364 |
+| Whole capture window in simulation             | met       | 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 | 392c364 |
+| Gate-level smoke test and its planted fault    | met       | tb_gate on the netlist of the kept units equal to the model, the planted LUT caught with 2 mismatches in make full | 392c364 |
 | Every unit out of context, a third above       | met       | every unit met, the whole beamformer at 167.6 MHz against 166.7, health_monitor 106.7 and sdram_ctrl 149.0 against 66.7 and 133.3 | 69dfd85 |
 | Clock crossings of the netlist classified      | met       | 954 of 954 inputs and 68 of 68 dual-clock EBRs, none unsafe; routed bounds met on every seed          | 392c364 |
 | Pins, I/O standards, PLL settings as shipping  | met       | make release-pins against release 1.0.1: pins, I/O standards, PLL settings and 24 top ports equal      | 636a356 |
@@ -123,7 +125,7 @@ route on any seed (runs/release-2.1).
 | Synthesized resources                          | met       | 21,140 LUT4, 8,817 CCU2C, 47,202 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D of 156 (runs/seeds-392c364) | 392c364 |
 | Whole device, every clock and hold             | met       | seeds 4, 1, 2 and 3 meet every clock and hold in their third pass, clk_bf 133.46, 135.23, 133.78 and 129.77 MHz (margins 6.8, 8.2, 7.0 and 3.8%), crossing, I/O and buffer checks passed (runs/seeds-392c364) | 392c364 |
 | Upgraded flash with 2.1 primary                | met       | 2.1 primary with 897,867 bytes (28.5%) of its region free, shipping golden, check and five boot decodes pass, every planted faulty install reported (runs/flash-2.1) | 392c364 |
-| make full from a clean checkout                | open      | at 392c364 the acceptance, health acceptance, tb-full, gate, gate-fault, place and route of seed 4 and golden-rebuild passed; tb-capture-full and flash-release were still running | 392c364 |
+| make full from a clean checkout                | met       | passed in 173 min 35 s: acceptance, health acceptance, tb-full, tb-capture-full, gate, gate-fault, seed 4 closed, golden rebuild and both flash images byte-equal to runs/flash-2.1 (runs/full-2.1) | 392c364 |
 | CI from a clean checkout, empty HOME           | met       | passed in 15 min 43 s beside make full, with make names; 14 min 53 s at f5bccd0                           | b1e1345 |
 
 ### Between releases 2.0 and 2.1
