@@ -3119,3 +3119,108 @@ that runs each. ``health-acceptance``, ``tb-sdram-faults`` and
    * - leaving test mode
      - the first map made after it equal to the model
      - ``tb-short`` (tb_selftest_exit)
+
+18. Release 2.2
+===============
+
+Release 2.2 of the upgrade image keeps the function of release 2.1 and
+removes the places where the RTL, the model and the Interface
+Specification disagree, where a health verdict can fail a working
+microphone, and where the floor plan depends on names that Yosys gives to
+cells. It is closed on the pins, I/O standards and PLL settings of the
+shipping image, which stays frozen.
+
+18.1 Changes
+------------
+
+The changes of release 2.2 are listed below, each with the unit it touches
+and the test or run that must show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - Area
+     - Change
+     - Unit
+     - Test or run
+   * - Geometry at the commit
+     - A geometry word that arrives from the first clk_fe cycle of PDM
+       period 192·m_k + 11 until the copy of Section 4.4 ends is held and
+       written into the shadow copy after the copy, so the set of map k
+       is the set as it stood at the end of PDM period 192·m_k + 10, as
+       for every other register. The exception of Section 4.4 and of the
+       Interface Specification, Section 4.5 is removed.
+     - register file, map scheduler
+     - top-level geometry sweep against the model over every clk_fe
+       cycle of the window, for words 0, 64 and 127, failing on release
+       2.1; unit check of the held write
+   * - Capture frame request in a memory reset
+     - A capture frame request taken while STATUS bit 3 is 0 is dropped,
+       as the Interface Specification, Section 4.4 states for every
+       command to a domain in reset, instead of waiting in its crossing
+       and being refused after the release.
+     - top level, register file
+     - tb_capture_request_reset, and the same case failing on a copy
+       that holds the request (tb-capture-held)
+   * - Waiting test command
+     - The top-level clearing of a test command that waits for its
+       crossing when STATUS bit 3 falls is reached by a test or removed,
+       with the reason stated in Section 17.10.
+     - top level
+     - a case that fails without the clearing, or the reason
+   * - VERSION
+     - VERSION reads 0x00020200, major release in bits 31:16, minor in
+       bits 15:8 and patch in bits 7:0. Releases 2.0 and 2.1 keep
+       0x00020000 and are told apart by FEATURES.
+     - register file
+     - tb_basic reset values, host procedures of the Interface
+       Specification
+   * - Health judgement
+     - The host's judgement (Interface Specification, Section 11.2) is
+       changed as the combined run requires, so that no healthy
+       microphone is failed and every planted board fault is, each with
+       at least 1 dB to its limit on a calibrated unit.
+     - host procedure, model
+     - combined health run: mismatched array at 0.350 m and 1.000 m,
+       every acceptance level, both bands, 10 noise seeds per position,
+       several map periods (Section 17.6)
+   * - Lockstep assertions
+     - Simulation checks compare, cycle by cycle, the health monitor's
+       PDM phase counter and band word order, and the calibration unit's
+       channel, band, index and written pulse, with the front-end units.
+     - testbench
+     - active in every top-level and unit run, each failing on a planted
+       one-cycle offset (assert-plants)
+   * - Gray assertions
+     - Every crossing source that Section 14 classes as a Gray code
+       changes at most one bit per edge of its clock.
+     - testbench
+     - active in every run, failing on a planted binary pointer
+   * - Floor plan by instance
+     - Every unit that the floor plan constrains is kept whole through
+       mapping and flattened after it, and its cells are found by the
+       instance path, so that no cell is named after another unit.
+     - synthesis flow
+     - make names over every floorplanned unit, in CI
+   * - Hold and crossing lists
+     - Every register input without a launch in its own domain is in the
+       crossing table or in a named class (constant, input pin, or
+       another that the netlist shows), and make crossings fails on any
+       other.
+     - crossing check
+     - make crossings and a planted unexplained input
+       (crossings-cases)
+
+18.2 Closure
+------------
+
+The release is closed with make release-pins on seeds 4, 1, 2 and 3. Every
+clock, the hold check, the crossing check with its routed bounds, the I/O
+check and the buffer check must pass, and clk_bf must reach 131.3 MHz (5%
+over its clock) on the committed seed and one other. The whole beamformer
+out of context must reach 166.7 MHz on two seeds. Keeping the floorplanned
+units whole stops Yosys from merging registers across their boundaries,
+which costs logic (Section 17.12 gives 251 LUT4 and 367 flip-flops for the
+health monitor and the register file), so the resources are counted again
+from the netlist of the release.
