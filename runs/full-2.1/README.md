@@ -36,6 +36,27 @@ rc 0 10415 s
 The selftest-whole target and the checks added after commit 392c364
 (make names, tb-ungated, selftest-no-precharge) are not part of make full.
 
+## Second machine, commit d39b691
+
+A clean clone of commit d39b691 ran `make -j6 -k full JOBS=4` once on
+another machine of the same kind (15 cores), with an empty HOME and nothing
+in build/. It exited 0 after 2 h 43 min 18 s, and every figure below equals
+that of the run above.
+
+| Part              | Result                                                                                       |
+|-------------------|----------------------------------------------------------------------------------------------|
+| acceptance        | the recorded counts of the six runs                                                          |
+| health-acceptance | 0 healthy microphones flagged or failed, 11 of 11 faults caught, mismatch-off margin 0.16 dB to −3 dB |
+| tb-full           | passed                                                                                       |
+| tb-capture-full   | 66 maps and 258,045 capture records checked                                                  |
+| gate, gate-fault  | gate passed, the planted fault caught with 2 map mismatches                                  |
+| netlist           | sha256 698ffe98…4634                                                                         |
+| pnr, seed 4       | every check met in pass 3 with 11 buffers, bitstream sha256 9bb72472…2610                     |
+| golden-rebuild    | commit 33b1cde, sha256 10417f1b…2e77                                                         |
+| flash-release     | factory.bin eaf85b4d…2d66 and upgraded.bin b5b3c57d…20ff, equal to runs/flash-2.1            |
+
+The log of that run is not kept here, and its load was not recorded.
+
 ## Earlier run, commit 09b20ea
 
 A clean clone of commit 09b20ea ran `make -j6 -k full JOBS=4` with an
