@@ -18,13 +18,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci floorplan-cases names hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
+.PHONY: ci floorplan-cases names hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-mem-faults unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack crossings names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
+ci: check lint fourstate unit unit-mem-faults model-test tb-short prims-check synth pack crossings names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks
@@ -62,6 +62,10 @@ unit-fe:
 
 unit-mem:
 	$(MAKE) -C tb/unit/mem test BUILD=$(abspath $(BUILD))/unit/mem
+
+# Planted memory-domain faults, four at a time, each caught by its bench
+unit-mem-faults:
+	$(MAKE) -C tb/unit/mem faults BUILD=$(abspath $(BUILD))/unit/mem
 
 unit-bf:
 	$(MAKE) -C tb/unit/bf test BUILD=$(abspath $(BUILD))/unit/bf

@@ -1319,6 +1319,8 @@ runs 25 planted changes of the bench, each on its case, and requires the
 named check to fail. It requires ``selftest-no-precharge`` as well, so all
 25 plants and the eight cases without the precharge are caught.
 
-The older planted faults of the memory domain (``make -C tb/unit/mem
-faults``, outside CI) fail, because two of the FIFO plants no longer match
-``rtl/common/async_fifo.sv`` since commit 8c78dc2.
+``make unit-mem-faults`` (in CI) plants seven older faults of the memory
+domain, in the FIFO, the SDRAM engine, the capture writer and the refresh
+setting, and requires each bench to fail. It runs four plants at a time
+(FAULT_JOBS) and took 1 min 49 s alone on commit 96385d3, against 4 min
+42 s one at a time.

@@ -3,6 +3,7 @@
 # plant_faults.py   Planted memory-domain faults that the testbenches must catch
 # ============================================================================
 
+import concurrent.futures
 import os
 import pathlib
 import subprocess
@@ -105,5 +106,6 @@ def run(name, path, original, planted, bench, options):
     return not passed
 
 
-caught = [run(*fault) for fault in FAULTS]
+with concurrent.futures.ThreadPoolExecutor(int(os.environ.get("FAULT_JOBS", 4))) as pool:
+    caught = list(pool.map(lambda fault: run(*fault), FAULTS))
 sys.exit(0 if all(caught) else 1)

@@ -43,6 +43,7 @@ Test command: `make -j8 ci JOBS=4`
 | make lint                     | Verilator -Wall, Icarus and Yosys on the whole image                                           | yes   |
 | make fourstate                | control outputs after reset in Icarus                                                          | yes   |
 | make unit                     | unit testbenches of the host, front end, calibration unit, health monitor, memory and SDRAM self-test, beamformer | yes   |
+| make unit-mem-faults          | seven planted memory-domain faults, each caught by its bench                                    | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
 | make tb-short                 | model check of the cases, 34 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
