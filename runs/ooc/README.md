@@ -241,6 +241,32 @@ in its third (runs/pnr-store-0164a44), so the map store went back to the
 RTL of commit 800b30d, and the release keeps its figure of 165.3 MHz on
 seed 2.
 
+## Four Seeds of the Release 2.1 Beamformer
+
+The whole beamformer of commit 96385d3, whose rtl/bf is that of release
+2.1, was run on seeds 1, 3 and 4 side by side
+(`flow/ooc.py --seed N beamformer`), to add to the 167.6 MHz of seed 2 at
+commit 69dfd85. One seed of four meets 166.7 MHz.
+
+| Seed | clk_bf MHz | Limit                                                                   |
+|------|------------|-------------------------------------------------------------------------|
+| 1    | 166.0      | registered spare flag of the map FIFO buffer, through the store's move and drain fetch, to a bank's read select enable |
+| 2    | 167.6      | (commit 69dfd85)                                                        |
+| 3    | 163.6      | the same flag into the store's header queue shift                       |
+| 4    | 147.7      | map abandon state into a bank read address and the read select          |
+
+```
+seed 1  Max frequency for clock 'clk_bf': 165.98 MHz (FAIL at 166.72 MHz)
+seed 3  beamformer clk_bf target 166.7 achieved 163.6 MISSED
+seed 4  beamformer clk_bf target 166.7 achieved 147.7 MISSED
+```
+
+Every limit lies in the map store's drain, between registers of the
+drain's control and the read enables and select of its sixteen block
+RAMs, four LUT levels with 1.1 to 2.7 ns of routing each. A per-bank copy
+of the drain state, which would cut one level, was not tried, because any
+change of the store changes the closed whole-device placement.
+
 ## Not Covered
 
 The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3
