@@ -262,7 +262,7 @@ seed 4  beamformer clk_bf target 166.7 achieved 147.7 MISSED
 ```
 
 Every limit lies in the map store's drain, between registers of the
-drain's control and the read enables and select of its sixteen block
+drain's control and the read enables and selects of its bank block
 RAMs, four LUT levels with 1.1 to 2.7 ns of routing each. A per-bank copy
 of the drain state, which would cut one level, was not tried, because any
 change of the store changes the closed whole-device placement.
