@@ -17,7 +17,9 @@ came from a reading of the shared calibration unit, its copy engine in the
 register file and its take and load pulses after they were built. R17 to
 R20 came from a reading of the release 2.1 plan (Design Specification,
 Section 17, and the Interface Specification, Sections 4.7, 4.8, 5.6, 11
-and 12) before its RTL and model were written. The table gives the case,
+and 12) before its RTL and model were written. R21 to R28 came from a
+reading of the release 2.2 plan (Design Specification, Section 18) before
+its RTL and model were changed. The table gives the case,
 its severity, the fix and the test or run that covers it.
 A test named here is in the repository or is still to be written, and its
 state in the latest run is given in Section 2.
@@ -466,6 +468,185 @@ state in the latest run is given in Section 2.
        rises: no test and no test frame from the first, and a test that
        waits for the initialisation and a test frame from the second. It
        must fail on a register file that keeps the pending command.
+   * - R21
+     - Section 18.1 holds a geometry write from the first cycle of PDM
+       period 192·m_k + 11 "until the copy ends". In normal operation
+       that window is 132 clk_fe cycles (the commit in cycle 3 and word
+       127 read in cycle 131), and an SPI data word takes at least 320
+       cycles at 5 MHz, so one held word is enough, and a read frame
+       fetches no word sooner than about 245 cycles after a write. The
+       end of the window is undefined in two cases. A map start with no
+       pending apply, or with the descriptor channel busy, makes no
+       commit and no copy (commit needs pending, channel_idle and
+       !copy_busy), so a word held there waits for the copy of a later
+       apply and lands after it. That map is then made with the old word
+       where the model has the new one, and GEOMETRY reads back the old
+       word meanwhile. During a front-end reset copy_busy is held at 1
+       and stays 1 for 128 cycles after the release, so a hold that
+       follows it takes every geometry write of the reset. The load of
+       R14 (tb_reset_fe_load) writes all 128 words there, and a buffer of
+       one word keeps one of them.
+     - High
+     - The window opens in cycle 0 of PDM period 192·m_k + 11 only while
+       the scheduler runs outside rst_fe. It closes in cycle 3 of that
+       period when no commit is made and after the copy reads word 127
+       when one is. The held word is written in the next cycle. rst_reg
+       clears the held word, so the clear after RESET_N is not
+       overwritten, and the bypass of the clear against the copy after
+       rst_reg stays. A second geometry write while one is held stops
+       the simulation (Design Specification, Section 4.4).
+     - Unit test of the held write (make unit-host) with a write in each
+       cycle of the window at a map start with and without a commit, a
+       read-back in the first SPI frame after it, and 128 writes during a
+       front-end reset. The top-level geometry sweep also runs with no
+       apply pending, and tb_reset_fe_load (make tb-review) runs on the
+       changed RTL.
+   * - R22
+     - Section 18.1 makes VERSION read 0x00020200. The host procedures
+       of releases 2.0 and 2.1 go on only when VERSION reads exactly
+       0x00020000 (Interface Specification, Sections 9.1, 11.1 and 12,
+       step 1 of each), so calibration, the health procedure and the
+       self-test all stop on a unit updated to release 2.2. The table of
+       the Interface Specification, Section 10 has no row for
+       0x00020200, so host software of release 2.1 cannot tell whether
+       the install loaded. Section 17.1 kept 0x00020000 for this reason.
+       The stated encoding also does not hold for the released images,
+       because release 2.1 reads 0x00020000 and not 0x00020100.
+     - High
+     - VERSION stays 0x00020000. Release 2.2 is told apart by FEATURES,
+       which gains bit 2 and reads 0x00000007, and the Interface
+       Specification, Section 10 gains that row. New host procedures
+       compare only VERSION bits 31:16 with 2.
+     - tb_basic reset values (VERSION 0x00020000, FEATURES 0x00000007)
+       in make tb-short, and a model test that runs step 1 of the
+       procedures of the Interface Specification, Sections 9.1, 11.1
+       and 12 against the register values of releases 2.0, 2.1 and 2.2.
+   * - R23
+     - The health change of Section 18.1 rests on the remedy of Section
+       17.6, an excess scaled by the squared magnitude of the weight of
+       its microphone. Two cases break it. A weight formed by the
+       Interface Specification, Section 9.2 brings a microphone to the
+       array mean, so a microphone that was already 6 dB low when the
+       unit was calibrated gets a weight of magnitude near 2, its scaled
+       excess equals the median and it passes. Section 9.2 leaves out
+       only a microphone below a quarter of the mean. A microphone that
+       the host has zeroed (Interface Specification, Section 11.3) has a
+       scaled excess of 0. It reads as silent in every set, can never be
+       seen to recover, gives a level of minus infinity in dB and pulls
+       the median M_b down. With 33 of 64 zeroed the median is 0 and no
+       band is judged.
+     - High
+     - A microphone with w = 0 is judged on its unscaled excess and is
+       left out of M_b. The scale is limited to the mismatch that the
+       stimulus allows (the squared magnitude within ±2 dB, against draw
+       limits of ±1.95 dB), so a 6 dB low microphone still reads −4 dB
+       or lower. The verdict is stated for a unit calibrated after a
+       fault appeared (Interface Specification, Section 11.2).
+     - The combined health run of Section 18.1 (make health-acceptance)
+       with each planted fault present before the calibration, and with
+       one and with 33 zeroed microphones. Every fault must be failed
+       with its margin reported, and the same run must fail with the
+       scale left unlimited.
+   * - R24
+     - Section 18.1 drops a capture frame request taken while STATUS bit
+       3 is 0, where release 2.1 refuses it after the release with
+       IRQ_STATUS bit 4. Every other request ends in bit 3 (frame sent)
+       or bit 4 (refused), and a request waits without any answer while
+       a map is waiting (Interface Specification, Section 8), so a host
+       cannot tell a dropped request from a waiting one by time. A host
+       that writes SOFT_RESET 4, then COMMAND bit 3, then SOFT_RESET 0
+       waits for an interrupt that never comes.
+     - Medium
+     - The register file sets IRQ_STATUS bit 4 in clk_fe when it drops
+       a capture frame request, so every request still gets exactly one
+       answer. Otherwise the Interface Specification, Sections 4.4 and 8
+       must state that a dropped request is never answered and that the
+       host reads STATUS bit 3 before each request.
+     - tb_capture_request_reset (make tb-short) checks IRQ_STATUS bits
+       3 and 4 and the IRQ pin after the dropped request and after a
+       request taken in the first SPI frame after STATUS bit 3 rises.
+       The case must fail on the copy that holds the request
+       (tb-capture-held).
+   * - R25
+     - The lockstep assertions of Section 18.1 compare the calibration
+       unit's channel, band and index with the front-end units, but the
+       calibration unit takes those from unit 0.
+       A comparison with unit 0 compares a signal with its own source
+       and cannot fail for an offset in unit 0, and an offset in units 1
+       to 3 reaches neither side of it. The health monitor's phase
+       counter and the front end's are cleared by one reset, so an offset
+       that appears only after a front-end reset alone (a counter cleared
+       a cycle late) is missed by every run without tb_reset_fe. A unit
+       bench of the health monitor or the calibration unit has no
+       front-end unit to compare with, so the assertion there is empty.
+     - Medium
+     - The four front-end units are compared with each other every
+       cycle, and the monitor and the calibration unit with each of
+       them. An assertion without its reference in a unit run fails at
+       time 0 instead of passing.
+     - assert-plants with +1 and −1 cycle offsets on each of units 0 to
+       3 and on the monitor, and one offset that appears only after a
+       front-end reset, each run under tb_reset_fe and each caught.
+   * - R26
+     - The Gray assertion of Section 18.1 requires at most one bit to
+       change per edge. The FIFO pointers clear together under the reset
+       handshake of R4 (wr_gray to 0 while the reader waits in its
+       acknowledge state), and written_gray returns to 0 at a front-end
+       reset. A pointer at 700 has Gray code 0x3E2 and clears six bits in
+       one edge. An assertion on every edge therefore fails tb_reset_fe
+       and tb_reset_mem, and one masked for the whole reset of either
+       domain also hides a multi-bit change that reaches a destination
+       still running.
+     - Medium
+     - The clear is exempt only in the cycles where the destination
+       ignores the code (the reader in its acknowledge state, the
+       beamformer behind fe_reset_cross), and the assertion checks that
+       the destination is in that state at the clear.
+     - The Gray assertion active in tb_reset_fe, tb_reset_mem and the
+       FIFO reset test with no failure, and failing on a planted binary
+       pointer in mid-traffic and on a clear planted while the reader
+       runs.
+   * - R27
+     - Section 18.1 keeps every floorplanned unit whole and checks it by
+       make names. check_names.py decides a cell's home from its source
+       file and the instance line of the kept unit. The twelve lanes and
+       the four front-end units are instances of one file each, made in
+       a generate loop with one instance line, so a cell of lane 3 named
+       under lane 4, which lie in different regions, passes the check.
+       Keeping units whole also stops packing across their ports. Section
+       17.12 counts 251 LUT4 and 367 flip-flops for the two units kept so
+       far, and the plan counts resources again but measures neither the
+       control-set fill of the lane regions (64% against the 75% limit of
+       flow/floorplan.py) nor clk_bf, whose margin was 1.0% to 3.5% and
+       which reached 127.06 MHz on seed 3 against the 131.3 MHz of
+       Section 18.2.
+     - Medium
+     - The check judges a cell by its instance path before flattening
+       (the kept module it was mapped in), not by its file. The region
+       fill and an out-of-context beamformer run on the kept netlist are
+       made before the release closure, and units whose cells do not
+       stray stay flattened.
+     - make names with a planted case that moves one flip-flop of lane 3
+       under lane 4 and must fail, the floorplan.py fill report of the
+       kept netlist, and make ooc of the beamformer on seeds 1 to 3.
+   * - R28
+     - Section 18.1 reconciles the register inputs without a launch in
+       their own domain with the crossing table in make crossings.
+       check_hold.py finds those inputs (2,451 in the upgrade netlist) on
+       the routed design, whose clocks it traces through LUTs and whose
+       cells include hold buffers and spares, and it only prints the
+       count. make crossings runs in CI on the synthesized netlist, where
+       none of these exist, so the 1,686 inputs between the two counts
+       are never compared input by input. The class "another that the
+       netlist shows" admits any input.
+     - Medium
+     - flow/pnr.sh compares the inputs that check_hold.py reaches with no
+       launch of their own domain against the crossing list of the run,
+       and the run fails on an input that is in neither the list nor a
+       closed class (constant net, input pin). The open class is removed.
+     - crossings-cases with a planted input from another domain that
+       appears only after the hold change pass, and the comparison on
+       seed 4 of the release run with its counts in runs/.
 
 2. Coverage State
 =================
@@ -688,6 +869,42 @@ only where its named test or run was made in full and passed.
        with TEST_STATUS 0xA01 (both second commands refused), and the
        target fails on the unchanged RTL
      - covered
+   * - R21
+     - The held write is not built, and no unit test writes in
+       the window of a map start without a commit or during a front-end
+       reset
+     - open
+   * - R22
+     - VERSION and FEATURES of release 2.2 are not decided, and
+       no test runs the step 1 gates of the host procedures
+     - open
+   * - R23
+     - The combined health run does not exist, and no run
+       calibrates a unit with a fault present or zeroes a weight
+     - open
+   * - R24
+     - tb_capture_request_reset and tb-capture-held are not
+       written, and the outcome of a dropped request at IRQ_STATUS is not
+       specified
+     - open
+   * - R25
+     - The lockstep assertions and assert-plants are not
+       written
+     - open
+   * - R26
+     - The Gray assertion and its exemption for the clear are
+       not written
+     - open
+   * - R27
+     - make names judges the two kept units only, has no case
+       for a cell moved between two instances of one file, and the kept
+       netlist has no fill report or out-of-context run
+     - open
+   * - R28
+     - check_hold.py prints the count of inputs without a launch
+       and fails on none of them, and no run compares them with the
+       crossing list
+     - open
 
 R17 and R18 are covered by the model on the acceptance positions and by
 the top-level cases, R19 by the unit bench and R20 by the top-level case
@@ -700,3 +917,6 @@ tb_selftest_exit failed until the beamformer fix of commit 9cf4159 and
 passes on commit 3f0e501, with maps 0, 1, 4, 5 and 6 equal to the model.
 The other short cases of release 2.1 passed on commit 1948378 and were not
 run again.
+
+R21 to R28 are open, because the changes of release 2.2 that they
+concern were not yet built when the plan was read.
