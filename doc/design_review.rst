@@ -513,14 +513,17 @@ state in the latest run is given in Section 2.
        The stated encoding also does not hold for the released images,
        because release 2.1 reads 0x00020000 and not 0x00020100.
      - High
-     - VERSION stays 0x00020000. Release 2.2 is told apart by FEATURES,
-       which gains bit 2 and reads 0x00000007, and the Interface
-       Specification, Section 10 gains that row. New host procedures
-       compare only VERSION bits 31:16 with 2.
-     - tb_basic reset values (VERSION 0x00020000, FEATURES 0x00000007)
-       in make tb-short, and a model test that runs step 1 of the
-       procedures of the Interface Specification, Sections 9.1, 11.1
-       and 12 against the register values of releases 2.0, 2.1 and 2.2.
+     - VERSION reads 0x00020200, because a host must be able to tell
+       the release from VERSION alone. The Interface Specification,
+       Section 10 gains its row and states the encoding with releases
+       2.0 and 2.1 as the one exception, and the procedures of Sections
+       9.1, 11.1 and 12 accept 0x00020000 with the FEATURES bits they
+       need or any later minor release. Host software of releases 2.0
+       and 2.1 stops at step 1 on a unit of release 2.2 and is updated
+       with the image, which Section 10 states.
+     - tb_basic reset values (VERSION 0x00020200) in make tb-short, and
+       the step 1 gates of Sections 9.1, 11.1 and 12 read against the
+       register values of releases 2.0, 2.1 and 2.2.
    * - R23
      - The health change of Section 18.1 rests on the remedy of Section
        17.6, an excess scaled by the squared magnitude of the weight of
