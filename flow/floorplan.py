@@ -168,8 +168,8 @@ def disjoint(first, second):
 # ============================================================================
 
 # The packer joins a LUT and the flip-flop on its F output into one logic
-# cell, and a LUT may carry the name of a net that belongs to another unit.
-# Where the two names ask for regions that do not overlap, the pair has no
+# cell, and a LUT of one unit may drive a flip-flop of another directly.
+# Where the two ask for regions that do not overlap, the pair has no
 # legal site and the static legaliser never returns, so the LUT is left free
 # (the flip-flop if the LUT is part of a carry chain).
 pairs = []
