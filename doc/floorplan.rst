@@ -314,3 +314,25 @@ time limit stops it. Leaving such single flip-flops free legalised that
 pass within seconds (runs/legaliser). It changes the constraints of the
 released netlist, so it became part of the floorplan with the RTL of
 commit 2266b08, whose four seeds all legalised (runs/pnr-geometry-tier).
+
+With every placed unit kept whole (commit 0bad351), seed 4 legalises at
+the first attempt. One placement of the whole netlist with the options of
+``flow/pnr.sh`` pass 1, stopped before routing, took 14 min 2 s, of which
+403 s were the annealing refinement, and no region needs more than 63% of
+its tiles by control set. Its placement estimates are compared below with
+those of pass 1 of commit 392c364 on the same seed.
+
+============  ===========  ===========
+Estimate      392c364      0bad351
+============  ===========  ===========
+clk_fe        60.93 MHz    60.91 MHz
+clk_bf        120.15 MHz   113.52 MHz
+clk_mem       117.99 MHz   106.89 MHz
+clk_host      145.35 MHz   149.37 MHz
+Wirelength    387,690      388,330
+SA time       267 s        403 s
+============  ===========  ===========
+
+The estimates before routing are not the closure figures, and this netlist
+has not been routed, so its seeds, hold passes and post-route checks are
+still open.
