@@ -378,15 +378,20 @@ class Design:
                     delay = self.timing.multiply[group.group(1)]
                     self.combinational[(name, port)].extend((target, delay) for target in outputs)
             return
-        if not self.clocked(name, "CLK0"):
+        clocks = {params.get(key, "NONE") for key in ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_PIPELINE_CLK",
+                                                       "REG_OUTPUT_CLK")} - {"NONE", ""}
+        if len(clocks) != 1:
+            raise CheckError(f"{name}: multiplier registers on {sorted(clocks)}")
+        clock = clocks.pop()
+        if not self.clocked(name, clock):
             return
         for port in outputs:
-            self.launches.append((name, port, "CLK0", "pos", self.timing.multiply_clock_to_out))
+            self.launches.append((name, port, clock, "pos", self.timing.multiply_clock_to_out))
         for port in ports:
             group = re.match(r"(SIGNEDA|SIGNEDB|A|B|CE|RST)\d*$", port)
             if group:
                 key = {"CE": "CE0", "RST": "RST0"}.get(group.group(1), group.group(1))
-                self.captures.append((name, port, "CLK0", "pos", self.timing.multiply_hold[key]))
+                self.captures.append((name, port, clock, "pos", self.timing.multiply_hold[key]))
 
     # ------------------------------------------------------------------------
     # Clock tree
