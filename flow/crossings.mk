@@ -6,9 +6,10 @@
 
 crossings: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(BUILD)/crossings
-	$(PYTHON) scripts/check_crossings.py $< --list $(BUILD)/crossings/list.txt
+	$(PYTHON) scripts/check_crossings.py $< --list $(BUILD)/crossings/list.txt \
+	  --hold-list $(BUILD)/crossings/hold_list.txt
 
-# Verdicts on a safe case and five planted crossings, then the routed
+# Verdicts on a safe case and six planted faults, then the routed
 # bounds on a trimmed routed run with planted late arcs
 crossings-cases:
 	tests/cases/crossings/run_cases.sh $(BUILD)/crossings-cases $(PYTHON)

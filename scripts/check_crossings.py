@@ -735,6 +735,204 @@ class Checker:
 
 
 # ============================================================================
+# Inputs without a launch of their own domain
+# ============================================================================
+
+# The hold check of the routed design (Design Specification, Section 15.1)
+# counts every register input that no launch of its own clock and edge
+# reaches. The same inputs are found here in the synthesized netlist, with
+# the hold check's cell models, so that each can be matched to a crossing or
+# to a class below.
+
+HOLD_CLASSES = [
+    "crossing",
+    "driven only by a constant",
+    "behind an input register",
+    "open RAM bit",
+    "unexplained",
+]
+MULTIPLIER_HOLD_PORT = re.compile(r"^(SIGNEDA|SIGNEDB|A|B|CE|RST)\d*$")
+EBR_HOLD_PORT = re.compile(r"^([A-Z]+?)([AB])(\d*)$")
+EBR_READ_SIDE = {"OCEB", "CEB"} | {f"ADB{index}" for index in range(5, 14)}
+
+
+def io_register(cell):
+    """Flops that nextpnr-ecp5 packs into the I/O logic, which the hold check
+    leaves to the interface budgets."""
+    return cell["type"] == "ODDRX1F" or (cell["type"] == "TRELLIS_FF" and "syn_useioff" in cell.get("attributes", {}))
+
+
+def hold_ports(netlist, domains, name, cell):
+    """(input, bit, domain) and (output bit, domain) of one cell as the hold
+    check models them, the domain being the clock and its edge."""
+    kind = cell["type"]
+    connections = cell["connections"]
+    parameters = cell["parameters"]
+
+    def domain(clock_port, mux=None):
+        clock = domains.of_clock(connections.get(clock_port, ["0"])[0])
+        if clock is None:
+            return None
+        inverted = mux is not None and str(parameters.get(mux, "")).strip() == "INV"
+        return clock + (" falling" if inverted else "")
+
+    def bits(port, constants, open_bits=False):
+        return [(port if len(connections[port]) == 1 else f"{port}[{index}]", bit)
+                for index, bit in enumerate(connections.get(port, []))
+                if isinstance(bit, int) or (constants and bit in ("0", "1")) or (open_bits and bit == "x")]
+
+    captures, launches = [], []
+    if kind == "TRELLIS_FF":
+        clock = domain("CLK", "CLKMUX")
+
+        # A constant enable or clear becomes a mux setting in the slice, a
+        # constant data input is routed from the constant net
+        captures += [(port, bit, clock) for port, bit in bits("DI", True)]
+        if str(parameters.get("CEMUX", "")).strip() in ("CE", "INV"):
+            captures += [(port, bit, clock) for port, bit in bits("CE", False)]
+        captures += [(port, bit, clock) for port, bit in bits("LSR", False)]
+        launches += [(bit, clock) for bit in connections["Q"] if isinstance(bit, int)]
+    elif kind == "TRELLIS_DPR16X4":
+        # Every data bit of a distributed RAM is packed into a slice of its
+        # own, so a bit that synthesis left open still has a routed input
+        clock = domain("WCK", "WCKMUX")
+        for port in ("DI", "WAD", "WRE"):
+            captures += [(label, bit, clock) for label, bit in bits(port, True, port == "DI")]
+        launches += [(bit, clock) for bit in connections["DO"] if isinstance(bit, int)]
+    elif kind == "DP16KD":
+        # nextpnr-ecp5 turns constant block RAM inputs into settings, and its
+        # pseudo dual-port rule puts every input but the read address and
+        # enables of a 36-bit write on clock A
+        pseudo_dual = ebr_width(cell, "A") == 36
+        for port in connections:
+            match = EBR_HOLD_PORT.match(port)
+            if port in ("CLKA", "CLKB") or not match:
+                continue
+            output = match.group(1) == "DO"
+            side = match.group(2)
+            if pseudo_dual:
+                side = "B" if output or port in EBR_READ_SIDE else "A"
+            clock = domain("CLK" + side, f"CLK{side}MUX")
+            if output:
+                launches += [(bit, clock) for bit in connections[port] if isinstance(bit, int)]
+            else:
+                captures += [(label, bit, clock) for label, bit in bits(port, False)]
+    elif kind == "MULT18X18D":
+        settings = {str(parameters.get(key, "NONE")).strip() for key in MULTIPLIER_REGISTERS}
+        if settings != {"NONE"} and len(settings) == 1:
+            clock = domain(settings.pop())
+            # Constant operand bits become settings like those of a block
+            # RAM, constant controls are routed from the constant nets
+            for port in connections:
+                match = MULTIPLIER_HOLD_PORT.match(port)
+                if match:
+                    captures += [(label, bit, clock) for label, bit in bits(port, match.group(1) not in ("A", "B"))]
+                elif re.match(r"^P\d+$", port):
+                    launches += [(bit, clock) for bit in connections[port] if isinstance(bit, int)]
+    return captures, launches
+
+
+class HoldView:
+    def __init__(self, checker):
+        self.checker = checker
+        netlist = checker.netlist
+        self.captures = []
+        self.input_registers = {}
+        launch_domain = {}
+        for name, cell in netlist.cells.items():
+            if cell["type"] not in SEQUENTIAL_TYPES:
+                continue
+            if io_register(cell):
+                for bit in cell["connections"].get("Q", []):
+                    if isinstance(bit, int):
+                        launch_domain[bit] = "input register"
+                        self.input_registers[bit] = name
+                continue
+            captures, launches = hold_ports(netlist, checker.domains, name, cell)
+            self.captures += [(name, port, bit, domain) for port, bit, domain in captures if domain]
+            for bit, domain in launches:
+                if domain:
+                    launch_domain[bit] = domain
+
+        # Pins, PLL lock and clock outputs launch nothing in the hold check
+        for bit, domain in checker.launch_domain.items():
+            if domain in ("pin", "lock", "clock") and bit not in launch_domain:
+                launch_domain[bit] = domain
+        self.cones = Cones(netlist, launch_domain)
+
+    def undriven(self, root):
+        """A net without a driver in the fan-in of root."""
+        netlist, seen, stack = self.checker.netlist, set(), [root]
+        while stack:
+            bit = stack.pop()
+            if bit in seen or isinstance(bit, tuple):
+                continue
+            seen.add(bit)
+            if bit not in netlist.driver:
+                return bit
+            feeding = self.cones.inputs_of(bit)
+            if feeding:
+                stack.extend(feeding)
+        return None
+
+    def open_bit(self, name, port):
+        """An open write bit of a distributed RAM is harmless while the bit
+        that it stores is never read."""
+        netlist = self.checker.netlist
+        index = int(port.split("[")[1].rstrip("]"))
+        read = netlist.cells[name]["connections"]["DO"][index]
+        if isinstance(read, int) and netlist.loads.get(read):
+            return "unexplained", f"open write bit, but {netlist.name(read)} is read"
+        return "open RAM bit", "stored bit never read"
+
+    def unlaunched(self, crossings):
+        """Every input without a launch of its own domain, with its class."""
+        checker = self.checker
+        crossing_of = {(crossing.cell, crossing.port, crossing.bit): crossing for crossing in crossings}
+        port_inputs = {crossing.cell: crossing for crossing in crossings if crossing.kind == "port input"}
+        found = []
+        for name, port, bit, domain in self.captures:
+            if bit == "x":
+                found.append((name, port, domain) + self.open_bit(name, port))
+                continue
+            if not isinstance(bit, int):
+                found.append((name, port, domain, "driven only by a constant", f"tied to {bit}"))
+                continue
+            sources = self.cones.domains(bit)
+            if domain in sources:
+                continue
+            base_port = port.split("[")[0]
+            crossing = crossing_of.get((name, base_port, bit))
+            if crossing is not None:
+                found.append((name, port, domain, "crossing", crossing.kind))
+                continue
+            if not sources:
+                missing = self.undriven(bit)
+                if missing is None:
+                    found.append((name, port, domain, "driven only by a constant", "constant logic"))
+                else:
+                    found.append((name, port, domain, "unexplained",
+                                  f"{checker.netlist.name(missing)} has no driver"))
+                continue
+            if sources == {"input register"}:
+                registers = sorted({self.input_registers[launch]
+                                    for launch in self.cones.launchers(bit, {"input register"})})
+                unbudgeted = [register for register in registers if register not in port_inputs]
+                if unbudgeted:
+                    found.append((name, port, domain, "unexplained",
+                                  f"input register {unbudgeted[0]} has no port input rule"))
+                else:
+                    pins = sorted({base_name(checker.label(launch)) for register in registers
+                                   for launch in port_inputs[register].launchers})
+                    reason = port_inputs[registers[0]].detail
+                    found.append((name, port, domain, "behind an input register", f"{', '.join(pins)}: {reason}"))
+                continue
+            found.append((name, port, domain, "unexplained",
+                          f"no launch of {domain}, only of " + ", ".join(sorted(sources))))
+        return found
+
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -766,6 +964,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--table", default=str(pathlib.Path(__file__).with_name("crossing_rules.txt")))
     parser.add_argument("--list", help="write every crossing with its class to this file")
+    parser.add_argument("--hold-list", help="write every input without a launch of its own domain to this file")
     arguments = parser.parse_args()
 
     try:
@@ -833,6 +1032,24 @@ def main():
             for name, write, read, reason in memories:
                 handle.write(f"dual-clock memory\t{write}->{read}\t{name}\t{reason or 'no rule fits'}\t\t{name}\t\t\n")
 
+    # Inputs that the hold check finds without a launch of their own domain
+    unlaunched = HoldView(checker).unlaunched(crossings)
+    by_hold = collections.Counter(entry[3] for entry in unlaunched)
+    print()
+    print(f"register inputs without a launch of their own clock and edge: {len(unlaunched)}")
+    for kind in HOLD_CLASSES:
+        print(f"{kind:40s} {by_hold.get(kind, 0):7d}")
+    details = collections.Counter((entry[3], entry[4]) for entry in unlaunched
+                                  if entry[3] != "unexplained" and entry[4] != "unclassified")
+    for (kind, detail), count in sorted(details.items()):
+        print(f"  {kind}: {detail} ({count})")
+    if arguments.hold_list:
+        with open(arguments.hold_list, "w") as handle:
+            for name, port, domain, kind, detail in sorted(unlaunched, key=lambda entry: entry[:2]):
+                handle.write(f"{kind}\t{domain}\t{name}\t{port}\t{detail}\n")
+    unexplained = [entry for entry in unlaunched if entry[3] == "unexplained"]
+    explained = len(unlaunched) - len(unexplained) - sum(entry[4] == "unclassified" for entry in unlaunched)
+
     unclassified = [crossing for crossing in crossings if crossing.kind == "unclassified"]
     for name in unjudged:
         print(f"dual-clock memory {name}: no rule fits")
@@ -843,12 +1060,19 @@ def main():
             sources = ", ".join(checker.label(bit) for bit in crossing.launchers[:4])
             more = f" and {len(crossing.launchers) - 4} more" if len(crossing.launchers) > 4 else ""
             print(f"  {crossing.sink} ({crossing.domain}) from {sources}{more}: {crossing.detail}")
+    if unexplained:
+        print()
+        print("inputs without a launch of their own domain that no class explains:")
+        for name, port, domain, kind, detail in sorted(unexplained, key=lambda entry: entry[:2]):
+            print(f"  {checker.sink_label(name, port.split('[')[0], 0) if name in checker.flops else name + ' ' + port}"
+                  f" ({domain}): {detail}")
     if not crossings:
         print("no crossing found, which a design with several clocks cannot give")
-    status = 1 if unclassified or unjudged or errors or not crossings else 0
+    status = 1 if unclassified or unjudged or unexplained or errors or not crossings else 0
     print()
     print("FAIL" if status else "PASS", f"{len(crossings) - len(unclassified)} of {len(crossings)} inputs classified,",
-          f"{len(memories) - len(unjudged)} of {len(memories)} dual-clock memories judged")
+          f"{len(memories) - len(unjudged)} of {len(memories)} dual-clock memories judged,",
+          f"{explained} of {len(unlaunched)} inputs without a launch of their own domain explained")
     sys.exit(status)
 
 

@@ -42,7 +42,8 @@ while IFS=$'\t' read -r name top expected reported; do
   verdict=ok
   if [ "$check" != "$expected" ]; then
     verdict=MISMATCH
-  elif [ "$reported" != - ] && ! grep -A1000 '^unclassified inputs:' "$build/$name.txt" | grep -qF "  $reported"; then
+  elif [ "$reported" != - ] && ! grep -A1000 -E '^(unclassified inputs|inputs without a launch of their own domain that no class explains):' \
+      "$build/$name.txt" | grep -qF "  $reported"; then
     verdict="MISMATCH, $reported not reported by name"
   fi
   [ "$verdict" = ok ] || mismatches=$((mismatches + 1))
