@@ -1005,6 +1005,8 @@ every crossing in the synthesized netlist and places it in one of the
 classes of Section 14.1. An input that fits no class fails the check, which
 ``make crossings`` runs in CI. The crossings of the upgrade image are listed
 in Section 14.2 and their routed-delay bounds are given in Section 14.3.
+Every register input that the hold check cannot time must be a crossing or
+fit one of the classes of Section 14.5.
 
 14.1 Classes
 ------------
@@ -1197,6 +1199,88 @@ its earlier search of the synchronizer cells by the names ``gray_sync``,
 The netlist of release 1.0.1 has the same crossings except the map
 descriptor, which is 226 bits wide there. Its 749 crossing inputs and 68
 dual-clock EBRs are all classified.
+
+14.5 Inputs without a launch of their own domain
+------------------------------------------------
+
+The hold check (Section 15.1) times a register input only against launches
+of its own clock and edge, so an input that no such launch reaches is never
+timed by it. ``scripts/check_crossings.py`` finds these inputs in the
+synthesized netlist with the hold check's cell models and places each in
+one of the classes below. An input that fits none fails ``make crossings``
+and is named. The check holds no count, only these rules.
+
+==========================  ==================================================
+Class                       Rule in the netlist
+==========================  ==================================================
+Crossing                    The input is in the crossing list of Section 14.2
+                            and takes the bound of its class there.
+Driven only by a constant   The input is tied to 0 or 1, or every path into
+                            it starts at a constant.
+Behind an input register    Every launch is an I/O register whose own input
+                            is a port input of Section 14.2, whose interface
+                            budget then applies.
+Open RAM bit                A write data bit of a distributed RAM left open
+                            by synthesis, whose stored bit is never read.
+==========================  ==================================================
+
+The model follows the packed design that the hold check reads. Flops
+marked ``syn_useioff`` and ``ODDRX1F`` cells are I/O registers and neither
+launch nor capture. A constant enable or clear of a flop, and a constant
+block RAM input or multiplier operand bit, become settings and are not
+inputs. A constant data input of a flop, and a constant multiplier sign,
+enable or reset, are inputs routed from a constant net. A distributed RAM
+is packed as one slice per data bit, so an open data bit is an input too.
+An input reached from another edge of its own clock is not a crossing and
+fits no class.
+
+The inputs of the release 2.1 upgrade netlist are counted below by class.
+``scripts/hold_reconcile.py`` matched them to the inputs that the hold
+check reports on seed 4, and the last column counts those routed inputs. A
+distributed RAM address bit counts once in the netlist and four times in
+the routed design, once per slice.
+
+==================================  ===========  ======  ==================================
+Class                               Synthesized  Routed  Inputs
+==================================  ===========  ======  ==================================
+Crossing                            874          874     734 handshake data, 80 Gray code
+                                                         bits, 48 first stages, 6 reset
+                                                         synchronizer and 6 quasi-static
+                                                         clears
+Driven only by a constant           827          1,607   508 multiplier sign, enable and
+                                                         reset, 260 RAM address bits, 58
+                                                         flop data inputs, one RAM data bit
+Behind an input register            144          144     128 behind PDM_DATA (ACAM Pins,
+                                                         Clocks and Resets, Section 7), 16
+                                                         behind SDRAM_DQ (ACAM Image: SDRAM
+                                                         Interface and Traffic Budget,
+                                                         Section 2.3)
+Open RAM bit                        58           58      bits 2 and 3 of the generator step
+                                                         RAMs, 10 in the health monitor and
+                                                         the SDRAM self-test
+Hold check clock error              0            68      the health band-power multiplier
+Total                               1,903        2,751
+==================================  ===========  ======  ==================================
+
+Of the other 80 crossings, 48 are port inputs, which are I/O registers
+that the hold check leaves out, and 32 also have a launch of their own
+domain (24 reset synchronizer stages, 7 handshake data bits and one
+quasi-static clear). The reset tree reaches the list only through the 12
+crossing clears.
+
+The 68 routed inputs without a synthesized match belong to the multiplier
+``health.band_power.square``, which is clocked by clk_fe. It is placed in a
+DSP block beside a clk_bf multiplier of lane 8, and nextpnr-ecp5 moved its
+registers to the CLK1 port of the block, while the hold check takes CLK0
+for every multiplier. Its 36 operand inputs were therefore timed against
+clk_bf launches, which never reach them, and the 32 flops that take its
+product against no launch. With the clock read from the multiplier's own
+settings the hold check counts 2,683 inputs, every one matched, and every
+domain keeps its worst slack (runs/crossings).
+
+The shipping netlist of release 1.0.1 gives 1,477 inputs (676 crossings,
+673 constant, 64 behind PDM_DATA, 16 behind SDRAM_DQ and 48 open RAM
+bits), which match all 2,185 routed inputs of its seed 4.
 
 
 15. Hold Check

@@ -100,7 +100,7 @@ def main():
 
     if unmatched:
         print()
-        print("routed inputs that the synthesized netlist has with a launch of their own domain:")
+        print("routed inputs without an entry in the synthesized list:")
         for cell, port, cell_type, domain, net in sorted(unmatched):
             print(f"  {cell}.{port} ({cell_type}, {domain}) from {net}")
     if missing:
