@@ -837,7 +837,7 @@ class HoldView:
         self.checker = checker
         netlist = checker.netlist
         self.captures = []
-        self.input_registers = {}
+        self.io_registers = {}
         launch_domain = {}
         for name, cell in netlist.cells.items():
             if cell["type"] not in SEQUENTIAL_TYPES:
@@ -845,8 +845,8 @@ class HoldView:
             if io_register(cell):
                 for bit in cell["connections"].get("Q", []):
                     if isinstance(bit, int):
-                        launch_domain[bit] = "input register"
-                        self.input_registers[bit] = name
+                        launch_domain[bit] = "I/O register"
+                        self.io_registers[bit] = name
                 continue
             captures, launches = hold_ports(netlist, checker.domains, name, cell)
             self.captures += [(name, port, bit, domain) for port, bit, domain in captures if domain]
@@ -914,13 +914,13 @@ class HoldView:
                     found.append((name, port, domain, "unexplained",
                                   f"{checker.netlist.name(missing)} has no driver"))
                 continue
-            if sources == {"input register"}:
-                registers = sorted({self.input_registers[launch]
-                                    for launch in self.cones.launchers(bit, {"input register"})})
+            if sources == {"I/O register"}:
+                registers = sorted({self.io_registers[launch]
+                                    for launch in self.cones.launchers(bit, {"I/O register"})})
                 unbudgeted = [register for register in registers if register not in port_inputs]
                 if unbudgeted:
                     found.append((name, port, domain, "unexplained",
-                                  f"input register {unbudgeted[0]} has no port input rule"))
+                                  f"I/O register {unbudgeted[0]} has no port input rule"))
                 else:
                     pins = sorted({base_name(checker.label(launch)) for register in registers
                                    for launch in port_inputs[register].launchers})

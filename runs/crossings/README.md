@@ -79,12 +79,13 @@ register inputs that no launch of their own domain reaches. That count is
 made by the hold check on the routed design and also takes in inputs that
 only constants or I/O registers drive, so it is not a count of crossings.
 In the synthesized upgrade netlist, 740 inputs have launches of other
-domains only and 25 have launches of both. The two counts were not
-reconciled input by input.
+domains only and 25 have launches of both. The two counts were reconciled
+input by input later, for release 2.1 (see Reconciliation with the hold
+check).
 
 ## Planted cases
 
-`make crossings-cases` synthesizes six small cases with `flow/synth.tcl`
+`make crossings-cases` synthesizes seven small cases with `flow/synth.tcl`
 beside the project's crossing modules (`cdc_sync`, `cdc_reset`, `cdc_bus`,
 `async_fifo`). The safe case must pass and each planted one must fail with
 its register named.
@@ -97,6 +98,7 @@ its register named.
 | crossings_bus    | binary count through a two-flop synchronizer         | fail    | planted_bus      |
 | crossings_unheld | synchronized enable over a word that keeps counting  | fail    | planted_word     |
 | crossings_reset  | clk_bf flops cleared by a clk_fe register            | fail    | source line 29   |
+| crossings_edge   | falling-edge clk_bf register fed from rising-edge logic | fail | planted_out      |
 
 ```
   planted_direct[0] DI (clk_bf) from source_fe[0]: no rule fits
@@ -249,3 +251,131 @@ checked by the netlist. The STATUS read register that samples the lock has
 a synthesis-generated name and is matched by its source line. No
 distributed RAM crosses a clock in either netlist, and one that did would
 fail the check.
+
+## Reconciliation with the hold check
+
+### Cause
+
+The hold check times an input only against launches of its own clock and
+edge, and it reported 2,751 inputs on every pass of seed 4 of release 2.1
+that no such launch reaches. The crossing check listed 954 inputs with a
+launch of another domain. Nothing tied the two lists together, so an input
+in the first and not in the second was timed by neither check.
+
+### Fix
+
+`scripts/check_crossings.py` now finds the same inputs in the synthesized
+netlist, with the hold check's cell models and the packer's handling of
+I/O registers, constant inputs and distributed RAM slices (Design
+Specification, Section 14.5). Each must be a crossing, be driven only by a
+constant, sit behind an input register whose pin has a port input rule, or
+be an open write bit of a distributed RAM that is never read. Any other
+input fails `make crossings` by name. The rules hold no count.
+`scripts/hold_reconcile.py` matches the inputs of a routed run, as the
+hold check finds them, to the list that `--hold-list` writes, and fails on
+a routed input without an entry or an entry without a routed input.
+
+```
+python3 scripts/check_crossings.py acam_top.json --list list.txt --hold-list hold_list.txt
+python3 scripts/hold_reconcile.py build/pnr/seed4 hold_list.txt
+```
+
+The release 2.1 netlist (sha256 698ffe98…d74634, commit 392c364) gave the
+lines below. Each run takes under 10 s.
+
+```
+register inputs without a launch of their own clock and edge: 1903
+crossing                                     874
+driven only by a constant                    827
+behind an input register                     144
+open RAM bit                                  58
+unexplained                                    0
+  behind an input register: PDM_DATA: PDM data capture budget, ACAM Pins, Clocks and Resets, Section 7 (128)
+  behind an input register: SDRAM_DQ: read capture budget, ACAM Image: SDRAM Interface and Traffic Budget, Section 2.3 (16)
+PASS 954 of 954 inputs classified, 68 of 68 dual-clock memories judged, 1903 of 1903 inputs without a launch of their own domain explained
+```
+
+```
+routed inputs without a launch of their own domain: 2751
+synthesized inputs without a launch of their own domain: 1903
+no synthesized input                           0      68
+  health.band_power.square.multiplier.A0 (MULT18X18D, posedge clk_bf) from health.band_power.operand[0]
+FAIL 2683 of 2751 routed inputs matched, 1903 of 1903 synthesized inputs found routed
+```
+
+The counts per class are given below, in synthesized inputs and in the
+routed inputs of seed 4 that match them. A distributed RAM address bit is
+one input in the netlist and four in the routed design.
+
+| Class                     | 2.1 netlist | 2.1 seed 4 | 1.0.1 netlist | 1.0.1 seed 4 |
+|---------------------------|-------------|------------|---------------|--------------|
+| Crossing                  | 874         | 874        | 676           | 676          |
+| Driven only by a constant | 827         | 1,607      | 673           | 1,381        |
+| Behind an input register  | 144         | 144        | 80            | 80           |
+| Open RAM bit              | 58          | 58         | 48            | 48           |
+| No synthesized input      | 0           | 68         | 0             | 0            |
+| Total                     | 1,903       | 2,751      | 1,477         | 2,185        |
+
+The shipping netlist is that of release 1.0.1 (sha256 d1808b39…c7f8f4)
+rebuilt by `make golden-rebuild` in make full of release 2.1, with its own
+seed 4 run, and matches every routed input.
+
+### Hold check clock error
+
+The 68 unmatched inputs belong to the clk_fe multiplier
+`health.band_power.square`, placed in the DSP block of a clk_bf multiplier
+of lane 8 (site X35/Y58). nextpnr-ecp5 moved its registers to the
+block's CLK1 port (`REG_INPUTA_CLK=CLK1` in `hold_cells.csv`, CLK0 on
+`$glbnet$clk_bf`), and `scripts/check_hold.py` takes CLK0 for every
+multiplier. Its 36 operand inputs were timed against clk_bf launches that
+never reach them, and the 32 flops of `square_i` that take its product
+had no launch at all, so hold on both sides of the multiplier was never
+checked. The other 126 multipliers use CLK0.
+
+A copy of the check that takes the clock port from the multiplier's
+`REG_*_CLK` settings gave the lines below on the same folder. The health
+multiplier's 40 inputs and 32 outputs move to clk_fe, every domain keeps
+its worst slack, and the count falls to the 2,683 matched inputs. The
+copy was not committed, because the hold check was not part of this
+change.
+
+```
+posedge clk_bf                         36649   53353    0.552    0.536  0.30   0.016   0.026   0.316  met
+posedge clk_fe                         18367   45568    0.812    0.794  0.42   0.018   0.126   0.438  met
+register inputs with no launch in their own domain: 2683
+```
+
+### Seen to fail
+
+`make crossings-cases` adds `crossings_edge`, a falling-edge clk_bf
+register fed from rising-edge clk_bf logic. It is not a crossing, and the
+check as it was at commit d39b691 passes it. The new check fails it by
+name.
+
+```
+  planted_out[0] DI (clk_bf falling): no launch of clk_bf falling, only of clk_bf
+FAIL 54 of 54 inputs classified, 1 of 1 dual-clock memories judged, 56 of 64 inputs without a launch of their own domain explained
+```
+
+Two more plants were run by hand. The release 2.1 netlist with the
+PDM_DATA rule removed from `scripts/crossing_rules.txt` fails with 128
+inputs behind the PDM input registers named, besides the 32 port inputs.
+The shipping hold list with the eight lines of
+`front.units[0].fe.rise_bits` removed fails `hold_reconcile.py` with those
+eight routed inputs named.
+
+```
+  front.units[0].fe.fall_bits[0] DI (clk_fe): I/O register pdm_pins.g_data[0].data_reg has no port input rule
+FAIL 922 of 954 inputs classified, 68 of 68 dual-clock memories judged, 1775 of 1903 inputs without a launch of their own domain explained
+FAIL 2177 of 2185 routed inputs matched, 1469 of 1469 synthesized inputs found routed
+```
+
+### Not checked
+
+The packer rules of Section 14.5 were read from the two routed runs, not
+from nextpnr-ecp5's source, and a flop marked `syn_useioff` that the
+packer leaves in the fabric would be miscounted. `hold_reconcile.py` is
+not run by `flow/pnr.sh` or in CI, so a later netlist is matched only
+when it is run by hand. The hold check itself still reads CLK0 for every
+multiplier.
+
