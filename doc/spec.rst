@@ -1235,8 +1235,9 @@ An input reached from another edge of its own clock is not a crossing and
 fits no class.
 
 The inputs of the release 2.1 upgrade netlist are counted below by class.
-``scripts/hold_reconcile.py`` matched them to the inputs that the hold
-check reports on seed 4, and the last column counts those routed inputs. A
+``scripts/hold_reconcile.py`` (``make hold-reconcile``, outside CI)
+matched them to the inputs that the hold check reports on seed 4, and the
+third column counts those routed inputs. A
 distributed RAM address bit counts once in the netlist and four times in
 the routed design, once per slice.
 

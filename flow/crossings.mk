@@ -2,7 +2,7 @@
 # crossings.mk   Clock crossing classification of the synthesized netlist
 # ============================================================================
 
-.PHONY: crossings crossings-cases
+.PHONY: crossings crossings-cases hold-reconcile
 
 crossings: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(BUILD)/crossings
@@ -14,3 +14,8 @@ crossings: $(BUILD)/synth/$(TOP).json
 crossings-cases:
 	tests/cases/crossings/run_cases.sh $(BUILD)/crossings-cases $(PYTHON)
 	tests/cases/cdc/run_cases.sh $(BUILD)/crossings-routed-cases $(PYTHON)
+
+# Inputs that the hold check of the committed seed cannot time, matched to
+# the list of the synthesized netlist, after make pnr and outside CI
+hold-reconcile: crossings
+	$(PYTHON) scripts/hold_reconcile.py $(BUILD)/pnr/seed$(SEED) $(BUILD)/crossings/hold_list.txt

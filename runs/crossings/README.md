@@ -374,8 +374,9 @@ FAIL 2177 of 2185 routed inputs matched, 1469 of 1469 synthesized inputs found r
 
 The packer rules of Section 14.5 were read from the two routed runs, not
 from nextpnr-ecp5's source, and a flop marked `syn_useioff` that the
-packer leaves in the fabric would be miscounted. `hold_reconcile.py` is
-not run by `flow/pnr.sh` or in CI, so a later netlist is matched only
-when it is run by hand. The hold check itself still reads CLK0 for every
+packer leaves in the fabric would be miscounted. `make hold-reconcile`
+runs `hold_reconcile.py` on the committed seed after `make pnr`, but
+neither `flow/pnr.sh` nor CI runs it, so a later routed run is matched
+only when the target is run. The hold check itself still reads CLK0 for every
 multiplier.
 
