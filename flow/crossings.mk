@@ -9,7 +9,7 @@ crossings: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_crossings.py $< --list $(BUILD)/crossings/list.txt \
 	  --hold-list $(BUILD)/crossings/hold_list.txt
 
-# Verdicts on a safe case and six planted faults, then the routed
+# Verdicts on two safe cases and six planted faults, then the routed
 # bounds on a trimmed routed run with planted late arcs
 crossings-cases:
 	tests/cases/crossings/run_cases.sh $(BUILD)/crossings-cases $(PYTHON)

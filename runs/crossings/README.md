@@ -85,7 +85,7 @@ check).
 
 ## Planted cases
 
-`make crossings-cases` synthesizes seven small cases with `flow/synth.tcl`
+`make crossings-cases` synthesizes eight small cases with `flow/synth.tcl`
 beside the project's crossing modules (`cdc_sync`, `cdc_reset`, `cdc_bus`,
 `async_fifo`). The safe case must pass and each planted one must fail with
 its register named.
@@ -99,6 +99,7 @@ its register named.
 | crossings_unheld | synchronized enable over a word that keeps counting  | fail    | planted_word     |
 | crossings_reset  | clk_bf flops cleared by a clk_fe register            | fail    | source line 29   |
 | crossings_edge   | falling-edge clk_bf register fed from rising-edge logic | fail | planted_out      |
+| crossings_ioreg  | none, a budgeted input register and a two-bit distributed RAM | pass | none       |
 
 ```
   planted_direct[0] DI (clk_bf) from source_fe[0]: no rule fits
@@ -355,6 +356,16 @@ name.
 ```
   planted_out[0] DI (clk_bf falling): no launch of clk_bf falling, only of clk_bf
 FAIL 54 of 54 inputs classified, 1 of 1 dual-clock memories judged, 56 of 64 inputs without a launch of their own domain explained
+```
+
+It also adds `crossings_ioreg`, which must pass with one input behind the
+budgeted input register of its pin and two open RAM bits. With the sink
+pattern of its port input rule written wrong, the same netlist failed and
+named both the port input and the register behind it.
+
+```
+  sense_q DI (clk_fe) from SENSE_IN: no rule fits
+  planted_out[4] DI (clk_fe): I/O register sense_reg has no port input rule
 ```
 
 Two more plants were run by hand. The release 2.1 netlist with the
