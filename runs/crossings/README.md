@@ -282,7 +282,9 @@ python3 scripts/hold_reconcile.py build/pnr/seed4 hold_list.txt
 ```
 
 The release 2.1 netlist (sha256 698ffe98…d74634, commit 392c364) gave the
-lines below. Each run takes under 10 s.
+lines below. `make crossings` in a worktree of commit d39b691 synthesized
+the same netlist again in 4 min 5 s and gave the same lines. Each check
+takes under 10 s.
 
 ```
 register inputs without a launch of their own clock and edge: 1903
@@ -383,11 +385,13 @@ FAIL 2177 of 2185 routed inputs matched, 1469 of 1469 synthesized inputs found r
 
 ### Not checked
 
-The packer rules of Section 14.5 were read from the two routed runs, not
-from nextpnr-ecp5's source, and a flop marked `syn_useioff` that the
-packer leaves in the fabric would be miscounted. `make hold-reconcile`
-runs `hold_reconcile.py` on the committed seed after `make pnr`, but
-neither `flow/pnr.sh` nor CI runs it, so a later routed run is matched
-only when the target is run. The hold check itself still reads CLK0 for every
-multiplier.
+The packer rules of the Design Specification, Section 14.5, were read from
+the two routed runs, not from nextpnr-ecp5's source, and a flop marked
+`syn_useioff` that the packer leaves in the fabric would be miscounted.
+`make hold-reconcile` runs `hold_reconcile.py` on the committed seed after
+`make pnr`, but neither `flow/pnr.sh` nor CI runs it, and no routed case
+covers it, so a later routed run is matched only when the target is run.
+The hold check itself still reads CLK0 for every multiplier, so on
+release 2.1 the 68 inputs around the health multiplier stay untimed until
+it is changed.
 
