@@ -338,9 +338,11 @@ checked. The other 126 multipliers use CLK0.
 A copy of the check that takes the clock port from the multiplier's
 `REG_*_CLK` settings gave the lines below on the same folder. The health
 multiplier's 40 inputs and 32 outputs move to clk_fe, every domain keeps
-its worst slack, and the count falls to the 2,683 matched inputs. The
-copy was not committed, because the hold check was not part of this
-change.
+its worst slack, and the count falls to the 2,683 matched inputs. With the
+whole 0.42 ns on every pair, the 36 operand inputs keep at least 1.525 ns
+of slack (B5) and the inputs of the `square_i` flops at least 1.456 ns,
+so seed 4 meets hold on them. The copy was not committed, because the
+hold check was not part of this change.
 
 ```
 posedge clk_bf                         36649   53353    0.552    0.536  0.30   0.016   0.026   0.316  met
@@ -391,7 +393,7 @@ the two routed runs, not from nextpnr-ecp5's source, and a flop marked
 `make hold-reconcile` runs `hold_reconcile.py` on the committed seed after
 `make pnr`, but neither `flow/pnr.sh` nor CI runs it, and no routed case
 covers it, so a later routed run is matched only when the target is run.
-The hold check itself still reads CLK0 for every multiplier, so on
-release 2.1 the 68 inputs around the health multiplier stay untimed until
-it is changed.
+The hold check itself still reads CLK0 for every multiplier, so the
+inputs around a multiplier that the packer moves to another clock port
+stay untimed in every run until it is changed.
 
