@@ -478,9 +478,70 @@ module reg_file
         end
     end
 
-    assign geometry_index      = clear_active ? clear_index : bus_address[6:0];
-    assign geometry_write      = clear_active || write_geometry;
-    assign geometry_write_data = clear_active ? 18'b0 : bus_write_data[17:0];
+    // Held host write
+
+    // A host write reaches the RAM five cycles after it arrives, and not
+    // while the copy that follows a take still reads, because a write that
+    // arrives after cycle C - 4 of a commit C belongs to the next set like
+    // every shadow register. Words of a burst arrive at least 319 cycles
+    // apart at 5 MHz and a write stays held for at most 133, so one held
+    // word is enough.
+    logic        held_valid;
+    logic [2:0]  held_wait;
+    logic [6:0]  held_index;
+    logic [17:0] held_data;
+    logic        held_release;
+    logic [6:0]  copy_left;
+    logic        copy_reading;
+
+    // The take lasts through a front-end reset up to its release, so the
+    // reset copy is covered by the same count.
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            copy_left <= '0;
+        end else if (calibration_take) begin
+            copy_left <= 7'd127;
+        end else if (copy_left != 7'd0) begin
+            copy_left <= copy_left - 7'd1;
+        end
+    end
+
+    assign copy_reading = copy_left != 7'd0 && !calibration_take;
+
+    // A due write gives way to a host read on the shared port. A read comes
+    // at least 24 SCLK periods after a write, so it only ever delays a write
+    // released after a copy.
+    assign held_release = held_valid && held_wait == 3'd0 && !copy_reading && !bus_read;
+
+    always_ff @(posedge clk_fe or posedge rst_reg) begin
+        if (rst_reg) begin
+            held_valid <= 1'b0;
+            held_wait  <= '0;
+        end else if (write_geometry) begin
+            held_valid <= 1'b1;
+            held_wait  <= 3'd4;
+        end else begin
+            if (held_release) begin
+                held_valid <= 1'b0;
+            end
+            if (held_wait != 3'd0) begin
+                held_wait <= held_wait - 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_fe) begin
+        if (write_geometry) begin
+            held_index <= bus_address[6:0];
+            held_data  <= bus_write_data[17:0];
+        end
+    end
+
+    // Geometry RAM
+
+    assign geometry_index      = clear_active ? clear_index : held_release ? held_index : bus_address[6:0];
+    assign geometry_write      = clear_active || held_release;
+    assign geometry_write_data = clear_active ? 18'b0 : held_data;
 
     // no_rw_check lets both ports share one EBR. A scheduler read in the
     // cycle of a host write to the same word is answered from the bypass
@@ -663,6 +724,8 @@ module reg_file
     logic        read_health;
     logic        health_address;
     logic        read_imaginary;
+    logic        read_held;
+    logic [17:0] geometry_word;
     logic [17:0] weight_part;
 
     always_comb begin
@@ -731,17 +794,21 @@ module reg_file
             read_weight    <= 1'b0;
             read_health    <= 1'b0;
             read_imaginary <= 1'b0;
+            read_held      <= 1'b0;
         end else if (bus_read) begin
             read_register  <= read_value;
             read_geometry  <= (bus_address[15:7] == 9'b0000_0001_0);
             read_weight    <= (bus_address[15:8] == 8'h02);
             read_health    <= health_address;
             read_imaginary <= bus_address[0];
+            read_held      <= held_valid && bus_address[6:0] == held_index;
         end
     end
 
+    // A word still held reads as written
+    assign geometry_word = read_held ? held_data : geometry_read_data;
     assign weight_part   = read_imaginary ? weight_word[17:0] : weight_word[35:18];
-    assign bus_read_data = read_geometry ? {{14{geometry_read_data[17]}}, geometry_read_data} :
+    assign bus_read_data = read_geometry ? {{14{geometry_word[17]}}, geometry_word} :
                            read_weight   ? {{14{weight_part[17]}}, weight_part} :
                            read_health   ? health_read_data
                                          : read_register;

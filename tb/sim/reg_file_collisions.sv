@@ -11,6 +11,9 @@ module reg_file_collisions (
     input logic [17:0] geometry_write_data,
     input logic [6:0]  shadow_geo_addr,
     input logic [17:0] shadow_geo_data,
+    input logic        write_geometry,
+    input logic        held_valid,
+    input logic        held_release,
 
     input logic        clear_active,
     input logic        copy_issue,
@@ -39,6 +42,12 @@ module reg_file_collisions (
     always @(posedge clk_fe or posedge rst_reg) begin
         if (!rst_reg && geometry_collided && shadow_geo_data !== geometry_collided_word)
             $fatal(1, "reg_file: EBR collision, scheduler took geometry word %0d from the block", shadow_geo_addr);
+    end
+
+    // A second host write while one is still held would overwrite it
+    always @(posedge clk_fe or posedge rst_reg) begin
+        if (!rst_reg && write_geometry && held_valid && !held_release)
+            $fatal(1, "reg_file: geometry write arrived while the last one was still held");
     end
 
     // ========================================================================

@@ -38,13 +38,13 @@ PLANT_DIR  := $(BUILD)/health_faults
 PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
 PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
-.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
+.PHONY: all front_end calibration_unit calibration_take geometry_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
 .DELETE_ON_ERROR:
 
-all: front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor test_map
+all: front_end calibration_unit calibration_take geometry_take map_scheduler map_scheduler_beamformer health_monitor test_map
 
 front_end: $(BUILD)/front_end/Vfront_end
 	$<
@@ -189,6 +189,37 @@ $(BUILD)/take_faults/%/Vtb_calibration_take: $(BUILD)/take_faults/%.sv $(TAKE_RT
 	  --Mdir $(BUILD)/take_faults/$* --top-module tb_calibration_take \
 	  $(filter-out $(RTL)/host/reg_file.sv,$(TAKE_RTL)) $< tb_calibration_take.sv \
 	  > $(BUILD)/take_faults/$*.build.log 2>&1 || { tail -20 $(BUILD)/take_faults/$*.build.log; exit 1; }
+
+# Geometry writes from the last cycle of PDM period 192 m + 10 to the first
+# cycle after the copy. A copy whose held write reaches the RAM one cycle
+# early lets a write of cycle C - 3 into the set and must fail.
+GEOMETRY_TB    := $(BUILD)/geometry_take/Vtb_geometry_take
+GEOMETRY_EARLY := $(BUILD)/geometry_faults/early_release/Vtb_geometry_take
+GEOMETRY_FLAGS := -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
+
+geometry_take: $(GEOMETRY_TB) $(GEOMETRY_EARLY)
+	$(GEOMETRY_TB) > $(BUILD)/geometry_take.log 2>&1; grep -E "^(ERROR|PASS|FAIL)" $(BUILD)/geometry_take.log | head -20
+	grep -q "^PASS tb_geometry_take" $(BUILD)/geometry_take.log && ! grep -q "^ERROR" $(BUILD)/geometry_take.log
+	$(GEOMETRY_EARLY) +first_offset=-4 +last_offset=-2 > $(BUILD)/geometry_faults/early_release.log 2>&1
+	grep -q "^FAIL tb_geometry_take" $(BUILD)/geometry_faults/early_release.log
+	grep -q "^ERROR word 0 at C-3: 1 words copied off the set" $(BUILD)/geometry_faults/early_release.log
+
+$(GEOMETRY_TB): $(TAKE_RTL) tb_geometry_take.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated $(GEOMETRY_FLAGS) \
+	  --Mdir $(@D) --top-module tb_geometry_take $(TAKE_RTL) tb_geometry_take.sv \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(BUILD)/geometry_faults/early_release.sv: $(RTL)/host/reg_file.sv
+	mkdir -p $(BUILD)/geometry_faults
+	sed "s/held_wait  <= 3'd4;/held_wait  <= 3'd3;/" $< > $@
+	! cmp -s $< $@
+
+$(GEOMETRY_EARLY): $(BUILD)/geometry_faults/early_release.sv $(TAKE_RTL) tb_geometry_take.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/generated $(GEOMETRY_FLAGS) \
+	  --Mdir $(@D) --top-module tb_geometry_take $(filter-out $(RTL)/host/reg_file.sv,$(TAKE_RTL)) $< tb_geometry_take.sv \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 # Test-map bit against TEST_CONTROL writes at the last arrival cycle that
 # counts and the first that does not. A copy that samples the bit one stage
