@@ -491,12 +491,15 @@ module tb_spi_regs;
             check($sformatf("geometry port %0d", i), {14'b0, shadow_geo_data}, geometry_value(i) & 32'h3FFFF);
         end
 
-        // Scheduler read in the cycle of a host write to the same word
+        // Scheduler read in the cycle in which a host write reaches the
+        // block, five cycles after it arrives
         fork
             reg_write(16'h0105, 32'h0001_2345);
             begin
                 @(posedge bus_write);
                 #1 shadow_geo_addr = 7'd5;
+                repeat (5) @(posedge clk_fe);
+                #1 check("geometry held", {14'b0, shadow_geo_data}, geometry_value(5) & 32'h3FFFF);
                 @(posedge clk_fe);
                 #1 check("geometry bypass", {14'b0, shadow_geo_data}, 32'h0001_2345);
             end
@@ -960,6 +963,9 @@ module tb_spi_regs;
         .geometry_write_data (regs.geometry_write_data),
         .shadow_geo_addr     (regs.shadow_geo_addr),
         .shadow_geo_data     (regs.shadow_geo_data),
+        .write_geometry      (regs.write_geometry),
+        .held_valid          (regs.held_valid),
+        .held_release        (regs.held_release),
         .clear_active        (regs.clear_active),
         .copy_issue          (regs.copy_issue),
         .weight_access       (regs.weight_access),
