@@ -283,10 +283,24 @@ period 192·m_k + 10 joins that apply, and one that arrives later is left for
 the next apply. The model takes a register event at the start of its PDM period and
 takes the set at the start of PDM period 192·m_k + 11, so an arrival in
 period p is its event of period p + 1 and model and RTL agree for every
-arrival cycle. Geometry words are the one exception. The copy reads word i
-in cycle i + 1 after the commit, so a write of word i that arrives from the
-first cycle of PDM period 192·m_k + 11 up to that cycle still joins the set,
-where the model leaves it out.
+arrival cycle.
+
+The geometry follows the same rule. The copy reads word i in cycle C + 1 + i
+of the commit C, so the register file holds every host write of a geometry
+word for five cycles before it writes the shadow EBR. A write that arrives
+by cycle C − 4, the last cycle of PDM period 192·m_k + 10, therefore reaches
+the EBR by cycle C + 1 and joins the set. A later one would reach it while
+the copy still reads, and it stays held until the copy has read word 127 in
+cycle C + 128. The copy is timed from calibration_take, which is asserted in
+cycle C + 1 and through a front-end reset up to its release. The reset copy
+is thus held in the same way and takes the writes that arrived by the fifth
+cycle before the release, like the rest of the reset set. A host read of a
+held word returns the written value. Geometry words reach the device at
+least 319 clk_fe cycles apart (32 SCLK periods at 5 MHz less one cycle of
+synchronizer uncertainty), and a write is held for at most 133 cycles, so
+one held word is enough. A held write that falls due in the cycle of a host
+read waits one cycle for the shared EBR port. A read comes at least 24 SCLK
+periods after a write, so this only happens after a copy.
 
 From the map start on the mixers use the new F_b for input samples 8·m_k
 and later, and the beamformer uses the new set for map k and later. This is the one baseband index for both
@@ -317,9 +331,10 @@ edge at which the other port writes that word, so neither geometry EBR uses
 such a read. In the shadow EBR of the register file the host port writes
 and the scheduler port reads for the copy. When both ports address one word
 in a write cycle, a registered compare passes the written word to the
-scheduler in place of the block output. This covers a host write during a
-copy and also the clear after rst_reg, whose 128 writes meet the 128 reads
-of the copy that follows the reset, so the active geometry of map 0 is zero
+scheduler in place of the block output. This covers a held write that
+reaches the EBR in the first cycle of a copy and also the clear after
+rst_reg, whose 128 writes meet the 128 reads of the copy that follows the
+reset, so the active geometry of map 0 is zero
 only through this bypass. In the active EBR of the scheduler the copy
 writes in clk_fe and the beamformer reads in clk_bf. The beamformer takes
 the read data only while it reads the geometry for a descriptor, between
@@ -329,8 +344,9 @@ the next request. After a front-end reset the copy begins two clk_fe cycles
 after the release, when fe_reset has already returned the beamformer setup
 to idle. The only reads that meet a copy write are therefore the idle reads
 of word 0, whose data is dropped. In simulation the register file stops
-when the scheduler port takes a block word in a collision cycle, and the
-scheduler stops when a copy write falls while a descriptor is outstanding.
+when the scheduler port takes a block word in a collision cycle or when a
+geometry write arrives while another is held, and the scheduler stops when
+a copy write falls while a descriptor is outstanding.
 
 5. Beamformer
 =============

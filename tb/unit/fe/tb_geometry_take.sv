@@ -328,6 +328,51 @@ module tb_geometry_take;
   endtask
 
   // ==========================================================================
+  // Write against a front-end reset
+  // ==========================================================================
+
+  // The release is cycle 0 and the reset set takes the writes of cycle -5
+  // and earlier. The copy reads word i in cycle i.
+  task automatic reset_case(input int word, input int offset, input logic [17:0] value);
+    logic [17:0] expected [128];
+    int          wrong;
+    string       name;
+
+    name = offset < 0 ? $sformatf("word %0d at release-%0d", word, -offset)
+                      : $sformatf("word %0d at release+%0d", word, offset);
+
+    expected = shadow;
+    if (offset <= -5)
+      expected[word] = value;
+
+    @(negedge clk_fe);
+    rst_fe = 1'b1;
+    for (int relative = -12; relative <= (offset > 0 ? offset : 0); relative++) begin
+      if (relative == 0) begin
+        rst_fe           = 1'b0;
+        fe_release_cycle = cycle;
+      end
+      bus_write = relative == offset;
+      if (relative == offset) begin
+        bus_address    = ADDR_GEOMETRY + 16'(word);
+        bus_write_data = extend(value);
+      end
+      @(negedge clk_fe);
+    end
+    bus_write = 1'b0;
+    shadow[word] = value;
+
+    repeat (200) @(negedge clk_fe);
+    wrong = 0;
+    for (int i = 0; i < 128; i++)
+      if (scheduler.geometry[i] !== expected[i])
+        wrong++;
+    check({name, ": words copied off the set"}, wrong, 0);
+    check({name, ": shadow word after the copy"}, registers.geometry_ram[word], value);
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -367,6 +412,12 @@ module tb_geometry_take;
 
     // The last write must reach the next set
     write_case(1, -100, 18'd5);
+
+    // The copy after a front-end reset
+    foreach (words[w])
+      for (int offset = -6; offset <= 128; offset++)
+        reset_case(words[w], offset, 18'(90000 + 300 * w + offset));
+    write_case(1, -100, 18'd6);
 
     if (errors == 0)
       $display("PASS tb_geometry_take: %0d cases, %0d checks", cases, checks);
