@@ -460,9 +460,14 @@ the bit falls. Each is refused outside test mode, as given in Section 4.8.
 
 The 128 geometry words are held in one block RAM at word index
 address − 0x0100 (gx_m at index 2m, gy_m at 2m + 1). The map scheduler reads
-the same index through its own port with one cycle of latency. A scheduler
-read of a word in the cycle that the host writes it returns the new value.
-After rst_reg the RAM is cleared in the first 128 clk_fe cycles. No SPI
+the same index through its own port with one cycle of latency. A host write
+reaches the RAM five clk_fe cycles after it arrives, or after the copy of a
+set if one is running then. A GEOMETRY write that arrives by the end of PDM
+period 192·m_k + 10 is therefore in the set of map k and a later one is
+not, as for the other shadow registers (ACAM Design Specification, Section
+4.4). A read returns the written value at once. A scheduler read of a word
+in the cycle that the write reaches the RAM returns the new value. After
+rst_reg the RAM is cleared in the first 128 clk_fe cycles. No SPI
 frame can complete a data word sooner than 56 SCLK periods after the reset
 ends (11.2 µs at 5 MHz), so the clear, which takes 2.56 µs, never meets a
 host write.
@@ -842,24 +847,24 @@ start                                 write or apply that lands by the last
                                       is certain to be in effect once
                                       ACTIVE_MAP has advanced twice after
                                       the apply command.
-Geometry write during the copy at a   Each word is taken whole. A word that
-map start                             lands from the first cycle of PDM
-                                      period 192·m_k + 11 up to its own copy
-                                      cycle still joins the set of map k, so
-                                      the host writes the geometry again
-                                      only after ACTIVE_MAP has advanced
-                                      twice after the apply command.
+Geometry write during the copy at a   Each word is taken whole and by the
+map start                             rule above. A word that lands from
+                                      the first cycle of PDM period
+                                      192·m_k + 11 on is held until the
+                                      copy has ended and is left for the
+                                      next commit (Section 4.5).
 CAL_WEIGHT or CALIBRATION write       CALIBRATION is taken with the set,
 against an apply                      and the weight tables are copied up
                                       to 131 clk_fe cycles after the map
                                       start (ACAM Design Specification,
                                       Section 16.4). The host writes neither
                                       between an apply command and the end
-                                      of that copy. The geometry rule above
-                                      meets this, because an SPI write
-                                      frame lands at least 11.2 µs after
-                                      the read that shows the second
-                                      advance of ACTIVE_MAP. A write
+                                      of that copy. Waiting until
+                                      ACTIVE_MAP has advanced twice after
+                                      the apply command meets this, because
+                                      an SPI write frame lands at least
+                                      11.2 µs after the read that shows the
+                                      second advance. A write
                                       that breaks the rule is taken whole.
                                       CALIBRATION is then either in the set
                                       with its mark, or left out with its

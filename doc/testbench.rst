@@ -1322,3 +1322,47 @@ named check to fail. It requires ``selftest-no-precharge`` as well, so all
 The older planted faults of the memory domain (``make -C tb/unit/mem
 faults``, outside CI) fail, because two of the FIFO plants no longer match
 ``rtl/common/async_fifo.sv`` since commit 8c78dc2.
+
+10. Unit Benches of Release 2.2
+===============================
+
+10.1 Geometry take
+------------------
+
+``make unit-fe`` runs tb_geometry_take, a Verilator bench of reg_file,
+fe_timing and map_scheduler with the collision checks bound in. Maps of
+16 baseband samples with one snapshot carry an apply each, and in every
+map the bench writes one geometry word in cycle C + d of the commit C.
+Words 0, 64 and 127 are written at every d from −4 to +129, that is from
+the last cycle of PDM period 192·m_k + 10 to the first cycle after the
+copy. Two cycles after each write the word is read back, and it must
+return the written value. Once the copy has ended all 128 words of the
+active geometry are compared with the shadow set as it stood before the
+write, with the new word only for d = −4, and the shadow word and a second
+read must hold the new value. A final apply checks that the last word
+reaches the next set. The same three words are then written from the
+sixth cycle before a front-end release to cycle 128 after it, and the
+reset copy must hold the new word only for a write five or more cycles
+before the release. The run takes about 12 s.
+
+The results on the present RTL and on two others are listed below.
+
+===============================================  ========  ==================
+RTL                                              Result    Failing cases
+===============================================  ========  ==================
+present                                          passes    none of 809
+held write released one cycle early (planted)    fails     C − 3 and
+                                                           release − 4, each
+                                                           of the three words
+release 2.1 (commit d39b691)                     fails     412: word i from
+                                                           C − 3 to C + 1 + i
+                                                           and from
+                                                           release − 4 to
+                                                           release + i
+===============================================  ========  ==================
+
+The planted copy is built and run by the target on d = −4 to −2 and must
+fail on word 0 at C − 3. The bench runs clk_bf at 38.5 MHz, because it
+only returns the acknowledge of the descriptor handshake. A host read in
+the cycle in which a held write falls due, which no SPI frame can make, is
+not run.
