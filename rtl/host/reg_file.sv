@@ -125,7 +125,7 @@ module reg_file
     localparam logic [15:0] ADDR_TEST_ERRORS         = 16'h0057;
 
     localparam logic [31:0] ID_VALUE                 = 32'h4143414D;
-    localparam logic [31:0] VERSION_VALUE            = 32'h00020000;
+    localparam logic [31:0] VERSION_VALUE            = 32'h00020200;
     localparam logic [31:0] FEATURES_VALUE           = 32'h00000003;
 
     // ========================================================================
@@ -317,9 +317,10 @@ module reg_file
     logic trigger_edge;
     logic trigger_command;
 
-    // A test start or test frame request is dropped while STATUS bit 3 is
-    // low. The top level clears one that still waits for its crossing when
-    // the bit falls.
+    // A capture frame request, test start or test frame request is dropped
+    // while STATUS bit 3 is low. No clearing is needed where they wait for
+    // their crossings, because the bit falls within 0.1 us of a SOFT_RESET
+    // write and the next COMMAND word lands at least 6.4 us later.
     logic memory_ready;
 
     assign write_command = bus_write && (bus_address == ADDR_COMMAND);
@@ -355,7 +356,7 @@ module reg_file
             trigger_command     <= write_command && bus_write_data[2];
             apply_pulse         <= write_command && bus_write_data[0];
             arm_pulse           <= write_command && bus_write_data[1];
-            frame_request_pulse <= write_command && bus_write_data[3];
+            frame_request_pulse <= write_command && bus_write_data[3] && memory_ready;
             test_start_pulse    <= write_command && bus_write_data[4] && memory_ready;
             test_frame_pulse    <= write_command && bus_write_data[5] && memory_ready;
             trigger_pulse       <= trigger_command || trigger_edge;

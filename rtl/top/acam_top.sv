@@ -613,19 +613,16 @@ module acam_top
     .sync_out (test_mode_mem)
   );
 
-  // A test command waits here for its crossing. One still waiting when
-  // STATUS bit 3 falls is cleared, so a memory reset drops it instead of
-  // sending it after the release.
   logic       test_start_pending, test_start_ready;
   logic [2:0] test_start_stride;
   logic       test_frame_pending, test_frame_ready;
 
   always_ff @(posedge clk_fe) begin
-    if (rst_reg || !domain_ready[1])                   test_start_pending <= 1'b0;
+    if (rst_reg)                                       test_start_pending <= 1'b0;
     else if (test_start_pulse)                         test_start_pending <= 1'b1;
     else if (test_start_pending && test_start_ready)   test_start_pending <= 1'b0;
 
-    if (rst_reg || !domain_ready[1])                   test_frame_pending <= 1'b0;
+    if (rst_reg)                                       test_frame_pending <= 1'b0;
     else if (test_frame_pulse)                         test_frame_pending <= 1'b1;
     else if (test_frame_pending && test_frame_ready)   test_frame_pending <= 1'b0;
 

@@ -354,7 +354,7 @@ private:
     uint32_t   soft_reset_sent_ = 0;
     bool       pin_restart_expected_ = false;
     Time       lead_           = fs_from_ns(300);
-    uint32_t   version_        = 0x00020000;
+    uint32_t   version_        = 0x00020200;
     bool       upgrade_        = true;
     int        reads_checked_  = 0;
     std::vector<uint64_t> reset_periods_;
@@ -389,7 +389,7 @@ Harness::Harness(const Options& options) : options_(options)
 {
     config_ = load_case(options.case_dir, options.geometry);
     upgrade_ = config_.get("IMAGE", "upgrade") != "shipping";
-    version_ = upgrade_ ? 0x00020000 : 0x00010000;
+    version_ = upgrade_ ? 0x00020200 : 0x00010000;
     stream_ = load_stream(options.work_dir + "/pdm.bin");
     if (!options.standin) expected_ = load_expectations(options.work_dir);
 
@@ -818,7 +818,7 @@ namespace {
 // Register values after RESET_N from ID to VIDEO_FRAME_BLANK. Unmapped
 // addresses read 0, and STATUS follows the domains.
 const std::map<uint16_t, uint32_t> PIN_RESET_VALUES = {
-    {0x0000, 0x4143414D}, {0x0001, 0x00020000}, {0x0003, 0},          {0x0004, 0},
+    {0x0000, 0x4143414D}, {0x0001, 0x00020200}, {0x0003, 0},          {0x0004, 0},
     {0x0005, 0},          {0x0006, 0x3},        {0x0007, 0},          {0x0008, 0x0E06},
     {0x0010, 50332},      {0x0011, 80531},      {0x0012, 0x3C50},     {0x0013, 0xFFFF817A},
     {0x0014, 820},        {0x0015, 24190},      {0x0016, 0xFFFFFCCC}, {0x0017, 8},

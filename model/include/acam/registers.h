@@ -130,7 +130,7 @@ constexpr uint32_t SDRAM_TEST_ENDED = 1u << 7;
 enum class Variant { shipping, upgrade };
 
 constexpr uint32_t kShippingVersion = 0x00010000;
-constexpr uint32_t kUpgradeVersion  = 0x00020000;
+constexpr uint32_t kUpgradeVersion  = 0x00020200;
 constexpr uint32_t kUpgradeFeatures = 0x00000003;
 
 // ============================================================================

@@ -105,18 +105,23 @@ $(BUILD)/tb_regs21.vvp: $(REGS21_SOURCES)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -s tb_regs21 -o $@ $(REGS21_SOURCES)
 
-# Copies with the memory-ready gate taken off the SDRAM test start or the
-# test frame request, which must each fail
-READY_START := test_start_pulse    <= write_command \&\& bus_write_data\[4\]
-READY_FRAME := test_frame_pulse    <= write_command \&\& bus_write_data\[5\]
+# Copies with the memory-ready gate taken off the SDRAM test start, the
+# test frame request or the capture frame request, which must each fail
+READY_START   := test_start_pulse    <= write_command \&\& bus_write_data\[4\]
+READY_FRAME   := test_frame_pulse    <= write_command \&\& bus_write_data\[5\]
+READY_CAPTURE := frame_request_pulse <= write_command \&\& bus_write_data\[3\]
 
-regs21-plants: $(PLANT)/start_ungated/tb_regs21.vvp $(PLANT)/frame_ungated/tb_regs21.vvp
+regs21-plants: $(PLANT)/start_ungated/tb_regs21.vvp $(PLANT)/frame_ungated/tb_regs21.vvp \
+               $(PLANT)/capture_ungated/tb_regs21.vvp
 	vvp -n $(PLANT)/start_ungated/tb_regs21.vvp > $(PLANT)/start_ungated.log 2>&1 || true
 	grep -q "^FAIL STATUS bit 3 low, test starts" $(PLANT)/start_ungated.log
 	grep -q "^FAIL tb_regs21" $(PLANT)/start_ungated.log
 	vvp -n $(PLANT)/frame_ungated/tb_regs21.vvp > $(PLANT)/frame_ungated.log 2>&1 || true
 	grep -q "^FAIL STATUS bit 3 low, frame requests" $(PLANT)/frame_ungated.log
 	grep -q "^FAIL tb_regs21" $(PLANT)/frame_ungated.log
+	vvp -n $(PLANT)/capture_ungated/tb_regs21.vvp > $(PLANT)/capture_ungated.log 2>&1 || true
+	grep -q "^FAIL STATUS bit 3 low, capture requests" $(PLANT)/capture_ungated.log
+	grep -q "^FAIL tb_regs21" $(PLANT)/capture_ungated.log
 
 $(PLANT)/start_ungated.sv: $(HOST)/reg_file.sv
 	mkdir -p $(PLANT)
@@ -126,6 +131,11 @@ $(PLANT)/start_ungated.sv: $(HOST)/reg_file.sv
 $(PLANT)/frame_ungated.sv: $(HOST)/reg_file.sv
 	mkdir -p $(PLANT)
 	sed 's/$(READY_FRAME) \&\& memory_ready;/$(READY_FRAME);/' $< > $@
+	! cmp -s $< $@
+
+$(PLANT)/capture_ungated.sv: $(HOST)/reg_file.sv
+	mkdir -p $(PLANT)
+	sed 's/$(READY_CAPTURE) \&\& memory_ready;/$(READY_CAPTURE);/' $< > $@
 	! cmp -s $< $@
 
 $(PLANT)/%/tb_regs21.vvp: $(PLANT)/%.sv $(REGS21_SOURCES)

@@ -29,6 +29,7 @@ module tb_regs21;
     logic [138:0] test_results    = '0;
     logic         test_map_status = 1'b0;
 
+    logic         capture_request_pulse;
     logic         test_start_pulse;
     logic         test_frame_pulse;
     logic         health_enable;
@@ -62,7 +63,7 @@ module tb_regs21;
         .apply_pulse         (),
         .arm_pulse           (),
         .trigger_pulse       (),
-        .frame_request_pulse (),
+        .frame_request_pulse (capture_request_pulse),
         .test_start_pulse    (test_start_pulse),
         .test_frame_pulse    (test_frame_pulse),
         .soft_reset          (),
@@ -147,12 +148,14 @@ module tb_regs21;
         check(what, data, want);
     endtask
 
-    int starts = 0;
-    int frames = 0;
+    int starts   = 0;
+    int frames   = 0;
+    int captures = 0;
 
     always @(posedge clk_fe) begin
-        starts += int'(test_start_pulse);
-        frames += int'(test_frame_pulse);
+        starts   += int'(test_start_pulse);
+        frames   += int'(test_frame_pulse);
+        captures += int'(capture_request_pulse);
     end
 
     // ========================================================================
@@ -160,7 +163,7 @@ module tb_regs21;
     // ========================================================================
 
     task automatic test_reset_values();
-        read_check("VERSION",            16'h0001, 32'h0002_0000);
+        read_check("VERSION",            16'h0001, 32'h0002_0200);
         read_check("FEATURES",           16'h0009, 32'h0000_0003);
         read_check("HEALTH_CONTROL",     16'h0028, 32'h0000_0000);
         read_check("HEALTH_LIMITS",      16'h0029, 32'h0400_0401);
@@ -270,10 +273,12 @@ module tb_regs21;
     // Commands
     // ========================================================================
 
-    task automatic expect_commands(input string what, input int start_count, input int frame_count);
+    task automatic expect_commands(input string what, input int start_count, input int frame_count,
+                                   input int capture_count);
         repeat (4) @(negedge clk_fe);
         check({what, ", test starts"},  32'(starts), 32'(start_count));
         check({what, ", frame requests"}, 32'(frames), 32'(frame_count));
+        check({what, ", capture requests"}, 32'(captures), 32'(capture_count));
     endtask
 
     task automatic test_commands();
@@ -293,28 +298,29 @@ module tb_regs21;
         #1;
         check("start one cycle long", {31'b0, test_start_pulse}, 32'd0);
         check("frame one cycle long", {31'b0, test_frame_pulse}, 32'd0);
-        expect_commands("bits 4 and 5", 1, 1);
+        expect_commands("bits 4 and 5", 1, 1, 0);
 
         reg_write(16'h0007, 32'h0000_0010);
-        expect_commands("bit 4 alone", 2, 1);
+        expect_commands("bit 4 alone", 2, 1, 0);
         reg_write(16'h0007, 32'h0000_0020);
-        expect_commands("bit 5 alone", 2, 2);
+        expect_commands("bit 5 alone", 2, 2, 0);
         reg_write(16'h0007, 32'hFFFF_FFCF);
-        expect_commands("other bits", 2, 2);
+        expect_commands("other bits", 2, 2, 1);
 
         // Memory domain not ready, then ready again
         status_flags = 7'h77;
-        reg_write(16'h0007, 32'h0000_0030);
+        reg_write(16'h0007, 32'h0000_0038);
         reg_write(16'h0007, 32'h0000_0010);
         reg_write(16'h0007, 32'h0000_0020);
+        reg_write(16'h0007, 32'h0000_0008);
         repeat (20) @(negedge clk_fe);
         status_flags = 7'h0F;
-        expect_commands("STATUS bit 3 low", 2, 2);
+        expect_commands("STATUS bit 3 low", 2, 2, 1);
 
         // Only STATUS bit 3 gates them
         status_flags = 7'h08;
-        reg_write(16'h0007, 32'h0000_0030);
-        expect_commands("STATUS bit 3 alone", 3, 3);
+        reg_write(16'h0007, 32'h0000_0038);
+        expect_commands("STATUS bit 3 alone", 3, 3, 2);
         status_flags = 7'h0F;
 
         reg_read(16'h0007, data);

@@ -312,7 +312,7 @@ module tb_spi_regs;
 
     task automatic test_reset_values();
         expect_read("ID",                  16'h0000, 32'h4143414D);
-        expect_read("VERSION",             16'h0001, 32'h00020000);
+        expect_read("VERSION",             16'h0001, 32'h00020200);
         expect_read("STATUS",              16'h0002, 32'h0000022B);
         expect_read("SOFT_RESET",          16'h0003, 32'd0);
         expect_read("IRQ_STATUS",          16'h0004, 32'd0);
