@@ -295,8 +295,8 @@ register unchanged.
 Addr    Name                 Type  Reset       Content
 ======  ===================  ====  ==========  ================================
 0x0000  ID                   RO    0x4143414D  "ACAM"
-0x0001  VERSION              RO    0x00020000  upgrade image (the shipping
-                                               image reads 0x00010000)
+0x0001  VERSION              RO    0x00020200  upgrade image, release 2.2
+                                               (Section 10)
 0x0002  STATUS               RO    —           bit 0 PLLs locked, 1 front end
                                                ready, 2 beamformer ready, 3
                                                memory ready, 4 host ready, 5
@@ -381,9 +381,10 @@ Addr    Name                 Type  Reset       Content
                                                0x0400 + 8m + f, m = 0 to 63
 ======  ===================  ====  ==========  ================================
 
-VERSION tells the upgrade image from the shipping image, which the device
-runs as its golden fallback after a failed install, and FEATURES tells
-release 2.1 of the upgrade image from release 2.0 (Section 10). The shipping
+VERSION tells the shipping image, which the device runs as its golden
+fallback after a failed install, from the releases of the upgrade image.
+Releases 2.0 and 2.1 read the same VERSION, and FEATURES tells them apart
+(Section 10). The shipping
 image has no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it
 reads them as 0 and ignores writes to them. Their arithmetic and apply
 rules are given in the ACAM Design Specification, Sections 16.1 to 16.3.
@@ -449,11 +450,23 @@ of the input sample that holds the PDM period after its arrival (ACAM Design
 Specification, Sections 4.4 and 6.1). A
 command to a clock domain that is in reset, or whose crossing has not yet
 come out of reset, is dropped. STATUS shows which domains are ready.
-SDRAM test start (bit 4) and test frame request (bit 5) leave the register
-file one clk_fe cycle after the write and reach the memory domain through
-a request and acknowledge crossing. The register file drops either while
-STATUS bit 3 is low, including one that still waits for the crossing when
-the bit falls. Each is refused outside test mode, as given in Section 4.8.
+
+Capture frame request (bit 3), SDRAM test start (bit 4) and test frame
+request (bit 5) leave the register file one clk_fe cycle after the write
+and reach the memory domain through request and acknowledge crossings. The
+register file drops each of them while STATUS bit 3 (memory ready) reads 0.
+A dropped command has no effect, neither during the reset nor after its
+release, so a dropped capture frame request sends no frame and does not set
+IRQ_STATUS bit 4. A command written once STATUS bit 3 reads 1 is taken as
+usual. The host must therefore read STATUS bit 3 as 1 before it writes any
+of the three bits after a memory reset or RESET_N. Test start and test frame
+request are also refused outside test mode, as given in Section 4.8.
+
+The shipping image and releases 2.0 and 2.1 of the upgrade image hold a
+capture frame request written during a memory reset until the release and
+then refuse it with IRQ_STATUS bit 4, because the capture is no longer
+frozen. A host that reads STATUS bit 3 first sees the same behaviour from
+every image.
 
 4.5 Geometry
 ------------
@@ -801,7 +814,8 @@ RESET_N, lock    all registers return to their reset values, IRQ low, MISO
 SOFT_RESET fe    registers kept, STATUS bit 1 low until released
 SOFT_RESET bf    registers kept, STATUS bit 2 low until released
 SOFT_RESET mem   registers kept, STATUS bits 3 and 5 low, the frame on the
-                 video port ends as in Section 5.5
+                 video port ends as in Section 5.5, COMMAND bits 3 to 5
+                 dropped while bit 3 is low (Section 4.4)
 SOFT_RESET host  VID_FV, VID_LV and VID_D low at once, the frame is abandoned
                  and not sent again, STATUS bit 4 low until released
 ===============  ============================================================
@@ -928,7 +942,8 @@ is on or off, and a unit can be calibrated again at any time.
 
 The steps below give the reference capture.
 
-1. Read VERSION and go on only if it reads 0x00020000.
+1. Read VERSION and go on only if it reads 0x00020000 or a value from
+   0x00020200 to 0x0002FFFF.
 2. Place a source at a known position s from the array origin, for example
    on the array axis (u = v = 0). It may be near the array, because the
    ideal response below uses its exact distance. The source sends a steady tone at the
@@ -1015,9 +1030,11 @@ primary fails to load (an interrupted or corrupted install), the device
 loads the golden shipping image instead, and a later refresh tries the
 primary again.
 
-The host tells the images apart by VERSION and FEATURES, as listed below.
-VERSION stays 0x00020000 in release 2.1, so release 2.0 software that
-checks it (Section 9.1) runs unchanged.
+VERSION holds the major release in bits 31:16, the minor release in bits
+15:8 and the patch in bits 7:0, so release 2.2 reads 0x00020200. The
+shipping image and releases 2.0 and 2.1 predate that rule. Releases 2.0 and
+2.1 both read 0x00020000, and the host tells them apart by FEATURES. The
+values of every image are listed below.
 
 ==========  ==========  ====================  ================================
 VERSION     FEATURES    Image                 After an install and a start
@@ -1026,7 +1043,13 @@ VERSION     FEATURES    Image                 After an install and a start
                                               install is repeated
 0x00020000  0           upgrade, release 2.0  release 2.0 runs
 0x00020000  0x00000003  upgrade, release 2.1  release 2.1 runs
+0x00020200  0x00000003  upgrade, release 2.2  release 2.2 runs
 ==========  ==========  ====================  ================================
+
+Host software that tests VERSION for exactly 0x00020000, as the steps of
+Sections 9.1, 11.1 and 12 did up to release 2.1, stops on release 2.2. It
+must take the test given in those steps now, which accepts every release of
+the upgrade image from 2.0 on.
 
 The primary and golden copies of the shipping image are the same image and
 read the same value.
@@ -1045,8 +1068,8 @@ watched and can be restored when it recovers.
 
 The steps below start the monitor and read one set.
 
-1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
-   have bit 0 set.
+1. Read VERSION and FEATURES and go on only if VERSION reads 0x00020000
+   or a value from 0x00020200 to 0x0002FFFF and FEATURES has bit 0 set.
 2. Write HEALTH_LIMITS if the defaults are not wanted, then write 1 to
    HEALTH_CONTROL. The first period starts at the next map start, so the
    first set is published at the map start after it, within two map
@@ -1144,11 +1167,11 @@ The outcome where health requests meet is given below.
 
 In production the host shows that the SDRAM, the video port and the
 microphone lines of a board are soldered and working, at speed and in about
-a second, with the steps below. The unit runs release 2.1 of the upgrade
-image.
+a second, with the steps below. The unit runs release 2.1 or a later
+release of the upgrade image.
 
-1. Read VERSION and FEATURES and go on only if they read 0x00020000 and
-   have bit 1 set.
+1. Read VERSION and FEATURES and go on only if VERSION reads 0x00020000
+   or a value from 0x00020200 to 0x0002FFFF and FEATURES has bit 1 set.
 2. Write 1 to TEST_CONTROL, or 0x601 for the stride s = 6 of a quick run.
    Imaging stops at the next map start, where TEST_STATUS bit 10 rises, and
    the capture is stopped at once.

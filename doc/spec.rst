@@ -623,8 +623,9 @@ map is given below.
 Addr    Name                   Type  Reset       Content
 ======  =====================  ====  ==========  =============================
 0x0000  ID                     RO    0x4143414D  "ACAM"
-0x0001  VERSION                RO    0x00020000  upgrade image (the shipping
-                                                 image reads 0x00010000)
+0x0001  VERSION                RO    0x00020200  upgrade image, release 2.2
+                                                 (the shipping image reads
+                                                 0x00010000)
 0x0002  STATUS                 RO    —           bit 0 PLLs locked, 1 front
                                                  end ready, 2 beamformer
                                                  ready, 3 memory ready, 4
@@ -1608,8 +1609,9 @@ part, so every weight is unity after RESET_N. A CAL_WEIGHT word keeps bits
 17:0 and reads back sign-extended, like GEOMETRY. FOCUS_CURVATURE and
 CALIBRATION keep only their fields.
 
-VERSION reads 0x00020000 in the upgrade image and 0x00010000 in the
-shipping image. The shipping image has none of the registers above, so it
+VERSION reads 0x00010000 in the shipping image, 0x00020000 in releases
+2.0 and 2.1 of the upgrade image and 0x00020200 in release 2.2 (Section
+17.1). The shipping image has none of the registers above, so it
 reads them as 0 and ignores writes to them, and a host that only knows the
 shipping registers gets the shipping function from either image.
 
@@ -2275,12 +2277,13 @@ COMMAND gains bit 4, which starts the SDRAM test, and bit 5, which requests
 a test frame. IRQ_STATUS and IRQ_ENABLE gain bit 6 (health set published)
 and bit 7 (SDRAM test ended).
 
-VERSION stays 0x00020000, because the calibration procedure of release 2.0
-goes on only when VERSION reads exactly that value (ACAM Interface
-Specification, Section 9.1), so a new value would stop release 2.0 software
-on a unit that runs release 2.1. FEATURES tells the releases apart. The
-shipping image and release 2.0 have no register at 0x0009 and read it as 0,
-as the table below shows.
+Release 2.1 keeps VERSION at 0x00020000, because the calibration procedure
+of release 2.0 went on only when VERSION read exactly that value, so FEATURES
+tells releases 2.0 and 2.1 apart. The shipping image and release 2.0 have no
+register at 0x0009 and read it as 0. Release 2.2 reads 0x00020200, with the
+major release in bits 31:16, the minor release in bits 15:8 and the patch in
+bits 7:0, and the host procedures of the ACAM Interface Specification,
+Sections 9.1, 11.1 and 12 accept it. The values are listed below.
 
 ==========  ==========  ========================================
 VERSION     FEATURES    Image
@@ -2288,6 +2291,7 @@ VERSION     FEATURES    Image
 0x00010000  0           shipping image, also the golden fallback
 0x00020000  0           upgrade image, release 2.0
 0x00020000  0x00000003  upgrade image, release 2.1
+0x00020200  0x00000003  upgrade image, release 2.2
 ==========  ==========  ========================================
 
 Every register of release 2.0 keeps its address, reset value and behaviour.
@@ -2925,16 +2929,26 @@ A host that started a test and reads state 0 knows that it did not end,
 because the state of an accepted start leaves 0 within a microsecond of
 the command and any SPI read frame takes longer.
 
-The register file drops an SDRAM test start or a test frame request that
-is written while STATUS bit 3 shows the memory domain not ready, and
-clears one still waiting for its crossing when that bit falls, as the
-ACAM Interface Specification, Section 4.4 requires of a command to a
-domain in reset. The request and acknowledge crossing alone holds such a
-command in clk_fe, because its source side is not ready while either side
-is in reset, and delivers it in the first cycles after the release, as it
-does for a capture frame request today (ACAM Design Review, R20). A start
-written once STATUS bit 3 is high is taken, and the test waits in state 1
-until the SDRAM has been initialised.
+The register file drops a capture frame request, an SDRAM test start or a
+test frame request that is written while STATUS bit 3 shows the memory
+domain not ready, as the ACAM Interface Specification, Section 4.4 requires
+of a command to a domain in reset. The request and acknowledge crossing
+alone would hold such a command in clk_fe, because its source side is not
+ready while either side is in reset, and deliver it in the first cycles
+after the release. There a capture frame request is refused, since the
+capture is no longer frozen, and a test start runs a test that the host
+takes as dropped (ACAM Design Review, R20). A command written once STATUS
+bit 3 is high is taken, and a test waits in state 1 until the SDRAM has
+been initialised.
+
+The pending flags in front of the three crossings are cleared only by
+rst_reg, because no command taken while STATUS bit 3 is high can still be
+waiting when the bit falls. A memory reset begins with a SOFT_RESET write,
+and the bit falls within 0.1 µs of it, while the next register word lands
+at least 32 SCLK periods (6.4 µs) later. A crossing is ready again about
+0.1 µs after it takes a command, so a command never waits behind an
+earlier one. RESET_N and a loss of lock reset the register file and the
+flags with rst_reg.
 
 17.11 Clock crossings
 ---------------------
@@ -3043,9 +3057,9 @@ and header word 15 bit for bit, and writes them for the testbench as
 health.hex, one line ``# health k`` per published period followed by the
 512 words of 0x0400 to 0x05FF and the words of 0x004A to 0x0051, in hex.
 The checks that the release needs are listed below with the make target
-that runs each. ``health-acceptance``, ``tb-sdram-faults`` and
-``tb-ungated`` run outside CI, and ``selftest-whole`` is a target of
-``tb/unit/mem/Makefile``.
+that runs each. ``health-acceptance``, ``tb-sdram-faults``, ``tb-ungated``
+and ``tb-capture-held`` run outside CI, and ``selftest-whole`` is a target
+of ``tb/unit/mem/Makefile``.
 
 .. list-table::
    :header-rows: 1
@@ -3106,10 +3120,23 @@ that runs each. ``health-acceptance``, ``tb-sdram-faults`` and
        model, and the second taken, the test waiting in state 1 for the
        initialisation and one test frame sent
      - ``tb-short`` (tb_selftest_reset)
-   * - the same case on a register file and top level without the
-       memory-ready gate, outside CI
+   * - the same case on a register file without the memory-ready gate,
+       outside CI
      - the case fails with TEST_STATUS 0xA01
      - ``tb-ungated``
+   * - register file, COMMAND bits 3, 4 and 5 written with STATUS bit 3 low
+       and high, and copies without the gate of each bit
+     - no command leaves while the bit is low, each leaves once while it
+       is high, and each copy fails
+     - ``unit-host`` (regs21, regs21-plants)
+   * - top level, capture frame request written while the memory domain
+       is held in reset
+     - no capture frame and IRQ_STATUS bit 4 clear after the release
+     - ``tb-short`` (tb_capture_request_reset)
+   * - the same case on a register file that passes the request while
+       STATUS bit 3 is low, outside CI
+     - the case fails
+     - ``tb-capture-held``
    * - test frame at the receiver
      - passes, and fails with one data line stuck
      - ``tb-short`` (tb_testframe_pass, tb_testframe_stuck)

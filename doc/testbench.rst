@@ -782,15 +782,21 @@ tb_selftest_bank_open    BA0 open: phase 0 passed, bit 22 alone named, no
 =======================  ====================================================
 
 ``make tb-ungated`` runs tb_selftest_reset outside CI on a copy of the RTL
-that keeps a test command written while STATUS bit 3 is low. In that copy
-the register file passes the command without the memory-ready gate, and
-the top level no longer clears a waiting command when the bit falls. Both
-parts are removed, because either of them alone drops the commands of the
-case. The target passes only when the run completes and reads TEST_STATUS
+whose register file passes a test command written while STATUS bit 3 is
+low. The command then waits for its crossing through the reset and reaches
+the memory domain after the release. The target passes only when the run completes and reads TEST_STATUS
 0x00000A01 where 0x001 is expected (a test waiting and both second
 commands refused), every error is one of the two TEST_STATUS checks and
 the writes land as listed. A build of about a minute and a run of about
 100 s keep it out of CI.
+
+``make tb-capture-held`` runs tb_capture_request_reset outside CI in the
+same way, on a copy whose register file passes a capture frame request
+written while STATUS bit 3 is low, as release 2.1 did. The request waits
+through the reset and is refused after the release. The target passes only
+when the run completes, the case reports at least one error, and the writes
+land as listed where the case lists them. A missing case, a run cut short
+and a clean pass each fail the target.
 
 5. Targets
 ==========
@@ -810,6 +816,9 @@ tb-sdram-faults         the six planted SDRAM faults of Section 4.8 with their m
 tb-ungated              ``tb_selftest_reset`` on a copy without the memory-ready gate
                         of the self-test commands, which must fail (Section 4.8),
                         outside CI
+tb-capture-held         ``tb_capture_request_reset`` on a copy without the
+                        memory-ready gate of the capture frame request, which must
+                        fail (Section 4.8), outside CI
 tb-full                 ``tb_full``, and reports the simulated map period
 tb-capture-full         ``tb_capture_full``, and reports the rates of Section 4.5
 tb-model-check          the model alone against the expectations of the short cases

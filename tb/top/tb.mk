@@ -51,7 +51,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-sdram-faults tb-ungated tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-sdram-faults tb-ungated tb-capture-held tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -224,8 +224,7 @@ tb-sdram-faults: $(TB_BUILD)/sdram-faults-check.summary $(TB_SDRAM_FAULT_CASES:%
 
 # The register file passes a test start or test frame request written while
 # STATUS bit 3 is low, and the top level keeps it waiting through the memory
-# reset, so it reaches the memory domain after the release. Either half of
-# the gate alone drops the command, so both are removed. The R20 case must
+# reset, so it reaches the memory domain after the release. The R20 case must
 # then fail on its TEST_STATUS checks alone (ACAM Design Review, R20).
 TB_UNGATED       := $(TB_BUILD)/ungated
 TB_UNGATED_CASES ?= tb_selftest_reset
@@ -235,15 +234,9 @@ $(TB_UNGATED)/reg_file.sv: rtl/host/reg_file.sv
 	sed 's/\(test_\(start\|frame\)_pulse .*\) && memory_ready;/\1;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "FAIL plant: gate of reg_file not found"; rm -f $@; exit 1; }
 
-$(TB_UNGATED)/acam_top.sv: rtl/top/acam_top.sv
-	mkdir -p $(@D)
-	sed 's/if (rst_reg || !domain_ready\[1\])\( *test_\(start\|frame\)_pending <=\)/if (rst_reg)\1/' $< > $@
-	test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "FAIL plant: clear of acam_top not found"; rm -f $@; exit 1; }
-
-$(TB_UNGATED)/files.f: $(TB_BUILD)/files.f $(TB_UNGATED)/reg_file.sv $(TB_UNGATED)/acam_top.sv
-	sed -e 's|^rtl/host/reg_file.sv$$|$(TB_UNGATED)/reg_file.sv|' \
-	    -e 's|^rtl/top/acam_top.sv$$|$(TB_UNGATED)/acam_top.sv|' $< > $@
-	test $$(grep -c '^$(TB_UNGATED)/' $@) -eq 2 || { echo "FAIL plant: files not replaced"; rm -f $@; exit 1; }
+$(TB_UNGATED)/files.f: $(TB_BUILD)/files.f $(TB_UNGATED)/reg_file.sv
+	sed -e 's|^rtl/host/reg_file.sv$$|$(TB_UNGATED)/reg_file.sv|' $< > $@
+	test $$(grep -c '^$(TB_UNGATED)/' $@) -eq 1 || { echo "FAIL plant: file not replaced"; rm -f $@; exit 1; }
 
 $(TB_UNGATED)/obj/Vacam_top: $(TB_UNGATED)/files.f $(TB_SOURCES) $(TB_HEADERS) tb/top/write_probe.sv \
                              $(shell find rtl tb/sim tb/prims -name '*.sv*' 2>/dev/null)
@@ -280,6 +273,58 @@ tb-ungated: $(TB_UNGATED_CASES:%=$(TB_UNGATED)/%/result)
 	@cat $^ > $(TB_UNGATED)/summary
 	@cat $(TB_UNGATED)/summary
 	@! grep -qv '^PASS' $(TB_UNGATED)/summary
+
+# ============================================================================
+# Capture frame request held through a memory reset
+# ============================================================================
+
+# The register file passes a capture frame request written while STATUS bit 3
+# is low, as release 2.1 did. The request waits for its crossing through the
+# reset and is refused after the release, so the case must fail. A run cut
+# short, a clean pass or a write landing away from its listed cycle fails the
+# target.
+TB_HELD       := $(TB_BUILD)/held
+TB_HELD_CASES ?= tb_capture_request_reset
+
+$(TB_HELD)/reg_file.sv: rtl/host/reg_file.sv
+	mkdir -p $(@D)
+	sed 's/\(frame_request_pulse .*\) && memory_ready;/\1;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "FAIL plant: gate of reg_file not found"; rm -f $@; exit 1; }
+
+$(TB_HELD)/files.f: $(TB_BUILD)/files.f $(TB_HELD)/reg_file.sv
+	sed -e 's|^rtl/host/reg_file.sv$$|$(TB_HELD)/reg_file.sv|' $< > $@
+	test $$(grep -c '^$(TB_HELD)/' $@) -eq 1 || { echo "FAIL plant: file not replaced"; rm -f $@; exit 1; }
+
+$(TB_HELD)/obj/Vacam_top: $(TB_HELD)/files.f $(TB_SOURCES) $(TB_HEADERS) tb/top/write_probe.sv \
+                          $(shell find rtl tb/sim tb/prims -name '*.sv*' 2>/dev/null)
+	$(TB_VERILATOR) -Mdir $(TB_HELD)/obj -f $< tb/top/write_probe.sv $(abspath $(TB_SOURCES)) \
+	    > $(TB_HELD)/verilator.log 2>&1 || { tail -40 $(TB_HELD)/verilator.log; exit 1; }
+
+$(TB_HELD_CASES:%=$(TB_HELD)/%/result): $(TB_HELD)/%/result: $(TB_BUILD)/%/staged $(TB_HELD)/obj/Vacam_top
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(TB_BUILD)/$*/. $(@D)/
+	rm -f $(@D)/result $(@D)/tb.log $(@D)/probe.txt $(@D)/received.bin
+	$(TB_HELD)/obj/Vacam_top --case $(@D) --work $(@D) > $(@D)/tb.log 2>&1 || true
+	log=$(@D)/tb.log; errors=$$(grep '^ERROR' $$log); \
+	if ! grep -q '^RESULT maps checked' $$log; then \
+	  echo "FAIL held $* (the run did not complete, see $$log)"; \
+	elif [ -z "$$errors" ] || ! grep -q '^FAIL ' $$log; then \
+	  echo "FAIL held $* (planted fault not caught: the case passes)"; \
+	else \
+	  echo "PASS held $* (fails as expected: $$(echo "$$errors" | head -1 | sed -E 's/^ERROR +[a-z]+ +[0-9.]+ us  //'))"; \
+	fi > $@
+	if grep -qiE '^[[:space:]]*tb_expect_(commit_offset|landing)[[:space:]]*=' $(@D)/case.cfg; then \
+	  $(PYTHON) tb/top/probe_check.py $(@D)/case.cfg $(@D)/tb.log > $(@D)/probe.txt || \
+	    echo "FAIL held $* (write probe, see $(@D)/probe.txt)" > $@; \
+	  cat $(@D)/probe.txt; fi
+	grep -h -E "register 0x0004|^RESULT" $(@D)/tb.log | sed 's/^/  /'
+	cat $@
+
+# Outside CI, a build of about a minute and a short run
+tb-capture-held: $(TB_HELD_CASES:%=$(TB_HELD)/%/result)
+	@cat $^ > $(TB_HELD)/summary
+	@cat $(TB_HELD)/summary
+	@! grep -qv '^PASS' $(TB_HELD)/summary
 
 # The upgrade cases alone, which the planted faults of the upgrade logic use
 tb-upgrade: $(TB_BUILD)/model-check.summary $(TB_UPGRADE_CASES:%=$(TB_BUILD)/%/result)
