@@ -384,14 +384,14 @@ Addr    Name                 Type  Reset       Content
 VERSION tells the shipping image, which the device runs as its golden
 fallback after a failed install, from the releases of the upgrade image.
 Releases 2.0 and 2.1 read the same VERSION, and FEATURES tells them apart
-(Section 10). The shipping
-image has no FOCUS_CURVATURE, CALIBRATION or CAL_WEIGHT registers, so it
-reads them as 0 and ignores writes to them. Their arithmetic and apply
-rules are given in the ACAM Design Specification, Sections 16.1 to 16.3.
-The shipping image and release 2.0 likewise have none of the registers
-from FEATURES to HEALTH_FIGURES that release 2.1 adds, nor COMMAND bits 4
-and 5 and IRQ_STATUS bits 6 and 7. They are given in Sections 4.7 and 4.8
-and in the ACAM Design Specification, Section 17.
+(Section 10). The shipping image has no FOCUS_CURVATURE, CALIBRATION or
+CAL_WEIGHT registers, so it reads them as 0 and ignores writes to them.
+Their arithmetic and apply rules are given in the ACAM Design
+Specification, Sections 16.1 to 16.3. The shipping image and release 2.0
+likewise have none of the registers from FEATURES to HEALTH_FIGURES that
+release 2.1 adds, nor COMMAND bits 4 and 5 and IRQ_STATUS bits 6 and 7.
+They are given in Sections 4.7 and 4.8 and in the ACAM Design
+Specification, Section 17.
 
 The RO counters and STATUS reflect their sources in other clock domains
 through the crossings of the top level, a few cycles late. Counters wrap at

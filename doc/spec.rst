@@ -1611,8 +1611,8 @@ CALIBRATION keep only their fields.
 
 VERSION reads 0x00010000 in the shipping image, 0x00020000 in releases
 2.0 and 2.1 of the upgrade image and 0x00020200 in release 2.2 (Section
-17.1). The shipping image has none of the registers above, so it
-reads them as 0 and ignores writes to them, and a host that only knows the
+17.1). The shipping image has none of the registers above, so it reads
+them as 0 and ignores writes to them, and a host that only knows the
 shipping registers gets the shipping function from either image.
 
 FOCUS_CURVATURE and CALIBRATION belong to the imaging set, and the 256

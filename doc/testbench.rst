@@ -968,6 +968,11 @@ tb-ungated`` passes, because tb_selftest_reset fails on the planted copy
 with TEST_STATUS 0x00000A01 in period 1800 and no error outside its two
 TEST_STATUS checks, and the target fails when the unchanged RTL is run in
 place of the copy.
+On commit d38f1c1, which removes the clearing of a waiting test command at
+the top level, the copy needs only the register-file plant, and ``make
+tb-ungated`` passes with the same TEST_STATUS 0x00000A01 in period 1800.
+``make tb-capture-held`` has not been run on its case, which the
+repository does not hold yet, and it fails while the case is missing.
 
 The file list of the coverage build is that of the testbench, so every new
 RTL file is counted with the others. Line coverage counts only procedural
