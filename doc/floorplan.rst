@@ -9,11 +9,11 @@ The floorplan gives every lane, every front-end unit, the map store and the
 memory domain a rectangle of the die that contains the DSP and EBR rows its
 multipliers and block RAMs use, and confines the unit's logic to it.
 ``flow/floorplan.py`` holds the region table and the name table and is run
-by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Every name in the
-table is the instance path of a unit that ``flow/synth.tcl`` keeps whole
-through ``synth_ecp5`` and flattens after mapping, so a cell carries the
-path exactly when it belongs to the unit, and no cell is named after a net
-of a neighbouring unit (Section 4). Before placement the script
+by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Because regions are
+given by name, ``flow/synth.tcl`` keeps the health monitor and the
+register file whole through ``synth_ecp5`` and flattens them after mapping,
+so that every cell of theirs carries its own unit's name (Section 3).
+Before placement it
 binds each multiplier and block RAM of a region to the free sites of the
 region's DSP and EBR rows nearest the region's centre, and constrains every
 other cell whose hierarchical name matches the region. A carry chain takes
@@ -24,9 +24,9 @@ LUT is left free (the flip-flop if the LUT is part of a carry chain), and
 the pair is placed by the flip-flop's region. A flip-flop that no other
 flip-flop of its region shares a clock and LSR net with needs a logic tile
 of its own, and is left free as well (71 flip-flops in the netlist of
-commit 2266b08). The write side of the capture FIFO runs on clk_fe beside
-the capture source, which is placed freely, so it is left free too. Cells
-that match no name, among them the beamformer control and
+commit 2266b08). The write side of the capture FIFO runs on clk_fe and is
+left free, because the capture source's index compare carries the FIFO's
+name. Cells that match no name, among them the beamformer control and
 adder tree, the broadcast registers of each lane tier, the geometry copies
 of the focus setup and the per-lane copies, the registers, the scheduler
 and the clock-crossing cells, are placed freely.
@@ -188,44 +188,14 @@ health     23    1100   295     27%         31%
 memory     14    1134   293     26%         44%
 =========  ====  =====  ======  ==========  ==========
 
-The units that synthesis keeps whole are listed below with their regions
-and the cells that ``make names`` finds under each in the netlist of commit
-0bad351 (LUT4, CCU2C, flip-flops, distributed and block RAM, multipliers).
-read_slang gives every instance a module of its own, so the capture and
-host FIFOs are kept by module name, while the map FIFO, an instance of the
-same source file that no region holds, is flattened before mapping as
-before.
-
-==========================  ==============  ============================  ============  ======
-Unit                        Module          Instance path                 Region        Cells
-==========================  ==============  ============================  ============  ======
-Front-end units (4)         fe_unit         front.units[k].fe             fe0 - fe3     16,403
-Timing copies (4)           fe_timing       front.units[k].unit_timing    fe0 - fe3     301
-Front-end timing            fe_timing       front.timing                  front         211
-Rest of the front end       front_end       front                         front         165
-Lanes (12)                  lane            beam.g_lane[k].lane_unit      lane0-lane11  33,724
-Map store                   map_store       beam.store                    store         4,616
-Health monitor              health_monitor  health                        health        4,363
-Register file               reg_file        registers                     free          3,151
-Memory controller           sdram_ctrl      memory                        memory        4,401
-Capture FIFO                async_fifo      capture_fifo                  memory        351
-Host FIFO                   async_fifo      host_fifo                     memory        375
-Video port                  video_port      video                         memory        406
-==========================  ==============  ============================  ============  ======
-
-Flattening adds the position of every kept instance statement above a cell
-to its source attribute. ``make names`` reads those positions from the RTL
-and takes a cell's unit from them and from its own source files, which
-does not depend on the cell's name. It fails on a cell whose unit and name
-prefix differ, on a cell outside the units under a unit's prefix, on a
-cell below instance positions that no unit has, on a unit with no cells,
-and on a name in the floor plan that is not a kept unit's instance path.
-The twelve lanes share one instance statement, as do the four front-end
-units, so the index in their path is not checked. The netlist of commit
-0bad351 passes. The netlist of commit 392c364 fails with 60,666 stray
-cells, most of them cells of units that it flattened before mapping, among
-them 82 capture source cells under a front-end unit's path and 16
-scheduler cells under ``front.timing.``.
+``make names`` checks the synthesized netlist for the two units kept
+whole. Every flip-flop, carry cell, distributed RAM, block RAM and
+multiplier whose own source line lies in the health monitor's or the
+register file's files must carry that unit's instance prefix, and no cell
+under either prefix may come from another unit's file. The netlist of
+commit 392c364 passes with 2,537 and 1,694 such cells, and the netlist of
+commit 09b20ea, flattened before mapping, fails with 618 stray cells, 333
+of them register-file flip-flops and carry cells under ``health.``.
 
 Lanes 3, 7 and 11 have 399 tiles. ``make floorplan-cases`` runs the
 script on the synthesized netlist and on two planted floorplans, one with
@@ -236,26 +206,6 @@ before mapping, had one pair in regions apart, a health LUT that Yosys
 named after a front-end ring net, which the script left free; the netlist
 of commit 392c364 has none. The health and memory rows come from the
 netlist of commit 392c364 and the others from release 2.0.
-
-With every placed unit kept whole, the regions lose the cells of their
-neighbours and gain the unit logic that was named after outside nets. The
-floorplan script reports the rows below for the netlists of commits
-392c364 and 0bad351, both with no pair in regions apart. The health region
-is unchanged.
-
-=========  ======================  ======================
-Region     392c364 LUT / FF / set  0bad351 LUT / FF / set
-=========  ======================  ======================
-fe0        3,769 / 2,112 / 5       3,695 / 2,034 / 4
-fe1 - fe3  3,638 - 3,667 / 2,015   3,683 / 2,015 / 4
-front      221 / 232 / 2           259 / 233 / 2
-each lane  +0                      +16 LUT, +8 FF
-store      2,335 / 2,502 / 12      2,252 / 2,531 / 10
-memory     3,997 / 2,215 / 14      4,095 / 2,234 / 13
-=========  ======================  ======================
-
-The fullest region by control set is still a lane at 63%, and 69
-flip-flops alone in their control set are left free against 71.
 
 5. Results
 ==========
@@ -314,25 +264,3 @@ time limit stops it. Leaving such single flip-flops free legalised that
 pass within seconds (runs/legaliser). It changes the constraints of the
 released netlist, so it became part of the floorplan with the RTL of
 commit 2266b08, whose four seeds all legalised (runs/pnr-geometry-tier).
-
-With every placed unit kept whole (commit 0bad351), seed 4 legalises at
-the first attempt. One placement of the whole netlist with the options of
-``flow/pnr.sh`` pass 1, stopped before routing, took 14 min 2 s, of which
-403 s were the annealing refinement, and no region needs more than 63% of
-its tiles by control set. Its placement estimates are compared below with
-those of pass 1 of commit 392c364 on the same seed.
-
-============  ===========  ===========
-Estimate      392c364      0bad351
-============  ===========  ===========
-clk_fe        60.93 MHz    60.91 MHz
-clk_bf        120.15 MHz   113.52 MHz
-clk_mem       117.99 MHz   106.89 MHz
-clk_host      145.35 MHz   149.37 MHz
-Wirelength    387,690      388,330
-SA time       267 s        403 s
-============  ===========  ===========
-
-The estimates before routing are not the closure figures, and this netlist
-has not been routed, so its seeds, hold passes and post-route checks are
-still open.

@@ -3147,13 +3147,11 @@ own. Out of context the monitor reaches 106.70, 108.32 and 103.07 MHz on
 seeds 1 to 3 against 66.7 MHz, and sdram_ctrl 149.0 MHz against 133.3 MHz.
 The packed image of commit a394204 uses 46,545 of the 83,640 logic sites,
 138 of 208 EBR and 127 of 156 MULT18X18D, one EBR more than the estimate
-gave. The whole image is synthesized with the health monitor, the register
-file and every unit that the floor plan places kept whole and flattened
-after mapping, so that the floor plan finds every cell of theirs by its
-instance path (ACAM Whole-Device Floorplan, Section 4). The units are then
-not optimised across their ports, and the packed image of commit 0bad351
-uses 47,391 logic sites and 47,234 flip-flops, against 46,891 and 47,082
-with only the first two kept (commit 392c364).
+gave. Since commit 392c364 the whole image is synthesized with the health
+monitor and the register file kept whole and flattened after mapping, so
+that the floor plan finds every cell of theirs by name (ACAM Whole-Device
+Floorplan, Section 3); the two are then not optimised across their ports,
+and the packed image uses 46,891 logic sites and 47,082 flip-flops.
 
 The model computes every figure, flag and summary of Sections 17.2 to 17.4
 and header word 15 bit for bit, and writes them for the testbench as
