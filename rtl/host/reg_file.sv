@@ -199,6 +199,7 @@ module reg_file
 
     logic [3:0]  soft_reset_reg;
     logic [7:0]  irq_status;
+    logic        frame_request_dropped;
     logic [7:0]  irq_enable;
     logic [2:0]  control;
     logic [3:0]  rise_phase_reg;
@@ -264,7 +265,7 @@ module reg_file
             test_control_reg <= '0;
         end else begin
             // An event in the cycle of its clear stays pending.
-            irq_status <= (irq_status & ~irq_clear) | irq_events;
+            irq_status <= (irq_status & ~irq_clear) | irq_events | {3'd0, frame_request_dropped, 4'd0};
 
             if (bus_write) begin
                 case (bus_address)
@@ -318,7 +319,9 @@ module reg_file
     logic trigger_command;
 
     // A capture frame request, test start or test frame request is dropped
-    // while STATUS bit 3 is low. No clearing is needed where they wait for
+    // while STATUS bit 3 is low, and a dropped frame request is refused at
+    // once so that every request still ends in IRQ_STATUS bit 3 or 4. No
+    // clearing is needed where they wait for
     // their crossings, because the bit falls within 0.1 us of a SOFT_RESET
     // write and the next COMMAND word lands at least 6.4 us later.
     logic memory_ready;
@@ -347,6 +350,7 @@ module reg_file
             arm_pulse           <= 1'b0;
             trigger_pulse       <= 1'b0;
             frame_request_pulse <= 1'b0;
+            frame_request_dropped <= 1'b0;
             test_start_pulse    <= 1'b0;
             test_frame_pulse    <= 1'b0;
         end else begin
@@ -357,6 +361,7 @@ module reg_file
             apply_pulse         <= write_command && bus_write_data[0];
             arm_pulse           <= write_command && bus_write_data[1];
             frame_request_pulse <= write_command && bus_write_data[3] && memory_ready;
+            frame_request_dropped <= write_command && bus_write_data[3] && !memory_ready;
             test_start_pulse    <= write_command && bus_write_data[4] && memory_ready;
             test_frame_pulse    <= write_command && bus_write_data[5] && memory_ready;
             trigger_pulse       <= trigger_command || trigger_edge;
