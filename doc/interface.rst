@@ -456,8 +456,9 @@ request (bit 5) leave the register file one clk_fe cycle after the write
 and reach the memory domain through request and acknowledge crossings. The
 register file drops each of them while STATUS bit 3 (memory ready) reads 0.
 A dropped command has no effect, neither during the reset nor after its
-release, so a dropped capture frame request sends no frame and does not set
-IRQ_STATUS bit 4. A command written once STATUS bit 3 reads 1 is taken as
+release. A dropped capture frame request sends no frame and is refused at
+once with IRQ_STATUS bit 4, so every capture frame request ends in bit 3
+or bit 4. A command written once STATUS bit 3 reads 1 is taken as
 usual. The host must therefore read STATUS bit 3 as 1 before it writes any
 of the three bits after a memory reset or RESET_N. Test start and test frame
 request are also refused outside test mode, as given in Section 4.8.
@@ -466,7 +467,8 @@ The shipping image and releases 2.0 and 2.1 of the upgrade image hold a
 capture frame request written during a memory reset until the release and
 then refuse it with IRQ_STATUS bit 4, because the capture is no longer
 frozen. A host that reads STATUS bit 3 first sees the same behaviour from
-every image.
+every image, and the C++ model refuses the request at once as release 2.2
+does.
 
 4.5 Geometry
 ------------

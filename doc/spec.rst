@@ -3286,8 +3286,9 @@ and the test or run that must show it.
    * - Capture frame request in a memory reset
      - A capture frame request taken while STATUS bit 3 is 0 is dropped,
        as the Interface Specification, Section 4.4 states for every
-       command to a domain in reset, instead of waiting in its crossing
-       and being refused after the release.
+       command to a domain in reset, and refused at once with IRQ_STATUS
+       bit 4, instead of waiting in its crossing and being refused after
+       the release.
      - top level, register file
      - tb_capture_request_reset, and the same case failing on a copy
        that holds the request (tb-capture-held)

@@ -792,7 +792,8 @@ the writes land as listed. A build of about a minute and a run of about
 
 ``make tb-capture-held`` runs tb_capture_request_reset outside CI in the
 same way, on a copy whose register file passes a capture frame request
-written while STATUS bit 3 is low, as release 2.1 did. The request waits
+written while STATUS bit 3 is low and does not refuse it, as release 2.1
+did. The request waits
 through the reset and is refused after the release. The target passes only
 when the run completes, the case reports at least one error, and the writes
 land as listed where the case lists them. A missing case, a run cut short

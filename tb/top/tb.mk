@@ -279,7 +279,7 @@ tb-ungated: $(TB_UNGATED_CASES:%=$(TB_UNGATED)/%/result)
 # ============================================================================
 
 # The register file passes a capture frame request written while STATUS bit 3
-# is low, as release 2.1 did. The request waits for its crossing through the
+# is low and does not refuse it, as release 2.1 did. The request waits for its crossing through the
 # reset and is refused after the release, so the case must fail. A run cut
 # short, a clean pass or a write landing away from its listed cycle fails the
 # target.
@@ -288,8 +288,9 @@ TB_HELD_CASES ?= tb_capture_request_reset
 
 $(TB_HELD)/reg_file.sv: rtl/host/reg_file.sv
 	mkdir -p $(@D)
-	sed 's/\(frame_request_pulse .*\) && memory_ready;/\1;/' $< > $@
-	test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "FAIL plant: gate of reg_file not found"; rm -f $@; exit 1; }
+	sed -e 's/\(frame_request_pulse .*\) && memory_ready;/\1;/' \
+	    -e "s/\(frame_request_dropped *<=\) write_command.*;/\1 1'b0;/" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "FAIL plant: gate of reg_file not found"; rm -f $@; exit 1; }
 
 $(TB_HELD)/files.f: $(TB_BUILD)/files.f $(TB_HELD)/reg_file.sv
 	sed -e 's|^rtl/host/reg_file.sv$$|$(TB_HELD)/reg_file.sv|' $< > $@
