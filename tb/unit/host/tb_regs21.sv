@@ -307,6 +307,8 @@ module tb_regs21;
         reg_write(16'h0007, 32'hFFFF_FFCF);
         expect_commands("other bits", 2, 2, 1);
 
+        read_check("no refusal from taken requests", 16'h0004, 32'h0);
+
         // Memory domain not ready, then ready again
         status_flags = 7'h77;
         reg_write(16'h0007, 32'h0000_0038);
@@ -316,6 +318,11 @@ module tb_regs21;
         repeat (20) @(negedge clk_fe);
         status_flags = 7'h0F;
         expect_commands("STATUS bit 3 low", 2, 2, 1);
+
+        // A dropped capture frame request is refused at once
+        read_check("refusal of the dropped requests", 16'h0004, 32'h0000_0010);
+        reg_write(16'h0004, 32'h0000_0010);
+        read_check("refusal cleared", 16'h0004, 32'h0);
 
         // Only STATUS bit 3 gates them
         status_flags = 7'h08;
