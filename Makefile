@@ -18,13 +18,13 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '
 RTL_SIM    := $(filter-out rtl/clk/acam_pll.sv,$(RTL_ALL))
 SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 
-.PHONY: ci floorplan-cases names hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
+.PHONY: ci assert-plants gray-checks floorplan-cases names hold-cases io-cases io-check release-pins release-pins-cases lint check fourstate unit unit-host unit-fe unit-mem unit-bf unit-bf-window model-test synth pack pnr seeds ooc growth growth-cases acceptance health-acceptance selftest-whole full mutants clean
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate unit model-test tb-short prims-check synth pack crossings names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
+ci: check lint fourstate assert-plants unit model-test tb-short prims-check synth pack crossings gray-checks names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks
@@ -50,6 +50,42 @@ fourstate:
 	  tb/fourstate/tb_fourstate.sv $(RTL_SIM) $(SIM_EXTRA)
 	vvp -n $(BUILD)/fourstate/tb.vvp > $(BUILD)/fourstate/run.log 2>&1; tail -3 $(BUILD)/fourstate/run.log
 	grep -q "^PASS tb_fourstate" $(BUILD)/fourstate/run.log
+
+# ============================================================================
+# Lockstep and Gray code checks
+# ============================================================================
+
+# Each planted copy must stop its bench in the check named. The health
+# monitor phase one ahead and unit 3 released from reset one cycle late run
+# in the four-state bench, the early written pulse in the calibration unit
+# bench and the binary pointer in the dual-clock FIFO bench.
+PLANTS := $(BUILD)/assert-plants
+
+define fourstate_plant
+	mkdir -p $(PLANTS)/$(1)
+	$(2) > $(PLANTS)/$(1)/$(notdir $(3))
+	! cmp -s $(3) $(PLANTS)/$(1)/$(notdir $(3))
+	iverilog -g2012 -Irtl/generated -s tb_fourstate -o $(PLANTS)/$(1)/tb.vvp tb/fourstate/tb_fourstate.sv \
+	  $(filter-out $(3),$(RTL_SIM)) $(PLANTS)/$(1)/$(notdir $(3)) $(SIM_EXTRA) 2> $(PLANTS)/$(1)/build.log
+	! vvp -n $(PLANTS)/$(1)/tb.vvp > $(PLANTS)/$(1)/run.log 2>&1
+	grep -q "$(4)" $(PLANTS)/$(1)/run.log && ! grep -q "^PASS" $(PLANTS)/$(1)/run.log
+	echo "planted $(1) caught: $$(grep -m1 "$(4)" $(PLANTS)/$(1)/run.log)"
+endef
+
+# The timing copy of unit 3 takes the reset one cycle longer
+UNIT_LATE = perl -0pe 's/(  for \(genvar unit = 0; unit < 4; unit\+\+\) begin : units\n)/  logic rst_late;\n  logic [3:0] unit_reset;\n  always_ff \@(posedge clk_fe) rst_late <= rst_fe;\n  assign unit_reset = {rst_late, {3{rst_fe}}};\n\n$$1/; \
+            s/(      \.rst_fe            \()rst_fe\),/$$1unit_reset[unit]),/' rtl/fe/front_end.sv
+
+assert-plants:
+	$(call fourstate_plant,phase_ahead,sed "s/      phase       <= '0;/      phase       <= 4'd1;/" rtl/fe/pdm_health.sv,rtl/fe/pdm_health.sv,health monitor at phase 1)
+	$(call fourstate_plant,unit_late,$(UNIT_LATE),rtl/fe/front_end.sv,timing copy of unit 3)
+	$(MAKE) -C tb/unit/fe calibration_plants BUILD=$(abspath $(BUILD))/unit/fe
+	$(MAKE) -C tb/unit/mem gray-plant BUILD=$(abspath $(BUILD))/unit/mem
+
+# Every Gray code source that the crossing check names is covered by a
+# Gray code check, and every check by a source
+gray-checks: $(BUILD)/crossings/list.txt
+	$(PYTHON) scripts/check_gray_checks.py $(BUILD)/synth/$(TOP).json $< tb/sim
 
 # Unit testbenches, each against a reference of the specification formulas
 unit: unit-host unit-fe unit-mem unit-bf

@@ -114,4 +114,117 @@ module tb_fourstate;
     .ram_read_address  (dut.video.ram_read_address)
   );
 
+  // ==========================================================================
+  // Lockstep and Gray code checks
+  // ==========================================================================
+
+  front_end_lockstep front_lockstep (
+    .clk_fe              (dut.front.clk_fe),
+    .rst_fe              (dut.front.rst_fe),
+    .phase               (dut.front.timing.phase),
+    .running             (dut.front.running),
+    .sample_cycle        (dut.front.sample_cycle),
+    .sample_index        (dut.front.sample_index),
+    .baseband_index      (dut.front.baseband_index),
+    .history_count       (dut.front.timing.history_count),
+    .unit_phase          ({dut.front.units[3].unit_phase, dut.front.units[2].unit_phase,
+                           dut.front.units[1].unit_phase, dut.front.units[0].unit_phase}),
+    .unit_running        ({dut.front.units[3].unit_running, dut.front.units[2].unit_running,
+                           dut.front.units[1].unit_running, dut.front.units[0].unit_running}),
+    .unit_sample_cycle   ({dut.front.units[3].unit_sample_cycle, dut.front.units[2].unit_sample_cycle,
+                           dut.front.units[1].unit_sample_cycle, dut.front.units[0].unit_sample_cycle}),
+    .unit_sample_index   ({dut.front.units[3].unit_sample_index, dut.front.units[2].unit_sample_index,
+                           dut.front.units[1].unit_sample_index, dut.front.units[0].unit_sample_index}),
+    .unit_baseband_index ({dut.front.units[3].unit_baseband_index, dut.front.units[2].unit_baseband_index,
+                           dut.front.units[1].unit_baseband_index, dut.front.units[0].unit_baseband_index}),
+    .unit_history_count  ({dut.front.units[3].unit_history_count, dut.front.units[2].unit_history_count,
+                           dut.front.units[1].unit_history_count, dut.front.units[0].unit_history_count}),
+    .ring_valid          (dut.front.ring_valid),
+    .ring_mic            (dut.front.ring_mic),
+    .ring_band           (dut.front.ring_band),
+    .ring_index          (dut.front.ring_index),
+    .ring_last           (dut.front.ring_last),
+    .written             (dut.front.written),
+    .capture_valid       (dut.front.capture_valid),
+    .capture_channel     (dut.front.capture_channel)
+  );
+
+  calibration_unit_order calibration_order (
+    .clk_fe        (dut.calibration.clk_fe),
+    .rst_fe        (dut.calibration.rst_fe),
+    .fe_ring_valid (dut.calibration.fe_ring_valid),
+    .fe_ring_mic   (dut.calibration.fe_ring_mic),
+    .fe_ring_band  (dut.calibration.fe_ring_band),
+    .fe_ring_index (dut.calibration.fe_ring_index),
+    .fe_written    (dut.calibration.fe_written),
+    .take          (dut.calibration.take),
+    .ring_valid    (dut.calibration.ring_valid),
+    .ring_mic      (dut.calibration.ring_mic),
+    .ring_band     (dut.calibration.ring_band),
+    .ring_index    (dut.calibration.ring_index),
+    .written       (dut.calibration.written)
+  );
+
+  level_monitor_order health_order (
+    .clk_fe     (dut.health.band_power.clk_fe),
+    .rst_fe     (dut.health.band_power.rst_fe),
+    .ring_valid (dut.health.band_power.ring_valid),
+    .ring_mic   (dut.health.band_power.ring_mic),
+    .ring_band  (dut.health.band_power.ring_band),
+    .take       (dut.health.band_power.take),
+    .step       (dut.health.band_power.step[3:1]),
+    .channel    (dut.health.band_power.channel)
+  );
+
+  health_phase_check health_phase (
+    .clk_fe                (dut.clk_fe),
+    .rst_fe                (dut.rst_fe),
+    .monitor_phase         (dut.health.pdm.phase),
+    .monitor_period_done   (dut.health.pdm.period_done),
+    .front_end_phase       (dut.front.timing.phase),
+    .front_end_period_done (dut.front.timing.period_done)
+  );
+
+  gray_code_check #(.WIDTH(16), .NAME("written_gray")) written_gray_check (
+    .clock    (dut.scheduler.clk_fe),
+    .clearing (dut.scheduler.rst_fe),
+    .code     (dut.scheduler.written_gray)
+  );
+
+  gray_code_check #(.WIDTH(11), .NAME("wr_gray")) capture_write_gray (
+    .clock    (dut.capture_fifo.wr_clk),
+    .clearing (dut.capture_fifo.wr_clearing && dut.capture_fifo.rd_ack_sync2),
+    .code     (dut.capture_fifo.wr_gray)
+  );
+
+  gray_code_check #(.WIDTH(11), .NAME("rd_gray")) capture_read_gray (
+    .clock    (dut.capture_fifo.rd_clk),
+    .clearing (dut.capture_fifo.rd_acknowledging),
+    .code     (dut.capture_fifo.rd_gray)
+  );
+
+  gray_code_check #(.WIDTH(10), .NAME("wr_gray")) map_write_gray (
+    .clock    (dut.map_fifo.wr_clk),
+    .clearing (dut.map_fifo.wr_clearing && dut.map_fifo.rd_ack_sync2),
+    .code     (dut.map_fifo.wr_gray)
+  );
+
+  gray_code_check #(.WIDTH(10), .NAME("rd_gray")) map_read_gray (
+    .clock    (dut.map_fifo.rd_clk),
+    .clearing (dut.map_fifo.rd_acknowledging),
+    .code     (dut.map_fifo.rd_gray)
+  );
+
+  gray_code_check #(.WIDTH(11), .NAME("wr_gray")) host_write_gray (
+    .clock    (dut.host_fifo.wr_clk),
+    .clearing (dut.host_fifo.wr_clearing && dut.host_fifo.rd_ack_sync2),
+    .code     (dut.host_fifo.wr_gray)
+  );
+
+  gray_code_check #(.WIDTH(11), .NAME("rd_gray")) host_read_gray (
+    .clock    (dut.host_fifo.rd_clk),
+    .clearing (dut.host_fifo.rd_acknowledging),
+    .code     (dut.host_fifo.rd_gray)
+  );
+
 endmodule

@@ -10,21 +10,22 @@ VFLAGS   := -Wall -Wno-fatal --cc --exe --build -j 2 -I$(RTL)/generated -I$(RTL)
 CFLAGS   := -O2 -std=c++17 -I$(ROOT)/model/generated
 
 FE_RTL   := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/fe_nco.sv $(RTL)/fe/fe_unit.sv $(RTL)/fe/front_end.sv
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/fe_nco.sv $(RTL)/fe/fe_unit.sv $(RTL)/fe/front_end.sv \
+            $(SIM)/front_end_lockstep.sv
 CAL_RTL  := $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv $(ROOT)/tb/prims/CCU2C.sv \
-            $(RTL)/fe/calibration_unit.sv
+            $(RTL)/fe/calibration_unit.sv $(SIM)/calibration_unit_order.sv
 SCHED_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
-             $(SIM)/map_scheduler_collisions.sv tb_map_scheduler_top.sv
+             $(SIM)/map_scheduler_collisions.sv $(SIM)/gray_code_check.sv tb_map_scheduler_top.sv
 
 CAL_TB   := $(BUILD)/calibration_unit/Vcalibration_unit
 
 TAKE_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/host/reg_file.sv \
             $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv \
-            $(SIM)/reg_file_collisions.sv $(SIM)/map_scheduler_collisions.sv
+            $(SIM)/reg_file_collisions.sv $(SIM)/map_scheduler_collisions.sv $(SIM)/gray_code_check.sv
 TAKE_TB  := $(BUILD)/calibration_take/Vtb_calibration_take
 
 BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/dsp_multiplier.sv \
-            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv $(SIM)/map_scheduler_collisions.sv \
+            $(RTL)/fe/fe_timing.sv $(RTL)/fe/map_scheduler.sv $(SIM)/map_scheduler_collisions.sv $(SIM)/gray_code_check.sv \
             $(RTL)/bf/ebr_512x36.sv $(RTL)/bf/carrier_rom.sv $(RTL)/bf/delay_generator.sv \
             $(RTL)/bf/focus_setup.sv $(RTL)/bf/lane.sv $(RTL)/bf/map_bank.sv $(RTL)/bf/map_store.sv \
             $(RTL)/bf/beamformer.sv \
@@ -32,13 +33,14 @@ BFTB_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/cdc_sync.sv $(RTL)/common/ds
 
 HEALTH_RTL := $(RTL)/common/acam_pkg.sv $(RTL)/common/dsp_multiplier.sv $(ROOT)/tb/prims/MULT18X18D.sv \
               $(RTL)/fe/fe_timing.sv $(RTL)/fe/pdm_health.sv $(RTL)/fe/level_monitor.sv \
-              $(RTL)/fe/health_monitor.sv tb_health_monitor_top.sv
+              $(RTL)/fe/health_monitor.sv $(SIM)/level_monitor_order.sv $(SIM)/health_phase_check.sv \
+              tb_health_monitor_top.sv
 HEALTH_TB  := $(BUILD)/health_monitor/Vtb_health_monitor_top
 PLANT_DIR  := $(BUILD)/health_faults
 PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
 PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
-.PHONY: all front_end calibration_unit calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
+.PHONY: all front_end calibration_unit calibration_plants calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
@@ -63,6 +65,26 @@ calibration_unit: $(CAL_TB)
 	tail -1 $(BUILD)/calibration_unit/copy_327.log
 	$< --copy-cycle 328 > $(BUILD)/calibration_unit/copy_328.log || { cat $(BUILD)/calibration_unit/copy_328.log; exit 1; }
 	tail -1 $(BUILD)/calibration_unit/copy_328.log
+
+# The written pulse one cycle early, which the order check of the
+# calibration unit must stop
+CAL_EARLY := $(BUILD)/calibration_faults/written_early
+
+calibration_plants: $(CAL_EARLY)/Vcalibration_unit
+	! $< > $(CAL_EARLY).log 2>&1
+	grep -q "written 1 with unit 3 valid 0" $(CAL_EARLY).log
+	grep -m1 "Fatal" $(CAL_EARLY).log
+
+$(CAL_EARLY).sv: $(RTL)/fe/calibration_unit.sv
+	mkdir -p $(@D)
+	sed 's/assign written = written_delay\[21\];/assign written = written_delay[20];/' $< > $@
+	! cmp -s $< $@
+
+$(CAL_EARLY)/Vcalibration_unit: $(CAL_EARLY).sv $(CAL_RTL) tb_calibration_unit.cpp
+	mkdir -p $(@D)
+	verilator $(VFLAGS) --public-flat-rw --Mdir $(@D) --top-module calibration_unit \
+	  -CFLAGS "$(CFLAGS) -I$(ROOT)/model/include" $(filter-out $(RTL)/fe/calibration_unit.sv,$(CAL_RTL)) $< \
+	  $(abspath tb_calibration_unit.cpp) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 # Three planted faults in copies of the register file must each fail: the
 # mark delayed one stage short of its value, the copy enabled by the live

@@ -89,4 +89,14 @@ module tb_health_monitor_top (
     .header_word    (header_word)
   );
 
+  // The bench timing block stands for the front end
+  health_phase_check health_phase (
+    .clk_fe                (clk_fe),
+    .rst_fe                (rst_fe),
+    .monitor_phase         (dut.pdm.phase),
+    .monitor_period_done   (dut.pdm.period_done),
+    .front_end_phase       (timing.phase),
+    .front_end_period_done (timing.period_done)
+  );
+
 endmodule

@@ -11,6 +11,7 @@ RTL_ALL := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/mem/capture_source.sv $(
 IO      := $(addprefix $(ROOT)/tb/prims/, BB.sv IFS1P3DX.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv) \
            $(ROOT)/rtl/io/clock_forward.sv $(ROOT)/rtl/io/sdram_io.sv
 TB_SDRAM := $(ROOT)/tb/unit/mem/sdram_stub.sv $(ROOT)/tb/unit/mem/tb_sdram_ctrl.sv
+GRAY     := $(ROOT)/tb/sim/gray_code_check.sv
 
 # Write period, read period, depth, seed and gap between resets in ns
 FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
@@ -21,7 +22,7 @@ FIFO_RUNS := 20.0:10.0:16:1:4000 8.0:10.0:16:7:4000 10.0:16.0:16:3:4000 \
 # whole-window frame, the one that meets a drain, to save 60 s of CI.
 MAP_PEAK := +map_word_gap=5 +map_pause=567344 +window_only
 
-.PHONY: test lint fifo sdram sdram-peak selftest selftest-no-precharge selftest-whole selftest-plants faults clean
+.PHONY: test lint fifo gray-plant sdram sdram-peak selftest selftest-no-precharge selftest-whole selftest-plants faults clean
 
 test: lint fifo sdram sdram-peak selftest selftest-no-precharge
 
@@ -49,19 +50,32 @@ fifo:
 	    iverilog -g2012 -o $(BUILD)/tb_async_fifo.vvp -s tb_async_fifo \
 	        -Ptb_async_fifo.WR_PERIOD=$$1 -Ptb_async_fifo.RD_PERIOD=$$2 -Ptb_async_fifo.DEPTH=$$3 \
 	        -Ptb_async_fifo.SEED=$$4 -Ptb_async_fifo.RESET_GAP=$$5 \
-	        $(ROOT)/tb/unit/mem/tb_async_fifo.sv $(ROOT)/rtl/common/async_fifo.sv; \
+	        $(ROOT)/tb/unit/mem/tb_async_fifo.sv $(ROOT)/rtl/common/async_fifo.sv $(GRAY); \
 	    vvp -n $(BUILD)/tb_async_fifo.vvp > $(BUILD)/fifo_$$1_$$2_$$3.log; \
 	    grep -E '^async_fifo' $(BUILD)/fifo_$$1_$$2_$$3.log; \
 	    grep -qx PASS $(BUILD)/fifo_$$1_$$2_$$3.log || { tail -5 $(BUILD)/fifo_$$1_$$2_$$3.log; exit 1; }; \
 	done
 
+# A binary write pointer in place of its Gray code must stop the first run
+# in the Gray code check
+gray-plant:
+	mkdir -p $(BUILD)/gray_plant
+	sed "s/wr_gray_next <= to_gray(wr_bin_next + 1'b1);/wr_gray_next <= wr_bin_next + 1'b1;/" \
+	    $(ROOT)/rtl/common/async_fifo.sv > $(BUILD)/gray_plant/async_fifo.sv
+	! cmp -s $(ROOT)/rtl/common/async_fifo.sv $(BUILD)/gray_plant/async_fifo.sv
+	iverilog -g2012 -o $(BUILD)/gray_plant/tb_async_fifo.vvp -s tb_async_fifo \
+	    $(ROOT)/tb/unit/mem/tb_async_fifo.sv $(BUILD)/gray_plant/async_fifo.sv $(GRAY)
+	! vvp -n $(BUILD)/gray_plant/tb_async_fifo.vvp > $(BUILD)/gray_plant/run.log 2>&1
+	grep -q "wr_gray stepped from" $(BUILD)/gray_plant/run.log
+	grep -m1 "wr_gray stepped from" $(BUILD)/gray_plant/run.log
+
 # ============================================================================
 # Memory domain with SDRAM stub and video receiver, Verilator
 # ============================================================================
 
-$(BUILD)/obj_tb_sdram/tb_sdram: $(IO) $(RTL_ALL) $(TB_SDRAM)
+$(BUILD)/obj_tb_sdram/tb_sdram: $(IO) $(RTL_ALL) $(GRAY) $(TB_SDRAM)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -O2 --top-module tb_sdram_ctrl -Wno-fatal -Wno-lint -Wno-style \
-	    --Mdir $(BUILD)/obj_tb_sdram -o tb_sdram $(IO) $(RTL_ALL) $(TB_SDRAM)
+	    --Mdir $(BUILD)/obj_tb_sdram -o tb_sdram $(IO) $(RTL_ALL) $(GRAY) $(TB_SDRAM)
 
 sdram: $(BUILD)/obj_tb_sdram/tb_sdram
 	$(BUILD)/obj_tb_sdram/tb_sdram | tee $(BUILD)/tb_sdram.log

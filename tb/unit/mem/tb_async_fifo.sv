@@ -55,6 +55,19 @@ module tb_async_fifo;
 
     async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
 
+    // Icarus has no bind, so the Gray checks are instantiated on the hierarchy
+    gray_code_check #(.WIDTH(LEVEL + 1), .NAME("wr_gray")) write_pointer_gray (
+        .clock    (wr_clk),
+        .clearing (dut.wr_clearing && dut.rd_ack_sync2),
+        .code     (dut.wr_gray)
+    );
+
+    gray_code_check #(.WIDTH(LEVEL + 1), .NAME("rd_gray")) read_pointer_gray (
+        .clock    (rd_clk),
+        .clearing (dut.rd_acknowledging),
+        .code     (dut.rd_gray)
+    );
+
     // ========================================================================
     // Writer, epoch counted at every return to work
     // ========================================================================
