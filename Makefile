@@ -83,9 +83,24 @@ assert-plants:
 	$(MAKE) -C tb/unit/mem gray-plant BUILD=$(abspath $(BUILD))/unit/mem
 
 # Every Gray code source that the crossing check names is covered by a
-# Gray code check, and every check by a source
-gray-checks: $(BUILD)/crossings/list.txt
-	$(PYTHON) scripts/check_gray_checks.py $(BUILD)/synth/$(TOP).json $< tb/sim
+# Gray code check, and every check by a source. The script must fail with
+# the written count left unchecked and with a check of a binary pointer.
+GRAY_CASES := $(BUILD)/gray-checks
+
+gray-checks: crossings
+	$(PYTHON) scripts/check_gray_checks.py $(BUILD)/synth/$(TOP).json $(BUILD)/crossings/list.txt tb/sim
+	rm -rf $(GRAY_CASES) && mkdir -p $(GRAY_CASES)/unchecked $(GRAY_CASES)/stray
+	sed '/^bind map_scheduler gray_code_check/,/^);/d' tb/sim/gray_code_check.sv > $(GRAY_CASES)/unchecked/gray_code_check.sv
+	! cmp -s tb/sim/gray_code_check.sv $(GRAY_CASES)/unchecked/gray_code_check.sv
+	! $(PYTHON) scripts/check_gray_checks.py $(BUILD)/synth/$(TOP).json $(BUILD)/crossings/list.txt \
+	  $(GRAY_CASES)/unchecked > $(GRAY_CASES)/unchecked.log
+	grep -q "^ERROR Gray source written_gray of rtl/fe/map_scheduler.sv (scheduler) has no check" $(GRAY_CASES)/unchecked.log
+	cp tb/sim/gray_code_check.sv $(GRAY_CASES)/stray/
+	echo "bind async_fifo gray_code_check stray (.clock (wr_clk), .clearing (wr_rst), .code (wr_bin));" \
+	  >> $(GRAY_CASES)/stray/gray_code_check.sv
+	! $(PYTHON) scripts/check_gray_checks.py $(BUILD)/synth/$(TOP).json $(BUILD)/crossings/list.txt \
+	  $(GRAY_CASES)/stray > $(GRAY_CASES)/stray.log
+	grep -q "^ERROR check of async_fifo.wr_bin has no Gray source" $(GRAY_CASES)/stray.log
 
 # Unit testbenches, each against a reference of the specification formulas
 unit: unit-host unit-fe unit-mem unit-bf
