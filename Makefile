@@ -57,8 +57,9 @@ fourstate:
 
 # Each planted copy must stop its bench in the check named. The health
 # monitor phase one ahead and unit 3 released from reset one cycle late run
-# in the four-state bench, the early written pulse in the calibration unit
-# bench and the binary pointer in the dual-clock FIFO bench.
+# in the four-state bench, the early written pulse and the level monitor
+# taking the units in reverse order in their unit benches, and the binary
+# pointer in the dual-clock FIFO bench.
 PLANTS := $(BUILD)/assert-plants
 
 define fourstate_plant
@@ -79,7 +80,7 @@ UNIT_LATE = perl -0pe 's/(  for \(genvar unit = 0; unit < 4; unit\+\+\) begin : 
 assert-plants:
 	$(call fourstate_plant,phase_ahead,sed "s/      phase       <= '0;/      phase       <= 4'd1;/" rtl/fe/pdm_health.sv,rtl/fe/pdm_health.sv,health monitor at phase 1)
 	$(call fourstate_plant,unit_late,$(UNIT_LATE),rtl/fe/front_end.sv,timing copy of unit 3)
-	$(MAKE) -C tb/unit/fe calibration_plants BUILD=$(abspath $(BUILD))/unit/fe
+	$(MAKE) -C tb/unit/fe order_plants BUILD=$(abspath $(BUILD))/unit/fe
 	$(MAKE) -C tb/unit/mem gray-plant BUILD=$(abspath $(BUILD))/unit/mem
 
 # Every Gray code source that the crossing check names is covered by a

@@ -1006,6 +1006,13 @@ classes of Section 14.1. An input that fits no class fails the check, which
 ``make crossings`` runs in CI. The crossings of the upgrade image are listed
 in Section 14.2 and their routed-delay bounds are given in Section 14.3.
 
+A Gray code is recognised by the name of its register alone, so every
+simulation also checks that each such source (the write and read pointers
+of async_fifo and written_gray of map_scheduler) changes by at most one bit
+per edge of its clock, except for the step to 0 at a FIFO clear or a
+front-end reset. ``make gray-checks`` fails when a Gray source of the
+crossing list has no such check or a check has no source.
+
 14.1 Classes
 ------------
 
@@ -1886,6 +1893,13 @@ falls in input sample 8m_k or right after a front-end reset, before the
 first band output in input sample 7, so a copy write never meets a read.
 A saturated component gives one pulse on the saturation output of the
 unit, which is added to the front-end saturation count.
+
+The unit takes channel, band and index from unit 0 and forms written by a
+fixed delay, so it is right only while the four front-end units run in
+lockstep. Every simulation compares each calibrated write with the word
+that was taken and asserts written only with the last calibrated write of
+unit 3. A second check compares the timing copies and the ring writes of
+units 1 to 3 with unit 0 in every cycle.
 
 The unit is counted by ``flow/unit_counts.py`` (``make growth``) under its
 own name (calibration_unit) with no limit, like the focus setup unit. Its
@@ -3037,6 +3051,14 @@ monitor and the register file kept whole and flattened after mapping, so
 that the floor plan finds every cell of theirs by name (ACAM Whole-Device
 Floorplan, Section 3); the two are then not optimised across their ports,
 and the packed image uses 46,891 logic sites and 47,082 flip-flops.
+
+The monitor keeps its own copy of the PDM phase counter and takes the band
+words in the order of the front-end units, so both rely on one reset and
+on lockstep. Every simulation that contains the monitor compares its phase
+counter with that of the front end and each band word it sums with the
+microphone and band of the unit that wrote it, and stops at the first
+difference. Its unit testbench also resets the front end in the cycle
+after a publication, with the result given in Sections 17.3 and 17.10.
 
 The model computes every figure, flag and summary of Sections 17.2 to 17.4
 and header word 15 bit for bit, and writes them for the testbench as

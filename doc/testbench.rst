@@ -832,6 +832,10 @@ tb-standin              the agents against a small stand-in top level: PDM
 tb-replay               the harness comparisons, with the stand-in replaying the
                         model frames, once clean and once with one bit inverted,
                         which must fail
+assert-plants           the five planted faults of the lockstep and Gray code
+                        checks, each of which must stop its bench (Section 10)
+gray-checks             the Gray code sources of the crossing list against the
+                        bound Gray code checks (Section 10)
 ======================  =============================================================
 
 6. Limits
@@ -1226,17 +1230,20 @@ limits          limits at and beyond their clamps, other capture phases,
 early reset     front-end reset early in the period after the first
                 publication
 late enable     monitor enabled from map 2, a period that ends in the reset
+reset after     front-end reset in the cycle after the publication at the
+publication     start of map 2
 longest period  P = 4,095: T at 786,240, L saturated, E at the top of its
                 range (full run only)
 many maps       262 maps, so the map number wraps in the summary (full run
                 only)
 ==============  ===========================================================
 
-Every run must reach 35 listed cases, among them L = U − 1 and L = U, each
+Every run must reach 36 listed cases, among them L = U − 1 and L = U, each
 limit written beyond its clamp, A = T >>> c and T >>> c − 1 on even and
 odd microphones, E at 2^27 − 1 and 2^27, a hold set before, in and after
-the map start cycle, and reads in the publication cycle and during the
-front-end reset. The full run must reach four more. A case not reached
+the map start cycle, reads in the publication cycle and during the
+front-end reset, and a front-end reset in the cycle after a publication.
+The full run must reach four more. A case not reached
 fails the run. The full run simulates 29.7 million cycles in about 1.5
 minutes.
 
@@ -1244,9 +1251,19 @@ The target also builds a copy of the monitor with 26 planted faults,
 selected at run time, and requires each to fail a short run with an error
 of its own check. The bench's timing check must fail with the map starts
 moved one cycle, and its case count with the hold procedures left out.
-The bench drives only the ring write order of the present fe_unit, runs
-periods of 16 to 31 samples and of 4,095 only, and places no front-end
-reset in the cycle after a publication.
+The bench drives only the ring write order of the present fe_unit and runs
+periods of 16 to 31 samples and of 4,095 only.
+
+A front-end reset in the cycle after a publication must follow the ACAM
+Design Specification, Sections 17.3 and 17.10. The publication pulse is
+still seen in that cycle, because ``published`` is a register that the
+reset clears only at the next edge, so IRQ_STATUS bit 6 is set. The set
+just published is cleared with the rest, and every figure, flag word,
+HEALTH_MAP and HEALTH_SUMMARY reads 0 from the reset on, until the start of
+map 1 publishes period 0. A copy of the monitor whose set and pulse
+registers take the reset asynchronously fails the segment alone, with
+``ERROR published: reset after publication cycle 541106: 0, expected 1``,
+while the other segments pass.
 
 9.2 SDRAM self-test
 -------------------
@@ -1322,3 +1339,112 @@ named check to fail. It requires ``selftest-no-precharge`` as well, so all
 The older planted faults of the memory domain (``make -C tb/unit/mem
 faults``, outside CI) fail, because two of the FIFO plants no longer match
 ``rtl/common/async_fifo.sv`` since commit 8c78dc2.
+
+10. Lockstep and Gray Code Checks
+=================================
+
+Several units keep their own copy of front-end state instead of taking it
+from the front end. The health monitor counts the PDM phase itself, the
+level monitor and the calibration unit take the channel, band and index of
+all four front-end units from unit 0, and the calibration unit delays the
+front end's written pulse by a fixed 22 cycles. Each unit also carries a
+private copy of fe_timing. These copies are right only while every unit
+runs in lockstep with the shared timing block. Check modules in
+``tb/sim`` compare them cycle by cycle and stop the simulation with
+``$fatal`` at the first difference. A Gray code check does the same for
+every crossing source that ``scripts/check_crossings.py`` classes as a Gray
+code. The checks are listed below.
+
+======================  ================  =========================================
+Module                  Bound to          Compares in every cycle out of reset
+======================  ================  =========================================
+front_end_lockstep      front_end         phase, running, sample cycle, sample and
+                                          baseband index and history count of each
+                                          unit copy with the shared block. Valid,
+                                          last, band and index of units 1 to 3 with
+                                          unit 0, and their microphone with
+                                          16u + the channel of unit 0. Capture
+                                          valid and channel. written only on the
+                                          band 1 word of channel 15
+calibration_unit_order  calibration_unit  the microphone, band and index of every
+                                          calibrated write with those of the word
+                                          taken 7 cycles earlier, tracked through
+                                          a copy of the unit queues. written only
+                                          with the calibrated last word of unit 3
+level_monitor_order     level_monitor     the word that each take removes from a
+                                          unit queue with the microphone
+                                          {step[2:1], channel} and band step[3]
+                                          that it is summed as
+health_phase_check      acam_top          phase counter and period flag of
+                                          pdm_health with those of the front end's
+                                          timing block
+gray_code_check         async_fifo,       wr_gray, rd_gray and written_gray change
+                        map_scheduler     by at most one bit per edge of their
+                                          own clock
+======================  ================  =========================================
+
+A Gray code may fall to 0 in one step only at a clear. The FIFO pointers
+are zeroed only under the clear handshake, while the peer ignores them,
+and the written count only under rst_fe, whose crossing fe_reset_cross
+holds the beamformer. The check therefore allows a step to 0, and only to
+0, at the edge after the clear condition (``wr_clearing && rd_ack_sync2``,
+``rd_acknowledging`` or ``rst_fe``). The safety of the step under rst_fe
+rests on fe_reset reaching the beamformer no later than the new code,
+which the check does not show.
+
+Verilator builds take the checks by ``bind``. The checks are in every
+top-level build, because the file list takes all of ``tb/sim``, and in
+every unit bench that contains a checked module, as listed below.
+``tb_fourstate``, ``tb_async_fifo`` and ``tb_health_monitor`` instantiate
+them on the hierarchy, because Icarus has no ``bind`` and the health
+monitor bench has no front end. The bench timing block stands for the front
+end there. The gate-level build leaves them out.
+
+=================================  ======================================
+Bench                              Checks
+=================================  ======================================
+tb-short and every top-level case  all
+tb_fourstate                       all
+tb_front_end                       front_end_lockstep
+tb_calibration_unit                calibration_unit_order
+tb_health_monitor                  level_monitor_order, health_phase_check
+tb_map_scheduler,                  gray_code_check of written_gray
+tb_calibration_take, tb_testmap,
+tb_map_scheduler_beamformer
+tb_async_fifo, tb_sdram_ctrl       gray_code_check of both pointers
+=================================  ======================================
+
+``tb_fourstate`` runs 20 µs, which ends before the first ring write, so it
+exercises only the timing, phase and Gray code checks.
+
+``make assert-plants`` runs five planted copies, and each must stop its
+bench with the message of the check named below. It takes 27 s from a
+clean build folder and runs in CI.
+
+=============================  ===================  =======================
+Planted fault                  Bench                Stopped by
+=============================  ===================  =======================
+pdm_health phase reset to 1,   tb_fourstate         health_phase_check
+one cycle ahead
+timing copy of unit 3 taking   tb_fourstate         front_end_lockstep
+rst_fe one cycle longer
+written taken from stage 20    tb_calibration_unit  calibration_unit_order
+of the delay, one cycle early
+level monitor taking the       tb_health_monitor    level_monitor_order
+units in reverse order
+write pointer counted in       tb_async_fifo        gray_code_check
+binary
+=============================  ===================  =======================
+
+``make gray-checks`` reads the crossing list of ``make crossings`` and the
+synthesized netlist. It finds the register of each launching cell of a Gray
+code bit by the name holding ``gray`` in the cell's own instance, as the
+crossing check recognises it, and the RTL file from the cell's source
+line. Yosys keeps the top bit of a code in the binary register that equals
+it, so that cell is traced by its net name. Every source must have a bound
+``gray_code_check`` and every check a source, or the target fails. It
+finds three sources on the netlist of this release, the write and read
+pointers of async_fifo (capture_fifo, map_fifo, host_fifo) and written_gray
+of map_scheduler. The target also runs two bad inputs, the checks without
+the binding of written_gray and with a stray check of ``wr_bin``, and each
+must fail.

@@ -40,7 +40,7 @@ PLANT_DIR  := $(BUILD)/health_faults
 PLANT_RTL  := $(PLANT_DIR)/pdm_health.sv $(PLANT_DIR)/level_monitor.sv $(PLANT_DIR)/health_monitor.sv
 PLANT_TB   := $(PLANT_DIR)/build/Vtb_health_monitor_top
 
-.PHONY: all front_end calibration_unit calibration_plants calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
+.PHONY: all front_end calibration_unit order_plants calibration_take map_scheduler map_scheduler_beamformer health_monitor health_monitor_bench test_map clean
 
 # A planted copy whose edit matched nothing must not be left behind as
 # up to date
@@ -66,14 +66,29 @@ calibration_unit: $(CAL_TB)
 	$< --copy-cycle 328 > $(BUILD)/calibration_unit/copy_328.log || { cat $(BUILD)/calibration_unit/copy_328.log; exit 1; }
 	tail -1 $(BUILD)/calibration_unit/copy_328.log
 
-# The written pulse one cycle early, which the order check of the
-# calibration unit must stop
-CAL_EARLY := $(BUILD)/calibration_faults/written_early
+# The written pulse one cycle early and the level monitor taking the units
+# in reverse order, which the order checks must stop
+CAL_EARLY     := $(BUILD)/order_faults/written_early
+HEALTH_ORDER  := $(BUILD)/order_faults/reverse_units
 
-calibration_plants: $(CAL_EARLY)/Vcalibration_unit
-	! $< > $(CAL_EARLY).log 2>&1
+order_plants: $(CAL_EARLY)/Vcalibration_unit $(HEALTH_ORDER)/Vtb_health_monitor_top
+	! $(CAL_EARLY)/Vcalibration_unit > $(CAL_EARLY).log 2>&1
 	grep -q "written 1 with unit 3 valid 0" $(CAL_EARLY).log
 	grep -m1 "Fatal" $(CAL_EARLY).log
+	! $(HEALTH_ORDER)/Vtb_health_monitor_top --quick > $(HEALTH_ORDER).log 2>&1
+	grep -q "word of unit 3 (queued 1, mic 48, band 0) summed as mic 0 band 0" $(HEALTH_ORDER).log
+	grep -m1 "Fatal" $(HEALTH_ORDER).log
+
+$(HEALTH_ORDER).sv: $(RTL)/fe/level_monitor.sv
+	mkdir -p $(@D)
+	sed "s/assign take\[unit\] = taking \&\& step\[2:1\] == 2'(unit);/assign take[unit] = taking \&\& step[2:1] == 2'(3 - unit);/" $< > $@
+	! cmp -s $< $@
+
+$(HEALTH_ORDER)/Vtb_health_monitor_top: $(HEALTH_ORDER).sv $(HEALTH_RTL) tb_health_monitor.cpp
+	mkdir -p $(@D)
+	verilator $(VFLAGS) --Mdir $(@D) --top-module tb_health_monitor_top -CFLAGS "$(CFLAGS)" \
+	  $(filter-out $(RTL)/fe/level_monitor.sv,$(HEALTH_RTL)) $< $(abspath tb_health_monitor.cpp) \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(CAL_EARLY).sv: $(RTL)/fe/calibration_unit.sv
 	mkdir -p $(@D)

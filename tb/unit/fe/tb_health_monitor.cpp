@@ -288,6 +288,7 @@ struct Segment {
   int64_t end_offset   = 0;                        // cycles after that map start
   int     reset_cycles = 4;
   bool    register_reset = false;                  // RESET_N: registers back to their reset values
+  bool    after_publication = false;               // reset in the cycle after the publication at end_map
 };
 
 uint64_t isqrt(uint64_t value) {
@@ -427,9 +428,14 @@ void Bench::plan_schedule(const Segment& segment) {
   }
   end_cycle_ = starts_[segment.end_map] + segment.end_offset;
 
-  // A reset in the cycle after a publication would hide its pulse
-  if (end_cycle_ == starts_[segment.end_map] + 1)
+  // Only the segment made for it resets in the cycle after a publication
+  if (end_cycle_ == starts_[segment.end_map] + 1 && !segment.after_publication)
     ++end_cycle_;
+  if (segment.after_publication && segment.end_offset != 1) {
+    std::printf("ERROR bench: segment %s must reset in the cycle after map start %d\n", segment.name.c_str(),
+                segment.end_map);
+    std::exit(2);
+  }
 }
 
 // Each control takes the planned value at a map start, and is changed in the
@@ -952,6 +958,10 @@ void Bench::run(const Segment& segment) {
       image_before_ = image_;
       image_ = Image();
       cover(segment.register_reset ? "RESET_N" : "front-end reset in mid-period");
+      if (published_cycle_ == cycle - 1)
+        cover("front-end reset in the cycle after a publication");
+      else if (segment.after_publication)
+        check("bench timing", false, segment.name + ": no publication in the cycle before the reset");
     }
     if (starting) {
       map_start(cycle, int(next_map));
@@ -1150,6 +1160,23 @@ int main(int argc, char** argv) {
   late.reset_cycles = 20;
   bench.run(late);
 
+  // Front-end reset in the cycle after a publication. The pulse of that
+  // publication is still seen, and the set just published is cleared with
+  // the rest, so every word reads 0 from the reset until map 1 publishes.
+  Segment after;
+  after.name = "reset after publication";
+  after.rise = 6;
+  after.fall = 14;
+  base_mics(after, rng);
+  after.periods = {16, 16, 16, 16};
+  after.limits  = {kLimitsReset};
+  after.enable  = {1};
+  after.end_map = 2;
+  after.end_offset = 1;
+  after.reset_cycles = 2;
+  after.after_publication = true;
+  bench.run(after);
+
   if (!quick) {
     // Longest period: T at its maximum, L saturated, E at the top of the range
     Segment longest;
@@ -1200,7 +1227,7 @@ int main(int argc, char** argv) {
       "hold set one cycle after the map start", "second publication kept out by one hold", "read under the hold",
       "read in the publication cycle", "read in the cycle after a publication", "read during the front-end reset",
       "read in the first cycle after the reset",
-      "front-end reset in mid-period", "RESET_N"};
+      "front-end reset in mid-period", "front-end reset in the cycle after a publication", "RESET_N"};
   const std::vector<std::string> full_only = {"T at 192 * 4095", "map number above 255", "L saturated at 65535",
                                               "E at or above 2^44"};
   int missing = 0;
