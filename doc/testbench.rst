@@ -1388,9 +1388,12 @@ are zeroed only under the clear handshake, while the peer ignores them,
 and the written count only under rst_fe, whose crossing fe_reset_cross
 holds the beamformer. The check therefore allows a step to 0, and only to
 0, at the edge after the clear condition (``wr_clearing && rd_ack_sync2``,
-``rd_acknowledging`` or ``rst_fe``). The safety of the step under rst_fe
-rests on fe_reset reaching the beamformer no later than the new code,
-which the check does not show.
+``rd_acknowledging`` or ``rst_fe``). The step under rst_fe is safe only if
+fe_reset reaches the beamformer no later than the new code, which the
+check does not show. A soft front-end reset comes from a clk_fe register,
+so rst_fe rises just after a clk_fe edge and the code falls one clk_fe
+period later, after at least two clk_bf edges have sampled rst_fe. RESET_N
+and a loss of lock reset clk_bf as well.
 
 Verilator builds take the checks by ``bind``. The checks are in every
 top-level build, because the file list takes all of ``tb/sim``, and in

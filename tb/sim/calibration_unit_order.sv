@@ -33,13 +33,13 @@ module calibration_unit_order (
 
     localparam int LATENCY = 7;
 
-    // Shadow queues
-    // Each unit queue shifts on an arrival and on a take like the word queue
-    // it shadows, so a take of the wrong word shows as a wrong tag.
-    tag_t [3:0]         arrived;
-    tag_t [3:0]         waiting;
-    tag_t [LATENCY:1]   expected;
+    tag_t [3:0]            arrived;
+    tag_t [3:0]            waiting;
+    tag_t [LATENCY:1]      expected;
     logic [LATENCY:1][3:0] expected_unit;
+
+    // Each tag queue shifts on an arrival and on a take like the word queue
+    // beside it, so a take of the wrong word shows as a wrong tag
 
     always @(posedge clk_fe) begin
         if (rst_fe) begin

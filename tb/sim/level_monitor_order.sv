@@ -22,9 +22,10 @@ module level_monitor_order (
         logic       band;
     } tag_t;
 
-    // Shadow queues
     tag_t [3:0] arrived;
     tag_t [3:0] waiting;
+
+    // Tag queues beside the word queues
 
     always @(posedge clk_fe) begin
         if (rst_fe) begin
