@@ -1421,8 +1421,8 @@ tb_async_fifo, tb_sdram_ctrl       gray_code_check of both pointers
 exercises only the timing, phase and Gray code checks.
 
 ``make assert-plants`` runs five planted copies, and each must stop its
-bench with the message of the check named below. It takes 27 s from a
-clean build folder and runs in CI.
+bench with the message of the check named below. It takes about 35 s from
+a clean build folder and runs in CI.
 
 =============================  ===================  =======================
 Planted fault                  Bench                Stopped by
@@ -1451,3 +1451,12 @@ pointers of async_fifo (capture_fifo, map_fifo, host_fifo) and written_gray
 of map_scheduler. The target also runs two bad inputs, the checks without
 the binding of written_gray and with a stray check of ``wr_bin``, and each
 must fail.
+
+No check fires on the RTL of commit 5b890e4. On that commit ``tb-short``
+passed all 33 short cases and the four listed drift seeds in 20 minutes
+at three jobs, ``make unit`` passed in 7 minutes, and ``tb_fourstate``
+passed. A top-level build with the phase plant above stopped tb_basic at
+2.06 µs in health_phase_check, so the binding into acam_top is live in
+Verilator as well. The checks add nothing under ``rtl/``, and the netlist
+that ``make synth`` writes is byte-equal before and after them (SHA-256
+698ffe98…d74634).
