@@ -368,6 +368,7 @@ private:
     };
     struct StatusRead {
         uint64_t period;
+        uint16_t address;
         uint32_t value;
         uint32_t mask;
         bool     scheduled;
@@ -1121,9 +1122,20 @@ void Harness::parse_release21_keys()
         if (item.empty()) continue;
         std::vector<std::string> fields = words_of(item, ':');
         if (fields.size() != 3) throw std::runtime_error("tb_expect_test_status: malformed '" + item + "'");
-        status_reads_.push_back({static_cast<uint64_t>(parse_integer(fields[0])),
+        status_reads_.push_back({static_cast<uint64_t>(parse_integer(fields[0])), 0x0052,
                                  static_cast<uint32_t>(parse_integer(fields[1])),
                                  static_cast<uint32_t>(parse_integer(fields[2])), false});
+    }
+
+    // tb_expect_register = period:address:value:mask ...
+    for (const std::string& item : words_of(config_.get("TB_EXPECT_REGISTER", ""), ' ')) {
+        if (item.empty()) continue;
+        std::vector<std::string> fields = words_of(item, ':');
+        if (fields.size() != 4) throw std::runtime_error("tb_expect_register: malformed '" + item + "'");
+        status_reads_.push_back({static_cast<uint64_t>(parse_integer(fields[0])),
+                                 static_cast<uint16_t>(parse_integer(fields[1])),
+                                 static_cast<uint32_t>(parse_integer(fields[2])),
+                                 static_cast<uint32_t>(parse_integer(fields[3])), false});
     }
 
     // tb_test_results = period, judged against sdram_fault
@@ -1158,16 +1170,20 @@ void Harness::schedule_period_checks()
         read.scheduled = true;
         ++pending_checks_;
         timeline_.at(period_time(read.period), [this, index](Time) {
-            spi_->read(0x0052, 1, [this, index](Time at, const std::vector<uint32_t>& words) {
+            spi_->read(status_reads_[index].address, 1, [this, index](Time at, const std::vector<uint32_t>& words) {
                 const StatusRead& read = status_reads_[index];
                 ++reads_checked_;
-                std::printf("NOTE   tb     %12.3f us  TEST_STATUS 0x%08x in period %llu\n", us_from_fs(at), words[0],
+                char name[24];
+                std::snprintf(name, sizeof name, "register 0x%04x", read.address);
+                for (const RegisterInfo& info : register_map())
+                    if (info.address == read.address) std::snprintf(name, sizeof name, "%s", info.name);
+                std::printf("NOTE   tb     %12.3f us  %s 0x%08x in period %llu\n", us_from_fs(at), name, words[0],
                             static_cast<unsigned long long>(read.period));
                 if ((words[0] & read.mask) != read.value) {
-                    char text[160];
-                    std::snprintf(text, sizeof text, "period %llu: TEST_STATUS 0x%08x, expected 0x%08x under mask 0x%08x",
-                                  static_cast<unsigned long long>(read.period), words[0], read.value, read.mask);
-                    check_.fail("test status", at, text);
+                    char text[200];
+                    std::snprintf(text, sizeof text, "period %llu: %s 0x%08x, expected 0x%08x under mask 0x%08x",
+                                  static_cast<unsigned long long>(read.period), name, words[0], read.value, read.mask);
+                    check_.fail(read.address == 0x0052 ? "test status" : "register value", at, text);
                 }
                 --pending_checks_;
             });
@@ -1430,7 +1446,9 @@ void Harness::check_test_commands()
     }
 
     for (const StatusRead& read : status_reads_)
-        if (!read.scheduled) check_.fail("test status", now(), "period " + std::to_string(read.period) + " never reached");
+        if (!read.scheduled)
+            check_.fail(read.address == 0x0052 ? "test status" : "register value", now(),
+                        "period " + std::to_string(read.period) + " never reached");
     if (test_results_ && !test_results_scheduled_)
         check_.fail("SDRAM test not done", now(), "period " + std::to_string(test_results_period_) + " never reached");
 }
