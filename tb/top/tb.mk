@@ -26,8 +26,11 @@ TB_SDRAM_FAULT_CASES ?= tb_selftest_dq_stuck0 tb_selftest_dq_stuck1 tb_selftest_
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
                   tb_capture tb_apply_sweep tb_apply_sweep_late tb_imaging_off $(TB_UPGRADE_CASES) \
-                  $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES)
+                  $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES) tb_geometry_edges tb_capture_request_reset
 TB_FULL_CASES  ?= tb_full
+
+# Geometry words 0, 64 and 127 at every cycle of the copy, about ten minutes each
+TB_GEOMETRY_SWEEP_CASES ?= tb_geometry_sweep_word0 tb_geometry_sweep_word64 tb_geometry_sweep_word127
 
 # Cases of review findings R12, R14 and R16, each over two minutes
 TB_REVIEW_CASES ?= tb_schedule_bound tb_reset_fe_load tb_calibration_commit
@@ -51,7 +54,7 @@ TB_VERILATOR   := verilator --cc --exe --build --timing --pins-inout-enables --n
                   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)" \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-short tb-sdram-faults tb-ungated tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
+.PHONY: tb-short tb-geometry-sweep tb-sdram-faults tb-ungated tb-model-check tb-cal-procedure tb-cal-procedure-model tb-upgrade tb-review tb-full tb-coverage tb-standin tb-replay tb-selftest tb-build tb-model tb-drift-fresh \
         tb-capture-full FORCE
 
 # ============================================================================
@@ -295,6 +298,15 @@ tb-review: $(TB_BUILD)/review-check.summary $(TB_REVIEW_CASES:%=$(TB_BUILD)/%/re
 	@cat $^ > $(TB_BUILD)/review.summary
 	@cat $(TB_BUILD)/review.summary
 	@! grep -qv '^PASS' $(TB_BUILD)/review.summary
+
+# Geometry writes over the whole copy, outside CI
+$(TB_BUILD)/geometry-sweep-check.summary: $(TB_GEOMETRY_SWEEP_CASES:%=$(TB_BUILD)/%/staged) tb/top/model_check.py
+	$(PYTHON) tb/top/model_check.py $(TB_GEOMETRY_SWEEP_CASES:%=$(TB_BUILD)/%) > $@ || true
+
+tb-geometry-sweep: $(TB_BUILD)/geometry-sweep-check.summary $(TB_GEOMETRY_SWEEP_CASES:%=$(TB_BUILD)/%/result)
+	@cat $^ > $(TB_BUILD)/geometry-sweep.summary
+	@cat $(TB_BUILD)/geometry-sweep.summary
+	@! grep -qv '^PASS' $(TB_BUILD)/geometry-sweep.summary
 
 # Fresh drift seeds outside CI. A seed that fails goes into seeds.txt.
 tb-drift-fresh: $(TB_BUILD)/tb_drift/staged $(TB_BUILD)/obj/Vacam_top
