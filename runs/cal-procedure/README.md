@@ -68,3 +68,39 @@ weights equal, 256 words
 PASS tb_cal_capture
 PASS tb_cal_image
 ```
+
+## 5. Release 2.1 with the later harness
+
+Since commit 768dfda the harness ends the frame of a register event one
+PDM period later, so that its write lands in the period before the model
+takes it. `make tb-cal-procedure TB_JOBS=3` was run again on the RTL of
+release 2.1 (commit d39b691), to see whether the later writes still load
+and apply the weights where `tb_cal_image` expects them. It passed.
+
+```
+65540 records from input sample 1250, largest word magnitude 7074
+largest difference 0.0016 dB and 0.011 deg (near microphone 10 band 1), allowed 0.05 dB and 0.3 deg
+NOTE   tb     simulated 691.799 ms in 2695.1 s, 2151028 PDM periods since the last restart
+RESULT maps checked 17, capture records checked 65540, register reads checked 15
+PASS tb_cal_capture
+weights equal, 256 words
+NOTE   tb     simulated 26.461 ms in 100.5 s, 71668 PDM periods since the last restart
+RESULT maps checked 5, capture records checked 0, register reads checked 18
+PASS tb_cal_image
+```
+
+The table compares this run with the last one on the upgrade RTL.
+
+| Step                           | Commit 800b30d, earlier harness | Commit d39b691, later harness       |
+|--------------------------------|---------------------------------|-------------------------------------|
+| Capture frames                 | 65,540 records, equal to model  | 65,540 records, equal to model      |
+| Maps of `tb_cal_capture`       | 17 equal                        | 17 equal                            |
+| Weights from the RTL frames    | equal to the model's, 256 words | equal to the model's, 256 words     |
+| Maps of `tb_cal_image`         | 0 to 2, 12 and 13 equal         | 0 to 2, 12 and 13 equal             |
+| Simulated time of the capture  | not recorded                    | 691.8 ms in 2,695 s                 |
+
+The capture case ran on the harness of commit d39b691. The harness was
+then rebuilt before `tb_cal_image`, because commit 0b8fa58 had added the
+`tb_expect_register` key, which neither case uses. The whole target took
+48 min 55 s beside two to three other simulations. Not run again:
+`tb-full`, `tb-capture-full` and `gate-fault` with the later harness.
