@@ -398,6 +398,11 @@ HEALTH_CONTROL, HEALTH_LIMITS and TEST_CONTROL at their reset values and
 0x004A to 0x0057 as 0. These are not read again after RESET_N, where the
 register port has no room before the release event of the case.
 
+The key ``tb_expect_register`` lists ``P:address:value:mask`` items. The
+register is read in a frame that starts in period P, or after the frames
+already waiting, and the word read must equal the value under the mask. A
+period that the run never reaches fails the case like any other check.
+
 The model check gains the keys listed below. Header word 15 is checked
 with ``tb_expect_word15`` like any other header word.
 
@@ -435,84 +440,169 @@ takes effect at map k (ACAM Design Specification, Section 4.4), and these
 cases place applies at that period, two periods after it and inside a map.
 The cases are listed below.
 
-===================  ============================================================
-Case                 Action and pass criterion
-===================  ============================================================
-tb_basic             four maps of both bands equal the model
-tb_stall             a 200-line capture frame is requested while maps flow and
-                     holds the video port for two map periods, every map and the
-                     capture frame equal the model
-tb_refused           capture requests starting or ending outside the frozen
-                     window are refused with IRQ_STATUS bit 4 and send nothing,
-                     the legal request that follows equals the model
-tb_reset_fe          front-end reset in map 1: the map in progress is dropped,
-                     ID answers right after the release, maps 0 to 2 after the
-                     restart equal the model
-tb_reset_bf          beamformer reset in map 1: map 1 is dropped, ID answers
-                     right after, later maps equal the model
-tb_bf_swap           beamformer resets shortly before, at and after the swaps of
-                     maps 1 to 3, only complete maps are sent
-tb_reset_mem         memory reset while capture records are written: the SDRAM
-                     is initialised again without violation, later maps and a
-                     new capture equal the model
-tb_reset_host        host reset inside a 200-line capture frame: the frame ends
-                     with FV and LV low, the next capture frame and later maps
-                     equal the model
-tb_reset_pin         RESET_N low for 20 µs inside a 200-line capture frame
-                     while maps flow: the checks of Section 4.4 pass, and maps 0
-                     to 2 after the release and a new capture frame equal the
-                     model
-tb_drift             drifting clocks with random phases, one run per listed
-                     seed: maps and a capture frame equal the model
-tb_grid              grid written and applied in map 1: maps 0 and 1 keep the old
-                     grid, map 2 on use the new one, all equal the model
-tb_band              band applies early in map 0, 60 periods before the start of
-                     map 2 and 5 periods before the start of map 3, each taking
-                     effect at that start: maps 1 to 6 are not sent, maps 0, 7
-                     and 8 equal the model
-tb_map_period        MAP_PERIOD changed while maps run: a write in map 1
-                     without an apply leaves map 2 at 40 samples, 56 samples
-                     applied in map 2 hold from map 3, 20 samples applied in
-                     map 4 hold from map 5 with the snapshot count cut to 3, 40
-                     samples applied in map 7 hold from map 8, and all ten maps
-                     equal the model
-tb_capture           arm, trigger, a trigger during post-triggering (ignored),
-                     re-arm and a TRIGGER pin edge soon after: three offloaded
-                     frames equal the model record for record
-tb_apply_sweep       an apply lands in cycle 0, 1, ..., 7 of PDM period
-                     192 · m_j + 11 of every other map and in cycle 15 of PDM
-                     period 192 · m_j + 10, with a v0 write in the last cycle
-                     before the next cut or a u0 write in the first cycle after
-                     it: each apply takes effect at map j + 1 (at map j for
-                     period 192 · m_j + 10), the writes join the set of their
-                     side of the cut, every write is found in its cycle by the
-                     write probe, and all 19 maps equal the model
-tb_apply_sweep_late  the same with cycles 8 to 15 of PDM period 192 · m_j + 11
-                     and cycle 0 of PDM period 192 · m_j + 10
-tb_focus             full grid, source at 0.350 m: maps 0 to 4 focused at
-                     0.350 m, 1 m (applied at the apply point of map 1), 1 m
-                     again (applied just past that of map 2), infinity and
-                     0.5 m (applied inside map 3), none dropped, all equal the
-                     model
-tb_calibration       mismatched array with ideal tables: new tables applied at
-                     the apply point of map 2, tables and focus just past that
-                     of map 11, and a band 0 change inside map 21 with the
-                     tables loaded each break the history, maps 0, 1, 11, 21
-                     and 31 are sent and equal the model
-tb_calibration_mark  two tones, mismatched array: an unchanged weight and
-                     CALIBRATION rewritten with a focus change inside map 1
-                     break no history, a weight changed and restored early in
-                     map 3 breaks it once, a band 1 weight written in map 13
-                     waits for an apply, and with CALIBRATION 0 applied at the
-                     apply point of map 15 drops map 15, maps 0 to 3, 13 and
-                     14 are sent and equal the model
-tb_full_scale        a tone in each band, together at the top level, with band 0
-                     weights at 4 − 2^−15 and band 1 weights at the corners of
-                     the format: both bands saturate, FE_SATURATION counts, no
-                     component wraps, the band 0 peak stays on the source
-tb_unity             calibration on with unity weights and focus 0: maps equal
-                     the model and the shipping model, header word 14 excepted
-===================  ============================================================
+========================  ============================================================
+Case                      Action and pass criterion
+========================  ============================================================
+tb_basic                  four maps of both bands equal the model
+tb_stall                  a 200-line capture frame is requested while maps flow and
+                          holds the video port for two map periods, every map and the
+                          capture frame equal the model
+tb_refused                capture requests starting or ending outside the frozen
+                          window are refused with IRQ_STATUS bit 4 and send nothing,
+                          the legal request that follows equals the model
+tb_reset_fe               front-end reset in map 1: the map in progress is dropped,
+                          ID answers right after the release, maps 0 to 2 after the
+                          restart equal the model
+tb_reset_bf               beamformer reset in map 1: map 1 is dropped, ID answers
+                          right after, later maps equal the model
+tb_bf_swap                beamformer resets shortly before, at and after the swaps of
+                          maps 1 to 3, only complete maps are sent
+tb_reset_mem              memory reset while capture records are written: the SDRAM
+                          is initialised again without violation, later maps and a
+                          new capture equal the model
+tb_reset_host             host reset inside a 200-line capture frame: the frame ends
+                          with FV and LV low, the next capture frame and later maps
+                          equal the model
+tb_reset_pin              RESET_N low for 20 µs inside a 200-line capture frame
+                          while maps flow: the checks of Section 4.4 pass, and maps 0
+                          to 2 after the release and a new capture frame equal the
+                          model
+tb_drift                  drifting clocks with random phases, one run per listed
+                          seed: maps and a capture frame equal the model
+tb_grid                   grid written and applied in map 1: maps 0 and 1 keep the old
+                          grid, map 2 on use the new one, all equal the model
+tb_band                   band applies early in map 0, 60 periods before the start of
+                          map 2 and 5 periods before the start of map 3, each taking
+                          effect at that start: maps 1 to 6 are not sent, maps 0, 7
+                          and 8 equal the model
+tb_map_period             MAP_PERIOD changed while maps run: a write in map 1
+                          without an apply leaves map 2 at 40 samples, 56 samples
+                          applied in map 2 hold from map 3, 20 samples applied in
+                          map 4 hold from map 5 with the snapshot count cut to 3, 40
+                          samples applied in map 7 hold from map 8, and all ten maps
+                          equal the model
+tb_capture                arm, trigger, a trigger during post-triggering (ignored),
+                          re-arm and a TRIGGER pin edge soon after: three offloaded
+                          frames equal the model record for record
+tb_apply_sweep            an apply lands in cycle 0, 1, ..., 7 of PDM period
+                          192 · m_j + 11 of every other map and in cycle 15 of PDM
+                          period 192 · m_j + 10, with a v0 write in the last cycle
+                          before the next cut or a u0 write in the first cycle after
+                          it: each apply takes effect at map j + 1 (at map j for
+                          period 192 · m_j + 10), the writes join the set of their
+                          side of the cut, every write is found in its cycle by the
+                          write probe, and all 19 maps equal the model
+tb_apply_sweep_late       the same with cycles 8 to 15 of PDM period 192 · m_j + 11
+                          and cycle 0 of PDM period 192 · m_j + 10
+tb_focus                  full grid, source at 0.350 m: maps 0 to 4 focused at
+                          0.350 m, 1 m (applied at the apply point of map 1), 1 m
+                          again (applied just past that of map 2), infinity and
+                          0.5 m (applied inside map 3), none dropped, all equal the
+                          model
+tb_calibration            mismatched array with ideal tables: new tables applied at
+                          the apply point of map 2, tables and focus just past that
+                          of map 11, and a band 0 change inside map 21 with the
+                          tables loaded each break the history, maps 0, 1, 11, 21
+                          and 31 are sent and equal the model
+tb_calibration_mark       two tones, mismatched array: an unchanged weight and
+                          CALIBRATION rewritten with a focus change inside map 1
+                          break no history, a weight changed and restored early in
+                          map 3 breaks it once, a band 1 weight written in map 13
+                          waits for an apply, and with CALIBRATION 0 applied at the
+                          apply point of map 15 drops map 15, maps 0 to 3, 13 and
+                          14 are sent and equal the model
+tb_full_scale             a tone in each band, together at the top level, with band 0
+                          weights at 4 − 2^−15 and band 1 weights at the corners of
+                          the format: both bands saturate, FE_SATURATION counts, no
+                          component wraps, the band 0 peak stays on the source
+tb_unity                  calibration on with unity weights and focus 0: maps equal
+                          the model and the shipping model, header word 14 excepted
+tb_geometry_edges         a write of geometry word 0, 64 or 127 lands in one map
+                          after its apply, in the first cycle of PDM period
+                          192 · m_k + 11, in the commit cycle, beside or in the
+                          copy cycle of the word or in the last cycle of the
+                          copy, and the next apply follows it: every write takes
+                          effect at map k + 1, the write probe finds each in its
+                          cycle, and all 17 maps equal the model
+tb_capture_request_reset  capture frame requests written during two memory resets
+                          are dropped, with IRQ_STATUS bits 3 and 4 clear in the
+                          reset and after the release, and requests written
+                          after the release are refused with bit 4 and send no
+                          frame, because the reset returns the capture to idle.
+                          A capture frozen before the resets and one frozen
+                          after them each give one frame equal to the model
+========================  ============================================================
+
+The commit of map k falls in cycle 3 of PDM period 192 · m_k + 11, and
+geometry word i is copied i + 1 cycles later, so the copy ends in cycle 131
+counted from the start of that period. A geometry write that lands anywhere
+in those 132 cycles is left for map k + 1 like every other shadow write
+(ACAM Design Specification, Section 4.4). An SPI write frame of one word
+takes 11.2 µs, so only one write can land in the copy of one commit, and
+each point of a sweep costs a map of 16 samples (0.98 ms). The written
+value alternates between the word of the reference array plus 20,000 and
+minus 20,000, so that a write taken one map early changes the map.
+``tests/cases/make_geometry_sweep.py`` writes tb_geometry_edges, with 15
+points in 17 maps, and the three cases of the whole copy, with cycles 0 to
+131 of one word each, which ``make tb-geometry-sweep`` runs outside CI.
+They are listed below.
+
+=========================  ====  ======  ===================================
+Case                       Word  Points  Cycles from the start of the period
+=========================  ====  ======  ===================================
+tb_geometry_edges          0     5       0, 3, 4, 5, 131
+\                          64    6       0, 3, 67, 68, 69, 131
+\                          127   4       0, 3, 130, 131
+tb_geometry_sweep_word0    0     132     0 to 131, 134 maps
+tb_geometry_sweep_word64   64    132     0 to 131, 134 maps
+tb_geometry_sweep_word127  127   132     0 to 131, 134 maps
+=========================  ====  ======  ===================================
+
+tb_capture_request_reset holds the capture frame request to the rule that
+a command to a clock domain in reset is dropped (ACAM Interface
+Specification, Section 4.4). A memory reset also returns the capture to
+idle (ACAM Design Specification, Section 10), so a request taken after the
+release is refused until a new capture has frozen. ``tb_expect_register``
+reads IRQ_STATUS and STATUS between the events, and the bits 3 and 4 that
+a read finds set are cleared by the next write of 0x18 to IRQ_STATUS. The
+events and checks are listed below by PDM period.
+
+============  ===============================  ==============================
+Period        Event                            Check
+============  ===============================  ==============================
+2412, 4812    arm, trigger, CAPTURE_POST 50
+7000          request of the frozen window     capture frame equal to the
+                                               model, IRQ_STATUS bit 3 set and
+                                               bit 4 clear in period 8000
+9000          memory reset, window frozen      STATUS bits 3, 8 and 9 clear
+                                               in period 9300
+9500          request in the reset             bits 3 and 4 clear in period
+                                               9800
+10000         release                          bits 3 and 4 clear in the frame
+                                               after the first STATUS read
+10200         request 64 µs after the release  bit 4 set in period 10500, no
+                                               frame
+11412         arm
+13000         memory reset while recording
+13300         request in the reset             bits 3 and 4 clear in period
+                                               13600
+14000         release
+14107         request in the frame right       bit 4 set in period 14500,
+              after the first STATUS read      STATUS bit 3 set and bits 8 and
+                                               9 clear in period 14600, no
+                                               frame
+16212, 18012  arm, trigger
+20000         request of the new window        capture frame equal to the
+                                               model, bit 3 set and bit 4
+                                               clear in period 21000
+============  ===============================  ==============================
+
+The request after the second release is shifted so that its frame waits
+for the STATUS read, as in tb_selftest_reset, and the write probe requires
+it in cycle 3 of PDM period 14106. The model refuses a request made during
+a memory reset, but the harness takes the refusal bits from the case and
+compares only the frames with the model, which sends none for such a
+request.
 
 The cases of the health monitor and the board self-test are given in
 Section 4.8.
@@ -805,6 +895,8 @@ tb-short                the short cases, the drift case once per listed seed; fa
                         when ``rtl/top/acam_top.sv`` is absent or no seed is listed
 tb-review               the cases of review findings R12, R14 and R16 (Section 4.7)
                         with their model check, outside CI
+tb-geometry-sweep       geometry words 0, 64 and 127 written in every cycle of the
+                        copy (Section 4.3) with their model check, outside CI
 tb-sdram-faults         the six planted SDRAM faults of Section 4.8 with their model
                         check, outside CI
 tb-ungated              ``tb_selftest_reset`` on a copy without the memory-ready gate
@@ -1007,6 +1099,45 @@ tb_schedule_bound and on tb_reset_fe_load with its writes moved after the
 release, and the MAP_DROPPED check fails on tb_reset_fe_load expecting no
 dropped map. With the harness of these cases ``tb-short`` passes all 19
 short cases and the 4 listed drift seeds (commit 95b3093).
+
+The cases of the geometry copy and of the capture frame request in a
+memory reset were run on the RTL of commit d39b691, whose map scheduler,
+register file and top level still let a geometry word join the set up to
+its copy cycle and hold a capture frame request through a memory reset,
+with the harness of commit 0b8fa58. ``make -j2 tb-short`` ran every short
+case in 32 min and passed all but these two, and ``make -j3
+tb-geometry-sweep`` ran the three cases of the whole copy in 10 min. The
+results are listed below.
+
+=========================  ======  =========  ======  ===========================
+Case                       Result  Simulated  Wall    Note
+=========================  ======  =========  ======  ===========================
+tb_geometry_edges          fail    29.4 ms    143 s   maps 1 to 3, 6 to 9 and 12
+                                                      to 15 differ, one for each
+                                                      write up to the copy cycle
+                                                      of its word
+tb_capture_request_reset   fail    10.9 ms    60 s    IRQ_STATUS 0x12 in the
+                                                      frame after the first
+                                                      STATUS read of the first
+                                                      release, the only error
+tb_geometry_sweep_word0    fail    144.4 ms   591 s   maps 1 to 5 differ, cycles
+                                                      0 to 4
+tb_geometry_sweep_word64   fail    144.4 ms   584 s   maps 1 to 69 differ, cycles
+                                                      0 to 68
+tb_geometry_sweep_word127  fail    144.4 ms   604 s   all 132 written maps differ
+=========================  ======  =========  ======  ===========================
+
+On that RTL a write of word i therefore joins map k up to cycle i + 4 of
+PDM period 192 · m_k + 11, its copy cycle, and never later. The write probe
+found every listed write in its cycle in all four geometry cases. In the
+model each of the 396 writes of the sweep cases and the 15 of
+tb_geometry_edges changes its map when the same write is moved into PDM
+period 192 · m_k + 10, so every point can fail. On a copy of the RTL whose
+register file drops a capture frame request while STATUS bit 3 is low, and
+whose top level clears a waiting request when the bit falls,
+tb_capture_request_reset passes in 44 s. ``make tb-cal-procedure`` passed
+on the same RTL with the harness that lands a register write one PDM
+period before the model takes it (runs/cal-procedure).
 
 8. Gate-Level Smoke Test
 ========================
