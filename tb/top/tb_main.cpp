@@ -1791,7 +1791,8 @@ int Harness::check_case()
     check_test_frames();
     check_test_commands();
     if (pending_checks_ > 0)
-        check_.fail("checks not done", now(), std::to_string(pending_checks_) + " health or self-test reads never completed");
+        check_.fail("checks not done", now(),
+                    std::to_string(pending_checks_) + " register, health or self-test reads never completed");
     bool published = std::any_of(health_reads_.begin(), health_reads_.end(),
                                  [](const HealthRead& read) { return !read.empty; });
     if (published && !(irq_status & (1u << 6))) check_.fail("health IRQ", now(), "IRQ_STATUS bit 6 clear");
