@@ -121,9 +121,9 @@ def make_case(name, points, title):
 # case.cfg   {title}
 # {"=" * 76}
 # Written by tests/cases/make_geometry_sweep.py
-# Pass: a write of geometry {listed} lands in each listed clk_fe cycle
-# from the start of PDM period 192 m_k + 11 to cycle {LAST_OFFSET} after it, the
-# end of the copy, with an apply before it and one after it. Every write
+# Pass: a write of geometry {listed} lands in each listed
+# clk_fe cycle from the start of PDM period 192 m_k + 11 to cycle {LAST_OFFSET} after
+# it, the end of the copy, with an apply before it and one after it. Every write
 # takes effect with map k + 1 and not with map k, so all {maps} maps equal
 # the model, and the probe finds every write in its cycle. A write of word
 # i up to its copy cycle i + {COMMIT_CYCLE + 1} that joins map k makes that map differ,
