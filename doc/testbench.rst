@@ -525,8 +525,9 @@ tb_geometry_edges         a write of geometry word 0, 64 or 127 lands in one map
                           effect at map k + 1, the write probe finds each in its
                           cycle, and all 17 maps equal the model
 tb_capture_request_reset  capture frame requests written during two memory resets
-                          are dropped, with IRQ_STATUS bits 3 and 4 clear in the
-                          reset and after the release, and requests written
+                          are dropped and refused at once with IRQ_STATUS bit 4,
+                          with bits 3 and 4 clear after the release once that
+                          refusal is cleared, and requests written
                           after the release are refused with bit 4 and send no
                           frame, because the reset returns the capture to idle.
                           A capture frozen before the resets and one frozen
@@ -559,8 +560,8 @@ tb_geometry_sweep_word127  127   132     0 to 131, 134 maps
 =========================  ====  ======  ===================================
 
 tb_capture_request_reset holds the capture frame request to the rule that
-a command to a clock domain in reset is dropped (ACAM Interface
-Specification, Section 4.4). A memory reset also returns the capture to
+a command to a clock domain in reset is dropped, and a dropped capture
+frame request refused at once (ACAM Interface Specification, Section 4.4). A memory reset also returns the capture to
 idle (ACAM Design Specification, Section 10), so a request taken after the
 release is refused until a new capture has frozen. ``tb_expect_register``
 reads IRQ_STATUS and STATUS between the events, and the bits 3 and 4 that
@@ -576,16 +577,18 @@ Period        Event                            Check
                                                bit 4 clear in period 8000
 9000          memory reset, window frozen      STATUS bits 3, 8 and 9 clear
                                                in period 9300
-9500          request in the reset             bits 3 and 4 clear in period
-                                               9800
+9500          request in the reset             bit 4 set and bit 3 clear in
+                                               period 9800
+9900          bit 4 cleared
 10000         release                          bits 3 and 4 clear in the frame
                                                after the first STATUS read
 10200         request 64 µs after the release  bit 4 set in period 10500, no
                                                frame
 11412         arm
 13000         memory reset while recording
-13300         request in the reset             bits 3 and 4 clear in period
-                                               13600
+13300         request in the reset             bit 4 set and bit 3 clear in
+                                               period 13600
+13700         bit 4 cleared
 14000         release
 14107         request in the frame right       bit 4 set in period 14500,
               after the first STATUS read      STATUS bit 3 set and bits 8 and
@@ -1151,10 +1154,11 @@ PDM period 192 · m_k + 11, its copy cycle, and never later. The write probe
 found every listed write in its cycle in all four geometry cases. In the
 model each of the 396 writes of the sweep cases and the 15 of
 tb_geometry_edges changes its map when the same write is moved into PDM
-period 192 · m_k + 10, so every point can fail. On a copy of the RTL whose
-register file drops a capture frame request while STATUS bit 3 is low, and
-whose top level clears a waiting request when the bit falls,
-tb_capture_request_reset passes in 44 s. ``make tb-cal-procedure`` passed
+period 192 · m_k + 10, so every point can fail. On the RTL of commit 00bf732,
+whose register file drops a capture frame request while STATUS bit 3 is
+low and refuses it at once, the geometry edges and the capture case pass,
+and ``make tb-capture-held`` fails the capture case on the copy that holds
+the request, with IRQ_STATUS 0x02 against 0x10 in period 9800. ``make tb-cal-procedure`` passed
 on the same RTL with the harness that lands a register write one PDM
 period before the model takes it (runs/cal-procedure).
 
