@@ -1156,7 +1156,8 @@ model each of the 396 writes of the sweep cases and the 15 of
 tb_geometry_edges changes its map when the same write is moved into PDM
 period 192 · m_k + 10, so every point can fail. On the RTL of commit 00bf732,
 whose register file drops a capture frame request while STATUS bit 3 is
-low and refuses it at once, the geometry edges and the capture case pass,
+low and refuses it at once, the geometry edges, the three cases of the whole copy in
+``make tb-geometry-sweep`` and the capture case pass,
 and ``make tb-capture-held`` fails the capture case on the copy that holds
 the request, with IRQ_STATUS 0x02 against 0x10 in period 9800. ``make tb-cal-procedure`` passed
 on the same RTL with the harness that lands a register write one PDM
