@@ -873,41 +873,63 @@ only where its named test or run was made in full and passed.
        target fails on the unchanged RTL
      - covered
    * - R21
-     - The held write is not built, and no unit test writes in
-       the window of a map start without a commit or during a front-end
-       reset
-     - open
+     - tb_geometry_take (make unit-fe) writes words 0, 64 and 127 at
+       every cycle from C − 4 to C + 129 of a commit and from six cycles
+       before a front-end release to 128 after it, each read back two
+       cycles later, and passes on commit 2258614. It fails 412 cases on
+       release 2.1 and the planted early release at C − 3. The register
+       file stops the simulation when a geometry write arrives while
+       another is held. A map start without a commit is not written in
+       the window
+     - partly covered
    * - R22
-     - VERSION and FEATURES of release 2.2 are not decided, and
-       no test runs the step 1 gates of the host procedures
-     - open
+     - VERSION reads 0x00020200 and tb_basic checks the reset value in
+       make tb-short. The step 1 gates of the procedures are written in
+       the Interface Specification, Sections 9.1, 11.1 and 12, and no
+       test runs them against the values of the three releases
+     - partly covered
    * - R23
-     - The combined health run does not exist, and no run
-       calibrates a unit with a fault present or zeroes a weight
-     - open
+     - The combined health run is reported in the Design
+       Specification, Section 17.6
+     - see Section 17.6
    * - R24
-     - tb_capture_request_reset and tb-capture-held are not
-       written, and the outcome of a dropped request at IRQ_STATUS is not
-       specified
-     - open
+     - tb_capture_request_reset (make tb-short) reads IRQ_STATUS bit 4
+       set in each memory reset after the dropped request and bits 3
+       and 4 clear after the release, and passes on commit 1beba03.
+       make tb-capture-held fails it on the copy that holds the request,
+       with IRQ_STATUS 0x02 against 0x10 in period 9800. tb_regs21
+       requires the refusal and fails on a copy without it
+     - covered
    * - R25
-     - The lockstep assertions and assert-plants are not
-       written
-     - open
+     - The lockstep checks compare units 1 to 3 with unit 0 and every
+       copy of fe_timing with the shared block, run in every top-level
+       case, tb_reset_fe included, and make assert-plants shows each
+       stop on its planted offset. The calibration index has no plant of
+       its own, because the front end holds the index for a whole input
+       sample
+     - partly covered
    * - R26
-     - The Gray assertion and its exemption for the clear are
-       not written
-     - open
+     - gray_code_check allows the step to 0 only at a FIFO clear or at
+       rst_fe for written_gray, passes in every short case and stops
+       tb_async_fifo on a planted binary pointer (make assert-plants).
+       make gray-checks fails when the crossing list and the bound
+       checks disagree
+     - covered
    * - R27
-     - make names judges the two kept units only, has no case
-       for a cell moved between two instances of one file, and the kept
-       netlist has no fill report or out-of-context run
+     - The flow that kept every floorplanned unit whole diverged in
+       routing on seeds 4 and 2 (runs/pnr-units-whole), so synthesis
+       keeps only the health monitor and the register file whole and
+       make names judges those two
      - open
    * - R28
-     - check_hold.py prints the count of inputs without a launch
-       and fails on none of them, and no run compares them with the
-       crossing list
-     - open
+     - make crossings rebuilds the list of inputs without a launch of
+       their own domain from the netlist and fails on any that no class
+       explains (a planted falling-edge register in crossings-cases).
+       make hold-reconcile, outside CI, matched 2,185 of 2,185 routed
+       inputs of the shipping image and 2,683 of 2,751 of release 2.1,
+       the other 68 being the multiplier inputs that the hold check then
+       timed on the wrong clock port (runs/crossings)
+     - covered
 
 R17 and R18 are covered by the model on the acceptance positions and by
 the top-level cases, R19 by the unit bench and R20 by the top-level case
@@ -921,5 +943,6 @@ passes on commit 3f0e501, with maps 0, 1, 4, 5 and 6 equal to the model.
 The other short cases of release 2.1 passed on commit 1948378 and were not
 run again.
 
-R21 to R28 are open, because the changes of release 2.2 that they
-concern were not yet built when the plan was read.
+R24, R26 and R28 are covered by the release 2.2 tests named above. R21,
+R22 and R25 are partly covered, and R27 stays open because the flow that
+answers it does not route (runs/pnr-units-whole).
