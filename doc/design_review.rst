@@ -936,8 +936,10 @@ the top-level cases, R19 by the unit bench and R20 by the top-level case
 and its planted copy. Either change of that copy alone passes
 tb_selftest_reset, because the register file and the top level each drop
 the commands written in the reset. The gate of the register file alone is
-caught by regs21-plants in make unit-host, but the clearing of a waiting
-command at the top level when STATUS bit 3 falls is reached by no test.
+caught by regs21-plants in make unit-host and by make tb-ungated. Release
+2.2 removes the clearing of a waiting command at the top level, which no
+test reached, because no host write can leave a command waiting when
+STATUS bit 3 falls (Design Specification, Section 17.10).
 tb_selftest_exit failed until the beamformer fix of commit 9cf4159 and
 passes on commit 3f0e501, with maps 0, 1, 4, 5 and 6 equal to the model.
 The other short cases of release 2.1 passed on commit 1948378 and were not
