@@ -933,10 +933,8 @@ only where its named test or run was made in full and passed.
 
 R17 and R18 are covered by the model on the acceptance positions and by
 the top-level cases, R19 by the unit bench and R20 by the top-level case
-and its planted copy. Either change of that copy alone passes
-tb_selftest_reset, because the register file and the top level each drop
-the commands written in the reset. The gate of the register file alone is
-caught by regs21-plants in make unit-host and by make tb-ungated. Release
+and its planted copy. In release 2.2 the register file alone drops the
+commands written in the reset, and its gate is caught by regs21-plants in make unit-host and by make tb-ungated. Release
 2.2 removes the clearing of a waiting command at the top level, which no
 test reached, because no host write can leave a command waiting when
 STATUS bit 3 falls (Design Specification, Section 17.10).
