@@ -95,12 +95,25 @@ endef
 # Health monitor on the acceptance positions
 # ============================================================================
 
+# Eleven streams per position on the mismatched array at 0.350 m and
+# 1.000 m, the first healthy and the others with the board faults, three
+# sets each. The streams are kept in records.bin, so health-judge can judge
+# them again with other limits without simulating them again.
 HEALTH_DIR     := $(abspath $(BUILD))/stim/health
-HEALTH_THREADS ?= 3
+HEALTH_THREADS ?= 4
+HEALTH_TEST    := $(MODEL_BUILD)/tests/test_health_acceptance
+HEALTH_JUDGE   ?=
+
+.PHONY: health-judge
 
 health-acceptance: acceptance-inputs
-	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_BUILD)/tests/test_health_acceptance
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(HEALTH_TEST)
 	mkdir -p $(HEALTH_DIR)
-	$(MODEL_BUILD)/tests/test_health_acceptance --positions $(POSITIONS) --geometry $(GEOMETRY) \
-	    --threads $(HEALTH_THREADS) --output $(HEALTH_DIR) 2>&1 | tee $(HEALTH_DIR)/summary.txt; \
+	rm -f $(HEALTH_DIR)/records.bin
+	$(HEALTH_TEST) --positions $(POSITIONS) --geometry $(GEOMETRY) \
+	    --threads $(HEALTH_THREADS) --seeds 11 --output $(HEALTH_DIR) 2>&1 | tee $(HEALTH_DIR)/summary.txt; \
 	exit $${PIPESTATUS[0]}
+
+health-judge:
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(HEALTH_TEST)
+	$(HEALTH_TEST) --positions $(POSITIONS) --records $(HEALTH_DIR)/records.bin $(HEALTH_JUDGE)

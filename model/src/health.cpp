@@ -123,28 +123,63 @@ void write_health_hex(std::ostream& out, const std::vector<HealthSet>& sets)
 // Host judgement
 // ============================================================================
 
-HealthJudgement judge_health(const HealthSet& set, const HealthFloors* floors)
+HealthGains weight_gains(const int32_t* words)
+{
+    HealthGains gains{};
+    for (int m = 0; m < kMics; ++m)
+        for (int b = 0; b < kBands; ++b) {
+            double real = words[4 * m + 2 * b], imaginary = words[4 * m + 2 * b + 1];
+            gains[m][b] = (real * real + imaginary * imaginary) / 1073741824.0;
+        }
+    return gains;
+}
+
+HealthRules host_rules(bool calibrated)
+{
+    HealthRules rules;
+    if (!calibrated) rules.weak = 0.0;
+    return rules;
+}
+
+HealthJudgement judge_health(const std::vector<HealthSet>& sets, const HealthRules& rules,
+                             const HealthFloors* floors, const HealthGains* gains)
 {
     HealthJudgement judgement;
+    if (sets.empty()) return judgement;
 
-    // Line faults fail both microphones of the line
-    for (int m = 0; m < kMics; ++m)
-        if (set.mic[m].flags) {
+    // Line faults need a flag in every set
+    bool left_out[kMics] = {};
+    for (int m = 0; m < kMics; ++m) {
+        int flagged = 0;
+        for (const HealthSet& set : sets) flagged += set.mic[m].flags != 0;
+        if (flagged == int(sets.size())) {
             judgement.verdict[m & ~1] |= health_verdict::LINE;
             judgement.verdict[m | 1]  |= health_verdict::LINE;
+        } else if (flagged) {
+            judgement.unsettled[m] = true;
         }
+    }
+    for (int m = 0; m < kMics; ++m)
+        left_out[m] = (judgement.verdict[m] & health_verdict::LINE) || judgement.unsettled[m];
 
-    double period = std::max<uint32_t>(set.period, 1);
     for (int b = 0; b < kBands; ++b) {
         std::vector<double> excesses;
         double floor_sum = 0;
         for (int m = 0; m < kMics; ++m) {
-            if (judgement.verdict[m] & health_verdict::LINE) continue;
+            double gain = gains ? (*gains)[m][b] : 1.0;
+            if (left_out[m] || gain <= 0.0) continue;
+
             double floor = floors ? (*floors)[m][b] : 0.0;
-            double excess = health_level(set.word(uint16_t(reg::HEALTH_FIGURES + 8 * m + 4 + b))) / period - floor;
+            double excess = 0;
+            for (const HealthSet& set : sets) {
+                double period = std::max<uint32_t>(set.period, 1);
+                double level  = health_level(set.word(uint16_t(reg::HEALTH_FIGURES + 8 * m + 4 + b)));
+                excess += gain * (level / period - floor);
+            }
+            excess /= double(sets.size());
             judgement.excess[m][b] = excess;
             excesses.push_back(excess);
-            floor_sum += floor;
+            floor_sum += gain * floor;
         }
         if (excesses.empty()) continue;
 
@@ -157,11 +192,12 @@ HealthJudgement judge_health(const HealthSet& set, const HealthFloors* floors)
         if (!judgement.judged[b]) continue;
 
         for (int m = 0; m < kMics; ++m) {
-            if (judgement.verdict[m] & health_verdict::LINE) continue;
+            double gain = gains ? (*gains)[m][b] : 1.0;
+            if (left_out[m] || gain <= 0.0) continue;
             double excess = judgement.excess[m][b];
-            if (excess < median / 16) judgement.verdict[m] |= health_verdict::SILENT;
-            if (excess < median / 2)  judgement.verdict[m] |= health_verdict::WEAK;
-            if (excess > 4 * median)  judgement.verdict[m] |= health_verdict::LOUD;
+            if (excess < median * rules.silent) judgement.verdict[m] |= health_verdict::SILENT;
+            if (excess < median * rules.weak)   judgement.verdict[m] |= health_verdict::WEAK;
+            if (rules.loud > 0 && excess > median * rules.loud) judgement.verdict[m] |= health_verdict::LOUD;
         }
     }
     return judgement;

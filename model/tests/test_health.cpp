@@ -668,7 +668,8 @@ void test_health_judgement()
 
     // Every copy flag is set here, so rebuild the flags by hand
     for (int m = 0; m < kMics; ++m) set.mic[m].flags = m == 20 ? health_flag::STUCK : 0;
-    HealthJudgement judgement = judge_health(set);
+    const HealthRules rules;
+    HealthJudgement judgement = judge_health({set}, rules);
     CHECK(judgement.judged[0]);
     CHECK(!judgement.judged[1]);
     CHECK_EQ(judgement.verdict[20], health_verdict::LINE);
@@ -681,13 +682,79 @@ void test_health_judgement()
     // Floors taken off the level before the median
     HealthFloors floors{};
     for (auto& row : floors) row = {1500.0, 1900.0};
-    judgement = judge_health(set, &floors);
+    judgement = judge_health({set}, rules, &floors);
     CHECK(judgement.judged[1]);
     CHECK_EQ(judgement.verdict[1], 0u);
     CHECK_EQ(judgement.excess[0][1], 2100.0);
     std::vector<HealthSet> quiet(2, set);
     quiet[1].mic[3].level[1] = uint64_t(651) * 2000;
     CHECK_EQ(mean_floors(quiet)[3][1], 3000.0);
+
+    // No weak verdict on an uncalibrated unit
+    CHECK(host_rules(true).weak == 0.5);
+    CHECK(host_rules(false).weak == 0.0);
+    judgement = judge_health({set}, host_rules(false));
+    CHECK_EQ(judgement.verdict[5], 0u);
+    CHECK_EQ(judgement.verdict[9], health_verdict::SILENT);
+    CHECK_EQ(judgement.verdict[11], health_verdict::LOUD);
+}
+
+void test_health_judgement_window()
+{
+    HealthSet set;
+    set.map_number = 2;
+    set.period     = 651;
+    for (int m = 0; m < kMics; ++m) {
+        set.mic[m].longest_run = 3;
+        set.mic[m].level[0] = uint64_t(651) * 1000000;
+        set.mic[m].level[1] = uint64_t(651) * 1000000;
+        set.mic[m].flags = 0;
+    }
+    std::vector<HealthSet> window(3, set);
+
+    // Verdict from the mean excess of the three sets
+    window[1].mic[4].level[0] = uint64_t(651) * 400000;
+    window[0].mic[6].level[0] = uint64_t(651) * 200000;
+    window[1].mic[6].level[0] = uint64_t(651) * 200000;
+    HealthJudgement judgement = judge_health(window, host_rules(true));
+    CHECK_EQ(judgement.excess[4][0], 800000.0);
+    CHECK_EQ(judgement.verdict[4], 0u);
+    CHECK_EQ(judgement.verdict[6], health_verdict::WEAK);
+    CHECK_EQ(judge_health({window[1]}, host_rules(true)).verdict[4], health_verdict::WEAK);
+
+    // Excess scaled by |w|^2 of the measured weight
+    int32_t words[kWeightWords];
+    for (int m = 0; m < kMics; ++m)
+        for (int b = 0; b < kBands; ++b) {
+            words[4 * m + 2 * b]     = 32768;
+            words[4 * m + 2 * b + 1] = 0;
+        }
+    words[4 * 6]     = 0;
+    words[4 * 6 + 1] = 46341;
+    HealthGains gains = weight_gains(words);
+    CHECK(std::fabs(gains[6][0] - 2.0) < 1e-4);
+    CHECK_EQ(gains[6][1], 1.0);
+    judgement = judge_health(window, host_rules(true), nullptr, &gains);
+    CHECK_EQ(judgement.verdict[6], 0u);
+
+    // A weight of 0 leaves the microphone out of the levels
+    words[4 * 6 + 1] = 0;
+    gains = weight_gains(words);
+    judgement = judge_health(window, host_rules(true), nullptr, &gains);
+    CHECK_EQ(judgement.verdict[6], 0u);
+    CHECK_EQ(judgement.excess[6][0], 0.0);
+
+    // A line fault needs a flag in every set
+    window[0].mic[30].flags = health_flag::COPY;
+    window[2].mic[30].flags = health_flag::COPY;
+    for (HealthSet& each : window) each.mic[41].flags = health_flag::COPY;
+    judgement = judge_health(window, host_rules(true));
+    CHECK(judgement.unsettled[30]);
+    CHECK_EQ(judgement.verdict[30], 0u);
+    CHECK_EQ(judgement.verdict[31], 0u);
+    CHECK_EQ(judgement.excess[30][0], 0.0);
+    CHECK_EQ(judgement.verdict[40], health_verdict::LINE);
+    CHECK_EQ(judgement.verdict[41], health_verdict::LINE);
 }
 
 }  // namespace
@@ -710,5 +777,6 @@ int main()
         {"health_registers",                 test_health_registers},
         {"health_hex",                       test_health_hex},
         {"health_judgement",                 test_health_judgement},
+        {"health_judgement_window",          test_health_judgement_window},
     });
 }

@@ -9,12 +9,14 @@
 #include "acam/stimulus.h"
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <cstdarg>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <fstream>
 #include <functional>
 #include <map>
@@ -24,6 +26,7 @@
 #include <string>
 #include <thread>
 #include <tuple>
+#include <type_traits>
 #include <vector>
 
 namespace {
@@ -33,9 +36,9 @@ using acam::HealthSet;
 
 constexpr int      kPositions   = 200;
 constexpr int      kFloorSets   = 16;
+constexpr int      kWindow      = 3;
 constexpr uint64_t kFloorSeed   = 0x5EED0F1000ull;
-constexpr double   kWeakLimitDb = -10.0 * 0.30102999566398120;    // M_b / 2
-constexpr double   kLoudLimitDb = 10.0 * 0.60205999132796240;     // 4 M_b
+constexpr double   kMarginDb    = 1.0;
 
 double decibels(double ratio) { return ratio > 0.0 ? 10.0 * std::log10(ratio) : -999.0; }
 
@@ -130,23 +133,13 @@ std::vector<Position> load_positions(const std::string& path)
     return positions;
 }
 
-// Stimulus settings of the runs far-shipping, near-off and mismatch-off of
-// the map acceptance. The image variant, focus and calibration act after the
-// band outputs, so they do not reach the figures.
-struct Run {
-    std::string         name;
-    std::vector<double> ranges;
-    bool                mismatch = false;
-};
+// Stimulus of one stream: the mismatched array with the source at 0.350 m
+// or 1.000 m by the parity of position + seed, and a noise seed of its own.
+// Focus and calibration act after the band outputs, so they do not reach
+// the figures.
+const double kRanges[2] = {0.35, 1.0};
 
-const std::vector<Run> kRuns = {
-    {"far-shipping", {}, false},
-    {"near-off", {0.35, 1.0}, false},
-    {"mismatch-off", {}, true},
-};
-
-acam::StimulusSettings position_settings(const Position& position, const Run& run,
-                                         const acam::Geometry& geometry)
+acam::StimulusSettings stream_settings(const Position& position, int seed, const acam::Geometry& geometry)
 {
     acam::StimulusSettings settings;
     settings.source = position.source;
@@ -157,9 +150,9 @@ acam::StimulusSettings position_settings(const Position& position, const Run& ru
     settings.v = position.v;
     settings.level = position.level;
     settings.mic_noise = position.mic_noise;
-    settings.seed = position.seed;
-    settings.range = run.ranges.empty() ? 0.0 : run.ranges[size_t(position.index) % run.ranges.size()];
-    settings.mismatch = run.mismatch;
+    settings.seed = position.seed + (uint64_t(seed) << 32);
+    settings.range = kRanges[(position.index + seed) & 1];
+    settings.mismatch = true;
     settings.mismatch_seed = acam::kMismatchSeed;
 
     // Same level cut as the map acceptance for a near source or a loud microphone
@@ -185,37 +178,16 @@ acam::Registers monitor_registers(const uint32_t* words)
 // Monitor runs
 // ============================================================================
 
-// Agreement b = q of one channel over the period of the first set, the
-// figure of the copy flag that the monitor does not use
-struct Agreement {
-    int      mic   = -1;
-    uint64_t count = 0;
-};
-
 std::vector<HealthSet> monitor_sets(const acam::StimulusSettings& settings, const acam::Geometry& geometry,
-                                    const uint32_t* words, size_t count, std::vector<Agreement>* agreement = nullptr)
+                                    const uint32_t* words, size_t count)
 {
     acam::Stimulus stimulus(settings, geometry);
     acam::Image image(monitor_registers(words));
     const uint64_t period = acam::limit_imaging(monitor_registers(words)).period;
-    const uint64_t first = acam::kHealthFirstPeriod;
-    const uint64_t end = first + 192 * period;
-    const uint64_t limit = first + 192 * period * (count + 2);
+    const uint64_t limit = acam::kHealthFirstPeriod + 192 * period * (count + 2);
 
-    uint64_t previous = 0;
-    while (image.health().published().size() < count && image.pdm_index() < limit) {
-        const uint64_t index = image.pdm_index();
-        const uint64_t word = stimulus.next();
-        if (agreement && index >= first && index < end)
-            for (auto& channel : *agreement) {
-                const int mic = channel.mic;
-                const bool own = (word >> mic) & 1;
-                const bool partner = (mic & 1) ? (word >> (mic - 1)) & 1 : (previous >> (mic + 1)) & 1;
-                channel.count += own == partner;
-            }
-        previous = word;
-        image.push_pdm(word);
-    }
+    while (image.health().published().size() < count && image.pdm_index() < limit)
+        image.push_pdm(stimulus.next());
 
     if (stimulus.overloaded())
         throw std::runtime_error("modulator overload");
@@ -232,7 +204,69 @@ std::vector<HealthSet> monitor_sets(const acam::StimulusSettings& settings, cons
 }
 
 // ============================================================================
-// Faults placed on one far-shipping stream
+// Reference capture
+// ============================================================================
+
+// The calibration procedure of the map acceptance: two tones at the band
+// centres from 1 m on the array axis, 65,536 records frozen, weights from
+// the window.
+constexpr double   kReferenceRange   = 1.0;
+constexpr double   kReferenceLevel   = -21.0;
+constexpr double   kReferenceNoise   = -65.0;
+constexpr uint64_t kReferenceSeed    = 77;
+constexpr uint32_t kReferenceRecords = 65536;
+constexpr uint32_t kReferenceArm     = 1250;
+
+std::array<int32_t, acam::kWeightWords> reference_weights(const acam::Geometry& geometry, const uint32_t* freq)
+{
+    acam::StimulusSettings settings;
+    settings.frequency = acam::band_centre(freq[0]);
+    settings.more_tones.assign(1, acam::band_centre(freq[1]));
+    settings.range = kReferenceRange;
+    settings.level = kReferenceLevel;
+    settings.mic_noise = kReferenceNoise;
+    settings.seed = kReferenceSeed;
+    settings.mismatch = true;
+    settings.mismatch_seed = acam::kMismatchSeed;
+    settings.periods = uint64_t(kReferenceArm + kReferenceRecords + 64) * 24;
+    acam::Stimulus stimulus(settings, geometry);
+
+    acam::Registers registers;
+    registers.variant = acam::Variant::upgrade;
+    registers.band0_freq = freq[0];
+    registers.band1_freq = freq[1];
+    registers.control = 0x2;
+    registers.capture_post = kReferenceRecords;
+    for (int mic = 0; mic < acam::kMics; ++mic) {
+        registers.gx[mic] = acam::geometry_register(geometry.x[mic]);
+        registers.gy[mic] = acam::geometry_register(geometry.y[mic]);
+    }
+    acam::Image image(registers);
+    const uint64_t arm_period = uint64_t(kReferenceArm) * 24 + 12;
+    while (image.pdm_index() < settings.periods && image.capture().state() != acam::CaptureState::frozen) {
+        if (image.pdm_index() == arm_period)
+            image.command(0x6);
+        image.push_pdm(stimulus.next());
+    }
+    if (stimulus.overloaded())
+        throw std::runtime_error("reference capture: modulator overload");
+    if (image.capture().state() != acam::CaptureState::frozen)
+        throw std::runtime_error("reference capture: window not frozen");
+
+    acam::ReferenceSource source;
+    source.far_field = false;
+    source.z = kReferenceRange;
+    const bool bands[acam::kBands] = {true, true};
+    const auto result =
+        acam::calibrate_array(image.captures(), geometry.x.data(), geometry.y.data(), source, freq, bands);
+    if (!result.faulty.empty())
+        throw std::runtime_error("reference capture: microphone " + std::to_string(result.faulty[0].first) +
+                                 " reported faulty");
+    return result.words;
+}
+
+// ============================================================================
+// Faults
 // ============================================================================
 
 struct FaultSlot {
@@ -255,16 +289,17 @@ const std::vector<FaultSlot> kFaultSlots = {
     {FaultKind::low6db, -1.0},
     {FaultKind::silent, -1.0},
 };
+constexpr size_t kSlots = 11;
 
-// Slot s goes on line (3 s + position) mod 32, on the rising or falling
-// edge by the parity of position + s, so the faults move over every line
-// and both edges across the positions and never share a line.
-std::vector<acam::BoardFault> position_faults(int position)
+// Slot s of stream (position p, seed k) goes on line (3 s + p + 5 k) mod 32,
+// on the rising or falling edge by the parity of p + k + s, so the faults
+// move over every line and both edges and never share a line.
+std::vector<acam::BoardFault> stream_faults(int position, int seed)
 {
     std::vector<acam::BoardFault> faults;
     for (size_t slot = 0; slot < kFaultSlots.size(); ++slot) {
-        const int line = int(3 * slot + size_t(position)) % 32;
-        const int mic = 2 * line + int((size_t(position) + slot) & 1);
+        const int line = int(3 * slot + size_t(position) + 5 * size_t(seed)) % 32;
+        const int mic = 2 * line + int((size_t(position) + size_t(seed) + slot) & 1);
         faults.push_back({kFaultSlots[slot].kind, mic, kFaultSlots[slot].hold});
     }
     return faults;
@@ -282,88 +317,77 @@ std::string slot_name(size_t slot)
 }
 
 // ============================================================================
-// Results
+// Streams and their record
 // ============================================================================
 
-struct HealthyResult {
-    HealthSet             set;
-    acam::HealthJudgement judgement;
+// Seed 0 of a position is the healthy array and every later seed carries
+// the eleven faults.
+struct Stream {
+    int32_t          position = 0;
+    int32_t          seed     = 0;
+    double           range    = 0.0;
+    int32_t          faulted  = 0;
+    acam::BoardFault faults[kSlots] = {};
+    HealthSet        sets[kWindow];
 };
 
-struct FaultResult {
-    HealthSet                 set;
-    acam::HealthJudgement     judgement;
-    acam::HealthJudgement     unfloored;
-    std::vector<acam::BoardFault> faults;
-    std::vector<Agreement>    agreement;
+struct Plan {
+    acam::HealthFloors                      floors{};
+    std::array<int32_t, acam::kWeightWords> weights{};
 };
 
-struct Summary {
-    uint32_t largest_run      = 0;
-    double   largest_bias     = 0.0;    // |2 O - T| / T
-    double   lowest_density   = 1.0;
-    double   highest_density  = 0.0;
-    double   smallest_copy    = 1.0;    // A / T
-    double   lowest_ratio_db  = 999.0;
-    double   highest_ratio_db = -999.0;
-    double   spread_sum_db    = 0.0;
-    double   spread_max_db    = 0.0;
-    int      spread_count     = 0;
-    int      source_judged    = 0;
-    int      bands_judged     = 0;
-    int      flagged_mics     = 0;
-    int      failed_mics      = 0;
-    std::vector<std::string> failures;
-};
+using PlanKey = std::tuple<uint32_t, uint32_t, double>;
 
-void add_healthy(Summary& summary, const Position& position, const HealthyResult& result)
+PlanKey plan_key(const Position& position)
 {
-    const HealthSet& set = result.set;
-    const double samples = double(set.samples);
-    for (int mic = 0; mic < acam::kMics; ++mic) {
-        const auto& figures = set.mic[mic];
-        summary.largest_run = std::max(summary.largest_run, figures.longest_run);
-        const double density = double(figures.ones) / samples;
-        summary.lowest_density = std::min(summary.lowest_density, density);
-        summary.highest_density = std::max(summary.highest_density, density);
-        summary.largest_bias = std::max(summary.largest_bias, std::fabs(2.0 * figures.ones - samples) / samples);
-        summary.smallest_copy = std::min(summary.smallest_copy, double(figures.unpartnered) / samples);
-        if (figures.flags) {
-            ++summary.flagged_mics;
-            if (summary.failures.size() < 12)
-                summary.failures.push_back("position " + std::to_string(position.index) + " mic " +
-                                           std::to_string(mic) + " flags " + std::to_string(figures.flags));
-        }
-        if (result.judgement.verdict[mic]) {
-            ++summary.failed_mics;
-            if (summary.failures.size() < 12)
-                summary.failures.push_back("position " + std::to_string(position.index) + " mic " +
-                                           std::to_string(mic) + " verdict " +
-                                           std::to_string(result.judgement.verdict[mic]));
-        }
-    }
+    return {position.words[0], position.words[1], position.mic_noise};
+}
 
-    summary.source_judged += result.judgement.judged[position.band];
-    for (int band = 0; band < acam::kBands; ++band) {
-        if (!result.judgement.judged[band])
-            continue;
-        ++summary.bands_judged;
-        const double median = result.judgement.median[band];
-        double sum = 0.0, squares = 0.0;
-        int count = 0;
-        for (int mic = 0; mic < acam::kMics; ++mic) {
-            const double ratio = decibels(result.judgement.excess[mic][band] / median);
-            summary.lowest_ratio_db = std::min(summary.lowest_ratio_db, ratio);
-            summary.highest_ratio_db = std::max(summary.highest_ratio_db, ratio);
-            sum += ratio;
-            squares += ratio * ratio;
-            ++count;
-        }
-        const double deviation = std::sqrt(std::max(0.0, squares / count - (sum / count) * (sum / count)));
-        summary.spread_sum_db += deviation;
-        summary.spread_max_db = std::max(summary.spread_max_db, deviation);
-        ++summary.spread_count;
+static_assert(std::is_trivially_copyable<Stream>::value, "streams are stored as bytes");
+static_assert(std::is_trivially_copyable<Plan>::value, "plans are stored as bytes");
+
+constexpr char kRecordMagic[8] = {'A', 'C', 'H', 'L', 'T', 'H', '0', '2'};
+
+void write_records(const std::string& path, const std::map<PlanKey, Plan>& plans, const std::vector<Stream>& streams)
+{
+    std::ofstream file(path, std::ios::binary);
+    const uint64_t counts[2] = {plans.size(), streams.size()};
+    file.write(kRecordMagic, sizeof kRecordMagic);
+    file.write(reinterpret_cast<const char*>(counts), sizeof counts);
+    for (const auto& [key, plan] : plans) {
+        const uint32_t words[2] = {std::get<0>(key), std::get<1>(key)};
+        const double noise = std::get<2>(key);
+        file.write(reinterpret_cast<const char*>(words), sizeof words);
+        file.write(reinterpret_cast<const char*>(&noise), sizeof noise);
+        file.write(reinterpret_cast<const char*>(&plan), sizeof plan);
     }
+    file.write(reinterpret_cast<const char*>(streams.data()), std::streamsize(streams.size() * sizeof(Stream)));
+    if (!file)
+        throw std::runtime_error("cannot write " + path);
+}
+
+void read_records(const std::string& path, std::map<PlanKey, Plan>& plans, std::vector<Stream>& streams)
+{
+    std::ifstream file(path, std::ios::binary);
+    char magic[sizeof kRecordMagic];
+    uint64_t counts[2] = {0, 0};
+    file.read(magic, sizeof magic);
+    file.read(reinterpret_cast<char*>(counts), sizeof counts);
+    if (!file || std::memcmp(magic, kRecordMagic, sizeof magic) != 0)
+        throw std::runtime_error(path + ": not a record of this test");
+    for (uint64_t index = 0; index < counts[0]; ++index) {
+        uint32_t words[2];
+        double noise;
+        Plan plan;
+        file.read(reinterpret_cast<char*>(words), sizeof words);
+        file.read(reinterpret_cast<char*>(&noise), sizeof noise);
+        file.read(reinterpret_cast<char*>(&plan), sizeof plan);
+        plans[{words[0], words[1], noise}] = plan;
+    }
+    streams.resize(counts[1]);
+    file.read(reinterpret_cast<char*>(streams.data()), std::streamsize(streams.size() * sizeof(Stream)));
+    if (!file || file.peek() != std::char_traits<char>::eof())
+        throw std::runtime_error(path + ": truncated or overlong record");
 }
 
 // ============================================================================
@@ -374,8 +398,14 @@ struct Options {
     std::string positions_path;
     std::string geometry_path;
     std::string output_dir;
+    std::string records_path;
     int         threads = 3;
     int         first   = kPositions;
+    int         seeds   = 11;
+    std::string judgement = "host";
+    double      weak_db   = 0.0;    // moves a limit when not 0
+    double      silent_db = 0.0;
+    double      loud_db   = 0.0;
 };
 
 void run_jobs(std::vector<std::function<void()>>& jobs, int threads)
@@ -422,284 +452,392 @@ std::string format(const char* pattern, ...)
     return text;
 }
 
+void simulate(const Options& options, const std::vector<Position>& positions, const acam::Geometry& geometry,
+              std::map<PlanKey, Plan>& plans, std::vector<Stream>& streams)
+{
+    const int count = options.first;
+    for (int index = 0; index < count; ++index) {
+        const auto& position = positions[size_t(index)];
+        for (int seed = 0; seed < options.seeds; ++seed)
+            if (position.seed + (uint64_t(seed) << 32) == kFloorSeed)
+                throw std::runtime_error("a stream seed equals the floor seed");
+        plans[plan_key(position)] = {};
+    }
+
+    // Floors and weights per frequency plan and microphone noise
+    std::vector<std::function<void()>> jobs;
+    for (auto& [key, plan] : plans) {
+        const PlanKey plan_words = key;
+        Plan* target = &plan;
+        jobs.push_back([plan_words, target, &geometry] {
+            const uint32_t words[2] = {std::get<0>(plan_words), std::get<1>(plan_words)};
+            target->weights = reference_weights(geometry, words);
+        });
+        jobs.push_back([plan_words, target, &geometry] {
+            acam::StimulusSettings settings;
+            settings.level = -INFINITY;
+            settings.mic_noise = std::get<2>(plan_words);
+            settings.seed = kFloorSeed;
+            const uint32_t words[2] = {std::get<0>(plan_words), std::get<1>(plan_words)};
+            target->floors = acam::mean_floors(monitor_sets(settings, geometry, words, kFloorSets));
+        });
+    }
+
+    // Streams
+    streams.assign(size_t(count) * size_t(options.seeds), Stream());
+    for (int index = 0; index < count; ++index)
+        for (int seed = 0; seed < options.seeds; ++seed)
+            jobs.push_back([&, index, seed] {
+                const auto& position = positions[size_t(index)];
+                Stream& stream = streams[size_t(index) * size_t(options.seeds) + size_t(seed)];
+                auto settings = stream_settings(position, seed, geometry);
+                stream.position = index;
+                stream.seed = seed;
+                stream.range = settings.range;
+                stream.faulted = seed > 0;
+                if (stream.faulted) {
+                    settings.faults = stream_faults(index, seed);
+                    settings.fault_seed = acam::kFaultSeed + 977 * uint64_t(index) + uint64_t(seed);
+                    const auto applied = acam::Stimulus(settings, geometry).faults();
+                    if (applied.size() != kSlots)
+                        throw std::runtime_error("fault list of the stimulus changed");
+                    std::copy(applied.begin(), applied.end(), stream.faults);
+                }
+                const auto sets = monitor_sets(settings, geometry, position.words, kWindow);
+                std::copy(sets.begin(), sets.end(), stream.sets);
+            });
+
+    std::printf("health acceptance: %zu frequency plans (%d floor sets and a reference capture each), "
+                "%d positions of %d seeds with %d sets each, %d threads\n",
+                plans.size(), kFloorSets, count, options.seeds, kWindow, options.threads);
+    std::fflush(stdout);
+    run_jobs(jobs, options.threads);
+}
+
+// ============================================================================
+// Judgement and margins
+// ============================================================================
+
+// One way of judging the streams. A window of one judges each of the three
+// sets of a stream on its own.
+struct Judging {
+    std::string       name;
+    int               window     = kWindow;
+    bool              calibrated = true;
+    acam::HealthRules rules;
+};
+
+double limit_db(double ratio) { return ratio > 0.0 ? 10.0 * std::log10(ratio) : -999.0; }
+
+// The lowest limit that fails a microphone: weak where given, else silent
+double fail_db(const acam::HealthRules& rules)
+{
+    return rules.weak > 0.0 ? limit_db(rules.weak) : limit_db(rules.silent);
+}
+
+struct Extreme {
+    double value = 999.0;
+    std::string where;
+    void take(double candidate, const std::string& place)
+    {
+        if (candidate < value) {
+            value = candidate;
+            where = place;
+        }
+    }
+};
+
+struct Tally {
+    long healthy          = 0;    // healthy microphone verdicts
+    long healthy_failed   = 0;
+    long healthy_flagged  = 0;    // sets with a flag on a healthy microphone
+    long healthy_unsettled = 0;
+    long faulty           = 0;
+    long faulty_failed    = 0;
+    long windows          = 0;
+    long source_unjudged  = 0;
+    Extreme healthy_low;           // reading above the fail limit, dB
+    Extreme healthy_high;          // loud limit above the reading, dB
+    Extreme faulty_margin;         // fail limit above a faulty reading, dB
+    Extreme silent_margin;         // silent limit above the silent microphone, dB
+    double  healthy_lowest  = 999.0, healthy_highest = -999.0;
+    double  low6db_highest  = -999.0, silent_highest = -999.0;
+    std::array<long, kSlots> missed{};
+    std::array<long, kSlots> judged{};
+    std::array<long, kSlots> failed{};
+    std::array<bool, kSlots> given{};
+    std::vector<std::string> failures;
+    void note(const std::string& line)
+    {
+        if (failures.size() < 12)
+            failures.push_back(line);
+    }
+};
+
+// Line faults must be flagged on the faulty channel as Section 17.5 lists
+bool line_caught(FaultKind kind, uint32_t flags, uint32_t partner_flags)
+{
+    const uint32_t all = acam::health_flag::STUCK | acam::health_flag::DENSITY | acam::health_flag::COPY;
+    switch (kind) {
+    case FaultKind::stuck0:
+    case FaultKind::stuck1:
+        return flags == all && partner_flags == all;
+    case FaultKind::missing_float:
+        return (flags & acam::health_flag::COPY) && (flags & acam::health_flag::STUCK);
+    default:
+        return (flags & acam::health_flag::COPY) != 0;
+    }
+}
+
+void judge_window(Tally& tally, const Judging& judging, const Stream& stream, const std::vector<HealthSet>& sets,
+                  const Plan& plan, const Position& position, int first_set)
+{
+    const acam::HealthGains gains = acam::weight_gains(plan.weights.data());
+    const auto judgement = acam::judge_health(sets, judging.rules, &plan.floors, judging.calibrated ? &gains : nullptr);
+    const std::string place = format("position %d seed %d set %d (%s %.0f dBFS band %d, %.2f m)", stream.position,
+                                     stream.seed, first_set, position.source == acam::SourceType::tone ? "tone" : "noise",
+                                     position.level, position.band, stream.range);
+    const double fail_limit = fail_db(judging.rules);
+    const double silent_limit = limit_db(judging.rules.silent);
+    const double loud_limit = limit_db(judging.rules.loud);
+    ++tally.windows;
+    tally.source_unjudged += !judgement.judged[position.band];
+
+    uint64_t faulty_mics = 0;
+    if (stream.faulted)
+        for (const auto& fault : stream.faults)
+            faulty_mics |= acam::line_fault(fault.kind) ? uint64_t{3} << (fault.mic & ~1) : uint64_t{1} << fault.mic;
+
+    // Healthy microphones
+    for (int mic = 0; mic < acam::kMics; ++mic) {
+        if ((faulty_mics >> mic) & 1)
+            continue;
+        ++tally.healthy;
+        for (const auto& set : sets)
+            tally.healthy_flagged += set.mic[mic].flags != 0;
+        tally.healthy_unsettled += judgement.unsettled[mic];
+        if (judgement.verdict[mic]) {
+            ++tally.healthy_failed;
+            tally.note(format("%s: healthy mic %d verdict %u", place.c_str(), mic, judgement.verdict[mic]));
+        }
+        for (int band = 0; band < acam::kBands; ++band) {
+            if (!judgement.judged[band] || judgement.unsettled[mic])
+                continue;
+            const double ratio = decibels(judgement.excess[mic][band] / judgement.median[band]);
+            const std::string where = format("%s mic %d band %d", place.c_str(), mic, band);
+            tally.healthy_lowest = std::min(tally.healthy_lowest, ratio);
+            tally.healthy_highest = std::max(tally.healthy_highest, ratio);
+            tally.healthy_low.take(ratio - fail_limit, where);
+            if (judging.rules.loud > 0.0)
+                tally.healthy_high.take(loud_limit - ratio, where);
+        }
+    }
+
+    // Faulty microphones
+    if (!stream.faulted)
+        return;
+    for (size_t slot = 0; slot < kSlots; ++slot) {
+        const auto& fault = stream.faults[slot];
+        const int mic = fault.mic;
+        ++tally.faulty;
+        bool caught = false;
+        if (acam::line_fault(fault.kind)) {
+            caught = (judgement.verdict[mic] & acam::health_verdict::LINE) != 0;
+            for (const auto& set : sets)
+                caught = caught && line_caught(fault.kind, set.mic[mic].flags, set.mic[mic ^ 1].flags);
+        } else {
+            const bool level_fault_given = fault.kind == FaultKind::silent || judging.rules.weak > 0.0;
+            double best = -999.0;
+            for (int band = 0; band < acam::kBands; ++band) {
+                if (!judgement.judged[band])
+                    continue;
+                const double ratio = decibels(judgement.excess[mic][band] / judgement.median[band]);
+                best = std::max(best, fail_limit - ratio);
+                if (fault.kind == FaultKind::low6db)
+                    tally.low6db_highest = std::max(tally.low6db_highest, ratio);
+                if (fault.kind == FaultKind::silent) {
+                    tally.silent_highest = std::max(tally.silent_highest, ratio);
+                    tally.silent_margin.take(silent_limit - ratio, format("%s mic %d band %d", place.c_str(), mic, band));
+                }
+            }
+            caught = acam::failed(judgement, mic);
+            if (!level_fault_given) {
+                // Not a verdict of this judgement, so not in the faulty count
+                ++tally.judged[slot];
+                tally.failed[slot] += caught;
+                --tally.faulty;
+                continue;
+            }
+            tally.faulty_margin.take(best, format("%s %s mic %d", place.c_str(), slot_name(slot).c_str(), mic));
+        }
+        ++tally.judged[slot];
+        tally.given[slot] = true;
+        tally.failed[slot] += caught;
+        tally.faulty_failed += caught;
+        if (!caught) {
+            ++tally.missed[slot];
+            tally.note(format("%s: %s on mic %d not failed, flags %u %u %u, verdict %u", place.c_str(),
+                              slot_name(slot).c_str(), mic, sets[0].mic[mic].flags,
+                              sets.size() > 1 ? sets[1].mic[mic].flags : 0u,
+                              sets.size() > 2 ? sets[2].mic[mic].flags : 0u, judgement.verdict[mic]));
+        }
+    }
+}
+
+Tally judge_streams(const Judging& judging, const std::vector<Stream>& streams, const std::map<PlanKey, Plan>& plans,
+                    const std::vector<Position>& positions)
+{
+    Tally tally;
+    for (const auto& stream : streams) {
+        const auto& position = positions[size_t(stream.position)];
+        const auto& plan = plans.at(plan_key(position));
+        for (int first = 0; first + judging.window <= kWindow; first += judging.window)
+            judge_window(tally, judging, stream, {stream.sets + first, stream.sets + first + judging.window}, plan,
+                         position, first);
+    }
+    return tally;
+}
+
+bool print_tally(const Judging& judging, const Tally& tally, bool bar)
+{
+    std::printf("  %s\n", judging.name.c_str());
+    std::printf("    healthy verdicts %ld, failed %ld, flagged sets %ld, unsettled %ld\n", tally.healthy,
+                tally.healthy_failed, tally.healthy_flagged, tally.healthy_unsettled);
+    std::printf("    faulty verdicts %ld, failed %ld; source band unjudged in %ld of %ld windows\n", tally.faulty,
+                tally.faulty_failed, tally.source_unjudged, tally.windows);
+    std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low at most %+.2f dB, silent at most %+.2f dB\n",
+                tally.healthy_lowest, tally.healthy_highest, tally.low6db_highest, tally.silent_highest);
+    std::printf("    smallest margin, healthy above %+.2f dB: %.2f dB at %s\n", fail_db(judging.rules),
+                tally.healthy_low.value, tally.healthy_low.where.c_str());
+    std::printf("    smallest margin, healthy below %+.2f dB: %.2f dB at %s\n", limit_db(judging.rules.loud),
+                tally.healthy_high.value, tally.healthy_high.where.c_str());
+    std::printf("    smallest margin, faulty below %+.2f dB: %.2f dB at %s\n", fail_db(judging.rules),
+                tally.faulty_margin.value, tally.faulty_margin.where.c_str());
+    std::printf("    smallest margin, silent microphone below %+.2f dB: %.2f dB at %s\n",
+                limit_db(judging.rules.silent), tally.silent_margin.value, tally.silent_margin.where.c_str());
+    for (size_t slot = 0; slot < kSlots; ++slot)
+        std::printf("    %-24s failed in %ld of %ld windows%s\n", slot_name(slot).c_str(), tally.failed[slot],
+                    tally.judged[slot], tally.given[slot] ? "" : ", not a verdict of this judgement");
+    for (const auto& line : tally.failures)
+        std::printf("    %s\n", line.c_str());
+
+    if (!bar)
+        return true;
+    bool faults_given = true;
+    for (size_t slot = 0; slot < kSlots; ++slot)
+        faults_given = faults_given && tally.missed[slot] == 0 && tally.judged[slot] > 0;
+    return tally.healthy > 0 && tally.healthy_failed == 0 && tally.healthy_flagged == 0 && faults_given &&
+           tally.healthy_low.value >= kMarginDb && tally.healthy_high.value >= kMarginDb &&
+           tally.faulty_margin.value >= kMarginDb;
+}
+
+// ============================================================================
+// Run
+// ============================================================================
+
 int run_test(const Options& options)
 {
     const auto start_time = std::chrono::steady_clock::now();
     const auto positions = load_positions(options.positions_path);
-    const auto geometry = acam::load_geometry(options.geometry_path);
-    const int count = options.first;
 
-    // Floors per frequency plan and microphone noise, from a seed of no position
-    std::map<std::tuple<uint32_t, uint32_t, double>, acam::HealthFloors> floors;
-    for (int index = 0; index < count; ++index) {
-        const auto& position = positions[size_t(index)];
-        if (position.seed == kFloorSeed)
-            throw std::runtime_error("position seed equals the floor seed");
-        floors[{position.words[0], position.words[1], position.mic_noise}] = {};
+    std::map<PlanKey, Plan> plans;
+    std::vector<Stream> streams;
+    if (!options.records_path.empty() && options.output_dir.empty()) {
+        read_records(options.records_path, plans, streams);
+        std::printf("health acceptance: %zu streams and %zu frequency plans read from %s\n", streams.size(),
+                    plans.size(), options.records_path.c_str());
+    } else {
+        const auto geometry = acam::load_geometry(options.geometry_path);
+        simulate(options, positions, geometry, plans, streams);
+        if (!options.output_dir.empty())
+            write_records(options.output_dir + "/records.bin", plans, streams);
     }
+    for (const auto& stream : streams)
+        if (stream.position < 0 || stream.position >= kPositions || !plans.count(plan_key(positions[size_t(stream.position)])))
+            throw std::runtime_error("record of an unknown position or plan");
 
-    std::vector<std::function<void()>> jobs;
-    for (auto& [plan, table] : floors) {
-        const auto key = plan;
-        auto* target = &table;
-        jobs.push_back([key, target, &geometry] {
-            acam::StimulusSettings settings;
-            settings.level = -INFINITY;
-            settings.mic_noise = std::get<2>(key);
-            settings.seed = kFloorSeed;
-            const uint32_t words[2] = {std::get<0>(key), std::get<1>(key)};
-            *target = acam::mean_floors(monitor_sets(settings, geometry, words, kFloorSets));
-        });
-    }
-    const size_t floor_jobs = jobs.size();
-
-    std::vector<std::vector<HealthSet>> healthy(kRuns.size(), std::vector<HealthSet>(size_t(count)));
-    std::vector<FaultResult> faulted(static_cast<size_t>(count));
-    for (size_t run = 0; run < kRuns.size(); ++run)
-        for (int index = 0; index < count; ++index)
-            jobs.push_back([&, run, index] {
-                const auto& position = positions[size_t(index)];
-                const auto settings = position_settings(position, kRuns[run], geometry);
-                healthy[run][size_t(index)] = monitor_sets(settings, geometry, position.words, 1).at(0);
-            });
-    for (int index = 0; index < count; ++index)
-        jobs.push_back([&, index] {
-            const auto& position = positions[size_t(index)];
-            auto settings = position_settings(position, kRuns[0], geometry);
-            settings.faults = position_faults(index);
-            FaultResult& result = faulted[size_t(index)];
-            result.faults = acam::Stimulus(settings, geometry).faults();
-            for (const auto& fault : result.faults)
-                if (fault.kind == FaultKind::missing_partial)
-                    result.agreement.push_back({fault.mic, 0});
-            result.set = monitor_sets(settings, geometry, position.words, 1, &result.agreement).at(0);
-        });
-    std::printf("health acceptance: %zu floor plans of %d sets, %d positions in %zu runs and one faulted run, "
-                "%d threads\n", floor_jobs, kFloorSets, count, kRuns.size(), options.threads);
-    std::fflush(stdout);
-    run_jobs(jobs, options.threads);
-
-    // Judgement
-    int failures = 0;
-    std::vector<std::vector<HealthyResult>> judged(kRuns.size());
-    for (size_t run = 0; run < kRuns.size(); ++run)
-        for (int index = 0; index < count; ++index) {
-            const auto& position = positions[size_t(index)];
-            const auto& table = floors.at({position.words[0], position.words[1], position.mic_noise});
-            const auto& set = healthy[run][size_t(index)];
-            judged[run].push_back({set, acam::judge_health(set, &table)});
-        }
-    for (int index = 0; index < count; ++index) {
-        const auto& position = positions[size_t(index)];
-        const auto& table = floors.at({position.words[0], position.words[1], position.mic_noise});
-        auto& result = faulted[size_t(index)];
-        result.judgement = acam::judge_health(result.set, &table);
-        result.unfloored = acam::judge_health(result.set);
-    }
-
-    // Floors against the expected 1,841 to 2,339
-    double floor_low = 1e30, floor_high = 0.0;
-    for (const auto& [plan, table] : floors)
-        for (const auto& row : table)
+    // Floors against the table of the specification
+    double floor_low = 1e30, floor_high = 0.0, gain_low = 1e30, gain_high = 0.0;
+    for (const auto& [key, plan] : plans) {
+        for (const auto& row : plan.floors)
             for (double value : row) {
                 floor_low = std::min(floor_low, value);
                 floor_high = std::max(floor_high, value);
             }
-    std::printf("      floors over %d sets: E/P from %.0f to %.0f over every plan, microphone and band\n",
-                kFloorSets, floor_low, floor_high);
-
-    // Row 1: healthy array
-    bool healthy_pass = true;
-    std::vector<Summary> summaries(kRuns.size());
-    for (size_t run = 0; run < kRuns.size(); ++run) {
-        Summary& summary = summaries[run];
-        for (int index = 0; index < count; ++index)
-            add_healthy(summary, positions[size_t(index)], judged[run][size_t(index)]);
-        std::printf("      %-12s largest L %u (U 1024), ones density %.4f to %.4f (largest |2O-T|/T %.4f, limit 0.5), "
-                    "smallest A/T %.4f (limit 0.0625)\n",
-                    kRuns[run].name.c_str(), summary.largest_run, summary.lowest_density, summary.highest_density,
-                    summary.largest_bias, summary.smallest_copy);
-        std::printf("      %-12s source band judged on %d of %d positions, %d bands judged, X/M %+.2f to %+.2f dB "
-                    "(margins %.2f dB to -3 dB and %.2f dB to +6 dB), spread %.2f dB mean and %.2f dB largest\n",
-                    kRuns[run].name.c_str(), summary.source_judged, count, summary.bands_judged,
-                    summary.lowest_ratio_db, summary.highest_ratio_db, summary.lowest_ratio_db - kWeakLimitDb,
-                    kLoudLimitDb - summary.highest_ratio_db,
-                    summary.spread_count ? summary.spread_sum_db / summary.spread_count : 0.0, summary.spread_max_db);
-        for (const auto& line : summary.failures)
-            std::printf("      %-12s %s\n", kRuns[run].name.c_str(), line.c_str());
-        healthy_pass = healthy_pass && summary.flagged_mics == 0 && summary.failed_mics == 0;
+        for (const auto& row : acam::weight_gains(plan.weights.data()))
+            for (double value : row) {
+                gain_low = std::min(gain_low, value);
+                gain_high = std::max(gain_high, value);
+            }
     }
-    std::string detail;
-    for (size_t run = 0; run < kRuns.size(); ++run)
-        detail += format("%s%s %d flagged and %d failed", run ? ", " : "", kRuns[run].name.c_str(),
-                         summaries[run].flagged_mics, summaries[run].failed_mics);
-    failures += report("health_acceptance_healthy_array", healthy_pass, detail);
+    std::printf("      floors over %d sets: E/P from %.0f to %.0f; weight gains |w|^2 %+.2f to %+.2f dB\n", kFloorSets,
+                floor_low, floor_high, decibels(gain_low), decibels(gain_high));
 
-    // Row 2: each fault on far-shipping
-    const uint32_t all_flags = acam::health_flag::STUCK | acam::health_flag::DENSITY | acam::health_flag::COPY;
-    std::vector<int> missed(kFaultSlots.size(), 0), unfloored_missed(kFaultSlots.size(), 0);
-    std::vector<double> worst_ratio(kFaultSlots.size(), -999.0);
-    int agreement_flags = 0, others_failed = 0;
-    double hold_low = 1.0, hold_high = 0.0, agreement_high = 0.0;
-    std::vector<std::string> fault_failures;
-    for (int index = 0; index < count; ++index) {
-        const auto& position = positions[size_t(index)];
-        const auto& result = faulted[size_t(index)];
-        const auto& set = result.set;
-        uint64_t faulted_mics = 0;
+    // Flag figures of the healthy microphones
+    uint32_t largest_run = 0;
+    double largest_bias = 0.0, smallest_copy = 1.0;
+    for (const auto& stream : streams) {
+        uint64_t faulty = 0;
+        if (stream.faulted)
+            for (const auto& fault : stream.faults)
+                faulty |= acam::line_fault(fault.kind) ? uint64_t{3} << (fault.mic & ~1) : uint64_t{1} << fault.mic;
+        for (const auto& set : stream.sets)
+            for (int mic = 0; mic < acam::kMics; ++mic) {
+                if ((faulty >> mic) & 1)
+                    continue;
+                const auto& figures = set.mic[mic];
+                const double samples = double(set.samples);
+                largest_run = std::max(largest_run, figures.longest_run);
+                largest_bias = std::max(largest_bias, std::fabs(2.0 * figures.ones - samples) / samples);
+                smallest_copy = std::min(smallest_copy, double(figures.unpartnered) / samples);
+            }
+    }
+    std::printf("      healthy flag figures: largest L %u (U 1024), largest |2O-T|/T %.4f (limit 0.5), "
+                "smallest A/T %.4f (limit 0.0625, %.2f dB above)\n",
+                largest_run, largest_bias, smallest_copy, decibels(smallest_copy * 16.0));
 
-        for (size_t slot = 0; slot < kFaultSlots.size(); ++slot) {
-            const auto& fault = result.faults[slot];
-            const int mic = fault.mic;
-            const uint32_t flags = set.mic[mic].flags;
-            const uint32_t partner_flags = set.mic[mic ^ 1].flags;
-            bool caught = false;
-            switch (fault.kind) {
-            case FaultKind::stuck0:
-            case FaultKind::stuck1:
-                caught = flags == all_flags && partner_flags == all_flags;
-                faulted_mics |= uint64_t{3} << (mic & ~1);
-                break;
-            case FaultKind::missing_float:
-                caught = (flags & acam::health_flag::COPY) && (flags & acam::health_flag::STUCK);
-                faulted_mics |= uint64_t{3} << (mic & ~1);
-                break;
-            case FaultKind::missing_hold:
-            case FaultKind::missing_partial:
-            case FaultKind::same_edge:
-                caught = (flags & acam::health_flag::COPY) != 0;
-                faulted_mics |= uint64_t{3} << (mic & ~1);
-                break;
-            case FaultKind::low6db:
-            case FaultKind::silent: {
-                caught = acam::failed(result.judgement, mic);
-                if (!acam::failed(result.unfloored, mic))
-                    ++unfloored_missed[slot];
-                faulted_mics |= uint64_t{1} << mic;
-                const int band = position.band;
-                if (result.judgement.judged[band])
-                    worst_ratio[slot] = std::max(worst_ratio[slot],
-                                                 decibels(result.judgement.excess[mic][band] /
-                                                          result.judgement.median[band]));
-                break;
-            }
-            }
-            if (kFaultSlots[slot].hold < 0.0 &&
-                (fault.kind == FaultKind::missing_partial || fault.kind == FaultKind::same_edge)) {
-                hold_low = std::min(hold_low, fault.hold);
-                hold_high = std::max(hold_high, fault.hold);
-            }
-            if (!caught) {
-                ++missed[slot];
-                if (fault_failures.size() < 12)
-                    fault_failures.push_back(format("position %d %s on mic %d: flags %u, verdict %u", index,
-                                                    slot_name(slot).c_str(), mic, flags,
-                                                    result.judgement.verdict[mic]));
-            }
-        }
+    // Judgements
+    auto moved = [&](acam::HealthRules rules) {
+        if (options.weak_db != 0.0 && rules.weak > 0.0)
+            rules.weak = std::pow(10.0, options.weak_db / 10.0);
+        if (options.silent_db != 0.0)
+            rules.silent = std::pow(10.0, options.silent_db / 10.0);
+        if (options.loud_db != 0.0)
+            rules.loud = std::pow(10.0, options.loud_db / 10.0);
+        return rules;
+    };
+    const acam::HealthRules release_rules;
+    const Judging calibrated{"calibrated unit, three sets, excess scaled by |w|^2", kWindow, true,
+                             moved(acam::host_rules(true))};
+    const Judging uncalibrated{"uncalibrated unit, three sets, no weak verdict", kWindow, false,
+                               moved(acam::host_rules(false))};
+    const Judging single{"release 2.1 rules, each set alone, no gains", 1, false, moved(release_rules)};
+    const Judging single_scaled{"calibrated unit, each set alone", 1, true, moved(acam::host_rules(true))};
 
-        // The copy flag of the plan, agreement above 15/16, at x = 3/4
-        for (const auto& channel : result.agreement) {
-            const double fraction = double(channel.count) / double(set.samples);
-            const auto found = std::find_if(result.faults.begin(), result.faults.end(),
-                                            [&](const acam::BoardFault& fault) { return fault.mic == channel.mic; });
-            if (found != result.faults.end() && found->hold == 0.75) {
-                agreement_high = std::max(agreement_high, fraction);
-                agreement_flags += 16 * channel.count > 15 * uint64_t(set.samples);
-            }
-        }
-
-        for (int mic = 0; mic < acam::kMics; ++mic)
-            others_failed += !((faulted_mics >> mic) & 1) && result.judgement.verdict[mic] != 0;
+    int failures = 0;
+    if (options.judgement == "release") {
+        std::printf("judgements of the Interface Specification, Section 11.2 of release 2.1\n");
+        failures += report("health_acceptance_release_rules",
+                           print_tally(single, judge_streams(single, streams, plans, positions), true),
+                           "the bar applied to the single-set judgement");
+    } else {
+        std::printf("judgements\n");
+        const bool calibrated_pass = print_tally(calibrated, judge_streams(calibrated, streams, plans, positions), true);
+        const bool uncalibrated_pass =
+            print_tally(uncalibrated, judge_streams(uncalibrated, streams, plans, positions), true);
+        print_tally(single_scaled, judge_streams(single_scaled, streams, plans, positions), false);
+        print_tally(single, judge_streams(single, streams, plans, positions), false);
+        failures += report("health_acceptance_calibrated", calibrated_pass,
+                           "no healthy verdict, every fault failed, margins of at least 1 dB");
+        failures += report("health_acceptance_uncalibrated", uncalibrated_pass,
+                           "no healthy verdict, every line fault and silent microphone failed, margins of at least 1 dB");
     }
 
-    bool faults_pass = true;
-    for (size_t slot = 0; slot < kFaultSlots.size(); ++slot) {
-        std::printf("      %-22s caught on %d of %d positions", slot_name(slot).c_str(), count - missed[slot], count);
-        if (kFaultSlots[slot].kind == FaultKind::low6db || kFaultSlots[slot].kind == FaultKind::silent)
-            std::printf(", X/M at most %+.2f dB, missed on %d without floors (rule of 2^18)", worst_ratio[slot],
-                        unfloored_missed[slot]);
-        std::printf("\n");
-        faults_pass = faults_pass && missed[slot] == 0;
-    }
-    std::printf("      drawn x from %.4f to %.4f, agreement at x = 3/4 at most %.4f, above 15/16 on %d positions\n",
-                hold_low, hold_high, agreement_high, agreement_flags);
-    std::printf("      microphones outside the faulted lines failed in the faulted stream: %d\n", others_failed);
-    for (const auto& line : fault_failures)
-        std::printf("      %s\n", line.c_str());
-    int caught = 0;
-    for (size_t slot = 0; slot < kFaultSlots.size(); ++slot)
-        caught += missed[slot] == 0;
-    failures += report("health_acceptance_faults", faults_pass,
-                       format("%d of %zu faults caught on every position", caught, kFaultSlots.size()));
-
-    if (count != kPositions)
+    const int positions_run = streams.empty() ? 0 : streams.back().position + 1;
+    if (positions_run != kPositions || streams.size() < size_t(kPositions) * 11)
         failures += report("health_acceptance_complete", false,
-                           format("positions 0 to %d only, of %d", count - 1, kPositions));
-
-    // Per-position records
-    if (!options.output_dir.empty()) {
-        std::ofstream output(options.output_dir + "/healthy.csv");
-        output << "run,position,band,source,level_dbfs,largest_run,smallest_a,largest_bias,judged0,judged1,"
-                  "median0,median1,lowest_db,highest_db,flagged,failed\n";
-        for (size_t run = 0; run < kRuns.size(); ++run)
-            for (int index = 0; index < count; ++index) {
-                const auto& position = positions[size_t(index)];
-                const auto& result = judged[run][size_t(index)];
-                uint32_t largest = 0, smallest = UINT32_MAX;
-                double bias = 0.0;
-                int flagged = 0, failed = 0;
-                double lowest = 999.0, highest = -999.0;
-                for (int mic = 0; mic < acam::kMics; ++mic) {
-                    for (int band = 0; band < acam::kBands; ++band)
-                        if (result.judgement.judged[band]) {
-                            const double ratio =
-                                decibels(result.judgement.excess[mic][band] / result.judgement.median[band]);
-                            lowest = std::min(lowest, ratio);
-                            highest = std::max(highest, ratio);
-                        }
-                    const auto& figures = result.set.mic[mic];
-                    largest = std::max(largest, figures.longest_run);
-                    smallest = std::min(smallest, figures.unpartnered);
-                    bias = std::max(bias, std::fabs(2.0 * figures.ones - result.set.samples) / result.set.samples);
-                    flagged += figures.flags != 0;
-                    failed += result.judgement.verdict[mic] != 0;
-                }
-                output << format("%s,%d,%d,%s,%.1f,%u,%u,%.4f,%d,%d,%.0f,%.0f,%.2f,%.2f,%d,%d\n",
-                                 kRuns[run].name.c_str(), index, position.band,
-                                 position.source == acam::SourceType::tone ? "tone" : "noise", position.level,
-                                 largest, smallest, bias, int(result.judgement.judged[0]),
-                                 int(result.judgement.judged[1]), result.judgement.median[0],
-                                 result.judgement.median[1], lowest, highest, flagged, failed);
-            }
-        std::ofstream faults_output(options.output_dir + "/faults.csv");
-        faults_output << "position,fault,mic,x,flags,verdict,unfloored_verdict\n";
-        for (int index = 0; index < count; ++index) {
-            const auto& result = faulted[size_t(index)];
-            for (size_t slot = 0; slot < kFaultSlots.size(); ++slot) {
-                const auto& fault = result.faults[slot];
-                faults_output << format("%d,%s,%d,%.4f,%u,%u,%u\n", index, acam::fault_name(fault.kind), fault.mic,
-                                        fault.hold, result.set.mic[fault.mic].flags,
-                                        result.judgement.verdict[fault.mic], result.unfloored.verdict[fault.mic]);
-            }
-        }
-        std::ofstream floors_output(options.output_dir + "/floors.csv");
-        floors_output << "band0_freq,band1_freq,band,centre_hz,mean,lowest,highest\n";
-        for (const auto& [plan, table] : floors)
-            for (int band = 0; band < acam::kBands; ++band) {
-                double sum = 0.0, lowest = 1e30, highest = 0.0;
-                for (const auto& row : table) {
-                    sum += row[size_t(band)];
-                    lowest = std::min(lowest, row[size_t(band)]);
-                    highest = std::max(highest, row[size_t(band)]);
-                }
-                const uint32_t word = band ? std::get<1>(plan) : std::get<0>(plan);
-                floors_output << format("%u,%u,%d,%.0f,%.0f,%.0f,%.0f\n", std::get<0>(plan), std::get<1>(plan), band,
-                                        acam::band_centre(word), sum / acam::kMics, lowest, highest);
-            }
-        if (!output || !faults_output || !floors_output)
-            throw std::runtime_error("cannot write the records in " + options.output_dir);
-    }
+                           format("%zu streams of %d positions, %d positions of 11 seeds needed", streams.size(),
+                                  positions_run, kPositions));
 
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count();
     std::printf("health acceptance: %.0f s\n", seconds);
@@ -708,9 +846,20 @@ int run_test(const Options& options)
 
 int usage()
 {
-    std::fprintf(stderr, "usage: test_health_acceptance [--positions FILE] [--geometry FILE] [--output DIR]\n"
-                         "                              [--threads N] [--first N]\n");
+    std::fprintf(stderr,
+                 "usage: test_health_acceptance [--positions FILE] [--geometry FILE] [--output DIR]\n"
+                 "                              [--threads N] [--first N] [--seeds N] [--records FILE]\n"
+                 "                              [--judgement host|release] [--weak DB] [--silent DB] [--loud DB]\n");
     return 2;
+}
+
+double option_number(const char* text)
+{
+    char* end = nullptr;
+    const double value = std::strtod(text, &end);
+    if (end == text || *end != '\0')
+        throw std::runtime_error(std::string("bad number '") + text + "'");
+    return value;
 }
 
 }  // namespace
@@ -720,26 +869,38 @@ int main(int argc, char** argv)
     Options options;
     options.positions_path = "../tests/cases/positions.csv";
     options.geometry_path = "../tests/cases/geometry.csv";
-    for (int index = 1; index < argc; ++index) {
-        const std::string argument = argv[index];
-        const bool has_value = index + 1 < argc;
-        if (argument == "--positions" && has_value)
-            options.positions_path = argv[++index];
-        else if (argument == "--geometry" && has_value)
-            options.geometry_path = argv[++index];
-        else if (argument == "--output" && has_value)
-            options.output_dir = argv[++index];
-        else if (argument == "--threads" && has_value)
-            options.threads = std::atoi(argv[++index]);
-        else if (argument == "--first" && has_value)
-            options.first = std::atoi(argv[++index]);
-        else
-            return usage();
-    }
-    if (options.threads < 1 || options.first < 1 || options.first > kPositions)
-        return usage();
-
     try {
+        for (int index = 1; index < argc; ++index) {
+            const std::string argument = argv[index];
+            const bool has_value = index + 1 < argc;
+            if (argument == "--positions" && has_value)
+                options.positions_path = argv[++index];
+            else if (argument == "--geometry" && has_value)
+                options.geometry_path = argv[++index];
+            else if (argument == "--output" && has_value)
+                options.output_dir = argv[++index];
+            else if (argument == "--records" && has_value)
+                options.records_path = argv[++index];
+            else if (argument == "--threads" && has_value)
+                options.threads = std::atoi(argv[++index]);
+            else if (argument == "--first" && has_value)
+                options.first = std::atoi(argv[++index]);
+            else if (argument == "--seeds" && has_value)
+                options.seeds = std::atoi(argv[++index]);
+            else if (argument == "--judgement" && has_value)
+                options.judgement = argv[++index];
+            else if (argument == "--weak" && has_value)
+                options.weak_db = option_number(argv[++index]);
+            else if (argument == "--silent" && has_value)
+                options.silent_db = option_number(argv[++index]);
+            else if (argument == "--loud" && has_value)
+                options.loud_db = option_number(argv[++index]);
+            else
+                return usage();
+        }
+        if (options.threads < 1 || options.first < 1 || options.first > kPositions || options.seeds < 2 ||
+            (options.judgement != "host" && options.judgement != "release"))
+            return usage();
         return run_test(options);
     } catch (const std::exception& error) {
         std::printf("FAIL health_acceptance: %s\n", error.what());

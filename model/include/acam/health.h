@@ -81,11 +81,11 @@ bool health_register(uint16_t address);
 void write_health_hex(std::ostream& out, const std::vector<HealthSet>& sets);
 
 // ============================================================================
-// Host judgement of one set
+// Host judgement
 // ============================================================================
 
 namespace health_verdict {
-constexpr uint32_t LINE   = 1u << 0;     // stuck, density or copy flag on the line
+constexpr uint32_t LINE   = 1u << 0;     // stuck, density or copy flag on the line in every set
 constexpr uint32_t WEAK   = 1u << 1;
 constexpr uint32_t SILENT = 1u << 2;
 constexpr uint32_t LOUD   = 1u << 3;
@@ -94,20 +94,43 @@ constexpr uint32_t LOUD   = 1u << 3;
 // Floor F_b of each microphone and band, a mean square E_b / P
 using HealthFloors = std::array<std::array<double, kBands>, kMics>;
 
+// Squared magnitude |w|^2 of the measured weight of each microphone and band
+using HealthGains = std::array<std::array<double, kBands>, kMics>;
+
+// Gains of the 256 CAL_WEIGHT words, real part over imaginary part
+HealthGains weight_gains(const int32_t* words);
+
+// Limits as ratios to the median M_b; a ratio of 0 gives no such verdict
+struct HealthRules {
+    double weak   = 0.5;
+    double silent = 1.0 / 16;
+    double loud   = 4.0;
+};
+
+// Limits of the host procedure on a calibrated and an uncalibrated unit
+HealthRules host_rules(bool calibrated);
+
 struct HealthJudgement {
     uint32_t verdict[kMics]         = {};
+    bool     unsettled[kMics]       = {};     // flagged in some sets only
     bool     judged[kBands]         = {};
     double   median[kBands]         = {};     // M_b
     double   mean_floor[kBands]     = {};
-    double   excess[kMics][kBands]  = {};     // X_b, 0 for a line fault
+    double   excess[kMics][kBands]  = {};     // X_b, 0 when not judged on level
 };
 
-// Levels are read from the floating words, as the host reads them. A line
-// fault fails both microphones of the line. The median of an even count is
-// the mean of the two middle excesses, and the mean floor is taken over the
-// microphones without a line fault. Without floors every F_b is 0 and a
-// band is judged from M_b = 2^18 on.
-HealthJudgement judge_health(const HealthSet& set, const HealthFloors* floors = nullptr);
+// Judges the consecutive sets given, three in the host procedure. Levels are
+// read from the floating words, as the host reads them. The excess of each
+// set is scaled by the gain of the microphone and band and the verdicts come
+// from the mean over the sets. A line fault needs a flag in every set and
+// fails both microphones of the line; a microphone flagged in some sets only
+// is unsettled and left out of the level judgement. A microphone with a gain
+// of 0 is left out as well. The median of an even count is the mean of the
+// two middle excesses, and the mean floor is taken over the microphones
+// judged. Without floors every F_b is 0 and a band is judged from
+// M_b = 2^18 on. Without gains every gain is 1.
+HealthJudgement judge_health(const std::vector<HealthSet>& sets, const HealthRules& rules,
+                             const HealthFloors* floors = nullptr, const HealthGains* gains = nullptr);
 
 // Mean of E_b / P over sets taken with no source at the array
 HealthFloors mean_floors(const std::vector<HealthSet>& sets);
