@@ -97,8 +97,8 @@ endef
 
 # Eleven streams per position on the mismatched array at 0.350 m and
 # 1.000 m, the first healthy and the others with the board faults, three
-# sets each. The streams are kept in records.bin, so health-judge can judge
-# them again with other limits without simulating them again.
+# sets each. The streams are kept in records.bin, so that health-judge can
+# judge them with other limits and no new simulation.
 HEALTH_DIR     := $(abspath $(BUILD))/stim/health
 HEALTH_THREADS ?= 4
 HEALTH_TEST    := $(MODEL_BUILD)/tests/test_health_acceptance

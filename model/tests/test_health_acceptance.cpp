@@ -402,6 +402,7 @@ struct Options {
     int         threads = 3;
     int         first   = kPositions;
     int         seeds   = 11;
+    int         seed_offset = 0;    // noise seed of the first stream
     std::string judgement = "host";
     double      weak_db   = 0.0;    // moves a limit when not 0
     double      silent_db = 0.0;
@@ -458,7 +459,7 @@ void simulate(const Options& options, const std::vector<Position>& positions, co
     const int count = options.first;
     for (int index = 0; index < count; ++index) {
         const auto& position = positions[size_t(index)];
-        for (int seed = 0; seed < options.seeds; ++seed)
+        for (int seed = options.seed_offset; seed < options.seed_offset + options.seeds; ++seed)
             if (position.seed + (uint64_t(seed) << 32) == kFloorSeed)
                 throw std::runtime_error("a stream seed equals the floor seed");
         plans[plan_key(position)] = {};
@@ -486,15 +487,16 @@ void simulate(const Options& options, const std::vector<Position>& positions, co
     // Streams
     streams.assign(size_t(count) * size_t(options.seeds), Stream());
     for (int index = 0; index < count; ++index)
-        for (int seed = 0; seed < options.seeds; ++seed)
-            jobs.push_back([&, index, seed] {
+        for (int stream_index = 0; stream_index < options.seeds; ++stream_index)
+            jobs.push_back([&, index, stream_index] {
                 const auto& position = positions[size_t(index)];
-                Stream& stream = streams[size_t(index) * size_t(options.seeds) + size_t(seed)];
+                const int seed = stream_index + options.seed_offset;
+                Stream& stream = streams[size_t(index) * size_t(options.seeds) + size_t(stream_index)];
                 auto settings = stream_settings(position, seed, geometry);
                 stream.position = index;
                 stream.seed = seed;
                 stream.range = settings.range;
-                stream.faulted = seed > 0;
+                stream.faulted = stream_index > 0;
                 if (stream.faulted) {
                     settings.faults = stream_faults(index, seed);
                     settings.fault_seed = acam::kFaultSeed + 977 * uint64_t(index) + uint64_t(seed);
@@ -558,10 +560,10 @@ struct Tally {
     long source_unjudged  = 0;
     Extreme healthy_low;           // reading above the fail limit, dB
     Extreme healthy_high;          // loud limit above the reading, dB
-    Extreme faulty_margin;         // fail limit above a faulty reading, dB
-    Extreme silent_margin;         // silent limit above the silent microphone, dB
+    Extreme faulty_margin;         // faulty reading from the limits that place its verdict, dB
+    Extreme low6db_silent;         // 6 dB low reading from the silent limit where weak is not given, dB
     double  healthy_lowest  = 999.0, healthy_highest = -999.0;
-    double  low6db_highest  = -999.0, silent_highest = -999.0;
+    double  low6db_lowest   = 999.0, low6db_highest = -999.0, silent_highest = -999.0;
     std::array<long, kSlots> missed{};
     std::array<long, kSlots> judged{};
     std::array<long, kSlots> failed{};
@@ -646,29 +648,39 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
             for (const auto& set : sets)
                 caught = caught && line_caught(fault.kind, set.mic[mic].flags, set.mic[mic ^ 1].flags);
         } else {
-            const bool level_fault_given = fault.kind == FaultKind::silent || judging.rules.weak > 0.0;
-            double best = -999.0;
-            for (int band = 0; band < acam::kBands; ++band) {
-                if (!judgement.judged[band])
-                    continue;
-                const double ratio = decibels(judgement.excess[mic][band] / judgement.median[band]);
-                best = std::max(best, fail_limit - ratio);
-                if (fault.kind == FaultKind::low6db)
-                    tally.low6db_highest = std::max(tally.low6db_highest, ratio);
-                if (fault.kind == FaultKind::silent) {
-                    tally.silent_highest = std::max(tally.silent_highest, ratio);
-                    tally.silent_margin.take(silent_limit - ratio, format("%s mic %d band %d", place.c_str(), mic, band));
+            // The reading is the lowest over the judged bands
+            double reading = 999.0;
+            int reading_band = -1;
+            for (int band = 0; band < acam::kBands; ++band)
+                if (judgement.judged[band]) {
+                    const double ratio = decibels(judgement.excess[mic][band] / judgement.median[band]);
+                    if (ratio < reading) {
+                        reading = ratio;
+                        reading_band = band;
+                    }
                 }
+            const std::string where =
+                format("%s %s mic %d band %d", place.c_str(), slot_name(slot).c_str(), mic, reading_band);
+            const uint32_t verdict = judgement.verdict[mic];
+            if (fault.kind == FaultKind::low6db) {
+                tally.low6db_lowest = std::min(tally.low6db_lowest, reading);
+                tally.low6db_highest = std::max(tally.low6db_highest, reading == 999.0 ? -999.0 : reading);
+                if (judging.rules.weak <= 0.0) {
+                    // Not a verdict of this judgement, so not in the faulty count
+                    tally.low6db_silent.take(std::fabs(reading - silent_limit), where);
+                    ++tally.judged[slot];
+                    tally.failed[slot] += verdict != 0;
+                    --tally.faulty;
+                    continue;
+                }
+                caught = verdict == acam::health_verdict::WEAK;
+                tally.faulty_margin.take(fail_limit - reading, where);
+                tally.faulty_margin.take(reading - silent_limit, where);
+            } else {
+                tally.silent_highest = std::max(tally.silent_highest, reading == 999.0 ? -999.0 : reading);
+                caught = (verdict & acam::health_verdict::SILENT) != 0;
+                tally.faulty_margin.take(silent_limit - reading, where);
             }
-            caught = acam::failed(judgement, mic);
-            if (!level_fault_given) {
-                // Not a verdict of this judgement, so not in the faulty count
-                ++tally.judged[slot];
-                tally.failed[slot] += caught;
-                --tally.faulty;
-                continue;
-            }
-            tally.faulty_margin.take(best, format("%s %s mic %d", place.c_str(), slot_name(slot).c_str(), mic));
         }
         ++tally.judged[slot];
         tally.given[slot] = true;
@@ -705,16 +717,18 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
                 tally.healthy_failed, tally.healthy_flagged, tally.healthy_unsettled);
     std::printf("    faulty verdicts %ld, failed %ld; source band unjudged in %ld of %ld windows\n", tally.faulty,
                 tally.faulty_failed, tally.source_unjudged, tally.windows);
-    std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low at most %+.2f dB, silent at most %+.2f dB\n",
-                tally.healthy_lowest, tally.healthy_highest, tally.low6db_highest, tally.silent_highest);
+    std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low %+.2f to %+.2f dB, silent at most %+.2f dB\n",
+                tally.healthy_lowest, tally.healthy_highest, tally.low6db_lowest, tally.low6db_highest,
+                tally.silent_highest);
     std::printf("    smallest margin, healthy above %+.2f dB: %.2f dB at %s\n", fail_db(judging.rules),
                 tally.healthy_low.value, tally.healthy_low.where.c_str());
     std::printf("    smallest margin, healthy below %+.2f dB: %.2f dB at %s\n", limit_db(judging.rules.loud),
                 tally.healthy_high.value, tally.healthy_high.where.c_str());
-    std::printf("    smallest margin, faulty below %+.2f dB: %.2f dB at %s\n", fail_db(judging.rules),
-                tally.faulty_margin.value, tally.faulty_margin.where.c_str());
-    std::printf("    smallest margin, silent microphone below %+.2f dB: %.2f dB at %s\n",
-                limit_db(judging.rules.silent), tally.silent_margin.value, tally.silent_margin.where.c_str());
+    std::printf("    smallest margin, faulty reading to its limits: %.2f dB at %s\n", tally.faulty_margin.value,
+                tally.faulty_margin.where.c_str());
+    if (judging.rules.weak <= 0.0)
+        std::printf("    6 dB low reading at least %.2f dB from the silent limit, at %s\n", tally.low6db_silent.value,
+                    tally.low6db_silent.where.c_str());
     for (size_t slot = 0; slot < kSlots; ++slot)
         std::printf("    %-24s failed in %ld of %ld windows%s\n", slot_name(slot).c_str(), tally.failed[slot],
                     tally.judged[slot], tally.given[slot] ? "" : ", not a verdict of this judgement");
@@ -806,7 +820,7 @@ int run_test(const Options& options)
             rules.loud = std::pow(10.0, options.loud_db / 10.0);
         return rules;
     };
-    const acam::HealthRules release_rules;
+    const acam::HealthRules release_rules{0.5, 1.0 / 16, 4.0};
     const Judging calibrated{"calibrated unit, three sets, excess scaled by |w|^2", kWindow, true,
                              moved(acam::host_rules(true))};
     const Judging uncalibrated{"uncalibrated unit, three sets, no weak verdict", kWindow, false,
@@ -848,7 +862,8 @@ int usage()
 {
     std::fprintf(stderr,
                  "usage: test_health_acceptance [--positions FILE] [--geometry FILE] [--output DIR]\n"
-                 "                              [--threads N] [--first N] [--seeds N] [--records FILE]\n"
+                 "                              [--threads N] [--first N] [--seeds N] [--seed-offset N]\n"
+                 "                              [--records FILE]\n"
                  "                              [--judgement host|release] [--weak DB] [--silent DB] [--loud DB]\n");
     return 2;
 }
@@ -887,6 +902,8 @@ int main(int argc, char** argv)
                 options.first = std::atoi(argv[++index]);
             else if (argument == "--seeds" && has_value)
                 options.seeds = std::atoi(argv[++index]);
+            else if (argument == "--seed-offset" && has_value)
+                options.seed_offset = std::atoi(argv[++index]);
             else if (argument == "--judgement" && has_value)
                 options.judgement = argv[++index];
             else if (argument == "--weak" && has_value)
@@ -898,7 +915,8 @@ int main(int argc, char** argv)
             else
                 return usage();
         }
-        if (options.threads < 1 || options.first < 1 || options.first > kPositions || options.seeds < 2 ||
+        if (options.threads < 1 || options.first < 1 || options.first > kPositions || options.seeds < 2 || options.seed_offset < 0 ||
+            options.seed_offset > 1000 ||
             (options.judgement != "host" && options.judgement != "release"))
             return usage();
         return run_test(options);

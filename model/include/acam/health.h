@@ -100,10 +100,12 @@ using HealthGains = std::array<std::array<double, kBands>, kMics>;
 // Gains of the 256 CAL_WEIGHT words, real part over imaginary part
 HealthGains weight_gains(const int32_t* words);
 
-// Limits as ratios to the median M_b; a ratio of 0 gives no such verdict
+// Limits as ratios to the median M_b; a ratio of 0 gives no such verdict.
+// The silent limit lies between the lowest mean of a 6 dB low microphone
+// and the highest of one with no acoustic input at -60 dBFS.
 struct HealthRules {
     double weak   = 0.5;
-    double silent = 1.0 / 16;
+    double silent = 1.0 / 12;
     double loud   = 4.0;
 };
 
