@@ -669,7 +669,6 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                     // Not a verdict of this judgement, so not in the faulty count
                     tally.low6db_silent.take(std::fabs(reading - silent_limit), where);
                     ++tally.judged[slot];
-                    tally.failed[slot] += verdict != 0;
                     --tally.faulty;
                     continue;
                 }
@@ -715,7 +714,7 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
     std::printf("  %s\n", judging.name.c_str());
     std::printf("    healthy verdicts %ld, failed %ld, flagged sets %ld, unsettled %ld\n", tally.healthy,
                 tally.healthy_failed, tally.healthy_flagged, tally.healthy_unsettled);
-    std::printf("    faulty verdicts %ld, failed %ld; source band unjudged in %ld of %ld windows\n", tally.faulty,
+    std::printf("    faulty verdicts %ld, right %ld; source band unjudged in %ld of %ld windows\n", tally.faulty,
                 tally.faulty_failed, tally.source_unjudged, tally.windows);
     std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low %+.2f to %+.2f dB, silent at most %+.2f dB\n",
                 tally.healthy_lowest, tally.healthy_highest, tally.low6db_lowest, tally.low6db_highest,
@@ -730,8 +729,12 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
         std::printf("    6 dB low reading at least %.2f dB from the silent limit, at %s\n", tally.low6db_silent.value,
                     tally.low6db_silent.where.c_str());
     for (size_t slot = 0; slot < kSlots; ++slot)
-        std::printf("    %-24s failed in %ld of %ld windows%s\n", slot_name(slot).c_str(), tally.failed[slot],
-                    tally.judged[slot], tally.given[slot] ? "" : ", not a verdict of this judgement");
+        if (tally.given[slot])
+            std::printf("    %-24s right verdict in %ld of %ld windows\n", slot_name(slot).c_str(), tally.failed[slot],
+                        tally.judged[slot]);
+        else
+            std::printf("    %-24s %ld windows, a verdict this judgement does not give\n", slot_name(slot).c_str(),
+                        tally.judged[slot]);
     for (const auto& line : tally.failures)
         std::printf("    %s\n", line.c_str());
 
