@@ -97,10 +97,12 @@ endef
 
 # Eleven streams per position on the mismatched array at 0.350 m and
 # 1.000 m, the first healthy and the others with the board faults, three
-# sets each. The streams are kept in records.bin, so that health-judge can
-# judge them with other limits and no new simulation.
-HEALTH_DIR     := $(abspath $(BUILD))/stim/health
+# sets each. HEALTH_SEEDS moves the noise seeds to other streams. The
+# streams are kept in records.bin, so that health-judge can judge them with
+# other limits and no new simulation.
+HEALTH_DIR     ?= $(abspath $(BUILD))/stim/health
 HEALTH_THREADS ?= 4
+HEALTH_SEEDS   ?= 0
 HEALTH_TEST    := $(MODEL_BUILD)/tests/test_health_acceptance
 HEALTH_JUDGE   ?=
 
@@ -111,7 +113,8 @@ health-acceptance: acceptance-inputs
 	mkdir -p $(HEALTH_DIR)
 	rm -f $(HEALTH_DIR)/records.bin
 	$(HEALTH_TEST) --positions $(POSITIONS) --geometry $(GEOMETRY) \
-	    --threads $(HEALTH_THREADS) --seeds 11 --output $(HEALTH_DIR) 2>&1 | tee $(HEALTH_DIR)/summary.txt; \
+	    --threads $(HEALTH_THREADS) --seeds 11 --seed-offset $(HEALTH_SEEDS) --output $(HEALTH_DIR) 2>&1 \
+	    | tee $(HEALTH_DIR)/summary.txt; \
 	exit $${PIPESTATUS[0]}
 
 health-judge:

@@ -190,13 +190,15 @@ HealthJudgement judge_health(const std::vector<HealthSet>& sets, const HealthRul
         judgement.mean_floor[b] = floor_sum / double(excesses.size());
         judgement.judged[b]     = floors ? median >= judgement.mean_floor[b] : median >= 262144.0;
         if (!judgement.judged[b]) continue;
+        judgement.silent_given[b] = rules.silent > 0 && (!floors || median >= rules.silent_floor * judgement.mean_floor[b]);
 
         for (int m = 0; m < kMics; ++m) {
             double gain = gains ? (*gains)[m][b] : 1.0;
             if (left_out[m] || gain <= 0.0) continue;
             double excess = judgement.excess[m][b];
-            if (excess < median * rules.silent) judgement.verdict[m] |= health_verdict::SILENT;
-            if (excess < median * rules.weak)   judgement.verdict[m] |= health_verdict::WEAK;
+            if (judgement.silent_given[b] && excess < median * rules.silent)
+                judgement.verdict[m] |= health_verdict::SILENT;
+            if (rules.weak > 0 && excess < median * rules.weak) judgement.verdict[m] |= health_verdict::WEAK;
             if (rules.loud > 0 && excess > median * rules.loud) judgement.verdict[m] |= health_verdict::LOUD;
         }
     }

@@ -744,6 +744,21 @@ void test_health_judgement_window()
     CHECK_EQ(judgement.verdict[6], 0u);
     CHECK_EQ(judgement.excess[6][0], 0.0);
 
+    // Silent verdict only where the median stands at twice the mean floor
+    HealthFloors floors{};
+    for (auto& row : floors) row = {400000.0, 200000.0};
+    window[0].mic[12].level[0] = window[1].mic[12].level[0] = window[2].mic[12].level[0] = uint64_t(651) * 440000;
+    window[0].mic[12].level[1] = window[1].mic[12].level[1] = window[2].mic[12].level[1] = uint64_t(651) * 250000;
+    judgement = judge_health(window, host_rules(true), &floors);
+    CHECK(judgement.judged[0] && judgement.judged[1]);
+    CHECK(!judgement.silent_given[0]);
+    CHECK(judgement.silent_given[1]);
+    CHECK_EQ(judgement.verdict[12], health_verdict::WEAK | health_verdict::SILENT);
+    for (auto& row : floors) row = {400000.0, 400000.0};
+    judgement = judge_health(window, host_rules(true), &floors);
+    CHECK_EQ(judgement.verdict[12], health_verdict::WEAK);
+    CHECK_EQ(judge_health(window, host_rules(false), &floors).verdict[12], 0u);
+
     // A line fault needs a flag in every set
     window[0].mic[30].flags = health_flag::COPY;
     window[2].mic[30].flags = health_flag::COPY;

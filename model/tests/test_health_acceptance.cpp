@@ -407,6 +407,7 @@ struct Options {
     double      weak_db   = 0.0;    // moves a limit when not 0
     double      silent_db = 0.0;
     double      loud_db   = 0.0;
+    double      silent_floor = -1.0;
 };
 
 void run_jobs(std::vector<std::function<void()>>& jobs, int threads)
@@ -531,12 +532,6 @@ struct Judging {
 
 double limit_db(double ratio) { return ratio > 0.0 ? 10.0 * std::log10(ratio) : -999.0; }
 
-// The lowest limit that fails a microphone: weak where given, else silent
-double fail_db(const acam::HealthRules& rules)
-{
-    return rules.weak > 0.0 ? limit_db(rules.weak) : limit_db(rules.silent);
-}
-
 struct Extreme {
     double value = 999.0;
     std::string where;
@@ -566,8 +561,9 @@ struct Tally {
     double  low6db_lowest   = 999.0, low6db_highest = -999.0, silent_highest = -999.0;
     std::array<long, kSlots> missed{};
     std::array<long, kSlots> judged{};
-    std::array<long, kSlots> failed{};
-    std::array<bool, kSlots> given{};
+    std::array<long, kSlots> failed{};     // right verdict
+    std::array<long, kSlots> given{};      // windows that give the verdict
+    long    silent_as_weak = 0;            // silent microphone failed weak where silent is not given
     std::vector<std::string> failures;
     void note(const std::string& line)
     {
@@ -599,9 +595,10 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
     const std::string place = format("position %d seed %d set %d (%s %.0f dBFS band %d, %.2f m)", stream.position,
                                      stream.seed, first_set, position.source == acam::SourceType::tone ? "tone" : "noise",
                                      position.level, position.band, stream.range);
-    const double fail_limit = fail_db(judging.rules);
+    const double weak_limit = limit_db(judging.rules.weak);
     const double silent_limit = limit_db(judging.rules.silent);
     const double loud_limit = limit_db(judging.rules.loud);
+    const bool weak_given = judging.rules.weak > 0.0;
     ++tally.windows;
     tally.source_unjudged += !judgement.judged[position.band];
 
@@ -629,7 +626,10 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
             const std::string where = format("%s mic %d band %d", place.c_str(), mic, band);
             tally.healthy_lowest = std::min(tally.healthy_lowest, ratio);
             tally.healthy_highest = std::max(tally.healthy_highest, ratio);
-            tally.healthy_low.take(ratio - fail_limit, where);
+            if (weak_given)
+                tally.healthy_low.take(ratio - weak_limit, where);
+            else if (judgement.silent_given[band])
+                tally.healthy_low.take(ratio - silent_limit, where);
             if (judging.rules.loud > 0.0)
                 tally.healthy_high.take(loud_limit - ratio, where);
         }
@@ -641,53 +641,74 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
     for (size_t slot = 0; slot < kSlots; ++slot) {
         const auto& fault = stream.faults[slot];
         const int mic = fault.mic;
-        ++tally.faulty;
+        ++tally.judged[slot];
+        bool given = true;
         bool caught = false;
         if (acam::line_fault(fault.kind)) {
             caught = (judgement.verdict[mic] & acam::health_verdict::LINE) != 0;
             for (const auto& set : sets)
                 caught = caught && line_caught(fault.kind, set.mic[mic].flags, set.mic[mic ^ 1].flags);
         } else {
-            // The reading is the lowest over the judged bands
-            double reading = 999.0;
-            int reading_band = -1;
-            for (int band = 0; band < acam::kBands; ++band)
-                if (judgement.judged[band]) {
-                    const double ratio = decibels(judgement.excess[mic][band] / judgement.median[band]);
-                    if (ratio < reading) {
-                        reading = ratio;
-                        reading_band = band;
+            // Lowest reading over the judged bands, and over those that give the silent verdict
+            double reading = 999.0, silent_reading = 999.0, silent_highest = -999.0;
+            int band = -1, silent_band = -1;
+            for (int each = 0; each < acam::kBands; ++each) {
+                if (!judgement.judged[each])
+                    continue;
+                const double ratio = decibels(judgement.excess[mic][each] / judgement.median[each]);
+                if (ratio < reading) {
+                    reading = ratio;
+                    band = each;
+                }
+                if (judgement.silent_given[each]) {
+                    silent_highest = std::max(silent_highest, ratio);
+                    if (ratio < silent_reading) {
+                        silent_reading = ratio;
+                        silent_band = each;
                     }
                 }
-            const std::string where =
-                format("%s %s mic %d band %d", place.c_str(), slot_name(slot).c_str(), mic, reading_band);
+            }
+            const bool silent_given = silent_band >= 0;
+            const std::string where = format("%s %s mic %d band %d", place.c_str(), slot_name(slot).c_str(), mic,
+                                             silent_given ? silent_band : band);
             const uint32_t verdict = judgement.verdict[mic];
             if (fault.kind == FaultKind::low6db) {
                 tally.low6db_lowest = std::min(tally.low6db_lowest, reading);
                 tally.low6db_highest = std::max(tally.low6db_highest, reading == 999.0 ? -999.0 : reading);
-                if (judging.rules.weak <= 0.0) {
-                    // Not a verdict of this judgement, so not in the faulty count
-                    tally.low6db_silent.take(std::fabs(reading - silent_limit), where);
-                    ++tally.judged[slot];
-                    --tally.faulty;
-                    continue;
+                if (!weak_given) {
+                    given = false;
+                    if (silent_given)
+                        tally.low6db_silent.take(std::fabs(silent_reading - silent_limit), where);
+                } else {
+                    caught = verdict == acam::health_verdict::WEAK;
+                    tally.faulty_margin.take(weak_limit - reading, where);
+                    if (silent_given)
+                        tally.faulty_margin.take(silent_reading - silent_limit, where);
                 }
-                caught = verdict == acam::health_verdict::WEAK;
-                tally.faulty_margin.take(fail_limit - reading, where);
-                tally.faulty_margin.take(reading - silent_limit, where);
             } else {
-                tally.silent_highest = std::max(tally.silent_highest, reading == 999.0 ? -999.0 : reading);
-                caught = (verdict & acam::health_verdict::SILENT) != 0;
-                tally.faulty_margin.take(silent_limit - reading, where);
+                if (silent_given) {
+                    tally.silent_highest = std::max(tally.silent_highest, silent_reading);
+                    caught = (verdict & acam::health_verdict::SILENT) != 0;
+                    tally.faulty_margin.take(silent_limit - silent_reading, where);
+                } else if (weak_given) {
+                    caught = verdict == acam::health_verdict::WEAK;
+                    tally.silent_as_weak += caught;
+                    tally.faulty_margin.take(weak_limit - reading, where);
+                } else {
+                    given = false;
+                }
             }
+            (void)silent_highest;
         }
-        ++tally.judged[slot];
-        tally.given[slot] = true;
+        if (!given)
+            continue;
+        ++tally.faulty;
+        ++tally.given[slot];
         tally.failed[slot] += caught;
         tally.faulty_failed += caught;
         if (!caught) {
             ++tally.missed[slot];
-            tally.note(format("%s: %s on mic %d not failed, flags %u %u %u, verdict %u", place.c_str(),
+            tally.note(format("%s: %s on mic %d not given its verdict, flags %u %u %u, verdict %u", place.c_str(),
                               slot_name(slot).c_str(), mic, sets[0].mic[mic].flags,
                               sets.size() > 1 ? sets[1].mic[mic].flags : 0u,
                               sets.size() > 2 ? sets[2].mic[mic].flags : 0u, judgement.verdict[mic]));
@@ -719,8 +740,8 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
     std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low %+.2f to %+.2f dB, silent at most %+.2f dB\n",
                 tally.healthy_lowest, tally.healthy_highest, tally.low6db_lowest, tally.low6db_highest,
                 tally.silent_highest);
-    std::printf("    smallest margin, healthy above %+.2f dB: %.2f dB at %s\n", fail_db(judging.rules),
-                tally.healthy_low.value, tally.healthy_low.where.c_str());
+    std::printf("    smallest margin, healthy above the low limits: %.2f dB at %s\n", tally.healthy_low.value,
+                tally.healthy_low.where.c_str());
     std::printf("    smallest margin, healthy below %+.2f dB: %.2f dB at %s\n", limit_db(judging.rules.loud),
                 tally.healthy_high.value, tally.healthy_high.where.c_str());
     std::printf("    smallest margin, faulty reading to its limits: %.2f dB at %s\n", tally.faulty_margin.value,
@@ -728,13 +749,10 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
     if (judging.rules.weak <= 0.0)
         std::printf("    6 dB low reading at least %.2f dB from the silent limit, at %s\n", tally.low6db_silent.value,
                     tally.low6db_silent.where.c_str());
+    std::printf("    silent microphone failed weak where the silent verdict is not given: %ld\n", tally.silent_as_weak);
     for (size_t slot = 0; slot < kSlots; ++slot)
-        if (tally.given[slot])
-            std::printf("    %-24s right verdict in %ld of %ld windows\n", slot_name(slot).c_str(), tally.failed[slot],
-                        tally.judged[slot]);
-        else
-            std::printf("    %-24s %ld windows, a verdict this judgement does not give\n", slot_name(slot).c_str(),
-                        tally.judged[slot]);
+        std::printf("    %-24s right verdict in %ld of %ld windows, no verdict given in %ld\n", slot_name(slot).c_str(),
+                    tally.failed[slot], tally.given[slot], tally.judged[slot] - tally.given[slot]);
     for (const auto& line : tally.failures)
         std::printf("    %s\n", line.c_str());
 
@@ -742,7 +760,8 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
         return true;
     bool faults_given = true;
     for (size_t slot = 0; slot < kSlots; ++slot)
-        faults_given = faults_given && tally.missed[slot] == 0 && tally.judged[slot] > 0;
+        faults_given = faults_given && tally.missed[slot] == 0 && tally.judged[slot] > 0 &&
+                       (!judging.calibrated || tally.given[slot] == tally.judged[slot]);
     return tally.healthy > 0 && tally.healthy_failed == 0 && tally.healthy_flagged == 0 && faults_given &&
            tally.healthy_low.value >= kMarginDb && tally.healthy_high.value >= kMarginDb &&
            tally.faulty_margin.value >= kMarginDb;
@@ -821,9 +840,11 @@ int run_test(const Options& options)
             rules.silent = std::pow(10.0, options.silent_db / 10.0);
         if (options.loud_db != 0.0)
             rules.loud = std::pow(10.0, options.loud_db / 10.0);
+        if (options.silent_floor >= 0.0)
+            rules.silent_floor = options.silent_floor;
         return rules;
     };
-    const acam::HealthRules release_rules{0.5, 1.0 / 16, 4.0};
+    const acam::HealthRules release_rules{0.5, 1.0 / 16, 4.0, 0.0};
     const Judging calibrated{"calibrated unit, three sets, excess scaled by |w|^2", kWindow, true,
                              moved(acam::host_rules(true))};
     const Judging uncalibrated{"uncalibrated unit, three sets, no weak verdict", kWindow, false,
@@ -847,7 +868,7 @@ int run_test(const Options& options)
         failures += report("health_acceptance_calibrated", calibrated_pass,
                            "no healthy verdict, every fault failed, margins of at least 1 dB");
         failures += report("health_acceptance_uncalibrated", uncalibrated_pass,
-                           "no healthy verdict, every line fault and silent microphone failed, margins of at least 1 dB");
+                           "no healthy verdict, every line fault failed and the silent microphone where the verdict is given, margins of at least 1 dB");
     }
 
     const int positions_run = streams.empty() ? 0 : streams.back().position + 1;
@@ -867,7 +888,8 @@ int usage()
                  "usage: test_health_acceptance [--positions FILE] [--geometry FILE] [--output DIR]\n"
                  "                              [--threads N] [--first N] [--seeds N] [--seed-offset N]\n"
                  "                              [--records FILE]\n"
-                 "                              [--judgement host|release] [--weak DB] [--silent DB] [--loud DB]\n");
+                 "                              [--judgement host|release] [--weak DB] [--silent DB] [--loud DB]\n"
+                 "                              [--silent-floor RATIO]\n");
     return 2;
 }
 
@@ -913,6 +935,8 @@ int main(int argc, char** argv)
                 options.weak_db = option_number(argv[++index]);
             else if (argument == "--silent" && has_value)
                 options.silent_db = option_number(argv[++index]);
+            else if (argument == "--silent-floor" && has_value)
+                options.silent_floor = option_number(argv[++index]);
             else if (argument == "--loud" && has_value)
                 options.loud_db = option_number(argv[++index]);
             else

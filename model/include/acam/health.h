@@ -101,12 +101,14 @@ using HealthGains = std::array<std::array<double, kBands>, kMics>;
 HealthGains weight_gains(const int32_t* words);
 
 // Limits as ratios to the median M_b; a ratio of 0 gives no such verdict.
-// The silent limit lies between the lowest mean of a 6 dB low microphone
-// and the highest of one with no acoustic input at -60 dBFS.
+// The silent verdict needs M_b of at least silent_floor times the mean
+// floor, because the floor noise left in the excess of a microphone with
+// no acoustic input scales with the floor and not with the source.
 struct HealthRules {
-    double weak   = 0.5;
-    double silent = 1.0 / 12;
-    double loud   = 4.0;
+    double weak         = 0.5;
+    double silent       = 1.0 / 12;
+    double loud         = 4.0;
+    double silent_floor = 2.0;
 };
 
 // Limits of the host procedure on a calibrated and an uncalibrated unit
@@ -116,6 +118,7 @@ struct HealthJudgement {
     uint32_t verdict[kMics]         = {};
     bool     unsettled[kMics]       = {};     // flagged in some sets only
     bool     judged[kBands]         = {};
+    bool     silent_given[kBands]   = {};
     double   median[kBands]         = {};     // M_b
     double   mean_floor[kBands]     = {};
     double   excess[kMics][kBands]  = {};     // X_b, 0 when not judged on level
