@@ -559,6 +559,7 @@ struct Tally {
     Extreme low6db_silent;         // 6 dB low reading from the silent limit where weak is not given, dB
     double  healthy_lowest  = 999.0, healthy_highest = -999.0;
     double  low6db_lowest   = 999.0, low6db_highest = -999.0, silent_highest = -999.0;
+    double  silent_any_highest = -999.0;    // over every window, silent verdict given or not
     std::array<long, kSlots> missed{};
     std::array<long, kSlots> judged{};
     std::array<long, kSlots> failed{};     // right verdict
@@ -650,7 +651,7 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                 caught = caught && line_caught(fault.kind, set.mic[mic].flags, set.mic[mic ^ 1].flags);
         } else {
             // Lowest reading over the judged bands, and over those that give the silent verdict
-            double reading = 999.0, silent_reading = 999.0, silent_highest = -999.0;
+            double reading = 999.0, silent_reading = 999.0;
             int band = -1, silent_band = -1;
             for (int each = 0; each < acam::kBands; ++each) {
                 if (!judgement.judged[each])
@@ -660,12 +661,9 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                     reading = ratio;
                     band = each;
                 }
-                if (judgement.silent_given[each]) {
-                    silent_highest = std::max(silent_highest, ratio);
-                    if (ratio < silent_reading) {
-                        silent_reading = ratio;
-                        silent_band = each;
-                    }
+                if (judgement.silent_given[each] && ratio < silent_reading) {
+                    silent_reading = ratio;
+                    silent_band = each;
                 }
             }
             const bool silent_given = silent_band >= 0;
@@ -686,6 +684,7 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                         tally.faulty_margin.take(silent_reading - silent_limit, where);
                 }
             } else {
+                tally.silent_any_highest = std::max(tally.silent_any_highest, reading == 999.0 ? -999.0 : reading);
                 if (silent_given) {
                     tally.silent_highest = std::max(tally.silent_highest, silent_reading);
                     caught = (verdict & acam::health_verdict::SILENT) != 0;
@@ -698,7 +697,6 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                     given = false;
                 }
             }
-            (void)silent_highest;
         }
         if (!given)
             continue;
@@ -737,9 +735,10 @@ bool print_tally(const Judging& judging, const Tally& tally, bool bar)
                 tally.healthy_failed, tally.healthy_flagged, tally.healthy_unsettled);
     std::printf("    faulty verdicts %ld, right %ld; source band unjudged in %ld of %ld windows\n", tally.faulty,
                 tally.faulty_failed, tally.source_unjudged, tally.windows);
-    std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low %+.2f to %+.2f dB, silent at most %+.2f dB\n",
+    std::printf("    healthy X/M %+.2f to %+.2f dB, 6 dB low %+.2f to %+.2f dB, silent at most %+.2f dB, "
+                "%+.2f dB where its verdict is given\n",
                 tally.healthy_lowest, tally.healthy_highest, tally.low6db_lowest, tally.low6db_highest,
-                tally.silent_highest);
+                tally.silent_any_highest, tally.silent_highest);
     std::printf("    smallest margin, healthy above the low limits: %.2f dB at %s\n", tally.healthy_low.value,
                 tally.healthy_low.where.c_str());
     std::printf("    smallest margin, healthy below %+.2f dB: %.2f dB at %s\n", limit_db(judging.rules.loud),
