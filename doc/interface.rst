@@ -1059,34 +1059,69 @@ The steps below start the monitor and read one set.
 11.2 Judgement
 --------------
 
-A microphone is judged failed by the rules below, applied to one set. The
-rules and limits are those that the model tests of the ACAM Design
-Specification, Section 17.12 check against the acceptance positions.
+The host judges the microphones over three consecutive sets, those of maps
+k, k + 1 and k + 2, read as in Section 11.1 after three publications in a
+row. A window is started again when a set is missed, when HEALTH_MAP does
+not advance by one, or when an apply changes the bands or the calibration
+in between. The rules below are applied to each window. They are those
+that the model tests and ``make health-acceptance`` check (ACAM Design
+Specification, Sections 17.6 and 17.12).
 
-1. A microphone with its stuck, density or copy flag set has a line fault.
-   A copy flag alone marks a channel whose edge no microphone drives. The
-   line may then carry a missing microphone or two microphones on one
-   edge, whose driven edge carries the output of both, so both microphones
-   of that line are failed.
-2. For each band b the excess X_b = E_b / P − F_b of every microphone
-   without a line fault is formed, where F_b is the floor of that
-   microphone and band (Section 12), and M_b is the median of the excesses.
-3. When M_b is at least the mean floor of the band, a microphone is weak if
-   its excess is below M_b / 2 (−3 dB), silent if below M_b / 16 (−12 dB)
-   and loud if above 4 · M_b (+6 dB). A weak, silent or loud microphone in
+1. A microphone with its stuck, density or copy flag set in each of the
+   three sets has a line fault. A copy flag alone marks a channel whose
+   edge no microphone drives. The line may then carry a missing microphone
+   or two microphones on one edge, whose driven edge carries the output of
+   both, so both microphones of that line are failed. A microphone flagged
+   in one or two of the sets is not failed and is left out of rules 2 and
+   3 for that window.
+2. For each band b, the excess of microphone m in one set is
+   ``X = g_m,b · (E_b / P − F_b)``, where F_b is the floor of that
+   microphone and band (Section 12) and g_m,b is the gain of the weight
+   w_m,b measured for it by Section 9.2, ``g = (wr² + wi²) / 2^30``. The
+   measured weight is used even while Section 11.3 holds the microphone at
+   0. On a unit that was never calibrated, and for a band whose centre
+   differs from the one at which the weights were measured, every g is 1
+   and the band is judged as uncalibrated. X̄_b is the mean of the three
+   excesses, and M_b is the median of X̄_b over the microphones judged. A
+   microphone whose measured weight is 0 was failed by the calibration and
+   is left out.
+3. When M_b is at least the mean of g_m,b · F_b over those microphones,
+   the limits of the table below apply, the silent one only when M_b is
+   at least twice that mean. A microphone that falls under any of them in
    either band is failed.
-4. When M_b is below the mean floor, no source stands at the array and band
-   b is not judged. The line flags still hold.
+4. When M_b is below that mean, no source stands at the array and band b is
+   not judged. The line flags still hold.
 5. A unit whose floors were never measured takes every F_b as 0 and judges
    a band only when M_b reaches 2^18 (−42.1 dBFS). It then cannot tell a
    6 dB low microphone from a working one with a source near −60 dBFS
    (ACAM Design Specification, Section 17.6).
 
+The limits on X̄_b are listed below.
+
+===========  ==================  ================  ==================
+Verdict      Limit               Calibrated band   Uncalibrated band
+===========  ==================  ================  ==================
+weak         X̄_b < M_b / 2       given             not given
+silent       X̄_b < M_b / 12      given             given
+loud         X̄_b > 4 · M_b       given             given
+===========  ==================  ================  ==================
+
+The gain of the measured weight takes out the mismatch of the microphone,
+and the mean over three sets takes out most of the spread of one set at
+−60 dBFS. The silent limit (−10.8 dB) lies between a 6 dB low microphone
+and one with no acoustic input. Where M_b is less than twice the mean
+floor, the floor noise left in the excess of a microphone with no
+acoustic input brings it within 1 dB of a 6 dB low one, so the silent
+verdict is not given and such a microphone is judged weak. On an
+uncalibrated band the mismatch of a healthy microphone and the 1/r spread
+of a near source bring it within 1 dB of a 6 dB low microphone, so the
+weak verdict is not given there. A 6 dB low microphone of an uncalibrated
+unit is therefore found only after calibration, and one with no acoustic
+input only where the silent verdict is given.
+
 A failed microphone is reported with its number m, its line m >>> 1 and
-its edge, rising for even m and falling for odd m. In the field a passing
-sound or a knock on the housing can move one set, so a host should zero a
-weight only when the same verdict holds in three consecutive sets, and the
-model tests judge single sets.
+its edge, rising for even m and falling for odd m. The host zeroes its
+weights by Section 11.3 on the verdict of one window.
 
 11.3 Zeroing a weight
 ---------------------

@@ -2617,8 +2617,8 @@ At −60 dBFS the source stands 3.6 dB above the floor at 25 kHz and only
 lies only 2.2 to 3.2 dB below that of a healthy one, and a limit on the
 mean square alone cannot separate them on an array with mismatch. Leaving
 such a band unjudged misses both faults at 66 of the 200 acceptance
-positions, as the health acceptance run shows with the judgement of a
-median of 2^18 (ACAM Design Review, R18). The host procedure (ACAM
+positions, as the health acceptance run of commit bf62bc8 showed with the
+judgement of a median of 2^18 (ACAM Design Review, R18). The host procedure (ACAM
 Interface Specification, Section 11) therefore judges the excess
 X = E_b / P − F over the floor F of the same microphone and band, which
 the host measures once with no acoustic source (ACAM Interface
@@ -2630,44 +2630,111 @@ quantisation noise that crosses the source. It was estimated with a floor
 of 2,339 at 48.5 kHz as 223 against a healthy excess of 4,295, 145 for a
 6 dB low microphone and 106 with no acoustic input, with 26 added by a
 floor averaged over 16 sets. The measured floor is 1.6 times higher, so
-these spreads are low there and the margins are taken from the run. On
-the 200 positions of the faulted run the 6 dB low microphone reads at most
-−4.88 dB and the microphone with no acoustic input at most −9.00 dB
-relative to the median excess, and both are failed on every position. The
-one with no acoustic input stays above the −12 dB limit on 3 of the 200
-positions, against about 0.6% of sets in the estimate, and is failed
-there as weak. At the four higher levels the floor is at most 3,912
-against a median of at least 8.6 · 10^5, so the excess and the mean square
-give the same verdict.
+these spreads are low there and the margins are taken from the run below.
+At the four higher levels the floor is at most 3,912 against a median of
+at least 8.6 · 10^5, so the excess and the mean square give the same
+verdict.
 
 A healthy microphone of the mismatched array lies within ±1.6 dB of the
 array at the reset band centres (ACAM Stimulus and Acceptance, Section
-3.4), and one at 0.350 m within ±0.9 dB of the origin from the 1/r law for
-a source in the corner of the field. This section estimated that the limits
-of −3 dB, −12 dB and +6 dB leave at least 1.4 dB for the mismatch, 2.1 dB
-for the range and 0.5 dB where both meet, with the floor removed. The
-healthy excess X relative to the median M that the health acceptance run
-measures over every judged band of the 200 positions is listed below.
+3.4), and within ±1.95 dB at 48.5 kHz, where the gain slope adds to the
+gain. One at 0.350 m lies within ±0.9 dB of the origin from the 1/r law
+for a source in the corner of the field. Judged on one set, these add to
+the spread of a set at −60 dBFS, and a healthy microphone reads down to
+−3.62 dB in the runs below, under the −3 dB limit. The host therefore
+judges the mean excess of three consecutive sets, and on a calibrated unit
+scales the excess of each microphone and band by the gain ``|w_m,b|²`` of
+its measured weight (ACAM Interface Specification, Section 11.2). The weight brings the
+microphone to the array mean for a reference source at a known distance,
+so the gain takes out the mismatch and leaves the 1/r spread of the
+source.
 
-=============  ==================  ===============  ===============
-Run            Healthy X / M       Margin to −3 dB  Margin to +6 dB
-=============  ==================  ===============  ===============
-far-shipping   −0.99 to +1.06 dB   2.02 dB          4.96 dB
-near-off       −1.37 to +1.44 dB   1.64 dB          4.58 dB
-mismatch-off   −2.85 to +2.28 dB   0.16 dB          3.74 dB
-=============  ==================  ===============  ===============
+The excess of a microphone with no acoustic input is the floor noise left
+after the floor is taken off, whose spread scales with the floor F_b and
+not with the source. At −60 dBFS in the upper bands, where M_b is little
+above the mean floor, it reads up to −11.3 dB on three sets, against
+−9.6 dB for the lowest reading of a 6 dB low microphone, so no silent
+limit leaves 1 dB on both sides there. The silent verdict is therefore
+given only where M_b is at least twice the mean floor, and its limit lies
+at M_b / 12 (−10.8 dB). Elsewhere a microphone with no acoustic input is failed weak
+on a calibrated unit.
 
-The measurement contradicts the estimate. The room left for the mismatch is
-0.16 dB, not 1.4 dB, and that for the range 1.64 dB, not 2.1 dB. The eight
-lowest readings of mismatch-off all lie on positions at −60 dBFS, where the
-spread of one set adds to the mismatch. The draw limits of the mismatch
-also allow ±1.95 dB at 48.5 kHz, where the gain slope adds to the gain. No
-run combines mismatch and range, so the case where both meet is not
-measured. The limits are not changed. A healthy microphone of an
-uncalibrated array with this mismatch can therefore be judged weak in a set
-at −60 dBFS. On a calibrated unit the host can also scale each excess by
-the squared magnitude of the weight of its microphone, which takes out the
-mismatch.
+The health acceptance run (``make health-acceptance``) takes the
+mismatched array with the source at 0.350 m or 1.000 m on each of the 200
+acceptance positions, which cover every acceptance level in both bands.
+Every position runs 11 noise seeds, the range alternating between seeds.
+The first seed is the healthy array and the other ten carry the eleven
+faults of Section 17.5, each on its own line and moved over the lines and
+edges from seed to seed. Each stream gives the sets of maps 0, 1 and 2.
+Every frequency plan has its floors from 16 sets without a source and its
+weights from the reference capture of the Interface Specification,
+Section 9.1. The run takes about 25 minutes on four threads.
+
+The readings X̄ / M of the judged bands on seeds 0 to 10 are listed below
+for each judgement, with the margin of the worst reading to its limit.
+The streams were simulated at commit 53527d1, and the verdicts are those
+of commit 895c84c on the same streams (``make health-judge``).
+
+====================  ==============  ======  ======  ===============  ========  ======  ============  ================
+Judgement             Healthy         Margin  Margin  6 dB low         No input  Faulty  Healthy       Right fault
+                      reading         low     +6 dB                    at most   margin  failed        verdicts
+====================  ==============  ======  ======  ===============  ========  ======  ============  ================
+release 2.1, 1 set    −3.32 to +3.03  −0.31   2.99    −12.26 to −2.87  −9.04     −3.00   7 of 302,400  65,967 of 66,000
+calibrated, 1 set     −2.35 to +1.67  0.66    4.35    −11.77 to −3.45  −7.86     0.35    0 of 302,400  66,000 of 66,000
+calibrated, 3 sets    −1.60 to +1.40  1.41    4.62    −9.56 to −4.71   −11.92    1.70    0 of 100,800  22,000 of 22,000
+uncalibrated, 3 sets  −2.74 to +2.43  8.14    3.59    −10.16 to −3.66  −12.10    3.84    0 of 100,800  19,666 of 19,666
+====================  ==============  ======  ======  ===============  ========  ======  ============  ================
+
+The low margin is taken to the −3 dB limit, or on an uncalibrated unit to
+the silent limit where that verdict is given. The faulty margin is taken
+from the 6 dB low microphone to the weak limit and to the silent limit
+where it is given, and from the microphone with no acoustic input to the
+limit that fails it. The release 2.1 row gives the silent verdict in
+every judged band with its limit at −12 dB. Every figure is in dB, and
+each row counts both bands of every window.
+
+The three-set judgements on two more sets of noise seeds are listed
+below. The second set (seeds 11 to 21) was simulated at commit 1f4f2cf,
+and its silent microphone failed the silent limit then in force, which
+led to the rule for the silent verdict above. Only the third set (seeds
+22 to 32, simulated at commit 895c84c) was run after every limit had been
+placed.
+
+========  ============  ==============  ======  ======  ==============  ========  ======  ============  ================
+Seeds     Judgement     Healthy         Margin  Margin  6 dB low        No input  Faulty  Healthy       Right fault
+                        reading         low     +6 dB                   at most   margin  failed        verdicts
+========  ============  ==============  ======  ======  ==============  ========  ======  ============  ================
+11 to 21  calibrated    −1.45 to +1.39  1.56    4.64    −8.90 to −4.73  −11.45    1.72    0 of 100,800  22,000 of 22,000
+11 to 21  uncalibrated  −2.68 to +2.56  8.11    3.46    −9.54 to −3.77  −11.34    3.92    0 of 100,800  19,663 of 19,663
+22 to 32  calibrated    −1.87 to +1.46  1.14    4.56    −7.72 to −4.61  −9.87     1.60    0 of 100,800  22,000 of 22,000
+22 to 32  uncalibrated  −2.92 to +2.54  8.22    3.48    −8.65 to −3.84  −10.74    4.97    0 of 100,800  19,665 of 19,665
+========  ============  ==============  ======  ======  ==============  ========  ======  ============  ================
+
+On a calibrated unit every healthy reading of the three runs lies at
+least 1.14 dB inside the limits, every fault is given its verdict in each
+of its 2,000 windows, and every faulty reading lies at least 1.60 dB
+beyond its limit.
+Every line fault is flagged in all three sets, and no healthy microphone
+is flagged in any set, with L at most 11, a density bias at most 0.0002
+and A/T at least 0.187. The closest healthy reading is that of
+microphone 63 under the −60 dBFS tone of position 160 at 0.350 m on seeds
+0 to 10 and 22 to 32, and that of microphone 57 under the −4 dBFS tone of
+position 20 at 0.350 m on seeds 11 to 21.
+
+On an uncalibrated unit the healthy readings of the three runs reach
+−2.92 dB and those of the 6 dB low microphone −3.66 dB, 0.74 dB apart, so
+no weak limit leaves 1 dB on both sides, and the procedure gives no weak
+verdict there. A 6 dB
+low microphone is then not failed until the unit is calibrated, and it
+reads at least 2.2 dB above the silent limit wherever that is given. A
+microphone with no acoustic input is not failed in the windows without
+the silent verdict, 334 of 2,000 in the first run, all of them at
+−60 dBFS. The line faults and every verdict given keep margins of at
+least 3.4 dB.
+
+The run judges only the window of maps 0 to 2 of each stream, every plan
+has one floor measurement and one reference capture, and no stream holds
+a unit without measured floors.
 
 17.7 Test mode
 --------------
@@ -3054,19 +3121,25 @@ that runs each. ``health-acceptance``, ``tb-sdram-faults`` and
    * - Check
      - Pass condition
      - Target
-   * - model, healthy acceptance array (the 200 positions of runs
-       far-shipping, near-off and mismatch-off), with the floors of the
-       same cases run without the source
-     - no line flag and no microphone judged weak, silent or loud by the
-       Interface Specification, Section 11, on any position
+   * - model, the mismatched array with the source at 0.350 m and
+       1.000 m on the 200 acceptance positions, 11 noise seeds each, three
+       sets per seed, with the floors and the reference capture of every
+       frequency plan (Section 17.6)
+     - no healthy microphone flagged or judged weak, silent or loud by the
+       Interface Specification, Section 11.2, every healthy reading at
+       least 1 dB inside every limit, on a calibrated and an uncalibrated
+       unit
      - ``health-acceptance``
-   * - model, each fault of Section 17.5 that the generator makes, on the
-       200 positions of run far-shipping
-     - line faults flagged on every position, the missing microphone in
-       each of its three forms and the contention case flagged copy, the
-       6 dB low and the silent microphone failed on every position
+   * - model, each fault of Section 17.5 that the generator makes, on 10
+       of the 11 seeds of every position
+     - line faults flagged in every set and failed, the missing microphone
+       in each of its three forms and the contention case flagged copy,
+       on a calibrated unit the 6 dB low microphone judged weak and the
+       one with no acoustic input silent, or weak where the silent verdict
+       is not given, every reading at least 1 dB beyond its limits
      - ``health-acceptance``
-   * - model, figures and flags against their definitions
+   * - model, figures and flags against their definitions, and the
+       judgement over a window, with gains and without the weak verdict
      - test_health and test_faults pass
      - ``model-test``
    * - health monitor unit against the definitions of Sections 17.2 to
