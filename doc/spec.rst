@@ -2617,8 +2617,9 @@ At −60 dBFS the source stands 3.6 dB above the floor at 25 kHz and only
 lies only 2.2 to 3.2 dB below that of a healthy one, and a limit on the
 mean square alone cannot separate them on an array with mismatch. Leaving
 such a band unjudged misses both faults at 66 of the 200 acceptance
-positions, as the health acceptance run of commit bf62bc8 showed with the
-judgement of a median of 2^18 (ACAM Design Review, R18). The host procedure (ACAM
+positions, as the health acceptance run shows with the judgement of a
+median of 2^18 (ACAM Design Review, R18), which misses both faults in 660
+of its 2,000 faulted windows. The host procedure (ACAM
 Interface Specification, Section 11) therefore judges the excess
 X = E_b / P − F over the floor F of the same microphone and band, which
 the host measures once with no acoustic source (ACAM Interface
@@ -2732,9 +2733,9 @@ the silent verdict, 334 of 2,000 in the first run, all of them at
 −60 dBFS. The line faults and every verdict given keep margins of at
 least 3.4 dB.
 
-The run judges only the window of maps 0 to 2 of each stream, every plan
-has one floor measurement and one reference capture, and no stream holds
-a unit without measured floors.
+The run judges only the window of maps 0 to 2 of each stream, and every
+plan has one floor measurement and one reference capture. The judgement
+without floors is printed beside the others and is not held to the bar.
 
 17.7 Test mode
 --------------

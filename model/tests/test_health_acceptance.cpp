@@ -528,6 +528,7 @@ struct Judging {
     int               window     = kWindow;
     bool              calibrated = true;
     acam::HealthRules rules;
+    bool              floors     = true;    // without them the rule of 2^18 applies
 };
 
 double limit_db(double ratio) { return ratio > 0.0 ? 10.0 * std::log10(ratio) : -999.0; }
@@ -592,7 +593,8 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
                   const Plan& plan, const Position& position, int first_set)
 {
     const acam::HealthGains gains = acam::weight_gains(plan.weights.data());
-    const auto judgement = acam::judge_health(sets, judging.rules, &plan.floors, judging.calibrated ? &gains : nullptr);
+    const auto judgement = acam::judge_health(sets, judging.rules, judging.floors ? &plan.floors : nullptr,
+                                              judging.calibrated ? &gains : nullptr);
     const std::string place = format("position %d seed %d set %d (%s %.0f dBFS band %d, %.2f m)", stream.position,
                                      stream.seed, first_set, position.source == acam::SourceType::tone ? "tone" : "noise",
                                      position.level, position.band, stream.range);
@@ -670,7 +672,9 @@ void judge_window(Tally& tally, const Judging& judging, const Stream& stream, co
             const std::string where = format("%s %s mic %d band %d", place.c_str(), slot_name(slot).c_str(), mic,
                                              silent_given ? silent_band : band);
             const uint32_t verdict = judgement.verdict[mic];
-            if (fault.kind == FaultKind::low6db) {
+            if (band < 0) {
+                // No judged band, so the fault is missed with no reading
+            } else if (fault.kind == FaultKind::low6db) {
                 tally.low6db_lowest = std::min(tally.low6db_lowest, reading);
                 tally.low6db_highest = std::max(tally.low6db_highest, reading == 999.0 ? -999.0 : reading);
                 if (!weak_given) {
@@ -850,6 +854,8 @@ int run_test(const Options& options)
                                moved(acam::host_rules(false))};
     const Judging single{"release 2.1 rules, each set alone, no gains", 1, false, moved(release_rules)};
     const Judging single_scaled{"calibrated unit, each set alone", 1, true, moved(acam::host_rules(true))};
+    const Judging unfloored{"calibrated unit, three sets, floors never measured", kWindow, true,
+                            moved(acam::host_rules(true)), false};
 
     int failures = 0;
     if (options.judgement == "release") {
@@ -863,6 +869,7 @@ int run_test(const Options& options)
         const bool uncalibrated_pass =
             print_tally(uncalibrated, judge_streams(uncalibrated, streams, plans, positions), true);
         print_tally(single_scaled, judge_streams(single_scaled, streams, plans, positions), false);
+        print_tally(unfloored, judge_streams(unfloored, streams, plans, positions), false);
         print_tally(single, judge_streams(single, streams, plans, positions), false);
         failures += report("health_acceptance_calibrated", calibrated_pass,
                            "no healthy verdict, every fault failed, margins of at least 1 dB");

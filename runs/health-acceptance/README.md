@@ -212,8 +212,11 @@ microphone that must be judged weak only.
 
 Each run judges only the window of maps 0 to 2 of a stream, and the
 floors and weights of a plan come from one quiet stream and one reference
-capture. A unit without measured floors (the rule of 2^18) is no longer
-judged by the run. Mismatch draws other than the committed one, other
+capture. The judgement of a unit without measured floors (the rule of
+2^18) is printed and not held to the bar. Judged again from the records
+of each run, it misses both level faults in 660 of the 2,000 faulted
+windows, the 66 positions at −60 dBFS, as finding R18 of the Design
+Review expects. Mismatch draws other than the committed one, other
 ranges and reflections are not run. The single-set judgements are printed
 for comparison and not held to the bar. The silent limit is held only
 loosely, since moving it to −9 dB still passes on seeds 0 to 10.
