@@ -2673,8 +2673,9 @@ Section 9.1. The run takes about 25 minutes on four threads.
 
 The readings X̄ / M of the judged bands on seeds 0 to 10 are listed below
 for each judgement, with the margin of the worst reading to its limit.
-The streams were simulated at commit 53527d1, and the verdicts are those
-of commit 895c84c on the same streams (``make health-judge``).
+The streams were simulated at commit 53527d1 and judged at commit 895c84c
+(``make health-judge``). ``make health-acceptance`` at commit b730092 made
+the same streams byte for byte and passed in 25 min 2 s.
 
 ====================  ==============  ======  ======  ===============  ========  ======  ============  ================
 Judgement             Healthy         Margin  Margin  6 dB low         No input  Faulty  Healthy       Right fault

@@ -88,16 +88,17 @@ reference capture of the calibration procedure, once per frequency plan.
 The streams are kept in `records.bin`, and `make health-judge` judges them
 again in about a second. `HEALTH_SEEDS` moves the run to other seeds.
 
-Three runs were made on four threads with the load of the machine at 11 to
+Four runs were made on four threads with the load of the machine at 11 to
 14, each in about 25 minutes and 97 to 101 minutes of processor time. The
 third ran as `make health-acceptance HEALTH_SEEDS=22` after every limit
-had been placed.
+had been placed, and the last repeated the first at the final commit.
 
 | Seeds    | Simulated at | Wall time    | Result at that commit                                         |
 |----------|--------------|--------------|---------------------------------------------------------------|
 | 0 to 10  | 53527d1      | 24 min 28 s  | FAIL uncalibrated, silent microphone only 0.06 dB below M/16  |
 | 11 to 21 | 1f4f2cf      | 25 min 33 s  | FAIL both, silent microphone only 0.66 and 0.55 dB below M/12 |
 | 22 to 32 | 895c84c      | 23 min 34 s  | PASS both                                                     |
+| 0 to 10  | b730092      | 25 min 2 s   | PASS both, streams byte-equal to those of 53527d1             |
 
 ## Fixes
 
