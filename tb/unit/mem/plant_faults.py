@@ -85,7 +85,8 @@ def run(name, path, original, planted, bench, options):
     if bench == "fifo":
         binary = folder / "tb.vvp"
         subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_async_fifo", *options,
-                        str(ROOT / "tb/unit/mem/tb_async_fifo.sv"), files[0]], check=True)
+                        str(ROOT / "tb/unit/mem/tb_async_fifo.sv"), str(ROOT / "tb/sim/gray_code_check.sv"),
+                        files[0]], check=True)
         command = ["vvp", "-n", str(binary)]
     else:
         subprocess.run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2", "-O2",
@@ -101,7 +102,7 @@ def run(name, path, original, planted, bench, options):
     lines = result.stdout.splitlines()
     passed = "PASS" in lines
     lines += result.stderr.splitlines()
-    first = next((l for l in lines if "ERROR" in l or "%Error" in l or l.startswith("FAIL")), "no error line")
+    first = next((l for l in lines if "ERROR" in l or "%Error" in l or "FATAL" in l or l.startswith("FAIL")), "no error line")
     print(f"{name}: {'NOT CAUGHT' if passed else 'caught'}: {first}")
     return not passed
 
