@@ -12,12 +12,15 @@ Two images share the pins and clocks. The shipping image is the golden
 fallback of the multi-boot flash and is frozen at its release commit. The
 upgrade image, built from this tree, adds focusing at a host-set distance
 and one complex calibration weight per microphone and band (Design
-Specification, Section 16). Release 2.1 of the upgrade image adds a health
-monitor of the 64 microphones that runs while the camera images and a
-board self-test of the SDRAM, the video port and the microphone lines,
-entered by register (Design Specification, Section 17). VERSION reads
-0x00010000 in the shipping image and 0x00020000 in both upgrade releases,
-and FEATURES (0x0009) reads 3 in release 2.1 and 0 in the others.
+Specification, Section 16), a health monitor of the 64 microphones and a
+board self-test (Section 17). Release 2.2 takes every host write,
+geometry included, by the PDM period in which it lands, drops and refuses
+a capture frame request made during a memory reset, judges microphone
+health over three sets with the calibration weights, and checks the
+lockstep and Gray-code rules in every simulation (Section 18). VERSION
+reads 0x00010000 in the shipping image, 0x00020000 in releases 2.0 and
+2.1 and 0x00020200 in release 2.2, and FEATURES (0x0009) reads 3 from
+release 2.1 on.
 
 Test command: `make -j8 ci JOBS=4`
 
@@ -46,10 +49,12 @@ Test command: `make -j8 ci JOBS=4`
 | make unit                     | unit testbenches of the host, front end, calibration unit, health monitor, memory and SDRAM self-test, beamformer | yes   |
 | make unit-mem-faults          | seven planted memory-domain faults, each caught by its bench                                    | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
-| make tb-short                 | model check of the cases, 34 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
-| make crossings                | every clock crossing of the synthesized netlist placed in a class, an unclassified one fails   | yes   |
+| make tb-short                 | model check of the cases, 36 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make assert-plants            | planted lockstep, phase, order and binary-pointer faults, each stopping its bench               | yes   |
+| make gray-checks              | Gray code checks bound to every Gray source of the crossing list, and none elsewhere           | yes   |
+| make crossings                | every clock crossing classified and every input without a launch of its own domain explained   | yes   |
 | make names                    | every cell of the health monitor and the register file under its own instance name, which the floor plan places by | yes   |
-| make crossings-cases          | crossing check on a safe case and planted crossings that must fail                             | yes   |
+| make crossings-cases          | crossing check on two safe cases and planted crossings that must fail                          | yes   |
 | make floorplan-cases          | floorplan check before placement on the netlist, a planted overfull region and split pair, pass limit | yes   |
 | make prims-check              | CCU2C and I/O models against Yosys's, DP16KD under the Yosys memory mapping, every netlist setting covered | yes   |
 | make synth, pack              | synth_ecp5 of the whole image, nextpnr packing                                                 | yes   |
@@ -68,15 +73,18 @@ Test command: `make -j8 ci JOBS=4`
 | make tb-review                | cases of review findings R12, R14 and R16 at the top level against the model                  | no    |
 | make tb-cal-procedure         | reference capture from the RTL, weights computed, loaded over SPI, maps against the model      | no    |
 | make acceptance               | the six acceptance runs of 200 source positions through the model                              | no    |
-| make health-acceptance        | health monitor model on the 200 positions of three runs, healthy and with eleven board faults | no    |
+| make health-acceptance        | health judgement on the mismatched array at 0.350 m and 1.000 m, 11 seeds per position, three sets | no    |
 | make selftest-whole           | SDRAM self-test unit harness over the whole array at stride 0, time against the specification | no    |
 | make tb-sdram-faults          | SDRAM self-test at the top level on six more planted board faults                              | no    |
+| make tb-geometry-sweep        | geometry words 0, 64 and 127 written at every cycle of the copy, against the model             | no    |
+| make tb-capture-held          | tb_capture_request_reset on a copy that holds the request through the reset, which must fail   | no    |
 | make tb-ungated               | tb_selftest_reset on a copy without the memory-ready gate of the self-test commands, which must fail | no    |
 | make tb-full                  | full-size map (80 × 60, both bands, 64 snapshots)                                              | no    |
 | make tb-capture-full          | the whole 1.98 s capture window with imaging running                                           | no    |
 | make gate, gate-fault         | synthesized netlist through a short case, and with a planted fault                             | no    |
 | make ooc                      | every unit alone out of context                                                                | no    |
 | make pnr, seeds               | whole-device place and route with hold change passes, one seed (4) or four; fails if any fails | no    |
+| make hold-reconcile           | routed inputs without a launch of their own domain matched to the crossing list                | no    |
 | make io-check                 | port registers and routed pad delays of the committed seed                                     | no    |
 | make golden-rebuild           | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared               | no    |
 | make flash-release            | factory and upgraded flash from the rebuilt shipping image and the seed 4 upgrade image        | no    |
