@@ -837,7 +837,11 @@ only where its named test or run was made in full and passed.
        3,731, close to the 3,800 of the plan, so the correction to 2,339
        in the failing case above was wrong. With that floor a 6 dB low
        microphone at −60 dBFS lies only 2.2 dB below a healthy one, which
-       strengthens the case for judging the excess
+       strengthens the case for judging the excess. Release 2.2 judges
+       three sets with the excess scaled by the weight, and its make
+       health-acceptance on the mismatched array at 0.350 m and 1.000 m
+       with 11 seeds per position leaves at least 1.14 dB to every limit
+       on a calibrated unit (Design Specification, Section 17.6)
      - covered
    * - R19
      - tb_sdram_selftest in make unit-mem passes 22 cases and 207 checks:
