@@ -28,6 +28,8 @@ seed 3  iter=55  wires=1079263 overused=3142 overuse=3177 tmgfail=608
 
 A run of seed 4 with router2's congestion heatmap repeated the first run
 iteration for iteration. At its least overused iteration (32) the hotspot
+(congestion.png, darker is more congested, the die's columns across and
+rows down)
 lies at columns 105 to 110 and rows 53 to 66, where lane 11 meets the
 memory region, and the most congested nets are the register file's read
 multiplexer and write decode (`registers.capture_state_LUT4_*` carry
@@ -44,3 +46,12 @@ percentile), free of any region.
 | reg   | register file confined to columns 81 to 124, rows 71 to 93      | 4, 1  | 437 to 600 until iteration 60, then diverged (3,679 and 4,025 at iterations 98 and 88) |
 | heap  | heap placer, density 0.8                                        | 4, 1  | the placer stopped at once: "Failed to expand region of 138 DP16KDs", because the floor plan binds the block RAMs |
 | reg2  | register file confined to columns 60 to 104, rows 56 to 82, where release 2.1 placed it | 4, 1, 2, 3 | least overuse 131 to 289 by iteration 40 to 60, lower than the release flow, then diverged on every seed (922, 1,609, 1,116 and 867 at iterations 90, 80, 70 and 102); stopped |
+| notmg | pass 1 without `--tmg-ripup`, release floor plan and reg2     | 4, 1 and 4, 3 | least overuse 323 to 936 by iteration 20 to 40, then diverged on all four (1,490 to 2,274 by iteration 50 to 80); stopped |
+| altR  | `--router2-alt-weights` with reg2                               | 4, 3  | overuse falling steadily, 1,886 and 1,750 at iterations 70 and 80, when the full runs below took their place |
+
+Routing diverges without the timing-driven ripup as well, so the cause is
+congestion alone. The netlist differs from that of release 2.1 by 38
+flip-flops, −32 LUT4 and 4 CCU2C in the register file and a few cells in
+the top level, so the four converging seeds of release 2.1 and the four
+diverging seeds here show how close to its routing limit the image is,
+rather than a fault of the new logic.
