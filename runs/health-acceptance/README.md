@@ -209,6 +209,21 @@ from a flag in any set fails it at the microphone flagged in two of three
 sets, and giving the silent verdict in every judged band fails it at the
 microphone that must be judged weak only.
 
+## Merged tree, commit 16c0478
+
+`make health-acceptance` ran again on seeds 0 to 10 in the merged tree of
+release 2.2 (RTL of commit 37408fa), beside place and route, in 1,779 s,
+and passed both judgements.
+
+```
+PASS health_acceptance_calibrated: no healthy verdict, every fault failed, margins of at least 1 dB
+PASS health_acceptance_uncalibrated: no healthy verdict, every line fault failed and the silent microphone where the verdict is given, margins of at least 1 dB
+    healthy verdicts 100800, failed 0, flagged sets 0, unsettled 0
+    faulty verdicts 22000, right 22000; source band unjudged in 0 of 2200 windows
+    smallest margin, healthy above the low limits: 1.41 dB at position 160 seed 10 set 0 (tone -60 dBFS band 1, 0.35 m) mic 63 band 1
+    smallest margin, faulty reading to its limits: 1.70 dB at position 181 seed 7 set 0 (noise -60 dBFS band 0, 0.35 m) low6db mic 39 band 0
+```
+
 ## Not covered
 
 Each run judges only the window of maps 0 to 2 of a stream, and the
