@@ -104,3 +104,12 @@ then rebuilt before `tb_cal_image`, because commit 0b8fa58 had added the
 `tb_expect_register` key, which neither case uses. The whole target took
 48 min 55 s beside two to three other simulations. Not run again:
 `tb-full`, `tb-capture-full` and `gate-fault` with the later harness.
+
+The target ran once more on the RTL of release 2.2 (commit 16c0478, whose
+register file holds a late geometry write and refuses a capture frame
+request dropped in a memory reset), beside place and route, and passed
+with the same figures: 65,540 records, 17 maps of `tb_cal_capture`,
+weights equal to the model's in all 256 words and 5 maps of
+`tb_cal_image`. make full of commit 00bf732 ran `tb-full`,
+`tb-capture-full` and `gate-fault` with the later harness
+(runs/full-2.2).
