@@ -3450,3 +3450,18 @@ units whole stops Yosys from merging registers across their boundaries,
 which costs logic (Section 17.12 gives 251 LUT4 and 367 flip-flops for the
 health monitor and the register file), so the resources are counted again
 from the netlist of the release.
+
+18.3 Results
+------------
+
+Every change of Section 18.1 is built and passes its test or run, except
+the floor plan by instance. Keeping every floorplanned unit whole made
+make names exact over every unit, but pass 1 routing of that netlist
+diverged on two seeds, so synthesis keeps only the health monitor and the
+register file whole. The release is not closed. Pass 1 routing of its
+netlist diverged on all four seeds with the flow of release 2.1, and
+stalled at 210 to 334 overused wires with a register-file region and
+router2's alternate weights, at a hotspot of the register file's read and
+write logic where lane 11 meets the memory region. The resources of the
+netlist are 21,089 LUT4, 8,821 CCU2C and 47,240 flip-flops, against
+21,140, 8,817 and 47,202 in release 2.1.
