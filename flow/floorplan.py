@@ -4,6 +4,7 @@
 # Run by nextpnr-ecp5 --pre-place.
 
 import math
+import os
 
 # ============================================================================
 # Regions
@@ -35,6 +36,13 @@ REGIONS = {
     "health":  ( 31,  71,  80,  93,  58,  82),
     "memory":  (107,   2, 124,  70,  34,  46),
 }
+
+# FLOORPLAN_REGISTERS=1 holds the register file where release 2.1 placed
+# it, between the lower lanes and the store, so that its read and write
+# logic does not drift into the crowded corner of lane 11 and the memory
+# region (runs/release-2.2).
+if os.environ.get("FLOORPLAN_REGISTERS") == "1":
+    REGIONS["registers"] = (60, 56, 104, 82, 58, 82)
 
 # ============================================================================
 # Cells by hierarchical name
@@ -73,6 +81,9 @@ PLACEMENT = [
     ("host_fifo.",                   "memory"),
     ("video.",                       "memory"),
 ]
+
+if "registers" in REGIONS:
+    PLACEMENT.insert(PLACEMENT.index(("health.", "health")) + 1, ("registers.", "registers"))
 
 HARD_BLOCKS = ("MULT18X18D", "DP16KD")
 
