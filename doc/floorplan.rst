@@ -28,8 +28,8 @@ commit 2266b08). The write side of the capture FIFO runs on clk_fe and is
 left free, because the capture source's index compare carries the FIFO's
 name. Cells that match no name, among them the beamformer control and
 adder tree, the broadcast registers of each lane tier, the geometry copies
-of the focus setup and the per-lane copies, the registers, the scheduler
-and the clock-crossing cells, are placed freely.
+of the focus setup and the per-lane copies, the scheduler and the
+clock-crossing cells, are placed freely.
 
 The floorplan is what lets the image route. Without it, the netlist of
 commit 24f13e4 still had 11,774 overused wires after eleven router2
@@ -88,8 +88,9 @@ columns in the middle of the die, the map store takes the bottom of the die
 across its width, and the memory domain sits against the SDRAM banks on the
 right. The regions are listed below in tile coordinates (inclusive), with
 the utilisation that the floorplan script reported for the netlist of
-commit 24f13e4 (the health row for that of commit 392c364), the larger of
-LUT and flip-flop use over the rectangle.
+commit 24f13e4 (the health row for that of commit 392c364, the registers
+row for that of commit 37408fa), the larger of LUT and flip-flop use over
+the rectangle.
 
 =========  ========  ======  =======  =======  ====  ==========================================
 Region     Columns   Rows    DSP row  EBR row  Use   Contents
@@ -104,6 +105,7 @@ lane8-11   34-106    48-70   58       70       50%   lanes 8 to 11
 store      31-124    71-93   58       82       16%   map store: accumulators, banks, drain
 health     31-80     71-93   58       82       31%   health monitor of release 2.1
 memory     107-124   2-70    34       46       31%   SDRAM controller, capture and host FIFOs, video port
+registers  60-104    56-82   58       82       26%   register file, from release 2.2
 =========  ========  ======  =======  =======  ====  ==========================================
 
 The reasons for each region are these.
@@ -130,7 +132,16 @@ The reasons for each region are these.
   rectangle. With both units kept whole through synthesis, the same floor
   plan routed on seeds 4 and 1 at the first attempt, and confining the
   register file to the store's right end made routing worse
-  (runs/pnr-synth-units), so the register file stays free.
+  (runs/pnr-synth-units), so in release 2.1 the register file was free.
+* In release 2.2 the freely placed register file drifted into the corner
+  where lane 11 meets the memory region, where its read multiplexer and
+  write decode met lane 11's products, and pass 1 routing diverged on
+  every seed. The registers region holds it where release 2.1 placed it
+  (columns 63 to 106 and rows 60 to 76 between the 10th and 90th
+  percentile), overlapping lanes 9 to 11 and the store, and with
+  router2's alternate weights pass 1 routed on seeds 4 and 1
+  (runs/release-2.2). Confined to columns 81 to 124 and rows 71 to 93
+  it diverged as well.
 * The memory domain sits against banks 2 and 3, which hold every SDRAM pin,
   and keeps the capture and host FIFOs and the video port with it so that
   the capture and map streams leave the die at its right edge. Without the
@@ -186,6 +197,7 @@ lane4-11   10    378    241     60 - 64%    58 - 62%
 store      12    2068   302     15%         14%
 health     23    1100   295     27%         31%
 memory     14    1134   293     26%         44%
+registers  3     1080   176     16%         26%
 =========  ====  =====  ======  ==========  ==========
 
 ``make names`` checks the synthesized netlist for the two units kept
@@ -205,7 +217,8 @@ with its message. The release 2.1 netlist of commit 09b20ea, flattened
 before mapping, had one pair in regions apart, a health LUT that Yosys
 named after a front-end ring net, which the script left free; the netlist
 of commit 392c364 has none. The health and memory rows come from the
-netlist of commit 392c364 and the others from release 2.0.
+netlist of commit 392c364, the registers row from that of commit 37408fa
+and the others from release 2.0.
 
 5. Results
 ==========
@@ -264,3 +277,11 @@ time limit stops it. Leaving such single flip-flops free legalised that
 pass within seconds (runs/legaliser). It changes the constraints of the
 released netlist, so it became part of the floorplan with the RTL of
 commit 2266b08, whose four seeds all legalised (runs/pnr-geometry-tier).
+
+Release 2.1 closed on all four seeds once synthesis kept the health monitor
+and the register file whole (runs/seeds-392c364). With the same floorplan
+and flow, pass 1 routing of the release 2.2 netlist (commit 37408fa)
+diverged on every seed, with its hotspot where lane 11 meets the memory
+region. With the registers region and router2's alternate weights its
+overuse fell slowly, to none on seeds 1 and 4 after 1,924 and 2,604
+iterations, in passes of 2 h 10 min and 2 h 31 min (runs/release-2.2).

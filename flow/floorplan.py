@@ -4,7 +4,6 @@
 # Run by nextpnr-ecp5 --pre-place.
 
 import math
-import os
 
 # ============================================================================
 # Regions
@@ -35,14 +34,12 @@ REGIONS = {
     "store":   ( 31,  71, 124,  93,  58,  82),
     "health":  ( 31,  71,  80,  93,  58,  82),
     "memory":  (107,   2, 124,  70,  34,  46),
+    # The register file is held where release 2.1 placed it, between the
+    # lower lanes and the store. Placed freely in release 2.2, its read and
+    # write logic drifted into the corner of lane 11 and the memory region,
+    # and pass 1 routing diverged on every seed (runs/release-2.2).
+    "registers": (60,  56, 104,  82,  58,  82),
 }
-
-# FLOORPLAN_REGISTERS=1 holds the register file where release 2.1 placed
-# it, between the lower lanes and the store, so that its read and write
-# logic does not drift into the crowded corner of lane 11 and the memory
-# region (runs/release-2.2).
-if os.environ.get("FLOORPLAN_REGISTERS") == "1":
-    REGIONS["registers"] = (60, 56, 104, 82, 58, 82)
 
 # ============================================================================
 # Cells by hierarchical name
@@ -50,7 +47,7 @@ if os.environ.get("FLOORPLAN_REGISTERS") == "1":
 
 # First match wins. Cells that match nothing are placed freely, among them
 # the beamformer control and adder tree, the per-lane broadcast copies, the
-# registers, the scheduler and the clock-crossing cells.
+# scheduler and the clock-crossing cells.
 # The write side of the capture FIFO runs on clk_fe, and Yosys names the
 # capture source's index compare after its full flag, so those cells are
 # placed freely instead of in the memory region across the die.
@@ -75,15 +72,13 @@ PLACEMENT = [
     ("beam.g_lane[11].lane_unit.",   "lane11"),
     ("beam.store.",                  "store"),
     ("health.",                      "health"),
+    ("registers.",                   "registers"),
     ("memory.",                      "memory"),
     ("capture_fifo.wr_",             None),
     ("capture_fifo.",                "memory"),
     ("host_fifo.",                   "memory"),
     ("video.",                       "memory"),
 ]
-
-if "registers" in REGIONS:
-    PLACEMENT.insert(PLACEMENT.index(("health.", "health")) + 1, ("registers.", "registers"))
 
 HARD_BLOCKS = ("MULT18X18D", "DP16KD")
 

@@ -35,8 +35,8 @@ out=$4
 python=$5
 floorplan=${6-flow/floorplan.py}
 eco_passes=${ECO_PASSES-6}
-eco_timeout=${ECO_TIMEOUT-3600}
-pass_timeout=${PASS_TIMEOUT-3600}
+eco_timeout=${ECO_TIMEOUT-14400}
+pass_timeout=${PASS_TIMEOUT-14400}
 eco_margin=${ECO_MARGIN-0.0}
 mkdir -p "$out"
 
@@ -49,6 +49,11 @@ mkdir -p "$out"
 # OpenMP loops, its Python and the checks run the same way everywhere.
 threads=1
 export OMP_NUM_THREADS=1 PYTHONHASHSEED=0 LC_ALL=C
+
+# Every pass routes with router2's alternate weights. With the default
+# weights pass 1 of the release 2.2 netlist diverged on every seed; with
+# these its overuse fell, slowly, to none (runs/release-2.2).
+router_options=(--router2-alt-weights)
 
 # PNR_OPTIONS adds nextpnr options to a run
 read -r -a extra_options <<< "${PNR_OPTIONS-}"
@@ -72,7 +77,7 @@ cat "$record"
 stamp_of() {
   {
     nextpnr-ecp5 --version 2>&1
-    echo "seed $seed threads $threads options ${PNR_OPTIONS-} args $*"
+    echo "seed $seed threads $threads router ${router_options[*]} options ${PNR_OPTIONS-} args $*"
     sha256sum "$lpf" flow/post_route.py "$@" 2>/dev/null | cut -d' ' -f1
   }
 }
@@ -96,7 +101,7 @@ place_and_route() {
   mkdir -p "$folder"
   local command=(nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads "$threads"
     --lpf "$lpf" --json "$json"
-    --placer static --router router2 --tmg-ripup --seed "$seed" "$@" "${extra_options[@]}"
+    --placer static --router router2 --tmg-ripup "${router_options[@]}" --seed "$seed" "$@" "${extra_options[@]}"
     --post-route flow/post_route.py
     --textcfg "$folder/acam_top.config"
     --report "$folder/report.json"
@@ -156,8 +161,9 @@ stopped=
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
-# The first passes took 16 to 22 minutes with up to three other runs beside
-# them, so PASS_TIMEOUT (one hour) stops only a pass that has stalled, such
+# The first passes of release 2.1 took 16 to 22 minutes, and pass 1 of
+# release 2.2 routed in 2 h 10 min to 2 h 31 min with seven other runs beside
+# it, so PASS_TIMEOUT (four hours) stops only a pass that has stalled, such
 # as a legaliser that finds no site for a cell.
 STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$netlist" "$out/pass1" "${place_options[@]}"
 route_status=$?
