@@ -393,7 +393,8 @@ the two routed runs, not from nextpnr-ecp5's source, and a flop marked
 `make hold-reconcile` runs `hold_reconcile.py` on the committed seed after
 `make pnr`, but neither `flow/pnr.sh` nor CI runs it, and no routed case
 covers it, so a later routed run is matched only when the target is run.
-The hold check itself still reads CLK0 for every multiplier, so the
-inputs around a multiplier that the packer moves to another clock port
-stay untimed in every run until it is changed.
+The copy of the hold check above was committed later (commit 828cba9):
+`scripts/check_hold.py` now takes each multiplier's clock port from its
+`REG_*_CLK` settings, and on the seed 4 folder of release 2.1 it lists
+2,683 inputs without a launch of their own domain.
 
