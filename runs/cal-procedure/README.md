@@ -110,6 +110,6 @@ register file holds a late geometry write and refuses a capture frame
 request dropped in a memory reset), beside place and route, and passed
 with the same figures: 65,540 records, 17 maps of `tb_cal_capture`,
 weights equal to the model's in all 256 words and 5 maps of
-`tb_cal_image`. make full of commit 00bf732 ran `tb-full`,
-`tb-capture-full` and `gate-fault` with the later harness
-(runs/full-2.2).
+`tb_cal_image`. A clean clone of commit 605b089 ran `tb-full`, `gate`
+and `gate-fault` with the later harness, and they passed, as did
+`tb-capture-full` on the same commit (runs/full-2.2).
