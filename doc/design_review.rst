@@ -921,9 +921,11 @@ only where its named test or run was made in full and passed.
      - covered
    * - R27
      - The flow that kept every floorplanned unit whole diverged in
-       routing on seeds 4 and 2 (runs/pnr-units-whole), so synthesis
-       keeps only the health monitor and the register file whole and
-       make names judges those two
+       routing on seeds 4 and 2 (runs/pnr-units-whole). With the router
+       settings of release 2.2 it routed pass 1 on seeds 4 and 1, and
+       seed 4 missed clk_bf at 120.08 MHz on a path from the map FIFO, so
+       synthesis keeps only the health monitor and the register file
+       whole and make names judges those two
      - open
    * - R28
      - make crossings rebuilds the list of inputs without a launch of
@@ -949,4 +951,4 @@ run again.
 
 R24, R26 and R28 are covered by the release 2.2 tests named above. R21,
 R22 and R25 are partly covered, and R27 stays open because the flow that
-answers it does not route (runs/pnr-units-whole).
+answers it has not met clk_bf on the committed seed (runs/pnr-units-whole).

@@ -3457,11 +3457,20 @@ from the netlist of the release.
 Every change of Section 18.1 is built and passes its test or run, except
 the floor plan by instance. Keeping every floorplanned unit whole made
 make names exact over every unit, but pass 1 routing of that netlist
-diverged on two seeds, so synthesis keeps only the health monitor and the
-register file whole. The release is not closed. Pass 1 routing of its
-netlist diverged on all four seeds with the flow of release 2.1, and
-stalled at 210 to 334 overused wires with a register-file region and
-router2's alternate weights, at a hotspot of the register file's read and
-write logic where lane 11 meets the memory region. The resources of the
+diverged on two seeds with the flow of release 2.1, and with the router
+settings below seed 4 missed clk_bf at 120.08 MHz in pass 1, so synthesis
+keeps only the health monitor and the register file whole. The resources of the
 netlist are 21,089 LUT4, 8,821 CCU2C and 47,240 flip-flops, against
 21,140, 8,817 and 47,202 in release 2.1.
+
+The release is not closed. Pass 1 routing of its netlist diverged on all
+four seeds with the flow of release 2.1, at a hotspot of the register
+file's read and write logic where lane 11 meets the memory region. With
+the register file held in the registers region of the floor plan and
+router2's alternate weights, pass 1 routed on all four seeds and met every
+clock, with clk_bf at 129.38 to 139.47 MHz, after 1,924 to 3,084 router
+iterations and 2 h 10 min to 2 h 50 min per pass; on seeds 4, 1 and 3 it
+missed hold on 3 to 10 inputs, as a first pass does. That flow is the
+default from this release on. No run has yet gone on through its change
+passes, so hold, the routed crossing bounds, the I/O and buffer checks and
+the flash image of release 2.2 are open.

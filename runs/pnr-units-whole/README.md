@@ -45,3 +45,27 @@ Release 2.2 therefore keeps the synthesis flow of commit 392c364, with the
 health monitor and the register file kept whole, and the flow of 36cb02c
 is not merged. Where the overuse sat was not read, because the runs were
 stopped before nextpnr wrote its congestion figures.
+
+## Release 2.2 with the registers region and router2's alternate weights
+
+The flow of commit 36cb02c, applied to the RTL of release 2.2 (commit
+605b089 with that commit's synthesis and floor plan, FLOORPLAN_REGISTERS=1
+and `--router2-alt-weights`), gave a netlist of 21,414 LUT4, 8,872 CCU2C
+and 47,392 flip-flops (sha256 ff876dde…faefc), 325, 51 and 152 more than
+the release 2.2 netlist, and make names passed on it over every kept unit.
+Seeds 4, 1, 2 and 3 ran from 21:07 on 24 December 2026 beside the release
+2.2 runs (runs/release-2.2). Pass 1 routed on seeds 4 and 1, and seeds 2
+and 3 were at 2 and 88 overused wires after 2,260 and 2,118 iterations
+when these figures were taken (23:12).
+
+| Seed | Router2 iterations | Router2 time | clk_bf                | clk_mem    | Hold misses |
+|------|--------------------|--------------|-----------------------|------------|-------------|
+| 4    | 2,220              | 6,116 s      | 120.08 MHz, missed    | 109.94 MHz | 1           |
+| 1    | 2,454              | 6,253 s      | 132.22 MHz            | 106.41 MHz | 5           |
+
+The clk_bf miss of seed 4 is a path from the map FIFO's read-request
+synchronizer to the beamformer's map FIFO ready, 1.65 ns of logic and 6.67
+ns of routing: the map FIFO is not floorplanned. The flow was not adopted
+in release 2.2, because seed 4, the committed seed, misses clk_bf in pass 1
+where the release 2.2 flow met it at 139.47 MHz; a region for the map FIFO
+or a register on its ready was not tried.
