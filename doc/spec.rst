@@ -3470,7 +3470,9 @@ the register file held in the registers region of the floor plan and
 router2's alternate weights, pass 1 routed on all four seeds and met every
 clock, with clk_bf at 129.38 to 139.47 MHz, after 1,924 to 3,084 router
 iterations and 2 h 10 min to 2 h 50 min per pass; on seeds 4, 1 and 3 it
-missed hold on 3 to 10 inputs, as a first pass does. That flow is the
+missed hold on 3 to 10 inputs, as a first pass does. Pass 2 of seed 4,
+with spares, routed in 2 h 5 min, met every clock with clk_bf at 135.10
+MHz and missed hold on 4 inputs by at most 20 ps. That flow is the
 default from this release on. No run has yet gone on through its change
 passes, so hold, the routed crossing bounds, the I/O and buffer checks and
 the flash image of release 2.2 are open.

@@ -30,7 +30,7 @@ Test command: `make -j8 ci JOBS=4`
 |-----------------------|----------------------------------------------------------------------------|
 | doc/spec.rst          | arithmetic, formats, schedules, registers, resets, budgets, hold, upgrade, health and self-test plan |
 | doc/interface.rst     | pins, SPI, registers, video frames, IRQ, request ordering, calibration     |
-| doc/design_review.rst | review findings R1 to R20 and S1 to S7 with their tests                    |
+| doc/design_review.rst | review findings R1 to R28 and S1 to S7 with their tests                    |
 | doc/pins.rst          | pin and bank plan, clock and reset plan, PDM skew budget                   |
 | doc/floorplan.rst     | regions of the floorplan and the reason for each                           |
 | doc/sdram_budget.rst  | SDRAM interface timing and traffic budgets                                 |
@@ -99,8 +99,53 @@ under runs/ give the commands and report lines.
 
 ### Release 2.2
 
-Release 2.2 is being built from this tree. Its figures are added here as
-its runs end.
+Release 2.2 is the upgrade image of this tree (Design Specification,
+Section 18). Every host write, geometry included, is taken by the PDM
+period in which it lands, a capture frame request made during a memory
+reset is dropped and refused at once, the health judgement meets its
+margins on the mismatched array at both near ranges, and the lockstep and
+Gray-code rules are checked in every simulation. The image is not closed.
+Pass 1 routing of its netlist diverged on every seed with the flow of
+release 2.1; with the register file held in a region of its own and
+router2's alternate weights, now the default flow, pass 1 routes on all
+four seeds and meets every clock, but in 2 to 3 hours a pass, and no run
+has yet gone through the hold change passes (known issue 3). The floor
+plan still finds most units by the names that Yosys gives their cells
+(known issue 25). No release 2.2 bitstream is built into a flash image.
+
+| Item                                            | State   | Figure                                                                                                  | Commit  |
+|-------------------------------------------------|---------|---------------------------------------------------------------------------------------------------------|---------|
+| Geometry taken as it stood at the commit        | met     | make tb-geometry-sweep: 396 writes of words 0, 64 and 127 over every clk_fe cycle from PDM period 192·m + 11 to the end of the copy, maps equal to the model; tb_geometry_edges in tb-short; 11, 5, 69 and 132 map mismatches on the release 2.1 RTL; tb_geometry_take 412 unit cases failing on release 2.1 | d95aa2a |
+| Capture frame request in a memory reset         | met     | dropped and refused at once with IRQ_STATUS bit 4, as the Interface Specification, Section 4.4 states; tb_capture_request_reset passes, and make tb-capture-held fails on a copy that holds the request (IRQ_STATUS 0x02 against 0x10 in period 9800) | 1beba03 |
+| Top-level clearing of a waiting test command    | met     | removed, with the reason in the Design Specification, Section 17.10; make tb-ungated fails on a copy without the register file's gate | d38f1c1 |
+| VERSION that names the release                  | met     | 0x00020200, encoding in the Interface Specification, Section 10, host procedures updated; tb_basic checks it | d38f1c1 |
+| Health verdicts with margin, calibrated unit    | met     | make health-acceptance: mismatched array at 0.350 m and 1.000 m, every level, both bands, 11 seeds, three sets; 0 of 100,800 healthy verdicts failed, 22,000 of 22,000 fault verdicts right, smallest margins 1.41 dB healthy and 1.70 dB faulty (runs/health-acceptance) | 16c0478 |
+| Health verdicts, uncalibrated unit              | met     | no weak verdict given, and the silent verdict only where the median reaches twice the mean floor; 0 of 100,800 healthy failed, 19,666 of 19,666 given fault verdicts right, margins 8.14 and 3.84 dB | 16c0478 |
+| Lockstep and Gray-code checks in every run      | met     | front-end units, timing copies, calibration tags and written pulse, health monitor phase and band order, every Gray source of the crossing list; make assert-plants stops on each planted fault, make gray-checks in CI | 22a7f36 |
+| Floor plan by instance path over every unit     | open    | only the health monitor and the register file are kept whole and checked by make names; the flow that kept every floorplanned unit whole diverged in routing on seeds 4 and 2, and with the release 2.2 router settings routed pass 1 on seeds 4 and 1 with clk_bf missed at 120.08 MHz on seed 4 (runs/pnr-units-whole, known issue 25) | f2b5da0 |
+| Hold and crossing lists reconciled              | met     | make crossings explains 1,903 of 1,903 netlist inputs without a launch of their own domain and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | 37408fa |
+| Release 2.1 on a second machine                 | met     | make -j6 -k full JOBS=4 from a clean clone of d39b691 exited 0 after 2 h 43 min 18 s, netlist, bitstreams and both flash images equal to the recorded ones (runs/full-2.1) | 46cbe9d |
+| Memory-domain planted faults in CI              | met     | make unit-mem-faults: 7 of 7 caught, four at a time                                                      | 88efd8d |
+| Model tests                                     | met     | 114 of 114 in CI                                                                                         | 605b089 |
+| Top-level short cases against the model         | met     | 36 cases and 4 drift seeds in CI, among them tb_geometry_edges and tb_capture_request_reset              | 605b089 |
+| Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | 605b089 |
+| Calibration procedure end to end                | met     | make tb-cal-procedure: 65,540 capture records, weights equal to the model's in 256 words, tb_cal_image equal to the model (runs/cal-procedure) | 16c0478 |
+| RTL line coverage of the short cases            | met     | make tb-coverage: 96.0% (3,239 of 3,375 lines) against 90%                                               | 605b089 |
+| Synthesized resources                           | met     | 21,089 LUT4, 8,821 CCU2C, 47,240 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,140, 8,817 and 47,202 in release 2.1 (runs/release-2.2) | 37408fa |
+| Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/full-2.2) | 605b089 |
+| Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms (runs/full-2.2)                               | 605b089 |
+| Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 (runs/full-2.2) | 605b089 |
+| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist equal to the model, the planted LUT caught with 2 mismatches (runs/full-2.2) | 605b089 |
+| Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/full-2.2)          | 605b089 |
+| Beamformer out of context, a third above        | missed  | 167.6 MHz on seed 2 (commit 69dfd85), 166.0, 163.6 and 147.7 MHz on seeds 1, 3 and 4 against 166.7, limited in the map store drain; the beamformer RTL is that of release 2.1 (runs/ooc, known issue 4) | 1bac693 |
+| Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | 605b089 |
+| Whole device, pass 1 on four seeds              | partly  | registers region and router2's alternate weights: every clock met on seeds 4, 1, 2 and 3, clk_bf 139.47, 131.91, 136.76 and 129.38 MHz, hold missed on 3 to 10 inputs of seeds 4, 1 and 3; the flow of release 2.1 diverged on all four (runs/release-2.2) | 605b089 |
+| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | open | no run has reached its change passes; pass 2 and the change passes route from scratch at 2 to 3 hours each (known issue 3) | —       |
+| clk_bf at 131.3 MHz on the committed seed and one other | open | pass 1 only, which later passes place or route again: 139.47 MHz on seed 4 and 136.76 MHz on seed 2 | 605b089 |
+| Upgraded flash with the 2.2 primary             | open    | no closed release 2.2 bitstream                                                                          | —       |
+| make full from a clean checkout                 | open    | every target but place and route and the flash images passed (runs/full-2.2); make pnr not run to its end | 605b089 |
+| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on pass 1 of seed 4: 2,683 of 2,683 routed inputs matched (runs/release-2.2) | 605b089 |
+| CI from a clean checkout, empty HOME            | partly  | passed in 22 min 16 s beside seven place-and-route runs and tb-capture-full (load average 9 to 15), over the 20 min aim | 979fc79 |
 
 Earlier releases and their figures are in doc/release_history.md.
 
@@ -112,66 +157,47 @@ Earlier releases and their figures are in doc/release_history.md.
    share, over seven, rounded up to 10 ps) are assumed, and neither is
    confirmed against a data sheet on this machine. Under that rule the
    first pass misses on 0 to 3 inputs per seed of the shipping image and
-   on 1 to 10 of the upgrade image, and a second placement with 66 to 80
-   spares and one change pass close them (runs/release-1.0.1,
-   runs/release-2.0).
-2. clk_bf keeps 1.0% of margin on seed 4 of release 1.0.1 (126.20 MHz)
-   and 1.7% to 3.5% on the four seeds of release 2.0 (129.12 MHz on seed
-   4), within the several percent by which it moves from pass to pass,
-   because the pass that adds the spares places the whole netlist again.
-   Of three attempts to reach 131.3 MHz (5%) on two seeds, the third met
-   it and left seed 1 short of the clock. The registered map store of
-   commit 0164a44 met on seeds 2 and 3 at 130.75 and 125.02 MHz
-   (runs/pnr-store-0164a44). Commit f5be149 registered both
-   outcomes of the map FIFO's ready and added the tier broadcast, and met
-   every check on seed 2 only, at 125.75 MHz, with the new store logic and
-   the FIFO's ready as its limits (runs/pnr-store-tier-f5be149). Commit
-   2266b08, the RTL of this tree, returned the store to release 2.0 and
-   added a geometry copy per tier, and met 131.3 MHz on seeds 4 and 2
-   (137.23 and 143.62 MHz) and every check on seed 3 (127.06 MHz), while
-   seed 1 met hold and missed clk_bf at 124.67 MHz, limited by a map store
-   header strobe with 7.45 ns of routing (runs/pnr-geometry-tier). The
-   change pass routes the whole design again, and clk_bf moved by up to
-   14 MHz between passes 2 and 3. In pass 1 the limits were the
-   beamformer's control (the snapshot and setup decision, the geometry
-   setup counters and the descriptor capture strobe), which the floorplan
-   places freely.
-3. Out of context the whole beamformer of release 2.1 meets its clk_bf
-   target of 166.7 MHz at 167.6 MHz on seed 2 (make ooc at commit
-   69dfd85), 0.5% above it. The RTL of commit 2266b08 reached 166.3 MHz on
-   seed 2 and 165.1 MHz on seed 3, limited inside a lane's delay generator,
-   and release 2.0 165.3 MHz (runs/ooc, runs/pnr-geometry-tier). Seeds 1
-   and 3 were not run out of context on the release 2.1 RTL.
-4. make full of commit 4afe9ff on a second machine of the same kind gave a
-   different first pass of seed 4, and make pnr failed with hold missed
-   after pass 7. On this machine the first pass and the whole flow are
-   byte for byte the same with any thread count, processor count or load
-   tried (runs/pnr-determinism), and make full of commit 0340234 on a
-   second machine gave the netlist, seed 4 bitstream and flash images of
-   the release machine (runs/full-2.0), so the cause of the earlier
-   difference is not found. That run recorded neither the netlist
-   checksum nor the tool binary, which flow/pnr.sh now writes to
-   record.txt.
-5. The netlist of commit c6c2952 held the static placer's strict
-   legalisation on every seed. Seven LUTs of front-end unit 0 carry a
-   capture FIFO net name, so they were constrained to the memory region
-   while the flip-flops they feed, packed with them into one logic cell,
-   were constrained to fe0, and the legaliser has no exit for a cell with
-   no legal site. flow/floorplan.py now leaves such a LUT free, and fails
-   before placement on a split pair or on a region whose flip-flops need
-   more than 75% of its tiles by control set (a narrowed lane legalised at
-   77% and not at 82%, one seed). c6c2952 then legalises within seconds
-   on seeds 2 and 4, and pass 1 of 800b30d is byte-equal (runs/legaliser).
-   The pass 2 stall of 0164a44 on seed 1 has a second cause that the check
-   does not foresee: five single-flip-flop control sets in lane 10, which
-   is at 64%. Leaving such sets free legalised that pass in 5 s, and was
-   not adopted because it changes the constraints of every netlist. Every
-   pass of flow/pnr.sh now stops after 3,600 s (PASS_TIMEOUT, ECO_TIMEOUT)
-   and fails the run with its stage, so a stall fails the run instead of
-   holding it.
-6. make full was run once on a second machine, from commit 0340234, and
-   its repeatability there is not shown (runs/full-2.0).
-7. The shipping image keeps two faults that the upgrade image fixes. A
+   on 1 to 10 of the upgrade image, and a second placement with spares and
+   one or more change passes close them (runs/release-1.0.1,
+   runs/release-2.0, runs/seeds-392c364).
+2. The shipping image keeps 1.0% of clk_bf margin on seed 4 (126.20 MHz,
+   runs/release-1.0.1). clk_bf moves by several percent from pass to pass
+   of flow/pnr.sh, because the pass that adds the spares places the whole
+   netlist again and every change pass routes the whole design again (up
+   to 14 MHz between passes 2 and 3, runs/pnr-geometry-tier).
+3. Release 2.2 is not closed, so it is not flashed and make full does not
+   pass on this tree. With the flow of release 2.1, pass 1 routing of its
+   netlist diverged on all four seeds, at a hotspot where lane 11 meets the
+   memory region and the freely placed register file's read multiplexer
+   and write decode. Of seven flow changes tried (runs/release-2.2), only
+   the registers region with router2's alternate weights routed: pass 1
+   met every clock on seeds 4, 1, 2 and 3 (clk_bf 139.47, 131.91, 136.76
+   and 129.38 MHz) after 1,924 to 3,084 router iterations and 2 h 10 min
+   to 2 h 50 min per pass, and on seeds 4, 1 and 3 missed hold on 3 to 10
+   inputs, as a first pass does. Pass 2 of seed 4 routed in 2 h 5 min,
+   met every clock (clk_bf 135.10 MHz) and missed hold on 4 inputs by at
+   most 20 ps, and its change pass was not run. That flow is now the
+   default, with pass limits of four hours, but a whole run (pass 1, pass
+   2 with spares and at least one change pass, each routed from scratch)
+   takes 7 to 9 hours on one core per seed, and more threads did not
+   shorten a pass. A run whose build folder is kept goes on from its last
+   finished pass.
+4. Out of context the whole beamformer meets its clk_bf target of 166.7
+   MHz on one seed: 167.6 MHz on seed 2 (make ooc at commit 69dfd85), and
+   166.0, 163.6 and 147.7 MHz on seeds 1, 3 and 4 (commit 1bac693), each
+   limited in the map store drain (runs/ooc). Release 2.2 does not change
+   the beamformer. Earlier attempts, the registered map store, the tier
+   broadcast and the geometry copy per tier, reached at most 169.2 MHz on
+   one seed and 165.1 to 168.0 MHz on the others (runs/ooc-map-store,
+   runs/ooc-beamformer-control, runs/pnr-geometry-tier).
+5. flow/floorplan.py fails before placement on a LUT and its flip-flop
+   constrained to regions apart, or on a region whose flip-flops need more
+   than 75% of its tiles by control set (runs/legaliser). It does not
+   foresee a stall from single-flip-flop control sets in a region below
+   that bar, such as the pass 2 stall of commit 0164a44 on seed 1 with
+   five of them in lane 10 at 64%; every pass stops at its time limit and
+   fails the run with its stage instead.
+6. The shipping image keeps two faults that the upgrade image fixes. A
    map record drained at the map store's full rate while a capture frame
    is read out makes the video port wait inside the frame (review finding
    S7), and its model decides a late snapshot from a fixed 48-cycle
@@ -179,36 +205,31 @@ Earlier releases and their figures are in doc/release_history.md.
    of the late limit is not bit-exact. The upgrade image limits the
    snapshot count at the apply instead (Design Specification,
    Section 16.4), so model and RTL never see a late snapshot.
-8. The review cases tb_schedule_bound, tb_reset_fe_load and
+7. The review cases tb_schedule_bound, tb_reset_fe_load and
    tb_calibration_commit run in make tb-review, outside CI, at 98 to 141 s
    each (runs/apply-timing). A write probe checks in every run that
    tb_calibration_commit lands its CALIBRATION write two cycles before
    the commit, and tb_calibration_take checks weight i on the copy bus in
    cycle L + 3 + i and pins the commit cycle.
-9. An apply command or shadow write is taken by the PDM period in which
-   it lands (Design Specification, Section 4.4), as the model places it,
-   and tb_apply_sweep and tb_apply_sweep_late check every clk_fe cycle of
-   PDM period 192·m_k + 11. A geometry word that lands from the first
-   cycle of that period up to its own copy cycle still joins the set of
-   map k, where the model leaves it out, so no case writes geometry
-   there. The test harness now ends a frame of register writes one PDM
-   period later than before, and tb-full, tb-capture-full,
-   tb-cal-procedure and gate-fault were not run again with it.
-10. The calibration unit takes channel, band and index from front-end unit
-    0 and relies on the four units running in lockstep, its written pulse
-    is a fixed 22-cycle delay of the front end's, and only the schedule
-    keeps the weight copy out of the read window.
-11. The assumed microphone mismatch (−1.6 to +1.6 dB and −30° to +36° at
-    the band centres) moves no peak by more than one pixel, so the 95% bar of acceptance run (c) shows no
-    gain from calibration; the count of peaks on the true pixel (193
-    against 158) does. The acceptance loads the tables directly, and only
-    tb_cal_image loads them over SPI. Clock skew between microphones and
-    reflections are not modelled.
-12. The heterodyne count moves by up to 3% between synthesis runs with its
+8. The calibration unit takes channel, band and index from front-end unit
+   0 and its written pulse is a fixed 22-cycle delay of the front end's,
+   so it relies on the four units running in lockstep, and only the
+   schedule keeps the weight copy out of the read window. The lockstep
+   checks compare every unit and the calibration tags with unit 0 in every
+   simulation and stop on a planted offset, but the calibration index has
+   no planted fault of its own, because the front end holds it for a whole
+   input sample (ACAM Design Review, R25).
+9. The assumed microphone mismatch (−1.6 to +1.6 dB and −30° to +36° at
+   the band centres) moves no peak by more than one pixel, so the 95% bar
+   of acceptance run (c) shows no gain from calibration; the count of
+   peaks on the true pixel (193 against 158) does. The acceptance loads
+   the tables directly, and only tb_cal_image loads them over SPI. Clock
+   skew between microphones and reflections are not modelled.
+10. The heterodyne count moves by up to 3% between synthesis runs with its
     RTL unchanged, because the whole image is mapped at once. The RTL tests
     of the focus term reach 15,781 of its largest value of 15,783, which
     only the model test reaches.
-13. The gate-level smoke test simulates the netlist that `make synth`
+11. The gate-level smoke test simulates the netlist that `make synth`
     writes, without the spares and the hold buffers of the routed image.
     The buffers are checked in the routed configuration only, as identity
     LUTs with their input routed. The installed Yosys declares DP16KD,
@@ -223,105 +244,98 @@ Earlier releases and their figures are in doc/release_history.md.
     checked, so a misreading of those that the RTL shares is not caught.
     `make gate GATE_PRIMS=yosys` fails at the first block RAM read-back,
     because the Yosys DP16KD drives no output (runs/prims-yosys).
-14. All SDRAM, pad, board and PLL phase figures of the interface budgets
+12. All SDRAM, pad, board and PLL phase figures of the interface budgets
     are assumed; the routed figures come from seed 4 of release 1.0.
     clk_host comes from a second EHXPLLL whose reference reaches it through
     5.6 ns of general routing (review finding S5). The top-level testbench
     samples MISO without the routed delay of the MISO flop and its routing,
     which the skewed unit runs cover with a 36 ns pad.
-15. The 1.8 V PDM clock outputs keep the device default drive strength,
+13. The 1.8 V PDM clock outputs keep the device default drive strength,
     because the flow ignores DRIVE on 1.8 V pins.
-16. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
+14. tb_reset_mem holds the memory reset for 154 µs, above the 70 µs refresh
     allowance, so only tb_reset_pin covers a short memory reset in CI.
-17. nextpnr-ecp5's own hold analysis cannot flag a violation on this
+15. nextpnr-ecp5's own hold analysis cannot flag a violation on this
     design (Design Specification, Section 15.3), so only
-    scripts/check_hold.py decides hold. It finds 2,185 register inputs on
-    seed 4 of release 1.0 and 2,451 on the upgrade netlist with no launch
-    in their own clock domain, a count that also takes inputs driven only
-    by constants. make crossings classifies every input of the synthesized
-    netlist with a launch from another domain (765 in the upgrade, 749 in
-    the shipping image), and the two counts were not reconciled input by
-    input (runs/crossings).
-18. The hold change passes list the links at risk of a shorter route by
+    scripts/check_hold.py decides hold. make crossings explains every
+    input of the synthesized netlist without a launch of its own domain
+    (1,903 of 1,903 on the netlist of release 2.2), but the routed match,
+    make hold-reconcile, runs outside CI and flow/pnr.sh. It matched 2,185
+    of 2,185 routed inputs of the shipping image and 2,683 of 2,683 of pass
+    1 of seed 4 of release 2.2 (runs/crossings, runs/release-2.2), and
+    was not run on a closed release 2.2 image, since there is none.
+16. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
-    pass has a wall-clock limit of 3,600 s (PASS_TIMEOUT for passes 1 and
-    2, ECO_TIMEOUT for the change passes), so a slow or busy machine can
-    stop a pass that would have finished.
-19. CI of commit b9f3d26 took 29 min 55 s in its landing run, 22 min of it
-    in the planted faults, because the two drawn RTL faults each ran all
-    nineteen short cases in series. They are now judged by tb_basic, which
-    fails on both. The landing run of commit 0340234 passed in 12 min
-    14 s with no other run on the machine, and a clean checkout of commit
-    407d64a passed in 17 min 9 s beside make full (load average 15 to 19).
-20. The block RAM model of the gate-level test returns the old word when
+    pass has a wall-clock limit (PASS_TIMEOUT, ECO_TIMEOUT, 14,400 s by
+    default), so a slow or busy machine can stop a pass that would have
+    finished; two pass 1 runs of release 2.2 needed more than 9,000 s.
+17. The block RAM model of the gate-level test returns the old word when
     one port reads a word that the other port writes at the same edge, and
     the device leaves that read undefined. No such read is used in the
     design (Design Specification, Sections 3.6, 4.4, 8 and 16.3), and the
     RTL stops the simulation if one is (runs/ebr-collisions). The
     beamformer memories were checked only by simulation, which showed no
     collision in them, and were not traced cycle by cycle.
-21. The Interface Specification, Section 4.4, says that a command to a
-    clock domain in reset is dropped, but a capture frame request made
-    during a memory reset waits in its crossing and is refused after the
-    reset. This was found by reading the RTL and is not tested.
-22. The routed crossing check adds arc and LUT delays without the
+18. The routed crossing check adds arc and LUT delays without the
     clock-to-output and setup times, and gives no bound to synchronizer
     first stages, reset stages and quasi-static settings, whose routed
     paths it only reports (up to 4.85, 10.74 and 9.48 ns on release 2.0).
-    A Gray code is recognised by the name of its source register, and the
-    flag and request searches of the netlist check stop three registers
-    back, so a deeper handshake fails the check (runs/crossings).
-23. The health acceptance run passes with one healthy microphone of the
-    mismatched array 0.16 dB inside the −3 dB limit (position 29, a
-    −60 dBFS tone in the 48.48 kHz band), where the Design Specification,
-    Section 17.6 had expected at least 1.4 dB of room, so another noise
-    seed may fail it. The floors that the model measures lie above the
-    section's earlier estimates at the higher band centres (3,731 against
-    2,339 at 48.5 kHz), and the section now carries the measured ones.
-    Only the period of map 0 is judged per position, and mismatch and range
-    are not combined in one run (runs/health-acceptance).
-24. The shipping image and release 2.0 acknowledge a descriptor that is
+    The netlist check still recognises a Gray code by the name of its
+    source register. make gray-checks binds a simulation check to every
+    such source, which stops any run in which it steps more than one bit
+    per edge, so a binary pointer under a Gray name is caught only where a
+    simulation moves it. The flag
+    and request searches stop three registers back, so a deeper handshake
+    fails the check (runs/crossings).
+19. The health judgement (Interface Specification, Section 11.2) is held
+    to its bar only on the window of maps 0 to 2 of each stream, with the
+    floors and weights of one quiet stream and one reference capture and
+    the committed mismatch draw. Without measured floors (the rule of
+    2^18) it misses both level faults in 660 of 2,000 faulted windows,
+    the positions at −60 dBFS, and that judgement is printed and not held
+    to the bar. An uncalibrated unit gives no weak verdict, and the silent
+    limit is held only loosely: −9 dB still passes on seeds 0 to 10
+    (runs/health-acceptance).
+20. The shipping image and release 2.0 acknowledge a descriptor that is
     not made (imaging disabled) twice, so the acknowledge oscillates, the
     scheduler skips map starts and a stale map is set up and dropped after
     the enable (MAP_DROPPED 2 on release 2.0 in tb_imaging_off). Release
     2.1 takes such a descriptor once (runs/imaging-off). The frozen images
     keep the fault.
-25. `make -C tb/unit/mem faults` had failed since commit 8c78dc2, because
-    two planted FIFO faults no longer found their lines. They now follow
-    the rewritten lines and all seven faults are caught, but the target
-    is not in CI.
-26. The top-level clearing of a test command still waiting for its
-    crossing when STATUS bit 3 falls is reached by no test. The register
-    file already drops every command the host can write during a memory
-    reset, so tb_selftest_reset passes without it. The first clk_fe cycle
-    after STATUS bit 3 rises cannot be written from the SPI port, so the
-    case writes in the frame right after the first STATUS read, 34.2 µs
-    after the release (ACAM Design Review, R20).
-27. The C++ model does not model the SDRAM self-test or the test frame.
+21. The C++ model does not model the SDRAM self-test or the test frame.
     The results are checked against expectations derived from the Design
     Specification, Section 17.8, by the unit harness's reference and by
     the top-level harness, and test frames against the receiver's own
     generator. A microphone may need a start-up time after the PDM clocks
     restart at a front-end reset, which the specification does not cover.
-28. The health monitor keeps its own copy of the front end's PDM phase
+22. The health monitor keeps its own copy of the front end's PDM phase
     counter and takes the band words in the fixed order of today's
     front-end units, so it relies on both being cleared by one reset and
-    on the four units running in lockstep. Its unit testbench drives only
-    that order, with period lengths of 16 to 31 and 4,095 samples, and does
-    not put a front-end reset in the cycle after a publication. A read in
-    the cycle of a publication returns the old set.
-29. The new units exceed the estimate of the Design Specification,
-    Section 17.12: the health monitor takes 1,796 LUT4, 248 CCU2C, 2,250
-    flip-flops and 5 block RAMs against about 900 LUT and 4 block RAMs,
-    because pdm_health keeps a second copy of its sets for the one-cycle
-    host read.
-30. The floor plan finds a unit's cells by the names that Yosys gives them
-    when it flattens the design. Only the health monitor and the register
-    file are kept whole until after mapping, so in the other units a few
-    cells still carry a neighbour's name: in the netlist of commit 392c364,
-    82 capture source flip-flops are named after front-end nets and placed
-    in the front-end regions, 16 scheduler flip-flops likewise, and 8
-    beamformer flip-flops are named after scheduler nets. make names checks
-    the names of the two kept units only (it fails with 618 stray cells on
-    the flattened netlist of commit 09b20ea), and the floorplan check
-    counts only the LUT and flip-flop pairs that fall in regions apart.
+    on the four units running in lockstep. The phase and order checks run
+    in every simulation and stop on planted offsets, and the unit bench now
+    resets the front end in the cycle after a publication. A read in the
+    cycle of a publication returns the old set.
+23. The health monitor exceeds the estimate of the Design Specification,
+    Section 17.12: 1,796 LUT4, 248 CCU2C, 2,250 flip-flops and 5 block RAMs
+    against about 900 LUT and 4 block RAMs, because pdm_health keeps a
+    second copy of its sets for the one-cycle host read.
+24. Three findings of the ACAM Design Review on release 2.2 are covered in
+    part. R21: no case writes geometry at a map start without a commit.
+    R22: the VERSION gates of the host procedures (Interface
+    Specification, Sections 9.1, 11.1 and 12) are written but not run
+    against the values of the three releases. R25: see known issue 8.
+25. The floor plan finds most units' cells by the names that Yosys gives
+    them when it flattens the design. Only the health monitor and the
+    register file are kept whole until after mapping, so in the other
+    units a few cells still carry a neighbour's name: in the netlist of
+    commit 392c364, 82 capture source flip-flops are named after
+    front-end nets and placed in the front-end regions, 16 scheduler
+    flip-flops likewise, and 8 beamformer flip-flops are named after
+    scheduler nets. make names checks the two kept units only. The flow
+    that kept every floorplanned unit whole (commit 36cb02c) made make
+    names exact over every unit with 302 LUT4, 83 CCU2C and 152
+    flip-flops more, and its pass 1 routing diverged on seeds 4 and 2
+    with the router settings of release 2.1. With the registers region and
+    router2's alternate weights it routed pass 1 on seeds 4 and 1 of the
+    release 2.2 RTL, but seed 4 missed clk_bf at 120.08 MHz on a path from
+    the map FIFO, which no region holds (runs/pnr-units-whole), so it is
+    not merged (ACAM Design Review, R27).

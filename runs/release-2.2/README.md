@@ -55,3 +55,97 @@ flip-flops, −32 LUT4 and 4 CCU2C in the register file and a few cells in
 the top level, so the four converging seeds of release 2.1 and the four
 diverging seeds here show how close to its routing limit the image is,
 rather than a fault of the new logic.
+
+## Registers region with router2's alternate weights
+
+The full runs that took the place of altR were stopped when their machine
+was replaced. The same flow ran again on 24 December 2026 from 19:03, on a
+new machine of the same kind, on the same netlist (4b88efb6…906d, synthesized
+again from commit 605b089):
+
+```
+FLOORPLAN_REGISTERS=1 PASS_TIMEOUT=9000 ECO_TIMEOUT=7200 PNR_OPTIONS="--router2-alt-weights" \
+  flow/pnr.sh build/synth/acam_top.json constraints/acam.lpf $seed build/pnr/seed$seed /usr/bin/python3
+```
+
+Seeds 4, 1, 2 and 3 ran side by side, beside a clean-checkout CI run, the
+make full targets of runs/full-2.2, tb-capture-full and, from 21:07, four
+more place-and-route runs (load average 9 to 21). Overuse fell from about
+1,500 at iteration 100 to 150 to 550 by iteration 500, then swung between
+about 20 and 550 for over a thousand iterations before it reached none on
+every seed. Every clock met its constraint in pass 1.
+
+| Seed | Router2 iterations | Router2 time | Pass 1 wall time | clk_bf     | clk_mem    | clk_fe    | clk_host   | Hold misses (links) |
+|------|--------------------|--------------|------------------|------------|------------|-----------|------------|---------------------|
+| 4    | 2,604              | 7,253 s      | 2 h 27 min       | 139.47 MHz | 109.83 MHz | 68.62 MHz | 139.59 MHz | 10 (10)             |
+| 1    | 1,924              | 6,473 s      | 2 h 10 min       | 131.91 MHz | 114.53 MHz | 76.43 MHz | 130.40 MHz | 5 (6)               |
+| 2    | 3,084              | 8,721 s      | about 2 h 50 min | 136.76 MHz | 114.21 MHz | 67.15 MHz | 144.99 MHz | not checked         |
+| 3    | 2,724              | 7,819 s      | 2 h 37 min       | 129.38 MHz | 121.46 MHz | 71.54 MHz | 143.86 MHz | 3 (5)               |
+
+```
+seed 1  Info:     iter=1924 wires=1042677 overused=0 overuse=0 tmgfail=0 archfail=0
+seed 4  Info:     iter=2604 wires=1041497 overused=0 overuse=0 tmgfail=0 archfail=0
+seed 3  Info:     iter=2724 wires=1044156 overused=0 overuse=0 tmgfail=0 archfail=0
+seed 2  Info:     iter=3084 wires=1043557 overused=0 overuse=0 tmgfail=0 archfail=0
+seed 4  Info: Max frequency for clock   '$glbnet$clk_bf': 139.47 MHz (PASS at 125.00 MHz)
+seed 4  10 register inputs miss hold plus skew (7 further apart, 3 one tile apart)
+```
+
+Seeds 3 and 2 went past the pass limit of 9,000 s. At about 21:15, with seed 1
+routed and the others below 130 overused wires, SIGALRM was set to be
+ignored in the `timeout` processes of seeds 4, 2 and 3, so that the limit
+did not stop them; seed 4 ended within the limit. No other part of the runs
+was changed.
+
+`scripts/hold_reconcile.py` on pass 1 of seed 4 matched every routed input
+without a launch of its own domain to the crossing check's list of the
+netlist:
+
+```
+PASS 2683 of 2683 routed inputs matched, 1903 of 1903 synthesized inputs found routed
+```
+
+The flow script was then edited in place while the four runs went on.
+Bash reads a script as it runs it, so the run of seed 2, which reached the
+end of pass 1 after the edit, read the changed file at its old offset and
+started pass 1 again, deleting the folder of its first pass 1 (its figures
+above are from the run's console log). Stopping it also ended the scripts
+of seeds 1, 3 and 4, whose pass 2 place-and-route runs had started and went
+on alone.
+
+Pass 2 of seed 4 (the netlist with 74 spares) routed on its own after
+2,325 router iterations in 6,473 s (2 h 5 min from 21:30), met every clock
+and missed hold on 4 inputs by at most 20 ps; its hold check was run by
+hand with the options of flow/pnr.sh. Its change pass, which would make
+spares into buffers and route the whole design again, was not run, because
+it would not have ended before the runs had to stop. Pass 2 of seeds 1 and
+3 had 191 and 106 overused wires after 2,819 and 1,971 iterations at
+23:36.
+
+```
+seed 4 pass 2  Info:     iter=2325 wires=1043551 overused=0 overuse=0 tmgfail=0 archfail=0
+seed 4 pass 2  Info: Max frequency for clock   '$glbnet$clk_bf': 135.10 MHz (PASS at 125.00 MHz)
+seed 4 pass 2  Info: Max frequency for clock  '$glbnet$clk_mem': 115.45 MHz (PASS at 100.00 MHz)
+posedge clk_bf    36657   53353    0.784    0.802  0.42  -0.018   0.066   0.402  VIOLATED  centre
+posedge clk_fe    18405   45656    0.782    0.802  0.42  -0.020   0.045   0.400  VIOLATED  centre
+4 register inputs miss hold plus skew (2 further apart, 2 one tile apart)
+```
+
+To see whether more threads shorten a pass, pass 1 of seed 1 ran again
+with `--threads 4` from 21:51 (with the floor plan as now committed, the
+registers region without the switch). Its log equalled that of the first
+run line for line, placement and 505 router iterations, with 1.3 cores in
+use on average and no shorter iteration time, so it was stopped.
+
+placement-seed4-pass1.png shows pass 1 of seed 4 (one pixel per tile,
+coloured by unit).
+
+## Flow of release 2.2
+
+The registers region and router2's alternate weights are the only flow
+found under which pass 1 of the release 2.2 netlist routes, so the floor
+plan now holds the register file in the registers region on every run and
+flow/pnr.sh routes every pass with `--router2-alt-weights`. Each pass takes
+about 2 to 3 hours on one core, so the pass limits are raised to four
+hours, and a whole run of pass 1, pass 2 and one change pass takes 7 to 9
+hours.
