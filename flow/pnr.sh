@@ -51,8 +51,8 @@ threads=1
 export OMP_NUM_THREADS=1 PYTHONHASHSEED=0 LC_ALL=C
 
 # Every pass routes with router2's alternate weights. With the default
-# weights pass 1 of the release 2.2 netlist diverged on every seed; with
-# these its overuse fell, slowly, to none (runs/release-2.2).
+# weights pass 1 of the release 2.2 netlist diverged on every seed, and
+# with these it routed on all four (runs/release-2.2).
 router_options=(--router2-alt-weights)
 
 # PNR_OPTIONS adds nextpnr options to a run

@@ -91,11 +91,11 @@ seed 4  Info: Max frequency for clock   '$glbnet$clk_bf': 139.47 MHz (PASS at 12
 seed 4  10 register inputs miss hold plus skew (7 further apart, 3 one tile apart)
 ```
 
-Seeds 3 and 2 went past the pass limit of 9,000 s. At about 21:15, with seed 1
-routed and the others below 130 overused wires, SIGALRM was set to be
-ignored in the `timeout` processes of seeds 4, 2 and 3, so that the limit
-did not stop them; seed 4 ended within the limit. No other part of the runs
-was changed.
+Seeds 3 and 2 went past the pass limit of 9,000 s. At about 21:15, with
+seed 1 routed and the others below 130 overused wires, SIGALRM was set to
+be ignored in the `timeout` processes of seeds 4, 2 and 3, so that the
+limit did not stop them; seed 4 ended within the limit. No other part of
+the runs was changed.
 
 `scripts/hold_reconcile.py` on pass 1 of seed 4 matched every routed input
 without a launch of its own domain to the crossing check's list of the
@@ -120,7 +120,8 @@ hand with the options of flow/pnr.sh. Its change pass, which would make
 spares into buffers and route the whole design again, was not run, because
 it would not have ended before the runs had to stop. Pass 2 of seeds 1 and
 3 had 191 and 106 overused wires after 2,819 and 1,971 iterations at
-23:36.
+23:36, and every run was stopped at 23:39 so that CI could be timed on an
+idle machine.
 
 ```
 seed 4 pass 2  Info:     iter=2325 wires=1043551 overused=0 overuse=0 tmgfail=0 archfail=0
