@@ -24,7 +24,8 @@ SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 # Continuous integration
 # ============================================================================
 
-ci: check lint fourstate assert-plants unit unit-mem-faults model-test tb-short prims-check synth pack crossings gray-checks names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
+# The short cases are the longest chain, so they start first
+ci: tb-short check lint fourstate assert-plants unit unit-mem-faults model-test prims-check synth pack crossings gray-checks names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks

@@ -22,7 +22,7 @@ reads 0x00010000 in the shipping image, 0x00020000 in releases 2.0 and
 2.1 and 0x00020200 in release 2.2, and FEATURES (0x0009) reads 3 from
 release 2.1 on.
 
-Test command: `make -j8 ci JOBS=4`
+Test command: `make -j12 ci JOBS=4`
 
 ## Documents
 
