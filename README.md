@@ -145,7 +145,7 @@ plan still finds most units by the names that Yosys gives their cells
 | Upgraded flash with the 2.2 primary             | open    | no closed release 2.2 bitstream                                                                          | —       |
 | make full from a clean checkout                 | open    | every target but place and route and the flash images passed (runs/full-2.2); make pnr not run to its end | 605b089 |
 | Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on pass 1 of seed 4: 2,683 of 2,683 routed inputs matched (runs/release-2.2) | 605b089 |
-| CI from a clean checkout, empty HOME            | partly  | passed in 22 min 16 s beside seven place-and-route runs and tb-capture-full (load average 9 to 15), over the 20 min aim | 979fc79 |
+| CI from a clean checkout, empty HOME            | met     | passed in 17 min 58 s with no other run on the machine, the short cases started first and twelve make jobs; 23 min 2 s at 2e87b88 with eight jobs, and 22 min 16 s at 979fc79 beside seven place-and-route runs | a5dea35 |
 
 Earlier releases and their figures are in doc/release_history.md.
 
