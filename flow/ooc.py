@@ -27,7 +27,7 @@ UNITS = {
     "focus_setup":    {"clocks": {"clk": 166.7}},
     "map_store":      {"clocks": {"clk": 166.7}},
     "beamformer":     {"clocks": {"clk_bf": 166.7, "clk_fe": 66.7},
-                       "pnr": ["--placer", "static", "--router", "router2", "--tmg-ripup"],
+                       "pnr": ["--placer", "static", "--router", "router2", "--tmg-ripup", "--router2-alt-weights"],
                        "pre_place": "flow/floorplan_bf.py", "seed": 2, "timeout": 1800},
     "front_end":      {"clocks": {"clk_fe": 66.7},
                        "pnr": ["--placer", "static", "--router", "router2"]},

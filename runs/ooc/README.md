@@ -267,11 +267,42 @@ RAMs, four LUT levels with 1.1 to 2.7 ns of routing each. A per-bank copy
 of the drain state, which would cut one level, was not tried, because any
 change of the store changes the closed whole-device placement.
 
+## Router2's Alternate Weights
+
+The whole-device flow routes every pass with router2's alternate weights
+since release 2.2 (runs/release-2.2), and the beamformer's unit run now
+uses them too (`--router2-alt-weights` in flow/ooc.py), so that the unit is
+timed with the router of the device. The beamformer of commit df71a9f,
+whose rtl/bf is that of release 2.1, was run with them on seeds 1 to 4
+side by side (`flow/ooc.py --build … --seed N --jobs 1 beamformer`), from
+01:15 on 25 December 2026, beside eight whole-device place-and-route runs
+and a gate-level build (load average 11 to 17). Three seeds of four meet
+166.7 MHz (summary-alt-weights.txt):
+
+| Seed | clk_bf     | Router2 iterations | Worst clk_bf path                                        |
+|------|------------|--------------------|----------------------------------------------------------|
+| 1    | 170.1 MHz  | 644                | 1.12 ns logic, 4.76 ns routing                           |
+| 2    | 169.0 MHz  | 392                | 1.12 ns logic, 4.80 ns routing                           |
+| 3    | 169.7 MHz  | 238                | 0.94 ns logic, 4.96 ns routing                           |
+| 4    | not routed | 1,110              | stopped at the unit's 1,800 s limit, 10 arcs failing timing and no overuse |
+
+```
+seed 1  beamformer       clk_bf    target  166.7  achieved   170.1  met
+seed 2  beamformer       clk_bf    target  166.7  achieved   169.0  met
+seed 3  beamformer       clk_bf    target  166.7  achieved   169.7  met
+seed 4  beamformer       ERROR place and route stopped after 1800 s
+seed 4  Info:     iter=1110 wires=515650 overused=0 overuse=0 tmgfail=10 archfail=NA
+```
+
+The RTL and the floor plan of the unit are those of the runs above; only
+the router's weights changed. Seed 4 was not run again with a longer limit.
+
 ## Not Covered
 
-The beamformer misses its out-of-context clk_bf target on seeds 1, 2 and 3
-of every commit recorded here but seed 1 of b054600, whose RTL is not the
-release's.
+With router2's default weights the beamformer met its out-of-context
+clk_bf target on one seed of the release 2.1 RTL (seed 2, 167.6 MHz); with
+the alternate weights it meets it on seeds 1, 2 and 3 and seed 4 does not
+route within the unit's limit.
 The reads of the map scheduler's geometry port and the video port's
 blanking crossing show no register-to-register path in their second clock
 and are timed only in the whole device. Every unit other than the
