@@ -3476,3 +3476,9 @@ MHz and missed hold on 4 inputs by at most 20 ps. That flow is the
 default from this release on. No run has yet gone on through its change
 passes, so hold, the routed crossing bounds, the I/O and buffer checks and
 the flash image of release 2.2 are open.
+
+Out of context, with router2's alternate weights as the whole device uses
+them, the whole beamformer reaches 170.1, 169.0 and 169.7 MHz on seeds 1,
+2 and 3 against 166.7 MHz, and seed 4 does not route within the unit's
+limit of 1,800 s (runs/ooc). With the default weights it reached 166.7 MHz
+on seed 2 only.

@@ -137,7 +137,7 @@ plan still finds most units by the names that Yosys gives their cells
 | Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 (runs/full-2.2) | 605b089 |
 | Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist equal to the model, the planted LUT caught with 2 mismatches (runs/full-2.2) | 605b089 |
 | Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/full-2.2)          | 605b089 |
-| Beamformer out of context, a third above        | missed  | 167.6 MHz on seed 2 (commit 69dfd85), 166.0, 163.6 and 147.7 MHz on seeds 1, 3 and 4 against 166.7, limited in the map store drain; the beamformer RTL is that of release 2.1 (runs/ooc, known issue 4) | 1bac693 |
+| Beamformer out of context, a third above        | met     | with router2's alternate weights, as the whole device routes: 170.1, 169.0 and 169.7 MHz on seeds 1, 2 and 3 against 166.7, seed 4 not routed within the unit's 1,800 s limit; with the default weights 167.6 MHz on seed 2 only (runs/ooc, known issue 4) | 8bd1f66 |
 | Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | 605b089 |
 | Whole device, pass 1 on four seeds              | partly  | registers region and router2's alternate weights: every clock met on seeds 4, 1, 2 and 3, clk_bf 139.47, 131.91, 136.76 and 129.38 MHz, hold missed on 3 to 10 inputs of seeds 4, 1 and 3; the flow of release 2.1 diverged on all four (runs/release-2.2) | 605b089 |
 | Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | open | no run has reached its change passes; pass 2 and the change passes route from scratch at 2 to 3 hours each (known issue 3) | —       |
@@ -183,13 +183,13 @@ Earlier releases and their figures are in doc/release_history.md.
    shorten a pass. A run whose build folder is kept goes on from its last
    finished pass.
 4. Out of context the whole beamformer meets its clk_bf target of 166.7
-   MHz on one seed: 167.6 MHz on seed 2 (make ooc at commit 69dfd85), and
-   166.0, 163.6 and 147.7 MHz on seeds 1, 3 and 4 (commit 1bac693), each
-   limited in the map store drain (runs/ooc). Release 2.2 does not change
-   the beamformer. Earlier attempts, the registered map store, the tier
-   broadcast and the geometry copy per tier, reached at most 169.2 MHz on
-   one seed and 165.1 to 168.0 MHz on the others (runs/ooc-map-store,
-   runs/ooc-beamformer-control, runs/pnr-geometry-tier).
+   MHz on seeds 1, 2 and 3 (170.1, 169.0 and 169.7 MHz) with router2's
+   alternate weights, which the unit run uses as the whole device does,
+   and seed 4 does not route within the unit's 1,800 s limit: after 1,110
+   iterations it had no overuse and 10 arcs failing timing (runs/ooc,
+   commit 8bd1f66). With the default weights it met only on seed 2 (167.6
+   MHz), each other seed limited in the map store drain. Release 2.2 does
+   not change the beamformer.
 5. flow/floorplan.py fails before placement on a LUT and its flip-flop
    constrained to regions apart, or on a region whose flip-flops need more
    than 75% of its tiles by control set (runs/legaliser). It does not
