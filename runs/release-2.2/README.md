@@ -150,3 +150,23 @@ flow/pnr.sh routes every pass with `--router2-alt-weights`. Each pass takes
 about 2 to 3 hours on one core, so the pass limits are raised to four
 hours, and a whole run of pass 1, pass 2 and one change pass takes 7 to 9
 hours.
+
+## Runs resumed from the kept passes
+
+The build folder of the runs above was kept. Pass 1 of seeds 4, 1 and 3
+and pass 2 of seed 4 had been made by the flow before commit 944acf7 with
+`FLOORPLAN_REGISTERS=1` and `PNR_OPTIONS="--router2-alt-weights"`, which
+gives the same regions, the same placement rules and the same nextpnr
+options as the flow now committed, where the option sits at another place
+on the command line. Their stamps hash the old script's text, so the
+current flow/pnr.sh would have run them again. To show that the two flows
+place alike, the current flow's pass 1 command for seed 4 ran with
+`--no-route`: its log equalled the kept pass 1 log line for line through
+the end of placement (3,080 lines), apart from the line that gives the
+annealer's run time (734.81 s against 713.83 s). The stamps of the four
+kept passes were then written as the current flow computes them, and
+flow/pnr.sh ran seeds 4, 1, 3 and 2 again from 00:52 on 25 December 2026.
+It kept those passes, made the same netlist with 74 spares for seed 4
+(974af8b8…74db, as recorded), started the change pass (pass 3) of seed
+4 with 9 of the 74 spares made hold buffers, placed pass 2 of seeds 1 and
+3 afresh, and placed pass 1 of seed 2 afresh.
