@@ -170,3 +170,61 @@ It kept those passes, made the same netlist with 74 spares for seed 4
 (974af8b8…74db, as recorded), started the change pass (pass 3) of seed
 4 with 9 of the 74 spares made hold buffers, placed pass 2 of seeds 1 and
 3 afresh, and placed pass 1 of seed 2 afresh.
+
+## Seed 4 closed on the netlist of commit 37408fa
+
+The change pass of seed 4 (pass 3, 9 of the 74 spares made hold buffers)
+routed after 3,402 router iterations in 8,667 s (2 h 22 min from 00:53)
+and met every check of flow/pnr.sh, beside seven other place-and-route
+runs and, for an hour, four out-of-context runs (load average 7 to 17):
+
+```
+clk_fe    target   50.0 MHz  achieved   69.76 MHz  met
+clk_bf    target  125.0 MHz  achieved  137.84 MHz  met
+clk_mem   target  100.0 MHz  achieved  113.64 MHz  met
+clk_host  target   62.5 MHz  achieved  151.29 MHz  met
+posedge clk_bf    36657   53353    0.552    0.536  0.30   0.016   0.026   0.316  met  spine
+posedge clk_fe    18405   45656    0.782    0.742  0.36   0.040   0.105   0.400  met  quadrant wire
+posedge clk_host    303     637    0.782    0.562  0.18   0.220   0.285   0.400  met  row branch
+posedge clk_mem    2622    6667    0.812    0.722  0.30   0.090   0.198   0.390  met  spine
+PASS routed crossing bounds, 0 failure(s)
+every port has its expected register, every I/O cell register sits at its pad's own site
+hold buffers: 9 spares in use, 9 identities with their input routed (6 on C, 3 on D)
+route 0, pack 0, timing and crossings 0, hold 0 (pass3), io 0, buffers 0
+result     pass3
+sha256     2460da38104dfb1d94aa380492200e13bcd5d23d8e5129b9dee510526959febe  acam_top.config
+sha256     bff263324545088de1b34cdba61969e2de08bfee46d823c9ae2313f00f3d9a98  acam_top.bit
+```
+
+placement-seed4-pass3.png shows the result (one pixel per tile, coloured
+by unit). This is the first release 2.2 image that meets every check. Its
+netlist keeps only the health monitor and the register file whole, so the
+floor plan of this image still finds the other units by the names that
+Yosys gives their cells.
+
+`make flash-release` with that bitstream as the upgrade and the shipping
+image rebuilt by golden-rebuild in runs/full-2.2 (10417f1b…2e77, checked
+against flow/golden.txt) passed its layout check and every boot decode:
+
+```
+golden: PASS, shipping.bit is the shipping image of commit 33b1cdea422965864cd5db495da44686a7872641
+  primary region of 3145728 bytes has 897867 bytes (28.5%) free behind the primary image
+check: PASS
+boot: PASS   (factory, upgraded, corrupted, erased and interrupted images, each with its refresh)
+eaf85b4d22c1904f1bc3191aa8ab9815da94c77439e50c6896289e51cefd2d66  factory.bin
+e79af5a51caeac627d9710faf6c1bef965a78daa77839fedec40ba2c76fd3d92  upgraded.bin
+```
+
+factory.bin equals that of release 2.1 (runs/flash-2.1), as the shipping
+image is frozen.
+
+The other seeds of this netlist went on beside it. Pass 1 of seed 2 ran
+again and gave the result of its first run (3,084 router iterations, every
+clock met, clk_bf 136.76 MHz), and missed hold on 5 inputs. Pass 2 of
+seeds 1 and 3 routed after 2,976 and 2,475 iterations (7,981 s and
+6,811 s), met every clock (clk_bf 140.67 and 129.25 MHz) and missed hold
+on 4 inputs each. Their change passes (seeds 1 and 3) and pass 2 of seed 2
+were stopped at 04:05, before they ended, because the flow that keeps
+every floorplanned unit whole had by then met every clock in pass 1 on
+all four seeds (runs/pnr-units-whole) and its netlist takes the place of
+this one in the release.
