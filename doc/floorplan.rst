@@ -9,11 +9,11 @@ The floorplan gives every lane, every front-end unit, the map store and the
 memory domain a rectangle of the die that contains the DSP and EBR rows its
 multipliers and block RAMs use, and confines the unit's logic to it.
 ``flow/floorplan.py`` holds the region table and the name table and is run
-by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Because regions are
-given by name, ``flow/synth.tcl`` keeps the health monitor and the
-register file whole through ``synth_ecp5`` and flattens them after mapping,
-so that every cell of theirs carries its own unit's name (Section 3).
-Before placement it
+by ``nextpnr-ecp5 --pre-place`` from ``flow/pnr.sh``. Every name in the
+table is the instance path of a unit that ``flow/synth.tcl`` keeps whole
+through ``synth_ecp5`` and flattens after mapping, so a cell carries the
+path exactly when it belongs to the unit, and no cell is named after a net
+of a neighbouring unit (Section 4). Before placement the script
 binds each multiplier and block RAM of a region to the free sites of the
 region's DSP and EBR rows nearest the region's centre, and constrains every
 other cell whose hierarchical name matches the region. A carry chain takes
@@ -24,9 +24,9 @@ LUT is left free (the flip-flop if the LUT is part of a carry chain), and
 the pair is placed by the flip-flop's region. A flip-flop that no other
 flip-flop of its region shares a clock and LSR net with needs a logic tile
 of its own, and is left free as well (71 flip-flops in the netlist of
-commit 2266b08). The write side of the capture FIFO runs on clk_fe and is
-left free, because the capture source's index compare carries the FIFO's
-name. Cells that match no name, among them the beamformer control and
+commit 2266b08). The write side of the capture FIFO runs on clk_fe beside
+the capture source, which is placed freely, so it is left free too. Cells
+that match no name, among them the beamformer control and
 adder tree, the broadcast registers of each lane tier, the geometry copies
 of the focus setup and the per-lane copies, the scheduler and the
 clock-crossing cells, are placed freely.
@@ -106,6 +106,7 @@ store      31-124    71-93   58       82       16%   map store: accumulators, ba
 health     31-80     71-93   58       82       31%   health monitor of release 2.1
 memory     107-124   2-70    34       46       31%   SDRAM controller, capture and host FIFOs, video port
 registers  60-104    56-82   58       82       26%   register file, from release 2.2
+mapfifo    100-124   60-82   58       70       4%    map FIFO, from release 2.2
 =========  ========  ======  =======  =======  ====  ==========================================
 
 The reasons for each region are these.
@@ -142,6 +143,13 @@ The reasons for each region are these.
   router2's alternate weights pass 1 routed on seeds 4 and 1
   (runs/release-2.2). Confined to columns 81 to 124 and rows 71 to 93
   it diverged as well.
+* The map FIFO is written by the map store and read by the memory
+  controller, so the mapfifo region takes the corner where the store's
+  right end meets the memory region. Once the FIFO was kept whole and
+  found by its own name, it was left free at first, and on seed 4 its write
+  side went to the middle of the lanes (column 92, row 42), 33 rows from
+  the store, where the path from its ready flag through the store's write
+  into its full flag missed clk_bf at 120.08 MHz (runs/pnr-units-whole).
 * The memory domain sits against banks 2 and 3, which hold every SDRAM pin,
   and keeps the capture and host FIFOs and the video port with it so that
   the capture and map streams leave the die at its right edge. Without the
@@ -200,14 +208,44 @@ memory     14    1134   293     26%         44%
 registers  3     1080   176     16%         26%
 =========  ====  =====  ======  ==========  ==========
 
-``make names`` checks the synthesized netlist for the two units kept
-whole. Every flip-flop, carry cell, distributed RAM, block RAM and
-multiplier whose own source line lies in the health monitor's or the
-register file's files must carry that unit's instance prefix, and no cell
-under either prefix may come from another unit's file. The netlist of
-commit 392c364 passes with 2,537 and 1,694 such cells, and the netlist of
-commit 09b20ea, flattened before mapping, fails with 618 stray cells, 333
-of them register-file flip-flops and carry cells under ``health.``.
+The units that synthesis keeps whole are listed below with their regions
+and the cells that ``make names`` finds under each in the netlist of
+release 2.2 (LUT4, CCU2C, flip-flops, distributed and block RAM,
+multipliers). read_slang gives every instance a module of its own, so the
+three FIFOs are kept by module name.
+
+==========================  ==============  ============================  ============  ======
+Unit                        Module          Instance path                 Region        Cells
+==========================  ==============  ============================  ============  ======
+Front-end units (4)         fe_unit         front.units[k].fe             fe0 - fe3     16,380
+Timing copies (4)           fe_timing       front.units[k].unit_timing    fe0 - fe3     301
+Front-end timing            fe_timing       front.timing                  front         211
+Rest of the front end       front_end       front                         front         165
+Lanes (12)                  lane            beam.g_lane[k].lane_unit      lane0-lane11  33,706
+Map store                   map_store       beam.store                    store         4,623
+Health monitor              health_monitor  health                        health        4,359
+Register file               reg_file        registers                     registers     3,161
+Memory controller           sdram_ctrl      memory                        memory        4,417
+Capture FIFO                async_fifo      capture_fifo                  memory        343
+Host FIFO                   async_fifo      host_fifo                     memory        366
+Map FIFO                    async_fifo      map_fifo                      mapfifo       307
+Video port                  video_port      video                         memory        405
+==========================  ==============  ============================  ============  ======
+
+Flattening adds the position of every kept instance statement above a cell
+to its source attribute. ``make names`` reads those positions from the RTL
+and takes a cell's unit from them and from its own source files, which
+does not depend on the cell's name. It fails on a cell whose unit and name
+prefix differ, on a cell outside the units under a unit's prefix, on a
+cell below instance positions that no unit has, on a unit with no cells,
+and on a name in the floor plan that is not a kept unit's instance path.
+The twelve lanes share one instance statement, as do the four front-end
+units, so the index in their path is not checked. The netlist of release
+2.2 passes with 78,660 cells judged. The netlist of commit 392c364, which
+kept only the health monitor and the register file, fails with 60,666
+stray cells, most of them cells of units that it flattened before
+mapping, among them 82 capture source cells under a front-end unit's path
+and 16 scheduler cells under ``front.timing.``.
 
 Lanes 3, 7 and 11 have 399 tiles. ``make floorplan-cases`` runs the
 script on the synthesized netlist and on two planted floorplans, one with
@@ -219,6 +257,32 @@ named after a front-end ring net, which the script left free; the netlist
 of commit 392c364 has none. The health and memory rows come from the
 netlist of commit 392c364, the registers row from that of commit 37408fa
 and the others from release 2.0.
+
+With every placed unit kept whole, the regions lose the cells of their
+neighbours and gain the unit logic that was named after outside nets. The
+floorplan script reports the rows below for the release 2.2 netlist of
+commit 37408fa, which kept only the health monitor and the register file
+whole, and for that of release 2.2 with every placed unit kept whole, both
+with no pair in regions apart (LUT, flip-flops and control sets).
+
+===========  ======================  ======================
+Region       37408fa                 every unit kept whole
+===========  ======================  ======================
+fe0          3,770 / 2,112 / 5       3,684 / 2,034 / 4
+fe1 - fe3    3,647 - 3,659 / 2,015   3,664 / 2,015 / 4
+front        230 / 232 / 2           259 / 233 / 2
+lane0        1,602 / 1,887 / 5       1,618 / 1,895 / 5
+lane4        1,507 / 1,870 / 5       1,523 / 1,878 / 5
+store        2,338 / 2,502 / 12      2,259 / 2,531 / 10
+health       2,722 / 2,250 / 23      2,722 / 2,250 / 23
+memory       4,018 / 2,228 / 14      4,090 / 2,234 / 13
+registers    2,231 / 1,388 / 3       2,231 / 1,388 / 3
+mapfifo      not a region            159 / 185 / 6
+===========  ======================  ======================
+
+Every lane gains 16 LUTs and 8 flip-flops. The fullest region by control
+set is still a lane at 63%, and 69 flip-flops alone in their control set
+are left free against 71.
 
 5. Results
 ==========

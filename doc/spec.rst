@@ -1535,9 +1535,11 @@ and fails on a copy with one buffer's INIT word changed.
 ``flow/pnr.sh`` closes hold by engineering change passes after the first
 place and route, with spare LUTs, as follows.
 
-1. The first pass places and routes the synthesized netlist with the
-   floorplan, without spares. If it meets hold it is the result and no
-   spare is added.
+1. ``flow/spares.py`` adds 128 spare LUT4 cells (``FIRST_SPARES``; INIT
+   0xAAAA, Z = A, input and output open) to the synthesized netlist, and
+   the first pass places and routes that netlist with the floorplan. An
+   open spare takes a LUT site and no routing. If the pass meets hold it is
+   the result and no spare is used.
 2. Otherwise the check lists (``check_hold.py --eco --eco-bound``) the
    first link of every minimum path that misses, the launching register and
    output and the cell and input that it reaches, and after them the first
@@ -1552,16 +1554,18 @@ place and route, with spare LUTs, as follows.
    links at risk are listed by their slack at those routes, so that a pass
    that runs out of spares has buffered the links that miss now and those
    at most risk.
-3. ``flow/spares.py`` adds spare LUT4 cells (INIT 0xAAAA, Z = A, input
-   and output open) to the synthesized netlist, as many as the links that
-   the first pass listed and a quarter more, at least 64 more. Pass 2
-   places and routes that netlist afresh with the floorplan, and its check
-   lists its own links as in step 2. Every later pass packs the same
-   netlist, so the packer makes the same cells with the same names in each.
-   The first pass cannot be carried over, because added cells change the
-   names that the packer gives the carry chain cells it makes. With the 66
-   spares of seed 4, 1,199 of the 5,246 cells named ``$nextpnr_CCU2C_n`` held
-   another chain's logic than without them.
+3. Where the first pass lists more links than it has spares, pass 2 places
+   and routes afresh the synthesized netlist with as many spares as those
+   links and a quarter more, at least 64 more, and its check lists its own
+   links as in step 2. The first pass cannot be carried over then, because
+   added cells change the names that the packer gives the carry chain cells
+   it makes: with the 66 spares of seed 4, 1,199 of the 5,246 cells named
+   ``$nextpnr_CCU2C_n`` held another chain's logic than without them. Every
+   later pass packs the same netlist as the pass it starts from, so the
+   packer makes the same cells with the same names in each. Up to release
+   2.2 the first pass had no spares and pass 2 was always run; the first
+   passes of release 2.2 listed 3 to 10 links, and each pass took 2 to 3
+   hours (runs/release-2.2), so the spares moved into the first pass.
 4. In the next pass ``flow/hold_eco.py`` binds every cell to its bel of the
    previous pass before placement, then makes one spare into a buffer for
    each link listed so far: the spare's input takes the driver's net and
@@ -1576,12 +1580,12 @@ place and route, with spare LUTs, as follows.
    left, and with them free to be ripped up router2's overuse grew from one
    iteration to the next.
 5. The check runs again, and change passes go on while inputs miss and the
-   pass before was routed, up to six of them after pass 2. A clock that a
+   pass before was routed, up to six of them. A clock that a
    pass misses does not stop the passes, because the next pass routes the
    whole design again. They stop at the first pass that meets hold, whose
    clocks are then the result whether or not they meet; no pass is run to
-   route the clocks again. A change pass whose router has not finished
-   within an hour counts as unrouted and stops the passes. The list of each
+   route the clocks again. A change pass that has not finished within four
+   hours (``ECO_TIMEOUT``) is stopped and fails the run. The list of each
    pass is the list of the pass before with the new links after it, so
    every spare keeps the link it had and a link that names a buffer of an
    earlier pass still finds it. Each change pass reports the buffers that
@@ -1590,8 +1594,8 @@ place and route, with spare LUTs, as follows.
    every spare in use is a LUT whose INIT is the identity of one input,
    with that input routed.
 
-Pass 2 is a placement of its own, so its links differ from those of the
-first pass as those of another seed would. Under the whole figure the first
+Pass 2, where it runs, is a placement of its own, so its links differ from
+those of the first pass as those of another seed would. Under the whole figure the first
 passes of seeds 1 to 4 (commit a71e957) missed on 4,024 to 4,807 inputs,
 19% apart, and the change passes that followed added 0.5% to 1.3% to the
 links of their first, so a quarter more covers both. The floor of 64 covers
@@ -3230,11 +3234,13 @@ own. Out of context the monitor reaches 106.70, 108.32 and 103.07 MHz on
 seeds 1 to 3 against 66.7 MHz, and sdram_ctrl 149.0 MHz against 133.3 MHz.
 The packed image of commit a394204 uses 46,545 of the 83,640 logic sites,
 138 of 208 EBR and 127 of 156 MULT18X18D, one EBR more than the estimate
-gave. Since commit 392c364 the whole image is synthesized with the health
+gave. From commit 392c364 the whole image was synthesized with the health
 monitor and the register file kept whole and flattened after mapping, so
-that the floor plan finds every cell of theirs by name (ACAM Whole-Device
-Floorplan, Section 3); the two are then not optimised across their ports,
-and the packed image uses 46,891 logic sites and 47,082 flip-flops.
+that the floor plan found every cell of theirs by name; the two are then
+not optimised across their ports, and the packed image used 46,891 logic
+sites and 47,082 flip-flops. Release 2.2 keeps every unit that the floor
+plan places whole in the same way (Section 18.3, ACAM Whole-Device
+Floorplan, Section 4).
 
 The monitor keeps its own copy of the PDM phase counter and takes the band
 words in the order of the front-end units, so both rely on one reset and

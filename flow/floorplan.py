@@ -39,24 +39,35 @@ REGIONS = {
     # write logic drifted into the corner of lane 11 and the memory region,
     # and pass 1 routing diverged on every seed (runs/release-2.2).
     "registers": (60,  56, 104,  82,  58,  82),
+    # The map FIFO is written from the store and read by the memory
+    # controller, so it is held in the corner where the two regions meet.
+    # Placed freely, its write side went to the middle of the lanes, 33 rows
+    # from the store, and missed clk_bf (runs/pnr-units-whole).
+    "mapfifo": (100,  60, 124,  82,  58,  70),
 }
 
 # ============================================================================
 # Cells by hierarchical name
 # ============================================================================
 
-# First match wins. Cells that match nothing are placed freely, among them
-# the beamformer control and adder tree, the per-lane broadcast copies, the
-# scheduler and the clock-crossing cells.
-# The write side of the capture FIFO runs on clk_fe, and Yosys names the
-# capture source's index compare after its full flag, so those cells are
-# placed freely instead of in the memory region across the die.
+# Every prefix is the instance path of a unit that synthesis keeps whole
+# (flow/synth.tcl), so a cell carries the prefix exactly when it belongs to
+# the unit. First match wins. Cells that match nothing are placed freely,
+# among them the beamformer control and adder tree, the per-lane broadcast
+# copies, the scheduler and the clock-crossing cells.
+# The write side of the capture FIFO runs on clk_fe and is fed by the
+# capture source, which is placed freely, so it stays free instead of
+# going to the memory region across the die.
 PLACEMENT = [
     # name prefix                    region
-    ("front.units[0].",              "fe0"),
-    ("front.units[1].",              "fe1"),
-    ("front.units[2].",              "fe2"),
-    ("front.units[3].",              "fe3"),
+    ("front.units[0].fe.",           "fe0"),
+    ("front.units[0].unit_timing.",  "fe0"),
+    ("front.units[1].fe.",           "fe1"),
+    ("front.units[1].unit_timing.",  "fe1"),
+    ("front.units[2].fe.",           "fe2"),
+    ("front.units[2].unit_timing.",  "fe2"),
+    ("front.units[3].fe.",           "fe3"),
+    ("front.units[3].unit_timing.",  "fe3"),
     ("front.",                       "front"),
     ("beam.g_lane[0].lane_unit.",    "lane0"),
     ("beam.g_lane[1].lane_unit.",    "lane1"),
@@ -77,6 +88,7 @@ PLACEMENT = [
     ("capture_fifo.wr_",             None),
     ("capture_fifo.",                "memory"),
     ("host_fifo.",                   "memory"),
+    ("map_fifo.",                    "mapfifo"),
     ("video.",                       "memory"),
 ]
 
@@ -168,8 +180,8 @@ def disjoint(first, second):
 # ============================================================================
 
 # The packer joins a LUT and the flip-flop on its F output into one logic
-# cell, and a LUT may carry the name of a net that belongs to another unit.
-# Where the two names ask for regions that do not overlap, the pair has no
+# cell, and a LUT of one unit may drive a flip-flop of another directly.
+# Where the two ask for regions that do not overlap, the pair has no
 # legal site and the static legaliser never returns, so the LUT is left free
 # (the flip-flop if the LUT is part of a carry chain).
 pairs = []

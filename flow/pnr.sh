@@ -4,11 +4,12 @@
 # ============================================================================
 # Usage: flow/pnr.sh <netlist json> <lpf> <seed> <out folder> <python> [floorplan]
 #
-# Pass 1 places and routes the synthesized netlist with the floorplan. Where
-# the hold check (scripts/check_hold.py) finds inputs that miss hold plus
-# its share of the assumed clock skew, pass 2 places and routes the netlist
-# again with spare LUTs (flow/spares.py), as many as the links that pass 1
-# listed and a quarter more, at least 64 more. Engineering change passes
+# Pass 1 places and routes the synthesized netlist, with FIRST_SPARES spare
+# LUTs (flow/spares.py) added, under the floorplan. Where the hold check
+# (scripts/check_hold.py) finds inputs that miss hold plus its share of the
+# assumed clock skew on more links than there are spares, pass 2 places and
+# routes the netlist again with as many spares as those links and a quarter
+# more, at least 64 more. Engineering change passes
 # follow, up to ECO_PASSES of them: nextpnr packs the same netlist again,
 # keeps every cell at its bel of the previous pass, makes a spare a buffer
 # on the first link of each path within ECO_MARGIN ns of a miss, or that
@@ -38,6 +39,7 @@ eco_passes=${ECO_PASSES-6}
 eco_timeout=${ECO_TIMEOUT-14400}
 pass_timeout=${PASS_TIMEOUT-14400}
 eco_margin=${ECO_MARGIN-0.0}
+first_spares=${FIRST_SPARES-128}
 mkdir -p "$out"
 
 # ============================================================================
@@ -67,7 +69,7 @@ record=$out/record.txt
   echo "python     $("$python" --version 2>&1), $(getconf _NPROCESSORS_ONLN) cores, $(uname -n)"
   echo "seed       $seed"
   echo "options    ${PNR_OPTIONS-}"
-  echo "passes     ECO_PASSES $eco_passes, ECO_TIMEOUT $eco_timeout s, ECO_MARGIN $eco_margin ns, PASS_TIMEOUT $pass_timeout s"
+  echo "passes     ECO_PASSES $eco_passes, ECO_TIMEOUT $eco_timeout s, ECO_MARGIN $eco_margin ns, PASS_TIMEOUT $pass_timeout s, FIRST_SPARES $first_spares"
   echo "env        PYTHONHASHSEED $PYTHONHASHSEED, OMP_NUM_THREADS $OMP_NUM_THREADS, LC_ALL $LC_ALL"
 } > "$record"
 cat "$record"
@@ -161,11 +163,23 @@ stopped=
 place_options=()
 [ -n "$floorplan" ] && place_options=(--pre-place "$floorplan")
 
+# Pass 1 carries the spares, so that the change passes can start from it.
+# The first passes of release 2.2 listed 3 to 10 links (runs/release-2.2),
+# so 128 spares leave room for several change passes; a first pass with
+# more links places the netlist again in pass 2. Unconnected, a spare takes
+# a LUT site and no routing.
+spared=$out/acam_top.spares.json
+rm -f "$spared" "$spared.part" "$out/spares.txt"
+"$python" flow/spares.py --count "$first_spares" "$netlist" "$spared.part" > "$out/spares.txt" && \
+  mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
+cat "$out/spares.txt"
+echo "spared     $(sha256sum "$spared")" | tee -a "$record"
+
 # The first passes of release 2.1 took 16 to 22 minutes, and pass 1 of
 # release 2.2 routed in 2 h 10 min to 2 h 31 min with seven other runs beside
 # it, so PASS_TIMEOUT (four hours) stops only a pass that has stalled, such
 # as a legaliser that finds no site for a cell.
-STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$netlist" "$out/pass1" "${place_options[@]}"
+STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$spared" "$out/pass1" "${place_options[@]}"
 route_status=$?
 stopped_by_limit "$route_status" && report_limit "$out/pass1" 1 "$pass_timeout"
 "$python" scripts/check_hold.py "$out/pass1" --eco "$out/pass1/eco_links.txt" --eco-margin "$eco_margin" --eco-bound \
@@ -175,20 +189,22 @@ last=$out/pass1
 echo "pass 1: route $route_status, hold $hold_status"
 
 # ============================================================================
-# Pass 2, with spare LUTs
+# Pass 2, with more spare LUTs
 # ============================================================================
 
-# Spares are sized from the links of pass 1. The packer names the cells of
+# Where pass 1 listed more links than it has spares, the netlist gets as
+# many spares as those links and a margin. The packer names the cells of
 # carry chains differently once cells are added to the netlist, so pass 2
-# places and routes the netlist with spares afresh, and the change passes
-# start from it.
+# places and routes it afresh, and the change passes start from it.
 pass=1
-spared=$out/acam_top.spares.json
-rm -f "$spared" "$out/spares.txt"
-if routed "$last" && [ "$hold_status" -eq 1 ]; then
-  "$python" flow/spares.py --links "$out/pass1/eco_links.txt" "$netlist" "$spared.part" > "$out/spares.txt" && \
-    mv "$spared.part" "$spared" || { cat "$out/spares.txt"; exit 1; }
-  cat "$out/spares.txt"
+links=$(grep -c . "$out/pass1/eco_links.txt" 2>/dev/null)
+links=${links:-0}
+if routed "$last" && [ "$hold_status" -eq 1 ] && [ "$links" -gt "$first_spares" ]; then
+  spared=$out/acam_top.spares2.json
+  rm -f "$spared" "$spared.part"
+  "$python" flow/spares.py --links "$out/pass1/eco_links.txt" "$netlist" "$spared.part" > "$out/spares2.txt" && \
+    mv "$spared.part" "$spared" || { cat "$out/spares2.txt"; exit 1; }
+  cat "$out/spares2.txt"
   echo "spared     $(sha256sum "$spared")" | tee -a "$record"
   pass=2
   STAMP_FILES=$floorplan LIMIT="timeout -k 60 $pass_timeout" place_and_route "$spared" "$out/pass2" \

@@ -2,12 +2,12 @@
 # ============================================================================
 # spares.py   Spare LUTs for the hold engineering change passes
 # ============================================================================
-# Usage: spares.py --links FILE [--top MODULE] <netlist in> <netlist out>
+# Usage: spares.py (--count N | --links FILE) [--top MODULE] <netlist in> <netlist out>
 #
 # Adds unconnected LUT4 cells, "hold_spare$<n>", each with INIT 0xAAAA
-# (Z = A), to the synthesized netlist: as many as the links that the hold
-# check of the first pass listed in FILE, and a quarter more, at least 64
-# more (Design Specification, Section 15.5). Every change pass of
+# (Z = A), to the synthesized netlist: N of them, or as many as the links
+# that the hold check of a pass listed in FILE and a quarter more, at least
+# 64 more (Design Specification, Section 15.5). Every change pass of
 # flow/pnr.sh packs this same netlist, so the packer makes the same cells
 # with the same names in each of them, and a change pass (flow/hold_eco.py)
 # turns spares into hold buffers by connecting them, without packing
@@ -28,16 +28,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist_in")
     parser.add_argument("netlist_out")
-    parser.add_argument("--top", default="acam_top")
-    parser.add_argument("--links", required=True, help="hold change links of the first pass")
+    parser.add_argument("--top", help="top module, by default the one that Yosys marks as top")
+    sizing = parser.add_mutually_exclusive_group(required=True)
+    sizing.add_argument("--count", type=int, help="number of spares")
+    sizing.add_argument("--links", help="hold change links of a pass, sized with a margin")
     args = parser.parse_args()
-    with open(args.links) as handle:
-        listed = sum(1 for line in handle if line.strip())
-    count = listed + max(SPARE_FLOOR, math.ceil(listed * SPARE_MARGIN))
-    print(f"spares: {listed} links listed in {args.links}")
+    if args.links is not None:
+        with open(args.links) as handle:
+            listed = sum(1 for line in handle if line.strip())
+        count = listed + max(SPARE_FLOOR, math.ceil(listed * SPARE_MARGIN))
+        print(f"spares: {listed} links listed in {args.links}")
+    else:
+        count = args.count
+    if count < 1:
+        print(f"spares: {count} spares asked for, at least one needed", file=sys.stderr)
+        return 1
     with open(args.netlist_in) as handle:
         netlist = json.load(handle)
-    module = netlist.get("modules", {}).get(args.top)
+    modules = netlist.get("modules", {})
+    if args.top is None:
+        tops = [name for name, module in modules.items()
+                if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+        if len(tops) != 1:
+            print(f"spares: {args.netlist_in} marks {len(tops)} modules as top, give --top", file=sys.stderr)
+            return 1
+        args.top = tops[0]
+    module = modules.get(args.top)
     if module is None:
         print(f"spares: {args.netlist_in} has no module {args.top}", file=sys.stderr)
         return 1

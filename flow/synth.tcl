@@ -24,11 +24,17 @@ yosys read_slang --best-effort-hierarchy --empty-blackboxes -D SYNTHESIS -I rtl/
 # Synthesize
 # ============================================================================
 
-# The health monitor and the register file are optimised as units of their
-# own and flattened after mapping, so that every cell of theirs carries its
-# unit's name for the floor plan and no logic of one is named after a net
-# of the other
-yosys setattr -mod -set keep_hierarchy 1 health_monitor* reg_file*
+# Every unit that the floor plan places by instance path is optimised as a
+# unit of its own and flattened after mapping, so that its cells carry its
+# path and no cell of one unit is named after a net of another. read_slang
+# gives each instance a module of its own (async_fifo$acam_top.host_fifo),
+# so the three placed FIFOs are kept by module name.
+set kept_units {
+    front_end*  fe_unit*  fe_timing*  lane*  map_store*  health_monitor*  reg_file*  sdram_ctrl*
+    video_port*  async_fifo$acam_top.capture_fifo  async_fifo$acam_top.host_fifo
+    async_fifo$acam_top.map_fifo
+}
+yosys setattr -mod -set keep_hierarchy 1 {*}$kept_units
 yosys synth_ecp5 -top $top -nowidelut
 yosys setattr -mod -unset keep_hierarchy *
 yosys flatten -noscopeinfo

@@ -38,10 +38,10 @@ run_case() {
       "$out/hold_clocks.csv" > "$out/hold_clocks.cut" && mv "$out/hold_clocks.cut" "$out/hold_clocks.csv"
   fi
 
-  # Passes 2 and 3 as flow/pnr.sh runs them: the netlist with spares sized
-  # from the first run's links placed and routed afresh, then one change
-  # pass with buffers on the links that it lists, every other cell kept at
-  # its bel
+  # A pass on the netlist with spares sized from the first run's links, as
+  # flow/pnr.sh places one afresh when its first pass lists more links than
+  # its spares, then one change pass with buffers on the links that it
+  # lists, every other cell kept at its bel
   if [ "$eco" = eco ] || [ "$eco" = eco-bad ]; then
     first=$out/first
     rm -rf "$first"
