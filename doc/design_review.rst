@@ -920,13 +920,17 @@ only where its named test or run was made in full and passed.
        checks disagree
      - covered
    * - R27
-     - The flow that kept every floorplanned unit whole diverged in
-       routing on seeds 4 and 2 (runs/pnr-units-whole). With the router
-       settings of release 2.2 it routed pass 1 on seeds 4 and 1, and
-       seed 4 missed clk_bf at 120.08 MHz on a path from the map FIFO, so
-       synthesis keeps only the health monitor and the register file
-       whole and make names judges those two
-     - open
+     - Synthesis keeps every floorplanned unit whole, the map FIFO
+       included, and the floor plan finds each by its instance path. make
+       names judges 78,660 cells of thirteen units and passes, and it
+       fails on the netlist of commit 392c364. With the map FIFO held in
+       the mapfifo region, pass 1 met every clock on seeds 4, 1, 2 and 3
+       (clk_bf 136.69, 142.49, 134.41 and 136.04 MHz) where seed 4 had
+       missed clk_bf at 120.08 MHz with the FIFO free. The control-set
+       fill of the fullest lane is 63% against 75%. The index of a lane
+       or front-end unit in a cell's path is not checked, because each
+       group shares one instance statement (runs/pnr-units-whole)
+     - partly
    * - R28
      - make crossings rebuilds the list of inputs without a launch of
        their own domain from the netlist and fails on any that no class
@@ -950,5 +954,7 @@ The other short cases of release 2.1 passed on commit 1948378 and were not
 run again.
 
 R24, R26 and R28 are covered by the release 2.2 tests named above. R21,
-R22 and R25 are partly covered, and R27 stays open because the flow that
-answers it has not met clk_bf on the committed seed (runs/pnr-units-whole).
+R22 and R25 are partly covered. R27 is partly covered: every floorplanned
+unit is kept whole and judged by make names, and the lane and front-end
+unit indices within their shared instance statements are not checked
+(runs/pnr-units-whole).

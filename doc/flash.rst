@@ -200,7 +200,8 @@ from two routed bitstreams. The shipping image is ``build/golden/shipping.bit``,
 which golden-rebuild writes when it is missing or older than the record,
 and its checksum is compared with the record again before the flash is
 built. The upgrade image is the bitstream that ``RELEASE_UPGRADE`` names,
-by default ``build/pnr/seed4/acam_top.bit`` that ``make pnr`` writes, and
+by default ``build/pnr/seed<SEED>/acam_top.bit`` of the committed seed
+that ``make pnr`` writes, and
 the target fails when that file is missing. An empty ``RELEASE_UPGRADE``
 builds the release flash with the stand-in upgrade. ``make flash-faults`` runs the decoder on faulty images. The
 outputs are listed below.
@@ -349,8 +350,16 @@ flash load the upgrade image, and the corrupted, erased and interrupted
 installs load the golden image. With the shipping stand-in given as ``RELEASE_SHIPPING``
 the checksum check fails.
 
+For release 2.2, ``make flash-release`` built both flashes from the same
+shipping bitstream (from golden-rebuild of runs/full-2.2) and the closed
+upgrade image of seed 3, the committed seed (runs/release-2.2). The upgrade
+image holds 138 EBR, ends at 0x224cb5 and leaves 897,867 bytes (28.5%) of
+the primary region free. The check and every boot and refresh decode
+pass, factory.bin equals that of release 2.1 (eaf85b4d…2d66), and
+upgraded.bin has sha256 c8e779bc…1bb3.
+
 The decoder parser was checked against ecppack output. It reads plain and
 compressed bitstreams with every CRC matching, decodes a BOOTADDR set by
 ``ecppack --bootaddr``, and finds the same configuration in the compressed
-and uncompressed forms of one design. The upgrade image has not been
-closed, and no flash has been programmed or booted.
+and uncompressed forms of one design. No flash has been programmed or
+booted.

@@ -349,3 +349,8 @@ diverged on every seed, with its hotspot where lane 11 meets the memory
 region. With the registers region and router2's alternate weights its
 overuse fell slowly, to none on seeds 1 and 4 after 1,924 and 2,604
 iterations, in passes of 2 h 10 min and 2 h 31 min (runs/release-2.2).
+That netlist closed on seed 4 in its third pass. With every floorplanned
+unit kept whole and the map FIFO in the mapfifo region (commit 5dfaf79),
+pass 1 met every clock on all four seeds, clk_bf at 134.41 to 142.49 MHz,
+and one change pass closed seeds 1, 2 and 3 (runs/pnr-units-whole,
+runs/release-2.2).

@@ -3460,28 +3460,32 @@ from the netlist of the release.
 18.3 Results
 ------------
 
-Every change of Section 18.1 is built and passes its test or run, except
-the floor plan by instance. Keeping every floorplanned unit whole made
-make names exact over every unit, but pass 1 routing of that netlist
-diverged on two seeds with the flow of release 2.1, and with the router
-settings below seed 4 missed clk_bf at 120.08 MHz in pass 1, so synthesis
-keeps only the health monitor and the register file whole. The resources of the
-netlist are 21,089 LUT4, 8,821 CCU2C and 47,240 flip-flops, against
-21,140, 8,817 and 47,202 in release 2.1.
+Every change of Section 18.1 is built and passes its test or run.
+Synthesis keeps every floorplanned unit whole, the map FIFO included, and
+make names finds each of the thirteen units' cells under its own instance
+path. The map FIFO, which the first such flow left free, is held in the
+mapfifo region where the store meets the memory region: free, its write
+side went to the middle of the lanes on seed 4 and missed clk_bf at 120.08
+MHz. The resources of the netlist are 21,401 LUT4, 8,876 CCU2C and 47,392
+flip-flops, against 21,089, 8,821 and 47,240 with only the health monitor
+and the register file kept whole, and 21,140, 8,817 and 47,202 in release
+2.1 (runs/pnr-units-whole).
 
-The release is not closed. Pass 1 routing of its netlist diverged on all
-four seeds with the flow of release 2.1, at a hotspot of the register
-file's read and write logic where lane 11 meets the memory region. With
-the register file held in the registers region of the floor plan and
-router2's alternate weights, pass 1 routed on all four seeds and met every
-clock, with clk_bf at 129.38 to 139.47 MHz, after 1,924 to 3,084 router
-iterations and 2 h 10 min to 2 h 50 min per pass; on seeds 4, 1 and 3 it
-missed hold on 3 to 10 inputs, as a first pass does. Pass 2 of seed 4,
-with spares, routed in 2 h 5 min, met every clock with clk_bf at 135.10
-MHz and missed hold on 4 inputs by at most 20 ps. That flow is the
-default from this release on. No run has yet gone on through its change
-passes, so hold, the routed crossing bounds, the I/O and buffer checks and
-the flash image of release 2.2 are open.
+Pass 1 routing of the release 2.2 netlist diverged on all four seeds with
+the flow of release 2.1, at a hotspot of the register file's read and
+write logic where lane 11 meets the memory region. The register file is
+held in the registers region of the floor plan, and every pass routes with
+router2's alternate weights; router2 then needs 1,600 to 3,900 iterations
+and 4,463 to 9,270 s a pass. The first pass carries 128 spare LUTs,
+so that the hold change pass starts from it (Section 15.5). On that flow
+pass 1 met every clock on seeds 4, 1, 2 and 3, with clk_bf at 134.41 to
+142.49 MHz, and one change pass closed seeds 1, 2 and 3 with every clock,
+hold, crossing, I/O and buffer check met and clk_bf at 138.05, 132.86 and
+142.05 MHz (runs/release-2.2). Seed 3 is the committed seed of the
+release. The change pass of seed 4 had not ended when these figures were
+taken. Before the spares moved into pass 1, the netlist that kept only
+the health monitor and the register file whole closed on seed 4 in its
+third pass with clk_bf at 137.84 MHz.
 
 Out of context, with router2's alternate weights as the whole device uses
 them, the whole beamformer reaches 170.1, 169.0 and 169.7 MHz on seeds 1,

@@ -83,11 +83,11 @@ Test command: `make -j12 ci JOBS=4`
 | make tb-capture-full          | the whole 1.98 s capture window with imaging running                                           | no    |
 | make gate, gate-fault         | synthesized netlist through a short case, and with a planted fault                             | no    |
 | make ooc                      | every unit alone out of context                                                                | no    |
-| make pnr, seeds               | whole-device place and route with hold change passes, one seed (4) or four; fails if any fails | no    |
+| make pnr, seeds               | whole-device place and route with hold change passes, one seed (3) or four; fails if any fails | no    |
 | make hold-reconcile           | routed inputs without a launch of their own domain matched to the crossing list                | no    |
 | make io-check                 | port registers and routed pad delays of the committed seed                                     | no    |
 | make golden-rebuild           | the shipping image rebuilt from the commit in flow/golden.txt, checksum compared               | no    |
-| make flash-release            | factory and upgraded flash from the rebuilt shipping image and the seed 4 upgrade image        | no    |
+| make flash-release            | factory and upgraded flash from the rebuilt shipping image and the committed seed's upgrade image | no    |
 | make full                     | acceptance, health-acceptance, tb-full, tb-capture-full, gate, pnr of the upgrade, golden-rebuild, flash-release | no    |
 
 Build outputs go to build/, which may be a link to a cache folder.
@@ -104,14 +104,13 @@ Section 18). Every host write, geometry included, is taken by the PDM
 period in which it lands, a capture frame request made during a memory
 reset is dropped and refused at once, the health judgement meets its
 margins on the mismatched array at both near ranges, and the lockstep and
-Gray-code rules are checked in every simulation. The image is not closed.
-Pass 1 routing of its netlist diverged on every seed with the flow of
-release 2.1; with the register file held in a region of its own and
-router2's alternate weights, now the default flow, pass 1 routes on all
-four seeds and meets every clock, but in 2 to 3 hours a pass, and no run
-has yet gone through the hold change passes (known issue 3). The floor
-plan still finds most units by the names that Yosys gives their cells
-(known issue 25). No release 2.2 bitstream is built into a flash image.
+Gray-code rules are checked in every simulation. Synthesis keeps every
+floorplanned unit whole, and the floor plan finds each by its instance
+path. The image is closed on seeds 1, 2 and 3 with every clock, hold,
+crossing, I/O and buffer check met, and seed 3, the committed seed, is
+built into the upgraded flash; the change pass of seed 4 had not ended
+(known issue 3). Routing needs router2's alternate weights and takes 1.2
+to 2.6 hours a pass, and make full has not been run on this tree.
 
 | Item                                            | State   | Figure                                                                                                  | Commit  |
 |-------------------------------------------------|---------|---------------------------------------------------------------------------------------------------------|---------|
@@ -122,8 +121,8 @@ plan still finds most units by the names that Yosys gives their cells
 | Health verdicts with margin, calibrated unit    | met     | make health-acceptance: mismatched array at 0.350 m and 1.000 m, every level, both bands, 11 seeds, three sets; 0 of 100,800 healthy verdicts failed, 22,000 of 22,000 fault verdicts right, smallest margins 1.41 dB healthy and 1.70 dB faulty (runs/health-acceptance) | 16c0478 |
 | Health verdicts, uncalibrated unit              | met     | no weak verdict given, and the silent verdict only where the median reaches twice the mean floor; 0 of 100,800 healthy failed, 19,666 of 19,666 given fault verdicts right, margins 8.14 and 3.84 dB | 16c0478 |
 | Lockstep and Gray-code checks in every run      | met     | front-end units, timing copies, calibration tags and written pulse, health monitor phase and band order, every Gray source of the crossing list; make assert-plants stops on each planted fault, make gray-checks in CI | 22a7f36 |
-| Floor plan by instance path over every unit     | open    | only the health monitor and the register file are kept whole and checked by make names; the flow that kept every floorplanned unit whole diverged in routing on seeds 4 and 2, and with the release 2.2 router settings routed pass 1 on seeds 4 and 1 with clk_bf missed at 120.08 MHz on seed 4 (runs/pnr-units-whole, known issue 25) | f2b5da0 |
-| Hold and crossing lists reconciled              | met     | make crossings explains 1,903 of 1,903 netlist inputs without a launch of their own domain and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | 37408fa |
+| Floor plan by instance path over every unit     | met     | every floorplanned unit, the map FIFO included, kept whole through mapping; make names: 78,660 cells of 13 units under their own instance paths, and fails on the netlist of 392c364; the map FIFO held in the mapfifo region (runs/pnr-units-whole) | 5dfaf79 |
+| Hold and crossing lists reconciled              | met     | make crossings explains 2,055 of 2,055 netlist inputs without a launch of their own domain and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | 5dfaf79 |
 | Release 2.1 on a second machine                 | met     | make -j6 -k full JOBS=4 from a clean clone of d39b691 exited 0 after 2 h 43 min 18 s, netlist, bitstreams and both flash images equal to the recorded ones (runs/full-2.1) | 46cbe9d |
 | Memory-domain planted faults in CI              | met     | make unit-mem-faults: 7 of 7 caught, four at a time                                                      | 88efd8d |
 | Model tests                                     | met     | 114 of 114 in CI                                                                                         | 605b089 |
@@ -131,20 +130,20 @@ plan still finds most units by the names that Yosys gives their cells
 | Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | 605b089 |
 | Calibration procedure end to end                | met     | make tb-cal-procedure: 65,540 capture records, weights equal to the model's in 256 words, tb_cal_image equal to the model (runs/cal-procedure) | 16c0478 |
 | RTL line coverage of the short cases            | met     | make tb-coverage: 96.0% (3,239 of 3,375 lines) against 90%                                               | 605b089 |
-| Synthesized resources                           | met     | 21,089 LUT4, 8,821 CCU2C, 47,240 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,140, 8,817 and 47,202 in release 2.1 (runs/release-2.2) | 37408fa |
+| Synthesized resources                           | met     | 21,401 LUT4, 8,876 CCU2C, 47,392 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,089, 8,821 and 47,240 with only two units kept whole, 21,140, 8,817 and 47,202 in release 2.1 (runs/pnr-units-whole) | 5dfaf79 |
 | Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/full-2.2) | 605b089 |
 | Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms (runs/full-2.2)                               | 605b089 |
 | Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 (runs/full-2.2) | 605b089 |
-| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist equal to the model, the planted LUT caught with 2 mismatches (runs/full-2.2) | 605b089 |
+| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist equal to the model, the planted LUT caught with 2 mismatches (runs/pnr-units-whole; runs/full-2.2 for the netlist of 605b089) | 5dfaf79 |
 | Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/full-2.2)          | 605b089 |
 | Beamformer out of context, a third above        | met     | with router2's alternate weights, as the whole device routes: 170.1, 169.0 and 169.7 MHz on seeds 1, 2 and 3 against 166.7, seed 4 not routed within the unit's 1,800 s limit; with the default weights 167.6 MHz on seed 2 only (runs/ooc, known issue 4) | 8bd1f66 |
 | Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | 605b089 |
-| Whole device, pass 1 on four seeds              | partly  | registers region and router2's alternate weights: every clock met on seeds 4, 1, 2 and 3, clk_bf 139.47, 131.91, 136.76 and 129.38 MHz, hold missed on 3 to 10 inputs of seeds 4, 1 and 3; the flow of release 2.1 diverged on all four (runs/release-2.2) | 605b089 |
-| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | open | no run has reached its change passes; pass 2 and the change passes route from scratch at 2 to 3 hours each (known issue 3) | —       |
-| clk_bf at 131.3 MHz on the committed seed and one other | open | pass 1 only, which later passes place or route again: 139.47 MHz on seed 4 and 136.76 MHz on seed 2 | 605b089 |
-| Upgraded flash with the 2.2 primary             | open    | no closed release 2.2 bitstream                                                                          | —       |
-| make full from a clean checkout                 | open    | every target but place and route and the flash images passed (runs/full-2.2); make pnr not run to its end | 605b089 |
-| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on pass 1 of seed 4: 2,683 of 2,683 routed inputs matched (runs/release-2.2) | 605b089 |
+| Whole device, pass 1 on four seeds              | met     | registers and mapfifo regions, router2's alternate weights, 128 spares: every clock met on seeds 4, 1, 2 and 3, clk_bf 136.69, 142.49, 134.41 and 136.04 MHz, hold missed on 1 to 5 inputs; the flow of release 2.1 diverged on all four (runs/pnr-units-whole) | 5dfaf79 |
+| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 2 and 3 after one change pass with 7, 5 and 9 buffers; seed 4's change pass not ended (known issue 3); the netlist of 37408fa closed on seed 4 in pass 3 (runs/release-2.2) | 5dfaf79 |
+| clk_bf at 131.3 MHz on the committed seed and one other | met | 142.05 MHz on seed 3 (committed), 138.05 MHz on seed 1, 132.86 MHz on seed 2 (runs/release-2.2) | 5dfaf79 |
+| Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=3: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin c8e779bc…1bb3 (runs/release-2.2) | 5dfaf79 |
+| make full from a clean checkout                 | open    | not run on this tree; its targets passed apart: acceptance, health-acceptance, tb-full, tb-capture-full and golden-rebuild at 605b089 (runs/full-2.2), gate, gate-fault, pnr of seeds 1 to 3 and flash-release at 5dfaf79 | 5dfaf79 |
+| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on the closed images of seeds 1, 2 and 3: 2,835 of 2,835 routed inputs matched each (runs/pnr-units-whole) | 5dfaf79 |
 | CI from a clean checkout, empty HOME            | met     | passed in 17 min 58 s with no other run on the machine, the short cases started first and twelve make jobs; 23 min 2 s at 2e87b88 with eight jobs, and 22 min 16 s at 979fc79 beside seven place-and-route runs | a5dea35 |
 
 Earlier releases and their figures are in doc/release_history.md.
@@ -165,22 +164,24 @@ Earlier releases and their figures are in doc/release_history.md.
    of flow/pnr.sh, because the pass that adds the spares places the whole
    netlist again and every change pass routes the whole design again (up
    to 14 MHz between passes 2 and 3, runs/pnr-geometry-tier).
-3. Release 2.2 is not closed, so it is not flashed and make full does not
-   pass on this tree. With the flow of release 2.1, pass 1 routing of its
-   netlist diverged on all four seeds, at a hotspot where lane 11 meets the
-   memory region and the freely placed register file's read multiplexer
-   and write decode. Of seven flow changes tried (runs/release-2.2), only
-   the registers region with router2's alternate weights routed: pass 1
-   met every clock on seeds 4, 1, 2 and 3 (clk_bf 139.47, 131.91, 136.76
-   and 129.38 MHz) after 1,924 to 3,084 router iterations and 2 h 10 min
-   to 2 h 50 min per pass, and on seeds 4, 1 and 3 missed hold on 3 to 10
-   inputs, as a first pass does. Pass 2 of seed 4 routed in 2 h 5 min,
-   met every clock (clk_bf 135.10 MHz) and missed hold on 4 inputs by at
-   most 20 ps, and its change pass was not run. That flow is now the
-   default, with pass limits of four hours, but a whole run (pass 1, pass
-   2 with spares and at least one change pass, each routed from scratch)
-   takes 7 to 9 hours on one core per seed, and more threads did not
-   shorten a pass. A run whose build folder is kept goes on from its last
+3. Release 2.2 is closed on seeds 1, 2 and 3 and not yet on seed 4,
+   whose change pass had not ended when this tree was committed; make
+   full has not been run on it. With the flow of release 2.1, pass 1
+   routing of the release 2.2 netlist diverged on all four seeds, at a
+   hotspot where lane 11 meets the memory region and the freely placed
+   register file's read multiplexer and write decode. Of seven flow
+   changes tried (runs/release-2.2), only the registers region with
+   router2's alternate weights routed, and it is the default flow. Router2
+   then swings between a few and several hundred overused wires for
+   hundreds of iterations and needs 1,600 to 3,900 iterations, 4,463 to
+   9,270 s, a pass (seed 4 the slowest), so every pass takes one to three
+   hours on one core, and more threads did not shorten a pass. Pass 1 now
+   carries the spares, so a run of pass 1 and one change pass took 3 h 10
+   min to 3 h 25 min on seeds 1, 2 and 3 (runs/pnr-units-whole,
+   runs/release-2.2). The hotspot itself is not removed: a routed map of
+   wire use (pass 1 of seed 4, commit 37408fa) is densest at columns 80 to
+   103 and rows 56 to 87, where lanes 10 and 11, the registers region and
+   the store meet. A run whose build folder is kept goes on from its last
    finished pass.
 4. Out of context the whole beamformer meets its clk_bf target of 166.7
    MHz on seeds 1, 2 and 3 (170.1, 169.0 and 169.7 MHz) with router2's
@@ -258,11 +259,12 @@ Earlier releases and their figures are in doc/release_history.md.
     design (Design Specification, Section 15.3), so only
     scripts/check_hold.py decides hold. make crossings explains every
     input of the synthesized netlist without a launch of its own domain
-    (1,903 of 1,903 on the netlist of release 2.2), but the routed match,
+    (2,055 of 2,055 on the netlist of release 2.2), but the routed match,
     make hold-reconcile, runs outside CI and flow/pnr.sh. It matched 2,185
     of 2,185 routed inputs of the shipping image and 2,683 of 2,683 of pass
-    1 of seed 4 of release 2.2 (runs/crossings, runs/release-2.2), and
-    was not run on a closed release 2.2 image, since there is none.
+    1 of seed 4 of the netlist of commit 37408fa, and 2,835 of 2,835 of the
+    closed images of seeds 1, 2 and 3 of release 2.2 (runs/crossings,
+    runs/release-2.2, runs/pnr-units-whole).
 16. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
     pass has a wall-clock limit (PASS_TIMEOUT, ECO_TIMEOUT, 14,400 s by
@@ -323,19 +325,10 @@ Earlier releases and their figures are in doc/release_history.md.
     R22: the VERSION gates of the host procedures (Interface
     Specification, Sections 9.1, 11.1 and 12) are written but not run
     against the values of the three releases. R25: see known issue 8.
-25. The floor plan finds most units' cells by the names that Yosys gives
-    them when it flattens the design. Only the health monitor and the
-    register file are kept whole until after mapping, so in the other
-    units a few cells still carry a neighbour's name: in the netlist of
-    commit 392c364, 82 capture source flip-flops are named after
-    front-end nets and placed in the front-end regions, 16 scheduler
-    flip-flops likewise, and 8 beamformer flip-flops are named after
-    scheduler nets. make names checks the two kept units only. The flow
-    that kept every floorplanned unit whole (commit 36cb02c) made make
-    names exact over every unit with 302 LUT4, 83 CCU2C and 152
-    flip-flops more, and its pass 1 routing diverged on seeds 4 and 2
-    with the router settings of release 2.1. With the registers region and
-    router2's alternate weights it routed pass 1 on seeds 4 and 1 of the
-    release 2.2 RTL, but seed 4 missed clk_bf at 120.08 MHz on a path from
-    the map FIFO, which no region holds (runs/pnr-units-whole), so it is
-    not merged (ACAM Design Review, R27).
+25. make names finds every cell of the thirteen floorplanned units under its
+    own instance path, but the twelve lanes share one instance statement,
+    as do the four front-end units, so it does not check the index of a
+    lane or a front-end unit in a cell's path (ACAM Design Review, R27).
+    Keeping the units whole costs 312 LUT4, 55 CCU2C and 152 flip-flops
+    against the netlist that kept only the health monitor and the
+    register file whole (runs/pnr-units-whole).

@@ -69,3 +69,50 @@ ns of routing: the map FIFO is not floorplanned. The flow was not adopted
 in release 2.2, because seed 4, the committed seed, misses clk_bf in pass 1
 where the release 2.2 flow met it at 139.47 MHz; a region for the map FIFO
 or a register on its ready was not tried.
+
+## Release 2.2 with the map FIFO kept whole and placed
+
+Commit 5dfaf79 applied that flow to the release 2.2 tree of commit
+df71a9f (registers region and router2's alternate weights by default) and
+kept the map FIFO whole as well, found by its instance path `map_fifo.`
+and held in a region of its own, mapfifo (columns 100 to 124, rows 60 to
+82, EBR row 70), the corner where the store's right end meets the memory
+region. make synth gave a netlist of 21,401 LUT4, 8,876 CCU2C, 47,392
+flip-flops, 726 DPR16X4, 138 DP16KD and 127 MULT18X18D (sha256
+2fee7a0b…7f32), 312 LUT4, 55 CCU2C and 152 flip-flops more than the
+netlist of commit 37408fa. make names passed:
+
+```
+78660 cells judged by their instance and source lines
+  map_fifo         307 cells under its own instance path
+PASS every cell of a kept unit carries its own instance path, and no other cell does
+```
+
+The same commit moved the spares into pass 1 (Design Specification,
+Section 15.5): flow/pnr.sh adds 128 spare LUTs to the netlist before pass 1
+and starts the change passes from it, where before pass 2 placed the
+netlist again with spares. flow/pnr.sh ran seeds 4, 1, 2 and 3 side by
+side from 01:03 on 25 December 2026, beside the runs of runs/release-2.2
+(load average 7 to 23). Pass 1 routed on every seed and met every clock:
+
+| Seed | Router2 iterations | Router2 time | Pass 1 ends | clk_bf     | clk_mem    | clk_fe    | clk_host   | Hold misses (links) |
+|------|--------------------|--------------|-------------|------------|------------|-----------|------------|---------------------|
+| 4    | 3,916              | 9,270 s      | 03:56       | 136.69 MHz | 106.10 MHz | 75.97 MHz | 157.38 MHz | 1 (1)               |
+| 1    | 1,643              | 4,711 s      | 02:43       | 142.49 MHz | 117.23 MHz | 73.36 MHz | 153.47 MHz | 4 (7)               |
+| 2    | 2,020              | 5,331 s      | 02:50       | 134.41 MHz | 114.30 MHz | 74.46 MHz | 157.18 MHz | 3 (5)               |
+| 3    | 1,630              | 4,463 s      | 02:39       | 136.04 MHz | 116.39 MHz | 71.25 MHz | 148.43 MHz | 5 (9)               |
+
+With the map FIFO placed, the worst clk_bf path of seed 4 in pass 1 runs
+from the beamformer's setup state through its geometry address to the
+geometry slot count, 1.12 ns of logic and 6.20 ns of routing, not through
+the map FIFO. make crossings on the netlist explains 2,055 of 2,055 inputs without
+a launch of their own domain, and scripts/hold_reconcile.py matched 2,835
+of 2,835 routed inputs on pass 1 of seeds 1, 2 and 3 and again on their
+closed images (runs/release-2.2). gate and gate-fault
+passed on the netlist (the planted LUT caught with 2 mismatches).
+floorplan-cases and hold-cases passed with the spares in pass 1, and a
+clean clone of commit 9c92d15 passed CI in 1,799 s beside the eight
+place-and-route runs (load average 15 to 23).
+
+The flow is that of release 2.2 (merged in commit 5f26694), and one change
+pass closed seeds 1, 2 and 3 (runs/release-2.2).

@@ -228,3 +228,53 @@ were stopped at 04:05, before they ended, because the flow that keeps
 every floorplanned unit whole had by then met every clock in pass 1 on
 all four seeds (runs/pnr-units-whole) and its netlist takes the place of
 this one in the release.
+
+## Closure of the netlist that keeps every floorplanned unit whole
+
+The netlist of commit 5dfaf79 (2fee7a0b…7f32), which keeps every
+floorplanned unit whole and places the map FIFO in the mapfifo region,
+ran through flow/pnr.sh on seeds 4, 1, 2 and 3 side by side from 01:03,
+with 128 spares in pass 1 (runs/pnr-units-whole gives pass 1). Pass 1 met
+every clock on all four seeds and missed hold on 1 to 5 inputs, and the
+change pass (pass 2) followed at once on the same placement. On seeds 1,
+2 and 3 it met every check of flow/pnr.sh:
+
+| Seed | Buffers | Router2 iterations | Router2 time | Pass 2 ends | clk_bf     | clk_mem    | clk_fe    | clk_host   |
+|------|---------|--------------------|--------------|-------------|------------|------------|-----------|------------|
+| 1    | 7       | 1,618              | 5,109 s      | 04:13       | 138.05 MHz | 114.59 MHz | 70.35 MHz | 149.08 MHz |
+| 2    | 5       | 1,931              | 5,427 s      | 04:25       | 132.86 MHz | 114.44 MHz | 57.64 MHz | 149.10 MHz |
+| 3    | 9       | 1,687              | 5,436 s      | 04:14       | 142.05 MHz | 110.74 MHz | 78.75 MHz | 158.13 MHz |
+
+```
+seed 1  route 0, pack 0, timing and crossings 0, hold 0 (pass2), io 0, buffers 0
+seed 2  route 0, pack 0, timing and crossings 0, hold 0 (pass2), io 0, buffers 0
+seed 3  route 0, pack 0, timing and crossings 0, hold 0 (pass2), io 0, buffers 0
+seed 3  PASS routed crossing bounds, 0 failure(s)
+seed 3  every port has its expected register, every I/O cell register sits at its pad's own site
+seed 3  hold buffers: 9 spares in use, 9 identities with their input routed (1 on A, 1 on B, 4 on C, 3 on D)
+seed 3  posedge clk_bf   36649  53353  0.552  0.536  0.30  0.016  0.026  0.316  met  spine
+seed 3  posedge clk_fe   18529  45836  0.782  0.742  0.36  0.040  0.105  0.400  met  quadrant wire
+seed 3  posedge clk_host   303    637  0.889  0.682  0.30  0.207  0.311  0.507  met  spine
+seed 3  posedge clk_mem   2650   6751  0.928  0.802  0.42  0.126  0.217  0.546  met  centre
+seed 1  sha256  8f8f9fdcd62e546be3ec3717a17e6a51b1450d45d9cab094f0fb8ab7ed164b9e  acam_top.bit
+seed 2  sha256  80f5900cdbaf166580fd902b09e210c324f802d9a3ceaf2583c307fdb618b37f  acam_top.bit
+seed 3  sha256  1c64887924e6dd82658d3dd9d00a3a4b288af5bb73c96706313cc1b20cbac382  acam_top.bit
+```
+
+With the spares in pass 1, a whole run took 3 h 10 min to 3 h 25 min on
+seeds 1, 2 and 3, against 7 to 9 hours with pass 2 placing the netlist
+again. Seed 3, with the most clk_bf margin of the three (142.05 MHz), is
+the committed seed of release 2.2 (Makefile `SEED`); releases 1.0 to 2.1
+committed seed 4. placement-seed3-result.png shows its result.
+
+`make flash-release SEED=3` with the shipping image of runs/full-2.2
+passed its layout check and every boot decode:
+
+```
+golden: PASS, shipping.bit is the shipping image of commit 33b1cdea422965864cd5db495da44686a7872641
+  primary region of 3145728 bytes has 897867 bytes (28.5%) free behind the primary image
+check: PASS
+boot: PASS   (factory, upgraded, corrupted, erased and interrupted images, each with its refresh)
+eaf85b4d22c1904f1bc3191aa8ab9815da94c77439e50c6896289e51cefd2d66  factory.bin
+c8e779bc6ad8d0d27552280ae35a7ea162cad1c1255abe3c775c62c306281bb3  upgraded.bin
+```
