@@ -27,8 +27,9 @@ SIM_EXTRA  := $(sort $(wildcard tb/sim/*.sv tb/prims/*.sv))
 # ============================================================================
 
 # The short cases are the longest chain, so their testbench build and then
-# the cases start first
-ci: $(BUILD)/tb/obj/Vacam_top tb-short check lint fourstate assert-plants unit unit-mem-faults model-test prims-check synth pack crossings gray-checks names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
+# the cases start first, and synthesis, which the netlist checks wait for,
+# starts beside the build
+ci: $(BUILD)/tb/obj/Vacam_top $(BUILD)/synth/$(TOP).json tb-short check lint fourstate assert-plants unit unit-mem-faults model-test prims-check synth pack crossings gray-checks names crossings-cases flash flash-faults golden-cases release-pins release-pins-cases mutants hold-cases io-cases growth-cases floorplan-cases
 
 # ============================================================================
 # Static checks
