@@ -144,7 +144,7 @@ to 2.6 hours a pass, and make full has not been run on this tree.
 | Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=3: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin c8e779bc…1bb3 (runs/release-2.2) | 5dfaf79 |
 | make full from a clean checkout                 | open    | not run on this tree; its targets passed apart: acceptance, health-acceptance, tb-full, tb-capture-full and golden-rebuild at 605b089 (runs/full-2.2), gate, gate-fault, pnr of seeds 1 to 3 and flash-release at 5dfaf79 | 5dfaf79 |
 | Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on the closed images of seeds 1, 2 and 3: 2,835 of 2,835 routed inputs matched each (runs/pnr-units-whole) | 5dfaf79 |
-| CI from a clean checkout, empty HOME            | met     | passed in 17 min 58 s with no other run on the machine, the short cases started first and twelve make jobs; 23 min 2 s at 2e87b88 with eight jobs, and 22 min 16 s at 979fc79 beside seven place-and-route runs | a5dea35 |
+| CI from a clean checkout, empty HOME            | met     | .ci/run passed in 19 min 1 s beside one place-and-route run, with the testbench build and synthesis started first and twelve make jobs; 23 min 53 s at eaca131, where synthesis started 17 minutes in | dcf3c1e |
 
 Earlier releases and their figures are in doc/release_history.md.
 
