@@ -278,3 +278,10 @@ boot: PASS   (factory, upgraded, corrupted, erased and interrupted images, each 
 eaf85b4d22c1904f1bc3191aa8ab9815da94c77439e50c6896289e51cefd2d66  factory.bin
 c8e779bc6ad8d0d27552280ae35a7ea162cad1c1255abe3c775c62c306281bb3  upgraded.bin
 ```
+
+The change pass of seed 4 started at 04:01 on the pass 1 placement with one
+hold buffer and had 74 overused wires after 1,282 router iterations at
+05:18, when these records were written. Its pass 1 took 3,916 iterations,
+so the pass was not expected to end within the session, and it was
+stopped with it; pass 1 of seed 4 is kept with its stamp, so a later run
+of flow/pnr.sh on the same netlist starts from its change pass.
