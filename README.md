@@ -270,6 +270,10 @@ Earlier releases and their figures are in doc/release_history.md.
     pass has a wall-clock limit (PASS_TIMEOUT, ECO_TIMEOUT, 14,400 s by
     default), so a slow or busy machine can stop a pass that would have
     finished; two pass 1 runs of release 2.2 needed more than 9,000 s.
+    Pass 1 carries 128 spares, and the pass 2 that flow/pnr.sh runs when
+    pass 1 lists more links than that has not run on any netlist since
+    the spares moved into pass 1 (the first passes of release 2.2 listed
+    1 to 10 links); make hold-cases runs its spare sizing on a small case.
 17. The block RAM model of the gate-level test returns the old word when
     one port reads a word that the other port writes at the same edge, and
     the device leaves that read undefined. No such read is used in the
