@@ -2,7 +2,9 @@
 // cdc_pulse.sv   Toggle pulse crossing with acknowledge
 // ============================================================================
 
-module cdc_pulse (
+module cdc_pulse #(
+    parameter int PENDING = 1
+) (
     input  logic src_clk,
     input  logic src_rst,
     input  logic src_pulse,
@@ -38,27 +40,54 @@ module cdc_pulse (
     // Source side
     // ========================================================================
 
-    logic request_toggle;
-    logic acknowledge_sync;
-    logic request_sync;
-    logic request_seen;
-    logic pending;
-    logic src_idle;
+    localparam int PENDING_BITS = PENDING == 1 ? 1 : $clog2(PENDING + 1);
+
+    logic                    request_toggle;
+    logic                    acknowledge_sync;
+    logic                    request_sync;
+    logic                    request_seen;
+    logic [PENDING_BITS-1:0] pending;
+    logic                    src_idle;
 
     assign src_idle  = (request_toggle == acknowledge_sync);
     assign src_ready = !src_side_rst;
 
-    // Pulses arriving while a toggle is in flight merge into one.
-    always_ff @(posedge src_clk or posedge src_side_rst) begin
-        if (src_side_rst) begin
-            request_toggle <= 1'b0;
-            pending        <= 1'b0;
-        end else if (src_idle && (pending || src_pulse)) begin
-            request_toggle <= !request_toggle;
-            pending        <= 1'b0;
-        end else if (src_pulse) begin
-            pending        <= 1'b1;
+    if (PENDING == 1) begin : g_merge
+        // Pulses arriving while a toggle is in flight merge into one.
+        always_ff @(posedge src_clk or posedge src_side_rst) begin
+            if (src_side_rst) begin
+                request_toggle <= 1'b0;
+                pending        <= 1'b0;
+            end else if (src_idle && (pending != '0 || src_pulse)) begin
+                request_toggle <= !request_toggle;
+                pending        <= 1'b0;
+            end else if (src_pulse) begin
+                pending        <= 1'b1;
+            end
         end
+    end else begin : g_count
+        logic send;
+
+        // Pulses arriving while a toggle is in flight are counted, up to
+        // PENDING, and each is sent by a toggle of its own.
+        assign send = src_idle && (pending != '0 || src_pulse);
+
+        always_ff @(posedge src_clk or posedge src_side_rst) begin
+            if (src_side_rst) begin
+                request_toggle <= 1'b0;
+                pending        <= '0;
+            end else begin
+                if (send) request_toggle <= !request_toggle;
+                pending <= pending + PENDING_BITS'(src_pulse) - PENDING_BITS'(send);
+            end
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge src_clk or posedge src_side_rst) begin
+            if (!src_side_rst && src_pulse && !send && pending == PENDING_BITS'(PENDING))
+                $error("cdc_pulse: more than %0d pulses waiting", PENDING);
+        end
+`endif
     end
 
     cdc_sync acknowledge_crossing (

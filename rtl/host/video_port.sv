@@ -228,13 +228,15 @@ module video_port (
                     end
                 end
 
+                // The line blank before a cut marker already spans the L
+                // cycles from the last LV fall, so FV falls at once
                 SEND_LEAD, SEND_GAP: begin
                     if (line_blank_done) begin
                         if (next_ready && next_cut) begin
                             half_release[send_half] <= 1'b1;
                             send_half               <= !send_half;
                             frame_cut               <= 1'b1;
-                            send_state              <= SEND_LAG;
+                            send_state              <= SEND_IDLE;
                             blank_count             <= '0;
                         end else if (next_ready) begin
                             send_state <= SEND_LINE;

@@ -5,6 +5,7 @@
 module capture_source (
     input  logic        clk_fe,
     input  logic        rst_fe,
+    input  logic        rst_reg,
 
     input  logic [3:0]  word_valid,
     input  logic [3:0]  word_channel [4],
@@ -150,6 +151,8 @@ module capture_source (
     logic        push_start;
     logic        wanted;
     logic        complete_half_q;
+    logic        arm_record;
+    logic        record_drop;
 
     // Test mode stops new records and drop counts, and a record already
     // being pushed is finished, so the FIFO never holds part of one.
@@ -157,6 +160,21 @@ module capture_source (
     assign push_start   = complete && wanted && !pushing && fifo_active
                        && fifo_free >= 11'd64;
     assign read_address = {complete_half_q, push_word[3:0]};
+    assign arm_record   = push_start && state == SOURCE_ARMING && !arm_taken && arm_reached;
+    assign record_drop  = !push_start && complete && wanted && !pushing;
+
+    // The arm index and the drop count are registers of the host, so they
+    // keep their values through a front-end reset and clear with the
+    // registers only.
+    always_ff @(posedge clk_fe) begin
+        if (rst_reg) begin
+            arm_index  <= '0;
+            drop_count <= '0;
+        end else begin
+            if (arm_record)  arm_index  <= complete_index;
+            if (record_drop) drop_count <= drop_count + 1'b1;
+        end
+    end
 
     always_ff @(posedge clk_fe or posedge rst_fe) begin
         if (rst_fe) begin
@@ -171,8 +189,6 @@ module capture_source (
             complete_half_q <= 1'b0;
             fifo_write      <= 1'b0;
             fifo_data       <= '0;
-            arm_index       <= '0;
-            drop_count      <= '0;
         end else begin
             fifo_write <= 1'b0;
 
@@ -197,9 +213,8 @@ module capture_source (
                 pushing         <= 1'b1;
                 push_word       <= '0;
                 complete_half_q <= complete_half;
-                if (state == SOURCE_ARMING && !arm_taken && arm_reached) begin
+                if (arm_record) begin
                     push_tag      <= TAG_ARM;
-                    arm_index     <= complete_index;
                     state         <= SOURCE_ARMED;
                     seen_unfrozen <= 1'b0;
                 end else if (trigger_pending && !arm_taken && state == SOURCE_ARMED && trigger_reached) begin
@@ -209,8 +224,6 @@ module capture_source (
                 end else begin
                     push_tag <= TAG_RECORD;
                 end
-            end else if (complete && wanted && !pushing) begin
-                drop_count <= drop_count + 1'b1;
             end
 
             // Words of the record, channel 0 first

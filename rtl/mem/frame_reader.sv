@@ -435,6 +435,7 @@ module frame_reader #(
                     // Capture frame, checked against the window when it starts
                     if (start_capture) begin
                         capture_pending <= 1'b0;
+                        capture_frame   <= 1'b1;
                         test_frame      <= 1'b0;
                         check_count     <= 3'(CHECK_CYCLES);
                         phase           <= FRAME_CHECK;
@@ -461,7 +462,6 @@ module frame_reader #(
                             capture_frame_refused <= 1'b1;
                             phase                 <= FRAME_IDLE;
                         end else begin
-                            capture_frame  <= 1'b1;
                             read_address   <= RING_BASE + {first_record, 3'b000};
                             data_words     <= line_words;
                             bursts_left    <= line_bursts;
@@ -502,12 +502,16 @@ module frame_reader #(
                     else if (make_word && line_end) phase <= FRAME_DRAIN;
                 end
 
+                // A capture frame that a host-side clear abandoned is refused,
+                // so its request still ends in IRQ_STATUS bit 3 or 4
                 FRAME_DRAIN: if (in_flight_none && !request_granted) begin
                     phase   <= FRAME_IDLE;
                     sending <= 1'b0;
                     if (!aborted && host_active) begin
                         if (capture_frame)    capture_frame_sent <= 1'b1;
                         else if (!test_frame) map_frame_sent     <= 1'b1;
+                    end else if (capture_frame) begin
+                        capture_frame_refused <= 1'b1;
                     end
                     if (test_frame) test_frames_begun <= test_frames_begun + 1'b1;
                 end
@@ -515,10 +519,11 @@ module frame_reader #(
                 default: ;
             endcase
 
-            // A host-side clear abandons the frame, and reads in flight drain
+            // A host-side clear abandons the frame, and reads in flight
+            // drain. A frame already draining goes on to its end.
             if (!host_active && phase != FRAME_IDLE) begin
                 aborted <= 1'b1;
-                phase   <= FRAME_DRAIN;
+                if (phase != FRAME_DRAIN) phase <= FRAME_DRAIN;
             end
 
             // One request waits; another while it waits is refused, as is

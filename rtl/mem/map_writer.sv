@@ -5,6 +5,7 @@
 module map_writer (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_count,
 
     input  logic        fifo_valid,
     input  logic [33:0] fifo_data,
@@ -189,8 +190,6 @@ module map_writer (
             queue_append   <= 1'b0;
             append_slot    <= '0;
             map_ready      <= 1'b0;
-            map_count      <= '0;
-            map_dropped    <= '0;
             map_discarded  <= '0;
         end else begin
             if (append_now) queue_append <= 1'b0;
@@ -228,13 +227,8 @@ module map_writer (
                 end
 
                 MAP_CLAIM: if (claim_now) begin
-                    if (slot_busy) begin
-                        map_dropped <= map_dropped + 1'b1;
-                        map_state   <= MAP_DISCARD;
-                    end else begin
-                        if (found) map_dropped <= map_dropped + 1'b1;
-                        map_state <= MAP_BODY;
-                    end
+                    if (slot_busy) map_state <= MAP_DISCARD;
+                    else           map_state <= MAP_BODY;
                 end
 
                 MAP_BODY: if (fifo_read && last_word) map_state <= MAP_DRAIN;
@@ -270,11 +264,29 @@ module map_writer (
                     queue_append      <= 1'b1;
                     append_slot       <= slot;
                     map_ready         <= 1'b1;
-                    map_count         <= map_count + 1'b1;
                 end
             end
+        end
+    end
 
-            if (test_claim) map_dropped <= map_dropped + 32'(queue_count);
+    // MAP_COUNT and the memory part of MAP_DROPPED are registers of the
+    // host, so they keep their values through a memory reset and clear with
+    // the registers only. A map is dropped when its slot is busy, when it
+    // overwrites an unsent map, and for each waiting map at a test claim.
+    logic        map_written;
+    logic [31:0] dropped_step;
+
+    assign map_written  = write_done && buffer_last;
+    assign dropped_step = test_claim ? 32'(queue_count)
+                        : 32'(claim_now && (slot_busy || found));
+
+    always_ff @(posedge clk) begin
+        if (rst_count) begin
+            map_count   <= '0;
+            map_dropped <= '0;
+        end else begin
+            if (map_written) map_count <= map_count + 1'b1;
+            map_dropped <= map_dropped + dropped_step;
         end
     end
 

@@ -11,6 +11,7 @@ module sdram_ctrl #(
 ) (
     input  logic        clk_mem,
     input  logic        rst_mem,
+    input  logic        rst_count,
 
     // Capture FIFO, read side
     input  logic        capture_valid,
@@ -150,6 +151,7 @@ module sdram_ctrl #(
     map_writer maps (
         .clk             (clk_mem),
         .rst             (rst_mem),
+        .rst_count       (rst_count),
         .fifo_valid      (map_valid),
         .fifo_data       (map_data),
         .fifo_active     (map_active),

@@ -454,6 +454,7 @@ module acam_top
   capture_source capture (
     .clk_fe        (clk_fe),
     .rst_fe        (rst_fe),
+    .rst_reg       (rst_reg),
     .word_valid    (capture_word_valid),
     .word_channel  (capture_channel_unpacked),
     .word_data     (capture_data_unpacked),
@@ -550,6 +551,7 @@ module acam_top
   logic [31:0] capture_valid_mem, capture_trigger_mem;
   logic [31:0] map_count_mem, map_dropped_mem;
   logic        map_ready_mem, capture_frame_sent_mem, capture_frame_refused_mem;
+  logic        frame_refused_fe, capture_frame_done_fe;
   logic        test_mode_mem, test_start_mem, test_frame_mem;
   logic [2:0]  test_stride_mem;
   logic [138:0] test_results_mem;
@@ -558,6 +560,15 @@ module acam_top
   logic [1:0]  sdram_ba, sdram_dqm;
   logic [12:0] sdram_addr;
   logic [15:0] sdram_dq_out, sdram_dq_in;
+
+  // Map counters survive a memory reset and clear with the registers only
+  logic rst_count_mem;
+
+  cdc_reset #(.STAGES(3)) count_reset_mem (
+    .clk     (clk_mem),
+    .rst_in  (rst_reg),
+    .rst_out (rst_count_mem)
+  );
 
   cdc_sync map_frames_enable_cross (
     .clk      (clk_mem),
@@ -584,11 +595,50 @@ module acam_top
     .dst_data  (capture_settings_mem)
   );
 
+  // Every capture frame request that the register file takes is counted
+  // open until IRQ_STATUS bit 3 or 4 ends it. A memory reset clears the
+  // request on the memory side and any end still in a crossing, so when
+  // STATUS bit 3 falls each open request is refused with bit 4. A request
+  // that finds the memory domain not ready, or one still held here, is
+  // refused at once.
+  logic       capture_request_take, capture_request_refuse;
+  logic       memory_ready_previous, capture_requests_cut;
+  logic [2:0] capture_requests_open, capture_requests_ended;
+
+  assign capture_request_take   = frame_request_pulse && domain_ready[1] && !frame_request_pending;
+  assign capture_request_refuse = frame_request_pulse && !capture_request_take;
+  assign capture_requests_ended = 3'(capture_frame_done_fe) + 3'(frame_refused_fe);
+
   always_ff @(posedge clk_fe) begin
-    if (rst_reg)                                           frame_request_pending <= 1'b0;
-    else if (frame_request_pulse)                          frame_request_pending <= 1'b1;
-    else if (frame_request_pending && frame_request_ready) frame_request_pending <= 1'b0;
+    if (rst_reg) begin
+      frame_request_pending <= 1'b0;
+      capture_requests_open <= '0;
+      memory_ready_previous <= 1'b0;
+      capture_requests_cut  <= 1'b0;
+    end else begin
+      memory_ready_previous <= domain_ready[1];
+      capture_requests_cut  <= capture_request_refuse
+                            || (memory_ready_previous && !domain_ready[1] && capture_requests_open != '0);
+      if (!domain_ready[1]) begin
+        frame_request_pending <= 1'b0;
+        capture_requests_open <= '0;
+      end else begin
+        if (capture_request_take)                             frame_request_pending <= 1'b1;
+        else if (frame_request_pending && frame_request_ready) frame_request_pending <= 1'b0;
+        capture_requests_open <= capture_requests_open + 3'(capture_request_take) - capture_requests_ended;
+      end
+    end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_fe) begin
+    if (!rst_reg && domain_ready[1]
+        && 4'(capture_requests_open) + 4'(capture_request_take) < 4'(capture_requests_ended))
+      $error("acam_top: a capture frame request ended that was not open");
+    if (!rst_reg && domain_ready[1] && capture_request_take && capture_requests_open == 3'd7)
+      $error("acam_top: more than seven capture frame requests open");
+  end
+`endif
 
   cdc_bus #(.WIDTH(44)) frame_request_cross (
     .src_clk   (clk_fe),
@@ -690,6 +740,7 @@ module acam_top
     .frame_arm_index       (capture_settings_mem[63:32]),
     .frame_drop_count      (capture_settings_mem[31:0]),
     .capture_post          ({14'b0, capture_settings_mem[81:64]}),
+    .rst_count             (rst_count_mem),
     .map_frames_enable     (map_frames_enable_mem),
     .test_mode             (test_mode_mem),
     .test_start            (test_start_mem),
@@ -790,19 +841,25 @@ module acam_top
   // Status towards the registers
   // ==========================================================================
 
-  logic [130:0] memory_status_mem, memory_status_fe;
+  logic [66:0]  memory_status_mem, memory_status_fe;
   logic         memory_status_ready;
+  logic [63:0]  map_status_mem, map_status_fe;
+  logic         map_status_ready;
   logic [63:0]  beam_status_bf, beam_status_fe;
   logic         beam_status_ready;
-  logic         map_ready_fe, frame_refused_fe, capture_frame_done_fe;
+  logic         map_ready_fe;
   logic [1:0]   capture_state_previous;
   logic [1:0]   test_state_previous;
   logic [31:0]  dropped_previous, saturation_previous;
 
-  assign memory_status_mem = {sdram_initialised, capture_state_mem, capture_valid_mem, capture_trigger_mem,
-                              map_count_mem, map_dropped_mem};
+  // The SDRAM and capture status follow a memory reset, while the map
+  // counters, which survive it, cross under the register reset alone and
+  // keep their value through a soft reset of either side. So do the
+  // beamformer counters.
+  assign memory_status_mem = {sdram_initialised, capture_state_mem, capture_valid_mem, capture_trigger_mem};
+  assign map_status_mem    = {map_count_mem, map_dropped_mem};
 
-  cdc_bus #(.WIDTH(131)) memory_status_cross (
+  cdc_bus #(.WIDTH(67)) memory_status_cross (
     .src_clk   (clk_mem),
     .src_rst   (rst_mem),
     .src_valid (memory_status_ready),
@@ -814,11 +871,23 @@ module acam_top
     .dst_data  (memory_status_fe)
   );
 
+  cdc_bus #(.WIDTH(64)) map_status_cross (
+    .src_clk   (clk_mem),
+    .src_rst   (rst_count_mem),
+    .src_valid (map_status_ready),
+    .src_data  (map_status_mem),
+    .src_ready (map_status_ready),
+    .dst_clk   (clk_fe),
+    .dst_rst   (rst_reg),
+    .dst_valid (),
+    .dst_data  (map_status_fe)
+  );
+
   assign beam_status_bf = {maps_dropped_bf, bf_saturation_bf};
 
   cdc_bus #(.WIDTH(64)) beam_status_cross (
     .src_clk   (clk_bf),
-    .src_rst   (rst_bf),
+    .src_rst   (rst_count_bf),
     .src_valid (beam_status_ready),
     .src_data  (beam_status_bf),
     .src_ready (beam_status_ready),
@@ -848,7 +917,7 @@ module acam_top
     .dst_pulse (map_ready_fe)
   );
 
-  cdc_pulse frame_refused_cross (
+  cdc_pulse #(.PENDING(3)) frame_refused_cross (
     .src_clk   (clk_mem),
     .src_rst   (rst_mem),
     .src_pulse (capture_frame_refused_mem),
@@ -858,7 +927,7 @@ module acam_top
     .dst_pulse (frame_refused_fe)
   );
 
-  cdc_pulse capture_frame_cross (
+  cdc_pulse #(.PENDING(3)) capture_frame_cross (
     .src_clk   (clk_mem),
     .src_rst   (rst_mem),
     .src_pulse (capture_frame_sent_mem),
@@ -868,14 +937,14 @@ module acam_top
     .dst_pulse (capture_frame_done_fe)
   );
 
-  assign capture_state_fe   = memory_status_fe[129:128];
-  assign capture_valid_fe   = memory_status_fe[127:96];
-  assign capture_trigger_fe = memory_status_fe[95:64];
-  assign map_count_fe       = memory_status_fe[63:32];
-  assign map_dropped_fe     = memory_status_fe[31:0] + beam_status_fe[63:32];
+  assign capture_state_fe   = memory_status_fe[65:64];
+  assign capture_valid_fe   = memory_status_fe[63:32];
+  assign capture_trigger_fe = memory_status_fe[31:0];
+  assign map_count_fe       = map_status_fe[63:32];
+  assign map_dropped_fe     = map_status_fe[31:0] + beam_status_fe[63:32];
   assign bf_saturation_fe   = beam_status_fe[31:0];
 
-  assign status_flags = {apply_pending, memory_status_fe[130], domain_ready[2], domain_ready[1], domain_ready[0],
+  assign status_flags = {apply_pending, memory_status_fe[66], domain_ready[2], domain_ready[1], domain_ready[0],
                          !rst_fe, locked};
 
   always_ff @(posedge clk_fe) begin
@@ -896,7 +965,7 @@ module acam_top
     test_results_fe[1:0] == 2'd3 && test_state_previous != 2'd3,
     health_published,
     (fe_saturation + bf_saturation_fe) != saturation_previous,
-    frame_refused_fe,
+    frame_refused_fe || capture_requests_cut,
     capture_frame_done_fe,
     map_dropped_fe != dropped_previous,
     capture_state_fe == 2'd3 && capture_state_previous != 2'd3,

@@ -111,6 +111,7 @@ module tb_sdram_ctrl;
     capture_source source (
         .clk_fe        (clk_fe),
         .rst_fe        (rst_fe),
+        .rst_reg       (rst_fe),
         .word_valid    (word_valid),
         .word_channel  (word_channel),
         .word_data     (word_data),
@@ -230,6 +231,7 @@ module tb_sdram_ctrl;
     ) dut (
         .clk_mem               (clk_mem),
         .rst_mem               (rst_mem),
+        .rst_count             (rst_mem),
         .capture_valid         (cap_valid),
         .capture_data          (cap_data),
         .capture_active        (cap_active),

@@ -54,6 +54,7 @@ module tb_sdram_selftest #(
     ) dut (
         .clk_mem               (clk_mem),
         .rst_mem               (rst_mem),
+        .rst_count             (rst_mem),
         .capture_valid         (1'b0),
         .capture_data          (18'd0),
         .capture_active        (1'b1),
