@@ -97,7 +97,7 @@ which is the last address bit for the first word and the last bit of the
 previous word for every later word. A word cut short by CS_N is discarded.
 A frame with any other command is ignored and MISO stays low. During the
 command and address fields, and during every field of a write frame, MISO
-is driven low.
+is driven low. MOSI is ignored during the data field of a read frame.
 
 3.2 Waveform
 ------------
@@ -120,9 +120,11 @@ the word read.
 
 The pins are oversampled in clk_fe (T = 20 ns) through two-flop
 synchronizers, and the slave acts on the clk_fe edge after an SCLK edge has
-passed both. Each MISO bit is put out as soon as the rising edge that took
-the previous bit has been acted on, so the path from SCLK through the
-synchronizers to MISO has a whole SCLK period and not only the low time.
+passed both. A word arrives in the clk_fe cycle that begins two edges after
+the first clk_fe edge that samples its 32nd rising SCLK edge high. Each
+MISO bit is put out as soon as the rising edge that took the previous bit
+has been acted on, so the path from SCLK through the synchronizers to MISO
+has a whole SCLK period and not only the low time.
 The first bit of a word waits two more cycles, until the register file
 returns the word fetched on that edge. The host must keep the limits below,
 and the device keeps the MISO times.
@@ -136,7 +138,7 @@ t_LOW       SCLK low time                                     30 ns   —
 t_LEAD      CS_N fall to first SCLK rise                      20 ns   —
 t_LAG       last SCLK fall to CS_N rise                       20 ns   —
 t_CSH       CS_N high between frames                          40 ns   —
-t_SU        MOSI setup to SCLK rise                           5 ns    —
+t_SU        MOSI setup to SCLK rise                           10 ns   —
 t_HD        MOSI hold after SCLK rise                         30 ns   —
 t_V         MISO valid after SCLK rise, bits 30 to 0          —       87 ns
 t_VW        MISO valid after the SCLK rise that ends the      —       127 ns
@@ -179,12 +181,17 @@ no sooner than the two synchronizer stages less the flop window after the
 rising edge, 39 ns, which covers the hold time of any host.
 
 Each SCLK level must be seen by the synchronizer at least once, which needs
-T plus the window plus the input skew, 30 ns, for t_HIGH and t_LOW. MOSI is
-sampled up to T plus the window after the rising edge, so its hold time is
-21 ns plus the skew, given as 30 ns. A mode-0 host changes MOSI on the
-falling edge, so t_HD equals t_HIGH and is met. t_LEAD, t_LAG and t_CSH
-keep the order of CS_N and SCLK edges through the synchronizers and let
-the slave see CS_N high at least once. At 5 MHz any duty cycle from 15 % to
+T plus the window plus the input skew, 30 ns, for t_HIGH and t_LOW. The
+slave takes MOSI on the clk_fe edge that first samples SCLK high, so MOSI
+must reach its flop no later than SCLK does, and its setup time is the skew
+plus the window, 9 + 1.0 = 10 ns. That edge comes up to T plus the window
+after the rising edge, so the hold time is 21 ns plus the skew, given as
+30 ns. The edge can fall anywhere in T + 1.0 + 2 · 9 = 39 ns against MOSI,
+so a shorter setup time cannot be made up by the hold time. A mode-0 host
+changes MOSI on the falling edge, so t_SU equals t_LOW and t_HD equals
+t_HIGH, and both are met. t_LEAD, t_LAG and t_CSH keep the order of CS_N
+and SCLK edges through the synchronizers and let the slave see CS_N high
+at least once. At 5 MHz any duty cycle from 15 % to
 85 % is allowed.
 
 The earlier slave put each bit out after the falling edge, so the MISO path
@@ -289,7 +296,8 @@ side effect.
 
 The register map is listed below. Reset values are those after RESET_N or
 the lock of both PLLs. The soft resets of the four clock domains leave every
-register unchanged.
+register unchanged except the RO registers and IRQ_STATUS bits that Section
+7 lists for each of them.
 
 ======  ===================  ====  ==========  ================================
 Addr    Name                 Type  Reset       Content
@@ -300,7 +308,9 @@ Addr    Name                 Type  Reset       Content
 0x0002  STATUS               RO    —           bit 0 PLLs locked, 1 front end
                                                ready, 2 beamformer ready, 3
                                                memory ready, 4 host ready, 5
-                                               SDRAM initialised, 9:8 capture
+                                               SDRAM initialised, 6 apply
+                                               pending (an apply whose set is
+                                               not yet in effect), 9:8 capture
                                                state (0 idle, 1 armed, 2
                                                post-trigger, 3 frozen)
 0x0003  SOFT_RESET           RW    0           bit 0 fe, 1 bf, 2 mem, 3 host,
@@ -395,7 +405,9 @@ Specification, Section 17.
 
 The RO counters and STATUS reflect their sources in other clock domains
 through the crossings of the top level, a few cycles late. Counters wrap at
-2^32.
+2^32. MAP_COUNT, MAP_DROPPED, FE_SATURATION, BF_SATURATION,
+CAPTURE_ARM_INDEX and CAPTURE_DROPS are cleared only by RESET_N and the
+lock.
 
 4.3 Limits
 ----------
@@ -445,30 +457,44 @@ one write issue several commands. Apply and capture frame request leave the
 register file one clk_fe cycle after the write, arm one cycle after it and
 trigger two cycles after it, so a trigger never arrives ahead of an arm
 written with it or before it. An apply that arrives by the end of PDM period
-192·m_k + 10 takes effect at map k, and an arm or trigger acts on the record
-of the input sample that holds the PDM period after its arrival (ACAM Design
-Specification, Sections 4.4 and 6.1). A
-command to a clock domain that is in reset, or whose crossing has not yet
-come out of reset, is dropped. STATUS shows which domains are ready.
+192·m_k + 10 takes effect at map k. An arm or trigger acts on the record of
+the input sample that holds the PDM period after the one in which it
+reaches the capture source, one cycle (arm) or two cycles (trigger) after
+its arrival (ACAM Design Specification, Sections 4.4 and 6.1). STATUS bits
+9:8 and CAPTURE_ARM_INDEX show an arm only once its record has been
+formed, and at most 15 µs after the arrival of the command (ACAM Design
+Specification, Section 6.1), so a read soon after the command may still
+show the state before it. A command to a clock domain
+that is in reset, or whose crossing has not yet come out of reset, is
+dropped. STATUS shows which domains are ready.
 
 Capture frame request (bit 3), SDRAM test start (bit 4) and test frame
 request (bit 5) leave the register file one clk_fe cycle after the write
 and reach the memory domain through request and acknowledge crossings. The
 register file drops each of them while STATUS bit 3 (memory ready) reads 0.
 A dropped command has no effect, neither during the reset nor after its
-release. A dropped capture frame request sends no frame and is refused at
-once with IRQ_STATUS bit 4, so every capture frame request ends in bit 3
-or bit 4. A command written once STATUS bit 3 reads 1 is taken as
-usual. The host must therefore read STATUS bit 3 as 1 before it writes any
-of the three bits after a memory reset or RESET_N. Test start and test frame
+release. A command written once STATUS bit 3 reads 1 is taken as usual.
+The host must therefore read STATUS bit 3 as 1 before it writes any of the
+three bits after a memory reset or RESET_N. Test start and test frame
 request are also refused outside test mode, as given in Section 4.8.
+
+Every capture frame request ends in IRQ_STATUS bit 3 (frame sent) or bit 4
+(refused), across every reset. A dropped request sends no frame and is
+refused at once. So is a request that arrives while the previous one still
+waits to enter its crossing, and one written in the last cycle in which
+STATUS bit 3 reads 1. When STATUS bit 3 falls, every request taken earlier
+and not yet ended is refused, whether it waits, its frame is in progress or
+cut short, or its end is still on its way to the register file. A capture
+frame that a host reset abandons is refused once the reads in flight for
+it have returned.
 
 The shipping image and releases 2.0 and 2.1 of the upgrade image hold a
 capture frame request written during a memory reset until the release and
 then refuse it with IRQ_STATUS bit 4, because the capture is no longer
-frozen. A host that reads STATUS bit 3 first sees the same behaviour from
-every image, and the C++ model refuses the request at once as release 2.2
-does.
+frozen, and they end a request that a memory or host reset cuts with
+neither bit. A host that reads STATUS bit 3 as 1 before each request never
+writes one during a reset, and the C++ model refuses such a request at
+once as release 2.2 does.
 
 4.5 Geometry
 ------------
@@ -730,8 +756,9 @@ Word  Content
 1     window offset of the first record
 2     line count L
 3     valid records V
-4     trigger offset V − CAPTURE_POST
-5     CAPTURE_POST
+4     trigger offset, V minus word 5
+5     post-trigger count, CAPTURE_POST limited to 1 to 258,047 and latched
+      at the trigger record
 6     input sample index of the oldest record
 7     input sample index of the first record of the frame
 8     capture drop count
@@ -743,9 +770,10 @@ Word  Content
 
 A frame ends early when the memory domain is reset or its frame source
 restarts. The line on the port is then completed, at most one more line
-that is already buffered is sent, and VID_FV falls L cycles later. A frame
-cut short therefore has fewer lines than its header implies and must be
-discarded by the host. Words that arrive outside a frame are dropped until
+that is already buffered is sent, and VID_FV falls L cycles after the last
+VID_LV fall, or as soon as the end reaches the port when the port has
+already waited longer for a line. A frame cut short therefore has fewer
+lines than its header implies and must be discarded by the host. Words that arrive outside a frame are dropped until
 the first word of the next frame. A host reset ends the frame at once, as
 given in Section 7.
 
@@ -818,24 +846,42 @@ Reset            Seen at the ports
 ===============  ============================================================
 RESET_N, lock    all registers return to their reset values, IRQ low, MISO
                  high impedance, VID_FV, VID_LV and VID_D low
-SOFT_RESET fe    registers kept, STATUS bit 1 low until released
-SOFT_RESET bf    registers kept, STATUS bit 2 low until released
-SOFT_RESET mem   registers kept, STATUS bits 3 and 5 low, the frame on the
-                 video port ends as in Section 5.5, COMMAND bits 3 to 5
-                 dropped while bit 3 is low (Section 4.4)
-SOFT_RESET host  VID_FV, VID_LV and VID_D low at once, the frame is abandoned
-                 and not sent again, STATUS bit 4 low until released
+SOFT_RESET fe    STATUS bit 1 low until released. SAMPLE_COUNT and
+                 ACTIVE_MAP restart from 0. An armed or post-triggering
+                 capture returns to idle, with STATUS bits 9:8 and
+                 CAPTURE_TRIGGER at 0, and CAPTURE_VALID falls by one when a
+                 record is cut in a full ring. Maps that the reset abandons
+                 are counted in MAP_DROPPED.
+SOFT_RESET bf    STATUS bit 2 low until released. Maps that the reset
+                 abandons are counted in MAP_DROPPED.
+SOFT_RESET mem   STATUS bits 3 and 5 low, and STATUS bits 9:8, CAPTURE_VALID
+                 and CAPTURE_TRIGGER at 0, from the reset on. The frame on
+                 the video port ends as in Section 5.5. COMMAND bits 3 to 5
+                 are dropped while bit 3 is low, and every open capture
+                 frame request is refused with IRQ_STATUS bit 4 when it
+                 falls (Section 4.4). A map that finds no free map buffer
+                 while the reset holds back the drain is counted in
+                 MAP_DROPPED.
+SOFT_RESET host  VID_FV, VID_LV and VID_D low at once. The frame is
+                 abandoned and not sent again, a capture frame so abandoned
+                 is refused with IRQ_STATUS bit 4, and STATUS bit 4 is low
+                 until released.
 ===============  ============================================================
+
+A change that a soft reset causes raises no IRQ event, except bit 2 for
+the maps that it drops and bit 4 for the capture frame requests that it
+refuses.
 
 After a host reset the port waits VIDEO_FRAME_BLANK cycles with VID_FV low
 and then sends the next frame whose first word it receives. A word offered
 by the host FIFO in the first clk_host cycle after the reset ends is taken.
 
 In release 2.1 RESET_N also ends test mode, a front-end reset clears the
-health read set until the first period after it is published, and a memory
-reset abandons an SDRAM test and returns its results to 0. Test mode stays
-requested through a soft reset of any domain. The ACAM Design Specification,
-Section 17.10, gives each case.
+health read set until the first period after it is published and
+TEST_STATUS bit 10 until map 0 starts, and a memory reset abandons an SDRAM
+test and returns its results to 0. Test mode stays requested through a
+soft reset of any domain. The ACAM Design Specification, Section 17.10,
+gives each case.
 
 8. Concurrent Requests
 ======================
@@ -904,7 +950,11 @@ Trigger against re-arm                Arm is applied first. A trigger after
 Trigger and arm in one COMMAND write  An arm record followed at once by the
                                       trigger record.
 Host read of a map slot against its   A slot being sent is never written.
-write                                 When every other slot holds an unsent
+write                                 A slot is being sent from the start of
+                                      its frame until the frame reader has
+                                      passed the last word of the frame to
+                                      the host FIFO or abandoned the frame.
+                                      When every other slot holds an unsent
                                       map, the oldest unsent map is
                                       overwritten and counted as dropped.
 Capture offload against the write     A capture frame starts only while the

@@ -216,7 +216,9 @@ all eight load the one signal ``pdm_clk_level`` on the same clk_fe edge. The
 register delays the pin by one clk_fe cycle, so ``pdm_clk_level`` must be
 high while the phase counter is 15 or 0 to 6. The pins are then high while
 the counter is 0 to 7, and each rising PDM edge leaves the I/O cell on the
-clk_fe edge at which the counter becomes 0.
+clk_fe edge at which the counter becomes 0. The output register leaves the
+front-end reset low, so in period 0 the pins rise at counter value 1 and
+stay high for seven cycles.
 
 3.3 Forwarded clocks
 --------------------
@@ -324,22 +326,26 @@ domain reset is released by a three-stage synchronizer (``cdc_reset``) in
 its own clock on the third rising edge after its sources clear. The resets
 are listed below.
 
-=========  ========  =============================================
-Reset      Clock     Sources
-=========  ========  =============================================
-rst_reg    clk_fe    RESET_N, locked
-rst_fe     clk_fe    RESET_N, locked, soft_reset_fe
-rst_bf     clk_bf    RESET_N, locked, soft_reset_bf in two flops
-rst_mem    clk_mem   RESET_N, locked, soft_reset_mem in two flops
-rst_host   clk_host  RESET_N, locked, soft_reset_host in two flops
-=========  ========  =============================================
+=============  ========  =============================================
+Reset          Clock     Sources
+=============  ========  =============================================
+rst_reg        clk_fe    RESET_N, locked
+rst_fe         clk_fe    RESET_N, locked, soft_reset_fe
+rst_bf         clk_bf    RESET_N, locked, soft_reset_bf in two flops
+rst_mem        clk_mem   RESET_N, locked, soft_reset_mem in two flops
+rst_host       clk_host  RESET_N, locked, soft_reset_host in two flops
+rst_count_bf   clk_bf    rst_reg
+rst_count_mem  clk_mem   rst_reg
+=============  ========  =============================================
 
 rst_reg serves the SPI slave and the register file, so a soft reset never
 blocks access to the SOFT_RESET register. The soft-reset bits come from
 that register in clk_fe. soft_reset_fe acts on the front-end synchronizer
 directly. The other three bits pass a two-flop synchronizer (``cdc_sync``,
 cleared by the hard reset) in the destination clock, whose output sets the
-domain synchronizer.
+domain synchronizer. rst_count_bf and rst_count_mem clear the counters of
+clk_bf and clk_mem that the registers show, so those counters keep their
+values through a soft reset of their domain.
 
 5.2 Pulse width and latency
 ---------------------------

@@ -336,22 +336,25 @@ every 672 PCLK cycles at 62.5 MHz. Map frames share the video port with
 capture frames, so at the peak the map read is part of the offload rate.
 
 A map is not written at its average rate. The drain offers a map word every
-five clk_bf cycles (Design Specification, Section 5.7), which is 100 MB/s.
-The map writer collects four 32-bit words, writes them as one burst of
-eight and takes the next four only after the burst, so alone on the bus it
-writes a burst every 19.2 cycles. A record of 2,404 bursts then takes
-46,134 cycles (0.46 ms, Section 4.3) of each 40 ms map period, and the map
-FIFO holds back the drain while the writer catches up.
+five clk_bf cycles (Design Specification, Section 5.7), four words every 16
+cycles, which is 100 MB/s. The map writer collects four 32-bit words and
+writes them as one burst of eight. Alone on the bus a burst takes it 15
+cycles, four to take the words and eleven from its request to the last
+data cycle (Section 3), and refresh and row changes raise that to at most
+15.5 cycles on average. The writer therefore keeps pace with the drain and
+writes a burst every 16 cycles, and a record of 2,404 bursts takes about
+38,400 cycles (0.38 ms) of each 40 ms map period. When other streams hold
+the writer back, the map FIFO holds back the drain.
 
 ======================  ==========  ==========  ============================
 Stream                  Rate        Peak        Derivation
 ======================  ==========  ==========  ============================
 Capture write           16.67 MB/s  16.67 MB/s  64 × 2 B × 130,208 Hz
 Capture offload read    59.52 MB/s  59.52 MB/s  62.5 MB/s × 640 / 672
-Map write               0.96 MB/s   83.4 MB/s   19,232 words per 40 ms,
-                                                16 B per 19.2 cycles at peak
+Map write               0.96 MB/s   100 MB/s    19,232 words per 40 ms,
+                                                16 B per 16 cycles at peak
 Map read                0.96 MB/s   0           as written, shares the port
-Total                   78.11 MB/s  159.6 MB/s  39.1 % and 79.8 % of 200 MB/s
+Total                   78.11 MB/s  176.2 MB/s  39.1 % and 88.1 % of 200 MB/s
 ======================  ==========  ==========  ============================
 
 The peak is above the 138 MB/s that the bus delivers at the efficiency of
@@ -435,7 +438,6 @@ ahead of the frame reader (commit a5e1485) and with the order above
 Figure                                 Map writer first     Frame reader first
 =====================================  ===================  ===================
 Video port waits inside a frame        691 clk_host cycles  0
-Map write of a record, alone           46,134 cycles        46,134 cycles
 Map write of a record under the frame  60,764 cycles        60,704 cycles
 Map write rate under the frame         63.30 MB/s           63.36 MB/s
 Efficiency with work outstanding       70.0 %               70.6 %

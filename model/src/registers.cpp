@@ -349,7 +349,7 @@ uint32_t limit_capture_post(uint32_t value)
 
 uint32_t limit_frame_lines(uint32_t value)
 {
-    return uint32_t(clamp(int64_t(value), 1, 3500));
+    return uint32_t(clamp(int64_t(value), 1, 3400));
 }
 
 bool ImagingSet::operator==(const ImagingSet& other) const

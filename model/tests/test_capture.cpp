@@ -137,6 +137,8 @@ void test_capture_depth_saturates()
     CHECK_EQ(capture.window().front().index, oldest);
     CHECK_EQ(capture.window().back().index, oldest + kCaptureDepth - 1);
     CHECK(limit_capture_post(0) == 1u && limit_capture_post(999999) == kCaptureDepth - 1);
+    CHECK(limit_frame_lines(0) == 1u && limit_frame_lines(3400) == 3400u);
+    CHECK(limit_frame_lines(3401) == 3400u && limit_frame_lines(4095) == 3400u);
 }
 
 void test_capture_resets()
