@@ -228,6 +228,8 @@ Check                 Rule
 Line length           exactly 640 bytes
 LV outside FV         LV is never high while FV is low
 Line blanking         at least VIDEO_LINE_BLANK PCLK cycles with LV low
+Frame tail            VID_FV falls exactly VIDEO_LINE_BLANK PCLK cycles
+                      after the last VID_LV fall of a frame
 Frame blanking        at least VIDEO_FRAME_BLANK PCLK cycles with FV low
 Map frame             1 + ceil(2 · rows · cols / 160) lines, zero padding
 Capture frame         1 + L lines, L from header word 2
@@ -237,6 +239,17 @@ Header line           zero after the 16 header words
 A frame that ends inside a line or before its stated line count is marked
 abandoned. An abandoned frame is allowed only within two map periods of a
 soft reset.
+
+The receiver follows every VIDEO_LINE_BLANK write of a case, and the value
+32 after RESET_N. The line-blank and tail checks take the value in effect
+at the LV fall and accept either value for a write within 1 µs of it. A
+frame whose FV falls within 2 µs of a host reset or of the fall of RESET_N
+ends at once and has no tail check. A frame cut short by a memory reset
+must keep the tail of exactly L when its last line ended more than 2 µs
+after the SOFT_RESET write, and any tail of at least L otherwise, because
+the port may already have been waiting for a line (ACAM Interface
+Specification, Section 5.5). ``make tb-selftest`` shows the check failing
+on six hand-made frames.
 
 A frame whose first header word differs from the test frame tag
 0x54535430 on at most two VID_D lines is taken as a test frame, so a frame
@@ -403,6 +416,17 @@ register is read in a frame that starts in period P, or after the frames
 already waiting, and the word read must equal the value under the mask. A
 period that the run never reaches fails the case like any other check.
 
+The key ``tb_expect_kept`` lists ``address:count:P1,P2,...[:mask]`` items.
+The block of ``count`` registers from the address is read in a frame
+starting in each listed period, and every read must equal the earliest one
+under the mask, so a register that a soft reset changes fails. The key
+``tb_expect_capture`` lists ``request:whole|cut|none`` items, the requests
+numbered from 0 among the capture frames of the model. A ``cut`` request
+must arrive cut short, a ``whole`` one whole, and a ``none`` request must
+send no frame, so its model frame is skipped. Requests not named keep the
+rule of the capture frame check above. The harness and the model check
+both fail a request number that the model does not serve.
+
 The model check gains the keys listed below. Header word 15 is checked
 with ``tb_expect_word15`` like any other header word.
 
@@ -532,6 +556,40 @@ tb_capture_request_reset  capture frame requests written during two memory reset
                           frame, because the reset returns the capture to idle.
                           A capture frozen before the resets and one frozen
                           after them each give one frame equal to the model
+tb_capture_cut_mem        a memory reset cuts a 30-line capture frame five
+                          lines in: FV falls L cycles after the last LV fall,
+                          the request ends in IRQ_STATUS bit 4 alone, and a
+                          capture frozen after the release gives one whole
+                          frame equal to the model that ends in bit 3
+tb_capture_cut_waiting    the same with a second request waiting behind the
+                          frame: both end in bit 4 and no frame follows for
+                          the waiting one
+tb_capture_cut_host       a host reset abandons a capture frame: its request
+                          ends in bit 4
+tb_cut_line_blank45,      a memory reset cuts a capture frame with
+tb_cut_line_blank58       VIDEO_LINE_BLANK 45 or 58: FV falls exactly L
+                          cycles after the last LV fall
+tb_testframe_host         host resets held 12 µs and 32 µs abandon test
+                          frames five lines in: header word 1 of the next
+                          whole frames reads 1 and 3
+tb_keep_mem               after map 0 is sent and map 1 dropped, a memory
+                          reset of 100 µs leaves MAP_COUNT at 1 and
+                          MAP_DROPPED at 1, and MAP_COUNT counts on from 1
+tb_keep_bf                a beamformer reset with imaging off and no map in
+                          progress leaves MAP_DROPPED and BF_SATURATION
+                          unchanged and raises no IRQ event
+tb_keep_fe                a front-end reset with the window frozen keeps
+                          CAPTURE_ARM_INDEX, CAPTURE_DROPS, CAPTURE_VALID and
+                          the frozen state, and a capture frame after it
+                          carries header words 6 and 7 equal to the model
+tb_keep_registers         every register of the map, the 512 health figure
+                          words and IRQ_STATUS read before, during and after
+                          host, beamformer and memory resets, with MAP_COUNT,
+                          MAP_DROPPED, FE_SATURATION and BF_SATURATION
+                          nonzero, the capture frozen and a health set held:
+                          each keeps its value except where the ACAM
+                          Interface Specification, Section 7 lists a change
+tb_keep_registers_fe      the same for a front-end reset
 ========================  ============================================================
 
 The commit of map k falls in cycle 3 of PDM period 192 · m_k + 11, and
@@ -1162,6 +1220,48 @@ and ``make tb-capture-held`` fails the capture case on the copy that holds
 the request, with IRQ_STATUS 0x02 against 0x10 in period 9800. ``make tb-cal-procedure`` passed
 on the same RTL with the harness that lands a register write one PDM
 period before the model takes it (runs/cal-procedure).
+
+The cases of requests, frames and registers through a soft reset of one
+domain were run on the RTL of commit e7b882d, which left a request cut by
+a memory or host reset without an end, cleared counters at soft resets,
+counted test frames through a host reset and let FV fall 2L after a cut
+frame, with the harness of this tree. Every one fails there, as listed
+below, and passes on the RTL of commit 8bde81b, where ``tb-short`` passed
+every case and drift seed in 22 min 12 s at ``-j3`` on a shared machine.
+
+======================  ======  =========  ======  ==================================
+Case                    Result  Simulated  Wall    Failure on the earlier RTL
+======================  ======  =========  ======  ==================================
+tb_capture_cut_mem      fail    9.5 ms     31 s    IRQ_STATUS 0x00 in period 10050,
+                                                   expected 0x10, FV 64 cycles after
+                                                   the last LV fall, expected 32
+tb_capture_cut_waiting  fail    9.5 ms     32 s    the same two errors
+tb_capture_cut_host     fail    7.6 ms     30 s    IRQ_STATUS 0x00 in period 9400
+tb_cut_line_blank45     fail    6.0 ms     26 s    FV 90 cycles after the last LV
+                                                   fall, expected 45
+tb_cut_line_blank58     fail    6.0 ms     22 s    116 cycles, expected 58
+tb_testframe_host       fail    6.4 ms     25 s    header word 1 of the next frames
+                                                   1,232 and 4,449, expected 1 and 3
+tb_keep_mem             fail    23.2 ms    77 s    MAP_COUNT 0 during and after the
+                                                   reset, 1 in period 59000,
+                                                   expected 2
+tb_keep_bf              fail    16.8 ms    56 s    MAP_DROPPED 0 in the reset,
+                                                   IRQ_STATUS 0x04 after it
+tb_keep_fe              fail    5.7 ms     20 s    CAPTURE_ARM_INDEX 0 after the
+                                                   reset, header word 6 0 against
+                                                   the model's 25
+tb_keep_registers       fail    44.2 ms    164 s   MAP_DROPPED and BF_SATURATION 0
+                                                   in resets, MAP_COUNT 0 after the
+                                                   memory reset, IRQ_STATUS 0x64
+                                                   against 0x40
+tb_keep_registers_fe    fail    29.5 ms    107 s   CAPTURE_ARM_INDEX 0 in and after
+                                                   the reset
+======================  ======  =========  ======  ==================================
+
+A host write at 5 MHz lands no sooner than 11.4 µs after the one before, so
+the shortest host reset of tb_testframe_host is 12 µs. No documented
+stimulus makes CAPTURE_DROPS nonzero, so the register cases check it only
+at 0.
 
 8. Gate-Level Smoke Test
 ========================

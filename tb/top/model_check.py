@@ -294,6 +294,26 @@ def check_health(folder, settings, events, valid_maps, checked, problems):
     checked.append(f"health sets from the PDM bits ({count})")
 
 
+# Capture frames of frames.bin, in request order
+def capture_frames(path):
+    data = path.read_bytes()
+    count = 0
+    offset = 0
+    while offset < len(data):
+        if offset + 640 > len(data):
+            raise ValueError(f"{path}: truncated header line")
+        header = [int.from_bytes(data[offset + 4 * word:offset + 4 * word + 4], "little") for word in range(16)]
+        if header[0] == 0x4D415030:
+            lines = (2 * (header[3] & 0x7F) * ((header[3] >> 8) & 0x3F) + 159) // 160
+        elif header[0] == 0x43415030:
+            lines = header[2]
+            count += 1
+        else:
+            raise ValueError(f"{path}: unknown frame tag 0x{header[0]:08x}")
+        offset += 640 * (1 + lines)
+    return count
+
+
 def saturations(log):
     match = re.search(r"^fe saturations (\d+), bf saturations (\d+)$", log, re.M)
     if not match:
@@ -356,6 +376,17 @@ def check_case(folder):
         compare = folder / "shipping" / "compare.txt"
         if not compare.exists() or not compare.read_text().startswith("equal"):
             problems.append("maps differ from the shipping model beyond header word 14")
+
+    # Every request that tb_expect_capture names is one the model serves
+    if "tb_expect_capture" in settings:
+        checked.append("capture requests")
+        made = capture_frames(folder / "frames.bin")
+        for item in settings["tb_expect_capture"].split():
+            number, _, outcome = item.partition(":")
+            if outcome not in ("whole", "cut", "none"):
+                problems.append(f"tb_expect_capture: malformed {item!r}")
+            elif int(number, 0) >= made:
+                problems.append(f"tb_expect_capture names request {number}, the model serves {made}")
 
     check_health(folder, settings, read_events(folder / "events.txt"), valid_maps, checked, problems)
 

@@ -23,10 +23,16 @@ TB_SELFTEST_CASES ?= tb_selftest_sdram tb_selftest_reset tb_selftest_exit tb_sel
 TB_SDRAM_FAULT_CASES ?= tb_selftest_dq_stuck0 tb_selftest_dq_stuck1 tb_selftest_dq_short \
                         tb_selftest_addr_stuck1 tb_selftest_addr_short tb_selftest_bank_open
 
+# Requests, frames and registers through a soft reset of one domain
+TB_SOFT_RESET_CASES ?= tb_capture_cut_mem tb_capture_cut_waiting tb_capture_cut_host tb_cut_line_blank45 \
+                       tb_cut_line_blank58 tb_testframe_host tb_keep_mem tb_keep_bf tb_keep_fe \
+                       tb_keep_registers tb_keep_registers_fe
+
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
                   tb_capture tb_apply_sweep tb_apply_sweep_late tb_imaging_off $(TB_UPGRADE_CASES) \
-                  $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES) tb_geometry_edges tb_capture_request_reset
+                  $(TB_HEALTH_CASES) $(TB_SELFTEST_CASES) tb_geometry_edges tb_capture_request_reset \
+                  $(TB_SOFT_RESET_CASES)
 TB_FULL_CASES  ?= tb_full
 
 # Geometry words 0, 64 and 127 at every cycle of the copy, about ten minutes each

@@ -69,7 +69,7 @@ struct Replay {
     std::vector<int>     stream;
     size_t               next   = 0;
 
-    void build(const std::vector<std::pair<std::vector<uint32_t>, std::vector<uint32_t>>>& frames)
+    void build(const std::vector<std::pair<std::vector<uint32_t>, std::vector<uint32_t>>>& frames, int line_blank)
     {
         for (const auto& [header, words] : frames) {
             for (int i = 0; i < 300; ++i) stream.push_back(0);
@@ -79,7 +79,7 @@ struct Replay {
             auto emit = [&](const std::vector<uint32_t>& words160) {
                 for (uint32_t word : words160)
                     for (int byte = 0; byte < 4; ++byte) stream.push_back(0x300 | ((word >> (8 * byte)) & 0xFF));
-                for (int i = 0; i < 40; ++i) stream.push_back(0x100);
+                for (int i = 0; i < line_blank; ++i) stream.push_back(0x100);
             };
             emit(line);
             for (size_t at = 0; at < words.size(); at += 160) {
@@ -318,6 +318,7 @@ private:
     void check_test_results(Time at, const std::vector<uint32_t>& words);
     void check_test_frames();
     void check_test_commands();
+    void check_kept_reads();
     int  segment_of(uint64_t period) const;
 
     Options    options_;
@@ -359,6 +360,8 @@ private:
     int        reads_checked_  = 0;
     std::vector<uint64_t> reset_periods_;
     std::vector<Time>     reset_times_;
+    std::vector<Time>     port_resets_;
+    std::vector<Time>     cut_resets_;
     std::vector<std::pair<uint16_t, uint32_t>> final_reads_;
 
     struct HealthRead {
@@ -373,9 +376,19 @@ private:
         uint32_t mask;
         bool     scheduled;
     };
+    struct KeptRead {
+        uint16_t address;
+        int      count;
+        uint32_t mask;
+        std::vector<uint64_t> periods;
+        std::vector<bool>     scheduled;
+        std::vector<std::vector<uint32_t>> words;
+    };
     std::vector<HealthSet>  health_;
     std::vector<HealthRead> health_reads_;
     std::vector<StatusRead> status_reads_;
+    std::vector<KeptRead>   kept_reads_;
+    std::map<uint64_t, std::string> capture_outcomes_;
     bool       test_results_      = false;
     bool       test_results_scheduled_ = false;
     uint64_t   test_results_period_ = 0;
@@ -471,7 +484,7 @@ Harness::Harness(const Options& options) : options_(options)
             frames[0].second.at(static_cast<size_t>(options.plant)) ^= 1;
             std::printf("NOTE   tb     planted fault: bit 0 of word %ld of frame 0 inverted\n", options.plant);
         }
-        replay.build(frames);
+        replay.build(frames, static_cast<int>(config_.reg("VIDEO_LINE_BLANK", 32)));
         replay.enabled = true;
     }
 }
@@ -614,7 +627,10 @@ void Harness::load_case_registers()
         while (writes[index].first >= 0x0200 && next < writes.size() &&
                writes[next].first == writes[index].first + (next - index))
             words.push_back(writes[next++].second);
-        spi_->write(writes[index].first, words);
+        SpiMaster::Done done;
+        if (writes[index].first == 0x0023)
+            done = [this, value = words[0]](Time at) { video_->change_line_blank(at, static_cast<int>(value)); };
+        spi_->write(writes[index].first, words, done);
         index = next;
     }
 
@@ -794,11 +810,15 @@ void Harness::perform_event(const CaseEvent& event, Time deadline)
         soft_reset_sent_ = value;
     }
 
-    spi_->write(address, words, [this, address, value, deadline, event](Time at) {
+    spi_->write(address, words, [this, address, value, deadline, event, words](Time at) {
         // Two PDM periods of slack, well inside the spacing rules of the cases
         if (at > deadline + 2 * 16 * pll.period(CLOCK_FE))
             check_.fail("event late", at, "period " + std::to_string(event.period) + " written late");
+        if (address <= 0x0023 && address + words.size() > 0x0023)
+            video_->change_line_blank(at, static_cast<int>(words[0x0023 - address]));
         if (address != 0x0003) return;
+        if ((value & 8) && !(soft_reset_ & 8)) port_resets_.push_back(at);
+        if ((value & 4) && !(soft_reset_ & 4)) cut_resets_.push_back(at);
         uint32_t released = soft_reset_ & ~value;
         soft_reset_ = value;
         if (released) read_after_reset(released);
@@ -850,6 +870,7 @@ void Harness::pulse_reset_pin(const CaseEvent& event, Time deadline)
         if (!top_->VID_FV) check_.fail("pin reset", at, "no video frame in progress when RESET_N falls");
         if (maps == 0) check_.fail("pin reset", at, "no map frame sent before RESET_N falls");
         top_->RESET_N = 0;
+        port_resets_.push_back(at);
         std::printf("NOTE   tb     %12.3f us  RESET_N low for %u ns, %d maps sent\n", us_from_fs(at), event.value,
                     maps);
     });
@@ -858,6 +879,7 @@ void Harness::pulse_reset_pin(const CaseEvent& event, Time deadline)
     Time rise = deadline + fs_from_ns(event.value) + pll.period(CLOCK_FE) / 4;
     timeline_.at(rise, [this](Time at) {
         check_pin_reset_outputs(at);
+        video_->change_line_blank(at, 32);
         top_->RESET_N         = 1;
         soft_reset_           = 0;
         soft_reset_sent_      = 0;
@@ -984,8 +1006,12 @@ int Harness::run()
 
     // The run ends once the last map of the model has arrived, every capture
     // frame has arrived or been abandoned, and every event is done.
-    size_t expected_captures = 0;
-    for (const ExpectedFrame& frame : expected_.frames) expected_captures += !frame.is_map;
+    size_t expected_captures = 0, request = 0;
+    for (const ExpectedFrame& frame : expected_.frames)
+        if (!frame.is_map) {
+            auto outcome = capture_outcomes_.find(request++);
+            expected_captures += outcome == capture_outcomes_.end() || outcome->second != "none";
+        }
     size_t frames_seen = 0, captures = 0, test_frames = 0;
     bool   last_map    = std::none_of(expected_.maps.begin(), expected_.maps.end(),
                                       [](const ExpectedMap& map) { return map.valid; });
@@ -993,8 +1019,20 @@ int Harness::run()
     // An invalid map never reaches the port, so the run waits for the last
     // valid one
     uint32_t last_number = expected_.maps.empty() ? 0 : expected_.maps.back().number;
+    const ExpectedMap* last_valid = nullptr;
     for (const ExpectedMap& map : expected_.maps)
-        if (map.valid) last_number = map.number;
+        if (map.valid) last_number = map.number, last_valid = &map;
+
+    // A last map that closes before the final front-end release arrives
+    // before it, so it is not awaited after the restart
+    std::vector<uint64_t> segment_start = {0};
+    for (uint64_t period : release_periods()) segment_start.push_back(period);
+    bool last_before_release = false;
+    if (last_valid && last_valid->words.size() > 11) {
+        size_t   segment = std::min<size_t>(last_valid->segment, segment_start.size() - 1);
+        uint64_t closed  = segment_start[segment] + 192 * (uint64_t(last_valid->words[2]) + last_valid->words[11]);
+        last_before_release = closed < final_release();
+    }
     Time   done_at     = NEVER;
     Time   progress    = fs_from_us(1000 * config_.number("TB_PROGRESS_MS", 0));
     Time   progress_at = progress ? progress : NEVER;
@@ -1010,8 +1048,8 @@ int Harness::run()
             const VideoFrame& frame = frames[frames_seen];
             if (frame.kind == VideoFrame::CAPTURE) ++captures;
             if (!frame.aborted && frame.kind == VideoFrame::TEST) ++test_frames;
-            if (frame.kind == VideoFrame::MAP && !frame.aborted && frame.start > last_restart_ &&
-                release_period_ == final_release() && frame.header[1] >= last_number)
+            if (frame.kind == VideoFrame::MAP && !frame.aborted && frame.header[1] >= last_number &&
+                (last_before_release || (frame.start > last_restart_ && release_period_ == final_release())))
                 last_map = true;
         }
         bool tests_done = pending_checks_ == 0 && static_cast<int>(test_frames) >= test_frames_expected_;
@@ -1138,6 +1176,33 @@ void Harness::parse_release21_keys()
                                  static_cast<uint32_t>(parse_integer(fields[3])), false});
     }
 
+    // tb_expect_kept = address:count:period,period,...[:mask] ...
+    for (const std::string& item : words_of(config_.get("TB_EXPECT_KEPT", ""), ' ')) {
+        if (item.empty()) continue;
+        std::vector<std::string> fields = words_of(item, ':');
+        if (fields.size() != 3 && fields.size() != 4)
+            throw std::runtime_error("tb_expect_kept: malformed '" + item + "'");
+        KeptRead read{static_cast<uint16_t>(parse_integer(fields[0])), static_cast<int>(parse_integer(fields[1])),
+                      fields.size() == 4 ? static_cast<uint32_t>(parse_integer(fields[3])) : 0xFFFFFFFFu, {}, {}, {}};
+        for (const std::string& period : words_of(fields[2], ','))
+            read.periods.push_back(static_cast<uint64_t>(parse_integer(period)));
+        std::sort(read.periods.begin(), read.periods.end());
+        if (read.count < 1 || read.count > 512 || read.periods.size() < 2)
+            throw std::runtime_error("tb_expect_kept: '" + item + "' needs 1 to 512 words and two periods or more");
+        read.scheduled.assign(read.periods.size(), false);
+        read.words.resize(read.periods.size());
+        kept_reads_.push_back(read);
+    }
+
+    // tb_expect_capture = request:whole|cut|none ...
+    for (const std::string& item : words_of(config_.get("TB_EXPECT_CAPTURE", ""), ' ')) {
+        if (item.empty()) continue;
+        std::vector<std::string> fields = words_of(item, ':');
+        if (fields.size() != 2 || (fields[1] != "whole" && fields[1] != "cut" && fields[1] != "none"))
+            throw std::runtime_error("tb_expect_capture: malformed '" + item + "'");
+        capture_outcomes_[static_cast<uint64_t>(parse_integer(fields[0]))] = fields[1];
+    }
+
     // tb_test_results = period, judged against sdram_fault
     std::string results = config_.get("TB_TEST_RESULTS", "");
     if (!results.empty()) {
@@ -1189,6 +1254,33 @@ void Harness::schedule_period_checks()
             });
         });
     }
+
+    for (size_t index = 0; index < kept_reads_.size(); ++index)
+        for (size_t slot = 0; slot < kept_reads_[index].periods.size(); ++slot) {
+            KeptRead& read = kept_reads_[index];
+            if (read.scheduled[slot] || !due(read.periods[slot])) continue;
+            read.scheduled[slot] = true;
+            ++pending_checks_;
+            timeline_.at(period_time(read.periods[slot]), [this, index, slot](Time) {
+                const KeptRead& read = kept_reads_[index];
+                spi_->read(read.address, read.count, [this, index, slot](Time at, const std::vector<uint32_t>& words) {
+                    KeptRead& read = kept_reads_[index];
+                    ++reads_checked_;
+                    read.words[slot] = words;
+                    std::string shown;
+                    for (size_t word = 0; word < std::min<size_t>(words.size(), 8); ++word) {
+                        char text[16];
+                        std::snprintf(text, sizeof text, " %08x", words[word]);
+                        shown += text;
+                    }
+                    std::printf("NOTE   tb     %12.3f us  0x%04x to 0x%04x in period %llu:%s%s\n", us_from_fs(at),
+                                read.address, read.address + read.count - 1,
+                                static_cast<unsigned long long>(read.periods[slot]), shown.c_str(),
+                                words.size() > 8 ? " ..." : "");
+                    --pending_checks_;
+                });
+            });
+        }
 
     if (test_results_ && !test_results_scheduled_ && due(test_results_period_)) {
         test_results_scheduled_ = true;
@@ -1413,6 +1505,43 @@ void Harness::check_test_frames()
     if (test_frames_expected_ >= 0 && received != test_frames_expected_)
         check_.fail("test frames", now(), std::to_string(received) + " test frames received, expected " +
                                               std::to_string(test_frames_expected_));
+}
+
+// Each block read at its listed periods must equal its first read under the mask
+void Harness::check_kept_reads()
+{
+    for (const KeptRead& read : kept_reads_) {
+        bool complete = true;
+        for (size_t slot = 0; slot < read.periods.size(); ++slot)
+            if (!read.scheduled[slot] || read.words[slot].size() != static_cast<size_t>(read.count)) {
+                check_.fail("register kept", now(), "period " + std::to_string(read.periods[slot]) + " never read");
+                complete = false;
+            }
+        if (!complete) continue;
+        for (size_t slot = 1; slot < read.periods.size(); ++slot) {
+            std::vector<int> differ;
+            for (int word = 0; word < read.count; ++word)
+                if ((read.words[slot][word] ^ read.words[0][word]) & read.mask) differ.push_back(word);
+            if (differ.empty()) continue;
+            std::string also;
+            for (size_t index = 1; index < std::min<size_t>(differ.size(), 5); ++index) {
+                char address[16];
+                std::snprintf(address, sizeof address, " 0x%04x", read.address + differ[index]);
+                also += address;
+            }
+            int  first = differ[0];
+            char text[240];
+            std::snprintf(text, sizeof text, "0x%04x read 0x%08x in period %llu, 0x%08x in period %llu "
+                          "(mask 0x%08x, %zu words differ%s%s)", read.address + first, read.words[slot][first],
+                          static_cast<unsigned long long>(read.periods[slot]), read.words[0][first],
+                          static_cast<unsigned long long>(read.periods[0]), read.mask, differ.size(),
+                          also.empty() ? "" : ", also", also.c_str());
+            check_.fail("register kept", now(), text);
+        }
+        std::printf("RESULT 0x%04x to 0x%04x read in %zu periods from %llu\n", read.address,
+                    read.address + read.count - 1, read.periods.size(),
+                    static_cast<unsigned long long>(read.periods[0]));
+    }
 }
 
 void Harness::check_test_commands()
@@ -1701,20 +1830,47 @@ int Harness::check_case()
 
     // Capture frames, in request order, word for word
     size_t capture_index = 0;
+    size_t request = 0;
     int    records_checked = 0;
+    auto   outcome = [&](size_t number) {
+        auto found = capture_outcomes_.find(number);
+        return found == capture_outcomes_.end() ? std::string() : found->second;
+    };
+
+    // A request that tb_expect_capture names as none sends no frame, so its
+    // model frame is passed over
+    auto   next_capture = [&]() {
+        while (capture_index < expected_.frames.size() &&
+               (expected_.frames[capture_index].is_map || outcome(request) == "none")) {
+            if (!expected_.frames[capture_index].is_map) {
+                std::printf("NOTE   tb     capture request %zu sends no frame\n", request);
+                ++request;
+            }
+            ++capture_index;
+        }
+    };
     for (const VideoFrame& frame : frames) {
         if (frame.kind != VideoFrame::CAPTURE) continue;
-        while (capture_index < expected_.frames.size() && expected_.frames[capture_index].is_map) ++capture_index;
+        next_capture();
+        std::string expected = capture_index < expected_.frames.size() ? outcome(request) : std::string();
         if (frame.aborted) {
-            std::printf("NOTE   tb     %12.3f us  capture frame abandoned\n", us_from_fs(frame.end));
-            if (!near_reset_time(frame.end)) check_.fail("frame abandoned", frame.end, "capture frame ended early");
+            std::printf("NOTE   tb     %12.3f us  capture frame abandoned after %d lines\n", us_from_fs(frame.end),
+                        frame.lines);
+            if (expected != "cut" && !near_reset_time(frame.end))
+                check_.fail("frame abandoned", frame.end, "capture frame ended early");
+            if (expected == "whole")
+                check_.fail("capture frame cut", frame.end, "request " + std::to_string(request) + " was cut short");
             ++capture_index;
+            ++request;
             continue;
         }
         if (capture_index >= expected_.frames.size()) {
             check_.fail("unexpected capture frame", frame.end, "the model sends no further capture frame");
             continue;
         }
+        if (expected == "cut")
+            check_.fail("capture frame not cut", frame.end, "request " + std::to_string(request) + " arrived whole");
+        ++request;
         const ExpectedFrame& model = expected_.frames[capture_index++];
         if (frame.header != model.header) {
             int index = 0;
@@ -1750,8 +1906,19 @@ int Harness::check_case()
         }
         records_checked += static_cast<int>(count);
     }
-    for (size_t index = capture_index; index < expected_.frames.size(); ++index)
-        if (!expected_.frames[index].is_map) check_.fail("capture frame missing", now(), "request " + std::to_string(index));
+    size_t model_captures = std::count_if(expected_.frames.begin(), expected_.frames.end(),
+                                          [](const ExpectedFrame& frame) { return !frame.is_map; });
+    for (const auto& [number, kind] : capture_outcomes_)
+        if (number >= model_captures)
+            check_.fail("capture outcome", now(), "tb_expect_capture names request " + std::to_string(number) +
+                                                      ", the model makes " + std::to_string(model_captures));
+    next_capture();
+    while (capture_index < expected_.frames.size()) {
+        check_.fail("capture frame missing", now(), "request " + std::to_string(request));
+        ++capture_index;
+        ++request;
+        next_capture();
+    }
 
     // Map period at the video port
     std::vector<Time> starts;
@@ -1786,6 +1953,10 @@ int Harness::check_case()
         if (address == 0x0041 && !dropped.empty() && value != static_cast<uint32_t>(parse_integer(dropped)))
             check_.fail("maps dropped", now(), "MAP_DROPPED " + std::to_string(value) + ", expected " + dropped);
     if (final_reads_.size() < 13) check_.fail("final reads", now(), "register reads did not complete");
+
+    // Frame tails, register blocks kept across resets
+    video_->check_tails(port_resets_, cut_resets_);
+    check_kept_reads();
 
     // Health and self-test
     check_test_frames();

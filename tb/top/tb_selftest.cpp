@@ -185,12 +185,23 @@ struct VideoBench {
             pclk = 1; now += fs_from_ns(8); receiver.observe(now);
         }
     }
-    void line(int bytes, const std::function<uint8_t(int)>& value)
+    void line(int bytes, const std::function<uint8_t(int)>& value, int blank = 40)
     {
         lv = 1;
         for (int i = 0; i < bytes; ++i) { data = value(i); clock(); }
         lv = 0;
-        clock(40);
+        data = 0;
+        clock(blank);
+    }
+
+    // Header line and one map line of a 2 x 1 map, then FV low after the
+    // given number of cycles with LV low
+    void map_frame(int line_blank, int tail, const std::function<uint8_t(int)>& header)
+    {
+        fv = 1; clock(line_blank);
+        line(640, header, line_blank);
+        line(640, [](int) -> uint8_t { return 0; }, tail);
+        fv = 0; clock(300);
     }
 };
 
@@ -222,6 +233,74 @@ void video_cases()
         VideoBench bench;
         bench.lv = 1; bench.clock(4);
         expect(bench.receiver.check.counts().count("LV outside FV") == 1, "LV without FV is flagged");
+    }
+
+    // Last LV fall to FV fall
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        bench.map_frame(32, 32, header);
+        bench.receiver.check_tails({});
+        expect(bench.receiver.check.total() == 0 && bench.receiver.frames().size() == 1 &&
+                   bench.receiver.frames()[0].tail == 32,
+               "FV falling 32 cycles after the last LV fall with a line blank of 32 passes");
+    }
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        bench.map_frame(32, 64, header);
+        bench.receiver.check_tails({});
+        expect(bench.receiver.check.counts().count("frame tail") == 1,
+               "FV falling 64 cycles after the last LV fall with a line blank of 32 is flagged");
+    }
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        bench.map_frame(32, 5, header);
+        bench.receiver.check_tails({bench.now - fs_from_us(5)});
+        expect(bench.receiver.check.total() == 0, "FV falling 5 cycles after the last LV fall at a port reset passes");
+    }
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        bench.clock(300);
+        bench.receiver.change_line_blank(bench.now, 45);
+        bench.clock(100);
+        bench.map_frame(45, 45, header);
+        bench.receiver.check_tails({});
+        expect(bench.receiver.check.total() == 0, "a line blank changed to 45 before the frame applies to its tail");
+        bench.map_frame(45, 32, header);
+        bench.receiver.check_tails({});
+        expect(bench.receiver.check.counts().count("frame tail") == 1,
+               "the old line blank of 32 after a change to 45 is flagged");
+    }
+
+    // Two lines of an 80 x 60 map, cut short
+    auto full = [](int i) -> uint8_t {
+        const uint8_t words[16] = {0x30, 0x50, 0x41, 0x4D, 0, 0, 0, 0, 0, 0, 0, 0, 0x50, 0x3C, 0, 0};
+        return i < 16 ? words[i] : 0;
+    };
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        Time cut = bench.now + fs_from_us(5);
+        bench.map_frame(32, 64, full);
+        bench.receiver.check_tails({}, {cut});
+        expect(bench.receiver.frames().size() == 1 && bench.receiver.frames()[0].aborted &&
+                   bench.receiver.check.counts().count("frame tail") == 1,
+               "a cut frame whose last line ends well after the cut and FV 64 cycles later is flagged");
+    }
+    {
+        VideoBench bench;
+        bench.receiver.set_blanking(32, 256);
+        bench.map_frame(32, 64, full);
+        bench.receiver.check_tails({}, {bench.now - fs_from_us(5)});
+        expect(bench.receiver.check.total() == 0,
+               "a cut frame whose last line ends before the cut and FV 64 cycles later passes");
+        bench.map_frame(32, 20, full);
+        bench.receiver.check_tails({}, {bench.now - fs_from_us(5)});
+        expect(bench.receiver.check.counts().count("frame tail") == 1,
+               "a cut frame with FV 20 cycles after its last LV fall is flagged");
     }
 }
 

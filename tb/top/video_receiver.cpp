@@ -4,7 +4,9 @@
 
 #include "video_receiver.h"
 
+#include <algorithm>
 #include <cctype>
+#include <cstdint>
 #include <stdexcept>
 
 void VideoReceiver::observe(Time now)
@@ -59,6 +61,7 @@ void VideoReceiver::sample(Time now, uint8_t data, bool fv, bool lv)
         frame_.start = now;
     } else if (!fv && in_frame_) {
         bool aborted = in_line_ && line_bytes_ != LINE_BYTES;
+        if (!in_line_ && seen_line_) frame_.tail = static_cast<int>(idle_lv_);
         if (in_line_) end_line(now);
         end_frame(now, aborted);
     }
@@ -68,7 +71,9 @@ void VideoReceiver::sample(Time now, uint8_t data, bool fv, bool lv)
 
     // Line start and end
     if (lv && !in_line_) {
-        if (seen_line_ && idle_lv_ < line_blank_)
+        int low = 0, high = 0;
+        line_blank_at(last_fall_, low, high);
+        if (seen_line_ && idle_lv_ < low)
             check.fail("line blanking", now, std::to_string(idle_lv_) + " PCLK cycles");
         in_line_    = true;
         line_bytes_ = 0;
@@ -87,6 +92,8 @@ void VideoReceiver::end_line(Time now)
 {
     in_line_   = false;
     seen_line_ = true;
+    last_fall_ = now;
+    frame_.last_line_end = now;
     ++frame_.lines;
     if (line_bytes_ != LINE_BYTES && in_frame_ && previous_fv_)
         check.fail("line length", now, std::to_string(line_bytes_) + " bytes");
@@ -101,6 +108,68 @@ void VideoReceiver::end_frame(Time now, bool aborted)
     parse(frame_, now);
     frames_.push_back(std::move(frame_));
     frame_ = VideoFrame{};
+}
+
+// ============================================================================
+// Line blanking in effect
+// ============================================================================
+
+// A new VIDEO_LINE_BLANK applies from the first interval that starts after
+// it has crossed to clk_host. A write completed within a microsecond of the
+// LV fall that starts an interval may apply to it or not, so both values
+// are accepted there.
+void VideoReceiver::line_blank_at(Time at, int& low, int& high) const
+{
+    const Time settle = fs_from_us(1);
+    int value = line_blank_;
+    low = high = value;
+    for (const auto& [written, changed] : line_blank_changes_) {
+        if (written + settle <= at) {
+            value = changed;
+            low = high = value;
+        } else if (written <= at + settle) {
+            low  = std::min(value, changed);
+            high = std::max(value, changed);
+        }
+    }
+}
+
+// A frame whose FV falls within two microseconds of a port reset (host
+// reset or RESET_N) ends at once and is left out. A cut reaches the port
+// within a microsecond of the memory reset write. When the last line of a
+// cut frame ended after that, the port was not waiting for a line, so FV
+// falls exactly L cycles after it. Otherwise the port may have waited
+// longer than L for a line that never came, and FV falls as soon as the
+// cut arrives.
+void VideoReceiver::check_tails(const std::vector<Time>& port_resets, const std::vector<Time>& cut_resets)
+{
+    const Time window = fs_from_us(2);
+    for (const VideoFrame& frame : frames_) {
+        if (frame.tail < 0) continue;
+        bool at_reset = false;
+        for (Time reset : port_resets)
+            if (frame.end + window >= reset && frame.end <= reset + window) at_reset = true;
+        if (at_reset) continue;
+        int low = 0, high = 0;
+        line_blank_at(frame.last_line_end, low, high);
+        bool waited = frame.aborted;
+        for (Time reset : cut_resets)
+            if (reset >= frame.start && reset <= frame.end && frame.last_line_end > reset + window) waited = false;
+        if (waited) high = INT32_MAX;
+        if (frame.tail >= low && frame.tail <= high) continue;
+        const char* kind = frame.kind == VideoFrame::MAP       ? "map"
+                         : frame.kind == VideoFrame::CAPTURE ? "capture"
+                         : frame.kind == VideoFrame::TEST    ? "test"
+                                                             : "unknown";
+        std::string expected = std::to_string(low);
+        if (waited) expected += " or more";
+        else if (high != low) expected += " or " + std::to_string(high);
+        char text[200];
+        std::snprintf(text, sizeof text, "%s frame of %d lines%s: FV fell %d PCLK cycles after the last LV fall, "
+                      "expected %s", kind, frame.lines, frame.aborted ? ", cut short" : "", frame.tail,
+                      expected.c_str());
+        check.fail("frame tail", frame.end, text);
+    }
 }
 
 // ============================================================================

@@ -24,6 +24,8 @@ struct VideoFrame {
     Time                  start   = 0;
     Time                  end     = 0;
     int                   lines   = 0;
+    int                   tail    = -1;    // PCLK cycles from the last LV fall to the FV fall
+    Time                  last_line_end = 0;
     std::vector<uint32_t> header;
     std::vector<uint32_t> words;
     std::vector<uint8_t>  bytes;
@@ -55,6 +57,12 @@ public:
         frame_blank_ = frame_blank;
     }
 
+    // VIDEO_LINE_BLANK written at a time, as the register port completes it
+    void change_line_blank(Time at, int value) { line_blank_changes_.push_back({at, value}); }
+
+    // Last LV fall to FV fall against the line blank in effect
+    void check_tails(const std::vector<Time>& port_resets, const std::vector<Time>& cut_resets = {});
+
     std::vector<VideoFrame>& frames() { return frames_; }
     uint64_t                 clocks() const { return clocks_; }
 
@@ -76,6 +84,7 @@ private:
     void end_frame(Time now, bool aborted);
     void parse(VideoFrame& frame, Time now);
     void check_test_frame(VideoFrame& frame, Time now, bool header_padding_clear);
+    void line_blank_at(Time at, int& low, int& high) const;
 
     VideoPins pins_;
     uint8_t   previous_pclk_ = 0;
@@ -85,6 +94,9 @@ private:
 
     int       line_blank_  = 16;
     int       frame_blank_ = 16;
+    Time      last_fall_   = 0;
+
+    std::vector<std::pair<Time, int>> line_blank_changes_;
 
     bool      in_frame_    = false;
     bool      in_line_     = false;
