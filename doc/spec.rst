@@ -3536,6 +3536,17 @@ and the test or run that must show it.
      - crossing check
      - make crossings and a planted unexplained input
        (crossings-cases)
+   * - Soft resets of one domain
+     - Every capture frame request ends in IRQ_STATUS bit 3 or 4 across
+       every reset. The RO counters and CAPTURE_ARM_INDEX keep their
+       values through every soft reset, which raises no event that no
+       map drop or refusal causes. A host reset counts one abandoned test
+       frame, and VID_FV falls L cycles after the last line of a frame
+       cut by a memory reset (Section 10, Section 17.10, ACAM Interface
+       Specification, Sections 4.4, 5.5 and 7).
+     - top level, frame reader, map writer, capture source, video port
+     - eleven short cases (ACAM Ultrasonic Leak Camera: Top-Level
+       Testbench, Section 4.3), each failing on the earlier RTL
 
 18.2 Closure
 ------------

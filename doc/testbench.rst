@@ -1141,17 +1141,14 @@ instantiates, fails the run. On ``tb_basic`` alone nine files are
 structural (acam_pkg, ebr_512x36, acam_resets, dsp_multiplier, front_end,
 clock_forward, pdm_io, sdram_io and video_io), and the others reach 89.2%.
 
-The short cases reach 95.3% of the RTL lines (2,240 of 2,351) against the
-90% required. The files below 90% are listed below with what would reach
-their missed lines.
+The short cases reach 96.7% of the RTL lines (3,292 of 3,405) against the
+90% required, on the RTL and cases of commit c6ba0eb. The files below 90%
+are listed below with what would reach their missed lines.
 
 ===============================  ======  =====================================
 File                             Lines   Missed lines and what reaches them
 ===============================  ======  =====================================
-rtl/host/video_port.sv           85.5%   end of a frame cut short, reached by
-                                         a memory reset or a frame-source
-                                         restart while a capture frame is sent
-rtl/mem/map_writer.sv            87.6%   map discard and drop, reached by
+rtl/mem/map_writer.sv            89.9%   map discard and drop, reached by
                                          eight unsent maps with map frames
                                          disabled, or a beamformer reset while
                                          a map record is in the map FIFO
