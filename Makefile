@@ -8,7 +8,8 @@ JOBS       ?= 8
 # The committed seed is set here or on the command line, never taken from
 # an environment variable of the same name. Release 2.2 commits seed 3, the
 # seed of the most clk_bf margin among the first three that closed
-# (runs/release-2.2); releases 1.0 to 2.1 committed seed 4.
+# (runs/release-2.2), which closed again with the soft-reset fixes
+# (runs/soft-resets-2.2); releases 1.0 to 2.1 committed seed 4.
 SEED       := 3
 TOP        := acam_top
 

@@ -14,10 +14,11 @@ upgrade image, built from this tree, adds focusing at a host-set distance
 and one complex calibration weight per microphone and band (Design
 Specification, Section 16), a health monitor of the 64 microphones and a
 board self-test (Section 17). Release 2.2 takes every host write,
-geometry included, by the PDM period in which it lands, drops and refuses
-a capture frame request made during a memory reset, judges microphone
-health over three sets with the calibration weights, and checks the
-lockstep and Gray-code rules in every simulation (Section 18). VERSION
+geometry included, by the PDM period in which it lands, ends every capture
+frame request in IRQ_STATUS bit 3 or 4 across every reset, keeps every RO
+counter through the soft resets, judges microphone health over three sets
+with the calibration weights, and checks the lockstep and Gray-code rules
+in every simulation (Section 18). VERSION
 reads 0x00010000 in the shipping image, 0x00020000 in releases 2.0 and
 2.1 and 0x00020200 in release 2.2, and FEATURES (0x0009) reads 3 from
 release 2.1 on.
@@ -49,7 +50,7 @@ Test command: `make -j12 ci JOBS=4`
 | make unit                     | unit testbenches of the host, front end, calibration unit, health monitor, memory and SDRAM self-test, beamformer | yes   |
 | make unit-mem-faults          | seven planted memory-domain faults, each caught by its bench                                    | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
-| make tb-short                 | model check of the cases, 36 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make tb-short                 | model check of the cases, 47 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make assert-plants            | planted lockstep, phase, order and binary-pointer faults, each stopping its bench               | yes   |
 | make gray-checks              | Gray code checks bound to every Gray source of the crossing list, and none elsewhere           | yes   |
 | make crossings                | every clock crossing classified and every input without a launch of its own domain explained   | yes   |
@@ -116,28 +117,34 @@ to 2.6 hours a pass, and make full has not been run on this tree.
 |-------------------------------------------------|---------|---------------------------------------------------------------------------------------------------------|---------|
 | Geometry taken as it stood at the commit        | met     | make tb-geometry-sweep: 396 writes of words 0, 64 and 127 over every clk_fe cycle from PDM period 192·m + 11 to the end of the copy, maps equal to the model; tb_geometry_edges in tb-short; 11, 5, 69 and 132 map mismatches on the release 2.1 RTL; tb_geometry_take 412 unit cases failing on release 2.1 | d95aa2a |
 | Capture frame request in a memory reset         | met     | dropped and refused at once with IRQ_STATUS bit 4, as the Interface Specification, Section 4.4 states; tb_capture_request_reset passes, and make tb-capture-held fails on a copy that holds the request (IRQ_STATUS 0x02 against 0x10 in period 9800) | 1beba03 |
+| Capture frame requests cut by a reset           | met     | every open request refused with bit 4 when STATUS bit 3 falls, a frame abandoned by a host reset refused; tb_capture_cut_mem, tb_capture_cut_waiting and tb_capture_cut_host fail on e7b882d with IRQ_STATUS 0x00 and pass (runs/soft-resets-2.2) | c6ba0eb |
+| Registers kept through soft resets              | met     | MAP_COUNT, MAP_DROPPED, BF_SATURATION, CAPTURE_ARM_INDEX and CAPTURE_DROPS kept, no event raised by a reset that drops nothing; tb_keep_mem, tb_keep_bf, tb_keep_fe, and tb_keep_registers and tb_keep_registers_fe, which read every register before, during and after each soft reset, fail on e7b882d and pass | c6ba0eb |
+| Test frame count through a host reset           | met     | one count for the abandoned frame; tb_testframe_host reads header word 1 as 1 and 3, against 1,232 and 4,449 on e7b882d | c6ba0eb |
+| VID_FV after a frame cut by a memory reset      | met     | L cycles after the last VID_LV fall; tb_cut_line_blank45 and tb_cut_line_blank58 and a new receiver check, 90 and 116 cycles on e7b882d | c6ba0eb |
+| Port statements of the documents                | met     | filter taps, arrival cycle of a write, t_SU 10 ns, MOSI in a read frame, when an arm shows (15 µs), header words 4 and 5, maps across a memory reset, the slot being sent, a waiting test frame request, the arm and trigger record, the first PDM period, the map writer rate; the model's frame line limit corrected to 3,400 | 63d430e |
 | Top-level clearing of a waiting test command    | met     | removed, with the reason in the Design Specification, Section 17.10; make tb-ungated fails on a copy without the register file's gate | d38f1c1 |
 | VERSION that names the release                  | met     | 0x00020200, encoding in the Interface Specification, Section 10, host procedures updated; tb_basic checks it | d38f1c1 |
 | Health verdicts with margin, calibrated unit    | met     | make health-acceptance: mismatched array at 0.350 m and 1.000 m, every level, both bands, 11 seeds, three sets; 0 of 100,800 healthy verdicts failed, 22,000 of 22,000 fault verdicts right, smallest margins 1.41 dB healthy and 1.70 dB faulty (runs/health-acceptance) | 16c0478 |
 | Health verdicts, uncalibrated unit              | met     | no weak verdict given, and the silent verdict only where the median reaches twice the mean floor; 0 of 100,800 healthy failed, 19,666 of 19,666 given fault verdicts right, margins 8.14 and 3.84 dB | 16c0478 |
 | Lockstep and Gray-code checks in every run      | met     | front-end units, timing copies, calibration tags and written pulse, health monitor phase and band order, every Gray source of the crossing list; make assert-plants stops on each planted fault, make gray-checks in CI | 22a7f36 |
 | Floor plan by instance path over every unit     | met     | every floorplanned unit, the map FIFO included, kept whole through mapping; make names: 78,660 cells of 13 units under their own instance paths, and fails on the netlist of 392c364; the map FIFO held in the mapfifo region (runs/pnr-units-whole) | 5dfaf79 |
-| Hold and crossing lists reconciled              | met     | make crossings explains 2,055 of 2,055 netlist inputs without a launch of their own domain and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | 5dfaf79 |
+| Hold and crossing lists reconciled              | met     | make crossings explains 2,063 of 2,063 netlist inputs without a launch of their own domain (2,055 at 5dfaf79) and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | c6ba0eb |
 | Release 2.1 on a second machine                 | met     | make -j6 -k full JOBS=4 from a clean clone of d39b691 exited 0 after 2 h 43 min 18 s, netlist, bitstreams and both flash images equal to the recorded ones (runs/full-2.1) | 46cbe9d |
 | Memory-domain planted faults in CI              | met     | make unit-mem-faults: 7 of 7 caught, four at a time                                                      | 88efd8d |
-| Model tests                                     | met     | 114 of 114 in CI                                                                                         | 605b089 |
-| Top-level short cases against the model         | met     | 36 cases and 4 drift seeds in CI, among them tb_geometry_edges and tb_capture_request_reset              | 605b089 |
-| Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | 605b089 |
+| Model tests                                     | met     | 114 of 114 in CI                                                                                         | 63d430e |
+| Top-level short cases against the model         | met     | 47 cases and 4 drift seeds in CI, among them the eleven soft-reset cases                                  | c6ba0eb |
+| Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | c6ba0eb |
 | Calibration procedure end to end                | met     | make tb-cal-procedure: 65,540 capture records, weights equal to the model's in 256 words, tb_cal_image equal to the model (runs/cal-procedure) | 16c0478 |
-| RTL line coverage of the short cases            | met     | make tb-coverage: 96.0% (3,239 of 3,375 lines) against 90%                                               | 605b089 |
-| Synthesized resources                           | met     | 21,401 LUT4, 8,876 CCU2C, 47,392 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,089, 8,821 and 47,240 with only two units kept whole, 21,140, 8,817 and 47,202 in release 2.1 (runs/pnr-units-whole) | 5dfaf79 |
-| Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/full-2.2) | 605b089 |
-| Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms (runs/full-2.2)                               | 605b089 |
-| Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52 (runs/full-2.2) | 605b089 |
-| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist equal to the model, the planted LUT caught with 2 mismatches (runs/pnr-units-whole; runs/full-2.2 for the netlist of 605b089) | 5dfaf79 |
-| Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/full-2.2)          | 605b089 |
+| RTL line coverage of the short cases            | met     | make tb-coverage: 96.7% (3,292 of 3,405 lines) against 90% (runs/soft-resets-2.2)                        | c6ba0eb |
+| Synthesized resources                           | met     | 21,499 LUT4, 8,859 CCU2C, 47,412 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,401, 8,876 and 47,392 before the soft-reset fixes (5dfaf79), 21,140, 8,817 and 47,202 in release 2.1 (runs/soft-resets-2.2) | 8bde81b |
+| Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/soft-resets-2.2) | 8bde81b |
+| Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms (runs/soft-resets-2.2)                        | 8bde81b |
+| Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52, 9,981 s (runs/soft-resets-2.2) | 8bde81b |
+| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist a204b6f6… equal to the model, the planted LUT caught with 2 mismatches (runs/soft-resets-2.2) | 8bde81b |
+| Four-state run                                  | met     | make fourstate in CI: every control output known after reset                                            | c6ba0eb |
+| Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/soft-resets-2.2)   | 8bde81b |
 | Beamformer out of context, a third above        | met     | with router2's alternate weights, as the whole device routes: 170.1, 169.0 and 169.7 MHz on seeds 1, 2 and 3 against 166.7, seed 4 not routed within the unit's 1,800 s limit; with the default weights 167.6 MHz on seed 2 only (runs/ooc, known issue 4) | 8bd1f66 |
-| Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | 605b089 |
+| Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | c6ba0eb |
 | Whole device, pass 1 on four seeds              | met     | registers and mapfifo regions, router2's alternate weights, 128 spares: every clock met on seeds 4, 1, 2 and 3, clk_bf 136.69, 142.49, 134.41 and 136.04 MHz, hold missed on 1 to 5 inputs; the flow of release 2.1 diverged on all four (runs/pnr-units-whole) | 5dfaf79 |
 | Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 2 and 3 after one change pass with 7, 5 and 9 buffers; seed 4's change pass not ended (known issue 3); the netlist of 37408fa closed on seed 4 in pass 3 (runs/release-2.2) | 5dfaf79 |
 | clk_bf at 131.3 MHz on the committed seed and one other | met | 142.05 MHz on seed 3 (committed), 138.05 MHz on seed 1, 132.86 MHz on seed 2 (runs/release-2.2) | 5dfaf79 |
@@ -205,7 +212,14 @@ Earlier releases and their figures are in doc/release_history.md.
    allowance of the beamformer's schedule, so a case within a few cycles
    of the late limit is not bit-exact. The upgrade image limits the
    snapshot count at the apply instead (Design Specification,
-   Section 16.4), so model and RTL never see a late snapshot.
+   Section 16.4), so model and RTL never see a late snapshot. The
+   shipping image also keeps three soft-reset faults that release 2.2
+   fixes (runs/soft-resets-2.2): a capture frame request that a memory or
+   host reset cuts ends in neither IRQ_STATUS bit 3 nor bit 4, MAP_COUNT,
+   MAP_DROPPED, BF_SATURATION, CAPTURE_ARM_INDEX and CAPTURE_DROPS read 0
+   during or after a soft reset of their domain and raise bits 2 and 5 at
+   its edges, and VID_FV falls 2L after the last line of a frame cut by a
+   memory reset.
 7. The review cases tb_schedule_bound, tb_reset_fe_load and
    tb_calibration_commit run in make tb-review, outside CI, at 98 to 141 s
    each (runs/apply-timing). A write probe checks in every run that
@@ -259,12 +273,14 @@ Earlier releases and their figures are in doc/release_history.md.
     design (Design Specification, Section 15.3), so only
     scripts/check_hold.py decides hold. make crossings explains every
     input of the synthesized netlist without a launch of its own domain
-    (2,055 of 2,055 on the netlist of release 2.2), but the routed match,
+    (2,063 of 2,063 on the netlist of release 2.2), but the routed match,
     make hold-reconcile, runs outside CI and flow/pnr.sh. It matched 2,185
     of 2,185 routed inputs of the shipping image and 2,683 of 2,683 of pass
     1 of seed 4 of the netlist of commit 37408fa, and 2,835 of 2,835 of the
-    closed images of seeds 1, 2 and 3 of release 2.2 (runs/crossings,
-    runs/release-2.2, runs/pnr-units-whole).
+    closed images of seeds 1, 2 and 3 of the netlist of commit 5dfaf79, and
+    2,843 of 2,843 of the closed image of seed 1 of release 2.2
+    (runs/crossings, runs/release-2.2, runs/pnr-units-whole,
+    runs/soft-resets-2.2).
 16. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
     pass has a wall-clock limit (PASS_TIMEOUT, ECO_TIMEOUT, 14,400 s by
@@ -336,3 +352,36 @@ Earlier releases and their figures are in doc/release_history.md.
     Keeping the units whole costs 312 LUT4, 55 CCU2C and 152 flip-flops
     against the netlist that kept only the health monitor and the
     register file whole (runs/pnr-units-whole).
+26. Release 2.2 with the soft-reset fixes reads VERSION 0x00020200, as the
+    image of commit 5dfaf79 without them did, so a host cannot tell the
+    two apart. The upgraded flash of that commit (c8e779bc…1bb3) is
+    replaced by the one of this tree.
+27. A capture frame whose end (IRQ_STATUS bit 3) is still in its crossing
+    when a memory reset begins is refused with bit 4 instead, because the
+    reset clears the crossing and the request is still counted open when
+    STATUS bit 3 falls. The window is a few clk_fe cycles, found by
+    reasoning and not simulated.
+28. The register cases of the soft resets check CAPTURE_DROPS only at 0,
+    because no documented stimulus makes it nonzero. During a front-end
+    reset ACTIVE_MAP reads 0, as the Interface Specification, Section 7
+    states, while the C++ model keeps the old number; the harness does
+    not compare that register. tb_keep_registers takes 152 to 164 s on a
+    shared machine, above the two minutes that the testbench allows a
+    short case, and stays in CI.
+29. Four statements of the documents were found wrong and are not yet
+    corrected. The sdram-peak unit run drains one map word every six
+    clk_bf cycles, not five, so the record written under a frame in
+    0.61 ms (Design Specification, Section 12.5, SDRAM budget, Section
+    4.3, runs/sdram-map-burst) was measured at that pace; at five cycles
+    the writer takes 70,298 clk_mem cycles. While capture records are
+    written the map writer does not keep pace with the drain (94.2 MB/s
+    in that run), as the SDRAM budget now states. A row of the Design
+    Specification, Section 17.12 (IRQ_STATUS bit 4 clear after the
+    release) reads as if the request were not refused at once, and the
+    Interface Specification, Section 6 says a TRIGGER edge tags the next
+    capture record, looser than the rule of Section 4.4.
+30. make tb-replay fails at commit e7b882d and on this tree, because the
+    stand-in top level reads register 0x0051 as 0x2b after reset and the
+    replay of the upgrade image checks VERSION and FEATURES, which the
+    stand-in does not give. It is outside CI, and the failure was found
+    while the soft-reset cases were written; it is not fixed.
