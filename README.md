@@ -105,13 +105,16 @@ Section 18). Every host write, geometry included, is taken by the PDM
 period in which it lands, a capture frame request made during a memory
 reset is dropped and refused at once, the health judgement meets its
 margins on the mismatched array at both near ranges, and the lockstep and
-Gray-code rules are checked in every simulation. Synthesis keeps every
+Gray-code rules are checked in every simulation. Every capture frame
+request ends in IRQ_STATUS bit 3 or 4 across every reset, and the RO
+counters keep their values through the soft resets. Synthesis keeps every
 floorplanned unit whole, and the floor plan finds each by its instance
-path. The image is closed on seeds 1, 2 and 3 with every clock, hold,
-crossing, I/O and buffer check met, and seed 3, the committed seed, is
-built into the upgraded flash; the change pass of seed 4 had not ended
-(known issue 3). Routing needs router2's alternate weights and takes 1.2
-to 2.6 hours a pass, and make full has not been run on this tree.
+path. The image with the soft-reset fixes is closed on seeds 1, 3 and 4 with
+every clock, hold, crossing, I/O and buffer check met, and seed 3, the
+committed seed, is built into the upgraded flash (known issue 3 for seed
+2). Routing needs router2's alternate weights and takes 1.3 to 2.8
+hours a pass, and make full has not been run on this tree as one
+command; its parts passed apart.
 
 | Item                                            | State   | Figure                                                                                                  | Commit  |
 |-------------------------------------------------|---------|---------------------------------------------------------------------------------------------------------|---------|
@@ -145,13 +148,13 @@ to 2.6 hours a pass, and make full has not been run on this tree.
 | Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/soft-resets-2.2)   | 8bde81b |
 | Beamformer out of context, a third above        | met     | with router2's alternate weights, as the whole device routes: 170.1, 169.0 and 169.7 MHz on seeds 1, 2 and 3 against 166.7, seed 4 not routed within the unit's 1,800 s limit; with the default weights 167.6 MHz on seed 2 only (runs/ooc, known issue 4) | 8bd1f66 |
 | Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | c6ba0eb |
-| Whole device, pass 1 on four seeds              | met     | registers and mapfifo regions, router2's alternate weights, 128 spares: every clock met on seeds 4, 1, 2 and 3, clk_bf 136.69, 142.49, 134.41 and 136.04 MHz, hold missed on 1 to 5 inputs; the flow of release 2.1 diverged on all four (runs/pnr-units-whole) | 5dfaf79 |
-| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 2 and 3 after one change pass with 7, 5 and 9 buffers; seed 4's change pass not ended (known issue 3); the netlist of 37408fa closed on seed 4 in pass 3 (runs/release-2.2) | 5dfaf79 |
-| clk_bf at 131.3 MHz on the committed seed and one other | met | 142.05 MHz on seed 3 (committed), 138.05 MHz on seed 1, 132.86 MHz on seed 2 (runs/release-2.2) | 5dfaf79 |
-| Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=3: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin c8e779bc…1bb3 (runs/release-2.2) | 5dfaf79 |
-| make full from a clean checkout                 | open    | not run on this tree; its targets passed apart: acceptance, health-acceptance, tb-full, tb-capture-full and golden-rebuild at 605b089 (runs/full-2.2), gate, gate-fault, pnr of seeds 1 to 3 and flash-release at 5dfaf79 | 5dfaf79 |
-| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on the closed images of seeds 1, 2 and 3: 2,835 of 2,835 routed inputs matched each (runs/pnr-units-whole) | 5dfaf79 |
-| CI from a clean checkout, empty HOME            | met     | .ci/run passed in 19 min 1 s beside one place-and-route run, with the testbench build and synthesis started first and twelve make jobs; 23 min 53 s at eaca131, where synthesis started 17 minutes in | dcf3c1e |
+| Whole device, pass 1 on four seeds              | partly  | netlist a204b6f6… of the soft-reset fixes, 128 spares: clk_bf 123.61 MHz on seed 1, which fails its 125 MHz clock, and 145.03, 126.63 and 127.73 MHz on seeds 2, 3 and 4, every other clock met, hold missed on 1 to 9 inputs (runs/soft-resets-2.2) | 8bde81b |
+| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 3 and 4 after one change pass with 9, 8 and 14 buffers; the change pass of seed 2 had not ended (84 overused wires after 4,773 router iterations at 03:08, 3 h into the pass; known issue 3, runs/soft-resets-2.2) | 8bde81b |
+| clk_bf at 131.3 MHz on the committed seed and one other | met | 133.67 MHz on seed 3 (committed), 134.61 MHz on seed 1 and 139.24 MHz on seed 4 (runs/soft-resets-2.2) | 8bde81b |
+| Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=3: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin 9816c96d…78b9 (runs/soft-resets-2.2) | 8bde81b |
+| make full from a clean checkout                 | open    | not run as one command; its targets passed apart on the RTL of 8bde81b: acceptance, health-acceptance, tb-full, tb-capture-full, gate and gate-fault in a clean clone, golden-rebuild, pnr of seed 3 and flash-release in the working tree (runs/soft-resets-2.2) | 8bde81b |
+| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on the closed images of seeds 1, 3 and 4: 2,843 of 2,843 routed inputs matched each (runs/soft-resets-2.2) | 8bde81b |
+| CI from a clean checkout, empty HOME            | met     | make -j12 ci JOBS=4 in a clean clone with an empty HOME passed in 937 s beside four place-and-route runs and tb-capture-full; .ci/run passed in 19 min 1 s at dcf3c1e | c6ba0eb |
 
 Earlier releases and their figures are in doc/release_history.md.
 
@@ -171,25 +174,30 @@ Earlier releases and their figures are in doc/release_history.md.
    of flow/pnr.sh, because the pass that adds the spares places the whole
    netlist again and every change pass routes the whole design again (up
    to 14 MHz between passes 2 and 3, runs/pnr-geometry-tier).
-3. Release 2.2 is closed on seeds 1, 2 and 3 and not yet on seed 4,
-   whose change pass had not ended when this tree was committed; make
-   full has not been run on it. With the flow of release 2.1, pass 1
-   routing of the release 2.2 netlist diverged on all four seeds, at a
-   hotspot where lane 11 meets the memory region and the freely placed
-   register file's read multiplexer and write decode. Of seven flow
-   changes tried (runs/release-2.2), only the registers region with
-   router2's alternate weights routed, and it is the default flow. Router2
-   then swings between a few and several hundred overused wires for
-   hundreds of iterations and needs 1,600 to 3,900 iterations, 4,463 to
-   9,270 s, a pass (seed 4 the slowest), so every pass takes one to three
-   hours on one core, and more threads did not shorten a pass. Pass 1 now
-   carries the spares, so a run of pass 1 and one change pass took 3 h 10
-   min to 3 h 25 min on seeds 1, 2 and 3 (runs/pnr-units-whole,
-   runs/release-2.2). The hotspot itself is not removed: a routed map of
-   wire use (pass 1 of seed 4, commit 37408fa) is densest at columns 80 to
-   103 and rows 56 to 87, where lanes 10 and 11, the registers region and
-   the store meet. A run whose build folder is kept goes on from its last
-   finished pass.
+3. Release 2.2 with the soft-reset fixes is closed on seeds 1, 3 and 4. The
+   change pass of seed 2 had not ended (84 overused wires after 4,773
+   router iterations at 03:08, 3 h into the pass) when this tree was
+   committed, and make full has not been run on it as one command. Its pass
+   1 missed clk_bf on seed 1 (123.61 MHz, on the map store's header queue
+   enable), and the change pass, which routes the whole design again,
+   brought it to 134.61 MHz. With the flow of release 2.1, pass 1 routing
+   of the release 2.2 netlist diverged on all four seeds, at a hotspot
+   where lane 11 meets the memory region and the freely placed register
+   file's read multiplexer and write decode. Of seven flow changes tried
+   (runs/release-2.2), only the registers region with router2's alternate
+   weights routed, and it is the default flow. Router2 then swings between
+   a few and several hundred overused wires for hundreds of iterations and
+   needs 1,600 to 3,900 iterations, 4,463 to 9,270 s, a pass (seed 4 the
+   slowest), so every pass takes one to three hours on one core, and more
+   threads did not shorten a pass. Pass 1 now carries the spares, so a run
+   of pass 1 and one change pass took 3 h 0 min, 4 h 0 min and 4 h 44 min
+   on seeds 1, 3 and 4 of the fixed netlist, with 2,208 to 4,648 router
+   iterations a pass (runs/pnr-units-whole, runs/release-2.2,
+   runs/soft-resets-2.2). The hotspot itself is not removed: a routed map
+   of wire use (pass 1 of seed 4, commit 37408fa) is densest at columns 80
+   to 103 and rows 56 to 87, where lanes 10 and 11, the registers region
+   and the store meet. A run whose build folder is kept goes on from its
+   last finished pass.
 4. Out of context the whole beamformer meets its clk_bf target of 166.7
    MHz on seeds 1, 2 and 3 (170.1, 169.0 and 169.7 MHz) with router2's
    alternate weights, which the unit run uses as the whole device does,
@@ -289,7 +297,8 @@ Earlier releases and their figures are in doc/release_history.md.
     Pass 1 carries 128 spares, and the pass 2 that flow/pnr.sh runs when
     pass 1 lists more links than that has not run on any netlist since
     the spares moved into pass 1 (the first passes of release 2.2 listed
-    1 to 10 links); make hold-cases runs its spare sizing on a small case.
+    1 to 10 links, those of the soft-reset netlist 3 to 14); make
+    hold-cases runs its spare sizing on a small case.
 17. The block RAM model of the gate-level test returns the old word when
     one port reads a word that the other port writes at the same edge, and
     the device leaves that read undefined. No such read is used in the

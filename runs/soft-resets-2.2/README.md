@@ -135,6 +135,34 @@ PASS 2843 of 2843 routed inputs matched, 2063 of 2063 synthesized inputs found r
 
 placement-seed3-pass2.png shows it.
 
+Seed 4 closed at 03:08, 4 h 44 min after its start: 14 spares became hold
+buffers, router2 needed 4,648 iterations in 9,827 s, and every check
+passed with clk_bf at 139.24 MHz (127.73 MHz in pass 1).
+
+```
+clk_fe    target   50.0 MHz  achieved   72.46 MHz  met
+clk_bf    target  125.0 MHz  achieved  139.24 MHz  met
+clk_mem   target  100.0 MHz  achieved  106.81 MHz  met
+clk_host  target   62.5 MHz  achieved  154.97 MHz  met
+posedge clk_bf    36649   53353    0.552    0.536  0.30   0.016   0.026   0.316  met       spine
+posedge clk_fe    18539   45856    0.852    0.837  0.42   0.015   0.268   0.435  met       centre
+posedge clk_host    303     637    0.792    0.562  0.18   0.230   0.299   0.410  met       row branch
+posedge clk_mem    2660    6734    0.928    0.802  0.42   0.126   0.217   0.546  met       centre
+943 of 943 classified inputs found routed, 0 not matched
+PASS routed crossing bounds, 0 failure(s)
+hold buffers: 14 spares in use, 14 identities with their input routed (1 on B, 8 on C, 5 on D)
+route 0, pack 0, timing and crossings 0, hold 0 (pass2), io 0, buffers 0
+sha256     bf1696f946b361884a158d1fd4fe72952663bf35d6cd824d3ae7986a2624165d  acam_top.config
+sha256     517e993e36db065f2917784b203499437c2e55670263673f8ce3bfbd974142d5  acam_top.bit
+PASS 2843 of 2843 routed inputs matched, 2063 of 2063 synthesized inputs found routed
+```
+
+The change pass of seed 2 had not ended when these records were written:
+router2 swung between about 50 and 180 overused wires from iteration 2,000
+on and had 84 after 4,773 iterations at 03:08, 3 h into the pass. It was
+stopped with the session, so seed 2 of this netlist is reported as not
+closed.
+
 ## Upgraded flash
 
 make flash-release SEED=3 built the factory and upgraded flashes from the
