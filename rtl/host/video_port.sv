@@ -21,7 +21,8 @@ module video_port (
     output logic        vid_lv,
 
     output logic        frame_sent,
-    output logic        frame_cut
+    output logic        frame_cut,
+    output logic        capture_sent
 );
 
     localparam int LINE_WORDS = 320;
@@ -75,6 +76,7 @@ module video_port (
     logic [8:0] half_count   [2];
     logic [1:0] half_last;
     logic [1:0] half_cut;
+    logic [1:0] half_capture;
     logic [1:0] half_release;
 
     // ========================================================================
@@ -85,16 +87,21 @@ module video_port (
     logic [8:0] fill_count;
     logic       in_frame;
     logic       cut_pending;
+    logic       fill_capture;
     logic       word_first;
     logic       word_last;
+    logic       word_capture;
     logic       fill_free;
     logic       take_word;
     logic       store_word;
     logic       close_line;
 
-    assign word_first = rd_data[16];
-    assign word_last  = rd_data[17];
-    assign fill_free  = !half_ready[fill_half];
+    // Both marks set, which no line end can carry, flag the first word of a
+    // capture frame
+    assign word_first   = rd_data[16];
+    assign word_last    = rd_data[17] && !rd_data[16];
+    assign word_capture = rd_data[17] && rd_data[16];
+    assign fill_free    = !half_ready[fill_half];
 
     // A first word inside a frame is left in the FIFO. It ends the frame
     // that was cut short and starts the next one once the cut is marked.
@@ -125,11 +132,13 @@ module video_port (
             fill_count    <= '0;
             in_frame      <= 1'b0;
             cut_pending   <= 1'b0;
+            fill_capture  <= 1'b0;
             half_ready    <= '0;
             half_count[0] <= '0;
             half_count[1] <= '0;
             half_last     <= '0;
             half_cut      <= '0;
+            half_capture  <= '0;
         end else begin
             half_ready <= half_ready & ~half_release;
 
@@ -139,6 +148,7 @@ module video_port (
                 half_count[fill_half]   <= '0;
                 half_last[fill_half]    <= 1'b1;
                 half_cut[fill_half]     <= 1'b1;
+                half_capture[fill_half] <= 1'b0;
                 fill_half               <= !fill_half;
                 cut_pending             <= 1'b0;
 
@@ -151,17 +161,26 @@ module video_port (
             // Words of a frame
             end else if (store_word) begin
                 in_frame <= 1'b1;
+                if (!in_frame) fill_capture <= word_capture;
                 if (close_line) begin
                     half_ready[fill_half]   <= 1'b1;
                     half_count[fill_half]   <= fill_count + 9'd1;
                     half_last[fill_half]    <= word_last;
                     half_cut[fill_half]     <= 1'b0;
+                    half_capture[fill_half] <= in_frame ? fill_capture : word_capture;
                     fill_half               <= !fill_half;
                     fill_count              <= '0;
                     in_frame                <= !word_last;
                 end else begin
                     fill_count <= fill_count + 9'd1;
                 end
+            end
+
+            // A memory-side clear refuses every open capture frame request,
+            // so no frame held here at that time is reported sent
+            if (fifo_flush) begin
+                fill_capture <= 1'b0;
+                half_capture <= '0;
             end
         end
     end
@@ -207,10 +226,12 @@ module video_port (
             half_release  <= '0;
             frame_sent    <= 1'b0;
             frame_cut     <= 1'b0;
+            capture_sent  <= 1'b0;
         end else begin
             half_release <= '0;
             frame_sent   <= 1'b0;
             frame_cut    <= 1'b0;
+            capture_sent <= 1'b0;
             if (blank_count != 16'hFFFF) begin
                 blank_count <= blank_count + 16'd1;
             end
@@ -253,8 +274,9 @@ module video_port (
                         blank_count             <= '0;
                         blank_target            <= blanking[23:16];
                         if (half_last[send_half]) begin
-                            send_state <= SEND_LAG;
-                            frame_sent <= 1'b1;
+                            send_state   <= SEND_LAG;
+                            frame_sent   <= 1'b1;
+                            capture_sent <= half_capture[send_half];
                         end else begin
                             send_state <= SEND_GAP;
                         end

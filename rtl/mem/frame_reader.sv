@@ -48,6 +48,7 @@ module frame_reader #(
     input  logic [17:0] trigger_offset,
     input  logic [31:0] records_since_arm,
 
+    input  logic        port_capture_sent,
     output logic        capture_frame_sent,
     output logic        capture_frame_refused,
     output logic        map_frame_sent
@@ -320,6 +321,66 @@ module frame_reader #(
     end
 
     // ========================================================================
+    // Request ends
+    // ========================================================================
+
+    // A capture frame read whole stays open until the video port reports it
+    // sent. A host-side clear refuses every such frame, because the port
+    // loses what it holds. Refusals raised in one cycle are owed and passed
+    // on one a cycle, so each request ends exactly once.
+    logic       drain_end;
+    logic       check_refused;
+    logic       drain_refused;
+    logic       request_refused;
+    logic       claim_refused;
+    logic       port_sent;
+    logic [2:0] port_lost;
+    logic [3:0] refusals_raised;
+    logic [3:0] refusals_owed;
+    logic [3:0] refusals_total;
+    logic [2:0] frames_at_port;
+
+    assign drain_end       = phase == FRAME_DRAIN && in_flight_none && !request_granted;
+    assign check_refused   = phase == FRAME_CHECK && check_count == '0 && !capture_fits;
+    assign drain_refused   = drain_end && capture_frame && (aborted || !host_active);
+    assign request_refused = frame_request
+                          && ((capture_pending && !start_capture) || phase == FRAME_CHECK || test_owner);
+    assign claim_refused   = test_claim && capture_pending;
+    assign port_sent       = port_capture_sent && frames_at_port != '0;
+    assign port_lost       = host_active ? 3'd0 : frames_at_port - 3'(port_sent);
+
+    assign refusals_raised = 4'(check_refused) + 4'(drain_refused) + 4'(request_refused)
+                           + 4'(claim_refused) + 4'(port_lost);
+    assign refusals_total  = refusals_owed + refusals_raised;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            frames_at_port        <= '0;
+            refusals_owed         <= '0;
+            capture_frame_sent    <= 1'b0;
+            capture_frame_refused <= 1'b0;
+        end else begin
+            if (!host_active) frames_at_port <= '0;
+            else              frames_at_port <= frames_at_port - 3'(port_sent)
+                                              + 3'(drain_end && capture_frame && !aborted);
+            capture_frame_sent    <= port_sent;
+            capture_frame_refused <= refusals_total != '0;
+            refusals_owed         <= refusals_total - 4'(refusals_total != '0);
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst) begin
+        if (!rst && port_capture_sent && frames_at_port == '0)
+            $error("frame_reader: the video port reported a capture frame that was not read");
+        if (!rst && host_active && drain_end && capture_frame && !aborted && frames_at_port == 3'd7)
+            $error("frame_reader: more than seven capture frames at the video port");
+        if (!rst && refusals_total > 4'd7)
+            $error("frame_reader: more than seven capture frame refusals owed");
+    end
+`endif
+
+    // ========================================================================
     // Sequencer
     // ========================================================================
 
@@ -350,8 +411,6 @@ module frame_reader #(
             sending_slot          <= '0;
             host_write            <= 1'b0;
             host_data             <= '0;
-            capture_frame_sent    <= 1'b0;
-            capture_frame_refused <= 1'b0;
             map_frame_sent        <= 1'b0;
             check_count           <= '0;
             keep_left             <= '0;
@@ -366,14 +425,12 @@ module frame_reader #(
             prbs_window           <= '1;
             test_frame_refused    <= 1'b0;
         end else begin
-            capture_frame_sent    <= 1'b0;
-            capture_frame_refused <= 1'b0;
             map_frame_sent        <= 1'b0;
 
             // Push register
             host_write <= push;
             if (push) begin
-                host_data   <= {push_last, frame_first, push_data};
+                host_data   <= {push_last || (frame_first && capture_frame), frame_first, push_data};
                 frame_first <= 1'b0;
                 line_word   <= line_end ? '0 : line_word + 1'b1;
                 line_start  <= line_end;
@@ -459,8 +516,7 @@ module frame_reader #(
                     check_count <= check_count - 1'b1;
                     if (check_count == '0) begin
                         if (!capture_fits) begin
-                            capture_frame_refused <= 1'b1;
-                            phase                 <= FRAME_IDLE;
+                            phase          <= FRAME_IDLE;
                         end else begin
                             read_address   <= RING_BASE + {first_record, 3'b000};
                             data_words     <= line_words;
@@ -502,17 +558,10 @@ module frame_reader #(
                     else if (make_word && line_end) phase <= FRAME_DRAIN;
                 end
 
-                // A capture frame that a host-side clear abandoned is refused,
-                // so its request still ends in IRQ_STATUS bit 3 or 4
-                FRAME_DRAIN: if (in_flight_none && !request_granted) begin
-                    phase   <= FRAME_IDLE;
-                    sending <= 1'b0;
-                    if (!aborted && host_active) begin
-                        if (capture_frame)    capture_frame_sent <= 1'b1;
-                        else if (!test_frame) map_frame_sent     <= 1'b1;
-                    end else if (capture_frame) begin
-                        capture_frame_refused <= 1'b1;
-                    end
+                FRAME_DRAIN: if (drain_end) begin
+                    phase          <= FRAME_IDLE;
+                    sending        <= 1'b0;
+                    map_frame_sent <= !aborted && host_active && !capture_frame && !test_frame;
                     if (test_frame) test_frames_begun <= test_frames_begun + 1'b1;
                 end
 
@@ -520,30 +569,24 @@ module frame_reader #(
             endcase
 
             // A host-side clear abandons the frame, and reads in flight
-            // drain. A frame already draining goes on to its end.
-            if (!host_active && phase != FRAME_IDLE) begin
+            // drain. A frame already draining goes on to its end, and a
+            // capture frame refused by its window check ends there.
+            if (!host_active && phase != FRAME_IDLE && !check_refused) begin
                 aborted <= 1'b1;
                 if (phase != FRAME_DRAIN) phase <= FRAME_DRAIN;
             end
 
             // One request waits; another while it waits is refused, as is
             // every request once the self-test has taken the SDRAM
-            if (frame_request) begin
-                if ((capture_pending && !start_capture) || phase == FRAME_CHECK || test_owner) begin
-                    capture_frame_refused <= 1'b1;
-                end else begin
-                    capture_pending    <= 1'b1;
-                    pending_start      <= frame_start;
-                    pending_lines      <= lines_clamped;
-                    pending_arm_index  <= frame_arm_index;
-                    pending_drop_count <= frame_drop_count;
-                end
+            if (frame_request && !request_refused) begin
+                capture_pending    <= 1'b1;
+                pending_start      <= frame_start;
+                pending_lines      <= lines_clamped;
+                pending_arm_index  <= frame_arm_index;
+                pending_drop_count <= frame_drop_count;
             end
 
-            if (test_claim && capture_pending) begin
-                capture_pending       <= 1'b0;
-                capture_frame_refused <= 1'b1;
-            end
+            if (claim_refused) capture_pending <= 1'b0;
 
             if (test_frame_request) begin
                 if (!test_mode || (test_pending && !start_test)) begin

@@ -59,6 +59,7 @@ module sdram_ctrl #(
     output logic [31:0] map_discarded,
     output logic        map_ready,
     output logic        map_frame_sent,
+    input  logic        port_capture_sent,
     output logic        capture_frame_sent,
     output logic        capture_frame_refused,
 
@@ -214,6 +215,7 @@ module sdram_ctrl #(
         .post_limit            (post_limit),
         .trigger_offset        (trigger_offset),
         .records_since_arm     (capture_records),
+        .port_capture_sent     (port_capture_sent),
         .capture_frame_sent    (capture_frame_sent),
         .capture_frame_refused (capture_frame_refused),
         .map_frame_sent        (map_frame_sent)

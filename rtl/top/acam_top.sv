@@ -551,6 +551,7 @@ module acam_top
   logic [31:0] capture_valid_mem, capture_trigger_mem;
   logic [31:0] map_count_mem, map_dropped_mem;
   logic        map_ready_mem, capture_frame_sent_mem, capture_frame_refused_mem;
+  logic        capture_sent_host, capture_sent_mem;
   logic        frame_refused_fe, capture_frame_done_fe;
   logic        test_mode_mem, test_start_mem, test_frame_mem;
   logic [2:0]  test_stride_mem;
@@ -758,6 +759,7 @@ module acam_top
     .map_discarded         (),
     .map_ready             (map_ready_mem),
     .map_frame_sent        (),
+    .port_capture_sent     (capture_sent_mem),
     .capture_frame_sent    (capture_frame_sent_mem),
     .capture_frame_refused (capture_frame_refused_mem),
     .sdram_cke             (sdram_cke),
@@ -822,7 +824,20 @@ module acam_top
     .vid_fv        (vid_fv),
     .vid_lv        (vid_lv),
     .frame_sent    (),
-    .frame_cut     ()
+    .frame_cut     (),
+    .capture_sent  (capture_sent_host)
+  );
+
+  // A capture frame request ends in bit 3 only once the port has sent its
+  // frame whole
+  cdc_pulse #(.PENDING(3)) capture_sent_cross (
+    .src_clk   (clk_host),
+    .src_rst   (rst_host),
+    .src_pulse (capture_sent_host),
+    .src_ready (),
+    .dst_clk   (clk_mem),
+    .dst_rst   (rst_mem),
+    .dst_pulse (capture_sent_mem)
   );
 
   video_io video_pins (
@@ -917,7 +932,7 @@ module acam_top
     .dst_pulse (map_ready_fe)
   );
 
-  cdc_pulse #(.PENDING(3)) frame_refused_cross (
+  cdc_pulse #(.PENDING(7)) frame_refused_cross (
     .src_clk   (clk_mem),
     .src_rst   (rst_mem),
     .src_pulse (capture_frame_refused_mem),

@@ -93,7 +93,7 @@ $(PLANT)/copy_through.sv: $(HOST)/reg_file.sv
 
 $(PLANT)/fill_free.sv: $(HOST)/video_port.sv
 	mkdir -p $(PLANT)
-	sed 's/assign fill_free  = !half_ready\[fill_half\];/assign fill_free  = 1'"'"'b1;/' $< > $@
+	sed 's/assign fill_free    = !half_ready\[fill_half\];/assign fill_free    = 1'"'"'b1;/' $< > $@
 	! cmp -s $< $@
 
 # Release 2.1 registers

@@ -35,6 +35,7 @@ module tb_video_port;
     logic        vid_lv;
     logic        frame_sent;
     logic        frame_cut;
+    logic        capture_sent;
 
     video_port dut (
         .clk_host      (clk_host),
@@ -51,7 +52,8 @@ module tb_video_port;
         .vid_fv        (vid_fv),
         .vid_lv        (vid_lv),
         .frame_sent    (frame_sent),
-        .frame_cut     (frame_cut)
+        .frame_cut     (frame_cut),
+        .capture_sent  (capture_sent)
     );
 
     int errors = 0;
@@ -131,7 +133,7 @@ module tb_video_port;
             word = frame_word(seed, i);
             if (i == 0) word = 16'h5030;
             if (i == 1) word = capture ? 16'h4341 : 16'h4D41;
-            source_words.push_back({ends && (i == words - 1), i == 0, word});
+            source_words.push_back({(ends && i == words - 1) || (capture && i == 0), i == 0, word});
             if (lines < keep_lines) begin
                 expected_bytes.push_back(word[7:0]);
                 expected_bytes.push_back(word[15:8]);
@@ -178,6 +180,7 @@ module tb_video_port;
     int          blank_errors     = 0;
     int          sent_pulses      = 0;
     int          cut_pulses       = 0;
+    int          capture_pulses   = 0;
     logic [7:0]  line_bytes [$];
     logic [7:0]  expected_byte;
     int          expected_count;
@@ -194,6 +197,7 @@ module tb_video_port;
     always @(posedge clk_host) begin
         if (frame_sent) sent_pulses++;
         if (frame_cut)  cut_pulses++;
+        if (capture_sent) capture_pulses++;
     end
 
     always @(negedge clk_host) begin
@@ -312,6 +316,11 @@ module tb_video_port;
         repeat (20) @(posedge clk_host);
     endtask
 
+    task automatic check_captures(input int expected);
+        if (capture_pulses != expected)
+            fail($sformatf("%0d capture_sent pulses, expected %0d", capture_pulses, expected));
+    endtask
+
     task automatic report(input string name);
         $display("%-28s frames %0d lines %0d starved %0d broken %0d byte errors %0d blank errors %0d",
                  name, frame_count, line_count, starved_lines, broken_lines, byte_errors, blank_errors);
@@ -330,11 +339,12 @@ module tb_video_port;
         // Map and capture frames, fast FIFO, default blanking
         add_frame(1, 5 * LINE_WORDS, 1'b0, 1'b1, 99);
         add_frame(2, 2 * LINE_WORDS + 100, 1'b1, 1'b1, 99);
-        add_frame(3, 1, 1'b0, 1'b1, 99);
+        add_frame(3, 2, 1'b0, 1'b1, 99);
         add_frame(4, 61 * LINE_WORDS, 1'b0, 1'b1, 99);
         wait_idle(200000);
         report("default blanking");
         if (sent_pulses != 4) fail($sformatf("%0d frame_sent pulses", sent_pulses));
+        check_captures(1);
 
         // Shortest line and longest frame blank, then the reverse
         set_blanking(16, 1000);
@@ -345,6 +355,7 @@ module tb_video_port;
         add_frame(7, 3 * LINE_WORDS + 1, 1'b1, 1'b1, 99);
         add_frame(8, 2 * LINE_WORDS, 1'b0, 1'b1, 99);
         wait_idle(200000);
+        check_captures(2);
         report("blanking limits");
 
         // Slow and stalling FIFO
@@ -360,15 +371,17 @@ module tb_video_port;
         add_frame(11, 6 * LINE_WORDS, 1'b0, 1'b1, 99);
         wait_idle(400000);
         stall_percent = 0;
+        check_captures(3);
         report("slow FIFO");
 
         // Frame cut short by the next first word, and words outside a frame
         cut_pulses = 0;
         add_junk(5);
-        add_frame(12, 2 * LINE_WORDS + 50, 1'b0, 1'b0, 2);
+        add_frame(12, 2 * LINE_WORDS + 50, 1'b1, 1'b0, 2);
         add_frame(13, 2 * LINE_WORDS, 1'b0, 1'b1, 99);
         wait_idle(200000);
         if (cut_pulses != 1) fail($sformatf("%0d cut pulses", cut_pulses));
+        check_captures(3);
         report("cut frame");
 
         // FIFO flush in mid-frame: FV falls after the line in progress and
@@ -379,7 +392,7 @@ module tb_video_port;
             cut_pulses    = 0;
             word_interval = 2;
             base          = line_count;
-            add_frame(14, 8 * LINE_WORDS, 1'b0, 1'b1, 8);
+            add_frame(14, 8 * LINE_WORDS, 1'b1, 1'b1, 8);
             expected_frame_lines[expected_frame_lines.size() - 1] = -1;
             wait (line_count == base + 2);
             wait (vid_lv);
@@ -411,12 +424,29 @@ module tb_video_port;
             $display("flush: FV fell %0d cycles after flush, %0d lines of the frame sent",
                      flush_cycles, line_count - base - 2);
         end
+        check_captures(3);
         report("flush");
+
+        // Flush with a whole capture frame in the line buffer. The frame is
+        // sent and not reported, because the flush refuses its request.
+        begin
+            add_frame(19, 2 * LINE_WORDS, 1'b1, 1'b1, 99);
+            wait (vid_lv);
+            while (source_words.size() > 0 || fifo_words.size() > 0) @(posedge clk_host);
+            repeat (4) @(posedge clk_host);
+            if (dut.in_frame || dut.half_ready != 2'b11) fail("capture frame not held whole before flush");
+            fifo_flush = 1'b1;
+            repeat (50) @(posedge clk_host);
+            fifo_flush = 1'b0;
+            wait_idle(200000);
+        end
+        check_captures(3);
+        report("flush after last word");
 
         // Host reset in mid-line: outputs drop at once, the rest of the frame
         // is skipped and the next frame is whole.
         begin
-            add_frame(16, 4 * LINE_WORDS, 1'b0, 1'b1, 0);
+            add_frame(16, 4 * LINE_WORDS, 1'b1, 1'b1, 0);
             wait (vid_lv);
             repeat (100) @(posedge clk_host);
             #1 rst_host = 1'b1;
@@ -432,6 +462,7 @@ module tb_video_port;
             add_frame(17, 3 * LINE_WORDS, 1'b1, 1'b1, 99);
             wait_idle(200000);
         end
+        check_captures(4);
         report("host reset");
 
         // First word in the first cycle after a host reset
@@ -446,6 +477,7 @@ module tb_video_port;
             fifo_outputs();
             wait_idle(200000);
         end
+        check_captures(4);
         report("word after reset");
 
         if (expected_ready.size() != 0) fail($sformatf("%0d lines never sent", expected_ready.size()));

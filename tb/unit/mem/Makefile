@@ -10,7 +10,8 @@ RTL_MEM := $(addprefix $(ROOT)/rtl/mem/, sdram_engine.sv capture_writer.sv map_w
 RTL_ALL := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/mem/capture_source.sv $(RTL_MEM)
 IO      := $(addprefix $(ROOT)/tb/prims/, BB.sv IFS1P3DX.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv) \
            $(ROOT)/rtl/io/clock_forward.sv $(ROOT)/rtl/io/sdram_io.sv
-TB_SDRAM := $(ROOT)/tb/unit/mem/sdram_stub.sv $(ROOT)/tb/unit/mem/tb_sdram_ctrl.sv
+TB_SDRAM := $(addprefix $(ROOT)/rtl/common/, cdc_sync.sv cdc_reset.sv cdc_pulse.sv) \
+            $(ROOT)/tb/unit/mem/sdram_stub.sv $(ROOT)/tb/unit/mem/tb_sdram_ctrl.sv
 GRAY     := $(ROOT)/tb/sim/gray_code_check.sv
 
 # Write period, read period, depth, seed and gap between resets in ns

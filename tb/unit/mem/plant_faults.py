@@ -64,7 +64,8 @@ SOURCES = ["rtl/common/async_fifo.sv", "rtl/mem/capture_source.sv", "rtl/mem/sdr
            "rtl/mem/capture_writer.sv", "rtl/mem/map_writer.sv", "rtl/mem/frame_reader.sv",
            "rtl/mem/sdram_test.sv", "rtl/mem/sdram_ctrl.sv"]
 IO = ["tb/prims/BB.sv", "tb/prims/IFS1P3DX.sv", "tb/prims/ODDRX1F.sv", "tb/prims/OFS1P3BX.sv",
-      "tb/prims/OFS1P3DX.sv", "rtl/io/clock_forward.sv", "rtl/io/sdram_io.sv"]
+      "tb/prims/OFS1P3DX.sv", "rtl/io/clock_forward.sv", "rtl/io/sdram_io.sv",
+      "rtl/common/cdc_sync.sv", "rtl/common/cdc_reset.sv", "rtl/common/cdc_pulse.sv"]
 
 
 def run(name, path, original, planted, bench, options):

@@ -219,6 +219,8 @@ module tb_sdram_ctrl;
     logic [31:0] capture_valid_count, capture_trigger, capture_records;
     logic [31:0] map_count, map_dropped, map_discarded;
     logic        map_ready, map_frame_sent, capture_frame_sent, capture_frame_refused;
+    logic        port_sent_host = 1'b0;
+    logic        port_sent_mem;
 
     logic        cke, cs_n, ras_n, cas_n, we_n, dq_oe;
     logic [1:0]  ba, dqm;
@@ -262,6 +264,7 @@ module tb_sdram_ctrl;
         .map_discarded         (map_discarded),
         .map_ready             (map_ready),
         .map_frame_sent        (map_frame_sent),
+        .port_capture_sent     (port_sent_mem),
         .capture_frame_sent    (capture_frame_sent),
         .capture_frame_refused (capture_frame_refused),
         .sdram_cke             (cke),
@@ -315,7 +318,14 @@ module tb_sdram_ctrl;
         .rd_level (host_rd_level)
     );
 
+    // The receiver reports each capture frame it has taken whole
+    cdc_pulse #(.PENDING(3)) port_sent_cross (
+        .src_clk (clk_host), .src_rst (rst_host), .src_pulse (port_sent_host), .src_ready (),
+        .dst_clk (clk_mem),  .dst_rst (rst_mem),  .dst_pulse (port_sent_mem)
+    );
+
     bit [17:0] frame_buffer [320 * 3501];
+    bit        capture_checked = 1'b0;
     int        frame_length   = 0;
     int        line_word      = 0;
     int        blank_left     = 0;
@@ -332,7 +342,9 @@ module tb_sdram_ctrl;
     // Line timing of the port: 640 PCLK cycles of data, one word every two
     // cycles, then 32 cycles of line blanking or 256 after the last line.
     always @(posedge clk_host) begin
-        host_rd_en <= 1'b0;
+        host_rd_en     <= 1'b0;
+        port_sent_host <= capture_checked;
+        capture_checked = 1'b0;
         if (host_rd_en && host_rd_valid) begin
             if (host_rd_data[16]) begin
                 if (frame_length != 0) fail("frame start inside a frame");
@@ -344,7 +356,7 @@ module tb_sdram_ctrl;
                 fail("frame too long");
                 frame_length = 0;
             end
-            if (host_rd_data[17]) frame_closed = 1'b1;
+            if (host_rd_data[17] && !host_rd_data[16]) frame_closed = 1'b1;
         end else if (host_rd_en) begin
             fail("video port underflow inside a line");
         end
@@ -394,6 +406,7 @@ module tb_sdram_ctrl;
             automatic int k = int'(frame_word(1));
             automatic int data_halves = 2 * (MAP_WORDS - 16);
             map_frames++;
+            if (frame_buffer[0][17]) fail("map frame with the capture mark");
             if (k <= last_map) fail($sformatf("map %0d after map %0d", k, last_map));
             last_map = k;
             for (int i = 2; i < 16; i++)
@@ -412,6 +425,8 @@ module tb_sdram_ctrl;
             automatic int lines = int'(frame_word(2));
             automatic logic [31:0] first_index = frame_word(7);
             capture_frames++;
+            capture_checked = 1'b1;
+            if (!frame_buffer[0][17]) fail("capture frame without its first-word mark");
             for (int i = 0; i < 16; i++) capture_header[i] = frame_word(i);
             if (frame_length != 320 * (lines + 1)) fail("capture frame length");
             for (int r = 0; r < 5 * lines; r++) begin
@@ -426,7 +441,8 @@ module tb_sdram_ctrl;
         end else begin
             fail($sformatf("unknown frame tag %h", tag));
         end
-        if (!frame_buffer[0][16] || !frame_buffer[frame_length - 1][17]) fail("frame flags");
+        if (!frame_buffer[0][16] || !frame_buffer[frame_length - 1][17] || frame_buffer[frame_length - 1][16])
+            fail("frame flags");
     endtask
 
     // ========================================================================
@@ -585,6 +601,8 @@ module tb_sdram_ctrl;
 
         if (drop_count != 0)               fail("capture records dropped");
         if (lost_host_words != 0)          fail("host FIFO overflow");
+        if (frames_sent != capture_frames)
+            fail($sformatf("%0d capture frames reported sent, %0d received", frames_sent, capture_frames));
         if (wait_cycles != 0)              fail("video port waited for data inside a frame");
         if (map_dropped != 0)              fail("maps dropped");
         if (map_frames != int'(map_count)) fail("map frames sent differ from maps written");

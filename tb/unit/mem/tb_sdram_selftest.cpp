@@ -371,7 +371,7 @@ private:
         if (frames_.empty() || frames_.back().closed) return;
         frames_.back().bytes.push_back(static_cast<uint8_t>(data));
         frames_.back().bytes.push_back(static_cast<uint8_t>(data >> 8));
-        if (data & 0x20000) frames_.back().closed = true;
+        if ((data & 0x30000) == 0x20000) frames_.back().closed = true;
     }
 
     Random                              random_;

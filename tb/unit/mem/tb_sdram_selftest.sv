@@ -90,6 +90,7 @@ module tb_sdram_selftest #(
         .map_discarded         (map_discarded),
         .map_ready             (map_ready),
         .map_frame_sent        (map_frame_sent),
+        .port_capture_sent     (1'b0),
         .capture_frame_sent    (capture_frame_sent),
         .capture_frame_refused (capture_frame_refused),
         .sdram_cke             (cke),
