@@ -569,6 +569,25 @@ tb_capture_cut_host       a host reset abandons a capture frame: its request
 tb_cut_line_blank45,      a memory reset cuts a capture frame with
 tb_cut_line_blank58       VIDEO_LINE_BLANK 45 or 58: FV falls exactly L
                           cycles after the last LV fall
+tb_capture_port_cut_host  a host reset in the middle of line 20 cuts a 20-line
+                          capture frame that the frame reader has already
+                          passed to the host FIFO, with VIDEO_LINE_BLANK 47:
+                          IRQ_STATUS bits 3 and 4 stay clear while the frame
+                          is on the port, the request ends in bit 4 alone,
+                          and the same request after the release gives one
+                          whole frame equal to the model that ends in bit 3
+tb_capture_port_cut_mem   the same with a memory reset in the middle of line
+                          17 and VIDEO_LINE_BLANK 22: the frame is cut with
+                          FV falling L cycles after the last LV fall, the
+                          request ends in bit 4 alone, and a capture frozen
+                          after the release gives one whole frame that ends
+                          in bit 3
+tb_capture_refused_once   host resets swept across the window check of a
+                          waiting request that does not fit the window (see
+                          below): every request ends exactly once, a 30-line
+                          request cut by a memory reset then ends in bit 4
+                          alone, and a memory reset with no request open
+                          sets neither bit
 tb_testframe_host         host resets held 12 µs and 32 µs abandon test
                           frames five lines in: header word 1 of the next
                           whole frames reads 1 and 3
@@ -664,6 +683,38 @@ it in cycle 3 of PDM period 14106. The model refuses a request made during
 a memory reset, but the harness takes the refusal bits from the case and
 compares only the frames with the model, which sends none for such a
 request.
+
+The frame reader passes the last word of a capture frame to the host FIFO
+while the FIFO and the line buffer of the video port still hold about four
+lines of it. tb_capture_port_cut_host and tb_capture_port_cut_mem reset a
+domain after that point, in periods 8722 and 8597, and read IRQ_STATUS
+300 µs after the release or after STATUS shows the memory domain ready.
+tb_capture_port_cut_host also reads it in period 8620, while the frame is
+still on the port. After the memory reset the port completes line 17 and
+sends line 18, so the frame has 19 lines. The harness checks that the
+frame is cut short and checks its tail, but not its line count.
+
+tb_capture_refused_once makes two requests of one frozen window of 201
+records in each of sixteen repetitions, 432 PDM periods apart. That spacing
+is 18 refresh intervals of the SDRAM controller, so the frame reader takes
+the same cycles in every repetition. The first request asks for 8 lines
+from offset 0 and the second for 1 line from offset 211, so the second
+waits behind the first frame and is refused at its window check. The check
+ends six clk_mem cycles after the frame reader has ended the first frame,
+210 ns into PDM period 7836 + 432k in repetition k.
+A host reset reaches the frame reader 70 or 80 ns after it lands. The reset
+of repetition k is shifted by k − 9 clk_fe cycles (``tb_event_shift``), so
+it lands 290 − 20k ns before the end of the check, and the write probe
+requires each reset in its cycle (``tb_expect_landing``). The resets of
+repetitions 0 to 7 reach the frame reader before it has finished the first
+frame, those of 8 and 9 after that and before the last cycle of the check,
+the one of repetition 10, which lands in cycle 6 of PDM period 12156, in
+that last cycle, and those of 11 to 15 after the check. A check in
+``acam_top`` stops the run with ``a capture frame request ended that was
+not open`` when a request ends twice. If the run went on, the count of
+open requests would stay one too low, and the memory reset that cuts the
+30-line request would refuse nothing, so IRQ_STATUS would read 0 in period
+16800 instead of 0x10.
 
 The cases of the health monitor and the board self-test are given in
 Section 4.8.
@@ -1254,6 +1305,26 @@ tb_keep_registers       fail    44.2 ms    164 s   MAP_DROPPED and BF_SATURATION
 tb_keep_registers_fe    fail    29.5 ms    107 s   CAPTURE_ARM_INDEX 0 in and after
                                                    the reset
 ======================  ======  =========  ======  ==================================
+
+The three cases of capture frames cut on the port and of a request ended
+twice were run on the RTL of commit d21ec45, which raised bit 3 once the
+frame reader had passed the last word of a capture frame to the host FIFO
+and refused a request twice when a host reset met its refusing window
+check. Each fails there, as listed below, and passes on the RTL of commit
+2c670ef.
+
+========================  ======  =========  ======  ================================
+Case                      Result  Simulated  Wall    Failure on the earlier RTL
+========================  ======  =========  ======  ================================
+tb_capture_port_cut_host  fail    7.7 ms     47 s    IRQ_STATUS 0x08 in period 8620,
+                                                     expected 0x00, and 0x08 in
+                                                     period 9720, expected 0x10
+tb_capture_port_cut_mem   fail    9.8 ms     40 s    IRQ_STATUS 0x08 in period
+                                                     10800, expected 0x10
+tb_capture_refused_once   fail    7.6 ms     37 s    the run stops in repetition 10
+                                                     with ``a capture frame request
+                                                     ended that was not open``
+========================  ======  =========  ======  ================================
 
 A host write at 5 MHz lands no sooner than 11.4 µs after the one before, so
 the shortest host reset of tb_testframe_host is 12 µs. No documented

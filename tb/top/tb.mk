@@ -26,7 +26,8 @@ TB_SDRAM_FAULT_CASES ?= tb_selftest_dq_stuck0 tb_selftest_dq_stuck1 tb_selftest_
 # Requests, frames and registers through a soft reset of one domain
 TB_SOFT_RESET_CASES ?= tb_capture_cut_mem tb_capture_cut_waiting tb_capture_cut_host tb_cut_line_blank45 \
                        tb_cut_line_blank58 tb_testframe_host tb_keep_mem tb_keep_bf tb_keep_fe \
-                       tb_keep_registers tb_keep_registers_fe
+                       tb_keep_registers tb_keep_registers_fe tb_capture_port_cut_host \
+                       tb_capture_port_cut_mem tb_capture_refused_once
 
 TB_SHORT_CASES ?= tb_basic tb_stall tb_refused tb_reset_fe tb_reset_bf tb_reset_mem \
                   tb_reset_host tb_reset_pin tb_drift tb_grid tb_bf_swap tb_band tb_map_period \
