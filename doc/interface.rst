@@ -479,20 +479,25 @@ three bits after a memory reset or RESET_N. Test start and test frame
 request are also refused outside test mode, as given in Section 4.8.
 
 Every capture frame request ends in IRQ_STATUS bit 3 (frame sent) or bit 4
-(refused), across every reset. A dropped request sends no frame and is
-refused at once. So is a request that arrives while the previous one still
-waits to enter its crossing, and one written in the last cycle in which
-STATUS bit 3 reads 1. When STATUS bit 3 falls, every request taken earlier
+(refused), across every reset. Bit 3 is set only after the video port has
+sent the last line of the frame whole. A dropped request sends no frame
+and is refused at once. So is a request that arrives while the previous
+one still waits to enter its crossing, and one written in the last cycle
+in which STATUS bit 3 reads 1. When STATUS bit 3 falls, every request taken earlier
 and not yet ended is refused, whether it waits, its frame is in progress or
 cut short, or its end is still on its way to the register file. A capture
-frame that a host reset abandons is refused once the reads in flight for
-it have returned.
+frame that a host reset abandons is refused, whether the frame reader was
+still reading it or the video port was sending it. Each request ends once,
+in whatever cycle a reset arrives.
 
 The shipping image and releases 2.0 and 2.1 of the upgrade image hold a
 capture frame request written during a memory reset until the release and
 then refuse it with IRQ_STATUS bit 4, because the capture is no longer
 frozen, and they end a request that a memory or host reset cuts with
-neither bit. A host that reads STATUS bit 3 as 1 before each request never
+neither bit. The shipping image also sets bit 3 once the frame reader has
+passed the last word of the frame to the host FIFO, while up to about five
+lines are still to be sent, so a frame that a reset then cuts on the port
+ends in bit 3. A host that reads STATUS bit 3 as 1 before each request never
 writes one during a reset, and the C++ model refuses such a request at
 once as release 2.2 does.
 

@@ -888,8 +888,9 @@ capture FIFO        18        bits 15:0 word, 17:16 tag on the first word of
                               record) and 00 on the other 63
 map FIFO            34        bits 31:0 word, 32 first word of a map record,
                               33 last word
-host FIFO           18        bits 15:0 word, 16 first word of a frame, 17 last
-                              word of a frame
+host FIFO           18        bits 15:0 word, 17:16 mark (01 first word of a
+                              map or test frame, 11 first word of a capture
+                              frame, 10 last word of a frame, 00 any other)
 ==================  ========  ================================================
 
 12. Derivations
@@ -1206,11 +1207,15 @@ mem → fe     map_ready_cross and map_status_cross          4       reset      
 mem → host   host_fifo write pointer                       11      Gray code bit       10 ns skew
 mem → host   host_fifo storage EBR                         1       dual-clock          a word is read only below the write
                                                                    memory              pointer
-mem → host   host_fifo.wr_clear_sync1                      1       first stage,        none
-                                                                   2 flops
+mem → host   host_fifo.wr_clear_sync1, capture_sent_cross  2       first stage,        none
+             acknowledge                                           2 flops
+mem → host   capture_sent_cross source reset               2       reset               none
+                                                                   synchronizer
 host → mem   host_fifo read pointer                        11      Gray code bit       10 ns skew
-host → mem   host_fifo.rd_request_sync1, rd_ack_sync1      2       first stage,        none
-                                                                   2 flops
+host → mem   host_fifo.rd_request_sync1, rd_ack_sync1,     3       first stage,        none
+             capture_sent_cross request                            2 flops
+host → mem   capture_sent_cross destination reset          2       reset               none
+                                                                   synchronizer
 fe → host    video.blanking_crossing                       24      data, flag          32 ns
                                                                    request_sync
 fe → host    resets.soft_host_cross, blanking request      2       first stage,        none
@@ -1238,7 +1243,7 @@ pins → mem   sdram_dq_in (SDRAM_DQ)                        16      port input 
                                                                                        Budget, Section 2.3
 ===========  ============================================  ======  ==================  ==========================================
 
-The inputs add up to the 991 inputs of the crossing list that
+The inputs add up to the 997 inputs of the crossing list that
 ``scripts/check_crossings.py`` writes for the netlist, and the memory rows to
 its 68 dual-clock EBRs. The map descriptor is taken by a registered strobe
 that follows the synchronized request, so its flag lies one register
@@ -1332,8 +1337,8 @@ is packed as one slice per data bit, so an open data bit is an input too.
 An input reached from another edge of its own clock is not a crossing and
 fits no class.
 
-The upgrade netlist of this release has 2,063 such inputs: 907 crossings,
-954 driven only by a constant, 144 behind an input register and 58 open
+The upgrade netlist of this release has 2,067 such inputs: 909 crossings,
+956 driven only by a constant, 144 behind an input register and 58 open
 RAM bits. The inputs of the release 2.1 upgrade netlist are counted below
 by class.
 ``scripts/hold_reconcile.py`` (``make hold-reconcile``, outside CI)
@@ -3223,12 +3228,29 @@ low. A memory reset clears a request in the frame reader and in the
 crossings, and any end still on its way back, so when STATUS bit 3 falls
 every open request is refused with bit 4. A request that arrives while the
 previous one is still held in front of the crossing, or in the last cycle
-in which STATUS bit 3 is high, is refused at once. The two crossings that
-carry the ends back, capture_frame_cross and frame_refused_cross, count up
-to three pulses instead of merging them, so each request is ended once. A
-capture frame that a host reset abandons is refused by the frame reader
-once its reads in flight have returned. Every capture frame request thus
-ends in bit 3 or bit 4 across every reset. RESET_N and a loss of lock reset
+in which STATUS bit 3 is high, is refused at once.
+
+A capture frame read whole stays open in the frame reader until the video
+port has sent its last line. The first word of a capture frame carries its
+own mark in the host FIFO (Section 11), so the port knows the frame and
+reports it through capture_sent_cross, and the frame reader then passes
+the end to the register side as bit 3. A host reset clears that crossing
+and the port, so when the frame reader sees the host FIFO cleared it
+refuses every capture frame that it has read and the port has not
+reported, as well as one whose reads are still in flight. A memory reset
+clears the host FIFO from the other side. The port then drops the capture
+marks of everything it holds, because the register side refuses those
+requests when STATUS bit 3 falls. A report that a reset overtakes in its
+crossing is lost and its request refused, so a frame sent whole in the
+last few cycles before a reset can end in bit 4.
+
+The frame reader counts the refusals raised in one cycle and passes them
+on one a cycle, and the crossings that carry the ends back count their
+pulses (three for capture_frame_cross, seven for frame_refused_cross)
+instead of merging them, so each request is ended once. A window check
+that refuses a request in the cycle in which a host reset arrives ends the
+request there, and the reset does not abandon it a second time. Every
+capture frame request thus ends in bit 3 or bit 4 across every reset. RESET_N and a loss of lock reset
 the register file, the flags and the count with rst_reg.
 
 17.11 Clock crossings
@@ -3537,15 +3559,16 @@ and the test or run that must show it.
      - make crossings and a planted unexplained input
        (crossings-cases)
    * - Soft resets of one domain
-     - Every capture frame request ends in IRQ_STATUS bit 3 or 4 across
-       every reset. The RO counters and CAPTURE_ARM_INDEX keep their
+     - Every capture frame request ends exactly once in IRQ_STATUS bit 3
+       or 4 across every reset, bit 3 only for a frame that the video
+       port has sent whole (Section 17.10). The RO counters and CAPTURE_ARM_INDEX keep their
        values through every soft reset, which raises no event that no
        map drop or refusal causes. A host reset counts one abandoned test
        frame, and VID_FV falls L cycles after the last line of a frame
        cut by a memory reset (Section 10, Section 17.10, ACAM Interface
        Specification, Sections 4.4, 5.5 and 7).
      - top level, frame reader, map writer, capture source, video port
-     - eleven short cases (ACAM Ultrasonic Leak Camera: Top-Level
+     - fourteen short cases (ACAM Ultrasonic Leak Camera: Top-Level
        Testbench, Section 4.3), each failing on the earlier RTL
 
 18.2 Closure
