@@ -6,11 +6,12 @@ BUILD      ?= build
 PYTHON     ?= /usr/bin/python3
 JOBS       ?= 8
 # The committed seed is set here or on the command line, never taken from
-# an environment variable of the same name. Release 2.2 commits seed 3, the
-# seed of the most clk_bf margin among the first three that closed
-# (runs/release-2.2), which closed again with the soft-reset fixes
-# (runs/soft-resets-2.2); releases 1.0 to 2.1 committed seed 4.
-SEED       := 3
+# an environment variable of the same name. Release 2.2 commits seed 1,
+# which closed with clk_bf and clk_mem both above their bars once capture
+# frame requests ended at the video port, while seed 3, committed before,
+# closed with clk_bf at 130.62 MHz (runs/capture-ends-2.2). Releases 1.0 to
+# 2.1 committed seed 4.
+SEED       := 1
 TOP        := acam_top
 
 DEVICE     := --85k --package CABGA381 --speed 8 --threads 1

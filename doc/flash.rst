@@ -350,13 +350,13 @@ flash load the upgrade image, and the corrupted, erased and interrupted
 installs load the golden image. With the shipping stand-in given as ``RELEASE_SHIPPING``
 the checksum check fails.
 
-For release 2.2, ``make flash-release`` built both flashes from the same
-shipping bitstream (from golden-rebuild of runs/full-2.2) and the closed
-upgrade image of seed 3, the committed seed (runs/release-2.2). The upgrade
-image holds 138 EBR, ends at 0x224cb5 and leaves 897,867 bytes (28.5%) of
-the primary region free. The check and every boot and refresh decode
-pass, factory.bin equals that of release 2.1 (eaf85b4d…2d66), and
-upgraded.bin has sha256 c8e779bc…1bb3.
+For release 2.2, ``make flash-release`` built both flashes from the
+shipping bitstream that golden-rebuild gives (10417f1b…2e77) and the closed
+upgrade image of seed 1, the committed seed (runs/capture-ends-2.2). The
+upgrade image holds 138 EBR, ends at 0x224cb5 and leaves 897,867 bytes
+(28.5%) of the primary region free. The check and every boot and refresh
+decode pass, factory.bin equals that of release 2.1 (eaf85b4d…2d66), and
+upgraded.bin has sha256 764756f0…a437.
 
 The decoder parser was checked against ecppack output. It reads plain and
 compressed bitstreams with every CRC matching, decodes a BOOTADDR set by

@@ -3608,21 +3608,31 @@ so that the hold change pass starts from it (Section 15.5). On that flow
 pass 1 met every clock on seeds 4, 1, 2 and 3, with clk_bf at 134.41 to
 142.49 MHz, and one change pass closed seeds 1, 2 and 3 with every clock,
 hold, crossing, I/O and buffer check met and clk_bf at 138.05, 132.86 and
-142.05 MHz (runs/release-2.2). Seed 3 is the committed seed of the
-release. The change pass of seed 4 had not ended when that netlist was
-replaced by the one below. Before the spares moved into pass 1, the netlist that kept only
-the health monitor and the register file whole closed on seed 4 in its
-third pass with clk_bf at 137.84 MHz.
+142.05 MHz (runs/release-2.2). The change pass of seed 4 had not ended
+when that netlist was replaced by the one below. Before the spares moved
+into pass 1, the netlist that kept only the health monitor and the
+register file whole closed on seed 4 in its third pass with clk_bf at
+137.84 MHz.
 
 The soft-reset changes of Section 18.1 give a netlist of 21,499 LUT4, 8,859
 CCU2C and 47,412 flip-flops. On the same flow its pass 1 met every clock on
 seeds 2, 3 and 4 (clk_bf 145.03, 126.63 and 127.73 MHz) and missed clk_bf
 on seed 1 at 123.61 MHz, on the map store's header queue enable. One change
 pass closed seeds 1, 3 and 4 with every clock, hold, crossing, I/O and
-buffer check met and clk_bf at 134.61, 133.67 and 139.24 MHz, and seed 3,
-still the committed seed, is built into the upgraded flash
+buffer check met and clk_bf at 134.61, 133.67 and 139.24 MHz
 (runs/soft-resets-2.2). The change pass of seed 2 had not ended when these
 figures were taken.
+
+Ending capture frame requests at the video port gives a netlist of 21,541
+LUT4, 8,848 CCU2C and 47,437 flip-flops. On the same flow its pass 1 met
+every clock on all four seeds (clk_bf 138.58, 146.63, 134.26 and 141.30
+MHz) and missed hold on 1 to 6 inputs. One change pass closed seeds 1, 3
+and 4 with every clock, hold, crossing, I/O and buffer check met and clk_bf
+at 133.78, 130.62 and 133.90 MHz, so the 131.3 MHz bar is met on seeds 1
+and 4. Seed 1, with clk_mem at 103.11 MHz, is the committed seed of the
+release and is built into the upgraded flash (runs/capture-ends-2.2). The
+first change pass of seed 2 left one input short of hold, and its second
+had not ended when these figures were taken.
 
 Out of context, with router2's alternate weights as the whole device uses
 them, the whole beamformer reaches 170.1, 169.0 and 169.7 MHz on seeds 1,

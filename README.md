@@ -15,7 +15,8 @@ and one complex calibration weight per microphone and band (Design
 Specification, Section 16), a health monitor of the 64 microphones and a
 board self-test (Section 17). Release 2.2 takes every host write,
 geometry included, by the PDM period in which it lands, ends every capture
-frame request in IRQ_STATUS bit 3 or 4 across every reset, keeps every RO
+frame request exactly once in IRQ_STATUS bit 3 or 4 across every reset,
+bit 3 only for a frame that the video port has sent whole, keeps every RO
 counter through the soft resets, judges microphone health over three sets
 with the calibration weights, and checks the lockstep and Gray-code rules
 in every simulation (Section 18). VERSION
@@ -50,7 +51,7 @@ Test command: `make -j12 ci JOBS=4`
 | make unit                     | unit testbenches of the host, front end, calibration unit, health monitor, memory and SDRAM self-test, beamformer | yes   |
 | make unit-mem-faults          | seven planted memory-domain faults, each caught by its bench                                    | yes   |
 | make model-test               | model unit tests and design-review tests                                                       | yes   |
-| make tb-short                 | model check of the cases, 47 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
+| make tb-short                 | model check of the cases, 50 short cases against the model, drift seeds of tb_drift/seeds.txt  | yes   |
 | make assert-plants            | planted lockstep, phase, order and binary-pointer faults, each stopping its bench               | yes   |
 | make gray-checks              | Gray code checks bound to every Gray source of the crossing list, and none elsewhere           | yes   |
 | make crossings                | every clock crossing classified and every input without a launch of its own domain explained   | yes   |
@@ -106,21 +107,24 @@ period in which it lands, a capture frame request made during a memory
 reset is dropped and refused at once, the health judgement meets its
 margins on the mismatched array at both near ranges, and the lockstep and
 Gray-code rules are checked in every simulation. Every capture frame
-request ends in IRQ_STATUS bit 3 or 4 across every reset, and the RO
-counters keep their values through the soft resets. Synthesis keeps every
+request ends exactly once in IRQ_STATUS bit 3 or 4 across every reset, bit
+3 only once the video port has sent the frame whole, and the RO counters
+keep their values through the soft resets. Synthesis keeps every
 floorplanned unit whole, and the floor plan finds each by its instance
-path. The image with the soft-reset fixes is closed on seeds 1, 3 and 4 with
-every clock, hold, crossing, I/O and buffer check met, and seed 3, the
-committed seed, is built into the upgraded flash (known issue 3 for seed
-2). Routing needs router2's alternate weights and takes 1.3 to 2.8
-hours a pass, and make full has not been run on this tree as one
-command; its parts passed apart.
+path. The image is closed on seeds 1, 3 and 4 with every clock, hold,
+crossing, I/O and buffer check met, clk_bf reaches 131.3 MHz on seeds 1
+and 4, and seed 1, now the committed seed, is built into the upgraded
+flash (known issue 3 for seeds 2 and 3). Routing needs router2's alternate
+weights and takes 1.4 to 2.0 hours a pass, and make full has not been run
+on this tree as one command; its parts passed apart.
 
 | Item                                            | State   | Figure                                                                                                  | Commit  |
 |-------------------------------------------------|---------|---------------------------------------------------------------------------------------------------------|---------|
 | Geometry taken as it stood at the commit        | met     | make tb-geometry-sweep: 396 writes of words 0, 64 and 127 over every clk_fe cycle from PDM period 192·m + 11 to the end of the copy, maps equal to the model; tb_geometry_edges in tb-short; 11, 5, 69 and 132 map mismatches on the release 2.1 RTL; tb_geometry_take 412 unit cases failing on release 2.1 | d95aa2a |
 | Capture frame request in a memory reset         | met     | dropped and refused at once with IRQ_STATUS bit 4, as the Interface Specification, Section 4.4 states; tb_capture_request_reset passes, and make tb-capture-held fails on a copy that holds the request (IRQ_STATUS 0x02 against 0x10 in period 9800) | 1beba03 |
 | Capture frame requests cut by a reset           | met     | every open request refused with bit 4 when STATUS bit 3 falls, a frame abandoned by a host reset refused; tb_capture_cut_mem, tb_capture_cut_waiting and tb_capture_cut_host fail on e7b882d with IRQ_STATUS 0x00 and pass (runs/soft-resets-2.2) | c6ba0eb |
+| Capture frames cut on the video port            | met     | bit 3 only once the port has sent the last line whole, bit 4 for a frame that a host or memory reset cuts on the port; tb_capture_port_cut_host and tb_capture_port_cut_mem read IRQ_STATUS 0x08 on d21ec45 where 0x10 is due, and pass (runs/capture-ends-2.2) | 1765693 |
+| Each capture frame request ended once           | met     | refusals raised in one cycle counted, a request refused by its window check not abandoned again; tb_capture_refused_once, host resets in 20 ns steps across the check, stops on d21ec45 at 'a capture frame request ended that was not open' and passes | 1765693 |
 | Registers kept through soft resets              | met     | MAP_COUNT, MAP_DROPPED, BF_SATURATION, CAPTURE_ARM_INDEX and CAPTURE_DROPS kept, no event raised by a reset that drops nothing; tb_keep_mem, tb_keep_bf, tb_keep_fe, and tb_keep_registers and tb_keep_registers_fe, which read every register before, during and after each soft reset, fail on e7b882d and pass | c6ba0eb |
 | Test frame count through a host reset           | met     | one count for the abandoned frame; tb_testframe_host reads header word 1 as 1 and 3, against 1,232 and 4,449 on e7b882d | c6ba0eb |
 | VID_FV after a frame cut by a memory reset      | met     | L cycles after the last VID_LV fall; tb_cut_line_blank45 and tb_cut_line_blank58 and a new receiver check, 90 and 116 cycles on e7b882d | c6ba0eb |
@@ -131,30 +135,30 @@ command; its parts passed apart.
 | Health verdicts, uncalibrated unit              | met     | no weak verdict given, and the silent verdict only where the median reaches twice the mean floor; 0 of 100,800 healthy failed, 19,666 of 19,666 given fault verdicts right, margins 8.14 and 3.84 dB | 16c0478 |
 | Lockstep and Gray-code checks in every run      | met     | front-end units, timing copies, calibration tags and written pulse, health monitor phase and band order, every Gray source of the crossing list; make assert-plants stops on each planted fault, make gray-checks in CI | 22a7f36 |
 | Floor plan by instance path over every unit     | met     | every floorplanned unit, the map FIFO included, kept whole through mapping; make names: 78,660 cells of 13 units under their own instance paths, and fails on the netlist of 392c364; the map FIFO held in the mapfifo region (runs/pnr-units-whole) | 5dfaf79 |
-| Hold and crossing lists reconciled              | met     | make crossings explains 2,063 of 2,063 netlist inputs without a launch of their own domain (2,055 at 5dfaf79) and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | c6ba0eb |
+| Hold and crossing lists reconciled              | met     | make crossings explains 2,067 of 2,067 netlist inputs without a launch of their own domain (2,063 at c6ba0eb) and fails on a planted falling-edge input; make hold-reconcile matched 2,185 of 2,185 routed inputs of the shipping image (runs/crossings) | a1f92b5 |
 | Release 2.1 on a second machine                 | met     | make -j6 -k full JOBS=4 from a clean clone of d39b691 exited 0 after 2 h 43 min 18 s, netlist, bitstreams and both flash images equal to the recorded ones (runs/full-2.1) | 46cbe9d |
 | Memory-domain planted faults in CI              | met     | make unit-mem-faults: 7 of 7 caught, four at a time                                                      | 88efd8d |
 | Model tests                                     | met     | 114 of 114 in CI                                                                                         | 63d430e |
-| Top-level short cases against the model         | met     | 47 cases and 4 drift seeds in CI, among them the eleven soft-reset cases                                  | c6ba0eb |
-| Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | c6ba0eb |
+| Top-level short cases against the model         | met     | 50 cases and 4 drift seeds in CI, among them the fourteen soft-reset cases                                | a1f92b5 |
+| Planted faults caught                           | met     | 12 of 12 in make mutants                                                                                 | a1f92b5 |
 | Calibration procedure end to end                | met     | make tb-cal-procedure: 65,540 capture records, weights equal to the model's in 256 words, tb_cal_image equal to the model (runs/cal-procedure) | 16c0478 |
-| RTL line coverage of the short cases            | met     | make tb-coverage: 96.7% (3,292 of 3,405 lines) against 90% (runs/soft-resets-2.2)                        | c6ba0eb |
-| Synthesized resources                           | met     | 21,499 LUT4, 8,859 CCU2C, 47,412 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,401, 8,876 and 47,392 before the soft-reset fixes (5dfaf79), 21,140, 8,817 and 47,202 in release 2.1 (runs/soft-resets-2.2) | 8bde81b |
-| Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/soft-resets-2.2) | 8bde81b |
-| Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms (runs/soft-resets-2.2)                        | 8bde81b |
-| Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52, 9,981 s (runs/soft-resets-2.2) | 8bde81b |
-| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist a204b6f6… equal to the model, the planted LUT caught with 2 mismatches (runs/soft-resets-2.2) | 8bde81b |
-| Four-state run                                  | met     | make fourstate in CI: every control output known after reset                                            | c6ba0eb |
-| Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77 (runs/soft-resets-2.2)   | 8bde81b |
+| RTL line coverage of the short cases            | met     | make tb-coverage: 96.8% (3,310 of 3,420 lines) against 90%, clean clone, 3,087 s at -j3 (runs/capture-ends-2.2) | a1f92b5 |
+| Synthesized resources                           | met     | 21,541 LUT4, 8,848 CCU2C, 47,437 FF, 726 DPR16X4, 138 DP16KD, 127 MULT18X18D; 21,499, 8,859 and 47,412 before the capture frame end fixes (8bde81b), 21,140, 8,817 and 47,202 in release 2.1 (runs/capture-ends-2.2) | 2c670ef |
+| Acceptance runs                                 | met     | far field 200 of 200 on both images, near focused 200, near with focus off 190, mismatched calibrated 200 and uncalibrated 200 (runs/capture-ends-2.2) | a1f92b5 |
+| Full-size map in simulation                     | met     | tb-full: 3 maps equal to the model, map period 39.9974 ms, clean clone, 580 s (runs/capture-ends-2.2) | a1f92b5 |
+| Whole capture window in simulation              | met     | tb-capture-full: 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52, 12,124 s (runs/capture-ends-2.2) | 2c670ef |
+| Gate-level smoke test and its planted fault     | met     | tb_gate on the synthesized netlist c12ec010… equal to the model, the planted LUT caught with 2 mismatches, clean clone (runs/capture-ends-2.2) | a1f92b5 |
+| Four-state run                                  | met     | make fourstate in CI: every control output known after reset                                            | a1f92b5 |
+| Shipping image rebuilt                          | met     | make golden-rebuild: commit 33b1cde gives its recorded bitstream 10417f1b…2e77, 4,141 s (runs/capture-ends-2.2) | a1f92b5 |
 | Beamformer out of context, a third above        | met     | with router2's alternate weights, as the whole device routes: 170.1, 169.0 and 169.7 MHz on seeds 1, 2 and 3 against 166.7, seed 4 not routed within the unit's 1,800 s limit; with the default weights 167.6 MHz on seed 2 only (runs/ooc, known issue 4) | 8bd1f66 |
 | Pins, I/O standards, PLL settings as shipping   | met     | make release-pins against release 1.0.1: 197 constraint items, 48 PLL settings and 24 top ports equal  | c6ba0eb |
-| Whole device, pass 1 on four seeds              | partly  | netlist a204b6f6… of the soft-reset fixes, 128 spares: clk_bf 123.61 MHz on seed 1, which fails its 125 MHz clock, and 145.03, 126.63 and 127.73 MHz on seeds 2, 3 and 4, every other clock met, hold missed on 1 to 9 inputs (runs/soft-resets-2.2) | 8bde81b |
-| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 3 and 4 after one change pass with 9, 8 and 14 buffers; the change pass of seed 2 had not ended (84 overused wires after 4,773 router iterations at 03:08, 3 h into the pass; known issue 3, runs/soft-resets-2.2) | 8bde81b |
-| clk_bf at 131.3 MHz on the committed seed and one other | met | 133.67 MHz on seed 3 (committed), 134.61 MHz on seed 1 and 139.24 MHz on seed 4 (runs/soft-resets-2.2) | 8bde81b |
-| Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=3: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin 9816c96d…78b9 (runs/soft-resets-2.2) | 8bde81b |
-| make full from a clean checkout                 | open    | not run as one command; its targets passed apart on the RTL of 8bde81b: acceptance, health-acceptance, tb-full, tb-capture-full, gate and gate-fault in a clean clone, golden-rebuild, pnr of seed 3 and flash-release in the working tree (runs/soft-resets-2.2) | 8bde81b |
-| Hold and crossing lists on a routed image       | met     | make hold-reconcile's script on the closed images of seeds 1, 3 and 4: 2,843 of 2,843 routed inputs matched each (runs/soft-resets-2.2) | 8bde81b |
-| CI from a clean checkout, empty HOME            | met     | make -j12 ci JOBS=4 in a clean clone with an empty HOME passed in 937 s beside four place-and-route runs and tb-capture-full; .ci/run passed in 19 min 1 s at dcf3c1e | c6ba0eb |
+| Whole device, pass 1 on four seeds              | met     | netlist c12ec010… of the capture frame end fixes, 128 spares: every clock met on seeds 1 to 4, clk_bf 138.58, 146.63, 134.26 and 141.30 MHz, clk_mem 105.39 to 113.33 MHz, hold missed on 1 to 6 inputs (runs/capture-ends-2.2) | 2c670ef |
+| Whole device, every clock, hold, crossing, I/O and buffer check, four seeds | partly | met on seeds 1, 3 and 4 after one change pass with 3, 5 and 7 buffers; seed 2's first change pass met every clock but left one input short of hold, and its second had not ended (known issue 3, runs/capture-ends-2.2) | 2c670ef |
+| clk_bf at 131.3 MHz on the committed seed and one other | met | 133.78 MHz on seed 1 (committed) and 133.90 MHz on seed 4; seed 3, committed before, closed at 130.62 MHz (runs/capture-ends-2.2) | 2c670ef |
+| Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=1: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin 764756f0…a437 (runs/capture-ends-2.2) | 2c670ef |
+| make full from a clean checkout                 | open    | not run as one command; its targets passed apart on the RTL of 2c670ef: acceptance, health-acceptance, tb-full, gate, gate-fault and golden-rebuild in a clean clone, tb-capture-full, pnr of seeds 1, 3 and 4 and flash-release in the working tree (runs/capture-ends-2.2) | 2c670ef |
+| Hold and crossing lists on a routed image       | met     | make hold-reconcile on the closed images of seeds 1, 3 and 4: 2,847 of 2,847 routed inputs matched each, 2,067 of 2,067 synthesized inputs found routed (runs/capture-ends-2.2) | 2c670ef |
+| CI from a clean checkout, empty HOME            | met     | make -j12 ci JOBS=4 in a clean clone with an empty HOME passed in 1,216 s beside four place-and-route runs and tb-capture-full (load average up to 15.5); .ci/run passed in 19 min 1 s at dcf3c1e | a1f92b5 |
 
 Earlier releases and their figures are in doc/release_history.md.
 
@@ -174,14 +178,17 @@ Earlier releases and their figures are in doc/release_history.md.
    of flow/pnr.sh, because the pass that adds the spares places the whole
    netlist again and every change pass routes the whole design again (up
    to 14 MHz between passes 2 and 3, runs/pnr-geometry-tier).
-3. Release 2.2 with the soft-reset fixes is closed on seeds 1, 3 and 4. The
-   change pass of seed 2 had not ended (84 overused wires after 4,773
-   router iterations at 03:08, 3 h into the pass) when this tree was
-   committed, and make full has not been run on it as one command. Its pass
-   1 missed clk_bf on seed 1 (123.61 MHz, on the map store's header queue
-   enable), and the change pass, which routes the whole design again,
-   brought it to 134.61 MHz. With the flow of release 2.1, pass 1 routing
-   of the release 2.2 netlist diverged on all four seeds, at a hotspot
+3. Release 2.2 is closed on seeds 1, 3 and 4. On seed 2 the first change
+   pass met every clock but left one clk_bf input 0.089 ns short of hold
+   with the assumed skew, and its second change pass (10 buffers) had not
+   ended when this tree was committed. Seed 3 closed with clk_bf at 130.62
+   MHz, under the 131.3 MHz that the release asks of the committed seed
+   and one other, so seed 1 (133.78 MHz) replaced it as the committed seed
+   beside seed 4 (133.90 MHz). clk_bf moved from 134.26 MHz in pass 1 of
+   seed 3 to 130.62 MHz in its change pass, which routes the whole design
+   again. make full has not been run on this tree as one command. With
+   the flow of release 2.1, pass 1 routing of the release 2.2 netlist
+   diverged on all four seeds, at a hotspot
    where lane 11 meets the memory region and the freely placed register
    file's read multiplexer and write decode. Of seven flow changes tried
    (runs/release-2.2), only the registers region with router2's alternate
@@ -190,11 +197,12 @@ Earlier releases and their figures are in doc/release_history.md.
    needs 1,600 to 3,900 iterations, 4,463 to 9,270 s, a pass (seed 4 the
    slowest), so every pass takes one to three hours on one core, and more
    threads did not shorten a pass. Pass 1 now carries the spares, so a run
-   of pass 1 and one change pass took 3 h 0 min, 4 h 0 min and 4 h 44 min
-   on seeds 1, 3 and 4 of the fixed netlist, with 2,208 to 4,648 router
+   of pass 1 and one change pass took 3 h 28 min, 3 h 41 min and 3 h 59
+   min on seeds 1, 3 and 4 of this netlist, with 1,850 to 3,041 router
    iterations a pass (runs/pnr-units-whole, runs/release-2.2,
-   runs/soft-resets-2.2). The hotspot itself is not removed: a routed map
-   of wire use (pass 1 of seed 4, commit 37408fa) is densest at columns 80
+   runs/soft-resets-2.2, runs/capture-ends-2.2). The hotspot itself is
+   not removed: a routed map of wire use (pass 1 of seed 4, commit
+   37408fa) is densest at columns 80
    to 103 and rows 56 to 87, where lanes 10 and 11, the registers region
    and the store meet. A run whose build folder is kept goes on from its
    last finished pass.
@@ -227,7 +235,10 @@ Earlier releases and their figures are in doc/release_history.md.
    MAP_DROPPED, BF_SATURATION, CAPTURE_ARM_INDEX and CAPTURE_DROPS read 0
    during or after a soft reset of their domain and raise bits 2 and 5 at
    its edges, and VID_FV falls 2L after the last line of a frame cut by a
-   memory reset.
+   memory reset. It also sets IRQ_STATUS bit 3 once its frame reader has
+   passed the last word of a capture frame to the host FIFO, about five
+   lines before the port has sent the frame, so a frame that a host or
+   memory reset then cuts on the port ends in bit 3 (runs/capture-ends-2.2).
 7. The review cases tb_schedule_bound, tb_reset_fe_load and
    tb_calibration_commit run in make tb-review, outside CI, at 98 to 141 s
    each (runs/apply-timing). A write probe checks in every run that
@@ -281,14 +292,14 @@ Earlier releases and their figures are in doc/release_history.md.
     design (Design Specification, Section 15.3), so only
     scripts/check_hold.py decides hold. make crossings explains every
     input of the synthesized netlist without a launch of its own domain
-    (2,063 of 2,063 on the netlist of release 2.2), but the routed match,
+    (2,067 of 2,067 on the netlist of release 2.2), but the routed match,
     make hold-reconcile, runs outside CI and flow/pnr.sh. It matched 2,185
     of 2,185 routed inputs of the shipping image and 2,683 of 2,683 of pass
     1 of seed 4 of the netlist of commit 37408fa, and 2,835 of 2,835 of the
     closed images of seeds 1, 2 and 3 of the netlist of commit 5dfaf79, and
-    2,843 of 2,843 of the closed image of seed 1 of release 2.2
+    2,847 of 2,847 of the closed images of seeds 1, 3 and 4 of release 2.2
     (runs/crossings, runs/release-2.2, runs/pnr-units-whole,
-    runs/soft-resets-2.2).
+    runs/capture-ends-2.2).
 16. The hold change passes list the links at risk of a shorter route by
     the shortest route of the same kind in the same run, an estimate. Each
     pass has a wall-clock limit (PASS_TIMEOUT, ECO_TIMEOUT, 14,400 s by
@@ -361,14 +372,18 @@ Earlier releases and their figures are in doc/release_history.md.
     Keeping the units whole costs 312 LUT4, 55 CCU2C and 152 flip-flops
     against the netlist that kept only the health monitor and the
     register file whole (runs/pnr-units-whole).
-26. Release 2.2 with the soft-reset fixes reads VERSION 0x00020200, as the
-    image of commit 5dfaf79 without them did, so a host cannot tell the
-    two apart. The upgraded flash of that commit (c8e779bc…1bb3) is
-    replaced by the one of this tree.
-27. A capture frame whose end (IRQ_STATUS bit 3) is still in its crossing
-    when a memory reset begins is refused with bit 4 instead, because the
-    reset clears the crossing and the request is still counted open when
-    STATUS bit 3 falls. The window is a few clk_fe cycles, found by
+26. Release 2.2 with the soft-reset fixes and the capture frame ends at the
+    video port reads VERSION 0x00020200, as the images of commits 5dfaf79
+    and d21ec45 without them did, so a host cannot tell the three apart.
+    The upgraded flashes of those commits (c8e779bc…1bb3 and 9816c96d…78b9)
+    are replaced by the one of this tree.
+27. A capture frame whose end (IRQ_STATUS bit 3) is still in one of its
+    two crossings, from the video port to the frame reader or from there
+    to the register file, when a host or memory reset begins is refused
+    with bit 4 instead, although the port sent it whole. The reset clears
+    the crossing, and the frame reader (host reset) or the register side
+    (memory reset) refuses every request still open. The window is a few
+    clock cycles after the last VID_LV fall of the frame, found by
     reasoning and not simulated.
 28. The register cases of the soft resets check CAPTURE_DROPS only at 0,
     because no documented stimulus makes it nonzero. During a front-end
@@ -394,3 +409,10 @@ Earlier releases and their figures are in doc/release_history.md.
     replay of the upgrade image checks VERSION and FEATURES, which the
     stand-in does not give. It is outside CI, and the failure was found
     while the soft-reset cases were written; it is not fixed.
+31. Out of context the memory domain (sdram_ctrl) reaches 130.7 MHz against
+    its bar of 133.3 MHz, a third above clk_mem, and the RTL of commit
+    d21ec45 reached 133.1 MHz on the same run (runs/capture-ends-2.2). Its
+    limiting paths run through the frame reader's frame start and host FIFO
+    reservation and the arbiter, seven LUT levels with about 5.8 ns of
+    routing. In the whole device clk_mem meets its 100 MHz on every seed,
+    but with 3 to 13% to spare.
