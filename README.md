@@ -415,4 +415,5 @@ Earlier releases and their figures are in doc/release_history.md.
     limiting paths run through the frame reader's frame start and host FIFO
     reservation and the arbiter, seven LUT levels with about 5.8 ns of
     routing. In the whole device clk_mem meets its 100 MHz on every seed,
-    but with 3 to 13% to spare.
+    but the closed images keep only 1 to 14% to spare (101.00 MHz on seed
+    4, 103.11 MHz on seed 1).
