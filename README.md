@@ -158,7 +158,7 @@ on this tree as one command; its parts passed apart.
 | Upgraded flash with the 2.2 primary             | met     | make flash-release SEED=1: check and every boot decode pass, 897,867 bytes (28.5%) of the primary region free, factory.bin eaf85b4d…2d66 as in release 2.1, upgraded.bin 764756f0…a437 (runs/capture-ends-2.2) | 2c670ef |
 | make full from a clean checkout                 | open    | not run as one command; its targets passed apart on the RTL of 2c670ef: acceptance, health-acceptance, tb-full, gate, gate-fault and golden-rebuild in a clean clone, tb-capture-full, pnr of seeds 1, 3 and 4 and flash-release in the working tree (runs/capture-ends-2.2) | 2c670ef |
 | Hold and crossing lists on a routed image       | met     | make hold-reconcile on the closed images of seeds 1, 3 and 4: 2,847 of 2,847 routed inputs matched each, 2,067 of 2,067 synthesized inputs found routed (runs/capture-ends-2.2) | 2c670ef |
-| CI from a clean checkout, empty HOME            | met     | make -j12 ci JOBS=4 in a clean clone with an empty HOME passed in 1,216 s beside four place-and-route runs and tb-capture-full (load average up to 15.5); .ci/run passed in 19 min 1 s at dcf3c1e | a1f92b5 |
+| CI from a clean checkout, empty HOME            | met     | make -j12 ci JOBS=4 in a clean clone with an empty HOME passed in 748 s at f582230 beside one place-and-route run, and in 1,216 s at a1f92b5 beside four and tb-capture-full; .ci/run passed in 19 min 1 s at dcf3c1e | f582230 |
 
 Earlier releases and their figures are in doc/release_history.md.
 

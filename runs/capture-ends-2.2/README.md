@@ -47,6 +47,7 @@ reports where 3 are due.
 | make names | 78,817 cells of 13 units under their own instance paths | 2c670ef |
 | make crossings | 997 of 997 inputs classified, 2,067 of 2,067 inputs without a launch of their own domain explained; capture_sent_cross adds a request and an acknowledge first stage and two reset synchronizers on each side | 2c670ef |
 | CI (`make -j12 ci JOBS=4`, clean clone, empty HOME) | passed in 1,216 s beside four place-and-route runs and tb-capture-full (load average up to 15.5) | a1f92b5 |
+| CI, the same command | passed in 748 s beside the change pass of seed 2 | f582230 |
 | make tb-coverage | 96.8% (3,310 of 3,420 lines), clean clone, 3,087 s at -j3 | a1f92b5 |
 | make tb-full | 3 maps equal to the model, map period 39.9974 ms, 580 s | a1f92b5 |
 | make tb-capture-full | 258,048 records, 258,045 offloaded and 66 maps equal to the model, capture offload 59.523 MB/s against 59.52, 12,124 s | 2c670ef |
